@@ -1,0 +1,375 @@
+// Fanout engine top level
+`include "mdf_defs.vh"
+
+module mdf_top (
+    input  wire        clk25,
+    input  wire        rst_n,
+    input  wire        pps,
+
+    // feed A
+    input  wire        fa_rxc,
+    input  wire [3:0]  fa_rxd,
+    input  wire        fa_rx_ctl,
+    output wire        fa_txc,
+    output wire [3:0]  fa_txd,
+    output wire        fa_tx_ctl,
+    output wire        fa_phy_rst_n,
+
+    // feed B
+    input  wire        fb_rxc,
+    input  wire [3:0]  fb_rxd,
+    input  wire        fb_rx_ctl,
+    output wire        fb_txc,
+    output wire [3:0]  fb_txd,
+    output wire        fb_tx_ctl,
+    output wire        fb_phy_rst_n,
+
+    output wire        mdc,
+    inout  wire        mdio,
+
+    // subscriber ports
+    output wire [11:0] sp_txc,
+    output wire [47:0] sp_txd,
+    output wire [11:0] sp_tx_ctl,
+    output wire [2:0]  sp_phy_rst_n,
+
+    // USB FIFO bridge
+    input  wire        ft_clk,
+    inout  wire [7:0]  ft_data,
+    input  wire        ft_rxf_n,
+    input  wire        ft_txe_n,
+    output wire        ft_rd_n,
+    output wire        ft_wr_n,
+    output wire        ft_oe_n,
+    output wire        ft_siwu_n
+);
+
+    // clocks
+    wire clk_tx, clk_tx90, clk_core, pll_locked;
+    wire clk_rx_a, clk_rx_b, clk_bridge;
+
+    clock_gen clocks (
+        .clk25(clk25), .clk_tx(clk_tx), .clk_tx90(clk_tx90), .clk_core(clk_core), .locked(pll_locked)
+    );
+
+    assign clk_bridge = ft_clk;
+
+    // resets
+    wire [4:0] dom_reset_req;
+    wire [4:0] rst_async;
+    wire rst_core, rst_tx, rst_rx_a, rst_rx_b, rst_bridge;
+
+    reset_ctrl resets (
+        .clk25(clk25), .rst_n_pin(rst_n), .pll_locked(pll_locked), .req(dom_reset_req), .rst_async(rst_async)
+    );
+
+    reset_sync core_reset   (.clk(clk_core),   .rst_in(rst_async[0]), .rst_out(rst_core));
+    reset_sync tx_reset     (.clk(clk_tx),     .rst_in(rst_async[1]), .rst_out(rst_tx));
+    reset_sync rx_a_reset   (.clk(clk_rx_a),   .rst_in(rst_async[2]), .rst_out(rst_rx_a));
+    reset_sync rx_b_reset   (.clk(clk_rx_b),   .rst_in(rst_async[3]), .rst_out(rst_rx_b));
+    reset_sync bridge_reset (.clk(clk_bridge), .rst_in(rst_async[4]), .rst_out(rst_bridge));
+
+    // register bus
+    wire [15:0] rb_addr;
+    wire [31:0] rb_wdata;
+    wire        rb_we, rb_re;
+    wire [31:0] rd_global, rd_class, rd_track, rd_gap, rd_repl, rd_stats;
+    wire        ack_global, ack_class, ack_track, ack_gap, ack_repl, ack_stats;
+    wire [31:0] rd_port [0:13];
+    wire [13:0] ack_port;
+
+    reg  [31:0] rd_ports_or;
+    integer k;
+    always @(*) begin
+        rd_ports_or = 32'd0;
+        for (k = 0; k < 14; k = k + 1)
+            rd_ports_or = rd_ports_or | rd_port[k];
+    end
+
+    wire [31:0] rb_rdata = rd_global | rd_class | rd_track | rd_gap | rd_repl | rd_stats | rd_ports_or;
+    wire        rb_rack  = ack_global | ack_class | ack_track | ack_gap | ack_repl | ack_stats | (|ack_port);
+
+    // time base and global registers
+    wire [63:0] tick;
+    wire [15:0] tick_gray;
+    wire [1:0]  feed_up;
+    wire [31:0] sess_flag;
+    wire        host_enable;
+    wire        mdio_out, mdio_oe;
+    wire [4:0]  phy_reset;
+
+    global_regs globals (
+        .clk(clk_core), .rst(rst_core),
+        .pps(pps), .tick(tick), .tick_gray(tick_gray),
+        .feed_up(feed_up), .pll_locked(pll_locked), .sess_flag(sess_flag),
+        .host_enable(host_enable),
+        .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio), .phy_reset(phy_reset),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_global), .rb_rack(ack_global)
+    );
+
+    assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+    // PHY resets follow the register and the core reset
+    assign fa_phy_rst_n    = ~(phy_reset[0] | rst_core);
+    assign fb_phy_rst_n    = ~(phy_reset[1] | rst_core);
+    assign sp_phy_rst_n[0] = ~(phy_reset[2] | rst_core);
+    assign sp_phy_rst_n[1] = ~(phy_reset[3] | rst_core);
+    assign sp_phy_rst_n[2] = ~(phy_reset[4] | rst_core);
+
+    // feed ports
+    wire [7:0] rx_data_a, rx_data_b;
+    wire       rx_dv_a, rx_er_a, rx_dv_b, rx_er_b;
+
+    rgmii_rx_phy rx_phy_a (
+        .rxc(fa_rxc), .rxd(fa_rxd), .rx_ctl(fa_rx_ctl),
+        .clk_rx(clk_rx_a), .rx_data(rx_data_a), .rx_dv(rx_dv_a), .rx_er(rx_er_a)
+    );
+
+    rgmii_rx_phy rx_phy_b (
+        .rxc(fb_rxc), .rxd(fb_rxd), .rx_ctl(fb_rx_ctl),
+        .clk_rx(clk_rx_b), .rx_data(rx_data_b), .rx_dv(rx_dv_b), .rx_er(rx_er_b)
+    );
+
+    wire               da_valid, da_ready, db_valid, db_ready;
+    wire [`DESC_W-1:0] da, db;
+    wire               fa_rd_en, fb_rd_en;
+    wire [8:0]         fa_rd_addr, fb_rd_addr;
+    wire [127:0]       fa_rd_data, fb_rd_data;
+    wire               tr_free_valid, tr_free_feed;
+    wire [6:0]         tr_free_tag;
+    wire               fa_free_valid, fb_free_valid;
+    wire [6:0]         fa_free_tag, fb_free_tag;
+
+    wire               st_valid_fa, st_valid_fb, st_valid_class, st_valid_track, st_valid_gap, st_valid_repl, st_valid_host;
+    wire [`ST_W-1:0]   st_id_fa, st_id_fb, st_id_class, st_id_track, st_id_gap, st_id_repl, st_id_host;
+    wire [`ST_AMT_W-1:0] st_amt_fa, st_amt_fb, st_amt_class, st_amt_track, st_amt_gap, st_amt_repl, st_amt_host;
+
+    feed_port #(.FEED(0)) feed_a (
+        .clk_rx(clk_rx_a), .rst_rx(rst_rx_a),
+        .rx_data(rx_data_a), .rx_dv(rx_dv_a), .rx_er(rx_er_a),
+        .clk_core(clk_core), .rst_core(rst_core), .tick_gray(tick_gray),
+        .desc_valid(da_valid), .desc_ready(da_ready), .desc(da),
+        .buf_rd_en(fa_rd_en), .buf_rd_addr(fa_rd_addr), .buf_rd_data(fa_rd_data),
+        .free0_valid(tr_free_valid && !tr_free_feed), .free0_tag(tr_free_tag),
+        .free1_valid(fa_free_valid), .free1_tag(fa_free_tag),
+        .feed_up(feed_up[0]),
+        .st_valid(st_valid_fa), .st_id(st_id_fa), .st_amount(st_amt_fa)
+    );
+
+    feed_port #(.FEED(1)) feed_b (
+        .clk_rx(clk_rx_b), .rst_rx(rst_rx_b),
+        .rx_data(rx_data_b), .rx_dv(rx_dv_b), .rx_er(rx_er_b),
+        .clk_core(clk_core), .rst_core(rst_core), .tick_gray(tick_gray),
+        .desc_valid(db_valid), .desc_ready(db_ready), .desc(db),
+        .buf_rd_en(fb_rd_en), .buf_rd_addr(fb_rd_addr), .buf_rd_data(fb_rd_data),
+        .free0_valid(tr_free_valid && tr_free_feed), .free0_tag(tr_free_tag),
+        .free1_valid(fb_free_valid), .free1_tag(fb_free_tag),
+        .feed_up(feed_up[1]),
+        .st_valid(st_valid_fb), .st_id(st_id_fb), .st_amount(st_amt_fb)
+    );
+
+    // classifier
+    wire             ev_valid, ev_ready;
+    wire [`EV_W-1:0] ev;
+    wire             host_valid, host_ready;
+    wire [`FH_W-1:0] host_fh;
+    wire [15:0]      host_arr;
+
+    classifier classify (
+        .clk(clk_core), .rst(rst_core),
+        .da_valid(da_valid), .da_ready(da_ready), .da(da),
+        .db_valid(db_valid), .db_ready(db_ready), .db(db),
+        .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
+        .host_valid(host_valid), .host_ready(host_ready), .host_fh(host_fh), .host_arr(host_arr),
+        .st_valid(st_valid_class), .st_id(st_id_class), .st_amount(st_amt_class),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_class), .rb_rack(ack_class)
+    );
+
+    // tracker
+    wire             avail0, avail1, take0, take1, slot_free_valid;
+    wire [5:0]       slot0, slot1, slot_free_id;
+    wire             hold_valid;
+    wire [`FH_W-1:0] hold_fh;
+    wire [5:0]       hold_slot;
+    wire             disp_valid, disp_rel, disp_drop;
+    wire [`FH_W-1:0] disp_fh;
+    wire [4:0]       disp_ch;
+    wire [15:0]      disp_arr;
+    wire             gap_valid;
+    wire [1:0]       gap_op;
+    wire [4:0]       gap_ch;
+    wire [63:0]      gap_lo, gap_hi;
+
+    tracker track (
+        .clk(clk_core), .rst(rst_core), .tick(tick), .feed_up(feed_up),
+        .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
+        .slot_avail(avail0), .slot_id(slot0), .slot_take(take0),
+        .hold_valid(hold_valid), .hold_fh(hold_fh), .hold_slot(hold_slot),
+        .disp_valid(disp_valid), .disp_fh(disp_fh), .disp_ch(disp_ch),
+        .disp_rel(disp_rel), .disp_drop(disp_drop), .disp_arr(disp_arr),
+        .free_valid(tr_free_valid), .free_feed(tr_free_feed), .free_tag(tr_free_tag),
+        .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .sess_flag(sess_flag),
+        .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_track), .rb_rack(ack_track)
+    );
+
+    slot_pool slots (
+        .clk(clk_core), .rst(rst_core),
+        .avail0(avail0), .slot0(slot0), .take0(take0),
+        .avail1(avail1), .slot1(slot1), .take1(take1),
+        .free_valid(slot_free_valid), .free_slot(slot_free_id)
+    );
+
+    // gap banks and feed transmitters
+    wire             htx_valid, htx_ready, htx_feed;
+    wire [`EW_W-1:0] htx_word;
+    wire [1:0]       ftx_we;
+    wire [`EW_W-1:0] ftx_word;
+    wire [19:0]      ftx_free;
+
+    gap_unit gaps (
+        .clk(clk_core), .rst(rst_core), .tick(tick), .feed_up(feed_up),
+        .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
+        .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
+        .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_gap), .rb_rack(ack_gap)
+    );
+
+    // replicator
+    wire [`NPORT-1:0]    eg_we;
+    wire [`EW_W-1:0]     eg_word;
+    wire [`NPORT*10-1:0] eg_free;
+    wire [`NPORT-1:0]    port_idle;
+    wire                 hr_we, hr_online;
+    wire [`EW_W-1:0]     hr_word;
+    wire [10:0]          hr_free;
+
+    replicator replicate (
+        .clk(clk_core), .rst(rst_core),
+        .disp_valid(disp_valid), .disp_fh(disp_fh), .disp_ch(disp_ch),
+        .disp_rel(disp_rel), .disp_drop(disp_drop), .disp_arr(disp_arr),
+        .hold_valid(hold_valid), .hold_fh(hold_fh), .hold_slot(hold_slot),
+        .host_valid(host_valid), .host_ready(host_ready), .host_fh(host_fh), .host_arr(host_arr),
+        .fa_rd_en(fa_rd_en), .fa_rd_addr(fa_rd_addr), .fa_rd_data(fa_rd_data),
+        .fb_rd_en(fb_rd_en), .fb_rd_addr(fb_rd_addr), .fb_rd_data(fb_rd_data),
+        .fa_free_valid(fa_free_valid), .fa_free_tag(fa_free_tag),
+        .fb_free_valid(fb_free_valid), .fb_free_tag(fb_free_tag),
+        .slot_avail(avail1), .slot_id(slot1), .slot_take(take1),
+        .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
+        .eg_we(eg_we), .eg_word(eg_word), .eg_free(eg_free), .port_idle(port_idle),
+        .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online && host_enable),
+        .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_repl), .rb_rack(ack_repl)
+    );
+
+    // copy bus to the banks: the same two registers for every port
+    reg [`NPORT-1:0] eg_we_q1, eg_we_q2;
+    reg [`EW_W-1:0]  eg_word_q1, eg_word_q2;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            eg_we_q1 <= {`NPORT{1'b0}};
+            eg_we_q2 <= {`NPORT{1'b0}};
+        end else begin
+            eg_we_q1 <= eg_we;
+            eg_we_q2 <= eg_we_q1;
+        end
+        eg_word_q1 <= eg_word;
+        eg_word_q2 <= eg_word_q1;
+    end
+
+    // subscriber ports
+    genvar p;
+    generate
+        for (p = 0; p < `NPORT; p = p + 1) begin : port
+            wire [7:0] txd8;
+            wire       tx_en, tx_er;
+
+            sub_port #(.PORT(p), .REWRITE(1)) sub (
+                .clk_core(clk_core), .rst_core(rst_core),
+                .wr_en(eg_we_q2[p]), .wr_word(eg_word_q2),
+                .wr_free(eg_free[p*10 +: 10]), .idle(port_idle[p]),
+                .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
+                .txd(txd8), .tx_en(tx_en), .tx_er(tx_er),
+                .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+                .rb_rdata(rd_port[p]), .rb_rack(ack_port[p])
+            );
+
+            rgmii_tx_phy phy (
+                .clk_tx(clk_tx), .clk_tx90(clk_tx90),
+                .txd_in(txd8), .tx_en(tx_en), .tx_er(tx_er),
+                .txc(sp_txc[p]), .txd(sp_txd[p*4 +: 4]), .tx_ctl(sp_tx_ctl[p])
+            );
+        end
+    endgenerate
+
+    // feed transmitters
+    wire [7:0] ftxd_a, ftxd_b;
+    wire       ftx_en_a, ftx_er_a, ftx_en_b, ftx_er_b;
+
+    sub_port #(.PORT(12), .REWRITE(0)) feed_tx_a (
+        .clk_core(clk_core), .rst_core(rst_core),
+        .wr_en(ftx_we[0]), .wr_word(ftx_word), .wr_free(ftx_free[9:0]), .idle(),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
+        .txd(ftxd_a), .tx_en(ftx_en_a), .tx_er(ftx_er_a),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_port[12]), .rb_rack(ack_port[12])
+    );
+
+    sub_port #(.PORT(13), .REWRITE(0)) feed_tx_b (
+        .clk_core(clk_core), .rst_core(rst_core),
+        .wr_en(ftx_we[1]), .wr_word(ftx_word), .wr_free(ftx_free[19:10]), .idle(),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
+        .txd(ftxd_b), .tx_en(ftx_en_b), .tx_er(ftx_er_b),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_port[13]), .rb_rack(ack_port[13])
+    );
+
+    rgmii_tx_phy feed_phy_a (
+        .clk_tx(clk_tx), .clk_tx90(clk_tx90), .txd_in(ftxd_a), .tx_en(ftx_en_a), .tx_er(ftx_er_a),
+        .txc(fa_txc), .txd(fa_txd), .tx_ctl(fa_tx_ctl)
+    );
+
+    rgmii_tx_phy feed_phy_b (
+        .clk_tx(clk_tx), .clk_tx90(clk_tx90), .txd_in(ftxd_b), .tx_en(ftx_en_b), .tx_er(ftx_er_b),
+        .txc(fb_txc), .txd(fb_txd), .tx_ctl(fb_tx_ctl)
+    );
+
+    // host bridge
+    wire [7:0] ft_data_out;
+    wire       ft_data_oe;
+
+    host_bridge bridge (
+        .clk_bridge(clk_bridge), .rst_bridge(rst_bridge),
+        .ft_data_in(ft_data), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe),
+        .ft_rxf_n(ft_rxf_n), .ft_txe_n(ft_txe_n), .ft_rd_n(ft_rd_n), .ft_wr_n(ft_wr_n), .ft_oe_n(ft_oe_n),
+        .dom_reset_req(dom_reset_req),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rb_rdata), .rb_rack(rb_rack),
+        .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online),
+        .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
+        .st_valid(st_valid_host), .st_id(st_id_host), .st_amount(st_amt_host)
+    );
+
+    assign ft_data   = ft_data_oe ? ft_data_out : 8'bz;
+    assign ft_siwu_n = 1'b1;
+
+    // statistics
+    stats #(.NSRC(7)) counters (
+        .clk(clk_core), .rst(rst_core),
+        .st_valid({st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
+        .st_id({st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
+        .st_amount({st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rd_stats), .rb_rack(ack_stats)
+    );
+
+endmodule

@@ -1,0 +1,43 @@
+// Domain resets
+module reset_ctrl (
+    input  wire       clk25,
+    input  wire       rst_n_pin,
+    input  wire       pll_locked,
+    input  wire [4:0] req,
+    output wire [4:0] rst_async
+);
+
+    // power-up and board reset
+    reg [7:0] por_count = 8'd0;
+    wire      por = ~por_count[7];
+    wire [2:0] pin_sync;
+    wire [4:0] req_sync;
+
+    always @(posedge clk25)
+        if (por)
+            por_count <= por_count + 8'd1;
+
+    sync_bit #(.WIDTH(3), .RESET_VALUE(1)) pin_cells (
+        .clk(clk25), .rst(por), .d({~rst_n_pin, ~pll_locked, 1'b0}), .q(pin_sync)
+    );
+
+    sync_bit #(.WIDTH(5)) req_cells (
+        .clk(clk25), .rst(por), .d(req), .q(req_sync)
+    );
+
+    // stretch each request to 64 oscillator cycles
+    genvar i;
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : domain
+            reg [6:0] hold;
+            always @(posedge clk25) begin
+                if (por || pin_sync[2] || pin_sync[1] || req_sync[i])
+                    hold <= 7'd0;
+                else if (!hold[6])
+                    hold <= hold + 7'd1;
+            end
+            assign rst_async[i] = ~hold[6];
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,35 @@
+// RGMII receive cells
+module rgmii_rx_phy (
+    input  wire       rxc,
+    input  wire [3:0] rxd,
+    input  wire       rx_ctl,
+    output wire       clk_rx,
+    output reg  [7:0] rx_data,
+    output reg        rx_dv,
+    output reg        rx_er
+);
+
+    wire [3:0] rise;
+    wire [3:0] fall;
+    wire       ctl_rise;
+    wire       ctl_fall;
+
+    assign clk_rx = rxc;
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : data
+            IDDRX1F ddr (.D(rxd[i]), .SCLK(clk_rx), .RST(1'b0), .Q0(rise[i]), .Q1(fall[i]));
+        end
+    endgenerate
+
+    IDDRX1F ctl_cell (.D(rx_ctl), .SCLK(clk_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+
+    // RX_ER travels as RX_DV xor RX_ER on the falling edge
+    always @(posedge clk_rx) begin
+        rx_data <= {fall, rise};
+        rx_dv   <= ctl_rise;
+        rx_er   <= ctl_rise ^ ctl_fall;
+    end
+
+endmodule
