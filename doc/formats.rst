@@ -211,3 +211,45 @@ Read ports
 
 Feed buffers and hold banks are read with an enable and an address in cycle
 ``t`` and give their data in cycle ``t + 2``.
+
+Verification files
+------------------
+
+A test case is a scenario file ``tests/cases/NAME.json`` (seed, channels,
+feed impairments, timed actions). ``model/gen.py`` expands it into
+``build/cases/NAME/``, the top-level testbench runs it and writes
+``build/cases/NAME/out/``, and ``model/check.py`` compares the result with the
+model. All files are text, one record per line, numbers in decimal unless
+written with ``0x``, frame bytes in hexadecimal without separators.
+
+=================  =========================================================
+File               Record
+=================  =========================================================
+``setup.txt``      ``W reg value``: register writes through the bridge before
+                   traffic starts
+``feed_a.txt``     ``time_ns bytes [ERR k]``: one frame from the destination
+``feed_b.txt``     MAC address to the FCS; ``ERR k`` asserts RX_ER on byte k
+``actions.txt``    ``time_ns ACTION args``: ``W reg value``, ``R reg``,
+                   ``RESET mask``, ``LINK feed up|down``, ``CLOCK feed stop
+                   ns``, ``SEND feed bytes``
+``answers.txt``    ``ch seq cnt bytes``: the frames that the retransmission
+                   server sends for a request that covers them
+``ppm.txt``        ``feed ppm``: offset of each feed's receive clock
+``out/trace.txt``  ``tick kind feed answer ch seq cnt eos sess_ok len``: every
+                   event in the order the tracker decided it (kind as in the
+                   tracker event)
+``out/port_P.txt`` ``start_ns bytes``: every frame started on subscriber port
+                   ``P`` (0 to 11) or feed transmitter 12 or 13, without
+                   preamble and FCS, after the FCS was checked
+``out/stats.txt``  ``id events amount``: every statistics entry, read through
+                   the bridge after traffic
+=================  =========================================================
+
+The model replays ``out/trace.txt``, so it decides every event in the order
+and at the tick that the RTL did. It checks that every internal event was due
+(a release at ``E``, an expiry after its deadline and no later than 64 cycles
+after it) and that none was missed, and it predicts every frame on every port
+and every statistics entry.
+
+The tracker provides ``trace_valid``, ``trace_ev`` (tracker event format) and
+``trace_tick`` as plain wires at its decision stage, for the testbench only.
