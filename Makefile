@@ -13,7 +13,7 @@ SEED     ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all lint test model-test synth pack pnr model clean
+.PHONY: all ci lint test model-test synth pack pnr seeds ooc model clean
 
 all: lint test synth pack
 
@@ -44,6 +44,24 @@ pack: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 	mkdir -p $(BUILD)/pack
 	$(NEXTPNR) $(DEVICE) --speed $(SPEED) --json $< --lpf constraints/mdf_top.lpf \
 		--pack-only --log $(BUILD)/pack/nextpnr.log
+
+# place and route of the whole design; SEED and SPEED select the run
+PNR_DIR := $(BUILD)/pnr/s$(SPEED)-seed$(SEED)
+
+pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
+	mkdir -p $(PNR_DIR)
+	$(NEXTPNR) $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static \
+		--json $(BUILD)/synth/mdf_top.json --lpf constraints/mdf_top.lpf \
+		--textcfg $(PNR_DIR)/mdf_top.config --write $(PNR_DIR)/routed.json \
+		--report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
+	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+
+# the committed seed and three others, side by side
+seeds:
+	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+
+pnr-seed-%:
+	$(MAKE) pnr SEED=$*
 
 clean:
 	rm -rf $(BUILD)/*

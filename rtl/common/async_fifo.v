@@ -19,11 +19,101 @@ module async_fifo #(
     output wire                  r_ready
 );
 
-    assign w_full  = 1'b1;
-    assign w_free  = {(DEPTH_LOG2+1){1'b0}};
-    assign w_ready = 1'b0;
-    assign r_data  = {WIDTH{1'b0}};
-    assign r_empty = 1'b1;
-    assign r_ready = 1'b0;
+    localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam AW = DEPTH_LOG2;
+
+    function [AW:0] to_gray(input [AW:0] value);
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [AW:0] from_gray(input [AW:0] value);
+        integer i;
+        begin
+            from_gray[AW] = value[AW];
+            for (i = AW - 1; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i+1] ^ value[i];
+        end
+    endfunction
+
+    // reset handshake
+    // The read side is held while the write side's own reset is seen, and
+    // the write side is held until the read side reports that it is out of
+    // reset. Only external resets feed the read side, so the two never hold
+    // each other for ever.
+    wire w_reset_seen;
+    wire r_reset_seen;
+    wire r_local_rst;
+    wire w_local_rst;
+
+    sync_bit #(.WIDTH(1), .RESET_VALUE(1)) w_to_r (
+        .clk(clk_r), .rst(1'b0), .d(rst_w), .q(w_reset_seen)
+    );
+
+    assign r_local_rst = rst_r | w_reset_seen;
+
+    sync_bit #(.WIDTH(1), .RESET_VALUE(1)) r_to_w (
+        .clk(clk_w), .rst(1'b0), .d(r_local_rst), .q(r_reset_seen)
+    );
+
+    assign w_local_rst = rst_w | r_reset_seen;
+    assign w_ready     = ~w_local_rst;
+    assign r_ready     = ~r_local_rst;
+
+    // storage
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+    // write side
+    reg  [AW:0] w_ptr;
+    reg  [AW:0] w_ptr_gray;
+    wire [AW:0] r_ptr_gray_w;
+    wire [AW:0] r_ptr_w = from_gray(r_ptr_gray_w);
+    wire [AW:0] w_used = w_ptr - r_ptr_w;
+    wire        w_push = w_en && !w_full && !w_local_rst;
+
+    assign w_full = w_local_rst || (w_used[AW] == 1'b1);
+    assign w_free = w_local_rst ? {(AW+1){1'b0}} : (DEPTH[AW:0] - w_used);
+
+    always @(posedge clk_w) begin
+        if (w_push)
+            mem[w_ptr[AW-1:0]] <= w_data;
+    end
+
+    always @(posedge clk_w) begin
+        if (w_local_rst) begin
+            w_ptr      <= {(AW+1){1'b0}};
+            w_ptr_gray <= {(AW+1){1'b0}};
+        end else if (w_push) begin
+            w_ptr      <= w_ptr + 1'b1;
+            w_ptr_gray <= to_gray(w_ptr + 1'b1);
+        end
+    end
+
+    // read side
+    reg  [AW:0] r_ptr;
+    reg  [AW:0] r_ptr_gray;
+    wire [AW:0] w_ptr_gray_r;
+    wire        r_pop = r_en && !r_empty;
+
+    assign r_empty = r_local_rst || (r_ptr_gray == w_ptr_gray_r);
+    assign r_data  = mem[r_ptr[AW-1:0]];
+
+    always @(posedge clk_r) begin
+        if (r_local_rst) begin
+            r_ptr      <= {(AW+1){1'b0}};
+            r_ptr_gray <= {(AW+1){1'b0}};
+        end else if (r_pop) begin
+            r_ptr      <= r_ptr + 1'b1;
+            r_ptr_gray <= to_gray(r_ptr + 1'b1);
+        end
+    end
+
+    // pointer crossings
+    sync_bit #(.WIDTH(AW+1)) w_ptr_sync (
+        .clk(clk_r), .rst(r_local_rst), .d(w_ptr_gray), .q(w_ptr_gray_r)
+    );
+
+    sync_bit #(.WIDTH(AW+1)) r_ptr_sync (
+        .clk(clk_w), .rst(w_local_rst), .d(r_ptr_gray), .q(r_ptr_gray_w)
+    );
 
 endmodule

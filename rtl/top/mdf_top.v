@@ -40,8 +40,7 @@ module mdf_top (
     input  wire        ft_txe_n,
     output wire        ft_rd_n,
     output wire        ft_wr_n,
-    output wire        ft_oe_n,
-    output wire        ft_siwu_n
+    output wire        ft_oe_n
 );
 
     // clocks
@@ -360,7 +359,6 @@ module mdf_top (
     );
 
     assign ft_data   = ft_data_oe ? ft_data_out : 8'bz;
-    assign ft_siwu_n = 1'b1;
 
     // statistics
     stats #(.NSRC(7)) counters (
