@@ -52,19 +52,19 @@ descriptor carries the frame handle fields and the parts of the headers that
 the classifier needs. Only Ethernet II frames with an IPv4 header of 20 bytes
 have the fixed layout below, with the UDP payload at byte 42.
 
-==========  =======  =======================================================
-Bits        Name     Meaning
-==========  =======  =======================================================
-6:0         tag      buffer tag, assigned in arrival order
-15:7        addr     first word in the feed buffer
-26:16       len      stored length in bytes
-29:27       kind     0 UDP, 1 host only, 2 FCS error, 3 IPv4 or UDP error,
-                     4 length error, 5 buffer overflow
-61:30       dst_ip   IPv4 destination address
-77:62       dst_port UDP destination port
-333:78      payload  UDP payload bytes 0 to 31, zero beyond the payload
-349:334     arr      ``tick[15:0]`` seen by the feed port at the last byte
-==========  =======  =======================================================
+==========  =========  =====================================================
+Bits        Name       Meaning
+==========  =========  =====================================================
+6:0         tag        buffer tag, assigned in arrival order
+15:7        addr       first word in the feed buffer
+26:16       len        stored length in bytes
+29:27       kind       0 UDP, 1 host only, 2 FCS error, 3 IPv4 or UDP error,
+                       4 length error, 5 buffer overflow
+61:30       dst_ip     IPv4 destination address
+77:62       dst_port   UDP destination port
+333:78      payload    UDP payload bytes 0 to 31, zero beyond the payload
+349:334     arr        ``tick[15:0]`` seen by the feed port at the last byte
+==========  =========  =====================================================
 
 A kind of 0 means a good IPv4 UDP frame that is not fragmented, with a good
 header checksum, a consistent UDP length and a good or zero UDP checksum.
@@ -78,7 +78,7 @@ Tracker event
 
 The classifier turns a descriptor of kind 0 that matches a channel or answer
 key into a tracker event. The tracker makes its own internal events (window
-expiry, release, re-arm) in the same format.
+expiry, release, free of a held packet, re-arm) in the same format.
 
 ==========  =======  =======================================================
 Bits        Name     Meaning
@@ -91,7 +91,8 @@ Bits        Name     Meaning
 144         eos      count field equal to the channel's end value
 145         sess_ok  session field equal to the channel's session
 146         answer   matched an answer key
-149:147     kind     0 packet, 1 expiry, 2 release, 3 re-arm
+149:147     kind     0 packet, 1 expiry, 2 release, 3 re-arm, 4 free of
+                     a held packet
 165:150     arr      arrival time from the descriptor
 ==========  =======  =======================================================
 
@@ -132,7 +133,8 @@ Bits       Name     Meaning
 128        sop      first word of a frame
 129        eop      last word of a frame
 133:130    last     valid bytes in the last word, 0 meaning 16
-143:134    meta     word 0: channel (4:0), released (5), host (6);
+143:134    meta     word 0: channel (4:0), released (5), host (6),
+                    feed (7);
                     word 1: ``arr[9:0]``; word 2: ``arr[15:10]`` in 5:0;
                     zero elsewhere
 =========  =======  ========================================================
@@ -167,7 +169,8 @@ Group   Index       Counters
                     3 released frame copied, 4 direct copy, 5 copy through a
                     hold slot
 3       0           0 host frame received, 1 host frame dropped, 2 host frame
-                    sent, 3 bridge protocol error, 4 statistics event lost
+                    sent, 3 bridge protocol error, 4 statistics event lost,
+                    5 gap operation lost
 ======  ==========  ========================================================
 
 Gap operations
@@ -197,7 +200,8 @@ Registers                           Answered by    Also kept by
 global, 0x0000 to 0x00FF            global_regs    gap_unit (local and
                                                    gateway addresses)
 channel offsets 0 to 7              classifier     gap_unit (CH_CTRL,
-                                                   session)
+                                                   session), tracker
+                                                   (CH_CTRL)
 channel offsets 8, 9, 15 to 18      tracker
 channel offsets 10, 13, 14          gap_unit
 channel offsets 11, 12              replicator
@@ -222,32 +226,32 @@ feed impairments, timed actions). ``model/gen.py`` expands it into
 model. All files are text, one record per line, numbers in decimal unless
 written with ``0x``, frame bytes in hexadecimal without separators.
 
-=================  =========================================================
-File               Record
-=================  =========================================================
-``setup.txt``      ``W reg value``: register writes through the bridge before
-                   traffic starts
-``feed_a.txt``     ``time_ns bytes [ERR k]``: one frame from the destination
-``feed_b.txt``     MAC address to the FCS; ``ERR k`` asserts RX_ER on byte k
-``actions.txt``    ``time_ns ACTION args``: ``W reg value``, ``R reg``,
-                   ``RESET mask``, ``LINK feed up|down``, ``CLOCK feed stop
-                   ns``, ``SEND feed bytes``
-``answers.txt``    ``ch seq cnt bytes``: the frames that the retransmission
-                   server sends for a request that covers them
-``ppm.txt``        ``feed ppm``: offset of each feed's receive clock
-``out/trace.txt``  ``tick kind feed answer ch seq cnt eos sess_ok len``: every
-                   event in the order the tracker decided it (kind as in the
-                   tracker event)
-``out/port_P.txt`` ``start_ns bytes``: every frame started on subscriber port
-                   ``P`` (0 to 11) or feed transmitter 12 or 13, without
-                   preamble and FCS, after the FCS was checked
-``out/stats.txt``  ``id events amount``: every statistics entry, read through
-                   the bridge after traffic
-=================  =========================================================
+====================  ======================================================
+File                  Record
+====================  ======================================================
+``setup.txt``         ``W reg value``: register writes through the bridge before
+                      traffic starts
+``feed_a.txt``        ``time_ns bytes [ERR k]``: one frame from the destination
+``feed_b.txt``        MAC address to the FCS; ``ERR k`` asserts RX_ER on byte k
+``actions.txt``       ``time_ns ACTION args``: ``W reg value``, ``R reg``,
+                      ``RESET mask``, ``LINK feed up|down``,
+                      ``CLOCK feed stop ns``, ``SEND feed bytes``
+``answers.txt``       ``ch seq cnt bytes``: the frames that the retransmission
+                      server sends for a request that covers them
+``ppm.txt``           ``feed ppm``: offset of each feed's receive clock
+``out/trace.txt``     ``tick kind feed answer ch seq cnt eos sess_ok len``: every
+                      event in the order the tracker decided it (kind as in the
+                      tracker event)
+``out/port_P.txt``    ``start_ns bytes``: every frame started on subscriber port
+                      ``P`` (0 to 11) or feed transmitter 12 or 13, without
+                      preamble and FCS, after the FCS was checked
+``out/stats.txt``     ``id events amount``: every statistics entry, read through
+                      the bridge after traffic
+====================  ======================================================
 
 The model replays ``out/trace.txt``, so it decides every event in the order
 and at the tick that the RTL did. It checks that every internal event was due
-(a release at ``E``, an expiry after its deadline and no later than 64 cycles
+(a release at ``E``, an expiry after its deadline and no later than 256 cycles
 after it) and that none was missed, and it predicts every frame on every port
 and every statistics entry.
 

@@ -1,12 +1,151 @@
 Interface
 =========
 
+The engine meets the board at two full RGMII feed ports, twelve transmit-only
+RGMII subscriber ports, a shared MDIO bus with five PHY reset lines, a USB FIFO
+bridge, a PPS input, the 25 MHz oscillator and the board reset. The host
+controls everything through registers and exchanges frames with the engine
+over the bridge. Behaviour is specified in "Engine specification", and the
+clocks and resets in "Clock and reset plan".
+
+Top-level ports
+---------------
+
+Banks 0, 1, 2, 4 and 7 run at 2.5 V with LVCMOS25, and bank 6 runs at 3.3 V
+with LVCMOS33. Double data rate signals change on both edges of their clock.
+
+=================  ======  =====  ======================  ====================================
+Port               Dir     Bank   Clock                   Meaning
+=================  ======  =====  ======================  ====================================
+clk25              in      6      own (25 MHz)            board oscillator, PLL reference
+rst_n              in      6      none                    board reset, active low
+pps                in      6      none                    pulse per second, rising edge used
+fa_rxc             in      7      own (125 MHz)           feed A receive clock
+fa_rxd[3:0]        in      7      fa_rxc, both edges      feed A receive data
+fa_rx_ctl          in      7      fa_rxc, both edges      RX_DV on the rising edge, RX_DV
+                                                          xor RX_ER on the falling edge
+fa_txc             out     7      clk_tx90                feed A transmit clock, 2 ns after
+                                                          data
+fa_txd[3:0]        out     7      clk_tx, both edges      feed A transmit data (requests and
+                                                          host frames)
+fa_tx_ctl          out     7      clk_tx, both edges      TX_EN rising, TX_EN xor TX_ER falling
+fa_phy_rst_n       out     7      core, static            feed A PHY reset, active low
+fb_rxc             in      2      own (125 MHz)           feed B receive clock
+fb_rxd[3:0]        in      2      fb_rxc, both edges      as for feed A
+fb_rx_ctl          in      2      fb_rxc, both edges      as for feed A
+fb_txc             out     2      clk_tx90                as for feed A
+fb_txd[3:0]        out     2      clk_tx, both edges      as for feed A
+fb_tx_ctl          out     2      clk_tx, both edges      as for feed A
+fb_phy_rst_n       out     2      core, static            feed B PHY reset, active low
+mdc                out     7      core                    MDIO clock for all 14 PHYs
+mdio               inout   7      mdc                     MDIO data
+sp_txc[11:0]       out     0,1,4  clk_tx90                port ``p`` transmit clock
+sp_txd[47:0]       out     0,1,4  clk_tx, both edges      port ``p`` data in bits
+                                                          ``4p+3:4p``
+sp_tx_ctl[11:0]    out     0,1,4  clk_tx, both edges      port ``p`` TX_CTL
+sp_phy_rst_n[2:0]  out     0,1,4  core, static            PHY resets of ports 0 to 4, 5 to 9,
+                                                          10 and 11, active low
+ft_clk             in      6      own (60 MHz)            bridge clock
+ft_data[7:0]       inout   6      ft_clk                  bridge data
+ft_rxf_n           in      6      ft_clk                  bridge has a byte for the engine
+ft_txe_n           in      6      ft_clk                  bridge can take a byte
+ft_rd_n            out     6      ft_clk                  read strobe
+ft_wr_n            out     6      ft_clk                  write strobe
+ft_oe_n            out     6      ft_clk                  bridge drives ft_data
+ft_siwu_n          out     6      none                    send immediate, held high
+=================  ======  =====  ======================  ====================================
+
+Subscriber ports 0 to 4 are in bank 0, ports 5 to 9 in bank 1 and ports 10
+and 11 in bank 4, each with its PHY reset. The balls of every pin are listed
+in "Pinout", and the clock pins in "Clock and reset plan".
+
+External interfaces
+-------------------
+
+The figures marked assumed come from the usual data of the named device class
+and must be confirmed against the parts fitted to the board.
+
+RGMII
+~~~~~
+
+Every RGMII port runs at 1000 Mb/s only. The receive side captures data with
+IDDRX1F cells on the feed's own receive clock, so the feed PHYs must add the
+receive clock delay themselves. The transmit side launches data with ODDRX1F
+cells on ``clk_tx`` and drives TXC from an ODDRX1F cell on the 90-degree
+phase, so TXC edges come 2.0 ns after data edges at the I/O cells, and the
+PHYs must have their transmit clock delay turned off. Between frames the
+receive side reads the in-band status on RXD, and the feed is up only while
+it reports link up.
+
+=========================================  ===========  =====================
+Figure                                     Value        Source
+=========================================  ===========  =====================
+RXD and RX_CTL valid before each RXC edge  1.0 ns min   assumed, RGMII 2.0
+                                                        with receive delay
+RXD and RX_CTL valid after each RXC edge   1.0 ns min   assumed, as above
+TXD and TX_CTL to TXC at the FPGA pins     2.0 ns       clock plan, less the
+                                                        output path skew
+PHY setup and hold on TXD and TX_CTL       1.0 ns min   assumed, RGMII 2.0
+                                                        without delay
+=========================================  ===========  =====================
+
+The receive budget depends on the insertion delay of the receive clock from
+its PCLK pin to the I/O cells of the data pins, which shifts the sampling
+point after the pin edge. The routed design gives that delay. If it takes the
+sampling point outside the 1.0 ns hold window, the data inputs need a
+matching input delay. The transmit budget leaves 1.0 ns on each side for the
+skew between the data and clock output paths and the board traces.
+
+Bridge
+~~~~~~
+
+The bridge is an FT232H-class device in synchronous FIFO mode. Every bridge
+signal is sampled and driven on the rising edge of ``ft_clk``, which the
+bridge supplies.
+
+===================================================  ============  =========
+Figure                                               Value         Source
+===================================================  ============  =========
+ft_clk period                                        16.67 ns      assumed
+ft_data, ft_rxf_n, ft_txe_n valid after ft_clk rise  1.0 to 7.15   assumed
+                                                     ns
+ft_oe_n, ft_rd_n, ft_wr_n, ft_data setup to ft_clk   8.0 ns min    assumed
+Hold of the same                                     0 ns min      assumed
+Throughput                                           60 MB/s max   assumed
+===================================================  ============  =========
+
+An input that changes 7.15 ns after one edge leaves 9.5 ns before the next,
+less board delay and the input setup. An output must be launched no later
+than 8.67 ns after the edge at the pin, including the clock insertion delay.
+Because inputs may change as early as 1.0 ns after the edge, the clock
+insertion delay must also stay below 1.0 ns plus the input path delay to meet
+hold.
+
+PPS, reset and oscillator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PPS input is asynchronous and passes a two-flop synchronizer in the core
+domain, so a pulse must stay high for at least 24 ns (three core cycles). The
+board reset is asynchronous and must stay low for at least 80 ns (two
+oscillator cycles). The oscillator feeds the PLL at 25 MHz.
+
+MDIO and PHY resets
+~~~~~~~~~~~~~~~~~~~
+
+MDC runs at one core cycle in 64 (1.95 MHz), below the 2.5 MHz limit of
+clause 22. The engine drives MDIO after the falling edge of MDC and samples
+read data on the rising edge. A PHY reset output is low while its PHY_RESET
+bit is set or the core domain is in reset. A core reset lasts only about
+3 us, which is shorter than most PHYs need, so set PHY_RESET for the time
+that your PHY requires.
+
 Register map
 ------------
 
 Registers are 32 bits wide and are addressed by a 16-bit register number
 through the bridge. A read of an unused number returns zero, and a write to it
-is ignored. Reset values are zero unless the table gives another.
+is ignored. Reset values are zero unless the table gives another. Every
+register is cleared by a core reset.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -20,16 +159,17 @@ Number   Name             Access  Fields
 0x0003   STATUS           RO      0 feed A up, 1 feed B up, 2 PLL locked
 0x0004   SESSION_FLAGS    W1C     one bit per channel, set on a session
                                   mismatch
-0x0008   TICK_LO          RO      ``tick[31:0]``; reading it latches TICK_HI
+0x0008   TICK_LO          RO      ``tick[31:0]``, and a read latches TICK_HI
 0x0009   TICK_HI          RO      ``tick[63:32]`` as latched
 0x000A   TOD_OFFSET_LO    RW      time of day in ns = 8 x tick + offset
 0x000B   TOD_OFFSET_HI    RW
-0x000C   PPS_TICK_LO      RO      tick at the last PPS rising edge; reading
-                                  it latches PPS_TICK_HI
+0x000C   PPS_TICK_LO      RO      tick at the last PPS rising edge, and a
+                                  read latches PPS_TICK_HI
 0x000D   PPS_TICK_HI      RO
 0x0010   LOCAL_MAC_HI     RW      15:0, source MAC address of requests
 0x0011   LOCAL_MAC_LO     RW
-0x0012   LOCAL_IP         RW      source IPv4 address of requests
+0x0012   LOCAL_IP         RW      source IPv4 address of requests, and the
+                                  destination of answers
 0x0013   GATEWAY_MAC_HI   RW      15:0, destination MAC address of requests
 0x0014   GATEWAY_MAC_LO   RW
 0x0018   MDIO_CMD         RW      writing starts a transaction: 31 read,
@@ -40,6 +180,9 @@ Number   Name             Access  Fields
                                   3 ports 5 to 9, 4 ports 10 and 11
 =======  ===============  ======  ============================================
 
+STATUS bit 2 reads 1 whenever you can read it, because a loss of lock resets
+the core.
+
 Channel registers
 ~~~~~~~~~~~~~~~~~
 
@@ -48,30 +191,33 @@ Channel ``c`` (0 to 31) has 32 registers at ``0x0100 + 32c``.
 ======  ================  ======  ============================================
 Offset  Name              Access  Fields
 ======  ================  ======  ============================================
-0       CH_CTRL           RW      0 enable, 1 request feed (0 A, 1 B)
+0       CH_CTRL           RW      0 enable, 1 primary feed (0 A, 1 B)
 1       CH_DST_IP         RW      channel key: IPv4 destination address
 2       CH_UDP_PORTS      RW      15:0 channel key UDP port, 31:16 answer key
                                   UDP port
 3       CH_FIELDS         RW      4:0 sequence offset, 11:8 sequence width in
                                   bytes, 20:16 count offset, 25:24 count
-                                  width; reset 0x0212080A
+                                  width (reset 0x0212080A)
 4       CH_SESSION_FIELD  RW      4:0 session offset, 11:8 session width,
-                                  31:16 end value; reset 0xFFFF0A00
+                                  31:16 end value (reset 0xFFFF0A00)
 5       CH_SESSION_0      RW      session bytes 0 to 3, byte 0 in 7:0
 6       CH_SESSION_1      RW      session bytes 4 to 7
 7       CH_SESSION_2      RW      session bytes 8 and 9 in 15:0
 8       CH_TIME_LIMIT     RW      window time threshold in core cycles
 9       CH_COUNT_LIMIT    RW      window message count threshold
-10      CH_RETRY          RW      request retry interval in core cycles
+10      CH_RETRY          RW      request retry interval in core cycles, 0
+                                  for no retry
 11      CH_SUBSCRIBE      RW      11:0 subscriber port mask
 12      CH_OUT_PORTS      RW      15:0 output UDP source port, 31:16 output
                                   UDP destination port
 13      CH_SERVER_IP      RW      IPv4 address of the retransmission server
 14      CH_SERVER_PORT    RW      15:0 server UDP port, 31:16 local source
                                   port of requests
-15      CH_EXPECT_LO      RW      reads the expected number; a write stages
-                                  the re-arm value
-16      CH_EXPECT_HI      RW
+15      CH_EXPECT_LO      RW      reads the expected number and latches
+                                  CH_EXPECT_HI, and a write stages the
+                                  re-arm value
+16      CH_EXPECT_HI      RW      reads the latched half, and a write
+                                  stages it
 17      CH_REARM          WO      writing 1 re-arms the channel with the staged
                                   expected number
 18      CH_STATE          RO      0 window open, 1 gap open, 15:8 held
@@ -81,10 +227,12 @@ Offset  Name              Access  Fields
 Port registers
 ~~~~~~~~~~~~~~
 
-Subscriber port ``p`` (0 to 11) has 16 registers at ``0x0800 + 16p``. Feed
-port transmit sides use ``p`` = 12 (feed A) and 13 (feed B) for their
-addresses. Address registers are used in the transmit domain and may only be
-changed while the port is disabled.
+Subscriber port ``p`` (0 to 11) has 16 registers at ``0x0800 + 16p``. The
+feed transmitters answer at ``p`` = 12 (feed A) and 13 (feed B), but they
+rewrite nothing and are always enabled, so only PORT_STATUS, PORT_TX_FRAMES
+and PORT_UNDERRUNS mean anything there. Address registers are
+used in the transmit domain and may only be changed while the port is
+disabled and idle.
 
 ======  ================  ======  ============================================
 Offset  Name              Access  Fields
@@ -96,18 +244,31 @@ Offset  Name              Access  Fields
 4       PORT_MAC_SRC_LO   RW
 5       PORT_IP_SRC       RW
 6       PORT_IP_DST       RW
-7       PORT_LAG_LIMIT    RW      queued frames beyond which new frames are
-                                  dropped for this port; reset 16
+7       PORT_LAG_LIMIT    RW      lag limit in frames (reset 16)
 8       PORT_STATUS       RO      0 idle
 9       PORT_TX_FRAMES    RO      frames started by the transmit MAC
+10      PORT_UNDERRUNS    RO      frames ended with TX_ER because a word was
+                                  missing
 ======  ================  ======  ============================================
+
+PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero after a core or transmit
+reset.
 
 Statistics
 ~~~~~~~~~~
 
 Counter entry ``n`` (an identifier of the internal formats) is read at
 ``0x1000 + 2n`` (events) and ``0x1001 + 2n`` (amount). Counters are 32 bits,
-wrap, and are cleared only by a core reset.
+wrap, ignore writes, and are cleared only by a core reset.
+
+Corrections to the map
+~~~~~~~~~~~~~~~~~~~~~~
+
+Three entries of the earlier map were wrong and are corrected above. Ports 12
+and 13 were said to use their address registers, although the feed
+transmitters never rewrite and have no enable. CH_EXPECT_LO and CH_EXPECT_HI could be read torn
+while the expected number moved, so a read of CH_EXPECT_LO now latches the
+upper half. PORT_UNDERRUNS, which the subscriber port answers, was missing.
 
 Bridge byte protocol
 --------------------
@@ -128,5 +289,87 @@ Byte   Direction  Name       Rest of the message
 0xB3   to host    RECEIVE    feed (1), length (2), frame bytes without FCS
 =====  =========  =========  =================================================
 
-Register commands are answered in order. A byte that starts no message is
-dropped and counted as a bridge protocol error.
+Register commands are answered in order, and register answers go ahead of
+RECEIVE messages. RESET has no answer. While the core is in reset, READ is
+answered with zero data, WRITE is acknowledged without effect and SEND frames
+are dropped. The feed byte of SEND is 0 for feed A and 1 for feed B, and the
+length must be 60 to 1514. A SEND with another feed byte or length is counted
+as a bridge protocol error and its frame bytes are skipped. A byte that starts
+no message is dropped and counted as a bridge protocol error.
+
+Concurrent requests
+-------------------
+
+Where two requests meet on one address or resource, the outcome is as below.
+"Free order" means that either order can occur and the testbench must accept
+both.
+
+===================================  =========================================
+Case                                 Outcome
+===================================  =========================================
+A and B copies of one packet reach   The classifier takes descriptors round
+the classifier in the same cycle     robin, one per cycle, so the tracker
+                                     decides them in consecutive cycles in a
+                                     free order. The first decided is
+                                     forwarded and the second is dropped as
+                                     stale (or as a heartbeat).
+Two events of one channel at any     Each sees the result of the other, in
+spacing                              the order the tracker decided them.
+Descriptor and internal event in     The descriptor is decided first.
+one cycle
+Window expiry and an answer for      Decided in tracker order. If the answer
+the same gap                         comes first it is forwarded and the
+                                     window closes or restarts, and the
+                                     expiry then finds nothing due and does
+                                     nothing. If the expiry comes first the
+                                     gap is counted lost and the answer is
+                                     dropped as stale or overlap. An answer
+                                     that arrives after the deadline can
+                                     still win, because descriptors go first.
+Register write to CH_TIME_LIMIT or   The new value applies from the next
+CH_COUNT_LIMIT while a window is     comparison, the next cycle for time and
+open                                 the next hold for count. The window start
+                                     does not move.
+Register write and counter update    Counters ignore writes, so the update is
+of the same statistics entry         always counted.
+Register read and counter update     The read returns the value before or
+of the same entry                    after the update (free order). Events
+                                     and amount are two reads and can
+                                     straddle an update.
+SESSION_FLAGS bit set and cleared    The bit stays set.
+in one cycle
+Host frame and a full host receive   The frame is freed at once and counted as
+FIFO                                 a host frame dropped. No part of it
+                                     enters the FIFO.
+Request for a feed that is down      The request leaves on the other feed. If
+                                     both are down it waits and is counted
+                                     when it is sent.
+Request and host frame for one feed  The request goes first. Neither
+transmitter                          interrupts a frame already started.
+Two frees of one feed buffer tag     Never occurs, because the tracker frees
+                                     the frames it drops and the replicator
+                                     frees all others. The testbench treats a
+                                     second free as an error. Frees of two
+                                     different tags in one cycle both take
+                                     effect.
+Two slot allocations in one cycle    The slot pool offers different slots on
+                                     its two ports.
+Copy from a slot and the hold copy   The copy never reads past the words the
+into it                              hold copy has written.
+Port disabled with frames queued     Queued frames are still copied and sent.
+                                     No new frame is given to the port.
+CH_SUBSCRIBE or CH_OUT_PORTS         A frame uses the values at its dispatch
+written with frames in flight        and at the start of each copy, so frames
+                                     near the write can use old or new values
+                                     (free order).
+PORT_LAG_LIMIT lowered below the     No queued frame is dropped. New frames
+queue length                         are dropped until the queue is below the
+                                     limit.
+CH_REARM and packets of the channel  Packets decided before the re-arm event
+                                     see the old state, later ones the new.
+MDIO_CMD written while busy          The write is ignored.
+Register access and a core reset     Answered with zero data or acknowledged
+                                     without effect (see the bridge
+                                     protocol). The first access after the
+                                     reset ends is carried out normally.
+===================================  =========================================

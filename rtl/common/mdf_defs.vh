@@ -49,6 +49,7 @@
 `define EVK_EXPIRE   3'd1
 `define EVK_RELEASE  3'd2
 `define EVK_REARM    3'd3
+`define EVK_FREE     3'd4
 
 // egress word
 `define EW_W         144

@@ -1,4 +1,4 @@
-// Gap-range banks and request builder
+// Gap ranges and request builder
 `include "mdf_defs.vh"
 
 module gap_unit (
@@ -20,8 +20,8 @@ module gap_unit (
     input  wire                htx_feed,
 
     // feed transmit FIFOs, index 0 feed A
-    output wire [1:0]          ftx_we,
-    output wire [`EW_W-1:0]    ftx_word,
+    output reg  [1:0]          ftx_we,
+    output reg  [`EW_W-1:0]    ftx_word,
     input  wire [19:0]         ftx_free,
 
     output wire                st_valid,
@@ -36,13 +36,560 @@ module gap_unit (
     output wire                rb_rack
 );
 
-    assign htx_ready = 1'b0;
-    assign ftx_we    = 2'd0;
-    assign ftx_word  = {`EW_W{1'b0}};
-    assign st_valid  = 1'b0;
-    assign st_id     = {`ST_W{1'b0}};
-    assign st_amount = {`ST_AMT_W{1'b0}};
-    assign rb_rdata  = 32'd0;
-    assign rb_rack   = 1'b0;
+    localparam RANGES = 16;
+    localparam MAX_CHUNKS = 16;
+    localparam MAX_FRAME_WORDS = 10'd96;
+
+    // channel settings in distributed RAM, cleared while in reset
+    // The core reset lasts far longer than the 32 cycles of the sweep, so
+    // every entry reads zero when the reset ends.
+    reg  [4:0] clear_ch = 5'd0;
+    wire       rb_channel = (rb_addr >= 16'h0100) && (rb_addr < 16'h0500);
+    wire [4:0] rb_ch      = rb_addr[9:5] - 5'd8;
+    wire [4:0] rb_offset  = rb_addr[4:0];
+    wire [4:0] set_ch     = rst ? clear_ch : rb_ch;
+    wire       set_any    = rst || (rb_we && rb_channel);
+    wire [31:0] set_data  = rst ? 32'd0 : rb_wdata;
+
+    always @(posedge clk)
+        clear_ch <= rst ? clear_ch + 5'd1 : 5'd0;
+
+    reg [31:0] retry_mem       [0:31];
+    reg [31:0] server_ip_mem   [0:31];
+    reg [31:0] server_port_mem [0:31];
+    reg [31:0] session0_mem    [0:31];
+    reg [31:0] session1_mem    [0:31];
+    reg [15:0] session2_mem    [0:31];
+
+    always @(posedge clk) begin
+        if (set_any && (rst || rb_offset == 5'd10)) retry_mem[set_ch]       <= set_data;
+        if (set_any && (rst || rb_offset == 5'd13)) server_ip_mem[set_ch]   <= set_data;
+        if (set_any && (rst || rb_offset == 5'd14)) server_port_mem[set_ch] <= set_data;
+        if (set_any && (rst || rb_offset == 5'd5))  session0_mem[set_ch]    <= set_data;
+        if (set_any && (rst || rb_offset == 5'd6))  session1_mem[set_ch]    <= set_data;
+        if (set_any && (rst || rb_offset == 5'd7))  session2_mem[set_ch]    <= set_data[15:0];
+    end
+
+    // primary feed and local addresses
+    reg [31:0] primary;
+    reg [47:0] local_mac;
+    reg [31:0] local_ip;
+    reg [47:0] gateway_mac;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            primary     <= 32'd0;
+            local_mac   <= 48'd0;
+            local_ip    <= 32'd0;
+            gateway_mac <= 48'd0;
+        end else if (rb_we) begin
+            if (rb_channel && rb_offset == 5'd0)
+                primary[rb_ch] <= rb_wdata[1];
+            case (rb_addr)
+                16'h0010: local_mac[47:32]   <= rb_wdata[15:0];
+                16'h0011: local_mac[31:0]    <= rb_wdata;
+                16'h0012: local_ip           <= rb_wdata;
+                16'h0013: gateway_mac[47:32] <= rb_wdata[15:0];
+                16'h0014: gateway_mac[31:0]  <= rb_wdata;
+                default: ;
+            endcase
+        end
+    end
+
+    // register reads
+    reg [31:0] read_data;
+    reg        read_ack;
+
+    always @(posedge clk) begin
+        read_ack  <= 1'b0;
+        read_data <= 32'd0;
+        if (!rst && rb_re && rb_channel) begin
+            case (rb_offset)
+                5'd10: begin read_ack <= 1'b1; read_data <= retry_mem[rb_ch];       end
+                5'd13: begin read_ack <= 1'b1; read_data <= server_ip_mem[rb_ch];   end
+                5'd14: begin read_ack <= 1'b1; read_data <= server_port_mem[rb_ch]; end
+                default: ;
+            endcase
+        end
+    end
+
+    assign rb_rdata = read_data;
+    assign rb_rack  = read_ack;
+
+    // operation queue
+    wire         op_empty;
+    wire         op_full;
+    wire [134:0] op_head;
+    reg          op_pop;
+
+    // merge a fill that continues the one before, as a release chain makes them
+    reg          pend_valid;
+    reg  [134:0] pend;
+    wire         merge = pend_valid && gap_valid && gap_op == `GAP_FILL && pend[134:133] == `GAP_FILL
+                      && gap_ch == pend[132:128] && gap_lo == pend[63:0];
+    wire         op_push = pend_valid && !merge;
+    reg          op_lost;
+
+    always @(posedge clk) begin
+        op_lost <= op_push && op_full;
+        if (rst) begin
+            pend_valid <= 1'b0;
+        end else if (merge) begin
+            pend[63:0] <= gap_hi;
+        end else begin
+            pend_valid <= gap_valid;
+            pend       <= {gap_op, gap_ch, gap_lo, gap_hi};
+        end
+    end
+
+    sync_fifo #(.WIDTH(135), .DEPTH_LOG2(5)) op_queue (
+        .clk(clk), .rst(rst),
+        .w_en(op_push), .w_data(pend), .w_full(op_full),
+        .r_en(op_pop), .r_data(op_head), .r_empty(op_empty)
+    );
+
+    wire [1:0]  head_op = op_head[134:133];
+    wire [4:0]  head_ch = op_head[132:128];
+    wire [63:0] head_lo = op_head[127:64];
+    wire [63:0] head_hi = op_head[63:0];
+
+    // request jobs
+    reg          job_push;
+    reg  [4:0]   job_ch;
+    reg  [63:0]  job_lo;
+    reg  [63:0]  job_hi;
+    wire         job_full;
+    wire         job_empty;
+    wire [132:0] job_head;
+    reg          job_pop;
+
+    sync_fifo #(.WIDTH(133), .DEPTH_LOG2(4)) job_queue (
+        .clk(clk), .rst(rst),
+        .w_en(job_push), .w_data({job_ch, job_lo, job_hi}), .w_full(job_full),
+        .r_en(job_pop), .r_data(job_head), .r_empty(job_empty)
+    );
+
+    // range engine state
+    reg [3:0]        state;
+    reg [RANGES-1:0] todo;
+    reg [8:0]        scan;
+    reg [4:0]        cur_ch;
+    reg [63:0]       cur_lo;
+    reg [63:0]       cur_hi;
+    reg [63:0]       split_hi;
+    reg [3:0]        split_entry;
+
+    // range table, RANGES entries per channel; valid bits cleared while in reset
+    reg  [RANGES-1:0] valid_mem [0:31];
+    reg               valid_we;
+    reg  [4:0]        valid_ch;
+    reg  [RANGES-1:0] valid_wdata;
+
+    always @(posedge clk) begin
+        if (rst)
+            valid_mem[clear_ch] <= {RANGES{1'b0}};
+        else if (valid_we)
+            valid_mem[valid_ch] <= valid_wdata;
+    end
+
+    wire [RANGES-1:0] cur_valid  = valid_mem[cur_ch];
+    wire [RANGES-1:0] scan_valid = valid_mem[scan[8:4]];
+    reg [127:0]      range_mem [0:32*RANGES-1];
+    reg [31:0]       due_mem   [0:32*RANGES-1];
+
+    reg  [8:0]   mem_addr;
+    reg          mem_we;
+    reg  [127:0] mem_wdata;
+    reg          due_we;
+    reg  [31:0]  due_wdata;
+    reg  [127:0] mem_rdata;
+    reg  [31:0]  due_rdata;
+
+    always @(posedge clk) begin
+        if (mem_we)
+            range_mem[mem_addr] <= mem_wdata;
+        if (due_we)
+            due_mem[mem_addr] <= due_wdata;
+        mem_rdata <= range_mem[mem_addr];
+        due_rdata <= due_mem[mem_addr];
+    end
+
+    function [4:0] first_clear(input [RANGES-1:0] mask);
+        integer i;
+        begin
+            first_clear = RANGES;
+            for (i = RANGES - 1; i >= 0; i = i - 1)
+                if (!mask[i])
+                    first_clear = i[4:0];
+        end
+    endfunction
+
+    function [4:0] first_set(input [RANGES-1:0] mask);
+        integer i;
+        begin
+            first_set = RANGES;
+            for (i = RANGES - 1; i >= 0; i = i - 1)
+                if (mask[i])
+                    first_set = i[4:0];
+        end
+    endfunction
+
+    // range engine
+    localparam S_IDLE = 4'd0, S_FILL_NEXT = 4'd1, S_FILL_WAIT = 4'd2, S_FILL = 4'd3,
+               S_SPLIT = 4'd4, S_SCAN_WAIT = 4'd5, S_SCAN = 4'd6, S_OPEN = 4'd7, S_CLOSE = 4'd8,
+               S_FILL_COMPARE = 4'd9, S_SCAN_COMPARE = 4'd10, S_FILL_LOAD = 4'd11, S_SCAN_LOAD = 4'd12;
+
+
+    // register the block RAM outputs and the comparisons before acting on them
+    reg  [63:0] entry_lo;
+    reg  [63:0] entry_hi;
+    reg  [31:0] entry_due;
+    reg         scan_due;
+    reg         below, above, covers_front, covers_back;
+    wire [31:0] now        = tick[31:0];
+    wire [31:0] since_due  = now - entry_due;
+    wire [4:0]  open_entry = first_clear(cur_valid);
+    wire [4:0]  next_entry = first_set(todo & cur_valid);
+    wire [4:0]  free_entry = first_clear(cur_valid);
+    wire [31:0] engine_retry = retry_mem[(state == S_SCAN) ? scan[8:4] : cur_ch];
+
+    always @(posedge clk) begin
+        entry_lo     <= mem_rdata[127:64];
+        entry_hi     <= mem_rdata[63:0];
+        entry_due    <= due_rdata;
+        scan_due     <= !since_due[31];
+        below        <= cur_hi <= entry_lo;
+        above        <= cur_lo >= entry_hi;
+        covers_front <= cur_lo <= entry_lo;
+        covers_back  <= cur_hi >= entry_hi;
+    end
+
+    always @(posedge clk) begin
+        op_pop   <= 1'b0;
+        mem_we   <= 1'b0;
+        due_we   <= 1'b0;
+        job_push <= 1'b0;
+        valid_we <= 1'b0;
+        if (rst) begin
+            state <= S_IDLE;
+            scan  <= 9'd0;
+        end else begin
+            case (state)
+                S_IDLE: begin
+                    if (!op_empty && !op_pop && !job_full) begin
+                        op_pop <= 1'b1;
+                        cur_ch <= head_ch;
+                        cur_lo <= head_lo;
+                        cur_hi <= head_hi;
+                        case (head_op)
+                            `GAP_CLOSE: state <= S_CLOSE;
+                            `GAP_OPEN:  state <= S_OPEN;
+                            default:    state <= S_FILL_NEXT;
+                        endcase
+                        todo <= {RANGES{1'b1}};
+                    end else if (!op_pop && scan_valid[scan[3:0]]) begin
+                        mem_addr <= scan;
+                        state    <= S_SCAN_WAIT;
+                    end else if (!op_pop) begin
+                        scan <= scan + 9'd1;
+                    end
+                end
+
+                S_CLOSE: begin
+                    valid_we    <= 1'b1;
+                    valid_ch    <= cur_ch;
+                    valid_wdata <= {RANGES{1'b0}};
+                    state       <= S_IDLE;
+                end
+
+                // open the range and request it at once
+                S_OPEN: begin
+                    state <= S_IDLE;
+                    if (open_entry != RANGES && cur_hi > cur_lo) begin
+                        valid_we    <= 1'b1;
+                        valid_ch    <= cur_ch;
+                        valid_wdata <= cur_valid | ({{(RANGES-1){1'b0}}, 1'b1} << open_entry[3:0]);
+                        mem_addr    <= {cur_ch, open_entry[3:0]};
+                        mem_we      <= 1'b1;
+                        mem_wdata   <= {cur_lo, cur_hi};
+                        due_we      <= 1'b1;
+                        due_wdata   <= now + engine_retry;
+                        job_push    <= 1'b1;
+                        job_ch      <= cur_ch;
+                        job_lo      <= cur_lo;
+                        job_hi      <= cur_hi;
+                    end
+                end
+
+                // walk the channel's entries for a fill
+                S_FILL_NEXT: begin
+                    if (next_entry == RANGES) begin
+                        state <= S_IDLE;
+                    end else begin
+                        mem_addr <= {cur_ch, next_entry[3:0]};
+                        todo     <= todo & ~({{(RANGES-1){1'b0}}, 1'b1} << next_entry[3:0]);
+                        state    <= S_FILL_WAIT;
+                    end
+                end
+
+                S_FILL_WAIT:    state <= S_FILL_LOAD;
+                S_FILL_LOAD:    state <= S_FILL_COMPARE;
+                S_FILL_COMPARE: state <= S_FILL;
+
+                S_FILL: begin
+                    state <= S_FILL_NEXT;
+                    if (below || above) begin
+                        state <= S_FILL_NEXT;
+                    end else if (covers_front && covers_back) begin
+                        valid_we    <= 1'b1;
+                        valid_ch    <= cur_ch;
+                        valid_wdata <= cur_valid & ~({{(RANGES-1){1'b0}}, 1'b1} << mem_addr[3:0]);
+                    end else if (covers_front) begin
+                        mem_we    <= 1'b1;
+                        mem_wdata <= {cur_hi, entry_hi};
+                    end else if (covers_back) begin
+                        mem_we    <= 1'b1;
+                        mem_wdata <= {entry_lo, cur_lo};
+                    end else if (free_entry != RANGES) begin
+                        // keep the front here and move the back to a free entry
+                        mem_we      <= 1'b1;
+                        mem_wdata   <= {entry_lo, cur_lo};
+                        split_hi    <= entry_hi;
+                        split_entry <= free_entry[3:0];
+                        valid_we    <= 1'b1;
+                        valid_ch    <= cur_ch;
+                        valid_wdata <= cur_valid | ({{(RANGES-1){1'b0}}, 1'b1} << free_entry[3:0]);
+                        state       <= S_SPLIT;
+                    end
+                end
+
+                S_SPLIT: begin
+                    mem_addr  <= {cur_ch, split_entry};
+                    mem_we    <= 1'b1;
+                    mem_wdata <= {cur_hi, split_hi};
+                    due_we    <= 1'b1;
+                    due_wdata <= entry_due;
+                    state     <= S_FILL_NEXT;
+                end
+
+                // retry of one due entry
+                S_SCAN_WAIT:    state <= S_SCAN_LOAD;
+                S_SCAN_LOAD:    state <= S_SCAN_COMPARE;
+                S_SCAN_COMPARE: state <= S_SCAN;
+
+                S_SCAN: begin
+                    state <= S_IDLE;
+                    if (!scan_due || !job_full)
+                        scan <= scan + 9'd1;
+                    if (scan_due && !job_full) begin
+                        due_we    <= 1'b1;
+                        due_wdata <= now + engine_retry;
+                        job_push  <= 1'b1;
+                        job_ch    <= scan[8:4];
+                        job_lo    <= entry_lo;
+                        job_hi    <= entry_hi;
+                    end
+                end
+
+                default: state <= S_IDLE;
+            endcase
+        end
+    end
+
+    // request builder
+    reg         building;
+    reg  [4:0]  req_ch;
+    reg  [63:0] req_lo;
+    reg  [63:0] req_hi;
+    reg  [4:0]  req_chunks;
+    reg  [15:0] req_count;
+    reg         req_feed;
+    reg         req_ready;
+    reg  [19:0] ip_sum;
+
+    wire [63:0] req_left  = req_hi - req_lo;
+    wire        want_feed = primary[req_ch] ? (feed_up[1] || !feed_up[0]) : (!feed_up[0] && feed_up[1]);
+    wire        any_up    = |feed_up;
+
+    // request frame
+    wire [31:0] req_ip_dst = server_ip_mem[req_ch];
+    wire [31:0] req_ports  = server_port_mem[req_ch];
+    wire [15:0] ip_check   = ~(ip_sum[15:0] + {12'd0, ip_sum[19:16]});
+    wire [79:0] req_sess   = {session2_mem[req_ch], session1_mem[req_ch], session0_mem[req_ch]};
+    reg  [511:0] frame;
+
+    integer b;
+    always @(*) begin
+        frame = 512'd0;
+        for (b = 0; b < 6; b = b + 1) begin
+            frame[8*b +: 8]       = gateway_mac[8*(5-b) +: 8];
+            frame[8*(6+b) +: 8]   = local_mac[8*(5-b) +: 8];
+        end
+        frame[8*12 +: 8] = 8'h08;
+        frame[8*13 +: 8] = 8'h00;
+        frame[8*14 +: 8] = 8'h45;
+        frame[8*16 +: 8] = 8'h00;
+        frame[8*17 +: 8] = 8'd48;
+        frame[8*20 +: 8] = 8'h40;
+        frame[8*22 +: 8] = 8'd64;
+        frame[8*23 +: 8] = 8'd17;
+        frame[8*24 +: 8] = ip_check[15:8];
+        frame[8*25 +: 8] = ip_check[7:0];
+        for (b = 0; b < 4; b = b + 1) begin
+            frame[8*(26+b) +: 8] = local_ip[8*(3-b) +: 8];
+            frame[8*(30+b) +: 8] = req_ip_dst[8*(3-b) +: 8];
+        end
+        frame[8*34 +: 8] = req_ports[31:24];
+        frame[8*35 +: 8] = req_ports[23:16];
+        frame[8*36 +: 8] = req_ports[15:8];
+        frame[8*37 +: 8] = req_ports[7:0];
+        frame[8*39 +: 8] = 8'd28;
+        for (b = 0; b < 10; b = b + 1)
+            frame[8*(42+b) +: 8] = req_sess[8*b +: 8];
+        for (b = 0; b < 8; b = b + 1)
+            frame[8*(52+b) +: 8] = req_lo[8*(7-b) +: 8];
+        frame[8*60 +: 8] = req_count[15:8];
+        frame[8*61 +: 8] = req_count[7:0];
+    end
+
+    // feed transmitter arbitration, requests ahead of host frames
+    localparam T_IDLE = 2'd0, T_REQUEST = 2'd1, T_HOST = 2'd2;
+
+    reg  [1:0] tx_state;
+    reg  [1:0] word_index;
+    reg        host_feed;
+    wire [9:0] free_a = ftx_free[9:0];
+    wire [9:0] free_b = ftx_free[19:10];
+    wire [9:0] req_room  = req_feed ? free_b : free_a;
+    wire [9:0] host_room = htx_feed ? free_b : free_a;
+
+    // a word that starts no frame is taken and dropped
+    assign htx_ready = (tx_state == T_HOST) || (tx_state == T_IDLE && htx_valid && !htx_word[`EW_SOP]);
+
+    reg        st_request;
+    reg        st_host;
+    reg        st_feed;
+
+    always @(posedge clk) begin
+        job_pop    <= 1'b0;
+        ftx_we     <= 2'b00;
+        st_request <= 1'b0;
+        st_host    <= 1'b0;
+        if (rst) begin
+            building  <= 1'b0;
+            req_ready <= 1'b0;
+            tx_state  <= T_IDLE;
+        end else begin
+            // load a job
+            if (!building && !job_empty && !job_pop) begin
+                job_pop    <= 1'b1;
+                building   <= 1'b1;
+                req_ready  <= 1'b0;
+                req_ch     <= job_head[132:128];
+                req_lo     <= job_head[127:64];
+                req_hi     <= job_head[63:0];
+                req_chunks <= 5'd0;
+            end
+
+            // size the next chunk and sum the IPv4 header
+            if (building && !req_ready && !job_pop) begin
+                req_count <= (req_left > 64'd65535) ? 16'hFFFF : req_left[15:0];
+                req_feed  <= want_feed;
+                ip_sum    <= 20'h4500 + 20'h0030 + 20'h4000 + 20'h4011
+                           + {4'd0, local_ip[31:16]} + {4'd0, local_ip[15:0]}
+                           + {4'd0, req_ip_dst[31:16]} + {4'd0, req_ip_dst[15:0]};
+                req_ready <= any_up;
+            end
+
+            case (tx_state)
+                T_IDLE: begin
+                    if (building && req_ready && req_room >= 10'd4) begin
+                        tx_state   <= T_REQUEST;
+                        word_index <= 2'd0;
+                    end else if (htx_valid && htx_word[`EW_SOP] && host_room >= MAX_FRAME_WORDS) begin
+                        tx_state  <= T_HOST;
+                        host_feed <= htx_feed;
+                    end
+                end
+
+                T_REQUEST: begin
+                    ftx_we                  <= req_feed ? 2'b10 : 2'b01;
+                    ftx_word[`EW_DATA]      <= frame[128*word_index +: 128];
+                    ftx_word[`EW_SOP]       <= (word_index == 2'd0);
+                    ftx_word[`EW_EOP]       <= (word_index == 2'd3);
+                    ftx_word[`EW_LAST]      <= (word_index == 2'd3) ? 4'd14 : 4'd0;
+                    ftx_word[`EW_META]      <= 10'd0;
+                    word_index              <= word_index + 2'd1;
+                    if (word_index == 2'd3) begin
+                        tx_state   <= T_IDLE;
+                        st_request <= 1'b1;
+                        st_feed    <= req_feed;
+                        req_ready  <= 1'b0;
+                        req_lo     <= req_lo + {48'd0, req_count};
+                        req_chunks <= req_chunks + 5'd1;
+                        if (req_left <= {48'd0, req_count} || req_chunks == MAX_CHUNKS - 1)
+                            building <= 1'b0;
+                    end
+                end
+
+                T_HOST: begin
+                    if (htx_valid) begin
+                        ftx_we   <= host_feed ? 2'b10 : 2'b01;
+                        ftx_word <= htx_word;
+                        if (htx_word[`EW_EOP]) begin
+                            tx_state <= T_IDLE;
+                            st_host  <= 1'b1;
+                            st_feed  <= host_feed;
+                        end
+                    end
+                end
+
+                default: tx_state <= T_IDLE;
+            endcase
+        end
+    end
+
+    // statistics, queued so that none is lost
+    reg  [15:0] st_count_q;
+    reg  [4:0]  st_ch_q;
+    wire        st_empty;
+    wire        st_full;
+    wire [24:0] st_head;
+    reg  [3:0]  st_done;
+    wire        st_last;
+
+    always @(posedge clk) begin
+        st_count_q <= req_count;
+        st_ch_q    <= req_ch;
+    end
+
+    sync_fifo #(.WIDTH(25), .DEPTH_LOG2(3)) st_queue (
+        .clk(clk), .rst(rst),
+        .w_en(st_request || st_host || op_lost),
+        .w_data({st_request, st_host, st_feed, st_ch_q, st_count_q, op_lost}),
+        .w_full(st_full),
+        .r_en(st_last), .r_data(st_head), .r_empty(st_empty)
+    );
+
+    // an entry makes up to four counts: channel request, feed request, host frame, lost operation
+    wire [3:0] st_items = {st_head[0], st_head[23], st_head[24], st_head[24]} & ~st_done;
+    wire [3:0] st_pick  = st_items & (~st_items + 4'd1);
+    assign st_last = !st_empty && (st_items == st_pick);
+
+    always @(posedge clk) begin
+        if (rst || st_last || st_empty)
+            st_done <= 4'd0;
+        else
+            st_done <= st_done | st_pick;
+    end
+
+    assign st_valid  = !st_empty && (st_items != 4'd0);
+    assign st_id     = st_pick[0] ? {`ST_GRP_CH, st_head[21:17], 4'd12}
+                     : st_pick[1] ? {`ST_GRP_FEED, 4'd0, st_head[22], 4'd8}
+                     : st_pick[2] ? {`ST_GRP_FEED, 4'd0, st_head[22], 4'd9}
+                     : {`ST_GRP_GLOB, 5'd0, 4'd5};
+    assign st_amount = st_pick[0] ? st_head[16:1] : 16'd1;
+
+    wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]);
 
 endmodule

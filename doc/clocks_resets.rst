@@ -1,0 +1,165 @@
+Clock and reset plan
+====================
+
+The engine has five clocks. Each feed's receive clock comes from its PHY, the
+transmit and core clocks come from one PLL on the 25 MHz board oscillator, and
+the bridge supplies its own clock. The oscillator also runs the reset
+controller, which is the only logic in its domain. Every domain has its own
+reset, and every signal that passes between domains goes through the
+synchronizers of ``rtl/common`` or a Gray-coded FIFO with a reset handshake.
+
+Clocks
+------
+
+==========  ==================================  =========  ======================================
+Clock       Source                              Frequency  Logic
+==========  ==================================  =========  ======================================
+clk_rx_a    feed A RXC, pin N6 (PCLKT7_0)       125 MHz,   feed A receive MAC, checks, feed
+                                                100 ppm    buffer write
+clk_rx_b    feed B RXC, pin N21 (PCLKT2_0)      125 MHz,   the same for feed B
+                                                100 ppm
+clk_tx      PLL CLKOP                           125 MHz    14 transmit MACs, egress FIFO reads,
+                                                           header rewrite, DDR output cells
+clk_tx90    PLL CLKOS                           125 MHz,   TXC output cells only
+                                                +90 deg
+clk_core    PLL CLKOS2                          125 MHz    classifier, tracker, gap unit,
+                                                           replicator, hold buffer, statistics,
+                                                           registers, core sides of all FIFOs
+clk_bridge  bridge CLKOUT, pin H2 (PCLKT6_0)    60 MHz     bridge interface, bridge sides of the
+                                                           host FIFOs
+clk25       oscillator, pin W2 (LLC_GPLL0T_IN)  25 MHz     PLL reference, reset controller
+==========  ==================================  =========  ======================================
+
+The PLL (``clock_gen``) runs its VCO at 25 MHz x 5 x 5 = 625 MHz, because the
+feedback comes from CLKOP with CLKFB_DIV of 5 and CLKOP_DIV of 5. The
+three outputs divide the VCO by 5.
+
+=======  ==========  ===  ======  ======  ==============================
+Output   Net         DIV  CPHASE  FPHASE  Phase
+=======  ==========  ===  ======  ======  ==============================
+CLKOP    clk_tx      5    4       0       reference
+CLKOS    clk_tx90    5    5       2       1.25 VCO cycles late, 2.0 ns
+CLKOS2   clk_core    5    4       0       as CLKOP
+=======  ==========  ===  ======  ======  ==============================
+
+CLKI_DIV is 1 and the phase is static. TXC leaves through an ODDRX1F cell
+clocked by ``clk_tx90`` with a constant 1 on the rising edge and 0 on the
+falling edge, so it is a copy of the 90-degree clock, and the data cells of
+the same port run on ``clk_tx``. The core and transmit clocks have the same
+frequency and phase, but every path between them is treated as
+asynchronous, so you can change the core rate without a redesign.
+
+Each clock has a FREQUENCY constraint in the pin constraints, at the port for
+the three external clocks and the oscillator and at the net for the PLL
+outputs.
+
+Clock crossings
+---------------
+
+=======  =======  ====================================  ===========================
+From     To       Signals                               Method
+=======  =======  ====================================  ===========================
+rx       core     feed descriptors                      Gray-coded FIFO with reset
+                                                        handshake
+rx       core     feed buffer data                      dual-clock block RAM, read
+                                                        only after the descriptor
+                                                        naming the frame has
+                                                        crossed
+core     rx       feed buffer free pointer              Gray code stepped one word
+                                                        per cycle, two-flop
+                                                        synchronizer
+rx       core     clock beat toggle, in-band link,      two-flop synchronizer
+                  receive hold acknowledge
+core     rx       receive hold while the feed is down   reset synchronizer, so it
+                                                        takes effect without a
+                                                        receive clock
+core     rx, tx   ``tick_gray``                         Gray code, two-flop
+                                                        synchronizer
+core     tx       egress words (12 ports), request      Gray-coded FIFO with reset
+                  and host frame words (2 feeds)        handshake
+core     tx       port addresses                        quasi-static, taken at
+                                                        each frame start and
+                                                        changed only while the
+                                                        port is disabled and idle
+tx       core     transmit MAC idle                     two-flop synchronizer
+tx       core     frame and underrun counts             Gray code, two-flop
+                                                        synchronizer
+bridge   core     register request                      toggle handshake, data
+                                                        stable since the toggle
+core     bridge   register answer                       toggle handshake, data
+                                                        stable since the toggle
+core     bridge   host receive frames                   Gray-coded FIFO with reset
+                                                        handshake
+bridge   core     host send frames, bridge statistics   Gray-coded FIFO with reset
+                  events                                handshake
+bridge   core     bridge out of reset                   two-flop synchronizer
+core     bridge   core out of reset                     two-flop synchronizer
+bridge   clk25    domain reset requests                 two-flop synchronizer,
+                                                        request held 16 bridge
+                                                        cycles
+pins     clk25    board reset, PLL lock                 two-flop synchronizer
+clk25    all      domain resets                         reset synchronizer per
+                                                        domain
+pins     core     PPS, MDIO input, PLL lock             two-flop synchronizer
+=======  =======  ====================================  ===========================
+
+A Gray-coded value crosses correctly only if its bits arrive within one period
+of the sending clock of each other. The routed delays of these buses have not
+been measured yet. A multi-bit count crossed as Gray code (the free
+pointer, ``tick_gray``, the frame counts) must change by at most one step per
+cycle of its own clock, and the free pointer is stepped for that reason.
+
+Resets
+------
+
+Every domain has one active-high reset (``rst_rx_a``, ``rst_rx_b``,
+``rst_tx``, ``rst_core``, ``rst_bridge``). The reset controller
+(``reset_ctrl``) runs on the oscillator clock and drives one asynchronous
+request per domain. A ``reset_sync`` of three flops in each domain asserts the
+reset at once and releases it on the third edge of the domain's own clock, so
+a domain whose clock has stopped stays in reset until the clock runs again.
+
+===================  ==================================  =====================
+Cause                Domains                             Length
+===================  ==================================  =====================
+power-up             all                                 128 oscillator cycles
+                                                         (5.12 us), then as
+                                                         below
+board reset pin low  all                                 while low, then 64
+                                                         oscillator cycles
+PLL not locked       all                                 while unlocked, then
+                                                         64 oscillator cycles
+bridge RESET         those in the mask                   64 oscillator cycles
+                                                         (2.56 us) after the
+                                                         request ends
+===================  ==================================  =====================
+
+The controller passes the board reset, PLL lock and the five requests
+through two-flop synchronizers and stretches each request to 64 oscillator
+cycles after its last cause has gone. The bridge holds a request for 16
+bridge cycles (267 ns), longer than the two oscillator cycles the
+synchronizer needs to see it. The behaviour of the engine during each reset
+is given in "Engine specification".
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+Every crossing FIFO clears both of its pointers and both synchronizer chains
+whenever either side is reset. Both sides stop accepting transfers (the write
+side reports full and no room, the read side empty). The other side sees the
+reset through a two-flop synchronizer, clears its own state and confirms, and
+each side runs again only after it is out of reset itself and has seen the
+other side cleared and out of reset. A core reset therefore also holds the
+transmit side of every egress and feed transmit FIFO, the bridge side of the
+host FIFOs and the receive side of both feed ports, and a transmit or bridge
+reset flushes the core sides of its FIFOs. A write side cut in the middle of
+a frame drops the tail of that frame, so a FIFO always starts with the first
+word of a frame.
+
+The feed port is the exception, because the core may still be reading
+committed frames from the feed buffer. When the feed goes down, by loss or by
+a receive reset, the core holds the receive side, keeps reading descriptors
+that have already crossed, and waits until every frame of the buffer has been
+freed. Only then does it clear the pointers on both sides, so no committed
+frame is lost or read twice. The receive side starts again at the next
+start-of-frame delimiter once the feed rejoins.

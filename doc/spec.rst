@@ -1,0 +1,509 @@
+Engine specification
+====================
+
+The fanout engine receives the A and B copies of 32 MoldUDP64 channels on two
+RGMII feed ports and sends the first good copy of every in-sequence packet to
+each of the twelve subscriber ports that the host has subscribed to its
+channel. Packets that arrive out of order are held under a window of time and
+message count, as in Section III of "Application-Specific Customisation of
+Market Data Feed Arbitration", and every gap is requested from the exchange's
+retransmission server as soon as it is seen. Traffic on no configured channel
+goes to the host through the USB FIFO bridge, which also carries the register
+bus.
+
+Design
+------
+
+Every frame is stored once, in the 8 KB feed buffer of the port that received
+it, and every decision about it is made in the core domain by one pipelined
+sequence tracker that owns the state of all 32 channels. Frames move inside
+the core on one 128-bit copy bus. A word on the bus is written into the egress
+FIFO of every port of its group in the same core cycle, and each subscriber
+port then rewrites the headers and sends the frame on its own transmit MAC.
+
+================  ===========  ===========  ====================================
+Unit              Module       Clocks       Contents
+================  ===========  ===========  ====================================
+Feed port (2)     feed_port    rx, core     receive MAC, checks, feed buffer,
+                                            descriptor FIFO, feed state
+Classifier        classifier   core         channel and answer keys, field
+                                            extraction
+Tracker           tracker      core         decisions, windows, holds, releases
+Slot pool         slot_pool    core         free hold slots
+Gap unit          gap_unit     core         gap ranges, request builder, feed
+                                            transmit FIFO writes
+Replicator        replicator   core         port queues, copy bus, hold
+                                            buffer, host copies
+Subscriber port   sub_port     core, tx     egress FIFO, rewrite, transmit MAC
+Global registers  global_regs  core         time base, status, MDIO, PHY resets
+Statistics        stats        core         counters
+Host bridge       host_bridge  bridge,      byte protocol, register bus
+                               core         master, host FIFOs
+================  ===========  ===========  ====================================
+
+The transmit sides of the feed ports are two more sub_port instances without
+rewrite (ports 12 and 13). The unit formats are given in "Internal formats",
+the decision rules in "Sequence tracker rules", the pins and registers in
+"Interface" and the clocks in "Clock and reset plan".
+
+Normal operation
+----------------
+
+Feed ports
+~~~~~~~~~~
+
+A feed port receives 1000 Mb/s RGMII, writes every frame into its feed buffer
+as it arrives and checks it on the way. When the last byte has passed the FCS
+check, the port commits the frame and pushes one descriptor to the classifier,
+also for frames that failed a check. The checks are made in the order below,
+and the first that applies gives the descriptor kind. Lengths are without FCS.
+
+====  ==============================================================  ====
+Step  Condition                                                       Kind
+====  ==============================================================  ====
+1     frame length below 60 or above 1514 bytes                       4
+2     bad FCS, or RX_ER asserted during the frame                     2
+3     EtherType other than 0x0800                                     1
+4     IP version other than 4, or header length below 5 words         3
+5     header length above 5 words (IPv4 options)                      1
+6     bad header checksum, or total length other than the frame       3
+      length less 14 (a 60-byte frame may carry 20 to 45 with
+      padding)
+7     a fragment, or a protocol other than UDP                        1
+8     UDP length below 8 or other than the total length less 20, or   3
+      a nonzero UDP checksum that does not match
+9     none of the above                                               0
+====  ==============================================================  ====
+
+A frame of kind 0 or 1 that finds no room in the feed buffer becomes kind 5.
+Kinds 2 to 5 are counted and discarded, so only a bad FCS, a corrupt IPv4 or
+UDP header, a bad length or an overflow loses a frame. Every other good frame
+is stored and reaches either a channel or the host, including ARP, IGMP,
+VLAN-tagged frames, IPv4 options and fragments. The port takes any
+destination MAC address.
+
+Classifier
+~~~~~~~~~~
+
+The classifier takes descriptors from the two feed ports in round robin, one
+per core cycle. It matches a kind 0 frame against the keys of the enabled
+channels (CH_CTRL bit 0), trying channels 0 to 31 in turn and, for each, the
+channel key before the answer key. The first match wins.
+
+=============  ==========================================================
+Key            Match
+=============  ==========================================================
+channel key    IPv4 destination equal to CH_DST_IP and UDP destination
+               port equal to CH_UDP_PORTS bits 15:0
+answer key     IPv4 destination equal to LOCAL_IP and UDP destination
+               port equal to CH_UDP_PORTS bits 31:16
+=============  ==========================================================
+
+For a match, the classifier reads the session, sequence number and message
+count from the first 32 UDP payload bytes at the channel's offsets and widths
+(CH_FIELDS, CH_SESSION_FIELD). Fields are big-endian and payload bytes beyond
+the end of the payload read as zero. The reset values select MoldUDP64, with
+a 10-byte session at offset 0, an 8-byte sequence number at offset 10 and a
+2-byte count at offset 18. A count equal to the channel's end value marks End
+of Session (0xFFFF for MoldUDP64). Sequence widths of 1 to 8 and count widths
+of 1 and 2 are defined, and an offset plus width must not pass byte 32.
+
+Frames of kind 1 and kind 0 frames that match no key go to the host path.
+
+Sequence tracker
+~~~~~~~~~~~~~~~~
+
+The tracker decides every packet, answer and internal event exactly as
+"Sequence tracker rules" states, one event per core cycle. Feed descriptors
+go ahead of internal events, so window expiries, releases and frees never
+delay a packet. A forwarded packet is dispatched to the replicator, a held
+packet is moved into a hold slot, and a dropped packet is freed in its feed
+buffer at once.
+
+A gap opens the channel's window, which closes by time (CH_TIME_LIMIT, in
+core cycles of ``tick``) or by message count (CH_COUNT_LIMIT), following
+Section III of the reference paper. Both thresholds are per channel and can
+be changed at run time. At reset both are zero, so every window closes as
+soon as it opens and the engine never waits for a gap.
+
+Gap ranges and requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker opens, fills and closes ranges in the gap unit. A new range is
+requested at once, and then again every CH_RETRY core cycles until it is
+filled or closed. A CH_RETRY of zero sends each range once. A retry falls due
+CH_RETRY cycles after the previous request of the range and is sent at most
+4,096 core cycles later, because the gap unit sweeps its range table.
+
+A request asks for at most 65,535 messages, so a longer range is sent as
+consecutive requests of 65,535 messages and one for the rest, up to 16
+requests per range at a time. Each channel has 16 range entries. A new range
+that finds no free entry is neither kept nor requested, and a fill that would
+split a range with no free entry left leaves the range whole.
+
+A request leaves on the transmitter of the channel's primary feed (CH_CTRL
+bit 1), or on the other feed's transmitter while the primary feed is down. If
+both feeds are down, the request waits and is counted when it is sent.
+Requests go ahead of host frames on a feed transmitter and never interrupt a
+frame. The request is a MoldUDP64 request in a 62-byte frame.
+
+==============  ==============================================================
+Field           Value
+==============  ==============================================================
+MAC addresses   destination GATEWAY_MAC, source LOCAL_MAC, EtherType 0x0800
+IPv4 header     version 4, header length 5, DSCP 0, total length 48,
+                identification 0, flags 0x4000 (do not fragment), TTL 64,
+                protocol 17, computed header checksum
+IPv4 addresses  source LOCAL_IP, destination CH_SERVER_IP
+UDP header      source port CH_SERVER_PORT bits 31:16, destination port
+                CH_SERVER_PORT bits 15:0, length 28, computed checksum (a
+                computed zero is sent as 0xFFFF)
+Payload         session (the 10 bytes of CH_SESSION_0 to CH_SESSION_2),
+                first sequence number (8 bytes), message count (2 bytes)
+==============  ==============================================================
+
+Replication
+~~~~~~~~~~~
+
+The replicator looks up the channel's subscription mask (CH_SUBSCRIBE) for
+every dispatched frame and gives it to each enabled subscribed port. Each port
+keeps a queue of the frames it still has to copy, so every port sends the
+frames of one channel in dispatch order.
+
+A port is ready for a frame when its queue is empty, it has no copy in
+progress and its egress FIFO has room for the whole frame. The ready ports,
+which include every idle port, copy the frame straight from its feed buffer
+as one group. Every other
+subscribed port is lagging, and gets the frame through a hold slot. The frame
+moves once into a free slot (a hold copy) and joins the queues of the lagging
+ports. A lagging port whose queue already holds PORT_LAG_LIMIT frames has the
+frame dropped and counted as a lag drop. If no slot is free, the frame is
+dropped for the lagging ports only and counted as a slot drop. The storage of
+a frame is freed when its last copy has finished.
+
+A port copies the frame at the head of its queue when it has no copy in
+progress and its egress FIFO has room for the whole frame. A released frame
+needs room for itself plus a reserve of 96 words, so released bursts never
+take the space that a live frame needs. Ports that start the same frame in the
+same cycle form one group and share its bus cycles.
+
+The copy bus moves one 16-byte word per core cycle in round robin between the
+active groups and the two hold copy streams. A group that contains an idle
+port takes its first three words ahead of the round robin. Host copies use
+only cycles that no other stream wants. On the way to the egress FIFOs the bus
+replaces the UDP source and destination ports of every channel frame with
+CH_OUT_PORTS and corrects the UDP checksum, so answers leave on the channel's
+own ports. A word reaches the egress FIFOs of all 12 ports through the same
+two pipeline registers.
+
+Subscriber ports
+~~~~~~~~~~~~~~~~
+
+Each subscriber port has a 512-word egress FIFO, written in the core domain
+and read in the transmit domain. The transmit MAC starts a frame when the
+first three words or the whole frame are in the FIFO. It replaces the
+destination and source MAC addresses and the IPv4 source and destination
+addresses with the port's own registers, updates the IPv4 and UDP checksums
+incrementally, pads to 60 bytes and appends a new FCS. A zero UDP checksum
+stays zero and a computed zero is sent as 0xFFFF. No other field changes, and
+the TTL is not decremented. If a word is missing in the middle of a frame, the
+MAC ends the frame with TX_ER asserted and discards the rest of it.
+
+A port is idle when its egress FIFO is empty, it is not transmitting and its
+inter-frame gap has passed. A port with frames queued is idle only in the
+few cycles before its next copy reaches the FIFO.
+
+Latency and start skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is measured on every idle port subscribed to a forwarded packet's
+channel, from the last byte of the winning copy at the feed's RGMII pins to
+TX_CTL rising at the subscriber port's pins. Start skew is the spread of the
+TX_CTL rising edges of those ports. The limits are 800 ns and 16 ns.
+
+Host path
+~~~~~~~~~
+
+A host frame is copied into the host receive FIFO only if the FIFO has room for
+all of it, the bridge domain is out of reset and the host path is enabled
+(CONTROL bit 0). Otherwise it is freed at once and counted as a host frame
+dropped, so a full host FIFO or a bridge reset never holds a feed buffer. The bridge sends each
+frame to the host as a RECEIVE message. The host sends frames such as ARP
+replies and IGMP reports with SEND, and they leave on the chosen feed
+transmitter behind any waiting requests. Because the split between received
+and dropped host frames depends on how fast the host reads, check their sum
+in a testbench rather than each count.
+
+Time base
+~~~~~~~~~
+
+``tick`` counts core cycles from the end of the core reset and is never
+written. Windows, retries and latency figures all use it, so a correction of
+the time of day moves none of them. The time of day in nanoseconds is
+``8 x tick + TOD_OFFSET``. You correct the time of day by writing TOD_OFFSET,
+which the engine keeps for the host and uses nowhere itself. A rising edge on the PPS input captures ``tick`` into
+PPS_TICK two to four core cycles after the edge at the pin, because the input
+passes a two-flop synchronizer. A registered Gray copy of ``tick[15:0]`` is
+sampled in each receive domain, to stamp each frame's last byte, and in the
+transmit domain.
+
+Statistics
+~~~~~~~~~~
+
+Each unit counts by presenting statistics events, and the statistics unit adds
+them into 2,048 entries of an event count and an amount, kept in block RAM by
+read-modify-write. The counters and their identifiers are listed in
+"Internal formats". An event that the unit cannot take is lost and counted in
+global counter 4, and a test whose statistics are compared must see that
+counter at zero.
+
+MDIO and PHY resets
+~~~~~~~~~~~~~~~~~~~
+
+One clause 22 MDIO controller serves all 14 PHYs. A write to MDIO_CMD starts
+one transaction, and MDIO_STATUS shows when it has finished and gives read
+data. Each PHY reset output is driven from PHY_RESET and the core reset.
+
+Special cases
+-------------
+
+Feed loss and rejoin
+~~~~~~~~~~~~~~~~~~~~
+
+The core watches a toggle from each receive domain and the in-band link status
+of RGMII. A feed is taken down when the toggle stops for 64 core cycles
+(512 ns), when the in-band status reports link down, or when its receive
+domain is reset. The feed port then holds its receive side in reset, marks
+the feed down (STATUS, ``feed_up``) and counts a link down. Frames committed
+before that are still decided and copied. Once the core has freed every frame
+of the feed buffer, the port clears the buffer pointers on both sides through
+the reset handshake.
+
+While a feed is down, its channels carry on from the other feed with no state
+change, so no in-sequence packet is lost. Requests of channels whose primary
+feed is down leave on the other feed, and row 3 of "Sequence tracker rules"
+forwards heartbeats from the other feed.
+
+The feed rejoins when its receive clock has toggled without a break for 16,384
+core cycles (131 us) and the in-band status reports link up. The port then
+releases its receive side, which starts at the next start-of-frame delimiter,
+and marks the feed up. No channel state changes and no engine reset is needed.
+
+Reset of one clock domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone has the effects below. The mechanism is in
+"Clock and reset plan". While the logic behind a port is in reset the port
+accepts no transfer, and the first transfer after the reset ends can come in
+the first cycle after it.
+
+=========  ===================================================================
+Domain     Effect
+=========  ===================================================================
+rx A or B  The frame being received is lost. The feed goes down and rejoins
+           as under feed loss. Committed frames are still decided.
+tx         Frames being sent are cut. Every egress FIFO and feed transmit FIFO
+           is flushed through the reset handshake and reports no room until
+           the handshake ends, so new frames wait in the port queues or are
+           dropped as lag or slot drops. A transmitter starts again only at
+           the first word of a frame. Lost requests are sent again at their
+           next retry, if CH_RETRY is not zero.
+core       Every channel state, held frame, queue, counter and register is
+           cleared, which is an engine reset, and every crossing FIFO is
+           flushed. The PHYs are reset with the core, and the bridge answers
+           register commands as "Interface" describes.
+bridge     The bridge and both host FIFOs are flushed, and any message in
+           progress in either direction is lost. The register bus sees no
+           master. Host frames are dropped and counted until the bridge is
+           out of reset.
+=========  ===================================================================
+
+The board reset pin and a loss of PLL lock reset every domain. The bridge
+RESET command resets the domains named in its mask.
+
+Disabled ports and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clearing PORT_CTRL bit 0 stops the replicator from giving new frames to the
+port. Frames already in its queue or egress FIFO are still sent, and the
+transmit MAC takes its addresses at each frame start, so you can change the
+address registers once the queue has drained and PORT_STATUS shows the port
+idle. Clearing CH_CTRL bit 0 stops only the classification of the channel.
+Its held frames and open window run on until they close or you re-arm the
+channel, and its new frames go to the host as unmatched UDP.
+
+Sizes and margins
+-----------------
+
+Core clock
+~~~~~~~~~~
+
+The requirements derive the core clock from the 2 Gb/s of both feeds. On a
+128-bit bus, 2 Gb/s is only 15.6 M words/s, which cannot feed twelve ports
+that each pace themselves. The twelve one-gigabit ports are the external
+figure, so the core clock is set by them. A frame of L bytes without FCS fills
+ceil(L/16) words and takes L + 24 bytes of wire time, and
+ceil(L/16) <= (L + 15)/16 < (L + 24)/16, so a port drains fewer than
+125/16 = 7.81 M words/s at any length (7.77 M at L = 1505, the worst case).
+Twelve ports in separate groups need 93.8 M words/s, and hold copies of both
+feeds at line rate at most 15.6 M words/s more. The total, 109.4 M words/s,
+is 87.5% of a 125 MHz bus. Retransmission answers arrive on the same two
+links, so they are inside these figures and need no further headroom. The
+reference paper's arbitrator also runs a 128-bit datapath at 125 MHz (Section
+V-A).
+
+The tracker sees at most 2.98 M descriptors/s, with both feeds full of 84-byte
+wire slots, which is 2.4% of its cycles. Releases, expiries and frees use the
+rest.
+
+Copy bus share
+~~~~~~~~~~~~~~
+
+At most 14 streams take part in the round robin, because a port is in one
+group at a time and there are two hold copy streams. A stream with words
+waiting therefore gets at least one cycle in 14, or 8.93 M words/s. With one
+priority turn per received frame, priority takes at most
+3 x 2.98 M = 8.93 M words/s, which leaves every stream
+(125 - 8.93)/14 = 8.29 M words/s, above the 7.81 M words/s a port drains.
+A queued copy that starts on an idle port also takes a priority turn, and the
+burst case below covers it.
+
+A port that starts on three words needs its fourth word about 56 transmit
+cycles after the third is written (8 bytes of preamble and 48 bytes of data),
+since both words pass the same pipeline. In the worst burst the eleven other ports
+each take one priority turn (33 cycles) and the 13 other streams one round
+robin turn each (13 cycles) before it, which is 46 cycles and leaves 10 cycles
+of margin. A sustained pattern in which several ports take a priority turn
+for every frame is not bounded by this arithmetic and is left to the
+testbench.
+
+Feed buffer
+~~~~~~~~~~~
+
+The feed buffer is 512 words (8 KB) with 128 tags, and its space returns in
+arrival order, so the oldest frame not yet freed holds back everything behind
+it. A frame leaves the buffer at its decision when it is dropped, after its
+direct copy, or after its hold copy. It never waits for a lagging port,
+because lagging ports get it through a hold slot, and it never waits for a
+slot, because a frame that finds none is dropped for the lagging ports. The
+lag limit therefore does not enter this bound.
+
+The oldest frame arrives for at most 12.3 us (1,538 bytes of wire time), waits
+about 0.2 us for its decision and is copied in at most 95 / 8.29 M = 11.5 us.
+A stored frame never takes more buffer bytes than it takes bytes of wire
+time, so the buffer holds at most 125 MB/s x 24.0 us = 3.0 KB, and 8 KB holds
+at line rate with 5.2 KB to spare. The same 24 us window holds at most 36 frames, well within 128 tags.
+
+This bound does not hold for host frames. A host copy uses only cycles that no
+other stream wants, so it can wait as long as the bus stays busy. In a busy
+period of n cycles each egress FIFO takes at most its 512 words plus the n/16
+it drains, and the hold copies take at most the two feed buffers plus the
+2n/16 words that arrive. So n <= 14 x 512 + 14n/16, and n can reach 57,344
+cycles (459 us). At line rate that is 57 KB of arrivals, 49 KB more than the
+feed buffer holds. While the
+host copy waits the replicator also takes no further host frame, which holds
+up the classifier for both feeds. See the open points.
+
+Egress FIFO reserve
+~~~~~~~~~~~~~~~~~~~
+
+Every copy starts only when the FIFO has room for the whole frame, counting
+words still in the bus pipeline as used, so no copy ever overflows an egress
+FIFO. A released frame also leaves 96 words free after it. The largest frame
+is 95 words, so a live frame that arrives behind a released burst always
+finds room at once and is copied directly, with one word to spare. A released
+burst fills at most 512 - 96 = 416 words.
+
+Hold buffer
+~~~~~~~~~~~
+
+The hold buffer has 48 slots of 2 KB (128 words), each the size of one block
+RAM, arranged as 12 banks of four blocks, so a slot moves 16 bytes per cycle.
+A slot holds the largest frame of 95 words. On one channel at line rate, 48
+slots cover a skew between the feeds of 32 us with the smallest packets
+(672 ns each) and 390 us with 1,000-byte packets. Lagging ports share the
+same slots. Twelve ports at the reset lag limit of 16 could queue 192 frames,
+so slots run out before the lag limits do, and the excess is counted as slot
+drops.
+
+Gap ranges
+~~~~~~~~~~
+
+Each range of a channel ends at the start of a held packet or at the highest
+announced number, so a channel never needs more than one range more than it
+has held packets. That is at most 49 ranges for one channel and 80 for the
+engine. The gap unit keeps 16 per channel. See the open points.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Each step has an allowance in cycles of its own clock. A unit may trade
+cycles with another only if the total stays within the limit.
+
+=====================================================  ============  =======
+Step                                                   Cycles        Time
+=====================================================  ============  =======
+RGMII capture and receive register                     2 rx          16 ns
+FCS check, commit, descriptor write                    3 rx          24 ns
+Descriptor pointer crossing                            4 core        32 ns
+Round robin wait for the other feed's descriptor       1 core        8 ns
+Key match, field extraction, event                     4 core        32 ns
+Tracker pipeline to dispatch                           5 core        40 ns
+Subscription look-up, ready check, group start         4 core        32 ns
+Wait behind another group's priority turn              3 core        24 ns
+Bus grant, table read, feed buffer read of three       8 core        64 ns
+words
+UDP port rewrite (two stages) and two bank registers   4 core        32 ns
+Egress FIFO write and write pointer register           2 core        16 ns
+Pointer crossing to the transmit domain                3 tx          24 ns
+Start, FIFO read, TX_CTL through ODDRX1F               4 tx          32 ns
+Total                                                  5 rx, 35      376 ns
+                                                       core, 7 tx
+=====================================================  ============  =======
+
+The total leaves 424 ns of the 800 ns limit for pad delays and for any step
+that turns out longer. Header rewrite needs no cycles of its own, because the
+addresses are looked up while the preamble goes out.
+
+Start skew budget
+~~~~~~~~~~~~~~~~~
+
+Ports of one group get every word in the same core cycle through the same
+number of registers. Each port crosses its own write pointer with a two-flop
+synchronizer, so two ports can see it one transmit cycle apart (8 ns). The
+rest of the 16 ns limit, 8 ns, is left for the difference in clock insertion
+and output buffer delay between the ports' I/O cells, which the routed timing
+report gives and which must stay below it.
+
+Host path budget
+~~~~~~~~~~~~~~~~
+
+The bridge throughput given in "Interface" is shared between host frames and
+register traffic. A RECEIVE message adds 4 bytes to each frame, and a register
+read or write costs 8 bytes in all. Host-bound traffic above what the host reads fills the 8 KB host
+receive FIFO, and later host frames are dropped and counted. The copy bus
+leaves at least 15.6 M words/s (250 MB/s) to host copies on average, about
+four times the bridge, but not in every interval, as the feed buffer bound
+shows.
+
+Open points
+-----------
+
+The points below are known and not yet resolved.
+
+* Host copies can wait in a feed buffer for up to 459 us. The proposed fix is
+  to give host copies one bus cycle in 32 (3.9 M words/s, about the bridge
+  rate) and to free a host frame whose copy has not started 1,024 core cycles
+  after the classifier handed it over, counting it as a host frame dropped.
+  The round robin share then stays at
+  (125 - 8.93 - 3.91)/14 = 8.01 M words/s, and a host frame leaves the
+  feed buffer within 45 us, which needs 5.6 KB.
+* A channel can need up to 49 gap ranges but has 16 entries. A range that
+  finds no entry is not requested and is only recovered by the other feed or
+  by window closure, and it is not counted.
+* The per-port latency maximum and histogram that "Fanout engine
+  architecture" places in the statistics unit have no port to it and no
+  register. The testbench measures latency at the
+  pins.
+* The sustained copy-bus case in the copy bus share section is bounded only
+  by simulation.
