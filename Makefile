@@ -13,9 +13,24 @@ SEED     ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all ci lint test model-test synth pack pnr seeds ooc model clean
+.PHONY: all ci docs constraints mutants lint test model-test synth pack pnr seeds ooc model clean
 
 all: lint test synth pack
+
+# what continuous integration runs
+ci: lint docs constraints model-test test-units test-top synth pack mutants
+
+# documents parse without a warning
+docs:
+	python3 flow/check_docs.py
+
+# constraints match the pin plan and the top level
+constraints:
+	python3 flow/check_constraints.py
+
+# planted faults must be caught
+mutants:
+	python3 flow/mutate.py run
 
 # lint
 lint:
@@ -63,5 +78,54 @@ seeds:
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
 
+# out-of-context timing of every unit at 167 MHz on grades 8 and 7
+OOC_UNITS := feed_port classifier tracker gap_unit replicator sub_port host_bridge global_regs stats
+OOC_FREQ  := 167
+
+ooc: $(foreach u,$(OOC_UNITS),$(BUILD)/ooc/$(u)-s8.log $(BUILD)/ooc/$(u)-s7.log)
+	python3 flow/ooc_summary.py $(BUILD)/ooc $(OOC_UNITS) | tee $(BUILD)/ooc/summary.md
+
+$(BUILD)/ooc/%.json: $(RTL) $(HEADERS)
+	mkdir -p $(BUILD)/ooc
+	$(YOSYS) -q -l $(BUILD)/ooc/$*-synth.log -p "read_verilog -DSYNTHESIS -Irtl/common $(RTL); \
+		synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(BUILD)/ooc/$*-stat.txt stat"
+
+$(BUILD)/ooc/%-s8.log: $(BUILD)/ooc/%.json
+	-$(NEXTPNR) $(DEVICE) --speed 8 --json $< --out-of-context --freq $(OOC_FREQ) --placer static --log $@ > /dev/null 2>&1
+
+$(BUILD)/ooc/%-s7.log: $(BUILD)/ooc/%.json
+	-$(NEXTPNR) $(DEVICE) --speed 7 --json $< --out-of-context --freq $(OOC_FREQ) --placer static --log $@ > /dev/null 2>&1
+
 clean:
 	rm -rf $(BUILD)/*
+
+# top-level testbench
+TB_JOBS   ?= 2
+TOP_CASES ?= basic_ab feed_loss drift r1_spacing r6_bridge_reset r8_answer_span
+
+.PHONY: tb sim test-top tb-selftest xcheck coverage
+
+tb:
+	python3 tb/run_case.py --build-only --jobs $(TB_JOBS)
+
+sim:
+	$(if $(CASE),,$(error sim needs CASE=name))
+	python3 tb/run_case.py --jobs $(TB_JOBS) $(CASE)
+
+tb-selftest:
+	python3 tb/top/selftest.py
+
+# run the self-test and the cases, failing if either fails
+test-top:
+	python3 tb/top/selftest.py; selftest=$$?; \
+	python3 tb/run_case.py --jobs $(TB_JOBS) $(TOP_CASES); cases=$$?; \
+	test $$selftest -eq 0 -a $$cases -eq 0
+
+xcheck:
+	mkdir -p $(BUILD)/tb/xcheck
+	iverilog -g2012 -Irtl/common -s xcheck -o $(BUILD)/tb/xcheck/xcheck.vvp $(RTL) $(SIM_PRIMS) tb/top/xcheck.v
+	vvp -n $(BUILD)/tb/xcheck/xcheck.vvp $(XCHECK_ARGS) | tee $(BUILD)/tb/xcheck/xcheck.log
+	@grep -q '^xcheck: PASS' $(BUILD)/tb/xcheck/xcheck.log
+
+coverage:
+	python3 tb/run_case.py --coverage

@@ -1,11 +1,15 @@
 // Simulation models of the ECP5 cells used at the pins
 `timescale 1ns/1ps
 
+// Q0 is the bit of a rising edge and Q1 the bit of the falling edge after it,
+// both given out at the next rising edge
 module IDDRX1F (input wire D, input wire SCLK, input wire RST, output reg Q0, output reg Q1);
+    reg rise;
     reg fall;
+    always @(posedge SCLK) rise <= D;
     always @(negedge SCLK) fall <= D;
     always @(posedge SCLK) begin
-        Q0 <= D;
+        Q0 <= rise;
         Q1 <= fall;
     end
 endmodule

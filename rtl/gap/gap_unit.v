@@ -123,22 +123,33 @@ module gap_unit (
     reg          op_pop;
 
     // merge a fill that continues the one before, as a release chain makes them
+    // The comparison is made as the operation enters, so that the merge
+    // decision starts from registers.
+    reg          in_valid;
+    reg  [134:0] in_op;
+    reg          in_continues;
     reg          pend_valid;
     reg  [134:0] pend;
-    wire         merge = pend_valid && gap_valid && gap_op == `GAP_FILL && pend[134:133] == `GAP_FILL
-                      && gap_ch == pend[132:128] && gap_lo == pend[63:0];
+    wire         merge = pend_valid && in_valid && in_continues;
     wire         op_push = pend_valid && !merge;
     reg          op_lost;
 
     always @(posedge clk) begin
-        op_lost <= op_push && op_full;
+        in_op        <= {gap_op, gap_ch, gap_lo, gap_hi};
+        in_continues <= gap_valid && in_valid && gap_op == `GAP_FILL && in_op[134:133] == `GAP_FILL
+                     && gap_ch == in_op[132:128] && gap_lo == in_op[63:0];
+        op_lost      <= op_push && op_full;
         if (rst) begin
+            in_valid   <= 1'b0;
             pend_valid <= 1'b0;
-        end else if (merge) begin
-            pend[63:0] <= gap_hi;
         end else begin
-            pend_valid <= gap_valid;
-            pend       <= {gap_op, gap_ch, gap_lo, gap_hi};
+            in_valid <= gap_valid;
+            if (merge) begin
+                pend[63:0] <= in_op[63:0];
+            end else begin
+                pend_valid <= in_valid;
+                pend       <= in_op;
+            end
         end
     end
 
@@ -170,7 +181,8 @@ module gap_unit (
     );
 
     // range engine state
-    reg [3:0]        state;
+    reg [4:0]        state;
+    reg              scan_hit;
     reg [RANGES-1:0] todo;
     reg [8:0]        scan;
     reg [4:0]        cur_ch;
@@ -178,6 +190,7 @@ module gap_unit (
     reg [63:0]       cur_hi;
     reg [63:0]       split_hi;
     reg [3:0]        split_entry;
+    reg              range_lost;
 
     // range table, RANGES entries per channel; valid bits cleared while in reset
     reg  [RANGES-1:0] valid_mem [0:31];
@@ -235,9 +248,10 @@ module gap_unit (
     endfunction
 
     // range engine
-    localparam S_IDLE = 4'd0, S_FILL_NEXT = 4'd1, S_FILL_WAIT = 4'd2, S_FILL = 4'd3,
-               S_SPLIT = 4'd4, S_SCAN_WAIT = 4'd5, S_SCAN = 4'd6, S_OPEN = 4'd7, S_CLOSE = 4'd8,
-               S_FILL_COMPARE = 4'd9, S_SCAN_COMPARE = 4'd10, S_FILL_LOAD = 4'd11, S_SCAN_LOAD = 4'd12;
+    localparam S_IDLE = 5'd0, S_FILL_NEXT = 5'd1, S_FILL_WAIT = 5'd2, S_FILL = 5'd3,
+               S_SPLIT = 5'd4, S_SCAN_WAIT = 5'd5, S_SCAN = 5'd6, S_OPEN = 5'd7, S_CLOSE = 5'd8,
+               S_FILL_COMPARE = 5'd9, S_SCAN_COMPARE = 5'd10, S_FILL_LOAD = 5'd11, S_SCAN_LOAD = 5'd12,
+               S_OPEN_WAIT = 5'd13, S_FILL_START = 5'd14, S_FILL_SNAP = 5'd15, S_SCAN_LOOK = 5'd16;
 
 
     // register the block RAM outputs and the comparisons before acting on them
@@ -248,12 +262,20 @@ module gap_unit (
     reg         below, above, covers_front, covers_back;
     wire [31:0] now        = tick[31:0];
     wire [31:0] since_due  = now - entry_due;
-    wire [4:0]  open_entry = first_clear(cur_valid);
-    wire [4:0]  next_entry = first_set(todo & cur_valid);
-    wire [4:0]  free_entry = first_clear(cur_valid);
-    wire [31:0] engine_retry = retry_mem[(state == S_SCAN) ? scan[8:4] : cur_ch];
+    reg  [4:0]  free_entry;
+    wire [4:0]  next_entry = first_set(todo);
+    reg  [RANGES-1:0] cur_valid_q;
+    reg  [31:0] retry_cur;
+    reg  [31:0] retry_scan;
+
+    reg         nonempty;
 
     always @(posedge clk) begin
+        nonempty     <= cur_hi > cur_lo;
+        retry_cur    <= retry_mem[cur_ch];
+        retry_scan   <= retry_mem[scan[8:4]];
+        cur_valid_q  <= cur_valid;
+        free_entry   <= first_clear(cur_valid);
         entry_lo     <= mem_rdata[127:64];
         entry_hi     <= mem_rdata[63:0];
         entry_due    <= due_rdata;
@@ -270,6 +292,7 @@ module gap_unit (
         due_we   <= 1'b0;
         job_push <= 1'b0;
         valid_we <= 1'b0;
+        range_lost <= 1'b0;
         if (rst) begin
             state <= S_IDLE;
             scan  <= 9'd0;
@@ -283,15 +306,23 @@ module gap_unit (
                         cur_hi <= head_hi;
                         case (head_op)
                             `GAP_CLOSE: state <= S_CLOSE;
-                            `GAP_OPEN:  state <= S_OPEN;
-                            default:    state <= S_FILL_NEXT;
+                            `GAP_OPEN:  state <= S_OPEN_WAIT;
+                            default:    state <= S_FILL_START;
                         endcase
-                        todo <= {RANGES{1'b1}};
-                    end else if (!op_pop && scan_valid[scan[3:0]]) begin
+                    end else if (!op_pop) begin
+                        scan_hit <= scan_valid[scan[3:0]];
+                        state    <= S_SCAN_LOOK;
+                    end
+                end
+
+                // look at one entry of the retry scan every other cycle
+                S_SCAN_LOOK: begin
+                    if (scan_hit) begin
                         mem_addr <= scan;
                         state    <= S_SCAN_WAIT;
-                    end else if (!op_pop) begin
-                        scan <= scan + 9'd1;
+                    end else begin
+                        scan  <= scan + 9'd1;
+                        state <= S_IDLE;
                     end
                 end
 
@@ -302,18 +333,21 @@ module gap_unit (
                     state       <= S_IDLE;
                 end
 
+                S_OPEN_WAIT: state <= S_OPEN;
+
                 // open the range and request it at once
                 S_OPEN: begin
-                    state <= S_IDLE;
-                    if (open_entry != RANGES && cur_hi > cur_lo) begin
+                    state      <= S_IDLE;
+                    range_lost <= (free_entry == RANGES) && nonempty;
+                    if (free_entry != RANGES && nonempty) begin
                         valid_we    <= 1'b1;
                         valid_ch    <= cur_ch;
-                        valid_wdata <= cur_valid | ({{(RANGES-1){1'b0}}, 1'b1} << open_entry[3:0]);
-                        mem_addr    <= {cur_ch, open_entry[3:0]};
+                        valid_wdata <= cur_valid | ({{(RANGES-1){1'b0}}, 1'b1} << free_entry[3:0]);
+                        mem_addr    <= {cur_ch, free_entry[3:0]};
                         mem_we      <= 1'b1;
                         mem_wdata   <= {cur_lo, cur_hi};
                         due_we      <= 1'b1;
-                        due_wdata   <= now + engine_retry;
+                        due_wdata   <= now + retry_cur;
                         job_push    <= 1'b1;
                         job_ch      <= cur_ch;
                         job_lo      <= cur_lo;
@@ -321,7 +355,14 @@ module gap_unit (
                     end
                 end
 
-                // walk the channel's entries for a fill
+                // walk the entries that were valid when the fill started
+                S_FILL_START: state <= S_FILL_SNAP;
+
+                S_FILL_SNAP: begin
+                    todo  <= cur_valid_q;
+                    state <= S_FILL_NEXT;
+                end
+
                 S_FILL_NEXT: begin
                     if (next_entry == RANGES) begin
                         state <= S_IDLE;
@@ -383,7 +424,7 @@ module gap_unit (
                         scan <= scan + 9'd1;
                     if (scan_due && !job_full) begin
                         due_we    <= 1'b1;
-                        due_wdata <= now + engine_retry;
+                        due_wdata <= now + retry_scan;
                         job_push  <= 1'b1;
                         job_ch    <= scan[8:4];
                         job_lo    <= entry_lo;
@@ -406,16 +447,18 @@ module gap_unit (
     reg         req_feed;
     reg         req_ready;
     reg  [19:0] ip_sum;
-
-    wire [63:0] req_left  = req_hi - req_lo;
+    reg  [63:0] req_left;
+    reg         req_last;
+    reg  [1:0]  size_step;
     wire        want_feed = primary[req_ch] ? (feed_up[1] || !feed_up[0]) : (!feed_up[0] && feed_up[1]);
     wire        any_up    = |feed_up;
 
     // request frame
-    wire [31:0] req_ip_dst = server_ip_mem[req_ch];
-    wire [31:0] req_ports  = server_port_mem[req_ch];
+    reg  [31:0] req_ip_dst;
+    reg  [31:0] req_ports;
+    reg  [79:0] req_sess;
     wire [15:0] ip_check   = ~(ip_sum[15:0] + {12'd0, ip_sum[19:16]});
-    wire [79:0] req_sess   = {session2_mem[req_ch], session1_mem[req_ch], session0_mem[req_ch]};
+
     reg  [511:0] frame;
 
     integer b;
@@ -489,16 +532,32 @@ module gap_unit (
                 req_lo     <= job_head[127:64];
                 req_hi     <= job_head[63:0];
                 req_chunks <= 5'd0;
+                size_step  <= 2'd0;
             end
 
-            // size the next chunk and sum the IPv4 header
+            // size the next chunk over three cycles and sum the IPv4 header
             if (building && !req_ready && !job_pop) begin
-                req_count <= (req_left > 64'd65535) ? 16'hFFFF : req_left[15:0];
-                req_feed  <= want_feed;
-                ip_sum    <= 20'h4500 + 20'h0030 + 20'h4000 + 20'h4011
-                           + {4'd0, local_ip[31:16]} + {4'd0, local_ip[15:0]}
-                           + {4'd0, req_ip_dst[31:16]} + {4'd0, req_ip_dst[15:0]};
-                req_ready <= any_up;
+                size_step <= size_step + 2'd1;
+                case (size_step)
+                    2'd0: begin
+                        req_left   <= req_hi - req_lo;
+                        req_ip_dst <= server_ip_mem[req_ch];
+                        req_ports  <= server_port_mem[req_ch];
+                        req_sess   <= {session2_mem[req_ch], session1_mem[req_ch], session0_mem[req_ch]};
+                    end
+                    2'd1: begin
+                        req_count <= (|req_left[63:16]) ? 16'hFFFF : req_left[15:0];
+                        req_last  <= ~|req_left[63:16];
+                        ip_sum    <= 20'h4500 + 20'h0030 + 20'h4000 + 20'h4011
+                                   + {4'd0, local_ip[31:16]} + {4'd0, local_ip[15:0]}
+                                   + {4'd0, req_ip_dst[31:16]} + {4'd0, req_ip_dst[15:0]};
+                    end
+                    default: begin
+                        req_feed  <= want_feed;
+                        req_ready <= any_up;
+                        size_step <= any_up ? 2'd0 : 2'd2;
+                    end
+                endcase
             end
 
             case (tx_state)
@@ -527,7 +586,7 @@ module gap_unit (
                         req_ready  <= 1'b0;
                         req_lo     <= req_lo + {48'd0, req_count};
                         req_chunks <= req_chunks + 5'd1;
-                        if (req_left <= {48'd0, req_count} || req_chunks == MAX_CHUNKS - 1)
+                        if (req_last || req_chunks == MAX_CHUNKS - 1)
                             building <= 1'b0;
                     end
                 end
@@ -565,8 +624,8 @@ module gap_unit (
 
     sync_fifo #(.WIDTH(25), .DEPTH_LOG2(3)) st_queue (
         .clk(clk), .rst(rst),
-        .w_en(st_request || st_host || op_lost),
-        .w_data({st_request, st_host, st_feed, st_ch_q, st_count_q, op_lost}),
+        .w_en(st_request || st_host || op_lost || range_lost),
+        .w_data({st_request, st_host, st_feed, st_ch_q, st_count_q, op_lost || range_lost}),
         .w_full(st_full),
         .r_en(st_last), .r_data(st_head), .r_empty(st_empty)
     );

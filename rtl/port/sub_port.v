@@ -10,7 +10,7 @@ module sub_port #(
     input  wire                wr_en,
     input  wire [`EW_W-1:0]    wr_word,
     output wire [9:0]          wr_free,
-    output wire                idle,
+    output reg                 idle,
 
     input  wire                clk_tx,
     input  wire                rst_tx,
@@ -27,12 +27,175 @@ module sub_port #(
     output wire                rb_rack
 );
 
-    assign wr_free  = 10'd0;
-    assign idle     = 1'b0;
-    assign txd      = 8'd0;
-    assign tx_en    = 1'b0;
-    assign tx_er    = 1'b0;
-    assign rb_rdata = 32'd0;
-    assign rb_rack  = 1'b0;
+    // egress FIFO
+    wire         write_run, read_hold, read_clear;
+    wire         read_any, read_two, read_three;
+    wire         read_en, read_pop;
+    wire [1:0]   read_offset;
+    wire [143:0] read_data;
+
+    egress_fifo fifo (
+        .clk_core(clk_core), .rst_core(rst_core),
+        .wr_en(wr_en), .wr_word(wr_word), .wr_free(wr_free), .wr_run(write_run),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .rd_hold(read_hold), .rd_clear(read_clear),
+        .rd_any(read_any), .rd_two(read_two), .rd_three(read_three),
+        .rd_en(read_en), .rd_offset(read_offset), .rd_pop(read_pop), .rd_data(read_data)
+    );
+
+    // port registers
+    localparam [11:0] BLOCK = 12'h080 + PORT;
+
+    reg        enable;
+    reg [15:0] mac_dst_hi, mac_src_hi;
+    reg [31:0] mac_dst_lo, mac_src_lo, ip_src, ip_dst, lag_limit;
+
+    wire selected = rb_addr[15:4] == BLOCK;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            enable     <= 1'b0;
+            mac_dst_hi <= 16'd0;
+            mac_dst_lo <= 32'd0;
+            mac_src_hi <= 16'd0;
+            mac_src_lo <= 32'd0;
+            ip_src     <= 32'd0;
+            ip_dst     <= 32'd0;
+            lag_limit  <= 32'd16;
+        end else if (rb_we && selected) begin
+            case (rb_addr[3:0])
+                4'd0: enable     <= rb_wdata[0];
+                4'd1: mac_dst_hi <= rb_wdata[15:0];
+                4'd2: mac_dst_lo <= rb_wdata;
+                4'd3: mac_src_hi <= rb_wdata[15:0];
+                4'd4: mac_src_lo <= rb_wdata;
+                4'd5: ip_src     <= rb_wdata;
+                4'd6: ip_dst     <= rb_wdata;
+                4'd7: lag_limit  <= rb_wdata;
+                default: ;
+            endcase
+        end
+    end
+
+    // transmit MAC
+    wire mac_idle, frame_start, underrun;
+
+    // The addresses cross into clk_tx as quasi-static values. The MAC latches
+    // them at each frame start, so they may only change while the port is
+    // disabled and idle.
+    tx_mac #(.REWRITE(REWRITE)) mac (
+        .clk(clk_tx), .rst(read_hold),
+        .avail_any(read_any), .avail_two(read_two), .avail_three(read_three),
+        .rd_en(read_en), .rd_offset(read_offset), .rd_pop(read_pop), .rd_data(read_data),
+        .mac_dst({mac_dst_hi, mac_dst_lo}), .mac_src({mac_src_hi, mac_src_lo}),
+        .ip_src(ip_src), .ip_dst(ip_dst),
+        .txd(txd), .tx_en(tx_en), .tx_er(tx_er),
+        .idle(mac_idle), .frame_start(frame_start), .underrun(underrun)
+    );
+
+    // Count frames and underruns in four-bit Gray code and add them up in
+    // clk_core. The core samples every cycle and a count moves at most once
+    // per frame, so it never wraps between samples.
+    reg  [3:0] frames_sent, frames_gray, underruns, underruns_gray;
+    wire [3:0] frames_next    = frames_sent + 4'd1;
+    wire [3:0] underruns_next = underruns + 4'd1;
+
+    // clear with the FIFO pointers, while the core side is held
+    always @(posedge clk_tx) begin
+        if (read_clear) begin
+            frames_sent    <= 4'd0;
+            frames_gray    <= 4'd0;
+            underruns      <= 4'd0;
+            underruns_gray <= 4'd0;
+        end else begin
+            if (frame_start) begin
+                frames_sent <= frames_next;
+                frames_gray <= frames_next ^ (frames_next >> 1);
+            end
+            if (underrun) begin
+                underruns      <= underruns_next;
+                underruns_gray <= underruns_next ^ (underruns_next >> 1);
+            end
+        end
+    end
+
+    wire       write_hold = !write_run;
+    wire       idle_seen;
+    wire [3:0] frames_gray_seen, underruns_gray_seen;
+
+    sync_bit idle_sync (.clk(clk_core), .rst(write_hold), .d(mac_idle), .q(idle_seen));
+    sync_bit #(.WIDTH(4)) frames_sync (.clk(clk_core), .rst(write_hold), .d(frames_gray), .q(frames_gray_seen));
+    sync_bit #(.WIDTH(4)) underruns_sync (.clk(clk_core), .rst(write_hold), .d(underruns_gray), .q(underruns_gray_seen));
+
+    always @(posedge clk_core)
+        idle <= idle_seen && write_run && !rst_core;
+
+    reg [3:0]  frames_seen, frames_last, underruns_seen, underruns_last;
+    reg [31:0] frames_total;
+    reg [15:0] underruns_total;
+
+    always @(posedge clk_core) begin
+        if (write_hold) begin
+            frames_seen    <= 4'd0;
+            frames_last    <= 4'd0;
+            underruns_seen <= 4'd0;
+            underruns_last <= 4'd0;
+        end else begin
+            frames_seen    <= gray_to_binary(frames_gray_seen);
+            frames_last    <= frames_seen;
+            underruns_seen <= gray_to_binary(underruns_gray_seen);
+            underruns_last <= underruns_seen;
+        end
+    end
+
+    // totals cleared by a core reset only
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            frames_total    <= 32'd0;
+            underruns_total <= 16'd0;
+        end else begin
+            frames_total    <= frames_total + {28'd0, frames_seen - frames_last};
+            underruns_total <= underruns_total + {12'd0, underruns_seen - underruns_last};
+        end
+    end
+
+    // register reads
+    reg [31:0] read_value;
+    reg        read_ack;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            read_value <= 32'd0;
+            read_ack   <= 1'b0;
+        end else begin
+            read_ack   <= rb_re && selected;
+            read_value <= 32'd0;
+            if (rb_re && selected) begin
+                case (rb_addr[3:0])
+                    4'd0:  read_value <= {31'd0, enable};
+                    4'd1:  read_value <= {16'd0, mac_dst_hi};
+                    4'd2:  read_value <= mac_dst_lo;
+                    4'd3:  read_value <= {16'd0, mac_src_hi};
+                    4'd4:  read_value <= mac_src_lo;
+                    4'd5:  read_value <= ip_src;
+                    4'd6:  read_value <= ip_dst;
+                    4'd7:  read_value <= lag_limit;
+                    4'd8:  read_value <= {31'd0, idle};
+                    4'd9:  read_value <= frames_total;
+                    4'd10: read_value <= {16'd0, underruns_total};
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    assign rb_rdata = read_value;
+    assign rb_rack  = read_ack;
+
+    function [3:0] gray_to_binary;
+        input [3:0] gray;
+        begin
+            gray_to_binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+        end
+    endfunction
 
 endmodule

@@ -1,7 +1,9 @@
 // Fanout engine top level
 `include "mdf_defs.vh"
 
-module mdf_top (
+module mdf_top #(
+    parameter PHY_HOLD_LOG2 = 18
+) (
     input  wire        clk25,
     input  wire        rst_n,
     input  wire        pps,
@@ -58,8 +60,11 @@ module mdf_top (
     wire [4:0] rst_async;
     wire rst_core, rst_tx, rst_rx_a, rst_rx_b, rst_bridge;
 
-    reset_ctrl resets (
-        .clk25(clk25), .rst_n_pin(rst_n), .pll_locked(pll_locked), .req(dom_reset_req), .rst_async(rst_async)
+    wire phy_hold;
+
+    reset_ctrl #(.PHY_HOLD_LOG2(PHY_HOLD_LOG2)) resets (
+        .clk25(clk25), .rst_n_pin(rst_n), .pll_locked(pll_locked), .req(dom_reset_req),
+        .rst_async(rst_async), .phy_hold(phy_hold)
     );
 
     reset_sync core_reset   (.clk(clk_core),   .rst_in(rst_async[0]), .rst_out(rst_core));
@@ -109,12 +114,12 @@ module mdf_top (
 
     assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-    // PHY resets follow the register and the core reset
-    assign fa_phy_rst_n    = ~(phy_reset[0] | rst_core);
-    assign fb_phy_rst_n    = ~(phy_reset[1] | rst_core);
-    assign sp_phy_rst_n[0] = ~(phy_reset[2] | rst_core);
-    assign sp_phy_rst_n[1] = ~(phy_reset[3] | rst_core);
-    assign sp_phy_rst_n[2] = ~(phy_reset[4] | rst_core);
+    // PHY resets follow the register, the core reset and the power-up hold
+    assign fa_phy_rst_n    = ~(phy_reset[0] | rst_core | phy_hold);
+    assign fb_phy_rst_n    = ~(phy_reset[1] | rst_core | phy_hold);
+    assign sp_phy_rst_n[0] = ~(phy_reset[2] | rst_core | phy_hold);
+    assign sp_phy_rst_n[1] = ~(phy_reset[3] | rst_core | phy_hold);
+    assign sp_phy_rst_n[2] = ~(phy_reset[4] | rst_core | phy_hold);
 
     // feed ports
     wire [7:0] rx_data_a, rx_data_b;

@@ -1,10 +1,13 @@
 // Domain resets
-module reset_ctrl (
+module reset_ctrl #(
+    parameter PHY_HOLD_LOG2 = 18
+) (
     input  wire       clk25,
     input  wire       rst_n_pin,
     input  wire       pll_locked,
     input  wire [4:0] req,
-    output wire [4:0] rst_async
+    output wire [4:0] rst_async,
+    output wire       phy_hold
 );
 
     // power-up and board reset
@@ -24,6 +27,18 @@ module reset_ctrl (
     sync_bit #(.WIDTH(5)) req_cells (
         .clk(clk25), .rst(por), .d(req), .q(req_sync)
     );
+
+    // hold the PHYs in reset for about 10 ms after power-up and board reset
+    reg [PHY_HOLD_LOG2:0] phy_count = {(PHY_HOLD_LOG2+1){1'b0}};
+
+    always @(posedge clk25) begin
+        if (por || pin_sync[2])
+            phy_count <= {(PHY_HOLD_LOG2+1){1'b0}};
+        else if (!phy_count[PHY_HOLD_LOG2])
+            phy_count <= phy_count + 1'b1;
+    end
+
+    assign phy_hold = ~phy_count[PHY_HOLD_LOG2];
 
     // stretch each request to 64 oscillator cycles
     genvar i;
