@@ -251,8 +251,8 @@ Offset  Name              Access  Fields
                                   missing
 ======  ================  ======  ============================================
 
-PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero after a core or transmit
-reset.
+PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero after a core reset. A
+frame started in the last three core cycles before the reset may be left out.
 
 Statistics
 ~~~~~~~~~~
@@ -260,15 +260,6 @@ Statistics
 Counter entry ``n`` (an identifier of the internal formats) is read at
 ``0x1000 + 2n`` (events) and ``0x1001 + 2n`` (amount). Counters are 32 bits,
 wrap, ignore writes, and are cleared only by a core reset.
-
-Corrections to the map
-~~~~~~~~~~~~~~~~~~~~~~
-
-Three entries of the earlier map were wrong and are corrected above. Ports 12
-and 13 were said to use their address registers, although the feed
-transmitters never rewrite and have no enable. CH_EXPECT_LO and CH_EXPECT_HI could be read torn
-while the expected number moved, so a read of CH_EXPECT_LO now latches the
-upper half. PORT_UNDERRUNS, which the subscriber port answers, was missing.
 
 Bridge byte protocol
 --------------------

@@ -44,23 +44,841 @@ module host_bridge (
     output wire [`ST_AMT_W-1:0] st_amount
 );
 
-    assign dom_reset_req = 5'd0;
-    assign ft_data_out = 8'd0;
-    assign ft_data_oe  = 1'b0;
-    assign ft_rd_n     = 1'b1;
-    assign ft_wr_n     = 1'b1;
-    assign ft_oe_n     = 1'b1;
-    assign rb_addr     = 16'd0;
-    assign rb_wdata    = 32'd0;
-    assign rb_we       = 1'b0;
-    assign rb_re       = 1'b0;
-    assign hr_free     = 11'd0;
-    assign hr_online   = 1'b0;
-    assign htx_valid   = 1'b0;
-    assign htx_word    = {`EW_W{1'b0}};
-    assign htx_feed    = 1'b0;
-    assign st_valid    = 1'b0;
-    assign st_id       = {`ST_W{1'b0}};
-    assign st_amount   = {`ST_AMT_W{1'b0}};
+    // name protocol bytes
+    localparam [7:0] CMD_WRITE = 8'hA1;
+    localparam [7:0] CMD_READ  = 8'hA2;
+    localparam [7:0] CMD_SEND  = 8'hA3;
+    localparam [7:0] CMD_RESET = 8'hA4;
+    localparam [7:0] RSP_WACK  = 8'hB1;
+    localparam [7:0] RSP_RDATA = 8'hB2;
+    localparam [7:0] RSP_RECV  = 8'hB3;
+
+    // feed flag, meta bit 7 of a first word
+    localparam FEED_BIT = 134 + 7;
+
+    // name global counters
+    localparam [1:0] CNT_RECEIVED = 2'd0;
+    localparam [1:0] CNT_SENT     = 2'd2;
+    localparam [1:0] CNT_PROTOCOL = 2'd3;
+
+    // bridge domain
+
+    // register the chip pins
+    reg       oe_n, rd_n, wr_n, data_oe;
+    reg [7:0] data_out;
+    reg [7:0] in_data;
+    reg       in_valid;
+    reg       rxf_q, txe_q;
+
+    assign ft_oe_n     = oe_n;
+    assign ft_rd_n     = rd_n;
+    assign ft_wr_n     = wr_n;
+    assign ft_data_oe  = data_oe;
+    assign ft_data_out = data_out;
+
+    // buffer received bytes with their command class
+    reg [10:0] rx_buf [0:15];
+    reg [3:0] rx_wp, rx_rp;
+    reg [4:0] rx_count;
+    reg       rx_have;
+    wire      rx_pop;
+    wire [7:0] rx_byte  = rx_buf[rx_rp][7:0];
+    wire [2:0] rx_class = rx_buf[rx_rp][10:8];
+    wire [2:0] in_class = (in_data == CMD_WRITE) ? 3'd1 : (in_data == CMD_READ) ? 3'd2 :
+                          (in_data == CMD_SEND)  ? 3'd3 : (in_data == CMD_RESET) ? 3'd4 : 3'd0;
+
+    // buffer bytes for the chip
+    reg [7:0] tx_buf [0:15];
+    reg [3:0] tx_wp, tx_rp;
+    reg [4:0] tx_count;
+    reg       tx_any, tx_several, tx_full;
+    wire      tx_push;
+    wire [7:0] tx_push_byte;
+    wire      tx_room = !tx_full;
+    wire [3:0] tx_rp_next = tx_rp + 4'd1;
+
+    // capture every delivered byte
+    always @(posedge clk_bridge) begin
+        in_data  <= ft_data_in;
+        in_valid <= !rst_bridge && !rd_n && !ft_rxf_n;
+        rxf_q    <= ft_rxf_n;
+        txe_q    <= ft_txe_n;
+    end
+
+    always @(posedge clk_bridge)
+        if (in_valid)
+            rx_buf[rx_wp] <= {in_class, in_data};
+
+    always @(posedge clk_bridge) begin
+        if (rst_bridge) begin
+            rx_wp    <= 4'd0;
+            rx_rp    <= 4'd0;
+            rx_count <= 5'd0;
+            rx_have  <= 1'b0;
+        end else begin
+            if (in_valid)
+                rx_wp <= rx_wp + 4'd1;
+            if (rx_pop)
+                rx_rp <= rx_rp + 4'd1;
+            rx_count <= rx_count + {4'd0, in_valid} - {4'd0, rx_pop};
+            rx_have  <= in_valid || (rx_count > 5'd1) || (rx_count == 5'd1 && !rx_pop);
+        end
+    end
+
+    always @(posedge clk_bridge)
+        if (tx_push)
+            tx_buf[tx_wp] <= tx_push_byte;
+
+    // sequence the chip port
+    localparam IO_IDLE = 3'd0, IO_OE = 3'd1, IO_READ = 3'd2, IO_WRITE = 3'd3, IO_TURN = 3'd4;
+    reg [2:0] io_state;
+    reg [5:0] burst;
+    reg       last_write;
+
+    // Keep RD# low only with room for three more bytes. The byte on the bus
+    // now and the one at the edge where RD# rises are still delivered.
+    wire rx_room_run   = (rx_count <= 5'd12);
+    wire rx_room_start = (rx_count <= 5'd8);
+    wire want_write    = tx_any;
+    wire write_taken   = (io_state == IO_WRITE) && !wr_n && !ft_txe_n;
+    wire burst_end     = (burst == 6'd63);
+
+    always @(posedge clk_bridge) begin
+        if (rst_bridge) begin
+            io_state   <= IO_IDLE;
+            oe_n       <= 1'b1;
+            rd_n       <= 1'b1;
+            wr_n       <= 1'b1;
+            data_oe    <= 1'b0;
+            data_out   <= 8'd0;
+            burst      <= 6'd0;
+            last_write <= 1'b0;
+            tx_wp      <= 4'd0;
+            tx_rp      <= 4'd0;
+            tx_count   <= 5'd0;
+            tx_any     <= 1'b0;
+            tx_several <= 1'b0;
+            tx_full    <= 1'b0;
+        end else begin
+            if (tx_push)
+                tx_wp <= tx_wp + 4'd1;
+            if (write_taken)
+                tx_rp <= tx_rp_next;
+
+            // register level flags off the pin path
+            tx_count   <= tx_count + {4'd0, tx_push} - {4'd0, write_taken};
+            tx_any     <= tx_push || (tx_count > 5'd1) || (tx_count == 5'd1 && !write_taken);
+            tx_several <= (tx_count > 5'd2) || (tx_count == 5'd2 && (tx_push || !write_taken)) ||
+                          (tx_count == 5'd1 && tx_push && !write_taken);
+            tx_full    <= (tx_count == 5'd16 && !write_taken) || (tx_count == 5'd15 && tx_push && !write_taken);
+
+            case (io_state)
+                IO_IDLE: begin
+                    burst <= 6'd0;
+                    if (!rxf_q && rx_room_start && (!want_write || txe_q || last_write)) begin
+                        oe_n       <= 1'b0;
+                        io_state   <= IO_OE;
+                        last_write <= 1'b0;
+                    end else if (want_write && !txe_q) begin
+                        data_oe    <= 1'b1;
+                        data_out   <= tx_buf[tx_rp];
+                        wr_n       <= 1'b0;
+                        io_state   <= IO_WRITE;
+                        last_write <= 1'b1;
+                    end
+                end
+
+                // turn the bus around first
+                IO_OE: begin
+                    if (!ft_rxf_n && rx_room_run) begin
+                        rd_n     <= 1'b0;
+                        io_state <= IO_READ;
+                    end else begin
+                        oe_n     <= 1'b1;
+                        io_state <= IO_TURN;
+                    end
+                end
+
+                // stop when RXF# rises
+                IO_READ: begin
+                    if (!ft_rxf_n && rx_room_run && !(want_write && burst_end)) begin
+                        if (want_write)
+                            burst <= burst + 6'd1;
+                    end else begin
+                        rd_n     <= 1'b1;
+                        oe_n     <= 1'b1;
+                        io_state <= IO_TURN;
+                    end
+                end
+
+                // hold each byte until taken
+                IO_WRITE: begin
+                    if (write_taken && tx_several && !(burst_end && !rxf_q)) begin
+                        data_out <= tx_buf[tx_rp_next];
+                        burst    <= burst + 6'd1;
+                    end else if (write_taken || ft_txe_n) begin
+                        wr_n     <= 1'b1;
+                        data_oe  <= 1'b0;
+                        io_state <= IO_TURN;
+                    end
+                end
+
+                default: begin
+                    io_state <= IO_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // hand requests to the core
+    // Toggles and bundles are never reset. A reset on one side must not look
+    // like a new request or answer on the other.
+    reg        rq_toggle, ack_toggle;
+    reg [15:0] rq_addr;
+    reg [31:0] rq_wdata, rs_data;
+    reg        rq_we;
+
+    initial begin
+        rq_toggle  = 1'b0;
+        ack_toggle = 1'b0;
+        rq_addr    = 16'd0;
+        rq_wdata   = 32'd0;
+        rs_data    = 32'd0;
+        rq_we      = 1'b0;
+    end
+
+    reg        bridge_up;
+    wire       ack_s, rq_s, bridge_up_s;
+    reg        ack_seen;
+
+    sync_bit core_to_bridge (
+        .clk(clk_bridge), .rst(1'b0), .d(ack_toggle), .q(ack_s)
+    );
+
+    always @(posedge clk_bridge)
+        bridge_up <= !rst_bridge;
+
+    // post events to the core
+    wire        ev_ready;
+    wire [4:0]  ev_free;
+    reg         gen_ev;
+    reg  [1:0]  gen_ev_counter;
+    reg  [15:0] gen_ev_amount;
+    wire        par_ev;
+    wire [1:0]  par_ev_counter;
+    wire [15:0] par_ev_amount;
+    reg         ev_we;
+    reg  [17:0] ev_data;
+
+    // An event is written one cycle after it is posted. Two free words are
+    // needed because the event still in the register may take one.
+    wire        ev_blocked = gen_ev || (ev_ready && ev_free < 5'd2);
+
+    always @(posedge clk_bridge) begin
+        ev_we   <= !rst_bridge && (gen_ev || par_ev);
+        ev_data <= gen_ev ? {gen_ev_counter, gen_ev_amount} : {par_ev_counter, par_ev_amount};
+    end
+
+    // pass frames to the core
+    wire        sf_ready;
+    wire [9:0]  sf_free;
+    reg         sf_we;
+    reg  [35:0] sf_data;
+    reg         sf_commit;
+
+    // parse host messages
+    localparam P_CMD = 4'd0, P_ARGS = 4'd1, P_REG = 4'd2, P_WAIT = 4'd3, P_SEND = 4'd4, P_SKIP = 4'd5,
+               P_ERR = 4'd6, P_HEAD = 4'd7, P_CHECK = 4'd8;
+    reg [3:0]  p_state;
+    reg [7:0]  p_cmd;
+    reg [2:0]  p_need;
+    reg [47:0] p_arg;
+    reg [10:0] p_len;
+    reg [10:0] p_total;
+    reg        p_last;
+    reg [15:0] p_skip;
+    reg [1:0]  p_pos;
+    reg        p_feed;
+    reg        p_discard;
+    reg [31:0] p_word;
+    reg [4:0]  reset_hold;
+    reg [3:0]  reset_count;
+
+    reg        resp_valid;
+    reg        resp_read;
+    reg [31:0] resp_data;
+    wire       resp_take;
+
+    wire [47:0] arg_next = {p_arg[39:0], rx_byte};
+    wire [15:0] send_len  = arg_next[15:0];
+    reg         send_ok;
+
+    // pack four bytes per entry
+    wire        entry_end = (p_pos == 2'd3) || p_last;
+    wire        entry_ok  = !(p_last && ev_blocked);
+    reg  [9:0]  send_need;
+
+    // check SEND headers
+    always @(posedge clk_bridge) begin
+        send_ok   <= (p_arg[23:16] <= 8'd1) && (p_arg[15:0] >= 16'd60) && (p_arg[15:0] <= 16'd1514);
+        send_need <= {1'b0, p_len[10:2]} + ((p_len[1:0] != 2'b00) ? 10'd2 : 10'd1);
+    end
+
+    wire [31:0] word_next = p_word | ({24'd0, rx_byte} << {p_pos, 3'b000});
+
+    assign rx_pop = rx_have && (
+        (p_state == P_CMD) ||
+        (p_state == P_ARGS) ||
+        (p_state == P_SEND && entry_ok) ||
+        (p_state == P_SKIP));
+
+    assign par_ev         = (p_state == P_ERR && !ev_blocked) ||
+                            (p_state == P_SEND && rx_have && entry_ok && p_last && !p_discard && sf_ready);
+    assign par_ev_counter = (p_state == P_SEND) ? CNT_SENT : CNT_PROTOCOL;
+    assign par_ev_amount  = (p_state == P_SEND) ? {5'd0, p_total} : 16'd1;
+
+    always @(posedge clk_bridge) begin
+        if (rst_bridge) begin
+            p_state     <= P_CMD;
+            p_cmd       <= 8'd0;
+            p_need      <= 3'd0;
+            p_arg       <= 48'd0;
+            p_len       <= 11'd0;
+            p_total     <= 11'd0;
+            p_last      <= 1'b0;
+            p_skip      <= 16'd0;
+            p_pos       <= 2'd0;
+            p_feed      <= 1'b0;
+            p_discard   <= 1'b0;
+            p_word      <= 32'd0;
+            reset_hold  <= 5'd0;
+            reset_count <= 4'd0;
+            resp_valid  <= 1'b0;
+            resp_read   <= 1'b0;
+            resp_data   <= 32'd0;
+            sf_we       <= 1'b0;
+            sf_commit   <= 1'b0;
+            sf_data     <= 36'd0;
+            ack_seen    <= ack_s;
+        end else begin
+            sf_we     <= 1'b0;
+            sf_commit <= 1'b0;
+
+            // hold reset requests sixteen cycles
+            if (reset_count != 4'd0)
+                reset_count <= reset_count - 4'd1;
+            else
+                reset_hold <= 5'd0;
+
+            if (resp_take)
+                resp_valid <= 1'b0;
+
+            case (p_state)
+                P_CMD: begin
+                    if (rx_pop) begin
+                        p_cmd <= rx_byte;
+                        p_arg <= 48'd0;
+                        case (rx_class)
+                            3'd1: begin p_need <= 3'd6; p_state <= P_ARGS; end
+                            3'd2: begin p_need <= 3'd2; p_state <= P_ARGS; end
+                            3'd3: begin p_need <= 3'd3; p_state <= P_ARGS; end
+                            3'd4: begin p_need <= 3'd1; p_state <= P_ARGS; end
+                            default: begin
+                                p_skip  <= 16'd0;
+                                p_state <= P_ERR;
+                            end
+                        endcase
+                    end
+                end
+
+                P_ARGS: begin
+                    if (rx_pop) begin
+                        p_arg  <= arg_next;
+                        p_need <= p_need - 3'd1;
+                        if (p_need == 3'd1) begin
+                            case (p_cmd)
+                                CMD_WRITE, CMD_READ: p_state <= P_REG;
+
+                                CMD_SEND: begin
+                                    p_len     <= send_len[10:0];
+                                    p_total   <= send_len[10:0];
+                                    p_feed    <= arg_next[16];
+                                    p_pos     <= 2'd0;
+                                    p_word    <= 32'd0;
+                                    p_skip    <= send_len;
+                                    p_discard <= 1'b0;
+                                    p_last    <= 1'b0;
+                                    p_state   <= P_CHECK;
+                                end
+
+                                default: begin
+                                    reset_hold  <= rx_byte[4:0];
+                                    reset_count <= 4'd15;
+                                    p_state     <= P_CMD;
+                                end
+                            endcase
+                        end
+                    end
+                end
+
+                // issue one register access; the core answers even in reset
+                P_REG: begin
+                    ack_seen <= ack_s;
+                    if (!resp_valid) begin
+                        rq_addr   <= (p_cmd == CMD_WRITE) ? p_arg[47:32] : p_arg[15:0];
+                        rq_wdata  <= p_arg[31:0];
+                        rq_we     <= (p_cmd == CMD_WRITE);
+                        rq_toggle <= !rq_toggle;
+                        p_state   <= P_WAIT;
+                    end
+                end
+
+                P_WAIT: begin
+                    if (ack_s != ack_seen) begin
+                        ack_seen   <= ack_s;
+                        resp_valid <= 1'b1;
+                        resp_read  <= !rq_we;
+                        resp_data  <= rq_we ? 32'd0 : rs_data;
+                        p_state    <= P_CMD;
+                    end
+                end
+
+                P_CHECK: p_state <= P_HEAD;
+
+                // Write the header only once the whole frame fits, because the
+                // frame entries do not check for room. Drop the frame while the
+                // core is in reset.
+                P_HEAD: begin
+                    if (!send_ok)
+                        p_state <= P_ERR;
+                    else if (!sf_ready) begin
+                        p_discard <= 1'b1;
+                        p_state   <= P_SEND;
+                    end else if (sf_free >= send_need) begin
+                        sf_we   <= 1'b1;
+                        sf_data <= {1'b1, 18'd0, p_feed, 5'd0, p_len};
+                        p_state <= P_SEND;
+                    end
+                end
+
+                // commit with the last entry
+                P_SEND: begin
+                    if (!sf_ready)
+                        p_discard <= 1'b1;
+                    if (rx_pop) begin
+                        p_len  <= p_len - 11'd1;
+                        p_last <= (p_len == 11'd2);
+                        p_pos  <= p_pos + 2'd1;
+                        p_word <= entry_end ? 32'd0 : word_next;
+                        if (entry_end && !p_discard && sf_ready) begin
+                            sf_we     <= 1'b1;
+                            sf_data   <= {4'd0, word_next};
+                            sf_commit <= p_last;
+                        end
+                        if (p_last)
+                            p_state <= P_CMD;
+                    end
+                end
+
+                P_ERR: begin
+                    if (!ev_blocked)
+                        p_state <= (p_skip == 16'd0) ? P_CMD : P_SKIP;
+                end
+
+                P_SKIP: begin
+                    if (rx_pop) begin
+                        p_skip <= p_skip - 16'd1;
+                        if (p_skip == 16'd1)
+                            p_state <= P_CMD;
+                    end
+                end
+
+                default: p_state <= P_CMD;
+            endcase
+        end
+    end
+
+    assign dom_reset_req = reset_hold;
+
+    // read host frames
+    wire         hf_empty, hf_ready;
+    wire [143:0] hf_data;
+    reg          hf_en, hf_rewind, hf_release;
+    wire         hf_hold;
+
+    // generate host messages
+    localparam G_IDLE = 3'd0, G_RESP = 3'd1, G_SCAN = 3'd2, G_HDR = 3'd3, G_DATA = 3'd4, G_DROP = 3'd5;
+    reg [2:0]  g_state;
+    reg [39:0] g_shift;
+    reg [2:0]  g_left;
+    reg [1:0]  g_pipe;
+    reg        g_first;
+    reg        g_feed;
+    reg [6:0]  g_words;
+    reg [10:0] g_len;
+    reg [10:0] g_rem;
+    reg [3:0]  g_byte;
+
+    assign resp_take = (g_state == G_IDLE) && resp_valid;
+    assign hf_hold   = (g_state == G_SCAN) || (g_state == G_HDR) || (g_state == G_DATA);
+
+    wire [7:0] frame_byte = hf_data[{1'b0, g_byte, 3'b000} +: 8];
+
+    assign tx_push = tx_room && (
+        (g_state == G_RESP) || (g_state == G_HDR) || (g_state == G_DATA && !hf_en && !g_pipe[0]));
+    assign tx_push_byte = (g_state == G_DATA) ? frame_byte : g_shift[39:32];
+
+    wire [10:0] scan_len = {g_words, 4'd0} +
+                           ((hf_data[`EW_LAST] == 4'd0) ? 11'd16 : {7'd0, hf_data[`EW_LAST]});
+
+    always @(posedge clk_bridge) begin
+        if (rst_bridge) begin
+            g_state        <= G_IDLE;
+            g_shift        <= 40'd0;
+            g_left         <= 3'd0;
+            g_pipe         <= 2'd0;
+            g_first        <= 1'b0;
+            g_feed         <= 1'b0;
+            g_words        <= 7'd0;
+            g_len          <= 11'd0;
+            g_rem          <= 11'd0;
+            g_byte         <= 4'd0;
+            hf_en          <= 1'b0;
+            hf_rewind      <= 1'b0;
+            hf_release     <= 1'b0;
+            gen_ev         <= 1'b0;
+            gen_ev_counter <= 2'd0;
+            gen_ev_amount  <= 16'd0;
+        end else begin
+            hf_en      <= 1'b0;
+            hf_rewind  <= 1'b0;
+            hf_release <= 1'b0;
+            gen_ev     <= 1'b0;
+            g_pipe     <= {g_pipe[0], hf_en};
+
+            case (g_state)
+                // answer registers first
+                G_IDLE: begin
+                    if (resp_valid) begin
+                        g_shift <= resp_read ? {RSP_RDATA, resp_data} : {RSP_WACK, 32'd0};
+                        g_left  <= resp_read ? 3'd4 : 3'd0;
+                        g_state <= G_RESP;
+                    end else if (!hf_empty) begin
+                        hf_en   <= 1'b1;
+                        g_first <= 1'b1;
+                        g_words <= 7'd0;
+                        g_state <= G_SCAN;
+                    end
+                end
+
+                G_RESP: begin
+                    if (tx_push) begin
+                        g_shift <= {g_shift[31:0], 8'd0};
+                        g_left  <= g_left - 3'd1;
+                        if (g_left == 3'd0)
+                            g_state <= G_IDLE;
+                    end
+                end
+
+                // find the frame length
+                G_SCAN: begin
+                    if (g_pipe[1]) begin
+                        g_first <= 1'b0;
+                        g_words <= g_words + 7'd1;
+                        if (g_first)
+                            g_feed <= hf_data[FEED_BIT];
+                        if (g_first && !hf_data[`EW_SOP]) begin
+                            hf_rewind <= 1'b1;
+                            g_state   <= G_DROP;
+                        end else if (hf_data[`EW_EOP]) begin
+                            hf_rewind <= 1'b1;
+                            g_len     <= scan_len;
+                            g_rem     <= scan_len;
+                            g_shift   <= {RSP_RECV, 7'd0, g_first ? hf_data[FEED_BIT] : g_feed,
+                                          5'd0, scan_len, 8'd0};
+                            g_left    <= 3'd3;
+                            g_state   <= G_HDR;
+                        end else if (!hf_ready) begin
+                            hf_rewind <= 1'b1;
+                            g_state   <= G_IDLE;
+                        end else begin
+                            hf_en <= !hf_empty;
+                        end
+                    end else if (!hf_ready) begin
+                        hf_rewind <= 1'b1;
+                        g_state   <= G_IDLE;
+                    end else if (!hf_en && g_pipe == 2'd0) begin
+                        hf_en <= !hf_empty;
+                    end
+                end
+
+                // drop a stray word
+                G_DROP: begin
+                    if (!hf_empty) begin
+                        hf_en      <= 1'b1;
+                        hf_release <= 1'b1;
+                        g_state    <= G_IDLE;
+                    end else if (!hf_ready)
+                        g_state <= G_IDLE;
+                end
+
+                // send header and bytes
+                G_HDR: begin
+                    if (tx_push) begin
+                        g_shift <= {g_shift[31:0], 8'd0};
+                        g_left  <= g_left - 3'd1;
+                        if (g_left == 3'd0) begin
+                            hf_en   <= 1'b1;
+                            g_byte  <= 4'd0;
+                            g_state <= G_DATA;
+                        end
+                    end
+                end
+
+                G_DATA: begin
+                    if (tx_push) begin
+                        g_rem  <= g_rem - 11'd1;
+                        g_byte <= g_byte + 4'd1;
+                        if (g_rem == 11'd1) begin
+                            hf_release     <= 1'b1;
+                            gen_ev         <= 1'b1;
+                            gen_ev_counter <= CNT_RECEIVED;
+                            gen_ev_amount  <= {5'd0, g_len};
+                            g_state        <= G_IDLE;
+                        end else if (g_byte == 4'd15)
+                            hf_en <= 1'b1;
+                    end
+                end
+
+                default: g_state <= G_IDLE;
+            endcase
+        end
+    end
+
+    // core domain
+
+    sync_bit #(.WIDTH(2)) bridge_to_core (
+        .clk(clk_core), .rst(1'b0), .d({rq_toggle, bridge_up}), .q({rq_s, bridge_up_s})
+    );
+
+    // drive the register bus
+    reg        m_busy;
+    reg        m_read;
+    reg [4:0]  m_timer;
+    reg        rq_seen;
+    reg [15:0] m_addr;
+    reg [31:0] m_wdata;
+    reg        m_we, m_re;
+
+    assign rb_addr  = m_addr;
+    assign rb_wdata = m_wdata;
+    assign rb_we    = m_we;
+    assign rb_re    = m_re;
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            m_busy  <= 1'b0;
+            m_read  <= 1'b0;
+            m_timer <= 5'd0;
+            m_addr  <= 16'd0;
+            m_wdata <= 32'd0;
+            m_we    <= 1'b0;
+            m_re    <= 1'b0;
+
+            // Answer zero to a request cut by the reset or made during it, so
+            // the bridge never waits. The first request after the reset runs.
+            if (m_busy || (bridge_up_s && rq_s != rq_seen)) begin
+                rs_data    <= 32'd0;
+                ack_toggle <= !ack_toggle;
+            end
+            rq_seen <= rq_s;
+        end else begin
+            m_we <= 1'b0;
+            m_re <= 1'b0;
+
+            if (!m_busy) begin
+                // take a new request
+                if (!bridge_up_s)
+                    rq_seen <= rq_s;
+                else if (rq_s != rq_seen) begin
+                    rq_seen <= rq_s;
+                    m_addr  <= rq_addr;
+                    m_wdata <= rq_wdata;
+                    m_we    <= rq_we;
+                    m_re    <= !rq_we;
+                    m_read  <= !rq_we;
+                    m_timer <= 5'd0;
+                    m_busy  <= 1'b1;
+                end
+            end else begin
+                m_timer <= m_timer + 5'd1;
+
+                // finish writes at once
+                if (!m_read) begin
+                    m_busy     <= 1'b0;
+                    ack_toggle <= !ack_toggle;
+                end else if (rb_rack) begin
+                    rs_data    <= rb_rdata;
+                    m_busy     <= 1'b0;
+                    ack_toggle <= !ack_toggle;
+                end else if (m_timer == 5'd15) begin
+                    rs_data    <= 32'd0;
+                    m_busy     <= 1'b0;
+                    ack_toggle <= !ack_toggle;
+                end
+            end
+        end
+    end
+
+    // store host frames
+    reg  hr_in_frame;
+    wire hr_ready;
+    wire [9:0] hr_free_words;
+    wire hr_sop = hr_word[`EW_SOP];
+    wire hr_take = hr_we && hr_ready && (hr_sop || hr_in_frame);
+
+    // drop tails cut by resets
+    always @(posedge clk_core) begin
+        if (rst_core || !hr_ready)
+            hr_in_frame <= 1'b0;
+        else if (hr_we && hr_sop)
+            hr_in_frame <= 1'b1;
+    end
+
+    host_fifo #(.WIDTH(144), .DEPTH_LOG2(9), .OUTREG(1)) receive_fifo (
+        .clk_w(clk_core), .rst_w(rst_core),
+        .w_en(hr_take), .w_data(hr_word), .w_commit(1'b1), .w_free(hr_free_words), .w_ready(hr_ready),
+        .clk_r(clk_bridge), .rst_r(rst_bridge),
+        .r_en(hf_en), .r_data(hf_data), .r_empty(hf_empty),
+        .r_rewind(hf_rewind), .r_release(hf_release), .r_hold(hf_hold), .r_ready(hf_ready)
+    );
+
+    assign hr_free   = {1'b0, hr_free_words};
+    assign hr_online = hr_ready;
+
+    // read host SEND frames
+    wire        sr_empty, sr_ready;
+    wire [35:0] sr_data;
+    reg         sr_en;
+    wire        sr_hold;
+
+    host_fifo #(.WIDTH(36), .DEPTH_LOG2(9), .OUTREG(1)) send_fifo (
+        .clk_w(clk_bridge), .rst_w(rst_bridge),
+        .w_en(sf_we), .w_data(sf_data), .w_commit(sf_commit), .w_free(sf_free), .w_ready(sf_ready),
+        .clk_r(clk_core), .rst_r(rst_core),
+        .r_en(sr_en), .r_data(sr_data), .r_empty(sr_empty),
+        .r_rewind(1'b0), .r_release(1'b1), .r_hold(sr_hold), .r_ready(sr_ready)
+    );
+
+    // rebuild egress words
+    localparam T_IDLE = 2'd0, T_HDR = 2'd1, T_FILL = 2'd2, T_OUT = 2'd3;
+    reg [1:0]   t_state;
+    reg [1:0]   t_pipe;
+    reg [10:0]  t_rem;
+    reg [1:0]   t_slot;
+    reg         t_first;
+    reg         t_feed;
+    reg [127:0] t_data;
+    reg [3:0]   t_last;
+    reg         t_eop;
+
+    assign sr_hold   = (t_state != T_IDLE);
+    assign htx_valid = (t_state == T_OUT);
+    assign htx_feed  = t_feed;
+    assign htx_word  = {10'd0, t_eop ? t_last : 4'd0, t_eop, t_first, t_data};
+
+    always @(posedge clk_core) begin
+        if (rst_core) begin
+            t_state <= T_IDLE;
+            t_pipe  <= 2'd0;
+            t_rem   <= 11'd0;
+            t_slot  <= 2'd0;
+            t_first <= 1'b0;
+            t_feed  <= 1'b0;
+            t_data  <= 128'd0;
+            t_last  <= 4'd0;
+            t_eop   <= 1'b0;
+            sr_en   <= 1'b0;
+        end else begin
+            sr_en  <= 1'b0;
+            t_pipe <= {t_pipe[0], sr_en};
+
+            case (t_state)
+                T_IDLE: begin
+                    if (!sr_empty && !sr_en) begin
+                        sr_en   <= 1'b1;
+                        t_state <= T_HDR;
+                    end
+                end
+
+                T_HDR: begin
+                    if (t_pipe[1]) begin
+                        t_feed  <= sr_data[16];
+                        t_rem   <= sr_data[10:0];
+                        t_last  <= sr_data[3:0];
+                        t_first <= 1'b1;
+                        t_slot  <= 2'd0;
+                        t_data  <= 128'd0;
+                        sr_en   <= 1'b1;
+                        t_state <= T_FILL;
+                    end
+                end
+
+                // fill one entry slot
+                T_FILL: begin
+                    if (t_pipe[1]) begin
+                        t_data[{t_slot, 5'd0} +: 32] <= sr_data[31:0];
+                        t_slot <= t_slot + 2'd1;
+                        if (t_rem <= 11'd4) begin
+                            t_eop   <= 1'b1;
+                            t_state <= T_OUT;
+                        end else begin
+                            t_rem <= t_rem - 11'd4;
+                            if (t_slot == 2'd3) begin
+                                t_eop   <= 1'b0;
+                                t_state <= T_OUT;
+                            end else
+                                sr_en <= 1'b1;
+                        end
+                    end
+                end
+
+                T_OUT: begin
+                    if (htx_ready) begin
+                        t_first <= 1'b0;
+                        t_data  <= 128'd0;
+                        t_slot  <= 2'd0;
+                        if (t_eop)
+                            t_state <= T_IDLE;
+                        else begin
+                            sr_en   <= 1'b1;
+                            t_state <= T_FILL;
+                        end
+                    end
+                end
+            endcase
+        end
+    end
+
+    // emit statistics events
+    wire        er_empty;
+    wire [17:0] er_data;
+    wire        er_en = !er_empty;
+    reg         er_valid;
+
+    host_fifo #(.WIDTH(18), .DEPTH_LOG2(4)) event_fifo (
+        .clk_w(clk_bridge), .rst_w(rst_bridge),
+        .w_en(ev_we), .w_data(ev_data), .w_commit(1'b1), .w_free(ev_free), .w_ready(ev_ready),
+        .clk_r(clk_core), .rst_r(rst_core),
+        .r_en(er_en), .r_data(er_data), .r_empty(er_empty),
+        .r_rewind(1'b0), .r_release(1'b1), .r_hold(1'b0), .r_ready()
+    );
+
+    always @(posedge clk_core)
+        er_valid <= !rst_core && er_en;
+
+    assign st_valid  = er_valid;
+    assign st_id     = {`ST_GRP_GLOB, 5'd0, 2'b00, er_data[17:16]};
+    assign st_amount = er_data[15:0];
 
 endmodule

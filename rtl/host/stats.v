@@ -18,7 +18,305 @@ module stats #(
     output wire                        rb_rack
 );
 
-    assign rb_rdata = 32'd0;
-    assign rb_rack  = 1'b0;
+    localparam EW = `ST_W + `ST_AMT_W;
+    localparam [`ST_W-1:0] LOST_ID = {`ST_GRP_GLOB, 5'd0, 4'd4};
+
+    // queue each source
+    wire [NSRC-1:0] full, nonempty, multi, drop;
+    wire [EW-1:0]   head [0:NSRC-1];
+    reg  [NSRC-1:0] grant, pop;
+
+    genvar k;
+    generate
+        for (k = 0; k < NSRC; k = k + 1) begin : source
+            reg [EW-1:0] queue [0:15];
+            reg [3:0]    wp, rp;
+            reg [4:0]    count;
+            reg          any, several;
+            wire         push = st_valid[k] && !full[k];
+            wire [4:0]   count_next = count + {4'd0, push} - {4'd0, pop[k]};
+
+            always @(posedge clk)
+                if (push)
+                    queue[wp] <= {st_id[k*`ST_W +: `ST_W], st_amount[k*`ST_AMT_W +: `ST_AMT_W]};
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    wp      <= 4'd0;
+                    rp      <= 4'd0;
+                    count   <= 5'd0;
+                    any     <= 1'b0;
+                    several <= 1'b0;
+                end else begin
+                    if (push)
+                        wp <= wp + 4'd1;
+                    if (pop[k])
+                        rp <= rp + 4'd1;
+                    count   <= count_next;
+                    any     <= (count_next != 5'd0);
+                    several <= (count_next > 5'd1);
+                end
+            end
+
+            assign full[k]     = count[4];
+            assign nonempty[k] = any;
+            assign multi[k]    = several;
+            assign drop[k]     = st_valid[k] && full[k];
+            assign head[k]     = queue[rp];
+        end
+    endgenerate
+
+    // count dropped events, one cycle late
+    reg [2:0] drops_sum, drops_now;
+    integer i;
+    always @(*) begin
+        drops_sum = 3'd0;
+        for (i = 0; i < NSRC; i = i + 1)
+            drops_sum = drops_sum + {2'd0, drop[i]};
+    end
+
+    always @(posedge clk)
+        drops_now <= rst ? 3'd0 : drops_sum;
+
+    // sweep entries after reset
+    reg        sweeping;
+    reg [10:0] sweep_addr;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            sweeping   <= 1'b1;
+            sweep_addr <= 11'd0;
+        end else if (sweeping) begin
+            sweep_addr <= sweep_addr + 11'd1;
+            if (sweep_addr == 11'd2047)
+                sweeping <= 1'b0;
+        end
+    end
+
+    // latch register reads
+    wire       stats_page = (rb_addr[15:12] == 4'h1);
+    reg        read_pending;
+    reg [11:0] read_number;
+    reg        read_granted;
+    reg        sweep_answer;
+
+    // arbitrate between sources
+    // A queue granted last cycle is popped in this one. It asks again only
+    // when it holds a second entry.
+    wire [NSRC-1:0] request = nonempty & (~grant | multi);
+    reg  [NSRC-1:0] above;
+    wire [NSRC-1:0] masked = request & above;
+    reg  [NSRC-1:0] first_masked, first_request, pick, pick_above;
+    reg             seen_masked, seen_request;
+    integer         b;
+
+    // pick the next requester
+    always @(*) begin
+        seen_masked  = 1'b0;
+        seen_request = 1'b0;
+        for (b = 0; b < NSRC; b = b + 1) begin
+            first_masked[b]  = masked[b] && !seen_masked;
+            first_request[b] = request[b] && !seen_request;
+            seen_masked      = seen_masked || masked[b];
+            seen_request     = seen_request || request[b];
+        end
+        pick = seen_masked ? first_masked : first_request;
+        pick_above[0] = 1'b0;
+        for (b = 1; b < NSRC; b = b + 1)
+            pick_above[b] = pick_above[b - 1] || pick[b - 1];
+    end
+
+    reg  [15:0]     lost_pending;
+    reg  [15:0]     lost_take;
+    reg             lost_granted;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            grant        <= {NSRC{1'b0}};
+            above        <= {NSRC{1'b0}};
+            read_pending <= 1'b0;
+            read_number  <= 12'd0;
+            read_granted <= 1'b0;
+            sweep_answer <= 1'b0;
+            lost_pending <= 16'd0;
+            lost_take    <= 16'd0;
+            lost_granted <= 1'b0;
+        end else begin
+            grant        <= {NSRC{1'b0}};
+            read_granted <= 1'b0;
+            lost_granted <= 1'b0;
+            sweep_answer <= 1'b0;
+
+            if (rb_re && stats_page) begin
+                if (sweeping)
+                    sweep_answer <= 1'b1;
+                else begin
+                    read_pending <= 1'b1;
+                    read_number  <= rb_addr[11:0];
+                end
+            end
+
+            // Serve reads first and losses last, but serve losses ahead of the
+            // sources once half the count is used, to avoid wrapping it.
+            if (sweeping)
+                lost_pending <= lost_pending + {13'd0, drops_now};
+            else if (read_pending) begin
+                read_granted <= 1'b1;
+                read_pending <= 1'b0;
+                lost_pending <= lost_pending + {13'd0, drops_now};
+            end else if (request != 0 && !lost_pending[15]) begin
+                grant        <= pick;
+                above        <= pick_above;
+                lost_pending <= lost_pending + {13'd0, drops_now};
+            end else if (lost_pending != 16'd0) begin
+                lost_granted <= 1'b1;
+                lost_take    <= lost_pending;
+                lost_pending <= {13'd0, drops_now};
+            end else
+                lost_pending <= lost_pending + {13'd0, drops_now};
+        end
+    end
+
+    // pop the granted queue
+    reg [EW-1:0] chosen;
+    integer j;
+    always @(*) begin
+        pop    = grant;
+        chosen = {EW{1'b0}};
+        for (j = 0; j < NSRC; j = j + 1)
+            chosen = chosen | (head[j] & {EW{grant[j]}});
+    end
+
+    reg              s0_valid, s0_write, s0_half;
+    reg [`ST_W-1:0]  s0_id;
+    reg [15:0]       s0_inc, s0_amount;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s0_valid  <= 1'b0;
+            s0_write  <= 1'b0;
+            s0_half   <= 1'b0;
+            s0_id     <= {`ST_W{1'b0}};
+            s0_inc    <= 16'd0;
+            s0_amount <= 16'd0;
+        end else begin
+            s0_valid <= (grant != 0) || read_granted || lost_granted;
+            s0_write <= (grant != 0) || lost_granted;
+            s0_half  <= read_number[0];
+            if (read_granted) begin
+                s0_id     <= read_number[11:1];
+                s0_inc    <= 16'd0;
+                s0_amount <= 16'd0;
+            end else if (lost_granted) begin
+                s0_id     <= LOST_ID;
+                s0_inc    <= lost_take;
+                s0_amount <= lost_take;
+            end else begin
+                s0_id     <= chosen[EW-1:`ST_AMT_W];
+                s0_inc    <= 16'd1;
+                s0_amount <= chosen[`ST_AMT_W-1:0];
+            end
+        end
+    end
+
+    // keep amount over events
+    reg [63:0] entries [0:2047];
+    reg [63:0] mem_out, mem_q;
+    reg        mem_we;
+    reg [10:0] mem_waddr;
+    reg [63:0] mem_wdata;
+
+    always @(posedge clk) begin
+        if (mem_we)
+            entries[mem_waddr] <= mem_wdata;
+        mem_out <= entries[s0_id];
+    end
+
+    // Forward the two updates a read cannot see. One is written in this
+    // cycle, the other in the read's own cycle.
+    reg              s1_valid, s1_write, s1_half;
+    reg [`ST_W-1:0]  s1_id;
+    reg [15:0]       s1_inc, s1_amount;
+    reg              s2_valid, s2_write, s2_half;
+    reg [`ST_W-1:0]  s2_id;
+    reg [15:0]       s2_inc, s2_amount;
+    reg              s2_near, s2_far;
+    reg              last_valid;
+    reg [`ST_W-1:0]  last_id;
+    reg [63:0]       last_value, prior_value;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+            s1_write <= 1'b0;
+            s2_valid <= 1'b0;
+            s2_write <= 1'b0;
+            s2_near  <= 1'b0;
+            s2_far   <= 1'b0;
+        end else begin
+            s1_valid <= s0_valid;
+            s1_write <= s0_write;
+            s2_valid <= s1_valid;
+            s2_write <= s1_write;
+            s2_near  <= s1_valid && s2_valid && s2_write && (s1_id == s2_id);
+            s2_far   <= s1_valid && last_valid && (s1_id == last_id);
+        end
+        s1_id     <= s0_id;
+        s1_half   <= s0_half;
+        s1_inc    <= s0_inc;
+        s1_amount <= s0_amount;
+        s2_id     <= s1_id;
+        s2_half   <= s1_half;
+        s2_inc    <= s1_inc;
+        s2_amount <= s1_amount;
+        mem_q     <= mem_out;
+    end
+
+    // add and write back
+    wire [63:0] base = s2_near ? last_value : s2_far ? prior_value : mem_q;
+    wire [31:0] events_next = base[31:0] + {16'd0, s2_inc};
+    wire [31:0] amount_next = base[63:32] + {16'd0, s2_amount};
+    wire        s2_update   = s2_valid && s2_write;
+
+    always @(*) begin
+        if (sweeping) begin
+            mem_we    = 1'b1;
+            mem_waddr = sweep_addr;
+            mem_wdata = 64'd0;
+        end else begin
+            mem_we    = s2_update;
+            mem_waddr = s2_id;
+            mem_wdata = {amount_next, events_next};
+        end
+    end
+
+    // remember the last two writes
+    always @(posedge clk) begin
+        if (rst || sweeping)
+            last_valid <= 1'b0;
+        else
+            last_valid <= s2_update;
+        last_id     <= s2_id;
+        last_value  <= {amount_next, events_next};
+        prior_value <= last_value;
+    end
+
+    // Answer reads with every update that entered the pipeline ahead of
+    // them. An event in the cycle of the read strobe is not yet included.
+    reg [31:0] rdata;
+    reg        rack;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rdata <= 32'd0;
+            rack  <= 1'b0;
+        end else begin
+            rack  <= sweep_answer || (s2_valid && !s2_write);
+            rdata <= (s2_valid && !s2_write) ? (s2_half ? base[63:32] : base[31:0]) : 32'd0;
+        end
+    end
+
+    assign rb_rdata = rdata;
+    assign rb_rack  = rack;
 
 endmodule
