@@ -227,31 +227,29 @@ module gap_unit (
         due_rdata <= due_mem[mem_addr];
     end
 
-    function [4:0] first_clear(input [RANGES-1:0] mask);
+    // lowest set bit by carry, then one-hot to binary, to avoid a long mux chain
+    function [4:0] first_set(input [RANGES-1:0] mask);
+        reg [RANGES-1:0] lowest;
         integer i;
         begin
-            first_clear = RANGES;
-            for (i = RANGES - 1; i >= 0; i = i - 1)
-                if (!mask[i])
-                    first_clear = i[4:0];
+            lowest = mask & (~mask + {{(RANGES-1){1'b0}}, 1'b1});
+            first_set = (mask == {RANGES{1'b0}}) ? RANGES[4:0] : 5'd0;
+            for (i = 0; i < RANGES; i = i + 1)
+                if (lowest[i])
+                    first_set = first_set | i[4:0];
         end
     endfunction
 
-    function [4:0] first_set(input [RANGES-1:0] mask);
-        integer i;
-        begin
-            first_set = RANGES;
-            for (i = RANGES - 1; i >= 0; i = i - 1)
-                if (mask[i])
-                    first_set = i[4:0];
-        end
+    function [4:0] first_clear(input [RANGES-1:0] mask);
+        first_clear = first_set(~mask);
     endfunction
 
     // range engine
     localparam S_IDLE = 5'd0, S_FILL_NEXT = 5'd1, S_FILL_WAIT = 5'd2, S_FILL = 5'd3,
                S_SPLIT = 5'd4, S_SCAN_WAIT = 5'd5, S_SCAN = 5'd6, S_OPEN = 5'd7, S_CLOSE = 5'd8,
                S_FILL_COMPARE = 5'd9, S_SCAN_COMPARE = 5'd10, S_FILL_LOAD = 5'd11, S_SCAN_LOAD = 5'd12,
-               S_OPEN_WAIT = 5'd13, S_FILL_START = 5'd14, S_FILL_SNAP = 5'd15, S_SCAN_LOOK = 5'd16;
+               S_OPEN_WAIT = 5'd13, S_FILL_START = 5'd14, S_FILL_SNAP = 5'd15, S_SCAN_LOOK = 5'd16,
+               S_OPEN_WAIT2 = 5'd17, S_FILL_SNAP2 = 5'd18;
 
 
     // register the block RAM outputs and the comparisons before acting on them
@@ -263,7 +261,12 @@ module gap_unit (
     wire [31:0] now        = tick[31:0];
     wire [31:0] since_due  = now - entry_due;
     reg  [4:0]  free_entry;
-    wire [4:0]  next_entry = first_set(todo);
+    reg  [RANGES-1:0] free_onehot;
+    reg  [RANGES-1:0] entry_onehot;
+    reg  [RANGES-1:0] todo_lowest;
+    reg  [3:0]  next_entry;
+    wire [4:0]  todo_first = first_set(todo);
+    wire        unused_first = todo_first[4];
     reg  [RANGES-1:0] cur_valid_q;
     reg  [31:0] retry_cur;
     reg  [31:0] retry_scan;
@@ -274,8 +277,13 @@ module gap_unit (
         nonempty     <= cur_hi > cur_lo;
         retry_cur    <= retry_mem[cur_ch];
         retry_scan   <= retry_mem[scan[8:4]];
+        retry_cur    <= retry_mem[cur_ch];
+        retry_scan   <= retry_mem[scan[8:4]];
         cur_valid_q  <= cur_valid;
-        free_entry   <= first_clear(cur_valid);
+        todo_lowest  <= todo & (~todo + {{(RANGES-1){1'b0}}, 1'b1});
+        next_entry   <= todo_first[3:0];
+        free_entry   <= first_clear(cur_valid_q);
+        free_onehot  <= ~cur_valid_q & (cur_valid_q + {{(RANGES-1){1'b0}}, 1'b1});
         entry_lo     <= mem_rdata[127:64];
         entry_hi     <= mem_rdata[63:0];
         entry_due    <= due_rdata;
@@ -333,7 +341,8 @@ module gap_unit (
                     state       <= S_IDLE;
                 end
 
-                S_OPEN_WAIT: state <= S_OPEN;
+                S_OPEN_WAIT:  state <= S_OPEN_WAIT2;
+                S_OPEN_WAIT2: state <= S_OPEN;
 
                 // open the range and request it at once
                 S_OPEN: begin
@@ -342,7 +351,7 @@ module gap_unit (
                     if (free_entry != RANGES && nonempty) begin
                         valid_we    <= 1'b1;
                         valid_ch    <= cur_ch;
-                        valid_wdata <= cur_valid | ({{(RANGES-1){1'b0}}, 1'b1} << free_entry[3:0]);
+                        valid_wdata <= cur_valid | free_onehot;
                         mem_addr    <= {cur_ch, free_entry[3:0]};
                         mem_we      <= 1'b1;
                         mem_wdata   <= {cur_lo, cur_hi};
@@ -360,15 +369,18 @@ module gap_unit (
 
                 S_FILL_SNAP: begin
                     todo  <= cur_valid_q;
-                    state <= S_FILL_NEXT;
+                    state <= S_FILL_SNAP2;
                 end
 
+                S_FILL_SNAP2: state <= S_FILL_NEXT;
+
                 S_FILL_NEXT: begin
-                    if (next_entry == RANGES) begin
+                    if (todo == {RANGES{1'b0}}) begin
                         state <= S_IDLE;
                     end else begin
-                        mem_addr <= {cur_ch, next_entry[3:0]};
-                        todo     <= todo & ~({{(RANGES-1){1'b0}}, 1'b1} << next_entry[3:0]);
+                        mem_addr     <= {cur_ch, next_entry};
+                        entry_onehot <= todo_lowest;
+                        todo         <= todo & ~todo_lowest;
                         state    <= S_FILL_WAIT;
                     end
                 end
@@ -384,7 +396,7 @@ module gap_unit (
                     end else if (covers_front && covers_back) begin
                         valid_we    <= 1'b1;
                         valid_ch    <= cur_ch;
-                        valid_wdata <= cur_valid & ~({{(RANGES-1){1'b0}}, 1'b1} << mem_addr[3:0]);
+                        valid_wdata <= cur_valid & ~entry_onehot;
                     end else if (covers_front) begin
                         mem_we    <= 1'b1;
                         mem_wdata <= {cur_hi, entry_hi};
@@ -399,7 +411,7 @@ module gap_unit (
                         split_entry <= free_entry[3:0];
                         valid_we    <= 1'b1;
                         valid_ch    <= cur_ch;
-                        valid_wdata <= cur_valid | ({{(RANGES-1){1'b0}}, 1'b1} << free_entry[3:0]);
+                        valid_wdata <= cur_valid | free_onehot;
                         state       <= S_SPLIT;
                     end
                 end
