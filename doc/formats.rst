@@ -167,7 +167,10 @@ Group   Index       Counters
                     9 host frame sent, 10 unmatched UDP
 2       port        0 frame copied (bytes), 1 lag drop, 2 slot drop,
                     3 released frame copied, 4 direct copy, 5 copy through a
-                    hold slot
+                    hold slot, 8 latency below 200 ns (ns), 9 latency 200 to
+                    399 ns (ns), 10 latency 400 to 599 ns (ns), 11 latency
+                    600 to 799 ns (ns), 12 latency 800 ns or more (ns, held
+                    at 65,535), 13 latency sample lost
 3       0           0 host frame received, 1 host frame dropped, 2 host frame
                     sent, 3 bridge protocol error, 4 statistics event lost,
                     5 gap operation lost

@@ -249,6 +249,9 @@ Offset  Name              Access  Fields
 9       PORT_TX_FRAMES    RO      frames started by the transmit MAC
 10      PORT_UNDERRUNS    RO      frames ended with TX_ER because a word was
                                   missing
+11      PORT_LAT_MAX      RW      largest latency in ns, from the arrival time
+                                  of a frame to its TX_EN, since a core reset
+                                  or a write of any value, which clears it
 ======  ================  ======  ============================================
 
 PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero after a core reset. A
@@ -329,6 +332,9 @@ of the same entry                    after the update (free order). Events
                                      straddle an update.
 SESSION_FLAGS bit set and cleared    The bit stays set.
 in one cycle
+PORT_LAT_MAX written in the cycle    The write wins and the maximum is zero.
+a latency sample reaches it          The sample is still counted in its
+                                     latency counter.
 Host frame and a full host receive   The frame is freed at once and counted as
 FIFO                                 a host frame dropped. No part of it
                                      enters the FIFO.

@@ -67,16 +67,16 @@ module stats #(
     endgenerate
 
     // count dropped events, one cycle late
-    reg [2:0] drops_sum, drops_now;
+    reg [3:0] drops_sum, drops_now;
     integer i;
     always @(*) begin
-        drops_sum = 3'd0;
+        drops_sum = 4'd0;
         for (i = 0; i < NSRC; i = i + 1)
-            drops_sum = drops_sum + {2'd0, drop[i]};
+            drops_sum = drops_sum + {3'd0, drop[i]};
     end
 
     always @(posedge clk)
-        drops_now <= rst ? 3'd0 : drops_sum;
+        drops_now <= rst ? 4'd0 : drops_sum;
 
     // sweep entries after reset
     reg        sweeping;
@@ -159,21 +159,21 @@ module stats #(
             // Serve reads first and losses last, but serve losses ahead of the
             // sources once half the count is used, to avoid wrapping it.
             if (sweeping)
-                lost_pending <= lost_pending + {13'd0, drops_now};
+                lost_pending <= lost_pending + {12'd0, drops_now};
             else if (read_pending) begin
                 read_granted <= 1'b1;
                 read_pending <= 1'b0;
-                lost_pending <= lost_pending + {13'd0, drops_now};
+                lost_pending <= lost_pending + {12'd0, drops_now};
             end else if (request != 0 && !lost_pending[15]) begin
                 grant        <= pick;
                 above        <= pick_above;
-                lost_pending <= lost_pending + {13'd0, drops_now};
+                lost_pending <= lost_pending + {12'd0, drops_now};
             end else if (lost_pending != 16'd0) begin
                 lost_granted <= 1'b1;
                 lost_take    <= lost_pending;
-                lost_pending <= {13'd0, drops_now};
+                lost_pending <= {12'd0, drops_now};
             end else
-                lost_pending <= lost_pending + {13'd0, drops_now};
+                lost_pending <= lost_pending + {12'd0, drops_now};
         end
     end
 

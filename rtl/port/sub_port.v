@@ -24,7 +24,11 @@ module sub_port #(
     input  wire                rb_we,
     input  wire                rb_re,
     output wire [31:0]         rb_rdata,
-    output wire                rb_rack
+    output wire                rb_rack,
+
+    output wire                st_valid,
+    output wire [`ST_W-1:0]    st_id,
+    output wire [`ST_AMT_W-1:0] st_amount
 );
 
     // egress FIFO
@@ -158,6 +162,28 @@ module sub_port #(
         end
     end
 
+    // latency statistics, subscriber ports only
+    wire [15:0] latency_max;
+    wire        latency_clear = rb_we && selected && rb_addr[3:0] == 4'd11;
+
+    generate
+        if (REWRITE != 0) begin : latency
+            port_latency #(.PORT(PORT)) measure (
+                .clk_tx(clk_tx), .rst_tx(rst_tx), .hold_tx(read_hold), .clear_tx(read_clear),
+                .tick_gray(tick_gray), .tx_en(tx_en),
+                .rd_en(read_en), .rd_offset(read_offset), .rd_pop(read_pop), .rd_meta(read_data[`EW_META]),
+                .clk_core(clk_core), .rst_core(rst_core), .hold_core(write_hold), .clear_max(latency_clear),
+                .max_cycles(latency_max),
+                .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount)
+            );
+        end else begin : no_latency
+            assign latency_max = 16'd0;
+            assign st_valid    = 1'b0;
+            assign st_id       = {`ST_W{1'b0}};
+            assign st_amount   = {`ST_AMT_W{1'b0}};
+        end
+    endgenerate
+
     // register reads
     reg [31:0] read_value;
     reg        read_ack;
@@ -182,6 +208,7 @@ module sub_port #(
                     4'd8:  read_value <= {31'd0, idle};
                     4'd9:  read_value <= frames_total;
                     4'd10: read_value <= {16'd0, underruns_total};
+                    4'd11: read_value <= {13'd0, latency_max, 3'd0};
                     default: ;
                 endcase
             end

@@ -290,6 +290,10 @@ module mdf_top #(
     end
 
     // subscriber ports
+    wire [`NPORT-1:0]           st_valid_sub;
+    wire [`NPORT*`ST_W-1:0]     st_id_sub;
+    wire [`NPORT*`ST_AMT_W-1:0] st_amt_sub;
+
     genvar p;
     generate
         for (p = 0; p < `NPORT; p = p + 1) begin : port
@@ -303,7 +307,9 @@ module mdf_top #(
                 .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
                 .txd(txd8), .tx_en(tx_en), .tx_er(tx_er),
                 .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-                .rb_rdata(rd_port[p]), .rb_rack(ack_port[p])
+                .rb_rdata(rd_port[p]), .rb_rack(ack_port[p]),
+                .st_valid(st_valid_sub[p]), .st_id(st_id_sub[p*`ST_W +: `ST_W]),
+                .st_amount(st_amt_sub[p*`ST_AMT_W +: `ST_AMT_W])
             );
 
             rgmii_tx_phy phy (
@@ -324,7 +330,8 @@ module mdf_top #(
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(ftxd_a), .tx_en(ftx_en_a), .tx_er(ftx_er_a),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-        .rb_rdata(rd_port[12]), .rb_rack(ack_port[12])
+        .rb_rdata(rd_port[12]), .rb_rack(ack_port[12]),
+        .st_valid(), .st_id(), .st_amount()
     );
 
     sub_port #(.PORT(13), .REWRITE(0)) feed_tx_b (
@@ -333,7 +340,8 @@ module mdf_top #(
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(ftxd_b), .tx_en(ftx_en_b), .tx_er(ftx_er_b),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-        .rb_rdata(rd_port[13]), .rb_rack(ack_port[13])
+        .rb_rdata(rd_port[13]), .rb_rack(ack_port[13]),
+        .st_valid(), .st_id(), .st_amount()
     );
 
     rgmii_tx_phy feed_phy_a (
@@ -366,11 +374,21 @@ module mdf_top #(
     assign ft_data   = ft_data_oe ? ft_data_out : 8'bz;
 
     // statistics
-    stats #(.NSRC(7)) counters (
+    wire                 st_valid_lat;
+    wire [`ST_W-1:0]     st_id_lat;
+    wire [`ST_AMT_W-1:0] st_amt_lat;
+
+    stat_merge #(.N(`NPORT)) port_events (
         .clk(clk_core), .rst(rst_core),
-        .st_valid({st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
-        .st_id({st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
-        .st_amount({st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),
+        .in_valid(st_valid_sub), .in_id(st_id_sub), .in_amount(st_amt_sub),
+        .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun()
+    );
+
+    stats #(.NSRC(8)) counters (
+        .clk(clk_core), .rst(rst_core),
+        .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
+        .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
+        .st_amount({st_amt_lat, st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rd_stats), .rb_rack(ack_stats)
     );

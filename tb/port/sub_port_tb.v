@@ -23,6 +23,17 @@ module sub_port_tb;
     reg rst_core = 1'b1;
     reg rst_tx   = 1'b1;
 
+    // time base, running unless a test holds it
+    reg [15:0] tick        = 16'd0;
+    reg [15:0] tick_gray   = 16'd0;
+    reg        tick_frozen = 1'b0;
+
+    always @(posedge clk_core) begin
+        if (!tick_frozen)
+            tick <= tick + 16'd1;
+        tick_gray <= tick ^ (tick >> 1);
+    end
+
     // register bus
     reg  [15:0] rb_addr  = 16'd0;
     reg  [31:0] rb_wdata = 32'd0;
@@ -40,23 +51,28 @@ module sub_port_tb;
     wire             en_rw, er_rw, en_feed, er_feed;
     wire             txc_rw, ctl_rw, txc_feed, ctl_feed;
     wire [3:0]       txd_rw, txd_feed;
+    wire             st_valid_rw, st_valid_feed;
+    wire [`ST_W-1:0] st_id_rw, st_id_feed;
+    wire [15:0]      st_amount_rw, st_amount_feed;
 
     sub_port #(.PORT(PORT_RW), .REWRITE(1)) dut_rw (
         .clk_core(clk_core), .rst_core(rst_core),
         .wr_en(we_rw), .wr_word(word_rw), .wr_free(free_rw), .idle(idle_rw),
-        .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(16'd0),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(txd8_rw), .tx_en(en_rw), .tx_er(er_rw),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-        .rb_rdata(rdata_rw), .rb_rack(rack_rw)
+        .rb_rdata(rdata_rw), .rb_rack(rack_rw),
+        .st_valid(st_valid_rw), .st_id(st_id_rw), .st_amount(st_amount_rw)
     );
 
     sub_port #(.PORT(PORT_FEED), .REWRITE(0)) dut_feed (
         .clk_core(clk_core), .rst_core(rst_core),
         .wr_en(we_feed), .wr_word(word_feed), .wr_free(free_feed), .idle(idle_feed),
-        .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(16'd0),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(txd8_feed), .tx_en(en_feed), .tx_er(er_feed),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-        .rb_rdata(rdata_feed), .rb_rack(rack_feed)
+        .rb_rdata(rdata_feed), .rb_rack(rack_feed),
+        .st_valid(st_valid_feed), .st_id(st_id_feed), .st_amount(st_amount_feed)
     );
 
     rgmii_tx_phy phy_rw (
@@ -280,6 +296,9 @@ module sub_port_tb;
         end
     endtask
 
+    // arrival time carried by the frames written next
+    reg [15:0] arrival = 16'd0;
+
     function [`EW_W-1:0] make_word;
         input integer k;
         input integer len;
@@ -292,6 +311,10 @@ module sub_port_tb;
             w[`EW_SOP]  = k == 0;
             w[`EW_EOP]  = 16*k + 16 >= len;
             w[`EW_LAST] = len % 16;
+            if (k == 1)
+                w[`EW_META] = arrival[9:0];
+            if (k == 2)
+                w[`EW_META] = {4'd0, arrival[15:10]};
             make_word = w;
         end
     endfunction
@@ -372,6 +395,34 @@ module sub_port_tb;
             if (got != answered) begin
                 errors = errors + 1;
                 $display("%t FAIL register 0x%04h answered %0d, expected %0d", $time, addr, got, answered);
+            end
+        end
+    endtask
+
+    task rb_read;
+        input  [15:0] addr;
+        output [31:0] value;
+        integer n;
+        reg got;
+        begin
+            @(negedge clk_core);
+            rb_addr = addr;
+            rb_re   = 1'b1;
+            @(negedge clk_core);
+            rb_re = 1'b0;
+            got   = 1'b0;
+            value = 32'hDEAD_BEEF;
+            for (n = 0; n < 16 && !got; n = n + 1) begin
+                if (n > 0)
+                    @(negedge clk_core);
+                if (rb_rack) begin
+                    got   = 1'b1;
+                    value = rb_rdata;
+                end
+            end
+            if (!got) begin
+                errors = errors + 1;
+                $display("%t FAIL register 0x%04h not answered", $time, addr);
             end
         end
     endtask
@@ -529,8 +580,129 @@ module sub_port_tb;
         end
     endtask
 
+    // latency events of both ports
+    localparam [6:0] LAT_SOURCE = {2'd2, 5'd3};
+
+    integer lat_counter [0:QUEUE-1];
+    integer lat_amount  [0:QUEUE-1];
+    integer lat_head = 0, lat_tail = 0;
+    integer lat_checking = 0;
+    integer lat_events = 0, lost_events = 0;
+    integer last_amount = -1;
+    integer wrong_latency = 0;
+
+    always @(posedge clk_core) begin
+        if (st_valid_feed)
+            fail("feed transmitter gave a statistics event");
+        if (st_valid_rw) begin
+            if (st_id_rw[10:4] != LAT_SOURCE || st_id_rw[3:0] < 4'd8 || st_id_rw[3:0] > 4'd13) begin
+                errors = errors + 1;
+                $display("%t FAIL statistics identifier 0x%03h", $time, st_id_rw);
+            end else if (st_id_rw[3:0] == 4'd13) begin
+                lost_events = lost_events + 1;
+                if (st_amount_rw != 16'd0)
+                    fail("lost sample with a nonzero amount");
+                $display("%t port %0d: latency sample lost", $time, PORT_RW);
+            end else begin
+                lat_events  = lat_events + 1;
+                last_amount = st_amount_rw;
+                if (lat_checking) begin
+                    checks = checks + 1;
+                    if (lat_head == lat_tail)
+                        fail("latency event with none expected");
+                    else begin
+                        if (st_id_rw[3:0] != lat_counter[lat_head % QUEUE] || st_amount_rw != lat_amount[lat_head % QUEUE]) begin
+                            errors = errors + 1;
+                            $display("%t FAIL latency event counter %0d amount %0d, expected counter %0d amount %0d", $time,
+                                     st_id_rw[3:0], st_amount_rw, lat_counter[lat_head % QUEUE], lat_amount[lat_head % QUEUE]);
+                        end else
+                            $display("%t port %0d: latency %0d ns in counter %0d as expected", $time, PORT_RW,
+                                     st_amount_rw, st_id_rw[3:0]);
+                        lat_head = lat_head + 1;
+                    end
+                end
+            end
+        end
+    end
+
+    // expect one sample of the given latency in cycles
+    task expect_latency;
+        input integer cycles;
+        integer ns;
+        begin
+            ns = cycles * 8;
+            lat_counter[lat_tail % QUEUE] = ns < 200 ? 8 : ns < 400 ? 9 : ns < 600 ? 10 : ns < 800 ? 11 : 12;
+            lat_amount[lat_tail % QUEUE]  = (ns > 65535 ? 65535 : ns) + wrong_latency;
+            lat_tail = lat_tail + 1;
+            wrong_latency = 0;
+        end
+    endtask
+
+    // hold the time base at a value
+    task hold_tick;
+        input [15:0] value;
+        begin
+            @(negedge clk_core);
+            tick_frozen = 1'b1;
+            tick        = value;
+            repeat (8) @(posedge clk_core);
+        end
+    endtask
+
+    // one frame with a held start time and a known arrival time
+    task latency_frame;
+        input [15:0] start;
+        input integer cycles;
+        begin
+            hold_tick(start);
+            arrival = start - cycles[15:0];
+            build_udp(120, 0);
+            rewrite_expected;
+            expect_frame(0);
+            expect_latency(cycles);
+            write_frame(0);
+            wait_idle;
+        end
+    endtask
+
+    task check_latency_queue;
+        begin
+            if (lat_head != lat_tail) begin
+                errors = errors + 1;
+                $display("%t FAIL latency events missing: %0d", $time, lat_tail - lat_head);
+                lat_head = lat_tail;
+            end
+        end
+    endtask
+
+    // events at least 16 cycles apart, so the merge always has room
+    integer since_event = 1000;
+
+    always @(posedge clk_core) begin
+        if (st_valid_rw) begin
+            if (since_event < 16) begin
+                errors = errors + 1;
+                $display("%t FAIL latency events %0d cycles apart", $time, since_event);
+            end
+            since_event = 1;
+        end else if (since_event < 1000)
+            since_event = since_event + 1;
+    end
+
+    // the held sample never moves while the core may read it
+    reg [15:0] held_last;
+
+    always @(posedge clk_core) begin
+        if (dut_rw.latency.measure.request_seen != dut_rw.latency.measure.answer &&
+            dut_rw.latency.measure.held !== held_last)
+            fail("held latency sample changed while the core could read it");
+        held_last <= dut_rw.latency.measure.held;
+    end
+
     // test sequence
-    integer i, k, t0, latency;
+    integer i, k, t0, latency, max_ns, lost_before;
+    reg [31:0] value;
+    reg [15:0] tick_at_en, tick_at_pin;
     reg [15:0] s;
 
     initial begin
@@ -754,6 +926,13 @@ module sub_port_tb;
         rb_check(16'h0800 + 16*PORT_RW + 9, starts_rw, 1);
         rb_check(16'h0800 + 16*PORT_RW + 10, 32'd2, 1);
 
+        // the maximum holds a sample before the core reset
+        rb_read(16'h0800 + 16*PORT_RW + 11, value);
+        checks = checks + 1;
+        $display("%t latency maximum before the core reset: %0d ns", $time, value);
+        if (value == 32'd0 || value[2:0] != 3'd0)
+            fail("latency maximum empty or not in whole cycles");
+
         // core reset in mid-frame, then an access in its first cycle
         $display("-- core reset in mid-frame");
         build_udp(1200, 0);
@@ -770,6 +949,7 @@ module sub_port_tb;
         rb_check(16'h0800 + 16*PORT_RW + 6, 32'h0A0B0C0D, 1);
         rb_check(16'h0800 + 16*PORT_RW + 7, 32'd16, 1);
         rb_check(16'h0800 + 16*PORT_RW + 0, 32'd0, 1);
+        rb_check(16'h0800 + 16*PORT_RW + 11, 32'd0, 1);
         program_port;
         build_udp(500, 0);
         rewrite_expected;
@@ -781,7 +961,122 @@ module sub_port_tb;
         rb_check(16'h0800 + 16*PORT_RW + 8, 32'd1, 1);
         rb_check(16'h0800 + 16*PORT_FEED + 8, 32'd1, 1);
 
+        // latency against a held time base, one frame per bin edge
+        $display("-- latency with a held time base");
+        if ($test$plusargs("wrong_latency"))
+            wrong_latency = 8;
+        lat_checking = 1;
+        rb_write(16'h0800 + 16*PORT_RW + 11, 32'h1234_5678);
+        rb_check(16'h0800 + 16*PORT_RW + 11, 32'd0, 1);
+        rb_check(16'h0800 + 16*PORT_FEED + 11, 32'd0, 1);
+        max_ns = 0;
+        for (i = 0; i < 12; i = i + 1) begin
+            case (i)
+                0:  k = 24;
+                1:  k = 25;
+                2:  k = 49;
+                3:  k = 50;
+                4:  k = 74;
+                5:  k = 75;
+                6:  k = 99;
+                7:  k = 100;
+                8:  k = 0;
+                9:  k = 9000;
+                10: k = 16;
+                default: k = 60;
+            endcase
+            // frame 10 starts at 5 with an arrival time before the wrap
+            latency_frame(i == 10 ? 16'd5 : 16'h4000 + 16'd777 * i[15:0], k);
+            if (k * 8 > max_ns)
+                max_ns = k * 8;
+            if (i == 6) begin
+                rb_check(16'h0800 + 16*PORT_RW + 11, 32'd792, 1);
+                rb_write(16'h0800 + 16*PORT_RW + 11, 32'd0);
+                rb_check(16'h0800 + 16*PORT_RW + 11, 32'd0, 1);
+                max_ns = 0;
+            end
+        end
+        check_latency_queue;
+        rb_check(16'h0800 + 16*PORT_RW + 11, max_ns, 1);
+
+        // lost samples: the core side stops taking them for six frames
+        $display("-- latency samples lost");
+        lost_before = lost_events;
+        force dut_rw.latency.measure.sample_take = 1'b0;
+        for (i = 0; i < 6; i = i + 1) begin
+            hold_tick(16'h9000 + 16'd300 * i[15:0]);
+            arrival = 16'h9000 + 16'd300 * i[15:0] - 16'd30 - i[15:0];
+            build_udp(90, 0);
+            rewrite_expected;
+            expect_frame(0);
+            if (i == 0)
+                expect_latency(30);
+            write_frame(0);
+            wait_idle;
+        end
+        release dut_rw.latency.measure.sample_take;
+        repeat (200) @(posedge clk_core);
+        check_latency_queue;
+        checks = checks + 1;
+        $display("%t lost samples: %0d, expected 5", $time, lost_events - lost_before);
+        if (lost_events - lost_before != 5)
+            fail("lost sample count");
+        check_queues;
+
+        // a lost sample and a held one due in the same cycle
+        $display("-- lost and held samples due together");
+        lost_before = lost_events;
+        force dut_rw.latency.measure.quiet = 1'b0;
+        for (i = 0; i < 2; i = i + 1) begin
+            hold_tick(16'hA000 + 16'd300 * i[15:0]);
+            arrival = 16'hA000 + 16'd300 * i[15:0] - 16'd40;
+            build_udp(90, 0);
+            rewrite_expected;
+            expect_frame(0);
+            if (i == 0)
+                expect_latency(40);
+            write_frame(0);
+            wait_idle;
+        end
+        release dut_rw.latency.measure.quiet;
+        repeat (200) @(posedge clk_core);
+        check_latency_queue;
+        checks = checks + 1;
+        $display("%t lost samples: %0d, expected 1", $time, lost_events - lost_before);
+        if (lost_events - lost_before != 1)
+            fail("lost sample count with both due");
+        check_queues;
+
+        // latency against the running time base
+        $display("-- latency with a running time base");
+        lat_checking = 0;
+        @(negedge clk_core) tick_frozen = 1'b0;
+        for (i = 0; i < 3; i = i + 1) begin
+            arrival = tick - 16'd40;
+            build_udp(300, 0);
+            rewrite_expected;
+            expect_frame(0);
+            fork
+                write_frame(0);
+                begin
+                    @(posedge en_rw);
+                    tick_at_en = tick;
+                    @(posedge ctl_rw);
+                    tick_at_pin = tick;
+                end
+            join
+            wait_idle;
+            checks = checks + 1;
+            $display("%t measured %0d ns, time base at TX_EN %0d ns and at TX_CTL %0d ns after the arrival time",
+                     $time, last_amount, 8 * (tick_at_en - arrival), 8 * (tick_at_pin - arrival));
+            // the transmit side sees the time base two or three cycles late
+            if (last_amount < 8 * (tick_at_en - arrival - 16'd3) || last_amount > 8 * (tick_at_en - arrival - 16'd1))
+                fail("latency against the running time base");
+        end
+        check_queues;
+
         // summary
+        $display("latency: %0d samples, %0d lost", lat_events, lost_events);
         $display("port %0d: %0d good frames, %0d cut, minimum gap %0d", PORT_RW, good_rw, cut_rw, min_gap_rw);
         $display("port %0d: %0d good frames, %0d cut, minimum gap %0d", PORT_FEED, good_feed, cut_feed, min_gap_feed);
         if (errors == 0) begin
