@@ -44,6 +44,11 @@ model-test:
 
 test: model-test
 
+# unit testbenches
+.PHONY: test-units
+test-units:
+	python3 tb/unit/run.py -j 4
+
 # synthesis of the whole design
 $(BUILD)/synth/mdf_top.json: $(RTL) $(HEADERS)
 	mkdir -p $(BUILD)/synth
@@ -65,11 +70,14 @@ PNR_DIR := $(BUILD)/pnr/s$(SPEED)-seed$(SEED)
 
 pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 	mkdir -p $(PNR_DIR)
-	$(NEXTPNR) $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static \
+	DELAYS_OUT=$(PNR_DIR)/delays.json $(NEXTPNR) $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static \
 		--json $(BUILD)/synth/mdf_top.json --lpf constraints/mdf_top.lpf \
 		--textcfg $(PNR_DIR)/mdf_top.config --write $(PNR_DIR)/routed.json \
-		--report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
+		--report $(PNR_DIR)/report.json --detailed-timing-report --post-route flow/dump_delays.py \
+		--log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md
+	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md
 
 # the committed seed and three others, side by side
 seeds:
@@ -129,3 +137,29 @@ xcheck:
 
 coverage:
 	python3 tb/run_case.py --coverage
+
+# Murphi models of the tracker rules, run outside CI
+MURPHI_MODELS := messages pipeline
+
+model:
+	mkdir -p $(BUILD)/tracker/model
+	@for m in $(MURPHI_MODELS); do \
+		echo "model $$m: generating the checker"; \
+		rumur --threads 2 --deadlock-detection off --pack-state off murphi/$$m.m \
+			-o $(BUILD)/tracker/model/$$m.c || exit 1; \
+		cc -O2 -mcx16 -o $(BUILD)/tracker/model/$$m $(BUILD)/tracker/model/$$m.c -lpthread || exit 1; \
+		echo "model $$m: checking, at most 300 s"; \
+		timeout 300 $(BUILD)/tracker/model/$$m > $(BUILD)/tracker/model/$$m.log 2>&1; status=$$?; \
+		grep -E 'error|states, ' $(BUILD)/tracker/model/$$m.log | tail -3; \
+		if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/tracker/model/$$m.log; then \
+			echo "model $$m: FAIL (exit $$status)"; exit 1; \
+		fi; \
+		echo "model $$m: PASS"; \
+	done
+
+# smoke test of the synthesized netlist, run outside CI
+GATE_CASE ?= basic_ab
+
+.PHONY: gatesim
+gatesim:
+	flow/gatesim.sh $(GATE_CASE)

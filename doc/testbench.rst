@@ -274,3 +274,197 @@ What it does not cover
   the other units.
 * PPS is a fixed pulse train. The PPS_TICK registers are not read unless a
   case reads them.
+
+Unit testbenches
+----------------
+
+Each unit has its own self-checking testbench in ``tb/unit/<unit>``, written
+from "Interface", "Internal formats", "Engine specification", "Clock and reset
+plan" and "Sequence tracker rules" rather than from the RTL. The testbenches
+are SystemVerilog for Icarus Verilog (``iverilog -g2012``). Each one drives
+the unit's ports, keeps its own model of what the documents say must come
+out, and compares every output with it. You run all of them with::
+
+    make test-units
+
+which calls ``tb/unit/run.py``. The script builds every testbench into
+``build/unit/<unit>``, runs four at a time, prints one line per unit as it
+finishes and ends with ``N passed, M failed``, counting cases. It exits
+nonzero on any failed case, and it counts a build error, a missing file, a
+time-out, a simulation that ends without its ``DONE`` line or any output line
+it cannot parse as a failure. You can name units to run only those
+(``python3 tb/unit/run.py gap_unit stats``). The whole run takes about one
+minute on four cores, most of it in the feed port testbench.
+
+Every testbench reports through ``tb/unit/lib/unit_check.svh``. A case
+prints ``CASE name PASS n checks`` or ``CASE name FAIL m of n checks``, and
+the first eight failed checks of a case are printed as ``ERROR`` lines with
+the simulation time. A check that fails outside any case counts as a failed
+case of its own, and a case in which no check ran fails.
+
+Checking the checks
+~~~~~~~~~~~~~~~~~~~
+
+``python3 tb/unit/run.py --self-test`` runs every case a second time with
+``+skew=<case>``, which inverts every check of that one case. It passes only
+if each check of the case changes its verdict and no other case changes, so
+every check is seen to fail at least once. The self-test takes about ten
+minutes on two cores. In its last run every case of every unit passed it.
+The slot pool did not build at the time, so its self-test ran against a
+copy in ``build/`` with one declaration moved ahead of its use.
+
+What each testbench covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ============================================================
+Unit            Cases
+==============  ============================================================
+async_fifo      fill and drain with equal, fast-writer, fast-reader and
+                drifting clocks. A reset of either side alone in
+                mid-traffic, 40 cycles long and 3 cycles long (the shortest
+                a ``reset_sync`` gives), with an access forced into the
+                first cycle after it. Both sides reset together. Every word
+                is tagged with its epoch and number, so a stale, duplicated
+                or lost word is caught, and ``w_free`` is checked against
+                the words really free.
+sync_fifo       random traffic at three balances, full and empty, reset with
+                words held and an access in the first cycle after it.
+gap_unit        the registers it answers, the request frame byte by byte
+                with both checksums computed from scratch, a computed zero
+                UDP checksum, retry timing, fills that cut the front, back
+                and middle, close, the 65,535-message split and the limit of
+                16 requests, feed choice for each primary feed and
+                ``feed_up``, both feeds down, a request ahead of a waiting
+                host frame and behind a started one, the 16-entry range
+                table, a burst of 40 opens, and a core reset followed by an
+                open in the first cycle.
+slot_pool       lowest offers on both ports, exhaustion and frees, 20,000
+                cycles of random takes and frees with a model of the
+                allocated slots, and a reset in mid-traffic.
+stats           one event per source, seven sources on one entry at once,
+                one entry every cycle, two entries interleaved, the 32-bit
+                wrap of an amount, ignored writes, reads that meet updates
+                of their own entry, an overload with the lost-event counter,
+                and a reset in mid-traffic.
+sub_port        registers, rewrite of MAC and IPv4 addresses with both
+                checksums computed from scratch over ten length classes, a
+                zero UDP checksum kept, a computed zero sent as 0xFFFF, the
+                start rule, a full egress FIFO, inter-frame gap, ``idle``,
+                an underrun with TX_ER and PORT_UNDERRUNS, the feed
+                transmitter without rewrite and with padding, a transmit
+                reset and a core reset in mid-frame.
+classifier      registers and their reset values, keys, first match,
+                answer keys, field extraction with MoldUDP64 and two other
+                layouts, End of Session, the host path, back-pressure on
+                both outputs, A and B copies in one cycle, and a reset.
+feed_port       bring-up, good frames read back from the feed buffer, every
+                step of the kind table, buffer overflow, descriptor
+                back-pressure, receive clock loss, in-band link down, a
+                receive reset in mid-frame and a core reset.
+replicator      registers, fan-out with the UDP port rewrite, a disabled
+                port, dropped dispatches, a lagging port with hold slots and
+                lag drops, released frames with the 96-word reserve and a
+                live frame behind them, host copies online and offline, and
+                a core reset followed by a dispatch in the first cycle.
+global_regs     every global register, SESSION_FLAGS, ``tick`` and
+                ``tick_gray``, PPS capture, MDIO write and read against a
+                PHY model, a command while busy, and a core reset.
+host_bridge     WRITE and READ in order, an unanswered read, stray bytes,
+                SEND with good and bad feed bytes and lengths, RECEIVE,
+                an answer ahead of a waiting RECEIVE, host back-pressure,
+                RESET, commands while the core is in reset, and a bridge
+                reset in mid-message.
+==============  ============================================================
+
+Readings of the documents
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the documents leave a point open, the testbenches take the reading
+below. If a reading is wrong, change the testbench and this list together.
+
+* The FIFO read data is valid while the FIFO is not empty, and a read enable
+  takes the word shown (first-word fall-through).
+* A registered output may still show its value from the cycle before on the
+  first edge of a reset, because every register is reset synchronously. The
+  checks that nothing leaves a unit in reset start on the second edge.
+* A retry is due CH_RETRY cycles after the first word of the previous request
+  of the range, less 4 cycles for the pipeline, and must leave within 4,096
+  cycles after that. A new range must be requested within 64 cycles.
+* A port that has ended a frame with TX_ER is not required to report idle
+  while the rest of that frame is still being written.
+* Feed buffer bytes past the end of a frame in its last word are not
+  compared. Tags and buffer addresses start again from zero after the feed
+  has been down.
+* Bit 7 (feed) of the first word's meta field is not checked for channel
+  frames.
+* A frame of kind 0 or 1 that fits in the space left is stored, so only a
+  frame that runs out of space becomes kind 5.
+* A descriptor's ``arr`` lies between 8 ticks before and 4 ticks after the
+  tick at which the last FCS byte was driven.
+* Channel keys and port settings take effect within 100 core cycles of their
+  register write, and statistics events are counted within 30 cycles when
+  nothing else is queued.
+* ``idle`` falls within 8 core cycles of the first word written and rises
+  within 8 core cycles after the 12-byte inter-frame gap.
+
+Results
+~~~~~~~
+
+The last run before this section was written gave 60 cases passed and 17
+failed, with two units that did not build. Each failure is listed with the
+cause as far as it is understood. The RTL was still being changed by then.
+
+===========  ======  ======  ===============================================
+Unit         Passed  Failed  Failing cases and cause
+===========  ======  ======  ===============================================
+async_fifo   12      2       ``read_reset_short_slow_writer`` reads stale
+                             words and ``write_reset_short_slow_reader``
+                             sees ``w_free`` above 16, because a side leaves
+                             its reset before it has seen the other side
+                             cleared. Resets of 40 cycles pass.
+sync_fifo    3       0
+gap_unit     8       3       the UDP checksum of requests is zero, CH_RETRY
+                             of 0 repeats the request on every sweep, and 7
+                             of 40 back-to-back opens are written into a
+                             full job queue and neither sent nor counted.
+slot_pool    0       1       does not build in Icarus (a signal used before
+                             its declaration). With that declaration moved
+                             in a copy, ``exhaust_and_free`` and
+                             ``random_traffic`` fail, because port 0 keeps a
+                             spare slot while port 1 offers none, and freed
+                             slots are offered in the order they came back
+                             rather than lowest first.
+stats        1       7       no event is counted in Icarus, because the
+                             combinational block that sums the refused
+                             events never runs and leaves the lost count X.
+                             The same testbench passes in Verilator, run by
+                             hand.
+sub_port     8       1       PORT_TX_FRAMES does not restart from zero after
+                             a transmit reset.
+classifier   4       1       A and B copies that arrive in one cycle leave
+                             four cycles apart, not in consecutive cycles.
+feed_port    8       1       an IP version other than 4 and a header length
+                             below 5 give kind 1, a wrong total or UDP
+                             length gives kind 4, and a short frame with a
+                             bad FCS gives kind 2, where the kind table
+                             gives 3, 3, 3 and 4.
+replicator   0       1       does not build in Icarus (a signal used before
+                             its declaration). Run by hand in Verilator,
+                             only ``host_copies`` fails, because bit 7
+                             (feed) of a host frame's first word is never
+                             set.
+global_regs  6       0
+host_bridge  10      0
+===========  ======  ======  ===============================================
+
+What they do not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The tracker has no unit testbench.
+* ``tick`` is not run to the 32-bit carry, so TICK_HI and PPS_TICK_HI are
+  only seen at zero.
+* The replicator testbench checks the reserve of released frames on one
+  port only, and never fills the host receive FIFO.
+* The slot pool testbench checks the lowest slot only at the start and after
+  frees of a full pool.
+* Latency through each unit is not checked against the latency budget.

@@ -84,7 +84,9 @@ the following, in order, before the channel's next event is decided:
 2. free every held packet of the channel with ``seq + cnt <= E``, counting
    *held copy freed*;
 3. drop every held packet of the channel with ``seq < E < seq + cnt``,
-   counting *overlap*, announcing ``seq + cnt`` and opening the gap up to it;
+   counting *overlap* and announcing ``seq + cnt``, and open the range ``E``
+   to ``seq + cnt`` in the gap banks (``R`` is already at or above
+   ``seq + cnt``, so opening the gap up to it would request nothing);
 4. if a held packet starts at ``E``, release it: forward it from its slot,
    count *released* and *forwarded*, subtract its count from ``held_msgs``,
    and advance again;
@@ -96,7 +98,9 @@ Freed and dropped held packets also leave ``held_msgs``. In the RTL each
 release and each free of a held packet is an internal event of its own, so
 packet events of other channels, and of the same channel, may be decided
 between them. A packet of the same channel decided in between sees the state
-as left by the last internal event. Note that a packet at ``S = E`` that
+as left by the last internal event. Step 5 is then applied by every event that
+advances ``E`` and by every free that leaves the channel with no held packet,
+and ``T0`` restarts only when ``E`` advances. Note that a packet at ``S = E`` that
 arrives while the held copy of the same packet waits for its release event is
 forwarded by row 5, and the held copy is then freed as *held copy freed*. The
 outputs are the same frames in the same order either way.
@@ -104,9 +108,15 @@ outputs are the same frames in the same order either way.
 Window closure
 --------------
 
-The window closes by time in the first cycle in which
-``tick - T0 > CH_TIME_LIMIT``, and by count as soon as a hold makes
-``held_msgs > CH_COUNT_LIMIT``. At closure:
+The window closes at an expiry event. The deadline compare posts one in the
+first cycle in which ``tick - T0 > CH_TIME_LIMIT``, and a hold that makes
+``held_msgs > CH_COUNT_LIMIT`` posts one as well. The expiry is decided
+against the state at that moment: the window closes by count if
+``held_msgs > CH_COUNT_LIMIT``, otherwise by time if the deadline has passed
+since the last restart of ``T0``, and otherwise the event does nothing. When
+the lowest held packet of the channel is below ``E`` (its free is still
+waiting), the expiry frees or drops that packet as in Advancing, is posted
+again, and counts nothing lost. At closure:
 
 1. ``E'`` is the lowest held ``seq`` of the channel, or ``announced`` if
    nothing is held;
@@ -137,3 +147,125 @@ The tracker takes one event per core cycle. Feed descriptors go ahead of
 internal events (expiry, release, free of a held packet, re-arm). Internal
 events are served oldest first. Two events of one channel always see each
 other's result, at any spacing.
+
+Model checking
+--------------
+
+The rules on this page are checked in two Murphi models before the RTL
+follows them. ``make model`` builds both with rumur and runs each for at most
+300 seconds, and a model passes only when rumur reports no error within that
+time. The run record of the models lists the states explored and the run
+times.
+
+The message model (``murphi/messages.m``) decides one event at a time, in
+every order that the feeds, the retransmission server, the replicator and time
+allow. Channel 0 carries messages 1 to 3 as packets of one message on feeds A
+and B, each feed in order with any packet lost, and then End of Session.
+Channel 1 only takes a hold slot and gives it up, so that the two slots are
+shared. The server answers from the first message of a requested range with
+one or two messages, at most one answer in flight, and an answer may arrive
+after its window has closed. The primary feed of channel 0 can fail and
+rejoin, the exchange can start a new session after End of Session, and the
+host then writes the session and re-arms. The count threshold of channel 0 is
+1, and the time threshold is a nondeterministic expiry that can only fire
+while the window is open.
+
+The pipeline model (``murphi/pipeline.m``) steps the tracker pipeline one
+clock at a time for one channel with two slots, with the four stages and the
+stall described under Decisions. In every cycle the model may
+present a descriptor (packet 1, 2 or 3 with one message, or an answer covering
+1 and 2), let the time threshold pass, free a slot in the replicator or take
+one on allocation port 1. Every event is decided twice, once from the state
+that stage B read and once atomically on a reference copy, and the two
+decisions and the states after them must be equal.
+
+===================  =========================================================
+Check                Meaning
+===================  =========================================================
+slot ownership       a held record owns its slot, no slot in use is left
+                     without a record or a dispatch, no dispatch names a free
+                     slot, and no slot gets two dispatches
+data                 a forwarded packet starts exactly at the next message the
+                     subscribers expect, and a counted loss starts there and
+                     moves forward, so no message is delivered or lost twice
+order                the next message the subscribers expect equals ``E``
+requests             every message from ``E`` to ``R`` is held or lies in an
+                     open range
+closed window        ``R = E``, nothing held and no open range
+deadlock             an expired window has its expiry queued, and an open
+                     window holds a packet or has an announced number above
+                     ``E``
+pipeline             same decision and state as the atomic reference, no slot
+                     allocated or released twice, ranks in sequence order
+===================  =========================================================
+
+Deadlock is checked by invariants because rumur's liveness proof did not end
+within five minutes on the message model. The invariants are enough: every
+open window gets an expiry, every closure moves ``E`` to the lowest held
+``seq`` or to the announced number, both above ``E``, and every release moves
+``E`` forward, so ``E`` rises until the window closes.
+
+Findings
+~~~~~~~~
+
++----------------------------------------+----------------------------------------+
+| Counterexample                         | Change                                 |
++========================================+========================================+
+| Feed A holds 2, feed B forwards 1 and  | The count threshold now closes the     |
+| then 2, so the held copy of 2 waits    | window through an expiry event, and an |
+| for its free. Feed A holds 4, which    | expiry that finds the lowest held      |
+| passes the count threshold of 1. The   | packet below E frees it first (Window  |
+| closure at that hold takes the lowest  | closure). Test case murphi_1.          |
+| held seq, 2, and moves E back from 3   |                                        |
+| (message model).                       |                                        |
++----------------------------------------+----------------------------------------+
+| A held answer (2, count 2) straddles E | Step 3 of Advancing opens the range E  |
+| = 3 after feed B delivers 2. It is     | to seq + cnt itself. Test case         |
+| dropped as an overlap, but opening the | murphi_2.                              |
+| gap up to 4 requests nothing because R |                                        |
+| is already 4, so message 3 is never    |                                        |
+| requested (message model).             |                                        |
++----------------------------------------+----------------------------------------+
+| The A and B copies of packet 1 in      | Stage B holds its event while a later  |
+| consecutive cycles. The second copy    | stage carries the same channel. Test   |
+| reads E before the first one's write-  | case murphi_3.                         |
+| back and is forwarded again (pipeline  |                                        |
+| model without the hold).               |                                        |
++----------------------------------------+----------------------------------------+
+| The deadline compare sets a channel's  | The bit sits beside the loop. Stage C  |
+| expired bit while that channel is      | reads it when it decides and only      |
+| between read and write-back. Writing   | clears it (restart or closure), and a  |
+| back the bit as read loses the expiry  | clear wins over the compare in the     |
+| (pipeline model).                      | same cycle.                            |
++----------------------------------------+----------------------------------------+
+
+Decisions
+~~~~~~~~~
+
+The RTL splits Advancing into internal events, and the models follow it.
+Every event that advances ``E`` while the channel holds a packet posts a
+probe (an internal event of kind release). A probe looks at the lowest held
+packet of the channel and frees, drops or releases exactly that one, and posts
+the next probe while packets remain. A probe that finds nothing to do does
+nothing. A re-arm discards one held packet per event and posts itself again,
+and changes the state only when nothing is held.
+
+The pipeline has four stages: A selects the event, B reads the channel and
+searches the hold records, M compares, and C decides and writes back. Stage C
+decides every event from the state that stage B read, with no forwarding
+path. Stage B instead holds an event while stage M or C carries an event of
+the same channel, which costs at most two cycles for each such pair. A
+descriptor is taken only while the internal queue has room for the events
+that the pipeline may still post.
+
+The trace of decisions has one line for every packet event and for every
+internal event that changed something. A free or drop of a held packet is
+traced as kind release with the held packet's ``seq`` and ``cnt``, and its
+``seq`` below ``E`` tells it from a release. A closure is traced as kind
+expiry with ``seq`` set to the new ``E`` and ``cnt`` 0, and a re-arm as kind
+re-arm with the new ``E``. The discards of a re-arm are not traced.
+
+Each model leaves out what the other covers. The message model has no
+pipeline, no statistics and no gap-bank capacity, and its streams are three
+messages long. The pipeline model has one channel, no heartbeat, End of
+Session, session or re-arm, and no gap operations or statistics.

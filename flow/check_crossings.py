@@ -22,7 +22,7 @@ DOMAINS = [
     (r"clk25", "osc", 40.0),
 ]
 
-# source delays in ns, grade 8 datasheet-level figures used by nextpnr
+# source delays in ns, assumed grade 8 figures (the block RAM one is the value nextpnr reports)
 CLK_TO_Q = {"TRELLIS_FF": 0.40, "DPRAM": 0.80, "DP16KD": 4.26, "IOLOGIC": 0.40, "SIOLOGIC": 0.40}
 LOGIC_DELAY = 0.24
 
@@ -100,8 +100,12 @@ class Design:
             return "DPRAM"
         return None
 
-    def sources(self, bit, depth=0, seen=None):
-        """Yield (source cell, port, kind, logic depth, path bits) behind a net."""
+    def sources(self, bit, consumer, depth=0, seen=None):
+        """Yield (source cell, port, kind, logic depth, hops) behind a net.
+
+        Each hop is the key (driver cell, driver port, consumer cell, consumer
+        port) of one routed connection, from the source to the consumer given.
+        """
         seen = seen if seen is not None else set()
         if bit in seen or depth > 24:
             return
@@ -111,12 +115,13 @@ class Design:
             return
         cname, port = drv
         cell = self.cells[cname]
+        hop = (cname, port, consumer[0], consumer[1])
         kind = self.is_sequential_source(cname, port)
         if cell["type"] == "TRELLIS_IO":
-            yield (cname, port, "PIN", depth, [bit])
+            yield (cname, port, "PIN", depth, [hop])
             return
         if kind:
-            yield (cname, port, kind, depth, [bit])
+            yield (cname, port, kind, depth, [hop])
             if kind != "DPRAM":
                 return
             inputs = ["A", "B", "C", "D"]
@@ -128,15 +133,15 @@ class Design:
             b = self.net_of(cname, p)
             if b is None:
                 continue
-            for found in self.sources(b, depth + 1, seen):
-                yield (found[0], found[1], found[2], found[3], found[4] + [bit])
+            for found in self.sources(b, (cname, p), depth + 1, seen):
+                yield (found[0], found[1], found[2], found[3], found[4] + [hop])
 
 
-def load_delays(report):
+def load_delays(path):
+    """Routed delay of every connection, as flow/dump_delays.py wrote it."""
     delays = {}
-    for net in report.get("detailed_net_timings", []):
-        for end in net["endpoints"]:
-            delays[(net["driver"], net["port"], end["cell"], end["port"])] = max(end["delay"])
+    for driver, driver_port, user, user_port, delay in json.load(open(path)):
+        delays[(driver, driver_port, user, user_port)] = delay
     return delays
 
 
@@ -167,16 +172,15 @@ def classify(sink_name, sink_port, source_kind, src_attr):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed")
-    parser.add_argument("report")
+    parser.add_argument("delays")
     parser.add_argument("--waivers", default="flow/crossings.txt")
     parser.add_argument("--table", help="write the crossing table here (Markdown)")
     args = parser.parse_args()
 
     design = Design(json.load(open(args.routed)))
-    report = json.load(open(args.report))
-    if "detailed_net_timings" not in report:
-        sys.exit("check_crossings: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
-    delays = load_delays(report)
+    delays = load_delays(args.delays)
+    if not delays:
+        sys.exit("check_crossings: the delay file is empty")
     waivers = load_waivers(args.waivers)
 
     groups = {}
@@ -191,7 +195,7 @@ def main():
             bit = design.net_of(sink, port)
             if bit is None:
                 continue
-            for src, src_port, kind, depth, path in design.sources(bit):
+            for src, src_port, kind, depth, hops in design.sources(bit, (sink, port)):
                 if kind == "PIN":
                     continue
                 src_domain = design.clock_domain(src, src_port)
@@ -209,12 +213,9 @@ def main():
                             break
                 # delay: clock to output, then each net of the path, and a LUT per level
                 delay = CLK_TO_Q.get(kind, 0.4) + depth * LOGIC_DELAY
-                hops = [design.driver[b] for b in path]
                 route = 0.0
                 known = True
-                for i, (dcell, dport) in enumerate(hops):
-                    nxt = hops[i + 1] if i + 1 < len(hops) else (sink, port)
-                    key = (dcell, dport, nxt[0], nxt[1])
+                for key in hops:
                     if key in delays:
                         route += delays[key]
                     else:

@@ -35,17 +35,596 @@ module classifier (
     output wire                rb_rack
 );
 
-    assign da_ready   = 1'b0;
-    assign db_ready   = 1'b0;
-    assign ev_valid   = 1'b0;
-    assign ev         = {`EV_W{1'b0}};
-    assign host_valid = 1'b0;
-    assign host_fh    = {`FH_W{1'b0}};
-    assign host_arr   = 16'd0;
-    assign st_valid   = 1'b0;
-    assign st_id      = {`ST_W{1'b0}};
-    assign st_amount  = {`ST_AMT_W{1'b0}};
-    assign rb_rdata   = 32'd0;
-    assign rb_rack    = 1'b0;
+    // register offsets, masks and reset values
+    localparam [2:0] R_CTRL   = 3'd0;
+    localparam [2:0] R_DST_IP = 3'd1;
+    localparam [2:0] R_PORTS  = 3'd2;
+    localparam [2:0] R_FIELDS = 3'd3;
+    localparam [2:0] R_SFIELD = 3'd4;
+    localparam [2:0] R_SESS0  = 3'd5;
+    localparam [2:0] R_SESS1  = 3'd6;
+    localparam [2:0] R_SESS2  = 3'd7;
+
+    localparam [31:0] FIELDS_RESET = 32'h0212080A;
+    localparam [31:0] SFIELD_RESET = 32'hFFFF0A00;
+
+    function [31:0] reg_reset;
+        input [2:0] offset;
+        case (offset)
+            R_FIELDS: reg_reset = FIELDS_RESET;
+            R_SFIELD: reg_reset = SFIELD_RESET;
+            default:  reg_reset = 32'd0;
+        endcase
+    endfunction
+
+    // Every descriptor moves through the stages on a fixed four-cycle slot. Phase is
+    // the ring position of channel 0 and its two low bits give the cycle in the slot.
+    reg  [4:0] phase;
+    wire [1:0] cyc = phase[1:0];
+    wire       slot_end = cyc == 2'd3;
+    reg        ev_v, host_v;
+
+    // The stall enables nearly every register, so it is made in six places from
+    // six copies of the output flags, one for each group of registers.
+    (* keep *) reg [5:0] ev_copy, host_copy;
+    wire [5:0] run_group = ~(ev_copy & {6{!ev_ready}}) & ~(host_copy & {6{!host_ready}});
+    wire       run       = run_group[0];
+    wire       run_ring  = run_group[1];
+    wire       run_match = run_group[2];
+    wire       run_pipe  = run_group[3];
+    wire       run_shift = run_group[4];
+    wire       run_out   = run_group[5];
+
+    always @(posedge clk)
+        if (rst)
+            phase <= 5'd0;
+        else if (run)
+            phase <= phase + 5'd1;
+
+    // ------------------------------------------------------------------
+    // register file
+
+    wire        rb_ch_space = rb_addr >= 16'h0100 && rb_addr < 16'h0500 && rb_addr[4:3] == 2'b00;
+    wire [4:0]  rb_ch       = rb_addr[9:5] - 5'd8;
+    wire [2:0]  rb_off      = rb_addr[2:0];
+    wire        bus_write   = rb_we && rb_ch_space;
+
+    reg  [31:0] enable;
+    reg  [31:0] key_ip   [0:31];
+    reg  [31:0] key_ports [0:31];
+
+    // The register file is written with its reset values while the core reset is
+    // asserted. That needs 256 cycles and the reset controller holds a core reset
+    // for at least 64 oscillator cycles (320 core cycles). Descriptors wait if the
+    // reset was shorter.
+    reg         clearing;
+    reg  [7:0]  clear_addr;
+
+    reg         mem_we;
+    reg  [7:0]  mem_waddr;
+    reg  [31:0] mem_wdata;
+
+    always @(*) begin
+        if (bus_write) begin
+            mem_we    = 1'b1;
+            mem_waddr = {rb_ch, rb_off};
+            mem_wdata = rb_wdata;
+        end else begin
+            mem_we    = clearing;
+            mem_waddr = clear_addr;
+            mem_wdata = reg_reset(clear_addr[2:0]);
+        end
+    end
+
+    reg rst_seen = 1'b0;
+    always @(posedge clk) begin
+        rst_seen <= rst;
+        if (rst && !rst_seen) begin
+            clearing   <= 1'b1;
+            clear_addr <= 8'd0;
+        end else if (clearing && !bus_write) begin
+            clear_addr <= clear_addr + 8'd1;
+            if (clear_addr == 8'd255)
+                clearing <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            enable <= 32'd0;
+        else if (bus_write && rb_off == R_CTRL)
+            enable[rb_ch] <= rb_wdata[0];
+    end
+
+    // own copy of LOCAL_IP for the answer keys
+    reg [31:0] local_ip;
+
+    always @(posedge clk)
+        if (rst)
+            local_ip <= 32'd0;
+        else if (rb_we && rb_addr == 16'h0012)
+            local_ip <= rb_wdata;
+
+    always @(posedge clk)
+        if (bus_write && rb_off == R_DST_IP)
+            key_ip[rb_ch] <= rb_wdata;
+
+    always @(posedge clk)
+        if (bus_write && rb_off == R_PORTS)
+            key_ports[rb_ch] <= rb_wdata;
+
+    // Two copies, one read port each. A read that meets a write to the same
+    // register may return either value, so no collision logic is added.
+    (* no_rw_check *) reg [31:0] regs_a [0:255];
+    (* no_rw_check *) reg [31:0] regs_b [0:255];
+    reg  [31:0] a_q, b_q;
+    reg         a_re, b_re;
+    reg  [7:0]  a_raddr, b_raddr;
+
+    always @(posedge clk) begin
+        if (mem_we) begin
+            regs_a[mem_waddr] <= mem_wdata;
+            regs_b[mem_waddr] <= mem_wdata;
+        end
+        if (a_re)
+            a_q <= regs_a[a_raddr];
+        if (b_re)
+            b_q <= regs_b[b_raddr];
+    end
+
+    // ------------------------------------------------------------------
+    // key ring
+
+    // The keys circulate through a ring of 32 registers, one position per cycle,
+    // and eight fixed positions are compared, so every key is seen once per slot.
+    // A key write reaches the ring within 32 cycles.
+    reg  [31:0] ring_ip    [0:31];
+    reg  [15:0] ring_port  [0:31];
+    reg  [15:0] ring_answer [0:31];
+    reg  [31:0] ring_en;
+    wire [31:0] load_ports = key_ports[phase];
+    integer position, key_copy;
+
+    always @(posedge clk) begin
+        if (run_ring) begin
+            for (position = 0; position < 31; position = position + 1) begin
+                ring_ip[position]     <= ring_ip[position+1];
+                ring_port[position]   <= ring_port[position+1];
+                ring_answer[position] <= ring_answer[position+1];
+            end
+            ring_ip[31]     <= key_ip[phase];
+            ring_port[31]   <= load_ports[15:0];
+            ring_answer[31] <= load_ports[31:16];
+        end
+    end
+
+    always @(posedge clk)
+        if (rst)
+            ring_en <= 32'd0;
+        else if (run_ring)
+            ring_en <= {enable[phase], ring_en[31:1]};
+
+    // ------------------------------------------------------------------
+    // intake, one descriptor per cycle in round robin
+
+    reg                m_valid;
+    reg                m_host;
+    // one copy of the key per comparator, to keep the compare paths short
+    (* keep *) reg       m_local [0:7];
+    (* keep *) reg [31:0] m_ip   [0:7];
+    (* keep *) reg [15:0] m_port [0:7];
+    reg  [`FH_W-1:0]   m_fh;
+    reg  [255:0]       m_payload;
+    reg  [15:0]        m_arr;
+    reg                prefer_b;
+
+    wire               pick_b     = db_valid && (!da_valid || prefer_b);
+    wire [`DESC_W-1:0] pick       = pick_b ? db : da;
+    wire               pick_valid = da_valid || db_valid;
+    wire [2:0]         pick_kind  = pick[`DESC_KIND];
+    wire               discard    = pick_kind > `KIND_HOST;
+    wire               take       = !rst && !clearing && pick_valid && (discard || (run && slot_end));
+
+    assign da_ready = take && !pick_b;
+    assign db_ready = take && pick_b;
+
+    always @(posedge clk) begin
+        if (rst)
+            prefer_b <= 1'b0;
+        else if (take)
+            prefer_b <= !pick_b;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            m_valid <= 1'b0;
+        end else if (run_match && slot_end) begin
+            m_valid   <= take && !discard;
+            m_host    <= pick_kind == `KIND_HOST;
+            for (key_copy = 0; key_copy < 8; key_copy = key_copy + 1) begin
+                m_ip[key_copy]    <= pick[`DESC_DST_IP];
+                m_local[key_copy] <= pick[`DESC_DST_IP] == local_ip;
+                m_port[key_copy]  <= pick[`DESC_DPORT];
+            end
+            m_fh      <= {3'd0, 1'b0, pick_b, pick[`DESC_TAG], pick[`DESC_ADDR], pick[`DESC_LEN]};
+            m_payload <= pick[`DESC_PAYLOAD];
+            m_arr     <= pick[`DESC_ARR];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // key match over the four cycles of a slot
+
+    // Channels are tried in ascending order, each with its channel key before its
+    // answer key, and the first match wins.
+    reg  [7:0] hit_any, hit_ch;
+    reg        hit_valid;
+    reg  [1:0] hit_step;
+    reg  [2:0] hit_rot;
+    integer k;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hit_valid <= 1'b0;
+        end else if (run_match) begin
+            for (k = 0; k < 8; k = k + 1) begin
+                hit_ch[k]  <= ring_en[4*k] && ring_ip[4*k] == m_ip[k] && ring_port[4*k] == m_port[k];
+                hit_any[k] <= ring_en[4*k] && ((ring_ip[4*k] == m_ip[k] && ring_port[4*k] == m_port[k]) ||
+                                               (m_local[k] && ring_answer[4*k] == m_port[k]));
+            end
+            hit_valid <= m_valid && !m_host;
+            hit_step  <= cyc;
+            hit_rot   <= phase[4:2];
+        end
+    end
+
+    // Comparator k holds channel 4*((k + rot) mod 8) + step, so rotating the hit
+    // vectors by rot puts the channels of one step in ascending order.
+    function [7:0] rotate;
+        input [7:0] hits;
+        input [2:0] rot;
+        integer j;
+        begin
+            for (j = 0; j < 8; j = j + 1)
+                rotate[j] = hits[(j - {29'd0, rot}) & 7];
+        end
+    endfunction
+
+    // {found, position}
+    function [3:0] lowest;
+        input [7:0] hits;
+        integer j;
+        begin
+            lowest = 4'd0;
+            for (j = 7; j >= 0; j = j - 1)
+                if (hits[j])
+                    lowest = {1'b1, j[2:0]};
+        end
+    endfunction
+
+    // The lowest channel with any key and the lowest with its channel key are
+    // found apart; they are the same channel exactly when the channel key wins.
+    reg  [3:0] cand_any, cand_ch;
+    reg  [1:0] cand_step;
+    reg  [6:0] best;
+
+    always @(posedge clk) begin
+        if (run_match) begin
+            cand_any  <= hit_valid ? lowest(rotate(hit_any, hit_rot)) : 4'd0;
+            cand_ch   <= lowest(rotate(hit_ch, hit_rot));
+            cand_step <= hit_step;
+        end
+    end
+
+    // best is {found, channel, answer}
+    wire [6:0] cand_full = {cand_any[3], cand_any[2:0], cand_step, !(cand_ch[3] && cand_ch[2:0] == cand_any[2:0])};
+
+    always @(posedge clk)
+        if (run_match && (cand_step == 2'd0 || (cand_any[3] && (!best[6] || cand_full[5:1] < best[5:1]))))
+            best <= cand_full;
+
+    // ------------------------------------------------------------------
+    // stage P: pick the channel and read its field registers
+
+    reg                p_valid, p_host, p_kind_host, p_answer;
+    reg  [4:0]         p_ch;
+    reg  [`FH_W-1:0]   p_fh;
+    reg  [255:0]       p_payload;
+    reg  [15:0]        p_arr;
+
+    wire               p_found  = best[6];
+    wire [4:0]         p_target = best[5:1];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            p_valid <= 1'b0;
+        end else if (run_pipe) begin
+            if (slot_end) begin
+                p_valid     <= m_valid;
+                p_kind_host <= m_host;
+                p_fh        <= m_fh;
+                p_payload   <= m_payload;
+                p_arr       <= m_arr;
+            end
+            if (cyc == 2'd2) begin
+                p_host   <= p_kind_host || !p_found;
+                p_ch     <= p_target;
+                p_answer <= best[0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // stage X: cut the fields out of the payload window
+
+    reg                x_valid, x_answer;
+    reg  [4:0]         x_ch;
+    reg  [`FH_W-1:0]   x_fh;
+    reg  [255:0]       x_payload;
+    reg  [15:0]        x_arr;
+    reg  [31:0]        x_fields, x_sfield, x_s0, x_s1, x_s2;
+    reg  [5:0]         shift_next;
+    (* keep *) reg [5:0] shift_copy [0:7];
+    reg  [63:0]        x_seq;
+    reg  [15:0]        x_cnt;
+    reg  [79:0]        x_window;
+    reg  [7:0]         seq_mask;
+    reg  [1:0]         cnt_mask;
+
+    function [3:0] clamp;
+        input [3:0] width;
+        input [3:0] limit;
+        clamp = width > limit ? limit : width;
+    endfunction
+
+    // Byte k of the shifter output is payload byte y + k - 8, zero outside the
+    // window, so a field can be aligned to its last byte as well as its first.
+    // The stages run from the widest shift down to keep every stage narrow.
+    wire [319:0] shift_in = {x_payload, 64'd0};
+    reg  [327:0] stage32;
+    reg  [199:0] stage16;
+    reg  [135:0] stage8;
+    reg  [103:0] stage4;
+    reg  [87:0]  stage2;
+    reg  [79:0]  shift_out;
+    integer m, copy_index, byte_index, session_byte;
+
+    // Eight copies of the shift amount share out its fan-out of about 900 LUTs.
+    always @(*) begin
+        for (m = 0; m < 41; m = m + 1)
+            stage32[8*m +: 8] = shift_copy[m%8][5] ? (m < 8 ? shift_in[8*(m+32) +: 8] : 8'd0) :
+                                (m < 40 ? shift_in[8*m +: 8] : 8'd0);
+        for (m = 0; m < 25; m = m + 1)
+            stage16[8*m +: 8] = shift_copy[m%8][4] ? stage32[8*(m+16) +: 8] : stage32[8*m +: 8];
+        for (m = 0; m < 17; m = m + 1)
+            stage8[8*m +: 8] = shift_copy[m%8][3] ? stage16[8*(m+8) +: 8] : stage16[8*m +: 8];
+        for (m = 0; m < 13; m = m + 1)
+            stage4[8*m +: 8] = shift_copy[m%8][2] ? stage8[8*(m+4) +: 8] : stage8[8*m +: 8];
+        for (m = 0; m < 11; m = m + 1)
+            stage2[8*m +: 8] = shift_copy[m%8][1] ? stage4[8*(m+2) +: 8] : stage4[8*m +: 8];
+        for (m = 0; m < 10; m = m + 1)
+            shift_out[8*m +: 8] = shift_copy[m%8][0] ? stage2[8*(m+1) +: 8] : stage2[8*m +: 8];
+    end
+
+    // shift of the next pass
+    always @(*) begin
+        case (cyc)
+            2'd0:    shift_next = {1'b0, x_fields[4:0]} + {2'd0, clamp(x_fields[11:8], 4'd8)};
+            2'd1:    shift_next = {1'b0, x_fields[20:16]} + {4'd0, x_fields[25:24]};
+            default: shift_next = {1'b0, x_sfield[4:0]} + 6'd8;
+        endcase
+    end
+
+    always @(posedge clk)
+        if (run_shift)
+            for (copy_index = 0; copy_index < 8; copy_index = copy_index + 1)
+                shift_copy[copy_index] <= shift_next;
+
+    // The block RAM outputs are only registered, because their clock-to-output
+    // delay takes most of a cycle. Passes follow in the slot: sequence, count,
+    // then the ten session bytes, each with its shift registered a cycle ahead.
+    always @(posedge clk) begin
+        if (rst) begin
+            x_valid <= 1'b0;
+        end else if (run_pipe) begin
+            if (slot_end) begin
+                x_valid   <= p_valid && !p_host;
+                x_ch      <= p_ch;
+                x_answer  <= p_answer;
+                x_fh      <= p_fh;
+                x_payload <= p_payload;
+                x_arr     <= p_arr;
+                x_fields  <= a_q;
+                x_sfield  <= b_q;
+            end
+
+            case (cyc)
+                2'd0: begin
+                    x_s0    <= a_q;
+                    x_s1    <= b_q;
+                    for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1)
+                        seq_mask[byte_index] <= byte_index >= 8 - {28'd0, clamp(x_fields[11:8], 4'd8)};
+                    cnt_mask <= {x_fields[25], x_fields[25:24] != 2'd0};
+                end
+                2'd1: begin
+                    x_s2    <= a_q;
+                    x_seq   <= shift_out[63:0];
+                end
+                2'd2: begin
+                    x_cnt   <= shift_out[63:48];
+                end
+                default:
+                    x_window <= shift_out;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // stage O: compare and build the event
+
+    reg                o_valid, o_answer;
+    reg  [4:0]         o_ch;
+    reg  [`FH_W-1:0]   o_fh;
+    reg  [15:0]        o_arr;
+    reg  [9:0]         o_ses_mask;
+    reg  [63:0]        o_seq;
+    reg  [15:0]        o_cnt;
+    reg                o_eos;
+
+    // field bytes in wire order, most significant first, outside the width zero
+    function [63:0] seq_value;
+        input [63:0] bytes;
+        input [7:0]  mask;
+        integer b;
+        begin
+            for (b = 0; b < 8; b = b + 1)
+                seq_value[63-8*b -: 8] = mask[b] ? bytes[8*b +: 8] : 8'd0;
+        end
+    endfunction
+
+    function [15:0] cnt_value;
+        input [15:0] bytes;
+        input [1:0]  mask;
+        cnt_value = {mask[1] ? bytes[7:0] : 8'd0, mask[0] ? bytes[15:8] : 8'd0};
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst) begin
+            o_valid <= 1'b0;
+        end else if (run_out && slot_end) begin
+            o_valid  <= x_valid;
+            o_answer <= x_answer;
+            o_ch     <= x_ch;
+            o_fh     <= x_fh;
+            o_arr    <= x_arr;
+            o_seq    <= seq_value(x_seq, seq_mask);
+            o_eos    <= cnt_value(x_cnt, cnt_mask) == x_sfield[31:16];
+            o_cnt    <= cnt_value(x_cnt, cnt_mask) == x_sfield[31:16] ? 16'd0 : cnt_value(x_cnt, cnt_mask);
+            for (session_byte = 0; session_byte < 10; session_byte = session_byte + 1)
+                o_ses_mask[session_byte] <= session_byte < clamp(x_sfield[11:8], 4'd10);
+        end
+    end
+
+    reg         session_ok;
+    wire [79:0] session = {x_s2[15:0], x_s1, x_s0};
+    integer s;
+
+    always @(*) begin
+        session_ok = 1'b1;
+        for (s = 0; s < 10; s = s + 1)
+            if (o_ses_mask[s] && x_window[8*s +: 8] != session[8*s +: 8])
+                session_ok = 1'b0;
+    end
+
+
+    // block RAM reads: fields in P, sessions at the slot change, readback otherwise
+    reg        rd_pend, rd_issued;
+    reg  [7:0] rd_addr;
+    reg  [31:0] rd_data;
+    reg        rd_ack;
+    wire       pipe_b   = run && (cyc == 2'd2 || cyc == 2'd3);
+    wire       rb_slot  = cyc == 2'd1 || (cyc == 2'd0 && run) || (cyc == 2'd2 && !run);
+    wire       rd_go    = rd_pend && rb_slot && !pipe_b;
+
+    always @(*) begin
+        a_re    = run && cyc != 2'd1;
+        a_raddr = cyc == 2'd2 ? {p_target, R_FIELDS} :
+                  cyc == 2'd3 ? {p_ch, R_SESS0} : {x_ch, R_SESS2};
+        b_re    = pipe_b || rd_go;
+        b_raddr = rd_go ? rd_addr :
+                  cyc == 2'd2 ? {p_target, R_SFIELD} : {p_ch, R_SESS1};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            rd_pend   <= 1'b0;
+            rd_issued <= 1'b0;
+            rd_ack    <= 1'b0;
+        end else begin
+            if (rb_re && rb_ch_space) begin
+                rd_pend <= 1'b1;
+                rd_addr <= {rb_ch, rb_off};
+            end else if (rd_go) begin
+                rd_pend <= 1'b0;
+            end
+            rd_issued <= rd_go;
+            rd_ack  <= rd_issued;
+            rd_data <= rd_issued ? b_q : 32'd0;
+        end
+    end
+
+    assign rb_rdata = rd_data;
+    assign rb_rack  = rd_ack;
+
+    // ------------------------------------------------------------------
+    // outputs
+
+    reg [`EV_W-1:0]     ev_q;
+    reg [`FH_W-1:0]     host_fh_q;
+    reg [15:0]          host_arr_q;
+    reg                 st_v;
+    reg [`ST_W-1:0]     st_id_q;
+    reg [`ST_AMT_W-1:0] st_amt_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ev_copy   <= 6'd0;
+            host_copy <= 6'd0;
+        end else begin
+            if (ev_ready)
+                ev_copy <= 6'd0;
+            if (host_ready)
+                host_copy <= 6'd0;
+            if (run_out && cyc == 2'd0 && o_valid)
+                ev_copy <= 6'h3F;
+            if (run_out && slot_end && p_valid && p_host)
+                host_copy <= 6'h3F;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ev_v   <= 1'b0;
+            host_v <= 1'b0;
+            st_v   <= 1'b0;
+        end else begin
+            if (ev_ready)
+                ev_v <= 1'b0;
+            if (host_ready)
+                host_v <= 1'b0;
+            st_v <= 1'b0;
+
+            if (run_out && cyc == 2'd0 && o_valid) begin
+                ev_v <= 1'b1;
+                ev_q <= {o_arr, `EVK_PACKET, o_answer, session_ok, o_eos, o_cnt, o_seq, 27'd0, o_ch, o_fh};
+            end
+
+            if (run_out && slot_end && p_valid && p_host) begin
+                host_v     <= 1'b1;
+                host_fh_q  <= p_fh;
+                host_arr_q <= p_arr;
+                if (!p_kind_host) begin
+                    st_v     <= 1'b1;
+                    st_id_q  <= {`ST_GRP_FEED, 4'd0, p_fh[27], 4'd10};
+                    st_amt_q <= {5'd0, p_fh[10:0]};
+                end
+            end
+        end
+    end
+
+    assign ev_valid   = ev_v;
+    assign ev         = ev_q;
+    assign host_valid = host_v;
+    assign host_fh    = host_fh_q;
+    assign host_arr   = host_arr_q;
+    assign st_valid   = st_v;
+    assign st_id      = st_id_q;
+    assign st_amount  = st_amt_q;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && rst_seen && clearing)
+            $display("ERROR classifier: core reset ended before the register file was cleared");
+`endif
 
 endmodule

@@ -67,26 +67,1325 @@ module replicator (
     output wire                rb_rack
 );
 
-    assign host_ready      = 1'b0;
-    assign fa_rd_en        = 1'b0;
-    assign fa_rd_addr      = 9'd0;
-    assign fb_rd_en        = 1'b0;
-    assign fb_rd_addr      = 9'd0;
-    assign fa_free_valid   = 1'b0;
-    assign fa_free_tag     = 7'd0;
-    assign fb_free_valid   = 1'b0;
-    assign fb_free_tag     = 7'd0;
-    assign slot_take       = 1'b0;
-    assign slot_free_valid = 1'b0;
-    assign slot_free_id    = 6'd0;
-    assign eg_we           = {`NPORT{1'b0}};
-    assign eg_word         = {`EW_W{1'b0}};
-    assign hr_we           = 1'b0;
-    assign hr_word         = {`EW_W{1'b0}};
-    assign st_valid        = 1'b0;
-    assign st_id           = {`ST_W{1'b0}};
-    assign st_amount       = {`ST_AMT_W{1'b0}};
-    assign rb_rdata        = 32'd0;
-    assign rb_rack         = 1'b0;
+    localparam NP = `NPORT;
+
+    // Stream entries 0 to 11 belong to the group led by that port, 12 and 13
+    // to hold copies and 14 to the host copy.
+    localparam NE         = 15;
+    localparam HOST_ENTRY = 14;
+    localparam [7:0] RESERVE = 8'd96;
+
+    // Words written to an egress FIFO stay counted as in flight for this many
+    // cycles after eg_we, which covers the two top-level registers, the FIFO
+    // pointer update and the eg_free input register with one cycle to spare.
+    localparam FREE_DELAY = 6;
+
+    function [2:0] count4;
+        input [3:0] v;
+        begin
+            count4 = {2'd0, v[0]} + {2'd0, v[1]} + {2'd0, v[2]} + {2'd0, v[3]};
+        end
+    endfunction
+
+    // count in groups of four, then add the three sums
+    function [3:0] count12;
+        input [11:0] v;
+        begin
+            count12 = {1'b0, count4(v[3:0])} + {1'b0, count4(v[7:4])} + {1'b0, count4(v[11:8])};
+        end
+    endfunction
+
+    function [3:0] encode16;
+        input [15:0] onehot;
+        integer j;
+        begin
+            encode16 = 4'd0;
+            for (j = 0; j < 16; j = j + 1)
+                if (onehot[j])
+                    encode16 = encode16 | j[3:0];
+        end
+    endfunction
+
+    // lowest set bit of 14, in groups of four to keep the logic shallow
+    function [13:0] lowest14;
+        input [13:0] v;
+        reg   [15:0] w;
+        reg   [3:0]  any;
+        reg   [15:0] low;
+        integer j;
+        begin
+            w = {2'b00, v};
+            for (j = 0; j < 4; j = j + 1) begin
+                any[j]        = |w[j*4 +: 4];
+                low[j*4 +: 4] = w[j*4 +: 4] & ~{w[j*4 +: 3], 1'b0} & ~{w[j*4 +: 2], 2'b0} & ~{w[j*4], 3'b0};
+            end
+            low[7:4]   = low[7:4]   & {4{!any[0]}};
+            low[11:8]  = low[11:8]  & {4{!any[0] && !any[1]}};
+            low[15:12] = low[15:12] & {4{!any[0] && !any[1] && !any[2]}};
+            lowest14   = low[13:0];
+        end
+    endfunction
+
+    // lowest set bit of 48: lowest group of four, then lowest bit in it
+    function [47:0] lowest48;
+        input [47:0] v;
+        reg   [11:0] any;
+        reg   [13:0] group;
+        reg   [47:0] low;
+        integer j;
+        begin
+            for (j = 0; j < 12; j = j + 1) begin
+                any[j]        = |v[j*4 +: 4];
+                low[j*4 +: 4] = v[j*4 +: 4] & ~{v[j*4 +: 3], 1'b0} & ~{v[j*4 +: 2], 2'b0} & ~{v[j*4], 3'b0};
+            end
+            group = lowest14({2'b00, any});
+            for (j = 0; j < 48; j = j + 1)
+                lowest48[j] = low[j] && group[j/4];
+        end
+    endfunction
+
+    function [5:0] encode48;
+        input [47:0] onehot;
+        integer j;
+        begin
+            encode48 = 6'd0;
+            for (j = 0; j < 48; j = j + 1)
+                if (onehot[j])
+                    encode48 = encode48 | j[5:0];
+        end
+    endfunction
+
+    function [5:0] pick_head;
+        input [6*`NPORT-1:0] heads;
+        input [`NPORT-1:0]   onehot;
+        integer j;
+        begin
+            pick_head = 6'd0;
+            for (j = 0; j < `NPORT; j = j + 1)
+                if (onehot[j])
+                    pick_head = pick_head | heads[j*6 +: 6];
+        end
+    endfunction
+
+    function [6:0] pick_index;
+        input [7*15-1:0] indexes;
+        input [14:0]     onehot;
+        integer j;
+        begin
+            pick_index = 7'd0;
+            for (j = 0; j < 15; j = j + 1)
+                if (onehot[j])
+                    pick_index = pick_index | indexes[j*7 +: 7];
+        end
+    endfunction
+
+    function [15:0] oc_add;
+        input [15:0] a;
+        input [15:0] b;
+        reg   [16:0] s;
+        begin
+            s      = {1'b0, a} + {1'b0, b};
+            oc_add = s[15:0] + {15'd0, s[16]};
+        end
+    endfunction
+
+    function room_ok;
+        input [10:0] free_words;
+        input [7:0]  need;
+        begin
+            room_ok = !free_words[10] && free_words[9:0] >= {2'b0, need};
+        end
+    endfunction
+
+    genvar p, e;
+
+    // ------------------------------------------------------------------
+    // configuration registers
+
+    reg  [11:0]     subscribe [0:31];
+    (* ram_style = "block", no_rw_check *)
+    reg  [31:0]     out_ports [0:31];
+    reg  [31:0]     subscribe_set, out_ports_set;
+    reg  [NP-1:0]   port_enable;
+    wire [6*NP-1:0] lag_limit, lag_limit_m1, lag_limit_m2;
+    reg  [11:0]     subscribe_read;
+    reg  [31:0]     out_ports_read, out_ports_hold;
+    reg             rb_rack_q, read_go, read_sub, read_sub2, read_set, read_set2;
+    reg  [11:0]     subscribe_hold;
+
+    wire [15:0] ch_offset  = rb_addr - 16'h0100;
+    wire        ch_space   = rb_addr >= 16'h0100 && rb_addr < 16'h0500;
+    wire [4:0]  rb_ch      = ch_offset[9:5];
+    wire        sub_hit    = ch_space && rb_addr[4:0] == 5'd11;
+    wire        out_hit    = ch_space && rb_addr[4:0] == 5'd12;
+    wire        port_space = rb_addr[15:8] == 8'h08 && rb_addr[7:4] < NP;
+    wire [3:0]  rb_port    = rb_addr[7:4];
+
+    always @(posedge clk) begin
+        if (rb_we && sub_hit)
+            subscribe[rb_ch] <= rb_wdata[11:0];
+        if (rb_we && out_hit)
+            out_ports[rb_ch] <= rb_wdata;
+        subscribe_read <= subscribe[rb_ch];
+        out_ports_read <= out_ports[rb_ch];
+        out_ports_hold <= out_ports_read;
+    end
+
+    // Distributed RAM has no reset, so a set bit per channel stands for the
+    // zero reset value until the first write.
+    always @(posedge clk) begin
+        if (rst) begin
+            subscribe_set <= 32'd0;
+            out_ports_set <= 32'd0;
+            port_enable   <= {NP{1'b0}};
+            rb_rack_q     <= 1'b0;
+            read_go       <= 1'b0;
+            read_sub      <= 1'b0;
+            read_sub2     <= 1'b0;
+            read_set      <= 1'b0;
+            read_set2     <= 1'b0;
+        end else begin
+            if (rb_we && sub_hit)
+                subscribe_set[rb_ch] <= 1'b1;
+            if (rb_we && out_hit)
+                out_ports_set[rb_ch] <= 1'b1;
+            if (rb_we && port_space && rb_addr[3:0] == 4'd0)
+                port_enable[rb_port] <= rb_wdata[0];
+
+            read_go   <= rb_re && (sub_hit || out_hit);
+            rb_rack_q <= read_go;
+            read_sub  <= sub_hit;
+            read_sub2 <= read_sub;
+            read_set  <= sub_hit ? subscribe_set[rb_ch] : out_ports_set[rb_ch];
+            read_set2 <= read_set;
+        end
+    end
+
+    always @(posedge clk)
+        subscribe_hold <= subscribe_read;
+
+    assign rb_rdata = !(rb_rack_q && read_set2) ? 32'd0 :
+                      read_sub2 ? {20'd0, subscribe_hold} : out_ports_hold;
+    assign rb_rack  = rb_rack_q;
+
+    // Each port queue holds 32 handles, so a larger lag limit acts as 32.
+    wire [5:0] limit_write = |rb_wdata[31:6] ? 6'd32 : (rb_wdata[5:0] > 6'd32 ? 6'd32 : rb_wdata[5:0]);
+
+    // keep the limit less one and two beside it for the snapshot compares
+    wire [5:0] limit_write_m1 = limit_write == 6'd0 ? 6'd0 : limit_write - 6'd1;
+    wire [5:0] limit_write_m2 = limit_write <= 6'd1 ? 6'd0 : limit_write - 6'd2;
+
+    generate
+        for (p = 0; p < NP; p = p + 1) begin : port_limit
+            reg [5:0] limit, limit_m1, limit_m2;
+
+            always @(posedge clk)
+                if (rst) begin
+                    limit    <= 6'd16;
+                    limit_m1 <= 6'd15;
+                    limit_m2 <= 6'd14;
+                end else if (rb_we && port_space && rb_port == p && rb_addr[3:0] == 4'd7) begin
+                    limit    <= limit_write;
+                    limit_m1 <= limit_write_m1;
+                    limit_m2 <= limit_write_m2;
+                end
+
+            assign lag_limit[p*6 +: 6]    = limit;
+            assign lag_limit_m1[p*6 +: 6] = limit_m1;
+            assign lag_limit_m2[p*6 +: 6] = limit_m2;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // input registers
+
+    reg         s0_valid, s0_rel, s0_drop;
+    reg  [31:0] s0_fh;
+    reg  [4:0]  s0_ch;
+    reg  [15:0] s0_arr;
+    reg  [6:0]  s0_words;
+    reg  [7:0]  s0_need;
+    reg         s0_filling;
+
+    wire [10:0] disp_round = disp_fh[10:0] + 11'd15;
+
+    always @(posedge clk) begin
+        s0_valid <= !rst && disp_valid;
+        s0_fh    <= disp_fh;
+        s0_ch    <= disp_ch;
+        s0_rel   <= disp_rel;
+        s0_drop  <= disp_drop;
+        s0_arr   <= disp_arr;
+        s0_words <= disp_round[10:4];
+        s0_need  <= {1'b0, disp_round[10:4]} + (disp_rel ? RESERVE : 8'd0);
+    end
+
+    reg         h0_valid;
+    reg  [31:0] h0_fh;
+    reg  [5:0]  h0_slot;
+    reg  [6:0]  h0_words;
+    wire [10:0] hold_round = hold_fh[10:0] + 11'd15;
+
+    always @(posedge clk) begin
+        h0_valid <= !rst && hold_valid;
+        h0_fh    <= hold_fh;
+        h0_slot  <= hold_slot;
+        h0_words <= hold_round[10:4];
+    end
+
+    // host frame buffer
+    reg         hb_valid;
+    reg  [31:0] hb_fh;
+    reg  [15:0] hb_arr;
+    reg  [6:0]  hb_words;
+    wire        host_act;
+    wire [10:0] host_round = host_fh[10:0] + 11'd15;
+
+    always @(posedge clk) begin
+        if (rst)
+            hb_valid <= 1'b0;
+        else if (host_valid && !hb_valid)
+            hb_valid <= 1'b1;
+        else if (host_act)
+            hb_valid <= 1'b0;
+
+        if (host_valid && !hb_valid) begin
+            hb_fh    <= host_fh;
+            hb_arr   <= host_arr;
+            hb_words <= host_round[10:4];
+        end
+    end
+
+    assign host_ready = !hb_valid && !rst;
+
+    // ------------------------------------------------------------------
+    // per-port queues and FIFO room
+
+    reg  [NP-1:0]    busy;
+    wire [NP-1:0]    release_mask;
+    reg  [NP-1:0]    idle_q;
+    wire [NP-1:0]    queue_empty;
+    wire [NP-1:0]    over0, over1, over2;
+    wire [6*NP-1:0]  head;
+    wire [11*NP-1:0] room;
+    wire [NP-1:0]    a_push;
+    reg  [5:0]       a_slot;
+    wire [NP-1:0]    queue_pop;
+    reg  [NP-1:0]    start_q_mask;
+    reg  [6:0]       start_q_words;
+    reg  [NP*FREE_DELAY-1:0] written;
+
+    generate
+        for (p = 0; p < NP; p = p + 1) begin : port
+            reg  [5:0]  queue [0:31];
+            reg  [4:0]  wr_ptr, rd_ptr;
+            reg  [5:0]  count;
+            reg  [9:0]  free_q;
+            reg  [9:0]  inflight;
+            reg  [10:0] room_q;
+            wire [5:0]  count_up   = count + 6'd1;
+            wire [5:0]  count_down = count - 6'd1;
+
+            always @(posedge clk)
+                if (a_push[p])
+                    queue[wr_ptr] <= a_slot;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    wr_ptr   <= 5'd0;
+                    rd_ptr   <= 5'd0;
+                    count    <= 6'd0;
+                    inflight <= 10'd0;
+                end else begin
+                    if (a_push[p])
+                        wr_ptr <= wr_ptr + 5'd1;
+                    if (queue_pop[p])
+                        rd_ptr <= rd_ptr + 5'd1;
+                    count    <= (a_push[p] == queue_pop[p]) ? count : a_push[p] ? count_up : count_down;
+                    inflight <= inflight + (start_q_mask[p] ? {3'd0, start_q_words} : 10'd0)
+                                         - {9'd0, written[p*FREE_DELAY + FREE_DELAY-1]};
+                end
+                free_q <= eg_free[p*10 +: 10];
+                room_q <= {1'b0, free_q} - {1'b0, inflight};
+            end
+
+            assign head[p*6 +: 6]   = queue[rd_ptr];
+            assign queue_empty[p]   = count == 6'd0;
+            assign over0[p]         = count >= lag_limit[p*6 +: 6];
+            assign over1[p]         = count >= lag_limit_m1[p*6 +: 6];
+            assign over2[p]         = count >= lag_limit_m2[p*6 +: 6];
+            assign room[p*11 +: 11] = room_q;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // slot state
+
+    reg  [47:0] hold_busy, dispatched, free_pending;
+    reg  [3:0]  refs_added [0:47];
+    reg  [3:0]  refs_done  [0:47];
+    (* ram_style = "distributed" *)
+    reg  [32:0] slot_info  [0:47];
+    wire        hold_fifo_t_full, hold_fifo_i_full, hold_fifo_i_nearly;
+
+    // W stage signals used by the decisions below
+    reg         w_valid, w_eop, w_hold_en;
+    reg  [5:0]  w_hold_slot;
+    wire        w_hold_done = w_valid && w_eop && w_hold_en;
+
+    // ------------------------------------------------------------------
+    // dispatch snapshot
+
+    reg           s1_valid, s1_rel, s1_drop;
+    reg  [31:0]   s1_fh;
+    reg  [4:0]    s1_ch;
+    reg  [15:0]   s1_arr;
+    reg  [6:0]    s1_words;
+    reg  [NP-1:0] s1_ports, s1_ready, s1_over0, s1_over1, s1_over2;
+    wire [NP-1:0] s0_enabled;
+    wire [11:0]   s0_subscribed = subscribe_set[s0_ch] ? subscribe[s0_ch] : 12'd0;
+    assign        s0_enabled    = s0_subscribed & port_enable;
+    wire          s0_src_slot   = s0_fh[28:27] == `SRC_HOLD;
+
+    // A hold request of the previous cycle is not in hold_busy yet.
+    always @(posedge clk)
+        s0_filling <= hold_busy[disp_fh[25:20]] || (h0_valid && h0_slot == disp_fh[25:20]);
+
+    always @(posedge clk) begin
+        s1_valid   <= !rst && s0_valid;
+        s1_fh      <= s0_fh;
+        s1_ch      <= s0_ch;
+        s1_rel     <= s0_rel;
+        s1_drop    <= s0_drop;
+        s1_arr     <= s0_arr;
+        s1_words   <= s0_words;
+        s1_ports   <= s0_enabled;
+        s1_over0   <= over0;
+        s1_over1   <= over1;
+        s1_over2   <= over2;
+        idle_q     <= port_idle;
+    end
+
+    generate
+        for (p = 0; p < NP; p = p + 1) begin : port_ready
+            always @(posedge clk)
+                s1_ready[p] <= s0_enabled[p] && !busy[p] && queue_empty[p] &&
+                               room_ok(room[p*11 +: 11], s0_need) && !(s0_src_slot && s0_filling);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // dispatch decision
+
+    // The snapshot is a cycle old. Ports started in the last cycle and
+    // pushes not yet counted are corrected here. A port that wanted a push
+    // counts as busy even when the push fell through, which only costs a
+    // hold copy.
+    reg  [NP-1:0] start_prev, a_push_prev, a_want;
+    wire [NP-1:0] pending_one  = a_want ^ a_push_prev;
+    wire [NP-1:0] pending_two  = a_want & a_push_prev;
+    wire [NP-1:0] d_fresh      = ~start_prev & ~a_want & ~a_push_prev;
+    wire [NP-1:0] d_over       = s1_over0 | (pending_one & s1_over1) | (pending_two & s1_over2);
+
+    wire          d_src_slot   = s1_fh[28:27] == `SRC_HOLD;
+    wire          d_live       = s1_valid && !s1_drop;
+    wire [NP-1:0] d_ready      = s1_ready & d_fresh;
+    wire [NP-1:0] d_direct     = d_live ? d_ready : {NP{1'b0}};
+    wire [NP-1:0] d_lag        = d_live ? s1_ports & ~d_ready : {NP{1'b0}};
+    wire [NP-1:0] d_lag_drop   = d_lag & d_over;
+    wire [NP-1:0] d_queue_want = d_lag & ~d_over;
+
+    // A slot is taken for any lagging port of a live frame. The next stage
+    // returns it unused when every lagging port is over its limit, or when a
+    // pure hold copy would find its request FIFO full.
+    wire          d_got_slot   = d_live && !d_src_slot && |d_lag && slot_avail;
+    wire [5:0]    d_slot       = d_src_slot ? s1_fh[25:20] : slot_id;
+
+    assign slot_take = d_got_slot;
+
+    // ------------------------------------------------------------------
+    // dispatch accounting, a cycle after the decision
+
+    reg           a_disp, a_src_slot, a_got_slot, a_rel, a_prio, a_any_direct, a_any_want;
+    reg  [NP-1:0] a_direct, a_lag_drop;
+    reg  [31:0]   a_fh;
+    reg  [4:0]    a_ch;
+    reg  [15:0]   a_arr;
+    reg  [6:0]    a_words;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            a_disp      <= 1'b0;
+            a_want      <= {NP{1'b0}};
+            a_push_prev <= {NP{1'b0}};
+            a_got_slot  <= 1'b0;
+        end else begin
+            a_disp      <= s1_valid;
+            a_want      <= d_queue_want;
+            a_push_prev <= a_push;
+            a_got_slot  <= d_got_slot;
+        end
+        a_slot       <= d_slot;
+        a_src_slot   <= d_src_slot;
+        a_direct     <= rst ? {NP{1'b0}} : d_direct;
+        a_any_direct <= |d_direct;
+        a_any_want   <= |d_queue_want;
+        a_prio       <= |(d_direct & idle_q);
+        a_lag_drop   <= d_lag_drop;
+        a_fh         <= s1_fh;
+        a_ch         <= s1_ch;
+        a_arr        <= s1_arr;
+        a_rel        <= s1_rel;
+        a_words      <= s1_words;
+    end
+
+    // use of the taken slot
+    wire          a_hold      = a_got_slot && a_any_want && (a_any_direct || !hold_fifo_i_nearly);
+    wire          a_return    = a_got_slot && !a_hold;
+    wire          a_valid     = a_disp && a_src_slot || a_hold;
+    wire          a_pure_hold = a_hold && !a_any_direct;
+    wire          a_free_feed = a_disp && !a_src_slot && !a_any_direct && !a_hold;
+    wire [NP-1:0] a_slot_drop = (a_src_slot || a_hold) ? {NP{1'b0}} : a_want;
+
+    assign a_push = (a_src_slot || a_hold) ? a_want : {NP{1'b0}};
+
+    always @(posedge clk)
+        if (a_valid)
+            slot_info[a_slot] <= {a_words, a_fh[3:0], a_ch, a_arr, a_rel};
+
+    // Reference counts, a further cycle on. The count ignores whether the
+    // slot was kept, because a returned slot writes no count.
+    reg        a2_valid, a2_src_slot, a2_got_slot, a2_return;
+    reg  [5:0] a2_slot;
+    reg  [3:0] a2_refs;
+
+    always @(posedge clk) begin
+        a2_valid    <= !rst && a_valid;
+        a2_return   <= !rst && a_return;
+        a2_src_slot <= a_src_slot;
+        a2_got_slot <= a_hold;
+        a2_slot     <= a_slot;
+        a2_refs     <= count12(a_want | (a_src_slot ? a_direct : {NP{1'b0}}));
+    end
+
+    wire [3:0] a2_added   = refs_done[a2_slot] + a2_refs;
+    wire       a2_filling = hold_busy[a2_slot] && !(w_hold_done && w_hold_slot == a2_slot);
+    wire       a2_free    = (a2_valid && a2_src_slot && a2_refs == 4'd0 && !a2_filling) || a2_return;
+
+    always @(posedge clk)
+        if (a2_valid)
+            refs_added[a2_slot] <= a2_added;
+
+    // ------------------------------------------------------------------
+    // queued starts
+
+    reg  [NP-1:0] q_eligible, q_rotate;
+    reg           q1_valid, q2_valid, q3_valid, q4_valid, q5_valid;
+    reg  [NP-1:0] q1_hot;
+    reg  [5:0]    q2_slot, q3_slot, q4_slot, q5_slot;
+    reg  [32:0]   q3_info, q4_info, q5_info;
+    reg  [7:0]    q3_need;
+    reg           q3_filling, q4_filling, q5_filling, q5_any, q5_repeat;
+    reg  [NP-1:0] q4_match, q5_group;
+    wire          q_act;
+
+    // pick the next eligible port after the last pick
+    wire [2*NP-1:0] q_double  = {q_eligible, q_eligible & q_rotate};
+    wire [2*NP-1:0] q_first   = q_double & (~q_double + 1'b1);
+    wire [NP-1:0]   q_pick    = q_first[NP-1:0] | q_first[2*NP-1:NP];
+    // ports above the last pick, from the registered pick
+    reg  [NP-1:0]   q_above;
+    integer         n;
+
+    always @(*)
+        for (n = 0; n < NP; n = n + 1)
+            q_above[n] = |(q1_hot & ~({NP{1'b1}} << n));
+    wire [32:0]   q2_info     = slot_info[q2_slot];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            q_eligible <= {NP{1'b0}};
+            q_rotate   <= {NP{1'b1}};
+            q1_valid   <= 1'b0;
+            q2_valid   <= 1'b0;
+            q3_valid   <= 1'b0;
+            q4_valid   <= 1'b0;
+            q5_valid   <= 1'b0;
+        end else begin
+            q_eligible <= ~busy & ~queue_empty;
+            if (q1_valid)
+                q_rotate <= q_above;
+            q1_valid <= |q_eligible;
+            q2_valid <= q1_valid;
+            q3_valid <= q2_valid;
+            q4_valid <= q3_valid;
+            q5_valid <= q4_valid;
+        end
+        q1_hot     <= q_pick;
+        q2_slot    <= pick_head(head, q1_hot);
+        q3_slot    <= q2_slot;
+        q3_info    <= q2_info;
+        q3_need    <= {1'b0, q2_info[32:26]} + (q2_info[0] ? RESERVE : 8'd0);
+        q3_filling <= hold_busy[q2_slot];
+        q4_slot    <= q3_slot;
+        q4_info    <= q3_info;
+        q4_filling <= q3_filling || hold_busy[q3_slot];
+
+        // The group is fixed a cycle before the commit. A commit on the same
+        // slot in between has taken its ports, so the repeat is dropped.
+        q5_slot    <= q4_slot;
+        q5_info    <= q4_info;
+        q5_filling <= q4_filling;
+        q5_group   <= q4_match & ~busy;
+        q5_any     <= |(q4_match & ~busy);
+        q5_repeat  <= q_act && q5_slot == q4_slot;
+    end
+
+    generate
+        for (p = 0; p < NP; p = p + 1) begin : port_match
+            always @(posedge clk)
+                q4_match[p] <= !queue_empty[p] && head[p*6 +: 6] == q3_slot &&
+                               room_ok(room[p*11 +: 11], q3_need);
+        end
+    endgenerate
+
+    wire [NP-1:0] q_group = q5_group;
+    wire          q_can   = q5_valid && !q5_filling && q5_any && !q5_repeat;
+
+    // ------------------------------------------------------------------
+    // start arbitration: dispatch, hold copy, host copy, queued start
+
+    wire [NE-1:0] active;
+    reg           start_q_valid;
+    reg  [3:0]    start_q_entry;
+    reg  [74:0]   start_q_data;
+    reg  [1:0]    start_q_prio;
+
+    wire          hold_fifo_t_empty, hold_fifo_i_empty;
+    wire [33:0]   hold_fifo_t_head, hold_fifo_i_head;
+    wire          hold_pending  = !hold_fifo_t_empty || !hold_fifo_i_empty;
+    wire          entry12_free  = !active[12] && !(start_q_valid && start_q_entry == 4'd12);
+    wire          entry13_free  = !active[13] && !(start_q_valid && start_q_entry == 4'd13);
+    wire          host_free     = !active[HOST_ENTRY] && !(start_q_valid && start_q_entry == HOST_ENTRY);
+    wire [3:0]    hold_entry    = entry12_free ? 4'd12 : 4'd13;
+    wire [33:0]   hold_next     = !hold_fifo_t_empty ? hold_fifo_t_head : hold_fifo_i_head;
+
+    reg  [10:0]   hr_free_q;
+    reg  [FREE_DELAY-1:0] host_written;
+    reg  [10:0]   host_inflight;
+    reg  [11:0]   host_room;
+    reg           host_online_q;
+    wire          host_fits  = host_online_q && !host_room[11] && host_room[10:0] >= {4'd0, hb_words};
+    wire          host_drop  = !host_fits;
+
+    // A dispatch start reaches the table two cycles after its decision and
+    // goes first. Queued starts wait while a dispatch is decided, so that each
+    // cycle writes one statistics record at most.
+    reg           a_start, a_start_prio;
+    reg  [3:0]    a_start_entry;
+    reg  [74:0]   a_start_data;
+    reg  [NP-1:0] a_start_mask;
+    wire [NP-1:0] a_lowest   = a_direct & (~a_direct + 1'b1);
+
+    always @(posedge clk) begin
+        a_start       <= !rst && |a_direct;
+        a_start_entry <= encode16({4'd0, a_lowest});
+        a_start_prio  <= a_prio;
+        a_start_mask  <= a_direct;
+        a_start_data  <= {a_fh[26:20], 4'd0, 1'b0, a_rel, a_arr, a_ch,
+                          a_slot, a_hold, a_direct, a_fh[3:0], a_words,
+                          a_src_slot ? {3'd0, a_fh[25:20]} : a_fh[19:11], a_fh[28:27]};
+    end
+    // Hold and host readiness is registered, so each may start at most every
+    // other cycle.
+    reg           hold_ready, host_ready_q, hold_act_prev, host_act_prev, host_drop_q2;
+    reg  [3:0]    hold_entry_q;
+    reg  [1:0]    host_age;
+    wire          hold_act   = hold_ready && !hold_act_prev && !a_start;
+    assign        host_act   = host_ready_q && !host_act_prev && !s1_valid && !a_start && !hold_act;
+    assign        q_act      = q_can && !s1_valid && !a_start && !hold_act && !host_act;
+    wire          host_start = host_act && !host_drop_q2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hold_ready    <= 1'b0;
+            host_ready_q  <= 1'b0;
+            hold_act_prev <= 1'b0;
+            host_act_prev <= 1'b0;
+            host_age      <= 2'd0;
+        end else begin
+            hold_ready    <= hold_pending && (entry12_free || entry13_free);
+            hold_act_prev <= hold_act;
+            host_act_prev <= host_act;
+            host_age      <= (!hb_valid || host_act) ? 2'd0 : (host_age == 2'd3 ? 2'd3 : host_age + 2'd1);
+            host_ready_q  <= hb_valid && !host_act && host_age == 2'd3 && (host_drop || host_free);
+        end
+        hold_entry_q <= hold_entry;
+        host_drop_q2 <= host_drop;
+    end
+
+    wire [NP-1:0] q_lowest   = q_group & (~q_group + 1'b1);
+
+    // Table entry: tag, refs, host, rel, arr, ch, hold slot, hold enable,
+    // port mask, last bytes, words, base address, source.
+    reg  [74:0]   start_data;
+    reg  [3:0]    start_entry;
+    reg           start_valid;
+    reg  [1:0]    start_prio;
+
+    always @(*) begin
+        start_valid = 1'b0;
+        start_entry = 4'd0;
+        start_prio  = 2'd0;
+        start_data  = 75'd0;
+        if (a_start) begin
+            start_valid = 1'b1;
+            start_entry = a_start_entry;
+            start_prio  = a_start_prio ? 2'd3 : 2'd0;
+            start_data  = a_start_data;
+        end else if (hold_act) begin
+            start_valid = 1'b1;
+            start_entry = hold_entry_q;
+            start_data  = {hold_next[32:26], 4'd0, 1'b0, 1'b0, 16'd0, 5'd0,
+                           hold_next[5:0], 1'b1, {NP{1'b0}}, hold_next[16:13], hold_next[12:6],
+                           hold_next[25:17], 1'b0, hold_next[33]};
+        end else if (host_start) begin
+            start_valid = 1'b1;
+            start_entry = HOST_ENTRY[3:0];
+            start_data  = {hb_fh[26:20], 4'd0, 1'b1, 1'b0, hb_arr, 5'd0,
+                           6'd0, 1'b0, {NP{1'b0}}, hb_fh[3:0], hb_words,
+                           hb_fh[19:11], hb_fh[28:27]};
+        end else if (q_act) begin
+            start_valid = 1'b1;
+            start_entry = encode16({4'd0, q_lowest});
+            start_prio  = |(q_group & idle_q) ? 2'd3 : 2'd0;
+            start_data  = {7'd0, 4'd0, 1'b0, q5_info[0], q5_info[16:1], q5_info[21:17],
+                           6'd0, 1'b0, q_group, q5_info[25:22], q5_info[32:26],
+                           {3'd0, q5_slot}, `SRC_HOLD};
+        end
+    end
+
+    wire [NP-1:0] start_mask = (s1_valid ? d_direct : {NP{1'b0}}) | queue_pop;
+    wire [NP-1:0] table_mask = a_start ? a_start_mask : queue_pop;
+    assign queue_pop = q_act ? q_group : {NP{1'b0}};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            start_q_valid <= 1'b0;
+            start_q_mask  <= {NP{1'b0}};
+            start_prev    <= {NP{1'b0}};
+        end else begin
+            start_q_valid <= start_valid;
+            start_q_mask  <= table_mask;
+            start_prev    <= start_mask;
+        end
+        start_q_entry <= start_entry;
+        start_q_data  <= start_data;
+        start_q_prio  <= start_prio;
+        start_q_words <= start_data[17:11];
+    end
+
+    always @(posedge clk)
+        if (rst)
+            busy <= {NP{1'b0}};
+        else
+            busy <= (busy & ~release_mask) | start_mask;
+
+    // ------------------------------------------------------------------
+    // hold copy requests
+
+    wire hold_pop_t = hold_act && !hold_fifo_t_empty;
+    wire hold_pop_i = hold_act && hold_fifo_t_empty;
+
+    // Every queued hold owns a distinct slot, so 64 entries never overflow.
+    repl_fifo #(.WIDTH(34), .DEPTH_LOG2(6)) hold_fifo_t (
+        .clk(clk), .rst(rst),
+        .push(h0_valid), .push_data({h0_fh[27], h0_fh[26:20], h0_fh[19:11], h0_fh[3:0], h0_words, h0_slot}),
+        .pop(hold_pop_t), .head(hold_fifo_t_head), .empty(hold_fifo_t_empty), .full(hold_fifo_t_full),
+        .nearly_full()
+    );
+
+    repl_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) hold_fifo_i (
+        .clk(clk), .rst(rst),
+        .push(a_pure_hold), .push_data({a_fh[27], a_fh[26:20], a_fh[19:11], a_fh[3:0], a_words, a_slot}),
+        .pop(hold_pop_i), .head(hold_fifo_i_head), .empty(hold_fifo_i_empty), .full(hold_fifo_i_full),
+        .nearly_full(hold_fifo_i_nearly)
+    );
+
+    // ------------------------------------------------------------------
+    // stream table and bus arbiter
+
+    reg  [74:0]     table_mem [0:15];
+    wire [7*NE-1:0] word_index;
+    wire [NE-1:0]   last_word, prio_left, prio_last;
+
+    always @(posedge clk)
+        if (start_q_valid)
+            table_mem[start_q_entry] <= start_q_data;
+
+    // The grant for the next cycle is computed from registers and applied a
+    // cycle later. The stream granted now is left out if this is its last
+    // word, and its priority turn is counted as used.
+    reg  [NE-1:0] b1_hot;
+    reg           b1_valid;
+    reg  [13:0]   served;
+
+    // The intermediate vectors are kept, so that synthesis leaves the
+    // arbiter as a shallow tree.
+    (* keep *) wire [NE-1:0] requesting = active & ~(b1_hot & last_word);
+    (* keep *) wire [11:0]   prio_req   = active[11:0] & prio_left[11:0] &
+                                          ~(b1_hot[11:0] & (last_word[11:0] | prio_last[11:0]));
+
+    // round robin in rounds: each requester once, then a new round
+    (* keep *) wire [13:0]   round_req  = active[13:0] & ~(b1_hot[13:0] & last_word[13:0]) & ~served;
+    (* keep *) wire [13:0]   round_hot  = lowest14(round_req);
+    (* keep *) wire [13:0]   fresh_hot  = lowest14(requesting[13:0]);
+    (* keep *) wire          round_left = |round_req;
+    (* keep *) wire          rr_any     = |requesting[13:0];
+    (* keep *) wire [13:0]   prio_low   = lowest14({2'b00, prio_req});
+    (* keep *) wire          grant_prio = |prio_req;
+    wire [13:0]   rr_hot      = round_left ? round_hot : fresh_hot;
+    wire [11:0]   prio_hot    = prio_low[11:0];
+    wire [NE-1:0] grant_hot   = {requesting[HOST_ENTRY] && !rr_any && !grant_prio,
+                                 grant_prio ? {2'd0, prio_hot} : rr_hot};
+    wire          grant_valid = rr_any || requesting[HOST_ENTRY];
+
+    // b1_hot needs no reset, because it is zero whenever nothing runs
+    always @(posedge clk) begin
+        if (rst) begin
+            served   <= 14'd0;
+            b1_valid <= 1'b0;
+        end else begin
+            b1_valid <= grant_valid;
+            if (!grant_prio && rr_any)
+                served <= round_left ? served | round_hot : fresh_hot;
+        end
+        b1_hot <= grant_hot;
+    end
+
+    // per-entry word counters, applied in the cycle after the grant
+    generate
+        for (e = 0; e < NE; e = e + 1) begin : entry
+            reg [6:0] index, left;
+            reg [1:0] prio;
+            reg       running, last;
+
+            always @(posedge clk) begin
+                if (start_q_valid && start_q_entry == e) begin
+                    index <= 7'd0;
+                    left  <= start_q_words;
+                    last  <= start_q_words == 7'd1;
+                    prio  <= start_q_prio;
+                end else if (b1_hot[e]) begin
+                    index <= index + 7'd1;
+                    left  <= left - 7'd1;
+                    last  <= left == 7'd2;
+                    if (prio != 2'd0)
+                        prio <= prio - 2'd1;
+                end
+
+                if (rst)
+                    running <= 1'b0;
+                else if (start_q_valid && start_q_entry == e)
+                    running <= 1'b1;
+                else if (b1_hot[e] && last)
+                    running <= 1'b0;
+
+                if (rst)
+                    prio <= 2'd0;
+            end
+
+            assign active[e]            = running;
+            assign word_index[e*7 +: 7] = index;
+            assign last_word[e]         = last;
+            assign prio_left[e]         = prio != 2'd0;
+            assign prio_last[e]         = prio == 2'd1;
+        end
+    endgenerate
+
+    // word number and entry of the granted stream
+    wire [6:0] b1_word = pick_index(word_index, b1_hot);
+    wire       b1_eop  = |(b1_hot & last_word);
+
+    reg        c_valid, c_eop;
+    reg  [6:0] c_word;
+    reg  [3:0] c_entry;
+
+    always @(posedge clk) begin
+        if (rst)
+            c_valid <= 1'b0;
+        else
+            c_valid <= b1_valid;
+        c_eop   <= b1_eop;
+        c_word  <= b1_word;
+        c_entry <= encode16({1'b0, b1_hot});
+    end
+
+    // ------------------------------------------------------------------
+    // bus pipeline: table read, memory address, data, rewrite
+
+    wire [74:0]   c_table = table_mem[c_entry];
+    wire [1:0]    c_src   = c_table[1:0];
+    wire [8:0]    c_base  = c_table[10:2];
+    wire [NP-1:0] c_mask  = c_table[33:22];
+
+    // release group ports at their last word
+    assign release_mask = (c_valid && c_eop) ? c_mask : {NP{1'b0}};
+
+    // bundle: tag, refs, host, rel, arr, ch, hold slot, hold enable, mask,
+    // last, eop, sop, word, source slot, source
+    localparam P_MASK  = 21;
+    localparam P_HOLD  = P_MASK + NP;
+    localparam P_CH    = P_HOLD + 7;
+    localparam P_ARR   = P_CH + 5;
+    localparam P_REL   = P_ARR + 16;
+    localparam P_HOST  = P_REL + 1;
+    localparam P_REFS  = P_HOST + 1;
+    localparam P_TAG   = P_REFS + 4;
+    localparam BW      = P_TAG + 7;
+
+    wire [BW-1:0] c_bundle = {c_table[74:64], c_table[63], c_table[62], c_table[61:46],
+                              c_table[45:41], c_table[40:35], c_table[34], c_mask,
+                              c_eop ? c_table[21:18] : 4'd0, c_eop, c_word == 7'd0,
+                              c_word, c_base[5:0], c_src};
+
+    reg           b2_valid, b3_valid, b4_valid;
+    reg  [BW-1:0] b2_bundle, b3_bundle, b4_bundle, w_bundle;
+    reg  [8:0]    b2_addr;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            b2_valid <= 1'b0;
+            b3_valid <= 1'b0;
+            b4_valid <= 1'b0;
+            w_valid  <= 1'b0;
+        end else begin
+            b2_valid <= c_valid;
+            b3_valid <= b2_valid;
+            b4_valid <= b3_valid;
+            w_valid  <= b4_valid;
+        end
+        b2_bundle <= c_bundle;
+        b2_addr   <= c_base + {2'd0, c_word};
+        b3_bundle <= {b2_bundle[BW-1:P_REFS+4], count12(b2_bundle[P_MASK +: NP]), b2_bundle[P_REFS-1:0]};
+        b4_bundle <= b3_bundle;
+        w_bundle  <= b4_bundle;
+    end
+
+    // memory reads
+    wire [1:0]   b2_src  = b2_bundle[1:0];
+    wire [5:0]   b2_slot = b2_bundle[7:2];
+    wire [6:0]   b2_word = b2_bundle[14:8];
+    wire [127:0] hold_rd_data;
+
+    assign fa_rd_en   = b2_valid && b2_src == `SRC_FEED_A;
+    assign fa_rd_addr = b2_addr;
+    assign fb_rd_en   = b2_valid && b2_src == `SRC_FEED_B;
+    assign fb_rd_addr = b2_addr;
+
+    // output ports, read two cycles ahead from block RAM
+    wire [4:0]   b2_ch = b2_bundle[P_CH +: 5];
+    reg  [31:0]  b3_port_word, b4_port_word;
+    reg          b3_port_set, b4_port_set;
+    wire [31:0]  b4_ports = b4_port_set ? b4_port_word : 32'd0;
+
+    always @(posedge clk) begin
+        b3_port_word <= out_ports[b2_ch];
+        b3_port_set  <= out_ports_set[b2_ch];
+        b4_port_word <= b3_port_word;
+        b4_port_set  <= b3_port_set;
+    end
+
+    // Data arrives two cycles after the address. Hold banks give zero when
+    // they were not read, so the sources are simply combined.
+    wire [1:0]   b4_src = b4_bundle[1:0];
+    reg  [127:0] w_data;
+    reg  [31:0]  w_ports;
+    reg  [15:0]  w_port_sum;
+
+    always @(posedge clk) begin
+        w_data     <= (b4_src == `SRC_FEED_A ? fa_rd_data : 128'd0) |
+                      (b4_src == `SRC_FEED_B ? fb_rd_data : 128'd0) | hold_rd_data;
+        w_ports    <= b4_ports;
+        w_port_sum <= oc_add(b4_ports[15:0], b4_ports[31:16]);
+    end
+
+    // W stage fields
+    wire [1:0]    w_src   = w_bundle[1:0];
+    wire [5:0]    w_slot  = w_bundle[7:2];
+    wire [6:0]    w_word  = w_bundle[14:8];
+    wire          w_sop   = w_bundle[15];
+    wire [3:0]    w_last  = w_bundle[20:17];
+    wire [NP-1:0] w_mask  = w_bundle[P_MASK +: NP];
+    wire [4:0]    w_ch    = w_bundle[P_CH +: 5];
+    wire [15:0]   w_arr   = w_bundle[P_ARR +: 16];
+    wire          w_rel   = w_bundle[P_REL];
+    wire          w_host  = w_bundle[P_HOST];
+    wire [3:0]    w_refs  = w_bundle[P_REFS +: 4];
+    wire [6:0]    w_tag   = w_bundle[P_TAG +: 7];
+
+    always @(*) begin
+        w_eop       = w_bundle[16];
+        w_hold_en   = w_bundle[P_HOLD];
+        w_hold_slot = w_bundle[P_HOLD + 1 +: 6];
+    end
+
+    hold_buffer holds (
+        .clk(clk),
+        .wr_en(w_valid && w_hold_en), .wr_slot(w_hold_slot), .wr_word(w_word), .wr_data(w_data),
+        .rd_en(b2_valid && b2_src == `SRC_HOLD), .rd_slot(b2_slot), .rd_word(b2_word), .rd_data(hold_rd_data)
+    );
+
+    // ------------------------------------------------------------------
+    // finished copies: reference counts and frees
+
+    // Read the counts of the slot a cycle ahead, with the writes of the
+    // current cycle forwarded.
+    wire       b4_hold_en  = b4_bundle[P_HOLD];
+    wire [5:0] b4_ref_slot = b4_hold_en ? b4_bundle[P_HOLD + 1 +: 6] : b4_bundle[7:2];
+    wire       w_slot_done = w_valid && w_eop && w_src == `SRC_HOLD;
+    wire [5:0] w_ref_slot  = w_hold_en ? w_hold_slot : w_slot;
+    reg  [3:0] w_done, w_added;
+    wire [3:0] w_done_next = w_done + w_refs;
+
+    always @(posedge clk) begin
+        w_done  <= (w_slot_done && w_ref_slot == b4_ref_slot) ? w_done_next : refs_done[b4_ref_slot];
+        w_added <= (a2_valid && a2_slot == b4_ref_slot) ? a2_added : refs_added[b4_ref_slot];
+        if (w_slot_done)
+            refs_done[w_ref_slot] <= w_done_next;
+    end
+
+    // decide the free here and apply it a cycle later
+    reg       x_free_valid;
+    reg [5:0] x_free_slot;
+
+    always @(posedge clk) begin
+        x_free_valid <= !rst && ((w_slot_done && w_done_next == w_added) ||
+                                 (w_hold_done && dispatched[w_hold_slot] && w_done == w_added));
+        x_free_slot  <= w_ref_slot;
+    end
+
+    // The pick is registered as a one-hot and encoded a cycle later.
+    reg         free_out_valid, free_pick_valid;
+    reg  [5:0]  free_out_slot;
+    reg  [47:0] free_pick;
+    wire [47:0] free_first = lowest48(free_pending);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hold_busy      <= 48'd0;
+            dispatched     <= 48'd0;
+            free_pending   <= 48'd0;
+            free_out_valid  <= 1'b0;
+            free_pick_valid <= 1'b0;
+        end else begin
+            hold_busy <= (hold_busy & ~(w_hold_done ? (48'd1 << w_hold_slot) : 48'd0)) |
+                         (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
+                         ((a2_valid && a2_got_slot) ? (48'd1 << a2_slot) : 48'd0);
+
+            dispatched <= (dispatched & ~free_first) |
+                          (a2_valid ? (48'd1 << a2_slot) : 48'd0);
+
+            free_pending <= (free_pending & ~free_first) |
+                            (a2_free ? (48'd1 << a2_slot) : 48'd0) |
+                            (x_free_valid ? (48'd1 << x_free_slot) : 48'd0);
+
+            free_pick_valid <= |free_pending;
+            free_out_valid  <= free_pick_valid;
+        end
+        free_pick     <= free_first;
+        free_out_slot <= encode48(free_pick);
+    end
+
+    assign slot_free_valid = free_out_valid;
+    assign slot_free_id    = free_out_slot;
+
+    // feed buffer frees: decisions and host drops, then finished copies
+    wire       free_x_empty, free_y_empty, free_x_full, free_y_full;
+    wire [7:0] free_x_head, free_y_head;
+    reg        host_drop_q;
+    reg  [7:0] host_drop_tag;
+    wire       free_x_push   = a_free_feed || host_drop_q;
+    wire [7:0] free_x_data   = a_free_feed ? {a_fh[27], a_fh[26:20]} : host_drop_tag;
+    wire       free_y_push   = w_valid && w_eop && w_src != `SRC_HOLD;
+    wire       free_x_pop    = !free_x_empty;
+    wire       free_y_pop    = !free_y_empty && (free_x_empty || free_y_head[7] != free_x_head[7]);
+
+    // A host drop is decided only in a cycle without a dispatch, so it never
+    // meets a dispatch free in the FIFO.
+    always @(posedge clk) begin
+        host_drop_q   <= !rst && host_act && host_drop_q2;
+        host_drop_tag <= {hb_fh[27], hb_fh[26:20]};
+    end
+
+    repl_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) free_x (
+        .clk(clk), .rst(rst), .push(free_x_push), .push_data(free_x_data),
+        .pop(free_x_pop), .head(free_x_head), .empty(free_x_empty), .full(free_x_full),
+        .nearly_full()
+    );
+
+    repl_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) free_y (
+        .clk(clk), .rst(rst), .push(free_y_push), .push_data({w_src[0], w_tag}),
+        .pop(free_y_pop), .head(free_y_head), .empty(free_y_empty), .full(free_y_full),
+        .nearly_full()
+    );
+
+    reg       fa_free_q, fb_free_q;
+    reg [6:0] fa_tag_q, fb_tag_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fa_free_q <= 1'b0;
+            fb_free_q <= 1'b0;
+        end else begin
+            fa_free_q <= (free_x_pop && !free_x_head[7]) || (free_y_pop && !free_y_head[7]);
+            fb_free_q <= (free_x_pop && free_x_head[7]) || (free_y_pop && free_y_head[7]);
+        end
+        fa_tag_q <= (free_x_pop && !free_x_head[7]) ? free_x_head[6:0] : free_y_head[6:0];
+        fb_tag_q <= (free_x_pop && free_x_head[7]) ? free_x_head[6:0] : free_y_head[6:0];
+    end
+
+    assign fa_free_valid = fa_free_q;
+    assign fa_free_tag   = fa_tag_q;
+    assign fb_free_valid = fb_free_q;
+    assign fb_free_tag   = fb_tag_q;
+
+    // ------------------------------------------------------------------
+    // UDP port rewrite and checksum update
+
+    wire [15:0] old_src = {w_data[23:16], w_data[31:24]};
+    wire [15:0] old_dst = {w_data[39:32], w_data[47:40]};
+    wire [15:0] old_sum = {w_data[71:64], w_data[79:72]};
+    wire        w_rewrite = w_word == 7'd2 && |w_mask;
+    wire [9:0]  w_meta = w_sop ? {3'd0, w_host, w_rel, w_ch} :
+                         w_word == 7'd1 ? w_arr[9:0] :
+                         w_word == 7'd2 ? {4'd0, w_arr[15:10]} : 10'd0;
+
+    reg           r1_valid, r2_valid;
+    reg  [127:0]  r1_data, r2_data;
+    reg  [15:0]   r1_a, r1_b, r2_sum;
+    reg  [31:0]   r1_ports, r2_ports;
+    reg           r1_zero, r2_zero, r1_rewrite, r2_rewrite;
+    reg  [15:0]   r1_head, r2_head;
+    reg  [NP-1:0] r1_mask, r2_mask;
+    reg           r1_host, r2_host;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            r1_valid <= 1'b0;
+            r2_valid <= 1'b0;
+        end else begin
+            r1_valid <= w_valid && (|w_mask || w_host);
+            r2_valid <= r1_valid;
+        end
+        r1_data    <= w_data;
+        r1_a       <= oc_add(~old_sum, ~old_src);
+        r1_b       <= oc_add(~old_dst, w_port_sum);
+        r1_zero    <= old_sum == 16'd0;
+        r1_ports   <= w_ports;
+        r1_rewrite <= w_rewrite;
+        r1_head    <= {w_meta, w_last, w_eop, w_sop};
+        r1_mask    <= w_mask;
+        r1_host    <= w_host;
+
+        r2_data    <= r1_data;
+        r2_sum     <= oc_add(r1_a, r1_b);
+        r2_zero    <= r1_zero;
+        r2_ports   <= r1_ports;
+        r2_rewrite <= r1_rewrite;
+        r2_head    <= r1_head;
+        r2_mask    <= r1_mask;
+        r2_host    <= r1_host;
+    end
+
+    // A computed zero is sent as 0xFFFF, and a zero checksum means none.
+    wire [15:0]  new_sum  = r2_zero ? 16'd0 : (~r2_sum == 16'd0) ? 16'hFFFF : ~r2_sum;
+    reg  [127:0] out_data;
+
+    always @(*) begin
+        out_data = r2_data;
+        if (r2_rewrite) begin
+            out_data[23:16] = r2_ports[15:8];
+            out_data[31:24] = r2_ports[7:0];
+            out_data[39:32] = r2_ports[31:24];
+            out_data[47:40] = r2_ports[23:16];
+            out_data[71:64] = new_sum[15:8];
+            out_data[79:72] = new_sum[7:0];
+        end
+    end
+
+    reg [NP-1:0]    eg_we_q;
+    reg             hr_we_q;
+    reg [`EW_W-1:0] out_word;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            eg_we_q       <= {NP{1'b0}};
+            hr_we_q       <= 1'b0;
+            host_inflight <= 11'd0;
+            host_written  <= {FREE_DELAY{1'b0}};
+        end else begin
+            eg_we_q       <= r2_valid ? r2_mask : {NP{1'b0}};
+            hr_we_q       <= r2_valid && r2_host;
+            host_inflight <= host_inflight + ((start_q_valid && start_q_entry == HOST_ENTRY) ? {4'd0, start_q_words} : 11'd0)
+                                           - {10'd0, host_written[FREE_DELAY-1]};
+            host_written  <= {host_written[FREE_DELAY-2:0], hr_we_q};
+        end
+        out_word      <= {r2_head[15:6], r2_head[5:2], r2_head[1], r2_head[0], out_data};
+        hr_free_q     <= hr_free;
+        host_online_q <= hr_online;
+        host_room     <= {1'b0, hr_free_q} - {1'b0, host_inflight};
+    end
+
+    // delay writes until eg_free shows them
+    generate
+        for (p = 0; p < NP; p = p + 1) begin : port_written
+            always @(posedge clk)
+                if (rst)
+                    written[p*FREE_DELAY +: FREE_DELAY] <= {FREE_DELAY{1'b0}};
+                else
+                    written[p*FREE_DELAY +: FREE_DELAY] <= {written[p*FREE_DELAY +: FREE_DELAY-1], eg_we_q[p]};
+        end
+    endgenerate
+
+    assign eg_we   = eg_we_q;
+    assign eg_word = out_word;
+    assign hr_we   = hr_we_q;
+    assign hr_word = out_word;
+
+    // ------------------------------------------------------------------
+    // statistics
+
+    // A dispatch records its starts and drops with its accounting, and a
+    // queued start a cycle after its commit.
+    reg  [NP-1:0] rec_start_mask;
+    reg           rec_start_rel;
+    wire          a_valid_any = |a_direct;
+    reg  [10:0]   rec_start_len;
+    wire [10:0]   q5_length = {q5_info[32:26] - 7'd1, q5_info[25:22]} + (q5_info[25:22] == 4'd0 ? 11'd16 : 11'd0);
+
+    always @(posedge clk) begin
+        rec_start_mask <= queue_pop;
+        rec_start_rel  <= q5_info[0];
+        rec_start_len  <= q5_length;
+    end
+
+    // record: host feed, host drop, slot drops, lag drops, length, released,
+    // through a slot, copied ports
+    wire        rec_push = |rec_start_mask || |a_direct || |a_lag_drop || |a_slot_drop || host_drop_q;
+    wire [50:0] rec_data = {host_drop_tag[7], host_drop_q, a_slot_drop, a_lag_drop,
+                            a_valid_any ? a_fh[10:0] : rec_start_len,
+                            a_valid_any ? a_rel : rec_start_rel,
+                            a_valid_any ? a_src_slot : 1'b1,
+                            a_direct | rec_start_mask};
+
+    // Records wait in block RAM, because a release burst can queue many.
+    (* ram_style = "block", no_rw_check *)
+    reg  [50:0] rec_mem [0:511];
+    reg  [9:0]  rec_wr, rec_rd;
+    reg  [50:0] rec_head, rec_next;
+    reg         rec_loading, rec_reading;
+    wire        rec_empty = rec_wr == rec_rd;
+    wire        rec_full  = rec_wr[9] != rec_rd[9] && rec_wr[8:0] == rec_rd[8:0];
+
+    reg  [NP-1:0] x_copy, x_kind, x_rel, x_lag, x_slot;
+    reg           x_host, x_host_feed, x_through_slot;
+    reg  [10:0]   x_len;
+    wire          x_busy  = |{x_copy, x_kind, x_rel, x_lag, x_slot, x_host};
+    wire          rec_pop = !x_busy && !rec_reading && !rec_loading && !rec_empty;
+
+    // register the record before the block RAM address and data
+    reg         rec_push_q;
+    reg  [50:0] rec_data_q;
+
+    always @(posedge clk) begin
+        rec_push_q <= !rst && rec_push;
+        rec_data_q <= rec_data;
+    end
+
+    always @(posedge clk) begin
+        if (rec_push_q && !rec_full)
+            rec_mem[rec_wr[8:0]] <= rec_data_q;
+        rec_next <= rec_mem[rec_rd[8:0]];
+        rec_head <= rec_next;
+        if (rst) begin
+            rec_wr      <= 10'd0;
+            rec_rd      <= 10'd0;
+            rec_reading <= 1'b0;
+            rec_loading <= 1'b0;
+        end else begin
+            if (rec_push_q && !rec_full)
+                rec_wr <= rec_wr + 10'd1;
+            if (rec_pop)
+                rec_rd <= rec_rd + 10'd1;
+            rec_reading <= rec_pop;
+            rec_loading <= rec_reading;
+        end
+    end
+
+    reg                 st_valid_q;
+    reg [`ST_W-1:0]     st_id_q;
+    reg [`ST_AMT_W-1:0] st_amount_q;
+
+    wire [NP-1:0] copy_hot = x_copy & (~x_copy + 1'b1);
+    wire [NP-1:0] kind_hot = x_kind & (~x_kind + 1'b1);
+    wire [NP-1:0] rel_hot  = x_rel  & (~x_rel  + 1'b1);
+    wire [NP-1:0] lag_hot  = x_lag  & (~x_lag  + 1'b1);
+    wire [NP-1:0] slot_hot = x_slot & (~x_slot + 1'b1);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            x_copy     <= {NP{1'b0}};
+            x_kind     <= {NP{1'b0}};
+            x_rel      <= {NP{1'b0}};
+            x_lag      <= {NP{1'b0}};
+            x_slot     <= {NP{1'b0}};
+            x_host     <= 1'b0;
+            st_valid_q <= 1'b0;
+        end else begin
+            st_valid_q <= x_busy;
+            if (rec_loading) begin
+                x_copy         <= rec_head[11:0];
+                x_kind         <= rec_head[11:0];
+                x_rel          <= rec_head[13] ? rec_head[11:0] : {NP{1'b0}};
+                x_through_slot <= rec_head[12];
+                x_len          <= rec_head[24:14];
+                x_lag          <= rec_head[36:25];
+                x_slot         <= rec_head[48:37];
+                x_host         <= rec_head[49];
+                x_host_feed    <= rec_head[50];
+            end else if (|x_copy)
+                x_copy <= x_copy & ~copy_hot;
+            else if (|x_kind)
+                x_kind <= x_kind & ~kind_hot;
+            else if (|x_rel)
+                x_rel <= x_rel & ~rel_hot;
+            else if (|x_lag)
+                x_lag <= x_lag & ~lag_hot;
+            else if (|x_slot)
+                x_slot <= x_slot & ~slot_hot;
+            else
+                x_host <= 1'b0;
+        end
+
+        st_amount_q <= 16'd0;
+        if (|x_copy) begin
+            st_id_q     <= {`ST_GRP_PORT, 1'b0, encode16({4'd0, copy_hot}), 4'd0};
+            st_amount_q <= {5'd0, x_len};
+        end else if (|x_kind)
+            st_id_q <= {`ST_GRP_PORT, 1'b0, encode16({4'd0, kind_hot}), x_through_slot ? 4'd5 : 4'd4};
+        else if (|x_rel)
+            st_id_q <= {`ST_GRP_PORT, 1'b0, encode16({4'd0, rel_hot}), 4'd3};
+        else if (|x_lag)
+            st_id_q <= {`ST_GRP_PORT, 1'b0, encode16({4'd0, lag_hot}), 4'd1};
+        else if (|x_slot)
+            st_id_q <= {`ST_GRP_PORT, 1'b0, encode16({4'd0, slot_hot}), 4'd2};
+        else
+            st_id_q <= {`ST_GRP_FEED, 4'd0, x_host_feed, 4'd6};
+    end
+
+    assign st_valid  = st_valid_q;
+    assign st_id     = st_id_q;
+    assign st_amount = st_amount_q;
 
 endmodule

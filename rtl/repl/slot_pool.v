@@ -15,9 +15,147 @@ module slot_pool (
     input  wire [5:0] free_slot
 );
 
-    assign avail0 = 1'b0;
-    assign slot0  = 6'd0;
-    assign avail1 = 1'b0;
-    assign slot1  = 6'd0;
+    // Slots never used since reset are handed out in ascending order, then
+    // freed slots in the order they came back. A search for the lowest free
+    // slot does not fit the cycle, and no unit depends on the order.
+    reg  [5:0] fresh, fresh_plus, fresh_plus2;
+    reg        fresh_two, fresh_one;
+
+    // Freed slots wait in a ring. The two oldest sit in registers, so the
+    // candidates below come from flip-flops only.
+    reg  [5:0] ring [0:63];
+    reg  [5:0] ring_rd, ring_rd_next, ring_wr;
+    reg  [6:0] ring_count;
+    reg        ring_ge1, ring_ge2;
+    reg  [5:0] head1, head2;
+    reg        head1_ok, head2_ok;
+
+    always @(posedge clk)
+        if (free_valid)
+            ring[ring_wr] <= free_slot;
+
+    wire [5:0] ring_first  = ring[ring_rd];
+    wire [5:0] ring_second = ring[ring_rd_next];
+
+    // two candidates per cycle
+    wire       cand_a_ok = fresh_two || fresh_one || head1_ok;
+    wire [5:0] cand_a    = (fresh_two || fresh_one) ? fresh : head1;
+    wire       cand_b_ok = fresh_two || (fresh_one && head1_ok) || head2_ok;
+    wire [5:0] cand_b    = fresh_two ? fresh_plus : fresh_one ? head1 : head2;
+
+    // Each port holds an offer and a spare. A take moves the spare up, so a
+    // port can take in consecutive cycles.
+    reg        offer0_ok, offer1_ok, spare0_ok, spare1_ok;
+    reg  [5:0] offer0, offer1, spare0, spare1;
+
+    wire take0_ok = take0 && offer0_ok;
+    wire take1_ok = take1 && offer1_ok;
+
+    wire       offer0_next_ok = take0_ok ? spare0_ok : offer0_ok;
+    wire [5:0] offer0_next    = take0_ok ? spare0 : offer0;
+    wire       spare0_next_ok = spare0_ok && !take0_ok;
+    wire       offer1_next_ok = take1_ok ? spare1_ok : offer1_ok;
+    wire [5:0] offer1_next    = take1_ok ? spare1 : offer1;
+    wire       spare1_next_ok = spare1_ok && !take1_ok;
+
+    // port 0 first, port 1 takes the other candidate
+    wire need0  = !offer0_next_ok || !spare0_next_ok;
+    wire need1  = !offer1_next_ok || !spare1_next_ok;
+    wire fill0  = need0 && cand_a_ok;
+    wire fill1  = need1 && (need0 ? cand_b_ok : cand_a_ok);
+    wire [5:0] slot_for1 = need0 ? cand_b : cand_a;
+
+    wire use_a  = fill0 || fill1;
+    wire use_b  = fill0 && fill1;
+
+    // count what each source gave
+    wire [1:0] used       = {1'b0, use_a} + {1'b0, use_b};
+    wire [1:0] from_fresh = fresh_two ? used : (fresh_one ? {1'b0, use_a} : 2'd0);
+    wire [1:0] from_ring  = used - from_fresh;
+
+    // The ring refills head registers that were empty at the start of the
+    // cycle, so its pointers depend on flip-flops only.
+    wire [1:0] from_ram = !head1_ok ? (ring_ge2 ? 2'd2 : {1'b0, ring_ge1}) :
+                          !head2_ok ? {1'b0, ring_ge1} : 2'd0;
+    wire       keep1_ok = from_ring == 2'd0 ? head1_ok : from_ring == 2'd1 ? head2_ok : 1'b0;
+    wire [5:0] keep1    = from_ring == 2'd0 ? head1 : head2;
+    wire       keep2_ok = from_ring == 2'd0 && head2_ok;
+    wire [1:0] ring_step = from_ram + 2'd1 - {1'b0, free_valid};
+
+    // step the counters by selecting among precomputed values
+    wire [5:0] fresh_plus3 = fresh_plus2 + 6'd1;
+    wire [5:0] fresh_plus4 = fresh_plus2 + 6'd2;
+    wire [5:0] fresh_next  = from_fresh == 2'd0 ? fresh : from_fresh == 2'd1 ? fresh_plus : fresh_plus2;
+    wire [5:0] ring_rd_two   = ring_rd + 6'd2;
+    wire [5:0] ring_rd_three = ring_rd + 6'd3;
+    wire [6:0] count_up    = ring_count + 7'd1;
+    wire [6:0] count_down  = ring_count - 7'd1;
+    wire [6:0] count_down2 = ring_count - 7'd2;
+    wire [6:0] ring_count_next = ring_step == 2'd0 ? count_up : ring_step == 2'd1 ? ring_count :
+                                 ring_step == 2'd2 ? count_down : count_down2;
+
+    // Compare the current counts and pick by the step, to keep the adders
+    // out of the flag paths.
+    wire [2:0] fresh_le  = {fresh <= 6'd44, fresh <= 6'd45, fresh <= 6'd46};
+    wire [2:0] fresh_eq  = {fresh == 6'd45, fresh == 6'd46, fresh == 6'd47};
+    wire [3:0] ring_ge   = {ring_count >= 7'd4, ring_count >= 7'd3, ring_count >= 7'd2, ring_count >= 7'd1};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fresh        <= 6'd0;
+            fresh_plus   <= 6'd1;
+            fresh_plus2  <= 6'd2;
+            fresh_two    <= 1'b1;
+            fresh_one    <= 1'b0;
+            ring_rd      <= 6'd0;
+            ring_rd_next <= 6'd1;
+            ring_wr      <= 6'd0;
+            ring_count   <= 7'd0;
+            ring_ge1     <= 1'b0;
+            ring_ge2     <= 1'b0;
+            head1_ok     <= 1'b0;
+            head2_ok     <= 1'b0;
+            offer0_ok    <= 1'b0;
+            offer1_ok    <= 1'b0;
+            spare0_ok    <= 1'b0;
+            spare1_ok    <= 1'b0;
+        end else begin
+            fresh        <= fresh_next;
+            fresh_plus   <= from_fresh == 2'd0 ? fresh_plus : from_fresh == 2'd1 ? fresh_plus2 : fresh_plus3;
+            fresh_plus2  <= from_fresh == 2'd0 ? fresh_plus2 : from_fresh == 2'd1 ? fresh_plus3 : fresh_plus4;
+            fresh_two    <= fresh_le[from_fresh];
+            fresh_one    <= fresh_eq[from_fresh];
+            ring_rd      <= from_ram == 2'd0 ? ring_rd : from_ram == 2'd1 ? ring_rd_next : ring_rd_two;
+            ring_rd_next <= from_ram == 2'd0 ? ring_rd_next : from_ram == 2'd1 ? ring_rd_two : ring_rd_three;
+            if (free_valid)
+                ring_wr <= ring_wr + 6'd1;
+            ring_count   <= ring_count_next;
+            ring_ge1     <= ring_step == 2'd0 || ring_ge[ring_step - 2'd1];
+            ring_ge2     <= ring_ge[ring_step];
+            head1_ok     <= keep1_ok || from_ram != 2'd0;
+            head2_ok     <= keep2_ok || (keep1_ok ? from_ram != 2'd0 : from_ram == 2'd2);
+
+            offer0_ok    <= offer0_next_ok || fill0;
+            spare0_ok    <= spare0_next_ok || (fill0 && offer0_next_ok);
+            offer1_ok    <= offer1_next_ok || fill1;
+            spare1_ok    <= spare1_next_ok || (fill1 && offer1_next_ok);
+        end
+
+        // refill the offer first, then the spare
+        offer0 <= (fill0 && !offer0_next_ok) ? cand_a : offer0_next;
+        if (fill0 && offer0_next_ok)
+            spare0 <= cand_a;
+        offer1 <= (fill1 && !offer1_next_ok) ? slot_for1 : offer1_next;
+        if (fill1 && offer1_next_ok)
+            spare1 <= slot_for1;
+
+        head1 <= keep1_ok ? keep1 : ring_first;
+        head2 <= keep2_ok ? head2 : keep1_ok ? ring_first : ring_second;
+    end
+
+    assign avail0 = offer0_ok;
+    assign slot0  = offer0;
+    assign avail1 = offer1_ok;
+    assign slot1  = offer1;
 
 endmodule

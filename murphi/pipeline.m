@@ -1,0 +1,481 @@
+-- Tracker pipeline model
+
+const
+  NSLOT  : 2;
+  LAST   : 3;
+  QMAX   : 4;
+  QROOM  : 2;
+  LIMIT  : 1;
+
+  -- Set to false to see the hazard that the stall removes.
+  STALL_SAME_CHANNEL : true;
+
+type
+  slot_t    : 0..NSLOT-1;
+  slot_opt  : 0..NSLOT;
+  num_t     : 0..LAST+1;
+  cnt_t     : 0..LAST;
+  held_t    : 0..LAST*NSLOT;
+  kind_t    : enum { K_PACKET, K_PROBE, K_EXPIRY };
+  src_t     : enum { SRC_A, SRC_B, SRC_ANSWER };
+  action_t  : enum { A_NONE, A_FORWARD, A_DROP, A_HOLD, A_OVERFLOW,
+                     A_RELEASE, A_RETIRE, A_CLOSE };
+  packet_t  : 0..3;
+
+  record_t : record
+    valid : boolean;
+    seq   : num_t;
+    cnt   : cnt_t;
+    rank  : 0..NSLOT-1;
+  end;
+
+  -- per-channel loop state and hold records, as read and written
+  view_t : record
+    E           : num_t;
+    R           : num_t;
+    announced   : num_t;
+    window      : boolean;
+    expired     : boolean;
+    held_msgs   : held_t;
+    held        : array [slot_t] of record_t;
+  end;
+
+  event_t : record
+    kind : kind_t;
+    seq  : num_t;
+    cnt  : cnt_t;
+    src  : src_t;
+  end;
+
+  stage_t : record
+    valid : boolean;
+    ev    : event_t;
+  end;
+
+  outcome_t : record
+    action      : action_t;
+    slot        : slot_opt;
+    post_probe  : boolean;
+    post_expiry : boolean;
+    restart     : boolean;
+  end;
+
+var
+  live        : view_t;
+  ref         : view_t;
+  snap_m      : view_t;
+  snap        : view_t;
+  stage_a     : stage_t;
+  stage_b     : stage_t;
+  stage_m     : stage_t;
+  stage_c     : stage_t;
+  queue       : array [0..QMAX-1] of kind_t;
+  queued      : 0..QMAX;
+  exp_pending : boolean;
+  busy        : array [slot_t] of boolean;
+  verdict     : array [slot_t] of boolean;
+  offer       : slot_opt;
+  waiting     : boolean;
+  waiting_pkt : packet_t;
+
+-- descriptors: the two copies of three packets and one answer that spans two
+function packet(p : packet_t) : event_t;
+var e : event_t;
+begin
+  e.kind := K_PACKET;
+  if p = 3 then
+    e.seq := 1; e.cnt := 2; e.src := SRC_ANSWER;
+  else
+    e.seq := p + 1; e.cnt := 1; e.src := SRC_A;
+  endif;
+  return e;
+end;
+
+function internal(k : kind_t) : event_t;
+var e : event_t;
+begin
+  e.kind := k;
+  e.seq := 0;
+  e.cnt := 0;
+  e.src := SRC_A;
+  return e;
+end;
+
+function max_num(a : num_t; b : num_t) : num_t;
+begin
+  if a > b then return a; else return b; endif;
+end;
+
+function held_count(v : view_t) : 0..NSLOT;
+var n : 0..NSLOT;
+begin
+  n := 0;
+  for s : slot_t do if v.held[s].valid then n := n + 1; endif; endfor;
+  return n;
+end;
+
+function head(v : view_t) : slot_opt;
+var h : slot_opt;
+begin
+  h := NSLOT;
+  for s : slot_t do
+    if v.held[s].valid & v.held[s].rank = 0 then h := s; endif;
+  endfor;
+  return h;
+end;
+
+function lowest_free() : slot_opt;
+var f : slot_opt;
+begin
+  f := NSLOT;
+  for s : slot_t do
+    if f = NSLOT & !busy[s] then f := s; endif;
+  endfor;
+  return f;
+end;
+
+-- rank bookkeeping of the hold records
+procedure insert(var v : view_t; s : slot_t; S : num_t; C : cnt_t);
+var below : 0..NSLOT;
+begin
+  below := 0;
+  for t : slot_t do
+    if v.held[t].valid then
+      if v.held[t].seq < S then
+        below := below + 1;
+      else
+        v.held[t].rank := v.held[t].rank + 1;
+      endif;
+    endif;
+  endfor;
+  v.held[s].valid := true;
+  v.held[s].seq := S;
+  v.held[s].cnt := C;
+  v.held[s].rank := below;
+  v.held_msgs := v.held_msgs + C;
+end;
+
+procedure remove(var v : view_t; s : slot_t);
+begin
+  for t : slot_t do
+    if v.held[t].valid & v.held[t].rank > v.held[s].rank then
+      v.held[t].rank := v.held[t].rank - 1;
+    endif;
+  endfor;
+  v.held_msgs := v.held_msgs - v.held[s].cnt;
+  v.held[s].valid := false;
+  undefine v.held[s].seq;
+  undefine v.held[s].cnt;
+  undefine v.held[s].rank;
+end;
+
+procedure open_gap(var v : view_t; X : num_t; var o : outcome_t);
+begin
+  if X > v.R then v.R := X; endif;
+  if !v.window then
+    v.window := true;
+    v.expired := false;
+    o.restart := true;
+  endif;
+end;
+
+procedure settle(var v : view_t; advanced : boolean; var o : outcome_t);
+begin
+  if held_count(v) = 0 & v.announced <= v.E then
+    if v.window then o.restart := true; endif;
+    v.window := false;
+    v.expired := false;
+    v.announced := 0;
+  elsif v.window & advanced then
+    v.expired := false;
+    o.restart := true;
+  endif;
+end;
+
+procedure advance(var v : view_t; X : num_t; var o : outcome_t);
+begin
+  v.E := X;
+  v.R := max_num(v.R, X);
+  o.post_probe := held_count(v) > 0;
+  settle(v, true, o);
+end;
+
+-- one decision, rows of the specification, written from the view it read
+procedure decide(var v : view_t; e : event_t; free : slot_opt; var o : outcome_t);
+var h : slot_opt; dup : boolean; fin : num_t; target : num_t;
+begin
+  o.action := A_NONE;
+  o.slot := NSLOT;
+  o.post_probe := false;
+  o.post_expiry := false;
+  o.restart := false;
+
+  switch e.kind
+  case K_PACKET:
+    if e.seq = v.E then
+      o.action := A_FORWARD;
+      advance(v, e.seq + e.cnt, o);
+    elsif e.seq + e.cnt <= v.E then
+      o.action := A_DROP;
+    elsif e.seq < v.E then
+      o.action := A_DROP;
+      v.announced := max_num(v.announced, e.seq + e.cnt);
+      open_gap(v, e.seq + e.cnt, o);
+    else
+      dup := false;
+      for s : slot_t do
+        if v.held[s].valid & v.held[s].seq = e.seq then dup := true; endif;
+      endfor;
+      if dup then
+        o.action := A_DROP;
+      elsif free != NSLOT then
+        o.action := A_HOLD;
+        o.slot := free;
+        insert(v, free, e.seq, e.cnt);
+        open_gap(v, e.seq, o);
+        v.R := max_num(v.R, e.seq + e.cnt);
+        o.post_expiry := v.held_msgs > LIMIT;
+      else
+        o.action := A_OVERFLOW;
+        v.announced := max_num(v.announced, e.seq + e.cnt);
+        open_gap(v, e.seq + e.cnt, o);
+      endif;
+    endif;
+
+  case K_PROBE:
+    h := head(v);
+    if h != NSLOT then
+      if v.held[h].seq < v.E then
+        o.action := A_RETIRE;
+        o.slot := h;
+        fin := v.held[h].seq + v.held[h].cnt;
+        remove(v, h);
+        if fin > v.E then
+          v.announced := max_num(v.announced, fin);
+          open_gap(v, fin, o);
+        endif;
+        o.post_probe := held_count(v) > 0;
+        settle(v, false, o);
+      elsif v.held[h].seq = v.E then
+        o.action := A_RELEASE;
+        o.slot := h;
+        fin := v.held[h].seq + v.held[h].cnt;
+        remove(v, h);
+        advance(v, fin, o);
+      endif;
+    endif;
+
+  case K_EXPIRY:
+    if v.window & (v.expired | v.held_msgs > LIMIT) then
+      h := head(v);
+      if h != NSLOT & v.held[h].seq < v.E then
+        o.action := A_RETIRE;
+        o.slot := h;
+        fin := v.held[h].seq + v.held[h].cnt;
+        remove(v, h);
+        if fin > v.E then
+          v.announced := max_num(v.announced, fin);
+          open_gap(v, fin, o);
+        endif;
+        o.post_probe := held_count(v) > 0;
+        o.post_expiry := true;
+        settle(v, false, o);
+      else
+        o.action := A_CLOSE;
+        if h != NSLOT then target := v.held[h].seq; else target := v.announced; endif;
+        if target < v.E then error "window closure moves E backward"; endif;
+        if v.announced <= target then v.announced := 0; endif;
+        advance(v, target, o);
+      endif;
+    endif;
+  endswitch;
+end;
+
+procedure post(k : kind_t);
+begin
+  assert queued < QMAX "internal event queue overflow";
+  queue[queued] := k;
+  queued := queued + 1;
+end;
+
+procedure pop();
+begin
+  for i := 0 to QMAX-2 do
+    if i + 1 < queued then queue[i] := queue[i+1]; endif;
+  endfor;
+  queued := queued - 1;
+  undefine queue[queued];
+end;
+
+procedure clear_stage(var st : stage_t);
+begin
+  st.valid := false;
+  undefine st.ev;
+end;
+
+startstate
+begin
+  live.E := 1;
+  live.R := 1;
+  live.announced := 0;
+  live.window := false;
+  live.expired := false;
+  live.held_msgs := 0;
+  for s : slot_t do
+    live.held[s].valid := false;
+    undefine live.held[s].seq;
+    undefine live.held[s].cnt;
+    undefine live.held[s].rank;
+    busy[s] := false;
+    verdict[s] := false;
+  endfor;
+  ref := live;
+  undefine snap_m;
+  undefine snap;
+  clear_stage(stage_a);
+  clear_stage(stage_b);
+  clear_stage(stage_m);
+  clear_stage(stage_c);
+  undefine queue;
+  queued := 0;
+  exp_pending := false;
+  offer := 0;
+  waiting := false;
+  undefine waiting_pkt;
+end;
+
+-- One clock cycle. The environment chooses a new descriptor (or none),
+-- whether time passes the window threshold, and which slot the replicator
+-- frees or takes on port 1.
+ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
+  rule "cycle"
+    (arrive = 4 | !waiting) &
+    (tick -> (live.window & !live.expired)) &
+    (freeing != NSLOT -> (busy[freeing] & verdict[freeing]))
+  ==>
+  var o : outcome_t; r : outcome_t; work : view_t; read : view_t; move_b : boolean;
+      decided : boolean; ce : event_t; taken : slot_opt; other : slot_opt;
+  begin
+    -- stage B reads the state committed at the start of the cycle
+    read := live;
+
+    -- descriptor from the classifier
+    if arrive != 4 then
+      waiting := true;
+      waiting_pkt := arrive;
+    endif;
+
+    -- decide in stage C and compare with the atomic reference
+    decided := stage_c.valid;
+    taken := NSLOT;
+    if decided then
+      ce := stage_c.ev;
+      work := snap;
+
+      -- the expired bit is read at decision, because the deadline compare
+      -- sets it outside the loop
+      work.expired := live.expired;
+      decide(work, ce, offer, o);
+      decide(ref, ce, offer, r);
+      if o.action != r.action | o.slot != r.slot then
+        error "pipeline decision differs from the atomic reference";
+      endif;
+
+      -- slot pool and replicator
+      switch o.action
+      case A_HOLD:
+        if busy[o.slot] then error "slot allocated twice"; endif;
+        busy[o.slot] := true;
+        verdict[o.slot] := false;
+        taken := o.slot;
+      case A_RELEASE, A_RETIRE:
+        if !busy[o.slot] | verdict[o.slot] then error "slot released twice"; endif;
+        if !live.held[o.slot].valid then error "release of a slot with no record"; endif;
+        verdict[o.slot] := true;
+      endswitch;
+
+      live := work;
+      if live != ref then error "pipeline state differs from the atomic reference"; endif;
+    endif;
+
+    -- stall B behind M and C when they carry the same channel
+    move_b := !(STALL_SAME_CHANNEL & stage_b.valid & (stage_m.valid | stage_c.valid));
+
+    -- internal events posted by C and by the deadline compare
+    if decided then
+      if o.post_probe then post(K_PROBE); endif;
+      if o.post_expiry & !exp_pending then
+        exp_pending := true;
+        post(K_EXPIRY);
+      endif;
+    endif;
+    -- a window that restarts in this cycle ignores the old deadline
+    if tick & !(decided & o.restart) then
+      live.expired := true;
+      ref.expired := true;
+    endif;
+    if live.window & live.expired & !exp_pending then
+      exp_pending := true;
+      post(K_EXPIRY);
+    endif;
+
+    -- advance the pipeline, M and C never stall
+    stage_c := stage_m;
+    if stage_m.valid then snap := snap_m; else undefine snap; endif;
+    if move_b then
+      stage_m := stage_b;
+      if stage_b.valid then snap_m := read; else undefine snap_m; endif;
+      stage_b := stage_a;
+      clear_stage(stage_a);
+    else
+      clear_stage(stage_m);
+      undefine snap_m;
+    endif;
+
+    -- descriptors go ahead of internal events while the queue has room
+    if !stage_a.valid then
+      if waiting & queued < QROOM then
+        stage_a.valid := true;
+        stage_a.ev := packet(waiting_pkt);
+        waiting := false;
+        undefine waiting_pkt;
+      elsif queued > 0 then
+        stage_a.valid := true;
+        stage_a.ev := internal(queue[0]);
+        if queue[0] = K_EXPIRY then exp_pending := false; endif;
+        pop();
+      endif;
+    endif;
+
+    -- replicator frees a slot or takes one on port 1
+    if freeing != NSLOT then
+      busy[freeing] := false;
+      verdict[freeing] := false;
+    endif;
+    other := lowest_free();
+    if take1 & other != NSLOT & other != taken then
+      busy[other] := true;
+      verdict[other] := true;
+    endif;
+
+    -- the pool offers port 0 the lowest free slot from next cycle
+    offer := lowest_free();
+  end;
+end;
+
+invariant "ranks follow sequence order"
+  forall s : slot_t do forall t : slot_t do
+    (live.held[s].valid & live.held[t].valid & s != t) ->
+      (live.held[s].seq != live.held[t].seq &
+       ((live.held[s].seq < live.held[t].seq) = (live.held[s].rank < live.held[t].rank)))
+  end end;
+
+invariant "a held record owns its slot"
+  forall s : slot_t do live.held[s].valid -> (busy[s] & !verdict[s]) end;
+
+invariant "an expired window has its expiry on the way"
+  (live.window & live.expired) ->
+    (exp_pending | (stage_a.valid & stage_a.ev.kind = K_EXPIRY) |
+     (stage_b.valid & stage_b.ev.kind = K_EXPIRY) |
+     (stage_m.valid & stage_m.ev.kind = K_EXPIRY) |
+     (stage_c.valid & stage_c.ev.kind = K_EXPIRY));

@@ -1,0 +1,420 @@
+// Tracker development testbench
+`timescale 1ns/1ps
+`include "mdf_defs.vh"
+
+module tb_tracker;
+
+    `include "unit_check.svh"
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+    always #4 clk = ~clk;
+
+    reg [63:0] tick = 64'd0;
+    always @(posedge clk) tick <= rst ? 64'd0 : tick + 64'd1;
+
+    reg  [1:0]        feed_up = 2'b11;
+    reg               ev_valid = 1'b0;
+    wire              ev_ready;
+    reg  [`EV_W-1:0]  ev = {`EV_W{1'b0}};
+    reg               slot_avail = 1'b0;
+    reg  [5:0]        slot_id = 6'd0;
+    wire              slot_take;
+    wire              hold_valid, disp_valid, disp_rel, disp_drop, free_valid, free_feed;
+    wire [`FH_W-1:0]  hold_fh, disp_fh;
+    wire [5:0]        hold_slot;
+    wire [4:0]        disp_ch, gap_ch;
+    wire [15:0]       disp_arr;
+    wire [6:0]        free_tag;
+    wire              gap_valid, st_valid, rb_rack;
+    wire [1:0]        gap_op;
+    wire [63:0]       gap_lo, gap_hi;
+    wire [31:0]       sess_flag, rb_rdata;
+    wire [`ST_W-1:0]  st_id;
+    wire [`ST_AMT_W-1:0] st_amount;
+    reg  [15:0]       rb_addr = 16'd0;
+    reg  [31:0]       rb_wdata = 32'd0;
+    reg               rb_we = 1'b0, rb_re = 1'b0;
+
+    tracker dut (
+        .clk(clk), .rst(rst), .tick(tick), .feed_up(feed_up),
+        .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
+        .slot_avail(slot_avail), .slot_id(slot_id), .slot_take(slot_take),
+        .hold_valid(hold_valid), .hold_fh(hold_fh), .hold_slot(hold_slot),
+        .disp_valid(disp_valid), .disp_fh(disp_fh), .disp_ch(disp_ch),
+        .disp_rel(disp_rel), .disp_drop(disp_drop), .disp_arr(disp_arr),
+        .free_valid(free_valid), .free_feed(free_feed), .free_tag(free_tag),
+        .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .sess_flag(sess_flag),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rb_rdata), .rb_rack(rb_rack)
+    );
+
+    // ------------------------------------------------------------------
+    // Slot pool and replicator
+    // ------------------------------------------------------------------
+
+    reg [47:0] slot_busy = 48'd0;
+    reg [47:0] slot_done = 48'd0;
+    reg [47:0] slot_verdict = 48'd0;
+    reg [7:0]  slot_owner [0:47];
+    integer    slot_i;
+
+    // offer the lowest free slot, never the one taken last cycle
+    always @(posedge clk) begin
+        if (slot_take) begin
+            check(slot_avail && !slot_busy[slot_id], $sformatf("slot %0d taken while not free", slot_id));
+            slot_busy[slot_id] = 1'b1;
+            slot_done[slot_id] = 1'b0;
+            slot_verdict[slot_id] = 1'b0;
+        end
+        slot_avail <= 1'b0;
+        for (slot_i = 47; slot_i >= 0; slot_i = slot_i - 1)
+            if (!slot_busy[slot_i]) begin
+                slot_avail <= 1'b1;
+                slot_id    <= slot_i[5:0];
+            end
+    end
+
+    // hold copies finish six cycles after the request
+    reg [2:0] copy_timer [0:47];
+    initial for (slot_i = 0; slot_i < 48; slot_i = slot_i + 1) copy_timer[slot_i] = 3'd0;
+
+    always @(posedge clk) begin
+        for (slot_i = 0; slot_i < 48; slot_i = slot_i + 1)
+            if (copy_timer[slot_i] != 3'd0) begin
+                copy_timer[slot_i] = copy_timer[slot_i] - 3'd1;
+                if (copy_timer[slot_i] == 3'd0)
+                    slot_done[slot_i] = 1'b1;
+            end
+        if (hold_valid) begin
+            slot_owner[hold_slot] = hold_fh[`FH_ID];
+            copy_timer[hold_slot] = 3'd6;
+        end
+    end
+
+    // verdicts on held slots, then the slot is freed after its copy
+    always @(posedge clk) begin
+        if (disp_valid && (disp_rel || disp_drop)) begin
+            check(disp_fh[`FH_SRC] == `SRC_HOLD, "release or drop names a feed buffer");
+            check(slot_busy[disp_fh[25:20]], $sformatf("verdict on free slot %0d", disp_fh[25:20]));
+            check(!slot_verdict[disp_fh[25:20]], $sformatf("second verdict on slot %0d", disp_fh[25:20]));
+            slot_verdict[disp_fh[25:20]] = 1'b1;
+        end
+        for (slot_i = 0; slot_i < 48; slot_i = slot_i + 1)
+            if (slot_busy[slot_i] && slot_done[slot_i] && slot_verdict[slot_i]) begin
+                slot_busy[slot_i] = 1'b0;
+                slot_verdict[slot_i] = 1'b0;
+            end
+    end
+
+    // ------------------------------------------------------------------
+    // Packets by tag, and what reaches the subscribers
+    // ------------------------------------------------------------------
+
+    reg [4:0]  tag_ch   [0:127];
+    reg [63:0] tag_seq  [0:127];
+    reg [15:0] tag_cnt  [0:127];
+    reg [6:0]  next_tag = 7'd0;
+
+    reg [63:0] out_next [0:31];
+    reg        out_armed [0:31];
+    integer    forwarded [0:31];
+    integer    released  [0:31];
+    integer    retired   [0:31];
+    integer    lost_msgs [0:31];
+    reg        gap_seen;
+    reg [1:0]  gap_seen_op;
+    reg [63:0] gap_seen_lo, gap_seen_hi;
+    reg [4:0]  gap_seen_ch;
+
+    task automatic deliver(input [4:0] ch, input [63:0] seq, input [15:0] cnt);
+        if (out_armed[ch]) begin
+            check(seq >= out_next[ch], $sformatf("ch %0d: %0d delivered again (next %0d)", ch, seq, out_next[ch]));
+            if (seq > out_next[ch])
+                check(lost_msgs[ch] >= seq - out_next[ch],
+                      $sformatf("ch %0d: jump from %0d to %0d without a counted loss", ch, out_next[ch], seq));
+            if (seq > out_next[ch])
+                lost_msgs[ch] = lost_msgs[ch] - (seq - out_next[ch]);
+        end
+        if (cnt != 16'd0)
+            out_next[ch] = seq + cnt;
+    endtask
+
+    always @(posedge clk) begin
+        if (disp_valid && !disp_drop) begin
+            if (disp_rel) begin
+                released[disp_ch] = released[disp_ch] + 1;
+                deliver(disp_ch, tag_seq[slot_owner[disp_fh[25:20]]], tag_cnt[slot_owner[disp_fh[25:20]]]);
+            end else begin
+                forwarded[disp_ch] = forwarded[disp_ch] + 1;
+                deliver(disp_ch, tag_seq[disp_fh[26:20]], tag_cnt[disp_fh[26:20]]);
+            end
+        end
+        if (disp_valid && disp_drop)
+            retired[disp_ch] = retired[disp_ch] + 1;
+        if (gap_valid && gap_op == `GAP_OPEN && !gap_seen) begin
+            gap_seen    = 1'b1;
+            gap_seen_op = gap_op;
+            gap_seen_ch = gap_ch;
+            gap_seen_lo = gap_lo;
+            gap_seen_hi = gap_hi;
+        end
+        if (st_valid && st_id[3:0] == 4'd6)
+            lost_msgs[st_id[8:4]] = lost_msgs[st_id[8:4]] + st_amount;
+    end
+
+    // decision ticks of closures and answers, from the trace wires
+    reg [63:0] closure_tick, answer_tick;
+    always @(posedge clk) begin
+        if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_EXPIRE)
+            closure_tick = dut.trace_tick;
+        if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_PACKET && dut.trace_ev[`EV_ANSWER])
+            answer_tick = dut.trace_tick;
+    end
+
+    // ------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------
+
+    task automatic reg_write(input [15:0] addr, input [31:0] data);
+        rb_addr  = addr;
+        rb_wdata = data;
+        rb_we    = 1'b1;
+        @(posedge clk);
+        #1;
+        rb_we    = 1'b0;
+    endtask
+
+    task automatic reg_read(input [15:0] addr, output [31:0] data);
+        rb_addr = addr;
+        rb_re   = 1'b1;
+        @(posedge clk);
+        #1;
+        rb_re   = 1'b0;
+        while (!rb_rack) begin
+            @(posedge clk);
+            #1;
+        end
+        data = rb_rdata;
+    endtask
+
+    function automatic [15:0] ch_reg(input [4:0] ch, input [4:0] offset);
+        ch_reg = 16'h0100 + {6'd0, ch, 5'd0} + {11'd0, offset};
+    endfunction
+
+    task automatic arm(input [4:0] ch, input [63:0] expect_seq, input [31:0] time_limit, input [31:0] count_limit);
+        reg [31:0] word;
+        reg_write(ch_reg(ch, 8), time_limit);
+        reg_write(ch_reg(ch, 9), count_limit);
+        reg_write(ch_reg(ch, 15), expect_seq[31:0]);
+        reg_write(ch_reg(ch, 16), expect_seq[63:32]);
+        reg_write(ch_reg(ch, 17), 32'd1);
+        idle(12);
+        reg_read(ch_reg(ch, 15), word);
+        check_eq(word, expect_seq[31:0], $sformatf("ch %0d expected number after re-arm", ch));
+        out_next[ch]  = expect_seq;
+        out_armed[ch] = 1'b1;
+        lost_msgs[ch] = 0;
+        forwarded[ch] = 0;
+        released[ch]  = 0;
+        retired[ch]   = 0;
+    endtask
+
+    // present one descriptor and wait until it is taken
+    task automatic send(input [4:0] ch, input [63:0] seq, input [15:0] cnt, input feed_b, input answer);
+        reg [6:0] tag;
+        tag = next_tag;
+        next_tag = next_tag + 7'd1;
+        tag_ch[tag]  = ch;
+        tag_seq[tag] = seq;
+        tag_cnt[tag] = cnt;
+        ev = {`EV_W{1'b0}};
+        ev[`FH_LEN]     = 11'd100;
+        ev[`FH_ID]      = tag;
+        ev[`FH_SRC]     = feed_b ? `SRC_FEED_B : `SRC_FEED_A;
+        ev[`EV_CH]      = ch;
+        ev[`EV_SEQ]     = seq;
+        ev[`EV_CNT]     = cnt;
+        ev[`EV_SESS_OK] = 1'b1;
+        ev[`EV_ANSWER]  = answer;
+        ev[`EV_KIND]    = `EVK_PACKET;
+        ev[`EV_ARR]     = tick[15:0];
+        ev_valid = 1'b1;
+        @(posedge clk);
+        while (!ev_ready) @(posedge clk);
+        #1;
+        ev_valid = 1'b0;
+    endtask
+
+    // stimulus changes one time step after the rising edge
+    task automatic idle(input integer cycles);
+        repeat (cycles) @(posedge clk);
+        #1;
+    endtask
+
+    task automatic read_expect(input [4:0] ch, output [63:0] value);
+        reg [31:0] lo, hi;
+        reg_read(ch_reg(ch, 15), lo);
+        reg_read(ch_reg(ch, 16), hi);
+        value = {hi, lo};
+    endtask
+
+    task automatic check_drained(input string what);
+        idle(40);
+        check(slot_busy == 48'd0, $sformatf("%s: slots still in use 0x%012h", what, slot_busy));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Cases
+    // ------------------------------------------------------------------
+
+    integer spacing, offset, c;
+    reg [63:0] value, base;
+
+    initial begin
+        for (c = 0; c < 32; c = c + 1) begin
+            out_next[c] = 64'd0;
+            out_armed[c] = 1'b0;
+            forwarded[c] = 0;
+            released[c] = 0;
+            retired[c] = 0;
+            lost_msgs[c] = 0;
+        end
+        gap_seen = 1'b0;
+        idle(4);
+        rst = 1'b0;
+
+        // the tracker writes its channel table for 32 cycles after reset
+        check(!ev_ready, "descriptor refused right after reset");
+        idle(40);
+
+        // R1: A and B copies of one packet at every spacing
+        for (spacing = 0; spacing <= 5; spacing = spacing + 1) begin
+            case_begin($sformatf("r1_ab_spacing_%0d", spacing));
+            base = 64'd5000 + 100 * spacing;
+            arm(5'd3, base, 32'd1000, 32'd1000);
+            send(5'd3, base, 16'd4, 1'b0, 1'b0);
+            idle(spacing);
+            send(5'd3, base, 16'd4, 1'b1, 1'b0);
+            idle(spacing);
+            send(5'd3, base + 4, 16'd2, 1'b0, 1'b0);
+            idle(20);
+            read_expect(5'd3, value);
+            check_eq(value, base + 6, "expected number");
+            check_eq(forwarded[3], 2, "forwarded packets");
+            check_drained("r1 spacing");
+            case_end();
+        end
+
+        // R1: held copy released while the live copy arrives at every spacing
+        for (spacing = 0; spacing <= 5; spacing = spacing + 1) begin
+            case_begin($sformatf("r1_release_vs_live_%0d", spacing));
+            base = 64'd9000 + 100 * spacing;
+            arm(5'd5, base, 32'd1000, 32'd1000);
+            send(5'd5, base + 4, 16'd2, 1'b0, 1'b0);
+            idle(4);
+            send(5'd5, base, 16'd4, 1'b0, 1'b1);
+            idle(spacing);
+            send(5'd5, base + 4, 16'd2, 1'b1, 1'b0);
+            idle(20);
+            read_expect(5'd5, value);
+            check_eq(value, base + 6, "expected number");
+            check_eq(forwarded[5] + released[5], 2, "packets delivered");
+            check_drained("r1 release");
+            case_end();
+        end
+
+        // R1: window closure and an answer in neighbouring cycles
+        for (offset = 34; offset <= 56; offset = offset + 1) begin
+            case_begin($sformatf("r1_closure_answer_%0d", offset));
+            closure_tick = 64'd0;
+            answer_tick  = 64'd0;
+            base = 64'd100 + 1000 * offset;
+            arm(5'd4, base, 32'd40, 32'd1000);
+            send(5'd4, base + 1, 16'd1, 1'b0, 1'b0);
+            idle(offset);
+            send(5'd4, base, 16'd2, 1'b0, 1'b1);
+            idle(80);
+            $display("INFO closure decided at %0d, answer at %0d", closure_tick, answer_tick);
+            read_expect(5'd4, value);
+            check_eq(value, base + 2, "expected number");
+            check(forwarded[4] + released[4] >= 1, "something delivered");
+            check_drained("r1 closure");
+            case_end();
+        end
+
+        // R8: an answer that spans two held packets
+        case_begin("r8_answer_span");
+        arm(5'd7, 64'd1000, 32'd100000, 32'd1000);
+        send(5'd7, 64'd1005, 16'd8, 1'b0, 1'b0);
+        send(5'd7, 64'd1013, 16'd3, 1'b0, 1'b0);
+        idle(4);
+        send(5'd7, 64'd1000, 16'd13, 1'b0, 1'b1);
+        idle(20);
+        read_expect(5'd7, value);
+        check_eq(value, 64'd1016, "expected number");
+        check_eq(retired[7], 1, "held copies freed");
+        check_eq(released[7], 1, "held packets released");
+        check_drained("r8 span");
+        case_end();
+
+        // R8: an answer that ends inside a held packet
+        case_begin("r8_answer_straddle");
+        arm(5'd8, 64'd1000, 32'd100000, 32'd1000);
+        send(5'd8, 64'd1005, 16'd8, 1'b0, 1'b0);
+        send(5'd8, 64'd1013, 16'd3, 1'b0, 1'b0);
+        idle(4);
+        gap_seen = 1'b0;
+        send(5'd8, 64'd1000, 16'd9, 1'b0, 1'b1);
+        idle(20);
+        check(gap_seen && gap_seen_ch == 5'd8 && gap_seen_lo == 64'd1009 && gap_seen_hi == 64'd1013,
+              $sformatf("undelivered part reopened (seen %0d, %0d..%0d)", gap_seen, gap_seen_lo, gap_seen_hi));
+        send(5'd8, 64'd1009, 16'd4, 1'b0, 1'b1);
+        idle(20);
+        read_expect(5'd8, value);
+        check_eq(value, 64'd1016, "expected number");
+        check_eq(retired[8], 1, "straddling copy dropped");
+        check_eq(released[8], 1, "held packets released");
+        check_drained("r8 straddle");
+        case_end();
+
+        // model counterexample: count closure while a stale copy waits
+        case_begin("murphi_count_closure");
+        arm(5'd9, 64'd1, 32'd200, 32'd1);
+        send(5'd9, 64'd2, 16'd1, 1'b0, 1'b0);
+        idle(4);
+        send(5'd9, 64'd1, 16'd1, 1'b1, 1'b0);
+        send(5'd9, 64'd2, 16'd1, 1'b1, 1'b0);
+        send(5'd9, 64'd4, 16'd1, 1'b0, 1'b0);
+        idle(400);
+        read_expect(5'd9, value);
+        check_eq(value, 64'd5, "expected number");
+        check_drained("count closure");
+        case_end();
+
+        // model counterexample: straddling held answer after a closure
+        case_begin("murphi_straddle");
+        arm(5'd10, 64'd1, 32'd200, 32'd1);
+        send(5'd10, 64'd4, 16'd0, 1'b0, 1'b0);
+        send(5'd10, 64'd2, 16'd2, 1'b0, 1'b1);
+        send(5'd10, 64'd2, 16'd1, 1'b1, 1'b0);
+        idle(400);
+        read_expect(5'd10, value);
+        check_eq(value, 64'd4, "expected number");
+        check_drained("straddle");
+        case_end();
+
+        tests_done();
+    end
+
+    // time-out
+    initial begin
+        #2000000;
+        $display("CASE timeout FAIL");
+        $display("DONE 0 cases, 1 failed");
+        $finish(1);
+    end
+
+endmodule

@@ -1,0 +1,504 @@
+// Host bridge testbench
+`timescale 1ns / 1ps
+`include "mdf_defs.vh"
+
+module tb_host_bridge;
+
+    `include "unit_check.svh"
+
+    // bridge clock 60 MHz, core clock 125 MHz
+    reg clk_bridge = 0;
+    reg clk_core = 0;
+
+    always #8.333 clk_bridge = ~clk_bridge;
+    always #4 clk_core = ~clk_core;
+
+    reg rst_bridge = 1;
+    reg rst_core = 1;
+
+    // chip side of the FT232H-class FIFO
+    reg  [7:0]           ft_data_in = 0;
+    wire [7:0]           ft_data_out;
+    wire                 ft_data_oe;
+    reg                  ft_rxf_n = 1, ft_txe_n = 1;
+    wire                 ft_rd_n, ft_wr_n, ft_oe_n;
+    wire [4:0]           dom_reset_req;
+    wire [15:0]          rb_addr;
+    wire [31:0]          rb_wdata;
+    wire                 rb_we, rb_re;
+    reg  [31:0]          rb_rdata = 0;
+    reg                  rb_rack = 0;
+    reg                  hr_we = 0;
+    reg  [`EW_W-1:0]     hr_word = 0;
+    wire [10:0]          hr_free;
+    wire                 hr_online;
+    wire                 htx_valid;
+    reg                  htx_ready = 1;
+    wire [`EW_W-1:0]     htx_word;
+    wire                 htx_feed;
+    wire                 st_valid;
+    wire [`ST_W-1:0]     st_id;
+    wire [`ST_AMT_W-1:0] st_amount;
+
+    host_bridge dut (
+        .clk_bridge(clk_bridge), .rst_bridge(rst_bridge),
+        .ft_data_in(ft_data_in), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe),
+        .ft_rxf_n(ft_rxf_n), .ft_txe_n(ft_txe_n), .ft_rd_n(ft_rd_n), .ft_wr_n(ft_wr_n), .ft_oe_n(ft_oe_n),
+        .dom_reset_req(dom_reset_req),
+        .clk_core(clk_core), .rst_core(rst_core),
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
+        .rb_rdata(rb_rdata), .rb_rack(rb_rack),
+        .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online),
+        .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount)
+    );
+
+    // FIFO chip model: bytes from the host, bytes to the host
+    byte unsigned to_engine [$];
+    byte unsigned to_host [$];
+    bit           host_busy = 0;
+
+    always @(posedge clk_bridge) begin
+        if (!ft_rd_n && !ft_rxf_n && !ft_oe_n && to_engine.size() > 0)
+            void'(to_engine.pop_front());
+        if (!ft_wr_n && !ft_txe_n) begin
+            check(ft_data_oe, "byte written without the data bus driven");
+            to_host.push_back(ft_data_out);
+        end
+        if (!ft_oe_n && ft_data_oe)
+            check(0, "data bus driven from both sides");
+        #3;
+        ft_rxf_n = to_engine.size() == 0;
+        ft_data_in = (to_engine.size() > 0) ? to_engine[0] : 8'h00;
+        ft_txe_n = host_busy;
+    end
+
+    task automatic host_bytes(input logic [8*64-1:0] bytes, input integer count);
+        integer k;
+        for (k = count - 1; k >= 0; k = k - 1)
+            to_engine.push_back(bytes[8*k +: 8]);
+    endtask
+
+    task automatic cmd_write(input [15:0] addr, input [31:0] data);
+        host_bytes({8'hA1, addr, data}, 7);
+    endtask
+
+    task automatic cmd_read(input [15:0] addr);
+        host_bytes({8'hA2, addr}, 3);
+    endtask
+
+    task automatic cmd_send(input [7:0] feed, input [15:0] length, input integer seed);
+        integer k;
+        host_bytes({8'hA3, feed, length}, 4);
+        for (k = 0; k < length; k = k + 1)
+            to_engine.push_back((seed + 3 * k) & 255);
+    endtask
+
+    // register bus slave: answers in three cycles, addresses 0xF000 up never
+    integer bus_writes = 0, bus_reads = 0;
+    reg [15:0] last_write_addr;
+    reg [31:0] last_write_data;
+    bit        bus_busy = 0;
+
+    always @(posedge clk_core) begin
+        if (!rst_core && (rb_we || rb_re)) begin
+            check(!bus_busy, "register access started before the last one was answered");
+            check(!(rb_we && rb_re), "read and write in one cycle");
+        end
+        if (!rst_core && rb_we) begin
+            bus_writes = bus_writes + 1;
+            last_write_addr = rb_addr;
+            last_write_data = rb_wdata;
+        end
+        if (!rst_core && rb_re) begin
+            bus_reads = bus_reads + 1;
+            if (rb_addr < 16'hF000)
+                fork
+                    answer(rb_addr);
+                join_none
+            else begin
+                bus_busy = 1;
+                fork
+                    unanswered();
+                join_none
+            end
+        end
+    end
+
+    task automatic answer(input [15:0] addr);
+        bus_busy = 1;
+        repeat (2) @(negedge clk_core);
+        rb_rdata = {addr, ~addr};
+        rb_rack = 1;
+        @(negedge clk_core);
+        rb_rdata = 0;
+        rb_rack = 0;
+        bus_busy = 0;
+    endtask
+
+    task automatic unanswered();
+        repeat (16) @(negedge clk_core);
+        bus_busy = 0;
+    endtask
+
+    // parse what the host receives into messages
+    string  messages [$];
+    integer parse_errors = 0;
+
+    task automatic parse_host();
+        integer length, k;
+        reg [31:0] data;
+        while (to_host.size() > 0) begin
+            case (to_host[0])
+                8'hB1: begin
+                    void'(to_host.pop_front());
+                    messages.push_back("ack");
+                end
+                8'hB2: begin
+                    if (to_host.size() < 5) return;
+                    void'(to_host.pop_front());
+                    data = 0;
+                    for (k = 0; k < 4; k = k + 1)
+                        data = {data[23:0], to_host.pop_front()};
+                    messages.push_back($sformatf("data %08h", data));
+                end
+                8'hB3: begin
+                    if (to_host.size() < 4) return;
+                    length = {to_host[2], to_host[3]};
+                    if (to_host.size() < 4 + length) return;
+                    void'(to_host.pop_front());
+                    k = to_host.pop_front();
+                    void'(to_host.pop_front());
+                    void'(to_host.pop_front());
+                    data = 0;
+                    for (int b = 0; b < length; b = b + 1)
+                        data = data * 31 + to_host.pop_front();
+                    messages.push_back($sformatf("receive %0d %0d %08h", k, length, data));
+                end
+                default: begin
+                    check(0, $sformatf("host got byte 0x%02h that starts no message", to_host[0]));
+                    void'(to_host.pop_front());
+                end
+            endcase
+        end
+    endtask
+
+    function automatic [31:0] frame_hash(input integer length, input integer seed);
+        frame_hash = 0;
+        for (int b = 0; b < length; b = b + 1)
+            frame_hash = frame_hash * 31 + ((seed + 3 * b) & 255);
+    endfunction
+
+    // wait for a number of messages, then compare them in order
+    string want [$];
+    bit    split_messages = 0;
+
+    // put RECEIVE messages first, keeping each stream's own order
+    task automatic order_apart();
+        string frames_part [$], answers_part [$];
+        foreach (messages[m])
+            if (messages[m].substr(0, 6) == "receive")
+                frames_part.push_back(messages[m]);
+            else
+                answers_part.push_back(messages[m]);
+        messages.delete();
+        foreach (frames_part[m])
+            messages.push_back(frames_part[m]);
+        foreach (answers_part[m])
+            messages.push_back(answers_part[m]);
+    endtask
+
+    task automatic expect_messages(input string what);
+        integer n;
+        for (n = 0; n < 40000 && messages.size() < want.size(); n = n + 1) begin
+            @(negedge clk_bridge);
+            parse_host();
+        end
+        repeat (200) @(negedge clk_bridge);
+        parse_host();
+        check_eq(messages.size(), want.size(), {what, ": messages to the host"});
+        if (split_messages)
+            order_apart();
+        for (n = 0; n < want.size() && n < messages.size(); n = n + 1)
+            check(messages[n] == want[n], $sformatf("%s: message %0d is \"%s\", expected \"%s\"", what, n, messages[n], want[n]));
+        messages.delete();
+    endtask
+
+    // host frames out to the feed transmitters, with back-pressure
+    integer htx_frames = 0, htx_len = 0;
+    reg [31:0] htx_hash;
+    integer htx_feed_last;
+    bit     htx_open = 0;
+    string  htx_seen [$];
+
+    always @(posedge clk_core) begin
+        integer count;
+        if (!rst_core && htx_valid && htx_ready) begin
+            if (htx_word[`EW_SOP]) begin
+                check(!htx_open, "host frame word with sop inside a frame");
+                htx_open = 1;
+                htx_len = 0;
+                htx_hash = 0;
+                htx_feed_last = htx_feed;
+            end else
+                check(htx_open, "host frame word outside a frame");
+            count = (htx_word[`EW_EOP] && htx_word[`EW_LAST] != 0) ? htx_word[`EW_LAST] : 16;
+            for (int b = 0; b < count; b = b + 1)
+                htx_hash = htx_hash * 31 + htx_word[8*b +: 8];
+            htx_len = htx_len + count;
+            if (htx_word[`EW_EOP]) begin
+                htx_open = 0;
+                htx_frames = htx_frames + 1;
+                htx_seen.push_back($sformatf("send %0d %0d %08h", htx_feed_last, htx_len, htx_hash));
+            end
+        end
+    end
+
+    always @(negedge clk_core)
+        if (case_name == "send_frames")
+            htx_ready = ($urandom % 100) < 70;
+        else
+            htx_ready = 1;
+
+    // statistics events of the bridge
+    integer protocol_errors = 0, received_events = 0;
+
+    always @(posedge clk_core)
+        if (!rst_core && st_valid) begin
+            if (st_id == {`ST_GRP_GLOB, 5'd0, 4'd3})
+                protocol_errors = protocol_errors + 1;
+            if (st_id == {`ST_GRP_GLOB, 5'd0, 4'd0})
+                received_events = received_events + 1;
+        end
+
+    // a frame into the host receive FIFO, once it has room
+    task automatic push_host_frame(input bit feed, input integer length, input integer seed);
+        integer w, b, words;
+        reg [`EW_W-1:0] word;
+        words = (length + 15) / 16;
+        while (hr_free < words || !hr_online)
+            @(negedge clk_core);
+        for (w = 0; w < words; w = w + 1) begin
+            word = 0;
+            for (b = 0; b < 16; b = b + 1)
+                word[8*b +: 8] = (16 * w + b < length) ? ((seed + 3 * (16 * w + b)) & 255) : 8'h00;
+            word[`EW_SOP] = (w == 0);
+            word[`EW_EOP] = (w == words - 1);
+            word[`EW_LAST] = (w == words - 1) ? length % 16 : 0;
+            word[`EW_META] = (w == 0) ? {2'b00, feed, 1'b1, 6'd0} : 10'd0;
+            @(negedge clk_core);
+            hr_we = 1;
+            hr_word = word;
+        end
+        @(negedge clk_core);
+        hr_we = 0;
+    endtask
+
+    integer n, k, held, before_errors, before_writes;
+
+    initial begin
+        repeat (10) @(negedge clk_bridge);
+        rst_bridge = 0;
+        rst_core = 0;
+        repeat (50) @(negedge clk_bridge);
+
+        // register writes and reads answered in order
+        case_begin("write_read");
+        cmd_write(16'h0123, 32'hDEAD_BEEF);
+        cmd_read(16'h0456);
+        for (n = 0; n < 8; n = n + 1) begin
+            cmd_write(16'h0800 + n, 32'h1000 + n);
+            cmd_read(16'h0900 + n);
+        end
+        want.delete();
+        want.push_back("ack");
+        want.push_back($sformatf("data %08h", {16'h0456, ~16'h0456}));
+        for (n = 0; n < 8; n = n + 1) begin
+            want.push_back("ack");
+            want.push_back($sformatf("data %08h", {16'h0900 + n[15:0], ~(16'h0900 + n[15:0])}));
+        end
+        expect_messages("write and read");
+        check_eq(last_write_addr, 16'h0807, "last register written");
+        check_eq(last_write_data, 32'h1007, "last data written");
+        check_eq(bus_writes, 9, "register writes");
+        case_end();
+
+        // a read that no unit answers returns zero
+        case_begin("read_unanswered");
+        cmd_read(16'hF000);
+        cmd_read(16'h0001);
+        want.delete();
+        want.push_back("data 00000000");
+        want.push_back($sformatf("data %08h", {16'h0001, ~16'h0001}));
+        expect_messages("unanswered read");
+        case_end();
+
+        // a byte that starts no message is dropped and counted
+        case_begin("protocol_error");
+        before_errors = protocol_errors;
+        host_bytes({8'h55, 8'h00}, 2);
+        cmd_read(16'h0002);
+        want.delete();
+        want.push_back($sformatf("data %08h", {16'h0002, ~16'h0002}));
+        expect_messages("protocol error");
+        check_eq(protocol_errors - before_errors, 2, "protocol errors for two stray bytes");
+        case_end();
+
+        // SEND: good frames leave on the chosen feed, bad ones are skipped and counted
+        case_begin("send_frames");
+        before_errors = protocol_errors;
+        htx_seen.delete();
+        cmd_send(8'd1, 16'd100, 7);
+        cmd_send(8'd0, 16'd60, 9);
+        cmd_send(8'd2, 16'd80, 11);
+        cmd_send(8'd0, 16'd59, 13);
+        cmd_send(8'd1, 16'd1515, 15);
+        cmd_send(8'd0, 16'd1514, 17);
+        cmd_read(16'h0003);
+        want.delete();
+        want.push_back($sformatf("data %08h", {16'h0003, ~16'h0003}));
+        expect_messages("after the frames");
+        repeat (2000) @(negedge clk_core);
+        check_eq(htx_seen.size(), 3, "frames sent to the feed transmitters");
+        if (htx_seen.size() >= 3) begin
+            check(htx_seen[0] == $sformatf("send 1 100 %08h", frame_hash(100, 7)), {"first frame: ", htx_seen[0]});
+            check(htx_seen[1] == $sformatf("send 0 60 %08h", frame_hash(60, 9)), {"second frame: ", htx_seen[1]});
+            check(htx_seen[2] == $sformatf("send 0 1514 %08h", frame_hash(1514, 17)), {"third frame: ", htx_seen[2]});
+        end
+        check_eq(protocol_errors - before_errors, 3, "protocol errors for three bad SEND messages");
+        case_end();
+
+        // RECEIVE: frames from the host receive FIFO in order, answers in order
+        // Register answers may overtake frames, so the two streams are compared apart.
+        case_begin("receive_frames");
+        check(hr_online, "host receive FIFO not online");
+        push_host_frame(1, 200, 21);
+        push_host_frame(0, 60, 23);
+        cmd_read(16'h0004);
+        push_host_frame(1, 1514, 25);
+        want.delete();
+        want.push_back($sformatf("receive 1 200 %08h", frame_hash(200, 21)));
+        want.push_back($sformatf("receive 0 60 %08h", frame_hash(60, 23)));
+        want.push_back($sformatf("receive 1 1514 %08h", frame_hash(1514, 25)));
+        want.push_back($sformatf("data %08h", {16'h0004, ~16'h0004}));
+        split_messages = 1;
+        expect_messages("receive");
+        split_messages = 0;
+        case_end();
+
+        // a register answer goes ahead of a waiting RECEIVE, never into one
+        case_begin("answer_ahead");
+        host_busy = 1;
+        repeat (20) @(negedge clk_bridge);
+        push_host_frame(0, 500, 51);
+        push_host_frame(1, 400, 53);
+        repeat (100) @(negedge clk_bridge);
+        cmd_read(16'h0020);
+        repeat (200) @(negedge clk_bridge);
+        host_busy = 0;
+        want.delete();
+        want.push_back($sformatf("receive 0 500 %08h", frame_hash(500, 51)));
+        want.push_back($sformatf("data %08h", {16'h0020, ~16'h0020}));
+        want.push_back($sformatf("receive 1 400 %08h", frame_hash(400, 53)));
+        expect_messages("answer ahead");
+        case_end();
+
+        // the host side stalls: nothing is lost
+        case_begin("host_backpressure");
+        fork
+            begin
+                for (n = 0; n < 3000; n = n + 1) begin
+                    @(negedge clk_bridge);
+                    host_busy = ($urandom % 100) < 60;
+                end
+                host_busy = 0;
+            end
+            begin
+                push_host_frame(0, 300, 31);
+                for (n = 0; n < 5; n = n + 1)
+                    cmd_read(16'h0010 + n);
+            end
+        join
+        want.delete();
+        want.push_back($sformatf("receive 0 300 %08h", frame_hash(300, 31)));
+        for (n = 0; n < 5; n = n + 1)
+            want.push_back($sformatf("data %08h", {16'h0010 + n[15:0], ~(16'h0010 + n[15:0])}));
+        expect_messages("host back-pressure");
+        case_end();
+
+        // RESET raises the domain requests for 16 bridge cycles and has no answer
+        case_begin("reset_command");
+        host_bytes({8'hA4, 8'h0A}, 2);
+        held = 0;
+        for (n = 0; n < 400; n = n + 1) begin
+            @(posedge clk_bridge);
+            if (dom_reset_req == 5'h0A)
+                held = held + 1;
+            else
+                check(dom_reset_req == 0, $sformatf("dom_reset_req 0x%02h", dom_reset_req));
+        end
+        check(held >= 16 && held <= 20, $sformatf("reset request held %0d bridge cycles", held));
+        cmd_read(16'h0005);
+        want.delete();
+        want.push_back($sformatf("data %08h", {16'h0005, ~16'h0005}));
+        expect_messages("after RESET");
+        case_end();
+
+        // core in reset: zero data, acknowledged writes, dropped frames
+        case_begin("core_in_reset");
+        rst_core = 1;
+        repeat (20) @(negedge clk_core);
+        before_writes = bus_writes;
+        htx_seen.delete();
+        cmd_read(16'h0006);
+        cmd_write(16'h0007, 32'h7777_7777);
+        cmd_send(8'd0, 16'd64, 41);
+        cmd_read(16'h0008);
+        want.delete();
+        want.push_back("data 00000000");
+        want.push_back("ack");
+        want.push_back("data 00000000");
+        expect_messages("core in reset");
+        check_eq(bus_writes, before_writes, "register writes while the core is in reset");
+        rst_core = 0;
+        cmd_read(16'h0009);
+        want.delete();
+        want.push_back($sformatf("data %08h", {16'h0009, ~16'h0009}));
+        expect_messages("first read after the core reset");
+        repeat (500) @(negedge clk_core);
+        check_eq(htx_seen.size(), 0, "frames sent from a SEND during the core reset");
+        case_end();
+
+        // bridge reset mid-message: the message is lost, the next one works
+        case_begin("bridge_reset");
+        host_bytes({8'hA1, 8'h01}, 2);
+        repeat (10) @(negedge clk_bridge);
+        rst_bridge = 1;
+        repeat (4) @(negedge clk_core);
+        repeat (20) @(negedge clk_bridge);
+        check(!hr_online, "host receive FIFO online during the bridge reset");
+        to_engine.delete();
+        to_host.delete();
+        rst_bridge = 0;
+        cmd_read(16'h000A);
+        want.delete();
+        want.push_back($sformatf("data %08h", {16'h000A, ~16'h000A}));
+        expect_messages("after the bridge reset");
+        n = 0;
+        while (!hr_online && n < 1000) begin
+            @(negedge clk_core);
+            n = n + 1;
+        end
+        check(hr_online, "host receive FIFO not online after the bridge reset");
+        case_end();
+
+        tests_done();
+    end
+
+    initial begin
+        #20ms;
+        $display("ERROR time-out");
+        $finish(0);
+    end
+
+endmodule

@@ -1,0 +1,240 @@
+// Slot pool testbench
+`timescale 1ns / 1ps
+
+module tb_slot_pool;
+
+    `include "unit_check.svh"
+
+    reg        clk = 0;
+    reg        rst = 1;
+
+    always #4 clk = ~clk;
+
+    wire       avail0, avail1;
+    wire [5:0] slot0, slot1;
+    reg        take0 = 0, take1 = 0;
+    reg        free_valid = 0;
+    reg  [5:0] free_slot = 0;
+
+    slot_pool dut (
+        .clk(clk), .rst(rst),
+        .avail0(avail0), .slot0(slot0), .take0(take0),
+        .avail1(avail1), .slot1(slot1), .take1(take1),
+        .free_valid(free_valid), .free_slot(free_slot)
+    );
+
+    // model of the allocated slots
+    bit     allocated [0:47];
+    integer free_count = 48;
+    integer taken_total = 0;
+    integer free_streak = 0;
+    integer k;
+
+    task automatic clear_model();
+        for (k = 0; k < 48; k = k + 1)
+            allocated[k] = 0;
+        free_count = 48;
+        free_streak = 0;
+    endtask
+
+    initial clear_model();
+
+    // Offers must be free and distinct, and a port must offer whenever enough
+    // slots have been free for two edges, because offers are registered.
+    always @(posedge clk) begin
+        if (!rst && case_name != "") begin
+            if (avail0)
+                check(slot0 < 48 && !allocated[slot0], $sformatf("port 0 offers slot %0d, which is not free", slot0));
+            if (avail1)
+                check(slot1 < 48 && !allocated[slot1], $sformatf("port 1 offers slot %0d, which is not free", slot1));
+            if (avail0 && avail1)
+                check(slot0 != slot1, $sformatf("both ports offer slot %0d", slot0));
+            if (free_streak >= 2)
+                check(avail0 + avail1 >= ((free_count >= 2) ? 2 : (free_count >= 1) ? 1 : 0),
+                      $sformatf("%0d slots free but offers %0d and %0d", free_count, avail0, avail1));
+        end
+
+        // apply the takes and the free of this edge
+        if (!rst) begin
+            if (take0 && avail0) begin
+                allocated[slot0] = 1;
+                taken_total = taken_total + 1;
+            end
+            if (take1 && avail1) begin
+                allocated[slot1] = 1;
+                taken_total = taken_total + 1;
+            end
+            if (free_valid)
+                allocated[free_slot] = 0;
+        end
+        free_count = 0;
+        for (k = 0; k < 48; k = k + 1)
+            free_count = free_count + !allocated[k];
+        free_streak = (free_count > 0 && !take0 && !take1 && !free_valid) ? free_streak + 1 : 0;
+    end
+
+    // drive one cycle of takes and a free
+    task automatic step(input bit t0, input bit t1, input bit f, input [5:0] slot);
+        @(negedge clk);
+        take0 = t0 && avail0;
+        take1 = t1 && avail1;
+        free_valid = f;
+        free_slot = slot;
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
+        free_valid = 0;
+    endtask
+
+    task automatic expect_offers(input bit a0, input [5:0] s0, input bit a1, input [5:0] s1, input string when);
+        @(negedge clk);
+        check_eq({avail0, a0 ? slot0 : 6'd0}, {a0, a0 ? s0 : 6'd0}, {"port 0 offer ", when});
+        check_eq({avail1, a1 ? slot1 : 6'd0}, {a1, a1 ? s1 : 6'd0}, {"port 1 offer ", when});
+    endtask
+
+    function automatic integer lowest_allocated();
+        integer s;
+        lowest_allocated = -1;
+        for (s = 47; s >= 0; s = s - 1)
+            if (allocated[s])
+                lowest_allocated = s;
+    endfunction
+
+    // take every slot that is offered until none is left
+    task automatic take_all(output integer count);
+        integer n;
+        bit     seen [0:47];
+        for (n = 0; n < 48; n = n + 1)
+            seen[n] = 0;
+        count = 0;
+        for (n = 0; n < 200 && count < 48; n = n + 1) begin
+            @(negedge clk);
+            take0 = avail0;
+            take1 = avail1;
+            if (avail0) begin
+                check(!seen[slot0], $sformatf("slot %0d handed out twice", slot0));
+                seen[slot0] = 1;
+                count = count + 1;
+            end
+            if (avail1) begin
+                check(!seen[slot1], $sformatf("slot %0d handed out twice", slot1));
+                seen[slot1] = 1;
+                count = count + 1;
+            end
+        end
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
+    endtask
+
+    task automatic free_all();
+        integer s;
+        for (s = 0; s < 48; s = s + 1)
+            if (allocated[s])
+                step(0, 0, 1, s);
+    endtask
+
+    integer count, n, pick;
+
+    initial begin
+        repeat (5) @(negedge clk);
+        rst = 0;
+        repeat (3) @(negedge clk);
+
+        // lowest free slot on each port, different slots on the two
+        case_begin("lowest_offers");
+        expect_offers(1, 0, 1, 1, "after reset");
+        step(1, 1, 0, 0);
+        expect_offers(1, 2, 1, 3, "after both took");
+        step(1, 0, 0, 0);
+        expect_offers(1, 4, 1, 3, "after port 0 took");
+        step(0, 1, 0, 0);
+        expect_offers(1, 4, 1, 5, "after port 1 took");
+        case_end();
+
+        // every slot once, then none, then a freed slot again
+        case_begin("exhaust_and_free");
+        take_all(count);
+        check_eq(count + 4, 48, "slots handed out after the first four");
+        repeat (3) @(negedge clk);
+        check(!avail0 && !avail1, "offer with every slot taken");
+        step(0, 0, 1, 6'd7);
+        repeat (2) @(negedge clk);
+        check((avail0 && slot0 == 7) != (avail1 && slot1 == 7), "freed slot 7 not offered on exactly one port");
+        step(1, 1, 0, 0);
+        repeat (2) @(negedge clk);
+        check(!avail0 && !avail1, "offer after the freed slot was taken again");
+        step(0, 0, 1, 6'd40);
+        step(0, 0, 1, 6'd3);
+        repeat (2) @(negedge clk);
+        check(avail0 && avail1, "two freed slots not both offered");
+        check((slot0 == 3 && slot1 == 40) || (slot0 == 40 && slot1 == 3),
+              $sformatf("offers %0d and %0d after freeing 40 and 3", slot0, slot1));
+        free_all();
+        repeat (3) @(negedge clk);
+        take_all(count);
+        check_eq(count, 48, "slots handed out after freeing all");
+        free_all();
+        case_end();
+
+        // random takes and frees with the model checking every edge
+        case_begin("random_traffic");
+        for (n = 0; n < 20000; n = n + 1) begin
+            @(negedge clk);
+            take0 = avail0 && ($urandom % 100) < 40;
+            take1 = avail1 && ($urandom % 100) < 40;
+            pick = $urandom % 48;
+            free_valid = allocated[pick] && ($urandom % 100) < 70
+                       && !(take0 && slot0 == pick) && !(take1 && slot1 == pick);
+            free_slot = pick;
+        end
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
+        free_valid = 0;
+        check(taken_total > 10000, $sformatf("only %0d takes in the random run", taken_total));
+        free_all();
+        repeat (3) @(negedge clk);
+        take_all(count);
+        check_eq(count, 48, "slots handed out after the random run");
+        free_all();
+        case_end();
+
+        // reset with slots taken, then a take in the first cycle after it
+        case_begin("reset_mid_traffic");
+        for (n = 0; n < 10; n = n + 1)
+            step(1, 1, 0, 0);
+        @(negedge clk);
+        take0 = avail0;
+        take1 = avail1;
+        rst = 1;
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
+        repeat (10) @(negedge clk);
+        rst = 0;
+        clear_model();
+        take0 = avail0;
+        take1 = avail1;
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
+        check(avail0 && avail1 && slot0 == 0 && slot1 == 1,
+              $sformatf("offers %0d:%0d and %0d:%0d one cycle after the reset", avail0, slot0, avail1, slot1));
+        repeat (3) @(negedge clk);
+        free_all();
+        take_all(count);
+        check_eq(count, 48, "slots handed out after the reset");
+        free_all();
+        case_end();
+
+        tests_done();
+    end
+
+    initial begin
+        #10ms;
+        $display("ERROR time-out");
+        $finish(0);
+    end
+
+endmodule

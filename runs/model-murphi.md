@@ -1,0 +1,113 @@
+# Murphi models of the tracker rules
+
+The two models in `murphi/` check the decision rules in Sequence tracker
+rules, and `make model` runs them with rumur 2025.02.02. Each checker is
+generated with `--threads 2 --deadlock-detection off --pack-state off`,
+compiled with `cc -O2 -mcx16` and stopped after 300 seconds. The section
+Model checking of Sequence tracker rules describes what the models contain and
+what they found. This record keeps the runs that decided something.
+
+## Final runs
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| messages | 6,476,618 | 49,099,603 | 143 s | no error |
+| pipeline | 660,540 | 6,027,706 | 16 s | no error |
+
+## What each model leaves out
+
+The message model decides events atomically, so it says nothing about the
+pipeline. Its channel 0 carries three messages and End of Session, answers
+start at the first message of a requested range and hold one or two messages,
+and only one answer is in flight. Channel 1 is reduced to a competitor for the
+two hold slots and has no rules of its own. Only the primary feed of channel
+0 fails and rejoins, because row 3 is the only rule that reads the feed state.
+Time thresholds are a nondeterministic expiry, so no deadline arithmetic is
+checked. Statistics, gap-bank capacity and the request builder are not
+modelled.
+
+The pipeline model has one channel with two slots and the packets (1, 1),
+(2, 1), (3, 1) and an answer (1, 2). It has no heartbeat, End of Session,
+session change or re-arm, and no gap operations or statistics. The ranks of
+the hold records are modelled as in the RTL, and so are the stall of stage B,
+the internal queue with its room check, the expired bit and the slot pool,
+which offers port 0 the lowest free slot from the cycle after a take.
+
+## Cutting the message model down
+
+The first complete message model had both channels with their own streams,
+every feed able to reorder, and answers of any length from any message ever
+requested. It passed 28 million states after 595 seconds without an error and
+still had 12 million in its queue. These cuts brought it under five minutes:
+
+| Change | Reason it is safe |
+|---|---|
+| Each feed sends in order and may lose any packet | A and B skew and the answers still reorder the tracker's input |
+| Delivered and lost messages are not kept as sets | The subscribers' next message only moves forward, and every delivery and loss must start at it |
+| Channel 1 only takes and gives up a slot | The channels share nothing but slots |
+| One answer in flight, from the first message of a range | The server answers requests, which start at range ends |
+| Only the primary feed fails | Row 3 is the only rule that reads the feed state |
+| Liveness property replaced by invariants | rumur's liveness proof had 13 million constraints left after five minutes |
+
+## Counterexamples
+
+Two rules of Sequence tracker rules fail in the message model. Both came up while
+the model was written, so it was written with the new rules, and the
+constants `DEFER_COUNT_CLOSURE` and `REOPEN_STRADDLE` in `murphi/messages.m`
+give back the old ones. The runs below set them to false and show both
+failures.
+
+With both constants false and three messages, rumur stopped after 80,703
+states in 1 s on the invariant "gaps are requested". Feed A lost 1 to 3 and
+sent a heartbeat at 4, an answer (2, 2) was held and passed the count
+threshold, the closure moved E to 2, and feed B's copy of 2 then moved E to 3.
+The held answer straddled E and was dropped, but opening the gap up to 4
+requested nothing because R was already 4. Message 3 was in no range.
+
+With `REOPEN_STRADDLE` true, `DEFER_COUNT_CLOSURE` false and four messages,
+rumur stopped after 3,523 states in 0 s with "window closure moves E
+backward". Feed A held 2, feed B forwarded 1 and then 2 ahead of the release
+probe, and feed A held 4. That hold passed the count threshold of 1, and the
+closure took the lowest held sequence number, 2, while E was 3.
+
+The pipeline model at first found nothing even with the stall switched off,
+because it took stage B's snapshot after stage C's write-back, which is a
+forwarding path that the RTL does not have. With the snapshot taken before
+the write-back, the run without the stall failed after 3,250 states, and the
+run with the stall failed after 9,266 states on the expired bit: the decision
+wrote back the bit that stage B had read and lost a deadline that passed in
+between. With the expired bit read at the decision and only cleared by it,
+the model passed. With `STALL_SAME_CHANNEL` false it still fails at once with
+"pipeline decision differs from the atomic reference", on the A and B copies
+of packet 1 in consecutive cycles.
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| messages, first complete | both channels full, free reordering | over 28,000,000 | no error, cut at 595 s |
+| messages, old rules | first cut-down model, three messages | 80,703 | gaps are requested fails |
+| messages, old count closure | first cut-down model, four messages | 3,523 | E moves backward |
+| messages, old rules | final model, three messages | 735,782 | gaps are requested fails |
+| messages, old count closure | final model, four messages | 2,813 | E moves backward |
+| pipeline, snapshot after write-back | three stages, stall off | 110,295 | passes, which was wrong |
+| pipeline, expired bit written back | three stages, stall on | 9,266 | state differs from reference |
+| pipeline, final rules | three stages, stall on | 204,997 | no error, 7 s |
+| pipeline, no stall | final model, four stages | 16,250 | decision differs from reference |
+
+The final message model differs from the first cut-down one in that answers
+start at a range start and only the primary feed fails. On it the old rules
+fail later and through a longer trace (a session change and re-arm come first),
+but on the same invariant. The pipeline model was first written for three
+stages and then given the compare stage M when the RTL got it for timing, and
+the stall now covers both M and C.
+
+Each counterexample is a scenario in `tests/cases/murphi_1.json` to
+`murphi_3.json`, and the tracker development testbench runs the first two
+event sequences directly (cases `murphi_count_closure` and
+`murphi_straddle`).
+
+## Not checked
+
+The four-message configuration of the message model with the final rules was
+not run to completion, because it does not end within five minutes. The
+scenario files have not yet been run through the top-level testbench, since
+the generator does not read their shape yet.

@@ -1,0 +1,205 @@
+# Replicator out of context
+
+The replicator (`replicator`, with the hold buffer `hold_buffer` and the small
+FIFOs `repl_fifo` inside it) and the slot pool (`slot_pool`) were placed and
+routed alone at 167 MHz on speed grades 8 and 7. The hold buffer was also run
+alone to show its share. You can repeat a run with these commands, where `S`
+is 8 or 7:
+
+```
+yosys -p "read_verilog -Irtl/common rtl/repl/replicator.v rtl/repl/hold_buffer.v \
+    rtl/repl/repl_fifo.v; synth_ecp5 -nowidelut -top replicator -json build/repl/replicator.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/repl/replicator.json \
+    --out-of-context --freq 167 --placer static --log build/repl/replicator-sS.log
+```
+
+The slot pool and the hold buffer are run the same way with their own source
+file and `-top slot_pool` or `-top hold_buffer`.
+
+## Results
+
+COMB, FF and the frequencies are from the routed design. COMB counts LUT4
+cells, both halves of each CCU2C and the logic halves of distributed RAM.
+
+| Unit | LUT4 | CCU2C | COMB | FF | DP16KD | Grade 8 | Grade 7 |
+|---|---|---|---|---|---|---|---|
+| Replicator with hold buffer | 4,594 | 858 | 8,108 | 5,382 | 52 | 154.4 | 129.0 |
+| Hold buffer alone | 670 | 0 | 672 | 1,536 | 48 | 190.6 | 162.4 |
+| Slot pool | 194 | 31 | 414 | 101 | 0 | 208.5 | 186.1 |
+
+Frequencies are in MHz, against 167 MHz. The replicator misses 167 MHz on both
+grades. The slot pool meets it on both grades, and the hold buffer alone meets
+it on grade 8 and misses it on grade 7, where the path from the block RAM
+output into its output register limits it.
+
+The budgets are 4,000 LUTs and 4 block RAMs for the replicator and 3,000 LUTs
+and 48 block RAMs for the hold buffer. The hold buffer alone uses 672 COMB, so
+the replicator logic takes about 7,440 COMB, nearly twice its budget. Its
+four block RAMs are the output-port table (two DP16KD, because a true
+dual-port 32-bit table needs two) and the statistics record queue (two). The
+largest users of logic are the twelve port queues and their room counters
+(distributed RAM, three adders and three compares per port), the stream
+table and word counters of the copy bus, and the per-slot reference counts.
+
+## Run history
+
+The first version decided a dispatch, allocated its stream and computed the
+grant of the copy bus in single cycles, and ran at 64 MHz. Each later run
+moved one long path behind a register. These are the causes and fixes, in
+order:
+
+1. The hold buffer read selected 12 banks with a 128-bit multiplexer (2,372
+   LUT4 alone). Banks that are not read now give zero through the block RAM
+   output reset, so an OR selects the bank (672 COMB). Port queues went from
+   64 to 32 handles, and a lag limit above 32 acts as 32.
+2. Index arithmetic such as `head[port*6 +: 6]` was mapped to a MULT18X18D.
+   All such selects are one-hot AND-OR trees now.
+3. The dispatch decision read the port state of the same cycle. It now works
+   on a snapshot taken a cycle earlier and corrects it with the ports started
+   and the queue pushes of the last two cycles. Stream starts, slot
+   accounting and reference counts follow in later cycles.
+4. The bus grant fed the table read and the word counters in one cycle. The
+   grant is now registered as a one-hot, and the entry counters, the table
+   read and the memory address each take their own cycle.
+5. A block RAM without its output register needs 4.26 ns from the clock. The
+   output-port table, the hold banks and the statistics records are now read
+   into a register before any logic.
+6. Remaining paths were cut by registered last-word flags, a balanced
+   popcount, lowest-bit searches in groups of four, and registered FIFO fill
+   flags.
+
+The last runs still fail on grade 8. In run 17 the worst path went from the
+slot of a dispatch through the 48-way `hold_busy` lookup and the free decision
+into `free_pending`. Run 18, the same logic with one unused wire removed, was
+placed differently, and its worst path is the subscription look-up with the
+room compare into the dispatch snapshot:
+
+```
+Info:   clk-to-q  0.40  0.40 Source a2_slot_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.00 Source free_pending_TRELLIS_FF_Q_40.DI
+ERROR: Max frequency for clock 'clk': 142.78 MHz (FAIL at 167.00 MHz)
+
+Info:   clk-to-q  0.40  0.40 Source s0_ch_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.47 Source s1_ready_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock 'clk': 154.44 MHz (FAIL at 167.00 MHz)
+```
+
+| Run | Change | COMB | FF | Grade 8 |
+|---|---|---|---|---|
+| 1 | first version | 9,948 | 4,712 | 64.4 |
+| 2 | hold banks selected by OR, 32-entry queues, tables in block RAM | 7,096 | 3,057 | 59.1 |
+| 4 | decision from a snapshot, registered starts, new slot pool, no multiplier | 7,836 | 3,560 | 88.0 |
+| 5 | one-hot grant, table read a cycle after the grant | 7,876 | 3,568 | 94.1 |
+| 6 | slot accounting two cycles after the decision | 7,910 | 3,593 | 105.5 |
+| 7 | grant computed from registers, round robin in rounds | 7,945 | 3,593 | 102.2 |
+| 8 | block RAM outputs registered, queued starts fixed a cycle ahead | 7,968 | 5,183 | 118.0 |
+| 9 | balanced popcount | 8,105 | 5,183 | 124.8 |
+| 10 | dispatch start from registers, last-word flags, grouped searches | 8,087 | 5,267 | 129.2 |
+| 11 | free decision registered | 8,045 | 5,274 | 133.8 |
+| 12 | arbiter vectors kept through synthesis | 8,056 | 5,274 | 137.6 |
+| 13 | slot taken for any lagging port, returned when unused | 8,028 | 5,275 | 118.9 |
+| 14 | reference count independent of the hold decision | 8,049 | 5,275 | 132.1 |
+| 15 | registered fill flag of the hold request FIFO | 8,171 | 5,276 | 121.8 |
+| 16 | fill flag from a count, grouped free search | 8,096 | 5,329 | 135.5 |
+| 17 | registered statistics records, slot lookup at the input | 8,117 | 5,382 | 142.8 |
+| 18 | unused wire removed (committed source) | 8,108 | 5,382 | 154.4 |
+
+On grade 7, run 16 reached 125.4 MHz, run 17 105.3 MHz and run 18 129.0 MHz.
+The grade-7 path of run 17 is a block RAM read of the hold buffer, 5.05 ns
+from the clock to the output without the output register, plus 4.45 ns of
+routing to the register that takes it:
+
+```
+Info:   clk-to-q  5.05  5.05 Source holds.bank[10].mem.0.0.DOB0
+Info:    routing  4.45  9.50 Net holds.bank[10].q[18]
+ERROR: Max frequency for clock 'clk': 105.26 MHz (FAIL at 167.00 MHz)
+```
+
+Synthesis maps every inferred block RAM with `REGMODE` set to `NOREG`, so on
+grade 7 a block RAM read leaves less than 1 ns for routing at 167 MHz. In run
+18 the grade-7 path is the read of the reference counts of a finished copy
+from distributed RAM, with the forwarding multiplexer.
+
+All rows are post-route. Run 3 was stopped before it finished. The frequency
+moves by several MHz from one synthesis and placement to the next, as runs 17
+and 18 show, and runs 13 and 15 each added one slow path that the following
+run removed.
+
+## Slot pool
+
+The first slot pool searched the free map for the lowest two free slots in
+every cycle and reached 102 MHz (two 48-bit carry chains and an encoder). A
+grouped search reached 95 MHz, and a pipelined search would have handed out
+one slot twice. The pool now gives never-used slots in ascending order and
+then freed slots in the order they came back, from a ring whose two oldest
+entries sit in registers. Each port holds an offer and a spare, so a port can
+take in consecutive cycles. The ring version reached 148 MHz, and 208.5 MHz
+once its pointers and fill flags depended on registers only.
+
+## Testbench
+
+`tb/repl/run.sh` builds `tb/repl/tb_replicator.v` with Verilator and runs it.
+The testbench drives dispatches, hold requests and host frames against fake
+feed buffers, egress FIFOs behind two registers and a host FIFO, and checks
+every byte each port receives, the order per port, the rewritten UDP ports and
+checksum (by recomputing it over the frame), the meta fields, the reserve rule
+for released frames, every feed and slot free, and the port statistics against
+what was received. Frames that a port did not receive must match its lag and
+slot drop counts. The last run passed:
+
+```
+[13738] idle port start: word 0 after 17 cycles, word 2 after 19 cycles
+[132504] line rate to all ports: 1911 frames received, 0 not delivered, 0 errors so far
+[300355] slow port 11 dropped 75 frames, ports 0 to 10 dropped 0
+[331629] release in the cycle after the hold: 3972 frames received, 243 not delivered, 0 errors so far
+[412502] release burst to unequal ports: 4012 frames received, 303 not delivered, 0 errors so far
+[686734] slot exhaustion and drops: 4080 frames received, 535 not delivered, 0 errors so far
+[693059] feed frees 543, slots taken 332 and freed 332, released frames checked for reserve 58
+PASS: replicator testbench, 543 frames built
+```
+
+`tb/repl/mutants.sh` plants four bugs in copies of the replicator and expects
+the testbench to fail on each: copies read from a slot before its hold copy
+ends, no reserve for released frames, a wrong sign in the checksum update, and
+a feed frame freed at its first word. The last run caught all four:
+
+```
+mutant early_slot_read: caught (44 errors, first: ERROR cycle 322655: port 1 frame 0 out of order or not expected)
+mutant no_reserve: caught (21 errors, first: ERROR cycle 334676: port 11 released frame 379 admitted without reserve)
+mutant checksum_sign: caught (2675 errors, first: ERROR cycle 126: port 0 frame 1 UDP checksum 1c24 wrong after rewrite)
+mutant early_feed_free: caught (6096 errors, first: ERROR cycle 126: port 0 frame 1 byte 80 is e0, expected 9a)
+PASS: every mutant caught
+```
+
+## Not checked
+
+These items failed or were not checked:
+
+- 167 MHz is missed on both grades (154.4 and 129.0 MHz). On grade 8 the
+  remaining paths are single-cycle decisions (subscription look-up, slot
+  accounting, dispatch decision, free selection). On grade 7 a block RAM read
+  without its output register leaves less than 1 ns for routing, so every
+  block RAM of the unit is at risk there.
+- The replicator uses about 7,440 COMB against its 4,000-LUT budget. No
+  attempt was made to reduce it after the timing work.
+- The first three words of a frame reach an idle port's egress FIFO 19 core
+  cycles after the dispatch (152 ns, with the two top-level registers). The
+  architecture's latency table gives 12 cycles for admission, first bus turn
+  and the first three words, so the total estimate grows from 336 ns to
+  392 ns, within the 800 ns limit. The testbench allows 20 cycles. It allowed
+  16 until the pipelining for timing added stages.
+- The slot pool does not offer the lowest free slot, as described above.
+- A port queue holds 32 handles, so a lag limit above 32 acts as 32.
+- The statistics record queue holds 512 records. A record that finds it full
+  is lost without a count. The testbench would see a lost record only as a
+  counter mismatch. A frame is counted as copied when its copy starts.
+- The replicator keeps room for eg_free to show a write six cycles after its
+  own `eg_we`. The subscriber port registers `wr_free` a cycle after the write,
+  which fits, but the top level was not simulated.
+- `slot_take` is decided in the same cycle as the dispatch and goes straight
+  to the pool. Out of context this output path is not timed.
+- Not simulated: a core reset in mid-traffic, a port disabled with frames
+  queued, subscription changes during traffic, host FIFO room under load and
+  `hr_online` falling during a host copy, and the round-robin share of each
+  stream. The testbench runs in Verilator only. Icarus compiles the units but
+  did not run the testbench.
