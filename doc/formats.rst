@@ -134,7 +134,7 @@ Bits       Name     Meaning
 129        eop      last word of a frame
 133:130    last     valid bytes in the last word, 0 meaning 16
 143:134    meta     word 0: channel (4:0), released (5), host (6),
-                    feed (7);
+                    feed B (7, zero for a copy from a hold slot);
                     word 1: ``arr[9:0]``; word 2: ``arr[15:10]`` in 5:0;
                     zero elsewhere
 =========  =======  ========================================================

@@ -36,28 +36,47 @@ module async_fifo #(
     endfunction
 
     // reset handshake
-    // The read side is held while the write side's own reset is seen, and
-    // the write side is held until the read side reports that it is out of
-    // reset. Only external resets feed the read side, so the two never hold
-    // each other for ever.
+    // A side that is reset raises its request and keeps it until it has seen
+    // the other side in reset, so that a reset of one cycle still clears both
+    // sides. Each side is held while the other side's request is seen.
+    reg  w_request;
+    reg  r_request;
+    wire w_request_seen;
+    wire r_request_seen;
     wire w_reset_seen;
     wire r_reset_seen;
-    wire r_local_rst;
-    wire w_local_rst;
+    wire r_local_rst = rst_r | r_request | w_request_seen;
+    wire w_local_rst = rst_w | w_request | r_request_seen;
 
-    sync_bit #(.WIDTH(1), .RESET_VALUE(1)) w_to_r (
-        .clk(clk_r), .rst(1'b0), .d(rst_w), .q(w_reset_seen)
+    sync_bit #(.WIDTH(2), .RESET_VALUE(1)) w_to_r (
+        .clk(clk_r), .rst(1'b0), .d({w_request, w_local_rst}), .q({w_request_seen, w_reset_seen})
     );
 
-    assign r_local_rst = rst_r | w_reset_seen;
-
-    sync_bit #(.WIDTH(1), .RESET_VALUE(1)) r_to_w (
-        .clk(clk_w), .rst(1'b0), .d(r_local_rst), .q(r_reset_seen)
+    sync_bit #(.WIDTH(2), .RESET_VALUE(1)) r_to_w (
+        .clk(clk_w), .rst(1'b0), .d({r_request, r_local_rst}), .q({r_request_seen, r_reset_seen})
     );
 
-    assign w_local_rst = rst_w | r_reset_seen;
-    assign w_ready     = ~w_local_rst;
-    assign r_ready     = ~r_local_rst;
+    initial begin
+        w_request = 1'b1;
+        r_request = 1'b1;
+    end
+
+    always @(posedge clk_w) begin
+        if (rst_w)
+            w_request <= 1'b1;
+        else if (r_reset_seen)
+            w_request <= 1'b0;
+    end
+
+    always @(posedge clk_r) begin
+        if (rst_r)
+            r_request <= 1'b1;
+        else if (w_reset_seen)
+            r_request <= 1'b0;
+    end
+
+    assign w_ready = ~w_local_rst;
+    assign r_ready = ~r_local_rst;
 
     // storage
     reg [WIDTH-1:0] mem [0:DEPTH-1];

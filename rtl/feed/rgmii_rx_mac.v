@@ -228,18 +228,23 @@ module rgmii_rx_mac (
 
     wire len_ok  = len >= 11'd60 && len <= 11'd1514;
     wire fcs_ok  = crc == 32'hDEBB20E3 && !rx_error;
-    wire plain   = ether_type == 16'h0800 && ver_ihl == 8'h45;
-    wire tl_ok   = total_len >= 16'd28 && ip_end <= {6'd0, len};
+    wire is_ip   = ether_type == 16'h0800;
+    wire ver_ok  = ver_ihl[7:4] == 4'd4 && ver_ihl[3:0] >= 4'd5;
+    wire plain   = ver_ihl[3:0] == 4'd5;
+    // a 60-byte frame may carry padding after the IPv4 packet
+    wire tl_ok   = total_len >= 16'd20 && (ip_end == {6'd0, len} || (len == 11'd60 && ip_end <= {6'd0, len}));
     wire udp     = proto == 8'd17 && frag[13:0] == 14'd0;
     wire ul_ok   = udp_len == total_len - 16'd20;
 
     // check results, registered in two steps for timing
-    reg  f_len, f_fcs, f_plain, f_tl, f_udp, f_ul, f_zero, f_hdr, f_uc;
+    reg  f_len, f_fcs, f_ip, f_ver, f_plain, f_tl, f_udp, f_ul, f_zero, f_hdr, f_uc;
 
     always @(posedge clk) begin
         if (end1) begin
             f_len   <= len_ok;
             f_fcs   <= fcs_ok;
+            f_ip    <= is_ip;
+            f_ver   <= ver_ok;
             f_plain <= plain;
             f_tl    <= tl_ok;
             f_udp   <= udp;
@@ -255,15 +260,15 @@ module rgmii_rx_mac (
     // checks in the order of the kind table
     reg [2:0] kind_parsed;
     always @(*) begin
-        if (!f_fcs)        kind_parsed = `KIND_FCS;
-        else if (!f_len)   kind_parsed = `KIND_LENGTH;
-        else if (!f_plain) kind_parsed = `KIND_HOST;
-        else if (!f_tl)    kind_parsed = `KIND_LENGTH;
-        else if (!f_hdr)   kind_parsed = `KIND_IPUDP;
-        else if (!f_udp)   kind_parsed = `KIND_HOST;
-        else if (!f_ul)    kind_parsed = `KIND_LENGTH;
-        else if (!f_uc)    kind_parsed = `KIND_IPUDP;
-        else               kind_parsed = `KIND_UDP;
+        if (!f_len)                 kind_parsed = `KIND_LENGTH;
+        else if (!f_fcs)            kind_parsed = `KIND_FCS;
+        else if (!f_ip)             kind_parsed = `KIND_HOST;
+        else if (!f_ver)            kind_parsed = `KIND_IPUDP;
+        else if (!f_plain)          kind_parsed = `KIND_HOST;
+        else if (!f_hdr || !f_tl)   kind_parsed = `KIND_IPUDP;
+        else if (!f_udp)            kind_parsed = `KIND_HOST;
+        else if (!f_ul || !f_uc)    kind_parsed = `KIND_IPUDP;
+        else                        kind_parsed = `KIND_UDP;
     end
 
     wire stored = kind == `KIND_UDP || kind == `KIND_HOST;

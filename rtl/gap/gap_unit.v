@@ -277,8 +277,6 @@ module gap_unit (
         nonempty     <= cur_hi > cur_lo;
         retry_cur    <= retry_mem[cur_ch];
         retry_scan   <= retry_mem[scan[8:4]];
-        retry_cur    <= retry_mem[cur_ch];
-        retry_scan   <= retry_mem[scan[8:4]];
         cur_valid_q  <= cur_valid;
         todo_lowest  <= todo & (~todo + {{(RANGES-1){1'b0}}, 1'b1});
         next_entry   <= todo_first[3:0];
@@ -307,7 +305,8 @@ module gap_unit (
         end else begin
             case (state)
                 S_IDLE: begin
-                    if (!op_empty && !op_pop && !job_full) begin
+                    // a push still in flight is not yet in job_full, so wait for it
+                    if (!op_empty && !op_pop && !job_full && !job_push) begin
                         op_pop <= 1'b1;
                         cur_ch <= head_ch;
                         cur_lo <= head_lo;
@@ -432,9 +431,9 @@ module gap_unit (
 
                 S_SCAN: begin
                     state <= S_IDLE;
-                    if (!scan_due || !job_full)
+                    if (!scan_due || !job_full || retry_scan == 32'd0)
                         scan <= scan + 9'd1;
-                    if (scan_due && !job_full) begin
+                    if (scan_due && !job_full && retry_scan != 32'd0) begin
                         due_we    <= 1'b1;
                         due_wdata <= now + retry_scan;
                         job_push  <= 1'b1;
@@ -459,6 +458,7 @@ module gap_unit (
     reg         req_feed;
     reg         req_ready;
     reg  [19:0] ip_sum;
+    reg  [20:0] udp_sum;
     reg  [63:0] req_left;
     reg         req_last;
     reg  [1:0]  size_step;
@@ -470,6 +470,9 @@ module gap_unit (
     reg  [31:0] req_ports;
     reg  [79:0] req_sess;
     wire [15:0] ip_check   = ~(ip_sum[15:0] + {12'd0, ip_sum[19:16]});
+    wire [16:0] udp_fold1  = {1'b0, udp_sum[15:0]} + {12'd0, udp_sum[20:16]};
+    wire [15:0] udp_fold   = udp_fold1[15:0] + {15'd0, udp_fold1[16]};
+    wire [15:0] udp_check  = (udp_fold == 16'hFFFF) ? 16'hFFFF : ~udp_fold;
 
     reg  [511:0] frame;
 
@@ -499,6 +502,8 @@ module gap_unit (
         frame[8*36 +: 8] = req_ports[15:8];
         frame[8*37 +: 8] = req_ports[7:0];
         frame[8*39 +: 8] = 8'd28;
+        frame[8*40 +: 8] = udp_check[15:8];
+        frame[8*41 +: 8] = udp_check[7:0];
         for (b = 0; b < 10; b = b + 1)
             frame[8*(42+b) +: 8] = req_sess[8*b +: 8];
         for (b = 0; b < 8; b = b + 1)
@@ -563,8 +568,19 @@ module gap_unit (
                         ip_sum    <= 20'h4500 + 20'h0030 + 20'h4000 + 20'h4011
                                    + {4'd0, local_ip[31:16]} + {4'd0, local_ip[15:0]}
                                    + {4'd0, req_ip_dst[31:16]} + {4'd0, req_ip_dst[15:0]};
+                        // pseudo-header, UDP header and the parts of the payload known now
+                        udp_sum   <= 21'd17 + 21'd28 + 21'd28
+                                   + {5'd0, local_ip[31:16]} + {5'd0, local_ip[15:0]}
+                                   + {5'd0, req_ip_dst[31:16]} + {5'd0, req_ip_dst[15:0]}
+                                   + {5'd0, req_ports[31:16]} + {5'd0, req_ports[15:0]}
+                                   + {5'd0, req_sess[7:0], req_sess[15:8]} + {5'd0, req_sess[23:16], req_sess[31:24]}
+                                   + {5'd0, req_sess[39:32], req_sess[47:40]} + {5'd0, req_sess[55:48], req_sess[63:56]}
+                                   + {5'd0, req_sess[71:64], req_sess[79:72]}
+                                   + {5'd0, req_lo[63:48]} + {5'd0, req_lo[47:32]}
+                                   + {5'd0, req_lo[31:16]} + {5'd0, req_lo[15:0]};
                     end
                     default: begin
+                        udp_sum   <= udp_sum + {5'd0, req_count};
                         req_feed  <= want_feed;
                         req_ready <= any_up;
                         size_step <= any_up ? 2'd0 : 2'd2;

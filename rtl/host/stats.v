@@ -67,13 +67,17 @@ module stats #(
     endgenerate
 
     // count dropped events, one cycle late
-    reg [3:0] drops_sum, drops_now;
-    integer i;
-    always @(*) begin
-        drops_sum = 4'd0;
-        for (i = 0; i < NSRC; i = i + 1)
-            drops_sum = drops_sum + {3'd0, drop[i]};
-    end
+    function [3:0] count_ones(input [NSRC-1:0] bits);
+        integer i;
+        begin
+            count_ones = 4'd0;
+            for (i = 0; i < NSRC; i = i + 1)
+                count_ones = count_ones + {3'd0, bits[i]};
+        end
+    endfunction
+
+    reg  [3:0] drops_now;
+    wire [3:0] drops_sum = count_ones(drop);
 
     always @(posedge clk)
         drops_now <= rst ? 4'd0 : drops_sum;

@@ -1157,7 +1157,7 @@ module replicator (
     wire [15:0] old_dst = {w_data[39:32], w_data[47:40]};
     wire [15:0] old_sum = {w_data[71:64], w_data[79:72]};
     wire        w_rewrite = w_word == 7'd2 && |w_mask;
-    wire [9:0]  w_meta = w_sop ? {3'd0, w_host, w_rel, w_ch} :
+    wire [9:0]  w_meta = w_sop ? {2'd0, w_src == `SRC_FEED_B, w_host, w_rel, w_ch} :
                          w_word == 7'd1 ? w_arr[9:0] :
                          w_word == 7'd2 ? {4'd0, w_arr[15:10]} : 10'd0;
 

@@ -633,7 +633,7 @@ module tb_feed;
         make_mold(SESSION, 64'd8, 16'd1, plen);
         make_udp(GROUP0, 16'd5000, plen, 1'b1);
         build[17] = build[17] + 8'd2;
-        run_frame("IPv4 length past the frame", 1'b0, 1'b0, -1, `KIND_LENGTH, OUT_NONE, 5'd0, 1'b0, 64'd0, 16'd0, 1'b0, 1'b0);
+        run_frame("IPv4 length past the frame", 1'b0, 1'b0, -1, `KIND_IPUDP, OUT_NONE, 5'd0, 1'b0, 64'd0, 16'd0, 1'b0, 1'b0);
 
         make_mold(SESSION, 64'd9, 16'd1, plen);
         make_udp(GROUP0, 16'd5000, plen, 1'b1);
@@ -746,7 +746,7 @@ module tb_feed;
             $display("tb_feed: frames counted A %0d B %0d", stat[0][0], stat[1][0]);
             fail("frame counters");
         end else pass("frame counters");
-        if (stat[0][1] != 2 || stat[0][2] != 2 || stat[0][3] != 2 || stat[0][4] != 1 || stat[0][5] != 1 ||
+        if (stat[0][1] != 2 || stat[0][2] != 3 || stat[0][3] != 1 || stat[0][4] != 1 || stat[0][5] != 1 ||
             stat[1][5] != 1 || stat[0][10] != 1 || stat[0][7] != 3) begin
             $display("tb_feed: A fcs %0d ipudp %0d length %0d overflow %0d host %0d unmatched %0d link %0d, B host %0d",
                      stat[0][1], stat[0][2], stat[0][3], stat[0][4], stat[0][5], stat[0][10], stat[0][7], stat[1][5]);

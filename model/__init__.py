@@ -1,0 +1,1 @@
+# Fanout engine reference model

@@ -1,0 +1,406 @@
+# Comparison of a testbench run with the model
+import argparse
+import os
+import sys
+import traceback
+
+from . import frames, replay, stats
+from .case import Case, CaseError, read_lines
+from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
+
+LATENCY_LIMIT_NS = 800
+SKEW_LIMIT_NS = 16
+# A request may start this much before its model time, because the tick origin
+# is estimated from the trace. It may start REQUEST_LATE_NS after it, plus the
+# wire time of the frames due on its transmitter in the REQUEST_QUEUE_NS before.
+REQUEST_EARLY_NS = 2000
+REQUEST_LATE_NS = 4000
+REQUEST_QUEUE_NS = 20000
+
+# A retry is sent up to 4,096 cycles after it falls due, and falls due after
+# the actual previous request, so a retry is judged only against the ranges
+# that were open in the sweep before it.
+SWEEP_TICKS = 4096
+TAIL_NS = 5000
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.failures = []
+
+    def result(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+            self.failures.append(name)
+        if detail or not ok:
+            print(f"check: {name}: {'ok' if ok else 'FAIL'} {detail}".rstrip(), flush=True)
+
+    def note(self, text):
+        print(f"check: {text}", flush=True)
+
+
+def read_port(path):
+    items = []
+    for where, fields in read_lines(path):
+        if len(fields) != 2:
+            raise CaseError(f"{where}: expected 'start_ns bytes'")
+        try:
+            items.append((int(fields[0], 0), bytes.fromhex(fields[1])))
+        except ValueError:
+            raise CaseError(f"{where}: unparsable port record") from None
+    return items
+
+
+def read_stats(path):
+    values = {}
+    for where, fields in read_lines(path):
+        if len(fields) != 3:
+            raise CaseError(f"{where}: expected 'id events amount'")
+        try:
+            key, events, amount = (int(field, 0) for field in fields)
+        except ValueError:
+            raise CaseError(f"{where}: unparsable statistics record") from None
+        values[key] = (events, amount)
+    return values
+
+
+def read_feed_log(path, items):
+    """End times of the feed frames as the testbench sent them, where it logged them."""
+    if not os.path.isfile(path):
+        return 0
+    count = 0
+    for where, fields in read_lines(path):
+        if len(fields) != 5:
+            raise CaseError(f"{where}: expected 'start_ns end_ns status source index'")
+        if fields[3] != "file" or fields[2] != "sent":
+            continue
+        index = int(fields[4])
+        if not 0 <= index < len(items):
+            raise CaseError(f"{where}: frame index {index} is not in the case")
+        items[index].actual_end_ns = int(fields[1])
+        count += 1
+    return count
+
+
+def first_difference(left, right):
+    for index, (a, b) in enumerate(zip(left, right)):
+        if a != b:
+            return index
+    return min(len(left), len(right))
+
+
+def compare_port(report, port, expected, actual, slow, lag_events):
+    """Frames of one subscriber port, with lag drops allowed only on a slowed port."""
+    name = f"port {port}"
+    if port in slow:
+        position, dropped = 0, []
+        for item in expected:
+            if position < len(actual) and actual[position][1] == item.data:
+                position += 1
+            else:
+                dropped.append(item)
+        ok = position == len(actual) and len(dropped) == lag_events
+        report.result(name, ok, f"{len(actual)} frames, {len(dropped)} missing, "
+                                f"{lag_events} lag drops counted")
+        return dropped
+    if len(actual) == len(expected) and all(a[1] == e.data for a, e in zip(actual, expected)):
+        report.result(name, True, f"{len(actual)} frames match")
+        return []
+    for index, (item, got) in enumerate(zip(expected, actual)):
+        if item.data != got[1]:
+            offset = first_difference(item.data, got[1])
+            dispatch = item.dispatch
+            report.result(name, False, f"frame {index} differs at byte {offset} "
+                                       f"(ch {dispatch.ch} seq {dispatch.event.seq}, "
+                                       f"expected {len(item.data)} bytes, got {len(got[1])})")
+            return []
+    report.result(name, False, f"expected {len(expected)} frames, got {len(actual)}")
+    return []
+
+
+def compare_transmitters(report, result, actual):
+    """Requests and host frames on the feed transmitters, ports 12 and 13."""
+    pool = []
+    for request in result.requests:
+        if request.retry:
+            continue
+        pool.append({"time": request.time_ns, "data": request.frame, "feeds": (request.feed,)
+                     if request.feed_certain else (0, 1), "optional": request.optional,
+                     "what": f"request ch {request.ch} {request.seq}+{request.count}", "used": False})
+    for action in result.sends:
+        pool.append({"time": action.time_ns, "data": action.args[1], "feeds": (action.args[0],),
+                     "optional": False, "what": "host frame", "used": False})
+    pool.sort(key=lambda entry: entry["time"])
+
+    # allow for transmitter queue
+    for entry in pool:
+        queued = sum(frames.wire_ns(len(other["data"]) + 4) for other in pool
+                     if other is not entry and set(other["feeds"]) & set(entry["feeds"])
+                     and entry["time"] - REQUEST_QUEUE_NS <= other["time"] <= entry["time"])
+        entry["latest"] = entry["time"] + REQUEST_LATE_NS + queued
+
+    observed = {}
+    registers = result.timeline.registers_at(0)
+    for feed in (0, 1):
+        extra = []
+        for start, data in actual[12 + feed]:
+            request = parse_request(data, registers)
+            if request is not None:
+                ch, seq, count = request
+                total = observed.setdefault(ch, [0, 0, {0: 0, 1: 0}])
+                total[0] += 1
+                total[1] += count
+                total[2][feed] += 1
+            for entry in pool:
+                if (not entry["used"] and feed in entry["feeds"] and entry["data"] == data
+                        and entry["time"] - REQUEST_EARLY_NS <= start <= entry["latest"]):
+                    entry["used"] = True
+                    entry["feed"] = feed
+                    break
+            else:
+                # take a retry if its range was open during the sweep before it
+                tick = (start - result.timeline.tick0_ns) // 8
+                early = REQUEST_EARLY_NS // 8
+                if request is None or not result.tracker.gaps.could_request(
+                        ch, seq, count, tick - SWEEP_TICKS - early, tick + early) or \
+                        data != replay.request_frame(result.timeline.registers_at(tick),
+                                                     _Request(ch, seq, count)):
+                    extra.append((start, data))
+        detail = f"{len(actual[12 + feed])} frames"
+        if extra:
+            start, data = extra[0]
+            detail += f", {len(extra)} unexpected, first at {start} ns ({describe(data)})"
+        report.result(f"feed transmitter {'AB'[feed]}", not extra, detail)
+
+    missing = [entry for entry in pool if not entry["used"] and not entry["optional"]]
+    optional = sum(1 for entry in pool if entry["optional"])
+    retries = sum(count[0] for count in observed.values()) - sum(
+        1 for entry in pool if entry["used"] and entry["what"].startswith("request"))
+    detail = f"{len(pool) - optional} first requests required, {optional} optional, {retries} retries sent"
+    if missing:
+        detail += f", {len(missing)} never sent, first {missing[0]['what']} at {missing[0]['time']} ns"
+    report.result("requests", not missing, detail)
+    return observed
+
+
+class _Request:
+    def __init__(self, ch, seq, count):
+        self.ch, self.seq, self.count = ch, seq, count
+
+
+def parse_request(data, registers):
+    """Channel, sequence number and count of a request frame, or None."""
+    parsed = frames.Parsed(data)
+    if parsed.kind != "udp" or len(parsed.payload) != 20:
+        return None
+    for ch in range(32):
+        cfg = registers.channel(ch)
+        if cfg.enable and parsed.dst_port == cfg.server_port and parsed.src_port == cfg.request_port:
+            return ch, int.from_bytes(parsed.payload[10:18], "big"), int.from_bytes(parsed.payload[18:20], "big")
+    return None
+
+
+def describe(data):
+    parsed = frames.Parsed(data)
+    if parsed.kind == "udp" and len(parsed.payload) >= 20:
+        seq = int.from_bytes(parsed.payload[10:18], "big")
+        count = int.from_bytes(parsed.payload[18:20], "big")
+        return f"UDP to port {parsed.dst_port}, {seq}+{count}"
+    return f"{len(data)} bytes"
+
+
+def compare_stats(report, result, actual, dropped, lag_events, observed):
+    expect = result.expect
+    sums = {port: (low, high) for port, low, high in expect.sums}
+    missing = 0
+    for key in stats.all_ids():
+        if key not in actual:
+            missing += 1
+            report.result(stats.name(key), False, "missing from stats.txt")
+            continue
+        group, index, counter = stats.split(key)
+        got_events, got_amount = actual[key]
+        low_events, low_amount = expect.low.events.get(key, 0), expect.low.amounts.get(key, 0)
+        high_events = low_events + expect.extra.events.get(key, 0)
+        high_amount = low_amount + expect.extra.amounts.get(key, 0)
+        # requests are counted as the transmitters sent them
+        if group == GROUP_CHANNEL and counter == 12:
+            low_events = high_events = observed.get(index, [0, 0])[0]
+            low_amount = high_amount = observed.get(index, [0, 0])[1]
+        if group == GROUP_FEED and counter == 8:
+            low_events = high_events = sum(count[2][index] for count in observed.values())
+
+        # remove lag-dropped frames
+        if group == GROUP_PORT:
+            lost = dropped.get(index, [])
+            if counter == 0:
+                low_events -= len(lost)
+                high_events -= len(lost)
+                low_amount -= sum(len(item.data) for item in lost)
+                high_amount = low_amount
+            elif counter == 1:
+                low_events = high_events = lag_events.get(index, 0)
+            elif counter == 3:
+                released = sum(1 for item in lost if item.dispatch.released)
+                low_events -= released
+                high_events -= released
+            elif counter in (4, 5) or counter in stats.LATENCY_BINS:
+                continue
+
+        ok = low_events <= got_events <= high_events
+        if (group, counter) in stats.AMOUNT_UNIT:
+            ok = ok and low_amount <= got_amount <= high_amount
+            want = f"{low_events}..{high_events} / {low_amount}..{high_amount}"
+        else:
+            want = f"{low_events}..{high_events}"
+        if low_events == high_events:
+            want = want.replace(f"{low_events}..{high_events}", str(low_events), 1)
+        report.result(stats.name(key), ok, "" if ok else f"got {got_events} / {got_amount}, expected {want}")
+
+    # direct and hold-slot copies split by queue state, so only their sum is fixed
+    for port in range(12):
+        direct = actual.get(stats.ident(GROUP_PORT, port, 4), (0, 0))[0]
+        held = actual.get(stats.ident(GROUP_PORT, port, 5), (0, 0))[0]
+        low, high = sums.get(port, (0, 0))
+        lost = len(dropped.get(port, []))
+        ok = low - lost <= direct + held <= high - lost
+        report.result(f"port{port}.direct_copy+hold_copy", ok,
+                      "" if ok else f"got {direct}+{held}, expected {low - lost}..{high - lost}")
+    if missing:
+        report.note(f"{missing} statistics entries missing")
+    report.note("latency histogram entries are not compared, since their bins depend on RTL timing")
+
+    # check unused entries
+    defined = set(stats.all_ids())
+    stray = sorted(key for key, value in actual.items() if key not in defined and value != (0, 0))
+    report.result("unused statistics entries", not stray,
+                  f"{len(stray)} nonzero, first {stray[0]}" if stray else "")
+
+
+def compare_timing(report, result, actual, slow):
+    """Latency and start skew on idle ports, for frames forwarded live from a feed."""
+    starts = {}
+    worst_latency, worst_skew, checked = 0, 0, 0
+    for port in range(12):
+        if port in slow or len(actual[port]) != len(result.ports[port]):
+            continue
+        previous_end = None
+        for item, (start, data) in zip(result.ports[port], actual[port]):
+            event = item.dispatch.event
+            idle = previous_end is None or event.end_ns is None or previous_end <= event.end_ns
+            previous_end = start + frames.wire_ns(len(data) + 4)
+            if item.dispatch.released or event.answer or event.end_ns is None or not idle:
+                continue
+            starts.setdefault(id(item.dispatch), []).append((port, start, event))
+    late, skewed = [], []
+    for entries in starts.values():
+        event = entries[0][2]
+        for port, start, _ in entries:
+            latency = start - event.end_ns
+            worst_latency = max(worst_latency, latency)
+            checked += 1
+            if latency > LATENCY_LIMIT_NS or latency < 0:
+                late.append((port, event, latency))
+        times = [start for _, start, _ in entries]
+        skew = max(times) - min(times)
+        worst_skew = max(worst_skew, skew)
+        if skew > SKEW_LIMIT_NS:
+            skewed.append((event, skew))
+    # note cases without live frames
+    live = any(not item.dispatch.released and not item.dispatch.event.answer
+               for items in result.ports.values() for item in items)
+    if not live and not starts:
+        report.note("latency and start skew: the model forwards no live frame in this case")
+        return
+    detail = f"{checked} starts, worst {worst_latency} ns"
+    if late:
+        port, event, latency = late[0]
+        detail += f", {len(late)} outside 0..{LATENCY_LIMIT_NS} ns, first port {port} ch {event.ch} seq {event.seq} {latency} ns"
+    report.result("latency", checked > 0 and not late, detail)
+    detail = f"{len(starts)} frames, worst {worst_skew} ns"
+    if skewed:
+        detail += f", {len(skewed)} above {SKEW_LIMIT_NS} ns"
+    report.result("start skew", len(starts) > 0 and not skewed, detail)
+
+
+def check(directory):
+    report = Report()
+    out = os.path.join(directory, "out")
+    try:
+        case = Case(directory)
+        report.note(f"case {directory}: {len(case.feeds[0])} + {len(case.feeds[1])} feed frames, "
+                    f"{len(case.answers)} answer frames")
+        logged = [read_feed_log(os.path.join(out, f"rx_{name}.txt"), case.feeds[feed])
+                  for feed, name in ((0, "A"), (1, "B"))]
+        if any(logged):
+            report.note(f"feed end times from the testbench logs ({logged[0]} + {logged[1]} frames)")
+        else:
+            report.note("feed end times from the case files, since out/rx_A.txt and rx_B.txt are absent")
+        events = replay.parse_trace(os.path.join(out, "trace.txt"))
+        actual = {port: read_port(os.path.join(out, f"port_{port}.txt")) for port in range(14)}
+        counted = read_stats(os.path.join(out, "stats.txt"))
+    except (CaseError, OSError, ValueError) as problem:
+        report.result("input files", False, str(problem))
+        return report
+    if not events:
+        report.result("trace", False, "trace.txt holds no event")
+        return report
+
+    # replay trace
+    run_end = max([start for items in actual.values() for start, _ in items] + [0])
+    result = replay.run(case, events)
+    tick0 = result.timeline.tick0_ns
+    end_tick = max(events[-1].tick, (run_end - tick0) // 8)
+    result = replay.run(case, events, tick0_ns=tick0, end_tick=end_tick)
+    for request in result.requests:
+        if request.time_ns > run_end - TAIL_NS:
+            request.optional = True
+    report.note(f"trace: {len(events)} events, tick origin at {tick0} ns, "
+                f"{len(result.tracker.dispatches)} dispatches, {len(result.requests)} requests")
+    for problem in result.errors[:20]:
+        report.note(problem)
+    report.result("trace replay", not result.errors, f"{len(result.errors)} problems")
+    # check sent frames decided
+    sent = [item for item in result.unseen if not any(logged) or item.actual_end_ns is not None]
+    detail = ""
+    if sent:
+        detail = (f"{len(sent)} good channel frames never reached the tracker, first on "
+                  f"feed {'AB'[sent[0].feed]} at {sent[0].time_ns} ns")
+    report.result("feed frames decided", not sent, detail)
+
+    # ports, transmitters, statistics, timing
+    slow = set(case.meta.get("slow_ports", []))
+    lag_events = {port: counted.get(stats.ident(GROUP_PORT, port, 1), (0, 0))[0] for port in range(12)}
+    dropped = {}
+    for port in range(12):
+        dropped[port] = compare_port(report, port, result.ports[port], actual[port], slow,
+                                     lag_events[port])
+    observed = compare_transmitters(report, result, actual)
+    compare_stats(report, result, counted, dropped, lag_events, observed)
+    compare_timing(report, result, actual, slow)
+    return report
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="compare a testbench run with the model")
+    parser.add_argument("name", help="case name under build/cases, or a case directory")
+    parser.add_argument("--cases", default="build/cases")
+    args = parser.parse_args(argv)
+    directory = args.name if os.path.isdir(args.name) else os.path.join(args.cases, args.name)
+    try:
+        report = check(directory)
+    except Exception:
+        traceback.print_exc()
+        print("check: the model crashed, so nothing was compared")
+        print("0 passed, 1 failed", flush=True)
+        return 1
+    print(f"{report.passed} passed, {report.failed} failed", flush=True)
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,253 @@
+# Event-order simulator of the tracker inputs
+import argparse
+import heapq
+import math
+import os
+import sys
+
+from . import check, frames, gen, replay
+from .case import Case, FeedFrame
+from .arbiter import EXPIRE, PACKET, REARM, RELEASE, Event, Tracker
+from .gaps import GapBanks
+from .regs import CH_BASE, CH_REARM, Registers
+from . import stats
+from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
+
+# Core cycles from the last byte on a feed to the tracker decision, taken
+# from the latency budget of the architecture (capture, crossing, classify).
+DECODE_TICKS = 20
+REARM_TICKS = 4
+LIMIT_TICKS = 2_000_000
+
+
+def ready_tick(end_ns):
+    return math.ceil(end_ns / 8) + DECODE_TICKS
+
+
+def simulate(case):
+    """Tracker trace in arrival order, as an RTL with no back-pressure would make it."""
+    timeline = replay.Timeline(case, 0)
+    clock = replay.Clock()
+    gaps = GapBanks(lambda ch: timeline.registers_at(clock.tick).channel(ch).retry,
+                    timeline.request_feed)
+    tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
+                      timeline.feed_up, gaps, Counters())
+
+    # feed descriptors
+    arrivals = []
+    order = 0
+    for feed, items in enumerate(case.feeds):
+        for item in items:
+            if item.ch is None:
+                continue
+            heapq.heappush(arrivals, (ready_tick(item.end_ns), feed, order, item, item.answer))
+            order += 1
+
+    # queue re-arm writes
+    future = []
+    staged = Registers()
+    rearm_count = 0
+    writes = [(0, reg, value) for reg, value in case.setup]
+    writes += [(a.time_ns, a.args[0], a.args[1]) for a in sorted(case.actions, key=lambda a: a.time_ns)
+               if a.name == "W"]
+    for time_ns, reg, value in writes:
+        staged.write(reg, value)
+        offset = reg - CH_BASE
+        if 0 <= offset < 32 * 32 and offset % 32 == CH_REARM and value & 1:
+            ch = offset // 32
+            rearm_count += 1
+            when = math.ceil(time_ns / 8) + REARM_TICKS + rearm_count
+            heapq.heappush(future, (when, order, Event(when, REARM, ch, seq=staged.staged_expect(ch))))
+            order += 1
+
+    fifo = []
+    queued_release = set()
+    queued_expiry = {}
+    posted = set()
+    server_free = {0: 0, 1: 0}
+    requests_seen = 0
+    trace = []
+    tick = 0
+
+    while arrivals or future or fifo:
+        if tick > LIMIT_TICKS:
+            raise RuntimeError("simulation did not settle")
+
+        # queue due internal events
+        while future and future[0][0] <= tick:
+            fifo.append(heapq.heappop(future)[2])
+
+        # descriptors go ahead of internal events
+        event = None
+        if arrivals and arrivals[0][0] <= tick:
+            _, feed, _, item, answer = heapq.heappop(arrivals)
+            registers = timeline.registers_at(tick)
+            fields = item.fields
+            count = 0 if fields["eos"] else fields["cnt"]
+            event = Event(tick, PACKET, item.ch, feed, answer, fields["seq"], count,
+                          fields["eos"], fields["session"] == registers.session(item.ch),
+                          len(item.body), item.body, item.end_ns)
+        elif fifo:
+            event = fifo.pop(0)
+            event.tick = tick
+            if event.kind == EXPIRE:
+                # decide expiry on current state
+                posted.discard(event.ch)
+                clock.tick = tick
+                action = tracker.expiry_action(event.ch, tick)
+                if action is None:
+                    continue
+                if action[0] == "free":
+                    held = action[1]
+                    event = Event(tick, RELEASE, event.ch, seq=held.seq, cnt=held.cnt,
+                                  length=len(held.event.frame or b""))
+                    fifo.append(Event(tick + 1, EXPIRE, event.ch))
+                    posted.add(event.ch)
+                else:
+                    event.seq = None
+            if event.kind == RELEASE:
+                queued_release.discard((event.ch, event.seq))
+        else:
+            pending = [t for t in (arrivals[0][0] if arrivals else None,
+                                   future[0][0] if future else None) if t is not None]
+            tick = max(tick + 1, min(pending))
+            continue
+
+        # decide
+        clock.tick = tick
+        tracker.event(event)
+        if event.kind == EXPIRE:
+            event.seq = tracker.channels[event.ch].expected
+        trace.append(event)
+
+        # queue due releases
+        for held in tracker.due_internal(event.ch):
+            key = (event.ch, held.seq)
+            if key not in queued_release:
+                queued_release.add(key)
+                fifo.append(Event(tick + 1, RELEASE, event.ch, seq=held.seq, cnt=held.cnt,
+                                  length=len(held.event.frame or b"")))
+
+        # post expiries
+        for ch in range(32):
+            deadline = tracker.deadline(ch)
+            if deadline is not None and queued_expiry.get(ch) != deadline:
+                queued_expiry[ch] = deadline
+                heapq.heappush(future, (deadline, order, Event(deadline, EXPIRE, ch)))
+                order += 1
+        state = tracker.channels[event.ch]
+        if state.count_since == tick and event.ch not in posted:
+            fifo.append(Event(tick + 1, EXPIRE, event.ch))
+            posted.add(event.ch)
+
+        # retransmission server
+        gaps.run_until(tick)
+        while requests_seen < len(gaps.requests):
+            request = gaps.requests[requests_seen]
+            requests_seen += 1
+            if request.ch in case.silent:
+                continue
+            start = max(request.tick * 8 + case.server_delay, server_free[request.feed])
+            for answer in sorted(case.answers, key=lambda a: a.seq):
+                # send overlapping packets
+                last = answer.seq + max(answer.cnt, 1)
+                if answer.ch == request.ch and answer.seq < request.seq + request.count and last > request.seq:
+                    item = answer_item(case, answer, request.feed, start)
+                    start = item.end_ns + 12 * 8
+                    heapq.heappush(arrivals, (ready_tick(item.end_ns), request.feed, order, item, True))
+                    order += 1
+            server_free[request.feed] = start
+        tick += 1
+    return trace
+
+
+def answer_item(case, answer, feed, start_ns):
+    item = FeedFrame(feed, -1, start_ns, answer.data)
+    item.classify(case.registers)
+    return item
+
+
+
+# Time from a tracker decision to the start on a port. The value only
+# has to pass the latency and skew checks, it is not a prediction.
+START_NS = 400
+
+
+def write_out(case, result, directory):
+    """Outputs that an RTL matching the model would write, for a self-test of check.py."""
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "trace.txt"), "w") as handle:
+        for event in result.events:
+            handle.write(event.trace_line() + "\n")
+
+    counters = result.expect.low
+    for port in range(14):
+        lines = []
+        free = 0
+        if port < 12:
+            items = [(item.dispatch.tick * 8 + START_NS, item.data, item.dispatch.released)
+                     for item in result.ports[port]]
+        else:
+            items = [(r.time_ns + START_NS, r.frame, False) for r in result.requests
+                     if r.feed == port - 12]
+            items += [(a.time_ns + START_NS, a.args[1], False) for a in result.sends
+                      if a.args[0] == port - 12]
+            items.sort(key=lambda item: item[0])
+        for when, data, released in items:
+            start = max(when, free)
+            free = start + frames.wire_ns(len(data) + 4)
+            lines.append(f"{start} {data.hex()}")
+            if port < 12:
+                counters.count(GROUP_PORT, port, "hold_copy" if released else "direct_copy")
+        with open(os.path.join(directory, f"port_{port}.txt"), "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+
+    # count requests as they were written to the transmitters
+    sent = Counters()
+    for request in result.requests:
+        sent.count(GROUP_CHANNEL, request.ch, "request", request.count)
+        sent.count(GROUP_FEED, request.feed, "request_sent")
+    requests = {stats.ident(GROUP_CHANNEL, ch, 12) for ch in range(32)}
+    requests |= {stats.ident(GROUP_FEED, feed, 8) for feed in (0, 1)}
+
+    with open(os.path.join(directory, "stats.txt"), "w") as handle:
+        for key, events, amount in counters.entries():
+            if key in requests:
+                events, amount = sent.events.get(key, 0), sent.amounts.get(key, 0)
+            else:
+                events += result.expect.extra.events.get(key, 0)
+                amount += result.expect.extra.amounts.get(key, 0)
+            handle.write(f"{key} {events} {amount}\n")
+
+
+def run_case(directory, out_directory=None):
+    case = Case(directory)
+    events = simulate(case)
+    result = replay.run(case, events, tick0_ns=0)
+    result.events = events
+    if out_directory:
+        write_out(case, result, out_directory)
+    return case, result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="run scenarios through the model alone and check the result")
+    parser.add_argument("scenarios", nargs="+", help="case name or tests/cases/NAME.json")
+    parser.add_argument("--out", default="build/model/cases")
+    args = parser.parse_args(argv)
+    failed = 0
+    for name in args.scenarios:
+        directory, _ = gen.generate(name, args.out)
+        print(f"sim: {name}: simulating in {directory}", flush=True)
+        _, result = run_case(directory, os.path.join(directory, "out"))
+        print(f"sim: {name}: {len(result.events)} events, {len(result.tracker.dispatches)} dispatches, "
+              f"{len(result.requests)} requests", flush=True)
+        report = check.check(directory)
+        print(f"sim: {name}: {report.passed} passed, {report.failed} failed", flush=True)
+        failed += report.failed > 0
+    print(f"{len(args.scenarios) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,184 @@
+# Checker against the model's own runs
+import glob
+import os
+
+import pytest
+
+from model import check, gen, replay, sim, stats
+from model.case import Case
+
+SCENARIOS = sorted(glob.glob("tests/cases/*.json"))
+
+
+@pytest.fixture(scope="module")
+def cases(tmp_path_factory):
+    return str(tmp_path_factory.mktemp("cases"))
+
+
+@pytest.mark.parametrize("path", SCENARIOS, ids=[os.path.basename(p)[:-5] for p in SCENARIOS])
+def test_scenario_passes_against_its_own_trace(path, cases):
+    directory, _ = gen.generate(path, cases)
+    _, result = sim.run_case(directory, os.path.join(directory, "out"))
+    assert result.errors == []
+    report = check.check(directory)
+    assert report.failed == 0 and report.passed > 600
+
+
+@pytest.fixture
+def run(tmp_path):
+    directory, _ = gen.generate("tests/cases/loss_answer.json", str(tmp_path))
+    sim.run_case(directory, os.path.join(directory, "out"))
+    return directory
+
+
+def out_file(directory, name):
+    return os.path.join(directory, "out", name)
+
+
+def edit(path, change):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    lines = change(lines)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def failures(directory):
+    return check.check(directory).failed
+
+
+def failed_checks(directory):
+    return check.check(directory).failures
+
+
+def test_good_run_passes(run):
+    assert failures(run) == 0
+
+
+def test_flipped_port_byte_fails(run):
+    def flip(lines):
+        start, data = lines[3].split()
+        lines[3] = f"{start} {data[:100]}{'0' if data[100] != '0' else '1'}{data[101:]}"
+        return lines
+    edit(out_file(run, "port_3.txt"), flip)
+    assert failures(run) > 0
+
+
+def test_swapped_port_frames_fail(run):
+    def swap(lines):
+        first, second = lines[4].split(), lines[5].split()
+        lines[4], lines[5] = f"{first[0]} {second[1]}", f"{second[0]} {first[1]}"
+        return lines
+    edit(out_file(run, "port_0.txt"), swap)
+    assert failures(run) > 0
+
+
+def test_missing_stats_file_fails(run):
+    os.remove(out_file(run, "stats.txt"))
+    assert failures(run) > 0
+
+
+def test_missing_statistics_entry_fails(run):
+    edit(out_file(run, "stats.txt"), lambda lines: lines[1:])
+    assert failures(run) > 0
+
+
+def test_wrong_statistics_entry_fails(run):
+    key = stats.ident(0, 0, 0)
+    edit(out_file(run, "stats.txt"),
+         lambda lines: [f"{key} 1 1" if line.split()[0] == str(key) else line for line in lines])
+    assert failures(run) > 0
+
+
+def test_unparsable_trace_line_fails(run):
+    edit(out_file(run, "trace.txt"), lambda lines: lines[:10] + ["12 0 x"] + lines[10:])
+    assert failures(run) > 0
+
+
+def test_missing_release_event_fails(run):
+    edit(out_file(run, "trace.txt"), lambda lines: [l for l in lines if l.split()[1] != "2"])
+    assert "trace replay" in failed_checks(run)
+
+
+def test_missing_expiry_event_fails(run):
+    edit(out_file(run, "trace.txt"), lambda lines: [l for l in lines if l.split()[1] != "1"])
+    assert "trace replay" in failed_checks(run)
+
+
+def test_missing_rearm_event_fails(run):
+    edit(out_file(run, "trace.txt"), lambda lines: [l for l in lines if l.split()[1] != "3"])
+    assert "trace replay" in failed_checks(run)
+    events = replay.parse_trace(out_file(run, "trace.txt"))
+    errors = replay.run(Case(run), events).errors
+    assert any("have no re-arm event" in error for error in errors)
+
+
+def test_missing_packet_event_fails(run):
+    def drop_first_b(lines):
+        index = next(i for i, line in enumerate(lines) if line.split()[1:3] == ["0", "1"])
+        return lines[:index] + lines[index + 1:]
+    edit(out_file(run, "trace.txt"), drop_first_b)
+    assert "feed frames decided" in failed_checks(run)
+
+
+def test_missing_request_fails(run):
+    edit(out_file(run, "port_12.txt"), lambda lines: lines[1:])
+    assert "requests" in failed_checks(run)
+
+
+def test_late_start_fails_latency(run):
+    def delay(lines):
+        return [f"{int(line.split()[0]) + 300} {line.split()[1]}" for line in lines]
+    for port in range(12):
+        edit(out_file(run, f"port_{port}.txt"), delay)
+    assert failed_checks(run) == ["latency"]
+
+
+def test_skewed_start_fails(run):
+    def delay(lines):
+        return [f"{int(line.split()[0]) + 20} {line.split()[1]}" for line in lines]
+    edit(out_file(run, "port_4.txt"), delay)
+    assert failed_checks(run) == ["start skew"]
+
+
+def test_missing_case_file_fails(run):
+    os.remove(os.path.join(run, "answers.txt"))
+    assert failures(run) > 0
+
+
+def test_lag_drop_on_slowed_port(tmp_path):
+    path = tmp_path / "slow.json"
+    text = open("tests/cases/loss_answer.json").read().replace('"name": "loss_answer"', '"name": "slow"')
+    path.write_text(text.rstrip()[:-1] + ',\n "slow_ports": [3]\n}\n')
+    directory, _ = gen.generate(str(path), str(tmp_path))
+    _, result = sim.run_case(directory, os.path.join(directory, "out"))
+    assert failures(directory) == 0
+
+    # drop one frame
+    missing = result.ports[3][7]
+    edit(out_file(directory, "port_3.txt"), lambda lines: lines[:7] + lines[8:])
+    assert failures(directory) > 0
+
+    # count that lag drop
+    copy_counter = "hold_copy" if missing.dispatch.released else "direct_copy"
+    changes = {stats.ident(stats.GROUP_PORT, 3, 1): (1, 0),
+               stats.ident(stats.GROUP_PORT, 3, 0): (-1, -len(missing.data)),
+               stats.ident(stats.GROUP_PORT, 3, stats.PORT.index(copy_counter)): (-1, 0)}
+    if missing.dispatch.released:
+        changes[stats.ident(stats.GROUP_PORT, 3, 3)] = (-1, -len(missing.data))
+
+    def recount(lines):
+        updated = []
+        for line in lines:
+            key, events, amount = (int(field) for field in line.split())
+            delta = changes.get(key, (0, 0))
+            updated.append(f"{key} {events + delta[0]} {amount + delta[1]}")
+        return updated
+    edit(out_file(directory, "stats.txt"), recount)
+    assert failures(directory) == 0
+
+    # count two lag drops
+    key = stats.ident(stats.GROUP_PORT, 3, 1)
+    edit(out_file(directory, "stats.txt"),
+         lambda lines: [f"{key} 2 0" if line.split()[0] == str(key) else line for line in lines])
+    assert failures(directory) > 0

@@ -50,4 +50,40 @@ make model     # the Murphi models (needs rumur)
 
 `.ci/run` installs the packages it needs and runs `make ci`.
 
+## Reference model
+
+The `model/` package is a bit-exact Python model of the tracker, the hold
+slot records, the gap banks with their request builder, and the replicator's
+choice of ports and header rewrite. `python3 -m model.gen NAME` expands
+`tests/cases/NAME.json` into `build/cases/NAME/`, with synthetic MoldUDP64
+traffic of TotalView-ITCH 5.0 messages, and adds `case.json`, which keeps the
+scenario for the checker. A time in `feed_a.txt` or `feed_b.txt` is the start
+of the frame's preamble, and every frame in `answers.txt` carries its FCS.
+Once the testbench has run a case, `python3 -m model.check NAME` replays
+`out/trace.txt` through the model and checks that every internal event was
+due. It then compares the frames of every port, the requests on both feed
+transmitters, every statistics entry except the latency histogram, and the
+latency and start skew of idle ports, and ends with `N passed, M failed`.
+`python3 -m model.sim NAME` runs a case through the model alone, with an
+event-order simulator in place of the RTL, and writes its results under
+`build/model/cases/`. The loss figures in `runs/model-loss.md` were made that
+way. `python3 -m model.mutate --each` plants faults in a copy of the model and
+shows which test catches each.
+
+| Scenario key | Contents |
+|---|---|
+| `channels` | `ch`, `packets`, `first_seq`, `session`, `time_limit`, `count_limit` and `retry` (core cycles), `primary` (0 for A), `subscribe` (ports), `period_ns`, `messages` (fewest and most per packet), `kinds` (ITCH types), `heartbeats` (fraction), `silent` (no answers) |
+| `traffic` | `start_ns`, `interval_ns`, `messages`, `skew_ns` (B behind A, a list is used in turn) |
+| `impairments` | `A` and `B` with `loss`, `reorder`, `bad_fcs`, `bad_ip`, `bad_udp` and `rx_er` fractions, and `both_loss` |
+| `events` | `lose`, `end_of_session`, `session_change`, `link`, `clock_stop`, `bridge_reset`, `write`, `host_frames`, `send`, or a packet record without a `type`: `time_ns`, `feed` (A, B or answer), `ch`, `seq`, `count` |
+| `packets` | explicit packets (`ch`, `seq`, `cnt` or `eos`, `time_ns`, `skew_ns`, `feeds`, `answer`, `session`) |
+| `ppm`, `slow_ports`, `testbench` | clock offset of each feed, ports allowed lag drops, testbench options such as `server_delay_ns` |
+
+The `time_ns` of an explicit packet or packet record is the end of its frame,
+so the tracker sees such packets in that order. Where one feed cannot carry
+the spacing asked for, the packet and every later one move back together. A
+packet record from `answer` is placed on a feed as a frame to the answer key,
+so that it arrives at its time without a request, and packet records leave
+nothing in `answers.txt` for the server to send.
+
 ## Status
