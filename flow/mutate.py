@@ -31,10 +31,30 @@ OPERATORS = [
     ("swap_standard", "lpf", r"LVCMOS25", "LVCMOS33"),
 ]
 
-CHECKS = {
-    "rtl": "make test-units test-top",
-    "lpf": "python3 flow/check_constraints.py",
-}
+# the narrowest check that covers a file, so that it passes on the design as it is
+CHECKS = [
+    ("rtl/gap/", "python3 tb/unit/run.py gap_unit"),
+    ("rtl/common/async_fifo.v", "python3 tb/unit/run.py async_fifo"),
+    ("rtl/common/sync_fifo.v", "python3 tb/unit/run.py sync_fifo gap_unit"),
+    ("rtl/host/stats.v", "python3 tb/unit/run.py stats"),
+    ("rtl/host/global_regs.v", "python3 tb/unit/run.py global_regs"),
+    ("rtl/host/", "python3 tb/unit/run.py host_bridge"),
+    ("rtl/port/", "python3 tb/unit/run.py sub_port"),
+    ("rtl/feed/classifier.v", "python3 tb/unit/run.py classifier"),
+    ("rtl/feed/", "python3 tb/unit/run.py feed_port"),
+    ("rtl/repl/slot_pool.v", "python3 tb/unit/run.py slot_pool"),
+    ("rtl/repl/", "python3 tb/unit/run.py replicator"),
+    ("rtl/tracker/", "bash tb/tracker/run.sh"),
+    ("rtl/", "python3 tb/run_case.py basic_ab"),
+    ("constraints/", "python3 flow/check_constraints.py"),
+]
+
+
+def check_for(path):
+    for prefix, command in CHECKS:
+        if path.startswith(prefix):
+            return command
+    sys.exit(f"mutate: no check covers {path}")
 
 
 def candidates(root):
@@ -92,7 +112,7 @@ def draw(args):
         options = [c for c in pool if c[4] == kind]
         for path, number, op, text, _ in rng.sample(options, count):
             rows.append({"id": str(len(rows) + 1), "file": path, "line": str(number), "operator": op,
-                         "original": text, "mutated": apply(op, text), "check": CHECKS[kind], "note": ""})
+                         "original": text, "mutated": apply(op, text), "check": check_for(path), "note": ""})
             print(f"mutate: drew {path}:{number} {op}")
     write_table(rows)
 
@@ -103,6 +123,7 @@ def run(args):
         sys.exit("mutate: the table is empty")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     caught = missed = 0
+    baseline = {}
     for row in rows:
         if args.ids and row["id"] not in args.ids:
             continue
@@ -119,6 +140,17 @@ def run(args):
             if index >= len(lines) or lines[index] != row["original"]:
                 print(f"mutate: {row['id']} FAILED: line {row['file']}:{row['line']} has changed; "
                       "note it as 'line gone' in the table")
+                missed += 1
+                continue
+            # the check must pass on the design as it is, or a caught fault proves nothing
+            if row["check"] not in baseline:
+                print(f"mutate: baseline of '{row['check']}'", flush=True)
+                result = subprocess.run(row["check"], shell=True, cwd=work, timeout=args.timeout,
+                                        stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                                        env=dict(os.environ, BUILD=os.path.join(work, "build")))
+                baseline[row["check"]] = result.returncode == 0
+            if not baseline[row["check"]]:
+                print(f"mutate: {row['id']} FAILED: '{row['check']}' fails without the fault")
                 missed += 1
                 continue
             lines[index] = row["mutated"]

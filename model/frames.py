@@ -11,7 +11,7 @@ MIN_FRAME = 60
 MAX_FRAME = 1514
 
 # Header values of every generated frame. A request must match the gap unit's
-# template exactly (identification 0, DF, TTL 64 and a zero UDP checksum).
+# template exactly (identification 0, DF, TTL 64 and a computed UDP checksum).
 IP_TTL = 64
 IP_FLAGS = 0x4000
 

@@ -104,7 +104,7 @@ def request_frame(registers, request):
     return frames.udp_frame(registers.mac(GATEWAY_MAC_HI, GATEWAY_MAC_LO),
                             registers.mac(LOCAL_MAC_HI, LOCAL_MAC_LO),
                             registers.get(LOCAL_IP), cfg.server_ip,
-                            cfg.request_port, cfg.server_port, payload, with_udp_checksum=False)
+                            cfg.request_port, cfg.server_port, payload, with_udp_checksum=True)
 
 
 def parse_trace(path):

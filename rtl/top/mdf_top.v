@@ -273,21 +273,31 @@ module mdf_top #(
         .rb_rdata(rd_repl), .rb_rack(ack_repl)
     );
 
-    // copy bus to the banks: the same two registers for every port
-    reg [`NPORT-1:0] eg_we_q1, eg_we_q2;
-    reg [`EW_W-1:0]  eg_word_q1, eg_word_q2;
+    // copy bus to the banks: two registers for every port, one chain for each
+    // bank group, so that each chain can be placed toward its own side
+    // Group 0 serves ports 0 to 4 (bank 0), group 1 ports 5 to 9 (bank 1) and
+    // group 2 ports 10 and 11 (bank 4). keep stops synthesis from merging them.
+    (* keep *) reg [`NPORT-1:0] eg_we_q1   [0:2];
+    (* keep *) reg [`NPORT-1:0] eg_we_q2   [0:2];
+    (* keep *) reg [`EW_W-1:0]  eg_word_q1 [0:2];
+    (* keep *) reg [`EW_W-1:0]  eg_word_q2 [0:2];
 
-    always @(posedge clk_core) begin
-        if (rst_core) begin
-            eg_we_q1 <= {`NPORT{1'b0}};
-            eg_we_q2 <= {`NPORT{1'b0}};
-        end else begin
-            eg_we_q1 <= eg_we;
-            eg_we_q2 <= eg_we_q1;
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : bus_group
+            always @(posedge clk_core) begin
+                if (rst_core) begin
+                    eg_we_q1[g] <= {`NPORT{1'b0}};
+                    eg_we_q2[g] <= {`NPORT{1'b0}};
+                end else begin
+                    eg_we_q1[g] <= eg_we;
+                    eg_we_q2[g] <= eg_we_q1[g];
+                end
+                eg_word_q1[g] <= eg_word;
+                eg_word_q2[g] <= eg_word_q1[g];
+            end
         end
-        eg_word_q1 <= eg_word;
-        eg_word_q2 <= eg_word_q1;
-    end
+    endgenerate
 
     // subscriber ports
     wire [`NPORT-1:0]           st_valid_sub;
@@ -302,7 +312,7 @@ module mdf_top #(
 
             sub_port #(.PORT(p), .REWRITE(1)) sub (
                 .clk_core(clk_core), .rst_core(rst_core),
-                .wr_en(eg_we_q2[p]), .wr_word(eg_word_q2),
+                .wr_en(eg_we_q2[p < 5 ? 0 : p < 10 ? 1 : 2][p]), .wr_word(eg_word_q2[p < 5 ? 0 : p < 10 ? 1 : 2]),
                 .wr_free(eg_free[p*10 +: 10]), .idle(port_idle[p]),
                 .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
                 .txd(txd8), .tx_en(tx_en), .tx_er(tx_er),

@@ -25,11 +25,15 @@ module rgmii_rx_phy (
 
     IDDRX1F ctl_cell (.D(rx_ctl), .SCLK(clk_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
-    // RX_ER travels as RX_DV xor RX_ER on the falling edge
+    // RX_ER travels as RX_DV xor RX_ER on the falling edge; a second register
+    // lets the placer bridge the distance from the pad to the receive logic
+    reg [9:0] stage1;
+
     always @(posedge clk_rx) begin
-        rx_data <= {fall, rise};
-        rx_dv   <= ctl_rise;
-        rx_er   <= ctl_rise ^ ctl_fall;
+        stage1  <= {ctl_rise, ctl_fall, fall, rise};
+        rx_data <= stage1[7:0];
+        rx_dv   <= stage1[9];
+        rx_er   <= stage1[9] ^ stage1[8];
     end
 
 endmodule
