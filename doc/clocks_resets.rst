@@ -93,7 +93,6 @@ core     bridge   host receive frames                   Gray-coded FIFO with res
 bridge   core     host send frames, bridge statistics   Gray-coded FIFO with reset
                   events                                handshake
 bridge   core     bridge out of reset                   two-flop synchronizer
-core     bridge   core out of reset                     two-flop synchronizer
 bridge   clk25    domain reset requests                 two-flop synchronizer,
                                                         request held 16 bridge
                                                         cycles
@@ -160,6 +159,7 @@ The feed port is the exception, because the core may still be reading
 committed frames from the feed buffer. When the feed goes down, by loss or by
 a receive reset, the core holds the receive side, keeps reading descriptors
 that have already crossed, and waits until every frame of the buffer has been
-freed. Only then does it clear the pointers on both sides, so no committed
-frame is lost or read twice. The receive side starts again at the next
-start-of-frame delimiter once the feed rejoins.
+freed and the buffer has stayed empty for 16 core cycles. Only then does it
+clear the pointers on both sides, so no committed frame is lost or read twice
+and no descriptor still crossing is lost behind the clear. The receive side
+starts again at the next start-of-frame delimiter once the feed rejoins.

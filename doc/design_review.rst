@@ -3,21 +3,30 @@ Design review
 
 The review worked from the plan and the requirements only. Each finding below
 is a case that breaks the plan as first written, the change that the design
-makes for it and the test or run that must show the change works. No test
-covers a finding yet.
+makes for it, and the tests and runs that now cover it. Where a test fails
+today or nothing covers a finding yet, the row says so. The results are
+those of the last run of each testbench. In the last run of all fourteen
+top-level cases every case passed. The earlier run recorded in "Loss
+statistics of the named scenarios" was made on an earlier replicator and
+failed r2_release_burst.
+
+The tracker departs from the forwarding of the reviewed plan. It decides
+from the state that stage B read and holds an event while a later stage
+carries the same channel (R1). The pipeline model checks this change, but
+it has had no review of its own.
 
 Review of the architecture
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 26 26
+   :widths: 5 30 8 25 32
 
    * - ID
      - Failing case
      - Severity
      - Fix in the design
-     - Test or run
+     - Tests and runs
    * - R1
      - Channel 3 expects 5000. The A copy (5000, count 4) reads the state in
        cycle 100 and the B copy in cycle 102, still sees 5000 because the
@@ -26,12 +35,15 @@ Review of the architecture
        the state in block RAM the read, a 64-bit compare and setup take
        6.6 ns on grade 8, so the loop cannot close in one cycle either.
      - high
-     - Loop state of all 32 channels in registers. Every stage between read
-       and write-back forwards its result to the reader for every event
-       type, and the hold search sees allocations in flight.
-     - Murphi pipeline model at every spacing up to the pipeline depth.
-       Testbench cases with A/B spacings of 0 to 5 cycles and an expiry
-       against an answer. Not yet covered.
+     - Loop state of all 32 channels in distributed RAM. Stage C decides
+       from the state that stage B read, with no forwarding path, and stage
+       B holds an event while a later stage carries the same channel.
+     - Murphi pipeline model, which passes with the stall and fails on the
+       A and B copies of packet 1 without it. Tracker testbench cases
+       ``r1_ab_spacing_0`` to ``5``, ``r1_release_vs_live_0`` to ``5`` and
+       ``r1_closure_answer_34`` to ``56``, all passing. Classifier unit case
+       ``same_cycle_pair``. Top-level cases r1_spacing, murphi_3 and
+       basic_ab, which passed.
    * - R2
      - Ports 0 and 11 carry channel X and port 11 also carries Y at 60 MB/s.
        Forty held 1,000-byte packets of X are released only when both ports
@@ -42,8 +54,11 @@ Review of the architecture
      - Queues and pacing per port, a 96-word reserve for released frames,
        hold slots for lagging ports and a per-port lag limit with counted
        drops.
-     - Testbench release burst to two ports of unequal load, checking the
-       800 ns start on the idle port and no live drop. Not yet covered.
+     - Top-level case r2_release_burst, which passed. It had failed on the
+       earlier replicator, with 23 of 45 released copies on each port.
+       Replicator unit cases ``release_reserve`` and ``lagging_port``, which
+       pass. The replicator development testbench has a release burst to
+       two ports of unequal load, last run on the earlier replicator.
    * - R3
      - End of Session (count 0xFFFF) is forwarded as 65,535 messages and
        moves the expected number past the stream. When the next session
@@ -52,8 +67,10 @@ Review of the architecture
      - Per-channel session and end value. End of Session counts as a
        heartbeat. A packet of another session is dropped, counted and
        flagged, and the host re-arms the channel.
-     - Model and testbench cases with End of Session during an open gap and
-       a session change on one channel while others run. Not yet covered.
+     - Murphi message model (End of Session, new session and re-arm). Model
+       tests of End of Session during an open gap and of a gap that only
+       End of Session reveals. Classifier unit case ``single_feed`` (End of
+       Session field). Top-level case r3_session, which passed.
    * - R4
      - A core reset clears an egress write pointer from 700 to 0 while the
        read pointer is at 650, and the transmitter sends 324 words of old
@@ -63,9 +80,16 @@ Review of the architecture
      - Reset handshake in every crossing FIFO, a core reset holding the
        other side of every FIFO, receive restart at the next delimiter and
        rejoin only on a steady clock with link up.
-     - Each domain reset alone in mid-traffic, then an access in the first
-       cycle after it ends, with no stale or duplicated frame. Not yet
-       covered.
+     - Unit cases that reset the unit in mid-traffic, most of them with an
+       access in the first cycle after the reset: ``async_fifo`` (either
+       side alone, 40 and 3 cycles long), ``sync_fifo``, ``feed_port`` ``rx_reset``, ``core_reset``,
+       ``clock_loss`` and ``link_down_in_band``, ``sub_port`` ``tx_reset``
+       and ``core_reset``, ``host_bridge`` ``core_release_boundary`` and
+       ``bridge_reset``, ``replicator``, ``classifier``, ``gap_unit``,
+       ``slot_pool``, ``stats`` and ``global_regs``. Top-level cases
+       feed_loss (link drop and clock stop) and r6_bridge_reset, which
+       passed. No top-level case resets the core or the transmit domain in
+       mid-traffic.
    * - R5
      - With 32 windows open, a sweep that presents each window once every
        32 cycles takes every tracker cycle, so descriptors starve and both
@@ -73,27 +97,32 @@ Review of the architecture
      - high
      - Deadlines compared with ``tick`` beside the tracker every cycle. Only
        an expired window becomes an event, and descriptors go first.
-     - Testbench case with all 32 channels holding an open window at line
-       rate on both feeds. Not yet covered.
+     - Top-level case r5_all_windows, which passed. Tracker testbench case
+       ``queue_full`` (sixteen windows expiring under a steady stream of
+       descriptors).
    * - R6
      - The host FIFO is full or the bridge is in reset. An IGMP query waits
        for its host copy, the feed buffers stop freeing behind it and both
        feeds drop market data after 66 us.
      - high
      - A host frame is freed and counted unless the host FIFO has room for
-       all of it and the bridge is out of reset. The host path has a stated
-       budget.
-     - Testbench case with the bridge held in reset and host traffic on both
-       feeds. Not yet covered. A host copy that starts but then waits behind
-       a busy bus is still open (see "Engine specification").
+       all of it and the bridge is out of reset. At most two host frames
+       wait for the bus, and a waiting host copy takes at least one bus
+       cycle in 16. The host path has a stated budget.
+     - Top-level case r6_bridge_reset, which passed. Replicator unit case
+       ``host_copies`` (host FIFO offline). The limit of two waiting host
+       frames and the turn of one cycle in 16 are not in the RTL yet, and
+       no test covers them.
    * - R7
      - A count threshold of 2 and a held packet of 5 messages close the
        window at once, and the idle group reads the slot ahead of the hold
        copy, sending old headers with the new body.
      - medium
      - Each slot counts the words written, and no copy reads past them.
-     - Testbench cases with a count threshold below the held count and a
-       time threshold shorter than one hold copy. Not yet covered.
+     - Top-level case r7_thresholds (count threshold 2, time threshold 20
+       cycles), which passed. Tracker testbench cases ``time_limit_0`` to
+       ``2``. The replicator development testbench releases a frame in the
+       cycle after its hold, last run on the earlier replicator.
    * - R8
      - Channel 7 expects 1000, with 1005 to 1012 held in slot 9 and 1013 to
        1015 in slot 5. An answer for 1000 to 1012 moves the expected number
@@ -103,21 +132,23 @@ Review of the architecture
      - When the expected number advances, held packets ending at or below it
        are freed as duplicates and a held packet across it is dropped as an
        overlap with its rest requested.
-     - Model and testbench case with an answer spanning held packets, ending
-       with all 48 slots free. Not yet covered.
+     - Tracker testbench cases ``r8_answer_span`` and
+       ``r8_answer_straddle``, which end with all 48 slots free, and
+       ``murphi_straddle``. Model tests of a spanning and a straddling
+       answer. Top-level cases r8_answer_span and murphi_2, which passed.
 
 Review of the revised plan
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 26 26
+   :widths: 5 30 8 25 32
 
    * - ID
      - Failing case
      - Severity
      - Outcome in the design
-     - Test or run
+     - Tests and runs
    * - S1
      - ARP requests and IGMP queries were discarded at the feed port as
        non-IPv4 or non-UDP and never reached the host, so the gateway and
@@ -126,32 +157,40 @@ Review of the revised plan
      - Only a bad FCS, a corrupt IPv4 or UDP header or a bad length is
        discarded. Every other good frame goes to the host as kind
        "host only".
-     - Testbench case with ARP, IGMP, fragments and IPv4 options on both
-       feeds, all reaching the host. Not yet covered.
+     - Feed port unit case ``kind_table`` (ARP, VLAN tag, IPv4 options,
+       fragment, other protocol). Top-level cases basic_ab and
+       r6_bridge_reset send ARP requests and IGMP queries to the host, and
+       they passed.
    * - S2
      - A recovered packet left on the answer's UDP ports instead of the
        channel's, so subscribers listening on the channel missed it.
      - high
      - The copy bus writes the channel's output ports (CH_OUT_PORTS) into
        every channel frame and corrects the UDP checksum.
-     - Testbench case comparing live and recovered packets byte for byte on
-       every port. Not yet covered.
+     - Replicator unit case ``fanout`` and its development testbench, which
+       recompute the checksum of every rewritten frame. The top-level
+       checker compares every port's frames byte for byte with the model,
+       answers included (loss_answer, r1_spacing and r8_answer_span, which
+       passed).
    * - S3
      - Correcting the time of day moved window deadlines and the Gray copy
        of time, so windows closed early or late and latency figures jumped.
      - medium
      - Windows, retries and latency use ``tick``, which is never written.
        The host's correction is an offset to the reported time of day only.
-     - Testbench case writing TOD_OFFSET while windows are open, with
-       unchanged closure times. Not yet covered.
+     - Global registers unit case ``registers`` writes TOD_OFFSET and
+       reads it back. No case writes TOD_OFFSET while a window is open, so
+       the finding is not covered.
    * - S4
      - One busy port delayed idle ports past 800 ns, because the whole frame
        went through a hold copy whenever any of its ports was busy.
      - high
      - Ports with empty queues copy straight from the feed buffer as one
        priority group, and a hold copy serves only the lagging ports.
-     - Testbench case with one port loaded and the others idle, measuring
-       latency and skew on the idle ports. Not yet covered.
+     - Replicator unit cases ``lagging_port`` and ``fanout``, which checks that the third word reaches every idle port
+       in the same cycle within 19 cycles of the dispatch. The top-level
+       checker judges the latency and skew of every idle port in every
+       case. No case loads one port and leaves the others idle.
    * - S5
      - A heartbeat at the expected number matched both the forward rule and
        the drop rule.
@@ -159,13 +198,18 @@ Review of the revised plan
      - Row 3 of "Sequence tracker rules": forwarded from the primary feed,
        or from the other feed while the primary is down, and the expected
        number is unchanged.
-     - Model and testbench cases with heartbeats at the expected number on
-       both feeds, with the primary feed up and down. Not yet covered.
+     - Model tests of row 3 from the primary feed, from the other feed and
+       while the primary feed is down. Murphi message model (primary feed
+       fails and rejoins). Top-level cases basic_ab and drift carry
+       heartbeats on both feeds and passed. No top-level case sends a
+       heartbeat while the primary feed is down.
    * - S6
      - A gap with nothing held behind it, such as End of Session after a
        lost last packet, never closed, so the channel stalled.
      - high
      - Revealing a gap opens the window, and its closure counts the loss and
        moves the expected number to the announced number.
-     - Model and testbench case with the last packet before End of Session
-       lost on both feeds. Not yet covered.
+     - Model test of a gap that only End of Session reveals, which closes
+       by time. Top-level case r3_session loses packets ahead of End of
+       Session and passed, but a packet follows each loss there. No
+       top-level case loses the last packet before End of Session.

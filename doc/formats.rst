@@ -91,8 +91,12 @@ Bits        Name     Meaning
 144         eos      count field equal to the channel's end value
 145         sess_ok  session field equal to the channel's session
 146         answer   matched an answer key
-149:147     kind     0 packet, 1 expiry, 2 release, 3 re-arm, 4 free of
-                     a held packet
+149:147     kind     0 packet, 1 expiry, 2 release probe, which releases,
+                     frees or drops the lowest held packet, 3 re-arm (4 is
+                     not used). In the trace a closure is kind 1 with
+                     ``seq`` set to the new ``E`` and ``cnt`` 0, and a free
+                     or drop of a held packet is kind 2 with the held
+                     packet's ``seq`` and ``cnt``, its ``seq`` below ``E``
 165:150     arr      arrival time from the descriptor
 ==========  =======  =======================================================
 
@@ -115,10 +119,11 @@ Hold buffer and slot pool
 
 Slot ``s`` is rows ``(s mod 4) * 128`` to ``(s mod 4) * 128 + 127`` of bank
 ``s / 4``. A bank is 512 x 144 in four DP16KD blocks, of which bits 127:0 hold
-data. The slot pool offers the lowest free slot on each of two allocation
-ports (port 0 for the tracker, port 1 for the replicator). A slot taken on
-port 0 in a cycle is never offered on port 1 in the same cycle. Only the
-replicator frees slots.
+data. The slot pool offers a free slot on each of two allocation ports (port 0
+for the tracker, port 1 for the replicator) whenever one is free for it. The
+order is free: slots never used come first in ascending order, then freed
+slots in the order they came back. A slot taken on port 0 in a cycle is never
+offered on port 1 in the same cycle. Only the replicator frees slots.
 
 Egress word
 -----------
@@ -242,9 +247,18 @@ File                  Record
 ``answers.txt``       ``ch seq cnt bytes``: the frames that the retransmission
                       server sends for a request that covers them
 ``ppm.txt``           ``feed ppm``: offset of each feed's receive clock
+``case.json``         the generator's record of the case: name, server delay
+                      (``server_delay_ns``), slow ports and the scenario it
+                      was expanded from, whose ``testbench`` settings
+                      ``tb/run_case.py`` passes to the simulator
 ``out/trace.txt``     ``tick kind feed answer ch seq cnt eos sess_ok len``: every
-                      event in the order the tracker decided it (kind as in the
-                      tracker event)
+                      event in the order the tracker decided it (kind and
+                      fields as in the tracker event)
+``out/rx_A.txt``      ``start_ns end_ns status source index``: every frame that
+``out/rx_B.txt``      the feed source was to send, with status ``sent``,
+                      ``cut`` or ``dropped``, source ``file`` or ``answer``
+                      and its line in that file. ``end_ns`` is the last FCS
+                      byte, and the checker times each sent frame from it
 ``out/port_P.txt``    ``start_ns bytes``: every frame started on subscriber port
                       ``P`` (0 to 11) or feed transmitter 12 or 13, without
                       preamble and FCS, after the FCS was checked

@@ -147,6 +147,11 @@ through the bridge. A read of an unused number returns zero, and a write to it
 is ignored. Reset values are zero unless the table gives another. Every
 register is cleared by a core reset.
 
+Inside the core a write takes effect one cycle after the bus write. A read is
+answered within the eight cycles of the register bus ("Internal formats"),
+and the statistics unit answers within six cycles and the replicator
+(CH_SUBSCRIBE, CH_OUT_PORTS) within two.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -215,13 +220,14 @@ Offset  Name              Access  Fields
                                   port of requests
 15      CH_EXPECT_LO      RW      reads the expected number and latches
                                   CH_EXPECT_HI, and a write stages the
-                                  re-arm value
+                                  re-arm value (reads 1 after reset)
 16      CH_EXPECT_HI      RW      reads the latched half, and a write
                                   stages it
 17      CH_REARM          WO      writing 1 re-arms the channel with the staged
                                   expected number
-18      CH_STATE          RO      0 window open, 1 gap open, 15:8 held
-                                  packets
+18      CH_STATE          RO      0 window open, 1 messages requested
+                                  beyond the expected number (R > E),
+                                  15:8 held packets
 ======  ================  ======  ============================================
 
 Port registers
@@ -244,7 +250,9 @@ Offset  Name              Access  Fields
 4       PORT_MAC_SRC_LO   RW
 5       PORT_IP_SRC       RW
 6       PORT_IP_DST       RW
-7       PORT_LAG_LIMIT    RW      lag limit in frames (reset 16)
+7       PORT_LAG_LIMIT    RW      lag limit in frames (reset 16), where a
+                                  value above 32 acts as 32, the depth of
+                                  the port queue
 8       PORT_STATUS       RO      0 idle
 9       PORT_TX_FRAMES    RO      frames started by the transmit MAC
 10      PORT_UNDERRUNS    RO      frames ended with TX_ER because a word was
@@ -254,8 +262,9 @@ Offset  Name              Access  Fields
                                   or a write of any value, which clears it
 ======  ================  ======  ============================================
 
-PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero after a core reset. A
-frame started in the last three core cycles before the reset may be left out.
+PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero only after a core reset,
+and a transmit reset leaves them counting. A frame started in the last three
+core cycles before a reset of either domain may be left out.
 
 Statistics
 ~~~~~~~~~~
@@ -284,12 +293,16 @@ Byte   Direction  Name       Rest of the message
 =====  =========  =========  =================================================
 
 Register commands are answered in order, and register answers go ahead of
-RECEIVE messages. RESET has no answer. While the core is in reset, READ is
-answered with zero data, WRITE is acknowledged without effect and SEND frames
-are dropped. The feed byte of SEND is 0 for feed A and 1 for feed B, and the
-length must be 60 to 1514. A SEND with another feed byte or length is counted
-as a bridge protocol error and its frame bytes are skipped. A byte that starts
-no message is dropped and counted as a bridge protocol error.
+RECEIVE messages. RESET has no answer. A READ or WRITE that meets a core reset
+is answered with zero data or acknowledged, and has no effect. One that
+reaches the core in the first cycle after the reset ends is carried out.
+SEND frames are dropped while the core is in reset.
+
+The feed byte of SEND and RECEIVE is 0 for feed A and 1 for feed B. RECEIVE
+takes it from bit 7 of the meta field of the frame's first word. The length
+of SEND must be 60 to 1514. A SEND with another feed byte or length is
+counted as one bridge protocol error and its frame bytes are skipped. A byte
+that starts no message is dropped and counted as a bridge protocol error.
 
 Concurrent requests
 -------------------
@@ -301,12 +314,13 @@ both.
 ===================================  =========================================
 Case                                 Outcome
 ===================================  =========================================
-A and B copies of one packet reach   The classifier takes descriptors round
-the classifier in the same cycle     robin, one per cycle, so the tracker
-                                     decides them in consecutive cycles in a
-                                     free order. The first decided is
+A and B copies of one packet reach   The copy of the feed whose turn it is
+the classifier in the same cycle     goes first and the other reaches the
+                                     tracker four cycles later. The first is
                                      forwarded and the second is dropped as
-                                     stale (or as a heartbeat).
+                                     stale (or as a heartbeat). The turn is
+                                     not visible at the pins, so at the top
+                                     level the order is free.
 Two events of one channel at any     Each sees the result of the other, in
 spacing                              the order the tracker decided them.
 Descriptor and internal event in     The descriptor is decided first.
@@ -349,8 +363,11 @@ Two frees of one feed buffer tag     Never occurs, because the tracker frees
                                      second free as an error. Frees of two
                                      different tags in one cycle both take
                                      effect.
-Two slot allocations in one cycle    The slot pool offers different slots on
-                                     its two ports.
+Two slot allocations in one cycle    The slot pool offers a free slot on
+                                     each of its two ports whenever one is
+                                     free for it, and different slots on the
+                                     two. The order of the offered slots is
+                                     free.
 Copy from a slot and the hold copy   The copy never reads past the words the
 into it                              hold copy has written.
 Port disabled with frames queued     Queued frames are still copied and sent.
@@ -365,8 +382,8 @@ queue length                         are dropped until the queue is below the
 CH_REARM and packets of the channel  Packets decided before the re-arm event
                                      see the old state, later ones the new.
 MDIO_CMD written while busy          The write is ignored.
-Register access and a core reset     Answered with zero data or acknowledged
-                                     without effect (see the bridge
-                                     protocol). The first access after the
-                                     reset ends is carried out normally.
+Register access and a core reset     As under the bridge protocol. Whether
+                                     an access near the end of the reset
+                                     meets it or is carried out is free, but
+                                     every access is one or the other.
 ===================================  =========================================

@@ -80,14 +80,30 @@ Kinds 2 to 5 are counted and discarded, so only a bad FCS, a corrupt IPv4 or
 UDP header, a bad length or an overflow loses a frame. Every other good frame
 is stored and reaches either a channel or the host, including ARP, IGMP,
 VLAN-tagged frames, IPv4 options and fragments. The port takes any
-destination MAC address.
+destination MAC address. Every frame is counted in feed counter 0 with its
+length as the amount, held at 2,047 for longer frames.
+
+The core frees a stored frame by its tag, and the space returns to the port
+in arrival order. A free of a tag that is not outstanding, or one made during
+a core reset, is ignored.
 
 Classifier
 ~~~~~~~~~~
 
-The classifier takes descriptors from the two feed ports in round robin, one
-per core cycle. It matches a kind 0 frame against the keys of the enabled
-channels (CH_CTRL bit 0), trying channels 0 to 31 in turn and, for each, the
+The classifier works in slots of four core cycles and takes one stored
+descriptor (kind 0 or 1) per slot, which is 31.25 M descriptors/s, ten times
+what two full feeds deliver. A discarded descriptor (kinds 2 to 5) is only
+counted and is taken in any cycle. The two feed ports take turns, and the turn
+passes to the other feed after every descriptor taken.
+
+A stored descriptor waits 0 to 3 cycles for the next slot, and its tracker
+event is valid 13 cycles after it is taken, so 13 to 16 core cycles after it
+is offered to an idle classifier. When the A and B copies of a packet are
+offered in the same cycle, the copy of the feed whose turn it is goes first,
+and the other copy reaches the tracker four cycles later.
+
+The classifier matches a kind 0 frame against the keys of the enabled
+channels (CH_CTRL bit 0), trying channels from 0 upward and, for each, the
 channel key before the answer key. The first match wins.
 
 =============  ==========================================================
@@ -114,11 +130,19 @@ Sequence tracker
 ~~~~~~~~~~~~~~~~
 
 The tracker decides every packet, answer and internal event exactly as
-"Sequence tracker rules" states, one event per core cycle. Feed descriptors
-go ahead of internal events, so window expiries, releases and frees never
-delay a packet. A forwarded packet is dispatched to the replicator, a held
-packet is moved into a hold slot, and a dropped packet is freed in its feed
-buffer at once.
+"Sequence tracker rules" states, at most one event per core cycle. Feed
+descriptors go ahead of internal events, so window expiries, releases and
+frees never delay a packet. A forwarded packet is dispatched to the
+replicator, a held packet is moved into a hold slot, and a dropped packet is
+freed in its feed buffer at once.
+
+The tracker is pipelined with no forwarding path. Its stages and the stall
+that replaces forwarding are given under Decisions in "Sequence tracker
+rules". This departs from the forwarding that "Fanout engine architecture"
+describes, and the pipeline model checks it. The loop state of the 32
+channels is kept in distributed RAM. After a core reset the tracker writes
+the reset state of every channel into it in 32 cycles and holds ``ev_ready``
+low until it has finished. The expected number of every channel resets to 1.
 
 A gap opens the channel's window, which closes by time (CH_TIME_LIMIT, in
 core cycles of ``tick``) or by message count (CH_COUNT_LIMIT), following
@@ -129,17 +153,22 @@ soon as it opens and the engine never waits for a gap.
 Gap ranges and requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker opens, fills and closes ranges in the gap unit. A new range is
-requested at once, and then again every CH_RETRY core cycles until it is
-filled or closed. A CH_RETRY of zero sends each range once. A retry falls due
-CH_RETRY cycles after the previous request of the range and is sent at most
-4,096 core cycles later, because the gap unit sweeps its range table.
+The tracker opens, fills and closes ranges in the gap unit, which keeps 16
+range entries per channel. A new range is requested at once, and then again
+every CH_RETRY core cycles until it is filled or closed. A CH_RETRY of zero
+sends each range once. A retry falls due CH_RETRY cycles after the previous
+request of the range. Due ranges are found by a scan that looks at one entry
+every other cycle, so a retry leaves up to about 4,096 core cycles after it
+falls due.
 
 A request asks for at most 65,535 messages, so a longer range is sent as
-consecutive requests of 65,535 messages and one for the rest, up to 16
-requests per range at a time. Each channel has 16 range entries. A new range
-that finds no free entry is neither kept nor requested, and a fill that would
-split a range with no free entry left leaves the range whole.
+consecutive requests of 65,535 messages and one for the rest. A range makes
+at most 16 requests in one turn.
+
+A new range that finds no free entry, and any operation that finds the gap
+unit's input queue full, is neither kept nor requested and is counted in
+global counter 5. A fill that would split a range when no entry is free
+leaves the range whole.
 
 A request leaves on the transmitter of the channel's primary feed (CH_CTRL
 bit 1), or on the other feed's transmitter while the primary feed is down. If
@@ -173,10 +202,9 @@ frames of one channel in dispatch order.
 A port is ready for a frame when its queue is empty, it has no copy in
 progress and its egress FIFO has room for the whole frame. The ready ports,
 which include every idle port, copy the frame straight from its feed buffer
-as one group. Every other
-subscribed port is lagging, and gets the frame through a hold slot. The frame
-moves once into a free slot (a hold copy) and joins the queues of the lagging
-ports. A lagging port whose queue already holds PORT_LAG_LIMIT frames has the
+as one group. Every other subscribed port is lagging, and gets the frame
+through a hold slot. The frame moves once into a free slot (a hold copy) and
+joins the queues of the lagging ports. A lagging port whose queue already holds PORT_LAG_LIMIT frames has the
 frame dropped and counted as a lag drop. If no slot is free, the frame is
 dropped for the lagging ports only and counted as a slot drop. The storage of
 a frame is freed when its last copy has finished.
@@ -189,9 +217,11 @@ same cycle form one group and share its bus cycles.
 
 The copy bus moves one 16-byte word per core cycle in round robin between the
 active groups and the two hold copy streams. A group that contains an idle
-port takes its first three words ahead of the round robin. Host copies use
-only cycles that no other stream wants. On the way to the egress FIFOs the bus
-replaces the UDP source and destination ports of every channel frame with
+port takes its first three words ahead of the round robin, and they reach the
+egress FIFOs 19 core cycles after the dispatch when the bus is otherwise
+idle. Host copies use the cycles that no other stream wants, and a waiting
+host copy takes at least one cycle in 16. On the way to the egress FIFOs the
+bus replaces the UDP source and destination ports of every channel frame with
 CH_OUT_PORTS and corrects the UDP checksum, so answers leave on the channel's
 own ports. A word reaches the egress FIFOs of all 12 ports through the same
 two pipeline registers.
@@ -207,7 +237,8 @@ addresses with the port's own registers, updates the IPv4 and UDP checksums
 incrementally, pads to 60 bytes and appends a new FCS. A zero UDP checksum
 stays zero and a computed zero is sent as 0xFFFF. No other field changes, and
 the TTL is not decremented. If a word is missing in the middle of a frame, the
-MAC ends the frame with TX_ER asserted and discards the rest of it.
+MAC ends the frame with TX_ER asserted and discards the rest of it. TX_EN
+rises 41 to 49 ns after the third word is written into the FIFO.
 
 A port is idle when its egress FIFO is empty, it is not transmitting and its
 inter-frame gap has passed. A port with frames queued is idle only in the
@@ -221,16 +252,28 @@ channel, from the last byte of the winning copy at the feed's RGMII pins to
 TX_CTL rising at the subscriber port's pins. Start skew is the spread of the
 TX_CTL rising edges of those ports. The limits are 800 ns and 16 ns.
 
+Each subscriber port also measures every frame it starts, from the frame's
+arrival time to its TX_EN, and keeps the largest figure in PORT_LAT_MAX and a
+histogram in port counters 8 to 13. The measured figure lies 8 to 24 ns below
+the latency at the pins, so a port meets the limit while PORT_LAT_MAX reads
+776 ns or less. A frame released from a hold slot keeps its arrival time, so
+its figure includes the time it was held.
+
 Host path
 ~~~~~~~~~
 
 A host frame is copied into the host receive FIFO only if the FIFO has room for
 all of it, the bridge domain is out of reset and the host path is enabled
 (CONTROL bit 0). Otherwise it is freed at once and counted as a host frame
-dropped, so a full host FIFO or a bridge reset never holds a feed buffer. The bridge sends each
-frame to the host as a RECEIVE message. The host sends frames such as ARP
-replies and IGMP reports with SEND, and they leave on the chosen feed
-transmitter behind any waiting requests. Because the split between received
+dropped, so a full host FIFO or a bridge reset never holds a feed buffer. The
+replicator keeps at most two host frames waiting for the bus, and a third that
+arrives while two wait is freed and counted in the same way. The host receive
+FIFO holds 512 words, and the bridge reports at most 511 of them free
+(``hr_free``), because it holds one word back so that the count never shows
+a word already taken. The bridge sends each frame to the host as a RECEIVE
+message. The host sends frames such as ARP replies and IGMP reports with
+SEND, and they leave on the chosen feed transmitter behind any waiting
+requests. Because the split between received
 and dropped host frames depends on how fast the host reads, check their sum
 in a testbench rather than each count.
 
@@ -277,17 +320,17 @@ domain is reset. The feed port then holds its receive side in reset, marks
 the feed down (STATUS, ``feed_up``) and counts a link down. Frames committed
 before that are still decided and copied. Once the core has freed every frame
 of the feed buffer, the port clears the buffer pointers on both sides through
-the reset handshake.
+the reset handshake, as "Clock and reset plan" describes.
 
 While a feed is down, its channels carry on from the other feed with no state
 change, so no in-sequence packet is lost. Requests of channels whose primary
 feed is down leave on the other feed, and row 3 of "Sequence tracker rules"
 forwards heartbeats from the other feed.
 
-The feed rejoins when its receive clock has toggled without a break for 16,384
-core cycles (131 us) and the in-band status reports link up. The port then
-releases its receive side, which starts at the next start-of-frame delimiter,
-and marks the feed up. No channel state changes and no engine reset is needed.
+The feed rejoins when its buffer pointers have been cleared, its receive clock
+has toggled without a break for 16,384 core cycles (131 us) and the in-band
+status reports link up. The port then releases its receive side, which
+starts at the next start-of-frame delimiter, and marks the feed up. No channel state changes and no engine reset is needed.
 
 Reset of one clock domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,14 +411,21 @@ priority turn per received frame, priority takes at most
 A queued copy that starts on an idle port also takes a priority turn, and the
 burst case below covers it.
 
+A waiting host copy takes one cycle in 16 (7.81 M words/s). While it waits
+the share of every stream drops to (125 - 8.93 - 7.81)/14 = 7.73 M words/s,
+1% below the drain of a port at line rate with frames of the worst length.
+Host frames and channel frames arrive on the same two feeds, so a host copy
+that waits without a break and twelve ports at line rate cannot both be fed
+for long, but this arithmetic does not bound the mix.
+
 A port that starts on three words needs its fourth word about 56 transmit
 cycles after the third is written (8 bytes of preamble and 48 bytes of data),
-since both words pass the same pipeline. In the worst burst the eleven other ports
-each take one priority turn (33 cycles) and the 13 other streams one round
-robin turn each (13 cycles) before it, which is 46 cycles and leaves 10 cycles
-of margin. A sustained pattern in which several ports take a priority turn
-for every frame is not bounded by this arithmetic and is left to the
-testbench.
+since both words pass the same pipeline. In the worst burst the eleven other
+ports each take one priority turn (33 cycles), the 13 other streams one round
+robin turn each (13 cycles) and a host copy four cycles before it, which is
+50 cycles and leaves 6 cycles of margin. A sustained pattern in which several
+ports take a priority turn for every frame is not bounded by this arithmetic
+and is left to the testbench.
 
 Feed buffer
 ~~~~~~~~~~~
@@ -392,17 +442,14 @@ The oldest frame arrives for at most 12.3 us (1,538 bytes of wire time), waits
 about 0.2 us for its decision and is copied in at most 95 / 8.29 M = 11.5 us.
 A stored frame never takes more buffer bytes than it takes bytes of wire
 time, so the buffer holds at most 125 MB/s x 24.0 us = 3.0 KB, and 8 KB holds
-at line rate with 5.2 KB to spare. The same 24 us window holds at most 36 frames, well within 128 tags.
+at line rate with 5.2 KB to spare. The same 24 us window holds at most 36
+frames, well within 128 tags.
 
-This bound does not hold for host frames. A host copy uses only cycles that no
-other stream wants, so it can wait as long as the bus stays busy. In a busy
-period of n cycles each egress FIFO takes at most its 512 words plus the n/16
-it drains, and the hold copies take at most the two feed buffers plus the
-2n/16 words that arrive. So n <= 14 x 512 + 14n/16, and n can reach 57,344
-cycles (459 us). At line rate that is 57 KB of arrivals, 49 KB more than the
-feed buffer holds. While the
-host copy waits the replicator also takes no further host frame, which holds
-up the classifier for both feeds. See the open points.
+A host frame waits for at most one other host frame and then for its own
+copy, each of at most 95 words at one cycle in 16, which is 3,040 cycles
+(24.3 us). The oldest frame then leaves within 12.3 + 0.2 + 24.3 = 36.8 us,
+which at line rate is 4.6 KB and 55 frames, within 8 KB and 128 tags. This
+bound needs the host turn of one cycle in 16 (see the open points).
 
 Egress FIFO reserve
 ~~~~~~~~~~~~~~~~~~~
@@ -432,38 +479,36 @@ Gap ranges
 Each range of a channel ends at the start of a held packet or at the highest
 announced number, so a channel never needs more than one range more than it
 has held packets. That is at most 49 ranges for one channel and 80 for the
-engine. The gap unit keeps 16 per channel. See the open points.
+engine. The gap unit keeps 16 per channel (see the open points).
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-Each step has an allowance in cycles of its own clock. A unit may trade
-cycles with another only if the total stays within the limit.
+The figures below are those of the units as built. Some were measured in the
+unit simulations and the rest are read from the RTL. The priority wait is an
+allowance for one other group's turn.
 
-=====================================================  ============  =======
-Step                                                   Cycles        Time
-=====================================================  ============  =======
-RGMII capture and receive register                     2 rx          16 ns
-FCS check, commit, descriptor write                    3 rx          24 ns
-Descriptor pointer crossing                            4 core        32 ns
-Round robin wait for the other feed's descriptor       1 core        8 ns
-Key match, field extraction, event                     4 core        32 ns
-Tracker pipeline to dispatch                           5 core        40 ns
-Subscription look-up, ready check, group start         4 core        32 ns
-Wait behind another group's priority turn              3 core        24 ns
-Bus grant, table read, feed buffer read of three       8 core        64 ns
-words
-UDP port rewrite (two stages) and two bank registers   4 core        32 ns
-Egress FIFO write and write pointer register           2 core        16 ns
-Pointer crossing to the transmit domain                3 tx          24 ns
-Start, FIFO read, TX_CTL through ODDRX1F               4 tx          32 ns
-Total                                                  5 rx, 35      376 ns
-                                                       core, 7 tx
-=====================================================  ============  =======
+===============================================  =============  ======  ==========
+Step                                             Cycles         Time    Source
+===============================================  =============  ======  ==========
+RGMII capture, checks and descriptor commit      about 5 rx     40 ns   RTL
+Descriptor crossing and output register          about 5 core   40 ns   RTL
+Classifier, from the offer to the event          13 to 16 core  128 ns  simulation
+Other feed's descriptor first in its turn        4 core         32 ns   RTL
+Tracker stages with at most one stall            4 to 6 core    48 ns   RTL
+Wait behind another group's priority turn        3 core         24 ns   allowance
+Dispatch to the third word in the egress FIFOs   19 core        152 ns  simulation
+Third word to TX_EN, pointer crossing and start  41 to 49 ns    49 ns   simulation
+TX_EN to TX_CTL at the pin through ODDRX1F       1 tx           8 ns    simulation
+Total                                                           521 ns
+===============================================  =============  ======  ==========
 
-The total leaves 424 ns of the 800 ns limit for pad delays and for any step
-that turns out longer. Header rewrite needs no cycles of its own, because the
-addresses are looked up while the preamble goes out.
+The total leaves 279 ns of the 800 ns limit for pad and clock insertion
+delays. It leaves out two waits that have no fixed bound: a tracker that
+takes no descriptor while its internal queue is too full, and more than one
+other group's priority turn in a burst. The top-level testbench judges the
+latency of every idle port at the pins, with no pad or board delay, and the
+worst in the fourteen named cases was 517 ns (r1_spacing).
 
 Start skew budget
 ~~~~~~~~~~~~~~~~~
@@ -480,30 +525,28 @@ Host path budget
 
 The bridge throughput given in "Interface" is shared between host frames and
 register traffic. A RECEIVE message adds 4 bytes to each frame, and a register
-read or write costs 8 bytes in all. Host-bound traffic above what the host reads fills the 8 KB host
-receive FIFO, and later host frames are dropped and counted. The copy bus
-leaves at least 15.6 M words/s (250 MB/s) to host copies on average, about
-four times the bridge, but not in every interval, as the feed buffer bound
-shows.
+read or write costs 8 bytes in all. Host-bound traffic above what the host
+reads fills the 8 KB host receive FIFO, and later host frames are dropped and
+counted. A waiting host copy gets at least 7.81 M words/s (125 MB/s) of the
+copy bus, about twice the bridge rate.
 
 Open points
 -----------
 
 The points below are known and not yet resolved.
 
-* Host copies can wait in a feed buffer for up to 459 us. The proposed fix is
-  to give host copies one bus cycle in 32 (3.9 M words/s, about the bridge
-  rate) and to free a host frame whose copy has not started 1,024 core cycles
-  after the classifier handed it over, counting it as a host frame dropped.
-  The round robin share then stays at
-  (125 - 8.93 - 3.91)/14 = 8.01 M words/s, and a host frame leaves the
-  feed buffer within 45 us, which needs 5.6 KB.
+* The host turn of one bus cycle in 16 and the limit of two waiting host
+  frames are not yet in the replicator RTL or its unit testbench. Until they
+  are, a host copy uses only the cycles
+  that no other stream wants and can wait in a feed buffer for up to 459 us.
+  In a busy period of n cycles each egress FIFO takes at most its 512 words
+  plus the n/16 it drains, and the hold copies take at most the two feed
+  buffers plus the 2n/16 words that arrive, so n <= 14 x 512 + 14n/16 and n
+  can reach 57,344 cycles. At line rate that is 57 KB of arrivals, 49 KB more
+  than the feed buffer holds.
 * A channel can need up to 49 gap ranges but has 16 entries. A range that
-  finds no entry is not requested and is only recovered by the other feed or
-  by window closure, and it is not counted.
-* The per-port latency maximum and histogram that "Fanout engine
-  architecture" places in the statistics unit have no port to it and no
-  register. The testbench measures latency at the
-  pins.
-* The sustained copy-bus case in the copy bus share section is bounded only
-  by simulation.
+  finds no entry is counted but not requested, and only the other feed or a
+  window closure recovers it.
+* The sustained copy-bus cases in the copy bus share section, several ports
+  taking a priority turn for every frame and a host copy that waits without a
+  break, are bounded only by simulation.

@@ -151,12 +151,17 @@ def self_test(unit):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Run the unit testbenches.")
     parser.add_argument("units", nargs="*", help="units to run (default all)")
     parser.add_argument("-j", "--jobs", type=int, default=4)
+    parser.add_argument("--build", default=BUILD,
+                        help="folder for images and logs (default build/unit)")
     parser.add_argument("--self-test", action="store_true",
                         help="invert the checks of each case in turn and expect them to fail")
     args = parser.parse_args()
+
+    BUILD = os.path.abspath(args.build)
 
     units = args.units or list(UNITS)
     unknown = [u for u in units if u not in UNITS]

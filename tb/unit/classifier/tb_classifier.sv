@@ -413,7 +413,35 @@ module tb_classifier;
         repeat (100) @(negedge clk);
     endtask
 
-    integer n, first_event, second_event;
+    // cycle count, feed turn and the cycles of takes and events in the pair case
+    integer cycle = 0;
+    bit     next_b = 0, turn_b;
+    integer offer_cycle;
+    integer take_cycles [$], event_cycles [$];
+    bit     event_feeds [$];
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rst)
+            next_b <= 0;
+        else if (da_valid && da_ready)
+            next_b <= 1;
+        else if (db_valid && db_ready)
+            next_b <= 0;
+        if (case_name == "same_cycle_pair" && !rst) begin
+            if ((da_valid || db_valid) && offer_cycle < 0)
+                offer_cycle = cycle;
+            if ((da_valid && da_ready) || (db_valid && db_ready))
+                take_cycles.push_back(cycle);
+            if (ev_valid && ev_ready) begin
+                event_cycles.push_back(cycle);
+                event_feeds.push_back(ev[27]);
+            end
+        end
+    end
+
+    integer n, trial, first_event, second_event;
+    reg [3:0] waits_seen;
     reg [31:0] value;
     bit answered;
 
@@ -475,34 +503,75 @@ module tb_classifier;
         settle_and_check("both feeds");
         case_end();
 
-        // A and B copies in one cycle come out in consecutive cycles
+        // A and B copies in one cycle: the feed whose turn it is first, the other 4 cycles later
         case_begin("same_cycle_pair");
-        repeat (20) @(negedge clk);
-        @(negedge clk);
-        da = make_desc(0);
-        da[`DESC_KIND] = `KIND_UDP;
-        da[`DESC_DST_IP] = key_ip[1];
-        da[`DESC_DPORT] = key_ports[1][15:0];
-        db = da;
-        db[`DESC_TAG] = tag_b;
-        da_valid = 1;
-        db_valid = 1;
-        first_event = -1;
-        second_event = -1;
-        for (n = 0; n < 40; n = n + 1) begin
-            @(posedge clk);
-            #1;
-            if (da_valid && da_ready_q) da_valid = 0;
-            if (db_valid && db_ready_q) db_valid = 0;
-            if (ev_valid && first_event < 0)
-                first_event = n;
-            else if (ev_valid && first_event >= 0 && second_event < 0 && n > first_event)
-                second_event = n;
+        // try every position in the four-cycle slot
+        waits_seen = 0;
+        for (trial = 0; trial < 8; trial = trial + 1) begin
+            repeat (20 + trial) @(negedge clk);
+
+            // pass the turn with a lone discarded descriptor on odd trials
+            if (trial % 2 == 1) begin
+                da = make_desc(0);
+                da[`DESC_KIND] = `KIND_FCS;
+                da_valid = 1;
+                @(negedge clk);
+                while (!da_ready_q)
+                    @(negedge clk);
+                da_valid = 0;
+                @(negedge clk);
+            end
+
+            take_cycles.delete();
+            event_cycles.delete();
+            event_feeds.delete();
+            turn_b = next_b;
+            da = make_desc(0);
+            da[`DESC_KIND] = `KIND_UDP;
+            da[`DESC_DST_IP] = key_ip[1];
+            da[`DESC_DPORT] = key_ports[1][15:0];
+            db = da;
+            da[`DESC_TAG] = tag_a;
+            db[`DESC_TAG] = tag_b;
+            tag_a = (tag_a + 1) % 128;
+            tag_b = (tag_b + 1) % 128;
+            da_valid = 1;
+            db_valid = 1;
+            offer_cycle = -1;
+            first_event = -1;
+            second_event = -1;
+            for (n = 0; n < 40; n = n + 1) begin
+                @(posedge clk);
+                #1;
+                if (da_valid && da_ready_q) da_valid = 0;
+                if (db_valid && db_ready_q) db_valid = 0;
+            end
+            da_valid = 0;
+            db_valid = 0;
+            if (event_cycles.size() == 2) begin
+                first_event = event_cycles[0];
+                second_event = event_cycles[1];
+            end
+            $display("INFO %0d ns: pair offered in cycle %0d, taken in %0d and %0d, events in %0d and %0d",
+                     $time, offer_cycle, take_cycles[0], take_cycles[1], first_event, second_event);
+            check_eq(event_cycles.size(), 2, "events of the pair");
+            check(second_event == first_event + 4,
+                  $sformatf("events of the pair in cycles %0d and %0d, expected 4 apart", first_event, second_event));
+            check(event_feeds.size() == 2 && event_feeds[0] == turn_b,
+                  $sformatf("first event of the pair from feed %s, expected the feed whose turn it was (%s)",
+                            event_feeds.size() > 0 && event_feeds[0] ? "B" : "A", turn_b ? "B" : "A"));
+            // An event is registered 13 cycles after the edge that takes its descriptor,
+            // so it is first seen at the edge after that.
+            check(first_event - offer_cycle - 1 >= 13 && first_event - offer_cycle - 1 <= 16,
+                  $sformatf("first event %0d cycles after the pair was offered", first_event - offer_cycle - 1));
+            check(take_cycles.size() == 2 && first_event - take_cycles[0] - 1 == 13,
+                  $sformatf("first event %0d cycles after its descriptor was taken", first_event - take_cycles[0] - 1));
+            check(take_cycles.size() == 2 && second_event - take_cycles[1] - 1 == 13,
+                  $sformatf("second event %0d cycles after its descriptor was taken", second_event - take_cycles[1] - 1));
+            if (take_cycles.size() == 2 && take_cycles[0] - offer_cycle >= 0 && take_cycles[0] - offer_cycle < 4)
+                waits_seen[take_cycles[0] - offer_cycle] = 1;
         end
-        da_valid = 0;
-        db_valid = 0;
-        check(first_event >= 0 && second_event == first_event + 1,
-              $sformatf("events of the pair in cycles %0d and %0d", first_event, second_event));
+        check_eq(waits_seen, 4'b1111, "waits for the slot seen in the pair trials");
         settle_and_check("pair");
         case_end();
 

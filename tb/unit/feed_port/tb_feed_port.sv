@@ -60,7 +60,7 @@ module tb_feed_port;
     );
 
     // frame under construction, without FCS
-    byte unsigned fb [0:1599];
+    byte unsigned fb [0:2199];
     integer       fb_len;
 
     // Expected descriptors in arrival order. A frame marked optional may be
@@ -228,6 +228,7 @@ module tb_feed_port;
     integer pending_tags [$];
     integer stat_counts [0:15];
     longint stat_bytes = 0;
+    integer last_amount = 0;
 
     initial
         for (int k = 0; k < 16; k = k + 1)
@@ -239,8 +240,10 @@ module tb_feed_port;
         if (!rst_core && st_valid) begin
             if (st_id[10:4] == {2'd1, 5'd1}) begin
                 stat_counts[st_id[3:0]] = stat_counts[st_id[3:0]] + 1;
-                if (st_id[3:0] == 0)
+                if (st_id[3:0] == 0) begin
                     stat_bytes = stat_bytes + st_amount;
+                    last_amount = st_amount;
+                end
             end else
                 check(0, $sformatf("statistics event 0x%03h not of feed 1", st_id));
         end
@@ -266,7 +269,9 @@ module tb_feed_port;
         end
         kind = want_kind[0];
         check_eq(got[`DESC_KIND], kind, $sformatf("%s (frame %0d) kind", what, want_number[0]));
-        check_eq(got[`DESC_LEN], want_len[0], {what, " length"});
+        // only the statistics amount of an overlong frame is specified
+        if (want_len[0] < 2047)
+            check_eq(got[`DESC_LEN], want_len[0], {what, " length"});
         if (kind == 0) begin
             check_eq(got[`DESC_DST_IP], 32'hEF010000 + want_number[0], {what, " dst_ip"});
             check_eq(got[`DESC_DPORT], want_number[0] & 16'hFFFF, {what, " dst_port"});
@@ -385,6 +390,7 @@ module tb_feed_port;
     endtask
 
     integer n, k, cycles, number = 1, counted_before [0:15];
+    longint bytes_before, bytes_sent;
 
     task automatic snapshot();
         for (k = 0; k < 16; k = k + 1)
@@ -443,14 +449,18 @@ module tb_feed_port;
         // a good frame of every length class, read back and freed
         case_begin("good_frames");
         snapshot();
+        bytes_before = stat_bytes;
+        bytes_sent = 0;
         for (n = 0; n < 20; n = n + 1) begin
             make_udp((n == 0) ? 60 : (n == 1) ? 1514 : 60 + ($urandom % 1455), number, n % 4 == 3);
+            bytes_sent = bytes_sent + fb_len;
             expect_frame(0, 0, number);
             send(0, -1);
             number = number + 1;
         end
         settle("good frames");
         check_eq(stat_counts[0] - counted_before[0], 20, "frame received events");
+        check_eq(stat_bytes - bytes_before, bytes_sent, "frame received amount");
         check_eq(frees_done, 20, "frames read back and freed");
         case_end();
 
@@ -473,10 +483,18 @@ module tb_feed_port;
         expect_frame(2, 0, number);
         send(0, 77);
         number = number + 1;
+
+        // a frame longer than 2,047 bytes is counted with its length held at 2,047
+        make_udp(2100, number, 0);
+        expect_frame(4, 0, number);
+        want_len[want_len.size() - 1] = 2047;
+        send(0, -1);
+        number = number + 1;
         settle("kind table");
+        check_eq(last_amount, 2047, "frame received amount of a 2,100-byte frame");
         check_eq(stat_counts[1] - counted_before[1], 2, "FCS error events");
         check_eq(stat_counts[2] - counted_before[2], 6, "IPv4 or UDP error events");
-        check_eq(stat_counts[3] - counted_before[3], 3, "length error events");
+        check_eq(stat_counts[3] - counted_before[3], 4, "length error events");
         case_end();
 
         // descriptors wait while the core is not ready
@@ -577,7 +595,16 @@ module tb_feed_port;
             begin
                 repeat (500) @(negedge clk_core);
                 rst_core = 1;
-                repeat (40) @(negedge clk_core);
+                repeat (30) @(negedge clk_core);
+
+                // free the first tags of the next epoch during the reset, which must be ignored
+                for (k = 0; k < 8; k = k + 1) begin
+                    free1_valid = 1;
+                    free1_tag = k;
+                    @(negedge clk_core);
+                end
+                free1_valid = 0;
+                repeat (2) @(negedge clk_core);
                 check(!desc_valid && !feed_up, "descriptor or feed up during the core reset");
                 rst_core = 0;
             end
@@ -611,6 +638,15 @@ module tb_feed_port;
         case_begin("buffer_overflow");
         snapshot();
         hold_frees = 1;
+
+        // free the tags of the frames still to come, which are not outstanding and must be ignored
+        for (k = 1; k <= 8; k = k + 1) begin
+            @(negedge clk_core);
+            free1_valid = 1;
+            free1_tag = (last_tag + k) % 128;
+        end
+        @(negedge clk_core);
+        free1_valid = 0;
         for (n = 0; n < 5; n = n + 1) begin
             make_udp(1514, number, 0);
             expect_frame(0, 0, number);

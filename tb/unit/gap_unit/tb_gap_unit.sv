@@ -692,7 +692,7 @@ module tb_gap_unit;
         gap(`GAP_CLOSE, 12, 0, 0);
         case_end();
 
-        // 16 ranges per channel; a 17th is not requested
+        // 16 ranges per channel, and a 17th is counted as a lost operation and not requested
         case_begin("range_table_full");
         set_channel(13, 0, 6000);
         begin_frames();
@@ -703,6 +703,11 @@ module tb_gap_unit;
         check_eq(frames_since(mark), 16, "requests for 17 ranges");
         for (k = 0; k < 16; k = k + 1)
             check_request(mark + k, 0, 13, 64'd10000 + 100 * k, 50);
+        n = 0;
+        for (k = stat_mark; k < stat_id.size(); k = k + 1)
+            if (stat_id[k] == {`ST_GRP_GLOB, 5'd0, 4'd5})
+                n = n + 1;
+        check_eq(n, 1, "lost operation events for the 17th range");
 
         // a fill that needs a new entry leaves the range whole
         gap(`GAP_FILL, 13, 64'd10010, 64'd10020);

@@ -100,6 +100,20 @@ module tb_host_bridge;
     reg [31:0] last_write_data;
     bit        bus_busy = 0;
 
+    // one word of the host receive FIFO is always held back
+    always @(posedge clk_core)
+        if (!rst_core && case_name != "")
+            check(hr_free <= 511, $sformatf("hr_free shows %0d words", hr_free));
+
+    // no register access while the core is in reset, from its second cycle
+    reg rst_core_q = 1;
+
+    always @(posedge clk_core) begin
+        rst_core_q <= rst_core;
+        if (rst_core && rst_core_q && case_name != "")
+            check(!rb_we && !rb_re, "register access during the core reset");
+    end
+
     always @(posedge clk_core) begin
         if (!rst_core && (rb_we || rb_re)) begin
             check(!bus_busy, "register access started before the last one was answered");
@@ -294,7 +308,7 @@ module tb_host_bridge;
         hr_we = 0;
     endtask
 
-    integer n, k, held, before_errors, before_writes;
+    integer n, k, held, before_errors, before_writes, before_reads, zero_answers, real_answers;
 
     initial begin
         repeat (10) @(negedge clk_bridge);
@@ -467,6 +481,43 @@ module tb_host_bridge;
         expect_messages("first read after the core reset");
         repeat (500) @(negedge clk_core);
         check_eq(htx_seen.size(), 0, "frames sent from a SEND during the core reset");
+        case_end();
+
+        // a read that meets the end of a core reset is answered with zero and never
+        // reaches the bus, or reaches the bus and is answered with its data
+        case_begin("core_release_boundary");
+        zero_answers = 0;
+        real_answers = 0;
+        for (n = 0; n < 24; n = n + 1) begin
+            rst_core = 1;
+            repeat (20) @(negedge clk_core);
+            before_reads = bus_reads;
+            cmd_read(16'h0100 + n);
+            while (to_engine.size() > 0)
+                @(negedge clk_core);
+            repeat (n) @(negedge clk_core);
+            rst_core = 0;
+            for (k = 0; k < 2000 && messages.size() == 0; k = k + 1) begin
+                @(negedge clk_bridge);
+                parse_host();
+            end
+            repeat (50) @(negedge clk_core);
+            check_eq(messages.size(), 1, $sformatf("answers to the read %0d core cycles before the release", n));
+            if (messages.size() > 0) begin
+                if (messages[0] == "data 00000000") begin
+                    zero_answers = zero_answers + 1;
+                    check_eq(bus_reads - before_reads, 0, $sformatf("bus reads for a read answered with zero (release %0d)", n));
+                end else begin
+                    real_answers = real_answers + 1;
+                    check(messages[0] == $sformatf("data %08h", {16'h0100 + n[15:0], ~(16'h0100 + n[15:0])}),
+                          $sformatf("read at release %0d answered \"%s\"", n, messages[0]));
+                    check_eq(bus_reads - before_reads, 1, $sformatf("bus reads for a read carried out (release %0d)", n));
+                end
+            end
+            messages.delete();
+        end
+        $display("INFO %0d ns: %0d reads answered with zero, %0d carried out", $time, zero_answers, real_answers);
+        check(zero_answers > 0 && real_answers > 0, "the sweep did not cross the end of the reset");
         case_end();
 
         // bridge reset mid-message: the message is lost, the next one works

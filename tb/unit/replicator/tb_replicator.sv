@@ -233,6 +233,15 @@ module tb_replicator;
 
     // a released frame starts only with room for itself and 96 words more
     bit     released  [0:NFRAMES-1];
+
+    // cycles from a dispatch to the third word in the egress FIFOs of idle ports
+    integer cycle = 0;
+    integer dispatch_cycle [0:NFRAMES-1];
+    integer third_word_cycle [0:NFRAMES-1];
+    integer start_checks = 0;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
     integer reserve_checks = 0;
 
     task automatic port_word(input integer p, input [`EW_W-1:0] word);
@@ -250,6 +259,16 @@ module tb_replicator;
 
             // the frame number sits in bytes 42 and 43, in this third word
             f = {word[8*10 +: 8], word[8*11 +: 8]};
+            if (case_name == "fanout" && f < NFRAMES) begin
+                start_checks = start_checks + 1;
+                check(cycle - dispatch_cycle[f] <= 19,
+                      $sformatf("port %0d frame %0d: third word written %0d cycles after the dispatch", p, f, cycle - dispatch_cycle[f]));
+                if (third_word_cycle[f] < 0)
+                    third_word_cycle[f] = cycle;
+                else
+                    check(cycle == third_word_cycle[f],
+                          $sformatf("port %0d frame %0d: third word %0d cycles after the first port's", p, f, cycle - third_word_cycle[f]));
+            end
             if (f < NFRAMES && released[f]) begin
                 reserve_checks = reserve_checks + 1;
                 check(512 - (fifo_used[p] - 3) >= (frame_len[f] + 15) / 16 + 96,
@@ -411,11 +430,13 @@ module tb_replicator;
         disp_drop = drop;
         disp_arr = frame_arr[f];
         may_drop[f] = lag_ok;
+        third_word_cycle[f] = -1;
         if (!drop)
             for (p = 0; p < 12; p = p + 1)
                 if (subscribe[frame_ch[f]][p] && enabled[p])
                     want_push(p, f);
         @(negedge clk);
+        dispatch_cycle[f] = cycle - 1;
         disp_valid = 0;
         disp_drop = 0;
     endtask
@@ -537,6 +558,8 @@ module tb_replicator;
         rb_we = 0;
     endtask
 
+    integer read_cycles;
+
     task automatic rb_read(input [15:0] addr, output [31:0] data, output bit answered);
         integer n;
         @(negedge clk);
@@ -551,6 +574,7 @@ module tb_replicator;
                 answered = 1;
                 data = rb_rdata;
                 check(n < 8, $sformatf("read of 0x%04h answered after %0d cycles", addr, n + 1));
+                read_cycles = n + 1;
             end
             @(negedge clk);
         end
@@ -638,8 +662,10 @@ module tb_replicator;
         set_channel(31, 12'hFFF, 32'hAAAA_5555);
         rb_read(16'h0100 + 32 * 3 + 11, value, answered);
         check(answered && value == 12'b1000_0010_0101, $sformatf("CH_SUBSCRIBE of channel 3 is 0x%h", value));
+        check(answered && read_cycles <= 2, $sformatf("CH_SUBSCRIBE answered after %0d cycles", read_cycles));
         rb_read(16'h0100 + 32 * 31 + 12, value, answered);
         check(answered && value == 32'hAAAA_5555, $sformatf("CH_OUT_PORTS of channel 31 is 0x%h", value));
+        check(answered && read_cycles <= 2, $sformatf("CH_OUT_PORTS answered after %0d cycles", read_cycles));
         rb_read(16'h0100 + 32 * 3 + 10, value, answered);
         check(!answered, "CH_RETRY answered by the replicator");
         rb_read(16'h0800, value, answered);
@@ -659,6 +685,7 @@ module tb_replicator;
         settle("fanout", 20000);
         check(received[0] >= 24 && received[1] >= 6, $sformatf("ports 0 and 1 got %0d and %0d frames", received[0], received[1]));
         check(stat_count[{`ST_GRP_PORT, 5'd0, 4'd0}] >= 24, "port 0 frame copied events");
+        check(start_checks >= 30, $sformatf("only %0d idle-port starts timed", start_checks));
         case_end();
 
         // a disabled port and a dropped dispatch get nothing

@@ -468,7 +468,7 @@ module tb_sub_port;
     end
 
     integer n, k, frames_before, lengths [0:9];
-    reg [31:0] value;
+    reg [31:0] value, tx_frames_before, underruns_before;
     bit answered;
 
     initial begin
@@ -633,6 +633,8 @@ module tb_sub_port;
 
         // transmit reset mid-frame, then a frame as soon as there is room
         case_begin("tx_reset");
+        read_reg(BASE + 9, tx_frames_before);
+        read_reg(BASE + 10, underruns_before);
         make_frame(1000, 50, 0);
         expect_frame(0, 1, 2);
         write_frame(0, 0, -1, 0);
@@ -646,8 +648,11 @@ module tb_sub_port;
         expect_frame(0, 1, 0);
         write_frame(0, 0, -1, 0);
         drain(5000);
+        // the counts run on across a transmit reset, with the cut frame and the new one
         read_reg(BASE + 9, value);
-        check_eq(value, 1, "PORT_TX_FRAMES after the transmit reset");
+        check_eq(value, tx_frames_before + 2, "PORT_TX_FRAMES after the transmit reset");
+        read_reg(BASE + 10, value);
+        check_eq(value, underruns_before, "PORT_UNDERRUNS after the transmit reset");
         case_end();
 
         // core reset mid-frame: registers cleared, FIFO flushed, first write after
