@@ -23,6 +23,10 @@ module ODDRX1F (input wire SCLK, input wire RST, input wire D0, input wire D1, o
     assign Q = SCLK ? d0_q : d1_q;
 endmodule
 
+module DCCA (input wire CLKI, input wire CE, output wire CLKO);
+    assign CLKO = CLKI & CE;
+endmodule
+
 // Clocks of the transmit PLL at 125 MHz with CLKOS 2 ns late
 module EHXPLLL #(
     parameter CLKI_DIV = 1, parameter CLKFB_DIV = 1,

@@ -67,8 +67,15 @@ module mdf_top #(
         .rst_async(rst_async), .phy_hold(phy_hold)
     );
 
-    reset_sync core_reset   (.clk(clk_core),   .rst_in(rst_async[0]), .rst_out(rst_core));
-    reset_sync tx_reset     (.clk(clk_tx),     .rst_in(rst_async[1]), .rst_out(rst_tx));
+    wire rst_core_local, rst_tx_local;
+
+    reset_sync core_reset   (.clk(clk_core),   .rst_in(rst_async[0]), .rst_out(rst_core_local));
+    reset_sync tx_reset     (.clk(clk_tx),     .rst_in(rst_async[1]), .rst_out(rst_tx_local));
+
+    // carry the core and transmit resets on global networks, because each
+    // reaches flip-flops on every side of the die
+    DCCA core_reset_buffer (.CLKI(rst_core_local), .CE(1'b1), .CLKO(rst_core));
+    DCCA tx_reset_buffer   (.CLKI(rst_tx_local),   .CE(1'b1), .CLKO(rst_tx));
     reset_sync rx_a_reset   (.clk(clk_rx_a),   .rst_in(rst_async[2]), .rst_out(rst_rx_a));
     reset_sync rx_b_reset   (.clk(clk_rx_b),   .rst_in(rst_async[3]), .rst_out(rst_rx_b));
     reset_sync bridge_reset (.clk(clk_bridge), .rst_in(rst_async[4]), .rst_out(rst_bridge));
