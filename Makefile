@@ -13,7 +13,7 @@ SEED     ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all ci docs constraints mutants lint test model-test synth pack pnr seeds ooc model clean
+.PHONY: all ci docs constraints mutants lint test model-test synth pack pnr bit release seeds ooc model clean
 
 all: lint test synth pack
 
@@ -78,6 +78,22 @@ pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md
 	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md
+
+# bitstream of a routed run
+bit:
+	ecppack --compress $(PNR_DIR)/mdf_top.config $(PNR_DIR)/mdf_top.bit
+
+# every full-size result, from committed files; outside CI
+release:
+	$(MAKE) ci
+	$(MAKE) seeds
+	$(MAKE) bit SEED=1
+	$(MAKE) pnr SEED=1 SPEED=7
+	$(MAKE) ooc
+	$(MAKE) model
+	$(MAKE) xcheck
+	$(MAKE) coverage
+	$(MAKE) gatesim
 
 # the committed seed and three others, side by side
 seeds:

@@ -468,3 +468,189 @@ What they do not cover
 * The slot pool testbench checks the lowest slot only at the start and after
   frees of a full pool.
 * Latency through each unit is not checked against the latency budget.
+
+Netlist smoke test
+------------------
+
+The smoke test runs one top-level case on the gate-level netlist of the whole
+engine in place of the RTL, with the same testbench and the same checker.
+``flow/gatesim.sh`` copies ``rtl`` to ``build/gate/rtl``, so that the
+netlist belongs to one snapshot, synthesizes ``mdf_top`` from the copy with
+the ``read_verilog`` and ``synth_ecp5 -nowidelut`` commands of ``make
+synth``, writes the result with
+``write_verilog -noattr`` to ``build/gate/mdf_top_netlist.v``, builds
+``tb_top`` around it in Verilator (``--timing``) and runs the case. You start
+it with::
+
+    make gatesim                     # basic_ab
+    make gatesim GATE_CASE=name
+
+Each step prints a ``gatesim:`` line with the elapsed time, the testbench and
+checker lines follow with their own prefixes, and the last line is
+``gatesim: PASS`` or ``gatesim: FAIL`` with the reasons. The exit status is
+nonzero on a failure. Every product is written under ``build/gate``, and the
+case is generated into ``build/gate/cases`` so that it never overwrites a
+run of the RTL testbench.
+
+=======================  ====================================================
+Setting                  Effect
+=======================  ====================================================
+``GATE_CASE``            case of ``tests/cases`` to run (``basic_ab``)
+``GATE_JOBS``            compile jobs of the Verilator build (2)
+``GATE_OPT``             C++ optimization of the netlist code (``-O1``)
+``GATE_SIM_LIMIT``       wall-clock limit of the simulation in s (5400)
+``GATE_NETLIST``         run this netlist of an earlier run, no synthesis
+=======================  ====================================================
+
+Names inside the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis flattens the design, so the nets that the testbench reaches inside
+``mdf_top`` would be renamed or removed. The flow sets ``keep`` on
+``rst_async``, ``rst_core``, ``rst_rx_a``, ``rst_rx_b``, ``rst_bridge``,
+``rx_dv_a``, ``rx_dv_b``, ``ft_data_oe``, ``clk_core`` and the tracker's
+``trace_valid``, ``trace_ev`` and ``trace_tick`` before synthesis, and after
+synthesis ``expose`` makes them output ports of the netlist. The netlist top
+is renamed ``mdf_top_netlist``. The wrapper ``tb/gate/mdf_top_gate.v`` is a
+module ``mdf_top`` with the RTL port list. It instantiates the netlist, gives
+the extra ports their RTL names, and carries the trace on an instance
+``track`` of an empty module, so ``tb_top`` compiles unchanged.
+
+Note that nothing in the design reads the trace wires. ``make synth``
+removes their logic, while the smoke test netlist keeps it, so the two
+netlists differ by that logic. On the RTL snapshot of the last run the
+smoke test netlist had 139 LUT4 and 3 TRELLIS_FF more than the ``make
+synth`` commands gave for the same files (37,064 LUT4 and 47,025
+TRELLIS_FF), with the same CCU2C, TRELLIS_DPR16X4 and DP16KD counts.
+
+When the tracker has no trace wires, the flow says so, builds the netlist
+without them and runs the case with the trace tied off in the wrapper
+(``GATE_NO_TRACE``), so that every other step is still exercised. Such a run
+always ends in ``gatesim: FAIL``.
+
+Cell models
+~~~~~~~~~~~
+
+The yosys models are read in place from the yosys data directory
+(``yosys-config --datdir``) and never copied.
+
+==================================  =========================================
+Cell                                Model
+==================================  =========================================
+LUT4, TRELLIS_FF, CCU2C,            ``ecp5/cells_sim.v`` of yosys
+TRELLIS_DPR16X4, PFUMX, L6MUX21
+``$_TBUF_`` (MDIO and bridge data)  ``simcells.v`` of yosys
+DP16KD                              ``tb/gate/dp16kd.v``
+IDDRX1F, ODDRX1F, EHXPLLL           ``sim/ecp5_prims.v``
+==================================  =========================================
+
+The installed ``cells_sim.v`` declares DP16KD as a black box without
+behaviour, and ``cells_bb.v`` does the same for IDDRX1F, ODDRX1F and
+EHXPLLL. The project models are therefore read first, because Verilator
+keeps the first definition of a module and warns about the later one
+(MODDUP). The flow fails unless exactly these four cells are replaced.
+``NO_INCLUDES`` is defined so that ``cells_sim.v`` reads its flip-flop and
+I/O wrappers once. Synthesis fails if the netlist holds any cell type outside
+the table, because such a cell would simulate as an empty black box.
+
+The DP16KD model covers what ``synth_ecp5`` instantiates: ports of 9, 18 and
+36 bits, byte enables, the three write modes, the synchronous and the
+asynchronous read reset, the chip selects, inverted clocks and ``INITVAL``.
+The 36-bit mode keeps the even and odd 18-bit words of the yosys ``INIT``
+layout. Ports of 1, 2 and 4 bits and output registers stop the simulation
+with an error. A write during a synchronous read reset is reported as
+``DP16KD: ERROR`` and fails the run, because the model does not decide
+whether the write takes place. ``tb/gate/dp16kd_tb.v`` checks the 36-bit
+and 18-bit modes against a reference array in Icarus or Verilator. It does not cover
+the 9-bit ports or the asynchronous reset, which only the netlist run
+exercises::
+
+    mkdir -p build/gate/dp16kd
+    iverilog -g2012 -o build/gate/dp16kd/tb.vvp tb/gate/dp16kd.v tb/gate/dp16kd_tb.v
+    vvp -n build/gate/dp16kd/tb.vvp            # dp16kd_tb: PASS 4562 checks
+    vvp -n build/gate/dp16kd/tb.vvp +plant     # must end in dp16kd_tb: FAIL
+
+Results
+~~~~~~~
+
+The table gives the last run, on a snapshot of the RTL that already had
+the tracker trace wires. Times are wall-clock, with one compile job.
+
+==============================  ==========  =================================
+Step                            Time        Result
+==============================  ==========  =================================
+synthesis and netlist           333 s       37,203 LUT4, 6,131 CCU2C,
+                                            47,028 TRELLIS_FF, 1,258
+                                            TRELLIS_DPR16X4, 136 DP16KD
+Verilator build at ``-O1``      1,011 s
+simulation of ``basic_ab``      173 s       ``tb_top: PASS``, 298 frames
+(1,366 us simulated)                        out, 223 trace events
+model check                     4 s         632 passed, 0 failed
+==============================  ==========  =================================
+
+Every output file of that run (port frames with their start times, trace,
+statistics, requests and timing records) was byte for byte the same as
+that of an RTL simulation of the same snapshot, built with the ``tb_top``
+options less coverage. That comparison was made by hand and is not part of
+the flow.
+
+The earlier netlist gave these figures with other build options.
+
+=========================  ==============  ==================================
+Build                      Build time      Simulation of ``basic_ab``
+=========================  ==============  ==================================
+``-Os`` (Verilator         1,447 s         stopped at once by the DP16KD
+default), 2 jobs                           model (asynchronous read reset,
+                                           since added)
+``-O1``, 1 job             1,113 s         219 s
+``-O0``, 1 job             707 s           about 540 s
+=========================  ==============  ==================================
+
+On that netlist the testbench passed and the checker passed 630 checks and
+failed 2. Every request left feed transmitter A with a UDP checksum of
+zero, so the checker counted three unexpected frames and three requests
+never sent. The gap unit results above list the same symptom. The RTL
+changed before the last run, which no longer shows it, and the RTL of
+the earlier netlist was not kept, so that run was not compared with an RTL
+simulation.
+
+Checking the checks
+~~~~~~~~~~~~~~~~~~~
+
+Each check of the flow was seen to fail once on a bad input.
+
+=============================  ==============================================
+Check                          Bad input and outcome
+=============================  ==============================================
+trace wires                    a copy of the tree with ``trace_valid``
+                               renamed in the tracker. The flow reported the
+                               missing wires and went on to synthesis with
+                               the trace tied off. That run was stopped
+                               there, so the tied-off build and its final
+                               ``FAIL`` have not been run.
+unmodelled cell type           an 18 x 18 multiplier through ``synth_ecp5``
+                               and the same selection. The assertion failed
+                               and named the MULT18X18D cell.
+replaced black boxes           the build log of a run without
+                               ``NO_INCLUDES``, in which 39 modules were
+                               defined twice. The list check rejected it.
+DP16KD model                   ``+plant`` in ``dp16kd_tb.v``, which ended in
+                               ``FAIL 1 of 4562 checks``.
+simulation and checker         a run stopped at time zero by the DP16KD
+                               model, and a run with two checker failures.
+                               Both ended in ``gatesim: FAIL``.
+=============================  ==============================================
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The netlist is simulated without delays. It is taken before placement and
+  routing, so it shows that synthesis kept the function, not that timing
+  closes.
+* Verilator has two states, so an unknown value is not seen. The four-state
+  check in Icarus covers the RTL only.
+* The DP16KD model follows the mapping rules of yosys, not a model from the
+  vendor, and the device's global set and reset (GSR) is not modelled.
+  Every flip-flop starts at its ``REGSET`` value from the model.
+* One case is run. The ``tb`` build options that write line coverage are left
+  out, so the run adds nothing to ``make coverage``.
