@@ -157,40 +157,57 @@ Review of the revised plan
      - Only a bad FCS, a corrupt IPv4 or UDP header or a bad length is
        discarded. Every other good frame goes to the host as kind
        "host only".
-     - Feed port unit case ``kind_table`` (ARP, VLAN tag, IPv4 options,
-       fragment, other protocol). Top-level cases basic_ab and
-       r6_bridge_reset send ARP requests and IGMP queries to the host, and
-       they passed.
+     - Top-level case s1_host_frames, which passed. It sends 27 host frames
+       on each feed (ARP requests, IGMP queries and unmatched UDP, some on
+       one feed only) among three channels of market data. Every host frame
+       reached the host as RECEIVE on its own feed, in feed order and byte
+       for byte as the checker compares them, and all 120 market packets
+       were forwarded. Feed port unit case ``kind_table`` (ARP, VLAN tag,
+       IPv4 options, fragment, other protocol). Top-level cases basic_ab and
+       r6_bridge_reset also send ARP requests and IGMP queries to the host.
    * - S2
      - A recovered packet left on the answer's UDP ports instead of the
        channel's, so subscribers listening on the channel missed it.
      - high
      - The copy bus writes the channel's output ports (CH_OUT_PORTS) into
        every channel frame and corrects the UDP checksum.
-     - Replicator unit case ``fanout`` and its development testbench, which
-       recompute the checksum of every rewritten frame. The top-level
-       checker compares every port's frames byte for byte with the model,
-       answers included (loss_answer, r1_spacing and r8_answer_span, which
-       passed).
+     - Top-level case s2_answer_ports, which passed. Three gaps were filled
+       only by the server's answers, and the ten port copies of the four
+       answers carried the channel's CH_OUT_PORTS and matched the model byte
+       for byte. Their UDP checksums also verify from the port bytes alone.
+       Replicator unit case ``fanout`` and its development testbench, which
+       recompute the checksum of every rewritten frame. Top-level cases
+       loss_answer, r1_spacing and r8_answer_span also forward answers.
    * - S3
      - Correcting the time of day moved window deadlines and the Gray copy
        of time, so windows closed early or late and latency figures jumped.
      - medium
      - Windows, retries and latency use ``tick``, which is never written.
        The host's correction is an offset to the reported time of day only.
-     - Global registers unit case ``registers`` writes TOD_OFFSET and
-       reads it back. No case writes TOD_OFFSET while a window is open, so
-       the finding is not covered.
+     - Top-level case s3_tod_step, which passed. TOD_OFFSET is stepped
+       forward by more than 2^48 ns while channel 8 holds a packet behind a
+       gap, and back to 0xFFFF0000_00000000 while channel 9 does, with both
+       values read back inside the window. Each window closed by time 634
+       cycles after it opened, against a threshold of 625 cycles. Global
+       registers unit case ``registers`` writes TOD_OFFSET and reads it back.
+       No retry fell inside these windows, so retry timing across a step is
+       not covered.
    * - S4
      - One busy port delayed idle ports past 800 ns, because the whole frame
        went through a hold copy whenever any of its ports was busy.
      - high
      - Ports with empty queues copy straight from the feed buffer as one
        priority group, and a hold copy serves only the lagging ports.
-     - Replicator unit cases ``lagging_port`` and ``fanout``, which checks that the third word reaches every idle port
-       in the same cycle within 19 cycles of the dispatch. The top-level
-       checker judges the latency and skew of every idle port in every
-       case. No case loads one port and leaves the others idle.
+     - Top-level case s4_busy_port, which passed. Channel 20 loads port 0 alone
+       with frames of up to 1,314 bytes at about 77% of line rate, and a gap in
+       it closes with a burst of six held frames, so port 0 starts each frame
+       of channel 21 37 to 62 us late for the rest of the run. The 34 frames of
+       channel 21 that were judged on idle ports 6 and 11 in that time started
+       at most 509 ns after their last byte, with a skew of 0 ns. The other
+       frames of channel 21 found an idle port still sending the previous one
+       and were not judged. Replicator unit cases ``lagging_port`` and
+       ``fanout``, which checks that the third word reaches every idle port in
+       the same cycle within 19 cycles of the dispatch.
    * - S5
      - A heartbeat at the expected number matched both the forward rule and
        the drop rule.
@@ -198,18 +215,30 @@ Review of the revised plan
      - Row 3 of "Sequence tracker rules": forwarded from the primary feed,
        or from the other feed while the primary is down, and the expected
        number is unchanged.
-     - Model tests of row 3 from the primary feed, from the other feed and
-       while the primary feed is down. Murphi message model (primary feed
-       fails and rejoins). Top-level cases basic_ab and drift carry
-       heartbeats on both feeds and passed. No top-level case sends a
-       heartbeat while the primary feed is down.
+     - Top-level case s5_heartbeat_at_e, which fails (629 passed, 6
+       failed). Its heartbeats at E come on both feeds in either order and
+       on one feed alone, with each channel's primary feed up, down, and
+       back up. The model's feed timeline now ends a link outage at link up
+       when the receive clock never stopped, as "Feed loss and rejoin" in
+       the specification states and the RTL does. The remaining failure is a
+       heartbeat from the other feed 2 us before the primary feed's link
+       came back up: the RTL forwarded it, which row 3 asks for, but the
+       model treats a feed as up within 5 us of a link edge and expected no
+       such frame. The fault is in the checker's handling of that margin,
+       and the case stays in until the checker accepts either outcome near
+       an edge. Model tests of row 3 from the primary feed, from the other
+       feed and while the primary feed is down. Murphi message model
+       (primary feed fails and rejoins).
    * - S6
      - A gap with nothing held behind it, such as End of Session after a
        lost last packet, never closed, so the channel stalled.
      - high
      - Revealing a gap opens the window, and its closure counts the loss and
        moves the expected number to the announced number.
-     - Model test of a gap that only End of Session reveals, which closes
-       by time. Top-level case r3_session loses packets ahead of End of
-       Session and passed, but a packet follows each loss there. No
-       top-level case loses the last packet before End of Session.
+     - Top-level case s6_eos_gap, which passed. The last data packet of
+       channel 6 and the last two of channel 7 are lost on both feeds and
+       their servers are silent, so only End of Session reveals each gap.
+       The windows closed 1,259 and 2,009 cycles after End of Session
+       (thresholds 1,250 and 2,000), counted 5 and 9 messages lost, moved E
+       to the announced numbers 51 and 4,057, and no request left after the
+       closure. Model test of a gap that only End of Session reveals.

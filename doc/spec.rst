@@ -81,7 +81,8 @@ UDP header, a bad length or an overflow loses a frame. Every other good frame
 is stored and reaches either a channel or the host, including ARP, IGMP,
 VLAN-tagged frames, IPv4 options and fragments. The port takes any
 destination MAC address. Every frame is counted in feed counter 0 with its
-length as the amount, held at 2,047 for longer frames.
+length without FCS as the amount, held at 2,044 for longer frames (the receive
+count stops at 2,047 bytes with FCS).
 
 The core frees a stored frame by its tag, and the space returns to the port
 in arrival order. A free of a tag that is not outstanding, or one made during

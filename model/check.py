@@ -86,6 +86,18 @@ def read_feed_log(path, items):
     return count
 
 
+def read_host(path):
+    items = []
+    for where, fields in read_lines(path):
+        if len(fields) != 3:
+            raise CaseError(f"{where}: expected 'time_ns feed bytes'")
+        try:
+            items.append((int(fields[0], 0), int(fields[1], 0), bytes.fromhex(fields[2])))
+        except ValueError:
+            raise CaseError(f"{where}: unparsable host record") from None
+    return items
+
+
 def first_difference(left, right):
     for index, (a, b) in enumerate(zip(left, right)):
         if a != b:
@@ -281,6 +293,80 @@ def compare_stats(report, result, actual, dropped, lag_events, observed):
                   f"{len(stray)} nonzero, first {stray[0]}" if stray else "")
 
 
+def host_order_fits(expected, got, due):
+    """Whether the RECEIVE messages of one feed are the feed's host frames in order,
+    each received after it arrived, with only frames not due left out."""
+    fits = [[False] * (len(expected) + 1) for _ in range(len(got) + 1)]
+    fits[len(got)][len(expected)] = True
+    for j in range(len(expected) - 1, -1, -1):
+        fits[len(got)][j] = fits[len(got)][j + 1] and not due[j]
+    for i in range(len(got) - 1, -1, -1):
+        when, data = got[i]
+        for j in range(len(expected) - 1, -1, -1):
+            item = expected[j]
+            fits[i][j] = (not due[j] and fits[i][j + 1]) or (
+                item.body == data and when >= item.end_ns and fits[i + 1][j + 1])
+    return fits[0][0]
+
+
+def compare_host(report, case, result, received, counted):
+    """RECEIVE messages against the host-bound frames of each feed."""
+    problems = []
+    for feed in (0, 1):
+        expected = [item for item in case.feeds[feed]
+                    if item.ch is None and item.kind not in ("fcs", "ipudp", "length")]
+        due = [result.timeline.host_fate(item.end_ns) == "delivered" for item in expected]
+        got = [(when, data) for when, source, data in received if source == feed]
+        report.note(f"host frames of feed {'AB'[feed]}: {len(expected)} sent, {sum(due)} due at "
+                    f"the host, {len(got)} received")
+        if host_order_fits(expected, got, due):
+            continue
+
+        # name the first frame that explains the miss
+        bodies = [data for _, data in got]
+        unknown = [data for data in bodies if all(item.body != data for item in expected)]
+        absent = [item for item, wanted in zip(expected, due) if wanted and item.body not in bodies]
+        if unknown:
+            problems.append(f"feed {'AB'[feed]}: {len(unknown)} received frames match no host frame "
+                            f"of that feed")
+        elif absent:
+            problems.append(f"feed {'AB'[feed]}: host frame of line {absent[0].index + 1} "
+                            f"at {absent[0].time_ns} ns never received")
+        else:
+            problems.append(f"feed {'AB'[feed]}: frames received out of order, twice, early or "
+                            f"too few")
+    stray = [source for _, source, _ in received if source not in (0, 1)]
+    if stray:
+        problems.append(f"{len(stray)} RECEIVE messages name feed {stray[0]}")
+
+    # A bridge reset flushes frames that were already counted as received, so
+    # the count is compared only in cases without one.
+    total = counted.get(stats.ident(stats.GROUP_GLOBAL, 0, 0), (0, 0))[0]
+    if result.timeline.bridge_resets:
+        report.note("host frames: RECEIVE count not compared with global0.host_received, "
+                    "since the case resets the bridge")
+    elif total != len(received):
+        problems.append(f"{len(received)} RECEIVE messages, global0.host_received counts {total}")
+    report.result("host frames", not problems, "; ".join(problems))
+
+
+def check_expectations(report, case, result):
+    """Events that the scenario was written to produce, counted in the model run."""
+    wanted = case.meta.get("scenario", {}).get("expect", {})
+    counters = result.expect.low
+    for label, least in sorted(wanted.items()):
+        if label.endswith(".answer_dispatched"):
+            ch = int(label[2:label.index(".")])
+            got = sum(1 for d in result.tracker.dispatches if d.ch == ch and d.event.answer)
+        else:
+            key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
+            if key is None:
+                report.result(f"expect {label}", False, "no such statistics entry")
+                continue
+            got = counters.events.get(key, 0)
+        report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
+
+
 def compare_timing(report, result, actual, slow):
     """Latency and start skew on idle ports, for frames forwarded live from a feed."""
     starts = {}
@@ -343,6 +429,7 @@ def check(directory):
         events = replay.parse_trace(os.path.join(out, "trace.txt"))
         actual = {port: read_port(os.path.join(out, f"port_{port}.txt")) for port in range(14)}
         counted = read_stats(os.path.join(out, "stats.txt"))
+        received = read_host(os.path.join(out, "host.txt"))
     except (CaseError, OSError, ValueError) as problem:
         report.result("input files", False, str(problem))
         return report
@@ -381,7 +468,9 @@ def check(directory):
                                      lag_events[port])
     observed = compare_transmitters(report, result, actual)
     compare_stats(report, result, counted, dropped, lag_events, observed)
+    compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow)
+    check_expectations(report, case, result)
     return report
 
 

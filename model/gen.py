@@ -290,6 +290,8 @@ class Generator:
                 self.actions.append((event["at_ns"], "RESET 16"))
             elif kind == "write":
                 self.actions.append((event["at_ns"], f"W 0x{event['reg']:04X} 0x{event['value']:08X}"))
+            elif kind == "read":
+                self.actions.append((event["at_ns"], f"R 0x{event['reg']:04X}"))
 
         # drop copies near outages
         margin_before, margin_after = 2000, REJOIN_NS

@@ -14,6 +14,9 @@ from .stats import GROUP_FEED, GROUP_GLOBAL, Counters
 # steady clock. Either edge is uncertain by EDGE_NS.
 CLOCK_LOSS_NS = 512
 REJOIN_NS = 131072
+# a link that drops while its clock runs rejoins as soon as link up is seen,
+# because the clock has been steady all along
+LINK_REJOIN_NS = 0
 EDGE_NS = 5000
 BRIDGE_RESET_NS = 20000
 TRACE_FIELDS = 10
@@ -37,7 +40,7 @@ class Timeline:
                 if level == "down" and state[feed] is None:
                     state[feed] = action.time_ns
                 elif level == "up" and state[feed] is not None:
-                    self.down[feed].append((state[feed], action.time_ns + REJOIN_NS))
+                    self.down[feed].append((state[feed], action.time_ns + LINK_REJOIN_NS))
                     state[feed] = None
             elif action.name == "CLOCK":
                 feed, length = action.args

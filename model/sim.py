@@ -202,6 +202,14 @@ def write_out(case, result, directory):
         with open(os.path.join(directory, f"port_{port}.txt"), "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
 
+    # send host frames that are due
+    with open(os.path.join(directory, "host.txt"), "w") as handle:
+        for feed, items in enumerate(case.feeds):
+            for item in items:
+                if item.ch is None and item.kind not in ("fcs", "ipudp", "length") and \
+                        result.timeline.host_fate(item.end_ns) == "delivered":
+                    handle.write(f"{item.end_ns + START_NS} {feed} {item.body.hex()}\n")
+
     # count requests as they were written to the transmitters
     sent = Counters()
     for request in result.requests:

@@ -1,5 +1,6 @@
 # Checker against the model's own runs
 import glob
+import json
 import os
 
 import pytest
@@ -182,3 +183,55 @@ def test_lag_drop_on_slowed_port(tmp_path):
     edit(out_file(directory, "stats.txt"),
          lambda lines: [f"{key} 2 0" if line.split()[0] == str(key) else line for line in lines])
     assert failures(directory) > 0
+
+
+@pytest.fixture
+def host_run(tmp_path):
+    directory, _ = gen.generate("tests/cases/basic_ab.json", str(tmp_path))
+    sim.run_case(directory, os.path.join(directory, "out"))
+    return directory
+
+
+def test_host_frames_pass(host_run):
+    assert "host frames" not in failed_checks(host_run)
+    assert len(open(out_file(host_run, "host.txt")).read().splitlines()) == 8
+
+
+def test_missing_host_frame_fails(host_run):
+    edit(out_file(host_run, "host.txt"), lambda lines: lines[:2] + lines[3:])
+    assert "host frames" in failed_checks(host_run)
+
+
+def test_host_frame_on_wrong_feed_fails(host_run):
+    def move(lines):
+        when, feed, data = lines[0].split()
+        return [f"{when} {1 - int(feed)} {data}"] + lines[1:]
+    edit(out_file(host_run, "host.txt"), move)
+    assert "host frames" in failed_checks(host_run)
+
+
+def test_host_frame_before_arrival_fails(host_run):
+    edit(out_file(host_run, "host.txt"),
+         lambda lines: [f"100 {lines[0].split(' ', 1)[1]}"] + lines[1:])
+    assert "host frames" in failed_checks(host_run)
+
+
+def test_missing_host_file_fails(host_run):
+    os.remove(out_file(host_run, "host.txt"))
+    assert failures(host_run) > 0
+
+
+def test_unmet_expectation_fails(tmp_path):
+    scenario = json.load(open("tests/cases/loss_answer.json"))
+    scenario.update(name="expect", expect={"ch0.answer_dispatched": 1, "ch9.closed_by_time": 1})
+    path = tmp_path / "expect.json"
+    path.write_text(json.dumps(scenario))
+    directory, _ = gen.generate(str(path), str(tmp_path))
+    sim.run_case(directory, os.path.join(directory, "out"))
+    assert failures(directory) == 0
+
+    # ask for more than the run makes
+    scenario["expect"] = {"ch0.answer_dispatched": 1000, "ch9.no_such_counter": 1}
+    path.write_text(json.dumps(scenario))
+    directory, _ = gen.generate(str(path), str(tmp_path))
+    assert failed_checks(directory) == ["expect ch0.answer_dispatched", "expect ch9.no_such_counter"]

@@ -1,4 +1,5 @@
 # Frames, checksums and generator output
+import json
 import random
 import struct
 
@@ -165,3 +166,14 @@ def test_every_packet_has_an_answer(basic_case):
         for item in items:
             if item.ch is not None and item.fields["cnt"] not in (0, 0xFFFF):
                 assert basic_case.answer_frame(item.ch, item.fields["seq"], item.fields["cnt"])
+
+
+def test_read_event_becomes_a_read_action(tmp_path):
+    scenario = {"name": "reads", "channels": [{"ch": 0, "packets": 2}],
+                "events": [{"type": "write", "at_ns": 5000, "reg": 0x000A, "value": 7},
+                           {"type": "read", "at_ns": 6000, "reg": 0x000A}]}
+    path = tmp_path / "reads.json"
+    path.write_text(json.dumps(scenario))
+    directory, _ = gen.generate(str(path), str(tmp_path))
+    actions = [(action.time_ns, action.name, action.args) for action in Case(directory).actions]
+    assert actions == [(gen.LEAD_NS + 5000, "W", [0x000A, 7]), (gen.LEAD_NS + 6000, "R", [0x000A])]

@@ -51,9 +51,8 @@ def test_request_moves_to_other_feed_while_primary_down():
     assert timeline.request_feed(0, 1_000) == (1, True)
     assert timeline.request_feed(0, 100_000 // 8) == (0, True)
     assert timeline.request_feed(0, 49_000 // 8) == (1, False)
-    assert timeline.request_feed(0, 200_000 // 8) == (0, True)
-    assert timeline.request_feed(0, 281_000 // 8) == (1, False)
-    assert timeline.request_feed(0, 290_000 // 8) == (1, True)
+    assert timeline.request_feed(0, 151_000 // 8) == (1, False)
+    assert timeline.request_feed(0, 200_000 // 8) == (1, True)
 
 
 def test_hold_cuts_range_in_two():

@@ -484,14 +484,14 @@ module tb_feed_port;
         send(0, 77);
         number = number + 1;
 
-        // a frame longer than 2,047 bytes is counted with its length held at 2,047
+        // a frame longer than 2,047 bytes with FCS is counted with its length held at 2,044
         make_udp(2100, number, 0);
         expect_frame(4, 0, number);
-        want_len[want_len.size() - 1] = 2047;
+        want_len[want_len.size() - 1] = 2044;
         send(0, -1);
         number = number + 1;
         settle("kind table");
-        check_eq(last_amount, 2047, "frame received amount of a 2,100-byte frame");
+        check_eq(last_amount, 2044, "frame received amount of a 2,100-byte frame");
         check_eq(stat_counts[1] - counted_before[1], 2, "FCS error events");
         check_eq(stat_counts[2] - counted_before[2], 6, "IPv4 or UDP error events");
         check_eq(stat_counts[3] - counted_before[3], 4, "length error events");
