@@ -250,9 +250,9 @@ Offset  Name              Access  Fields
 4       PORT_MAC_SRC_LO   RW
 5       PORT_IP_SRC       RW
 6       PORT_IP_DST       RW
-7       PORT_LAG_LIMIT    RW      lag limit in frames (reset 16), where a
-                                  value above 32 acts as 32, the depth of
-                                  the port queue
+7       PORT_LAG_LIMIT    RW      lag limit in live frames (reset 16); 48
+                                  or more never drops, and a value above
+                                  63 acts as 63
 8       PORT_STATUS       RO      0 idle
 9       PORT_TX_FRAMES    RO      frames started by the transmit MAC
 10      PORT_UNDERRUNS    RO      frames ended with TX_ER because a word was

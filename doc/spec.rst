@@ -205,8 +205,11 @@ progress and its egress FIFO has room for the whole frame. The ready ports,
 which include every idle port, copy the frame straight from its feed buffer
 as one group. Every other subscribed port is lagging, and gets the frame
 through a hold slot. The frame moves once into a free slot (a hold copy) and
-joins the queues of the lagging ports. A lagging port whose queue already holds PORT_LAG_LIMIT frames has the
-frame dropped and counted as a lag drop. If no slot is free, the frame is
+joins the queues of the lagging ports. A lagging port whose queue already
+holds PORT_LAG_LIMIT live frames has the frame dropped and counted as a lag
+drop. Released frames do not count toward the limit and are never dropped for
+lag, and a queue of 64 entries cannot overflow because no more than 48 slots
+exist. If no slot is free, the frame is
 dropped for the lagging ports only and counted as a slot drop. The storage of
 a frame is freed when its last copy has finished.
 

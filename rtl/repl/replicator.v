@@ -268,8 +268,9 @@ module replicator (
                       read_sub2 ? {20'd0, subscribe_hold} : out_ports_hold;
     assign rb_rack  = rb_rack_q;
 
-    // Each port queue holds 32 handles, so a larger lag limit acts as 32.
-    wire [5:0] limit_write = |rb_wdata[31:6] ? 6'd32 : (rb_wdata[5:0] > 6'd32 ? 6'd32 : rb_wdata[5:0]);
+    // A port queue never holds more than the 48 slots, so any limit of 48
+    // or more never drops a frame for lag.
+    wire [5:0] limit_write = |rb_wdata[31:6] ? 6'd63 : rb_wdata[5:0];
 
     // keep the limit less one and two beside it for the snapshot compares
     wire [5:0] limit_write_m1 = limit_write == 6'd0 ? 6'd0 : limit_write - 6'd1;
@@ -333,30 +334,56 @@ module replicator (
         h0_words <= hold_round[10:4];
     end
 
-    // host frame buffer
-    reg         hb_valid;
-    reg  [31:0] hb_fh;
-    reg  [15:0] hb_arr;
-    reg  [6:0]  hb_words;
-    wire        host_act;
+    // Host frames wait in two places, the head (hb) and the next (hn). A
+    // host copy in progress counts as waiting too, so at most two host
+    // frames ever hold feed buffer space. A frame that arrives while two
+    // wait is freed at once through the drop register (dq). The head moves
+    // on a cycle after it starts, to keep the start decision off the move.
+    reg         hb_valid, hn_valid, dq_valid, host_act_prev;
+    reg  [31:0] hb_fh, hn_fh;
+    reg  [15:0] hb_arr, hn_arr;
+    reg  [6:0]  hb_words, hn_words;
+    reg  [7:0]  dq_tag;
+    wire        host_act, host_free, dq_push;
     wire [10:0] host_round = host_fh[10:0] + 11'd15;
+    wire        host_take  = host_valid && !dq_valid && !rst;
+    wire        host_full  = hb_valid && (hn_valid || !host_free);
+    wire        host_keep  = host_take && !host_full;
+    wire        after_pop  = host_act_prev ? hn_valid : hb_valid;
+    wire        keep_head  = host_keep && !after_pop;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             hb_valid <= 1'b0;
-        else if (host_valid && !hb_valid)
-            hb_valid <= 1'b1;
-        else if (host_act)
-            hb_valid <= 1'b0;
+            hn_valid <= 1'b0;
+            dq_valid <= 1'b0;
+        end else begin
+            hb_valid <= after_pop || host_keep;
+            hn_valid <= (hn_valid && !host_act_prev) || (host_keep && after_pop);
+            dq_valid <= (dq_valid && !dq_push) || (host_take && host_full);
+        end
 
-        if (host_valid && !hb_valid) begin
+        // move the next frame up, then place the new one
+        if (keep_head) begin
             hb_fh    <= host_fh;
             hb_arr   <= host_arr;
             hb_words <= host_round[10:4];
+        end else if (host_act_prev) begin
+            hb_fh    <= hn_fh;
+            hb_arr   <= hn_arr;
+            hb_words <= hn_words;
         end
+        if (host_keep && after_pop) begin
+            hn_fh    <= host_fh;
+            hn_arr   <= host_arr;
+            hn_words <= host_round[10:4];
+        end
+        if (!dq_valid)
+            dq_tag <= {host_fh[27], host_fh[26:20]};
     end
 
-    assign host_ready = !hb_valid && !rst;
+    // The classifier waits only while a drop is waiting for the free FIFO.
+    assign host_ready = !dq_valid && !rst;
 
     // ------------------------------------------------------------------
     // per-port queues and FIFO room
@@ -364,7 +391,7 @@ module replicator (
     reg  [NP-1:0]    busy;
     wire [NP-1:0]    release_mask;
     reg  [NP-1:0]    idle_q;
-    wire [NP-1:0]    queue_empty;
+    wire [NP-1:0]    queue_empty, head_ok;
     wire [NP-1:0]    over0, over1, over2;
     wire [6*NP-1:0]  head;
     wire [11*NP-1:0] room;
@@ -375,14 +402,23 @@ module replicator (
     reg  [6:0]       start_q_words;
     reg  [NP*FREE_DELAY-1:0] written;
 
+    // Released frames stay out of the lag count, so a release burst never
+    // has a port drop its own released frames or the live frames behind
+    // them. Every queued entry is a distinct slot, so 64 entries never
+    // overflow.
+    wire          pop_live;
+    reg           a_rel;
+
     generate
         for (p = 0; p < NP; p = p + 1) begin : port
-            reg  [5:0]  queue [0:31];
-            reg  [4:0]  wr_ptr, rd_ptr;
+            reg  [5:0]  queue [0:63];
+            reg  [5:0]  wr_ptr, rd_ptr;
             reg  [5:0]  count;
             reg  [9:0]  free_q;
             reg  [9:0]  inflight;
             reg  [10:0] room_q;
+            wire        live_push  = a_push[p] && !a_rel;
+            wire        live_pop   = queue_pop[p] && pop_live;
             wire [5:0]  count_up   = count + 6'd1;
             wire [5:0]  count_down = count - 6'd1;
 
@@ -392,16 +428,16 @@ module replicator (
 
             always @(posedge clk) begin
                 if (rst) begin
-                    wr_ptr   <= 5'd0;
-                    rd_ptr   <= 5'd0;
+                    wr_ptr   <= 6'd0;
+                    rd_ptr   <= 6'd0;
                     count    <= 6'd0;
                     inflight <= 10'd0;
                 end else begin
                     if (a_push[p])
-                        wr_ptr <= wr_ptr + 5'd1;
+                        wr_ptr <= wr_ptr + 6'd1;
                     if (queue_pop[p])
-                        rd_ptr <= rd_ptr + 5'd1;
-                    count    <= (a_push[p] == queue_pop[p]) ? count : a_push[p] ? count_up : count_down;
+                        rd_ptr <= rd_ptr + 6'd1;
+                    count    <= (live_push == live_pop) ? count : live_push ? count_up : count_down;
                     inflight <= inflight + (start_q_mask[p] ? {3'd0, start_q_words} : 10'd0)
                                          - {9'd0, written[p*FREE_DELAY + FREE_DELAY-1]};
                 end
@@ -409,8 +445,21 @@ module replicator (
                 room_q <= {1'b0, free_q} - {1'b0, inflight};
             end
 
-            assign head[p*6 +: 6]   = queue[rd_ptr];
-            assign queue_empty[p]   = count == 6'd0;
+            // Register the head and its empty flag together, to keep the
+            // queue read off the start search. The pair is a cycle old. After
+            // a push the flag still shows empty, and after a pop the port is
+            // busy for longer than that, so a stale head never joins a group.
+            reg  [5:0]  head_q;
+            reg         head_ok_q;
+
+            always @(posedge clk) begin
+                head_q    <= queue[rd_ptr];
+                head_ok_q <= !rst && wr_ptr != rd_ptr;
+            end
+
+            assign head[p*6 +: 6]   = head_q;
+            assign head_ok[p]       = head_ok_q;
+            assign queue_empty[p]   = wr_ptr == rd_ptr;
             assign over0[p]         = count >= lag_limit[p*6 +: 6];
             assign over1[p]         = count >= lag_limit_m1[p*6 +: 6];
             assign over2[p]         = count >= lag_limit_m2[p*6 +: 6];
@@ -424,6 +473,17 @@ module replicator (
     reg  [47:0] hold_busy, dispatched, free_pending;
     reg  [3:0]  refs_added [0:47];
     reg  [3:0]  refs_done  [0:47];
+    integer     slot_index;
+
+    // Load both counts as zero at configuration. Without a known start the
+    // done count of a slot that never had a copy is unknown, and a
+    // four-state simulation never frees it. The counts are only compared
+    // with each other, so stale values after a core reset do no harm.
+    initial
+        for (slot_index = 0; slot_index < 48; slot_index = slot_index + 1) begin
+            refs_added[slot_index] = 4'd0;
+            refs_done[slot_index]  = 4'd0;
+        end
     (* ram_style = "distributed" *)
     reg  [32:0] slot_info  [0:47];
     wire        hold_fifo_t_full, hold_fifo_i_full, hold_fifo_i_nearly;
@@ -481,11 +541,13 @@ module replicator (
     // pushes not yet counted are corrected here. A port that wanted a push
     // counts as busy even when the push fell through, which only costs a
     // hold copy.
-    reg  [NP-1:0] start_prev, a_push_prev, a_want;
-    wire [NP-1:0] pending_one  = a_want ^ a_push_prev;
-    wire [NP-1:0] pending_two  = a_want & a_push_prev;
+    reg  [NP-1:0] start_prev, a_push_prev, a_want, live_push_prev;
+    wire [NP-1:0] live_want    = a_rel ? {NP{1'b0}} : a_want;
+    wire [NP-1:0] pending_one  = live_want ^ live_push_prev;
+    wire [NP-1:0] pending_two  = live_want & live_push_prev;
     wire [NP-1:0] d_fresh      = ~start_prev & ~a_want & ~a_push_prev;
-    wire [NP-1:0] d_over       = s1_over0 | (pending_one & s1_over1) | (pending_two & s1_over2);
+    wire [NP-1:0] d_over       = s1_rel ? {NP{1'b0}} :
+                                 s1_over0 | (pending_one & s1_over1) | (pending_two & s1_over2);
 
     wire          d_src_slot   = s1_fh[28:27] == `SRC_HOLD;
     wire          d_live       = s1_valid && !s1_drop;
@@ -506,7 +568,7 @@ module replicator (
     // ------------------------------------------------------------------
     // dispatch accounting, a cycle after the decision
 
-    reg           a_disp, a_src_slot, a_got_slot, a_rel, a_prio, a_any_direct, a_any_want;
+    reg           a_disp, a_src_slot, a_got_slot, a_prio, a_any_direct, a_any_want;
     reg  [NP-1:0] a_direct, a_lag_drop;
     reg  [31:0]   a_fh;
     reg  [4:0]    a_ch;
@@ -518,11 +580,13 @@ module replicator (
             a_disp      <= 1'b0;
             a_want      <= {NP{1'b0}};
             a_push_prev <= {NP{1'b0}};
+            live_push_prev <= {NP{1'b0}};
             a_got_slot  <= 1'b0;
         end else begin
             a_disp      <= s1_valid;
             a_want      <= d_queue_want;
             a_push_prev <= a_push;
+            live_push_prev <= a_rel ? {NP{1'b0}} : a_push;
             a_got_slot  <= d_got_slot;
         end
         a_slot       <= d_slot;
@@ -644,12 +708,13 @@ module replicator (
     generate
         for (p = 0; p < NP; p = p + 1) begin : port_match
             always @(posedge clk)
-                q4_match[p] <= !queue_empty[p] && head[p*6 +: 6] == q3_slot &&
+                q4_match[p] <= head_ok[p] && head[p*6 +: 6] == q3_slot &&
                                room_ok(room[p*11 +: 11], q3_need);
         end
     endgenerate
 
     wire [NP-1:0] q_group = q5_group;
+    assign        pop_live = !q5_info[0];
     wire          q_can   = q5_valid && !q5_filling && q5_any && !q5_repeat;
 
     // ------------------------------------------------------------------
@@ -666,7 +731,7 @@ module replicator (
     wire          hold_pending  = !hold_fifo_t_empty || !hold_fifo_i_empty;
     wire          entry12_free  = !active[12] && !(start_q_valid && start_q_entry == 4'd12);
     wire          entry13_free  = !active[13] && !(start_q_valid && start_q_entry == 4'd13);
-    wire          host_free     = !active[HOST_ENTRY] && !(start_q_valid && start_q_entry == HOST_ENTRY);
+    assign        host_free     = !active[HOST_ENTRY] && !(start_q_valid && start_q_entry == HOST_ENTRY);
     wire [3:0]    hold_entry    = entry12_free ? 4'd12 : 4'd13;
     wire [33:0]   hold_next     = !hold_fifo_t_empty ? hold_fifo_t_head : hold_fifo_i_head;
 
@@ -698,7 +763,7 @@ module replicator (
     end
     // Hold and host readiness is registered, so each may start at most every
     // other cycle.
-    reg           hold_ready, host_ready_q, hold_act_prev, host_act_prev, host_drop_q2;
+    reg           hold_ready, host_ready_q, hold_act_prev, host_drop_q2;
     reg  [3:0]    hold_entry_q;
     reg  [1:0]    host_age;
     wire          hold_act   = hold_ready && !hold_act_prev && !a_start;
@@ -846,7 +911,15 @@ module replicator (
     (* keep *) wire          grant_prio = |prio_req;
     wire [13:0]   rr_hot      = round_left ? round_hot : fresh_hot;
     wire [11:0]   prio_hot    = prio_low[11:0];
-    wire [NE-1:0] grant_hot   = {requesting[HOST_ENTRY] && !rr_any && !grant_prio,
+    // A host copy that has waited 14 cycles takes the next one ahead of
+    // everything else, so it gets at least one cycle in 16. The count works
+    // from the registered grant, so a due turn can follow a normal grant
+    // and give the host one spare cycle.
+    reg           host_due;
+    reg  [3:0]    host_wait;
+    wire          host_forced = host_due && requesting[HOST_ENTRY];
+    wire [NE-1:0] grant_hot   = host_forced ? {1'b1, 14'd0} :
+                                {requesting[HOST_ENTRY] && !rr_any && !grant_prio,
                                  grant_prio ? {2'd0, prio_hot} : rr_hot};
     wire          grant_valid = rr_any || requesting[HOST_ENTRY];
 
@@ -857,10 +930,20 @@ module replicator (
             b1_valid <= 1'b0;
         end else begin
             b1_valid <= grant_valid;
-            if (!grant_prio && rr_any)
+            if (!host_forced && !grant_prio && rr_any)
                 served <= round_left ? served | round_hot : fresh_hot;
         end
         b1_hot <= grant_hot;
+    end
+
+    // count host cycles without the bus
+    always @(posedge clk) begin
+        if (rst || b1_hot[HOST_ENTRY] || !active[HOST_ENTRY])
+            host_wait <= 4'd0;
+        else
+            host_wait <= host_wait + 4'd1;
+
+        host_due <= !rst && active[HOST_ENTRY] && !b1_hot[HOST_ENTRY] && host_wait == 4'd13;
     end
 
     // per-entry word counters, applied in the cycle after the grant
@@ -1048,9 +1131,21 @@ module replicator (
     reg  [3:0] w_done, w_added;
     wire [3:0] w_done_next = w_done + w_refs;
 
+    // Decide the forwarding a cycle early from the b3 slot. Compared with
+    // the write address in the same cycle, synthesis takes the pair for a
+    // transparent read port and moves the read into the W stage.
+    wire [5:0] b3_ref_slot = b3_bundle[P_HOLD] ? b3_bundle[P_HOLD + 1 +: 6] : b3_bundle[7:2];
+    reg        done_forward, added_forward;
+
     always @(posedge clk) begin
-        w_done  <= (w_slot_done && w_ref_slot == b4_ref_slot) ? w_done_next : refs_done[b4_ref_slot];
-        w_added <= (a2_valid && a2_slot == b4_ref_slot) ? a2_added : refs_added[b4_ref_slot];
+        done_forward  <= !rst && b4_valid && b4_bundle[16] && b4_bundle[1:0] == `SRC_HOLD &&
+                         b4_ref_slot == b3_ref_slot;
+        added_forward <= !rst && a_valid && a_slot == b3_ref_slot;
+    end
+
+    always @(posedge clk) begin
+        w_done  <= done_forward ? w_done_next : refs_done[b4_ref_slot];
+        w_added <= added_forward ? a2_added : refs_added[b4_ref_slot];
         if (w_slot_done)
             refs_done[w_ref_slot] <= w_done_next;
     end
@@ -1105,14 +1200,20 @@ module replicator (
     wire [7:0] free_x_head, free_y_head;
     reg        host_drop_q;
     reg  [7:0] host_drop_tag;
-    wire       free_x_push   = a_free_feed || host_drop_q;
-    wire [7:0] free_x_data   = a_free_feed ? {a_fh[27], a_fh[26:20]} : host_drop_tag;
+    wire       free_x_push   = a_free_feed || host_drop_q || dq_push;
+    wire [7:0] free_x_data   = a_free_feed ? {a_fh[27], a_fh[26:20]} : host_drop_q ? host_drop_tag : dq_tag;
     wire       free_y_push   = w_valid && w_eop && w_src != `SRC_HOLD;
     wire       free_x_pop    = !free_x_empty;
     wire       free_y_pop    = !free_y_empty && (free_x_empty || free_y_head[7] != free_x_head[7]);
 
-    // A host drop is decided only in a cycle without a dispatch, so it never
-    // meets a dispatch free in the FIFO.
+    // A host drop at the start is decided only in a cycle without a
+    // dispatch, so it never meets a dispatch free in the FIFO. A drop at
+    // arrival waits for a cycle without a feed dispatch or a start drop,
+    // judged from registers only to keep it off the accounting path.
+    assign dq_push = dq_valid && !(a_disp && !a_src_slot) && !host_drop_q;
+    wire   host_drop_any = host_drop_q || dq_push;
+    wire   host_drop_feed = host_drop_q ? host_drop_tag[7] : dq_tag[7];
+
     always @(posedge clk) begin
         host_drop_q   <= !rst && host_act && host_drop_q2;
         host_drop_tag <= {hb_fh[27], hb_fh[26:20]};
@@ -1272,8 +1373,8 @@ module replicator (
 
     // record: host feed, host drop, slot drops, lag drops, length, released,
     // through a slot, copied ports
-    wire        rec_push = |rec_start_mask || |a_direct || |a_lag_drop || |a_slot_drop || host_drop_q;
-    wire [50:0] rec_data = {host_drop_tag[7], host_drop_q, a_slot_drop, a_lag_drop,
+    wire        rec_push = |rec_start_mask || |a_direct || |a_lag_drop || |a_slot_drop || host_drop_any;
+    wire [50:0] rec_data = {host_drop_feed, host_drop_any, a_slot_drop, a_lag_drop,
                             a_valid_any ? a_fh[10:0] : rec_start_len,
                             a_valid_any ? a_rel : rec_start_rel,
                             a_valid_any ? a_src_slot : 1'b1,

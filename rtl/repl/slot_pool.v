@@ -51,22 +51,54 @@ module slot_pool (
     wire take0_ok = take0 && offer0_ok;
     wire take1_ok = take1 && offer1_ok;
 
-    wire       offer0_next_ok = take0_ok ? spare0_ok : offer0_ok;
-    wire [5:0] offer0_next    = take0_ok ? spare0 : offer0;
-    wire       spare0_next_ok = spare0_ok && !take0_ok;
-    wire       offer1_next_ok = take1_ok ? spare1_ok : offer1_ok;
-    wire [5:0] offer1_next    = take1_ok ? spare1 : offer1;
-    wire       spare1_next_ok = spare1_ok && !take1_ok;
+    wire       kept0_ok    = take0_ok ? spare0_ok : offer0_ok;
+    wire [5:0] kept0       = take0_ok ? spare0 : offer0;
+    wire       kept0_spare = spare0_ok && !take0_ok;
+    wire       kept1_ok    = take1_ok ? spare1_ok : offer1_ok;
+    wire [5:0] kept1       = take1_ok ? spare1 : offer1;
+    wire       kept1_spare = spare1_ok && !take1_ok;
 
-    // port 0 first, port 1 takes the other candidate
-    wire need0  = !offer0_next_ok || !spare0_next_ok;
-    wire need1  = !offer1_next_ok || !spare1_next_ok;
-    wire fill0  = need0 && cand_a_ok;
-    wire fill1  = need1 && (need0 ? cand_b_ok : cand_a_ok);
-    wire [5:0] slot_for1 = need0 ? cand_b : cand_a;
+    // A spare moves to the other port when that port has no offer, so two
+    // free slots are never both held by one port.
+    wire move01 = kept0_spare && !kept1_ok;
+    wire move10 = kept1_spare && !kept0_ok;
 
-    wire use_a  = fill0 || fill1;
-    wire use_b  = fill0 && fill1;
+    wire       offer0_next_ok = kept0_ok || move10;
+    wire [5:0] offer0_next    = kept0_ok ? kept0 : spare1;
+    wire       spare0_next_ok = kept0_spare && !move01;
+    wire       offer1_next_ok = kept1_ok || move01;
+    wire [5:0] offer1_next    = kept1_ok ? kept1 : spare0;
+    wire       spare1_next_ok = kept1_spare && !move10;
+
+    // Holes are filled in the order offer 0, offer 1, spare 0, spare 1, with
+    // candidate a first.
+    wire hole_offer0 = !offer0_next_ok;
+    wire hole_offer1 = !offer1_next_ok;
+    wire hole_spare0 = !spare0_next_ok;
+    wire hole_spare1 = !spare1_next_ok;
+
+    wire [1:0] before_offer1 = {1'b0, hole_offer0};
+    wire [1:0] before_spare0 = {1'b0, hole_offer0} + {1'b0, hole_offer1};
+    wire [1:0] before_spare1 = before_spare0 + {1'b0, hole_spare0};
+
+    wire fill_offer0 = hole_offer0 && cand_a_ok;
+    wire fill_offer1 = hole_offer1 && (before_offer1 == 2'd0 ? cand_a_ok : cand_b_ok);
+    wire fill_spare0 = hole_spare0 && (before_spare0 == 2'd0 ? cand_a_ok : before_spare0 == 2'd1 && cand_b_ok);
+    wire fill_spare1 = hole_spare1 && (before_spare1 == 2'd0 ? cand_a_ok : before_spare1 == 2'd1 && cand_b_ok);
+
+    wire [5:0] slot_offer1 = before_offer1 == 2'd0 ? cand_a : cand_b;
+    wire [5:0] slot_spare0 = before_spare0 == 2'd0 ? cand_a : cand_b;
+    wire [5:0] slot_spare1 = before_spare1 == 2'd0 ? cand_a : cand_b;
+
+    // A move keeps the number of holes, so the candidates used follow from
+    // the registers and the takes alone, which keeps the ring pointers off
+    // the path through the moves.
+    wire held_all   = offer0_ok && spare0_ok && offer1_ok && spare1_ok;
+    wire held_le2   = {1'b0, offer0_ok} + {1'b0, spare0_ok} + {1'b0, offer1_ok} + {1'b0, spare1_ok} <= 3'd2;
+    wire took_one   = take0_ok || take1_ok;
+    wire took_two   = take0_ok && take1_ok;
+    wire use_a      = cand_a_ok && (!held_all || took_one);
+    wire use_b      = cand_b_ok && (held_le2 || (!held_all && took_one) || took_two);
 
     // count what each source gave
     wire [1:0] used       = {1'b0, use_a} + {1'b0, use_b};
@@ -135,19 +167,19 @@ module slot_pool (
             head1_ok     <= keep1_ok || from_ram != 2'd0;
             head2_ok     <= keep2_ok || (keep1_ok ? from_ram != 2'd0 : from_ram == 2'd2);
 
-            offer0_ok    <= offer0_next_ok || fill0;
-            spare0_ok    <= spare0_next_ok || (fill0 && offer0_next_ok);
-            offer1_ok    <= offer1_next_ok || fill1;
-            spare1_ok    <= spare1_next_ok || (fill1 && offer1_next_ok);
+            offer0_ok    <= offer0_next_ok || fill_offer0;
+            spare0_ok    <= spare0_next_ok || fill_spare0;
+            offer1_ok    <= offer1_next_ok || fill_offer1;
+            spare1_ok    <= spare1_next_ok || fill_spare1;
         end
 
-        // refill the offer first, then the spare
-        offer0 <= (fill0 && !offer0_next_ok) ? cand_a : offer0_next;
-        if (fill0 && offer0_next_ok)
-            spare0 <= cand_a;
-        offer1 <= (fill1 && !offer1_next_ok) ? slot_for1 : offer1_next;
-        if (fill1 && offer1_next_ok)
-            spare1 <= slot_for1;
+        // refill holes from the candidates
+        offer0 <= fill_offer0 ? cand_a : offer0_next;
+        offer1 <= fill_offer1 ? slot_offer1 : offer1_next;
+        if (fill_spare0)
+            spare0 <= slot_spare0;
+        if (fill_spare1)
+            spare1 <= slot_spare1;
 
         head1 <= keep1_ok ? keep1 : ring_first;
         head2 <= keep2_ok ? head2 : keep1_ok ? ring_first : ring_second;

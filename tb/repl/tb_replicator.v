@@ -106,6 +106,7 @@ module tb_replicator;
     integer     frame_rel  [0:MAXF-1];
     integer     frame_arr  [0:MAXF-1];
     integer     frame_zero [0:MAXF-1];
+    integer     frame_feed [0:MAXF-1];
     integer     frame_count = 0;
 
     // feed buffer allocation, in order like the real ring
@@ -120,9 +121,15 @@ module tb_replicator;
     integer feed_frees = 0;
     integer i, j, k, p;
 
+    // handover cycle of each host frame still in a feed buffer
+    integer host_given [0:255];
+    integer host_hold_max = 0;
+
     initial begin
-        for (i = 0; i < 256; i = i + 1)
-            tag_live[i] = 0;
+        for (i = 0; i < 256; i = i + 1) begin
+            tag_live[i]   = 0;
+            host_given[i] = -1;
+        end
         for (i = 0; i < 2; i = i + 1) begin
             alloc_ptr[i] = 0;
             oldest[i]    = 0;
@@ -159,7 +166,8 @@ module tb_replicator;
     endfunction
 
     // build a frame in a feed buffer and return its handle
-    task make_frame;
+    // automatic, because the host path case builds frames from two threads
+    task automatic make_frame;
         input  integer feed;
         input  integer ch;
         input  integer len;
@@ -209,6 +217,7 @@ module tb_replicator;
             frame_len[id]  = len;
             frame_ch[id]   = ch;
             frame_zero[id] = zero_sum;
+            frame_feed[id] = feed;
             frame_rel[id]  = 0;
             frame_arr[id]  = (id * 977) & 16'hFFFF;
 
@@ -244,6 +253,11 @@ module tb_replicator;
             end else begin
                 tag_live[feed*128 + tag] = 0;
                 feed_frees = feed_frees + 1;
+                if (host_given[feed*128 + tag] >= 0) begin
+                    if (cycle - host_given[feed*128 + tag] > host_hold_max)
+                        host_hold_max = cycle - host_given[feed*128 + tag];
+                    host_given[feed*128 + tag] = -1;
+                end
                 for (w = 0; w < tag_words[feed*128 + tag]; w = w + 1)
                     if (feed == 0)
                         fa_mem[(tag_base[feed*128 + tag] + w) % 512] = {4{32'hBADC0DE0}};
@@ -394,7 +408,10 @@ module tb_replicator;
                         errors = errors + 1;
                     end
                 end
-                if (rx_first[port][143:134] != {3'd0, 1'b0, frame_rel[id][0], frame_ch[id][4:0]} ||
+                // Bit 7 marks a direct copy from feed B. A feed B frame that went
+                // through a slot shows zero, so either value passes for it.
+                if (rx_first[port][143:134] != {2'd0, rx_first[port][141] && frame_feed[id] == 1 && !frame_rel[id],
+                                                 1'b0, frame_rel[id][0], frame_ch[id][4:0]} ||
                     rx_second[port][143:134] != frame_arr[id][9:0] ||
                     rx_third[port][143:134] != {4'd0, frame_arr[id][15:10]}) begin
                     $display("ERROR cycle %0d: port %0d frame %0d meta wrong", cycle, port, id);
@@ -478,6 +495,29 @@ module tb_replicator;
             if (hr_word[129])
                 host_rx = host_rx + 1;
         end
+    end
+
+    // longest time host_ready stays low, and longest gap between the words
+    // of one host frame
+    integer ready_low = 0, ready_low_max = 0;
+    integer host_gap = 0, host_gap_max = 0;
+    reg     host_open = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst && !host_ready) begin
+            ready_low = ready_low + 1;
+            if (ready_low > ready_low_max)
+                ready_low_max = ready_low;
+        end else
+            ready_low = 0;
+
+        if (hr_we) begin
+            if (host_open && host_gap > host_gap_max)
+                host_gap_max = host_gap;
+            host_gap  = 0;
+            host_open = !hr_word[129];
+        end else if (host_open)
+            host_gap = host_gap + 1;
     end
 
     // ------------------------------------------------------------------
@@ -622,6 +662,26 @@ module tb_replicator;
         end
     endtask
 
+    // hand a host frame to the replicator
+    task host_send;
+        input integer feed;
+        input integer len;
+        reg   [31:0]  host_handle;
+        integer       host_id;
+        begin
+            make_frame(feed, 0, len, 0, host_handle, host_id);
+            @(negedge clk);
+            host_valid = 1'b1;
+            host_fh    = host_handle;
+            host_arr   = host_id;
+            @(negedge clk);
+            while (!host_ready)
+                @(negedge clk);
+            host_given[feed*128 + host_handle[26:20]] = cycle;
+            host_valid = 1'b0;
+        end
+    endtask
+
     task idle;
         input integer n;
         integer c;
@@ -686,6 +746,7 @@ module tb_replicator;
     reg [5:0]  slot_list [0:63];
     reg [31:0] fh;
     integer    id, n, q, lat, len, fast_before, slow_before;
+    integer    host_before, drops_before, busy_cycles, due_turns, window_start;
     reg [5:0]  slot;
 
     initial begin
@@ -788,6 +849,8 @@ module tb_replicator;
 
         // release burst to two ports of unequal load
         drain_period[11] = 64;
+        fast_before = rx_released[0];
+        slow_before = rx_released[11];
         for (n = 0; n < 40; n = n + 1) begin
             make_frame(n % 2, 1, 1000, 0, fh_list[n], id_list[n]);
             hold_frame(fh_list[n], slot_list[n]);
@@ -815,6 +878,13 @@ module tb_replicator;
         drain_period[11] = 16;
         report("release burst to unequal ports");
 
+        // a released frame is never dropped for lag, on either port
+        if (rx_released[0] - fast_before != 40 || rx_released[11] - slow_before != 40) begin
+            $display("ERROR: release burst of 40 gave port 0 %0d and port 11 %0d released frames",
+                     rx_released[0] - fast_before, rx_released[11] - slow_before);
+            errors = errors + 1;
+        end
+
         // slow port with a small lag limit
         reg_write(16'h0800 + 2 * 16 + 7, 32'd2);
         drain_period[2] = 400;
@@ -822,9 +892,22 @@ module tb_replicator;
             live(n % 2, 2, 1200);
             idle(60);
         end
+
+        // releases to the port while its live frames are over the limit
+        fast_before = rx_released[2];
+        for (n = 0; n < 3; n = n + 1) begin
+            make_frame(n % 2, 2, 500, 0, fh, id);
+            hold_frame(fh, slot);
+            idle(100);
+            dispatch({3'd0, `SRC_HOLD, 1'b0, slot, 9'd0, fh[10:0]}, id, 1, 0);
+        end
         settle;
         drain_period[2] = 16;
         report("slow port with lag limit 2");
+        if (rx_released[2] - fast_before != 3) begin
+            $display("ERROR: port 2 over its lag limit got %0d of 3 released frames", rx_released[2] - fast_before);
+            errors = errors + 1;
+        end
 
         // slot exhaustion: the tracker side holds 46 slots
         drain_period[5] = 300;
@@ -863,8 +946,15 @@ module tb_replicator;
             while (!host_ready)
                 @(negedge clk);
             host_valid = 1'b0;
-            if (n == 2)
+            // go offline only once the third copy is in
+            if (n == 2) begin
+                q = 0;
+                while (host_rx < 3 && q < 5000) begin
+                    @(negedge clk);
+                    q = q + 1;
+                end
                 hr_online = 1'b0;
+            end
             idle(10);
         end
         hr_online = 1'b1;
@@ -875,6 +965,76 @@ module tb_replicator;
             $display("ERROR: host frames received %0d, expected 3 and 3 dropped", host_rx);
             errors = errors + 1;
         end
+
+        // Host path bound: twelve one-port channels with ports draining at
+        // four times line rate keep the bus busy. Three host frames arrive
+        // back to back. Two are copied with at least one bus cycle in 16, the
+        // third is dropped at once, and host_ready never stays low for long.
+        $display("[%0d] host path bound: saturating the copy bus", cycle);
+        for (q = 0; q < NP; q = q + 1) begin
+            subscribe(20 + q, 12'd1 << q, 32'h3000_0000 + q);
+            drain_period[q] = 4;
+        end
+        host_before   = host_rx;
+        drops_before  = st_count[1][0][6] + st_count[1][1][6];
+        busy_cycles   = 0;
+        due_turns     = 0;
+        host_gap_max  = 0;
+        host_hold_max = 0;
+        ready_low_max = 0;
+        window_start  = cycle;
+        fork
+            begin
+                for (n = 0; n < 240; n = n + 1)
+                    live(n % 2, 20 + n % NP, 1400 + (n * 7) % 100);
+            end
+            begin
+                idle(3000);
+                $display("[%0d] host path bound: three host frames of 1000 bytes", cycle);
+                host_send(0, 1000);
+                host_send(1, 1000);
+                host_send(0, 1000);
+            end
+            begin
+                while (cycle - window_start < 9000) begin
+                    @(negedge clk);
+                    if (dut.b1_valid)
+                        busy_cycles = busy_cycles + 1;
+                    if (dut.host_due)
+                        due_turns = due_turns + 1;
+                end
+            end
+        join
+        settle;
+        for (q = 0; q < NP; q = q + 1)
+            drain_period[q] = 16;
+        $display("[%0d] host path bound: bus busy %0d of 9000 cycles, %0d host turns forced", cycle, busy_cycles, due_turns);
+        $display("[%0d] host path bound: %0d copied, %0d dropped, longest word gap %0d cycles, longest feed buffer hold %0d cycles, host_ready low at most %0d cycles",
+                 cycle, host_rx - host_before, st_count[1][0][6] + st_count[1][1][6] - drops_before,
+                 host_gap_max, host_hold_max, ready_low_max);
+        if (busy_cycles < 8500) begin
+            $display("ERROR: copy bus busy only %0d of 9000 cycles, the case does not load it", busy_cycles);
+            errors = errors + 1;
+        end
+        if (host_rx - host_before != 2 || st_count[1][0][6] + st_count[1][1][6] - drops_before != 1) begin
+            $display("ERROR: host frames copied %0d and dropped %0d, expected 2 and 1", host_rx - host_before,
+                     st_count[1][0][6] + st_count[1][1][6] - drops_before);
+            errors = errors + 1;
+        end
+        if (host_gap_max > 15) begin
+            $display("ERROR: host copy went %0d cycles without the bus", host_gap_max);
+            errors = errors + 1;
+        end
+        // two frames of 95 words at one cycle in 16, plus start and pipeline
+        if (host_hold_max > 2 * 16 * 95 + 64) begin
+            $display("ERROR: host frame held its feed buffer for %0d cycles", host_hold_max);
+            errors = errors + 1;
+        end
+        if (ready_low_max > 4) begin
+            $display("ERROR: host_ready low for %0d cycles", ready_low_max);
+            errors = errors + 1;
+        end
+        report("host path bound");
 
         // end of run checks
         idle(200);
@@ -920,6 +1080,21 @@ module tb_replicator;
             $display("ERROR cycle %0d: hold request lost, request FIFO full", cycle);
             errors = errors + 1;
         end
+
+    // Every port of a queued start must have that slot at the head of its
+    // live queue, because the start search works on registered heads.
+    genvar gp;
+    generate
+        for (gp = 0; gp < NP; gp = gp + 1) begin : head_check
+            always @(posedge clk)
+                if (!rst && dut.q_act && dut.q_group[gp] &&
+                    (dut.port[gp].wr_ptr == dut.port[gp].rd_ptr ||
+                     dut.port[gp].queue[dut.port[gp].rd_ptr] != dut.q5_slot)) begin
+                    $display("ERROR cycle %0d: port %0d joined a start of slot %0d with another head", cycle, gp, dut.q5_slot);
+                    errors = errors + 1;
+                end
+        end
+    endgenerate
 
     // watchdog
     initial begin

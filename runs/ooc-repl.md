@@ -203,3 +203,179 @@ These items failed or were not checked:
   `hr_online` falling during a host copy, and the round-robin share of each
   stream. The testbench runs in Verilator only. Icarus compiles the units but
   did not run the testbench.
+
+## Fault fixes
+
+Four faults were found after the runs above: two unit testbench cases of the
+replicator and two of the slot pool failed, the top-level release burst case
+lost released frames, and the host path had no bound on how long a host frame
+keeps its feed buffer space. The port lists of `replicator` and `slot_pool`
+are unchanged. The results below come from the sources as they now stand.
+
+### Hold slots never freed
+
+The unit cases `lagging_port` and `release_reserve` ended with 4 and 6 hold
+slots taken. The per-slot reference counts live in distributed RAM without a
+reset. In Icarus the done count of a slot that never had a copy reads as
+unknown, so the free compare after the last copy never came true and the
+slot stayed taken for good. Verilator starts memories at zero, which is why
+the development testbench passed.
+
+```
+ERROR 391248 ns: lagging_port: lagging port: 4 hold slots never freed
+ERROR 906720 ns: release_reserve: release reserve: 6 hold slots never freed
+```
+
+Both count memories now load zero at configuration through an `initial`
+block, which synthesis places in the INITVAL of the LUT RAM at no cost. The
+counts are only compared with each other, so values left by a core reset do
+no harm.
+
+### Release burst lost frames
+
+In `r2_release_burst` ports 0 and 11 copied 24 of 45 released frames. The
+statistics show the rest as lag drops (counter 1 of port 0 is entry 1025):
+
+```
+1025 21 0
+1027 24 0
+```
+
+The lag limit was applied to released frames, and released frames counted
+toward it, so a burst of 45 against the reset limit of 16 dropped 21. The
+content error the checker gave for frame 25 was the first frame after the
+drops compared with the frame it expected there. The lag count of a port now
+counts live frames only, and a released frame is never dropped for lag, so
+the live frames behind a burst are queued, not dropped. Port queues grew from
+32 to 64 entries. Each entry is a distinct slot, so a queue never holds more
+than 48 and never overflows. A PORT_LAG_LIMIT of 48 or more never drops a
+frame for lag, and values above 63 act as 63.
+
+### Slot pool offered one slot of two
+
+With two slots free, port 0 could hold both as its offer and spare while
+port 1 offered nothing. A spare now moves to the other port when that port
+has no offer, and new slots fill the offer of port 0, the offer of port 1,
+then the spares. The pool still does not offer the lowest free slot. The
+number of slots taken from the ring is found from the registers and the takes
+alone, because the first version of the fix put the move logic in front of
+the ring pointers and fell to 155.9 MHz on grade 7.
+
+### Host path bound
+
+A host frame waited in a single buffer for bus cycles that nothing else
+wanted, and `host_ready` stayed low while it waited. Now at most two host
+frames wait: the head, and the next one or the copy in progress. A host frame
+that arrives while two wait is freed at once and counted as a host frame
+dropped (feed counter 6). A running host copy that has gone 14 cycles without
+the bus takes the next cycle ahead of everything else, so it gets at least
+one cycle in 16. `host_ready` is low only while such a drop waits for the
+feed free FIFO.
+
+The forced host turn takes 7.8 M words/s at most. With every priority turn
+also taken, each of the 14 other streams is left (125 - 8.93 - 7.81)/14 =
+7.73 M words/s, below the 7.81 M words/s that a port drains. Host copies only
+start while the host FIFO has room for the whole frame, so over time they are
+held to the bridge rate of 3.75 M words/s, which leaves 8.02 M words/s.
+
+### Timing
+
+The fixes added three long paths: the host drop register was judged from the
+dispatch accounting (143.2 MHz), the 64-entry queue read fed the start search
+(146.6 MHz), and the host wait counter was reset from the bus grant (121.9 MHz
+on grade 7). The drop register now waits on registered dispatch flags, the
+queue head and its empty flag are registered for the start search, and the
+counter is reset from the registered grant. Synthesis also took the forwarded
+read of the done counts for a transparent read port and moved the read into
+the W stage, so the forwarding is now decided a cycle early from the b3 slot.
+The head of the host queue moves a cycle after its start, to keep the start
+decision off the move.
+
+Two more changes were tried and taken out again. Choosing the hold request
+FIFO from a flag a cycle old and keeping the host entry state in a register
+gave 145.1 and 125.4 MHz, with the worst paths in logic that neither touched
+(host room count, slot free decision).
+
+| Run | Change | COMB | FF | Grade 8 | Grade 7 |
+|---|---|---|---|---|---|
+| 18 | before the fixes | 8,108 | 5,382 | 154.4 | 129.0 |
+| 19 | four faults fixed | 8,709 | 5,490 | 143.2 | not run |
+| 20 | host drop from registers | 8,703 | 5,490 | 142.7 | not run |
+| 21 | done count forwarding a cycle early | 8,718 | 5,494 | 142.6 | 121.9 |
+| 22 | host wait from the registered grant, head moves after the start | 8,722 | 5,494 | 146.6 | not kept |
+| 23 | registered queue heads | 8,655 | 5,506 | 152.4 | 135.7 |
+| 24 | hold FIFO flag, registered host entry state | 8,648 | 5,508 | 145.1 | 125.4 |
+| 25 | run 23 sources again (final) | 8,655 | 5,506 | 152.4 | 135.7 |
+
+Run 19 used a reset bit per slot for the done counts instead of the
+configured zero. The grade-7 log of run 22 was overwritten before it was
+read.
+
+The slot pool reaches 196.9 MHz on grade 8 and 177.5 MHz on grade 7 with 440
+COMB and 101 FF (414 and 101 before).
+
+### Tests
+
+| Test | Before | After |
+|---|---|---|
+| Unit, replicator | 5 passed, 2 failed | 7 passed |
+| Unit, slot pool | 2 passed, 2 failed | 4 passed |
+| `tb/repl/run.sh` | failed, 1,761 meta errors | passed, 789 frames |
+| `tb/repl/mutants.sh` | 4 of 4 caught | 7 of 7 caught |
+| `r2_release_burst` | 624 passed, 8 failed | 633 passed |
+| `basic_ab` | not run | 633 passed |
+| `r8_answer_span` | not run | 633 passed |
+
+The development testbench failed before any change because the word 0 meta
+field now carries the feed B bit. The testbench accepts that bit only for a
+feed B frame that is not released, and accepts zero for it too, because it
+does not know which copies went through a slot. It now also checks that the
+40 released frames of the burst reach both ports, that three frames released
+to a port over its lag limit all arrive, and that every port of a queued start
+has that slot at the head of its live queue. The new case `host path bound`
+keeps the bus busy with twelve one-port channels draining at four times line
+rate and hands over three host frames of 1,000 bytes:
+
+```
+[849235] host path bound: bus busy 8947 of 9000 cycles, 66 host turns forced
+[849235] host path bound: 2 copied, 1 dropped, longest word gap 15 cycles, longest feed buffer hold 1129 cycles, host_ready low at most 2 cycles
+```
+
+Run against the replicator as it was before the fixes, the same case fails
+three of its checks:
+
+```
+[718053] host path bound: 3 copied, 0 dropped, longest word gap 827 cycles, longest feed buffer hold 975 cycles, host_ready low at most 967 cycles
+ERROR: host frames copied 3 and dropped 0, expected 2 and 1
+ERROR: host copy went 827 cycles without the bus
+ERROR: host_ready low for 967 cycles
+```
+
+Three mutants were added to `tb/repl/mutants.sh`: released frames subject to
+the lag limit, no forced host turn, and no limit on waiting host frames. A copy
+of the replicator whose registered head ignores the empty flag makes the head
+check fire (`port 3 joined a start of slot 0 with another head`). That copy
+is not in the mutant script.
+
+### Not checked
+
+- Grade 8 is 152.4 MHz against 154.4 MHz before the fixes and 167 MHz
+  required, so the unit is 2 MHz slower than before. The worst paths move
+  between the slot free decision, the start multiplexer and the host room
+  count from one placement to the next. Grade 7 is 135.7 MHz (129.0 before).
+- The replicator grew from 4,605 to 4,853 LUT4 in synthesis and from 162
+  to 210 distributed RAM blocks, against a budget of 4,000 LUTs that it
+  already exceeded. About 150 LUT4 and all 48 extra RAM blocks are the
+  64-entry queues. Nothing was cut elsewhere.
+- The feed buffer hold check of the host case (3,104 cycles) did not fail on
+  the replicator before the fixes, because the bus left 52 idle cycles in
+  that run. A host start still waits behind dispatch starts and hold starts,
+  which the forced turn does not cover.
+- A forced host turn can delay an idle port's first three words by a cycle.
+  The idle start still measures 19 cycles against the testbench limit of 20.
+- The slot pool change was run in the unit testbench and the development
+  testbench, but its spare move was not checked for fairness between the
+  ports.
+- The top-level cases were first run on a copy of the repository and then in
+  the working tree with the final sources, where each passed with 633 checks.
+  Each was run once, on its committed seed.
