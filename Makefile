@@ -124,8 +124,8 @@ clean:
 	rm -rf $(BUILD)/*
 
 # top-level testbench
-TB_JOBS   ?= 2
-TOP_CASES ?= basic_ab feed_loss drift r1_spacing r6_bridge_reset r8_answer_span
+TOP_CASES ?= $(sort $(basename $(notdir $(wildcard tests/cases/*.json))))
+TB_JOBS   ?= 4
 
 .PHONY: tb sim test-top tb-selftest xcheck coverage
 
@@ -142,7 +142,7 @@ tb-selftest:
 # run the self-test and the cases, failing if either fails
 test-top:
 	python3 tb/top/selftest.py; selftest=$$?; \
-	python3 tb/run_case.py --jobs $(TB_JOBS) $(TOP_CASES); cases=$$?; \
+	python3 tb/run_case.py --jobs $(TB_JOBS) --known-misses tests/known_misses.txt $(TOP_CASES); cases=$$?; \
 	test $$selftest -eq 0 -a $$cases -eq 0
 
 xcheck:
@@ -152,6 +152,7 @@ xcheck:
 	@grep -q '^xcheck: PASS' $(BUILD)/tb/xcheck/xcheck.log
 
 coverage:
+	-python3 tb/run_case.py --jobs $(TB_JOBS) --known-misses tests/known_misses.txt $(TOP_CASES)
 	python3 tb/run_case.py --coverage
 
 # Murphi models of the tracker rules, run outside CI

@@ -228,6 +228,7 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="merge coverage of earlier runs")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--wall-timeout", type=int, default=900, help="seconds per simulation")
+    parser.add_argument("--known-misses", help="file of cases that are listed misses, one 'name: reason' a line")
     args = parser.parse_args()
 
     if args.coverage:
@@ -254,11 +255,28 @@ def main():
                 failures[name] = reason
             say(f"case {name}: {'FAIL ' + reason if reason else 'PASS'}")
 
+    # a listed miss still runs and still fails; only an unlisted failure, or a
+    # listed miss that now passes, fails the run
+    listed = {}
+    if args.known_misses:
+        for line in open(args.known_misses):
+            if line.strip() and not line.startswith("#"):
+                name, _, reason = line.partition(":")
+                listed[name.strip()] = reason.strip()
     say("")
     for name in args.cases:
-        say(f"  {name:24s} {'FAIL  ' + failures[name] if name in failures else 'pass'}")
+        verdict = "FAIL  " + failures[name] if name in failures else "pass"
+        if name in listed:
+            verdict += f"  (listed miss: {listed[name]})"
+        say(f"  {name:24s} {verdict}")
+    unlisted = [name for name in failures if name not in listed]
+    cured = [name for name in args.cases if name in listed and name not in failures]
+    for name in cured:
+        say(f"run_case: {name} is listed as a miss but passed; take it off the list")
     say(f"{len(args.cases) - len(failures)} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    if failures and not unlisted and not cured:
+        say(f"run_case: every failure is a listed miss ({len(failures)})")
+    return 1 if unlisted or cured else 0
 
 
 if __name__ == "__main__":
