@@ -55,13 +55,24 @@ Row  Condition                         Action
                                        ``S + C``, open the gap up to ``S + C``
 8    a held packet of the channel      drop, count *duplicate*
      starts at ``S``
-9    a slot is free                    hold, count *held*, open the gap up to
-                                       ``S``, fill ``S`` to ``S + C``, add
+9    a slot is free and                hold, count *held*, open the gap up to
+     ``S - E < 2^32``                  ``S``, fill ``S`` to ``S + C``, add
                                        ``C`` to ``held_msgs``, then apply the
                                        count check
 10   otherwise                         drop, count *hold overflow*, announce
                                        ``S + C``, open the gap up to ``S + C``
 ===  ================================  ========================================
+
+A packet 2^32 or more messages above ``E`` is never held, so row 10 drops it
+as a hold overflow even when a slot is free. This is a bound of the design,
+not a change of the 64-bit sequence rule, because ``S`` is still compared
+with ``E`` in 64 bits. It lets the hold records keep only the low 34 bits of
+``seq``. Every held packet of a channel then lies less than 2^32 above ``E``,
+and a held packet that ``E`` has passed only waits for its probe. At most 48
+such packets each wait behind at most 16 queued events, and ``E`` moves by at
+most 65,535 per advance, so they stay within 2^27 below ``E``. Rows 8 and 9
+therefore compare ``S`` only with records less than 2^33 away, which 34-bit
+serial-number arithmetic decides exactly.
 
 Every dropped packet frees its feed buffer frame at once. The counters are the
 channel counters of the internal formats. An answer that is forwarded or held
@@ -144,9 +155,11 @@ Event order
 -----------
 
 The tracker takes one event per core cycle. Feed descriptors go ahead of
-internal events (expiry, release, free of a held packet, re-arm). Internal
-events are served oldest first. Two events of one channel always see each
-other's result, at any spacing.
+internal events (expiry, release, free of a held packet, re-arm) while the
+internal queue held seven events or fewer in the cycle before. Otherwise
+internal events go first, so the queue of 16 never fills and always drains.
+Internal events are served oldest first. Two events of one channel always
+see each other's result, at any spacing.
 
 Model checking
 --------------
@@ -171,7 +184,7 @@ host then writes the session and re-arms. The count threshold of channel 0 is
 while the window is open.
 
 The pipeline model (``murphi/pipeline.m``) steps the tracker pipeline one
-clock at a time for one channel with two slots, with the four stages and the
+clock at a time for one channel with two slots, with the six stages and the
 stall described under Decisions. In every cycle the model may
 present a descriptor (packet 1, 2 or 3 with one message, or an answer covering
 1 and 2), let the time threshold pass, free a slot in the replicator or take
@@ -233,10 +246,16 @@ Findings
 | model without the hold).               |                                        |
 +----------------------------------------+----------------------------------------+
 | The deadline compare sets a channel's  | The bit sits beside the loop. Stage C  |
-| expired bit while that channel is      | reads it when it decides and only      |
-| between read and write-back. Writing   | clears it (restart or closure), and a  |
-| back the bit as read loses the expiry  | clear wins over the compare in the     |
-| (pipeline model).                      | same cycle.                            |
+| expired bit while that channel is      | reads it when it decides and stage W   |
+| between read and write-back. Writing   | only clears it (restart or closure).   |
+| back the bit as read loses the expiry  | The clear wins over the compare in the |
+| (pipeline model).                      | cycles of C and W.                     |
++----------------------------------------+----------------------------------------+
+| With the write-back in a stage W of    | Stage B also holds behind W. Test      |
+| its own, a hold that covers only M and | cases r1_ab_spacing_0 to 2 fail        |
+| C lets a second copy of packet 1 read  | without it (five-stage pipeline).      |
+| E while the first copy waits in W, and |                                        |
+| both are forwarded (pipeline model).   |                                        |
 +----------------------------------------+----------------------------------------+
 
 Decisions
@@ -250,13 +269,15 @@ the next probe while packets remain. A probe that finds nothing to do does
 nothing. A re-arm discards one held packet per event and posts itself again,
 and changes the state only when nothing is held.
 
-The pipeline has four stages: A selects the event, B reads the channel and
-searches the hold records, M compares, and C decides and writes back. Stage C
-decides every event from the state that stage B read, with no forwarding
-path. Stage B instead holds an event while stage M or C carries an event of
-the same channel, which costs at most two cycles for each such pair. A
-descriptor is taken only while the internal queue has room for the events
-that the pipeline may still post.
+The pipeline has six stages: A selects the event, B reads the channel and
+searches the hold records, M compares, K picks the row, C decides, and W
+writes the state, the hold records and the window back. Stage C decides
+every event from the state that stage B read, with no forwarding path. Stage
+B instead holds an event while stage M, K, C or W carries an event of the
+same channel, which costs at most four cycles for each such pair. The slot
+of a hold is taken from the pool in the cycle of the decision. The throttle
+of descriptors (Event order) leaves room in the queue for every event that
+the pipeline may still post.
 
 The trace of decisions has one line for every packet event and for every
 internal event that changed something. A free or drop of a held packet is

@@ -234,8 +234,8 @@ class Tracker:
             self.count(ch, "duplicate")
             return "duplicate"
 
-        # row 9
-        slot = self.free_slot()
+        # row 9, within 2^32 of E so that the records can compare 34 bits
+        slot = self.free_slot() if seq - expected < 1 << 32 else None
         if slot is not None:
             self.count(ch, "held")
             if event.answer:

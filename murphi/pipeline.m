@@ -60,18 +60,32 @@ type
     restart     : boolean;
   end;
 
+  -- a decision between C and its write-back
+  write_t : record
+    valid : boolean;
+    ev    : event_t;
+    out   : outcome_t;
+    view  : view_t;
+  end;
+
 var
   live        : view_t;
   ref         : view_t;
   snap_m      : view_t;
+  snap_k      : view_t;
   snap        : view_t;
   stage_a     : stage_t;
   stage_b     : stage_t;
   stage_m     : stage_t;
+  stage_k     : stage_t;
   stage_c     : stage_t;
+  stage_w     : write_t;
   queue       : array [0..QMAX-1] of kind_t;
   queued      : 0..QMAX;
   exp_pending : boolean;
+  exp_pick    : boolean;
+  exp_req     : boolean;
+  exp_clear   : boolean;
   busy        : array [slot_t] of boolean;
   verdict     : array [slot_t] of boolean;
   offer       : slot_opt;
@@ -313,6 +327,14 @@ begin
   undefine st.ev;
 end;
 
+procedure clear_write(var st : write_t);
+begin
+  st.valid := false;
+  undefine st.ev;
+  undefine st.out;
+  undefine st.view;
+end;
+
 startstate
 begin
   live.E := 1;
@@ -331,14 +353,20 @@ begin
   endfor;
   ref := live;
   undefine snap_m;
+  undefine snap_k;
   undefine snap;
   clear_stage(stage_a);
   clear_stage(stage_b);
   clear_stage(stage_m);
+  clear_stage(stage_k);
   clear_stage(stage_c);
+  clear_write(stage_w);
   undefine queue;
   queued := 0;
   exp_pending := false;
+  exp_pick := false;
+  exp_req := false;
+  exp_clear := false;
   offer := 0;
   waiting := false;
   undefine waiting_pkt;
@@ -346,23 +374,55 @@ end;
 
 -- One clock cycle. The environment chooses a new descriptor (or none),
 -- whether time passes the window threshold, and which slot the replicator
--- frees or takes on port 1.
+-- frees or takes on port 1. A tick in the cycle of a write-back that
+-- restarts the window stands for a time threshold of zero.
 ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
   rule "cycle"
     (arrive = 4 | !waiting) &
-    (tick -> (live.window & !live.expired)) &
+    (tick -> ((live.window & !live.expired) | (stage_w.valid & stage_w.out.restart))) &
     (freeing != NSLOT -> (busy[freeing] & verdict[freeing]))
   ==>
   var o : outcome_t; r : outcome_t; work : view_t; read : view_t; move_b : boolean;
       decided : boolean; ce : event_t; taken : slot_opt; other : slot_opt;
+      wo : outcome_t; saved : boolean; w_posted : boolean;
   begin
     -- stage B reads the state committed at the start of the cycle
     read := live;
+
+    -- stall B behind M, K, C and W when they carry the same channel
+    move_b := !(STALL_SAME_CHANNEL & stage_b.valid &
+                (stage_m.valid | stage_k.valid | stage_c.valid | stage_w.valid));
 
     -- descriptor from the classifier
     if arrive != 4 then
       waiting := true;
       waiting_pkt := arrive;
+    endif;
+
+    -- write back in stage W the decision that C made last cycle
+    w_posted := false;
+    if stage_w.valid then
+      wo := stage_w.out;
+      switch wo.action
+      case A_RELEASE, A_RETIRE:
+        if !busy[wo.slot] | verdict[wo.slot] then error "slot released twice"; endif;
+        if !live.held[wo.slot].valid then error "release of a slot with no record"; endif;
+        verdict[wo.slot] := true;
+      endswitch;
+
+      -- the expired bit is written only by a restart or closure
+      saved := live.expired;
+      live := stage_w.view;
+      if !wo.restart then live.expired := saved; endif;
+      if live != ref then error "pipeline state differs from the atomic reference"; endif;
+
+      -- a probe goes into the queue, an expiry to the arbiter
+      if wo.post_probe then
+        post(K_PROBE);
+        w_posted := true;
+      endif;
+      if wo.post_expiry then exp_req := true; endif;
+      if !live.window then exp_req := false; endif;
     endif;
 
     -- decide in stage C and compare with the atomic reference
@@ -381,47 +441,54 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
         error "pipeline decision differs from the atomic reference";
       endif;
 
-      -- slot pool and replicator
-      switch o.action
-      case A_HOLD:
+      -- the slot is taken in the cycle of the decision
+      if o.action = A_HOLD then
         if busy[o.slot] then error "slot allocated twice"; endif;
         busy[o.slot] := true;
         verdict[o.slot] := false;
         taken := o.slot;
-      case A_RELEASE, A_RETIRE:
-        if !busy[o.slot] | verdict[o.slot] then error "slot released twice"; endif;
-        if !live.held[o.slot].valid then error "release of a slot with no record"; endif;
-        verdict[o.slot] := true;
-      endswitch;
-
-      live := work;
-      if live != ref then error "pipeline state differs from the atomic reference"; endif;
-    endif;
-
-    -- stall B behind M and C when they carry the same channel
-    move_b := !(STALL_SAME_CHANNEL & stage_b.valid & (stage_m.valid | stage_c.valid));
-
-    -- internal events posted by C and by the deadline compare
-    if decided then
-      if o.post_probe then post(K_PROBE); endif;
-      if o.post_expiry & !exp_pending then
-        exp_pending := true;
-        post(K_EXPIRY);
       endif;
     endif;
-    -- a window that restarts in this cycle ignores the old deadline
-    if tick & !(decided & o.restart) then
-      live.expired := true;
-      ref.expired := true;
+
+    -- The deadline compare sets the bit in every open window. W overwrites
+    -- it for a window that C restarts in this cycle, so the reference
+    -- ignores that tick.
+    if tick then
+      if live.window then live.expired := true; endif;
+      if ref.window & !(decided & o.restart) then ref.expired := true; endif;
     endif;
-    if live.window & live.expired & !exp_pending then
-      exp_pending := true;
-      post(K_EXPIRY);
+    -- the arbiter posts what it picked in the cycle before, when W posts
+    -- nothing and the queue has room
+    if exp_pick then
+      if !w_posted & queued < QMAX - 1 then
+        exp_pick := false;
+        exp_pending := true;
+        exp_req := false;
+        post(K_EXPIRY);
+      endif;
+    elsif live.window & (live.expired | exp_req) & !exp_pending then
+      exp_pick := true;
     endif;
 
-    -- advance the pipeline, M and C never stall
-    stage_c := stage_m;
-    if stage_m.valid then snap := snap_m; else undefine snap; endif;
+    -- an expiry taken into stage A last cycle clears its pending bit now
+    if exp_clear then
+      exp_pending := false;
+      exp_clear := false;
+    endif;
+
+    -- advance the pipeline, M, K, C and W never stall
+    if decided then
+      stage_w.valid := true;
+      stage_w.ev := ce;
+      stage_w.out := o;
+      stage_w.view := work;
+    else
+      clear_write(stage_w);
+    endif;
+    stage_c := stage_k;
+    if stage_k.valid then snap := snap_k; else undefine snap; endif;
+    stage_k := stage_m;
+    if stage_m.valid then snap_k := snap_m; else undefine snap_k; endif;
     if move_b then
       stage_m := stage_b;
       if stage_b.valid then snap_m := read; else undefine snap_m; endif;
@@ -442,7 +509,7 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
       elsif queued > 0 then
         stage_a.valid := true;
         stage_a.ev := internal(queue[0]);
-        if queue[0] = K_EXPIRY then exp_pending := false; endif;
+        if queue[0] = K_EXPIRY then exp_clear := true; endif;
         pop();
       endif;
     endif;
@@ -475,7 +542,9 @@ invariant "a held record owns its slot"
 
 invariant "an expired window has its expiry on the way"
   (live.window & live.expired) ->
-    (exp_pending | (stage_a.valid & stage_a.ev.kind = K_EXPIRY) |
+    (exp_pending | exp_pick | (stage_a.valid & stage_a.ev.kind = K_EXPIRY) |
      (stage_b.valid & stage_b.ev.kind = K_EXPIRY) |
      (stage_m.valid & stage_m.ev.kind = K_EXPIRY) |
-     (stage_c.valid & stage_c.ev.kind = K_EXPIRY));
+     (stage_k.valid & stage_k.ev.kind = K_EXPIRY) |
+     (stage_c.valid & stage_c.ev.kind = K_EXPIRY) |
+     (stage_w.valid & stage_w.ev.kind = K_EXPIRY));

@@ -105,6 +105,13 @@ def test_row10_hold_overflow():
     assert bench.ranges[-1] == (seq - 5, seq + 5)
 
 
+def test_row10_packet_too_far_above_expected(bench):
+    far = bench.state.expected + (1 << 32)
+    assert bench.packet(10, far, 5) == "overflow"
+    assert bench.count("hold_overflow") == 1
+    assert bench.packet(11, far - 10, 5) == "hold"
+
+
 # advancing
 
 def test_release_chain(bench):

@@ -57,7 +57,8 @@ module tracker (
 
     localparam NSLOT    = `NSLOT;
     localparam IQ_DEPTH = 16;
-    localparam ST_DEPTH = 16;
+    localparam ST_DEPTH = 32;
+    localparam RW       = 34;
 
     // statistics counters
     localparam [3:0] C_FORWARDED = 4'd0,  C_DUPLICATE = 4'd1,  C_STALE    = 4'd2,
@@ -67,7 +68,7 @@ module tracker (
                      C_ANSWER    = 4'd13, C_RELEASED  = 4'd14, C_FREED    = 4'd15;
 
     // loop state word
-    localparam SW = 64*5 + 1 + 6 + 22 + 6 + 16;
+    localparam SW = 64*5 + 1 + 6 + 22 + 6 + 16 + 6;
 
     // ------------------------------------------------------------------
     // Register bus
@@ -170,6 +171,8 @@ module tracker (
 
     reg        post_rearm, post_expiry;
     reg [4:0]  post_ch;
+    reg [31:0] rearm_hot, exp_hot;
+    reg [31:0] fire, fire_next, fire_ahead;
 
     // Write the reset state of every channel after a reset, one per cycle,
     // because LUT RAM has no reset. No event is taken meanwhile.
@@ -209,23 +212,57 @@ module tracker (
 
     reg         m_valid;
     reg [4:0]   m_ch;
+    reg         k_valid;
+    reg [4:0]   k_ch;
     reg         c_valid;
     reg [4:0]   c_ch;
+    reg [4:0]   w_ch;
 
-    reg [4:0]   st_count;
+    reg [5:0]   st_count;
 
-    // Hold an event in B while M or C carries the same channel, so B reads
-    // the state after the write-back (bubbles instead of forwarding paths).
-    wire b_stall = b_valid && ((m_valid && (b_ch == m_ch)) || (c_valid && (b_ch == c_ch)));
-    wire b_move  = !b_stall;
-    wire throttle = (iq_count > IQ_DEPTH - 7) || (st_count > ST_DEPTH - 9);
-    wire a_load  = (!a_valid || b_move) && !throttle && !init_busy;
+    // Hold an event in B while M, K, C or W carries the same channel, so B
+    // reads the state after the write-back (bubbles instead of forwarding).
+    // The hold is worked out a cycle ahead from the stages it will face.
+    reg  b_stall;
+    wire b_move = !b_stall;
+
+    always @(posedge clk) begin
+        if (rst)
+            b_stall <= 1'b0;
+        else if (b_move)
+            b_stall <= a_valid && ((b_valid && (a_ch == b_ch)) || (m_valid && (a_ch == m_ch)) ||
+                                   (k_valid && (a_ch == k_ch)) || (c_valid && (a_ch == c_ch)));
+        else
+            b_stall <= (m_valid && (b_ch == m_ch)) || (k_valid && (b_ch == k_ch)) ||
+                       (c_valid && (b_ch == c_ch));
+    end
+
+    // Throttle descriptors only on the internal queue. Internal events must
+    // still be taken then, or a full queue never drains.
+    // The throttles are registered, so they look at counts one cycle old
+    // and keep one more cycle of margin.
+    reg  st_throttle, iq_throttle, iq_any;
+
+    always @(posedge clk) begin
+        st_throttle <= st_count > ST_DEPTH - 15;
+        iq_throttle <= iq_count > IQ_DEPTH - 9;
+    end
+
+    wire a_free      = (!a_valid || b_move) && !st_throttle && !init_busy;
+    wire a_load      = a_free && !iq_throttle;
 
     assign ev_ready = a_load;
 
     wire take_ev  = ev_valid && a_load;
-    wire take_int = !ev_valid && a_load && (iq_count != 5'd0);
+    wire take_int = !take_ev && a_free && iq_any;
     wire [6:0] iq_head = iq_mem[iq_rd];
+
+    // Clear the pending bit of an expiry in the cycle after it is taken,
+    // from stage A, so that the queue read stays off that path.
+    reg a_from_queue;
+
+    always @(posedge clk)
+        a_from_queue <= !rst && take_int;
 
     wire [15:0] ev_cnt_eff = ev[`EV_EOS] ? 16'd0 : ev[`EV_CNT];
 
@@ -245,17 +282,13 @@ module tracker (
             a_fh      <= ev[`EV_FH];
             a_arr     <= ev[`EV_ARR];
         end else if (take_int) begin
+            // sequence, count and handle are unused by internal events
             a_valid   <= 1'b1;
             a_kind    <= {1'b0, iq_head[6:5]};
             a_ch      <= iq_head[4:0];
-            a_seq     <= 64'd0;
-            a_cnt     <= 16'd0;
-            a_end     <= 64'd0;
             a_eos     <= 1'b0;
             a_sess_ok <= 1'b1;
             a_answer  <= 1'b0;
-            a_fh      <= 32'd0;
-            a_arr     <= 16'd0;
         end else if (b_move) begin
             a_valid <= 1'b0;
         end
@@ -264,6 +297,27 @@ module tracker (
     // ------------------------------------------------------------------
     // Stage B: read the channel, search the hold records
     // ------------------------------------------------------------------
+
+    // Copy the channel for the record search and for half of the state
+    // read, and S for each half of the records, because one register would
+    // load hundreds of inputs. The copies have different reset values only
+    // so that synthesis keeps them apart.
+    reg [4:0]    b_search_ch, b_state_ch;
+    reg [RW-1:0] b_search_low, b_search_high;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            b_search_ch   <= 5'd0;
+            b_state_ch    <= 5'd31;
+            b_search_low  <= {RW{1'b0}};
+            b_search_high <= {RW{1'b1}};
+        end else if (b_move) begin
+            b_search_ch   <= a_ch;
+            b_state_ch    <= a_ch;
+            b_search_low  <= a_seq[RW-1:0];
+            b_search_high <= a_seq[RW-1:0];
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -284,55 +338,50 @@ module tracker (
     end
 
     // loop state of the 32 channels
-    reg [SW-1:0] state_mem [0:31];
+    reg [191:0]    state_low  [0:31];
+    reg [SW-193:0] state_high [0:31];
 
+    wire [SW-1:0] b_word = {state_high[b_state_ch], state_low[b_ch]};
 
-    wire [SW-1:0] b_word = state_mem[b_ch];
-
-    wire [63:0] rd_E     = b_word[63:0];
-    wire [63:0] rd_R     = b_word[127:64];
-    wire [63:0] rd_ann   = b_word[191:128];
+    wire [63:0] rd_E         = b_word[63:0];
+    wire [63:0] rd_R         = b_word[127:64];
+    wire [63:0] rd_ann       = b_word[191:128];
     wire [63:0] rd_head_seq  = b_word[255:192];
     wire [63:0] rd_head_end  = b_word[319:256];
-    wire        rd_win   = b_word[320];
-    wire [5:0]  rd_held  = b_word[326:321];
+    wire        rd_win       = b_word[320];
+    wire [5:0]  rd_held      = b_word[326:321];
     wire [21:0] rd_held_msgs = b_word[348:327];
     wire [5:0]  rd_head_slot = b_word[354:349];
-    wire [15:0] rd_head_cnt = b_word[370:355];
+    wire [15:0] rd_head_cnt  = b_word[370:355];
+    wire [5:0]  rd_next_slot = b_word[376:371];
 
     // hold records
     reg [NSLOT-1:0] rec_valid;
     reg [4:0]       rec_ch   [0:NSLOT-1];
-    reg [63:0]      rec_seq  [0:NSLOT-1];
+    reg [RW-1:0]    rec_seq  [0:NSLOT-1];
     reg [5:0]       rec_rank [0:NSLOT-1];
 
-    // record payload by slot
+    // Keep the record payload in LUT RAM and read it in M. A block RAM
+    // read from B put the successor encoder in front of the RAM address.
+    (* ram_style = "distributed" *)
     reg [143:0] rec_tab [0:NSLOT-1];
     reg [26:0]  rec_fh  [0:NSLOT-1];
 
-    reg [NSLOT-1:0] b_same, b_eq, b_lt, b_next;
+    // Compare records with S on the low RW bits as serial numbers. Every
+    // record of a channel lies within 2^33 of S when the result is used.
+    reg [NSLOT-1:0] b_same, b_eq, b_lt, b_second, b_third;
+    reg [RW-1:0]    b_diff;
     integer s;
     always @(*) begin
         for (s = 0; s < NSLOT; s = s + 1) begin
-            b_same[s] = rec_valid[s] && (rec_ch[s] == b_ch);
-            b_eq[s]   = b_same[s] && (rec_seq[s] == b_seq);
-            b_lt[s]   = b_same[s] && (rec_seq[s] < b_seq);
-            b_next[s] = b_same[s] && (rec_rank[s] == 6'd1);
+            b_diff    = rec_seq[s] - ((s < NSLOT / 2) ? b_search_low : b_search_high);
+            b_same[s] = rec_valid[s] && (rec_ch[s] == b_search_ch);
+            b_eq[s]   = b_same[s] && (b_diff == {RW{1'b0}});
+            b_lt[s]   = b_same[s] && b_diff[RW-1];
+            b_second[s] = b_same[s] && (rec_rank[s] == 6'd1);
+            b_third[s]  = b_same[s] && (rec_rank[s] == 6'd2);
         end
     end
-
-    // encode the successor of the head, which is one record at most
-    reg [5:0] b_next_slot;
-    integer n, bit_index;
-    always @(*) begin
-        for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
-            b_next_slot[bit_index] = 1'b0;
-            for (n = 0; n < NSLOT; n = n + 1)
-                if (((n >> bit_index) & 1) != 0)
-                    b_next_slot[bit_index] = b_next_slot[bit_index] | b_next[n];
-        end
-    end
-
 
     wire [31:0] b_climit = count_limit[b_ch];
     wire [31:0] b_tlimit = time_limit[b_ch];
@@ -353,10 +402,9 @@ module tracker (
     reg [5:0]   m_held, m_head_slot;
     reg [21:0]  m_held_msgs;
     reg [15:0]  m_head_cnt;
-    reg         m_dup;
-    reg [NSLOT-1:0] m_same, m_lt, m_gt;
+    reg [NSLOT-1:0] m_same, m_eq, m_lt;
     reg [5:0]   m_next_slot;
-    reg [143:0] m_next_rec;
+    reg [NSLOT-1:0] m_second, m_third;
     reg [31:0]  m_climit, m_tlimit;
     reg [63:0]  m_staged;
 
@@ -386,12 +434,12 @@ module tracker (
         m_held_msgs <= rd_held_msgs;
         m_head_slot <= rd_head_slot;
         m_head_cnt  <= rd_head_cnt;
-        m_dup       <= |b_eq;
         m_same      <= b_same;
+        m_eq        <= b_eq;
         m_lt        <= b_lt;
-        m_gt        <= b_same & ~b_lt & ~b_eq;
-        m_next_slot <= b_next_slot;
-        m_next_rec  <= rec_tab[b_next_slot];
+        m_next_slot <= rd_next_slot;
+        m_second    <= b_second;
+        m_third     <= b_third;
         m_climit    <= b_climit;
         m_tlimit    <= b_tlimit;
         m_staged    <= b_staged;
@@ -399,9 +447,179 @@ module tracker (
 
     wire [26:0] m_head_fh = rec_fh[m_head_slot];
 
-    // saturated distances for the lost count
-    wire [63:0] dist_head = m_head_seq - m_E;
+    // Copy E, S and the end for the row compares, because m_E alone feeds
+    // a dozen 64-bit compares. The reset keeps synthesis from merging them.
+    reg [63:0] m_row_E, m_row_seq, m_row_end;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            m_row_E   <= 64'd0;
+            m_row_seq <= 64'd0;
+            m_row_end <= 64'd0;
+        end else begin
+            m_row_E   <= rd_E;
+            m_row_seq <= b_seq;
+            m_row_end <= b_end;
+        end
+    end
+
+    // distances from E, whose borrows give two of the compares
+    wire [64:0] diff_head = {1'b0, m_head_seq} - {1'b0, m_E};
+    wire [64:0] diff_seq  = {1'b0, m_row_seq} - {1'b0, m_row_E};
+    wire [63:0] dist_head = diff_head[63:0];
     wire [63:0] dist_ann  = m_ann - m_E;
+    wire [63:0] dist_seq  = diff_seq[63:0];
+
+    // Count the lower records for the rank of a new record in two halves,
+    // groups of eight here and their sum in C.
+    reg [47:0] sum2;
+    reg [35:0] sum4;
+    reg [23:0] sum8;
+    integer r;
+    always @(*) begin
+        for (r = 0; r < 24; r = r + 1)
+            sum2[2*r +: 2] = {1'b0, m_lt[2*r]} + {1'b0, m_lt[2*r+1]};
+        for (r = 0; r < 12; r = r + 1)
+            sum4[3*r +: 3] = {1'b0, sum2[4*r +: 2]} + {1'b0, sum2[4*r+2 +: 2]};
+        for (r = 0; r < 6; r = r + 1)
+            sum8[4*r +: 4] = {1'b0, sum4[6*r +: 3]} + {1'b0, sum4[6*r+3 +: 3]};
+    end
+
+    // Encode the record after the successor, one at most. The state keeps
+    // the head and its successor, so only this one is searched.
+    reg [5:0] m_third_slot;
+    integer n, bit_index;
+    always @(*) begin
+        for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
+            m_third_slot[bit_index] = 1'b0;
+            for (n = 0; n < NSLOT; n = n + 1)
+                if (((n >> bit_index) & 1) != 0)
+                    m_third_slot[bit_index] = m_third_slot[bit_index] | m_third[n];
+        end
+    end
+
+    // The expired bit must be the one seen in C. Only C and W of this
+    // channel clear it, and neither is in flight from B on, so M takes the
+    // bit together with the fire of this cycle and of the next one.
+    wire m_expired = expired[m_ch] | fire[m_ch] | fire_ahead[m_ch];
+
+    // compare against the state read
+    wire m_s_eq_e      = m_row_seq == m_row_E;
+    wire m_s_lt_e      = diff_seq[64];
+    wire m_end_le_e    = m_row_end <= m_row_E;
+    wire m_near        = dist_seq[63:32] == 32'd0;
+    wire m_head_lt_e   = diff_head[64];
+    wire m_head_eq_e   = m_head_seq == m_E;
+    wire m_ann_le_e    = m_ann <= m_E;
+    wire m_over_now    = {10'd0, m_held_msgs} > m_climit;
+    wire m_dup         = m_eq != {NSLOT{1'b0}};
+    wire m_some_held   = m_held != 6'd0;
+
+    // registered compares for stage K
+    reg [2:0]   k_kind;
+    reg [63:0]  k_seq, k_end;
+    reg [15:0]  k_cnt;
+    reg         k_eos, k_sess_ok, k_answer;
+    reg [31:0]  k_fh;
+    reg [15:0]  k_arr;
+    reg [63:0]  k_E, k_R, k_ann, k_head_seq, k_head_end;
+    reg         k_win;
+    reg [5:0]   k_held, k_head_slot;
+    reg [21:0]  k_held_msgs, k_msgs_add, k_msgs_sub;
+    reg [15:0]  k_head_cnt;
+    reg [26:0]  k_head_fh;
+    reg         k_s_gt_r, k_s_lt_r, k_end_gt_r;
+    reg         k_head_end_gt_e;
+    reg         k_head_gt_r, k_head_end_gt_r, k_ann_gt_r;
+    reg         k_ann_le_end, k_ann_le_head_end, k_ann_le_head, k_ann_le_e;
+    reg         k_over_hold, k_over_now;
+    reg [15:0]  k_lost_to_head, k_lost_ann;
+    reg         k_none_lower, k_single;
+    reg         k_s_eq_e, k_s_lt_e, k_end_le_e, k_near, k_head_lt_e, k_head_eq_e;
+    reg         k_dup, k_expired;
+    reg [NSLOT-1:0] k_same, k_gt;
+    reg [5:0]   k_next_slot, k_third_slot;
+    reg [23:0]  k_sum8;
+    reg         k_one_lower;
+    reg [143:0] k_next_rec;
+    reg [31:0]  k_tlimit;
+    reg         k_tlimit_zero, k_tlimit_one;
+    reg [63:0]  k_staged;
+    reg         k_primary;
+
+    always @(posedge clk) begin
+        if (rst)
+            k_valid <= 1'b0;
+        else
+            k_valid <= m_valid;
+
+        k_ch       <= m_ch;
+        k_kind     <= m_kind;
+        k_seq      <= m_seq;
+        k_end      <= m_end;
+        k_cnt      <= m_cnt;
+        k_eos      <= m_eos;
+        k_sess_ok  <= m_sess_ok;
+        k_answer   <= m_answer;
+        k_fh       <= m_fh;
+        k_arr      <= m_arr;
+
+        k_E         <= m_E;
+        k_R         <= m_R;
+        k_ann       <= m_ann;
+        k_head_seq  <= m_head_seq;
+        k_head_end  <= m_head_end;
+        k_win       <= m_win;
+        k_held      <= m_held;
+        k_held_msgs <= m_held_msgs;
+        k_msgs_add  <= m_held_msgs + {6'd0, m_cnt};
+        k_msgs_sub  <= m_held_msgs - {6'd0, m_head_cnt};
+        k_head_slot <= m_head_slot;
+        k_head_cnt  <= m_head_cnt;
+        k_head_fh   <= m_head_fh;
+
+        // compare against the state read
+        k_s_gt_r          <= m_seq > m_R;
+        k_s_lt_r          <= m_seq < m_R;
+        k_end_gt_r        <= m_end > m_R;
+        k_head_end_gt_e   <= m_head_end > m_E;
+        k_head_gt_r       <= m_head_seq > m_R;
+        k_head_end_gt_r   <= m_head_end > m_R;
+        k_ann_gt_r        <= m_ann > m_R;
+        k_ann_le_end      <= m_ann <= m_end;
+        k_ann_le_head_end <= m_ann <= m_head_end;
+        k_ann_le_head     <= m_ann <= m_head_seq;
+        k_ann_le_e        <= m_ann_le_e;
+        k_over_hold       <= ({10'd0, m_held_msgs} + {16'd0, m_cnt}) > m_climit;
+        k_over_now        <= m_over_now;
+        k_lost_to_head    <= (dist_head[63:16] != 48'd0) ? 16'hFFFF : dist_head[15:0];
+        k_lost_ann        <= (dist_ann[63:16] != 48'd0) ? 16'hFFFF : dist_ann[15:0];
+
+        k_none_lower  <= m_lt == {NSLOT{1'b0}};
+        k_single      <= m_held == 6'd1;
+        k_same        <= m_same;
+        k_gt          <= m_same & ~m_lt & ~m_eq;
+        k_sum8        <= sum8;
+        k_next_slot   <= m_next_slot;
+        k_third_slot  <= m_third_slot;
+        k_one_lower   <= (m_lt != {NSLOT{1'b0}}) && ((m_lt & m_second) == {NSLOT{1'b0}});
+        k_next_rec    <= rec_tab[m_next_slot];
+        k_tlimit      <= m_tlimit;
+        k_tlimit_zero <= m_tlimit == 32'd0;
+        k_tlimit_one  <= m_tlimit == 32'd1;
+        k_staged      <= m_staged;
+        k_primary     <= (wr_ctrl && rb_ch == m_ch) ? rb_wdata[1] : primary[m_ch];
+
+        // compares that pick the row in K
+        k_s_eq_e      <= m_s_eq_e;
+        k_s_lt_e      <= m_s_lt_e;
+        k_end_le_e    <= m_end_le_e;
+        k_near        <= m_near;
+        k_head_lt_e   <= m_head_lt_e;
+        k_head_eq_e   <= m_head_eq_e;
+        k_dup         <= m_dup;
+        k_expired     <= m_expired;
+    end
 
     // registered results for stage C
     reg [2:0]   c_kind;
@@ -413,105 +631,138 @@ module tracker (
     reg [63:0]  c_E, c_R, c_ann, c_head_seq, c_head_end;
     reg         c_win;
     reg [5:0]   c_held, c_head_slot;
-    reg [21:0]  c_held_msgs;
+    reg [21:0]  c_held_msgs, c_msgs_add, c_msgs_sub;
     reg [15:0]  c_head_cnt;
     reg [26:0]  c_head_fh;
-    reg         c_s_eq_e, c_s_lt_e, c_end_le_e;
     reg         c_s_gt_r, c_s_lt_r, c_end_gt_r;
-    reg         c_head_lt_e, c_head_eq_e, c_head_end_gt_e;
+    reg         c_head_end_gt_e;
+    reg         c_head_gt_r, c_head_end_gt_r, c_ann_gt_r;
     reg         c_ann_le_end, c_ann_le_head_end, c_ann_le_head, c_ann_le_e;
     reg         c_over_hold, c_over_now;
     reg [15:0]  c_lost_to_head, c_lost_ann;
-    reg         c_dup;
-    reg [NSLOT-1:0] c_same, c_lt, c_gt;
-    reg [5:0]   c_next_slot;
+    reg         c_none_lower, c_single, c_none_held;
+    reg [17:0]  c_row, c_row_bound, c_row_ann;
+    reg [NSLOT-1:0] c_same, c_gt;
+    reg [5:0]   c_next_slot, c_third_slot;
+    reg [23:0]  c_sum8;
+    reg         c_one_lower;
     reg [143:0] c_next_rec;
     reg [31:0]  c_tlimit;
+    reg         c_tlimit_zero, c_tlimit_one;
     reg [63:0]  c_staged;
+    reg         c_primary;
+
+    // ------------------------------------------------------------------
+    // Stage K: pick the row
+    // ------------------------------------------------------------------
+
+    // Classify the event here, so that C starts from one row. Rows 8 to
+    // 10 compare S with records only below 2^32 above E (near).
+    wire k_some_held = k_held != 6'd0;
+    wire k_packet  = k_kind == `EVK_PACKET;
+    wire k_counted = k_packet && k_sess_ok && (k_cnt != 16'd0);
+    wire k_beyond  = k_counted && !k_s_eq_e && !k_end_le_e && !k_s_lt_e;
+    wire k_active  = k_win && (k_expired || k_over_now);
+
+    wire k_row_session   = k_packet && !k_sess_ok;
+    wire k_row_beat_eq   = k_packet && k_sess_ok && (k_cnt == 16'd0) && k_s_eq_e;
+    wire k_row_beat_gt   = k_packet && k_sess_ok && (k_cnt == 16'd0) && !k_s_eq_e && !k_s_lt_e;
+    wire k_row_beat_lt   = k_packet && k_sess_ok && (k_cnt == 16'd0) && k_s_lt_e;
+    wire k_row_forward   = k_counted && k_s_eq_e;
+    wire k_row_stale     = k_counted && !k_s_eq_e && k_end_le_e;
+    wire k_row_overlap   = k_counted && !k_s_eq_e && !k_end_le_e && k_s_lt_e;
+    wire k_row_duplicate = k_beyond && k_near && k_dup;
+    wire k_row_hold      = k_beyond && k_near && !k_dup;
+    wire k_row_overflow  = k_beyond && !k_near;
+    wire k_probe_retire  = (k_kind == `EVK_RELEASE) && k_some_held && k_head_lt_e;
+    wire k_probe_release = (k_kind == `EVK_RELEASE) && k_some_held && !k_head_lt_e && k_head_eq_e;
+    wire k_expire_retire = (k_kind == `EVK_EXPIRE) && k_active && k_some_held && k_head_lt_e;
+    wire k_expire_head   = (k_kind == `EVK_EXPIRE) && k_active && k_some_held && !k_head_lt_e;
+    wire k_expire_ann    = (k_kind == `EVK_EXPIRE) && k_active && !k_some_held && !k_ann_le_e;
+    wire k_expire_none   = (k_kind == `EVK_EXPIRE) && k_active && !k_some_held && k_ann_le_e;
+    wire k_rearm_discard = (k_kind == `EVK_REARM) && k_some_held;
+    wire k_rearm_set     = (k_kind == `EVK_REARM) && !k_some_held;
 
     always @(posedge clk) begin
         if (rst)
             c_valid <= 1'b0;
         else
-            c_valid <= m_valid;
+            c_valid <= k_valid;
 
-        c_ch       <= m_ch;
-        c_kind     <= m_kind;
-        c_seq      <= m_seq;
-        c_end      <= m_end;
-        c_cnt      <= m_cnt;
-        c_eos      <= m_eos;
-        c_sess_ok  <= m_sess_ok;
-        c_answer   <= m_answer;
-        c_fh       <= m_fh;
-        c_arr      <= m_arr;
+        c_ch              <= k_ch;
+        c_kind            <= k_kind;
+        c_seq             <= k_seq;
+        c_end             <= k_end;
+        c_cnt             <= k_cnt;
+        c_eos             <= k_eos;
+        c_sess_ok         <= k_sess_ok;
+        c_answer          <= k_answer;
+        c_fh              <= k_fh;
+        c_arr             <= k_arr;
+        c_E               <= k_E;
+        c_R               <= k_R;
+        c_ann             <= k_ann;
+        c_head_seq        <= k_head_seq;
+        c_head_end        <= k_head_end;
+        c_win             <= k_win;
+        c_held            <= k_held;
+        c_held_msgs       <= k_held_msgs;
+        c_msgs_add        <= k_msgs_add;
+        c_msgs_sub        <= k_msgs_sub;
+        c_head_slot       <= k_head_slot;
+        c_head_cnt        <= k_head_cnt;
+        c_head_fh         <= k_head_fh;
+        c_s_gt_r          <= k_s_gt_r;
+        c_s_lt_r          <= k_s_lt_r;
+        c_end_gt_r        <= k_end_gt_r;
+        c_head_end_gt_e   <= k_head_end_gt_e;
+        c_head_gt_r       <= k_head_gt_r;
+        c_head_end_gt_r   <= k_head_end_gt_r;
+        c_ann_gt_r        <= k_ann_gt_r;
+        c_ann_le_end      <= k_ann_le_end;
+        c_ann_le_head_end <= k_ann_le_head_end;
+        c_ann_le_head     <= k_ann_le_head;
+        c_ann_le_e        <= k_ann_le_e;
+        c_over_hold       <= k_over_hold;
+        c_over_now        <= k_over_now;
+        c_lost_to_head    <= k_lost_to_head;
+        c_lost_ann        <= k_lost_ann;
+        c_none_lower      <= k_none_lower;
+        c_single          <= k_single;
+        c_none_held       <= !k_some_held;
+        c_same            <= k_same;
+        c_gt              <= k_gt;
+        c_sum8            <= k_sum8;
+        c_next_slot       <= k_next_slot;
+        c_third_slot      <= k_third_slot;
+        c_one_lower       <= k_one_lower;
+        c_next_rec        <= k_next_rec;
+        c_tlimit          <= k_tlimit;
+        c_tlimit_zero     <= k_tlimit_zero;
+        c_tlimit_one      <= k_tlimit_one;
+        c_staged          <= k_staged;
+        c_primary <= (wr_ctrl && rb_ch == k_ch) ? rb_wdata[1] : k_primary;
 
-        c_E         <= m_E;
-        c_R         <= m_R;
-        c_ann       <= m_ann;
-        c_head_seq  <= m_head_seq;
-        c_head_end  <= m_head_end;
-        c_win       <= m_win;
-        c_held      <= m_held;
-        c_held_msgs <= m_held_msgs;
-        c_head_slot <= m_head_slot;
-        c_head_cnt  <= m_head_cnt;
-        c_head_fh   <= m_head_fh;
-
-        // compare against the state read
-        c_s_eq_e          <= m_seq == m_E;
-        c_s_lt_e          <= m_seq < m_E;
-        c_end_le_e        <= m_end <= m_E;
-        c_s_gt_r          <= m_seq > m_R;
-        c_s_lt_r          <= m_seq < m_R;
-        c_end_gt_r        <= m_end > m_R;
-        c_head_lt_e       <= m_head_seq < m_E;
-        c_head_eq_e       <= m_head_seq == m_E;
-        c_head_end_gt_e   <= m_head_end > m_E;
-        c_ann_le_end      <= m_ann <= m_end;
-        c_ann_le_head_end <= m_ann <= m_head_end;
-        c_ann_le_head     <= m_ann <= m_head_seq;
-        c_ann_le_e        <= m_ann <= m_E;
-        c_over_hold       <= ({10'd0, m_held_msgs} + {16'd0, m_cnt}) > m_climit;
-        c_over_now        <= {10'd0, m_held_msgs} > m_climit;
-        c_lost_to_head    <= (dist_head[63:16] != 48'd0) ? 16'hFFFF : dist_head[15:0];
-        c_lost_ann        <= (dist_ann[63:16] != 48'd0) ? 16'hFFFF : dist_ann[15:0];
-
-        c_dup       <= m_dup;
-        c_same      <= m_same;
-        c_lt        <= m_lt;
-        c_gt        <= m_gt;
-        c_next_slot <= m_next_slot;
-        c_next_rec  <= m_next_rec;
-        c_tlimit    <= m_tlimit;
-        c_staged    <= m_staged;
+        c_row_ann     <= rst ? 18'h3FFFF : {k_rearm_set, k_rearm_discard, k_expire_none, k_expire_ann, k_expire_head,
+                                        k_expire_retire, k_probe_release, k_probe_retire, k_row_overflow, k_row_hold,
+                                        k_row_duplicate, k_row_overlap, k_row_stale, k_row_forward, k_row_beat_lt,
+                                        k_row_beat_gt, k_row_beat_eq, k_row_session};
+        c_row_bound   <= rst ? 18'd0 : {k_rearm_set, k_rearm_discard, k_expire_none, k_expire_ann, k_expire_head,
+                                        k_expire_retire, k_probe_release, k_probe_retire, k_row_overflow, k_row_hold,
+                                        k_row_duplicate, k_row_overlap, k_row_stale, k_row_forward, k_row_beat_lt,
+                                        k_row_beat_gt, k_row_beat_eq, k_row_session};
+        c_row         <= {k_rearm_set, k_rearm_discard, k_expire_none, k_expire_ann, k_expire_head,
+                          k_expire_retire, k_probe_release, k_probe_retire, k_row_overflow, k_row_hold,
+                          k_row_duplicate, k_row_overlap, k_row_stale, k_row_forward, k_row_beat_lt,
+                          k_row_beat_gt, k_row_beat_eq, k_row_session};
     end
 
     // ------------------------------------------------------------------
-    // Stage C: decide and write back
+    // Stage C: decide
     // ------------------------------------------------------------------
 
-    wire c_expired = expired[c_ch];
-    wire c_primary = primary[c_ch];
-    wire c_feed    = c_fh[`FH_SRC] == `SRC_FEED_B;
+    wire c_feed = c_fh[`FH_SRC] == `SRC_FEED_B;
     wire c_from_primary = (c_feed == c_primary) || !feed_up[c_primary];
-
-    // rank of a new record, an adder tree over the lower records
-    reg [47:0] sum2;
-    reg [35:0] sum4;
-    reg [23:0] sum8;
-    reg [5:0]  c_rank_new;
-    integer r;
-    always @(*) begin
-        for (r = 0; r < 24; r = r + 1)
-            sum2[2*r +: 2] = {1'b0, c_lt[2*r]} + {1'b0, c_lt[2*r+1]};
-        for (r = 0; r < 12; r = r + 1)
-            sum4[3*r +: 3] = {1'b0, sum2[4*r +: 2]} + {1'b0, sum2[4*r+2 +: 2]};
-        for (r = 0; r < 6; r = r + 1)
-            sum8[4*r +: 4] = {1'b0, sum4[6*r +: 3]} + {1'b0, sum4[6*r+3 +: 3]};
-        c_rank_new = ({2'd0, sum8[3:0]} + {2'd0, sum8[7:4]}) + ({2'd0, sum8[11:8]} + {2'd0, sum8[15:12]})
-                   + ({2'd0, sum8[19:16]} + {2'd0, sum8[23:20]});
-    end
 
     // decision outputs
     reg        d_trace;
@@ -522,7 +773,7 @@ module tracker (
     reg        d_sess;
     reg [63:0] n_E, n_R, n_ann, n_head_seq, n_head_end;
     reg        n_win;
-    reg [5:0]  n_held, n_head_slot;
+    reg [5:0]  n_held, n_head_slot, n_next_slot;
     reg [21:0] n_held_msgs;
     reg [15:0] n_head_cnt;
     reg        d_gap;
@@ -535,17 +786,63 @@ module tracker (
     reg [1:0]  d_post_kind;
     reg        d_restart, d_close, d_exp_again;
 
-    // advance E to a new value, then close or restart the window
+    // Work out E and R in a block of their own, from a copy of the row
+    // register, because the row fans out to every 64-bit field. R only
+    // rises, so each row takes the larger of R and its own bound.
+    always @(*) begin
+        n_E = c_E;
+        n_R = c_R;
+        (* parallel_case *)
+        case (1'b1)
+        c_row_bound[2]:  n_R = c_s_gt_r ? c_seq : c_R;
+        c_row_bound[4]:  begin n_E = c_end; n_R = c_end_gt_r ? c_end : c_R; end
+        c_row_bound[6],
+        c_row_bound[8],
+        c_row_bound[9]:  n_R = c_end_gt_r ? c_end : c_R;
+        c_row_bound[11]: begin n_E = c_head_end; n_R = c_head_end_gt_r ? c_head_end : c_R; end
+        c_row_bound[13]: begin n_E = c_head_seq; n_R = c_head_gt_r ? c_head_seq : c_R; end
+        c_row_bound[14]: begin n_E = c_ann; n_R = c_ann_gt_r ? c_ann : c_R; end
+        c_row_bound[17]: begin n_E = c_staged; n_R = c_staged; end
+        default: ;
+        endcase
+    end
+
+    // announced number, in the same way
+    always @(*) begin
+        n_ann = c_ann;
+        (* parallel_case *)
+        case (1'b1)
+        c_row_ann[2]: if (c_ann_le_end) n_ann = c_seq;
+        c_row_ann[4]: if (c_none_held && c_ann_le_end) n_ann = 64'd0;
+        c_row_ann[6],
+        c_row_ann[9]: if (c_ann_le_end) n_ann = c_end;
+        c_row_ann[8]: if (!slot_avail && c_ann_le_end) n_ann = c_end;
+        c_row_ann[10],
+        c_row_ann[12]: begin
+            if (c_head_end_gt_e) begin
+                if (c_ann_le_head_end)
+                    n_ann = c_head_end;
+            end else if (c_single && c_ann_le_e) begin
+                n_ann = 64'd0;
+            end
+        end
+        c_row_ann[11]: if (c_single && c_ann_le_head_end) n_ann = 64'd0;
+        c_row_ann[13]: if (c_ann_le_head) n_ann = 64'd0;
+        c_row_ann[14],
+        c_row_ann[15],
+        c_row_ann[17]: n_ann = 64'd0;
+        default: ;
+        endcase
+    end
+
+    // close or restart the window after E advances
     task advance_to;
         input [63:0] target;
         input        held_left;
         input        ann_le;
         begin
-            n_E = target;
-            n_R = (c_R > target) ? c_R : target;
             if (!held_left && ann_le) begin
                 n_win = 1'b0;
-                n_ann = 64'd0;
                 if (c_win) begin
                     d_close  = 1'b1;
                     d_gap    = 1'b1;
@@ -577,7 +874,6 @@ module tracker (
                 d_gap_op = `GAP_OPEN;
                 d_gap_lo = c_R;
                 d_gap_hi = upto;
-                n_R      = upto;
             end
             if (!c_win) begin
                 n_win     = 1'b1;
@@ -589,12 +885,13 @@ module tracker (
     // remove the head record and take its successor
     task drop_head;
         begin
-            n_held     = c_held - 6'd1;
-            n_held_msgs    = c_held_msgs - {6'd0, c_head_cnt};
-            n_head_slot    = c_next_slot;
-            n_head_seq     = c_next_rec[63:0];
-            n_head_end     = c_next_rec[127:64];
-            n_head_cnt = c_next_rec[143:128];
+            n_held      = c_held - 6'd1;
+            n_held_msgs = c_msgs_sub;
+            n_head_slot = c_next_slot;
+            n_next_slot = c_third_slot;
+            n_head_seq  = c_next_rec[63:0];
+            n_head_end  = c_next_rec[127:64];
+            n_head_cnt  = c_next_rec[143:128];
         end
     endtask
 
@@ -608,34 +905,34 @@ module tracker (
             d_amt0 = c_head_cnt;
             if (from_rearm || !c_head_end_gt_e) begin
                 d_ctr0 = C_FREED;
-                if (!from_rearm && c_held == 6'd1 && c_ann_le_e) begin
+                if (!from_rearm && c_single && c_ann_le_e) begin
                     n_win = 1'b0;
-                    n_ann = 64'd0;
                     d_close  = 1'b1;
                     d_gap    = 1'b1;
                     d_gap_op = `GAP_CLOSE;
                 end
             end else begin
                 d_ctr0   = C_OVERLAP;
-                n_ann    = c_ann_le_head_end ? c_head_end : c_ann;
                 d_gap    = 1'b1;
                 d_gap_op = `GAP_OPEN;
                 d_gap_lo = c_E;
                 d_gap_hi = c_head_end;
             end
-            if (c_held != 6'd1) begin
+            if (!c_single) begin
                 d_post      = 1'b1;
                 d_post_kind = from_rearm ? 2'd3 : 2'd2;
             end
         end
     endtask
 
-    always @(*) begin d_trace = 1'b0;
+    always @(*) begin
+        d_trace = 1'b0;
         d_trace_kind = c_kind; d_trace_seq = c_seq; d_trace_cnt = c_cnt;
         d_forward = 1'b0; d_free_live = 1'b0; d_hold = 1'b0;
         d_release = 1'b0; d_retire = 1'b0; d_sess = 1'b0;
-        n_E = c_E; n_R = c_R; n_ann = c_ann; n_win = c_win;
+        n_win = c_win;
         n_head_seq = c_head_seq; n_head_end = c_head_end; n_held = c_held; n_head_slot = c_head_slot;
+        n_next_slot = c_next_slot;
         n_held_msgs = c_held_msgs; n_head_cnt = c_head_cnt;
         d_gap = 1'b0; d_gap_op = `GAP_OPEN; d_gap_lo = 64'd0; d_gap_hi = 64'd0;
         d_st0 = 1'b0; d_st1 = 1'b0; d_ctr0 = 4'd0; d_ctr1 = 4'd0;
@@ -643,65 +940,111 @@ module tracker (
         d_post = 1'b0; d_post_kind = 2'd2;
         d_restart = 1'b0; d_close = 1'b0; d_exp_again = 1'b0;
 
-        case (c_kind)
-        `EVK_PACKET: begin
+        // one row applies, so the selects below are parallel
+        (* parallel_case *)
+        case (1'b1)
+        c_row[0]: begin
+            // row 1
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_free_live = 1'b1;
+            d_sess      = 1'b1;
+            d_ctr0      = C_SESSION;
+        end
+
+        c_row[1]: begin
+            // row 3
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_ctr0      = c_eos ? C_EOS : C_HEARTBEAT;
+            d_forward   = c_from_primary;
+            d_free_live = !c_from_primary;
+        end
+
+        c_row[2]: begin
+            // row 4
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_ctr0      = c_eos ? C_EOS : C_HEARTBEAT;
+            d_free_live = 1'b1;
+            open_to(c_seq, c_s_gt_r);
+        end
+
+        c_row[3]: begin
+            // row 2
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_ctr0      = c_eos ? C_EOS : C_HEARTBEAT;
+            d_free_live = 1'b1;
+        end
+
+        c_row[4]: begin
+            // row 5
+            d_trace   = 1'b1;
+            d_st0     = 1'b1;
+            d_amt0    = c_cnt;
+            d_forward = 1'b1;
+            d_ctr0    = C_FORWARDED;
+            d_st1     = c_answer;
+            d_ctr1    = C_ANSWER;
+            d_amt1    = c_cnt;
+            advance_to(c_end, !c_none_held, c_ann_le_end);
+        end
+
+        c_row[5]: begin
+            // row 6
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_free_live = 1'b1;
+            d_ctr0      = C_STALE;
+        end
+
+        c_row[6]: begin
+            // row 7
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_free_live = 1'b1;
+            d_ctr0      = C_OVERLAP;
+            open_to(c_end, c_end_gt_r);
+        end
+
+        c_row[7]: begin
+            // row 8
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_free_live = 1'b1;
+            d_ctr0      = C_DUPLICATE;
+        end
+
+        c_row[8]: begin
             d_trace = 1'b1;
             d_st0   = 1'b1;
             d_amt0  = c_cnt;
-            if (!c_sess_ok) begin
-                // row 1
-                d_free_live = 1'b1;
-                d_sess      = 1'b1;
-                d_ctr0      = C_SESSION;
-            end else if (c_cnt == 16'd0) begin
-                // rows 2 to 4
-                d_ctr0 = c_eos ? C_EOS : C_HEARTBEAT;
-                if (c_s_eq_e && c_from_primary) begin
-                    d_forward = 1'b1;
-                end else begin
-                    d_free_live = 1'b1;
-                    if (!c_s_lt_e && !c_s_eq_e) begin
-                        n_ann = c_ann_le_end ? c_seq : c_ann;
-                        open_to(c_seq, c_s_gt_r);
-                    end
-                end
-            end else if (c_s_eq_e) begin
-                // row 5
-                d_forward = 1'b1;
-                d_ctr0    = C_FORWARDED;
-                d_st1     = c_answer;
-                d_ctr1    = C_ANSWER;
-                d_amt1    = c_cnt;
-                advance_to(c_end, c_held != 6'd0, c_ann_le_end);
-            end else if (c_end_le_e) begin
-                // row 6
-                d_free_live = 1'b1;
-                d_ctr0      = C_STALE;
-            end else if (c_s_lt_e) begin
-                // row 7
-                d_free_live = 1'b1;
-                d_ctr0      = C_OVERLAP;
-                n_ann       = c_ann_le_end ? c_end : c_ann;
-                open_to(c_end, c_end_gt_r);
-            end else if (c_dup) begin
-                // row 8
-                d_free_live = 1'b1;
-                d_ctr0      = C_DUPLICATE;
-            end else if (slot_avail) begin
+            if (slot_avail) begin
                 // row 9
-                d_hold     = 1'b1;
-                d_ctr0     = C_HELD;
-                d_st1      = c_answer;
-                d_ctr1     = C_ANSWER;
-                d_amt1     = c_cnt;
-                n_held     = c_held + 6'd1;
-                n_held_msgs    = c_held_msgs + {6'd0, c_cnt};
-                if (c_lt == {NSLOT{1'b0}}) begin
-                    n_head_slot    = slot_id;
-                    n_head_seq     = c_seq;
-                    n_head_end     = c_end;
-                    n_head_cnt = c_cnt;
+                d_hold      = 1'b1;
+                d_ctr0      = C_HELD;
+                d_st1       = c_answer;
+                d_ctr1      = C_ANSWER;
+                d_amt1      = c_cnt;
+                n_held      = c_held + 6'd1;
+                n_held_msgs = c_msgs_add;
+                if (c_none_lower) begin
+                    n_head_slot = slot_id;
+                    n_next_slot = c_head_slot;
+                    n_head_seq  = c_seq;
+                    n_head_end  = c_end;
+                    n_head_cnt  = c_cnt;
                 end
+                if (c_one_lower)
+                    n_next_slot = slot_id;
                 open_to(c_seq, c_s_gt_r);
                 if (c_s_lt_r) begin
                     d_gap    = 1'b1;
@@ -709,165 +1052,276 @@ module tracker (
                     d_gap_lo = c_seq;
                     d_gap_hi = c_end;
                 end
-                if (c_end_gt_r)
-                    n_R = c_end;
                 d_exp_again = c_over_hold;
             end else begin
-                // row 10
+                // row 10 without a free slot
                 d_free_live = 1'b1;
                 d_ctr0      = C_OVERFLOW;
-                n_ann       = c_ann_le_end ? c_end : c_ann;
                 open_to(c_end, c_end_gt_r);
             end
         end
 
-        `EVK_RELEASE: begin
-            // probe of the lowest held packet after an advance
+        c_row[9]: begin
+            // row 10, 2^32 or more above E
+            d_trace     = 1'b1;
+            d_st0       = 1'b1;
+            d_amt0      = c_cnt;
+            d_free_live = 1'b1;
+            d_ctr0      = C_OVERFLOW;
+            open_to(c_end, c_end_gt_r);
+        end
+
+        c_row[10]: begin
+            // probe finds a head that E has passed
+            d_trace     = 1'b1;
             d_trace_seq = c_head_seq;
             d_trace_cnt = c_head_cnt;
-            if (c_held != 6'd0 && c_head_lt_e) begin
-                d_trace = 1'b1;
-                retire_head(1'b0);
-            end else if (c_held != 6'd0 && c_head_eq_e) begin
-                d_trace   = 1'b1;
-                d_release = 1'b1;
-                drop_head;
-                d_st0  = 1'b1;
-                d_ctr0 = C_RELEASED;
-                d_amt0 = c_head_cnt;
-                d_st1  = 1'b1;
-                d_ctr1 = C_FORWARDED;
-                d_amt1 = c_head_cnt;
-                advance_to(c_head_end, c_held != 6'd1, c_ann_le_head_end);
-            end
+            retire_head(1'b0);
         end
 
-        `EVK_EXPIRE: begin
-            if (c_win && (c_expired || c_over_now)) begin
-                d_trace = 1'b1;
-                if (c_held != 6'd0 && c_head_lt_e) begin
-                    // free the stale head first and expire again
-                    d_trace_kind = `EVK_RELEASE;
-                    d_trace_seq  = c_head_seq;
-                    d_trace_cnt  = c_head_cnt;
-                    retire_head(1'b0);
-                    d_exp_again = 1'b1;
-                end else begin
-                    d_st0   = 1'b1;
-                    d_ctr0  = C_LOST;
-                    d_st1   = 1'b1;
-                    d_ctr1  = c_over_now ? C_BY_COUNT : C_BY_TIME;
-                    d_amt1  = 16'd0;
-                    if (c_held != 6'd0) begin
-                        d_amt0      = c_lost_to_head;
-                        d_trace_seq = c_head_seq;
-                        if (c_ann_le_head)
-                            n_ann = 64'd0;
-                        advance_to(c_head_seq, 1'b1, 1'b0);
-                    end else if (!c_ann_le_e) begin
-                        d_amt0      = c_lost_ann;
-                        d_trace_seq = c_ann;
-                        n_ann       = 64'd0;
-                        advance_to(c_ann, 1'b0, 1'b1);
-                    end else begin
-                        d_amt0      = 16'd0;
-                        d_trace_seq = c_E;
-                        n_ann       = 64'd0;
-                        advance_to(c_E, 1'b0, 1'b1);
-                    end
-                    d_trace_cnt = 16'd0;
-                end
-            end
+        c_row[11]: begin
+            // probe releases the head
+            d_trace     = 1'b1;
+            d_trace_seq = c_head_seq;
+            d_trace_cnt = c_head_cnt;
+            d_release   = 1'b1;
+            drop_head;
+            d_st0  = 1'b1;
+            d_ctr0 = C_RELEASED;
+            d_amt0 = c_head_cnt;
+            d_st1  = 1'b1;
+            d_ctr1 = C_FORWARDED;
+            d_amt1 = c_head_cnt;
+            advance_to(c_head_end, !c_single, c_ann_le_head_end);
         end
 
-        `EVK_REARM: begin
-            if (c_held != 6'd0) begin
-                // discard one held packet per event
-                retire_head(1'b1);
-                d_post      = 1'b1;
-                d_post_kind = 2'd3;
-            end else begin
-                d_trace     = 1'b1;
-                d_trace_seq = c_staged;
-                d_trace_cnt = 16'd0;
-                n_E   = c_staged;
-                n_R   = c_staged;
-                n_ann = 64'd0;
-                n_win = 1'b0;
-                d_gap    = 1'b1;
-                d_gap_op = `GAP_CLOSE;
-                d_close  = 1'b1;
-            end
+        c_row[12]: begin
+            // free the stale head first and expire again
+            d_trace      = 1'b1;
+            d_trace_kind = `EVK_RELEASE;
+            d_trace_seq  = c_head_seq;
+            d_trace_cnt  = c_head_cnt;
+            retire_head(1'b0);
+            d_exp_again  = 1'b1;
+        end
+
+        c_row[13]: begin
+            // close up to the lowest held packet
+            d_trace     = 1'b1;
+            d_trace_seq = c_head_seq;
+            d_trace_cnt = 16'd0;
+            d_st0       = 1'b1;
+            d_ctr0      = C_LOST;
+            d_amt0      = c_lost_to_head;
+            d_st1       = 1'b1;
+            d_ctr1      = c_over_now ? C_BY_COUNT : C_BY_TIME;
+            advance_to(c_head_seq, 1'b1, 1'b0);
+        end
+
+        c_row[14]: begin
+            // close up to the announced number
+            d_trace     = 1'b1;
+            d_trace_seq = c_ann;
+            d_trace_cnt = 16'd0;
+            d_st0       = 1'b1;
+            d_ctr0      = C_LOST;
+            d_amt0      = c_lost_ann;
+            d_st1       = 1'b1;
+            d_ctr1      = c_over_now ? C_BY_COUNT : C_BY_TIME;
+            advance_to(c_ann, 1'b0, 1'b1);
+        end
+
+        c_row[15]: begin
+            // close with nothing lost
+            d_trace     = 1'b1;
+            d_trace_seq = c_E;
+            d_trace_cnt = 16'd0;
+            d_st0       = 1'b1;
+            d_ctr0      = C_LOST;
+            d_amt0      = 16'd0;
+            d_st1       = 1'b1;
+            d_ctr1      = c_over_now ? C_BY_COUNT : C_BY_TIME;
+            advance_to(c_E, 1'b0, 1'b1);
+        end
+
+        c_row[16]: begin
+            // discard one held packet per re-arm event
+            retire_head(1'b1);
+            d_post      = 1'b1;
+            d_post_kind = 2'd3;
+        end
+
+        c_row[17]: begin
+            // re-arm
+            d_trace     = 1'b1;
+            d_trace_seq = c_staged;
+            d_trace_cnt = 16'd0;
+            n_win = 1'b0;
+            d_gap    = 1'b1;
+            d_gap_op = `GAP_CLOSE;
+            d_close  = 1'b1;
         end
 
         default: ;
         endcase
     end
 
+    // take the slot in the cycle of the decision
+    assign slot_take = c_valid && d_hold;
+
+    // one-hot slot selects for the record updates
+    reg [NSLOT-1:0] c_take_hot, c_head_hot;
+    integer h;
+    always @(*)
+        for (h = 0; h < NSLOT; h = h + 1) begin
+            c_take_hot[h] = slot_id == h[5:0];
+            c_head_hot[h] = c_head_slot == h[5:0];
+        end
+
     // ------------------------------------------------------------------
-    // Write-back
+    // Stage W: register the decision, write back
     // ------------------------------------------------------------------
 
-    wire c_do = c_valid;
+    reg [63:0]      w_E, w_R;
+    reg             w_win;
+    reg [5:0]       w_held;
+    reg [SW-1:0]    w_word;
+    reg             w_hold;
+    reg [5:0]       w_slot;
+    reg [NSLOT-1:0] w_set, w_clear, w_inc, w_dec;
+    reg [4:0]       w_rec_ch;
+    reg [RW-1:0]    w_rec_seq;
+    reg [5:0]       w_rank_new;
+    reg [143:0]     w_rec_data;
+    reg [26:0]      w_rec_fh;
+    reg             w_exp_again, w_restart, w_close, w_expire_now, w_expire_next;
+    reg [31:0]      w_deadline;
+    reg             w_post;
+    reg [1:0]       w_post_kind;
+    reg             w_st0, w_st1;
+    reg [26:0]      w_st_word0, w_st_word1;
 
     // reset word: E = R = 1, everything else zero
     localparam [SW-1:0] RESET_WORD = {{(SW-128){1'b0}}, 64'd1, 64'd1};
 
+    // Send the reset state of each channel through W while init_busy, so
+    // that the RAM write port has one source and the reset word costs no
+    // multiplexer. No event is in the pipeline then.
+    reg w_store;
+
     always @(posedge clk) begin
+        w_store <= init_busy || c_valid;
         if (init_busy) begin
-            state_mem[init_count[4:0]] <= RESET_WORD;
-            mirror[init_count[4:0]]    <= {8'd0, 64'd1};
-        end else if (c_do) begin
-            state_mem[c_ch] <= {n_head_cnt, n_head_slot, n_held_msgs, n_held, n_win, n_head_end, n_head_seq, n_ann, n_R, n_E};
-            mirror[c_ch]    <= {n_held, (n_R > n_E), n_win, n_E};
+            w_ch   <= init_count[4:0];
+            w_E    <= 64'd1;
+            w_R    <= 64'd1;
+            w_win  <= 1'b0;
+            w_held <= 6'd0;
+            w_word <= RESET_WORD;
+        end else begin
+            w_ch   <= c_ch;
+            w_E    <= n_E;
+            w_R    <= n_R;
+            w_win  <= n_win;
+            w_held <= n_held;
+            w_word <= {n_next_slot, n_head_cnt, n_head_slot, n_held_msgs, n_held, n_win, n_head_end, n_head_seq,
+                       n_ann, n_R, n_E};
+        end
+        w_hold      <= c_valid && d_hold;
+        w_slot      <= slot_id;
+        w_set       <= (c_valid && d_hold) ? c_take_hot : {NSLOT{1'b0}};
+        w_clear     <= (c_valid && (d_release || d_retire)) ? c_head_hot : {NSLOT{1'b0}};
+        w_inc       <= (c_valid && d_hold) ? c_gt : {NSLOT{1'b0}};
+        w_dec       <= (c_valid && (d_release || d_retire)) ? (c_same & ~c_head_hot) : {NSLOT{1'b0}};
+        w_rec_ch    <= c_ch;
+        w_rec_seq   <= c_seq[RW-1:0];
+        w_rank_new  <= ({2'd0, c_sum8[3:0]} + {2'd0, c_sum8[7:4]}) + ({2'd0, c_sum8[11:8]} + {2'd0, c_sum8[15:12]})
+                     + ({2'd0, c_sum8[19:16]} + {2'd0, c_sum8[23:20]});
+        w_rec_data  <= {c_cnt, c_end, c_seq};
+        w_rec_fh    <= {c_arr, c_fh[`FH_LEN]};
+        w_restart   <= c_valid && d_restart;
+        w_close     <= c_valid && d_close;
+        w_exp_again <= c_valid && d_exp_again;
+        w_expire_now  <= c_tlimit_zero;
+        w_expire_next <= c_tlimit_one;
+        w_deadline    <= tick[31:0] + c_tlimit;
+        w_post      <= c_valid && d_post;
+        w_post_kind <= d_post_kind;
+        w_st0       <= c_valid && d_st0;
+        w_st1       <= c_valid && d_st1;
+        w_st_word0  <= {`ST_GRP_CH, c_ch, d_ctr0, d_amt0};
+        w_st_word1  <= {`ST_GRP_CH, c_ch, d_ctr1, d_amt1};
+    end
+
+    always @(posedge clk) begin
+        if (w_store) begin
+            state_low[w_ch]  <= w_word[191:0];
+            state_high[w_ch] <= w_word[SW-1:192];
+            mirror[w_ch]    <= {w_held, (w_R > w_E), w_win, w_E};
         end
     end
 
     // hold records and their ranks
-    wire [5:0] hold_at = slot_id;
     integer k;
     always @(posedge clk) begin
-        if (rst) begin
-            rec_valid <= {NSLOT{1'b0}};
-        end else if (c_do) begin
-            if (d_hold) begin
-                rec_valid[hold_at] <= 1'b1;
-                rec_ch[hold_at]    <= c_ch;
-                rec_seq[hold_at]   <= c_seq;
-                rec_rank[hold_at]  <= c_rank_new;
-                for (k = 0; k < NSLOT; k = k + 1)
-                    if (c_gt[k])
-                        rec_rank[k] <= rec_rank[k] + 6'd1;
-            end
-            if (d_release || d_retire) begin
-                rec_valid[c_head_slot] <= 1'b0;
-                for (k = 0; k < NSLOT; k = k + 1)
-                    if (c_same[k] && k[5:0] != c_head_slot)
-                        rec_rank[k] <= rec_rank[k] - 6'd1;
+        for (k = 0; k < NSLOT; k = k + 1) begin
+            if (rst) begin
+                rec_valid[k] <= 1'b0;
+            end else if (w_set[k]) begin
+                rec_valid[k] <= 1'b1;
+                rec_ch[k]    <= w_rec_ch;
+                rec_seq[k]   <= w_rec_seq;
+                rec_rank[k]  <= w_rank_new;
+            end else begin
+                if (w_clear[k])
+                    rec_valid[k] <= 1'b0;
+                if (w_inc[k])
+                    rec_rank[k] <= rec_rank[k] + 6'd1;
+                if (w_dec[k])
+                    rec_rank[k] <= rec_rank[k] - 6'd1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (c_do && d_hold) begin
-            rec_tab[hold_at] <= {c_cnt, c_end, c_seq};
-            rec_fh[hold_at]  <= {c_arr, c_fh[`FH_LEN]};
+        if (w_hold) begin
+            rec_tab[w_slot] <= w_rec_data;
+            rec_fh[w_slot]  <= w_rec_fh;
         end
     end
-
-    assign slot_take = c_do && d_hold;
 
     // ------------------------------------------------------------------
     // Window deadlines beside the loop
     // ------------------------------------------------------------------
 
-    wire [31:0] next_deadline = tick[31:0] + c_tlimit + 32'd1;
-    integer w;
-
     always @(posedge clk) begin
-        if (c_do && d_restart)
-            deadline[c_ch] <= next_deadline;
+        if (w_restart)
+            deadline[w_ch] <= w_deadline;
     end
+
+    integer v;
+
+    // Compare every open window with the tick one cycle ahead. A deadline
+    // is kept one below the first expired tick, so fire is registered.
+    integer w;
+    always @(*) begin
+        for (w = 0; w < 32; w = w + 1)
+            fire_next[w] = !rst && win_bit[w] && (deadline[w] == tick[31:0]);
+
+        // W writes the deadline too late for its own compare
+        if (w_restart || w_close)
+            fire_next[w_ch] = !rst && w_restart && w_expire_next;
+    end
+
+    always @(posedge clk)
+        fire <= fire_next;
+
+    // Compare with the next tick for the expired bit of stage M. W never
+    // writes the channel that M will carry, so this needs no override.
+    integer u;
+    always @(posedge clk)
+        for (u = 0; u < 32; u = u + 1)
+            fire_ahead[u] <= win_bit[u] && (deadline[u] == tick[31:0] + 32'd1);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -876,68 +1330,98 @@ module tracker (
             exp_req     <= 32'd0;
             rearm_req   <= 32'd0;
         end else begin
-            // compare every open window with the tick
-            for (w = 0; w < 32; w = w + 1)
-                if (win_bit[w] && deadline[w] == tick[31:0])
-                    expired[w] <= 1'b1;
+            expired <= expired | fire;
 
-            // a restart or closure in C wins over the compare
-            if (c_do && (d_restart || d_close)) begin
-                expired[c_ch] <= 1'b0;
-                win_bit[c_ch] <= n_win;
+            // A restart or closure in W wins over the compare. The deadline
+            // is written one cycle after the decision, so a zero time limit
+            // sets the bit here and a limit of one sets fire.
+            if (w_restart || w_close) begin
+                expired[w_ch] <= w_restart && w_expire_now;
+                win_bit[w_ch] <= w_win;
             end
-            if (c_do && d_exp_again)
-                exp_req[c_ch] <= 1'b1;
-            if (c_do && d_close)
-                exp_req[c_ch] <= 1'b0;
+            if (w_exp_again)
+                exp_req[w_ch] <= 1'b1;
+            if (w_close)
+                exp_req[w_ch] <= 1'b0;
 
             if (wr_rearm)
                 rearm_req[rb_ch] <= 1'b1;
 
-            if (post_rearm)
-                rearm_req[post_ch] <= 1'b0;
-            if (post_expiry)
-                exp_req[post_ch] <= 1'b0;
+            for (v = 0; v < 32; v = v + 1) begin
+                if (post_rearm && rearm_hot[v])
+                    rearm_req[v] <= 1'b0;
+                if (post_expiry && exp_hot[v])
+                    exp_req[v] <= 1'b0;
+            end
         end
     end
 
-    // pick one request for the internal queue when C posts nothing
-    wire [31:0] exp_need   = (expired | exp_req) & win_bit & ~exp_pending;
-    wire [31:0] exp_low    = exp_need & (~exp_need + 32'd1);
-    wire [31:0] rearm_low  = rearm_req & (~rearm_req + 32'd1);
-    wire        exp_any    = exp_need != 32'd0;
-    wire        rearm_any  = rearm_req != 32'd0;
-    reg  [4:0]  exp_ch, rearm_ch;
+    // Pick one request for the internal queue a cycle ahead, because the
+    // lowest-bit search and its encoder do not fit behind the queue count.
+    // The last pick is masked from the next one whether it was posted or
+    // not, so a request that finds no room is picked every other cycle.
+    reg  [4:0]  rearm_pick_ch, exp_pick_ch;
+    reg         rearm_pick, exp_pick;
+
+    // The room check uses the count of the last cycle, one entry lower.
+    reg  room_left;
+    wire post_room = !w_post && room_left;
+
+    always @(posedge clk)
+        room_left <= iq_count < IQ_DEPTH - 8;
+
+    always @(*) begin
+        post_rearm  = post_room && rearm_pick;
+        post_expiry = post_room && !rearm_pick && exp_pick;
+        post_ch     = rearm_pick ? rearm_pick_ch : exp_pick_ch;
+    end
+
+    wire [31:0] rearm_left = rearm_req & ~rearm_hot;
+    wire [31:0] exp_left   = (expired | exp_req) & win_bit & ~exp_pending & ~exp_hot;
+    wire [31:0] rearm_low  = rearm_left & (~rearm_left + 32'd1);
+    wire [31:0] exp_low    = exp_left & (~exp_left + 32'd1);
+
+    reg  [4:0]  rearm_code, exp_code;
     integer q, code_bit;
     always @(*) begin
         for (code_bit = 0; code_bit < 5; code_bit = code_bit + 1) begin
-            exp_ch[code_bit]   = 1'b0;
-            rearm_ch[code_bit] = 1'b0;
+            exp_code[code_bit]   = 1'b0;
+            rearm_code[code_bit] = 1'b0;
             for (q = 0; q < 32; q = q + 1)
                 if (((q >> code_bit) & 1) != 0) begin
-                    exp_ch[code_bit]   = exp_ch[code_bit] | exp_low[q];
-                    rearm_ch[code_bit] = rearm_ch[code_bit] | rearm_low[q];
+                    exp_code[code_bit]   = exp_code[code_bit] | exp_low[q];
+                    rearm_code[code_bit] = rearm_code[code_bit] | rearm_low[q];
                 end
         end
     end
 
-    wire post_room = !(c_do && d_post) && (iq_count < IQ_DEPTH - 6);
-
-    always @(*) begin
-        post_rearm  = post_room && rearm_any;
-        post_expiry = post_room && !rearm_any && exp_any;
-        post_ch     = rearm_any ? rearm_ch : exp_ch;
+    always @(posedge clk) begin
+        if (rst) begin
+            rearm_pick <= 1'b0;
+            exp_pick   <= 1'b0;
+        end else begin
+            rearm_pick <= rearm_left != 32'd0;
+            exp_pick   <= exp_left != 32'd0;
+        end
+        rearm_hot     <= rearm_low;
+        exp_hot       <= exp_low;
+        rearm_pick_ch <= rearm_code;
+        exp_pick_ch   <= exp_code;
     end
 
     // internal event queue
-    wire       iq_push = (c_do && d_post) || post_rearm || post_expiry;
-    wire [6:0] iq_in   = (c_do && d_post) ? {d_post_kind, c_ch} :
-                         post_rearm       ? {2'd3, post_ch} : {2'd1, post_ch};
+    wire       iq_push = w_post || post_rearm || post_expiry;
+    wire [6:0] iq_in   = w_post     ? {w_post_kind, w_ch} :
+                         post_rearm ? {2'd3, post_ch} : {2'd1, post_ch};
 
     always @(posedge clk) begin
         if (iq_push)
             iq_mem[iq_wr] <= iq_in;
     end
+
+    // nonempty flag of the next cycle, without the count adder
+    always @(posedge clk)
+        iq_any <= !rst && (iq_push || (iq_count > 5'd1) || (iq_count == 5'd1 && !take_int));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -953,9 +1437,9 @@ module tracker (
             iq_count <= iq_count + {4'd0, iq_push} - {4'd0, take_int};
 
             if (post_expiry)
-                exp_pending[post_ch] <= 1'b1;
-            if (take_int && iq_head[6:5] == 2'd1)
-                exp_pending[iq_head[4:0]] <= 1'b0;
+                exp_pending <= exp_pending | exp_hot;
+            if (a_from_queue && a_kind == `EVK_EXPIRE)
+                exp_pending[a_ch] <= 1'b0;
         end
     end
 
@@ -969,7 +1453,6 @@ module tracker (
     reg [15:0]      disp_arr_q;
     reg             hold_valid_q;
     reg [`FH_W-1:0] hold_fh_q;
-    reg [5:0]       hold_slot_q;
     reg             free_valid_q, free_feed_q;
     reg [6:0]       free_tag_q;
     reg             gap_valid_q;
@@ -988,11 +1471,11 @@ module tracker (
             gap_valid_q  <= 1'b0;
             sess_flag_q  <= 32'd0;
         end else begin
-            disp_valid_q <= c_do && (d_forward || d_release || d_retire);
-            hold_valid_q <= c_do && d_hold;
-            free_valid_q <= c_do && d_free_live;
-            gap_valid_q  <= c_do && d_gap;
-            sess_flag_q  <= (c_do && d_sess) ? (32'd1 << c_ch) : 32'd0;
+            disp_valid_q <= c_valid && (d_forward || d_release || d_retire);
+            hold_valid_q <= c_valid && d_hold;
+            free_valid_q <= c_valid && d_free_live;
+            gap_valid_q  <= c_valid && d_gap;
+            sess_flag_q  <= (c_valid && d_sess) ? (32'd1 << c_ch) : 32'd0;
         end
 
         disp_fh_q   <= d_forward ? c_fh : slot_fh;
@@ -1001,7 +1484,6 @@ module tracker (
         disp_drop_q <= d_retire;
         disp_arr_q  <= d_forward ? c_arr : c_head_fh[26:11];
         hold_fh_q   <= c_fh;
-        hold_slot_q <= hold_at;
         free_feed_q <= c_feed;
         free_tag_q  <= c_fh[`FH_ID];
         gap_op_q    <= d_gap_op;
@@ -1018,7 +1500,7 @@ module tracker (
     assign disp_arr   = disp_arr_q;
     assign hold_valid = hold_valid_q;
     assign hold_fh    = hold_fh_q;
-    assign hold_slot  = hold_slot_q;
+    assign hold_slot  = w_slot;
     assign free_valid = free_valid_q;
     assign free_feed  = free_feed_q;
     assign free_tag   = free_tag_q;
@@ -1031,30 +1513,26 @@ module tracker (
 
     // statistics queue, two entries in and one out per cycle
     reg [26:0] st_mem [0:ST_DEPTH-1];
-    reg [3:0]  st_rd, st_wr;
+    reg [4:0]  st_rd, st_wr;
 
-    wire       st_in0 = c_do && d_st0;
-    wire       st_in1 = c_do && d_st1;
-    wire [26:0] st_word0 = {`ST_GRP_CH, c_ch, d_ctr0, d_amt0};
-    wire [26:0] st_word1 = {`ST_GRP_CH, c_ch, d_ctr1, d_amt1};
-    wire       st_out = st_count != 5'd0;
+    wire st_out = st_count != 6'd0;
 
     always @(posedge clk) begin
-        if (st_in0)
-            st_mem[st_wr] <= st_word0;
-        if (st_in1)
-            st_mem[st_in0 ? st_wr + 4'd1 : st_wr] <= st_word1;
+        if (w_st0)
+            st_mem[st_wr] <= w_st_word0;
+        if (w_st1)
+            st_mem[w_st0 ? st_wr + 5'd1 : st_wr] <= w_st_word1;
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            st_rd    <= 4'd0;
-            st_wr    <= 4'd0;
-            st_count <= 5'd0;
+            st_rd    <= 5'd0;
+            st_wr    <= 5'd0;
+            st_count <= 6'd0;
         end else begin
-            st_wr    <= st_wr + {3'd0, st_in0} + {3'd0, st_in1};
-            st_rd    <= st_rd + {3'd0, st_out};
-            st_count <= st_count + {4'd0, st_in0} + {4'd0, st_in1} - {4'd0, st_out};
+            st_wr    <= st_wr + {4'd0, w_st0} + {4'd0, w_st1};
+            st_rd    <= st_rd + {4'd0, st_out};
+            st_count <= st_count + {5'd0, w_st0} + {5'd0, w_st1} - {5'd0, st_out};
         end
     end
 
@@ -1078,7 +1556,7 @@ module tracker (
         trace_word[`EV_ARR]     = c_arr;
     end
 
-    wire             trace_valid = c_do && d_trace;
+    wire             trace_valid = c_valid && d_trace;
     wire [`EV_W-1:0] trace_ev    = trace_word;
     wire [63:0]      trace_tick  = tick;
 

@@ -124,6 +124,7 @@ module tb_tracker;
     integer    released  [0:31];
     integer    retired   [0:31];
     integer    lost_msgs [0:31];
+    integer    counted   [0:32*16-1];
     reg        gap_seen;
     reg [1:0]  gap_seen_op;
     reg [63:0] gap_seen_lo, gap_seen_hi;
@@ -163,15 +164,21 @@ module tb_tracker;
         end
         if (st_valid && st_id[3:0] == 4'd6)
             lost_msgs[st_id[8:4]] = lost_msgs[st_id[8:4]] + st_amount;
+        if (st_valid && st_id[10:9] == `ST_GRP_CH)
+            counted[st_id[8:0]] = counted[st_id[8:0]] + 1;
     end
 
-    // decision ticks of closures and answers, from the trace wires
-    reg [63:0] closure_tick, answer_tick;
+    // decision ticks of closures, answers and holds, from the trace wires
+    reg [63:0] closure_tick, answer_tick, hold_tick, first_closure_tick;
     always @(posedge clk) begin
         if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_EXPIRE)
             closure_tick = dut.trace_tick;
+        if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_EXPIRE && first_closure_tick == 64'd0)
+            first_closure_tick = dut.trace_tick;
         if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_PACKET && dut.trace_ev[`EV_ANSWER])
             answer_tick = dut.trace_tick;
+        if (slot_take)
+            hold_tick = tick;
     end
 
     // ------------------------------------------------------------------
@@ -270,8 +277,9 @@ module tb_tracker;
     // Cases
     // ------------------------------------------------------------------
 
-    integer spacing, offset, c;
+    integer spacing, offset, c, limit;
     reg [63:0] value, base;
+    reg [63:0] closure_delay [0:2];
 
     initial begin
         for (c = 0; c < 32; c = c + 1) begin
@@ -282,6 +290,8 @@ module tb_tracker;
             retired[c] = 0;
             lost_msgs[c] = 0;
         end
+        for (c = 0; c < 32*16; c = c + 1)
+            counted[c] = 0;
         gap_seen = 1'b0;
         idle(4);
         rst = 1'b0;
@@ -350,9 +360,9 @@ module tb_tracker;
         arm(5'd7, 64'd1000, 32'd100000, 32'd1000);
         send(5'd7, 64'd1005, 16'd8, 1'b0, 1'b0);
         send(5'd7, 64'd1013, 16'd3, 1'b0, 1'b0);
-        idle(4);
+        idle(8);
         send(5'd7, 64'd1000, 16'd13, 1'b0, 1'b1);
-        idle(20);
+        idle(30);
         read_expect(5'd7, value);
         check_eq(value, 64'd1016, "expected number");
         check_eq(retired[7], 1, "held copies freed");
@@ -365,14 +375,14 @@ module tb_tracker;
         arm(5'd8, 64'd1000, 32'd100000, 32'd1000);
         send(5'd8, 64'd1005, 16'd8, 1'b0, 1'b0);
         send(5'd8, 64'd1013, 16'd3, 1'b0, 1'b0);
-        idle(4);
+        idle(8);
         gap_seen = 1'b0;
         send(5'd8, 64'd1000, 16'd9, 1'b0, 1'b1);
-        idle(20);
+        idle(30);
         check(gap_seen && gap_seen_ch == 5'd8 && gap_seen_lo == 64'd1009 && gap_seen_hi == 64'd1013,
               $sformatf("undelivered part reopened (seen %0d, %0d..%0d)", gap_seen, gap_seen_lo, gap_seen_hi));
         send(5'd8, 64'd1009, 16'd4, 1'b0, 1'b1);
-        idle(20);
+        idle(30);
         read_expect(5'd8, value);
         check_eq(value, 64'd1016, "expected number");
         check_eq(retired[8], 1, "straddling copy dropped");
@@ -404,6 +414,77 @@ module tb_tracker;
         read_expect(5'd10, value);
         check_eq(value, 64'd4, "expected number");
         check_drained("straddle");
+        case_end();
+
+        // row 9 bound: nothing 2^32 or more above E is held
+        case_begin("hold_bound");
+        arm(5'd11, 64'd1000, 32'd100000, 32'd1000);
+        send(5'd11, 64'd1000 + 64'h1_0000_0000, 16'd1, 1'b0, 1'b0);
+        send(5'd11, 64'd999 + 64'h1_0000_0000, 16'd1, 1'b0, 1'b0);
+        send(5'd11, 64'd1005 + 64'h4_0000_0000, 16'd1, 1'b0, 1'b0);
+        send(5'd11, 64'd1005, 16'd1, 1'b0, 1'b0);
+        idle(30);
+        check_eq(counted[11*16 + 5], 2, "hold overflows");
+        check_eq(counted[11*16 + 4], 2, "packets held");
+        check_eq(counted[11*16 + 1], 0, "duplicates");
+        arm(5'd11, 64'd1000, 32'd100000, 32'd1000);
+        check_drained("hold bound");
+        case_end();
+
+        // closure by time at the smallest limits, one cycle apart
+        for (limit = 0; limit <= 2; limit = limit + 1) begin
+            case_begin($sformatf("time_limit_%0d", limit));
+            hold_tick    = 64'd0;
+            arm(5'd12, 64'd1, limit, 32'd1000);
+            first_closure_tick = 64'd0;
+            send(5'd12, 64'd3, 16'd1, 1'b0, 1'b0);
+            idle(300);
+            read_expect(5'd12, value);
+            check_eq(value, 64'd4, "expected number");
+            check(first_closure_tick > hold_tick, "window closed by time");
+            closure_delay[limit] = first_closure_tick - hold_tick - limit;
+            $display("INFO hold at %0d, closure at %0d", hold_tick, first_closure_tick);
+            if (limit > 0)
+                check_eq(closure_delay[limit], closure_delay[0], "closure delay less the limit");
+            check(closure_delay[limit] <= 64'd256, "closure within 256 cycles of the deadline");
+            check_drained("time limit");
+            case_end();
+        end
+
+        // five packets held out of order, then released in order
+        case_begin("hold_order");
+        arm(5'd13, 64'd100, 32'd100000, 32'd1000);
+        send(5'd13, 64'd106, 16'd2, 1'b0, 1'b0);
+        send(5'd13, 64'd102, 16'd2, 1'b0, 1'b0);
+        send(5'd13, 64'd110, 16'd1, 1'b0, 1'b0);
+        send(5'd13, 64'd104, 16'd2, 1'b1, 1'b0);
+        send(5'd13, 64'd108, 16'd2, 1'b1, 1'b0);
+        idle(10);
+        send(5'd13, 64'd100, 16'd2, 1'b0, 1'b1);
+        idle(60);
+        read_expect(5'd13, value);
+        check_eq(value, 64'd111, "expected number");
+        check_eq(released[13], 5, "held packets released");
+        check_eq(lost_msgs[13], 0, "messages lost");
+        check_drained("hold order");
+        case_end();
+
+        // sixteen windows expire under a steady stream of descriptors
+        case_begin("queue_full");
+        for (c = 0; c < 16; c = c + 1)
+            arm(c[4:0], 64'd100, 32'd60, 32'd1000);
+        arm(5'd16, 64'd100, 32'd100000, 32'd1000);
+        for (c = 0; c < 16; c = c + 1)
+            send(c[4:0], 64'd102, 16'd1, 1'b0, 1'b0);
+        // keep the stream shorter than the 128 tags, which wrap
+        for (offset = 0; offset < 100; offset = offset + 1)
+            send(5'd16, 64'd50, 16'd1, 1'b0, 1'b0);
+        idle(100);
+        for (c = 0; c < 16; c = c + 1) begin
+            read_expect(c[4:0], value);
+            check_eq(value, 64'd103, $sformatf("ch %0d expected number", c));
+        end
+        check_drained("queue full");
         case_end();
 
         tests_done();
