@@ -12,7 +12,12 @@ what they found. This record keeps the runs that decided something.
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
 | messages | 6,476,618 | 49,099,603 | 143 s | no error |
-| pipeline | 660,540 | 6,027,706 | 16 s | no error |
+| pipeline | 2,329,197 | not recorded | 51 s | no error |
+
+The pipeline figure is the run of the six-stage tracker of commit 1060b9f
+(stages A, B, M, K, C and W, with the stall covering M to W). That model
+fails with "pipeline decision differs from the atomic reference" after 85,090
+states when the stall leaves out W, and after 81,250 states without the stall.
 
 ## What each model leaves out
 
