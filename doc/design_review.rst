@@ -5,10 +5,8 @@ The review worked from the plan and the requirements only. Each finding below
 is a case that breaks the plan as first written, the change that the design
 makes for it, and the tests and runs that now cover it. Where a test fails
 today or nothing covers a finding yet, the row says so. The results are
-those of the last run of each testbench. In the last run of all fourteen
-top-level cases every case passed. The earlier run recorded in "Loss
-statistics of the named scenarios" was made on an earlier replicator and
-failed r2_release_burst.
+those of the last run of each testbench. At commit 5469b23, 19 of the 20
+top-level cases pass and s5_heartbeat_at_e fails in the checker (row S5).
 
 The tracker departs from the forwarding of the reviewed plan. It decides
 from the state that stage B read and holds an event while a later stage

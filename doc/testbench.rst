@@ -410,52 +410,14 @@ below. If a reading is wrong, change the testbench and this list together.
 Results
 ~~~~~~~
 
-The last run before this section was written gave 60 cases passed and 17
-failed, with two units that did not build. Each failure is listed with the
-cause as far as it is understood. The RTL was still being changed by then.
-
-===========  ======  ======  ===============================================
-Unit         Passed  Failed  Failing cases and cause
-===========  ======  ======  ===============================================
-async_fifo   12      2       ``read_reset_short_slow_writer`` reads stale
-                             words and ``write_reset_short_slow_reader``
-                             sees ``w_free`` above 16, because a side leaves
-                             its reset before it has seen the other side
-                             cleared. Resets of 40 cycles pass.
-sync_fifo    3       0
-gap_unit     8       3       the UDP checksum of requests is zero, CH_RETRY
-                             of 0 repeats the request on every sweep, and 7
-                             of 40 back-to-back opens are written into a
-                             full job queue and neither sent nor counted.
-slot_pool    0       1       does not build in Icarus (a signal used before
-                             its declaration). With that declaration moved
-                             in a copy, ``exhaust_and_free`` and
-                             ``random_traffic`` fail, because port 0 keeps a
-                             spare slot while port 1 offers none, and freed
-                             slots are offered in the order they came back
-                             rather than lowest first.
-stats        1       7       no event is counted in Icarus, because the
-                             combinational block that sums the refused
-                             events never runs and leaves the lost count X.
-                             The same testbench passes in Verilator, run by
-                             hand.
-sub_port     8       1       PORT_TX_FRAMES does not restart from zero after
-                             a transmit reset.
-classifier   4       1       A and B copies that arrive in one cycle leave
-                             four cycles apart, not in consecutive cycles.
-feed_port    8       1       an IP version other than 4 and a header length
-                             below 5 give kind 1, a wrong total or UDP
-                             length gives kind 4, and a short frame with a
-                             bad FCS gives kind 2, where the kind table
-                             gives 3, 3, 3 and 4.
-replicator   0       1       does not build in Icarus (a signal used before
-                             its declaration). Run by hand in Verilator,
-                             only ``host_copies`` fails, because bit 7
-                             (feed) of a host frame's first word is never
-                             set.
-global_regs  6       0
-host_bridge  10      0
-===========  ======  ======  ===============================================
+At commit 5469b23 every unit testbench passes: 87 cases passed and 0 failed.
+Their first run, on the RTL as it was then, failed 17 cases, and each of those
+faults was fixed in the RTL or, where the unit was right and the document
+wrong, in the document and then the test: the asynchronous FIFO's reset
+handshake, three faults of the gap unit's request builder and job queue, the
+slot pool's offers, the statistics unit's drop count under four-state
+simulation, the replicator's slot leak and feed bit, the feed port's kind
+table and the classifier's four-cycle slot.
 
 What they do not cover
 ~~~~~~~~~~~~~~~~~~~~~~
