@@ -130,10 +130,14 @@ module tracker (
     wire [63:0] mirror_E    = mirror_word[63:0];
     wire [7:0]  mirror_bits = mirror_word[71:64];
 
+    // a read of the low half latches the high half, so E is never read torn
+    reg [31:0] expect_hi_latch;
+
     always @(posedge clk) begin
         if (rst) begin
-            rack_q  <= 1'b0;
-            rdata_q <= 32'd0;
+            rack_q          <= 1'b0;
+            rdata_q         <= 32'd0;
+            expect_hi_latch <= 32'd0;
         end else begin
             rack_q  <= 1'b0;
             rdata_q <= 32'd0;
@@ -141,8 +145,8 @@ module tracker (
                 case (rb_off)
                 5'd8:  begin rack_q <= 1'b1; rdata_q <= time_limit_r[rb_ch]; end
                 5'd9:  begin rack_q <= 1'b1; rdata_q <= count_limit_r[rb_ch]; end
-                5'd15: begin rack_q <= 1'b1; rdata_q <= mirror_E[31:0]; end
-                5'd16: begin rack_q <= 1'b1; rdata_q <= mirror_E[63:32]; end
+                5'd15: begin rack_q <= 1'b1; rdata_q <= mirror_E[31:0]; expect_hi_latch <= mirror_E[63:32]; end
+                5'd16: begin rack_q <= 1'b1; rdata_q <= expect_hi_latch; end
                 5'd17: begin rack_q <= 1'b1; rdata_q <= 32'd0; end
                 5'd18: begin rack_q <= 1'b1; rdata_q <= {16'd0, 2'b00, mirror_bits[7:2], 6'd0, mirror_bits[1:0]}; end
                 default: ;
