@@ -138,10 +138,15 @@ def run(args):
             lines = open(target).read().split("\n") if os.path.exists(target) else []
             index = int(row["line"]) - 1
             if index >= len(lines) or lines[index] != row["original"]:
-                print(f"mutate: {row['id']} FAILED: line {row['file']}:{row['line']} has changed; "
-                      "note it as 'line gone' in the table")
-                missed += 1
-                continue
+                # follow a line that edits above it have moved, if it is unique
+                found = [i for i, text in enumerate(lines) if text == row["original"]]
+                if len(found) != 1:
+                    print(f"mutate: {row['id']} FAILED: line {row['file']}:{row['line']} is gone; "
+                          "note it as 'line gone' in the table and draw another")
+                    missed += 1
+                    continue
+                index = found[0]
+                print(f"mutate: {row['id']} line moved to {row['file']}:{index + 1}")
             # the check must pass on the design as it is, or a caught fault proves nothing
             if row["check"] not in baseline:
                 print(f"mutate: baseline of '{row['check']}'", flush=True)

@@ -87,3 +87,69 @@ so that it arrives at its time without a request, and packet records leave
 nothing in `answers.txt` for the server to send.
 
 ## Status
+
+Every unit of the engine is built at full size with its whole function, and
+the top-level testbench runs the whole engine against the bit-exact model.
+The first release does not close yet: the whole design does not meet its
+clocks, and four units miss their out-of-context target of 167 MHz. Each
+figure names the commit it came from; the records in `runs/` give the
+commands and the report lines.
+
+### Met
+
+| Item | Figure | Commit |
+|---|---|---|
+| Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
+| Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
+| Model tests | 100 passed | 1060b9f |
+| Unit testbenches | 87 passed, 0 failed | 5469b23 |
+| Tracker testbench | 45 cases passed | 1060b9f |
+| Top-level cases against the model | 19 passed, 1 failed (listed miss below) | 5469b23 |
+| Worst latency of an idle port, last byte to start | 541 ns against 800 ns | 5469b23 |
+| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5469b23 |
+| RTL line coverage of the top-level cases | 94.4% (3,592 of 3,806 lines) | 5469b23 |
+| Smoke test on the synthesized netlist (basic_ab) | 632 passed, 0 failed | 246a772 |
+| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 77473d5 |
+| Planted faults | 3 of 3 caught | c6e9ebe |
+| Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
+| Out-of-context 167 MHz on grade 8 | feed port, subscriber port, host bridge, global registers, statistics | 5469b23 |
+
+### Open
+
+| Item | Best figure | Cause, and what was tried | Record |
+|---|---|---|---|
+PNR_ROWS
+| Tracker at 167 MHz out of context | 129 MHz grade 8, 109 MHz grade 7 | 48 hold records with 34-bit comparisons, deadline compare of 32 channels, decision fan-out; two rounds of pipelining (65 to 127 MHz) | `runs/ooc-tracker.md` |
+| Replicator at 167 MHz | 144 MHz grade 8 (154 MHz at 4a194fd) | start multiplexer and slot-free decision; 25 runs of pipelining | `runs/ooc-repl.md` |
+| Gap unit at 167 MHz | 115 MHz grade 8 (166 MHz best, at 7cc1fd6) | request builder after the UDP checksum was added; 12 runs | `runs/ooc-gap.md` |
+| Classifier at 167 MHz | 143 MHz grade 8 (171 MHz at 4a194fd) | field extraction shifter | `runs/ooc-feed.md` |
+| Grade 7 (second release) | most units 95 to 160 MHz | block RAM reads without the DP16KD output register, which yosys does not use | `runs/ooc-summary.md` |
+| LUT budgets | tracker 16,885 LUT4 with carries (budget 5,500), replicator 8,655 (4,000), classifier 2,697 (1,500) | hold-record comparators, 64-entry port queues, 32-key compare | unit records |
+| Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
+| Top-level R4 reset cases | none yet for core and transmit resets in mid-traffic | written now | `doc/design_review.rst` |
+
+### Known issues
+
+* s5_heartbeat_at_e fails in the checker, not in the RTL: the model treats a
+  feed as up within 5 us of a link edge and does not expect the heartbeat
+  that the RTL rightly forwards 2 us before link up. It stays in CI as a
+  listed miss (`tests/known_misses.txt`).
+* The tracker stalls an event while a later stage holds the same channel
+  instead of forwarding, as the architecture planned; the Murphi pipeline
+  model checks this, and it costs up to four cycles between two events of
+  one channel.
+* nextpnr-ecp5 0.11 does not analyse hold and ignores false paths, so
+  `flow/check_hold.py` and `flow/check_crossings.py` bound them from the
+  routed delays, with the assumed figures they print.
+* Lint fails only on errors; 107 Verilator warnings remain, most of them
+  unused signals.
+* A read of CH_EXPECT_LO latches CH_EXPECT_HI, and no directed test reads
+  the two halves while the expected number moves.
+* The gap unit keeps 16 ranges per channel, and a channel can need up to 49;
+  a range that finds no entry is counted (global counter 5) and not
+  requested.
+* Latency statistics of a frame released from a hold slot include its hold
+  time.
+
+The package registries serve every package the project uses, so nothing was
+replaced.
