@@ -86,8 +86,36 @@ Review of the architecture
        ``bridge_reset``, ``replicator``, ``classifier``, ``gap_unit``,
        ``slot_pool``, ``stats`` and ``global_regs``. Top-level cases
        feed_loss (link drop and clock stop) and r6_bridge_reset, which
-       passed. No top-level case resets the core or the transmit domain in
-       mid-traffic.
+       passed.
+
+       Top-level case r4_tx_reset, which passed (634 checks). Four
+       channels run on ports 0, 1, 2, 6, 7 and 11 when the transmit domain
+       alone is reset. The reset cut a frame on ports 0, 2, 7 and 11 and
+       flushed one more queued frame from port 0. The checker accepts a
+       missing frame only if it had not started before the reset and was
+       dispatched at most 2 us after the reset began, and a cut frame only
+       as a prefix of such a frame. Every other frame matched the model
+       whole and in order. The first frame that the reset could not flush
+       was dispatched 23 ns before the reset request ended, about six
+       ``clk_tx`` cycles before the domain left reset on the third edge
+       after the request. It waited for the handshake and came out whole on
+       its three ports, the first start 416 ns after the request ended. The case must place that
+       dispatch within 100 ns of the end of the request.
+
+       Top-level case r4_core_reset, which passes. The core domain alone
+       is reset in mid-traffic, which cut one frame each on ports 0 and 11,
+       and the host writes the setup again, with every channel armed at its
+       first packet after both feeds rejoin. The model restarts from reset
+       state at the reset. The host reads ID, CH_EXPECT_LO and
+       CH_TIME_LIMIT of channel 0, CONTROL and one port counter back to
+       back across the reset. Reads that met the reset returned zero, and
+       the first read after it was taken in the first core cycle and
+       returned the ID. Its first run failed because CH_TIME_LIMIT still
+       read its value from before the reset: the tracker kept its
+       thresholds and staged expected numbers in LUT RAM that no reset
+       cleared. The tracker now clears them while the core is in reset. A
+       transmit reset during requests on the feed transmitters and a core
+       reset with an open gap or held frames are not covered.
    * - R5
      - With 32 windows open, a sweep that presents each window once every
        32 cycles takes every tracker cycle, so descriptors starve and both

@@ -23,6 +23,18 @@ REQUEST_QUEUE_NS = 20000
 SWEEP_TICKS = 4096
 TAIL_NS = 5000
 
+# A transmit reset may flush a frame whose dispatch came up to COPY_NS after
+# the reset request, because its copy into the egress FIFO can still be under
+# way. A frame that ends up to UNDECIDED_NS before a core reset may be lost
+# before the tracker decides it.
+COPY_NS = 2000
+UNDECIDED_NS = 1000
+
+# A reset case places its first access at the end of the reset: a frame
+# dispatched within FIRST_AFTER_NS of a transmit reset's end, and a register
+# request taken in the first core cycle after a core reset.
+FIRST_AFTER_NS = 100
+
 
 class Report:
     def __init__(self):
@@ -86,6 +98,69 @@ def read_feed_log(path, items):
     return count
 
 
+def read_resets(path):
+    """Transmit and core resets that the testbench saw, the first register
+    access after each core reset and the end of the first core reset, which
+    is the origin of the trace ticks. None where the run has no such record."""
+    if not os.path.isfile(path):
+        return None
+    resets, accesses, origin = [], [], None
+    for where, fields in read_lines(path):
+        try:
+            values = [int(field, 0) for field in fields[1:]]
+        except ValueError:
+            raise CaseError(f"{where}: unparsable reset record") from None
+        if fields[0] in ("tx", "core") and len(values) == 2 and values[0] <= values[1]:
+            resets.append((fields[0], values[0], values[1]))
+        elif fields[0] == "access" and len(values) == 2:
+            accesses.append(tuple(values))
+        elif fields[0] == "origin" and len(values) == 1:
+            origin = values[0]
+        else:
+            raise CaseError(f"{where}: expected 'tx|core start_ns end_ns', 'access time_ns cycle' "
+                            f"or 'origin ns'")
+    if origin is None and resets:
+        raise CaseError(f"{path}: no origin line")
+    return resets, accesses, origin
+
+
+def read_cuts(path):
+    items = []
+    for where, fields in read_lines(path):
+        if len(fields) != 3:
+            raise CaseError(f"{where}: expected 'start_ns end_ns bytes'")
+        try:
+            data = b"" if fields[2] == "-" else bytes.fromhex(fields[2])
+            items.append((int(fields[0], 0), int(fields[1], 0), data))
+        except ValueError:
+            raise CaseError(f"{where}: unparsable cut frame record") from None
+    return items
+
+
+def read_pairs(path):
+    items = []
+    for where, fields in read_lines(path):
+        if len(fields) != 2:
+            raise CaseError(f"{where}: expected 'reg value'")
+        try:
+            items.append((int(fields[0], 0), int(fields[1], 0)))
+        except ValueError:
+            raise CaseError(f"{where}: unparsable line") from None
+    return items
+
+
+def read_reads(path):
+    items = []
+    for where, fields in read_lines(path):
+        if len(fields) != 3:
+            raise CaseError(f"{where}: expected 'time_ns reg value'")
+        try:
+            items.append(tuple(int(field, 0) for field in fields))
+        except ValueError:
+            raise CaseError(f"{where}: unparsable read record") from None
+    return items
+
+
 def read_host(path):
     items = []
     for where, fields in read_lines(path):
@@ -132,6 +207,129 @@ def compare_port(report, port, expected, actual, slow, lag_events):
             return []
     report.result(name, False, f"expected {len(expected)} frames, got {len(actual)}")
     return []
+
+
+def compare_port_resets(report, port, expected, actual, cuts, resets):
+    """Frames of one port across transmit and core resets.
+
+    A frame may be missing only where a reset explains it: it had not started
+    before the reset, and it was dispatched before a core reset or at most
+    COPY_NS after a transmit reset began. A frame on the wire when the reset
+    began may come out cut, and then it must be a prefix of that frame. Every
+    other frame must come out whole and in order, with nothing stale or twice.
+    Returns the missing frames and the pairs of expected and actual frames."""
+    name = f"port {port}"
+    missing, pairs, problems = [], [], []
+    position, cut_used = 0, [False] * len(cuts)
+    previous_end = float("-inf")
+    for index, item in enumerate(expected):
+        got = actual[position] if position < len(actual) else None
+        if got is not None and got[1] == item.data:
+            pairs.append((item, got))
+            position += 1
+            previous_end = got[0] + frames.wire_ns(len(got[1]) + 4)
+            continue
+
+        # latest end on the wire had no reset come
+        latest = max(item.dispatch_ns + LATENCY_LIMIT_NS, previous_end) + frames.wire_ns(len(item.data) + 4)
+        previous_end = latest
+        next_start = got[0] if got is not None else float("inf")
+        allowed = None
+        for kind, start, end in resets:
+            if next_start < start or latest + COPY_NS < start:
+                continue
+            if kind == "core" and item.dispatch_ns < start:
+                allowed = (kind, start)
+            elif kind == "tx" and item.dispatch_ns < start + COPY_NS:
+                allowed = (kind, start)
+            if allowed:
+                break
+        if allowed is None:
+            dispatch = item.dispatch
+            detail = (f"frame {index} (ch {dispatch.ch} seq {dispatch.event.seq}, dispatched at "
+                      f"{item.dispatch_ns} ns) ")
+            detail += "missing" if got is None else f"missing or replaced by a frame at {got[0]} ns"
+            problems.append(detail)
+            break
+        missing.append(item)
+
+        # match a cut frame to the frame on the wire at the reset
+        wire = item.data + frames.fcs(item.data)
+        for number, (start, end, data) in enumerate(cuts):
+            if not cut_used[number] and start < next_start and wire[:len(data)] == data:
+                cut_used[number] = True
+                break
+    if not problems and position < len(actual):
+        start, data = actual[position]
+        problems.append(f"{len(actual) - position} frames more than expected, first at {start} ns "
+                        f"({describe(data)})")
+    stray = [cut for cut, used in zip(cuts, cut_used) if not used]
+    if stray:
+        problems.append(f"{len(stray)} cut frames are no prefix of a frame that the reset may cut, "
+                        f"first at {stray[0][0]} ns")
+    detail = f"{len(pairs)} frames match, {len(missing)} lost to resets, {sum(cut_used)} of them cut"
+    report.result(name, not problems, detail + ("; " + "; ".join(problems) if problems else ""))
+    return missing, pairs
+
+
+def check_first_after(report, resets, ports, pairs):
+    """The first frame that a transmit reset cannot have flushed arrives whole."""
+    for kind, start, end in resets:
+        if kind != "tx":
+            continue
+        label = f"first frame after the tx reset at {start} ns"
+        firsts = [(item.dispatch_ns, port, item) for port, items in ports.items() for item in items
+                  if item.dispatch_ns >= start + COPY_NS]
+        if not firsts:
+            report.result(label, False, "no frame was dispatched after the reset began")
+            continue
+        first_ns = min(entry[0] for entry in firsts)
+        group = [entry for entry in firsts if entry[0] == first_ns]
+        starts = [got[0] for _, port, item in group for pair_item, got in pairs[port] if pair_item is item]
+        dispatch = group[0][2].dispatch
+        when = f"{first_ns - end} ns after" if first_ns >= end else f"{end - first_ns} ns before"
+        detail = (f"ch {dispatch.ch} seq {dispatch.event.seq} dispatched {when} the end of the reset "
+                  f"request, whole on {len(starts)} of {len(group)} ports")
+        if starts:
+            detail += f", first start {min(starts) - end} ns after it"
+        report.result(label, len(starts) == len(group) and abs(first_ns - end) <= FIRST_AFTER_NS, detail)
+
+
+def check_probes(report, directory, resets, accesses):
+    """Register reads across each core reset: zero while it lasts, then the reset value."""
+    cores = [entry for entry in resets if entry[0] == "core"]
+    if not cores:
+        return
+    try:
+        probes = dict(read_pairs(os.path.join(directory, "probes.txt")))
+        reads = read_reads(os.path.join(directory, "out", "reads.txt"))
+    except CaseError as problem:
+        report.result("reads across the core reset", False, str(problem))
+        return
+    for _, start, end in cores:
+        seen = [access for access in accesses if access[0] >= end]
+        label = f"reads across the core reset at {start} ns"
+        if not seen:
+            report.result(label, False, "no register access recorded after the release")
+            continue
+        problems = []
+        during = [got for time_ns, _, got in reads if start <= time_ns < end]
+        if any(during):
+            problems.append("a read answered during the reset returned nonzero data")
+        for reg, value in probes.items():
+            after = [got for time_ns, number, got in reads if number == reg and time_ns >= end]
+            if not after:
+                problems.append(f"0x{reg:04X} not read after the release")
+            elif any(got not in (0, value) for got in after):
+                problems.append(f"0x{reg:04X} returned a stale value")
+            elif value != 0 and value not in after:
+                problems.append(f"0x{reg:04X} never returned its reset value 0x{value:08X}")
+        if seen[0][1] != 1:
+            problems.append("the case no longer places a request in the first cycle")
+        report.result(label, not problems,
+                      f"{len(probes)} registers, {len(during)} reads answered during the reset, "
+                      f"first access in core cycle {seen[0][1]} after the release"
+                      + ("; " + "; ".join(problems) if problems else ""))
 
 
 def compare_transmitters(report, result, actual):
@@ -225,8 +423,9 @@ def describe(data):
     return f"{len(data)} bytes"
 
 
-def compare_stats(report, result, actual, dropped, lag_events, observed):
+def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None):
     expect = result.expect
+    flushed = flushed or {}
     sums = {port: (low, high) for port, low, high in expect.sums}
     missing = 0
     for key in stats.all_ids():
@@ -263,6 +462,15 @@ def compare_stats(report, result, actual, dropped, lag_events, observed):
             elif counter in (4, 5) or counter in stats.LATENCY_BINS:
                 continue
 
+            # a frame lost to a reset may or may not have been counted
+            gone = flushed.get(index, [])
+            if counter == 0:
+                low_events -= len(gone)
+                low_amount -= sum(len(item.data) for item in gone)
+            elif counter == 3:
+                low_events -= sum(1 for item in gone if item.dispatch.released)
+                low_amount -= sum(len(item.data) for item in gone if item.dispatch.released)
+
         ok = low_events <= got_events <= high_events
         if (group, counter) in stats.AMOUNT_UNIT:
             ok = ok and low_amount <= got_amount <= high_amount
@@ -279,7 +487,7 @@ def compare_stats(report, result, actual, dropped, lag_events, observed):
         held = actual.get(stats.ident(GROUP_PORT, port, 5), (0, 0))[0]
         low, high = sums.get(port, (0, 0))
         lost = len(dropped.get(port, []))
-        ok = low - lost <= direct + held <= high - lost
+        ok = low - lost - len(flushed.get(port, [])) <= direct + held <= high - lost
         report.result(f"port{port}.direct_copy+hold_copy", ok,
                       "" if ok else f"got {direct}+{held}, expected {low - lost}..{high - lost}")
     if missing:
@@ -314,7 +522,8 @@ def compare_host(report, case, result, received, counted):
     problems = []
     for feed in (0, 1):
         expected = [item for item in case.feeds[feed]
-                    if item.ch is None and item.kind not in ("fcs", "ipudp", "length")]
+                    if item.ch is None and item.kind not in ("fcs", "ipudp", "length")
+                    and replay.in_span(item.end_ns, result.timeline.since_ns, None)]
         due = [result.timeline.host_fate(item.end_ns) == "delivered" for item in expected]
         got = [(when, data) for when, source, data in received if source == feed]
         report.note(f"host frames of feed {'AB'[feed]}: {len(expected)} sent, {sum(due)} due at "
@@ -367,19 +576,29 @@ def check_expectations(report, case, result):
         report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
 
 
-def compare_timing(report, result, actual, slow):
-    """Latency and start skew on idle ports, for frames forwarded live from a feed."""
+def compare_timing(report, result, actual, slow, pairs=None, resets=()):
+    """Latency and start skew on idle ports, for frames forwarded live from a feed.
+
+    A port is not idle while a reset holds it, so a frame that arrives from
+    LATENCY_LIMIT_NS before a reset until the reset request ends is not judged."""
     starts = {}
-    worst_latency, worst_skew, checked = 0, 0, 0
+    worst_latency, worst_skew, checked, held = 0, 0, 0, 0
     for port in range(12):
-        if port in slow or len(actual[port]) != len(result.ports[port]):
+        if pairs is not None:
+            matched = pairs[port]
+        elif port in slow or len(actual[port]) != len(result.ports[port]):
             continue
+        else:
+            matched = list(zip(result.ports[port], actual[port]))
         previous_end = None
-        for item, (start, data) in zip(result.ports[port], actual[port]):
+        for item, (start, data) in matched:
             event = item.dispatch.event
             idle = previous_end is None or event.end_ns is None or previous_end <= event.end_ns
             previous_end = start + frames.wire_ns(len(data) + 4)
             if item.dispatch.released or event.answer or event.end_ns is None or not idle:
+                continue
+            if any(start - LATENCY_LIMIT_NS <= event.end_ns <= end for _, start, end in resets):
+                held += 1
                 continue
             starts.setdefault(id(item.dispatch), []).append((port, start, event))
     late, skewed = [], []
@@ -403,6 +622,8 @@ def compare_timing(report, result, actual, slow):
         report.note("latency and start skew: the model forwards no live frame in this case")
         return
     detail = f"{checked} starts, worst {worst_latency} ns"
+    if held:
+        detail += f", {held} port copies held by resets not judged"
     if late:
         port, event, latency = late[0]
         detail += f", {len(late)} outside 0..{LATENCY_LIMIT_NS} ns, first port {port} ch {event.ch} seq {event.seq} {latency} ns"
@@ -430,29 +651,64 @@ def check(directory):
         actual = {port: read_port(os.path.join(out, f"port_{port}.txt")) for port in range(14)}
         counted = read_stats(os.path.join(out, "stats.txt"))
         received = read_host(os.path.join(out, "host.txt"))
+        recorded = read_resets(os.path.join(out, "resets.txt"))
+        resets, accesses, origin = recorded if recorded is not None else ([], [], None)
+        cuts = {port: read_cuts(os.path.join(out, f"cut_{port}.txt")) for port in range(14)} \
+            if recorded is not None else {port: [] for port in range(14)}
     except (CaseError, OSError, ValueError) as problem:
         report.result("input files", False, str(problem))
         return report
     if not events:
         report.result("trace", False, "trace.txt holds no event")
         return report
+    if recorded is None:
+        report.note("no out/resets.txt, so the run is taken to have no transmit or core reset")
+    for kind, start, end in resets:
+        report.note(f"{kind} reset from {start} ns to {end} ns")
 
-    # replay trace
+    # split trace at core resets
     run_end = max([start for items in actual.values() for start, _ in items] + [0])
-    result = replay.run(case, events)
-    tick0 = result.timeline.tick0_ns
-    end_tick = max(events[-1].tick, (run_end - tick0) // 8)
-    result = replay.run(case, events, tick0_ns=tick0, end_tick=end_tick)
-    for request in result.requests:
-        if request.time_ns > run_end - TAIL_NS:
-            request.optional = True
-    report.note(f"trace: {len(events)} events, tick origin at {tick0} ns, "
-                f"{len(result.tracker.dispatches)} dispatches, {len(result.requests)} requests")
-    for problem in result.errors[:20]:
-        report.note(problem)
-    report.result("trace replay", not result.errors, f"{len(result.errors)} problems")
+    cores = [(start, end) for kind, start, end in resets if kind == "core"]
+    epochs = replay.split_epochs(events)
+    if len(epochs) != len(cores) + 1:
+        report.result("trace epochs", False, f"the tick count restarts {len(epochs) - 1} times, "
+                                             f"{len(cores)} core resets recorded")
+        return report
+    matched = replay.match_frames(case, events)
+    results = []
+    for number, epoch in enumerate(epochs):
+        since = cores[number - 1][1] if number > 0 else None
+        until = cores[number][0] if number < len(cores) else None
+        share = matched if number == len(cores) else ([], [])
+        result = replay.run(case, epoch, since_ns=since, until_ns=until, matched=share)
+        tick0 = result.timeline.tick0_ns
+        end_tick = epoch[-1].tick if until is not None else max(epoch[-1].tick, (run_end - tick0) // 8)
+        result = replay.run(case, epoch, tick0_ns=tick0, end_tick=end_tick, since_ns=since,
+                            until_ns=until, matched=share)
+        for request in result.requests:
+            if request.time_ns > (run_end if until is None else until) - TAIL_NS:
+                request.optional = True
+        # Reset windows are judged on the testbench's own time base, because
+        # the estimated tick origin puts a dispatch up to the shortest
+        # decision delay early.
+        start_ns = origin if number == 0 else cores[number - 1][1]
+        for items in result.ports.values():
+            for item in items:
+                item.dispatch_ns = (result.timeline.ns(item.dispatch.tick) if start_ns is None
+                                    else start_ns + 8 * item.dispatch.tick)
+        report.note(f"trace: {len(epoch)} events, tick origin at {tick0} ns, "
+                    f"{len(result.tracker.dispatches)} dispatches, {len(result.requests)} requests")
+        for problem in result.errors[:20]:
+            report.note(problem)
+        results.append(result)
+    result = results[-1]
+    errors = [problem for run in results for problem in run.errors]
+    report.result("trace replay", not errors, f"{len(errors)} problems")
+
     # check sent frames decided
     sent = [item for item in result.unseen if not any(logged) or item.actual_end_ns is not None]
+    sent = [item for item in sent
+            if not any(start - UNDECIDED_NS <= item.end_ns < end for start, end in cores)]
     detail = ""
     if sent:
         detail = (f"{len(sent)} good channel frames never reached the tracker, first on "
@@ -462,14 +718,34 @@ def check(directory):
     # ports, transmitters, statistics, timing
     slow = set(case.meta.get("slow_ports", []))
     lag_events = {port: counted.get(stats.ident(GROUP_PORT, port, 1), (0, 0))[0] for port in range(12)}
-    dropped = {}
-    for port in range(12):
-        dropped[port] = compare_port(report, port, result.ports[port], actual[port], slow,
-                                     lag_events[port])
+    dropped, flushed, pairs = {}, {}, None
+    if resets:
+        pairs = {}
+        if slow:
+            report.result("slow ports", False, "a case with resets cannot have slow ports")
+        ports = {port: [item for run in results for item in run.ports[port]] for port in range(12)}
+        for port in range(12):
+            flushed[port], pairs[port] = compare_port_resets(report, port, ports[port], actual[port],
+                                                             cuts[port], resets)
+        check_first_after(report, resets, ports, pairs)
+        pairs = {port: [pair for pair in pairs[port] if pair[0] in result.ports[port]]
+                 for port in range(12)}
+        flushed = {port: [item for item in flushed[port] if item in result.ports[port]]
+                   for port in range(12)}
+    else:
+        for port in range(12):
+            dropped[port] = compare_port(report, port, result.ports[port], actual[port], slow,
+                                         lag_events[port])
+    for port in (12, 13):
+        if cuts[port]:
+            report.result(f"feed transmitter {'AB'[port - 12]} cut frames", False,
+                          f"{len(cuts[port])} frames cut by resets, which the checker does not match")
+    result.requests = [request for run in results for request in run.requests]
     observed = compare_transmitters(report, result, actual)
-    compare_stats(report, result, counted, dropped, lag_events, observed)
+    compare_stats(report, result, counted, dropped, lag_events, observed, flushed)
     compare_host(report, case, result, received, counted)
-    compare_timing(report, result, actual, slow)
+    compare_timing(report, result, actual, slow, pairs, resets)
+    check_probes(report, directory, resets, accesses)
     check_expectations(report, case, result)
     return report
 

@@ -5,7 +5,7 @@ import os
 import random
 import sys
 
-from . import frames, itch, moldudp64
+from . import frames, itch, moldudp64, stats
 from .regs import (CH_COUNT_LIMIT, CH_CTRL, CH_DST_IP, CH_EXPECT_HI, CH_EXPECT_LO, CH_FIELDS,
                    CH_OUT_PORTS, CH_REARM, CH_RETRY, CH_SERVER_IP, CH_SERVER_PORT, CH_SESSION_0,
                    CH_SESSION_1, CH_SESSION_2, CH_SESSION_FIELD, CH_SUBSCRIBE, CH_TIME_LIMIT,
@@ -75,6 +75,7 @@ class Generator:
         self.actions = []
         self.switches = []
         self.delays = {0: 0, 1: 0}
+        self.probe_lines = []
 
     # channel packets
 
@@ -177,6 +178,7 @@ class Generator:
         for feed in (0, 1):
             self.impair(feed, impairments.get("AB"[feed], {}))
         self.pace()
+        self.domain_resets()
 
         # schedule re-arms
         for ch, event, time_ns, seq in self.switches:
@@ -303,6 +305,44 @@ class Generator:
                 kept.append(copy)
             self.copies[feed] = kept
 
+    def domain_resets(self):
+        """Transmit and core resets, and the setup written again after a core reset."""
+        for event in self.events:
+            if event["type"] == "tx_reset":
+                self.actions.append((event["at_ns"], "RESET 2"))
+            if event["type"] != "core_reset":
+                continue
+            start = event["at_ns"]
+
+            # drop copies until both feeds have rejoined
+            rejoin = start + event.get("rejoin_ns", REJOIN_NS + 5000)
+            for feed in (0, 1):
+                self.copies[feed] = [copy for copy in self.copies[feed]
+                                     if not start <= copy["time"] < rejoin]
+
+            self.probe_lines = [f"0x{reg:04X} 0x{value:08X}" for reg, value in self.probes(event)]
+            self.actions.append((start, "RESET 1"))
+
+            # configure again, each channel armed at its first packet after the rejoin
+            resume = {}
+            for feed in (0, 1):
+                for copy in self.copies[feed]:
+                    if copy["ch"] is not None and copy["time"] >= rejoin:
+                        resume[copy["ch"]] = min(resume.get(copy["ch"], copy["seq"]), copy["seq"])
+            again = start + event.get("setup_after_ns", 20000)
+            for line in self.setup_lines(resume):
+                self.actions.append((again, line))
+
+    def probes(self, event):
+        """Registers that change value in a core reset, with their reset values."""
+        if "probe" in event:
+            return [(entry[0], entry[1]) for entry in event["probe"]]
+        ch = min(self.channels)
+        port = min(self.channels[ch]["subscribe"])
+        copied = 0x1000 + 2 * stats.ident(stats.GROUP_PORT, port, 0)
+        return [(channel_reg(ch, CH_EXPECT_LO), 1), (channel_reg(ch, CH_TIME_LIMIT), 0),
+                (CONTROL, 0), (copied, 0)]
+
     def impair(self, feed, settings):
         copies = self.copies[feed]
         copies.sort(key=lambda copy: copy["time"])
@@ -345,8 +385,9 @@ class Generator:
 
     # files
 
-    def setup_lines(self):
+    def setup_lines(self, resume=None):
         lines = []
+        resume = resume or {}
 
         def write(reg, value):
             lines.append(f"W 0x{reg:04X} 0x{value & 0xFFFFFFFF:08X}")
@@ -384,8 +425,9 @@ class Generator:
             write(channel_reg(ch, CH_OUT_PORTS), (OUT_PORT_BASE + 2 * ch + 1) << 16 | (OUT_PORT_BASE + 2 * ch))
             write(channel_reg(ch, CH_SERVER_IP), SERVER_IP)
             write(channel_reg(ch, CH_SERVER_PORT), (ANSWER_PORT_BASE + ch) << 16 | SERVER_PORT)
-            write(channel_reg(ch, CH_EXPECT_LO), settings["first_seq"])
-            write(channel_reg(ch, CH_EXPECT_HI), settings["first_seq"] >> 32)
+            first = resume.get(ch, settings["first_seq"])
+            write(channel_reg(ch, CH_EXPECT_LO), first)
+            write(channel_reg(ch, CH_EXPECT_HI), first >> 32)
             write(channel_reg(ch, CH_REARM), 1)
             write(channel_reg(ch, CH_CTRL), 1 | settings["primary"] << 1)
         return lines
@@ -417,6 +459,11 @@ class Generator:
                 if self.channels[ch]["silent"]:
                     continue
                 handle.write(f"{ch} {seq} {count} {(data + frames.fcs(data)).hex()}\n")
+
+        # registers that the host reads across a core reset
+        if self.probe_lines:
+            with open(os.path.join(directory, "probes.txt"), "w") as handle:
+                handle.write("\n".join(self.probe_lines) + "\n")
 
         with open(os.path.join(directory, "ppm.txt"), "w") as handle:
             ppm = self.scenario.get("ppm", {})

@@ -25,10 +25,13 @@ TRACE_FIELDS = 10
 class Timeline:
     """Register values and feed states over time, from setup and actions."""
 
-    def __init__(self, case, tick0_ns):
+    def __init__(self, case, tick0_ns, since_ns=None, until_ns=None):
         self.case = case
         self.tick0_ns = tick0_ns
-        self.writes = [(a.time_ns, a.args[0], a.args[1]) for a in case.actions if a.name == "W"]
+        self.since_ns = since_ns
+        self.until_ns = until_ns
+        self.writes = [(a.time_ns, a.args[0], a.args[1]) for a in case.actions
+                       if a.name == "W" and in_span(a.time_ns, since_ns, until_ns)]
         self.writes.sort(key=lambda w: w[0])
         self.cache = {}
         self.down = {0: [], 1: []}
@@ -52,6 +55,10 @@ class Timeline:
                         self.down[feed].append((action.time_ns, action.time_ns + REJOIN_NS))
                 if mask >> 4 & 1:
                     self.bridge_resets.append(action.time_ns)
+                # a core reset holds both receive sides until they rejoin
+                if mask & 1:
+                    for feed in (0, 1):
+                        self.down[feed].append((action.time_ns, action.time_ns + REJOIN_NS))
         for feed in (0, 1):
             if state[feed] is not None:
                 self.down[feed].append((state[feed], float("inf")))
@@ -63,7 +70,8 @@ class Timeline:
         time_ns = self.ns(tick)
         count = sum(1 for w in self.writes if w[0] <= time_ns)
         if count not in self.cache:
-            registers = copy.deepcopy(self.case.registers)
+            # after a core reset every register starts from its reset value
+            registers = Registers() if self.since_ns is not None else copy.deepcopy(self.case.registers)
             for _, reg, value in self.writes[:count]:
                 registers.write(reg, value)
             self.cache[count] = registers
@@ -99,6 +107,20 @@ class Timeline:
         if not self.registers_at(max(tick, 0)).get(CONTROL) & 1:
             return "dropped"
         return "delivered"
+
+
+def in_span(time_ns, since_ns, until_ns):
+    return (since_ns is None or time_ns >= since_ns) and (until_ns is None or time_ns < until_ns)
+
+
+def split_epochs(events):
+    """Trace events between core resets, which restart the tick count."""
+    epochs = [[]]
+    for event in events:
+        if epochs[-1] and event.tick < epochs[-1][-1].tick:
+            epochs.append([])
+        epochs[-1].append(event)
+    return epochs
 
 
 def request_frame(registers, request):
@@ -214,12 +236,17 @@ def estimate_tick0(events):
     return max(offsets) if offsets else 0
 
 
-def run(case, events, tick0_ns=None, end_tick=None):
+def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None, matched=None):
+    """Model run over the trace of one epoch. since_ns and until_ns bound the
+    epoch by its core resets, and matched carries a frame match made over the
+    whole trace."""
     result = Result()
-    result.problems, result.unseen = match_frames(case, events)
+    if matched is None:
+        matched = match_frames(case, events)
+    result.problems, result.unseen = matched
     if tick0_ns is None:
         tick0_ns = estimate_tick0(events)
-    timeline = Timeline(case, tick0_ns)
+    timeline = Timeline(case, tick0_ns, since_ns, until_ns)
     result.timeline = timeline
 
     # tracker over the trace
@@ -229,7 +256,7 @@ def run(case, events, tick0_ns=None, end_tick=None):
     counters = Counters()
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
                       timeline.feed_up, gaps, counters)
-    rearms = rearm_values(case)
+    rearms = rearm_values(case, since_ns, until_ns)
     for event in events:
         clock.tick = event.tick
         # check re-arm value
@@ -286,12 +313,13 @@ class Clock:
     tick = 0
 
 
-def rearm_values(case):
+def rearm_values(case, since_ns=None, until_ns=None):
     """Staged values of every CH_REARM write, per channel, in write order."""
     registers = Registers()
     values = {ch: [] for ch in range(32)}
-    writes = list(case.setup) + [(a.args[0], a.args[1]) for a in
-                                 sorted(case.actions, key=lambda a: a.time_ns) if a.name == "W"]
+    writes = list(case.setup) if since_ns is None else []
+    writes += [(a.args[0], a.args[1]) for a in sorted(case.actions, key=lambda a: a.time_ns)
+               if a.name == "W" and in_span(a.time_ns, since_ns, until_ns)]
     for reg, value in writes:
         registers.write(reg, value)
         if reg >= CH_BASE and reg < CH_BASE + 32 * 32 and (reg - CH_BASE) % 32 == CH_REARM and value & 1:
@@ -302,8 +330,11 @@ def rearm_values(case):
 
 def feed_counters(case, events, timeline, expect):
     kinds = {"fcs": "fcs_error", "ipudp": "ipudp_error", "length": "length_error"}
+    since, until = timeline.since_ns, timeline.until_ns
     for feed, items in enumerate(case.feeds):
         for item in items:
+            if not in_span(item.end_ns, since, until):
+                continue
             expect.count(GROUP_FEED, feed, "frame_received", len(item.body))
             if item.kind in kinds:
                 expect.count(GROUP_FEED, feed, kinds[item.kind])
@@ -333,6 +364,8 @@ def feed_counters(case, events, timeline, expect):
             expect.count(GROUP_FEED, event.feed, "frame_received", len(event.frame))
 
     for action in case.actions:
+        if not in_span(action.time_ns, since, until):
+            continue
         if action.name == "LINK" and action.args[1] == "down" or action.name == "CLOCK":
             expect.count(GROUP_FEED, action.args[0], "link_down")
         if action.name == "SEND":

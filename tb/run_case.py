@@ -17,7 +17,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build")
 TB_FILES = ["tb_pkg.sv", "rgmii_source.sv", "rgmii_sink.sv", "ft_host.sv", "retrans_server.sv"]
 CASE_FILES = ["setup.txt", "feed_a.txt", "feed_b.txt", "actions.txt", "answers.txt", "ppm.txt"]
-OUT_FILES = ["trace.txt", "stats.txt", "timing.txt"] + [f"port_{p}.txt" for p in range(14)]
+OUT_FILES = (["trace.txt", "stats.txt", "timing.txt", "resets.txt"] + [f"port_{p}.txt" for p in range(14)]
+             + [f"cut_{p}.txt" for p in range(14)])
 TRACE_WIRES = ("trace_valid", "trace_ev", "trace_tick")
 COVERAGE_TARGET = 90.0
 
@@ -146,7 +147,7 @@ def run_case(name, binary, wall_timeout):
         os.remove(coverage)
     options = case_options(case_dir)
     command = [binary, f"+case_dir={case_dir}", f"+case={name}", f"+verilator+coverage+file+{coverage}"]
-    for key in ("timeout_us", "server_delay_ns", "pps_us", "seed", "ft_window"):
+    for key in ("timeout_us", "server_delay_ns", "pps_us", "seed", "ft_window", "probe_delay_ns"):
         if key in options:
             command.append(f"+{key}={int(options[key])}")
     say(f"{tag}: simulating")

@@ -95,19 +95,28 @@ module tracker (
     reg [31:0] staged_lo    [0:31];
     reg [31:0] staged_hi    [0:31];
 
+    // Clear every entry while the core is in reset, one a cycle. The core
+    // reset lasts far longer than 32 cycles, so all read zero when it ends.
+    reg  [4:0]  clear_ch = 5'd0;
+    wire [4:0]  set_ch   = rst ? clear_ch : rb_ch;
+    wire [31:0] set_data = rst ? 32'd0 : rb_wdata;
+
+    always @(posedge clk)
+        clear_ch <= rst ? clear_ch + 5'd1 : 5'd0;
+
     always @(posedge clk) begin
-        if (wr_time) begin
-            time_limit[rb_ch]   <= rb_wdata;
-            time_limit_r[rb_ch] <= rb_wdata;
+        if (rst || wr_time) begin
+            time_limit[set_ch]   <= set_data;
+            time_limit_r[set_ch] <= set_data;
         end
-        if (wr_count) begin
-            count_limit[rb_ch]   <= rb_wdata;
-            count_limit_r[rb_ch] <= rb_wdata;
+        if (rst || wr_count) begin
+            count_limit[set_ch]   <= set_data;
+            count_limit_r[set_ch] <= set_data;
         end
-        if (wr_exp_lo)
-            staged_lo[rb_ch] <= rb_wdata;
-        if (wr_exp_hi)
-            staged_hi[rb_ch] <= rb_wdata;
+        if (rst || wr_exp_lo)
+            staged_lo[set_ch] <= set_data;
+        if (rst || wr_exp_hi)
+            staged_hi[set_ch] <= set_data;
     end
 
     // primary feed bits

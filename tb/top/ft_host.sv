@@ -26,6 +26,8 @@ module ft_host (
     localparam int R_READ  = 1;
     localparam int R_STATS = 2;
     localparam int R_ID    = 3;
+    localparam int R_PROBE = 4;
+    localparam int PROBES_AFTER_RELEASE = 8;
 
     byte unsigned to_engine [$];
     byte unsigned message [$];
@@ -45,6 +47,13 @@ module ft_host (
     int           host_fd = 0;
     int           received = 0;
 
+    // registers read across a core reset, with their reset values
+    int unsigned  probe_value [int];
+    int           probe_order [$];
+    int           probes_out = 0;
+    int           probe_id_good = 0;
+    int           probe_delay_ns = 0;
+
     assign ft_data = !ft_oe_n ? drive_byte : 8'bz;
 
     initial begin
@@ -54,6 +63,7 @@ module ft_host (
         void'($value$plusargs("ft_window=%d", window));
         if ($value$plusargs("seed=%d", seed)) lfsr = lfsr ^ seed;
         if ($test$plusargs("ft_no_stalls")) stalls = 0;
+        void'($value$plusargs("probe_delay_ns=%d", probe_delay_ns));
     end
 
     // chip pins
@@ -125,6 +135,15 @@ module ft_host (
                 fail($sformatf("ID read after reset returned 0x%08x", value));
             else if (kind == R_ID)
                 note("ID read after reset returned the right value");
+            else if (kind == R_PROBE) begin
+                probes_out++;
+                if (number == ID_REG && value == ID_VALUE) probe_id_good++;
+                if (value != 0 && value != probe_value[number])
+                    fail($sformatf("read of 0x%04x across the core reset returned 0x%08x, neither zero nor its reset value 0x%08x",
+                                   number, value, probe_value[number]));
+                if (reads_fd != 0)
+                    $fdisplay(reads_fd, "%0d 0x%04x 0x%08x", rel_ns($time), number, value);
+            end
             else if (kind == R_STATS) begin
                 int entry = (number - 16'h1000) / 2;
                 stat_seen[number - 16'h1000] = 1;
@@ -200,10 +219,63 @@ module ft_host (
 
         // queue a read during the reset so that it is waiting in the first cycle after it
         wait_reset(domains, 1, "assertion");
-        if (domains[0] || domains[4])
+        if (domains[0])
+            probe_core_reset(domains);
+        else if (domains[4])
             reg_read(ID_REG, R_ID);
         wait_reset(domains, 0, "release");
         note($sformatf("reset mask 0x%02x released", mask));
+    endtask
+
+    // registers of probes.txt, where the case has one
+    task automatic read_probes();
+        string path = {case_dir(), "/probes.txt"};
+        int fd = $fopen(path, "r");
+        string line;
+        string tokens[$];
+        if (fd == 0) return;
+        while ($fgets(line, fd) > 0) begin
+            longint unsigned number, value;
+            split(line, tokens);
+            if (skip_line(tokens)) continue;
+            if (tokens.size() != 2 || !parse_num(tokens[0], number) || !parse_num(tokens[1], value) ||
+                number > 16'hFFFF) begin
+                fail({"probes.txt line not parsed: ", chomp(line)});
+                continue;
+            end
+            probe_value[int'(number)] = int'(value);
+            probe_order.push_back(int'(number));
+        end
+        $fclose(fd);
+    endtask
+
+    // Read the probe registers back to back across a core reset. A read that
+    // meets the reset is answered with zero, and every later one must return
+    // the reset value, never the value from before the reset.
+    task automatic probe_core_reset(logic [4:0] domains);
+        int after = 0;
+        int issued = 0;
+        probe_value[ID_REG] = ID_VALUE;
+        probe_order.push_back(ID_REG);
+        read_probes();
+        probes_out = 0;
+        probe_id_good = 0;
+
+        // read once in the reset, then wait so that a read meets the release
+        reg_read(ID_REG, R_PROBE);
+        repeat ((probe_delay_ns * 1000 + 16_666) / 16_667) @(posedge ft_clk);
+        while (after < PROBES_AFTER_RELEASE && !aborted) begin
+            reg_read(probe_order[issued % probe_order.size()], R_PROBE);
+            issued++;
+            wait_window(1);
+            if ((reset_request & domains) == 0) after++;
+        end
+        wait_window(0);
+        note($sformatf("%0d probe reads across the core reset answered, %0d of ID with its value",
+                       probes_out, probe_id_good));
+        if (probe_id_good == 0 && !aborted)
+            fail("no read of ID after the core reset returned 0x4D444631");
+        probe_order.delete();
     endtask
 
     // setup writes

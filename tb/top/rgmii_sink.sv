@@ -24,9 +24,12 @@ module rgmii_sink #(
     longint  edge_ps = 0;
     logic [3:0] low;
     logic    ctl_rise;
+    bit      frame_er = 0;
     int      fd = 0;
+    int      cut_fd = 0;
 
     initial fd = open_out($sformatf("port_%0d.txt", PORT));
+    initial cut_fd = open_out($sformatf("cut_%0d.txt", PORT));
 
     // timing of data against TXC
     always @(txd or tx_ctl) begin
@@ -59,11 +62,12 @@ module rgmii_sink #(
             in_frame = 1;
             seen_frame = 1;
             start_ps = rise_ps;
+            frame_er = 0;
             bytes.delete();
         end
 
         if (en) begin
-            if (er) fail($sformatf("port %0d: TX_ER in a frame", PORT));
+            if (er) frame_er = 1;
             bytes.push_back(data);
         end else if (in_frame) begin
             end_frame();
@@ -82,14 +86,33 @@ module rgmii_sink #(
         in_frame = 0;
         last_activity_ps = $time;
 
-        // preamble and start delimiter
+        // set aside a frame cut by a transmit or core reset
         while (sfd < n && bytes[sfd] == 8'h55) sfd++;
+        for (int i = sfd + 1; i < n; i++)
+            f.data.push_back(bytes[i]);
+        if (sfd != 7 || sfd >= n || bytes[sfd] != 8'hD5 || frame_er || f.data.size() < MIN_FRAME ||
+            !fcs_ok(f.data)) begin
+            if (port_reset_overlap(start_ps, $time)) begin
+                string how = "";
+                if (frame_er) how = ", with TX_ER";
+                cut_frames++;
+                note($sformatf("port %0d: frame at %0d ns cut by a reset after %0d bytes%s", PORT,
+                               rel_ns(start_ps), n, how));
+                if (cut_fd != 0) begin
+                    $fdisplay(cut_fd, "%0d %0d %s", rel_ns(start_ps), rel_ns($time),
+                              sfd + 1 < n ? bytes_hex(bytes, sfd + 1, n - sfd - 1) : "-");
+                    $fflush(cut_fd);
+                end
+                return;
+            end
+        end
+
+        // preamble and start delimiter
+        if (frame_er) fail($sformatf("port %0d: TX_ER in a frame", PORT));
         if (sfd != 7 || sfd >= n || bytes[sfd] != 8'hD5) begin
             fail($sformatf("port %0d: frame at %0d ns has a bad preamble or SFD", PORT, rel_ns(start_ps)));
             return;
         end
-        for (int i = sfd + 1; i < n; i++)
-            f.data.push_back(bytes[i]);
 
         if (f.data.size() < MIN_FRAME)
             fail($sformatf("port %0d: frame at %0d ns is %0d bytes long", PORT, rel_ns(start_ps), f.data.size()));
@@ -112,6 +135,9 @@ module rgmii_sink #(
             tx_requests.push_back(f);
     endtask
 
-    final if (fd != 0) $fclose(fd);
+    final begin
+        if (fd != 0) $fclose(fd);
+        if (cut_fd != 0) $fclose(cut_fd);
+    end
 
 endmodule

@@ -41,6 +41,14 @@ package tb_pkg;
     // register values written through the bridge
     int unsigned reg_mirror [int];
 
+    // Transmit and core resets during traffic, for the transmitter monitors.
+    // A frame that overlaps one of these windows may end cut or with TX_ER.
+    localparam longint PORT_RESET_MARGIN_PS = 100_000;
+    bit     port_reset_on = 0;
+    longint port_reset_from_ps = -1;
+    longint port_reset_until_ps = -1;
+    int     cut_frames = 0;
+
     // earliest good copy of every UDP payload on the feed pins
     longint arrival_ps [string];
     int     arrival_feed [string];
@@ -239,6 +247,14 @@ package tb_pkg;
         for (int i = first; i < first + count; i++)
             value = (value << 8) | longint'(data[i]);
         return value;
+    endfunction
+
+    // whether a frame on a transmitter overlapped a transmit or core reset
+    function automatic bit port_reset_overlap(longint start_ps, longint end_ps);
+        if (port_reset_from_ps < 0) return 0;
+        if (port_reset_on) return 1;
+        return start_ps <= port_reset_until_ps + PORT_RESET_MARGIN_PS &&
+               end_ps >= port_reset_from_ps - PORT_RESET_MARGIN_PS;
     endfunction
 
     function automatic int open_out(string name);

@@ -96,6 +96,66 @@ module tb_top;
         end
     end
 
+    // transmit and core resets during traffic
+    // The transmit window is taken from the reset request, because rst_tx is
+    // not kept in the netlist run. The domain leaves reset on the third
+    // clk_tx edge after the request ends.
+    int     resets_fd = 0;
+    longint tx_reset_ps = 0;
+    longint core_reset_ps = 0;
+
+    initial resets_fd = open_out("resets.txt");
+
+    function automatic void record_reset(string domain, longint from_ps);
+        port_reset_until_ps = $time;
+        port_reset_on = dut.rst_async[1] || dut.rst_core;
+        note($sformatf("%s reset from %0d ns to %0d ns", domain, rel_ns(from_ps), rel_ns($time)));
+        if (resets_fd != 0) begin
+            $fdisplay(resets_fd, "%s %0d %0d", domain, rel_ns(from_ps), rel_ns($time));
+            $fflush(resets_fd);
+        end
+    endfunction
+
+    function automatic void start_reset(output longint from_ps);
+        from_ps = $time;
+        if (!port_reset_on) port_reset_from_ps = $time;
+        port_reset_on = 1;
+    endfunction
+
+    always @(posedge dut.rst_async[1]) if (phase >= PH_TRAFFIC) start_reset(tx_reset_ps);
+    always @(negedge dut.rst_async[1]) if (phase >= PH_TRAFFIC && tx_reset_ps > 0) record_reset("tx", tx_reset_ps);
+
+    // time origin of the trace ticks, which count core cycles from the end of the core reset
+    longint core_up_ps = 0;
+    always @(negedge dut.rst_core) if (phase < PH_TRAFFIC) core_up_ps = $time;
+
+    always @(posedge dut.rst_core) if (phase >= PH_TRAFFIC) start_reset(core_reset_ps);
+    always @(negedge dut.rst_core) if (phase >= PH_TRAFFIC && core_reset_ps > 0) record_reset("core", core_reset_ps);
+
+`ifndef NO_INCLUDES
+    // first register access after a core reset
+    // The netlist run defines NO_INCLUDES and has no register bus names, so
+    // this measurement is left out there.
+    int core_cycles_out = -1;
+    always @(posedge dut.clk_core) begin
+        if (dut.rst_core)
+            core_cycles_out <= phase >= PH_TRAFFIC ? 0 : -1;
+        else if (core_cycles_out >= 0) begin
+            // the strobe comes one cycle after the request is taken
+            if (dut.bridge.rb_re || dut.bridge.rb_we) begin
+                string access = "write";
+                if (dut.bridge.rb_re) access = "read";
+                note($sformatf("first register %s after the core reset taken in core cycle %0d after its release",
+                               access, core_cycles_out));
+                if (resets_fd != 0)
+                    $fdisplay(resets_fd, "access %0d %0d", rel_ns($time), core_cycles_out);
+                core_cycles_out <= -1;
+            end else
+                core_cycles_out <= core_cycles_out + 1;
+        end
+    end
+`endif
+
     // PPS every pps_us microseconds
     initial begin
         longint period_us = 100;
@@ -135,8 +195,13 @@ module tb_top;
         foreach (frames_out[i]) sent += frames_out[i];
         if (trace_fd != 0) $fclose(trace_fd);
         trace_fd = 0;
-        $display("tb: %0d frames in on feed A, %0d on feed B, %0d out, %0d trace events, %0d warnings",
-                 frames_in[0], frames_in[1], sent, trace_count, warnings);
+        if (resets_fd != 0) begin
+            $fdisplay(resets_fd, "origin %0d", rel_ns(core_up_ps));
+            $fclose(resets_fd);
+        end
+        resets_fd = 0;
+        $display("tb: %0d frames in on feed A, %0d on feed B, %0d out, %0d cut by resets, %0d trace events, %0d warnings",
+                 frames_in[0], frames_in[1], sent, cut_frames, trace_count, warnings);
         if (errors == 0 && why == "") begin
             $display("tb_top: PASS %s at %0.3f us", case_name(), now_us());
         end else begin
