@@ -42,6 +42,14 @@ The host then reads all 2048 statistics entries and the testbench writes
 ``out/timing.txt``. The last line is ``tb_top: PASS`` or ``tb_top: FAIL`` with
 the error count, and the exit status is nonzero on any error.
 
+A transmit or core reset during traffic is written to ``out/resets.txt``
+with the first register access after it. A port frame that is cut, has a bad
+FCS or ends with TX_ER while it overlaps such a reset (within 100 ns) goes to
+``out/cut_P.txt`` instead of failing, and the checker accepts it only as the
+start of a frame that the reset may lose. After a core reset the host reads
+the registers of ``probes.txt`` back to back until eight reads after the
+release, and each answer must be zero or the register's reset value.
+
 The testbench prints its progress every 50 us of simulated time, and every
 error as ``tb: ERROR`` with the time. It stops early after 50 errors, when the
 bridge leaves a command unanswered for 200 us, or at the time-out.

@@ -75,7 +75,8 @@ shows which test catches each.
 | `channels` | `ch`, `packets`, `first_seq`, `session`, `time_limit`, `count_limit` and `retry` (core cycles), `primary` (0 for A), `subscribe` (ports), `period_ns`, `messages` (fewest and most per packet), `kinds` (ITCH types), `heartbeats` (fraction), `silent` (no answers) |
 | `traffic` | `start_ns`, `interval_ns`, `messages`, `skew_ns` (B behind A, a list is used in turn) |
 | `impairments` | `A` and `B` with `loss`, `reorder`, `bad_fcs`, `bad_ip`, `bad_udp` and `rx_er` fractions, and `both_loss` |
-| `events` | `lose`, `end_of_session`, `session_change`, `link`, `clock_stop`, `bridge_reset`, `write`, `host_frames`, `send`, or a packet record without a `type`: `time_ns`, `feed` (A, B or answer), `ch`, `seq`, `count` |
+| `events` | `lose`, `end_of_session`, `session_change`, `link`, `clock_stop`, `bridge_reset`, `tx_reset`, `core_reset`, `write`, `read`, `host_frames`, `send`, or a packet record without a `type`: `time_ns`, `feed` (A, B or answer), `ch`, `seq`, `count` |
+| `expect` | least counts that the model run must reach (statistics names, `chN.answer_dispatched`), so that a case keeps doing what it was written for |
 | `packets` | explicit packets (`ch`, `seq`, `cnt` or `eos`, `time_ns`, `skew_ns`, `feeds`, `answer`, `session`) |
 | `ppm`, `slow_ports`, `testbench` | clock offset of each feed, ports allowed lag drops, testbench options such as `server_delay_ns` |
 
@@ -105,6 +106,7 @@ commands and the report lines.
 | Unit testbenches | 87 passed, 0 failed | 5469b23 |
 | Tracker testbench | 45 cases passed | 1060b9f |
 | Top-level cases against the model | 19 passed, 1 failed (listed miss below) | 5469b23 |
+| Top-level resets of the transmit and core domains alone (R4) | r4_tx_reset and r4_core_reset pass | e6e95b9 |
 | Worst latency of an idle port, last byte to start | 541 ns against 800 ns | 5469b23 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5469b23 |
 | RTL line coverage of the top-level cases | 94.4% (3,592 of 3,806 lines) | 5469b23 |
@@ -126,7 +128,6 @@ PNR_ROWS
 | Grade 7 (second release) | most units 95 to 160 MHz | block RAM reads without the DP16KD output register, which yosys does not use | `runs/ooc-summary.md` |
 | LUT budgets | tracker 16,885 LUT4 with carries (budget 5,500), replicator 8,655 (4,000), classifier 2,697 (1,500) | hold-record comparators, 64-entry port queues, 32-key compare | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
-| Top-level R4 reset cases | none yet for core and transmit resets in mid-traffic | written now | `doc/design_review.rst` |
 
 ### Known issues
 
