@@ -120,7 +120,8 @@ commands and the report lines.
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
-PNR_ROWS
+| Whole design meets every clock on grade 8 | no run routed to completion; placer estimates at 348106c: core 47.8, tx 56.2, rx_a 91.2, rx_b 102.8, bridge 130.1 MHz | the placement leaves too little routing room (74 to 76% of logic cells, the copy bus joining 96 block RAMs), and the tracker, replicator, gap unit and classifier are below target alone; register stages toward the pads, one copy-bus chain per bank group, resets on global networks, router2 and router1 were tried | `runs/pnr-full.md` |
+| Four seeds, crossings and hold bounded on routed delays, bitstream | not run, because no run has routed | `make seeds`, `flow/check_crossings.py`, `flow/check_hold.py` and `make bit` are ready and were run on a small design | `runs/pnr-full.md` |
 | Tracker at 167 MHz out of context | 129 MHz grade 8, 109 MHz grade 7 | 48 hold records with 34-bit comparisons, deadline compare of 32 channels, decision fan-out; two rounds of pipelining (65 to 127 MHz) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 144 MHz grade 8 (154 MHz at 4a194fd) | start multiplexer and slot-free decision; 25 runs of pipelining | `runs/ooc-repl.md` |
 | Gap unit at 167 MHz | 115 MHz grade 8 (166 MHz best, at 7cc1fd6) | request builder after the UDP checksum was added; 12 runs | `runs/ooc-gap.md` |
