@@ -136,10 +136,19 @@ commands and the report lines.
   feed as up within 5 us of a link edge and does not expect the heartbeat
   that the RTL rightly forwards 2 us before link up. It stays in CI as a
   listed miss (`tests/known_misses.txt`).
-* The tracker stalls an event while a later stage holds the same channel
-  instead of forwarding, as the architecture planned; the Murphi pipeline
-  model checks this, and it costs up to four cycles between two events of
-  one channel.
+* The tracker does not forward results between its stages, as the
+  architecture planned. It holds an event while a later stage carries the
+  same channel, which the Murphi pipeline model checks, and which costs up to
+  four cycles between two events of one channel.
+* With every priority turn and the host's forced turn taken at once, a
+  copy-bus stream is guaranteed 7.73 M words/s, just below the 7.81 M words/s
+  that a port drains; averaged over time the host turn is held to the bridge
+  rate, which leaves 8.02. The worst case was not simulated.
+* The whole design uses 61,989 logic cells (74%) at commit 5469b23, against
+  the plan's 45,600 LUTs.
+* The feed port keeps a private copy of the asynchronous FIFO with
+  registered flags (`rtl/feed/desc_fifo.v`), because the shared one held the
+  receive clock to 144 to 152 MHz; the two should become one.
 * nextpnr-ecp5 0.11 does not analyse hold and ignores false paths, so
   `flow/check_hold.py` and `flow/check_crossings.py` bound them from the
   routed delays, with the assumed figures they print.
