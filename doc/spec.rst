@@ -495,24 +495,24 @@ allowance for one other group's turn.
 ===============================================  =============  ======  ==========
 Step                                             Cycles         Time    Source
 ===============================================  =============  ======  ==========
-RGMII capture, checks and descriptor commit      about 5 rx     40 ns   RTL
+RGMII capture, checks and descriptor commit      about 6 rx     48 ns   RTL
 Descriptor crossing and output register          about 5 core   40 ns   RTL
 Classifier, from the offer to the event          13 to 16 core  128 ns  simulation
 Other feed's descriptor first in its turn        4 core         32 ns   RTL
-Tracker stages with at most one stall            4 to 6 core    48 ns   RTL
+Tracker stages A to W with at most one stall     6 to 10 core   80 ns   RTL
 Wait behind another group's priority turn        3 core         24 ns   allowance
 Dispatch to the third word in the egress FIFOs   19 core        152 ns  simulation
 Third word to TX_EN, pointer crossing and start  41 to 49 ns    49 ns   simulation
-TX_EN to TX_CTL at the pin through ODDRX1F       1 tx           8 ns    simulation
-Total                                                           521 ns
+Two pad registers and ODDRX1F to TX_CTL          3 tx           24 ns   RTL
+Total                                                           577 ns
 ===============================================  =============  ======  ==========
 
-The total leaves 279 ns of the 800 ns limit for pad and clock insertion
+The total leaves 223 ns of the 800 ns limit for pad and clock insertion
 delays. It leaves out two waits that have no fixed bound: a tracker that
 takes no descriptor while its internal queue is too full, and more than one
 other group's priority turn in a burst. The top-level testbench judges the
 latency of every idle port at the pins, with no pad or board delay, and the
-worst in the fourteen named cases was 517 ns (r1_spacing).
+worst in the twenty cases at commit 5469b23 was 541 ns.
 
 Start skew budget
 ~~~~~~~~~~~~~~~~~
