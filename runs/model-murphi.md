@@ -12,7 +12,10 @@ what they found. This record keeps the runs that decided something.
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
 | messages | 6,476,618 | 49,099,603 | 143 s | no error |
-| pipeline | 2,329,197 | not recorded | 51 s | no error |
+| pipeline | 2,329,197 | 19,099,540 | 46 s | no error |
+
+`make model` in a fresh clone of commit 40490cc ran both in 3 min 26 s and
+gave the figures above (the messages model took 146 s there).
 
 The pipeline figure is the run of the six-stage tracker of commit 1060b9f
 (stages A, B, M, K, C and W, with the stall covering M to W). That model

@@ -41,3 +41,56 @@ Three causes were read from the run and fixed before the next one:
 | Receive and transmit logic, each above 186 MHz alone, fell to 76 MHz because its paths crossed the die to the I/O cells | two registers before each ODDRX1F, one more after each IDDRX1F (commit 348106c) |
 | One register chain fed the copy bus to ports on three sides of the die | one chain per bank group (commit 348106c) |
 | The default router clears congestion slowly on a design this full | router2 for the following runs |
+
+## Runs 2 and 3: router2 (commits d9a1b29 and 348106c, seeds 2 and 1, grade 8)
+
+Run 2 took the design of commit d9a1b29 with router2 and seed 2. Run 3 took
+commit 348106c, which adds the register stages toward the pads and the copy-bus
+chain per bank group, with router2 and seed 1. The register stages raised the
+placer's estimates for the receive clocks, but not for the transmit and core
+clocks:
+
+| Clock | Run 2 estimate (MHz) | Run 3 estimate (MHz) |
+|---|---|---|
+| clk_core | 44.2 | 47.8 |
+| clk_tx | 51.6 | 56.2 |
+| rx_a | 65.9 | 91.2 |
+| rx_b | 79.5 | 102.8 |
+| bridge | 105.6 | 130.1 |
+
+Neither run routed. router2 started both with about 100,000 overused wires,
+brought them down to 35,000 (run 2) and 39,000 (run 3) within six to eight
+passes, and then stopped gaining; in run 2 the count grew again to 39,551 by
+pass 12. Both were stopped after about 50 minutes of routing.
+
+```
+Info:     iter=9 wires=1439630 overused=34950 overuse=35595 archfail=NA
+Info:     iter=12 wires=1471959 overused=39551 overuse=40260 archfail=NA
+```
+
+The placement leaves no routing room: 76% of the logic cells are used, and
+the copy bus joins 96 block RAMs of the hold buffer and egress FIFOs with the
+feed buffers through 128- and 144-bit paths. The following runs try a looser
+placement (HeAP with a density cap of 0.8) and router1, both with
+`--timing-allow-fail` as diagnostic runs, and the tracker, at 19,652 LUT4 the
+largest unit, is being made smaller.
+
+## Runs 4 to 7 (commits 07b4f05 and 5469b23, diagnostic, `--timing-allow-fail`)
+
+These runs keep nextpnr's outputs when timing fails, so that the routed
+delays can be read. None is a release run.
+
+| Run | Commit | Placer and router | Outcome |
+|---|---|---|---|
+| 4 | 07b4f05 | HeAP with a density cap of 0.8, router2 | placement failed: no legal place for a flip-flop of port 0 after 10,001 tries |
+| 5 | 07b4f05 | HeAP, placement tries raised, router2 | placement failed the same way |
+| 6 | 07b4f05 | static, router1, seed 1 | RUN6_OUTCOME |
+| 7 | 5469b23 | static, router2, seed 1 | RUN7_OUTCOME |
+
+Run 7 has the smaller tracker (16,885 LUT4 in place of 19,652), and the
+whole design packs into 61,989 logic cells (74%) and 48,930 flip-flops (58%).
+Its placer estimates and router2 passes:
+
+```
+RUN7_LINES
+```
