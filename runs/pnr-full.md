@@ -84,13 +84,22 @@ delays can be read. None is a release run.
 |---|---|---|---|
 | 4 | 07b4f05 | HeAP with a density cap of 0.8, router2 | placement failed: no legal place for a flip-flop of port 0 after 10,001 tries |
 | 5 | 07b4f05 | HeAP, placement tries raised, router2 | placement failed the same way |
-| 6 | 07b4f05 | static, router1, seed 1 | RUN6_OUTCOME |
-| 7 | 5469b23 | static, router2, seed 1 | RUN7_OUTCOME |
+| 6 | 07b4f05 | static, router1, seed 1 | still routing when this record was written: 80,820 of 291,601 arcs left after 4,634 s, about 10,000 cleared every 700 s |
+| 7 | 5469b23 | static, router2, seed 1 | not routed: overused wires fell from 93,970 to 31,487 in seven passes, then grew again to 34,226 by pass 10; stopped |
 
 Run 7 has the smaller tracker (16,885 LUT4 in place of 19,652), and the
 whole design packs into 61,989 logic cells (74%) and 48,930 flip-flops (58%).
 Its placer estimates and router2 passes:
 
 ```
-RUN7_LINES
+Info: Max frequency for clock               '$glbnet$clk_tx': 77.11 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 106.76 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 103.19 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 110.62 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_core': 55.85 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 104.13 MHz (PASS at 60.00 MHz)
+Info:     iter=1 wires=1253301 overused=93970 overuse=114116 archfail=NA
+Info:     iter=5 wires=1360864 overused=33262 overuse=34425 archfail=NA
+Info:     iter=7 wires=1383235 overused=31487 overuse=32376 archfail=NA
+Info:     iter=10 wires=1412004 overused=34226 overuse=35162 archfail=NA
 ```
