@@ -102,11 +102,11 @@ commands and the report lines.
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
-| Model tests | 100 passed | 1060b9f |
+| Model tests | 119 passed | e6e95b9 |
 | Unit testbenches | 87 passed, 0 failed | 5469b23 |
 | Tracker testbench | 45 cases passed | 1060b9f |
-| Top-level cases against the model | 19 passed, 1 failed (listed miss below) | 5469b23 |
-| Top-level resets of the transmit and core domains alone (R4) | r4_tx_reset and r4_core_reset pass | e6e95b9 |
+| Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 40490cc |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 11 min 18 s | 40490cc |
 | Worst latency of an idle port, last byte to start | 541 ns against 800 ns | 5469b23 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5469b23 |
 | RTL line coverage of the top-level cases | 94.4% (3,592 of 3,806 lines) | 5469b23 |
@@ -120,7 +120,7 @@ commands and the report lines.
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
-| Whole design meets every clock on grade 8 | no run routed to completion; placer estimates at 348106c: core 47.8, tx 56.2, rx_a 91.2, rx_b 102.8, bridge 130.1 MHz | the placement leaves too little routing room (74 to 76% of logic cells, the copy bus joining 96 block RAMs), and the tracker, replicator, gap unit and classifier are below target alone; register stages toward the pads, one copy-bus chain per bank group, resets on global networks, router2 and router1 were tried | `runs/pnr-full.md` |
+| Whole design meets every clock on grade 8 | no run routed to completion; placer estimates at ef394b3: core 56.4, tx 72.6, rx_a 102.5, rx_b 94.3, bridge 119.6 MHz | the placement leaves too little routing room (74 to 76% of logic cells, the copy bus joining 96 block RAMs), and the tracker, replicator, gap unit and classifier are below target alone; register stages toward the pads, one copy-bus chain per bank group, resets on global networks, router2 and router1 were tried | `runs/pnr-full.md` |
 | Four seeds, crossings and hold bounded on routed delays, bitstream | not run, because no run has routed | `make seeds`, `flow/check_crossings.py`, `flow/check_hold.py` and `make bit` are ready and were run on a small design | `runs/pnr-full.md` |
 | Tracker at 167 MHz out of context | 129 MHz grade 8, 109 MHz grade 7 | 48 hold records with 34-bit comparisons, deadline compare of 32 channels, decision fan-out; two rounds of pipelining (65 to 127 MHz) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 144 MHz grade 8 (154 MHz at 4a194fd) | start multiplexer and slot-free decision; 25 runs of pipelining | `runs/ooc-repl.md` |
