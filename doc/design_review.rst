@@ -5,7 +5,7 @@ The review worked from the plan and the requirements only. Each finding below
 is a case that breaks the plan as first written, the change that the design
 makes for it, and the tests and runs that now cover it. Where a test fails
 today or nothing covers a finding yet, the row says so. The results are
-those of the last run of each testbench. At commit 5469b23, 19 of the 20
+those of the last run of each testbench. At commit 40490cc, 21 of the 22
 top-level cases pass and s5_heartbeat_at_e fails in the checker (row S5).
 
 The tracker departs from the forwarding of the reviewed plan. It decides
