@@ -148,7 +148,12 @@ commands and the report lines.
   the plan's 45,600 LUTs.
 * The feed port keeps a private copy of the asynchronous FIFO with
   registered flags (`rtl/feed/desc_fifo.v`), because the shared one held the
-  receive clock to 144 to 152 MHz; the two should become one.
+  receive clock to 144 to 152 MHz; the two should become one. The copy has
+  the earlier reset handshake, which needs a reset longer than the
+  synchronizer round trip; the reset controller's 2.56 us gives that, but
+  the short-reset cases of the shared FIFO's unit test were never run on it.
+  The egress and host FIFOs have handshakes of their own, tested in their
+  units' reset cases.
 * nextpnr-ecp5 0.11 does not analyse hold and ignores false paths, so
   `flow/check_hold.py` and `flow/check_crossings.py` bound them from the
   routed delays, with the assumed figures they print.
