@@ -74,7 +74,7 @@ class Tracker:
         self.session_flags = 0
         self.last_tick = 0
 
-    # helpers
+    # record look-ups
 
     def held_of(self, ch):
         return sorted((h for h in self.held.values() if h.ch == ch), key=lambda h: h.seq)
