@@ -28,7 +28,9 @@ help the placer walk the long distances:
 Every port gets the same number of registers on the way to its pins, so the
 start skew between ports of one group is not changed by them.
 
-No region constraints are applied yet. The placements of the whole design
-recorded in "Whole design on the LFE5U-85F" (``runs/pnr-full.md``) show where
-the tool put each unit, and ``runs/placement.png`` is the placement of the
-run named there, one colour per unit.
+No region constraints are applied yet, and the placer does not yet put every
+unit where this plan wants it: in the placement recorded as run 8 of "Whole
+design on the LFE5U-85F" (``runs/placement.png``, one colour per unit), feed
+B's logic lies on the left, across the die from its pins, and the tracker
+fills the lower right. Region constraints that keep feed B on the right and
+the tracker and replicator in the middle are the next step.

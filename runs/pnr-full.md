@@ -103,3 +103,45 @@ Info:     iter=5 wires=1360864 overused=33262 overuse=34425 archfail=NA
 Info:     iter=7 wires=1383235 overused=31487 overuse=32376 archfail=NA
 Info:     iter=10 wires=1412004 overused=34226 overuse=35162 archfail=NA
 ```
+
+## Run 8: placement only (commit ef394b3, seed 1)
+
+With routing out of reach in the session, one placement of the current
+design was written out (`--no-route`) to see where the units sit. The
+picture `runs/placement.png` shows it, one colour per unit: feed A red,
+feed B blue, classifier orange, tracker magenta, gap unit cyan, replicator
+green, slot pool light green, subscriber ports brown, feed transmitters
+grey, bridge yellow, global registers light blue, statistics pink; the top of
+the picture is the top of the die.
+
+```
+Info: 	              DP16KD:     136/    208    65%
+Info: 	          TRELLIS_FF:   48967/  83640    58%
+Info: 	        TRELLIS_COMB:   62158/  83640    74%
+Info: Max frequency for clock               '$glbnet$clk_tx': 72.60 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 94.28 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 102.49 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 199.36 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock             '$glbnet$clk_core': 56.42 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 119.57 MHz (PASS at 60.00 MHz)
+```
+
+Three things stand out, also in the mean cell positions of the placed design
+(X runs 0 to 125 from left to right, Y 0 to 95 from top to bottom):
+
+| Unit | Cells | Mean X | Mean Y |
+|---|---|---|---|
+| subscriber ports | 35,641 | 70.1 | 18.9 |
+| tracker | 26,569 | 89.3 | 71.5 |
+| replicator | 12,458 | 19.4 | 42.3 |
+| feed A (pins at X 0) | 3,962 | 26.0 | 70.2 |
+| feed B (pins at X 126) | 4,913 | 35.8 | 68.3 |
+
+The tracker takes most of the lower right of the die. Feed B's logic sits on
+the left, across the die from its pins in bank 2 on the right, so its receive
+paths cross the whole die. The subscriber ports
+fill the top rows under their pins, as intended. The next runs should place
+feed B on the right and keep the tracker and replicator in the middle with
+region constraints (nextpnr's Python `constrainCellToRegion` in a pre-place
+script), and route with router1 given several hours; the tracker and the
+replicator also need to become smaller.
