@@ -58,7 +58,11 @@ make coverage    # line coverage of the top-level cases
 make release     # every full-size result from committed files, outside CI
 ```
 
-`.ci/run` installs the packages it needs and runs `make ci`.
+`.ci/run` installs the packages it needs (make, pytest, docutils) and runs
+`make ci`. It takes Yosys, nextpnr-ecp5, Verilator and Icarus Verilog from the
+machine's PATH, where the versions named in the run records are installed, and
+stops with an error if one is missing, because Debian's packages of these
+tools are older than the ones the project was built with.
 
 ## Reference model
 
