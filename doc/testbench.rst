@@ -308,7 +308,9 @@ Every testbench reports through ``tb/unit/lib/unit_check.svh``. A case
 prints ``CASE name PASS n checks`` or ``CASE name FAIL m of n checks``, and
 the first eight failed checks of a case are printed as ``ERROR`` lines with
 the simulation time. A check that fails outside any case counts as a failed
-case of its own, and a case in which no check ran fails.
+case of its own, and a case in which no check ran fails. The classifier, gap
+unit, global register and subscriber port testbenches drive the register bus
+through ``tb/unit/lib/register_bus.svh``.
 
 Checking the checks
 ~~~~~~~~~~~~~~~~~~~

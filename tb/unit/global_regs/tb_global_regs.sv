@@ -41,43 +41,13 @@ module tb_global_regs;
     );
 
     // register bus
-    task automatic rb_write(input [15:0] addr, input [31:0] data);
-        @(negedge clk);
-        rb_addr = addr;
-        rb_wdata = data;
-        rb_we = 1;
-        @(negedge clk);
-        rb_we = 0;
-    endtask
-
-    task automatic rb_read(input [15:0] addr, output [31:0] data, output bit answered);
-        integer n;
-        @(negedge clk);
-        rb_addr = addr;
-        rb_re = 1;
-        @(negedge clk);
-        rb_re = 0;
-        answered = 0;
-        data = 0;
-        for (n = 0; n < 16 && !answered; n = n + 1) begin
-            if (rb_rack) begin
-                answered = 1;
-                data = rb_rdata;
-                check(n < 8, $sformatf("read of 0x%04h answered after %0d cycles", addr, n + 1));
-            end
-            @(negedge clk);
-        end
-    endtask
+    `include "register_bus.svh"
 
     task automatic read_reg(input [15:0] addr, output [31:0] data);
         bit answered;
         rb_read(addr, data, answered);
         check(answered, $sformatf("register 0x%04h not answered", addr));
     endtask
-
-    always @(posedge clk)
-        if (!rb_rack && rb_rdata != 0)
-            check(0, $sformatf("rb_rdata 0x%h without rb_rack", rb_rdata));
 
     // tick: one step per cycle out of reset, and its registered Gray copy
     reg [63:0] tick_last;
