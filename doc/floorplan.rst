@@ -22,6 +22,10 @@ help the placer walk the long distances:
 * the copy bus leaves the replicator through one chain of two registers per
   bank group (ports 0 to 4, 5 to 9 and 10 and 11), each chain free to move
   toward its own side;
+* the register bus is registered once for each group of units and once
+  more at each unit, and the tracker's outputs are registered again at the
+  replicator, the gap unit and each feed buffer, so that no unit's inputs
+  come straight from a unit placed across the die;
 * the core and transmit resets, which reach flip-flops on every side, are
   carried on global networks through DCCA cells.
 

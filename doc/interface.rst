@@ -147,10 +147,10 @@ through the bridge. A read of an unused number returns zero, and a write to it
 is ignored. Reset values are zero unless the table gives another. Every
 register is cleared by a core reset.
 
-Inside the core a write takes effect two cycles after the bridge drives it on
-the register bus, one for the group register and one in the unit. A read is
-answered within the ten cycles of the register bus ("Internal formats"),
-and the statistics unit answers within six cycles and the replicator
+Inside the core a write takes effect three cycles after the bridge drives it
+on the register bus, two for the group and unit registers and one in the
+unit. A read is answered within eleven cycles, eight in the unit ("Register
+bus" in "Internal formats") and three registers on the way, and the statistics unit answers within six cycles and the replicator
 (CH_SUBSCRIBE, CH_OUT_PORTS) within two.
 
 Global registers

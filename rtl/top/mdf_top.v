@@ -139,6 +139,30 @@ module mdf_top #(
     wire [31:0] rb_rdata = grp_rdata[0] | grp_rdata[1] | grp_rdata[2] | grp_rdata[3] | grp_rdata[4];
     wire        rb_rack  = |grp_rack;
 
+    // a second request register at each unit of groups 0 and 1 and at each
+    // port group, so that no group copy drives a unit's write decode across
+    // the die
+    // Every unit sees a write after the same two registers. Units 0 to 2 are
+    // the global registers, classifier and statistics, 3 to 5 the tracker,
+    // gap unit and replicator, and 6 to 8 the port groups.
+    wire [15:0] unit_addr  [0:8];
+    wire [31:0] unit_wdata [0:8];
+    wire [8:0]  unit_we, unit_re;
+
+    genvar ru;
+    generate
+        for (ru = 0; ru < 9; ru = ru + 1) begin : bus_unit
+            localparam integer GROUP = ru < 3 ? 0 : ru < 6 ? 1 : ru - 4;
+
+            pipe_reg #(.WIDTH(48)) request (
+                .clk(clk_core), .rst(1'b0), .d({grp_addr[GROUP], grp_wdata[GROUP]}),
+                .q({unit_addr[ru], unit_wdata[ru]}));
+            pipe_reg #(.WIDTH(2), .RESET(1)) strobe (
+                .clk(clk_core), .rst(rst_core), .d({grp_we[GROUP], grp_re[GROUP]}),
+                .q({unit_we[ru], unit_re[ru]}));
+        end
+    endgenerate
+
     // time base and global registers
     wire [63:0] tick;
     wire [15:0] tick_gray;
@@ -154,7 +178,7 @@ module mdf_top #(
         .feed_up(feed_up), .pll_locked(pll_locked), .sess_flag(sess_flag),
         .host_enable(host_enable),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio), .phy_reset(phy_reset),
-        .rb_addr(grp_addr[0]), .rb_wdata(grp_wdata[0]), .rb_we(grp_we[0]), .rb_re(grp_re[0]),
+        .rb_addr(unit_addr[0]), .rb_wdata(unit_wdata[0]), .rb_we(unit_we[0]), .rb_re(unit_re[0]),
         .rb_rdata(rd_global), .rb_rack(ack_global)
     );
 
@@ -195,8 +219,6 @@ module mdf_top #(
     wire               fa_rd_en, fb_rd_en;
     wire [8:0]         fa_rd_addr, fb_rd_addr;
     wire [127:0]       fa_rd_data, fb_rd_data;
-    wire               tr_free_valid, tr_free_feed;
-    wire [6:0]         tr_free_tag;
     wire               fa_free_valid, fb_free_valid;
     wire [6:0]         fa_free_tag, fb_free_tag;
 
@@ -210,7 +232,7 @@ module mdf_top #(
         .clk_core(clk_core), .rst_core(rst_core), .tick_gray(tick_gray),
         .desc_valid(da_valid), .desc_ready(da_ready), .desc(da),
         .buf_rd_en(fa_rd_en), .buf_rd_addr(fa_rd_addr), .buf_rd_data(fa_rd_data),
-        .free0_valid(tr_free_valid && !tr_free_feed), .free0_tag(tr_free_tag),
+        .free0_valid(free_valid_at_feed[0]), .free0_tag(free_tag_at_feed[0]),
         .free1_valid(fa_free_valid), .free1_tag(fa_free_tag),
         .feed_up(feed_up[0]),
         .st_valid(st_valid_fa), .st_id(st_id_fa), .st_amount(st_amt_fa)
@@ -222,7 +244,7 @@ module mdf_top #(
         .clk_core(clk_core), .rst_core(rst_core), .tick_gray(tick_gray),
         .desc_valid(db_valid), .desc_ready(db_ready), .desc(db),
         .buf_rd_en(fb_rd_en), .buf_rd_addr(fb_rd_addr), .buf_rd_data(fb_rd_data),
-        .free0_valid(tr_free_valid && tr_free_feed), .free0_tag(tr_free_tag),
+        .free0_valid(free_valid_at_feed[1]), .free0_tag(free_tag_at_feed[1]),
         .free1_valid(fb_free_valid), .free1_tag(fb_free_tag),
         .feed_up(feed_up[1]),
         .st_valid(st_valid_fb), .st_id(st_id_fb), .st_amount(st_amt_fb)
@@ -242,7 +264,7 @@ module mdf_top #(
         .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
         .host_valid(host_valid), .host_ready(host_ready), .host_fh(host_fh), .host_arr(host_arr),
         .st_valid(st_valid_class), .st_id(st_id_class), .st_amount(st_amt_class),
-        .rb_addr(grp_addr[0]), .rb_wdata(grp_wdata[0]), .rb_we(grp_we[0]), .rb_re(grp_re[0]),
+        .rb_addr(unit_addr[1]), .rb_wdata(unit_wdata[1]), .rb_we(unit_we[1]), .rb_re(unit_re[1]),
         .rb_rdata(rd_class), .rb_rack(ack_class)
     );
 
@@ -265,16 +287,61 @@ module mdf_top #(
         .clk(clk_core), .rst(rst_core), .tick(tick_track), .feed_up(feed_up),
         .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
         .slot_avail(avail0), .slot_id(slot0), .slot_take(take0),
-        .hold_valid(hold_valid), .hold_fh(hold_fh), .hold_slot(hold_slot),
-        .disp_valid(disp_valid), .disp_fh(disp_fh), .disp_ch(disp_ch),
-        .disp_rel(disp_rel), .disp_drop(disp_drop), .disp_arr(disp_arr),
-        .free_valid(tr_free_valid), .free_feed(tr_free_feed), .free_tag(tr_free_tag),
-        .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .hold_valid(track_hold_valid), .hold_fh(track_hold_fh), .hold_slot(track_hold_slot),
+        .disp_valid(track_disp_valid), .disp_fh(track_disp_fh), .disp_ch(track_disp_ch),
+        .disp_rel(track_disp_rel), .disp_drop(track_disp_drop), .disp_arr(track_disp_arr),
+        .free_valid(track_free_valid), .free_feed(track_free_feed), .free_tag(track_free_tag),
+        .gap_valid(track_gap_valid), .gap_op(track_gap_op), .gap_ch(track_gap_ch),
+        .gap_lo(track_gap_lo), .gap_hi(track_gap_hi),
         .sess_flag(sess_flag),
         .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track),
-        .rb_addr(grp_addr[1]), .rb_wdata(grp_wdata[1]), .rb_we(grp_we[1]), .rb_re(grp_re[1]),
+        .rb_addr(unit_addr[3]), .rb_wdata(unit_wdata[3]), .rb_we(unit_we[3]), .rb_re(unit_re[3]),
         .rb_rdata(rd_track), .rb_rack(ack_track)
     );
+
+    // register the tracker's outputs again at their consumers, so that the
+    // tracker can be placed in one piece away from the replicator, the gap
+    // unit and the feed buffers
+    // None of these outputs has a ready, and each consumer sees all of its
+    // inputs from the tracker one cycle later in the same order.
+    wire             track_hold_valid, track_disp_valid, track_disp_rel, track_disp_drop;
+    wire [`FH_W-1:0] track_hold_fh, track_disp_fh;
+    wire [5:0]       track_hold_slot;
+    wire [4:0]       track_disp_ch;
+    wire [15:0]      track_disp_arr;
+    wire             track_free_valid, track_free_feed;
+    wire [6:0]       track_free_tag;
+    wire             track_gap_valid;
+    wire [1:0]       track_gap_op;
+    wire [4:0]       track_gap_ch;
+    wire [63:0]      track_gap_lo, track_gap_hi;
+    wire [1:0]       free_valid_at_feed;
+    wire [6:0]       free_tag_at_feed [0:1];
+
+    pipe_reg #(.WIDTH(2), .RESET(1)) hold_dispatch_valid (
+        .clk(clk_core), .rst(rst_core), .d({track_hold_valid, track_disp_valid}),
+        .q({hold_valid, disp_valid}));
+    pipe_reg #(.WIDTH(`FH_W + 6 + `FH_W + 5 + 2 + 16)) hold_dispatch (
+        .clk(clk_core), .rst(1'b0),
+        .d({track_hold_fh, track_hold_slot, track_disp_fh, track_disp_ch, track_disp_rel, track_disp_drop, track_disp_arr}),
+        .q({hold_fh, hold_slot, disp_fh, disp_ch, disp_rel, disp_drop, disp_arr}));
+    pipe_reg #(.WIDTH(1), .RESET(1)) gap_request_valid (
+        .clk(clk_core), .rst(rst_core), .d(track_gap_valid), .q(gap_valid));
+    pipe_reg #(.WIDTH(2 + 5 + 128)) gap_request (
+        .clk(clk_core), .rst(1'b0), .d({track_gap_op, track_gap_ch, track_gap_lo, track_gap_hi}),
+        .q({gap_op, gap_ch, gap_lo, gap_hi}));
+
+    // one copy of the frees for each feed buffer, on its own side
+    genvar fd;
+    generate
+        for (fd = 0; fd < 2; fd = fd + 1) begin : free_to_feed
+            pipe_reg #(.WIDTH(1), .RESET(1)) valid (
+                .clk(clk_core), .rst(rst_core), .d(track_free_valid && (track_free_feed == fd)),
+                .q(free_valid_at_feed[fd]));
+            pipe_reg #(.WIDTH(7)) tag (
+                .clk(clk_core), .rst(1'b0), .d(track_free_tag), .q(free_tag_at_feed[fd]));
+        end
+    endgenerate
 
     slot_pool slots (
         .clk(clk_core), .rst(rst_core),
@@ -296,7 +363,7 @@ module mdf_top #(
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
         .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap),
-        .rb_addr(grp_addr[1]), .rb_wdata(grp_wdata[1]), .rb_we(grp_we[1]), .rb_re(grp_re[1]),
+        .rb_addr(unit_addr[4]), .rb_wdata(unit_wdata[4]), .rb_we(unit_we[4]), .rb_re(unit_re[4]),
         .rb_rdata(rd_gap), .rb_rack(ack_gap)
     );
 
@@ -324,7 +391,7 @@ module mdf_top #(
         .eg_we(eg_we), .eg_word(eg_word), .eg_free(eg_free), .port_idle(port_idle),
         .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online && host_enable),
         .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl),
-        .rb_addr(grp_addr[1]), .rb_wdata(grp_wdata[1]), .rb_we(grp_we[1]), .rb_re(grp_re[1]),
+        .rb_addr(unit_addr[5]), .rb_wdata(unit_wdata[5]), .rb_we(unit_we[5]), .rb_re(unit_re[5]),
         .rb_rdata(rd_repl), .rb_rack(ack_repl)
     );
 
@@ -368,8 +435,8 @@ module mdf_top #(
                 .wr_free(eg_free[p*10 +: 10]), .idle(port_idle[p]),
                 .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
                 .txd(txd8), .tx_en(tx_en), .tx_er(tx_er),
-                .rb_addr(grp_addr[2 + bank_group(p)]), .rb_wdata(grp_wdata[2 + bank_group(p)]),
-                .rb_we(grp_we[2 + bank_group(p)]), .rb_re(grp_re[2 + bank_group(p)]),
+                .rb_addr(unit_addr[6 + bank_group(p)]), .rb_wdata(unit_wdata[6 + bank_group(p)]),
+                .rb_we(unit_we[6 + bank_group(p)]), .rb_re(unit_re[6 + bank_group(p)]),
                 .rb_rdata(rd_port[p]), .rb_rack(ack_port[p]),
                 .st_valid(st_valid_sub[p]), .st_id(st_id_sub[p*`ST_W +: `ST_W]),
                 .st_amount(st_amt_sub[p*`ST_AMT_W +: `ST_AMT_W])
@@ -392,7 +459,7 @@ module mdf_top #(
         .wr_en(ftx_we[0]), .wr_word(ftx_word), .wr_free(ftx_free[9:0]), .idle(),
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(ftxd_a), .tx_en(ftx_en_a), .tx_er(ftx_er_a),
-        .rb_addr(grp_addr[4]), .rb_wdata(grp_wdata[4]), .rb_we(grp_we[4]), .rb_re(grp_re[4]),
+        .rb_addr(unit_addr[8]), .rb_wdata(unit_wdata[8]), .rb_we(unit_we[8]), .rb_re(unit_re[8]),
         .rb_rdata(rd_port[12]), .rb_rack(ack_port[12]),
         .st_valid(), .st_id(), .st_amount()
     );
@@ -402,7 +469,7 @@ module mdf_top #(
         .wr_en(ftx_we[1]), .wr_word(ftx_word), .wr_free(ftx_free[19:10]), .idle(),
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(ftxd_b), .tx_en(ftx_en_b), .tx_er(ftx_er_b),
-        .rb_addr(grp_addr[4]), .rb_wdata(grp_wdata[4]), .rb_we(grp_we[4]), .rb_re(grp_re[4]),
+        .rb_addr(unit_addr[8]), .rb_wdata(unit_wdata[8]), .rb_we(unit_we[8]), .rb_re(unit_re[8]),
         .rb_rdata(rd_port[13]), .rb_rack(ack_port[13]),
         .st_valid(), .st_id(), .st_amount()
     );
@@ -452,7 +519,7 @@ module mdf_top #(
         .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
         .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
         .st_amount({st_amt_lat, st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),
-        .rb_addr(grp_addr[0]), .rb_wdata(grp_wdata[0]), .rb_we(grp_we[0]), .rb_re(grp_re[0]),
+        .rb_addr(unit_addr[2]), .rb_wdata(unit_wdata[2]), .rb_we(unit_we[2]), .rb_re(unit_re[2]),
         .rb_rdata(rd_stats), .rb_rack(ack_stats)
     );
 
