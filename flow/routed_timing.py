@@ -1,0 +1,220 @@
+# Routed path delays and assumed device figures
+import json
+import re
+import sys
+
+from check_crossings import Design, load_delays
+
+# nextpnr-ecp5 gives every global network and every I/O buffer zero delay, so
+# these figures are assumed for the device class (grade 8, grade 7 in the
+# second column) until the vendor's timing model confirms them. Each is
+# printed wherever it is used.
+ASSUMED = {
+    "clock_insertion_min": (2.0, 2.3),   # clock pin or PLL output to any cell, least
+    "clock_insertion_max": (3.5, 4.0),   # the same, most
+    "clock_skew": (0.5, 0.6),            # between two sinks of one primary clock
+    "input_buffer_min": (0.5, 0.6),      # pad to the buffer output
+    "input_buffer_max": (1.2, 1.4),
+    "output_buffer_min": (1.5, 1.7),     # buffer input to pad, LVCMOS25 or 33, fast slew
+    "output_buffer_max": (3.0, 3.5),
+    "io_clock_to_output_min": (0.4, 0.45),  # IDDRX1F, ODDRX1F and I/O registers
+    "io_clock_to_output_max": (0.8, 0.9),
+    "io_setup": (0.3, 0.35),
+    "io_hold": (0.3, 0.35),
+    "ff_setup": (0.1, 0.12),
+    "ff_hold": (0.1, 0.12),
+    "output_spread": (0.3, 0.35),        # output cell and buffer, two pins of one standard
+}
+
+
+def assumed(name, grade):
+    return ASSUMED[name][0 if grade == 8 else 1]
+
+
+def grade_of(log_path):
+    """Speed grade from the nextpnr log, which echoes its command line."""
+    with open(log_path) as handle:
+        for line in handle:
+            found = re.search(r"--speed\s+(\d)", line)
+            if found:
+                return int(found.group(1))
+    return 8
+
+
+def cell_figures(report):
+    """Clock-to-output and logic delays as nextpnr reported them in this run."""
+    clock_to_q, logic = [], []
+    for path in report.get("critical_paths", []):
+        for step in path["path"]:
+            if step["type"] == "clk-to-q":
+                clock_to_q.append(step["delay"])
+            elif step["type"] == "logic":
+                logic.append(step["delay"])
+    if not clock_to_q or not logic:
+        sys.exit("routed_timing: the report gives no clock-to-output or logic delay")
+    return max(clock_to_q), max(logic)
+
+
+PERIODS = {"core": 8.0, "tx": 8.0, "tx90": 8.0, "rx_a": 8.0, "rx_b": 8.0, "bridge": 16.667, "osc": 40.0}
+
+IO_CELLS = ("IOLOGIC", "SIOLOGIC")
+IO_REGISTER_OUTPUTS = ("INFF", "RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3")
+
+
+class Routed:
+    def __init__(self, run_dir):
+        routed = json.load(open(f"{run_dir}/routed.json"))
+        self.design = Design(routed)
+        self.delays = load_delays(f"{run_dir}/delays.json")
+        if not self.delays:
+            sys.exit("routed_timing: the delay file is empty")
+        self.report = json.load(open(f"{run_dir}/report.json"))
+        self.grade = grade_of(f"{run_dir}/nextpnr.log")
+        self.clock_to_q, self.logic = cell_figures(self.report)
+        module = next(iter(routed["modules"].values()))
+        self.ports = module["ports"]
+
+        # every name of every net bit, since the driver's name can be any of them
+        self.names = {}
+        for name, net in module["netnames"].items():
+            bits = net["bits"]
+            for index, bit in enumerate(bits):
+                if isinstance(bit, int):
+                    label = f"{name}[{index + net.get('offset', 0)}]" if len(bits) > 1 else name
+                    self.names.setdefault(bit, []).append(label)
+        self.memo = {}
+        sys.setrecursionlimit(20000)
+
+    def figure(self, name):
+        return assumed(name, self.grade)
+
+    def q_names(self, cell):
+        bit = self.design.net_of(cell, "Q")
+        return self.names.get(bit, []) if bit is not None else []
+
+    def flops(self, pattern):
+        """Flip-flops whose output net has a name matching the pattern."""
+        found = re.compile(pattern)
+        return [name for name, cell in self.design.cells.items()
+                if cell["type"] == "TRELLIS_FF" and any(found.search(n) for n in self.q_names(name))]
+
+    def flops_by_cell(self, pattern):
+        found = re.compile(pattern)
+        return [name for name, cell in self.design.cells.items()
+                if cell["type"] == "TRELLIS_FF" and found.search(name)]
+
+    def route(self, driver, driver_port, user, user_port):
+        return self.delays.get((driver, driver_port, user, user_port))
+
+    def pin_cell(self, pin):
+        """TRELLIS_IO cell of a top-level port bit such as sp_txd[5]."""
+        name, _, index = pin.partition("[")
+        if name not in self.ports:
+            return None
+        bits = self.ports[name]["bits"]
+        bit = bits[int(index.rstrip("]"))] if index else bits[0]
+        for cell_name, cell in self.design.cells.items():
+            if cell["type"] == "TRELLIS_IO" and bit in cell["connections"].get("B", []):
+                return cell_name
+        return None
+
+    def io_logic(self, io_cell):
+        """I/O logic cell joined to a pad cell, or None."""
+        for port in ("IOLDO", "IOLTO"):
+            bit = self.design.net_of(io_cell, port)
+            if bit is not None and bit in self.design.driver:
+                return self.design.driver[bit][0]
+        bit = self.design.net_of(io_cell, "O")
+        for user, port in self.design.sinks.get(bit, []):
+            if self.design.cells[user]["type"] in IO_CELLS and port == "PADDI":
+                return user
+        return None
+
+    def location(self, cell):
+        bel = self.design.cells[cell]["attributes"].get("NEXTPNR_BEL", "")
+        found = re.match(r"X(\d+)/Y(\d+)/", bel)
+        return (int(found.group(1)), int(found.group(2))) if found else None
+
+    def side(self, cell):
+        where = self.location(cell)
+        if where is None:
+            return "unplaced"
+        x, y = where
+        if y == 0:
+            return "top"
+        if x == 0:
+            return "left"
+        if x >= 120:
+            return "right"
+        if y >= 90:
+            return "bottom"
+        return "inside"
+
+    def arrival(self, bit, domain):
+        """Latest time at the driver output of a net after an edge of domain's
+        clock at its registers (domain "pin" starts at the pads, with zero for
+        the pad itself). None when no register of the domain reaches it, and
+        the string "unknown" when a routed delay is missing on the way."""
+        key = (bit, domain)
+        if key in self.memo:
+            return self.memo[key]
+        self.memo[key] = None
+        design = self.design
+        driver = design.driver.get(bit)
+        result = None
+        if driver is not None:
+            cell_name, port = driver
+            cell = design.cells[cell_name]
+            kind = cell["type"]
+            if kind == "TRELLIS_FF" and port == "Q":
+                result = self.clock_to_q if design.clock_domain(cell_name) == domain else None
+            elif kind in IO_CELLS and port in IO_REGISTER_OUTPUTS:
+                result = (self.figure("io_clock_to_output_max")
+                          if design.clock_domain(cell_name) == domain else None)
+            elif kind == "TRELLIS_IO":
+                result = 0.0 if domain == "pin" else None
+            elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "DCCA"):
+                step = 0.0 if kind == "DCCA" else self.logic
+                inputs = [p for p, d in cell["port_directions"].items()
+                          if d == "input" and p not in ("WCK", "CLK", "WRE")]
+                for input_port in inputs:
+                    input_bit = design.net_of(cell_name, input_port)
+                    if input_bit is None:
+                        continue
+                    before = self.arrival(input_bit, domain)
+                    if before is None:
+                        continue
+                    route = self.delays.get((*design.driver[input_bit], cell_name, input_port))
+                    if before == "unknown" or route is None:
+                        result = "unknown"
+                        break
+                    result = max(result or 0.0, before + route + step)
+        self.memo[key] = result
+        return result
+
+    def input_arrival(self, cell, port, domain):
+        """Latest arrival at one cell input, or None or "unknown" as above."""
+        bit = self.design.net_of(cell, port)
+        if bit is None or bit not in self.design.driver:
+            return None
+        before = self.arrival(bit, domain)
+        if before is None or before == "unknown":
+            return before
+        route = self.delays.get((*self.design.driver[bit], cell, port))
+        return "unknown" if route is None else before + route
+
+    def stage(self, sinks, domain, ports=("DI", "M", "CE", "LSR")):
+        """Worst arrival into a group of flip-flops from registers of their
+        own domain, with the sink that has it. Asynchronous resets are left out."""
+        worst, where, unknown = None, None, 0
+        for sink in sinks:
+            cell = self.design.cells[sink]
+            for port in ports:
+                if port == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
+                    continue
+                value = self.input_arrival(sink, port, domain)
+                if value == "unknown":
+                    unknown += 1
+                elif value is not None and (worst is None or value > worst):
+                    worst, where = value, f"{sink}.{port}"
+        return worst, where, unknown
