@@ -87,6 +87,19 @@ pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md
 	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md
+	python3 flow/check_skew.py $(PNR_DIR) --table $(PNR_DIR)/skew.md
+	python3 flow/check_io.py $(PNR_DIR) --table $(PNR_DIR)/io.md
+
+# checks of a routed run from its saved outputs, without routing again;
+# ROUTED_DIR can name a run folder outside this tree
+ROUTED_DIR ?= $(PNR_DIR)
+
+.PHONY: routed-checks
+routed-checks:
+	python3 flow/check_crossings.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/delays.json
+	python3 flow/check_hold.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/report.json
+	python3 flow/check_skew.py $(ROUTED_DIR)
+	python3 flow/check_io.py $(ROUTED_DIR)
 
 # bitstream of a routed run
 bit:
@@ -141,7 +154,7 @@ clean:
 FORCE:
 
 # top-level testbench
-TOP_CASES ?= $(sort $(basename $(notdir $(wildcard tests/cases/*.json))))
+TOP_CASES ?= $(filter-out rate_%,$(sort $(basename $(notdir $(wildcard tests/cases/*.json)))))
 TB_JOBS   ?= 4
 
 .PHONY: tb sim test-top tb-selftest xcheck coverage
@@ -197,3 +210,13 @@ GATE_CASE ?= basic_ab
 .PHONY: gatesim
 gatesim:
 	flow/gatesim.sh $(GATE_CASE)
+
+# full-length runs at line rate against the model, outside CI
+RATE_CASES := rate_min rate_itch
+
+.PHONY: rates
+rates:
+	mkdir -p $(BUILD)/rates
+	python3 tb/run_case.py --jobs $(TB_JOBS) --wall-timeout 5400 $(RATE_CASES); cases=$$?; \
+	python3 flow/rates.py $(RATE_CASES) --table $(BUILD)/rates/rates.md; report=$$?; \
+	test $$cases -eq 0 -a $$report -eq 0

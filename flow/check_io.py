@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# I/O timing budgets against the routed design
+import argparse
+import sys
+
+from routed_timing import PERIODS, Routed
+
+# Board and external device figures, all assumed, as "Interface" gives them.
+BOARD_TRACE = 0.5
+RGMII_RX_VALID = 1.0          # RXD and RX_CTL valid before and after each RXC edge
+RGMII_TX_PHY = 1.0            # PHY setup and hold on TXD and TX_CTL
+RGMII_TX_PHASE = 2.0          # TXC after the data, from the PLL phase
+RGMII_HALF = 4.0
+BRIDGE_PERIOD = 16.667
+BRIDGE_VALID_MIN = 1.0        # chip output change after its clock edge, earliest
+BRIDGE_VALID_MAX = 7.15       # and latest
+BRIDGE_SETUP = 8.0            # chip input setup
+BRIDGE_HOLD = 0.0
+MDC_HALF = 32                 # core cycles per MDC phase, from the MDIO controller
+MDIO_PHY_SETUP = 10.0         # clause 22, PHY input
+MDIO_PHY_HOLD = 10.0
+MDIO_PHY_DELAY = 300.0        # clause 22, PHY output after MDC rising, latest
+PPS_WIDTH = 24.0              # "Interface", least PPS pulse
+CORE_RESET = 2560.0           # core reset pulse, 64 oscillator cycles
+POWER_UP_HOLD = 2 ** 18 * 40.0  # PHY hold of the reset controller after power-up
+PHY_POWER_UP = 10e6           # least PHY reset after power-up, assumed
+
+FEED_TRANSMITTERS = {"fa": "feed A", "fb": "feed B"}
+
+
+class Budget:
+    def __init__(self, routed):
+        self.routed = routed
+        self.rows = []
+        self.problems = []
+        self.minimum = {}
+        for net in routed.report.get("detailed_net_timings", []):
+            for end in net["endpoints"]:
+                self.minimum[(net["driver"], net["port"], end["cell"], end["port"])] = min(end["delay"])
+
+    def row(self, interface, check, slack, detail):
+        verdict = "pass" if slack is not None and slack >= 0 else "FAIL"
+        self.rows.append((interface, check, "-" if slack is None else f"{slack:.2f}", verdict, detail))
+        if verdict != "pass":
+            self.problems.append(f"{interface}: {check}: {detail}")
+
+    def fail(self, interface, text):
+        self.rows.append((interface, text, "-", "FAIL", "not found in the routed design"))
+        self.problems.append(f"{interface}: {text}")
+
+    def pad(self, pin):
+        cell = self.routed.pin_cell(pin)
+        if cell is None:
+            return None
+        return cell
+
+    def input_paths(self, pin):
+        """First registers behind an input pin, each with the longest and the
+        shortest routed path to it and its clock domain. The shortest path
+        counts only the routed minimum of its last connection and no logic."""
+        routed = self.routed
+        design = routed.design
+        pad = self.pad(pin)
+        if pad is None:
+            return None
+        found = []
+        stack = [design.net_of(pad, "O")]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit is None or bit in seen:
+                continue
+            seen.add(bit)
+            driver = design.driver.get(bit)
+            for user, port in design.sinks.get(bit, []):
+                kind = design.cells[user]["type"]
+                if kind == "TRELLIS_FF" or (kind in ("IOLOGIC", "SIOLOGIC") and port == "PADDI"):
+                    longest = routed.input_arrival(user, port, "pin")
+                    if longest == "unknown" or longest is None:
+                        return None
+                    shortest = self.minimum.get((*driver, user, port), 0.0)
+                    found.append((user, port, longest, shortest, design.clock_domain(user)))
+                elif kind == "TRELLIS_COMB":
+                    for out_port, direction in design.cells[user]["port_directions"].items():
+                        if direction == "output":
+                            stack.append(design.net_of(user, out_port))
+        return found
+
+    def output_path(self, pin, domain):
+        """Longest routed path from a register of the domain to the pad, with
+        whether the pad is driven straight from an I/O cell register."""
+        routed = self.routed
+        pad = self.pad(pin)
+        if pad is None:
+            return None, None
+        logic = routed.io_logic(pad)
+        if logic is not None and routed.design.cells[logic]["type"] in ("IOLOGIC", "SIOLOGIC"):
+            ioldo = routed.route(logic, "IOLDO", pad, "IOLDO")
+            if ioldo is not None and routed.design.net_of(pad, "IOLDO") is not None:
+                return routed.figure("io_clock_to_output_max") + ioldo, True
+        worst = None
+        for port in ("I", "T"):
+            value = routed.input_arrival(pad, port, domain)
+            if value == "unknown":
+                return None, False
+            if value is not None:
+                worst = value if worst is None else max(worst, value)
+        return worst, False
+
+
+def rgmii_receive(budget, prefix, domain):
+    routed = budget.routed
+    name = f"RGMII receive {FEED_TRANSMITTERS[prefix]}"
+    insertion_min = routed.figure("clock_insertion_min")
+    insertion_max = routed.figure("clock_insertion_max")
+    worst_setup, worst_hold = None, None
+    for pin in [f"{prefix}_rxd[{bit}]" for bit in range(4)] + [f"{prefix}_rx_ctl"]:
+        paths = budget.input_paths(pin)
+        if not paths:
+            budget.fail(name, f"{pin} reaches no register")
+            continue
+        for cell, port, longest, shortest, cell_domain in paths:
+            if cell_domain != domain or port != "PADDI":
+                budget.fail(name, f"{pin} is not captured by an IDDRX1F on its own receive clock")
+                continue
+
+            # data valid window at the pin against the clock at the IDDRX1F
+            setup = (RGMII_RX_VALID + insertion_min - routed.figure("input_buffer_max") - longest
+                     - routed.figure("io_setup"))
+            hold = (RGMII_RX_VALID + routed.figure("input_buffer_min") + shortest - insertion_max
+                    - routed.figure("io_hold"))
+            worst_setup = setup if worst_setup is None else min(worst_setup, setup)
+            worst_hold = hold if worst_hold is None else min(worst_hold, hold)
+    if worst_setup is not None:
+        budget.row(name, "setup at the IDDRX1F", worst_setup,
+                   f"{RGMII_RX_VALID} ns valid before RXC, clock insertion at least {insertion_min} ns")
+        budget.row(name, "hold at the IDDRX1F", worst_hold,
+                   f"{RGMII_RX_VALID} ns valid after RXC, clock insertion up to {insertion_max} ns, "
+                   f"no input delay in the I/O cell")
+
+
+def rgmii_transmit(budget, label, data_pins, clock_pin):
+    routed = budget.routed
+    name = f"RGMII transmit {label}"
+    clock, clock_registered = budget.output_path(clock_pin, "tx90")
+    if clock is None or not clock_registered:
+        budget.fail(name, f"{clock_pin} does not leave an ODDRX1F")
+        return
+    spread = 0.0
+    for pin in data_pins:
+        data, registered = budget.output_path(pin, "tx")
+        if data is None or not registered:
+            budget.fail(name, f"{pin} does not leave an ODDRX1F")
+            return
+        spread = max(spread, abs(clock - data))
+    skew = spread + routed.figure("clock_skew") + routed.figure("output_spread")
+    budget.row(name, "setup at the PHY", RGMII_TX_PHASE - skew - RGMII_TX_PHY,
+               f"TXC {RGMII_TX_PHASE} ns after data, output path skew {skew:.2f} ns")
+    budget.row(name, "hold at the PHY", RGMII_HALF - RGMII_TX_PHASE - skew - RGMII_TX_PHY,
+               f"data held {RGMII_HALF - RGMII_TX_PHASE} ns after TXC")
+
+
+def bridge(budget):
+    routed = budget.routed
+    name = "USB FIFO bridge"
+    insertion_min = routed.figure("clock_insertion_min")
+    insertion_max = routed.figure("clock_insertion_max")
+    ff_setup, ff_hold = routed.figure("ff_setup"), routed.figure("ff_hold")
+
+    # chip to engine
+    worst_setup, worst_hold, where = None, None, ""
+    for pin in [f"ft_data[{bit}]" for bit in range(8)] + ["ft_rxf_n", "ft_txe_n"]:
+        paths = budget.input_paths(pin)
+        if not paths:
+            budget.fail(name, f"{pin} reaches no register")
+            continue
+        for cell, port, longest, shortest, domain in paths:
+            if domain != "bridge":
+                continue
+            setup = (BRIDGE_PERIOD + BOARD_TRACE + insertion_min - BRIDGE_VALID_MAX - BOARD_TRACE
+                     - routed.figure("input_buffer_max") - longest - ff_setup)
+            hold = (BRIDGE_VALID_MIN + BOARD_TRACE + routed.figure("input_buffer_min") + shortest
+                    - BOARD_TRACE - insertion_max - ff_hold)
+            if worst_setup is None or setup < worst_setup:
+                worst_setup, where = setup, f"{pin} to {cell}.{port}, {longest:.2f} ns routed"
+            worst_hold = hold if worst_hold is None else min(worst_hold, hold)
+    budget.row(name, "setup at the engine", worst_setup, where)
+    budget.row(name, "hold at the engine", worst_hold,
+               f"chip output changes {BRIDGE_VALID_MIN} ns after its edge, clock insertion up to "
+               f"{insertion_max} ns, inputs not in I/O registers")
+
+    # engine to chip
+    worst, where = None, ""
+    for pin in ["ft_rd_n", "ft_wr_n", "ft_oe_n"] + [f"ft_data[{bit}]" for bit in range(8)]:
+        path, registered = budget.output_path(pin, "bridge")
+        if path is None:
+            budget.fail(name, f"{pin} has no routed path from a bridge register")
+            continue
+        total = BOARD_TRACE + insertion_max + path + routed.figure("output_buffer_max") + BOARD_TRACE
+        if worst is None or total > worst:
+            worst, where = total, f"{pin}, {path:.2f} ns from the clock at its register, " + \
+                ("I/O register" if registered else "fabric register")
+    budget.row(name, "setup at the chip", BRIDGE_PERIOD - BRIDGE_SETUP - worst,
+               f"clock to chip pin {worst:.2f} ns worst: {where}")
+
+
+def mdio(budget):
+    routed = budget.routed
+    name = "MDIO and MDC"
+    mdc, _ = budget.output_path("mdc", "core")
+    data, _ = budget.output_path("mdio", "core")
+    paths = budget.input_paths("mdio")
+    if mdc is None or data is None or not paths:
+        budget.fail(name, "mdc or mdio has no routed register path")
+        return
+    half = MDC_HALF * PERIODS["core"]
+    skew = abs(data - mdc) + routed.figure("clock_skew") + routed.figure("output_spread")
+    budget.row(name, "MDIO setup at the PHY", half - skew - MDIO_PHY_SETUP,
+               f"MDIO changes with MDC falling, {half:.0f} ns before MDC rises")
+    budget.row(name, "MDIO hold at the PHY", half - skew - MDIO_PHY_HOLD, "as above, after MDC rises")
+
+    # read data is sampled through a two-flop synchronizer at the next rising edge
+    longest = max(path[2] for path in paths)
+    if any(not path[0].startswith("globals.mdio.pin_sync.meta") for path in paths):
+        budget.fail(name, "mdio is not read through its synchronizer")
+    arrival = (mdc + routed.figure("output_buffer_max") + 2 * BOARD_TRACE + MDIO_PHY_DELAY
+               + routed.figure("input_buffer_max") + longest)
+    budget.row(name, "read data at the engine", 2 * half - 2 * PERIODS["core"] - arrival,
+               f"PHY output {MDIO_PHY_DELAY:.0f} ns after MDC rising, sampled two core cycles "
+               f"before the next rising edge")
+
+
+def pps(budget):
+    name = "PPS"
+    paths = budget.input_paths("pps")
+    if not paths or any(path[4] != "core" or ".meta" not in path[0] for path in paths):
+        budget.fail(name, "pps does not go straight into a core synchronizer")
+        return
+    longest = max(path[2] for path in paths)
+    budget.row(name, "pulse seen by the synchronizer", PPS_WIDTH - PERIODS["core"] - PERIODS["core"],
+               f"{PPS_WIDTH:.0f} ns pulse, {longest:.2f} ns routed to the synchronizer; "
+               f"PPS_TICK taken 2 to 4 core cycles after the pin edge")
+
+
+def phy_resets(budget):
+    routed = budget.routed
+    name = "PHY resets"
+    pins = ["fa_phy_rst_n", "fb_phy_rst_n"] + [f"sp_phy_rst_n[{bit}]" for bit in range(3)]
+    for pin in pins:
+        pad = budget.pad(pin)
+        if pad is None:
+            budget.fail(name, f"{pin} not found")
+            return
+        for domain in ("core", "osc"):
+            value = routed.input_arrival(pad, "I", domain)
+            if value is None or value == "unknown":
+                budget.fail(name, f"{pin} has no routed path from a {domain} register")
+                return
+    budget.row(name, "hold after power-up", (POWER_UP_HOLD - PHY_POWER_UP) / 1000,
+               f"{POWER_UP_HOLD / 1e6:.2f} ms against {PHY_POWER_UP / 1e6:.0f} ms (slack in us); a core "
+               f"reset alone lasts {CORE_RESET / 1000:.2f} us, so a longer reset needs PHY_RESET")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="I/O timing budgets against a routed run")
+    parser.add_argument("run", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
+    parser.add_argument("--table", help="write the result as Markdown here")
+    args = parser.parse_args()
+
+    routed = Routed(args.run)
+    if "detailed_net_timings" not in routed.report:
+        sys.exit("check_io: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
+    budget = Budget(routed)
+    print(f"check_io: grade {routed.grade}, assumed figures: " +
+          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(
+              ("clock_insertion_min", "clock_insertion_max", "clock_skew", "input_buffer_min",
+               "input_buffer_max", "output_buffer_min", "output_buffer_max", "io_clock_to_output_max",
+               "io_setup", "io_hold", "ff_setup", "ff_hold", "output_spread"))), flush=True)
+
+    # check each interface
+    rgmii_receive(budget, "fa", "rx_a")
+    rgmii_receive(budget, "fb", "rx_b")
+    for prefix, label in FEED_TRANSMITTERS.items():
+        rgmii_transmit(budget, label, [f"{prefix}_txd[{bit}]" for bit in range(4)] + [f"{prefix}_tx_ctl"],
+                       f"{prefix}_txc")
+    for port in range(12):
+        rgmii_transmit(budget, f"port {port}", [f"sp_txd[{4 * port + bit}]" for bit in range(4)] +
+                       [f"sp_tx_ctl[{port}]"], f"sp_txc[{port}]")
+    bridge(budget)
+    mdio(budget)
+    pps(budget)
+    phy_resets(budget)
+
+    lines = ["| Interface | Check | Slack (ns) | Result | Detail |", "|---|---|---|---|---|"]
+    for interface, check, slack, verdict, detail in budget.rows:
+        lines.append(f"| {interface} | {check} | {slack} | {verdict} | {detail} |")
+    text = "\n".join(lines) + "\n"
+    print(text)
+    if args.table:
+        with open(args.table, "w") as handle:
+            handle.write(text)
+    for problem in budget.problems:
+        print(f"check_io: FAIL {problem}")
+    print(f"check_io: {len(budget.rows)} checks, {len(budget.problems)} failing")
+    sys.exit(1 if budget.problems or not budget.rows else 0)
+
+
+if __name__ == "__main__":
+    main()
