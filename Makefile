@@ -87,19 +87,25 @@ pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md
 	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md
-	python3 flow/check_skew.py $(PNR_DIR) --table $(PNR_DIR)/skew.md
-	python3 flow/check_io.py $(PNR_DIR) --table $(PNR_DIR)/io.md
+	python3 flow/check_skew.py $(PNR_DIR) --grade $(SPEED) --table $(PNR_DIR)/skew.md; skew=$$?; \
+	python3 flow/check_io.py $(PNR_DIR) --grade $(SPEED) --table $(PNR_DIR)/io.md; io=$$?; \
+	test $$skew -eq 0 -a $$io -eq 0
 
 # checks of a routed run from its saved outputs, without routing again;
-# ROUTED_DIR can name a run folder outside this tree
+# ROUTED_DIR can name a run folder outside this tree, and SPEED must be its grade
 ROUTED_DIR ?= $(PNR_DIR)
 
 .PHONY: routed-checks
 routed-checks:
-	python3 flow/check_crossings.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/delays.json
-	python3 flow/check_hold.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/report.json
-	python3 flow/check_skew.py $(ROUTED_DIR)
-	python3 flow/check_io.py $(ROUTED_DIR)
+	mkdir -p $(BUILD)/routed-checks
+	python3 flow/check_crossings.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/delays.json \
+		--table $(BUILD)/routed-checks/crossings.md; crossings=$$?; \
+	python3 flow/check_hold.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/report.json \
+		--table $(BUILD)/routed-checks/hold.md; hold=$$?; \
+	python3 flow/check_skew.py $(ROUTED_DIR) --grade $(SPEED) --table $(BUILD)/routed-checks/skew.md; skew=$$?; \
+	python3 flow/check_io.py $(ROUTED_DIR) --grade $(SPEED) --table $(BUILD)/routed-checks/io.md; io=$$?; \
+	echo "routed-checks: crossings $$crossings, hold $$hold, skew $$skew, io $$io (exit codes)"; \
+	test $$crossings -eq 0 -a $$hold -eq 0 -a $$skew -eq 0 -a $$io -eq 0
 
 # bitstream of a routed run
 bit:

@@ -264,10 +264,11 @@ def phy_resets(budget):
 def main():
     parser = argparse.ArgumentParser(description="I/O timing budgets against a routed run")
     parser.add_argument("run", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
+    parser.add_argument("--grade", type=int, choices=(7, 8), required=True, help="speed grade of the run")
     parser.add_argument("--table", help="write the result as Markdown here")
     args = parser.parse_args()
 
-    routed = Routed(args.run)
+    routed = Routed(args.run, args.grade)
     if "detailed_net_timings" not in routed.report:
         sys.exit("check_io: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
     budget = Budget(routed)

@@ -60,10 +60,11 @@ def tx_chain(port):
 def main():
     parser = argparse.ArgumentParser(description="start skew of the subscriber ports from a routed run")
     parser.add_argument("run", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
+    parser.add_argument("--grade", type=int, choices=(7, 8), required=True, help="speed grade of the run")
     parser.add_argument("--table", help="write the result as Markdown here")
     args = parser.parse_args()
 
-    routed = Routed(args.run)
+    routed = Routed(args.run, args.grade)
     grade = routed.grade
     problems = []
     print(f"check_skew: grade {grade}, clock to output {routed.clock_to_q:.3f} ns and "

@@ -31,16 +31,6 @@ def assumed(name, grade):
     return ASSUMED[name][0 if grade == 8 else 1]
 
 
-def grade_of(log_path):
-    """Speed grade from the nextpnr log, which echoes its command line."""
-    with open(log_path) as handle:
-        for line in handle:
-            found = re.search(r"--speed\s+(\d)", line)
-            if found:
-                return int(found.group(1))
-    return 8
-
-
 def cell_figures(report):
     """Clock-to-output and logic delays as nextpnr reported them in this run."""
     clock_to_q, logic = [], []
@@ -62,14 +52,15 @@ IO_REGISTER_OUTPUTS = ("INFF", "RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3")
 
 
 class Routed:
-    def __init__(self, run_dir):
+    def __init__(self, run_dir, grade):
         routed = json.load(open(f"{run_dir}/routed.json"))
         self.design = Design(routed)
         self.delays = load_delays(f"{run_dir}/delays.json")
         if not self.delays:
             sys.exit("routed_timing: the delay file is empty")
         self.report = json.load(open(f"{run_dir}/report.json"))
-        self.grade = grade_of(f"{run_dir}/nextpnr.log")
+        # nextpnr records the speed grade nowhere in its outputs, so the caller gives it
+        self.grade = grade
         self.clock_to_q, self.logic = cell_figures(self.report)
         module = next(iter(routed["modules"].values()))
         self.ports = module["ports"]
