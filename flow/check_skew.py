@@ -85,7 +85,7 @@ def main():
     rows = []
     ports = {}
     for port in range(PORTS):
-        entry = {"stages": 0, "worst_slack": None, "worst_stage": None}
+        entry = {"stages": 0, "worst_slack": None, "worst_stage": None, "core": None, "tx": None}
 
         # check each core stage of the start path
         for label, pattern in core_chain(port):
@@ -103,6 +103,7 @@ def main():
                 problems.append(f"port {port}: no core path found into {label}")
                 continue
             slack = PERIODS["core"] - setup - worst
+            entry["core"] = slack if entry["core"] is None else min(entry["core"], slack)
             if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                 entry["worst_slack"], entry["worst_stage"] = slack, f"{label} ({where})"
 
@@ -118,6 +119,7 @@ def main():
                 problems.append(f"port {port}: {unknown} paths into the write pointer have no routed delay")
             if worst is not None:
                 slack = PERIODS["core"] - setup - worst
+                entry["core"] = slack if entry["core"] is None else min(entry["core"], slack)
                 if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                     entry["worst_slack"], entry["worst_stage"] = slack, f"write pointer ({where})"
 
@@ -159,6 +161,7 @@ def main():
             if worst is None:
                 continue
             slack = PERIODS["tx"] - setup - worst
+            entry["tx"] = slack if entry["tx"] is None else min(entry["tx"], slack)
             if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                 entry["worst_slack"], entry["worst_stage"] = slack, f"{label} ({where})"
 
@@ -187,6 +190,7 @@ def main():
                     problems.append(f"port {port}: no routed register path into {pin} {data}")
                     continue
                 slack = PERIODS["tx"] - io_setup - value
+                entry["tx"] = slack if entry["tx"] is None else min(entry["tx"], slack)
                 if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                     entry["worst_slack"], entry["worst_stage"] = slack, f"ODDRX1F {pin}.{data}"
         entry["out_min"] = min(outputs, default=0.0)
@@ -213,14 +217,15 @@ def main():
     # latency from the decision to the ball
     fixed = DISPATCH_TO_THIRD_WORD * PERIODS["core"] + THIRD_WORD_TO_TX_EN + PAD_STAGES * period
 
-    lines = ["| Port | Side | Core and transmit stages | Worst stage slack (ns) | Worst stage | "
+    lines = ["| Port | Side | Stages | Core slack (ns) | Transmit slack (ns) | Worst stage | "
              "Pointer crossing (ns) | I/O cell to pad (ns) | Decision to ball, at most (ns) |",
-             "|---|---|---|---|---|---|---|---|"]
+             "|---|---|---|---|---|---|---|---|---|"]
     for port, entry in ports.items():
         latency = fixed + out_max + entry["out_max"]
         entry["latency"] = latency
-        slack_text = "-" if entry["worst_slack"] is None else f"{entry['worst_slack']:.2f}"
-        lines.append(f"| {port} | {entry['side']} | {entry['stages']} | {slack_text} | "
+        core_text = "-" if entry["core"] is None else f"{entry['core']:.2f}"
+        tx_text = "-" if entry["tx"] is None else f"{entry['tx']:.2f}"
+        lines.append(f"| {port} | {entry['side']} | {entry['stages']} | {core_text} | {tx_text} | "
                      f"`{entry['worst_stage']}` | {entry['cross_min']:.2f} to {entry['cross_max']:.2f} | "
                      f"{entry['out_min']:.2f} to {entry['out_max']:.2f} | {latency:.1f} |")
     early, late, cycles, arrival_spread, output_spread = worst_pair
@@ -241,6 +246,12 @@ def main():
         problems.append(f"ports have different numbers of start path stages: {sorted(stage_counts)}")
     for problem in problems:
         print(f"check_skew: FAIL {problem}")
+    core_slack = min((e["core"] for e in ports.values() if e["core"] is not None), default=None)
+    tx_slack = min((e["tx"] for e in ports.values() if e["tx"] is not None), default=None)
+    if core_slack is None or tx_slack is None:
+        problems.append("no stage was timed")
+    else:
+        print(f"check_skew: worst stage slack {core_slack:.2f} ns in the core, {tx_slack:.2f} ns in the transmit domain")
     print(f"check_skew: {PORTS} ports, worst bound {worst_bound:.2f} ns, {len(problems)} problems")
     sys.exit(1 if problems else 0)
 

@@ -1,0 +1,255 @@
+I/O timing
+==========
+
+Every external interface of the engine has a timing budget, and each budget
+is checked against the routed design of a run by ``flow/check_io.py``. For
+every pin the script finds the first register behind an input or the last
+register in front of an output, adds up the routed delays that nextpnr wrote
+for the run, and adds the device and board figures below. The start skew of
+the subscriber ports is bounded the same way by ``flow/check_skew.py``.
+``make pnr`` runs both after routing, and you can run them on a saved run
+folder with::
+
+    make routed-checks ROUTED_DIR=path/to/run SPEED=8
+
+Each script prints its assumed figures, one table row per check with its
+slack, and ``FAIL`` with the reason for every check that misses or that it
+cannot make. The exit status is nonzero on any failure.
+
+Figures
+-------
+
+nextpnr-ecp5 gives every global clock network and every I/O buffer a delay of
+zero, so the clock insertion and buffer delays are assumed figures for the
+device class. The routed part of every path (fabric and I/O cell connections,
+logic levels) comes from the run. Flip-flop clock-to-output and logic delays
+are the largest that nextpnr reports for the run itself (0.395 ns and 0.18 ns
+on grade 8).
+
+=========================================  ===========  ===========  ========
+Device figure                              Grade 8      Grade 7      Source
+=========================================  ===========  ===========  ========
+Clock insertion, clock pin or PLL output   2.0 to 3.5   2.3 to 4.0   assumed
+to any cell
+Skew between two cells on one primary      0.5          0.6          assumed
+clock
+Input buffer, pad to fabric                0.5 to 1.2   0.6 to 1.4   assumed
+Output buffer, LVCMOS25 or LVCMOS33        1.5 to 3.0   1.7 to 3.5   assumed
+I/O cell register clock to output          0.4 to 0.8   0.45 to 0.9  assumed
+I/O cell register setup, hold              0.3, 0.3     0.35, 0.35   assumed
+Fabric flip-flop setup, hold               0.1, 0.1     0.12, 0.12   assumed
+Output cell and buffer spread, two pins    0.3          0.35         assumed
+of one standard
+=========================================  ===========  ===========  ========
+
+The board and external device figures are those of "Interface", section
+"External interfaces", and are assumed as well. The board trace of every
+bridge signal and of its clock is taken as 0.5 ns. Traces of one RGMII port
+are taken as matched.
+
+The figures live in ``flow/routed_timing.py`` and ``flow/check_io.py``. You
+must replace them with the vendor's timing model and the data of the parts
+fitted before the budgets below can be trusted.
+
+RGMII receive
+-------------
+
+RXD and RX_CTL of each feed enter IDDRX1F cells in their I/O cells, clocked
+by the feed's own RXC through its PCLK pin, a DCCA and a primary clock
+network. The feed PHY adds the receive clock delay, so data is valid 1.0 ns
+before and after each RXC edge at the pins. The routed pad to IDDRX1F
+connection is 0.05 ns on every run, and no input delay is set in the I/O
+cell.
+
+For setup the data must arrive before the delayed clock edge, and for hold it
+must still be there after the latest one:
+
+* setup slack = 1.0 + insertion (least) - input buffer (most) - route - I/O
+  setup = 1.45 ns on grade 8;
+* hold slack = 1.0 + input buffer (least) + route - insertion (most) - I/O
+  hold = -2.30 ns on grade 8.
+
+Hold fails on both feeds. The clock insertion delay puts the sampling point
+2.0 to 3.5 ns after the RXC edge at the pin, while the data may change 1.0 ns
+after it. With the assumed spreads the 2.0 ns data window is also shorter
+than the 2.8 ns that the insertion spread, the buffer spread and the setup
+and hold take together, so no fixed input delay on the data closes both
+sides. The remedy needs a smaller insertion spread at the I/O cells (an edge
+clock, or a PLL that removes the insertion delay), or the vendor's figures,
+which may be narrower. This is listed among the known issues.
+
+RGMII transmit
+--------------
+
+All fourteen transmitters launch TXD and TX_CTL from ODDRX1F cells on
+``clk_tx`` and TXC from an ODDRX1F with a constant pattern on ``clk_tx90``,
+2.0 ns later. Data and clock leave through the same kind of I/O cell in the
+same bank, so their paths differ only by the routed I/O cell to pad
+connections (0.10 ns each on every run), the skew between the two primary
+clocks (0.5 ns assumed) and the spread of two output cells (0.3 ns assumed),
+0.80 ns in all. The PHY needs 1.0 ns of setup and hold with its transmit
+delay off:
+
+* setup slack = 2.0 - 0.80 - 1.0 = 0.20 ns;
+* hold slack = 4.0 - 2.0 - 0.80 - 1.0 = 0.20 ns.
+
+Every transmitter meets both, with little to spare, and only through the
+assumed skew figures.
+
+Start skew at the balls
+-----------------------
+
+A group of idle ports gets its write enables from one register of the
+replicator (``start_q_mask``), through the stream bundle, the rewrite stages,
+``eg_we`` and the two copy-bus registers of its bank group, into the write
+pointer of each egress FIFO. All twelve paths pass the same eleven core
+register stages, so every port of a group writes its third word in the same
+core cycle as long as each stage meets the core period, which the script
+checks stage by stage. The Gray pointer then crosses into ``clk_tx`` through a two-flop
+synchronizer per port, and from there the transmit MAC, two pad registers
+and the ODDRX1F take the same number of transmit cycles on every port. The
+script times every register group of that part (six in all, the MAC's
+registers as one) and the connections into the ODDRX1F cells against the
+transmit clock.
+
+The skew between ports ``p`` and ``q`` is bounded by:
+
+* ``1 + floor((A + 0.2) / 8)`` transmit cycles for the synchronizers, where
+  ``A`` is the spread of the pointer arrival times at the two synchronizers
+  (routed delays plus twice the assumed clock skew) and 0.2 ns is the setup
+  and hold window;
+* plus the output spread, the routed I/O cell to pad delays plus the assumed
+  clock skew and output spread.
+
+With ``A`` below 7.8 ns the first term is one cycle (8 ns), which the
+specification's start skew budget allows, and the second must stay within
+the other 8 ns. On the runs of commit 4732240 ``A`` is 1.6 to 2.2 ns and the
+output spread 0.80 ns (0.95 ns on grade 7), so the bound is 8.80 ns on grade 8
+and 8.95 ns on grade 7 against 16 ns. The balls of ports 0 to 9 are on the
+top side and those of ports 10 and 11 on the bottom, on one primary clock,
+and nextpnr shows no routed difference between them, so the difference
+between the sides rests on the assumed clock skew.
+
+The bound holds only where every stage meets its clock. The transmit MAC
+misses 8 ns on some ports of every run except seed 3 of grade 8, so the
+check fails on those runs. The delay from the decision to the ball is at
+most 232.4 ns on every port, from the 19 core cycles to the third word and
+the 49 ns to TX_EN of the specification's latency budget, three pad cycles
+and the output path at its most.
+
+Bridge interface timing
+-----------------------
+
+The bridge chip drives its 60 MHz clock into the engine on ``ft_clk``, and
+every bridge-side register of the engine runs on that clock. The chip launches
+data, RXF# and TXE# after a rising edge and samples data, RD#, WR# and OE# at
+the next rising edge. A byte moves on every edge that sees RD# and RXF# low
+(chip to engine) or WR# and TXE# low (engine to chip). The chip changes its
+outputs 1.0 to 7.15 ns after its clock edge and needs 8.0 ns of setup and no
+hold, as "Interface" gives.
+
+==================  =========  =================================================
+Signal              Direction  Behaviour
+==================  =========  =================================================
+ft_oe_n             out        Asserted one cycle before ft_rd_n, released with
+                               it.
+ft_rd_n             out        Low only while ft_rxf_n was low at the edge that
+                               set it and the receive buffer has room for three
+                               more bytes.
+ft_wr_n             out        Held low with the same byte until an edge sees
+                               ft_txe_n low, and released in the cycle ft_txe_n
+                               is seen high.
+ft_data             in/out     Driven by the engine only while ft_oe_n is high,
+                               and never in the cycle after ft_oe_n is released.
+ft_rxf_n, ft_txe_n  in         Used at the edge they are sampled, so the engine
+                               stops in the cycle they rise.
+==================  =========  =================================================
+
+The bus is idle for at least one cycle at each change of direction. A burst
+in one direction is cut after 64 bytes when the other direction has work.
+
+In the routed runs no bridge signal uses an I/O cell register. The data byte
+is captured in fabric flip-flops away from the pads, ft_rxf_n and ft_txe_n
+pass several logic levels before a register (5.5 to 7.0 ns routed on the
+worst path of each grade 8 seed), and every output leaves a fabric flip-flop
+(3.4 to 4.5 ns from the clock at the register to the pad on the worst
+output).
+
+Chip to engine, setup at the engine register:
+
+=====================================================  ===========
+Step                                                   Time (ns)
+=====================================================  ===========
+Clock period                                           16.67
+Clock trace and least insertion (later edge)           +2.50
+Chip clock to output, latest, and trace                -7.65
+Input buffer, most                                     -1.20
+Routed path to the register (seed 1, ft_rxf_n)         -6.92
+Setup                                                  -0.10
+Margin                                                 3.29
+=====================================================  ===========
+
+Hold at the engine register is the weak point. The chip output may change
+1.0 ns after its edge and reach an engine register after 1.5 ns plus the
+input buffer and route, while the clock edge arrives up to 4.0 ns after it
+leaves the chip. The margin is -0.13 to -0.95 ns on the four grade 8 seeds.
+
+Engine to chip, setup at the chip:
+
+=====================================================  ===========
+Step                                                   Time (ns)
+=====================================================  ===========
+Clock period                                           16.67
+Clock trace and most insertion                         -4.00
+Register clock to pad (seed 1, ft_data[1], routed)     -4.54
+Output buffer, most, and trace                         -3.50
+Chip setup                                             -8.00
+Margin                                                 -3.37
+=====================================================  ===========
+
+Both failures need the bridge outputs and inputs in I/O cell registers and
+an input delay on the data, or the bridge clock taken through a PLL that
+removes the insertion delay. An I/O register would take about 3.6 ns off the
+worst output path of seed 1 and leave a margin of about 0.3 ns with the
+assumed figures. The margin ranges over the seeds are in the run record of
+the routed checks.
+
+MDIO and MDC
+------------
+
+MDC is a core register that toggles every 32 core cycles (1.95 MHz), and
+MDIO changes in the same cycle as the falling MDC edge, so it is stable
+256 ns before and after each rising edge. The routed difference between the
+two output paths is about 1.2 ns on seed 1, and the setup and hold margin at
+the PHY is about 244 ns against clause 22's 10 ns. Read data passes a two-flop
+synchronizer and is taken at the next rising edge, two core cycles after the
+synchronizer saw it. A PHY that drives MDIO 300 ns after MDC rises leaves
+189 ns of margin on seed 1.
+
+PPS and PHY resets
+------------------
+
+PPS goes straight from its pad into a two-flop synchronizer in the core
+domain (2.9 ns routed on seed 1). A pulse of 24 ns, as "Interface" requires,
+is seen by the synchronizer with 8 ns to spare, and PPS_TICK is taken two to
+four core cycles after the edge at the pin.
+
+Each PHY reset output is an OR of a PHY_RESET bit and the core reset (core
+domain) and the power-up hold (oscillator domain), formed in one LUT and not
+registered. The power-up hold lasts 2^18 oscillator cycles (10.49 ms),
+against an assumed 10 ms that PHYs need after power-up. A core reset alone
+lasts 2.56 us, so set PHY_RESET for as long as your PHY needs. A LUT output
+can glitch low when one input rises while another falls, which the two
+domains make possible, and which no check covers.
+
+What was not checked
+--------------------
+
+* Every clock insertion, buffer and I/O cell figure is assumed, because
+  nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
+* The shortest paths of the hold checks count only the routed minimum of the
+  last connection and no logic delay, which can only make them shorter.
+* Board traces, their matching and simultaneous switching are not modelled.
+* The grade 7 figures are the grade 8 ones raised by about 15 percent.
+* The checks ran on the five routed runs of commit 4732240, none of which
+  meets every clock, so no release run has been checked yet.
