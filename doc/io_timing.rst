@@ -207,6 +207,10 @@ Chip setup                                             -8.00
 Margin                                                 -3.37
 =====================================================  ===========
 
+Hold at the chip is met with room, because no output can change earlier
+than 4.9 ns after the chip's clock edge (traces, least insertion, I/O cell
+and buffer, with every routed connection taken as zero).
+
 Both failures need the bridge outputs and inputs in I/O cell registers and
 an input delay on the data, or the bridge clock taken through a PLL that
 removes the insertion delay. An I/O register would take about 3.6 ns off the

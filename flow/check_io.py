@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from routed_timing import PERIODS, Routed
+from routed_timing import ASSUMED, PERIODS, Routed
 
 # Board and external device figures, all assumed, as "Interface" gives them.
 BOARD_TRACE = 0.5
@@ -203,6 +203,12 @@ def bridge(budget):
     budget.row(name, "setup at the chip", BRIDGE_PERIOD - BRIDGE_SETUP - worst,
                f"clock to chip pin {worst:.2f} ns worst: {where}")
 
+    # the earliest output change, with every routed connection taken as zero
+    earliest = (BOARD_TRACE + insertion_min + routed.figure("io_clock_to_output_min")
+                + routed.figure("output_buffer_min") + BOARD_TRACE)
+    budget.row(name, "hold at the chip", earliest - BRIDGE_HOLD,
+               f"outputs change at least {earliest:.2f} ns after the chip's edge")
+
 
 def mdio(budget):
     routed = budget.routed
@@ -273,10 +279,7 @@ def main():
         sys.exit("check_io: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
     budget = Budget(routed)
     print(f"check_io: grade {routed.grade}, assumed figures: " +
-          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(
-              ("clock_insertion_min", "clock_insertion_max", "clock_skew", "input_buffer_min",
-               "input_buffer_max", "output_buffer_min", "output_buffer_max", "io_clock_to_output_max",
-               "io_setup", "io_hold", "ff_setup", "ff_hold", "output_spread"))), flush=True)
+          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(ASSUMED)), flush=True)
 
     # check each interface
     rgmii_receive(budget, "fa", "rx_a")

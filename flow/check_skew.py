@@ -8,7 +8,6 @@ import sys
 from routed_timing import PERIODS, Routed
 
 SKEW_LIMIT = 16.0
-LATENCY_LIMIT = 800.0
 PORTS = 12
 
 # Fixed parts of the start path in the specification's latency budget, from
