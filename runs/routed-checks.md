@@ -3,8 +3,8 @@
 The start skew check (`flow/check_skew.py`) and the I/O budget check
 (`flow/check_io.py`) were run on the five routed netlists of run 19 in
 `runs/pnr-full.md`: commit 4732240, seeds 1 to 4 on grade 8 and seed 1 on
-grade 7, each with `--timing-allow-fail`. The scripts were at commit b1b60c4,
-and each run folder held `routed.json`, `delays.json`, `report.json` and
+grade 7, each with `--timing-allow-fail`. The skew check was at commit
+a9a9485 and the I/O check at 23e0246, and each run folder held `routed.json`, `delays.json`, `report.json` and
 `nextpnr.log` as `make pnr` left them. The commands were the ones that the
 `pnr` rule now runs after routing:
 
@@ -78,6 +78,7 @@ pins, against 800 ns.
 | Bridge setup at the engine | 3.29 | 4.22 | 4.68 | 3.19 | 1.54 |
 | Bridge hold at the engine | -0.95 | -0.52 | -0.25 | -0.13 | -0.75 |
 | Bridge setup at the chip | -3.37 | -2.25 | -2.23 | -3.26 | -3.47 |
+| Bridge hold at the chip | 4.90 | 4.90 | 4.90 | 4.90 | 5.45 |
 | MDIO setup and hold at the PHY | 244.00 | 244.39 | 244.59 | 244.62 | 244.68 |
 | MDIO read data at the engine | 188.97 | 187.72 | 185.23 | 187.42 | 187.47 |
 | PPS pulse at the synchronizer | 8.00 | 8.00 | 8.00 | 8.00 | 8.00 |
@@ -85,7 +86,7 @@ pins, against 800 ns.
 
 ```
 | USB FIFO bridge | setup at the chip | -3.37 | FAIL | clock to chip pin 12.04 ns worst: ft_data[1], 4.54 ns from the clock at its register, fabric register |
-check_io: 40 checks, 4 failing
+check_io: 41 checks, 4 failing
 ```
 
 Four checks fail on every run. The RGMII receive hold fails because the
