@@ -224,5 +224,5 @@ RATE_CASES := rate_min rate_itch
 rates:
 	mkdir -p $(BUILD)/rates
 	python3 tb/run_case.py --jobs $(TB_JOBS) --wall-timeout 5400 $(RATE_CASES); cases=$$?; \
-	python3 flow/rates.py $(RATE_CASES) --table $(BUILD)/rates/rates.md; report=$$?; \
+	python3 flow/rates.py $(RATE_CASES) --table $(BUILD)/rates/rates.md --packets $(BUILD)/rates; report=$$?; \
 	test $$cases -eq 0 -a $$report -eq 0

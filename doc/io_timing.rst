@@ -104,8 +104,10 @@ replicator (``start_q_mask``), through the stream bundle, the rewrite stages,
 ``eg_we`` and the two copy-bus registers of its bank group, into the write
 pointer of each egress FIFO. All twelve paths pass the same eleven core
 register stages, so every port of a group writes its third word in the same
-core cycle as long as each stage meets the core period, which the script
-checks stage by stage. The Gray pointer then crosses into ``clk_tx`` through a two-flop
+core cycle as long as each stage meets the core period. The script checks
+that each stage is fed by the one before it (except the step through the
+stream table's storage, which all ports share) and times it against the core
+clock. The Gray pointer then crosses into ``clk_tx`` through a two-flop
 synchronizer per port, and from there the transmit MAC, two pad registers
 and the ODDRX1F take the same number of transmit cycles on every port. The
 script times every register group of that part (six in all, the MAC's

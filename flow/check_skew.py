@@ -86,13 +86,20 @@ def main():
     for port in range(PORTS):
         entry = {"stages": 0, "worst_slack": None, "worst_stage": None, "core": None, "tx": None}
 
-        # check each core stage of the start path
+        # Check each core stage of the start path and that it is fed by the
+        # stage before it. The mask reaches the bundle through the stream
+        # table's storage, so that one link is not traced.
+        previous = []
         for label, pattern in core_chain(port):
             sinks = routed.flops(pattern)
             if not sinks:
                 problems.append(f"port {port}: no register for {label} ({pattern})")
+                previous = []
                 continue
             entry["stages"] += 1
+            if previous and label != "bundle b2" and not routed.fed_by(sinks, previous):
+                problems.append(f"port {port}: {label} is not fed by the stage before it")
+            previous = sinks
             if label == "decision":
                 continue
             worst, where, unknown = routed.stage(sinks, "core")
@@ -113,6 +120,8 @@ def main():
             problems.append(f"port {port}: no write pointer register")
         else:
             entry["stages"] += 1
+            if previous and not routed.fed_by(gray, previous):
+                problems.append(f"port {port}: the write pointer is not fed by its bus copy register")
             worst, where, unknown = routed.stage(gray, "core")
             if unknown:
                 problems.append(f"port {port}: {unknown} paths into the write pointer have no routed delay")
@@ -147,13 +156,18 @@ def main():
         entry["cross_min"] = min(crossing, default=0.0)
         entry["cross_max"] = max(crossing, default=0.0)
 
-        # check each transmit stage
+        # check each transmit stage and that it is fed by the stage before it
+        previous = meta
         for label, pattern, by in tx_chain(port):
             sinks = routed.flops(pattern) if by == "q" else routed.flops_by_cell(pattern)
             if not sinks:
                 problems.append(f"port {port}: no register for {label} ({pattern})")
+                previous = []
                 continue
             entry["stages"] += 1
+            if previous and not routed.fed_by(sinks, previous):
+                problems.append(f"port {port}: {label} is not fed by the stage before it")
+            previous = sinks
             worst, where, unknown = routed.stage(sinks, "tx")
             if unknown:
                 problems.append(f"port {port}: {unknown} paths into {label} have no routed delay")

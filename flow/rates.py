@@ -111,12 +111,14 @@ def report_case(name, cases):
                           "load": wire / span if span else 0.0})
 
     # latency and skew of every forwarded packet
-    copies = {}
+    copies, arrivals = {}, {}
     idle_skews = []
     for fields in read(os.path.join(case_dir, "out", "timing.txt")):
         if fields[0] == "L" and len(fields) == 8:
-            packet, port, start, latency, idle = (number(fields[i], "timing.txt") for i in (1, 2, 3, 6, 7))
+            packet, port, start, arrival, feed, latency, idle = (number(fields[i], "timing.txt")
+                                                                 for i in range(1, 8))
             copies.setdefault(packet, []).append((port, start, latency, idle))
+            arrivals[packet] = (arrival, feed)
         elif fields[0] == "S" and len(fields) == 4:
             idle_skews.append(number(fields[3], "timing.txt"))
         else:
@@ -142,7 +144,18 @@ def report_case(name, cases):
         groups += clusters
         bus_words += clusters * math.ceil(length_at[(port, start)] / 16)
 
-    return {"name": name, "seconds": seconds, "feeds": feed_rows, "ports": port_rows,
+    # one line a forwarded packet
+    packet_lines = ["# packet arrival_ns feed ports idle_ports first_start_ns last_start_ns "
+                    "least_latency_ns most_latency_ns spread_ns"]
+    for packet in sorted(copies):
+        entries = copies[packet]
+        starts = [start for _, start, _, _ in entries]
+        packet_lines.append(" ".join(str(value) for value in (
+            packet, *arrivals[packet], len(entries), sum(idle for _, _, _, idle in entries),
+            min(starts), max(starts), min(latency for _, _, latency, _ in entries),
+            max(latency for _, _, latency, _ in entries), max(starts) - min(starts))))
+
+    return {"name": name, "seconds": seconds, "packet_lines": packet_lines, "feeds": feed_rows, "ports": port_rows,
             "dispatches": int(dispatches.group(1)), "requests": int(dispatches.group(2)),
             "latencies": latencies, "idle_latencies": idle_latencies, "skews": skews,
             "idle_skews": idle_skews, "bus_words": bus_words, "groups": groups,
@@ -199,6 +212,7 @@ def main():
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--cases-dir", default="build/cases")
     parser.add_argument("--table", help="write the Markdown tables here")
+    parser.add_argument("--packets", help="write NAME-packets.txt, one line a forwarded packet, to this folder")
     args = parser.parse_args()
 
     texts, failures = [], 0
@@ -211,6 +225,12 @@ def main():
             continue
         text = table(result)
         print(text, flush=True)
+        if args.packets:
+            os.makedirs(args.packets, exist_ok=True)
+            path = os.path.join(args.packets, f"{name}-packets.txt")
+            with open(path, "w") as handle:
+                handle.write("\n".join(result["packet_lines"]) + "\n")
+            print(f"rates: {name}: {len(result['packet_lines']) - 1} packets written to {path}")
         texts.append(text)
         idle_late = [value for value in result["idle_latencies"] if value > LATENCY_LIMIT]
         idle_skewed = [value for value in result["idle_skews"] if value > SKEW_LIMIT]

@@ -194,6 +194,19 @@ class Routed:
         route = self.delays.get((*self.design.driver[bit], cell, port))
         return "unknown" if route is None else before + route
 
+    def fed_by(self, sinks, sources):
+        """Whether any of the sinks has one of the sources behind its logic."""
+        wanted = set(sources)
+        for sink in sinks:
+            for port in ("DI", "M", "CE", "LSR"):
+                bit = self.design.net_of(sink, port)
+                if bit is None:
+                    continue
+                for source, _, _, _, _ in self.design.sources(bit, (sink, port)):
+                    if source in wanted:
+                        return True
+        return False
+
     def stage(self, sinks, domain, ports=("DI", "M", "CE", "LSR")):
         """Worst arrival into a group of flip-flops from registers of their
         own domain, with the sink that has it. Asynchronous resets are left out."""

@@ -2,7 +2,10 @@
 
 `make rates TB_JOBS=2` ran the two line-rate scenarios through the top-level
 testbench in Verilator and the model checker, and `flow/rates.py` wrote the
-figures below from the testbench's output files. The RTL is that of commit
+figures below from the testbench's output files. It also writes one line for
+every forwarded packet (arrival, first and last start, latency range and
+spread over its ports) to `build/rates/NAME-packets.txt`; that file was
+added after the run and made from the same output files. The RTL is that of commit
 0366fc2 (unchanged at b1b60c4). Each case simulates 11.4 ms, of which
 10.26 ms carry traffic. On one core, rate_min took 78 s to simulate and 10 s
 to check, and rate_itch 99 s and 5 s, after a 68 s build.
