@@ -4,7 +4,7 @@ The start skew check (`flow/check_skew.py`) and the I/O budget check
 (`flow/check_io.py`) were run on the five routed netlists of run 19 in
 `runs/pnr-full.md`: commit 4732240, seeds 1 to 4 on grade 8 and seed 1 on
 grade 7, each with `--timing-allow-fail`. The skew check was at commit
-a9a9485 and the I/O check at 23e0246, and each run folder held `routed.json`, `delays.json`, `report.json` and
+bf98223 and the I/O check at 23e0246, and each run folder held `routed.json`, `delays.json`, `report.json` and
 `nextpnr.log` as `make pnr` left them. The commands were the ones that the
 `pnr` rule now runs after routing:
 
@@ -36,6 +36,10 @@ Worst pair: port 10 first, port 1 last. Pointer arrival spread 2.20 ns, so 1 tra
 check_skew: FAIL port 3: transmit MAC (port[3].sub.mac.current_word_TRELLIS_FF_Q_14.CE) misses its period by 0.20 ns, so the start cycle is not fixed
 check_skew: 12 ports, worst bound 8.80 ns, 3 problems
 ```
+
+On every port of every run each start path stage is fed by the stage before
+it, and all twelve ports have the same 17 stages (11 in the core, 6 groups
+in the transmit domain).
 
 The bound is one transmit cycle for the pointer synchronizers plus the output
 spread, on every run and every pair of ports, against 16 ns. The pointer
