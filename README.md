@@ -135,7 +135,7 @@ commands and the report lines.
 | Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 5def9da |
 | Planted faults | 3 of 3 caught | 5fda8a3 |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
-| Full-length rate runs, both feeds at line rate for 10.26 ms, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 509 ns, skew 0 ns | b1b60c4 |
+| Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 515 ns, skew 0 ns | e61ef3f |
 | Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
 
 ### Open
@@ -222,11 +222,10 @@ commands and the report lines.
   oscillator domains, so it can glitch low when one input rises while
   another falls; nothing checks for it.
 * At line rate a port has no spare time, so after a release its egress FIFO
-  keeps a backlog, and the latency of copies on busy ports reached 8.4 us
-  (rate_min) and 32.9 us (rate_itch). Only 420 of 153,600 and 144 of 34,560
-  copies started on an idle port. The rate runs use 0 ppm on both feeds and
-  put all twelve ports in one copy-bus group, so the separate-group bus load
-  and a feed faster than the transmit clock were not run.
+  keeps a backlog, and the latency of copies on busy ports reached 8.7 us
+  (rate_min) and 32.8 us (rate_itch). Only 396 of 153,600 and 144 of 34,560
+  copies started on an idle port. The rate runs put all twelve ports in one
+  copy-bus group, so the separate-group bus load was not run.
 * The rate scenarios are in `tests/cases/`, so the model test that runs
   every scenario through the model takes them as well (about 22 s in all);
   `make test-top` leaves them out.
