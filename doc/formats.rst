@@ -125,6 +125,14 @@ order is free: slots never used come first in ascending order, then freed
 slots in the order they came back. A slot taken on port 0 in a cycle is never
 offered on port 1 in the same cycle. Only the replicator frees slots.
 
+A port takes the offered slot by asserting ``take`` in the cycle of the offer.
+The pool registers the takes and acts on them one cycle later. In the cycle
+after a take it offers the port's spare slot, so a port can take in every
+cycle, or no slot if the port has no spare. A take in a cycle without an offer
+is ignored. The replicator's offer keeps one free slot that never moves to
+port 0, so while the replicator takes no slot the tracker can hold at most 47
+packets.
+
 Egress word
 -----------
 

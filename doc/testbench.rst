@@ -348,9 +348,11 @@ gap_unit        the registers it answers, the request frame byte by byte
                 host frame and behind a started one, the 16-entry range
                 table, a burst of 40 opens, and a core reset followed by an
                 open in the first cycle.
-slot_pool       lowest offers on both ports, exhaustion and frees, 20,000
-                cycles of random takes and frees with a model of the
-                allocated slots, and a reset in mid-traffic.
+slot_pool       lowest offers on both ports, takes in consecutive cycles,
+                exhaustion and frees, 20,000 cycles of random takes and
+                frees with a model of the allocated slots, a reset in
+                mid-traffic, and the cycle without an offer after a take
+                that leaves no spare, with a take in it that must be ignored.
 stats           one event per source, seven sources on one entry at once,
                 one entry every cycle, two entries interleaved, the 32-bit
                 wrap of an amount, ignored writes, reads that meet updates

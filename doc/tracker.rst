@@ -55,7 +55,7 @@ Row  Condition                         Action
                                        ``S + C``, open the gap up to ``S + C``
 8    a held packet of the channel      drop, count *duplicate*
      starts at ``S``
-9    a slot is free and                hold, count *held*, open the gap up to
+9    the pool offers a slot and        hold, count *held*, open the gap up to
      ``S - E < 2^32``                  ``S``, fill ``S`` to ``S + C``, add
                                        ``C`` to ``held_msgs``, then apply the
                                        count check

@@ -2,6 +2,10 @@
 from .stats import Counters
 
 NSLOT = 48
+# The replicator's allocation port keeps one free slot in its offer, and
+# that slot never moves to the tracker's port, so the tracker can hold one
+# slot fewer than the pool has while the replicator takes none.
+TRACKER_SLOTS = NSLOT - 1
 EXPIRY_SLACK = 256
 
 PACKET, EXPIRE, RELEASE, REARM = 0, 1, 2, 3
@@ -39,6 +43,23 @@ class Held:
         self.event = event
 
 
+class SlotDecision:
+    """A packet that needed a hold slot, and the slots held when it came."""
+
+    def __init__(self, tick, held, hold):
+        self.tick = tick
+        self.held = held
+        self.hold = hold
+
+
+class SlotReturn:
+    """A held record given up, with its released dispatch, if any."""
+
+    def __init__(self, tick, dispatch=None):
+        self.tick = tick
+        self.dispatch = dispatch
+
+
 class Dispatch:
     def __init__(self, tick, ch, event, released):
         self.tick = tick
@@ -70,6 +91,8 @@ class Tracker:
         self.channels = [Channel() for _ in range(32)]
         self.held = {}
         self.dispatches = []
+        self.slot_decisions = []
+        self.slot_returns = []
         self.errors = []
         self.session_flags = 0
         self.last_tick = 0
@@ -80,6 +103,8 @@ class Tracker:
         return sorted((h for h in self.held.values() if h.ch == ch), key=lambda h: h.seq)
 
     def free_slot(self):
+        if len(self.held) >= TRACKER_SLOTS:
+            return None
         for slot in range(NSLOT):
             if slot not in self.held:
                 return slot
@@ -235,7 +260,10 @@ class Tracker:
             return "duplicate"
 
         # row 9, within 2^32 of E so that the records can compare 34 bits
-        slot = self.free_slot() if seq - expected < 1 << 32 else None
+        near = seq - expected < 1 << 32
+        slot = self.free_slot() if near else None
+        if near:
+            self.slot_decisions.append(SlotDecision(tick, len(self.held), slot is not None))
         if slot is not None:
             self.count(ch, "held")
             if event.answer:
@@ -307,6 +335,8 @@ class Tracker:
             self.error(tick, f"ch {ch}: probe took {held.seq}, the lowest held packet is {lowest.seq}")
 
         del self.held[held.slot]
+        returned = SlotReturn(tick)
+        self.slot_returns.append(returned)
         state.held_msgs -= held.cnt
         if state.held_msgs <= self.config(ch).count_limit:
             state.count_since = None
@@ -314,6 +344,7 @@ class Tracker:
             self.count(ch, "released")
             self.count(ch, "forwarded", held.cnt)
             self.dispatch(tick, ch, held.event, released=True)
+            returned.dispatch = self.dispatches[-1]
             self.advance(tick, ch, held.seq + held.cnt)
             return "release"
         if held.seq + held.cnt <= expected:
@@ -370,6 +401,7 @@ class Tracker:
         state = self.channels[ch]
         for held in self.held_of(ch):
             del self.held[held.slot]
+            self.slot_returns.append(SlotReturn(tick))
             self.count(ch, "held_copy_freed")
         self.gaps.close(tick, ch)
         state.expected = event.seq

@@ -5,6 +5,7 @@ import sys
 import traceback
 
 from . import frames, replay, stats
+from .arbiter import NSLOT, TRACKER_SLOTS
 from .case import Case, CaseError, read_lines
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
 
@@ -34,6 +35,12 @@ UNDECIDED_NS = 1000
 # dispatched within FIRST_AFTER_NS of a transmit reset's end, and a register
 # request taken in the first core cycle after a core reset.
 FIRST_AFTER_NS = 100
+
+# A slot that the tracker gives up goes back to the pool when the replicator's
+# last copy out of it has ended, which is before that copy's frame ends on the
+# wire, and the pool offers it a few cycles later. SLOT_RETURN_TICKS covers
+# those cycles and the error of the estimated tick origin.
+SLOT_RETURN_TICKS = 64
 
 
 class Report:
@@ -576,6 +583,92 @@ def check_expectations(report, case, result):
         report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
 
 
+def undecided_slots(decisions, busy_at, replicator_took):
+    """Hold decisions whose outcome depends on when the replicator frees or takes slots.
+
+    busy_at(tick) bounds the slots that may still be out of the pool at that
+    tick, given up by the tracker or taken by the replicator. While the
+    replicator takes none, one slot stays in its offer, so the tracker is sure
+    of a slot while it holds fewer than TRACKER_SLOTS with the busy ones, and
+    sure of none at TRACKER_SLOTS. Once the replicator has taken, the slot in
+    its offer may have changed, and the tracker is sure of a slot only while
+    two are free."""
+    undecided = []
+    for decision in decisions:
+        busy = busy_at(decision.tick)
+        if replicator_took:
+            sure_hold = NSLOT - decision.held - busy >= 2
+            sure_overflow = decision.held >= NSLOT
+        else:
+            sure_hold = TRACKER_SLOTS - decision.held - busy >= 1
+            sure_overflow = decision.held >= TRACKER_SLOTS
+        if not (sure_hold and decision.hold or sure_overflow and not decision.hold):
+            undecided.append((decision, busy))
+    return undecided
+
+
+def check_slots(report, results, actual, counted, slow):
+    """Hold decisions that the model takes are the ones the slot pool makes."""
+    # end of each port copy on the wire
+    ends = {}
+    for port in range(12):
+        items = [item for result in results for item in result.ports[port]]
+        position = 0
+        for item in items:
+            if position < len(actual[port]) and actual[port][position][1] == item.data:
+                start, data = actual[port][position]
+                ends[id(item)] = start + frames.wire_ns(len(data) + 4)
+                position += 1
+            elif port in slow:
+                ends[id(item)] = None
+
+    # replicator takes seen in the port counters
+    took = False
+    for port in range(12):
+        entries = [counted.get(stats.ident(GROUP_PORT, port, counter)) for counter in (2, 3, 5)]
+        if None in entries:
+            took = True
+            break
+        slot_drops, released, held = (entry[0] for entry in entries)
+        took = took or slot_drops > 0 or held > released
+
+    total, undecided = 0, []
+    for result in results:
+        tracker = result.tracker
+        tick0 = result.timeline.tick0_ns
+        copies = {}
+        for items in result.ports.values():
+            for item in items:
+                copies.setdefault(id(item.dispatch), []).append(item)
+
+        def bound(dispatch, tick):
+            last = tick
+            for item in copies.get(id(dispatch), []) if dispatch is not None else []:
+                if id(item) not in ends:
+                    return float("inf")
+                if ends[id(item)] is not None:
+                    last = max(last, -(-(ends[id(item)] - tick0) // 8))
+            return last + SLOT_RETURN_TICKS
+
+        spans = [(r.tick, bound(r.dispatch, r.tick)) for r in tracker.slot_returns]
+        if took:
+            spans += [(d.tick, bound(d, d.tick)) for d in tracker.dispatches if not d.released]
+
+        def busy_at(tick):
+            return sum(1 for start, end in spans if start < tick <= end)
+
+        total += len(tracker.slot_decisions)
+        undecided += undecided_slots(tracker.slot_decisions, busy_at, took)
+
+    regime = "after replicator takes" if took else "with no replicator take"
+    detail = f"packets that needed a slot: {total}, {regime}"
+    if undecided:
+        decision, busy = undecided[0]
+        detail += (f", {len(undecided)} depend on when slots come back, first at tick {decision.tick} "
+                   f"with {decision.held} held and up to {busy} busy")
+    report.result("slot decisions", not undecided, detail)
+
+
 def compare_timing(report, result, actual, slow, pairs=None, resets=()):
     """Latency and start skew on idle ports, for frames forwarded live from a feed.
 
@@ -743,6 +836,7 @@ def check(directory):
     result.requests = [request for run in results for request in run.requests]
     observed = compare_transmitters(report, result, actual)
     compare_stats(report, result, counted, dropped, lag_events, observed, flushed)
+    check_slots(report, results, actual, counted, slow)
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
     check_probes(report, directory, resets, accesses)

@@ -6,6 +6,7 @@ import os
 import pytest
 
 from model import check, gen, replay, sim, stats
+from model.arbiter import SlotDecision
 from model.case import Case
 
 SCENARIOS = sorted(glob.glob("tests/cases/*.json"))
@@ -235,3 +236,31 @@ def test_unmet_expectation_fails(tmp_path):
     path.write_text(json.dumps(scenario))
     directory, _ = gen.generate(str(path), str(tmp_path))
     assert failed_checks(directory) == ["expect ch0.answer_dispatched", "expect ch9.no_such_counter"]
+
+
+# hold decisions near the end of the slots
+
+def slot_cases(took, cases):
+    decisions = [SlotDecision(10 * index, held, hold) for index, (held, hold, _) in enumerate(cases)]
+    busy = {10 * index: count for index, (_, _, count) in enumerate(cases)}
+    undecided = check.undecided_slots(decisions, busy.get, took)
+    return [decision.held for decision, _ in undecided]
+
+
+def test_slot_decisions_without_replicator_takes():
+    assert slot_cases(False, [(0, True, 0), (46, True, 0), (47, False, 0), (47, False, 5)]) == []
+    assert slot_cases(False, [(46, True, 1), (45, True, 2)]) == [46, 45]
+
+
+def test_slot_decisions_after_replicator_takes():
+    assert slot_cases(True, [(46, True, 0), (40, True, 6)]) == []
+    assert slot_cases(True, [(47, False, 0), (46, True, 1)]) == [47, 46]
+
+
+def test_slot_decision_against_the_pool_fails():
+    assert slot_cases(False, [(10, False, 0), (47, True, 0)]) == [10, 47]
+
+
+def test_good_run_checks_slot_decisions(run, capsys):
+    check.check(run)
+    assert "check: slot decisions: ok " in capsys.readouterr().out

@@ -1,7 +1,7 @@
 # Tracker decision rules
 from conftest import Bench
 
-SLOTS = 48
+SLOTS = 47
 
 
 # decision table

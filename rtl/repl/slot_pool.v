@@ -48,8 +48,24 @@ module slot_pool (
     reg        offer0_ok, offer1_ok, spare0_ok, spare1_ok;
     reg  [5:0] offer0, offer1, spare0, spare1;
 
-    wire take0_ok = take0 && offer0_ok;
-    wire take1_ok = take1 && offer1_ok;
+    // The takes come from the tracker and the replicator, placed far apart,
+    // so they go straight into flip-flops and the pool acts on them a cycle
+    // later. Until then the taken offer is hidden and the spare is shown.
+    reg        take0_q, take1_q;
+    reg        shown0_q, shown1_q;
+
+    always @(posedge clk) begin
+        take0_q  <= !rst && take0;
+        take1_q  <= !rst && take1;
+        shown0_q <= avail0;
+        shown1_q <= avail1;
+    end
+
+    wire took0 = take0_q && shown0_q;
+    wire took1 = take1_q && shown1_q;
+
+    wire take0_ok = took0 && offer0_ok;
+    wire take1_ok = took1 && offer1_ok;
 
     wire       kept0_ok    = take0_ok ? spare0_ok : offer0_ok;
     wire [5:0] kept0       = take0_ok ? spare0 : offer0;
@@ -185,9 +201,10 @@ module slot_pool (
         head2 <= keep2_ok ? head2 : keep1_ok ? ring_first : ring_second;
     end
 
-    assign avail0 = offer0_ok;
-    assign slot0  = offer0;
-    assign avail1 = offer1_ok;
-    assign slot1  = offer1;
+    // hide a slot taken in the previous cycle
+    assign avail0 = took0 ? spare0_ok : offer0_ok;
+    assign slot0  = took0 ? spare0 : offer0;
+    assign avail1 = took1 ? spare1_ok : offer1_ok;
+    assign slot1  = took1 ? spare1 : offer1;
 
 endmodule

@@ -141,12 +141,23 @@ module tb_slot_pool;
         expect_offers("after port 0 took");
         step(0, 1, 0, 0);
         expect_offers("after port 1 took");
+
+        // take on both ports in every cycle, each time from the spare
+        for (n = 0; n < 8; n = n + 1) begin
+            @(negedge clk);
+            check(avail0 && avail1, $sformatf("offers %0d and %0d in take cycle %0d", avail0, avail1, n));
+            take0 = avail0;
+            take1 = avail1;
+        end
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
         case_end();
 
         // every slot once, then none, then a freed slot again
         case_begin("exhaust_and_free");
         take_all(count);
-        check_eq(count + 4, 48, "slots handed out after the first four");
+        check_eq(count + 20, 48, "slots handed out after the first twenty");
         repeat (3) @(negedge clk);
         check(!avail0 && !avail1, "offer with every slot taken");
         step(0, 0, 1, 6'd7);
@@ -216,6 +227,35 @@ module tb_slot_pool;
         free_all();
         take_all(count);
         check_eq(count, 48, "slots handed out after the reset");
+        free_all();
+        case_end();
+
+        // With four slots free, port 0 takes its offer and then its spare.
+        // The cycle after the second take shows nothing, because the taken
+        // slot is hidden and no spare is left, and a take in that cycle is
+        // ignored. The next cycle offers port 1's spare on port 0.
+        case_begin("hold_back");
+        take_all(count);
+        check_eq(count, 48, "slots handed out before the hold-back");
+        repeat (3) @(negedge clk);
+        step(0, 0, 1, 6'd10);
+        step(0, 0, 1, 6'd20);
+        step(0, 0, 1, 6'd30);
+        step(0, 0, 1, 6'd40);
+        repeat (3) @(negedge clk);
+        check(avail0 && slot0 == 10 && avail1 && slot1 == 20,
+              $sformatf("offers %0d:%0d and %0d:%0d after freeing 10, 20, 30, 40", avail0, slot0, avail1, slot1));
+        take0 = 1;
+        @(negedge clk);
+        check(avail0 && slot0 == 30, $sformatf("offer %0d:%0d after taking slot 10, spare 30 expected", avail0, slot0));
+        @(negedge clk);
+        check(!avail0, $sformatf("offer %0d:%0d in the cycle after taking the spare", avail0, slot0));
+        @(negedge clk);
+        take0 = 0;
+        check(avail0 && slot0 == 40, $sformatf("offer %0d:%0d after the hold-back, slot 40 expected", avail0, slot0));
+        @(negedge clk);
+        check(avail0 && slot0 == 40, $sformatf("offer %0d:%0d, a take without an offer was not ignored", avail0, slot0));
+        check(avail1 && slot1 == 20, $sformatf("port 1 offers %0d:%0d, slot 20 expected", avail1, slot1));
         free_all();
         case_end();
 

@@ -79,7 +79,8 @@ Once the testbench has run a case, `python3 -m model.check NAME` replays
 `out/trace.txt` through the model and checks that every internal event was
 due. It then compares the frames of every port, the requests on both feed
 transmitters, every statistics entry except the latency histogram, and the
-latency and start skew of idle ports, and ends with `N passed, M failed`.
+latency and start skew of idle ports, and checks that each hold decision
+follows from the slots the pool can offer, and ends with `N passed, M failed`.
 `python3 -m model.sim NAME` runs a case through the model alone, with an
 event-order simulator in place of the RTL, and writes its results under
 `build/model/cases/`. The loss figures in `runs/model-loss.md` were made that
@@ -208,6 +209,13 @@ commands and the report lines.
   requested.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
+* The model sees the tracker's own holds and releases, but not when the
+  replicator frees a slot or takes one for a lagging port. It therefore
+  predicts a hold overflow only at 47 held slots, and the checker fails a
+  case ("slot decisions") in which a decision could have gone either way
+  because a given-up slot might not have come back yet. Slot drops are not
+  modelled, so every case expects none. No case runs that short of slots
+  yet: the most held at once is 43 (`r2_release_burst`).
 
 The package registries serve every package the project uses, so nothing was
 replaced.
