@@ -259,8 +259,16 @@ module tx_mac #(
     end
 
     // frame sequencer
-    wire       word_done  = state == S_DATA && byte_index == last_index;
     wire [3:0] next_last  = (next_word[129] && next_word[133:130] != 4'd0) ? next_word[133:130] - 4'd1 : 4'd15;
+
+    // The last byte of a word and the end of the preamble are flagged a cycle
+    // ahead, so the word registers load on an enable from two flops. They
+    // also load at the end of a frame and on an error, which is harmless
+    // because the next preamble loads them again before they are used.
+    reg  preamble_last, word_last;
+    wire word_done = word_last;
+    wire word_load = preamble_last || word_last;
+    wire next_one  = next_word[129] && next_word[133:130] == 4'd1;
 
     // A first word inside a frame means words were lost on the write side.
     // The frame is ended with tx_er like an underrun and the new frame is
@@ -288,6 +296,8 @@ module tx_mac #(
             stage_fcs      <= 1'b0;
             stage_init     <= 1'b0;
             stage_byte     <= 8'd0;
+            preamble_last  <= 1'b0;
+            word_last      <= 1'b0;
         end else begin
             frame_start <= 1'b0;
             underrun    <= 1'b0;
@@ -297,6 +307,8 @@ module tx_mac #(
             stage_fcs   <= 1'b0;
             stage_init  <= 1'b0;
             stage_byte  <= 8'd0;
+            preamble_last <= 1'b0;
+            word_last   <= 1'b0;
             idle        <= state == S_IDLE && !start && !avail_any && !next_valid && request_kind == K_NONE && read_kind == K_NONE;
 
             case (state)
@@ -319,14 +331,13 @@ module tx_mac #(
                     stage_init <= 1'b1;
                     stage_byte <= count == 4'd7 ? 8'hD5 : 8'h55;
                     count      <= count + 4'd1;
+                    preamble_last <= count == 4'd6;
                     if (count == 4'd7) begin
                         if (next_valid) begin
                             state          <= S_DATA;
-                            current_word   <= next_word[127:0];
-                            current_eop    <= next_word[129];
-                            last_index     <= next_last;
                             byte_index     <= 4'd0;
                             position_ahead <= 6'd1;
+                            word_last      <= next_one;
                         end else
                             state <= S_ERROR;
                     end
@@ -337,18 +348,18 @@ module tx_mac #(
                     stage_crc  <= 1'b1;
                     stage_byte <= replace_en ? replace_byte : current_word[byte_index*8 +: 8];
                     byte_index <= byte_index + 4'd1;
+                    word_last  <= byte_index + 4'd1 == last_index;
                     if (position_ahead != 6'd63)
                         position_ahead <= position_ahead + 6'd1;
                     if (word_done) begin
                         byte_index <= 4'd0;
+                        word_last  <= 1'b0;
                         if (current_eop) begin
                             state <= position_ahead < 6'd60 ? S_PAD : S_FCS;
                             count <= 4'd0;
-                        end else if (next_valid && !next_word[128]) begin
-                            current_word <= next_word[127:0];
-                            current_eop  <= next_word[129];
-                            last_index   <= next_last;
-                        end else
+                        end else if (next_valid && !next_word[128])
+                            word_last <= next_one;
+                        else
                             state <= S_ERROR;
                     end
                 end
@@ -399,8 +410,17 @@ module tx_mac #(
 
                 default: state <= S_IDLE;
             endcase
+
+            if (word_load) begin
+                current_eop <= next_word[129];
+                last_index  <= next_last;
+            end
         end
     end
+
+    always @(posedge clk)
+        if (word_load)
+            current_word <= next_word[127:0];
 
     // FCS and output register
     reg [31:0] crc;
