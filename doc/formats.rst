@@ -214,7 +214,8 @@ The top level registers the request once for each of five groups of units,
 placed toward the group, and registers each group's answer once on the way
 back. A unit therefore sees an access one cycle after the bridge drives it,
 and the bridge sees the answer one cycle after the unit gives it, at most ten
-cycles after ``rb_re``.
+cycles after ``rb_re``. The global registers and the ports register the access
+once more inside the unit, which counts toward their eight cycles.
 
 =====  ====================================================
 Group  Units

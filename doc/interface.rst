@@ -148,7 +148,10 @@ is ignored. Reset values are zero unless the table gives another. Every
 register is cleared by a core reset.
 
 Inside the core a write takes effect two cycles after the bridge drives it on
-the register bus, one for the group register and one in the unit. A read is
+the register bus, one for the group register and one in the unit. The global
+registers, subscriber ports and feed transmitters register the bus once more
+before they decode it, so their writes take effect after three cycles and
+their reads are answered one cycle later. A read is
 answered within the ten cycles of the register bus ("Internal formats"),
 and the statistics unit answers within six cycles and the replicator
 (CH_SUBSCRIBE, CH_OUT_PORTS) within two.

@@ -51,10 +51,21 @@ module global_regs #(
     localparam [7:0] R_MDIO_STATUS = 8'h19;
     localparam [7:0] R_PHY_RESET   = 8'h1A;
 
-    wire       global_page = (rb_addr[15:8] == 8'h00);
-    wire       write       = rb_we && global_page;
-    wire       read        = rb_re && global_page;
-    wire [7:0] number      = rb_addr[7:0];
+    // Register the bus copy once more here, so that the group's copy drives
+    // only these flops and the decode below stays local.
+    wire [15:0] bus_addr;
+    wire [31:0] bus_wdata;
+    wire        bus_we, bus_re;
+
+    pipe_reg #(.WIDTH(48)) bus_request (
+        .clk(clk), .rst(1'b0), .d({rb_addr, rb_wdata}), .q({bus_addr, bus_wdata}));
+    pipe_reg #(.WIDTH(2), .RESET(1)) bus_strobe (
+        .clk(clk), .rst(rst), .d({rb_we, rb_re}), .q({bus_we, bus_re}));
+
+    wire       global_page = (bus_addr[15:8] == 8'h00);
+    wire       write       = bus_we && global_page;
+    wire       read        = bus_re && global_page;
+    wire [7:0] number      = bus_addr[7:0];
 
     // Count the tick in two halves to keep the carry chain short. The carry
     // into the upper half is registered one cycle ahead of the wrap.
@@ -112,7 +123,8 @@ module global_regs #(
     reg [4:0]  phy_reset_bits;
     wire       mdio_busy;
     wire [15:0] mdio_rdata;
-    wire       mdio_start = write && (number == R_MDIO_CMD) && !mdio_busy;
+    reg        mdio_go;
+    wire       mdio_start = write && (number == R_MDIO_CMD) && !mdio_busy && !mdio_go;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -126,38 +138,42 @@ module global_regs #(
             gateway_mac_hi <= 16'd0;
             gateway_mac_lo <= 32'd0;
             mdio_cmd       <= 32'd0;
+            mdio_go        <= 1'b0;
             phy_reset_bits <= 5'd0;
         end else begin
             // keep a flag set in the cycle of its clear
-            session_flags <= (session_flags & ~((write && number == R_SESSION) ? rb_wdata : 32'd0)) | sess_flag;
+            session_flags <= (session_flags & ~((write && number == R_SESSION) ? bus_wdata : 32'd0)) | sess_flag;
 
             if (write) begin
                 case (number)
-                    R_CONTROL:   control        <= rb_wdata[0];
-                    R_TOD_LO:    tod_lo         <= rb_wdata;
-                    R_TOD_HI:    tod_hi         <= rb_wdata;
-                    R_LMAC_HI:   local_mac_hi   <= rb_wdata[15:0];
-                    R_LMAC_LO:   local_mac_lo   <= rb_wdata;
-                    R_LOCAL_IP:  local_ip       <= rb_wdata;
-                    R_GMAC_HI:   gateway_mac_hi <= rb_wdata[15:0];
-                    R_GMAC_LO:   gateway_mac_lo <= rb_wdata;
-                    R_PHY_RESET: phy_reset_bits <= rb_wdata[4:0];
+                    R_CONTROL:   control        <= bus_wdata[0];
+                    R_TOD_LO:    tod_lo         <= bus_wdata;
+                    R_TOD_HI:    tod_hi         <= bus_wdata;
+                    R_LMAC_HI:   local_mac_hi   <= bus_wdata[15:0];
+                    R_LMAC_LO:   local_mac_lo   <= bus_wdata;
+                    R_LOCAL_IP:  local_ip       <= bus_wdata;
+                    R_GMAC_HI:   gateway_mac_hi <= bus_wdata[15:0];
+                    R_GMAC_LO:   gateway_mac_lo <= bus_wdata;
+                    R_PHY_RESET: phy_reset_bits <= bus_wdata[4:0];
                     default: ;
                 endcase
             end
 
             if (mdio_start)
-                mdio_cmd <= rb_wdata;
+                mdio_cmd <= bus_wdata;
+            mdio_go <= mdio_start;
         end
     end
 
     assign host_enable = control;
     assign phy_reset   = phy_reset_bits;
 
+    // Start the MDIO master from the stored command a cycle after the write,
+    // which keeps the register decode off its enables.
     mdio_master mdio (
         .clk(clk), .rst(rst),
-        .start(mdio_start), .read(rb_wdata[31]), .phy(rb_wdata[25:21]), .register(rb_wdata[20:16]),
-        .wdata(rb_wdata[15:0]), .busy(mdio_busy), .rdata(mdio_rdata),
+        .start(mdio_go), .read(mdio_cmd[31]), .phy(mdio_cmd[25:21]), .register(mdio_cmd[20:16]),
+        .wdata(mdio_cmd[15:0]), .busy(mdio_busy), .rdata(mdio_rdata),
         .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)
     );
 
@@ -194,7 +210,7 @@ module global_regs #(
                     R_GMAC_HI:     rdata <= {16'd0, gateway_mac_hi};
                     R_GMAC_LO:     rdata <= gateway_mac_lo;
                     R_MDIO_CMD:    rdata <= mdio_cmd;
-                    R_MDIO_STATUS: rdata <= {mdio_busy, 15'd0, mdio_rdata};
+                    R_MDIO_STATUS: rdata <= {mdio_busy || mdio_go, 15'd0, mdio_rdata};
                     R_PHY_RESET:   rdata <= {27'd0, phy_reset_bits};
                     default:       rdata <= 32'd0;
                 endcase

@@ -46,6 +46,17 @@ module sub_port #(
         .rd_en(read_en), .rd_offset(read_offset), .rd_pop(read_pop), .rd_data(read_data)
     );
 
+    // Register the bus copy once more at the port, so that the group's copy
+    // reaches the decode below through no logic.
+    wire [15:0] bus_addr;
+    wire [31:0] bus_wdata;
+    wire        bus_we, bus_re;
+
+    pipe_reg #(.WIDTH(48)) bus_request (
+        .clk(clk_core), .rst(1'b0), .d({rb_addr, rb_wdata}), .q({bus_addr, bus_wdata}));
+    pipe_reg #(.WIDTH(2), .RESET(1)) bus_strobe (
+        .clk(clk_core), .rst(rst_core), .d({rb_we, rb_re}), .q({bus_we, bus_re}));
+
     // port registers
     localparam [11:0] BLOCK = 12'h080 + PORT;
 
@@ -53,7 +64,7 @@ module sub_port #(
     reg [15:0] mac_dst_hi, mac_src_hi;
     reg [31:0] mac_dst_lo, mac_src_lo, ip_src, ip_dst, lag_limit;
 
-    wire selected = rb_addr[15:4] == BLOCK;
+    wire selected = bus_addr[15:4] == BLOCK;
 
     always @(posedge clk_core) begin
         if (rst_core) begin
@@ -65,16 +76,16 @@ module sub_port #(
             ip_src     <= 32'd0;
             ip_dst     <= 32'd0;
             lag_limit  <= 32'd16;
-        end else if (rb_we && selected) begin
-            case (rb_addr[3:0])
-                4'd0: enable     <= rb_wdata[0];
-                4'd1: mac_dst_hi <= rb_wdata[15:0];
-                4'd2: mac_dst_lo <= rb_wdata;
-                4'd3: mac_src_hi <= rb_wdata[15:0];
-                4'd4: mac_src_lo <= rb_wdata;
-                4'd5: ip_src     <= rb_wdata;
-                4'd6: ip_dst     <= rb_wdata;
-                4'd7: lag_limit  <= rb_wdata;
+        end else if (bus_we && selected) begin
+            case (bus_addr[3:0])
+                4'd0: enable     <= bus_wdata[0];
+                4'd1: mac_dst_hi <= bus_wdata[15:0];
+                4'd2: mac_dst_lo <= bus_wdata;
+                4'd3: mac_src_hi <= bus_wdata[15:0];
+                4'd4: mac_src_lo <= bus_wdata;
+                4'd5: ip_src     <= bus_wdata;
+                4'd6: ip_dst     <= bus_wdata;
+                4'd7: lag_limit  <= bus_wdata;
                 default: ;
             endcase
         end
@@ -164,7 +175,7 @@ module sub_port #(
 
     // latency statistics, subscriber ports only
     wire [15:0] latency_max;
-    wire        latency_clear = rb_we && selected && rb_addr[3:0] == 4'd11;
+    wire        latency_clear = bus_we && selected && bus_addr[3:0] == 4'd11;
 
     generate
         if (REWRITE != 0) begin : latency
@@ -193,10 +204,10 @@ module sub_port #(
             read_value <= 32'd0;
             read_ack   <= 1'b0;
         end else begin
-            read_ack   <= rb_re && selected;
+            read_ack   <= bus_re && selected;
             read_value <= 32'd0;
-            if (rb_re && selected) begin
-                case (rb_addr[3:0])
+            if (bus_re && selected) begin
+                case (bus_addr[3:0])
                     4'd0:  read_value <= {31'd0, enable};
                     4'd1:  read_value <= {16'd0, mac_dst_hi};
                     4'd2:  read_value <= mac_dst_lo;

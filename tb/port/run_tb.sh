@@ -13,7 +13,7 @@ echo "compiling testbench against $rtl"
 iverilog -g2012 -Irtl/common -o "$out/tb.vvp" \
     tb/port/sub_port_tb.v tb/port/rgmii_monitor.v \
     "$rtl/sub_port.v" "$rtl/egress_fifo.v" "$rtl/tx_mac.v" "$rtl/port_latency.v" \
-    rtl/common/sync_bit.v rtl/top/rgmii_tx_phy.v sim/ecp5_prims.v
+    rtl/common/sync_bit.v rtl/common/pipe_reg.v rtl/top/rgmii_tx_phy.v sim/ecp5_prims.v
 iverilog -g2012 -Irtl/common -o "$out/merge.vvp" tb/port/stat_merge_tb.v "$rtl/stat_merge.v"
 
 echo "running the port testbench $*"

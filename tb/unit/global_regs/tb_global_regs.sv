@@ -177,13 +177,15 @@ module tb_global_regs;
         rb_write(16'h0004, 32'h0000_0001);
         read_reg(16'h0004, value);
         check_eq(value, 32'h8000_0004, "SESSION_FLAGS after clearing bit 0");
+        // the write reaches the decode one cycle after its strobe
         @(negedge clk);
         rb_addr = 16'h0004;
         rb_wdata = 32'h8000_0000;
         rb_we = 1;
-        sess_flag = 32'h8000_0000;
         @(negedge clk);
         rb_we = 0;
+        sess_flag = 32'h8000_0000;
+        @(negedge clk);
         sess_flag = 0;
         read_reg(16'h0004, value);
         check_eq(value, 32'h8000_0004, "SESSION_FLAGS bit set and cleared in one cycle");
