@@ -530,21 +530,23 @@ keeps the first definition of a module and warns about the later one
 I/O wrappers once. Synthesis fails if the netlist holds any cell type outside
 the table, because such a cell would simulate as an empty black box.
 
-The DP16KD model covers what ``synth_ecp5`` instantiates: ports of 9, 18 and
-36 bits, byte enables, the three write modes, the synchronous and the
-asynchronous read reset, the chip selects, inverted clocks and ``INITVAL``.
-The 36-bit mode keeps the even and odd 18-bit words of the yosys ``INIT``
-layout. Ports of 1, 2 and 4 bits and output registers stop the simulation
+The DP16KD model covers what ``synth_ecp5`` instantiates and the output
+register that the egress FIFO instantiates itself: ports of 9, 18 and 36
+bits, byte enables, the three write modes, the synchronous and the
+asynchronous read reset, the chip selects, inverted clocks, ``INITVAL`` and
+``REGMODE`` ``OUTREG``. The 36-bit mode keeps the even and odd 18-bit words
+of the yosys ``INIT`` layout. Ports of 1, 2 and 4 bits stop the simulation
 with an error. A write during a synchronous read reset is reported as
 ``DP16KD: ERROR`` and fails the run, because the model does not decide
 whether the write takes place. ``tb/gate/dp16kd_tb.v`` checks the 36-bit
-and 18-bit modes against a reference array in Icarus or Verilator. It does not cover
+mode with and without the output register and the 18-bit mode against a
+reference array in Icarus or Verilator. It does not cover
 the 9-bit ports or the asynchronous reset, which only the netlist run
 exercises::
 
     mkdir -p build/gate/dp16kd
     iverilog -g2012 -o build/gate/dp16kd/tb.vvp tb/gate/dp16kd.v tb/gate/dp16kd_tb.v
-    vvp -n build/gate/dp16kd/tb.vvp            # dp16kd_tb: PASS 4562 checks
+    vvp -n build/gate/dp16kd/tb.vvp            # dp16kd_tb: PASS 5586 checks
     vvp -n build/gate/dp16kd/tb.vvp +plant     # must end in dp16kd_tb: FAIL
 
 Results

@@ -44,17 +44,21 @@ module port_latency #(
     sync_bit #(.WIDTH(16)) tick_sync (.clk(clk_tx), .rst(rst_tx), .d(tick_gray), .q(tick_gray_tx));
 
     // snoop the arrival time from the header peeks
-    reg       landing_low, landing_high;
+    reg       reading_low, reading_high, landing_low, landing_high;
     reg [9:0] arrival_low;
     reg [5:0] arrival_high;
 
     always @(posedge clk_tx) begin
         if (hold_tx) begin
+            reading_low  <= 1'b0;
+            reading_high <= 1'b0;
             landing_low  <= 1'b0;
             landing_high <= 1'b0;
         end else begin
-            landing_low  <= rd_en && !rd_pop && rd_offset == 2'd1;
-            landing_high <= rd_en && !rd_pop && rd_offset == 2'd2;
+            reading_low  <= rd_en && !rd_pop && rd_offset == 2'd1;
+            reading_high <= rd_en && !rd_pop && rd_offset == 2'd2;
+            landing_low  <= reading_low;
+            landing_high <= reading_high;
         end
         if (landing_low)
             arrival_low <= rd_meta;

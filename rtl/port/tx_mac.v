@@ -52,8 +52,8 @@ module tx_mac #(
     reg          next_valid;
     reg          eop_fetched;
 
-    reg  [1:0]   read_kind;
-    reg          read_offset_bit;
+    reg  [1:0]   latch_kind, read_kind;
+    reg          latch_offset_bit, read_offset_bit;
     reg          probe_eop, probe_landed, probe_last;
     reg          peek_first, peek_second;
 
@@ -74,21 +74,23 @@ module tx_mac #(
     reg  [1:0] request_kind;
 
     wire streaming   = state == S_PREAMBLE || state == S_DATA || state == S_ERROR || state == S_DISCARD;
-    wire stream_busy = request_kind == K_STREAM || read_kind == K_STREAM;
-    wire probe_busy  = request_kind == K_PROBE || read_kind == K_PROBE || probe_landed;
+    wire stream_busy = request_kind == K_STREAM || latch_kind == K_STREAM || read_kind == K_STREAM;
+    wire probe_busy  = request_kind == K_PROBE || latch_kind == K_PROBE || read_kind == K_PROBE || probe_landed;
     wire stream_ok   = streaming && !peek_first && !peek_second && !next_valid && !stream_busy && !eop_fetched && avail_any;
     wire probe_ok    = state == S_IDLE && !start && !probe_busy && avail_any;
 
     always @(posedge clk) begin
         if (rst) begin
-            rd_en           <= 1'b0;
-            rd_offset       <= 2'd0;
-            rd_pop          <= 1'b0;
-            request_kind    <= K_NONE;
-            read_kind       <= K_NONE;
-            read_offset_bit <= 1'b0;
-            peek_first      <= 1'b0;
-            peek_second     <= 1'b0;
+            rd_en            <= 1'b0;
+            rd_offset        <= 2'd0;
+            rd_pop           <= 1'b0;
+            request_kind     <= K_NONE;
+            latch_kind       <= K_NONE;
+            read_kind        <= K_NONE;
+            latch_offset_bit <= 1'b0;
+            read_offset_bit  <= 1'b0;
+            peek_first       <= 1'b0;
+            peek_second      <= 1'b0;
         end else begin
             rd_en        <= 1'b0;
             rd_offset    <= 2'd0;
@@ -112,9 +114,12 @@ module tx_mac #(
                 request_kind <= K_PROBE;
             end
 
-            // tag the data of the read started last cycle
-            read_kind       <= request_kind;
-            read_offset_bit <= rd_offset[1];
+            // Tag the data of the read started two cycles ago, which comes
+            // through the block RAM output register.
+            latch_kind       <= request_kind;
+            latch_offset_bit <= rd_offset[1];
+            read_kind        <= latch_kind;
+            read_offset_bit  <= latch_offset_bit;
 
             // peek at words 1 and 2 before word 0 is popped
             if (start && three_words && REWRITE != 0) begin
@@ -309,7 +314,8 @@ module tx_mac #(
             stage_byte  <= 8'd0;
             preamble_last <= 1'b0;
             word_last   <= 1'b0;
-            idle        <= state == S_IDLE && !start && !avail_any && !next_valid && request_kind == K_NONE && read_kind == K_NONE;
+            idle        <= state == S_IDLE && !start && !avail_any && !next_valid && request_kind == K_NONE &&
+                           latch_kind == K_NONE && read_kind == K_NONE;
 
             case (state)
                 S_IDLE: begin

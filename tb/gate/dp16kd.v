@@ -4,7 +4,8 @@
 // The array is 1024 words of 18 bits. A 9-bit port addresses one half of a
 // word, an 18-bit port a word and a 36-bit port an even and odd word pair,
 // which is the layout that the yosys INIT slicing assumes. Ports of 1, 2 and
-// 4 bits and output registers are not modelled and stop the simulation.
+// 4 bits are not modelled and stop the simulation. An output register
+// (REGMODE "OUTREG") loads the read value on each clock with OCE high.
 module DP16KD (
     input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
     input  DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -81,8 +82,12 @@ module DP16KD (
             $display("DP16KD: ERROR %m data widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
             $fatal(1);
         end
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-            $display("DP16KD: ERROR %m output registers are not modelled");
+        if (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG" || REGMODE_B != "NOREG" && REGMODE_B != "OUTREG") begin
+            $display("DP16KD: ERROR %m register modes %0s and %0s are not modelled", REGMODE_A, REGMODE_B);
+            $fatal(1);
+        end
+        if (DATA_WIDTH_B == 36 && REGMODE_A != REGMODE_B) begin
+            $display("DP16KD: ERROR %m the 36-bit read mode with two register modes is not modelled");
             $fatal(1);
         end
     end
@@ -190,9 +195,36 @@ module DP16KD (
         end
     end
 
+    // Output registers. In the 36-bit read mode both halves come from port
+    // B, so its clock, OCE and reset serve the two, as nextpnr times them.
+    reg [17:0] held_a = 18'd0;
+    reg [17:0] held_b = 18'd0;
+    reg [17:0] held_wide = 18'd0;
+
+    always @(posedge clock_a or posedge clear_a) begin
+        if (clear_a || RSTA)
+            held_a <= 18'd0;
+        else if (OCEA)
+            held_a <= out_a;
+    end
+
+    always @(posedge clock_b or posedge clear_b) begin
+        if (clear_b || RSTB) begin
+            held_b    <= 18'd0;
+            held_wide <= 18'd0;
+        end else if (OCEB) begin
+            held_b    <= out_b;
+            held_wide <= out_wide;
+        end
+    end
+
+    wire [17:0] shown_a = DATA_WIDTH_B == 36 ? (REGMODE_B == "OUTREG" ? held_wide : out_wide) :
+                          REGMODE_A == "OUTREG" ? held_a : out_a;
+    wire [17:0] shown_b = REGMODE_B == "OUTREG" ? held_b : out_b;
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? out_wide : out_a;
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = shown_a;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = shown_b;
 
 endmodule

@@ -56,6 +56,37 @@ module dp16kd_tb;
         .DOB4(wide_out[22]), .DOB3(wide_out[21]), .DOB2(wide_out[20]), .DOB1(wide_out[19]), .DOB0(wide_out[18])
     );
 
+    // the same with the output register of the read port
+    wire [35:0] registered_out;
+
+    DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36), .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG")) wide_registered (
+        .CLKA(clk), .CEA(wide_ce), .OCEA(1'b0), .WEA(1'b1), .RSTA(1'b0), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .ADA13(wide_waddr[8]), .ADA12(wide_waddr[7]), .ADA11(wide_waddr[6]), .ADA10(wide_waddr[5]),
+        .ADA9(wide_waddr[4]), .ADA8(wide_waddr[3]), .ADA7(wide_waddr[2]), .ADA6(wide_waddr[1]),
+        .ADA5(wide_waddr[0]), .ADA4(1'b0), .ADA3(wide_be[3]), .ADA2(wide_be[2]), .ADA1(wide_be[1]),
+        .ADA0(wide_be[0]),
+        .DIA17(wide_in[17]), .DIA16(wide_in[16]), .DIA15(wide_in[15]), .DIA14(wide_in[14]), .DIA13(wide_in[13]),
+        .DIA12(wide_in[12]), .DIA11(wide_in[11]), .DIA10(wide_in[10]), .DIA9(wide_in[9]), .DIA8(wide_in[8]),
+        .DIA7(wide_in[7]), .DIA6(wide_in[6]), .DIA5(wide_in[5]), .DIA4(wide_in[4]), .DIA3(wide_in[3]),
+        .DIA2(wide_in[2]), .DIA1(wide_in[1]), .DIA0(wide_in[0]),
+        .DIB17(wide_in[35]), .DIB16(wide_in[34]), .DIB15(wide_in[33]), .DIB14(wide_in[32]), .DIB13(wide_in[31]),
+        .DIB12(wide_in[30]), .DIB11(wide_in[29]), .DIB10(wide_in[28]), .DIB9(wide_in[27]), .DIB8(wide_in[26]),
+        .DIB7(wide_in[25]), .DIB6(wide_in[24]), .DIB5(wide_in[23]), .DIB4(wide_in[22]), .DIB3(wide_in[21]),
+        .DIB2(wide_in[20]), .DIB1(wide_in[19]), .DIB0(wide_in[18]),
+        .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .ADB13(wide_raddr[8]), .ADB12(wide_raddr[7]), .ADB11(wide_raddr[6]), .ADB10(wide_raddr[5]),
+        .ADB9(wide_raddr[4]), .ADB8(wide_raddr[3]), .ADB7(wide_raddr[2]), .ADB6(wide_raddr[1]),
+        .ADB5(wide_raddr[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .DOA17(registered_out[17]), .DOA16(registered_out[16]), .DOA15(registered_out[15]), .DOA14(registered_out[14]),
+        .DOA13(registered_out[13]), .DOA12(registered_out[12]), .DOA11(registered_out[11]), .DOA10(registered_out[10]),
+        .DOA9(registered_out[9]), .DOA8(registered_out[8]), .DOA7(registered_out[7]), .DOA6(registered_out[6]), .DOA5(registered_out[5]),
+        .DOA4(registered_out[4]), .DOA3(registered_out[3]), .DOA2(registered_out[2]), .DOA1(registered_out[1]), .DOA0(registered_out[0]),
+        .DOB17(registered_out[35]), .DOB16(registered_out[34]), .DOB15(registered_out[33]), .DOB14(registered_out[32]),
+        .DOB13(registered_out[31]), .DOB12(registered_out[30]), .DOB11(registered_out[29]), .DOB10(registered_out[28]),
+        .DOB9(registered_out[27]), .DOB8(registered_out[26]), .DOB7(registered_out[25]), .DOB6(registered_out[24]), .DOB5(registered_out[23]),
+        .DOB4(registered_out[22]), .DOB3(registered_out[21]), .DOB2(registered_out[20]), .DOB1(registered_out[19]), .DOB0(registered_out[18])
+    );
+
     // 18-bit true dual port, port A NORMAL and port B WRITETHROUGH
     reg  [17:0] a_in = 0, b_in = 0;
     reg  [9:0]  a_addr = 0, b_addr = 0;
@@ -129,6 +160,18 @@ module dp16kd_tb;
             wide_raddr = i;
             @(negedge clk);
             check(wide_out, wide_ref[i], "wide read");
+        end
+
+        // read again through the output register, one cycle later
+        $display("dp16kd_tb: 36-bit reads through the output register");
+        for (i = 0; i < 512; i = i + 1) begin
+            @(negedge clk);
+            wide_raddr = i;
+            @(negedge clk);
+            held = registered_out[17:0];
+            @(negedge clk);
+            check(registered_out, wide_ref[i], "registered read");
+            check({18'd0, held}, {18'd0, wide_ref[(i + 511) % 512][17:0]}, "registered read one cycle early");
         end
 
         // initial value, then writes on both narrow ports
