@@ -121,10 +121,10 @@ commands and the report lines.
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
-| Model tests | 119 passed | 5fda8a3 |
-| Unit testbenches | 89 passed, 0 failed | 5fda8a3 |
+| Model tests | 123 passed | ebd074b |
+| Unit testbenches | 90 passed, 0 failed | 556016c |
 | Tracker testbench | 60 cases passed | 5fda8a3 |
-| Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 5fda8a3 |
+| Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 556016c |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
 | Worst latency of an idle port, last byte to start | 533 ns against 800 ns | 5fda8a3 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5fda8a3 |
@@ -139,12 +139,12 @@ commands and the report lines.
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
-| Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1 | `runs/pnr-full.md` runs 18 and 19 |
+| Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1; since then the pool registers its takes (ebd074b), the transmit MAC's word enable comes from two flops (c3ac655), the ports and global registers register the bus again (82cd6e7) and the egress FIFO reads through the DP16KD output register (556016c), with no whole-design run yet | `runs/pnr-full.md` runs 18 and 19, "Changes after run 19" |
 | Four seeds, crossings and hold bounded on routed delays, bitstream | seeds 1 to 4 routed at 4732240, each with 0 of 78 crossing groups failing and hold met on 6 clocks (assumed figures); no seed meets timing, so no release run and no bitstream yet | timing above | `runs/pnr-full.md` run 19 |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
 | Tracker at 167 MHz out of context | 154 MHz grade 8, 131 MHz grade 7 (139 to 154 MHz on three seeds) | record compares behind the carry chain, the internal-queue pick, the K row and the rank count, each 6.5 to 8.7 ns with 70 to 83% routing; three rounds of pipelining (65 to 154 MHz) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
-| Grade 7 (second release) | only the global registers reach 167 MHz on every clock; the slowest clock of each other unit is at 131 to 166 MHz | block RAM reads without the DP16KD output register, which yosys does not use, and the tracker's and replicator's logic paths | `runs/ooc-summary.md` |
+| Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 150.8 MHz (ebd074b); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
 | LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
@@ -209,6 +209,16 @@ commands and the report lines.
   requested.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
+* The slot pool registers its takes, but the tracker and the replicator
+  still form their take from the offer in the same cycle, so a path still
+  runs from the pool to each of them and back. Registering the offer at
+  each consumer would cut it.
+* The egress FIFO sets both register modes of its four DP16KD to OUTREG,
+  because nextpnr times the DOA half of the 36-bit read by REGMODE_A. That
+  this half's register then runs on the read clock is taken from nextpnr's
+  timing model, which puts every output of that mode on CLKB, and is built
+  into the gate-level model the same way. No vendor document or board
+  confirms it.
 * The model sees the tracker's own holds and releases, but not when the
   replicator frees a slot or takes one for a lagging port. It therefore
   predicts a hold overflow only at 47 held slots, and the checker fails a

@@ -37,3 +37,67 @@ gap unit (151 MHz), the tracker and the replicator (131 MHz each).
 The run of commit 5469b23, before the timing work on the classifier, gap
 unit, replicator and tracker, gave 143, 115, 144 and 129 MHz for them on
 grade 8.
+
+## Units changed after the whole-design run 19
+
+The whole-design runs 18 and 19 (`pnr-full.md`) traced their worst paths to
+the slot pool's takes, the transmit MAC's word enable, the register bus
+copies and block RAM reads. The units changed for them were run alone
+before and after, each synthesized as in `make ooc` and placed and routed
+at 167 MHz with `--seed 1`, `2` and `3` on grade 8 and `--seed 1` on grade 7.
+Before is commit 60e1af4. After is commit ebd074b for the slot pool,
+c3ac655 for the transmit MAC alone, 82cd6e7 for the global registers and
+556016c for the subscriber port. Frequencies are routed figures in MHz.
+
+| Unit, clock | LUT4 before, after | FF before, after | Grade 8 before | Grade 8 after | Grade 7 before | Grade 7 after |
+|---|---|---|---|---|---|---|
+| slot_pool, clk | 232, 248 | 101, 105 | 187.7, 200.6, 210.6 | 177.9, 197.4, 183.9 | 159.5 | 150.8 |
+| tx_mac alone, clk | 574, 588 | 920, 922 | 196.2, 188.7, 211.8 | 228.4, 210.3, 229.6 | 155.8 | 194.8 |
+| sub_port, clk_tx | 999, 1,021 | 1,613, 1,670 | 183.2, 183.9, 175.3 | 177.2, 212.1, 181.8 | 155.6 | 170.2 |
+| sub_port, clk_core | | | 231.9, 221.0, 216.2 | 216.0, 209.7, 207.9 | 188.6 | 177.7 |
+| global_regs, clk | 629, 625 | 608, 659 | 224.8, 221.4, 243.3 | 188.7, 181.5, 182.6 | 196.5 | 163.3 |
+
+The slot pool now registers the takes, so its run includes the path from
+the take flops through the refill logic (seven LUT levels, 5.6 ns on
+seed 1), which began at an untimed input port before. In the whole design
+that path began in the tracker or the replicator. The pool meets 167 MHz
+on grade 8 on all three seeds and misses it on grade 7.
+
+The transmit MAC alone gains 18 to 32 MHz on grade 8 and 39 MHz on grade 7
+from the word enable taken from two flops. Inside the subscriber port the
+egress FIFO's block RAM read (4.26 ns from the clock on grade 8, 5.05 ns on
+grade 7) ended the worst transmit path on every seed until the read went
+through the DP16KD output register:
+
+```
+before, grade 7:
+Info:   clk-to-q  5.05  5.05 Source fifo.memory.0.2.DOB13
+Info:    routing  1.38  6.43 Net read_data[103] (64,46) -> (64,50)
+after, grade 7, ending 5.88 ns later in the MAC's start logic:
+Info:   clk-to-q  0.46  0.46 Source mac.state_TRELLIS_FF_Q.Q
+```
+
+With only REGMODE_B at OUTREG, nextpnr still timed the DOA half of the
+36-bit read as unregistered (4.85 ns on grade 7, 162.5 MHz), so both
+register modes are set. The subscriber port now meets 167 MHz on both
+clocks on all four runs.
+
+The global registers and the ports lost some of their figure because the
+register decode is now timed from the new bus flops, where the bus inputs
+were untimed ports before. Their worst core paths are that decode (4.6 to
+6.1 ns). The global registers miss 167 MHz on grade 7 (163.3 MHz). A
+version that split the read select into two cycles came out slower (164.8
+to 178.7 MHz, 144.1 on grade 7), because synthesis turned the select's
+default into a synchronous reset behind five LUT levels, and it was not
+kept.
+
+The other units with block RAM reads were left as they were, because no
+report shows such a read on a slow path. At commit 60e1af4 the feed
+buffer's read ends the worst core path of the feed port only on seed 3
+(185.9 MHz), and seed 2 (161.5 MHz) and grade 7 (156.9 MHz) end in the
+descriptor FIFO. The host send FIFO's read ends the bridge unit's worst
+core path only on seed 2 (185.1 MHz). The statistics unit ends in its
+arbiter on all seeds (169.9 to 178.5 MHz, 144.2 on grade 7).
+
+No whole-design run was made with these changes, and only three seeds per
+unit were run.

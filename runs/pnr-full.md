@@ -384,3 +384,40 @@ and the replicator, not its logic, sets it.
   write decode; a second register at the unit would take seed 4's path.
 - Router2 came within 4,537 overused wires; router1 finishes in 22 to 50
   minutes, so four seeds side by side fit in one hour.
+
+## Changes after run 19
+
+These changes address the causes named above. No whole-design run has been
+made with them yet, so their effect on the routed clocks is not known. The
+out-of-context figures of the changed units are in `ooc-summary.md`.
+
+| Cause in runs 18 and 19 | Change | Commit |
+|---|---|---|
+| The slot pool's next offer depends on `take0` and `take1` in the same cycle | The takes go straight into flip-flops at the pool, which acts on them a cycle later. Until then the taken slot is hidden and the port's spare is offered, or nothing when the port has no spare. | ebd074b |
+| The transmit MAC decodes its word enable from the byte count and state | The last byte of a word and the end of the preamble are flagged a cycle ahead, and the word registers load on the OR of the two flags | c3ac655 |
+| A register bus copy feeds a unit's write decode directly | The global registers, the subscriber ports and the feed transmitters register the copy once more before decoding it | 82cd6e7 |
+| Block RAM reads without the output register | The egress FIFO reads through the DP16KD output register (both register modes at OUTREG), one cycle later | 556016c |
+
+The slot pool change removes the refill logic from the paths that begin in
+the tracker and the replicator, but not the round trip itself. The tracker
+still forms `slot_take` from `slot_avail` in the same cycle (`hold_now`),
+and so does the replicator (`d_got_slot`), so a path runs from the pool's
+offer flip-flops to the tracker or the replicator and back to the take
+flip-flops at the pool, with two long routes and the consumer's own logic.
+Only registering `slot_avail` and `slot_id` at the consumers would cut it.
+
+The model gives the tracker 47 slots, because the replicator's offer keeps
+one free slot that never moves to the tracker's port. The checker fails a
+case in which a hold decision could have gone either way because a slot
+that the tracker gave up, or one the replicator took, might not have come
+back yet ("slot decisions"). No case of the current set comes near that
+point.
+
+The seed 4 path of run 19 ends in a replicator lag-limit register, and the
+replicator, tracker, gap unit and classifier still decode their group's
+copy directly. The top level needs no change for any of the four items.
+
+The next whole-design run should show whether the core clock still ends in
+the slot pool, whether the transmit clock still ends in the word enable of
+a feed transmitter, and how the egress FIFO's DP16KD with both output
+registers is timed and packed on the full die.
