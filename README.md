@@ -129,8 +129,8 @@ commands and the report lines.
 | Worst latency of an idle port, last byte to start | 533 ns against 800 ns | 5fda8a3 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5fda8a3 |
 | RTL line coverage of the top-level cases | 94.8% (3,779 of 3,985 lines) | 1d03974 |
-| Smoke test on the synthesized netlist (basic_ab) | 633 passed, 0 failed | 5def9da |
-| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 5def9da |
+| Smoke test on the synthesized netlist (basic_ab) | 634 passed, 0 failed | 556016c |
+| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 556016c |
 | Planted faults | 3 of 3 caught | 5fda8a3 |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
