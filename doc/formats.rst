@@ -125,6 +125,14 @@ order is free: slots never used come first in ascending order, then freed
 slots in the order they came back. A slot taken on port 0 in a cycle is never
 offered on port 1 in the same cycle. Only the replicator frees slots.
 
+A port takes the offered slot by asserting ``take`` in the cycle of the offer.
+The pool registers the takes and acts on them one cycle later. In the cycle
+after a take it offers the port's spare slot, so a port can take in every
+cycle, or no slot if the port has no spare. A take in a cycle without an offer
+is ignored. The replicator's offer keeps one free slot that never moves to
+port 0, so while the replicator takes no slot the tracker can hold at most 47
+packets.
+
 Egress word
 -----------
 
@@ -206,7 +214,8 @@ The top level registers the request once for each of five groups of units,
 placed toward the group, and registers each group's answer once on the way
 back. A unit therefore sees an access one cycle after the bridge drives it,
 and the bridge sees the answer one cycle after the unit gives it, at most ten
-cycles after ``rb_re``.
+cycles after ``rb_re``. The global registers and the ports register the access
+once more inside the unit, which counts toward their eight cycles.
 
 =====  ====================================================
 Group  Units

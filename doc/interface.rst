@@ -149,8 +149,12 @@ register is cleared by a core reset.
 
 Inside the core a write takes effect three cycles after the bridge drives it
 on the register bus, two for the group and unit registers and one in the
-unit. A read is answered within eleven cycles, eight in the unit ("Register
-bus" in "Internal formats") and three registers on the way, and the statistics unit answers within six cycles and the replicator
+unit. The global registers, subscriber ports and feed transmitters register
+the bus once more before they decode it, so their writes take effect after
+four cycles and their reads are answered one cycle later. A read is answered
+within twelve cycles, at most eight in the unit ("Register bus" in "Internal
+formats"), three registers on the way and one for the answer, and the
+statistics unit answers within six cycles and the replicator
 (CH_SUBSCRIBE, CH_OUT_PORTS) within two.
 
 Global registers

@@ -52,8 +52,8 @@ module tx_mac #(
     reg          next_valid;
     reg          eop_fetched;
 
-    reg  [1:0]   read_kind;
-    reg          read_offset_bit;
+    reg  [1:0]   latch_kind, read_kind;
+    reg          latch_offset_bit, read_offset_bit;
     reg          probe_eop, probe_landed, probe_last;
     reg          peek_first, peek_second;
 
@@ -74,21 +74,23 @@ module tx_mac #(
     reg  [1:0] request_kind;
 
     wire streaming   = state == S_PREAMBLE || state == S_DATA || state == S_ERROR || state == S_DISCARD;
-    wire stream_busy = request_kind == K_STREAM || read_kind == K_STREAM;
-    wire probe_busy  = request_kind == K_PROBE || read_kind == K_PROBE || probe_landed;
+    wire stream_busy = request_kind == K_STREAM || latch_kind == K_STREAM || read_kind == K_STREAM;
+    wire probe_busy  = request_kind == K_PROBE || latch_kind == K_PROBE || read_kind == K_PROBE || probe_landed;
     wire stream_ok   = streaming && !peek_first && !peek_second && !next_valid && !stream_busy && !eop_fetched && avail_any;
     wire probe_ok    = state == S_IDLE && !start && !probe_busy && avail_any;
 
     always @(posedge clk) begin
         if (rst) begin
-            rd_en           <= 1'b0;
-            rd_offset       <= 2'd0;
-            rd_pop          <= 1'b0;
-            request_kind    <= K_NONE;
-            read_kind       <= K_NONE;
-            read_offset_bit <= 1'b0;
-            peek_first      <= 1'b0;
-            peek_second     <= 1'b0;
+            rd_en            <= 1'b0;
+            rd_offset        <= 2'd0;
+            rd_pop           <= 1'b0;
+            request_kind     <= K_NONE;
+            latch_kind       <= K_NONE;
+            read_kind        <= K_NONE;
+            latch_offset_bit <= 1'b0;
+            read_offset_bit  <= 1'b0;
+            peek_first       <= 1'b0;
+            peek_second      <= 1'b0;
         end else begin
             rd_en        <= 1'b0;
             rd_offset    <= 2'd0;
@@ -112,9 +114,12 @@ module tx_mac #(
                 request_kind <= K_PROBE;
             end
 
-            // tag the data of the read started last cycle
-            read_kind       <= request_kind;
-            read_offset_bit <= rd_offset[1];
+            // Tag the data of the read started two cycles ago, which comes
+            // through the block RAM output register.
+            latch_kind       <= request_kind;
+            latch_offset_bit <= rd_offset[1];
+            read_kind        <= latch_kind;
+            read_offset_bit  <= latch_offset_bit;
 
             // peek at words 1 and 2 before word 0 is popped
             if (start && three_words && REWRITE != 0) begin
@@ -259,8 +264,16 @@ module tx_mac #(
     end
 
     // frame sequencer
-    wire       word_done  = state == S_DATA && byte_index == last_index;
     wire [3:0] next_last  = (next_word[129] && next_word[133:130] != 4'd0) ? next_word[133:130] - 4'd1 : 4'd15;
+
+    // The last byte of a word and the end of the preamble are flagged a cycle
+    // ahead, so the word registers load on an enable from two flops. They
+    // also load at the end of a frame and on an error, which is harmless
+    // because the next preamble loads them again before they are used.
+    reg  preamble_last, word_last;
+    wire word_done = word_last;
+    wire word_load = preamble_last || word_last;
+    wire next_one  = next_word[129] && next_word[133:130] == 4'd1;
 
     // A first word inside a frame means words were lost on the write side.
     // The frame is ended with tx_er like an underrun and the new frame is
@@ -288,6 +301,8 @@ module tx_mac #(
             stage_fcs      <= 1'b0;
             stage_init     <= 1'b0;
             stage_byte     <= 8'd0;
+            preamble_last  <= 1'b0;
+            word_last      <= 1'b0;
         end else begin
             frame_start <= 1'b0;
             underrun    <= 1'b0;
@@ -297,7 +312,10 @@ module tx_mac #(
             stage_fcs   <= 1'b0;
             stage_init  <= 1'b0;
             stage_byte  <= 8'd0;
-            idle        <= state == S_IDLE && !start && !avail_any && !next_valid && request_kind == K_NONE && read_kind == K_NONE;
+            preamble_last <= 1'b0;
+            word_last   <= 1'b0;
+            idle        <= state == S_IDLE && !start && !avail_any && !next_valid && request_kind == K_NONE &&
+                           latch_kind == K_NONE && read_kind == K_NONE;
 
             case (state)
                 S_IDLE: begin
@@ -319,14 +337,13 @@ module tx_mac #(
                     stage_init <= 1'b1;
                     stage_byte <= count == 4'd7 ? 8'hD5 : 8'h55;
                     count      <= count + 4'd1;
+                    preamble_last <= count == 4'd6;
                     if (count == 4'd7) begin
                         if (next_valid) begin
                             state          <= S_DATA;
-                            current_word   <= next_word[127:0];
-                            current_eop    <= next_word[129];
-                            last_index     <= next_last;
                             byte_index     <= 4'd0;
                             position_ahead <= 6'd1;
+                            word_last      <= next_one;
                         end else
                             state <= S_ERROR;
                     end
@@ -337,18 +354,18 @@ module tx_mac #(
                     stage_crc  <= 1'b1;
                     stage_byte <= replace_en ? replace_byte : current_word[byte_index*8 +: 8];
                     byte_index <= byte_index + 4'd1;
+                    word_last  <= byte_index + 4'd1 == last_index;
                     if (position_ahead != 6'd63)
                         position_ahead <= position_ahead + 6'd1;
                     if (word_done) begin
                         byte_index <= 4'd0;
+                        word_last  <= 1'b0;
                         if (current_eop) begin
                             state <= position_ahead < 6'd60 ? S_PAD : S_FCS;
                             count <= 4'd0;
-                        end else if (next_valid && !next_word[128]) begin
-                            current_word <= next_word[127:0];
-                            current_eop  <= next_word[129];
-                            last_index   <= next_last;
-                        end else
+                        end else if (next_valid && !next_word[128])
+                            word_last <= next_one;
+                        else
                             state <= S_ERROR;
                     end
                 end
@@ -399,8 +416,17 @@ module tx_mac #(
 
                 default: state <= S_IDLE;
             endcase
+
+            if (word_load) begin
+                current_eop <= next_word[129];
+                last_index  <= next_last;
+            end
         end
     end
+
+    always @(posedge clk)
+        if (word_load)
+            current_word <= next_word[127:0];
 
     // FCS and output register
     reg [31:0] crc;

@@ -82,7 +82,8 @@ Once the testbench has run a case, `python3 -m model.check NAME` replays
 `out/trace.txt` through the model and checks that every internal event was
 due. It then compares the frames of every port, the requests on both feed
 transmitters, every statistics entry except the latency histogram, and the
-latency and start skew of idle ports, and ends with `N passed, M failed`.
+latency and start skew of idle ports, and checks that each hold decision
+follows from the slots the pool can offer, and ends with `N passed, M failed`.
 `python3 -m model.sim NAME` runs a case through the model alone, with an
 event-order simulator in place of the RTL, and writes its results under
 `build/model/cases/`. The loss figures in `runs/model-loss.md` were made that
@@ -123,16 +124,16 @@ commands and the report lines.
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
-| Model tests | 119 passed | 5fda8a3 |
-| Unit testbenches | 89 passed, 0 failed | 5fda8a3 |
+| Model tests | 123 passed | ebd074b |
+| Unit testbenches | 90 passed, 0 failed | 556016c |
 | Tracker testbench | 60 cases passed | 5fda8a3 |
-| Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 5fda8a3 |
+| Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 556016c |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
 | Worst latency of an idle port, last byte to start | 533 ns against 800 ns | 5fda8a3 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5fda8a3 |
 | RTL line coverage of the top-level cases | 94.8% (3,779 of 3,985 lines) | 1d03974 |
-| Smoke test on the synthesized netlist (basic_ab) | 633 passed, 0 failed | 5def9da |
-| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 5def9da |
+| Smoke test on the synthesized netlist (basic_ab) | 634 passed, 0 failed | 556016c |
+| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 556016c |
 | Planted faults | 3 of 3 caught | 5fda8a3 |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 515 ns, skew 0 ns | e61ef3f |
@@ -142,14 +143,14 @@ commands and the report lines.
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
-| Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1 | `runs/pnr-full.md` runs 18 and 19 |
+| Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1; since then the pool registers its takes (ebd074b), the transmit MAC's word enable comes from two flops (c3ac655), the ports and global registers register the bus again (82cd6e7) and the egress FIFO reads through the DP16KD output register (556016c), with no whole-design run yet | `runs/pnr-full.md` runs 18 and 19, "Changes after run 19" |
 | Four seeds, crossings and hold bounded on routed delays, bitstream | seeds 1 to 4 routed at 4732240, each with 0 of 78 crossing groups failing and hold met on 6 clocks (assumed figures); no seed meets timing, so no release run and no bitstream yet | timing above | `runs/pnr-full.md` run 19 |
 | Start skew at the balls from routed delays | bound 8.80 ns on grade 8 and 8.95 ns on grade 7 against 16 ns, but the check passes only on seed 3, because the transmit MAC of 2 to 12 ports misses 8 ns on the other runs (assumed insertion and buffer figures) | start path stages in the transmit domain, the same `current_word` enable that holds the transmit clock down | `runs/routed-checks.md` |
 | I/O budgets against routed delays | RGMII transmit 0.20 ns (grade 7 0.05 ns), MDIO, PPS and PHY resets met; RGMII receive hold -2.30 ns; bridge -3.37 ns at the chip and -0.95 ns hold at the engine (seed 1) | receive clock insertion of 2.0 to 3.5 ns (assumed) against 1.0 ns of PHY hold; no bridge signal in an I/O cell register | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
 | Tracker at 167 MHz out of context | 154 MHz grade 8, 131 MHz grade 7 (139 to 154 MHz on three seeds) | record compares behind the carry chain, the internal-queue pick, the K row and the rank count, each 6.5 to 8.7 ns with 70 to 83% routing; three rounds of pipelining (65 to 154 MHz) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
-| Grade 7 (second release) | only the global registers reach 167 MHz on every clock; the slowest clock of each other unit is at 131 to 166 MHz | block RAM reads without the DP16KD output register, which yosys does not use, and the tracker's and replicator's logic paths | `runs/ooc-summary.md` |
+| Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 150.8 MHz (ebd074b); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
 | LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
@@ -238,6 +239,23 @@ commands and the report lines.
   requested.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
+* The slot pool registers its takes, but the tracker and the replicator
+  still form their take from the offer in the same cycle, so a path still
+  runs from the pool to each of them and back. Registering the offer at
+  each consumer would cut it.
+* The egress FIFO sets both register modes of its four DP16KD to OUTREG,
+  because nextpnr times the DOA half of the 36-bit read by REGMODE_A. That
+  this half's register then runs on the read clock is taken from nextpnr's
+  timing model, which puts every output of that mode on CLKB, and is built
+  into the gate-level model the same way. No vendor document or board
+  confirms it.
+* The model sees the tracker's own holds and releases, but not when the
+  replicator frees a slot or takes one for a lagging port. It therefore
+  predicts a hold overflow only at 47 held slots, and the checker fails a
+  case ("slot decisions") in which a decision could have gone either way
+  because a given-up slot might not have come back yet. Slot drops are not
+  modelled, so every case expects none. No case runs that short of slots
+  yet: the most held at once is 43 (`r2_release_burst`).
 
 The package registries serve every package the project uses, so nothing was
 replaced.
