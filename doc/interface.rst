@@ -305,6 +305,38 @@ of SEND must be 60 to 1514. A SEND with another feed byte or length is
 counted as one bridge protocol error and its frame bytes are skipped. A byte
 that starts no message is dropped and counted as a bridge protocol error.
 
+Feed state near a change
+------------------------
+
+Two decisions depend on whether a feed is up: row 3 of "Sequence tracker
+rules" forwards a heartbeat from the other feed only while the primary feed
+is down, and a request leaves on the other feed's transmitter only while the
+primary feed is down. The feed state changes at the times below, measured at
+the pins.
+
+==========================  ==========================  ==========================
+Cause                       Feed down from              Feed up again from
+==========================  ==========================  ==========================
+in-band link status         the first status byte that  the first status byte that
+                            reports link down           reports link up, if RXC
+                                                        kept running
+receive clock stops         512 ns after the last RXC   131,072 ns after RXC runs
+                            edge                        again
+bridge RESET of rx A or B   the last byte of the RESET  134 us after that byte
+                            command at the bridge pins  (request, 2.56 us reset,
+                                                        131,072 ns of steady
+                                                        clock)
+==========================  ==========================  ==========================
+
+A decision made 5 us or more away from every change of the feed's state sees
+the state of this table. A decision made within 5 us of a change may see
+either state, so a heartbeat at the expected number from the other feed may be
+forwarded or dropped there, and a request may leave on either transmitter.
+The margin covers the synchronizers, the time from the last byte of a frame
+to its decision and the bridge's command latency. Whichever state a decision
+sees, ``E`` does not change and every counter except the port counters of
+the heartbeat's copies gets the same update.
+
 Concurrent requests
 -------------------
 
@@ -356,6 +388,9 @@ FIFO                                 a host frame dropped. No part of it
 Request for a feed that is down      The request leaves on the other feed. If
                                      both are down it waits and is counted
                                      when it is sent.
+Heartbeat at ``E`` from the other    Either outcome within 5 us of a change
+feed and a change of the primary     of the primary feed's state (see "Feed
+feed's state                         state near a change").
 Request and host frame for one feed  The request goes first. Neither
 transmitter                          interrupts a frame already started.
 Two frees of one feed buffer tag     Never occurs, because the tracker frees

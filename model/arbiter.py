@@ -40,11 +40,12 @@ class Held:
 
 
 class Dispatch:
-    def __init__(self, tick, ch, event, released):
+    def __init__(self, tick, ch, event, released, optional=False):
         self.tick = tick
         self.ch = ch
         self.event = event
         self.released = released
+        self.optional = optional
 
 
 class Channel:
@@ -62,9 +63,10 @@ class Channel:
 class Tracker:
     """Sequence tracker rules for all channels, one event at a time."""
 
-    def __init__(self, config, feed_up, gaps, counters=None):
+    def __init__(self, config, feed_up, gaps, counters=None, feed_uncertain=None):
         self.config = config
         self.feed_up = feed_up
+        self.feed_uncertain = feed_uncertain
         self.gaps = gaps
         self.counters = counters or Counters()
         self.channels = [Channel() for _ in range(32)]
@@ -205,6 +207,11 @@ class Tracker:
                 if event.feed == primary or not self.feed_up(primary, tick):
                     self.dispatch(tick, ch, event, released=False)
                     return "heartbeat_forward"
+
+                # either outcome near a change of the primary feed's state
+                if self.feed_uncertain is not None and self.feed_uncertain(primary, tick):
+                    self.dispatch(tick, ch, event, released=False, optional=True)
+                    return "heartbeat_either"
                 return "heartbeat_drop"
             self.announce(ch, seq)
             self.open_gap(tick, ch, seq)
@@ -254,8 +261,8 @@ class Tracker:
         self.open_gap(tick, ch, seq + cnt)
         return "overflow"
 
-    def dispatch(self, tick, ch, event, released):
-        self.dispatches.append(Dispatch(tick, ch, event, released))
+    def dispatch(self, tick, ch, event, released, optional=False):
+        self.dispatches.append(Dispatch(tick, ch, event, released, optional))
 
     # advancing
 

@@ -180,8 +180,46 @@ def first_difference(left, right):
     return min(len(left), len(right))
 
 
+def match_optional(expected, actual):
+    """Pairs of expected and actual frames, where an optional frame may be absent.
+
+    Returns the pairs, the optional frames left out and the index of the first
+    expected frame that no choice could match (None if every frame matched,
+    len(expected) if frames are left over)."""
+
+    def walk(i, j, pairs, skipped):
+        pairs, skipped, best = list(pairs), list(skipped), None
+        while i < len(expected):
+            item = expected[i]
+            got = actual[j] if j < len(actual) else None
+            fits = got is not None and got[1] == item.data
+            if item.dispatch.optional:
+                # try it sent first, then left out
+                if fits:
+                    outcome = walk(i + 1, j + 1, pairs + [(item, got)], skipped)
+                    if outcome[2] is None:
+                        return outcome
+                    best = outcome
+                skipped.append(item)
+                i += 1
+                continue
+            if not fits:
+                break
+            pairs.append((item, got))
+            i, j = i + 1, j + 1
+        failed = None if i == len(expected) and j == len(actual) else min(i, len(expected))
+        outcome = (pairs, skipped, failed)
+        if failed is not None and best is not None and len(best[0]) > len(pairs):
+            return best
+        return outcome
+
+    return walk(0, 0, [], [])
+
+
 def compare_port(report, port, expected, actual, slow, lag_events):
-    """Frames of one subscriber port, with lag drops allowed only on a slowed port."""
+    """Frames of one subscriber port, with lag drops allowed only on a slowed port.
+    Returns the lag-dropped frames, the matched pairs and the optional frames
+    that were not sent."""
     name = f"port {port}"
     if port in slow:
         position, dropped = 0, []
@@ -193,20 +231,28 @@ def compare_port(report, port, expected, actual, slow, lag_events):
         ok = position == len(actual) and len(dropped) == lag_events
         report.result(name, ok, f"{len(actual)} frames, {len(dropped)} missing, "
                                 f"{lag_events} lag drops counted")
-        return dropped
-    if len(actual) == len(expected) and all(a[1] == e.data for a, e in zip(actual, expected)):
-        report.result(name, True, f"{len(actual)} frames match")
-        return []
-    for index, (item, got) in enumerate(zip(expected, actual)):
-        if item.data != got[1]:
+        return dropped, [], []
+    pairs, skipped, failed = match_optional(expected, actual)
+    either = sum(1 for item in expected if item.dispatch.optional)
+    note = f", {either - len(skipped)} of {either} optional frames sent" if either else ""
+    if failed is None:
+        report.result(name, True, f"{len(actual)} frames match{note}")
+        return [], pairs, skipped
+    if failed < len(expected):
+        item = expected[failed]
+        got = actual[len(pairs)] if len(pairs) < len(actual) else None
+        dispatch = item.dispatch
+        if got is None:
+            report.result(name, False, f"expected {len(expected) - len(skipped)} frames, got {len(actual)}, "
+                                       f"first missing frame {failed} (ch {dispatch.ch} seq {dispatch.event.seq})")
+        else:
             offset = first_difference(item.data, got[1])
-            dispatch = item.dispatch
-            report.result(name, False, f"frame {index} differs at byte {offset} "
+            report.result(name, False, f"frame {failed} differs at byte {offset} "
                                        f"(ch {dispatch.ch} seq {dispatch.event.seq}, "
-                                       f"expected {len(item.data)} bytes, got {len(got[1])})")
-            return []
-    report.result(name, False, f"expected {len(expected)} frames, got {len(actual)}")
-    return []
+                                       f"expected {len(item.data)} bytes, got {len(got[1])}){note}")
+        return [], pairs, skipped
+    report.result(name, False, f"expected {len(expected) - len(skipped)} frames, got {len(actual)}{note}")
+    return [], pairs, skipped
 
 
 def compare_port_resets(report, port, expected, actual, cuts, resets):
@@ -228,6 +274,9 @@ def compare_port_resets(report, port, expected, actual, cuts, resets):
             pairs.append((item, got))
             position += 1
             previous_end = got[0] + frames.wire_ns(len(got[1]) + 4)
+            continue
+        if item.dispatch.optional:
+            missing.append(item)
             continue
 
         # latest end on the wire had no reset come
@@ -733,9 +782,10 @@ def check(directory):
         flushed = {port: [item for item in flushed[port] if item in result.ports[port]]
                    for port in range(12)}
     else:
+        pairs = {}
         for port in range(12):
-            dropped[port] = compare_port(report, port, result.ports[port], actual[port], slow,
-                                         lag_events[port])
+            dropped[port], pairs[port], flushed[port] = compare_port(
+                report, port, result.ports[port], actual[port], slow, lag_events[port])
     for port in (12, 13):
         if cuts[port]:
             report.result(f"feed transmitter {'AB'[port - 12]} cut frames", False,

@@ -14,6 +14,9 @@ from .stats import GROUP_FEED, GROUP_GLOBAL, Counters
 # steady clock. Either edge is uncertain by EDGE_NS.
 CLOCK_LOSS_NS = 512
 REJOIN_NS = 131072
+# a receive reset rejoins 131 us after it ends: the bridge holds the request
+# for 267 ns and the reset lasts 2.56 us
+RX_RESET_REJOIN_NS = 267 + 2560 + REJOIN_NS
 # a link that drops while its clock runs rejoins as soon as link up is seen,
 # because the clock has been steady all along
 LINK_REJOIN_NS = 0
@@ -52,7 +55,7 @@ class Timeline:
                 mask = action.args[0]
                 for feed in (0, 1):
                     if mask >> (2 + feed) & 1:
-                        self.down[feed].append((action.time_ns, action.time_ns + REJOIN_NS))
+                        self.down[feed].append((action.time_ns, action.time_ns + RX_RESET_REJOIN_NS))
                 if mask >> 4 & 1:
                     self.bridge_resets.append(action.time_ns)
                 # a core reset holds both receive sides until they rejoin
@@ -88,6 +91,9 @@ class Timeline:
 
     def feed_up(self, feed, tick):
         return self.feed_state(feed, self.ns(tick)) != "down"
+
+    def feed_uncertain(self, feed, tick):
+        return self.feed_state(feed, self.ns(tick)) == "uncertain"
 
     def request_feed(self, ch, tick):
         primary = self.registers_at(tick).channel(ch).primary
@@ -255,7 +261,7 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
                     timeline.request_feed)
     counters = Counters()
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
-                      timeline.feed_up, gaps, counters)
+                      timeline.feed_up, gaps, counters, timeline.feed_uncertain)
     rearms = rearm_values(case, since_ns, until_ns)
     for event in events:
         clock.tick = event.tick

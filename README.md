@@ -149,10 +149,6 @@ commands and the report lines.
 
 ### Known issues
 
-* s5_heartbeat_at_e fails in the checker, not in the RTL: the model treats a
-  feed as up within 5 us of a link edge and does not expect the heartbeat
-  that the RTL rightly forwards 2 us before link up. It stays in CI as a
-  listed miss (`tests/known_misses.txt`).
 * The tracker does not forward results between its stages, as the
   architecture planned. It holds an event while a later stage carries the
   same channel, which the Murphi pipeline model checks, and which costs up to
