@@ -231,6 +231,11 @@ Offset  Name              Access  Fields
                                   15:8 held packets
 ======  ================  ======  ============================================
 
+You read a 64-bit expected number as CH_EXPECT_LO and then CH_EXPECT_HI of the
+same channel. Each channel latches its own high half, so reads of other
+channels in between do not change it, and the two halves always belong to one
+value that ``E`` held while the LO read was under way.
+
 Port registers
 ~~~~~~~~~~~~~~
 

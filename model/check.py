@@ -4,7 +4,7 @@ import os
 import sys
 import traceback
 
-from . import frames, replay, stats
+from . import frames, regs, replay, stats
 from .case import Case, CaseError, read_lines
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
 
@@ -34,6 +34,11 @@ UNDECIDED_NS = 1000
 # dispatched within FIRST_AFTER_NS of a transmit reset's end, and a register
 # request taken in the first core cycle after a core reset.
 FIRST_AFTER_NS = 100
+
+# A register read samples its value between the read action and the answer.
+# The tick origin is estimated from the trace, so decisions are placed in ns
+# within EXPECT_MARGIN_NS.
+EXPECT_MARGIN_NS = 500
 
 
 class Report:
@@ -625,6 +630,72 @@ def check_expectations(report, case, result):
         report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
 
 
+def check_expect_reads(report, case, results, directory):
+    """CH_EXPECT_LO and CH_EXPECT_HI reads while the expected number moves.
+
+    A read of LO returns a value that E held between the read action and its
+    answer, and latches the high half. A read of HI returns the half that the
+    last LO read of the same channel latched, so every LO and HI pair is a
+    value that E really held."""
+    numbers = {}
+    for ch in range(32):
+        numbers[regs.channel_reg(ch, regs.CH_EXPECT_LO)] = (ch, "lo")
+        numbers[regs.channel_reg(ch, regs.CH_EXPECT_HI)] = (ch, "hi")
+    issued = [action for action in sorted(case.actions, key=lambda a: a.time_ns)
+              if action.name == "R" and action.args[0] in numbers]
+    if not issued:
+        return
+    try:
+        answers = [entry for entry in read_reads(os.path.join(directory, "out", "reads.txt"))
+                   if entry[1] in numbers]
+    except CaseError as problem:
+        report.result("CH_EXPECT reads", False, str(problem))
+        return
+    if len(answers) != len(issued):
+        report.result("CH_EXPECT reads", False, f"{len(issued)} reads issued, {len(answers)} answered")
+        return
+
+    # values of E over time, in ns
+    history = {ch: [(float("-inf"), 1)] for ch in range(32)}
+    for result in results:
+        for tick, ch, expected in result.expected:
+            history[ch].append((result.timeline.ns(tick), expected))
+
+    def held_between(ch, first_ns, last_ns):
+        values, before = set(), history[ch][0][1]
+        for when, value in history[ch]:
+            if when <= first_ns:
+                before = value
+            elif when <= last_ns:
+                values.add(value)
+        return values | {before}
+
+    latched, problems, moved, pairs = {}, [], 0, 0
+    for action, (answer_ns, number, value) in zip(issued, answers):
+        ch, half = numbers[number]
+        if half == "lo":
+            candidates = held_between(ch, action.time_ns - EXPECT_MARGIN_NS, answer_ns + EXPECT_MARGIN_NS)
+            moved += len(candidates) > 1
+            if value not in {candidate & 0xFFFFFFFF for candidate in candidates}:
+                problems.append(f"ch {ch} LO read at {action.time_ns} ns returned 0x{value:08X}, "
+                                f"which E did not hold then")
+            latched[ch] = [candidate for candidate in candidates if candidate & 0xFFFFFFFF == value]
+            continue
+        if ch not in latched:
+            problems.append(f"ch {ch} HI read at {action.time_ns} ns with no LO read before it")
+            continue
+        pairs += 1
+        if not any(candidate >> 32 == value for candidate in latched[ch]):
+            whole = [f"0x{candidate:X}" for candidate in latched[ch]]
+            problems.append(f"ch {ch} HI read at {action.time_ns} ns returned 0x{value:08X}, "
+                            f"torn from the LO read before it ({', '.join(whole) or 'no value'})")
+    detail = (f"{len(issued)} reads, {pairs} HI reads against their latched LO, {moved} LO reads "
+              f"while E moved")
+    if problems:
+        detail += f"; {len(problems)} problems, first: {problems[0]}"
+    report.result("CH_EXPECT reads", not problems and pairs > 0, detail)
+
+
 def compare_timing(report, result, actual, slow, pairs=None, resets=()):
     """Latency and start skew on idle ports, for frames forwarded live from a feed.
 
@@ -796,6 +867,7 @@ def check(directory):
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
     check_probes(report, directory, resets, accesses)
+    check_expect_reads(report, case, results, directory)
     check_expectations(report, case, result)
     return report
 

@@ -294,6 +294,8 @@ class Generator:
                 self.actions.append((event["at_ns"], f"W 0x{event['reg']:04X} 0x{event['value']:08X}"))
             elif kind == "read":
                 self.actions.append((event["at_ns"], f"R 0x{event['reg']:04X}"))
+            elif kind == "expect_reads":
+                self.expect_reads(event)
 
         # drop copies near outages
         margin_before, margin_after = 2000, REJOIN_NS
@@ -304,6 +306,23 @@ class Generator:
                     continue
                 kept.append(copy)
             self.copies[feed] = kept
+
+    def expect_reads(self, event):
+        """CH_EXPECT_LO and CH_EXPECT_HI reads in three orders, taken in turn:
+        LO then HI, the LO of every channel before their HI, and HI alone."""
+        channels = event["channels"]
+        for number in range(event["count"]):
+            when = event["start_ns"] + number * event["interval_ns"]
+            pattern = number % 3
+            if pattern == 0:
+                ch = channels[number // 3 % len(channels)]
+                order = [(ch, CH_EXPECT_LO), (ch, CH_EXPECT_HI)]
+            elif pattern == 1:
+                order = [(ch, CH_EXPECT_LO) for ch in channels] + [(ch, CH_EXPECT_HI) for ch in channels]
+            else:
+                order = [(channels[-1], CH_EXPECT_HI)]
+            for ch, offset in order:
+                self.actions.append((when, f"R 0x{channel_reg(ch, offset):04X}"))
 
     def domain_resets(self):
         """Transmit and core resets, and the setup written again after a core reset."""

@@ -263,6 +263,7 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
                       timeline.feed_up, gaps, counters, timeline.feed_uncertain)
     rearms = rearm_values(case, since_ns, until_ns)
+    result.expected = []
     for event in events:
         clock.tick = event.tick
         # check re-arm value
@@ -275,6 +276,7 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
             else:
                 event.seq = staged
         tracker.event(event)
+        result.expected.append((event.tick, event.ch, tracker.channels[event.ch].expected))
     for ch, staged in rearms.items():
         if staged:
             tracker.error(events[-1].tick if events else 0,

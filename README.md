@@ -197,8 +197,12 @@ commands and the report lines.
   routed delays, with the assumed figures they print.
 * Lint fails only on errors; 119 Verilator warnings remain at commit
   4732240, most of them unused signals.
-* A read of CH_EXPECT_LO latches CH_EXPECT_HI, and no directed test reads
-  the two halves while the expected number moves.
+* The tracker keeps one CH_EXPECT_HI latch for all 32 channels, where the
+  interface specification has one per channel, so a CH_EXPECT_LO read of
+  another channel between a channel's LO and HI reads changes that HI read.
+  c1_expect_reads, which reads both halves of two channels while their
+  expected numbers cross a multiple of 2^32, fails on it as a listed miss; its
+  reads of one channel alone were never torn.
 * The gap unit keeps 16 ranges per channel, and a channel can need up to 49;
   a range that finds no entry is counted (global counter 5) and not
   requested.
