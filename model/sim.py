@@ -9,7 +9,7 @@ from . import check, frames, gen, replay
 from .case import Case, FeedFrame
 from .arbiter import EXPIRE, PACKET, REARM, RELEASE, Event, Tracker
 from .gaps import GapBanks
-from .regs import CH_BASE, CH_REARM, Registers
+from .regs import CH_BASE, CH_EXPECT_HI, CH_EXPECT_LO, CH_REARM, Registers
 from . import stats
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
 
@@ -209,6 +209,27 @@ def write_out(case, result, directory):
                 if item.ch is None and item.kind not in ("fcs", "ipudp", "length") and \
                         result.timeline.host_fate(item.end_ns) == "delivered":
                     handle.write(f"{item.end_ns + START_NS} {feed} {item.body.hex()}\n")
+
+    # answer register reads, CH_EXPECT from the model's E with a latch per channel
+    latched = {}
+    with open(os.path.join(directory, "reads.txt"), "w") as handle:
+        for action in sorted(case.actions, key=lambda a: a.time_ns):
+            if action.name != "R":
+                continue
+            number = action.args[0]
+            offset, ch = (number - CH_BASE) % 32, (number - CH_BASE) // 32
+            value = 0
+            if 0 <= ch < 32 and offset in (CH_EXPECT_LO, CH_EXPECT_HI):
+                expected = 1
+                for tick, channel, after in result.expected:
+                    if channel == ch and result.timeline.ns(tick) <= action.time_ns:
+                        expected = after
+                if offset == CH_EXPECT_LO:
+                    latched[ch] = expected >> 32
+                    value = expected & 0xFFFFFFFF
+                else:
+                    value = latched.get(ch, 0)
+            handle.write(f"{action.time_ns + START_NS} 0x{number:04X} 0x{value:08X}\n")
 
     # count requests as they were written to the transmitters
     sent = Counters()
