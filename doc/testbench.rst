@@ -131,12 +131,18 @@ domain is reset, the host queues a READ of the ID register as soon as the
 reset is seen asserted, so that the read is waiting in the first bridge cycle
 after the release. The answer must be 0x4D444631.
 
-When a receive domain is reset during traffic, the feed source starts its
-next frame so that the preamble reaches the MAC in the first ``rx`` cycle
-after ``rst_rx_a`` or ``rst_rx_b`` falls, and then checks that ``rx_dv`` is
-high in that cycle. This relies on the three-stage ``reset_sync`` of the top
-level. A source that is busy with a frame at the release prints a warning
-instead.
+When a receive domain is reset during traffic, the feed source takes its
+next frame as soon as it is idle and holds it in its preamble (RX_DV high,
+0x55) until the reset request ends. The receive cells delay RX_DV by three
+cycles and ``reset_sync`` releases the domain on the third edge, so the frame
+then reaches the MAC in its first cycle out of reset, and the source checks
+that ``rx_dv`` is high in that cycle. A source that is still busy with a frame
+at the release fails the run, because the case no longer tests that cycle.
+The reset is written to ``out/resets.txt`` as ``rx_a`` or ``rx_b`` with the
+request and the release of the domain. The checker requires every frame that
+ended in the 5 us before the reset to be decided, and the frame in progress
+when it began, the frame of the first cycle after it and every frame until
+the feed rejoins to be lost, because the feed stays down until then.
 
 Retransmission server
 ~~~~~~~~~~~~~~~~~~~~~

@@ -56,6 +56,8 @@ class FeedFrame:
         self.answer = False
         self.fields = None
         self.actual_end_ns = None
+        self.actual_start_ns = None
+        self.lost_to_reset = False
 
     @property
     def end_ns(self):

@@ -29,6 +29,8 @@ TAIL_NS = 5000
 # before the tracker decides it.
 COPY_NS = 2000
 UNDECIDED_NS = 1000
+# frames that end this long before a receive reset begins must all be decided
+EDGE_BEFORE_NS = 5000
 
 # A reset case places its first access at the end of the reset: a frame
 # dispatched within FIRST_AFTER_NS of a transmit reset's end, and a register
@@ -99,17 +101,19 @@ def read_feed_log(path, items):
         if not 0 <= index < len(items):
             raise CaseError(f"{where}: frame index {index} is not in the case")
         items[index].actual_end_ns = int(fields[1])
+        items[index].actual_start_ns = int(fields[0])
         count += 1
     return count
 
 
 def read_resets(path):
     """Transmit and core resets that the testbench saw, the first register
-    access after each core reset and the end of the first core reset, which
-    is the origin of the trace ticks. None where the run has no such record."""
+    access after each core reset, the end of the first core reset, which is
+    the origin of the trace ticks, and the receive resets. None where the run
+    has no such record."""
     if not os.path.isfile(path):
         return None
-    resets, accesses, origin = [], [], None
+    resets, accesses, origin, receive = [], [], None, []
     for where, fields in read_lines(path):
         try:
             values = [int(field, 0) for field in fields[1:]]
@@ -117,16 +121,18 @@ def read_resets(path):
             raise CaseError(f"{where}: unparsable reset record") from None
         if fields[0] in ("tx", "core") and len(values) == 2 and values[0] <= values[1]:
             resets.append((fields[0], values[0], values[1]))
+        elif fields[0] in ("rx_a", "rx_b") and len(values) == 2 and values[0] <= values[1]:
+            receive.append((fields[0] == "rx_b", values[0], values[1]))
         elif fields[0] == "access" and len(values) == 2:
             accesses.append(tuple(values))
         elif fields[0] == "origin" and len(values) == 1:
             origin = values[0]
         else:
-            raise CaseError(f"{where}: expected 'tx|core start_ns end_ns', 'access time_ns cycle' "
-                            f"or 'origin ns'")
+            raise CaseError(f"{where}: expected 'tx|core|rx_a|rx_b start_ns end_ns', "
+                            f"'access time_ns cycle' or 'origin ns'")
     if origin is None and resets:
         raise CaseError(f"{path}: no origin line")
-    return resets, accesses, origin
+    return resets, accesses, origin, receive
 
 
 def read_cuts(path):
@@ -571,14 +577,62 @@ def host_order_fits(expected, got, due):
     return fits[0][0]
 
 
+def check_down_frames(report, case, results, events, receive):
+    """No frame that ends while its feed is surely down reaches the tracker.
+    Across a receive reset, every frame that ended before the reset began is
+    decided, and the frame that the testbench placed in the first receive cycle
+    after the reset is lost, because the feed stays down until it rejoins."""
+    timeline = results[-1].timeline
+    if not any(timeline.down[feed] for feed in (0, 1)):
+        return
+    decided = {id(event.source) for event in events if getattr(event, "source", None) is not None}
+    wrong = [item for feed in (0, 1) for item in case.feeds[feed]
+             if id(item) in decided and timeline.feed_state(feed, item.end_ns) == "down"]
+    detail = f"{len(wrong)} channel frames decided while their feed was surely down"
+    if wrong:
+        detail += f", first on feed {'AB'[wrong[0].feed]} ending at {wrong[0].end_ns} ns"
+    report.result("frames while a feed is down", not wrong, detail)
+
+    requested = [(feed, start) for feed in (0, 1) for start, _ in timeline.rx_resets[feed]]
+    if len(receive) != len(requested):
+        report.result("receive resets", False, f"{len(requested)} requested, {len(receive)} recorded")
+        return
+    for feed, start, end in receive:
+        label = f"feed {'AB'[feed]} receive reset from {start} to {end} ns"
+        items = [item for item in case.feeds[feed] if item.ch is not None and item.actual_end_ns is not None]
+        before = [item for item in items if start - EDGE_BEFORE_NS <= item.end_ns < start]
+        lost_before = [item for item in before if id(item) not in decided]
+        first = [item for item in items if item.actual_start_ns is not None
+                 and item.actual_start_ns < end <= item.end_ns]
+        cut = [item for item in items if item.actual_start_ns is not None
+               and item.actual_start_ns < start < item.end_ns and item not in first]
+        problems = []
+        if any(id(item) in decided for item in cut):
+            problems.append(f"the frame being received when the reset began, ending at {cut[0].end_ns} ns, "
+                            f"was decided")
+        if lost_before:
+            problems.append(f"{len(lost_before)} frames committed before the reset never decided, "
+                            f"first ending at {lost_before[0].end_ns} ns")
+        if not first:
+            problems.append("no channel frame on the wire in the first cycle after the reset")
+        elif id(first[0]) in decided:
+            problems.append(f"the frame of the first cycle after the reset, ending at {first[0].end_ns} ns, "
+                            f"was decided although the feed was down")
+        report.result(label, not problems, f"{len(before)} frames just before it decided, {len(cut)} in "
+                      f"progress and the frame of the first cycle after it lost"
+                      if not problems else "; ".join(problems))
+
+
 def compare_host(report, case, result, received, counted):
     """RECEIVE messages against the host-bound frames of each feed."""
     problems = []
     for feed in (0, 1):
         expected = [item for item in case.feeds[feed]
                     if item.ch is None and item.kind not in ("fcs", "ipudp", "length")
-                    and replay.in_span(item.end_ns, result.timeline.since_ns, None)]
-        due = [result.timeline.host_fate(item.end_ns) == "delivered" for item in expected]
+                    and replay.in_span(item.end_ns, result.timeline.since_ns, None)
+                    and result.timeline.rx_reset_state(feed, item.end_ns) != "down"]
+        due = [result.timeline.host_fate(item.end_ns) == "delivered"
+               and result.timeline.rx_reset_state(feed, item.end_ns) is None for item in expected]
         got = [(when, data) for when, source, data in received if source == feed]
         report.note(f"host frames of feed {'AB'[feed]}: {len(expected)} sent, {sum(due)} due at "
                     f"the host, {len(got)} received")
@@ -611,6 +665,17 @@ def compare_host(report, case, result, received, counted):
     elif total != len(received):
         problems.append(f"{len(received)} RECEIVE messages, global0.host_received counts {total}")
     report.result("host frames", not problems, "; ".join(problems))
+
+
+def check_zero(report, case, counted):
+    """Statistics entries that the scenario requires to stay at zero in the run."""
+    for label in case.meta.get("scenario", {}).get("zero", []):
+        key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
+        if key is None:
+            report.result(f"zero {label}", False, "no such statistics entry")
+            continue
+        events, amount = counted.get(key, (None, None))
+        report.result(f"zero {label}", events == 0, f"{events} events in the run")
 
 
 def check_expectations(report, case, result):
@@ -772,7 +837,7 @@ def check(directory):
         counted = read_stats(os.path.join(out, "stats.txt"))
         received = read_host(os.path.join(out, "host.txt"))
         recorded = read_resets(os.path.join(out, "resets.txt"))
-        resets, accesses, origin = recorded if recorded is not None else ([], [], None)
+        resets, accesses, origin, receive = recorded if recorded is not None else ([], [], None, [])
         cuts = {port: read_cuts(os.path.join(out, f"cut_{port}.txt")) for port in range(14)} \
             if recorded is not None else {port: [] for port in range(14)}
     except (CaseError, OSError, ValueError) as problem:
@@ -828,12 +893,14 @@ def check(directory):
     # check sent frames decided
     sent = [item for item in result.unseen if not any(logged) or item.actual_end_ns is not None]
     sent = [item for item in sent
-            if not any(start - UNDECIDED_NS <= item.end_ns < end for start, end in cores)]
+            if not any(start - UNDECIDED_NS <= item.end_ns < end for start, end in cores)
+            and result.timeline.rx_reset_state(item.feed, item.end_ns) is None]
     detail = ""
     if sent:
         detail = (f"{len(sent)} good channel frames never reached the tracker, first on "
                   f"feed {'AB'[sent[0].feed]} at {sent[0].time_ns} ns")
     report.result("feed frames decided", not sent, detail)
+    check_down_frames(report, case, results, events, receive)
 
     # ports, transmitters, statistics, timing
     slow = set(case.meta.get("slow_ports", []))
@@ -868,6 +935,7 @@ def check(directory):
     compare_timing(report, result, actual, slow, pairs, resets)
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
+    check_zero(report, case, counted)
     check_expectations(report, case, result)
     return report
 

@@ -41,6 +41,8 @@ SERVER_DELAY_NS = 2000
 # from an outage.
 LEAD_NS = 150000
 REJOIN_NS = 140000
+# a receive reset holds its feed down for about 134 us from the RESET command
+RX_RESET_NS = 145000
 
 
 class ScenarioError(Exception):
@@ -329,6 +331,8 @@ class Generator:
         for event in self.events:
             if event["type"] == "tx_reset":
                 self.actions.append((event["at_ns"], "RESET 2"))
+            if event["type"] == "rx_reset":
+                self.rx_reset(event)
             if event["type"] != "core_reset":
                 continue
             start = event["at_ns"]
@@ -351,6 +355,17 @@ class Generator:
             again = start + event.get("setup_after_ns", 20000)
             for line in self.setup_lines(resume):
                 self.actions.append((again, line))
+
+    def rx_reset(self, event):
+        """Receive reset of one feed in mid-traffic. Copies that would start
+        while the feed is down are left out, and the testbench moves the next
+        one into the first receive cycle after the reset."""
+        feed = feed_index(event["feed"])
+        start = event["at_ns"]
+        self.actions.append((start, f"RESET {4 << feed}"))
+        keep_ns = event.get("keep_ns", 1000)
+        self.copies[feed] = [copy for copy in self.copies[feed]
+                             if not start + keep_ns <= copy["time"] < start + RX_RESET_NS]
 
     def probes(self, event):
         """Registers that change value in a core reset, with their reset values."""

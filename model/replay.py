@@ -38,6 +38,7 @@ class Timeline:
         self.writes.sort(key=lambda w: w[0])
         self.cache = {}
         self.down = {0: [], 1: []}
+        self.rx_resets = {0: [], 1: []}
         self.bridge_resets = []
         state = {0: None, 1: None}
         for action in sorted(case.actions, key=lambda a: a.time_ns):
@@ -56,6 +57,7 @@ class Timeline:
                 for feed in (0, 1):
                     if mask >> (2 + feed) & 1:
                         self.down[feed].append((action.time_ns, action.time_ns + RX_RESET_REJOIN_NS))
+                        self.rx_resets[feed].append(self.down[feed][-1])
                 if mask >> 4 & 1:
                     self.bridge_resets.append(action.time_ns)
                 # a core reset holds both receive sides until they rejoin
@@ -88,6 +90,15 @@ class Timeline:
             if start <= time_ns < end:
                 return "down"
         return "up"
+
+    def rx_reset_state(self, feed, time_ns):
+        """Down, uncertain near an edge, or None outside the receive resets of a feed."""
+        for start, end in self.rx_resets[feed]:
+            if abs(time_ns - start) < EDGE_NS or abs(time_ns - end) < EDGE_NS:
+                return "uncertain"
+            if start <= time_ns < end:
+                return "down"
+        return None
 
     def feed_up(self, feed, tick):
         return self.feed_state(feed, self.ns(tick)) != "down"
@@ -343,20 +354,26 @@ def feed_counters(case, events, timeline, expect):
         for item in items:
             if not in_span(item.end_ns, since, until):
                 continue
-            expect.count(GROUP_FEED, feed, "frame_received", len(item.body))
+
+            # a receive side held in reset takes no frame, and one near the edges may
+            state = timeline.rx_reset_state(feed, item.end_ns)
+            if state == "down":
+                continue
+            certain = state is None
+            expect.count(GROUP_FEED, feed, "frame_received", len(item.body), certain)
             if item.kind in kinds:
-                expect.count(GROUP_FEED, feed, kinds[item.kind])
+                expect.count(GROUP_FEED, feed, kinds[item.kind], certain=certain)
                 continue
             if item.ch is not None:
                 continue
             # count host frames
             if item.kind == "udp":
-                expect.count(GROUP_FEED, feed, "unmatched_udp", len(item.body))
+                expect.count(GROUP_FEED, feed, "unmatched_udp", len(item.body), certain)
             else:
-                expect.count(GROUP_FEED, feed, "host_frame")
+                expect.count(GROUP_FEED, feed, "host_frame", certain=certain)
 
             # predict host delivery
-            fate = timeline.host_fate(item.end_ns)
+            fate = timeline.host_fate(item.end_ns) if certain else "uncertain"
             if fate == "delivered":
                 expect.count(GROUP_GLOBAL, 0, "host_received")
             elif fate == "dropped":
@@ -376,6 +393,10 @@ def feed_counters(case, events, timeline, expect):
             continue
         if action.name == "LINK" and action.args[1] == "down" or action.name == "CLOCK":
             expect.count(GROUP_FEED, action.args[0], "link_down")
+        if action.name == "RESET":
+            for feed in (0, 1):
+                if action.args[0] >> (2 + feed) & 1:
+                    expect.count(GROUP_FEED, feed, "link_down")
         if action.name == "SEND":
             expect.count(GROUP_FEED, action.args[0], "host_frame_sent")
             expect.count(GROUP_GLOBAL, 0, "host_sent")

@@ -38,7 +38,7 @@ def simulate(case):
     order = 0
     for feed, items in enumerate(case.feeds):
         for item in items:
-            if item.ch is None:
+            if item.ch is None or item.lost_to_reset:
                 continue
             heapq.heappush(arrivals, (ready_tick(item.end_ns), feed, order, item, item.answer))
             order += 1
@@ -161,6 +161,36 @@ def simulate(case):
     return trace
 
 
+# The testbench sees a receive reset asserted about RX_ASSERT_NS after the
+# RESET action and released RX_LENGTH_NS later.
+RX_ASSERT_NS = 600
+RX_LENGTH_NS = 2827
+
+
+def receive_resets(case):
+    """Receive resets as the testbench would record them. The frame after each
+    is moved into the first cycle after it, and every frame from the reset to
+    the rejoin is lost, as it is in the RTL."""
+    timeline = replay.Timeline(case, 0)
+    records = []
+    for feed in (0, 1):
+        for item in case.feeds[feed]:
+            item.lost_to_reset = timeline.rx_reset_state(feed, item.end_ns) == "down"
+        for start, _ in timeline.rx_resets[feed]:
+            begin = start + RX_ASSERT_NS
+            release = begin + RX_LENGTH_NS
+            records.append((feed, begin, release))
+            for item in case.feeds[feed]:
+                if item.time_ns < begin < item.end_ns:
+                    item.lost_to_reset = True
+            later = [item for item in case.feeds[feed] if item.time_ns >= begin]
+            if later:
+                later[0].actual_start_ns = release - 100
+                later[0].actual_end_ns = later[0].actual_start_ns + (8 + len(later[0].data)) * 8
+                later[0].lost_to_reset = True
+    return records
+
+
 def answer_item(case, answer, feed, start_ns):
     item = FeedFrame(feed, -1, start_ns, answer.data)
     item.classify(case.registers)
@@ -239,6 +269,20 @@ def write_out(case, result, directory):
     requests = {stats.ident(GROUP_CHANNEL, ch, 12) for ch in range(32)}
     requests |= {stats.ident(GROUP_FEED, feed, 8) for feed in (0, 1)}
 
+    # receive resets, with the feed logs that place the frame after each
+    if result.receive:
+        with open(os.path.join(directory, "resets.txt"), "w") as handle:
+            for feed, begin, release in result.receive:
+                handle.write(f"{'rx_b' if feed else 'rx_a'} {begin} {release}\n")
+            handle.write("origin 0\n")
+        for port in range(14):
+            open(os.path.join(directory, f"cut_{port}.txt"), "w").close()
+        for feed, name in ((0, "A"), (1, "B")):
+            with open(os.path.join(directory, f"rx_{name}.txt"), "w") as handle:
+                for item in case.feeds[feed]:
+                    start = item.actual_start_ns if item.actual_start_ns is not None else item.time_ns
+                    handle.write(f"{start} {item.end_ns} sent file {item.index}\n")
+
     with open(os.path.join(directory, "stats.txt"), "w") as handle:
         for key, events, amount in counters.entries():
             if key in requests:
@@ -251,9 +295,11 @@ def write_out(case, result, directory):
 
 def run_case(directory, out_directory=None):
     case = Case(directory)
+    receive = receive_resets(case)
     events = simulate(case)
     result = replay.run(case, events, tick0_ns=0)
     result.events = events
+    result.receive = receive
     if out_directory:
         write_out(case, result, out_directory)
     return case, result

@@ -34,8 +34,7 @@ module rgmii_source #(
     bit     sending = 0;
     int     position = 0;
     int     gap = 0;
-    int     released_edges = 1000;
-    bit     reset_in_traffic = 0;
+    bit     stretching = 0;
     bit     expect_first = 0;
     bit     rst_rx_last = 1;
     int     log_fd = 0;
@@ -204,19 +203,20 @@ module rgmii_source #(
             if (!link_up) cut_current("link down");
         end
 
-        // start a frame in the first cycle after an rx reset
-        if (reset_in_traffic && released_edges == 1) begin
-            if (!sending && gap == 0 && planned.size() > 0 && link_up) begin
-                current = planned.pop_front();
-                sending = 1;
-                position = 0;
-                expect_first = 1;
-                note($sformatf("feed %s: frame %0d moved to the first cycle after the rx reset", NAME, current.port));
-            end else begin
-                warn($sformatf("feed %s: no frame for the first cycle after the rx reset", NAME));
-            end
-            reset_in_traffic = 0;
+        // Hold a preamble through an rx reset, because the receive cells delay
+        // RX_DV by three cycles and the reset is released on the third edge.
+        // The frame then reaches the MAC in its first cycle out of reset.
+        if (rst_async && phase >= PH_TRAFFIC && !sending && gap == 0 && planned.size() > 0 && link_up) begin
+            current = planned.pop_front();
+            current.start_ps = t_rise;
+            sending = 1;
+            position = 0;
+            stretching = 1;
+            expect_first = 1;
+            note($sformatf("feed %s: frame %0d held in its preamble until the rx reset ends", NAME, current.port));
         end
+        if (stretching && !rst_async)
+            stretching = 0;
 
         // pick a due frame
         if (!sending && gap == 0) begin
@@ -234,9 +234,12 @@ module rgmii_source #(
             end
         end
 
-        if (sending) begin
+        if (sending && stretching) begin
+            dv = 1;
+            data = 8'h55;
+        end else if (sending) begin
             int k = position - PREAMBLE;
-            if (position == 0) current.start_ps = t_rise;
+            if (position == 0 && current.start_ps == 0) current.start_ps = t_rise;
             dv = 1;
             data = position < PREAMBLE - 1 ? 8'h55 : position == PREAMBLE - 1 ? 8'hD5 : current.data[k];
             er = k >= 0 && k == current.err_byte;
@@ -293,22 +296,16 @@ module rgmii_source #(
             wait_until(t_rise);
 
             // check the first cycle after an rx reset
-            if (rst_rx_last && !rst_rx && expect_first) begin
-                if (rx_dv)
+            if (rst_rx_last && !rst_rx && phase >= PH_TRAFFIC) begin
+                if (!expect_first)
+                    fail($sformatf("feed %s: busy with a frame when the rx reset began, so none was placed in the first cycle after it", NAME));
+                else if (rx_dv)
                     note($sformatf("feed %s: frame seen in the first rx cycle after reset", NAME));
                 else
                     fail($sformatf("feed %s: first rx cycle after reset carries no frame", NAME));
                 expect_first = 0;
             end
             rst_rx_last = rst_rx;
-
-            // count edges since the rx reset request fell
-            if (rst_async) begin
-                released_edges = 0;
-                if (phase >= PH_TRAFFIC) reset_in_traffic = 1;
-            end else if (released_edges < 1000) begin
-                released_edges++;
-            end
             rxc = 1;
 
             wait_until(t_fall - 2000);

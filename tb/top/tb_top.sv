@@ -125,6 +125,23 @@ module tb_top;
     always @(posedge dut.rst_async[1]) if (phase >= PH_TRAFFIC) start_reset(tx_reset_ps);
     always @(negedge dut.rst_async[1]) if (phase >= PH_TRAFFIC && tx_reset_ps > 0) record_reset("tx", tx_reset_ps);
 
+    // receive resets, from the request to the release of the domain
+    longint rx_reset_ps [2] = '{0, 0};
+
+    function automatic void record_rx_reset(int feed);
+        string name = feed ? "rx_b" : "rx_a";
+        note($sformatf("%s reset from %0d ns to %0d ns", name, rel_ns(rx_reset_ps[feed]), rel_ns($time)));
+        if (resets_fd != 0) begin
+            $fdisplay(resets_fd, "%s %0d %0d", name, rel_ns(rx_reset_ps[feed]), rel_ns($time));
+            $fflush(resets_fd);
+        end
+    endfunction
+
+    always @(posedge dut.rst_async[2]) if (phase >= PH_TRAFFIC) rx_reset_ps[0] = $time;
+    always @(posedge dut.rst_async[3]) if (phase >= PH_TRAFFIC) rx_reset_ps[1] = $time;
+    always @(negedge dut.rst_rx_a) if (phase >= PH_TRAFFIC && rx_reset_ps[0] > 0) record_rx_reset(0);
+    always @(negedge dut.rst_rx_b) if (phase >= PH_TRAFFIC && rx_reset_ps[1] > 0) record_rx_reset(1);
+
     // time origin of the trace ticks, which count core cycles from the end of the core reset
     longint core_up_ps = 0;
     always @(negedge dut.rst_core) if (phase < PH_TRAFFIC) core_up_ps = $time;
