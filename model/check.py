@@ -392,8 +392,14 @@ def check_probes(report, directory, resets, accesses):
                       + ("; " + "; ".join(problems) if problems else ""))
 
 
-def compare_transmitters(report, result, actual):
-    """Requests and host frames on the feed transmitters, ports 12 and 13."""
+def compare_transmitters(report, result, actual, resets=(), cuts=None):
+    """Requests and host frames on the feed transmitters, ports 12 and 13.
+
+    A transmit reset flushes the feed transmit FIFOs. A request or host frame
+    due near one may be lost, and a request then needs a later request of its
+    range, unless the channel's CH_RETRY is zero. A frame on the wire when the
+    reset began may come out cut, as the prefix of a request or host frame."""
+    cuts = cuts or {12: [], 13: []}
     pool = []
     for request in result.requests:
         if request.retry:
@@ -447,14 +453,77 @@ def compare_transmitters(report, result, actual):
         report.result(f"feed transmitter {'AB'[feed]}", not extra, detail)
 
     missing = [entry for entry in pool if not entry["used"] and not entry["optional"]]
+    flushed, unsent = [], []
+    for entry in missing:
+        reset = next(((start, end) for kind, start, end in resets if kind == "tx"
+                      and start - REQUEST_LATE_NS <= entry["time"] <= end + COPY_NS), None)
+        if reset is None:
+            unsent.append(entry)
+            continue
+        if entry["what"].startswith("request") and not resent(entry, reset[1], result, actual):
+            entry["what"] += " (lost to a transmit reset and never requested again)"
+            unsent.append(entry)
+            continue
+        flushed.append(entry)
+    missing = unsent
+    stray = []
+    for port in (12, 13):
+        wires = [data + frames.fcs(data) for _, data in actual[port]] + \
+                [entry["data"] + frames.fcs(entry["data"]) for entry in pool]
+        stray += [(port, start) for start, _, data in cuts[port]
+                  if not any(wire.startswith(data) for wire in wires)]
+    if stray:
+        report.result("feed transmitter cut frames", False,
+                      f"{len(stray)} cut frames are no prefix of a request or host frame, first on "
+                      f"port {stray[0][0]} at {stray[0][1]} ns")
+    elif any(cuts[port] for port in (12, 13)):
+        report.result("feed transmitter cut frames", True,
+                      f"{sum(len(cuts[port]) for port in (12, 13))} cut by transmit resets")
     optional = sum(1 for entry in pool if entry["optional"])
-    retries = sum(count[0] for count in observed.values()) - sum(
+    retries = sum(count[0] for ch, count in observed.items() if ch != "lost") - sum(
         1 for entry in pool if entry["used"] and entry["what"].startswith("request"))
+    # requests due at a transmit reset may be counted although the reset lost them
+    for kind, start, end in resets:
+        if kind != "tx":
+            continue
+        for request in result.requests:
+            if start - REQUEST_LATE_NS <= request.time_ns <= end + COPY_NS:
+                lost = observed.setdefault("lost", {})
+                entry = lost.setdefault(request.ch, [0, 0, {0: 0, 1: 0}])
+                entry[0] += 1
+                entry[1] += request.count
+                for feed in ((request.feed,) if request.feed_certain else (0, 1)):
+                    entry[2][feed] += 1
     detail = f"{len(pool) - optional} first requests required, {optional} optional, {retries} retries sent"
+    if flushed:
+        detail += f", {len(flushed)} lost to transmit resets and sent again or not needed"
     if missing:
         detail += f", {len(missing)} never sent, first {missing[0]['what']} at {missing[0]['time']} ns"
     report.result("requests", not missing, detail)
     return observed
+
+
+def resent(entry, after_ns, result, actual):
+    """Whether a request lost to a transmit reset was requested again after it,
+    or its channel sends no retries."""
+    ch = int(entry["what"].split()[2])
+    seq, count = (int(part) for part in entry["what"].split()[3].split("+"))
+    tick = (entry["time"] - result.timeline.tick0_ns) // 8
+    if result.timeline.registers_at(max(tick, 0)).channel(ch).retry == 0:
+        return True
+    registers = result.timeline.registers_at(0)
+    for port in (12, 13):
+        for start, data in actual[port]:
+            request = parse_request(data, registers)
+            if start > after_ns and request is not None and request[0] == ch and \
+                    request[1] < seq + count and seq < request[1] + request[2]:
+                return True
+
+    # no retry is owed if the range was filled or closed before it fell due
+    retry = result.timeline.registers_at(max(tick, 0)).channel(ch).retry
+    due = (after_ns - result.timeline.tick0_ns) // 8 + retry + SWEEP_TICKS
+    states = [ranges for when, ranges in result.tracker.gaps.history.get(ch, []) if when <= due]
+    return not any(lo < seq + count and seq < hi for lo, hi in (states[-1] if states else []))
 
 
 class _Request:
@@ -502,8 +571,11 @@ def compare_stats(report, result, actual, dropped, lag_events, observed, flushed
         if group == GROUP_CHANNEL and counter == 12:
             low_events = high_events = observed.get(index, [0, 0])[0]
             low_amount = high_amount = observed.get(index, [0, 0])[1]
+            high_events += observed.get("lost", {}).get(index, [0, 0])[0]
+            high_amount += observed.get("lost", {}).get(index, [0, 0])[1]
         if group == GROUP_FEED and counter == 8:
-            low_events = high_events = sum(count[2][index] for count in observed.values())
+            low_events = high_events = sum(count[2][index] for ch, count in observed.items() if ch != "lost")
+            high_events += sum(count[2][index] for count in observed.get("lost", {}).values())
 
         # remove lag-dropped frames
         if group == GROUP_PORT:
@@ -924,12 +996,8 @@ def check(directory):
         for port in range(12):
             dropped[port], pairs[port], flushed[port] = compare_port(
                 report, port, result.ports[port], actual[port], slow, lag_events[port])
-    for port in (12, 13):
-        if cuts[port]:
-            report.result(f"feed transmitter {'AB'[port - 12]} cut frames", False,
-                          f"{len(cuts[port])} frames cut by resets, which the checker does not match")
     result.requests = [request for run in results for request in run.requests]
-    observed = compare_transmitters(report, result, actual)
+    observed = compare_transmitters(report, result, actual, resets, cuts)
     compare_stats(report, result, counted, dropped, lag_events, observed, flushed)
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
