@@ -392,7 +392,7 @@ def check_probes(report, directory, resets, accesses):
                       + ("; " + "; ".join(problems) if problems else ""))
 
 
-def compare_transmitters(report, result, actual, resets=(), cuts=None):
+def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None):
     """Requests and host frames on the feed transmitters, ports 12 and 13.
 
     A transmit reset flushes the feed transmit FIFOs. A request or host frame
@@ -419,18 +419,29 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None):
                      and entry["time"] - REQUEST_QUEUE_NS <= other["time"] <= entry["time"])
         entry["latest"] = entry["time"] + REQUEST_LATE_NS + queued
 
-    observed = {}
-    registers = result.timeline.registers_at(0)
+    # Each frame is judged against the run of its epoch between core resets,
+    # and only the last epoch is counted, because a core reset clears the counters.
+    runs = runs or [result]
+
+    def epoch(start):
+        return next((run for run in runs if replay.in_span(start, run.timeline.since_ns,
+                                                           run.timeline.until_ns)), runs[-1])
+
+    observed, sent = {}, 0
     for feed in (0, 1):
         extra = []
         for start, data in actual[12 + feed]:
-            request = parse_request(data, registers)
+            run = epoch(start)
+            tick = (start - run.timeline.tick0_ns) // 8
+            request = parse_request(data, run.timeline.registers_at(max(tick, 0)))
             if request is not None:
                 ch, seq, count = request
+                sent += 1
                 total = observed.setdefault(ch, [0, 0, {0: 0, 1: 0}])
-                total[0] += 1
-                total[1] += count
-                total[2][feed] += 1
+                if run is runs[-1]:
+                    total[0] += 1
+                    total[1] += count
+                    total[2][feed] += 1
             for entry in pool:
                 if (not entry["used"] and feed in entry["feeds"] and entry["data"] == data
                         and entry["time"] - REQUEST_EARLY_NS <= start <= entry["latest"]):
@@ -439,11 +450,10 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None):
                     break
             else:
                 # take a retry if its range was open during the sweep before it
-                tick = (start - result.timeline.tick0_ns) // 8
                 early = REQUEST_EARLY_NS // 8
-                if request is None or not result.tracker.gaps.could_request(
+                if request is None or not run.tracker.gaps.could_request(
                         ch, seq, count, tick - SWEEP_TICKS - early, tick + early) or \
-                        data != replay.request_frame(result.timeline.registers_at(tick),
+                        data != replay.request_frame(run.timeline.registers_at(tick),
                                                      _Request(ch, seq, count)):
                     extra.append((start, data))
         detail = f"{len(actual[12 + feed])} frames"
@@ -480,7 +490,7 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None):
         report.result("feed transmitter cut frames", True,
                       f"{sum(len(cuts[port]) for port in (12, 13))} cut by transmit resets")
     optional = sum(1 for entry in pool if entry["optional"])
-    retries = sum(count[0] for ch, count in observed.items() if ch != "lost") - sum(
+    retries = sent - sum(
         1 for entry in pool if entry["used"] and entry["what"].startswith("request"))
     # requests due at a transmit reset may be counted although the reset lost them
     for kind, start, end in resets:
@@ -750,20 +760,20 @@ def check_zero(report, case, counted):
         report.result(f"zero {label}", events == 0, f"{events} events in the run")
 
 
-def check_expectations(report, case, result):
-    """Events that the scenario was written to produce, counted in the model run."""
+def check_expectations(report, case, results):
+    """Events that the scenario was written to produce, counted in the model
+    run over every epoch between core resets."""
     wanted = case.meta.get("scenario", {}).get("expect", {})
-    counters = result.expect.low
     for label, least in sorted(wanted.items()):
         if label.endswith(".answer_dispatched"):
             ch = int(label[2:label.index(".")])
-            got = sum(1 for d in result.tracker.dispatches if d.ch == ch and d.event.answer)
+            got = sum(1 for run in results for d in run.tracker.dispatches if d.ch == ch and d.event.answer)
         else:
             key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
             if key is None:
                 report.result(f"expect {label}", False, "no such statistics entry")
                 continue
-            got = counters.events.get(key, 0)
+            got = sum(run.expect.low.events.get(key, 0) for run in results)
         report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
 
 
@@ -997,14 +1007,14 @@ def check(directory):
             dropped[port], pairs[port], flushed[port] = compare_port(
                 report, port, result.ports[port], actual[port], slow, lag_events[port])
     result.requests = [request for run in results for request in run.requests]
-    observed = compare_transmitters(report, result, actual, resets, cuts)
+    observed = compare_transmitters(report, result, actual, resets, cuts, results)
     compare_stats(report, result, counted, dropped, lag_events, observed, flushed)
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)
-    check_expectations(report, case, result)
+    check_expectations(report, case, results)
     return report
 
 
