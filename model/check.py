@@ -749,6 +749,26 @@ def compare_host(report, case, result, received, counted):
     report.result("host frames", not problems, "; ".join(problems))
 
 
+def check_spacing(report, case, events):
+    """Events of one channel that reach the decision stage close together, as
+    the scenario asks, so that the case keeps testing the tracker's stall."""
+    wanted = case.meta.get("scenario", {}).get("spacing")
+    if not wanted:
+        return
+    last, close, kinds = {}, 0, {}
+    for event in events:
+        previous = last.get(event.ch)
+        if previous is not None and 0 <= event.tick - previous.tick <= wanted["ticks"]:
+            close += 1
+            pair = f"{previous.kind}{'ab'[previous.feed] if previous.kind == 0 and previous.feed < 2 else ''}" \
+                   f"-{event.kind}{'ab'[event.feed] if event.kind == 0 and event.feed < 2 else ''}"
+            kinds[pair] = kinds.get(pair, 0) + 1
+        last[event.ch] = event
+    shown = ", ".join(f"{pair} {count}" for pair, count in sorted(kinds.items()))
+    report.result(f"events of one channel within {wanted['ticks']} cycles", close >= wanted["least"],
+                  f"{close} pairs ({shown or 'none'}), at least {wanted['least']} wanted")
+
+
 def check_zero(report, case, counted):
     """Statistics entries that the scenario requires to stay at zero in the run."""
     for label in case.meta.get("scenario", {}).get("zero", []):
@@ -1014,6 +1034,7 @@ def check(directory):
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)
+    check_spacing(report, case, events)
     check_expectations(report, case, results)
     return report
 
