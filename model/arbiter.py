@@ -63,10 +63,11 @@ class Channel:
 class Tracker:
     """Sequence tracker rules for all channels, one event at a time."""
 
-    def __init__(self, config, feed_up, gaps, counters=None, feed_uncertain=None):
+    def __init__(self, config, feed_up, gaps, counters=None, feed_uncertain=None, limit_since=None):
         self.config = config
         self.feed_up = feed_up
         self.feed_uncertain = feed_uncertain
+        self.limit_since = limit_since
         self.gaps = gaps
         self.counters = counters or Counters()
         self.channels = [Channel() for _ in range(32)]
@@ -141,6 +142,9 @@ class Tracker:
         deadline = self.deadline(ch)
         if deadline is None:
             return None
+        # a lowered time limit is compared only from its write on
+        if self.limit_since is not None:
+            deadline = max(deadline, self.limit_since(ch, self.last_tick))
         if state.count_since is not None:
             return min(deadline, state.count_since)
         return deadline
@@ -347,6 +351,8 @@ class Tracker:
             return None
         reason = action[1]
         due = self.channels[ch].count_since if reason == "closed_by_count" else self.deadline(ch)
+        if reason == "closed_by_time" and self.limit_since is not None:
+            due = max(due, self.limit_since(ch, tick))
         if tick > due + EXPIRY_SLACK:
             self.error(tick, f"ch {ch}: expiry {tick - due} cycles after it was due")
         self.close_window(tick, ch, reason)

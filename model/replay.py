@@ -5,7 +5,7 @@ from . import frames, moldudp64
 from .arbiter import PACKET, REARM, Event, Tracker
 from .case import CaseError, read_lines
 from .gaps import GapBanks
-from .regs import (CH_REARM, CONTROL, GATEWAY_MAC_HI, GATEWAY_MAC_LO, LOCAL_IP, LOCAL_MAC_HI,
+from .regs import (CH_REARM, CH_TIME_LIMIT, CONTROL, GATEWAY_MAC_HI, GATEWAY_MAC_LO, LOCAL_IP, LOCAL_MAC_HI,
                    LOCAL_MAC_LO, CH_BASE, Registers)
 from .replicator import port_frames
 from .stats import GROUP_FEED, GROUP_GLOBAL, Counters
@@ -102,6 +102,12 @@ class Timeline:
 
     def feed_up(self, feed, tick):
         return self.feed_state(feed, self.ns(tick)) != "down"
+
+    def limit_since(self, ch, tick):
+        """First tick of the channel's current CH_TIME_LIMIT, from its last write."""
+        number = CH_BASE + 32 * ch + CH_TIME_LIMIT
+        written = [when for when, reg, _ in self.writes if reg == number and when <= self.ns(tick)]
+        return (written[-1] - self.tick0_ns) // 8 if written else 0
 
     def feed_uncertain(self, feed, tick):
         return self.feed_state(feed, self.ns(tick)) == "uncertain"
@@ -272,7 +278,7 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
                     timeline.request_feed)
     counters = Counters()
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
-                      timeline.feed_up, gaps, counters, timeline.feed_uncertain)
+                      timeline.feed_up, gaps, counters, timeline.feed_uncertain, timeline.limit_since)
     rearms = rearm_values(case, since_ns, until_ns)
     result.expected = []
     for event in events:

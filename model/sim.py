@@ -9,7 +9,7 @@ from . import check, frames, gen, replay
 from .case import Case, FeedFrame
 from .arbiter import EXPIRE, PACKET, REARM, RELEASE, Event, Tracker
 from .gaps import GapBanks
-from .regs import CH_BASE, CH_EXPECT_HI, CH_EXPECT_LO, CH_REARM, Registers
+from .regs import CH_BASE, CH_EXPECT_HI, CH_EXPECT_LO, CH_REARM, CH_TIME_LIMIT, Registers
 from . import stats
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
 
@@ -17,6 +17,8 @@ from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
 # from the latency budget of the architecture (capture, crossing, classify).
 DECODE_TICKS = 20
 REARM_TICKS = 4
+# core cycles from a register write action to its effect, through the bridge
+WRITE_TICKS = 64
 LIMIT_TICKS = 2_000_000
 
 
@@ -60,6 +62,11 @@ def simulate(case):
             heapq.heappush(future, (when, order, Event(when, REARM, ch, seq=staged.staged_expect(ch))))
             order += 1
 
+    # wake at threshold writes, since a lowered time limit moves the deadline
+    limits = sorted(math.ceil(a.time_ns / 8) + WRITE_TICKS for a in case.actions
+                    if a.name == "W" and 0 <= a.args[0] - CH_BASE < 32 * 32
+                    and (a.args[0] - CH_BASE) % 32 == CH_TIME_LIMIT)
+
     fifo = []
     queued_release = set()
     queued_expiry = {}
@@ -72,6 +79,17 @@ def simulate(case):
     while arrivals or future or fifo:
         if tick > LIMIT_TICKS:
             raise RuntimeError("simulation did not settle")
+
+        # post expiries that a threshold write moved
+        while limits and limits[0] <= tick:
+            limits.pop(0)
+            clock.tick = tick
+            for ch in range(32):
+                deadline = tracker.deadline(ch)
+                if deadline is not None and queued_expiry.get(ch) != deadline:
+                    queued_expiry[ch] = deadline
+                    heapq.heappush(future, (max(deadline, tick), order, Event(max(deadline, tick), EXPIRE, ch)))
+                    order += 1
 
         # queue due internal events
         while future and future[0][0] <= tick:
@@ -109,7 +127,8 @@ def simulate(case):
                 queued_release.discard((event.ch, event.seq))
         else:
             pending = [t for t in (arrivals[0][0] if arrivals else None,
-                                   future[0][0] if future else None) if t is not None]
+                                   future[0][0] if future else None,
+                                   limits[0] if limits else None) if t is not None]
             tick = max(tick + 1, min(pending))
             continue
 

@@ -205,7 +205,12 @@ commands and the report lines.
   reads of one channel alone were never torn.
 * The gap unit keeps 16 ranges per channel, and a channel can need up to 49;
   a range that finds no entry is counted (global counter 5) and not
-  requested.
+  requested. g1_gap_ranges (48 held packets behind 49 gaps) fails on it as a
+  listed miss: 33 ranges are never requested.
+* When one hold slot is left, the slot pool can hold it in the offer of the
+  replicator's allocation port, so the tracker sees no free slot and drops the
+  packet as a hold overflow where the tracker rules hold it. g1_gap_ranges
+  shows it at its 48th held packet.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 
