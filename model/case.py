@@ -175,10 +175,10 @@ class Case:
         time_ns = parse_number(fields[0], where)
         name = fields[1]
         args = fields[2:]
-        shapes = {"W": 2, "R": 1, "RESET": 1, "LINK": 2, "CLOCK": 3, "SEND": 2}
+        shapes = {"W": 2, "R": 1, "RESET": 1, "LINK": 2, "CLOCK": 3, "SEND": 2, "STALL": 1}
         if name not in shapes or len(args) != shapes[name]:
             raise CaseError(f"{where}: unknown action or wrong arguments: {' '.join(fields[1:])}")
-        if name in ("W", "R", "RESET"):
+        if name in ("W", "R", "RESET", "STALL"):
             args = [parse_number(a, where) for a in args]
         elif name == "LINK":
             if args[1] not in ("up", "down"):

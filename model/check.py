@@ -748,6 +748,22 @@ def compare_host(report, case, result, received, counted):
         problems.append(f"{len(received)} RECEIVE messages, global0.host_received counts {total}")
     report.result("host frames", not problems, "; ".join(problems))
 
+    # every host-bound frame is either received or dropped
+    def events(group, index, counter):
+        return counted.get(stats.ident(group, index, counter), (0, 0))[0]
+    bound = sum(events(GROUP_FEED, feed, 5) + events(GROUP_FEED, feed, 10) for feed in (0, 1))
+    fates = events(stats.GROUP_GLOBAL, 0, 0) + sum(events(GROUP_FEED, feed, 6) for feed in (0, 1))
+
+    # Frames that a bridge reset flushes from the host receive FIFO are counted
+    # in neither, so each reset may take up to a full FIFO of the shortest ones.
+    lengths = [len(item.body) for feed in (0, 1) for item in case.feeds[feed]
+               if item.ch is None and item.kind not in ("fcs", "ipudp", "length")]
+    flushed = len(result.timeline.bridge_resets) * (511 // -(-min(lengths, default=60) // 16))
+    detail = f"{bound} host-bound frames, {fates} received or dropped"
+    if result.timeline.bridge_resets:
+        detail += f", up to {flushed} flushed by bridge resets"
+    report.result("host frames received or dropped", bound - flushed <= fates <= bound, detail)
+
 
 def check_spacing(report, case, events):
     """Events of one channel that reach the decision stage close together, as
@@ -770,14 +786,20 @@ def check_spacing(report, case, events):
 
 
 def check_zero(report, case, counted):
-    """Statistics entries that the scenario requires to stay at zero in the run."""
-    for label in case.meta.get("scenario", {}).get("zero", []):
+    """Statistics entries that the scenario requires to stay at zero in the run,
+    and entries that the run must reach, so that the case keeps its load."""
+    scenario = case.meta.get("scenario", {})
+    wanted = [(label, 0, 0) for label in scenario.get("zero", [])]
+    wanted += [(label, least, None) for label, least in sorted(scenario.get("run_at_least", {}).items())]
+    for label, least, most in wanted:
+        name = f"zero {label}" if most == 0 else f"run {label}"
         key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
         if key is None:
-            report.result(f"zero {label}", False, "no such statistics entry")
+            report.result(name, False, "no such statistics entry")
             continue
-        events, amount = counted.get(key, (None, None))
-        report.result(f"zero {label}", events == 0, f"{events} events in the run")
+        events = counted.get(key, (None, None))[0]
+        ok = events is not None and events >= least and (most is None or events <= most)
+        report.result(name, ok, f"{events} events in the run" + ("" if most == 0 else f", at least {least} wanted"))
 
 
 def check_expectations(report, case, results):

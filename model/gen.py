@@ -262,7 +262,11 @@ class Generator:
                 continue
             for number in range(event["count"]):
                 when = event["start_ns"] + number * event.get("interval_ns", 5000)
-                if number % 3 == 2:
+                if "payload" in event:
+                    data = bytes((number + index) & 0xFF for index in range(event["payload"]))
+                    frame = frames.udp_frame(0x01005E7F0001, EXCHANGE_MAC, EXCHANGE_IP, 0xEF7F0001,
+                                             5000, 5000, data)
+                elif number % 3 == 2:
                     frame = frames.udp_frame(0x01005E7F0001, EXCHANGE_MAC, EXCHANGE_IP, 0xEF7F0001,
                                              5000, 5000, bytes(range(number, number + 30)))
                 elif number % 3 == 1:
@@ -292,6 +296,8 @@ class Generator:
                 self.down[feed].append((event["at_ns"], event["at_ns"] + event["length_ns"]))
             elif kind == "bridge_reset":
                 self.actions.append((event["at_ns"], "RESET 16"))
+            elif kind == "host_stall":
+                self.actions.append((event["at_ns"], f"STALL {event['length_ns']}"))
             elif kind == "write":
                 self.actions.append((event["at_ns"], f"W 0x{event['reg']:04X} 0x{event['value']:08X}"))
             elif kind == "read":

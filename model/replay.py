@@ -22,6 +22,10 @@ RX_RESET_REJOIN_NS = 267 + 2560 + REJOIN_NS
 LINK_REJOIN_NS = 0
 EDGE_NS = 5000
 BRIDGE_RESET_NS = 20000
+# A host that stops reading fills the host receive FIFO, which then takes
+# this long to drain at the bridge rate, so host frames may be dropped until
+# then.
+STALL_DRAIN_NS = 200000
 TRACE_FIELDS = 10
 
 
@@ -40,6 +44,7 @@ class Timeline:
         self.down = {0: [], 1: []}
         self.rx_resets = {0: [], 1: []}
         self.bridge_resets = []
+        self.stalls = []
         state = {0: None, 1: None}
         for action in sorted(case.actions, key=lambda a: a.time_ns):
             if action.name == "LINK":
@@ -64,6 +69,8 @@ class Timeline:
                 if mask & 1:
                     for feed in (0, 1):
                         self.down[feed].append((action.time_ns, action.time_ns + REJOIN_NS))
+            elif action.name == "STALL":
+                self.stalls.append((action.time_ns, action.time_ns + action.args[0] + STALL_DRAIN_NS))
         for feed in (0, 1):
             if state[feed] is not None:
                 self.down[feed].append((state[feed], float("inf")))
@@ -125,6 +132,9 @@ class Timeline:
         """Delivered, dropped or uncertain for a host frame ending at time_ns."""
         for start in self.bridge_resets:
             if start <= time_ns < start + BRIDGE_RESET_NS:
+                return "uncertain"
+        for start, end in self.stalls:
+            if start <= time_ns < end:
                 return "uncertain"
         tick = (time_ns - self.tick0_ns) // 8
         if not self.registers_at(max(tick, 0)).get(CONTROL) & 1:

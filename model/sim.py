@@ -306,6 +306,9 @@ def write_out(case, result, directory):
         for key, events, amount in counters.entries():
             if key in requests:
                 events, amount = sent.events.get(key, 0), sent.amounts.get(key, 0)
+            elif key == stats.ident(stats.GROUP_GLOBAL, 0, 0):
+                # a host frame of uncertain fate counts as dropped
+                pass
             else:
                 events += result.expect.extra.events.get(key, 0)
                 amount += result.expect.extra.amounts.get(key, 0)

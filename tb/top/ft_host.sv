@@ -38,6 +38,7 @@ module ft_host (
     bit           stalls = 1;
     int unsigned  lfsr = 32'h1234_5678;
     int           stall_left = 0;
+    longint       stall_until_ps = 0;
     logic [7:0]   drive_byte = 8'h00;
 
     int unsigned  stat_events [STATS_ENTRIES];
@@ -94,7 +95,7 @@ module ft_host (
         else if (stalls && lfsr[20:16] == 0)
             stall_left = 1 + int'(lfsr[27:24]);
 
-        ft_txe_n <= stall_left > 0;
+        ft_txe_n <= stall_left > 0 || $time < stall_until_ps;
         ft_rxf_n <= to_engine.size() == 0;
         drive_byte <= to_engine.size() > 0 ? to_engine[0] : 8'h00;
     end
@@ -340,6 +341,10 @@ module ft_host (
                 reg_read(int'(number), R_READ);
             else if (tokens[1] == "RESET" && tokens.size() == 3 && parse_num(tokens[2], value) && value < 64)
                 do_reset(int'(value));
+            else if (tokens[1] == "STALL" && tokens.size() == 3 && parse_num(tokens[2], value)) begin
+                stall_until_ps = $time + longint'(value) * 1000;
+                note($sformatf("host stops reading for %0d ns", value));
+            end
             else if (tokens[1] == "SEND" && tokens.size() == 4 && parse_feed(tokens[2]) >= 0 && parse_bytes(tokens[3], data))
                 send_frame(parse_feed(tokens[2]), data);
             else if (tokens[1] == "LINK" && tokens.size() == 4 && parse_feed(tokens[2]) >= 0 &&
