@@ -785,6 +785,28 @@ def check_spacing(report, case, events):
                   f"{close} pairs ({shown or 'none'}), at least {wanted['least']} wanted")
 
 
+def check_zero_registers(report, case, directory):
+    """Registers that the scenario reads after traffic and that must read zero."""
+    events = [e for e in case.meta.get("scenario", {}).get("events", []) if e.get("type") == "zero_registers"]
+    if not events:
+        return
+    try:
+        reads = read_reads(os.path.join(directory, "out", "reads.txt"))
+    except CaseError as problem:
+        report.result("registers read as zero", False, str(problem))
+        return
+    wanted = [reg for event in events for reg in event["registers"]]
+    answered = {reg: [value for _, number, value in reads if number == reg] for reg in wanted}
+    unread = [reg for reg in wanted if not answered[reg]]
+    nonzero = [(reg, values) for reg, values in answered.items() if any(values)]
+    detail = f"{len(wanted)} registers"
+    if unread:
+        detail += f", 0x{unread[0]:04X} and {len(unread) - 1} more never answered"
+    if nonzero:
+        detail += ", " + ", ".join(f"0x{reg:04X} = {max(values)}" for reg, values in nonzero)
+    report.result("registers read as zero", not unread and not nonzero, detail)
+
+
 def check_zero(report, case, counted):
     """Statistics entries that the scenario requires to stay at zero in the run,
     and entries that the run must reach, so that the case keeps its load."""
@@ -1056,6 +1078,7 @@ def check(directory):
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)
+    check_zero_registers(report, case, directory)
     check_spacing(report, case, events)
     check_expectations(report, case, results)
     return report

@@ -89,8 +89,12 @@ class Generator:
         else:
             messages = []
             kinds = self.channels[ch].get("kinds")
+            fixed = self.fixed_kinds(ch)
             for index in range(count):
-                kind = self.rng.choice(kinds) if kinds else itch.random_kind(self.rng)
+                if fixed and count == len(fixed):
+                    kind = fixed[index]
+                else:
+                    kind = self.rng.choice(kinds) if kinds else itch.random_kind(self.rng)
                 messages.append(itch.message(kind, ch + 1, (seq + index) & 0xFFFF, stamp_ns, self.rng))
             payload = moldudp64.packet(session, seq, messages)
         if len(payload) > MAX_PAYLOAD:
@@ -102,7 +106,27 @@ class Generator:
                                         ANSWER_PORT_BASE + ch, payload)
         return feed_frame, answer_frame
 
+    def fixed_kinds(self, ch):
+        """Message kinds that fill a packet of the channel to exactly frame_len
+        bytes without FCS, or None."""
+        settings = self.channels[ch]
+        if "frame_len" not in settings:
+            return None
+        target = settings["frame_len"] - frames.PAYLOAD_OFFSET - moldudp64.HEADER
+        sizes = sorted({2 + length: kind for kind, length in itch.LENGTHS.items()}.items(), reverse=True)
+        reach = {0: []}
+        for total in range(1, target + 1):
+            for size, kind in sizes:
+                if total - size in reach:
+                    reach[total] = reach[total - size] + [kind]
+                    break
+        if target not in reach:
+            raise ScenarioError(f"ch {ch}: no messages fill a {settings['frame_len']}-byte frame")
+        return reach[target]
+
     def message_count(self, settings):
+        if "frame_len" in settings:
+            return len(self.fixed_kinds(settings["ch"]))
         low, high = settings.get("messages", self.scenario.get("traffic", {}).get("messages", [1, 20]))
         if self.rng.random() < settings["heartbeats"]:
             return 0
@@ -304,6 +328,9 @@ class Generator:
                 self.actions.append((event["at_ns"], f"R 0x{event['reg']:04X}"))
             elif kind == "expect_reads":
                 self.expect_reads(event)
+            elif kind == "zero_registers":
+                for reg in event["registers"]:
+                    self.actions.append((event["at_ns"], f"R 0x{reg:04X}"))
 
         # drop copies near outages
         margin_before, margin_after = 2000, REJOIN_NS
