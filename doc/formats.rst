@@ -259,7 +259,8 @@ File                  Record
 ``feed_b.txt``        MAC address to the FCS; ``ERR k`` asserts RX_ER on byte k
 ``actions.txt``       ``time_ns ACTION args``: ``W reg value``, ``R reg``,
                       ``RESET mask``, ``LINK feed up|down``,
-                      ``CLOCK feed stop ns``, ``SEND feed bytes``
+                      ``CLOCK feed stop ns``, ``SEND feed bytes``,
+                      ``STALL ns``
 ``answers.txt``       ``ch seq cnt bytes``: the frames that the retransmission
                       server sends for a request that covers them
 ``ppm.txt``           ``feed ppm``: offset of each feed's receive clock

@@ -112,6 +112,9 @@ Action                      Bridge traffic
 ``R reg``                   READ, with the answer written to ``out/reads.txt``
 ``SEND feed bytes``         SEND of the bytes as given, without FCS
 ``RESET mask``              RESET with bits 4:0 of the mask
+``STALL ns``                none, the host holds TXE# high for ``ns``, so the
+                            engine can send it nothing and the host receive
+                            FIFO fills
 ``LINK``, ``CLOCK``         none, applied by the feed source
 ==========================  ==================================================
 
@@ -202,6 +205,42 @@ latencies in this file can be longer than the real ones. The checker
 computes the judged latency (800 ns at most) and start skew (16 ns at most)
 itself, from the logged end time of the copy that the trace names and from
 the port records.
+
+Checks that a scenario asks for
+-------------------------------
+
+Beyond the comparison with the model, ``model/check.py`` makes the checks
+below when the scenario has the key, so that a case keeps the load it was
+written for and states what the specification requires of it.
+
+=====================  ======================================================
+Key                    Check
+=====================  ======================================================
+``expect``             least counts in the model run, summed over the
+                       epochs between core resets
+``zero``               statistics entries that must read zero in the run
+``run_at_least``       least counts in the run, such as the host frames that
+                       a full host FIFO drops
+``spacing``            least number of trace events that follow an event of
+                       the same channel within ``ticks`` core cycles, listed
+                       by the kinds of the pair
+``zero_registers``     registers read at ``at_ns`` that must read zero, such
+                       as PORT_UNDERRUNS
+``expect_reads``       CH_EXPECT_LO and CH_EXPECT_HI reads in three orders:
+                       every LO value is one that ``E`` held while the read
+                       was under way, and every HI read returns the half of
+                       that value latched by the last LO read of the channel
+=====================  ======================================================
+
+A few checks follow from the actions alone. A heartbeat at ``E`` from the
+other feed that is decided within 5 us of a change of the primary feed's
+state is optional on the ports, as "Feed state near a change" in the
+interface specification allows. Requests and host frames lost to a
+transmit reset may be missing, a frame cut on a feed transmitter must be the
+start of a request or host frame, and a lost first request must be sent again
+unless its range was closed or CH_RETRY is zero. Every host-bound frame must
+be counted as received or dropped, less at most a full host receive FIFO for
+each bridge reset.
 
 Running it
 ----------

@@ -88,11 +88,12 @@ shows which test catches each.
 
 | Scenario key | Contents |
 |---|---|
-| `channels` | `ch`, `packets`, `first_seq`, `session`, `time_limit`, `count_limit` and `retry` (core cycles), `primary` (0 for A), `subscribe` (ports), `period_ns`, `messages` (fewest and most per packet), `kinds` (ITCH types), `heartbeats` (fraction), `silent` (no answers) |
+| `channels` | `ch`, `packets`, `first_seq`, `session`, `time_limit`, `count_limit` and `retry` (core cycles), `primary` (0 for A), `subscribe` (ports), `period_ns`, `messages` (fewest and most per packet), `kinds` (ITCH types), `heartbeats` (fraction), `silent` (no answers), `frame_len` (every packet filled to this many bytes without FCS) |
 | `traffic` | `start_ns`, `interval_ns`, `messages`, `skew_ns` (B behind A, a list is used in turn) |
 | `impairments` | `A` and `B` with `loss`, `reorder`, `bad_fcs`, `bad_ip`, `bad_udp` and `rx_er` fractions, and `both_loss` |
-| `events` | `lose`, `end_of_session`, `session_change`, `link`, `clock_stop`, `bridge_reset`, `tx_reset`, `core_reset`, `write`, `read`, `host_frames`, `send`, or a packet record without a `type`: `time_ns`, `feed` (A, B or answer), `ch`, `seq`, `count` |
+| `events` | `lose`, `end_of_session`, `session_change`, `link`, `clock_stop`, `bridge_reset`, `tx_reset`, `core_reset`, `rx_reset` (`feed`), `host_stall` (`length_ns`), `write`, `read`, `expect_reads` (`channels`, `count`), `zero_registers`, `host_frames` (`payload` for UDP frames of that size), `send`, or a packet record without a `type`: `time_ns`, `feed` (A, B or answer), `ch`, `seq`, `count` |
 | `expect` | least counts that the model run must reach (statistics names, `chN.answer_dispatched`), so that a case keeps doing what it was written for |
+| `zero`, `run_at_least`, `spacing` | statistics entries that must stay zero in the run, least counts in the run, and least number of same-channel event pairs within `ticks` core cycles |
 | `packets` | explicit packets (`ch`, `seq`, `cnt` or `eos`, `time_ns`, `skew_ns`, `feeds`, `answer`, `session`) |
 | `ppm`, `slow_ports`, `testbench` | clock offset of each feed, ports allowed lag drops, testbench options such as `server_delay_ns` |
 
