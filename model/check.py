@@ -493,12 +493,12 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
     retries = sent - sum(
         1 for entry in pool if entry["used"] and entry["what"].startswith("request"))
     # requests due at a transmit reset may be counted although the reset lost them
+    lost = {}
     for kind, start, end in resets:
         if kind != "tx":
             continue
         for request in result.requests:
             if start - REQUEST_LATE_NS <= request.time_ns <= end + COPY_NS:
-                lost = observed.setdefault("lost", {})
                 entry = lost.setdefault(request.ch, [0, 0, {0: 0, 1: 0}])
                 entry[0] += 1
                 entry[1] += request.count
@@ -510,7 +510,7 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
     if missing:
         detail += f", {len(missing)} never sent, first {missing[0]['what']} at {missing[0]['time']} ns"
     report.result("requests", not missing, detail)
-    return observed
+    return observed, lost
 
 
 def resent(entry, after_ns, result, actual):
@@ -562,9 +562,10 @@ def describe(data):
     return f"{len(data)} bytes"
 
 
-def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None):
+def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None, lost=None):
     expect = result.expect
     flushed = flushed or {}
+    lost = lost or {}
     sums = {port: (low, high) for port, low, high in expect.sums}
     missing = 0
     for key in stats.all_ids():
@@ -581,11 +582,11 @@ def compare_stats(report, result, actual, dropped, lag_events, observed, flushed
         if group == GROUP_CHANNEL and counter == 12:
             low_events = high_events = observed.get(index, [0, 0])[0]
             low_amount = high_amount = observed.get(index, [0, 0])[1]
-            high_events += observed.get("lost", {}).get(index, [0, 0])[0]
-            high_amount += observed.get("lost", {}).get(index, [0, 0])[1]
+            high_events += lost.get(index, [0, 0])[0]
+            high_amount += lost.get(index, [0, 0])[1]
         if group == GROUP_FEED and counter == 8:
-            low_events = high_events = sum(count[2][index] for ch, count in observed.items() if ch != "lost")
-            high_events += sum(count[2][index] for count in observed.get("lost", {}).values())
+            low_events = high_events = sum(count[2][index] for count in observed.values())
+            high_events += sum(count[2][index] for count in lost.values())
 
         # remove lag-dropped frames
         if group == GROUP_PORT:
@@ -1071,8 +1072,8 @@ def check(directory):
             dropped[port], pairs[port], flushed[port] = compare_port(
                 report, port, result.ports[port], actual[port], slow, lag_events[port])
     result.requests = [request for run in results for request in run.requests]
-    observed = compare_transmitters(report, result, actual, resets, cuts, results)
-    compare_stats(report, result, counted, dropped, lag_events, observed, flushed)
+    observed, lost = compare_transmitters(report, result, actual, resets, cuts, results)
+    compare_stats(report, result, counted, dropped, lag_events, observed, flushed, lost)
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
     check_probes(report, directory, resets, accesses)
