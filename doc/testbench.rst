@@ -132,7 +132,10 @@ is lost to the reset. It then waits for the requested domain resets to be
 asserted and released (50 us at most each). When the core or the bridge
 domain is reset, the host queues a READ of the ID register as soon as the
 reset is seen asserted, so that the read is waiting in the first bridge cycle
-after the release. The answer must be 0x4D444631.
+after the release. The answer must be 0x4D444631. The host also reports the
+bridge cycle after the release in which the engine takes its first byte
+(cycle 3 in r6_bridge_reset and h1_host_worst, because the engine drives OE#
+before RD#). The specification sets no bound on it, so it is not judged.
 
 When a receive domain is reset during traffic, the feed source takes its
 next frame as soon as it is idle and holds it in its preamble (RX_DV high,

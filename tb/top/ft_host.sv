@@ -38,6 +38,7 @@ module ft_host (
     bit           stalls = 1;
     int unsigned  lfsr = 32'h1234_5678;
     int           stall_left = 0;
+    int           cycles_out = -1;
     longint       stall_until_ps = 0;
     logic [7:0]   drive_byte = 8'h00;
 
@@ -75,6 +76,12 @@ module ft_host (
             message.delete();
         end
 
+        // count bridge cycles from the end of a bridge reset in traffic
+        if (rst_bridge)
+            cycles_out = phase >= PH_TRAFFIC ? 0 : -1;
+        else if (cycles_out >= 0)
+            cycles_out++;
+
         // move bytes
         if (!ft_wr_n && !ft_txe_n)
             take_byte(ft_data);
@@ -82,7 +89,11 @@ module ft_host (
             if (ft_oe_n)
                 fail("bridge took a byte with OE# high, so the byte was never on the bus");
             void'(to_engine.pop_front());
+            if (cycles_out >= 0)
+                note($sformatf("first byte taken in bridge cycle %0d after the bridge reset", cycles_out));
+            cycles_out = -1;
         end
+
         if (!ft_oe_n && engine_drives)
             fail("bridge drives the data bus while OE# is low");
         if (rst_bridge && ((!ft_wr_n && !ft_txe_n) || (!ft_rd_n && !ft_rxf_n)))
