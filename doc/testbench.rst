@@ -245,6 +245,37 @@ unless its range was closed or CH_RETRY is zero. Every host-bound frame must
 be counted as received or dropped, less at most a full host receive FIFO for
 each bridge reset.
 
+Cases from the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below each test one rule of the specification at the top level.
+Two of them fail today and are listed misses in ``tests/known_misses.txt``.
+
+=====================  ======================================================
+Case                   What it tests
+=====================  ======================================================
+r9_rx_a_reset,         a receive reset of one feed alone in mid-traffic, with
+r9_rx_b_reset          a frame in the first receive cycle after it
+r4_tx_reset_requests   a transmit reset with a request on the wire of feed
+                       transmitter A
+r4_core_reset_held     a core reset with two gaps open, frames held and
+                       requests going out
+c1_expect_reads        CH_EXPECT_LO and CH_EXPECT_HI of two channels read
+                       while ``E`` crosses a multiple of 2^32 (listed miss)
+f1_forwarding          A and B copies of four channels at line rate, the
+                       feeds 80 ppm apart, with holds, release chains and
+                       answers, and the latency limit on idle ports
+g1_gap_ranges          48 held packets behind 49 gaps of one channel, with a
+                       silent server (listed miss)
+h1_host_worst          host frames at line rate, a host FIFO that overflows
+                       and a bridge reset while it is full
+c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
+                       groups of their own, host frames and a released burst
+=====================  ======================================================
+
+In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and
+each port sends up to 24 frames back to back.
+
 Running it
 ----------
 
