@@ -357,6 +357,10 @@ What it does not cover
 * A tx reset is applied, but no transfer is forced into the first ``tx``
   cycle after it, because the transmitters only start frames that the core
   queued.
+* A receive reset places a frame in the first receive cycle after the
+  domain reset, while the feed is still down. No frame is placed in the first
+  cycle after the feed rejoins, because the testbench cannot see that moment
+  at the pins.
 * A read of the ID register after a core reset checks the register bus, not
   the other units.
 * PPS is a fixed pulse train. The PPS_TICK registers are not read unless a
