@@ -121,13 +121,13 @@ commands and the report lines.
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
-| Model tests | 119 passed | 5fda8a3 |
+| Model tests | 128 passed | a40abed |
 | Unit testbenches | 89 passed, 0 failed | 5fda8a3 |
 | Tracker testbench | 60 cases passed | 5fda8a3 |
-| Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 5fda8a3 |
+| Top-level cases against the model | 29 passed, 2 failed (listed misses below); `make test-top TB_JOBS=3` took 207 s with the build cached | a40abed |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
-| Worst latency of an idle port, last byte to start | 533 ns against 800 ns | 5fda8a3 |
-| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 5fda8a3 |
+| Worst latency of an idle port, last byte to start | 545 ns against 800 ns (f1_forwarding) | a40abed |
+| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | a40abed |
 | RTL line coverage of the top-level cases | 94.8% (3,779 of 3,985 lines) | 1d03974 |
 | Smoke test on the synthesized netlist (basic_ab) | 633 passed, 0 failed | 5def9da |
 | Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 5def9da |
