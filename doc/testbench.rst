@@ -112,6 +112,9 @@ Action                      Bridge traffic
 ``R reg``                   READ, with the answer written to ``out/reads.txt``
 ``SEND feed bytes``         SEND of the bytes as given, without FCS
 ``RESET mask``              RESET with bits 4:0 of the mask
+``STALL ns``                none, the host holds TXE# high for ``ns``, so the
+                            engine can send it nothing and the host receive
+                            FIFO fills
 ``LINK``, ``CLOCK``         none, applied by the feed source
 ==========================  ==================================================
 
@@ -129,14 +132,23 @@ is lost to the reset. It then waits for the requested domain resets to be
 asserted and released (50 us at most each). When the core or the bridge
 domain is reset, the host queues a READ of the ID register as soon as the
 reset is seen asserted, so that the read is waiting in the first bridge cycle
-after the release. The answer must be 0x4D444631.
+after the release. The answer must be 0x4D444631. The host also reports the
+bridge cycle after the release in which the engine takes its first byte
+(cycle 3 in r6_bridge_reset and h1_host_worst, because the engine drives OE#
+before RD#). The specification sets no bound on it, so it is not judged.
 
-When a receive domain is reset during traffic, the feed source starts its
-next frame so that the preamble reaches the MAC in the first ``rx`` cycle
-after ``rst_rx_a`` or ``rst_rx_b`` falls, and then checks that ``rx_dv`` is
-high in that cycle. This relies on the three-stage ``reset_sync`` of the top
-level. A source that is busy with a frame at the release prints a warning
-instead.
+When a receive domain is reset during traffic, the feed source takes its
+next frame as soon as it is idle and holds it in its preamble (RX_DV high,
+0x55) until the reset request ends. The receive cells delay RX_DV by three
+cycles and ``reset_sync`` releases the domain on the third edge, so the frame
+then reaches the MAC in its first cycle out of reset, and the source checks
+that ``rx_dv`` is high in that cycle. A source that is still busy with a frame
+at the release fails the run, because the case no longer tests that cycle.
+The reset is written to ``out/resets.txt`` as ``rx_a`` or ``rx_b`` with the
+request and the release of the domain. The checker requires every frame that
+ended in the 5 us before the reset to be decided, and the frame in progress
+when it began, the frame of the first cycle after it and every frame until
+the feed rejoins to be lost, because the feed stays down until then.
 
 Retransmission server
 ~~~~~~~~~~~~~~~~~~~~~
@@ -196,6 +208,73 @@ latencies in this file can be longer than the real ones. The checker
 computes the judged latency (800 ns at most) and start skew (16 ns at most)
 itself, from the logged end time of the copy that the trace names and from
 the port records.
+
+Checks that a scenario asks for
+-------------------------------
+
+Beyond the comparison with the model, ``model/check.py`` makes the checks
+below when the scenario has the key, so that a case keeps the load it was
+written for and states what the specification requires of it.
+
+=====================  ======================================================
+Key                    Check
+=====================  ======================================================
+``expect``             least counts in the model run, summed over the
+                       epochs between core resets
+``zero``               statistics entries that must read zero in the run
+``run_at_least``       least counts in the run, such as the host frames that
+                       a full host FIFO drops
+``spacing``            least number of trace events that follow an event of
+                       the same channel within ``ticks`` core cycles, listed
+                       by the kinds of the pair
+``zero_registers``     registers read at ``at_ns`` that must read zero, such
+                       as PORT_UNDERRUNS
+``expect_reads``       CH_EXPECT_LO and CH_EXPECT_HI reads in three orders:
+                       every LO value is one that ``E`` held while the read
+                       was under way, and every HI read returns the half of
+                       that value latched by the last LO read of the channel
+=====================  ======================================================
+
+A few checks follow from the actions alone. A heartbeat at ``E`` from the
+other feed that is decided within 5 us of a change of the primary feed's
+state is optional on the ports, as "Feed state near a change" in the
+interface specification allows. Requests and host frames lost to a
+transmit reset may be missing, a frame cut on a feed transmitter must be the
+start of a request or host frame, and a lost first request must be sent again
+unless its range was closed or CH_RETRY is zero. Every host-bound frame must
+be counted as received or dropped, less at most a full host receive FIFO for
+each bridge reset.
+
+Cases from the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below each test one rule of the specification at the top level.
+Two of them fail today and are listed misses in ``tests/known_misses.txt``.
+
+=====================  ======================================================
+Case                   What it tests
+=====================  ======================================================
+r9_rx_a_reset,         a receive reset of one feed alone in mid-traffic, with
+r9_rx_b_reset          a frame in the first receive cycle after it
+r4_tx_reset_requests   a transmit reset with a request on the wire of feed
+                       transmitter A
+r4_core_reset_held     a core reset with two gaps open, frames held and
+                       requests going out
+c1_expect_reads        CH_EXPECT_LO and CH_EXPECT_HI of two channels read
+                       while ``E`` crosses a multiple of 2^32 (listed miss)
+f1_forwarding          A and B copies of four channels at line rate, the
+                       feeds 80 ppm apart, with holds, release chains and
+                       answers, and the latency limit on idle ports
+g1_gap_ranges          48 held packets behind 49 gaps of one channel, with a
+                       silent server (listed miss)
+h1_host_worst          host frames at line rate, a host FIFO that overflows
+                       and a bridge reset while it is full
+c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
+                       groups of their own, host frames and a released burst
+=====================  ======================================================
+
+In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and
+each port sends up to 24 frames back to back.
 
 Running it
 ----------
@@ -278,6 +357,10 @@ What it does not cover
 * A tx reset is applied, but no transfer is forced into the first ``tx``
   cycle after it, because the transmitters only start frames that the core
   queued.
+* A receive reset places a frame in the first receive cycle after the
+  domain reset, while the feed is still down. No frame is placed in the first
+  cycle after the feed rejoins, because the testbench cannot see that moment
+  at the pins.
 * A read of the ID register after a core reset checks the register bus, not
   the other units.
 * PPS is a fixed pulse train. The PPS_TICK registers are not read unless a

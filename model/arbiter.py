@@ -61,11 +61,12 @@ class SlotReturn:
 
 
 class Dispatch:
-    def __init__(self, tick, ch, event, released):
+    def __init__(self, tick, ch, event, released, optional=False):
         self.tick = tick
         self.ch = ch
         self.event = event
         self.released = released
+        self.optional = optional
 
 
 class Channel:
@@ -83,9 +84,11 @@ class Channel:
 class Tracker:
     """Sequence tracker rules for all channels, one event at a time."""
 
-    def __init__(self, config, feed_up, gaps, counters=None):
+    def __init__(self, config, feed_up, gaps, counters=None, feed_uncertain=None, limit_since=None):
         self.config = config
         self.feed_up = feed_up
+        self.feed_uncertain = feed_uncertain
+        self.limit_since = limit_since
         self.gaps = gaps
         self.counters = counters or Counters()
         self.channels = [Channel() for _ in range(32)]
@@ -164,6 +167,9 @@ class Tracker:
         deadline = self.deadline(ch)
         if deadline is None:
             return None
+        # a lowered time limit is compared only from its write on
+        if self.limit_since is not None:
+            deadline = max(deadline, self.limit_since(ch, self.last_tick))
         if state.count_since is not None:
             return min(deadline, state.count_since)
         return deadline
@@ -230,6 +236,11 @@ class Tracker:
                 if event.feed == primary or not self.feed_up(primary, tick):
                     self.dispatch(tick, ch, event, released=False)
                     return "heartbeat_forward"
+
+                # either outcome near a change of the primary feed's state
+                if self.feed_uncertain is not None and self.feed_uncertain(primary, tick):
+                    self.dispatch(tick, ch, event, released=False, optional=True)
+                    return "heartbeat_either"
                 return "heartbeat_drop"
             self.announce(ch, seq)
             self.open_gap(tick, ch, seq)
@@ -282,8 +293,8 @@ class Tracker:
         self.open_gap(tick, ch, seq + cnt)
         return "overflow"
 
-    def dispatch(self, tick, ch, event, released):
-        self.dispatches.append(Dispatch(tick, ch, event, released))
+    def dispatch(self, tick, ch, event, released, optional=False):
+        self.dispatches.append(Dispatch(tick, ch, event, released, optional))
 
     # advancing
 
@@ -371,6 +382,8 @@ class Tracker:
             return None
         reason = action[1]
         due = self.channels[ch].count_since if reason == "closed_by_count" else self.deadline(ch)
+        if reason == "closed_by_time" and self.limit_since is not None:
+            due = max(due, self.limit_since(ch, tick))
         if tick > due + EXPIRY_SLACK:
             self.error(tick, f"ch {ch}: expiry {tick - due} cycles after it was due")
         self.close_window(tick, ch, reason)

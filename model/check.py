@@ -4,7 +4,7 @@ import os
 import sys
 import traceback
 
-from . import frames, replay, stats
+from . import frames, regs, replay, stats
 from .arbiter import NSLOT, TRACKER_SLOTS
 from .case import Case, CaseError, read_lines
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
@@ -30,6 +30,8 @@ TAIL_NS = 5000
 # before the tracker decides it.
 COPY_NS = 2000
 UNDECIDED_NS = 1000
+# frames that end this long before a receive reset begins must all be decided
+EDGE_BEFORE_NS = 5000
 
 # A reset case places its first access at the end of the reset: a frame
 # dispatched within FIRST_AFTER_NS of a transmit reset's end, and a register
@@ -41,6 +43,11 @@ FIRST_AFTER_NS = 100
 # wire, and the pool offers it a few cycles later. SLOT_RETURN_TICKS covers
 # those cycles and the error of the estimated tick origin.
 SLOT_RETURN_TICKS = 64
+
+# A register read samples its value between the read action and the answer.
+# The tick origin is estimated from the trace, so decisions are placed in ns
+# within EXPECT_MARGIN_NS.
+EXPECT_MARGIN_NS = 500
 
 
 class Report:
@@ -101,17 +108,19 @@ def read_feed_log(path, items):
         if not 0 <= index < len(items):
             raise CaseError(f"{where}: frame index {index} is not in the case")
         items[index].actual_end_ns = int(fields[1])
+        items[index].actual_start_ns = int(fields[0])
         count += 1
     return count
 
 
 def read_resets(path):
     """Transmit and core resets that the testbench saw, the first register
-    access after each core reset and the end of the first core reset, which
-    is the origin of the trace ticks. None where the run has no such record."""
+    access after each core reset, the end of the first core reset, which is
+    the origin of the trace ticks, and the receive resets. None where the run
+    has no such record."""
     if not os.path.isfile(path):
         return None
-    resets, accesses, origin = [], [], None
+    resets, accesses, origin, receive = [], [], None, []
     for where, fields in read_lines(path):
         try:
             values = [int(field, 0) for field in fields[1:]]
@@ -119,16 +128,18 @@ def read_resets(path):
             raise CaseError(f"{where}: unparsable reset record") from None
         if fields[0] in ("tx", "core") and len(values) == 2 and values[0] <= values[1]:
             resets.append((fields[0], values[0], values[1]))
+        elif fields[0] in ("rx_a", "rx_b") and len(values) == 2 and values[0] <= values[1]:
+            receive.append((fields[0] == "rx_b", values[0], values[1]))
         elif fields[0] == "access" and len(values) == 2:
             accesses.append(tuple(values))
         elif fields[0] == "origin" and len(values) == 1:
             origin = values[0]
         else:
-            raise CaseError(f"{where}: expected 'tx|core start_ns end_ns', 'access time_ns cycle' "
-                            f"or 'origin ns'")
+            raise CaseError(f"{where}: expected 'tx|core|rx_a|rx_b start_ns end_ns', "
+                            f"'access time_ns cycle' or 'origin ns'")
     if origin is None and resets:
         raise CaseError(f"{path}: no origin line")
-    return resets, accesses, origin
+    return resets, accesses, origin, receive
 
 
 def read_cuts(path):
@@ -187,8 +198,46 @@ def first_difference(left, right):
     return min(len(left), len(right))
 
 
+def match_optional(expected, actual):
+    """Pairs of expected and actual frames, where an optional frame may be absent.
+
+    Returns the pairs, the optional frames left out and the index of the first
+    expected frame that no choice could match (None if every frame matched,
+    len(expected) if frames are left over)."""
+
+    def walk(i, j, pairs, skipped):
+        pairs, skipped, best = list(pairs), list(skipped), None
+        while i < len(expected):
+            item = expected[i]
+            got = actual[j] if j < len(actual) else None
+            fits = got is not None and got[1] == item.data
+            if item.dispatch.optional:
+                # try it sent first, then left out
+                if fits:
+                    outcome = walk(i + 1, j + 1, pairs + [(item, got)], skipped)
+                    if outcome[2] is None:
+                        return outcome
+                    best = outcome
+                skipped.append(item)
+                i += 1
+                continue
+            if not fits:
+                break
+            pairs.append((item, got))
+            i, j = i + 1, j + 1
+        failed = None if i == len(expected) and j == len(actual) else min(i, len(expected))
+        outcome = (pairs, skipped, failed)
+        if failed is not None and best is not None and len(best[0]) > len(pairs):
+            return best
+        return outcome
+
+    return walk(0, 0, [], [])
+
+
 def compare_port(report, port, expected, actual, slow, lag_events):
-    """Frames of one subscriber port, with lag drops allowed only on a slowed port."""
+    """Frames of one subscriber port, with lag drops allowed only on a slowed port.
+    Returns the lag-dropped frames, the matched pairs and the optional frames
+    that were not sent."""
     name = f"port {port}"
     if port in slow:
         position, dropped = 0, []
@@ -200,20 +249,28 @@ def compare_port(report, port, expected, actual, slow, lag_events):
         ok = position == len(actual) and len(dropped) == lag_events
         report.result(name, ok, f"{len(actual)} frames, {len(dropped)} missing, "
                                 f"{lag_events} lag drops counted")
-        return dropped
-    if len(actual) == len(expected) and all(a[1] == e.data for a, e in zip(actual, expected)):
-        report.result(name, True, f"{len(actual)} frames match")
-        return []
-    for index, (item, got) in enumerate(zip(expected, actual)):
-        if item.data != got[1]:
+        return dropped, [], []
+    pairs, skipped, failed = match_optional(expected, actual)
+    either = sum(1 for item in expected if item.dispatch.optional)
+    note = f", {either - len(skipped)} of {either} optional frames sent" if either else ""
+    if failed is None:
+        report.result(name, True, f"{len(actual)} frames match{note}")
+        return [], pairs, skipped
+    if failed < len(expected):
+        item = expected[failed]
+        got = actual[len(pairs)] if len(pairs) < len(actual) else None
+        dispatch = item.dispatch
+        if got is None:
+            report.result(name, False, f"expected {len(expected) - len(skipped)} frames, got {len(actual)}, "
+                                       f"first missing frame {failed} (ch {dispatch.ch} seq {dispatch.event.seq})")
+        else:
             offset = first_difference(item.data, got[1])
-            dispatch = item.dispatch
-            report.result(name, False, f"frame {index} differs at byte {offset} "
+            report.result(name, False, f"frame {failed} differs at byte {offset} "
                                        f"(ch {dispatch.ch} seq {dispatch.event.seq}, "
-                                       f"expected {len(item.data)} bytes, got {len(got[1])})")
-            return []
-    report.result(name, False, f"expected {len(expected)} frames, got {len(actual)}")
-    return []
+                                       f"expected {len(item.data)} bytes, got {len(got[1])}){note}")
+        return [], pairs, skipped
+    report.result(name, False, f"expected {len(expected) - len(skipped)} frames, got {len(actual)}{note}")
+    return [], pairs, skipped
 
 
 def compare_port_resets(report, port, expected, actual, cuts, resets):
@@ -235,6 +292,9 @@ def compare_port_resets(report, port, expected, actual, cuts, resets):
             pairs.append((item, got))
             position += 1
             previous_end = got[0] + frames.wire_ns(len(got[1]) + 4)
+            continue
+        if item.dispatch.optional:
+            missing.append(item)
             continue
 
         # latest end on the wire had no reset come
@@ -339,8 +399,14 @@ def check_probes(report, directory, resets, accesses):
                       + ("; " + "; ".join(problems) if problems else ""))
 
 
-def compare_transmitters(report, result, actual):
-    """Requests and host frames on the feed transmitters, ports 12 and 13."""
+def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None):
+    """Requests and host frames on the feed transmitters, ports 12 and 13.
+
+    A transmit reset flushes the feed transmit FIFOs. A request or host frame
+    due near one may be lost, and a request then needs a later request of its
+    range, unless the channel's CH_RETRY is zero. A frame on the wire when the
+    reset began may come out cut, as the prefix of a request or host frame."""
+    cuts = cuts or {12: [], 13: []}
     pool = []
     for request in result.requests:
         if request.retry:
@@ -360,18 +426,29 @@ def compare_transmitters(report, result, actual):
                      and entry["time"] - REQUEST_QUEUE_NS <= other["time"] <= entry["time"])
         entry["latest"] = entry["time"] + REQUEST_LATE_NS + queued
 
-    observed = {}
-    registers = result.timeline.registers_at(0)
+    # Each frame is judged against the run of its epoch between core resets,
+    # and only the last epoch is counted, because a core reset clears the counters.
+    runs = runs or [result]
+
+    def epoch(start):
+        return next((run for run in runs if replay.in_span(start, run.timeline.since_ns,
+                                                           run.timeline.until_ns)), runs[-1])
+
+    observed, sent = {}, 0
     for feed in (0, 1):
         extra = []
         for start, data in actual[12 + feed]:
-            request = parse_request(data, registers)
+            run = epoch(start)
+            tick = (start - run.timeline.tick0_ns) // 8
+            request = parse_request(data, run.timeline.registers_at(max(tick, 0)))
             if request is not None:
                 ch, seq, count = request
+                sent += 1
                 total = observed.setdefault(ch, [0, 0, {0: 0, 1: 0}])
-                total[0] += 1
-                total[1] += count
-                total[2][feed] += 1
+                if run is runs[-1]:
+                    total[0] += 1
+                    total[1] += count
+                    total[2][feed] += 1
             for entry in pool:
                 if (not entry["used"] and feed in entry["feeds"] and entry["data"] == data
                         and entry["time"] - REQUEST_EARLY_NS <= start <= entry["latest"]):
@@ -380,11 +457,10 @@ def compare_transmitters(report, result, actual):
                     break
             else:
                 # take a retry if its range was open during the sweep before it
-                tick = (start - result.timeline.tick0_ns) // 8
                 early = REQUEST_EARLY_NS // 8
-                if request is None or not result.tracker.gaps.could_request(
+                if request is None or not run.tracker.gaps.could_request(
                         ch, seq, count, tick - SWEEP_TICKS - early, tick + early) or \
-                        data != replay.request_frame(result.timeline.registers_at(tick),
+                        data != replay.request_frame(run.timeline.registers_at(tick),
                                                      _Request(ch, seq, count)):
                     extra.append((start, data))
         detail = f"{len(actual[12 + feed])} frames"
@@ -394,14 +470,77 @@ def compare_transmitters(report, result, actual):
         report.result(f"feed transmitter {'AB'[feed]}", not extra, detail)
 
     missing = [entry for entry in pool if not entry["used"] and not entry["optional"]]
+    flushed, unsent = [], []
+    for entry in missing:
+        reset = next(((start, end) for kind, start, end in resets if kind == "tx"
+                      and start - REQUEST_LATE_NS <= entry["time"] <= end + COPY_NS), None)
+        if reset is None:
+            unsent.append(entry)
+            continue
+        if entry["what"].startswith("request") and not resent(entry, reset[1], result, actual):
+            entry["what"] += " (lost to a transmit reset and never requested again)"
+            unsent.append(entry)
+            continue
+        flushed.append(entry)
+    missing = unsent
+    stray = []
+    for port in (12, 13):
+        wires = [data + frames.fcs(data) for _, data in actual[port]] + \
+                [entry["data"] + frames.fcs(entry["data"]) for entry in pool]
+        stray += [(port, start) for start, _, data in cuts[port]
+                  if not any(wire.startswith(data) for wire in wires)]
+    if stray:
+        report.result("feed transmitter cut frames", False,
+                      f"{len(stray)} cut frames are no prefix of a request or host frame, first on "
+                      f"port {stray[0][0]} at {stray[0][1]} ns")
+    elif any(cuts[port] for port in (12, 13)):
+        report.result("feed transmitter cut frames", True,
+                      f"{sum(len(cuts[port]) for port in (12, 13))} cut by transmit resets")
     optional = sum(1 for entry in pool if entry["optional"])
-    retries = sum(count[0] for count in observed.values()) - sum(
+    retries = sent - sum(
         1 for entry in pool if entry["used"] and entry["what"].startswith("request"))
+    # requests due at a transmit reset may be counted although the reset lost them
+    lost = {}
+    for kind, start, end in resets:
+        if kind != "tx":
+            continue
+        for request in result.requests:
+            if start - REQUEST_LATE_NS <= request.time_ns <= end + COPY_NS:
+                entry = lost.setdefault(request.ch, [0, 0, {0: 0, 1: 0}])
+                entry[0] += 1
+                entry[1] += request.count
+                for feed in ((request.feed,) if request.feed_certain else (0, 1)):
+                    entry[2][feed] += 1
     detail = f"{len(pool) - optional} first requests required, {optional} optional, {retries} retries sent"
+    if flushed:
+        detail += f", {len(flushed)} lost to transmit resets and sent again or not needed"
     if missing:
         detail += f", {len(missing)} never sent, first {missing[0]['what']} at {missing[0]['time']} ns"
     report.result("requests", not missing, detail)
-    return observed
+    return observed, lost
+
+
+def resent(entry, after_ns, result, actual):
+    """Whether a request lost to a transmit reset was requested again after it,
+    or its channel sends no retries."""
+    ch = int(entry["what"].split()[2])
+    seq, count = (int(part) for part in entry["what"].split()[3].split("+"))
+    tick = (entry["time"] - result.timeline.tick0_ns) // 8
+    if result.timeline.registers_at(max(tick, 0)).channel(ch).retry == 0:
+        return True
+    registers = result.timeline.registers_at(0)
+    for port in (12, 13):
+        for start, data in actual[port]:
+            request = parse_request(data, registers)
+            if start > after_ns and request is not None and request[0] == ch and \
+                    request[1] < seq + count and seq < request[1] + request[2]:
+                return True
+
+    # no retry is owed if the range was filled or closed before it fell due
+    retry = result.timeline.registers_at(max(tick, 0)).channel(ch).retry
+    due = (after_ns - result.timeline.tick0_ns) // 8 + retry + SWEEP_TICKS
+    states = [ranges for when, ranges in result.tracker.gaps.history.get(ch, []) if when <= due]
+    return not any(lo < seq + count and seq < hi for lo, hi in (states[-1] if states else []))
 
 
 class _Request:
@@ -430,9 +569,10 @@ def describe(data):
     return f"{len(data)} bytes"
 
 
-def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None):
+def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None, lost=None):
     expect = result.expect
     flushed = flushed or {}
+    lost = lost or {}
     sums = {port: (low, high) for port, low, high in expect.sums}
     missing = 0
     for key in stats.all_ids():
@@ -449,8 +589,11 @@ def compare_stats(report, result, actual, dropped, lag_events, observed, flushed
         if group == GROUP_CHANNEL and counter == 12:
             low_events = high_events = observed.get(index, [0, 0])[0]
             low_amount = high_amount = observed.get(index, [0, 0])[1]
+            high_events += lost.get(index, [0, 0])[0]
+            high_amount += lost.get(index, [0, 0])[1]
         if group == GROUP_FEED and counter == 8:
             low_events = high_events = sum(count[2][index] for count in observed.values())
+            high_events += sum(count[2][index] for count in lost.values())
 
         # remove lag-dropped frames
         if group == GROUP_PORT:
@@ -524,14 +667,62 @@ def host_order_fits(expected, got, due):
     return fits[0][0]
 
 
+def check_down_frames(report, case, results, events, receive):
+    """No frame that ends while its feed is surely down reaches the tracker.
+    Across a receive reset, every frame that ended before the reset began is
+    decided, and the frame that the testbench placed in the first receive cycle
+    after the reset is lost, because the feed stays down until it rejoins."""
+    timeline = results[-1].timeline
+    if not any(timeline.down[feed] for feed in (0, 1)):
+        return
+    decided = {id(event.source) for event in events if getattr(event, "source", None) is not None}
+    wrong = [item for feed in (0, 1) for item in case.feeds[feed]
+             if id(item) in decided and timeline.feed_state(feed, item.end_ns) == "down"]
+    detail = f"{len(wrong)} channel frames decided while their feed was surely down"
+    if wrong:
+        detail += f", first on feed {'AB'[wrong[0].feed]} ending at {wrong[0].end_ns} ns"
+    report.result("frames while a feed is down", not wrong, detail)
+
+    requested = [(feed, start) for feed in (0, 1) for start, _ in timeline.rx_resets[feed]]
+    if len(receive) != len(requested):
+        report.result("receive resets", False, f"{len(requested)} requested, {len(receive)} recorded")
+        return
+    for feed, start, end in receive:
+        label = f"feed {'AB'[feed]} receive reset from {start} to {end} ns"
+        items = [item for item in case.feeds[feed] if item.ch is not None and item.actual_end_ns is not None]
+        before = [item for item in items if start - EDGE_BEFORE_NS <= item.end_ns < start]
+        lost_before = [item for item in before if id(item) not in decided]
+        first = [item for item in items if item.actual_start_ns is not None
+                 and item.actual_start_ns < end <= item.end_ns]
+        cut = [item for item in items if item.actual_start_ns is not None
+               and item.actual_start_ns < start < item.end_ns and item not in first]
+        problems = []
+        if any(id(item) in decided for item in cut):
+            problems.append(f"the frame being received when the reset began, ending at {cut[0].end_ns} ns, "
+                            f"was decided")
+        if lost_before:
+            problems.append(f"{len(lost_before)} frames committed before the reset never decided, "
+                            f"first ending at {lost_before[0].end_ns} ns")
+        if not first:
+            problems.append("no channel frame on the wire in the first cycle after the reset")
+        elif id(first[0]) in decided:
+            problems.append(f"the frame of the first cycle after the reset, ending at {first[0].end_ns} ns, "
+                            f"was decided although the feed was down")
+        report.result(label, not problems, f"{len(before)} frames just before it decided, {len(cut)} in "
+                      f"progress and the frame of the first cycle after it lost"
+                      if not problems else "; ".join(problems))
+
+
 def compare_host(report, case, result, received, counted):
     """RECEIVE messages against the host-bound frames of each feed."""
     problems = []
     for feed in (0, 1):
         expected = [item for item in case.feeds[feed]
                     if item.ch is None and item.kind not in ("fcs", "ipudp", "length")
-                    and replay.in_span(item.end_ns, result.timeline.since_ns, None)]
-        due = [result.timeline.host_fate(item.end_ns) == "delivered" for item in expected]
+                    and replay.in_span(item.end_ns, result.timeline.since_ns, None)
+                    and result.timeline.rx_reset_state(feed, item.end_ns) != "down"]
+        due = [result.timeline.host_fate(item.end_ns) == "delivered"
+               and result.timeline.rx_reset_state(feed, item.end_ns) is None for item in expected]
         got = [(when, data) for when, source, data in received if source == feed]
         report.note(f"host frames of feed {'AB'[feed]}: {len(expected)} sent, {sum(due)} due at "
                     f"the host, {len(got)} received")
@@ -565,21 +756,96 @@ def compare_host(report, case, result, received, counted):
         problems.append(f"{len(received)} RECEIVE messages, global0.host_received counts {total}")
     report.result("host frames", not problems, "; ".join(problems))
 
+    # every host-bound frame is either received or dropped
+    def events(group, index, counter):
+        return counted.get(stats.ident(group, index, counter), (0, 0))[0]
+    bound = sum(events(GROUP_FEED, feed, 5) + events(GROUP_FEED, feed, 10) for feed in (0, 1))
+    fates = events(stats.GROUP_GLOBAL, 0, 0) + sum(events(GROUP_FEED, feed, 6) for feed in (0, 1))
 
-def check_expectations(report, case, result):
-    """Events that the scenario was written to produce, counted in the model run."""
+    # Frames that a bridge reset flushes from the host receive FIFO are counted
+    # in neither, so each reset may take up to a full FIFO of the shortest ones.
+    lengths = [len(item.body) for feed in (0, 1) for item in case.feeds[feed]
+               if item.ch is None and item.kind not in ("fcs", "ipudp", "length")]
+    flushed = len(result.timeline.bridge_resets) * (511 // -(-min(lengths, default=60) // 16))
+    detail = f"{bound} host-bound frames, {fates} received or dropped"
+    if result.timeline.bridge_resets:
+        detail += f", up to {flushed} flushed by bridge resets"
+    report.result("host frames received or dropped", bound - flushed <= fates <= bound, detail)
+
+
+def check_spacing(report, case, events):
+    """Events of one channel that reach the decision stage close together, as
+    the scenario asks, so that the case keeps testing the tracker's stall."""
+    wanted = case.meta.get("scenario", {}).get("spacing")
+    if not wanted:
+        return
+    last, close, kinds = {}, 0, {}
+    for event in events:
+        previous = last.get(event.ch)
+        if previous is not None and 0 <= event.tick - previous.tick <= wanted["ticks"]:
+            close += 1
+            pair = f"{previous.kind}{'ab'[previous.feed] if previous.kind == 0 and previous.feed < 2 else ''}" \
+                   f"-{event.kind}{'ab'[event.feed] if event.kind == 0 and event.feed < 2 else ''}"
+            kinds[pair] = kinds.get(pair, 0) + 1
+        last[event.ch] = event
+    shown = ", ".join(f"{pair} {count}" for pair, count in sorted(kinds.items()))
+    report.result(f"events of one channel within {wanted['ticks']} cycles", close >= wanted["least"],
+                  f"{close} pairs ({shown or 'none'}), at least {wanted['least']} wanted")
+
+
+def check_zero_registers(report, case, directory):
+    """Registers that the scenario reads after traffic and that must read zero."""
+    events = [e for e in case.meta.get("scenario", {}).get("events", []) if e.get("type") == "zero_registers"]
+    if not events:
+        return
+    try:
+        reads = read_reads(os.path.join(directory, "out", "reads.txt"))
+    except CaseError as problem:
+        report.result("registers read as zero", False, str(problem))
+        return
+    wanted = [reg for event in events for reg in event["registers"]]
+    answered = {reg: [value for _, number, value in reads if number == reg] for reg in wanted}
+    unread = [reg for reg in wanted if not answered[reg]]
+    nonzero = [(reg, values) for reg, values in answered.items() if any(values)]
+    detail = f"{len(wanted)} registers"
+    if unread:
+        detail += f", 0x{unread[0]:04X} and {len(unread) - 1} more never answered"
+    if nonzero:
+        detail += ", " + ", ".join(f"0x{reg:04X} = {max(values)}" for reg, values in nonzero)
+    report.result("registers read as zero", not unread and not nonzero, detail)
+
+
+def check_zero(report, case, counted):
+    """Statistics entries that the scenario requires to stay at zero in the run,
+    and entries that the run must reach, so that the case keeps its load."""
+    scenario = case.meta.get("scenario", {})
+    wanted = [(label, 0, 0) for label in scenario.get("zero", [])]
+    wanted += [(label, least, None) for label, least in sorted(scenario.get("run_at_least", {}).items())]
+    for label, least, most in wanted:
+        name = f"zero {label}" if most == 0 else f"run {label}"
+        key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
+        if key is None:
+            report.result(name, False, "no such statistics entry")
+            continue
+        events = counted.get(key, (None, None))[0]
+        ok = events is not None and events >= least and (most is None or events <= most)
+        report.result(name, ok, f"{events} events in the run" + ("" if most == 0 else f", at least {least} wanted"))
+
+
+def check_expectations(report, case, results):
+    """Events that the scenario was written to produce, counted in the model
+    run over every epoch between core resets."""
     wanted = case.meta.get("scenario", {}).get("expect", {})
-    counters = result.expect.low
     for label, least in sorted(wanted.items()):
         if label.endswith(".answer_dispatched"):
             ch = int(label[2:label.index(".")])
-            got = sum(1 for d in result.tracker.dispatches if d.ch == ch and d.event.answer)
+            got = sum(1 for run in results for d in run.tracker.dispatches if d.ch == ch and d.event.answer)
         else:
             key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
             if key is None:
                 report.result(f"expect {label}", False, "no such statistics entry")
                 continue
-            got = counters.events.get(key, 0)
+            got = sum(run.expect.low.events.get(key, 0) for run in results)
         report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
 
 
@@ -668,6 +934,71 @@ def check_slots(report, results, actual, counted, slow):
                    f"with {decision.held} held and up to {busy} busy")
     report.result("slot decisions", not undecided, detail)
 
+def check_expect_reads(report, case, results, directory):
+    """CH_EXPECT_LO and CH_EXPECT_HI reads while the expected number moves.
+
+    A read of LO returns a value that E held between the read action and its
+    answer, and latches the high half. A read of HI returns the half that the
+    last LO read of the same channel latched, so every LO and HI pair is a
+    value that E really held."""
+    numbers = {}
+    for ch in range(32):
+        numbers[regs.channel_reg(ch, regs.CH_EXPECT_LO)] = (ch, "lo")
+        numbers[regs.channel_reg(ch, regs.CH_EXPECT_HI)] = (ch, "hi")
+    issued = [action for action in sorted(case.actions, key=lambda a: a.time_ns)
+              if action.name == "R" and action.args[0] in numbers]
+    if not issued:
+        return
+    try:
+        answers = [entry for entry in read_reads(os.path.join(directory, "out", "reads.txt"))
+                   if entry[1] in numbers]
+    except CaseError as problem:
+        report.result("CH_EXPECT reads", False, str(problem))
+        return
+    if len(answers) != len(issued):
+        report.result("CH_EXPECT reads", False, f"{len(issued)} reads issued, {len(answers)} answered")
+        return
+
+    # values of E over time, in ns
+    history = {ch: [(float("-inf"), 1)] for ch in range(32)}
+    for result in results:
+        for tick, ch, expected in result.expected:
+            history[ch].append((result.timeline.ns(tick), expected))
+
+    def held_between(ch, first_ns, last_ns):
+        values, before = set(), history[ch][0][1]
+        for when, value in history[ch]:
+            if when <= first_ns:
+                before = value
+            elif when <= last_ns:
+                values.add(value)
+        return values | {before}
+
+    latched, problems, moved, pairs = {}, [], 0, 0
+    for action, (answer_ns, number, value) in zip(issued, answers):
+        ch, half = numbers[number]
+        if half == "lo":
+            candidates = held_between(ch, action.time_ns - EXPECT_MARGIN_NS, answer_ns + EXPECT_MARGIN_NS)
+            moved += len(candidates) > 1
+            if value not in {candidate & 0xFFFFFFFF for candidate in candidates}:
+                problems.append(f"ch {ch} LO read at {action.time_ns} ns returned 0x{value:08X}, "
+                                f"which E did not hold then")
+            latched[ch] = [candidate for candidate in candidates if candidate & 0xFFFFFFFF == value]
+            continue
+        if ch not in latched:
+            problems.append(f"ch {ch} HI read at {action.time_ns} ns with no LO read before it")
+            continue
+        pairs += 1
+        if not any(candidate >> 32 == value for candidate in latched[ch]):
+            whole = [f"0x{candidate:X}" for candidate in latched[ch]]
+            problems.append(f"ch {ch} HI read at {action.time_ns} ns returned 0x{value:08X}, "
+                            f"torn from the LO read before it ({', '.join(whole) or 'no value'})")
+    detail = (f"{len(issued)} reads, {pairs} HI reads against their latched LO, {moved} LO reads "
+              f"while E moved")
+    if problems:
+        detail += f"; {len(problems)} problems, first: {problems[0]}"
+    report.result("CH_EXPECT reads", not problems and pairs > 0, detail)
+
 
 def compare_timing(report, result, actual, slow, pairs=None, resets=()):
     """Latency and start skew on idle ports, for frames forwarded live from a feed.
@@ -745,7 +1076,7 @@ def check(directory):
         counted = read_stats(os.path.join(out, "stats.txt"))
         received = read_host(os.path.join(out, "host.txt"))
         recorded = read_resets(os.path.join(out, "resets.txt"))
-        resets, accesses, origin = recorded if recorded is not None else ([], [], None)
+        resets, accesses, origin, receive = recorded if recorded is not None else ([], [], None, [])
         cuts = {port: read_cuts(os.path.join(out, f"cut_{port}.txt")) for port in range(14)} \
             if recorded is not None else {port: [] for port in range(14)}
     except (CaseError, OSError, ValueError) as problem:
@@ -801,12 +1132,14 @@ def check(directory):
     # check sent frames decided
     sent = [item for item in result.unseen if not any(logged) or item.actual_end_ns is not None]
     sent = [item for item in sent
-            if not any(start - UNDECIDED_NS <= item.end_ns < end for start, end in cores)]
+            if not any(start - UNDECIDED_NS <= item.end_ns < end for start, end in cores)
+            and result.timeline.rx_reset_state(item.feed, item.end_ns) is None]
     detail = ""
     if sent:
         detail = (f"{len(sent)} good channel frames never reached the tracker, first on "
                   f"feed {'AB'[sent[0].feed]} at {sent[0].time_ns} ns")
     report.result("feed frames decided", not sent, detail)
+    check_down_frames(report, case, results, events, receive)
 
     # ports, transmitters, statistics, timing
     slow = set(case.meta.get("slow_ports", []))
@@ -826,21 +1159,22 @@ def check(directory):
         flushed = {port: [item for item in flushed[port] if item in result.ports[port]]
                    for port in range(12)}
     else:
+        pairs = {}
         for port in range(12):
-            dropped[port] = compare_port(report, port, result.ports[port], actual[port], slow,
-                                         lag_events[port])
-    for port in (12, 13):
-        if cuts[port]:
-            report.result(f"feed transmitter {'AB'[port - 12]} cut frames", False,
-                          f"{len(cuts[port])} frames cut by resets, which the checker does not match")
+            dropped[port], pairs[port], flushed[port] = compare_port(
+                report, port, result.ports[port], actual[port], slow, lag_events[port])
     result.requests = [request for run in results for request in run.requests]
-    observed = compare_transmitters(report, result, actual)
-    compare_stats(report, result, counted, dropped, lag_events, observed, flushed)
+    observed, lost = compare_transmitters(report, result, actual, resets, cuts, results)
+    compare_stats(report, result, counted, dropped, lag_events, observed, flushed, lost)
     check_slots(report, results, actual, counted, slow)
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
     check_probes(report, directory, resets, accesses)
-    check_expectations(report, case, result)
+    check_expect_reads(report, case, results, directory)
+    check_zero(report, case, counted)
+    check_zero_registers(report, case, directory)
+    check_spacing(report, case, events)
+    check_expectations(report, case, results)
     return report
 
 

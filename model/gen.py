@@ -41,6 +41,8 @@ SERVER_DELAY_NS = 2000
 # from an outage.
 LEAD_NS = 150000
 REJOIN_NS = 140000
+# a receive reset holds its feed down for about 134 us from the RESET command
+RX_RESET_NS = 145000
 
 
 class ScenarioError(Exception):
@@ -87,8 +89,12 @@ class Generator:
         else:
             messages = []
             kinds = self.channels[ch].get("kinds")
+            fixed = self.fixed_kinds(ch)
             for index in range(count):
-                kind = self.rng.choice(kinds) if kinds else itch.random_kind(self.rng)
+                if fixed and count == len(fixed):
+                    kind = fixed[index]
+                else:
+                    kind = self.rng.choice(kinds) if kinds else itch.random_kind(self.rng)
                 messages.append(itch.message(kind, ch + 1, (seq + index) & 0xFFFF, stamp_ns, self.rng))
             payload = moldudp64.packet(session, seq, messages)
         if len(payload) > MAX_PAYLOAD:
@@ -100,7 +106,27 @@ class Generator:
                                         ANSWER_PORT_BASE + ch, payload)
         return feed_frame, answer_frame
 
+    def fixed_kinds(self, ch):
+        """Message kinds that fill a packet of the channel to exactly frame_len
+        bytes without FCS, or None."""
+        settings = self.channels[ch]
+        if "frame_len" not in settings:
+            return None
+        target = settings["frame_len"] - frames.PAYLOAD_OFFSET - moldudp64.HEADER
+        sizes = sorted({2 + length: kind for kind, length in itch.LENGTHS.items()}.items(), reverse=True)
+        reach = {0: []}
+        for total in range(1, target + 1):
+            for size, kind in sizes:
+                if total - size in reach:
+                    reach[total] = reach[total - size] + [kind]
+                    break
+        if target not in reach:
+            raise ScenarioError(f"ch {ch}: no messages fill a {settings['frame_len']}-byte frame")
+        return reach[target]
+
     def message_count(self, settings):
+        if "frame_len" in settings:
+            return len(self.fixed_kinds(settings["ch"]))
         low, high = settings.get("messages", self.scenario.get("traffic", {}).get("messages", [1, 20]))
         if self.rng.random() < settings["heartbeats"]:
             return 0
@@ -260,7 +286,11 @@ class Generator:
                 continue
             for number in range(event["count"]):
                 when = event["start_ns"] + number * event.get("interval_ns", 5000)
-                if number % 3 == 2:
+                if "payload" in event:
+                    data = bytes((number + index) & 0xFF for index in range(event["payload"]))
+                    frame = frames.udp_frame(0x01005E7F0001, EXCHANGE_MAC, EXCHANGE_IP, 0xEF7F0001,
+                                             5000, 5000, data)
+                elif number % 3 == 2:
                     frame = frames.udp_frame(0x01005E7F0001, EXCHANGE_MAC, EXCHANGE_IP, 0xEF7F0001,
                                              5000, 5000, bytes(range(number, number + 30)))
                 elif number % 3 == 1:
@@ -290,10 +320,17 @@ class Generator:
                 self.down[feed].append((event["at_ns"], event["at_ns"] + event["length_ns"]))
             elif kind == "bridge_reset":
                 self.actions.append((event["at_ns"], "RESET 16"))
+            elif kind == "host_stall":
+                self.actions.append((event["at_ns"], f"STALL {event['length_ns']}"))
             elif kind == "write":
                 self.actions.append((event["at_ns"], f"W 0x{event['reg']:04X} 0x{event['value']:08X}"))
             elif kind == "read":
                 self.actions.append((event["at_ns"], f"R 0x{event['reg']:04X}"))
+            elif kind == "expect_reads":
+                self.expect_reads(event)
+            elif kind == "zero_registers":
+                for reg in event["registers"]:
+                    self.actions.append((event["at_ns"], f"R 0x{reg:04X}"))
 
         # drop copies near outages
         margin_before, margin_after = 2000, REJOIN_NS
@@ -305,11 +342,30 @@ class Generator:
                 kept.append(copy)
             self.copies[feed] = kept
 
+    def expect_reads(self, event):
+        """CH_EXPECT_LO and CH_EXPECT_HI reads in three orders, taken in turn:
+        LO then HI, the LO of every channel before their HI, and HI alone."""
+        channels = event["channels"]
+        for number in range(event["count"]):
+            when = event["start_ns"] + number * event["interval_ns"]
+            pattern = number % 3
+            if pattern == 0:
+                ch = channels[number // 3 % len(channels)]
+                order = [(ch, CH_EXPECT_LO), (ch, CH_EXPECT_HI)]
+            elif pattern == 1:
+                order = [(ch, CH_EXPECT_LO) for ch in channels] + [(ch, CH_EXPECT_HI) for ch in channels]
+            else:
+                order = [(channels[-1], CH_EXPECT_HI)]
+            for ch, offset in order:
+                self.actions.append((when, f"R 0x{channel_reg(ch, offset):04X}"))
+
     def domain_resets(self):
         """Transmit and core resets, and the setup written again after a core reset."""
         for event in self.events:
             if event["type"] == "tx_reset":
                 self.actions.append((event["at_ns"], "RESET 2"))
+            if event["type"] == "rx_reset":
+                self.rx_reset(event)
             if event["type"] != "core_reset":
                 continue
             start = event["at_ns"]
@@ -332,6 +388,17 @@ class Generator:
             again = start + event.get("setup_after_ns", 20000)
             for line in self.setup_lines(resume):
                 self.actions.append((again, line))
+
+    def rx_reset(self, event):
+        """Receive reset of one feed in mid-traffic. Copies that would start
+        while the feed is down are left out, and the testbench moves the next
+        one into the first receive cycle after the reset."""
+        feed = feed_index(event["feed"])
+        start = event["at_ns"]
+        self.actions.append((start, f"RESET {4 << feed}"))
+        keep_ns = event.get("keep_ns", 1000)
+        self.copies[feed] = [copy for copy in self.copies[feed]
+                             if not start + keep_ns <= copy["time"] < start + RX_RESET_NS]
 
     def probes(self, event):
         """Registers that change value in a core reset, with their reset values."""

@@ -5,7 +5,7 @@ from . import frames, moldudp64
 from .arbiter import PACKET, REARM, Event, Tracker
 from .case import CaseError, read_lines
 from .gaps import GapBanks
-from .regs import (CH_REARM, CONTROL, GATEWAY_MAC_HI, GATEWAY_MAC_LO, LOCAL_IP, LOCAL_MAC_HI,
+from .regs import (CH_REARM, CH_TIME_LIMIT, CONTROL, GATEWAY_MAC_HI, GATEWAY_MAC_LO, LOCAL_IP, LOCAL_MAC_HI,
                    LOCAL_MAC_LO, CH_BASE, Registers)
 from .replicator import port_frames
 from .stats import GROUP_FEED, GROUP_GLOBAL, Counters
@@ -14,11 +14,18 @@ from .stats import GROUP_FEED, GROUP_GLOBAL, Counters
 # steady clock. Either edge is uncertain by EDGE_NS.
 CLOCK_LOSS_NS = 512
 REJOIN_NS = 131072
+# a receive reset rejoins 131 us after it ends: the bridge holds the request
+# for 267 ns and the reset lasts 2.56 us
+RX_RESET_REJOIN_NS = 267 + 2560 + REJOIN_NS
 # a link that drops while its clock runs rejoins as soon as link up is seen,
 # because the clock has been steady all along
 LINK_REJOIN_NS = 0
 EDGE_NS = 5000
 BRIDGE_RESET_NS = 20000
+# A host that stops reading fills the host receive FIFO, which then takes
+# this long to drain at the bridge rate, so host frames may be dropped until
+# then.
+STALL_DRAIN_NS = 200000
 TRACE_FIELDS = 10
 
 
@@ -35,7 +42,9 @@ class Timeline:
         self.writes.sort(key=lambda w: w[0])
         self.cache = {}
         self.down = {0: [], 1: []}
+        self.rx_resets = {0: [], 1: []}
         self.bridge_resets = []
+        self.stalls = []
         state = {0: None, 1: None}
         for action in sorted(case.actions, key=lambda a: a.time_ns):
             if action.name == "LINK":
@@ -52,13 +61,16 @@ class Timeline:
                 mask = action.args[0]
                 for feed in (0, 1):
                     if mask >> (2 + feed) & 1:
-                        self.down[feed].append((action.time_ns, action.time_ns + REJOIN_NS))
+                        self.down[feed].append((action.time_ns, action.time_ns + RX_RESET_REJOIN_NS))
+                        self.rx_resets[feed].append(self.down[feed][-1])
                 if mask >> 4 & 1:
                     self.bridge_resets.append(action.time_ns)
                 # a core reset holds both receive sides until they rejoin
                 if mask & 1:
                     for feed in (0, 1):
                         self.down[feed].append((action.time_ns, action.time_ns + REJOIN_NS))
+            elif action.name == "STALL":
+                self.stalls.append((action.time_ns, action.time_ns + action.args[0] + STALL_DRAIN_NS))
         for feed in (0, 1):
             if state[feed] is not None:
                 self.down[feed].append((state[feed], float("inf")))
@@ -86,8 +98,26 @@ class Timeline:
                 return "down"
         return "up"
 
+    def rx_reset_state(self, feed, time_ns):
+        """Down, uncertain near an edge, or None outside the receive resets of a feed."""
+        for start, end in self.rx_resets[feed]:
+            if abs(time_ns - start) < EDGE_NS or abs(time_ns - end) < EDGE_NS:
+                return "uncertain"
+            if start <= time_ns < end:
+                return "down"
+        return None
+
     def feed_up(self, feed, tick):
         return self.feed_state(feed, self.ns(tick)) != "down"
+
+    def limit_since(self, ch, tick):
+        """First tick of the channel's current CH_TIME_LIMIT, from its last write."""
+        number = CH_BASE + 32 * ch + CH_TIME_LIMIT
+        written = [when for when, reg, _ in self.writes if reg == number and when <= self.ns(tick)]
+        return (written[-1] - self.tick0_ns) // 8 if written else 0
+
+    def feed_uncertain(self, feed, tick):
+        return self.feed_state(feed, self.ns(tick)) == "uncertain"
 
     def request_feed(self, ch, tick):
         primary = self.registers_at(tick).channel(ch).primary
@@ -102,6 +132,9 @@ class Timeline:
         """Delivered, dropped or uncertain for a host frame ending at time_ns."""
         for start in self.bridge_resets:
             if start <= time_ns < start + BRIDGE_RESET_NS:
+                return "uncertain"
+        for start, end in self.stalls:
+            if start <= time_ns < end:
                 return "uncertain"
         tick = (time_ns - self.tick0_ns) // 8
         if not self.registers_at(max(tick, 0)).get(CONTROL) & 1:
@@ -255,8 +288,9 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
                     timeline.request_feed)
     counters = Counters()
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
-                      timeline.feed_up, gaps, counters)
+                      timeline.feed_up, gaps, counters, timeline.feed_uncertain, timeline.limit_since)
     rearms = rearm_values(case, since_ns, until_ns)
+    result.expected = []
     for event in events:
         clock.tick = event.tick
         # check re-arm value
@@ -269,6 +303,7 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
             else:
                 event.seq = staged
         tracker.event(event)
+        result.expected.append((event.tick, event.ch, tracker.channels[event.ch].expected))
     for ch, staged in rearms.items():
         if staged:
             tracker.error(events[-1].tick if events else 0,
@@ -335,20 +370,26 @@ def feed_counters(case, events, timeline, expect):
         for item in items:
             if not in_span(item.end_ns, since, until):
                 continue
-            expect.count(GROUP_FEED, feed, "frame_received", len(item.body))
+
+            # a receive side held in reset takes no frame, and one near the edges may
+            state = timeline.rx_reset_state(feed, item.end_ns)
+            if state == "down":
+                continue
+            certain = state is None
+            expect.count(GROUP_FEED, feed, "frame_received", len(item.body), certain)
             if item.kind in kinds:
-                expect.count(GROUP_FEED, feed, kinds[item.kind])
+                expect.count(GROUP_FEED, feed, kinds[item.kind], certain=certain)
                 continue
             if item.ch is not None:
                 continue
             # count host frames
             if item.kind == "udp":
-                expect.count(GROUP_FEED, feed, "unmatched_udp", len(item.body))
+                expect.count(GROUP_FEED, feed, "unmatched_udp", len(item.body), certain)
             else:
-                expect.count(GROUP_FEED, feed, "host_frame")
+                expect.count(GROUP_FEED, feed, "host_frame", certain=certain)
 
             # predict host delivery
-            fate = timeline.host_fate(item.end_ns)
+            fate = timeline.host_fate(item.end_ns) if certain else "uncertain"
             if fate == "delivered":
                 expect.count(GROUP_GLOBAL, 0, "host_received")
             elif fate == "dropped":
@@ -368,6 +409,10 @@ def feed_counters(case, events, timeline, expect):
             continue
         if action.name == "LINK" and action.args[1] == "down" or action.name == "CLOCK":
             expect.count(GROUP_FEED, action.args[0], "link_down")
+        if action.name == "RESET":
+            for feed in (0, 1):
+                if action.args[0] >> (2 + feed) & 1:
+                    expect.count(GROUP_FEED, feed, "link_down")
         if action.name == "SEND":
             expect.count(GROUP_FEED, action.args[0], "host_frame_sent")
             expect.count(GROUP_GLOBAL, 0, "host_sent")

@@ -9,7 +9,7 @@ from . import check, frames, gen, replay
 from .case import Case, FeedFrame
 from .arbiter import EXPIRE, PACKET, REARM, RELEASE, Event, Tracker
 from .gaps import GapBanks
-from .regs import CH_BASE, CH_REARM, Registers
+from .regs import CH_BASE, CH_EXPECT_HI, CH_EXPECT_LO, CH_REARM, CH_TIME_LIMIT, Registers
 from . import stats
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
 
@@ -17,6 +17,8 @@ from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
 # from the latency budget of the architecture (capture, crossing, classify).
 DECODE_TICKS = 20
 REARM_TICKS = 4
+# core cycles from a register write action to its effect, through the bridge
+WRITE_TICKS = 64
 LIMIT_TICKS = 2_000_000
 
 
@@ -38,7 +40,7 @@ def simulate(case):
     order = 0
     for feed, items in enumerate(case.feeds):
         for item in items:
-            if item.ch is None:
+            if item.ch is None or item.lost_to_reset:
                 continue
             heapq.heappush(arrivals, (ready_tick(item.end_ns), feed, order, item, item.answer))
             order += 1
@@ -60,6 +62,11 @@ def simulate(case):
             heapq.heappush(future, (when, order, Event(when, REARM, ch, seq=staged.staged_expect(ch))))
             order += 1
 
+    # wake at threshold writes, since a lowered time limit moves the deadline
+    limits = sorted(math.ceil(a.time_ns / 8) + WRITE_TICKS for a in case.actions
+                    if a.name == "W" and 0 <= a.args[0] - CH_BASE < 32 * 32
+                    and (a.args[0] - CH_BASE) % 32 == CH_TIME_LIMIT)
+
     fifo = []
     queued_release = set()
     queued_expiry = {}
@@ -72,6 +79,17 @@ def simulate(case):
     while arrivals or future or fifo:
         if tick > LIMIT_TICKS:
             raise RuntimeError("simulation did not settle")
+
+        # post expiries that a threshold write moved
+        while limits and limits[0] <= tick:
+            limits.pop(0)
+            clock.tick = tick
+            for ch in range(32):
+                deadline = tracker.deadline(ch)
+                if deadline is not None and queued_expiry.get(ch) != deadline:
+                    queued_expiry[ch] = deadline
+                    heapq.heappush(future, (max(deadline, tick), order, Event(max(deadline, tick), EXPIRE, ch)))
+                    order += 1
 
         # queue due internal events
         while future and future[0][0] <= tick:
@@ -109,7 +127,8 @@ def simulate(case):
                 queued_release.discard((event.ch, event.seq))
         else:
             pending = [t for t in (arrivals[0][0] if arrivals else None,
-                                   future[0][0] if future else None) if t is not None]
+                                   future[0][0] if future else None,
+                                   limits[0] if limits else None) if t is not None]
             tick = max(tick + 1, min(pending))
             continue
 
@@ -161,6 +180,36 @@ def simulate(case):
     return trace
 
 
+# The testbench sees a receive reset asserted about RX_ASSERT_NS after the
+# RESET action and released RX_LENGTH_NS later.
+RX_ASSERT_NS = 600
+RX_LENGTH_NS = 2827
+
+
+def receive_resets(case):
+    """Receive resets as the testbench would record them. The frame after each
+    is moved into the first cycle after it, and every frame from the reset to
+    the rejoin is lost, as it is in the RTL."""
+    timeline = replay.Timeline(case, 0)
+    records = []
+    for feed in (0, 1):
+        for item in case.feeds[feed]:
+            item.lost_to_reset = timeline.rx_reset_state(feed, item.end_ns) == "down"
+        for start, _ in timeline.rx_resets[feed]:
+            begin = start + RX_ASSERT_NS
+            release = begin + RX_LENGTH_NS
+            records.append((feed, begin, release))
+            for item in case.feeds[feed]:
+                if item.time_ns < begin < item.end_ns:
+                    item.lost_to_reset = True
+            later = [item for item in case.feeds[feed] if item.time_ns >= begin]
+            if later:
+                later[0].actual_start_ns = release - 100
+                later[0].actual_end_ns = later[0].actual_start_ns + (8 + len(later[0].data)) * 8
+                later[0].lost_to_reset = True
+    return records
+
+
 def answer_item(case, answer, feed, start_ns):
     item = FeedFrame(feed, -1, start_ns, answer.data)
     item.classify(case.registers)
@@ -210,6 +259,27 @@ def write_out(case, result, directory):
                         result.timeline.host_fate(item.end_ns) == "delivered":
                     handle.write(f"{item.end_ns + START_NS} {feed} {item.body.hex()}\n")
 
+    # answer register reads, CH_EXPECT from the model's E with a latch per channel
+    latched = {}
+    with open(os.path.join(directory, "reads.txt"), "w") as handle:
+        for action in sorted(case.actions, key=lambda a: a.time_ns):
+            if action.name != "R":
+                continue
+            number = action.args[0]
+            offset, ch = (number - CH_BASE) % 32, (number - CH_BASE) // 32
+            value = 0
+            if 0 <= ch < 32 and offset in (CH_EXPECT_LO, CH_EXPECT_HI):
+                expected = 1
+                for tick, channel, after in result.expected:
+                    if channel == ch and result.timeline.ns(tick) <= action.time_ns:
+                        expected = after
+                if offset == CH_EXPECT_LO:
+                    latched[ch] = expected >> 32
+                    value = expected & 0xFFFFFFFF
+                else:
+                    value = latched.get(ch, 0)
+            handle.write(f"{action.time_ns + START_NS} 0x{number:04X} 0x{value:08X}\n")
+
     # count requests as they were written to the transmitters
     sent = Counters()
     for request in result.requests:
@@ -218,10 +288,27 @@ def write_out(case, result, directory):
     requests = {stats.ident(GROUP_CHANNEL, ch, 12) for ch in range(32)}
     requests |= {stats.ident(GROUP_FEED, feed, 8) for feed in (0, 1)}
 
+    # receive resets, with the feed logs that place the frame after each
+    if result.receive:
+        with open(os.path.join(directory, "resets.txt"), "w") as handle:
+            for feed, begin, release in result.receive:
+                handle.write(f"{'rx_b' if feed else 'rx_a'} {begin} {release}\n")
+            handle.write("origin 0\n")
+        for port in range(14):
+            open(os.path.join(directory, f"cut_{port}.txt"), "w").close()
+        for feed, name in ((0, "A"), (1, "B")):
+            with open(os.path.join(directory, f"rx_{name}.txt"), "w") as handle:
+                for item in case.feeds[feed]:
+                    start = item.actual_start_ns if item.actual_start_ns is not None else item.time_ns
+                    handle.write(f"{start} {item.end_ns} sent file {item.index}\n")
+
     with open(os.path.join(directory, "stats.txt"), "w") as handle:
         for key, events, amount in counters.entries():
             if key in requests:
                 events, amount = sent.events.get(key, 0), sent.amounts.get(key, 0)
+            elif key == stats.ident(stats.GROUP_GLOBAL, 0, 0):
+                # a host frame of uncertain fate counts as dropped
+                pass
             else:
                 events += result.expect.extra.events.get(key, 0)
                 amount += result.expect.extra.amounts.get(key, 0)
@@ -230,9 +317,11 @@ def write_out(case, result, directory):
 
 def run_case(directory, out_directory=None):
     case = Case(directory)
+    receive = receive_resets(case)
     events = simulate(case)
     result = replay.run(case, events, tick0_ns=0)
     result.events = events
+    result.receive = receive
     if out_directory:
         write_out(case, result, out_directory)
     return case, result

@@ -38,6 +38,8 @@ module ft_host (
     bit           stalls = 1;
     int unsigned  lfsr = 32'h1234_5678;
     int           stall_left = 0;
+    int           cycles_out = -1;
+    longint       stall_until_ps = 0;
     logic [7:0]   drive_byte = 8'h00;
 
     int unsigned  stat_events [STATS_ENTRIES];
@@ -74,6 +76,12 @@ module ft_host (
             message.delete();
         end
 
+        // count bridge cycles from the end of a bridge reset in traffic
+        if (rst_bridge)
+            cycles_out = phase >= PH_TRAFFIC ? 0 : -1;
+        else if (cycles_out >= 0)
+            cycles_out++;
+
         // move bytes
         if (!ft_wr_n && !ft_txe_n)
             take_byte(ft_data);
@@ -81,7 +89,11 @@ module ft_host (
             if (ft_oe_n)
                 fail("bridge took a byte with OE# high, so the byte was never on the bus");
             void'(to_engine.pop_front());
+            if (cycles_out >= 0)
+                note($sformatf("first byte taken in bridge cycle %0d after the bridge reset", cycles_out));
+            cycles_out = -1;
         end
+
         if (!ft_oe_n && engine_drives)
             fail("bridge drives the data bus while OE# is low");
         if (rst_bridge && ((!ft_wr_n && !ft_txe_n) || (!ft_rd_n && !ft_rxf_n)))
@@ -94,7 +106,7 @@ module ft_host (
         else if (stalls && lfsr[20:16] == 0)
             stall_left = 1 + int'(lfsr[27:24]);
 
-        ft_txe_n <= stall_left > 0;
+        ft_txe_n <= stall_left > 0 || $time < stall_until_ps;
         ft_rxf_n <= to_engine.size() == 0;
         drive_byte <= to_engine.size() > 0 ? to_engine[0] : 8'h00;
     end
@@ -340,6 +352,10 @@ module ft_host (
                 reg_read(int'(number), R_READ);
             else if (tokens[1] == "RESET" && tokens.size() == 3 && parse_num(tokens[2], value) && value < 64)
                 do_reset(int'(value));
+            else if (tokens[1] == "STALL" && tokens.size() == 3 && parse_num(tokens[2], value)) begin
+                stall_until_ps = $time + longint'(value) * 1000;
+                note($sformatf("host stops reading for %0d ns", value));
+            end
             else if (tokens[1] == "SEND" && tokens.size() == 4 && parse_feed(tokens[2]) >= 0 && parse_bytes(tokens[3], data))
                 send_frame(parse_feed(tokens[2]), data);
             else if (tokens[1] == "LINK" && tokens.size() == 4 && parse_feed(tokens[2]) >= 0 &&
