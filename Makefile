@@ -83,13 +83,16 @@ pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 		--json $(BUILD)/synth/mdf_top.json --lpf constraints/mdf_top.lpf \
 		--textcfg $(PNR_DIR)/mdf_top.config --write $(PNR_DIR)/routed.json \
 		--report $(PNR_DIR)/report.json --detailed-timing-report --pre-route flow/dump_placement.py --post-route flow/dump_delays.py \
-		--log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS)
-	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
-	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md
-	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md
+		--log $(PNR_DIR)/nextpnr.log $(PNR_FLAGS); route=$$?; \
+	test -s $(PNR_DIR)/routed.json || exit 1; \
+	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; png=$$?; \
+	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md; crossings=$$?; \
+	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md; hold=$$?; \
 	python3 flow/check_skew.py $(PNR_DIR) --grade $(SPEED) --table $(PNR_DIR)/skew.md; skew=$$?; \
 	python3 flow/check_io.py $(PNR_DIR) --grade $(SPEED) --table $(PNR_DIR)/io.md; io=$$?; \
-	test $$skew -eq 0 -a $$io -eq 0
+	echo "pnr $(RUN): nextpnr $$route, picture $$png, crossings $$crossings, hold $$hold, skew $$skew, io $$io (exit codes)" \
+		| tee $(PNR_DIR)/status.txt; \
+	test $$route -eq 0 -a $$png -eq 0 -a $$crossings -eq 0 -a $$hold -eq 0 -a $$skew -eq 0 -a $$io -eq 0
 
 # checks of a routed run from its saved outputs, without routing again;
 # ROUTED_DIR can name a run folder outside this tree, and SPEED must be its grade
