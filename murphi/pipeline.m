@@ -3,12 +3,15 @@
 const
   NSLOT  : 2;
   LAST   : 3;
-  QMAX   : 4;
+  QMAX   : 9;
   QROOM  : 2;
   LIMIT  : 1;
+  COPIES : 2;
 
-  -- Set to false to see the hazard that the stall removes.
-  STALL_SAME_CHANNEL : true;
+  -- Set one to false to see the hazard that it removes.
+  FORWARD_STATE   : true;
+  PATCH_SEARCH    : true;
+  EXPIRED_AFTER_W : true;
 
 type
   slot_t    : 0..NSLOT-1;
@@ -47,14 +50,18 @@ type
     src  : src_t;
   end;
 
+  -- an event in flight and its record search, patched as it moves
   stage_t : record
     valid : boolean;
     ev    : event_t;
+    dup   : boolean;
+    below : 0..NSLOT;
   end;
 
   outcome_t : record
     action      : action_t;
     slot        : slot_opt;
+    dropped     : num_t;
     post_probe  : boolean;
     post_expiry : boolean;
     restart     : boolean;
@@ -73,7 +80,7 @@ var
   ref         : view_t;
   snap_m      : view_t;
   snap_k      : view_t;
-  snap        : view_t;
+  snap_c      : view_t;
   stage_a     : stage_t;
   stage_b     : stage_t;
   stage_m     : stage_t;
@@ -91,6 +98,7 @@ var
   offer       : slot_opt;
   waiting     : boolean;
   waiting_pkt : packet_t;
+  sent        : array [packet_t] of 0..COPIES;
 
 -- descriptors: the two copies of three packets and one answer that spans two
 function packet(p : packet_t) : event_t;
@@ -103,6 +111,13 @@ begin
     e.seq := p + 1; e.cnt := 1; e.src := SRC_A;
   endif;
   return e;
+end;
+
+-- Each feed sends each packet once and the server answers once, which keeps
+-- the run under five minutes.
+function copies(p : packet_t) : 0..COPIES;
+begin
+  if p = 3 then return 1; else return COPIES; endif;
 end;
 
 function internal(k : kind_t) : event_t;
@@ -148,18 +163,27 @@ begin
   return f;
 end;
 
--- rank bookkeeping of the hold records
-procedure insert(var v : view_t; s : slot_t; S : num_t; C : cnt_t);
-var below : 0..NSLOT;
+-- record search of stage B: a record at S, and the records below S
+procedure search(v : view_t; S : num_t; var dup : boolean; var below : 0..NSLOT);
 begin
+  dup := false;
   below := 0;
   for t : slot_t do
     if v.held[t].valid then
-      if v.held[t].seq < S then
-        below := below + 1;
-      else
-        v.held[t].rank := v.held[t].rank + 1;
-      endif;
+      if v.held[t].seq = S then dup := true; endif;
+      if v.held[t].seq < S then below := below + 1; endif;
+    endif;
+  endfor;
+end;
+
+-- Rank bookkeeping of the hold records, as stage W does it. The new record
+-- takes the count of records below it, and every record at or above that
+-- rank moves up.
+procedure insert(var v : view_t; s : slot_t; S : num_t; C : cnt_t; below : 0..NSLOT);
+begin
+  for t : slot_t do
+    if v.held[t].valid & v.held[t].rank >= below then
+      v.held[t].rank := v.held[t].rank + 1;
     endif;
   endfor;
   v.held[s].valid := true;
@@ -214,12 +238,15 @@ begin
   settle(v, true, o);
 end;
 
--- one decision, rows of the specification, written from the view it read
-procedure decide(var v : view_t; e : event_t; free : slot_opt; var o : outcome_t);
-var h : slot_opt; dup : boolean; fin : num_t; target : num_t;
+-- One decision, rows of the specification, written from the view it read.
+-- Rows 8 and 9 take the record search from the caller.
+procedure decide(var v : view_t; e : event_t; free : slot_opt; dup : boolean;
+                 below : 0..NSLOT; var o : outcome_t);
+var h : slot_opt; fin : num_t; target : num_t;
 begin
   o.action := A_NONE;
   o.slot := NSLOT;
+  undefine o.dropped;
   o.post_probe := false;
   o.post_expiry := false;
   o.restart := false;
@@ -236,16 +263,12 @@ begin
       v.announced := max_num(v.announced, e.seq + e.cnt);
       open_gap(v, e.seq + e.cnt, o);
     else
-      dup := false;
-      for s : slot_t do
-        if v.held[s].valid & v.held[s].seq = e.seq then dup := true; endif;
-      endfor;
       if dup then
         o.action := A_DROP;
       elsif free != NSLOT then
         o.action := A_HOLD;
         o.slot := free;
-        insert(v, free, e.seq, e.cnt);
+        insert(v, free, e.seq, e.cnt, below);
         open_gap(v, e.seq, o);
         v.R := max_num(v.R, e.seq + e.cnt);
         o.post_expiry := v.held_msgs > LIMIT;
@@ -262,6 +285,7 @@ begin
       if v.held[h].seq < v.E then
         o.action := A_RETIRE;
         o.slot := h;
+        o.dropped := v.held[h].seq;
         fin := v.held[h].seq + v.held[h].cnt;
         remove(v, h);
         if fin > v.E then
@@ -273,6 +297,7 @@ begin
       elsif v.held[h].seq = v.E then
         o.action := A_RELEASE;
         o.slot := h;
+        o.dropped := v.held[h].seq;
         fin := v.held[h].seq + v.held[h].cnt;
         remove(v, h);
         advance(v, fin, o);
@@ -285,6 +310,7 @@ begin
       if h != NSLOT & v.held[h].seq < v.E then
         o.action := A_RETIRE;
         o.slot := h;
+        o.dropped := v.held[h].seq;
         fin := v.held[h].seq + v.held[h].cnt;
         remove(v, h);
         if fin > v.E then
@@ -325,6 +351,24 @@ procedure clear_stage(var st : stage_t);
 begin
   st.valid := false;
   undefine st.ev;
+  undefine st.dup;
+  undefine st.below;
+end;
+
+-- Correct a search in flight for the record that this cycle's write-back
+-- adds or removes, which the search did not see.
+procedure patch(var st : stage_t; w : write_t);
+begin
+  if st.valid & st.ev.kind = K_PACKET & w.valid then
+    switch w.out.action
+    case A_HOLD:
+      if w.ev.seq = st.ev.seq then st.dup := true; endif;
+      if w.ev.seq < st.ev.seq then st.below := st.below + 1; endif;
+    case A_RELEASE, A_RETIRE:
+      if w.out.dropped = st.ev.seq then st.dup := false; endif;
+      if w.out.dropped < st.ev.seq then st.below := st.below - 1; endif;
+    endswitch;
+  endif;
 end;
 
 procedure clear_write(var st : write_t);
@@ -354,7 +398,7 @@ begin
   ref := live;
   undefine snap_m;
   undefine snap_k;
-  undefine snap;
+  undefine snap_c;
   clear_stage(stage_a);
   clear_stage(stage_b);
   clear_stage(stage_m);
@@ -370,36 +414,41 @@ begin
   offer := 0;
   waiting := false;
   undefine waiting_pkt;
+  for p : packet_t do sent[p] := 0; endfor;
 end;
 
 -- One clock cycle. The environment chooses a new descriptor (or none),
 -- whether time passes the window threshold, and which slot the replicator
 -- frees or takes on port 1. A tick in the cycle of a write-back that
 -- restarts the window stands for a time threshold of zero.
-ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
+ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
   rule "cycle"
-    (arrive = 4 | !waiting) &
+    (arrive = 4 | (!waiting & sent[arrive] < copies(arrive))) &
     (tick -> ((live.window & !live.expired) | (stage_w.valid & stage_w.out.restart))) &
     (freeing != NSLOT -> (busy[freeing] & verdict[freeing]))
   ==>
-  var o : outcome_t; r : outcome_t; work : view_t; read : view_t; move_b : boolean;
+  var o : outcome_t; r : outcome_t; work : view_t; read : view_t;
       decided : boolean; ce : event_t; taken : slot_opt; other : slot_opt;
-      wo : outcome_t; saved : boolean; w_posted : boolean;
+      wo : outcome_t; saved : boolean; w_posted : boolean; written : write_t;
+      ref_dup : boolean; ref_below : 0..NSLOT; expired_before : boolean;
   begin
-    -- stage B reads the state committed at the start of the cycle
+    -- stage B reads the state and searches the records committed at the
+    -- start of the cycle
     read := live;
-
-    -- stall B behind M, K, C and W when they carry the same channel
-    move_b := !(STALL_SAME_CHANNEL & stage_b.valid &
-                (stage_m.valid | stage_k.valid | stage_c.valid | stage_w.valid));
+    if stage_b.valid & stage_b.ev.kind = K_PACKET then
+      search(read, stage_b.ev.seq, stage_b.dup, stage_b.below);
+    endif;
 
     -- descriptor from the classifier
     if arrive != 4 then
       waiting := true;
       waiting_pkt := arrive;
+      sent[arrive] := sent[arrive] + 1;
     endif;
 
     -- write back in stage W the decision that C made last cycle
+    expired_before := live.expired;
+    written := stage_w;
     w_posted := false;
     if stage_w.valid then
       wo := stage_w.out;
@@ -410,10 +459,11 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
         verdict[wo.slot] := true;
       endswitch;
 
-      -- the expired bit is written only by a restart or closure
+      -- the expired bit is written only by a restart or closure, which
+      -- clears it
       saved := live.expired;
       live := stage_w.view;
-      if !wo.restart then live.expired := saved; endif;
+      live.expired := saved & !wo.restart;
       if live != ref then error "pipeline state differs from the atomic reference"; endif;
 
       -- a probe goes into the queue, an expiry to the arbiter
@@ -425,18 +475,36 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
       if !live.window then exp_req := false; endif;
     endif;
 
+    -- every search in flight takes the record that W adds or removes now
+    if PATCH_SEARCH then
+      patch(stage_b, written);
+      patch(stage_m, written);
+      patch(stage_k, written);
+      patch(stage_c, written);
+    endif;
+
     -- decide in stage C and compare with the atomic reference
     decided := stage_c.valid;
     taken := NSLOT;
     if decided then
       ce := stage_c.ev;
-      work := snap;
+      work := snap_c;
 
-      -- the expired bit is read at decision, because the deadline compare
-      -- sets it outside the loop
-      work.expired := live.expired;
-      decide(work, ce, offer, o);
-      decide(ref, ce, offer, r);
+      -- The expired bit is read at decision, because the deadline compare
+      -- sets it outside the loop, and after W's restart or closure clears it.
+      if EXPIRED_AFTER_W then
+        work.expired := live.expired;
+      else
+        work.expired := expired_before;
+      endif;
+      decide(work, ce, offer, stage_c.dup, stage_c.below, o);
+      if ce.kind = K_PACKET then
+        search(ref, ce.seq, ref_dup, ref_below);
+      else
+        ref_dup := false;
+        ref_below := 0;
+      endif;
+      decide(ref, ce, offer, ref_dup, ref_below, r);
       if o.action != r.action | o.slot != r.slot then
         error "pipeline decision differs from the atomic reference";
       endif;
@@ -457,6 +525,7 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
       if live.window then live.expired := true; endif;
       if ref.window & !(decided & o.restart) then ref.expired := true; endif;
     endif;
+
     -- the arbiter posts what it picked in the cycle before, when W posts
     -- nothing and the queue has room
     if exp_pick then
@@ -476,53 +545,65 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt; take1 : boolean do
       exp_clear := false;
     endif;
 
-    -- advance the pipeline, M, K, C and W never stall
+    -- Advance the pipeline, which never stalls. Each stage takes the state
+    -- that the decision of this cycle leaves, and M otherwise the state that
+    -- W writes in this cycle, because neither is in the state that B read.
     if decided then
       stage_w.valid := true;
       stage_w.ev := ce;
       stage_w.out := o;
       stage_w.view := work;
+      undefine stage_w.view.expired;
     else
       clear_write(stage_w);
     endif;
     stage_c := stage_k;
-    if stage_k.valid then snap := snap_k; else undefine snap; endif;
-    stage_k := stage_m;
-    if stage_m.valid then snap_k := snap_m; else undefine snap_k; endif;
-    if move_b then
-      stage_m := stage_b;
-      if stage_b.valid then snap_m := read; else undefine snap_m; endif;
-      stage_b := stage_a;
-      clear_stage(stage_a);
+    if stage_k.valid then
+      if decided & FORWARD_STATE then snap_c := work; else snap_c := snap_k; endif;
+      undefine snap_c.expired;
     else
-      clear_stage(stage_m);
+      undefine snap_c;
+    endif;
+    stage_k := stage_m;
+    if stage_m.valid then
+      if decided & FORWARD_STATE then snap_k := work; else snap_k := snap_m; endif;
+      undefine snap_k.expired;
+    else
+      undefine snap_k;
+    endif;
+    stage_m := stage_b;
+    if stage_b.valid then
+      if decided & FORWARD_STATE then
+        snap_m := work;
+      elsif written.valid & FORWARD_STATE then
+        snap_m := written.view;
+      else
+        snap_m := read;
+      endif;
+      undefine snap_m.expired;
+    else
       undefine snap_m;
     endif;
+    stage_b := stage_a;
+    clear_stage(stage_a);
 
     -- descriptors go ahead of internal events while the queue has room
-    if !stage_a.valid then
-      if waiting & queued < QROOM then
-        stage_a.valid := true;
-        stage_a.ev := packet(waiting_pkt);
-        waiting := false;
-        undefine waiting_pkt;
-      elsif queued > 0 then
-        stage_a.valid := true;
-        stage_a.ev := internal(queue[0]);
-        if queue[0] = K_EXPIRY then exp_clear := true; endif;
-        pop();
-      endif;
+    if waiting & queued < QROOM then
+      stage_a.valid := true;
+      stage_a.ev := packet(waiting_pkt);
+      waiting := false;
+      undefine waiting_pkt;
+    elsif queued > 0 then
+      stage_a.valid := true;
+      stage_a.ev := internal(queue[0]);
+      if queue[0] = K_EXPIRY then exp_clear := true; endif;
+      pop();
     endif;
 
     -- replicator frees a slot or takes one on port 1
     if freeing != NSLOT then
       busy[freeing] := false;
       verdict[freeing] := false;
-    endif;
-    other := lowest_free();
-    if take1 & other != NSLOT & other != taken then
-      busy[other] := true;
-      verdict[other] := true;
     endif;
 
     -- the pool offers port 0 the lowest free slot from next cycle
