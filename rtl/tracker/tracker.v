@@ -245,23 +245,6 @@ module tracker (
 
     reg [5:0]   st_count;
 
-    // Hold an event in B while M, K, C or W carries the same channel, so B
-    // reads the state after the write-back (bubbles instead of forwarding).
-    // The hold is worked out a cycle ahead from the stages it will face.
-    reg  b_stall;
-    wire b_move = !b_stall;
-
-    always @(posedge clk) begin
-        if (rst)
-            b_stall <= 1'b0;
-        else if (b_move)
-            b_stall <= a_valid && ((b_valid && (a_ch == b_ch)) || (m_valid && (a_ch == m_ch)) ||
-                                   (k_valid && (a_ch == k_ch)) || (c_valid && (a_ch == c_ch)));
-        else
-            b_stall <= (m_valid && (b_ch == m_ch)) || (k_valid && (b_ch == k_ch)) ||
-                       (c_valid && (b_ch == c_ch));
-    end
-
     // Throttle descriptors only on the internal queue. Internal events must
     // still be taken then, or a full queue never drains. The throttles and
     // the end of the table writes are registered as two opens, one for any
@@ -277,13 +260,10 @@ module tracker (
         a_open_desc <= init_done && !st_throttle && !iq_throttle;
     end
 
-    wire a_free      = (!a_valid || b_move) && a_open;
-    wire a_load      = (!a_valid || b_move) && a_open_desc;
+    assign ev_ready = a_open_desc;
 
-    assign ev_ready = a_load;
-
-    wire take_ev  = ev_valid && a_load;
-    wire take_int = !take_ev && a_free && iq_any;
+    wire take_ev  = ev_valid && a_open_desc;
+    wire take_int = !take_ev && a_open && iq_any;
     wire [6:0] iq_head = iq_mem[iq_rd];
 
     // Clear the pending bit of an expiry in the cycle after it is taken,
@@ -295,17 +275,15 @@ module tracker (
 
     wire [15:0] ev_cnt_eff = ev[`EV_EOS] ? 16'd0 : ev[`EV_CNT];
 
-    // Load the descriptor fields whenever A does not hold an event, whether
-    // or not a descriptor is taken, to keep the pick and the throttles off
-    // their wide enable. Internal events leave them unused.
+    // Load the descriptor fields in every cycle, whether or not a
+    // descriptor is taken, to keep the pick and the throttles off their
+    // enable. Internal events leave them unused.
     always @(posedge clk) begin
-        if (!a_valid || b_move) begin
-            a_seq <= ev[`EV_SEQ];
-            a_cnt <= ev_cnt_eff;
-            a_end <= ev[`EV_SEQ] + {48'd0, ev_cnt_eff};
-            a_fh  <= ev[`EV_FH];
-            a_arr <= ev[`EV_ARR];
-        end
+        a_seq <= ev[`EV_SEQ];
+        a_cnt <= ev_cnt_eff;
+        a_end <= ev[`EV_SEQ] + {48'd0, ev_cnt_eff};
+        a_fh  <= ev[`EV_FH];
+        a_arr <= ev[`EV_ARR];
     end
 
     always @(posedge clk) begin
@@ -325,8 +303,40 @@ module tracker (
             a_eos     <= 1'b0;
             a_sess_ok <= 1'b1;
             a_answer  <= 1'b0;
-        end else if (b_move) begin
+        end else begin
             a_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Forwarding between the stages
+    // ------------------------------------------------------------------
+
+    // Every stage moves in every cycle, so the stage that will carry the
+    // channel of a later one is known a cycle ahead. The fwd bits select
+    // the decision of C (or the write-back of W) for the state that a stage
+    // passes on, and the patch bits apply W's hold or drop to the record
+    // search that a stage carries.
+    reg b_fwd_c, b_fwd_w, m_fwd_c, k_fwd_c;
+    reg m_patch, k_patch, c_patch;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            b_fwd_c <= 1'b0;
+            b_fwd_w <= 1'b0;
+            m_fwd_c <= 1'b0;
+            k_fwd_c <= 1'b0;
+            m_patch <= 1'b0;
+            k_patch <= 1'b0;
+            c_patch <= 1'b0;
+        end else begin
+            b_fwd_c <= a_valid && k_valid && (a_ch == k_ch);
+            b_fwd_w <= a_valid && c_valid && (a_ch == c_ch);
+            m_fwd_c <= b_valid && k_valid && (b_ch == k_ch);
+            k_fwd_c <= m_valid && k_valid && (m_ch == k_ch);
+            m_patch <= b_fwd_c;
+            k_patch <= m_fwd_c;
+            c_patch <= k_fwd_c;
         end
     end
 
@@ -348,7 +358,7 @@ module tracker (
             b_state_ch  <= 5'd31;
             b_search[0] <= {RW{1'b0}};
             b_search[1] <= {RW{1'b1}};
-        end else if (b_move) begin
+        end else begin
             b_search_ch <= a_ch;
             b_state_ch  <= a_ch;
             b_search[0] <= a_seq[RW-1:0];
@@ -360,28 +370,28 @@ module tracker (
         if (rst) begin
             b_search[2] <= {RW{1'b0}};
             b_search[3] <= {RW{1'b1}};
-        end else if (b_move && a_valid) begin
+        end else if (a_valid) begin
             b_search[2] <= a_seq[RW-1:0];
             b_search[3] <= a_seq[RW-1:0];
         end
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             b_valid <= 1'b0;
-        end else if (b_move) begin
-            b_valid   <= a_valid;
-            b_kind    <= a_kind;
-            b_ch      <= a_ch;
-            b_seq     <= a_seq;
-            b_cnt     <= a_cnt;
-            b_end     <= a_end;
-            b_eos     <= a_eos;
-            b_sess_ok <= a_sess_ok;
-            b_answer  <= a_answer;
-            b_fh      <= a_fh;
-            b_arr     <= a_arr;
-        end
+        else
+            b_valid <= a_valid;
+
+        b_kind    <= a_kind;
+        b_ch      <= a_ch;
+        b_seq     <= a_seq;
+        b_cnt     <= a_cnt;
+        b_end     <= a_end;
+        b_eos     <= a_eos;
+        b_sess_ok <= a_sess_ok;
+        b_answer  <= a_answer;
+        b_fh      <= a_fh;
+        b_arr     <= a_arr;
     end
 
     // loop state of the 32 channels
@@ -390,26 +400,14 @@ module tracker (
 
     wire [SW-1:0] b_word = {state_high[b_state_ch], state_low[b_ch]};
 
-    wire [63:0] rd_E         = b_word[63:0];
-    wire [63:0] rd_R         = b_word[127:64];
-    wire [63:0] rd_ann       = b_word[191:128];
-    wire [63:0] rd_head_seq  = b_word[255:192];
-    wire [63:0] rd_head_end  = b_word[319:256];
-    wire        rd_win       = b_word[320];
-    wire [5:0]  rd_held      = b_word[326:321];
-    wire [21:0] rd_held_msgs = b_word[348:327];
-    wire [5:0]  rd_head_slot = b_word[354:349];
-    wire [15:0] rd_head_cnt  = b_word[370:355];
-    wire [5:0]  rd_next_slot = b_word[376:371];
-
     // hold records
     reg [NSLOT-1:0] rec_valid;
     reg [4:0]       rec_ch   [0:NSLOT-1];
     reg [RW-1:0]    rec_seq  [0:NSLOT-1];
     reg [5:0]       rec_rank [0:NSLOT-1];
+    reg [5:0]       rec_succ [0:NSLOT-1];
 
-    // Keep the record payload in LUT RAM and read it in M. A block RAM
-    // read from B put the successor encoder in front of the RAM address.
+    // Keep the record payload in LUT RAM and read it in C.
     (* ram_style = "distributed" *)
     reg [143:0] rec_tab [0:NSLOT-1];
     reg [26:0]  rec_fh  [0:NSLOT-1];
@@ -418,7 +416,7 @@ module tracker (
     // record of a channel lies within 2^33 of S when the result is used.
     // A zero difference is detected in three parts, which M combines with
     // the channel match, to shorten the logic behind the carry chain.
-    reg [NSLOT-1:0] b_same, b_neg, b_second, b_third;
+    reg [NSLOT-1:0] b_same, b_neg;
     reg [3*NSLOT-1:0] b_zero;
     reg [RW-1:0]    b_diff;
     integer s;
@@ -430,8 +428,6 @@ module tracker (
             b_zero[3*s+1] = b_diff[22:12] == 11'd0;
             b_zero[3*s+2] = b_diff[RW-1:23] == {(RW-23){1'b0}};
             b_neg[s]  = b_diff[RW-1];
-            b_second[s] = b_same[s] && (rec_rank[s] == 6'd1);
-            b_third[s]  = b_same[s] && (rec_rank[s] == 6'd2);
         end
     end
 
@@ -440,7 +436,37 @@ module tracker (
     wire [63:0] b_staged = {staged_hi[b_ch], staged_lo[b_ch]};
 
     // ------------------------------------------------------------------
-    // Stage M: register the reads, compare
+    // Record search patches
+    // ------------------------------------------------------------------
+
+    // The search of B sees the records as W left them at its start. W then
+    // adds or removes at most one record per cycle, that of the decision C
+    // made a cycle before. Each stage compares its S with the held and the
+    // head seq of the event in C, and applies the result in the next cycle
+    // when W holds or drops for the same channel.
+    reg          w_hold, w_drop;
+    reg [63:0]   c_seq, c_head_seq;
+
+    function [1:0] serial_cmp;
+        input [RW-1:0] rec, key;
+        reg   [RW-1:0] d;
+        begin
+            d          = rec - key;
+            serial_cmp = {d == {RW{1'b0}}, d[RW-1]};
+        end
+    endfunction
+
+    // compare results, {hold eq, hold lt, drop eq, drop lt}
+    reg [3:0] b_cmp, m_cmp, k_cmp, c_cmp;
+
+    // one patch: a record at S appears or goes, one below S appears or goes
+    wire       b_set = b_fwd_w && w_hold && b_cmp[3];
+    wire       b_clr = b_fwd_w && w_drop && b_cmp[1];
+    wire       b_inc = b_fwd_w && w_hold && b_cmp[2];
+    wire       b_dec = b_fwd_w && w_drop && b_cmp[0];
+
+    // ------------------------------------------------------------------
+    // Stage M: combine the search, forward the state
     // ------------------------------------------------------------------
 
     reg [2:0]   m_kind;
@@ -449,56 +475,45 @@ module tracker (
     reg         m_eos, m_sess_ok, m_answer;
     reg [31:0]  m_fh;
     reg [15:0]  m_arr;
-    reg [63:0]  m_E, m_R, m_ann, m_head_seq, m_head_end;
-    reg         m_win;
-    reg [5:0]   m_held, m_head_slot;
-    reg [21:0]  m_held_msgs;
-    reg [15:0]  m_head_cnt;
+    reg [SW-1:0] m_word;
     reg [NSLOT-1:0] m_same, m_neg;
     reg [3*NSLOT-1:0] m_zero;
-    reg [5:0]   m_next_slot;
-    reg [NSLOT-1:0] m_second, m_third;
     reg [31:0]  m_climit, m_tlimit;
     reg [63:0]  m_staged;
+    reg         m_set, m_clr;
+    reg [3:0]   m_adj;
+
+    // decision of this cycle in C and the word W writes back
+    wire [SW-1:0] n_word;
+    reg  [SW-1:0] w_word;
 
     always @(posedge clk) begin
         if (rst)
             m_valid <= 1'b0;
         else
-            m_valid <= b_valid && b_move;
+            m_valid <= b_valid;
 
-        m_ch        <= b_ch;
-        m_kind      <= b_kind;
-        m_seq       <= b_seq;
-        m_end       <= b_end;
-        m_cnt       <= b_cnt;
-        m_eos       <= b_eos;
-        m_sess_ok   <= b_sess_ok;
-        m_answer    <= b_answer;
-        m_fh        <= b_fh;
-        m_arr       <= b_arr;
-        m_E         <= rd_E;
-        m_R         <= rd_R;
-        m_ann       <= rd_ann;
-        m_head_seq  <= rd_head_seq;
-        m_head_end  <= rd_head_end;
-        m_win       <= rd_win;
-        m_held      <= rd_held;
-        m_held_msgs <= rd_held_msgs;
-        m_head_slot <= rd_head_slot;
-        m_head_cnt  <= rd_head_cnt;
-        m_same      <= b_same;
-        m_zero      <= b_zero;
-        m_neg       <= b_neg;
-        m_next_slot <= rd_next_slot;
-        m_second    <= b_second;
-        m_third     <= b_third;
-        m_climit    <= b_climit;
-        m_tlimit    <= b_tlimit;
-        m_staged    <= b_staged;
+        m_ch      <= b_ch;
+        m_kind    <= b_kind;
+        m_seq     <= b_seq;
+        m_end     <= b_end;
+        m_cnt     <= b_cnt;
+        m_eos     <= b_eos;
+        m_sess_ok <= b_sess_ok;
+        m_answer  <= b_answer;
+        m_fh      <= b_fh;
+        m_arr     <= b_arr;
+        m_word    <= b_fwd_c ? n_word : b_fwd_w ? w_word : b_word;
+        m_same    <= b_same;
+        m_zero    <= b_zero;
+        m_neg     <= b_neg;
+        m_climit  <= b_climit;
+        m_tlimit  <= b_tlimit;
+        m_staged  <= b_staged;
+        m_set     <= b_set;
+        m_clr     <= b_clr;
+        m_adj     <= {3'd0, b_inc} - {3'd0, b_dec};
     end
-
-    wire [26:0] m_head_fh = rec_fh[m_head_slot];
 
     reg  [NSLOT-1:0] m_eq;
     wire [NSLOT-1:0] m_lt = m_same & m_neg;
@@ -508,31 +523,10 @@ module tracker (
         for (z = 0; z < NSLOT; z = z + 1)
             m_eq[z] = m_same[z] && (m_zero[3*z +: 3] == 3'b111);
 
-    // Copy E, S and the end for the row compares, because m_E alone feeds
-    // a dozen 64-bit compares. The reset keeps synthesis from merging them.
-    reg [63:0] m_row_E, m_row_seq, m_row_end;
+    wire m_dup = m_set || (!m_clr && m_eq != {NSLOT{1'b0}});
 
-    always @(posedge clk) begin
-        if (rst) begin
-            m_row_E   <= 64'd0;
-            m_row_seq <= 64'd0;
-            m_row_end <= 64'd0;
-        end else begin
-            m_row_E   <= rd_E;
-            m_row_seq <= b_seq;
-            m_row_end <= b_end;
-        end
-    end
-
-    // distances from E, whose borrows give two of the compares
-    wire [64:0] diff_head = {1'b0, m_head_seq} - {1'b0, m_E};
-    wire [64:0] diff_seq  = {1'b0, m_row_seq} - {1'b0, m_row_E};
-    wire [63:0] dist_head = diff_head[63:0];
-    wire [63:0] dist_ann  = m_ann - m_E;
-    wire [63:0] dist_seq  = diff_seq[63:0];
-
-    // Count the lower records for the rank of a new record in two halves,
-    // groups of eight here and their sum in C.
+    // Count the lower records in groups of eight here and add the groups
+    // in K.
     reg [47:0] sum2;
     reg [35:0] sum4;
     reg [23:0] sum8;
@@ -546,70 +540,26 @@ module tracker (
             sum8[4*r +: 4] = {1'b0, sum4[6*r +: 3]} + {1'b0, sum4[6*r+3 +: 3]};
     end
 
-    // Encode the record after the successor, one at most. The state keeps
-    // the head and its successor, so only this one is searched.
-    reg [5:0] m_third_slot;
-    integer n, bit_index;
-    always @(*) begin
-        for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1) begin
-            m_third_slot[bit_index] = 1'b0;
-            for (n = 0; n < NSLOT; n = n + 1)
-                if (((n >> bit_index) & 1) != 0)
-                    m_third_slot[bit_index] = m_third_slot[bit_index] | m_third[n];
-        end
-    end
+    wire m_set_now = m_patch && w_hold && m_cmp[3];
+    wire m_clr_now = m_patch && w_drop && m_cmp[1];
+    wire m_inc     = m_patch && w_hold && m_cmp[2];
+    wire m_dec     = m_patch && w_drop && m_cmp[0];
 
-    // The expired bit must be the one seen in C. Only C and W of this
-    // channel clear it, and neither is in flight from B on, so M takes the
-    // bit together with the fire of this cycle and of the next one.
-    wire m_expired = expired[m_ch] | fire[m_ch] | fire_ahead[m_ch];
+    // ------------------------------------------------------------------
+    // Stage K: count the lower records, forward the state
+    // ------------------------------------------------------------------
 
-    // count threshold, as borrows in the same way
-    wire [32:0] over_now  = {1'b0, m_climit} - {11'd0, m_held_msgs};
-    wire [32:0] over_hold = {1'b0, m_climit} - ({11'd0, m_held_msgs} + {17'd0, m_cnt});
-
-    // compare against the state read
-    wire m_s_eq_e      = m_row_seq == m_row_E;
-    wire m_s_lt_e      = diff_seq[64];
-    wire m_end_le_e    = !below(m_row_E, m_row_end);
-    wire m_near        = dist_seq[63:32] == 32'd0;
-    wire m_head_lt_e   = diff_head[64];
-    wire m_head_eq_e   = m_head_seq == m_E;
-    wire m_ann_le_e    = !below(m_E, m_ann);
-    wire m_over_now    = over_now[32];
-    wire m_dup         = m_eq != {NSLOT{1'b0}};
-    wire m_some_held   = m_held != 6'd0;
-
-    // registered compares for stage K
-    integer g;
     reg [2:0]   k_kind;
     reg [63:0]  k_seq, k_end;
     reg [15:0]  k_cnt;
     reg         k_eos, k_sess_ok, k_answer;
     reg [31:0]  k_fh;
     reg [15:0]  k_arr;
-    reg [63:0]  k_E, k_R, k_ann, k_head_seq, k_head_end;
-    reg         k_win;
-    reg [5:0]   k_held, k_head_slot;
-    reg [21:0]  k_held_msgs, k_msgs_add, k_msgs_sub;
-    reg [15:0]  k_head_cnt;
-    reg [26:0]  k_head_fh;
-    reg         k_s_gt_r, k_s_lt_r, k_end_gt_r;
-    reg         k_head_end_gt_e;
-    reg         k_head_gt_r, k_head_end_gt_r, k_ann_gt_r;
-    reg         k_ann_le_end, k_ann_le_head_end, k_ann_le_head, k_ann_le_e;
-    reg         k_over_hold, k_over_now;
-    reg [15:0]  k_head_dist, k_ann_dist;
-    reg [11:0]  k_head_far, k_ann_far;
-    reg         k_none_lower, k_single;
-    reg         k_s_eq_e, k_s_lt_e, k_end_le_e, k_near, k_head_lt_e, k_head_eq_e;
-    reg         k_dup, k_expired;
-    reg [NSLOT-1:0] k_same, k_gt;
-    reg [5:0]   k_next_slot, k_third_slot;
+    reg [SW-1:0] k_word;
+    reg         k_dup;
     reg [23:0]  k_sum8;
-    reg         k_one_lower;
-    reg [143:0] k_next_rec;
-    reg [31:0]  k_tlimit;
+    reg [3:0]   k_adj;
+    reg [31:0]  k_climit, k_tlimit;
     reg         k_tlimit_zero, k_tlimit_one, k_tlimit_two;
     reg [63:0]  k_staged;
     reg         k_primary;
@@ -620,188 +570,64 @@ module tracker (
         else
             k_valid <= m_valid;
 
-        k_ch       <= m_ch;
-        k_kind     <= m_kind;
-        k_seq      <= m_seq;
-        k_end      <= m_end;
-        k_cnt      <= m_cnt;
-        k_eos      <= m_eos;
-        k_sess_ok  <= m_sess_ok;
-        k_answer   <= m_answer;
-        k_fh       <= m_fh;
-        k_arr      <= m_arr;
-
-        k_E         <= m_E;
-        k_R         <= m_R;
-        k_ann       <= m_ann;
-        k_head_seq  <= m_head_seq;
-        k_head_end  <= m_head_end;
-        k_win       <= m_win;
-        k_held      <= m_held;
-        k_held_msgs <= m_held_msgs;
-        k_msgs_add  <= m_held_msgs + {6'd0, m_cnt};
-        k_msgs_sub  <= m_held_msgs - {6'd0, m_head_cnt};
-        k_head_slot <= m_head_slot;
-        k_head_cnt  <= m_head_cnt;
-        k_head_fh   <= m_head_fh;
-
-        // compare against the state read
-        k_s_gt_r          <= below(m_R, m_seq);
-        k_s_lt_r          <= below(m_seq, m_R);
-        k_end_gt_r        <= below(m_R, m_end);
-        k_head_end_gt_e   <= below(m_E, m_head_end);
-        k_head_gt_r       <= below(m_R, m_head_seq);
-        k_head_end_gt_r   <= below(m_R, m_head_end);
-        k_ann_gt_r        <= below(m_R, m_ann);
-        k_ann_le_end      <= !below(m_end, m_ann);
-        k_ann_le_head_end <= !below(m_head_end, m_ann);
-        k_ann_le_head     <= !below(m_head_seq, m_ann);
-        k_ann_le_e        <= m_ann_le_e;
-        k_over_hold       <= over_hold[32];
-        k_over_now        <= m_over_now;
-
-        // Register the low 16 bits of each lost distance and one flag per
-        // nibble above them, so the 64-bit subtraction ends at a register
-        // and K saturates the count.
-        k_head_dist       <= dist_head[15:0];
-        k_ann_dist        <= dist_ann[15:0];
-        for (g = 0; g < 12; g = g + 1) begin
-            k_head_far[g] <= dist_head[16 + 4*g +: 4] != 4'd0;
-            k_ann_far[g]  <= dist_ann[16 + 4*g +: 4] != 4'd0;
-        end
-
-        k_none_lower  <= m_lt == {NSLOT{1'b0}};
-        k_single      <= m_held == 6'd1;
-        k_same        <= m_same;
-        k_gt          <= m_same & ~m_lt & ~m_eq;
-        k_sum8        <= sum8;
-        k_next_slot   <= m_next_slot;
-        k_third_slot  <= m_third_slot;
-        k_one_lower   <= (m_lt != {NSLOT{1'b0}}) && ((m_lt & m_second) == {NSLOT{1'b0}});
-        k_next_rec    <= rec_tab[m_next_slot];
-        k_tlimit      <= m_tlimit;
+        k_ch      <= m_ch;
+        k_kind    <= m_kind;
+        k_seq     <= m_seq;
+        k_end     <= m_end;
+        k_cnt     <= m_cnt;
+        k_eos     <= m_eos;
+        k_sess_ok <= m_sess_ok;
+        k_answer  <= m_answer;
+        k_fh      <= m_fh;
+        k_arr     <= m_arr;
+        k_word    <= m_fwd_c ? n_word : m_word;
+        k_dup     <= m_set_now || (!m_clr_now && m_dup);
+        k_sum8    <= sum8;
+        k_adj     <= m_adj + {3'd0, m_inc} - {3'd0, m_dec};
+        k_climit  <= m_climit;
+        k_tlimit  <= m_tlimit;
         k_tlimit_zero <= m_tlimit == 32'd0;
         k_tlimit_one  <= m_tlimit == 32'd1;
         k_tlimit_two  <= m_tlimit == 32'd2;
-        k_staged      <= m_staged;
-        k_primary     <= (wr_ctrl && rb_ch == m_ch) ? rb_wdata[1] : primary[m_ch];
-
-        // compares that pick the row in K
-        k_s_eq_e      <= m_s_eq_e;
-        k_s_lt_e      <= m_s_lt_e;
-        k_end_le_e    <= m_end_le_e;
-        k_near        <= m_near;
-        k_head_lt_e   <= m_head_lt_e;
-        k_head_eq_e   <= m_head_eq_e;
-        k_dup         <= m_dup;
-        k_expired     <= m_expired;
+        k_staged  <= m_staged;
+        k_primary <= (wr_ctrl && rb_ch == m_ch) ? rb_wdata[1] : primary[m_ch];
     end
 
-    // registered results for stage C
+    wire k_set_now = k_patch && w_hold && k_cmp[3];
+    wire k_clr_now = k_patch && w_drop && k_cmp[1];
+    wire k_inc     = k_patch && w_hold && k_cmp[2];
+    wire k_dec     = k_patch && w_drop && k_cmp[0];
+
+    wire [5:0] k_below = ({2'd0, k_sum8[3:0]} + {2'd0, k_sum8[7:4]}) + ({2'd0, k_sum8[11:8]} + {2'd0, k_sum8[15:12]})
+                       + ({2'd0, k_sum8[19:16]} + {2'd0, k_sum8[23:20]})
+                       + {{2{k_adj[3]}}, k_adj} + {5'd0, k_inc} - {5'd0, k_dec};
+
+    // compare each stage's S with the event in C
+    always @(posedge clk) begin
+        b_cmp <= {serial_cmp(c_seq[RW-1:0], a_seq[RW-1:0]), serial_cmp(c_head_seq[RW-1:0], a_seq[RW-1:0])};
+        m_cmp <= {serial_cmp(c_seq[RW-1:0], b_seq[RW-1:0]), serial_cmp(c_head_seq[RW-1:0], b_seq[RW-1:0])};
+        k_cmp <= {serial_cmp(c_seq[RW-1:0], m_seq[RW-1:0]), serial_cmp(c_head_seq[RW-1:0], m_seq[RW-1:0])};
+        c_cmp <= {serial_cmp(c_seq[RW-1:0], k_seq[RW-1:0]), serial_cmp(c_head_seq[RW-1:0], k_seq[RW-1:0])};
+    end
+
+    // ------------------------------------------------------------------
+    // Stage C: compare and decide on the state after every earlier event
+    // ------------------------------------------------------------------
+
     reg [2:0]   c_kind;
-    reg [63:0]  c_seq, c_end;
+    reg [63:0]  c_end;
     reg [15:0]  c_cnt;
     reg         c_eos, c_sess_ok, c_answer;
     reg [31:0]  c_fh;
     reg [15:0]  c_arr;
-    reg [63:0]  c_E, c_R, c_ann, c_head_seq, c_head_end;
-    reg         c_win;
-    reg [5:0]   c_held, c_head_slot;
-    reg [21:0]  c_held_msgs, c_msgs_add, c_msgs_sub;
-    reg [15:0]  c_head_cnt;
-    reg [26:0]  c_head_fh;
-    reg         c_s_gt_r, c_s_lt_r, c_end_gt_r;
-    reg         c_head_end_gt_e;
-    reg         c_ann_le_end, c_ann_le_head_end, c_ann_le_e;
-    reg         c_over_hold, c_over_now;
-    reg [15:0]  c_lost_to_head, c_lost_ann;
-    reg         c_none_lower, c_single, c_none_held;
-    reg [17:0]  c_row, c_row_gap;
-    reg         c_E_keep, c_E_end, c_E_head_end, c_E_head_seq, c_E_ann, c_E_staged;
-    reg         c_R_keep, c_R_seq, c_R_end, c_R_head_end, c_R_head_seq, c_R_ann;
-    reg         c_take_drop, c_take_hold;
-    reg [5:0]   c_held_up, c_held_down;
-    reg         c_ann_keep, c_ann_seq, c_ann_end, c_ann_end_full, c_ann_head_end;
-    reg [NSLOT-1:0] c_same, c_gt;
-    reg [5:0]   c_next_slot, c_third_slot;
-    reg [23:0]  c_sum8;
-    reg         c_one_lower;
-    reg [143:0] c_next_rec;
-    reg [31:0]  c_tlimit;
+    reg [SW-1:0] c_word;
+    reg         c_dup;
+    reg [5:0]   c_below;
+    reg         c_below_zero, c_below_one, c_below_two;
+    reg [31:0]  c_climit, c_tlimit;
     reg         c_tlimit_zero, c_tlimit_one, c_tlimit_two;
     reg [63:0]  c_staged;
     reg         c_primary;
-
-    // ------------------------------------------------------------------
-    // Stage K: pick the row
-    // ------------------------------------------------------------------
-
-    // Classify the event here, so that C starts from one row. Rows 8 to
-    // 10 compare S with records only below 2^32 above E (near).
-    wire k_some_held = k_held != 6'd0;
-    wire k_packet  = k_kind == `EVK_PACKET;
-    wire k_counted = k_packet && k_sess_ok && (k_cnt != 16'd0);
-    wire k_beyond  = k_counted && !k_s_eq_e && !k_end_le_e && !k_s_lt_e;
-    wire k_active  = k_win && (k_expired || k_over_now);
-
-    wire k_row_session   = k_packet && !k_sess_ok;
-    wire k_row_beat_eq   = k_packet && k_sess_ok && (k_cnt == 16'd0) && k_s_eq_e;
-    wire k_row_beat_gt   = k_packet && k_sess_ok && (k_cnt == 16'd0) && !k_s_eq_e && !k_s_lt_e;
-    wire k_row_beat_lt   = k_packet && k_sess_ok && (k_cnt == 16'd0) && k_s_lt_e;
-    wire k_row_forward   = k_counted && k_s_eq_e;
-    wire k_row_stale     = k_counted && !k_s_eq_e && k_end_le_e;
-    wire k_row_overlap   = k_counted && !k_s_eq_e && !k_end_le_e && k_s_lt_e;
-    wire k_row_duplicate = k_beyond && k_near && k_dup;
-    wire k_row_hold      = k_beyond && k_near && !k_dup;
-    wire k_row_overflow  = k_beyond && !k_near;
-    wire k_probe_retire  = (k_kind == `EVK_RELEASE) && k_some_held && k_head_lt_e;
-    wire k_probe_release = (k_kind == `EVK_RELEASE) && k_some_held && !k_head_lt_e && k_head_eq_e;
-    wire k_expire_retire = (k_kind == `EVK_EXPIRE) && k_active && k_some_held && k_head_lt_e;
-    wire k_expire_head   = (k_kind == `EVK_EXPIRE) && k_active && k_some_held && !k_head_lt_e;
-    wire k_expire_ann    = (k_kind == `EVK_EXPIRE) && k_active && !k_some_held && !k_ann_le_e;
-    wire k_expire_none   = (k_kind == `EVK_EXPIRE) && k_active && !k_some_held && k_ann_le_e;
-    wire k_rearm_discard = (k_kind == `EVK_REARM) && k_some_held;
-    wire k_rearm_set     = (k_kind == `EVK_REARM) && !k_some_held;
-
-    // Pick the source of the announced number here too, so that C only
-    // selects. A hold that finds no slot still depends on the slot in C.
-    wire k_ann_seq      = k_row_beat_gt && k_ann_le_end;
-    wire k_ann_end      = (k_row_overlap || k_row_overflow) && k_ann_le_end;
-    wire k_ann_end_full = k_row_hold && k_ann_le_end;
-    wire k_ann_head_end = (k_probe_retire || k_expire_retire) && k_head_end_gt_e && k_ann_le_head_end;
-    wire k_ann_clear    = (k_row_forward && !k_some_held && k_ann_le_end) ||
-                          ((k_probe_retire || k_expire_retire) && !k_head_end_gt_e && k_single && k_ann_le_e) ||
-                          (k_probe_release && k_single && k_ann_le_head_end) ||
-                          (k_expire_head && k_ann_le_head) ||
-                          k_expire_ann || k_expire_none || k_rearm_set;
-
-    // Pick the sources of E and R, and whether a record is dropped or
-    // taken, in the same way. R only rises, so each row takes the larger of
-    // R and its own bound.
-    wire k_R_seq      = k_row_beat_gt && k_s_gt_r;
-    wire k_R_end      = (k_row_forward || k_row_overlap || k_row_hold || k_row_overflow) && k_end_gt_r;
-    wire k_R_head_end = k_probe_release && k_head_end_gt_r;
-    wire k_R_head_seq = k_expire_head && k_head_gt_r;
-    wire k_R_ann      = k_expire_ann && k_ann_gt_r;
-
-    always @(posedge clk) begin
-        c_E_keep     <= !(k_row_forward || k_probe_release || k_expire_head || k_expire_ann || k_rearm_set);
-        c_E_end      <= k_row_forward;
-        c_E_head_end <= k_probe_release;
-        c_E_head_seq <= k_expire_head;
-        c_E_ann      <= k_expire_ann;
-        c_E_staged   <= k_rearm_set;
-        c_R_keep     <= !(k_R_seq || k_R_end || k_R_head_end || k_R_head_seq || k_R_ann || k_rearm_set);
-        c_R_seq      <= k_R_seq;
-        c_R_end      <= k_R_end;
-        c_R_head_end <= k_R_head_end;
-        c_R_head_seq <= k_R_head_seq;
-        c_R_ann      <= k_R_ann;
-        c_take_drop  <= !rst && k_valid && (k_probe_retire || k_probe_release || k_expire_retire || k_rearm_discard);
-        c_take_hold  <= !rst && k_valid && k_row_hold;
-        c_held_up    <= k_held + 6'd1;
-        c_held_down  <= k_held - 6'd1;
-    end
 
     always @(posedge clk) begin
         if (rst)
@@ -809,76 +635,164 @@ module tracker (
         else
             c_valid <= k_valid;
 
-        c_ann_keep     <= !(k_ann_seq || k_ann_end || k_ann_end_full || k_ann_head_end || k_ann_clear);
-        c_ann_seq      <= k_ann_seq;
-        c_ann_end      <= k_ann_end;
-        c_ann_end_full <= k_ann_end_full;
-        c_ann_head_end <= k_ann_head_end;
-
-        c_ch              <= k_ch;
-        c_kind            <= k_kind;
-        c_seq             <= k_seq;
-        c_end             <= k_end;
-        c_cnt             <= k_cnt;
-        c_eos             <= k_eos;
-        c_sess_ok         <= k_sess_ok;
-        c_answer          <= k_answer;
-        c_fh              <= k_fh;
-        c_arr             <= k_arr;
-        c_E               <= k_E;
-        c_R               <= k_R;
-        c_ann             <= k_ann;
-        c_head_seq        <= k_head_seq;
-        c_head_end        <= k_head_end;
-        c_win             <= k_win;
-        c_held            <= k_held;
-        c_held_msgs       <= k_held_msgs;
-        c_msgs_add        <= k_msgs_add;
-        c_msgs_sub        <= k_msgs_sub;
-        c_head_slot       <= k_head_slot;
-        c_head_cnt        <= k_head_cnt;
-        c_head_fh         <= k_head_fh;
-        c_s_gt_r          <= k_s_gt_r;
-        c_s_lt_r          <= k_s_lt_r;
-        c_end_gt_r        <= k_end_gt_r;
-        c_head_end_gt_e   <= k_head_end_gt_e;
-        c_ann_le_end      <= k_ann_le_end;
-        c_ann_le_head_end <= k_ann_le_head_end;
-        c_ann_le_e        <= k_ann_le_e;
-        c_over_hold       <= k_over_hold;
-        c_over_now        <= k_over_now;
-        c_lost_to_head    <= (k_head_far != 12'd0) ? 16'hFFFF : k_head_dist;
-        c_lost_ann        <= (k_ann_far != 12'd0) ? 16'hFFFF : k_ann_dist;
-        c_none_lower      <= k_none_lower;
-        c_single          <= k_single;
-        c_none_held       <= !k_some_held;
-        c_same            <= k_same;
-        c_gt              <= k_gt;
-        c_sum8            <= k_sum8;
-        c_next_slot       <= k_next_slot;
-        c_third_slot      <= k_third_slot;
-        c_one_lower       <= k_one_lower;
-        c_next_rec        <= k_next_rec;
-        c_tlimit          <= k_tlimit;
-        c_tlimit_zero     <= k_tlimit_zero;
-        c_tlimit_one      <= k_tlimit_one;
-        c_tlimit_two      <= k_tlimit_two;
-        c_staged          <= k_staged;
-        c_primary <= (wr_ctrl && rb_ch == k_ch) ? rb_wdata[1] : k_primary;
-
-        c_row_gap     <= !k_valid ? 18'd0 : {k_rearm_set, k_rearm_discard, k_expire_none, k_expire_ann, k_expire_head,
-                                        k_expire_retire, k_probe_release, k_probe_retire, k_row_overflow, k_row_hold,
-                                        k_row_duplicate, k_row_overlap, k_row_stale, k_row_forward, k_row_beat_lt,
-                                        k_row_beat_gt, k_row_beat_eq, k_row_session};
-        c_row         <= {k_rearm_set, k_rearm_discard, k_expire_none, k_expire_ann, k_expire_head,
-                          k_expire_retire, k_probe_release, k_probe_retire, k_row_overflow, k_row_hold,
-                          k_row_duplicate, k_row_overlap, k_row_stale, k_row_forward, k_row_beat_lt,
-                          k_row_beat_gt, k_row_beat_eq, k_row_session};
+        c_ch          <= k_ch;
+        c_kind        <= k_kind;
+        c_seq         <= k_seq;
+        c_end         <= k_end;
+        c_cnt         <= k_cnt;
+        c_eos         <= k_eos;
+        c_sess_ok     <= k_sess_ok;
+        c_answer      <= k_answer;
+        c_fh          <= k_fh;
+        c_arr         <= k_arr;
+        c_word        <= k_fwd_c ? n_word : k_word;
+        c_dup         <= k_set_now || (!k_clr_now && k_dup);
+        c_below       <= k_below;
+        c_below_zero  <= k_below == 6'd0;
+        c_below_one   <= k_below == 6'd1;
+        c_below_two   <= k_below == 6'd2;
+        c_climit      <= k_climit;
+        c_tlimit      <= k_tlimit;
+        c_tlimit_zero <= k_tlimit_zero;
+        c_tlimit_one  <= k_tlimit_one;
+        c_tlimit_two  <= k_tlimit_two;
+        c_staged      <= k_staged;
+        c_primary     <= (wr_ctrl && rb_ch == k_ch) ? rb_wdata[1] : k_primary;
     end
 
-    // ------------------------------------------------------------------
-    // Stage C: decide
-    // ------------------------------------------------------------------
+    wire [63:0] c_E         = c_word[63:0];
+    wire [63:0] c_R         = c_word[127:64];
+    wire [63:0] c_ann       = c_word[191:128];
+    wire [63:0] c_head_end  = c_word[319:256];
+    wire        c_win       = c_word[320];
+    wire [5:0]  c_held      = c_word[326:321];
+    wire [21:0] c_held_msgs = c_word[348:327];
+    wire [5:0]  c_head_slot = c_word[354:349];
+    wire [15:0] c_head_cnt  = c_word[370:355];
+    wire [5:0]  c_next_slot = c_word[376:371];
+
+    always @(*)
+        c_head_seq = c_word[255:192];
+
+    // search as patched for the hold or drop that W makes in this cycle
+    wire set_now  = c_patch && w_hold && c_cmp[3];
+    wire clr_now  = c_patch && w_drop && c_cmp[1];
+    wire inc_now  = c_patch && w_hold && c_cmp[2];
+    wire dec_now  = c_patch && w_drop && c_cmp[0];
+    wire dup      = set_now || (!clr_now && c_dup);
+    wire none_lower = (c_below_zero && !inc_now) || (c_below_one && dec_now);
+    wire one_lower  = (c_below_one && !inc_now && !dec_now) || (c_below_zero && inc_now) || (c_below_two && dec_now);
+
+    // W's write of this cycle is not yet in the tables read here
+    reg  [5:0]   w_slot, w_rank_new, w_prev_next;
+    reg  [143:0] w_rec_data;
+    reg  [26:0]  w_rec_fh;
+    reg          w_restart, w_close;
+
+    wire [143:0] next_rec  = (w_hold && w_slot == c_next_slot) ? w_rec_data : rec_tab[c_next_slot];
+    wire [26:0]  c_head_fh = (w_hold && w_slot == c_head_slot) ? w_rec_fh : rec_fh[c_head_slot];
+
+    // The record after the successor follows from the successor table,
+    // except where W inserts a record of this channel in this cycle.
+    wire [5:0] next_succ = rec_succ[c_next_slot];
+    wire [5:0] third_slot = (c_patch && w_hold && w_rank_new <= 6'd1) ? w_prev_next :
+                            (c_patch && w_hold && w_rank_new == 6'd2) ? w_slot : next_succ;
+
+    // W's restart or closure of this channel clears the expired bit at the
+    // end of this cycle, and the decision must see that already.
+    wire c_expired = !(c_patch && (w_restart || w_close)) && expired[c_ch];
+
+    // compare against the state
+    wire [64:0] diff_seq  = {1'b0, c_seq} - {1'b0, c_E};
+    wire [63:0] dist_head = c_head_seq - c_E;
+    wire [63:0] dist_ann  = c_ann - c_E;
+    wire [32:0] over_now  = {1'b0, c_climit} - {11'd0, c_held_msgs};
+    wire [32:0] over_hold = {1'b0, c_climit} - ({11'd0, c_held_msgs} + {17'd0, c_cnt});
+
+    wire s_eq_e          = c_seq == c_E;
+    wire s_lt_e          = diff_seq[64];
+    wire end_le_e        = !below(c_E, c_end);
+    wire near            = diff_seq[63:32] == 32'd0;
+    wire head_lt_e       = below(c_head_seq, c_E);
+    wire head_eq_e       = c_head_seq == c_E;
+    wire ann_le_e        = !below(c_E, c_ann);
+    wire s_gt_r          = below(c_R, c_seq);
+    wire s_lt_r          = below(c_seq, c_R);
+    wire end_gt_r        = below(c_R, c_end);
+    wire head_end_gt_e   = below(c_E, c_head_end);
+    wire head_gt_r       = below(c_R, c_head_seq);
+    wire head_end_gt_r   = below(c_R, c_head_end);
+    wire ann_gt_r        = below(c_R, c_ann);
+    wire ann_le_end      = !below(c_end, c_ann);
+    wire ann_le_head_end = !below(c_head_end, c_ann);
+    wire ann_le_head     = !below(c_head_seq, c_ann);
+    wire is_over_now     = over_now[32];
+    wire is_over_hold    = over_hold[32];
+    wire some_held       = c_held != 6'd0;
+    wire single          = c_held == 6'd1;
+    wire none_held       = !some_held;
+
+    wire [21:0] msgs_add = c_held_msgs + {6'd0, c_cnt};
+    wire [21:0] msgs_sub = c_held_msgs - {6'd0, c_head_cnt};
+    wire [15:0] lost_to_head = (dist_head[63:16] != 48'd0) ? 16'hFFFF : dist_head[15:0];
+    wire [15:0] lost_ann     = (dist_ann[63:16] != 48'd0) ? 16'hFFFF : dist_ann[15:0];
+
+    // Pick the row. Rows 8 to 10 compare S with records only below 2^32
+    // above E (near).
+    wire packet  = c_kind == `EVK_PACKET;
+    wire counted = packet && c_sess_ok && (c_cnt != 16'd0);
+    wire beyond  = counted && !s_eq_e && !end_le_e && !s_lt_e;
+    wire active  = c_win && (c_expired || is_over_now);
+
+    wire row_session   = packet && !c_sess_ok;
+    wire row_beat_eq   = packet && c_sess_ok && (c_cnt == 16'd0) && s_eq_e;
+    wire row_beat_gt   = packet && c_sess_ok && (c_cnt == 16'd0) && !s_eq_e && !s_lt_e;
+    wire row_beat_lt   = packet && c_sess_ok && (c_cnt == 16'd0) && s_lt_e;
+    wire row_forward   = counted && s_eq_e;
+    wire row_stale     = counted && !s_eq_e && end_le_e;
+    wire row_overlap   = counted && !s_eq_e && !end_le_e && s_lt_e;
+    wire row_duplicate = beyond && near && dup;
+    wire row_hold      = beyond && near && !dup;
+    wire row_overflow  = beyond && !near;
+    wire probe_retire  = (c_kind == `EVK_RELEASE) && some_held && head_lt_e;
+    wire probe_release = (c_kind == `EVK_RELEASE) && some_held && !head_lt_e && head_eq_e;
+    wire expire_retire = (c_kind == `EVK_EXPIRE) && active && some_held && head_lt_e;
+    wire expire_head   = (c_kind == `EVK_EXPIRE) && active && some_held && !head_lt_e;
+    wire expire_ann    = (c_kind == `EVK_EXPIRE) && active && !some_held && !ann_le_e;
+    wire expire_none   = (c_kind == `EVK_EXPIRE) && active && !some_held && ann_le_e;
+    wire rearm_discard = (c_kind == `EVK_REARM) && some_held;
+    wire rearm_set     = (c_kind == `EVK_REARM) && !some_held;
+
+    wire [17:0] c_row = {rearm_set, rearm_discard, expire_none, expire_ann, expire_head,
+                         expire_retire, probe_release, probe_retire, row_overflow, row_hold,
+                         row_duplicate, row_overlap, row_stale, row_forward, row_beat_lt,
+                         row_beat_gt, row_beat_eq, row_session};
+
+    // sources of the announced number, E and R; R only rises
+    wire c_ann_seq      = row_beat_gt && ann_le_end;
+    wire c_ann_end      = (row_overlap || row_overflow) && ann_le_end;
+    wire c_ann_end_full = row_hold && ann_le_end;
+    wire c_ann_head_end = (probe_retire || expire_retire) && head_end_gt_e && ann_le_head_end;
+    wire c_ann_clear    = (row_forward && !some_held && ann_le_end) ||
+                          ((probe_retire || expire_retire) && !head_end_gt_e && single && ann_le_e) ||
+                          (probe_release && single && ann_le_head_end) ||
+                          (expire_head && ann_le_head) ||
+                          expire_ann || expire_none || rearm_set;
+    wire c_ann_keep     = !(c_ann_seq || c_ann_end || c_ann_end_full || c_ann_head_end || c_ann_clear);
+
+    wire c_E_end      = row_forward;
+    wire c_E_head_end = probe_release;
+    wire c_E_head_seq = expire_head;
+    wire c_E_ann      = expire_ann;
+    wire c_E_staged   = rearm_set;
+    wire c_E_keep     = !(row_forward || probe_release || expire_head || expire_ann || rearm_set);
+
+    wire c_R_seq      = row_beat_gt && s_gt_r;
+    wire c_R_end      = (row_forward || row_overlap || row_hold || row_overflow) && end_gt_r;
+    wire c_R_head_end = probe_release && head_end_gt_r;
+    wire c_R_head_seq = expire_head && head_gt_r;
+    wire c_R_ann      = expire_ann && ann_gt_r;
+    wire c_R_keep     = !(c_R_seq || c_R_end || c_R_head_end || c_R_head_seq || c_R_ann || rearm_set);
 
     wire c_feed = c_fh[`FH_SRC] == `SRC_FEED_B;
     wire c_from_primary = (c_feed == c_primary) || !feed_up[c_primary];
@@ -905,7 +819,7 @@ module tracker (
     reg [1:0]  d_post_kind;
     reg        d_restart, d_close, d_exp_again;
 
-    // E and R from the selects of K
+    // E and R
     always @(*) begin
         n_E = ({64{c_E_keep}} & c_E) | ({64{c_E_end}} & c_end) | ({64{c_E_head_end}} & c_head_end) |
               ({64{c_E_head_seq}} & c_head_seq) | ({64{c_E_ann}} & c_ann) | ({64{c_E_staged}} & c_staged);
@@ -914,10 +828,10 @@ module tracker (
               ({64{c_E_staged}} & c_staged);
     end
 
-    // held records of the channel, from the selects of K
-    wire hold_now = c_take_hold && slot_avail;
-    wire drop_now = c_take_drop;
-    wire new_head = hold_now && c_none_lower;
+    // held records of the channel
+    wire hold_now = c_valid && row_hold && slot_avail;
+    wire drop_now = c_valid && (probe_retire || probe_release || expire_retire || rearm_discard);
+    wire new_head = hold_now && none_lower;
 
     always @(*) begin
         n_held      = c_held;
@@ -928,17 +842,17 @@ module tracker (
         n_head_end  = c_head_end;
         n_head_cnt  = c_head_cnt;
         if (drop_now) begin
-            n_held      = c_held_down;
-            n_held_msgs = c_msgs_sub;
+            n_held      = c_held - 6'd1;
+            n_held_msgs = msgs_sub;
             n_head_slot = c_next_slot;
-            n_next_slot = c_third_slot;
-            n_head_seq  = c_next_rec[63:0];
-            n_head_end  = c_next_rec[127:64];
-            n_head_cnt  = c_next_rec[143:128];
+            n_next_slot = third_slot;
+            n_head_seq  = next_rec[63:0];
+            n_head_end  = next_rec[127:64];
+            n_head_cnt  = next_rec[143:128];
         end
         if (hold_now) begin
-            n_held      = c_held_up;
-            n_held_msgs = c_msgs_add;
+            n_held      = c_held + 6'd1;
+            n_held_msgs = msgs_add;
         end
         if (new_head) begin
             n_head_slot = slot_id;
@@ -947,11 +861,11 @@ module tracker (
             n_head_end  = c_end;
             n_head_cnt  = c_cnt;
         end
-        if (hold_now && c_one_lower)
+        if (hold_now && one_lower)
             n_next_slot = slot_id;
     end
 
-    // announced number from the selects of K
+    // announced number
     wire ann_keep = c_ann_keep || (c_ann_end_full && slot_avail);
     wire ann_end  = c_ann_end || (c_ann_end_full && !slot_avail);
 
@@ -959,8 +873,13 @@ module tracker (
         n_ann = ({64{ann_keep}} & c_ann) | ({64{c_ann_seq}} & c_seq) | ({64{ann_end}} & c_end) |
                 ({64{c_ann_head_end}} & c_head_end);
 
-    // Work out the gap operation in a block of its own as well, from a copy
-    // of the row that is cleared between events so synthesis keeps it apart.
+    assign n_word = {n_next_slot, n_head_cnt, n_head_slot, n_held_msgs, n_held, n_win, n_head_end, n_head_seq,
+                     n_ann, n_R, n_E};
+
+    // gap operation
+    wire [17:0] c_row_gap = c_valid ? c_row : 18'd0;
+
+    // Work out the gap operation in a block of its own.
     always @(*) begin
         d_gap    = 1'b0;
         d_gap_op = `GAP_OPEN;
@@ -970,7 +889,7 @@ module tracker (
         case (1'b1)
         c_row_gap[2]: begin
             // open up to S
-            d_gap    = c_s_gt_r;
+            d_gap    = s_gt_r;
             d_gap_lo = c_R;
             d_gap_hi = c_seq;
         end
@@ -978,7 +897,7 @@ module tracker (
         c_row_gap[6],
         c_row_gap[9]: begin
             // open up to the end
-            d_gap    = c_end_gt_r;
+            d_gap    = end_gt_r;
             d_gap_lo = c_R;
             d_gap_hi = c_end;
         end
@@ -986,16 +905,16 @@ module tracker (
         c_row_gap[8]: begin
             // fill or open for a hold, open for an overflow
             if (!slot_avail) begin
-                d_gap    = c_end_gt_r;
+                d_gap    = end_gt_r;
                 d_gap_lo = c_R;
                 d_gap_hi = c_end;
-            end else if (c_s_lt_r) begin
+            end else if (s_lt_r) begin
                 d_gap    = 1'b1;
                 d_gap_op = `GAP_FILL;
                 d_gap_lo = c_seq;
                 d_gap_hi = c_end;
             end else begin
-                d_gap    = c_s_gt_r;
+                d_gap    = s_gt_r;
                 d_gap_lo = c_R;
                 d_gap_hi = c_seq;
             end
@@ -1004,7 +923,7 @@ module tracker (
         c_row_gap[4]: begin
             // forward, fill up to the end or close
             d_gap = c_win;
-            if (c_none_held && c_ann_le_end) begin
+            if (none_held && ann_le_end) begin
                 d_gap_op = `GAP_CLOSE;
             end else begin
                 d_gap_op = `GAP_FILL;
@@ -1016,7 +935,7 @@ module tracker (
         c_row_gap[11]: begin
             // release, fill up to its end or close
             d_gap = c_win;
-            if (c_single && c_ann_le_head_end) begin
+            if (single && ann_le_head_end) begin
                 d_gap_op = `GAP_CLOSE;
             end else begin
                 d_gap_op = `GAP_FILL;
@@ -1042,11 +961,11 @@ module tracker (
         c_row_gap[10],
         c_row_gap[12]: begin
             // reopen behind a straddling head, or close with the last one
-            if (c_head_end_gt_e) begin
+            if (head_end_gt_e) begin
                 d_gap    = 1'b1;
                 d_gap_lo = c_E;
                 d_gap_hi = c_head_end;
-            end else if (c_single && c_ann_le_e) begin
+            end else if (single && ann_le_e) begin
                 d_gap    = 1'b1;
                 d_gap_op = `GAP_CLOSE;
             end
@@ -1096,16 +1015,16 @@ module tracker (
             d_retire = 1'b1;
             d_st0  = 1'b1;
             d_amt0 = c_head_cnt;
-            if (from_rearm || !c_head_end_gt_e) begin
+            if (from_rearm || !head_end_gt_e) begin
                 d_ctr0 = C_FREED;
-                if (!from_rearm && c_single && c_ann_le_e) begin
+                if (!from_rearm && single && ann_le_e) begin
                     n_win   = 1'b0;
                     d_close = 1'b1;
                 end
             end else begin
                 d_ctr0 = C_OVERLAP;
             end
-            if (!c_single) begin
+            if (!single) begin
                 d_post      = 1'b1;
                 d_post_kind = from_rearm ? 2'd3 : 2'd2;
             end
@@ -1175,7 +1094,7 @@ module tracker (
             d_st1     = c_answer;
             d_ctr1    = C_ANSWER;
             d_amt1    = c_cnt;
-            advance_to(!c_none_held, c_ann_le_end);
+            advance_to(!none_held, ann_le_end);
         end
 
         c_row[5]: begin
@@ -1217,7 +1136,7 @@ module tracker (
                 d_ctr1      = C_ANSWER;
                 d_amt1      = c_cnt;
                 open_window;
-                d_exp_again = c_over_hold;
+                d_exp_again = is_over_hold;
             end else begin
                 // row 10 without a free slot
                 d_free_live = 1'b1;
@@ -1256,7 +1175,7 @@ module tracker (
             d_st1  = 1'b1;
             d_ctr1 = C_FORWARDED;
             d_amt1 = c_head_cnt;
-            advance_to(!c_single, c_ann_le_head_end);
+            advance_to(!single, ann_le_head_end);
         end
 
         c_row[12]: begin
@@ -1276,9 +1195,9 @@ module tracker (
             d_trace_cnt = 16'd0;
             d_st0       = 1'b1;
             d_ctr0      = C_LOST;
-            d_amt0      = c_lost_to_head;
+            d_amt0      = lost_to_head;
             d_st1       = 1'b1;
-            d_ctr1      = c_over_now ? C_BY_COUNT : C_BY_TIME;
+            d_ctr1      = is_over_now ? C_BY_COUNT : C_BY_TIME;
             advance_to(1'b1, 1'b0);
         end
 
@@ -1289,9 +1208,9 @@ module tracker (
             d_trace_cnt = 16'd0;
             d_st0       = 1'b1;
             d_ctr0      = C_LOST;
-            d_amt0      = c_lost_ann;
+            d_amt0      = lost_ann;
             d_st1       = 1'b1;
-            d_ctr1      = c_over_now ? C_BY_COUNT : C_BY_TIME;
+            d_ctr1      = is_over_now ? C_BY_COUNT : C_BY_TIME;
             advance_to(1'b0, 1'b1);
         end
 
@@ -1304,7 +1223,7 @@ module tracker (
             d_ctr0      = C_LOST;
             d_amt0      = 16'd0;
             d_st1       = 1'b1;
-            d_ctr1      = c_over_now ? C_BY_COUNT : C_BY_TIME;
+            d_ctr1      = is_over_now ? C_BY_COUNT : C_BY_TIME;
             advance_to(1'b0, 1'b1);
         end
 
@@ -1331,14 +1250,6 @@ module tracker (
     // take the slot in the cycle of the decision
     assign slot_take = hold_now;
 
-    // one-hot slot selects for the record updates
-    reg [NSLOT-1:0] c_take_hot, c_head_hot;
-    integer h;
-    always @(*)
-        for (h = 0; h < NSLOT; h = h + 1) begin
-            c_take_hot[h] = slot_id == h[5:0];
-            c_head_hot[h] = c_head_slot == h[5:0];
-        end
 
     // ------------------------------------------------------------------
     // Stage W: register the decision, write back
@@ -1346,17 +1257,10 @@ module tracker (
 
     reg [63:0]      w_E, w_R;
     reg             w_win;
-    reg [5:0]       w_held;
-    reg [SW-1:0]    w_word;
-    reg             w_hold;
-    reg [5:0]       w_slot;
-    reg [NSLOT-1:0] w_set, w_clear, w_inc, w_dec;
+    reg [5:0]       w_held, w_head_slot;
     reg [4:0]       w_rec_ch;
     reg [RW-1:0]    w_rec_seq;
-    reg [5:0]       w_rank_new;
-    reg [143:0]     w_rec_data;
-    reg [26:0]      w_rec_fh;
-    reg             w_exp_again, w_restart, w_close, w_expire_now, w_expire_next, w_expire_two;
+    reg             w_exp_again, w_expire_now, w_expire_next, w_expire_two;
     reg [31:0]      w_deadline;
     reg             w_post;
     reg [1:0]       w_post_kind;
@@ -1386,34 +1290,31 @@ module tracker (
             w_R    <= n_R;
             w_win  <= n_win;
             w_held <= n_held;
-            w_word <= {n_next_slot, n_head_cnt, n_head_slot, n_held_msgs, n_held, n_win, n_head_end, n_head_seq,
-                       n_ann, n_R, n_E};
+            w_word <= n_word;
         end
-        w_hold      <= hold_now;
-        w_slot      <= slot_id;
-        w_set       <= hold_now ? c_take_hot : {NSLOT{1'b0}};
-        w_clear     <= drop_now ? c_head_hot : {NSLOT{1'b0}};
-        w_inc       <= hold_now ? c_gt : {NSLOT{1'b0}};
-        w_dec       <= drop_now ? (c_same & ~c_head_hot) : {NSLOT{1'b0}};
-        w_rec_ch    <= c_ch;
-        w_rec_seq   <= c_seq[RW-1:0];
-        w_rank_new  <= ({2'd0, c_sum8[3:0]} + {2'd0, c_sum8[7:4]}) + ({2'd0, c_sum8[11:8]} + {2'd0, c_sum8[15:12]})
-                     + ({2'd0, c_sum8[19:16]} + {2'd0, c_sum8[23:20]});
-        w_rec_data  <= {c_cnt, c_end, c_seq};
-        w_rec_fh    <= {c_arr, c_fh[`FH_LEN]};
-        w_restart   <= c_valid && d_restart;
-        w_close     <= c_valid && d_close;
-        w_exp_again <= c_valid && d_exp_again;
+        w_hold        <= !rst && hold_now;
+        w_drop        <= !rst && drop_now;
+        w_slot        <= slot_id;
+        w_rank_new    <= c_below + {5'd0, inc_now} - {5'd0, dec_now};
+        w_prev_next   <= c_next_slot;
+        w_head_slot   <= c_head_slot;
+        w_rec_ch      <= c_ch;
+        w_rec_seq     <= c_seq[RW-1:0];
+        w_rec_data    <= {c_cnt, c_end, c_seq};
+        w_rec_fh      <= {c_arr, c_fh[`FH_LEN]};
+        w_restart     <= c_valid && d_restart;
+        w_close       <= c_valid && d_close;
+        w_exp_again   <= c_valid && d_exp_again;
         w_expire_now  <= c_tlimit_zero;
         w_expire_next <= c_tlimit_one;
         w_expire_two  <= c_tlimit_two;
         w_deadline    <= tick[31:0] + c_tlimit;
-        w_post      <= c_valid && d_post;
-        w_post_kind <= d_post_kind;
-        w_st0       <= c_valid && d_st0;
-        w_st1       <= c_valid && d_st1;
-        w_st_word0  <= {`ST_GRP_CH, c_ch, d_ctr0, d_amt0};
-        w_st_word1  <= {`ST_GRP_CH, c_ch, d_ctr1, d_amt1};
+        w_post        <= c_valid && d_post;
+        w_post_kind   <= d_post_kind;
+        w_st0         <= c_valid && d_st0;
+        w_st1         <= c_valid && d_st1;
+        w_st_word0    <= {`ST_GRP_CH, c_ch, d_ctr0, d_amt0};
+        w_st_word1    <= {`ST_GRP_CH, c_ch, d_ctr1, d_amt1};
     end
 
     always @(posedge clk) begin
@@ -1424,24 +1325,44 @@ module tracker (
         end
     end
 
-    // hold records and their ranks
+    // Update the records from their ranks as they stand, which W alone
+    // writes. A new record takes the count of records below it and moves
+    // every record of the channel at or above that rank up, and its
+    // predecessor (rank one lower) points to it. A dropped head moves every
+    // other record of the channel down.
+    reg [NSLOT-1:0] w_same, w_inc, w_dec, w_pred;
+    reg [5:0]       w_pred_succ;
     integer k;
+    always @(*) begin
+        w_pred_succ = 6'd0;
+        for (k = 0; k < NSLOT; k = k + 1) begin
+            w_same[k] = rec_valid[k] && (rec_ch[k] == w_rec_ch);
+            w_inc[k]  = w_hold && w_same[k] && (rec_rank[k] >= w_rank_new);
+            w_dec[k]  = w_drop && w_same[k] && (w_head_slot != k[5:0]);
+            w_pred[k] = w_hold && w_same[k] && (w_rank_new != 6'd0) && (rec_rank[k] == w_rank_new - 6'd1);
+            w_pred_succ = w_pred_succ | ({6{w_pred[k]}} & rec_succ[k]);
+        end
+    end
+
     always @(posedge clk) begin
         for (k = 0; k < NSLOT; k = k + 1) begin
             if (rst) begin
                 rec_valid[k] <= 1'b0;
-            end else if (w_set[k]) begin
+            end else if (w_hold && w_slot == k[5:0]) begin
                 rec_valid[k] <= 1'b1;
                 rec_ch[k]    <= w_rec_ch;
                 rec_seq[k]   <= w_rec_seq;
                 rec_rank[k]  <= w_rank_new;
+                rec_succ[k]  <= (w_rank_new == 6'd0) ? w_head_slot : w_pred_succ;
             end else begin
-                if (w_clear[k])
+                if (w_drop && w_head_slot == k[5:0])
                     rec_valid[k] <= 1'b0;
                 if (w_inc[k])
                     rec_rank[k] <= rec_rank[k] + 6'd1;
                 if (w_dec[k])
                     rec_rank[k] <= rec_rank[k] - 6'd1;
+                if (w_pred[k])
+                    rec_succ[k] <= w_slot;
             end
         end
     end
@@ -1464,9 +1385,8 @@ module tracker (
 
     integer v;
 
-    // Compare every open window with the next tick. W never writes the
-    // channel that M will carry, so the expired bit of M needs no override.
-    // A deadline is kept one below the first expired tick.
+    // Compare every open window with the next tick. A deadline is kept one
+    // below the first expired tick.
     integer u;
     always @(posedge clk)
         for (u = 0; u < 32; u = u + 1)

@@ -126,6 +126,7 @@ module tb_tracker;
     integer    lost_msgs [0:31];
     integer    counted   [0:32*16-1];
     reg        gap_seen;
+    reg [31:0] sess_flag_seen = 32'd0;
     reg [1:0]  gap_seen_op;
     reg [63:0] gap_seen_lo, gap_seen_hi;
     reg [4:0]  gap_seen_ch;
@@ -133,9 +134,9 @@ module tb_tracker;
     task automatic deliver(input [4:0] ch, input [63:0] seq, input [15:0] cnt);
         if (out_armed[ch]) begin
             check(seq >= out_next[ch], $sformatf("ch %0d: %0d delivered again (next %0d)", ch, seq, out_next[ch]));
-            if (seq > out_next[ch])
-                check(lost_msgs[ch] >= seq - out_next[ch],
-                      $sformatf("ch %0d: jump from %0d to %0d without a counted loss", ch, out_next[ch], seq));
+            // The loss of a closure leaves through the statistics queue and
+            // may follow the release behind it, so a jump is settled when
+            // the case drains.
             if (seq > out_next[ch])
                 lost_msgs[ch] = lost_msgs[ch] - (seq - out_next[ch]);
         end
@@ -162,10 +163,29 @@ module tb_tracker;
             gap_seen_lo = gap_lo;
             gap_seen_hi = gap_hi;
         end
+        sess_flag_seen = sess_flag_seen | sess_flag;
         if (st_valid && st_id[3:0] == 4'd6)
             lost_msgs[st_id[8:4]] = lost_msgs[st_id[8:4]] + st_amount;
         if (st_valid && st_id[10:9] == `ST_GRP_CH)
             counted[st_id[8:0]] = counted[st_id[8:0]] + 1;
+    end
+
+    // Every descriptor is decided a fixed number of cycles after it is
+    // taken, whatever came before it, because the pipeline never stalls.
+    localparam DECIDE_CYCLES = 5;
+    reg [63:0] accept_tick [0:127];
+    reg [63:0] last_accept;
+    reg        send_sess_ok = 1'b1;
+
+    always @(posedge clk) begin
+        if (ev_valid && ev_ready) begin
+            accept_tick[ev[`FH_ID]] = tick;
+            last_accept = tick;
+        end
+        if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_PACKET)
+            check(dut.trace_tick - accept_tick[dut.trace_ev[`FH_ID]] == DECIDE_CYCLES,
+                  $sformatf("ch %0d seq %0d decided %0d cycles after it was taken", dut.trace_ev[`EV_CH],
+                            dut.trace_ev[`EV_SEQ], dut.trace_tick - accept_tick[dut.trace_ev[`FH_ID]]));
     end
 
     // decision ticks of closures, answers and holds, from the trace wires
@@ -246,7 +266,7 @@ module tb_tracker;
         ev[`EV_CH]      = ch;
         ev[`EV_SEQ]     = seq;
         ev[`EV_CNT]     = cnt;
-        ev[`EV_SESS_OK] = 1'b1;
+        ev[`EV_SESS_OK] = send_sess_ok;
         ev[`EV_ANSWER]  = answer;
         ev[`EV_KIND]    = `EVK_PACKET;
         ev[`EV_ARR]     = tick[15:0];
@@ -271,8 +291,13 @@ module tb_tracker;
     endtask
 
     task automatic check_drained(input string what);
+        integer ch;
         idle(40);
         check(slot_busy == 48'd0, $sformatf("%s: slots still in use 0x%012h", what, slot_busy));
+        for (ch = 0; ch < 32; ch = ch + 1)
+            if (out_armed[ch])
+                check(lost_msgs[ch] >= 0, $sformatf("%s: ch %0d jumped %0d messages more than it counted lost",
+                                                    what, ch, -lost_msgs[ch]));
     endtask
 
     // ------------------------------------------------------------------
@@ -280,7 +305,7 @@ module tb_tracker;
     // ------------------------------------------------------------------
 
     integer spacing, offset, c, limit;
-    reg [63:0] value, base;
+    reg [63:0] value, base, first_accept;
     reg [63:0] closure_delay [0:2];
 
     initial begin
@@ -308,10 +333,13 @@ module tb_tracker;
             base = 64'd5000 + 100 * spacing;
             arm(5'd3, base, 32'd1000, 32'd1000);
             send(5'd3, base, 16'd4, 1'b0, 1'b0);
+            first_accept = last_accept;
             idle(spacing);
             send(5'd3, base, 16'd4, 1'b1, 1'b0);
+            check_eq(last_accept - first_accept, spacing + 1, "cycles between the A and B copies");
             idle(spacing);
             send(5'd3, base + 4, 16'd2, 1'b0, 1'b0);
+            check_eq(last_accept - first_accept, 2 * spacing + 2, "cycles to the next packet");
             idle(20);
             read_expect(5'd3, value);
             check_eq(value, base + 6, "expected number");
@@ -328,13 +356,82 @@ module tb_tracker;
             send(5'd5, base + 4, 16'd2, 1'b0, 1'b0);
             idle(4);
             send(5'd5, base, 16'd4, 1'b0, 1'b1);
+            first_accept = last_accept;
             idle(spacing);
             send(5'd5, base + 4, 16'd2, 1'b1, 1'b0);
+            check_eq(last_accept - first_accept, spacing + 1, "cycles between the answer and the live copy");
             idle(20);
             read_expect(5'd5, value);
             check_eq(value, base + 6, "expected number");
             check_eq(forwarded[5] + released[5], 2, "packets delivered");
             check_drained("r1 release");
+            case_end();
+        end
+
+        // R1: a packet of another session and the next one at every spacing
+        for (spacing = 0; spacing <= 5; spacing = spacing + 1) begin
+            case_begin($sformatf("r1_session_%0d", spacing));
+            base = 64'd7000 + 100 * spacing;
+            arm(5'd6, base, 32'd1000, 32'd1000);
+            send_sess_ok = 1'b0;
+            send(5'd6, base, 16'd3, 1'b0, 1'b0);
+            send_sess_ok = 1'b1;
+            first_accept = last_accept;
+            idle(spacing);
+            send(5'd6, base, 16'd3, 1'b1, 1'b0);
+            check_eq(last_accept - first_accept, spacing + 1, "cycles between the two sessions");
+            idle(spacing);
+            send(5'd6, base + 3, 16'd1, 1'b0, 1'b0);
+            idle(20);
+            read_expect(5'd6, value);
+            check_eq(value, base + 4, "expected number");
+            check_eq(forwarded[6], 2, "forwarded packets");
+            check_eq(counted[6*16 + 7], spacing + 1, "session mismatches");
+            check(sess_flag_seen[6], "session flag raised");
+            check_drained("r1 session");
+            case_end();
+        end
+
+        // R1: a held packet and its other copy at every spacing
+        for (spacing = 0; spacing <= 5; spacing = spacing + 1) begin
+            case_begin($sformatf("r1_duplicate_%0d", spacing));
+            base = 64'd11000 + 100 * spacing;
+            arm(5'd2, base, 32'd1000, 32'd1000);
+            send(5'd2, base + 2, 16'd1, 1'b0, 1'b0);
+            first_accept = last_accept;
+            idle(spacing);
+            send(5'd2, base + 2, 16'd1, 1'b1, 1'b0);
+            check_eq(last_accept - first_accept, spacing + 1, "cycles between the two copies");
+            idle(10);
+            send(5'd2, base, 16'd2, 1'b1, 1'b0);
+            idle(20);
+            read_expect(5'd2, value);
+            check_eq(value, base + 3, "expected number");
+            check_eq(counted[2*16 + 1], spacing + 1, "duplicates");
+            check_eq(released[2], 1, "held packets released");
+            check_drained("r1 duplicate");
+            case_end();
+        end
+
+        // R1: a packet held in the cycles around the release of two others
+        for (offset = 0; offset <= 12; offset = offset + 1) begin
+            case_begin($sformatf("r1_hold_vs_release_%0d", offset));
+            base = 64'd13000 + 100 * offset;
+            arm(5'd1, base, 32'd1000, 32'd1000);
+            send(5'd1, base + 2, 16'd2, 1'b0, 1'b0);
+            send(5'd1, base + 4, 16'd1, 1'b0, 1'b0);
+            idle(10);
+            send(5'd1, base, 16'd2, 1'b1, 1'b1);
+            idle(offset);
+            send(5'd1, base + 7, 16'd1, 1'b1, 1'b0);
+            idle(20);
+            send(5'd1, base + 5, 16'd2, 1'b0, 1'b0);
+            idle(20);
+            read_expect(5'd1, value);
+            check_eq(value, base + 8, "expected number");
+            check_eq(released[1], 3, "held packets released");
+            check_eq(lost_msgs[1], 0, "messages lost");
+            check_drained("r1 hold vs release");
             case_end();
         end
 
@@ -473,6 +570,29 @@ module tb_tracker;
             else
                 check(first_closure_tick - hold_tick == 64'd30 + closure_delay[0], "closure before the restart");
             check_drained("restart at deadline");
+            case_end();
+        end
+
+        // R1: a forward that restarts the window just ahead of its expiry
+        for (offset = 35; offset <= 50; offset = offset + 1) begin
+            case_begin($sformatf("r1_forward_before_expiry_%0d", offset));
+            base = 64'd200 + 1000 * offset;
+            arm(5'd15, base, 32'd30, 32'd1000);
+            first_closure_tick = 64'd0;
+            forward_tick       = 64'd0;
+            send(5'd15, base + 2, 16'd1, 1'b0, 1'b0);
+            idle(offset);
+            send(5'd15, base, 16'd1, 1'b1, 1'b0);
+            idle(300);
+            read_expect(5'd15, value);
+            check_eq(value, base + 3, "expected number");
+            $display("INFO hold at %0d, forward at %0d, closure at %0d", hold_tick, forward_tick, first_closure_tick);
+            if (forwarded[15] == 1)
+                check_eq(first_closure_tick - forward_tick, 64'd30 + closure_delay[0],
+                         "closure delay after the restart");
+            else
+                check(first_closure_tick - hold_tick == 64'd30 + closure_delay[0], "closure before the restart");
+            check_drained("forward before expiry");
             case_end();
         end
 
