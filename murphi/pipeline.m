@@ -11,7 +11,7 @@ const
   -- Set one to false to see the hazard that it removes.
   FORWARD_STATE   : true;
   PATCH_SEARCH    : true;
-  EXPIRED_AFTER_W : true;
+  SPACE_INTERNAL  : true;
 
 type
   slot_t    : 0..NSLOT-1;
@@ -431,6 +431,7 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       decided : boolean; ce : event_t; taken : slot_opt; other : slot_opt;
       wo : outcome_t; saved : boolean; w_posted : boolean; written : write_t;
       ref_dup : boolean; ref_below : 0..NSLOT; expired_before : boolean;
+      ahead : boolean;
   begin
     -- stage B reads the state and searches the records committed at the
     -- start of the cycle
@@ -483,20 +484,24 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       patch(stage_c, written);
     endif;
 
-    -- decide in stage C and compare with the atomic reference
+    -- Decide in stage C and compare with the atomic reference. A packet
+    -- takes the state that W writes back in this cycle, the decision of the
+    -- event directly ahead, because K compared it with every value that
+    -- decision can leave. An internal event decides on what K compared it
+    -- with, so it must not directly follow an event of its channel.
     decided := stage_c.valid;
     taken := NSLOT;
     if decided then
       ce := stage_c.ev;
-      work := snap_c;
-
-      -- The expired bit is read at decision, because the deadline compare
-      -- sets it outside the loop, and after W's restart or closure clears it.
-      if EXPIRED_AFTER_W then
-        work.expired := live.expired;
+      if written.valid & FORWARD_STATE & ce.kind = K_PACKET then
+        work := written.view;
       else
-        work.expired := expired_before;
+        work := snap_c;
       endif;
+
+      -- the expired bit is read as it stands at decision, because the
+      -- deadline compare sets it outside the loop
+      work.expired := expired_before;
       decide(work, ce, offer, stage_c.dup, stage_c.below, o);
       if ce.kind = K_PACKET then
         search(ref, ce.seq, ref_dup, ref_below);
@@ -546,8 +551,7 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
     endif;
 
     -- Advance the pipeline, which never stalls. Each stage takes the state
-    -- that the decision of this cycle leaves, and M otherwise the state that
-    -- W writes in this cycle, because neither is in the state that B read.
+    -- that W writes back in this cycle, which the state it carries lacks.
     if decided then
       stage_w.valid := true;
       stage_w.ev := ce;
@@ -559,41 +563,37 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
     endif;
     stage_c := stage_k;
     if stage_k.valid then
-      if decided & FORWARD_STATE then snap_c := work; else snap_c := snap_k; endif;
+      if written.valid & FORWARD_STATE then snap_c := written.view; else snap_c := snap_k; endif;
       undefine snap_c.expired;
     else
       undefine snap_c;
     endif;
     stage_k := stage_m;
     if stage_m.valid then
-      if decided & FORWARD_STATE then snap_k := work; else snap_k := snap_m; endif;
+      if written.valid & FORWARD_STATE then snap_k := written.view; else snap_k := snap_m; endif;
       undefine snap_k.expired;
     else
       undefine snap_k;
     endif;
     stage_m := stage_b;
     if stage_b.valid then
-      if decided & FORWARD_STATE then
-        snap_m := work;
-      elsif written.valid & FORWARD_STATE then
-        snap_m := written.view;
-      else
-        snap_m := read;
-      endif;
+      if written.valid & FORWARD_STATE then snap_m := written.view; else snap_m := read; endif;
       undefine snap_m.expired;
     else
       undefine snap_m;
     endif;
+    ahead := stage_a.valid;
     stage_b := stage_a;
     clear_stage(stage_a);
 
-    -- descriptors go ahead of internal events while the queue has room
+    -- Descriptors go ahead of internal events while the queue has room. An
+    -- internal event waits one cycle behind an event of its channel.
     if waiting & queued < QROOM then
       stage_a.valid := true;
       stage_a.ev := packet(waiting_pkt);
       waiting := false;
       undefine waiting_pkt;
-    elsif queued > 0 then
+    elsif queued > 0 & !(SPACE_INTERNAL & ahead) then
       stage_a.valid := true;
       stage_a.ev := internal(queue[0]);
       if queue[0] = K_EXPIRY then exp_clear := true; endif;
