@@ -60,6 +60,10 @@ module tracker (
     localparam ST_DEPTH = 32;
     localparam RW       = 34;
 
+    // values that a packet is compared with in K
+    localparam NV = 8;
+    localparam V_E = 0, V_R = 1, V_ANN = 2, V_HEAD = 3, V_HEAD_END = 4, V_SEQ = 5, V_END = 6, V_STAGED = 7;
+
     // statistics counters
     localparam [3:0] C_FORWARDED = 4'd0,  C_DUPLICATE = 4'd1,  C_STALE    = 4'd2,
                      C_OVERLAP   = 4'd3,  C_HELD      = 4'd4,  C_OVERFLOW = 4'd5,
@@ -262,9 +266,14 @@ module tracker (
 
     assign ev_ready = a_open_desc;
 
-    wire take_ev  = ev_valid && a_open_desc;
-    wire take_int = !take_ev && a_open && iq_any;
+    // An internal event waits one cycle behind an event of its own channel,
+    // because C decides it on compares that K made before the decision of
+    // the event ahead. Packets are compared with every outcome instead.
     wire [6:0] iq_head = iq_mem[iq_rd];
+    wire iq_spaced = !(a_valid && a_ch == iq_head[4:0]);
+
+    wire take_ev  = ev_valid && a_open_desc;
+    wire take_int = !take_ev && a_open && iq_any && iq_spaced;
 
     // Clear the pending bit of an expiry in the cycle after it is taken,
     // from stage A, so that the queue read stays off that path.
@@ -483,9 +492,8 @@ module tracker (
     reg         m_set, m_clr;
     reg [3:0]   m_adj;
 
-    // decision of this cycle in C and the word W writes back
-    wire [SW-1:0] n_word;
-    reg  [SW-1:0] w_word;
+    // state after the decision in W
+    wire [SW-1:0] q_word;
 
     always @(posedge clk) begin
         if (rst)
@@ -503,7 +511,7 @@ module tracker (
         m_answer  <= b_answer;
         m_fh      <= b_fh;
         m_arr     <= b_arr;
-        m_word    <= b_fwd_c ? n_word : b_fwd_w ? w_word : b_word;
+        m_word    <= b_fwd_w ? q_word : b_word;
         m_same    <= b_same;
         m_zero    <= b_zero;
         m_neg     <= b_neg;
@@ -546,7 +554,7 @@ module tracker (
     wire m_dec     = m_patch && w_drop && m_cmp[0];
 
     // ------------------------------------------------------------------
-    // Stage K: count the lower records, forward the state
+    // Stage K: compare, count the lower records
     // ------------------------------------------------------------------
 
     reg [2:0]   k_kind;
@@ -580,7 +588,7 @@ module tracker (
         k_answer  <= m_answer;
         k_fh      <= m_fh;
         k_arr     <= m_arr;
-        k_word    <= m_fwd_c ? n_word : m_word;
+        k_word    <= m_patch ? q_word : m_word;
         k_dup     <= m_set_now || (!m_clr_now && m_dup);
         k_sum8    <= sum8;
         k_adj     <= m_adj + {3'd0, m_inc} - {3'd0, m_dec};
@@ -610,24 +618,78 @@ module tracker (
         c_cmp <= {serial_cmp(c_seq[RW-1:0], k_seq[RW-1:0]), serial_cmp(c_head_seq[RW-1:0], k_seq[RW-1:0])};
     end
 
-    // ------------------------------------------------------------------
-    // Stage C: compare and decide on the state after every earlier event
-    // ------------------------------------------------------------------
-
+    // registers of stage C
     reg [2:0]   c_kind;
     reg [63:0]  c_end;
     reg [15:0]  c_cnt;
     reg         c_eos, c_sess_ok, c_answer;
     reg [31:0]  c_fh;
     reg [15:0]  c_arr;
-    reg [SW-1:0] c_word;
+    reg [SW-1:0] c_base;
     reg         c_dup;
     reg [5:0]   c_below;
     reg         c_below_zero, c_below_one, c_below_two;
-    reg [31:0]  c_climit, c_tlimit;
+    reg [31:0]  c_tlimit;
     reg         c_tlimit_zero, c_tlimit_one, c_tlimit_two;
     reg [63:0]  c_staged;
     reg         c_primary;
+    reg [NV-1:0] c_s_lt, c_s_eq, c_near, c_end_lt, c_end_eq;
+    reg         c_over_keep, c_over_add, c_over_sub;
+    reg         c_head_lt_e, c_head_eq_e, c_ann_le_e, c_head_end_gt_e, c_head_gt_r, c_head_end_gt_r;
+    reg         c_ann_gt_r, c_ann_le_head_end, c_ann_le_head, c_over_now, c_single, c_some_held;
+    reg [15:0]  c_head_dist, c_ann_dist;
+    reg [11:0]  c_head_far, c_ann_far;
+    reg [21:0]  c_msgs_sub;
+    integer g;
+
+    // state after every decision up to the one in W
+    wire [SW-1:0] k_state     = k_patch ? q_word : k_word;
+    wire [63:0]   k_E         = k_state[63:0];
+    wire [63:0]   k_R         = k_state[127:64];
+    wire [63:0]   k_ann       = k_state[191:128];
+    wire [63:0]   k_head_seq  = k_state[255:192];
+    wire [63:0]   k_head_end  = k_state[319:256];
+    wire [5:0]    k_held      = k_state[326:321];
+    wire [21:0]   k_held_msgs = k_state[348:327];
+    wire [15:0]   k_head_cnt  = k_state[370:355];
+
+    // Compare a packet with every value that the decision in C can leave
+    // in E, R or the announced number of its channel, because that decision
+    // is not known before this packet decides in the next cycle. C then
+    // selects the compares that apply.
+
+    wire [64*NV-1:0] k_values = {c_staged, c_end, c_seq, k_head_end, k_head_seq, k_ann, k_R, k_E};
+
+    reg [NV-1:0] k_s_lt, k_s_eq, k_near, k_end_lt, k_end_eq;
+    reg [64:0]   k_s_diff, k_end_diff;
+    integer vi;
+    always @(*) begin
+        for (vi = 0; vi < NV; vi = vi + 1) begin
+            k_s_diff     = {1'b0, k_seq} - {1'b0, k_values[64*vi +: 64]};
+            k_end_diff   = {1'b0, k_end} - {1'b0, k_values[64*vi +: 64]};
+            k_s_lt[vi]   = k_s_diff[64];
+            k_s_eq[vi]   = k_seq == k_values[64*vi +: 64];
+            k_near[vi]   = k_s_diff[63:32] == 32'd0;
+            k_end_lt[vi] = k_end_diff[64];
+            k_end_eq[vi] = k_end == k_values[64*vi +: 64];
+        end
+    end
+
+    // count threshold after a hold of this packet, for each change of the
+    // held messages that C can make
+    wire [32:0] over_keep = {1'b0, k_climit} - ({11'd0, k_held_msgs} + {17'd0, k_cnt});
+    wire [32:0] over_add  = {1'b0, k_climit} - ({11'd0, k_held_msgs} + {17'd0, k_cnt} + {17'd0, c_cnt});
+    wire [32:0] over_sub  = {1'b0, k_climit} - ({11'd0, k_held_msgs} + {17'd0, k_cnt} - {17'd0, k_head_cnt});
+
+    // distances from E, whose low 16 bits and nibble flags give a lost count
+    wire [63:0] k_dist_head = k_head_seq - k_E;
+    wire [63:0] k_dist_ann  = k_ann - k_E;
+    wire [32:0] k_over_now  = {1'b0, k_climit} - {11'd0, k_held_msgs};
+
+    // ------------------------------------------------------------------
+    // Stage C: decide
+    // ------------------------------------------------------------------
+
 
     always @(posedge clk) begin
         if (rst)
@@ -645,34 +707,80 @@ module tracker (
         c_answer      <= k_answer;
         c_fh          <= k_fh;
         c_arr         <= k_arr;
-        c_word        <= k_fwd_c ? n_word : k_word;
+        c_base        <= k_state;
         c_dup         <= k_set_now || (!k_clr_now && k_dup);
         c_below       <= k_below;
         c_below_zero  <= k_below == 6'd0;
         c_below_one   <= k_below == 6'd1;
         c_below_two   <= k_below == 6'd2;
-        c_climit      <= k_climit;
         c_tlimit      <= k_tlimit;
         c_tlimit_zero <= k_tlimit_zero;
         c_tlimit_one  <= k_tlimit_one;
         c_tlimit_two  <= k_tlimit_two;
         c_staged      <= k_staged;
         c_primary     <= (wr_ctrl && rb_ch == k_ch) ? rb_wdata[1] : k_primary;
+
+        // compares of a packet with the candidates
+        c_s_lt        <= k_s_lt;
+        c_s_eq        <= k_s_eq;
+        c_near        <= k_near;
+        c_end_lt      <= k_end_lt;
+        c_end_eq      <= k_end_eq;
+        c_over_keep   <= over_keep[32];
+        c_over_add    <= over_add[32];
+        c_over_sub    <= over_sub[32];
+
+        // compares of the state for an internal event
+        c_head_lt_e       <= below(k_head_seq, k_E);
+        c_head_eq_e       <= k_head_seq == k_E;
+        c_ann_le_e        <= !below(k_E, k_ann);
+        c_head_end_gt_e   <= below(k_E, k_head_end);
+        c_head_gt_r       <= below(k_R, k_head_seq);
+        c_head_end_gt_r   <= below(k_R, k_head_end);
+        c_ann_gt_r        <= below(k_R, k_ann);
+        c_ann_le_head_end <= !below(k_head_end, k_ann);
+        c_ann_le_head     <= !below(k_head_seq, k_ann);
+        c_over_now        <= k_over_now[32];
+        c_single          <= k_held == 6'd1;
+        c_some_held       <= k_held != 6'd0;
+        c_msgs_sub        <= k_held_msgs - {6'd0, k_head_cnt};
+        c_head_dist       <= k_dist_head[15:0];
+        c_ann_dist        <= k_dist_ann[15:0];
+        for (g = 0; g < 12; g = g + 1) begin
+            c_head_far[g] <= k_dist_head[16 + 4*g +: 4] != 4'd0;
+            c_ann_far[g]  <= k_dist_ann[16 + 4*g +: 4] != 4'd0;
+        end
     end
+
+    // decision in W, which selects the compares of a packet
+    reg  [5:0]   w_slot, w_rank_new;
+    reg  [143:0] w_rec_data;
+    reg  [26:0]  w_rec_fh;
+    reg          w_restart, w_close, w_win;
+    reg          w_e_keep, w_e_end, w_e_head_end, w_e_head_seq, w_e_ann, w_e_staged;
+    reg          w_r_keep, w_r_seq, w_r_end, w_r_head_end, w_r_head_seq, w_r_ann, w_r_staged;
+    reg          w_a_keep, w_a_seq, w_a_end, w_a_head_end;
+    reg          w_held_zero, w_held_one;
+
+    // The state before this event is that of W when W carries the same
+    // channel. A packet decides on it through the compares selected below.
+    // An internal event never directly follows an event of its channel, so
+    // it decides on the state and compares of K.
+    wire [SW-1:0] c_word = c_patch ? q_word : c_base;
 
     wire [63:0] c_E         = c_word[63:0];
     wire [63:0] c_R         = c_word[127:64];
     wire [63:0] c_ann       = c_word[191:128];
-    wire [63:0] c_head_end  = c_word[319:256];
-    wire        c_win       = c_word[320];
+    wire [63:0] c_head_end  = c_base[319:256];
+    wire        c_win       = c_patch ? w_win : c_base[320];
     wire [5:0]  c_held      = c_word[326:321];
     wire [21:0] c_held_msgs = c_word[348:327];
-    wire [5:0]  c_head_slot = c_word[354:349];
-    wire [15:0] c_head_cnt  = c_word[370:355];
-    wire [5:0]  c_next_slot = c_word[376:371];
+    wire [5:0]  c_head_slot = c_base[354:349];
+    wire [15:0] c_head_cnt  = c_base[370:355];
+    wire [5:0]  c_next_slot = c_base[376:371];
 
     always @(*)
-        c_head_seq = c_word[255:192];
+        c_head_seq = c_base[255:192];
 
     // search as patched for the hold or drop that W makes in this cycle
     wire set_now  = c_patch && w_hold && c_cmp[3];
@@ -683,59 +791,50 @@ module tracker (
     wire none_lower = (c_below_zero && !inc_now) || (c_below_one && dec_now);
     wire one_lower  = (c_below_one && !inc_now && !dec_now) || (c_below_zero && inc_now) || (c_below_two && dec_now);
 
-    // W's write of this cycle is not yet in the tables read here
-    reg  [5:0]   w_slot, w_rank_new, w_prev_next;
-    reg  [143:0] w_rec_data;
-    reg  [26:0]  w_rec_fh;
-    reg          w_restart, w_close;
+    // record payloads, written by W two cycles before any drop reads them
+    wire [143:0] next_rec   = rec_tab[c_next_slot];
+    wire [26:0]  c_head_fh  = rec_fh[c_head_slot];
+    wire [5:0]   third_slot = rec_succ[c_next_slot];
 
-    wire [143:0] next_rec  = (w_hold && w_slot == c_next_slot) ? w_rec_data : rec_tab[c_next_slot];
-    wire [26:0]  c_head_fh = (w_hold && w_slot == c_head_slot) ? w_rec_fh : rec_fh[c_head_slot];
+    wire c_expired = expired[c_ch];
 
-    // The record after the successor follows from the successor table,
-    // except where W inserts a record of this channel in this cycle.
-    wire [5:0] next_succ = rec_succ[c_next_slot];
-    wire [5:0] third_slot = (c_patch && w_hold && w_rank_new <= 6'd1) ? w_prev_next :
-                            (c_patch && w_hold && w_rank_new == 6'd2) ? w_slot : next_succ;
 
-    // W's restart or closure of this channel clears the expired bit at the
-    // end of this cycle, and the decision must see that already.
-    wire c_expired = !(c_patch && (w_restart || w_close)) && expired[c_ch];
+    wire [NV-1:0] sel_e = c_patch ? {w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep}
+                                  : 8'd1 << V_E;
+    wire [NV-1:0] sel_r = c_patch ? {w_r_staged, w_r_end, w_r_seq, w_r_head_end, w_r_head_seq, w_r_ann, w_r_keep, 1'b0}
+                                  : 8'd1 << V_R;
+    wire [NV-1:0] sel_a = c_patch ? {1'b0, w_a_end, w_a_seq, w_a_head_end, 1'b0, w_a_keep, 2'b00}
+                                  : 8'd1 << V_ANN;
+    wire [2:0]    sel_m = !c_patch ? 3'b001 : w_hold ? 3'b010 : w_drop ? 3'b100 : 3'b001;
 
-    // compare against the state
-    wire [64:0] diff_seq  = {1'b0, c_seq} - {1'b0, c_E};
-    wire [63:0] dist_head = c_head_seq - c_E;
-    wire [63:0] dist_ann  = c_ann - c_E;
-    wire [32:0] over_now  = {1'b0, c_climit} - {11'd0, c_held_msgs};
-    wire [32:0] over_hold = {1'b0, c_climit} - ({11'd0, c_held_msgs} + {17'd0, c_cnt});
+    // compares of a packet against the state before it
+    wire s_eq_e     = (sel_e & c_s_eq) != 8'd0;
+    wire s_lt_e     = (sel_e & c_s_lt) != 8'd0;
+    wire end_le_e   = (sel_e & (c_end_lt | c_end_eq)) != 8'd0;
+    wire near       = (sel_e & c_near) != 8'd0;
+    wire s_gt_r     = (sel_r & ~c_s_lt & ~c_s_eq) != 8'd0;
+    wire s_lt_r     = (sel_r & c_s_lt) != 8'd0;
+    wire end_gt_r   = (sel_r & ~c_end_lt & ~c_end_eq) != 8'd0;
+    wire ann_le_end = (sel_a & c_end_lt) == 8'd0;
+    wire is_over_hold = (sel_m[0] && c_over_keep) || (sel_m[1] && c_over_add) || (sel_m[2] && c_over_sub);
+    wire some_held  = c_patch ? (w_hold || !(w_held_zero || (w_held_one && w_drop))) : c_some_held;
+    wire none_held  = !some_held;
 
-    wire s_eq_e          = c_seq == c_E;
-    wire s_lt_e          = diff_seq[64];
-    wire end_le_e        = !below(c_E, c_end);
-    wire near            = diff_seq[63:32] == 32'd0;
-    wire head_lt_e       = below(c_head_seq, c_E);
-    wire head_eq_e       = c_head_seq == c_E;
-    wire ann_le_e        = !below(c_E, c_ann);
-    wire s_gt_r          = below(c_R, c_seq);
-    wire s_lt_r          = below(c_seq, c_R);
-    wire end_gt_r        = below(c_R, c_end);
-    wire head_end_gt_e   = below(c_E, c_head_end);
-    wire head_gt_r       = below(c_R, c_head_seq);
-    wire head_end_gt_r   = below(c_R, c_head_end);
-    wire ann_gt_r        = below(c_R, c_ann);
-    wire ann_le_end      = !below(c_end, c_ann);
-    wire ann_le_head_end = !below(c_head_end, c_ann);
-    wire ann_le_head     = !below(c_head_seq, c_ann);
-    wire is_over_now     = over_now[32];
-    wire is_over_hold    = over_hold[32];
-    wire some_held       = c_held != 6'd0;
-    wire single          = c_held == 6'd1;
-    wire none_held       = !some_held;
+    // compares of an internal event
+    wire head_lt_e       = c_head_lt_e;
+    wire head_eq_e       = c_head_eq_e;
+    wire ann_le_e        = c_ann_le_e;
+    wire head_end_gt_e   = c_head_end_gt_e;
+    wire head_gt_r       = c_head_gt_r;
+    wire head_end_gt_r   = c_head_end_gt_r;
+    wire ann_gt_r        = c_ann_gt_r;
+    wire ann_le_head_end = c_ann_le_head_end;
+    wire ann_le_head     = c_ann_le_head;
+    wire is_over_now     = c_over_now;
+    wire single          = c_single;
 
-    wire [21:0] msgs_add = c_held_msgs + {6'd0, c_cnt};
-    wire [21:0] msgs_sub = c_held_msgs - {6'd0, c_head_cnt};
-    wire [15:0] lost_to_head = (dist_head[63:16] != 48'd0) ? 16'hFFFF : dist_head[15:0];
-    wire [15:0] lost_ann     = (dist_ann[63:16] != 48'd0) ? 16'hFFFF : dist_ann[15:0];
+    wire [15:0] lost_to_head = (c_head_far != 12'd0) ? 16'hFFFF : c_head_dist;
+    wire [15:0] lost_ann     = (c_ann_far != 12'd0) ? 16'hFFFF : c_ann_dist;
 
     // Pick the row. Rows 8 to 10 compare S with records only below 2^32
     // above E (near).
@@ -804,11 +903,7 @@ module tracker (
     reg [15:0] d_trace_cnt;
     reg        d_forward, d_free_live, d_release, d_retire;
     reg        d_sess;
-    reg [63:0] n_E, n_R, n_ann, n_head_seq, n_head_end;
     reg        n_win;
-    reg [5:0]  n_held, n_head_slot, n_next_slot;
-    reg [21:0] n_held_msgs;
-    reg [15:0] n_head_cnt;
     reg        d_gap;
     reg [1:0]  d_gap_op;
     reg [63:0] d_gap_lo, d_gap_hi;
@@ -819,62 +914,14 @@ module tracker (
     reg [1:0]  d_post_kind;
     reg        d_restart, d_close, d_exp_again;
 
-    // E and R
-    always @(*) begin
-        n_E = ({64{c_E_keep}} & c_E) | ({64{c_E_end}} & c_end) | ({64{c_E_head_end}} & c_head_end) |
-              ({64{c_E_head_seq}} & c_head_seq) | ({64{c_E_ann}} & c_ann) | ({64{c_E_staged}} & c_staged);
-        n_R = ({64{c_R_keep}} & c_R) | ({64{c_R_seq}} & c_seq) | ({64{c_R_end}} & c_end) |
-              ({64{c_R_head_end}} & c_head_end) | ({64{c_R_head_seq}} & c_head_seq) | ({64{c_R_ann}} & c_ann) |
-              ({64{c_E_staged}} & c_staged);
-    end
-
     // held records of the channel
     wire hold_now = c_valid && row_hold && slot_avail;
     wire drop_now = c_valid && (probe_retire || probe_release || expire_retire || rearm_discard);
     wire new_head = hold_now && none_lower;
 
-    always @(*) begin
-        n_held      = c_held;
-        n_held_msgs = c_held_msgs;
-        n_head_slot = c_head_slot;
-        n_next_slot = c_next_slot;
-        n_head_seq  = c_head_seq;
-        n_head_end  = c_head_end;
-        n_head_cnt  = c_head_cnt;
-        if (drop_now) begin
-            n_held      = c_held - 6'd1;
-            n_held_msgs = msgs_sub;
-            n_head_slot = c_next_slot;
-            n_next_slot = third_slot;
-            n_head_seq  = next_rec[63:0];
-            n_head_end  = next_rec[127:64];
-            n_head_cnt  = next_rec[143:128];
-        end
-        if (hold_now) begin
-            n_held      = c_held + 6'd1;
-            n_held_msgs = msgs_add;
-        end
-        if (new_head) begin
-            n_head_slot = slot_id;
-            n_next_slot = c_head_slot;
-            n_head_seq  = c_seq;
-            n_head_end  = c_end;
-            n_head_cnt  = c_cnt;
-        end
-        if (hold_now && one_lower)
-            n_next_slot = slot_id;
-    end
-
     // announced number
     wire ann_keep = c_ann_keep || (c_ann_end_full && slot_avail);
     wire ann_end  = c_ann_end || (c_ann_end_full && !slot_avail);
-
-    always @(*)
-        n_ann = ({64{ann_keep}} & c_ann) | ({64{c_ann_seq}} & c_seq) | ({64{ann_end}} & c_end) |
-                ({64{c_ann_head_end}} & c_head_end);
-
-    assign n_word = {n_next_slot, n_head_cnt, n_head_slot, n_held_msgs, n_held, n_win, n_head_end, n_head_seq,
-                     n_ann, n_R, n_E};
 
     // gap operation
     wire [17:0] c_row_gap = c_valid ? c_row : 18'd0;
@@ -1255,9 +1302,16 @@ module tracker (
     // Stage W: register the decision, write back
     // ------------------------------------------------------------------
 
-    reg [63:0]      w_E, w_R;
-    reg             w_win;
-    reg [5:0]       w_held, w_head_slot;
+    // The decision is registered as selects and the values they choose
+    // from, and the new state is put together here, so that no 64-bit
+    // select follows the decision in C.
+    reg [SW-1:0]    w_pre;
+    reg [63:0]      w_seq, w_end, w_staged;
+    reg [15:0]      w_cnt;
+    reg [143:0]     w_next_rec;
+    reg [5:0]       w_third, w_held_up, w_held_down, w_head_slot;
+    reg [21:0]      w_msgs_add, w_msgs_sub;
+    reg             w_h_new, w_n_third, w_n_head, w_n_slot;
     reg [4:0]       w_rec_ch;
     reg [RW-1:0]    w_rec_seq;
     reg             w_exp_again, w_expire_now, w_expire_next, w_expire_two;
@@ -1277,27 +1331,50 @@ module tracker (
 
     always @(posedge clk) begin
         w_store <= init_busy || c_valid;
-        if (init_busy) begin
-            w_ch   <= init_count[4:0];
-            w_E    <= 64'd1;
-            w_R    <= 64'd1;
-            w_win  <= 1'b0;
-            w_held <= 6'd0;
-            w_word <= RESET_WORD;
-        end else begin
-            w_ch   <= c_ch;
-            w_E    <= n_E;
-            w_R    <= n_R;
-            w_win  <= n_win;
-            w_held <= n_held;
-            w_word <= n_word;
-        end
-        w_hold        <= !rst && hold_now;
-        w_drop        <= !rst && drop_now;
+        w_ch    <= init_busy ? init_count[4:0] : c_ch;
+        w_pre   <= init_busy ? RESET_WORD : c_word;
+        w_win   <= !init_busy && n_win;
+
+        w_e_keep     <= init_busy || c_E_keep;
+        w_e_end      <= !init_busy && c_E_end;
+        w_e_head_end <= !init_busy && c_E_head_end;
+        w_e_head_seq <= !init_busy && c_E_head_seq;
+        w_e_ann      <= !init_busy && c_E_ann;
+        w_e_staged   <= !init_busy && c_E_staged;
+        w_r_keep     <= init_busy || c_R_keep;
+        w_r_seq      <= !init_busy && c_R_seq;
+        w_r_end      <= !init_busy && c_R_end;
+        w_r_head_end <= !init_busy && c_R_head_end;
+        w_r_head_seq <= !init_busy && c_R_head_seq;
+        w_r_ann      <= !init_busy && c_R_ann;
+        w_r_staged   <= !init_busy && c_E_staged;
+        w_a_keep     <= init_busy || ann_keep;
+        w_a_seq      <= !init_busy && c_ann_seq;
+        w_a_end      <= !init_busy && ann_end;
+        w_a_head_end <= !init_busy && c_ann_head_end;
+
+        w_hold      <= !rst && hold_now;
+        w_drop      <= !rst && drop_now;
+        w_h_new     <= new_head;
+        w_n_third   <= drop_now;
+        w_n_head    <= new_head;
+        w_n_slot    <= hold_now && one_lower;
+        w_held_zero <= c_held == 6'd0;
+        w_held_one  <= c_held == 6'd1;
+        w_held_up   <= c_held + 6'd1;
+        w_held_down <= c_held - 6'd1;
+        w_msgs_add  <= c_held_msgs + {6'd0, c_cnt};
+        w_msgs_sub  <= c_msgs_sub;
+        w_seq       <= c_seq;
+        w_end       <= c_end;
+        w_cnt       <= c_cnt;
+        w_staged    <= c_staged;
+        w_next_rec  <= next_rec;
+        w_third     <= third_slot;
+        w_head_slot <= c_word[354:349];
+
         w_slot        <= slot_id;
         w_rank_new    <= c_below + {5'd0, inc_now} - {5'd0, dec_now};
-        w_prev_next   <= c_next_slot;
-        w_head_slot   <= c_head_slot;
         w_rec_ch      <= c_ch;
         w_rec_seq     <= c_seq[RW-1:0];
         w_rec_data    <= {c_cnt, c_end, c_seq};
@@ -1317,11 +1394,45 @@ module tracker (
         w_st_word1    <= {`ST_GRP_CH, c_ch, d_ctr1, d_amt1};
     end
 
+    // state before the event in W
+    wire [63:0] pre_E        = w_pre[63:0];
+    wire [63:0] pre_R        = w_pre[127:64];
+    wire [63:0] pre_ann      = w_pre[191:128];
+    wire [63:0] pre_head_seq = w_pre[255:192];
+    wire [63:0] pre_head_end = w_pre[319:256];
+    wire [5:0]  pre_held     = w_pre[326:321];
+    wire [21:0] pre_msgs     = w_pre[348:327];
+    wire [5:0]  pre_head     = w_pre[354:349];
+    wire [15:0] pre_head_cnt = w_pre[370:355];
+    wire [5:0]  pre_next     = w_pre[376:371];
+
+    // put the state after it together
+    wire w_h_keep = !(w_h_new || w_drop);
+    wire w_n_keep = !(w_n_third || w_n_head || w_n_slot);
+
+    wire [63:0] q_E = ({64{w_e_keep}} & pre_E) | ({64{w_e_end}} & w_end) | ({64{w_e_head_end}} & pre_head_end) |
+                      ({64{w_e_head_seq}} & pre_head_seq) | ({64{w_e_ann}} & pre_ann) | ({64{w_e_staged}} & w_staged);
+    wire [63:0] q_R = ({64{w_r_keep}} & pre_R) | ({64{w_r_seq}} & w_seq) | ({64{w_r_end}} & w_end) |
+                      ({64{w_r_head_end}} & pre_head_end) | ({64{w_r_head_seq}} & pre_head_seq) |
+                      ({64{w_r_ann}} & pre_ann) | ({64{w_r_staged}} & w_staged);
+    wire [63:0] q_ann = ({64{w_a_keep}} & pre_ann) | ({64{w_a_seq}} & w_seq) | ({64{w_a_end}} & w_end) |
+                        ({64{w_a_head_end}} & pre_head_end);
+    wire [63:0] q_head_seq = ({64{w_h_keep}} & pre_head_seq) | ({64{w_h_new}} & w_seq) | ({64{w_drop}} & w_next_rec[63:0]);
+    wire [63:0] q_head_end = ({64{w_h_keep}} & pre_head_end) | ({64{w_h_new}} & w_end) | ({64{w_drop}} & w_next_rec[127:64]);
+    wire [15:0] q_head_cnt = ({16{w_h_keep}} & pre_head_cnt) | ({16{w_h_new}} & w_cnt) | ({16{w_drop}} & w_next_rec[143:128]);
+    wire [5:0]  q_head     = ({6{w_h_keep}} & pre_head) | ({6{w_h_new}} & w_slot) | ({6{w_drop}} & pre_next);
+    wire [5:0]  q_next     = ({6{w_n_keep}} & pre_next) | ({6{w_n_third}} & w_third) | ({6{w_n_head}} & pre_head) |
+                             ({6{w_n_slot}} & w_slot);
+    wire [5:0]  q_held     = w_hold ? w_held_up : w_drop ? w_held_down : pre_held;
+    wire [21:0] q_msgs     = w_hold ? w_msgs_add : w_drop ? w_msgs_sub : pre_msgs;
+
+    assign q_word = {q_next, q_head_cnt, q_head, q_msgs, q_held, w_win, q_head_end, q_head_seq, q_ann, q_R, q_E};
+
     always @(posedge clk) begin
         if (w_store) begin
-            state_low[w_ch]  <= w_word[191:0];
-            state_high[w_ch] <= w_word[SW-1:192];
-            mirror[w_ch]    <= {w_held, below(w_E, w_R), w_win, w_E};
+            state_low[w_ch]  <= q_word[191:0];
+            state_high[w_ch] <= q_word[SW-1:192];
+            mirror[w_ch]     <= {q_held, below(q_E, q_R), w_win, q_E};
         end
     end
 
@@ -1344,25 +1455,26 @@ module tracker (
         end
     end
 
+    integer entry;
     always @(posedge clk) begin
-        for (k = 0; k < NSLOT; k = k + 1) begin
+        for (entry = 0; entry < NSLOT; entry = entry + 1) begin
             if (rst) begin
-                rec_valid[k] <= 1'b0;
-            end else if (w_hold && w_slot == k[5:0]) begin
-                rec_valid[k] <= 1'b1;
-                rec_ch[k]    <= w_rec_ch;
-                rec_seq[k]   <= w_rec_seq;
-                rec_rank[k]  <= w_rank_new;
-                rec_succ[k]  <= (w_rank_new == 6'd0) ? w_head_slot : w_pred_succ;
+                rec_valid[entry] <= 1'b0;
+            end else if (w_hold && w_slot == entry[5:0]) begin
+                rec_valid[entry] <= 1'b1;
+                rec_ch[entry]    <= w_rec_ch;
+                rec_seq[entry]   <= w_rec_seq;
+                rec_rank[entry]  <= w_rank_new;
+                rec_succ[entry]  <= (w_rank_new == 6'd0) ? w_head_slot : w_pred_succ;
             end else begin
-                if (w_drop && w_head_slot == k[5:0])
-                    rec_valid[k] <= 1'b0;
-                if (w_inc[k])
-                    rec_rank[k] <= rec_rank[k] + 6'd1;
-                if (w_dec[k])
-                    rec_rank[k] <= rec_rank[k] - 6'd1;
-                if (w_pred[k])
-                    rec_succ[k] <= w_slot;
+                if (w_drop && w_head_slot == entry[5:0])
+                    rec_valid[entry] <= 1'b0;
+                if (w_inc[entry])
+                    rec_rank[entry] <= rec_rank[entry] + 6'd1;
+                if (w_dec[entry])
+                    rec_rank[entry] <= rec_rank[entry] - 6'd1;
+                if (w_pred[entry])
+                    rec_succ[entry] <= w_slot;
             end
         end
     end

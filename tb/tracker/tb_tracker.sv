@@ -188,6 +188,17 @@ module tb_tracker;
                             dut.trace_ev[`EV_SEQ], dut.trace_tick - accept_tick[dut.trace_ev[`FH_ID]]));
     end
 
+    // decision ticks of a re-arm's first discard and of one chosen packet
+    reg [63:0] discard_tick, probe_tick;
+    reg [6:0]  probe_tag;
+    always @(posedge clk) begin
+        if (disp_valid && disp_drop && disp_ch == 5'd9 && discard_tick == 64'd0 &&
+            tag_seq[slot_owner[disp_fh[25:20]]] == 64'd1005)
+            discard_tick = tick - 64'd1;
+        if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_PACKET && dut.trace_ev[`FH_ID] == probe_tag)
+            probe_tick = dut.trace_tick;
+    end
+
     // decision ticks of closures, answers and holds, from the trace wires
     reg [63:0] closure_tick, answer_tick, hold_tick, first_closure_tick, forward_tick;
     always @(posedge clk) begin
@@ -306,6 +317,7 @@ module tb_tracker;
 
     integer spacing, offset, c, limit;
     reg [63:0] value, base, first_accept;
+    integer    held_before, dup_before;
     reg [63:0] closure_delay [0:2];
 
     initial begin
@@ -593,6 +605,39 @@ module tb_tracker;
             else
                 check(first_closure_tick - hold_tick == 64'd30 + closure_delay[0], "closure before the restart");
             check_drained("forward before expiry");
+            case_end();
+        end
+
+        // R1: a copy of a held packet in the cycles around its discard by a
+        // re-arm, which is the one drop of a record above E
+        for (offset = 0; offset <= 16; offset = offset + 1) begin
+            case_begin($sformatf("r1_rearm_discard_%0d", offset));
+            arm(5'd9, 64'd1000, 32'd100000, 32'd1000);
+            send(5'd9, 64'd1005, 16'd1, 1'b0, 1'b0);
+            send(5'd9, 64'd1007, 16'd1, 1'b0, 1'b0);
+            idle(10);
+            discard_tick = 64'd0;
+            probe_tick   = 64'd0;
+            held_before  = counted[9*16 + 4];
+            dup_before   = counted[9*16 + 1];
+            reg_write(ch_reg(5'd9, 5'd17), 32'd1);
+            idle(offset);
+            probe_tag = next_tag;
+            send(5'd9, 64'd1005, 16'd1, 1'b1, 1'b0);
+            idle(60);
+            $display("INFO discard at %0d, copy decided at %0d", discard_tick, probe_tick);
+            check(discard_tick != 64'd0 && probe_tick != 64'd0, "discard and copy decided");
+            if (probe_tick > discard_tick) begin
+                check_eq(counted[9*16 + 1] - dup_before, 0, "duplicates after the discard");
+                check_eq(counted[9*16 + 4] - held_before, 1, "copy held after the discard");
+            end else begin
+                check_eq(counted[9*16 + 1] - dup_before, 1, "duplicates before the discard");
+            end
+            reg_write(ch_reg(5'd9, 5'd17), 32'd1);
+            idle(40);
+            read_expect(5'd9, value);
+            check_eq(value, 64'd1000, "expected number");
+            check_drained("rearm discard");
             case_end();
         end
 
