@@ -60,9 +60,10 @@ module tracker (
     localparam ST_DEPTH = 32;
     localparam RW       = 34;
 
-    // values that a packet is compared with in K
+    // Values that a packet is compared with in K, in the order E, R, the
+    // announced number, head, head end, S, end and staged E.
     localparam NV = 8;
-    localparam V_E = 0, V_R = 1, V_ANN = 2, V_HEAD = 3, V_HEAD_END = 4, V_SEQ = 5, V_END = 6, V_STAGED = 7;
+    localparam V_E = 0, V_R = 1, V_ANN = 2;
 
     // statistics counters
     localparam [3:0] C_FORWARDED = 4'd0,  C_DUPLICATE = 4'd1,  C_STALE    = 4'd2,
@@ -661,30 +662,29 @@ module tracker (
     wire [64*NV-1:0] k_values = {c_staged, c_end, c_seq, k_head_end, k_head_seq, k_ann, k_R, k_E};
 
     reg [NV-1:0] k_s_lt, k_s_eq, k_near, k_end_lt, k_end_eq;
-    reg [64:0]   k_s_diff, k_end_diff;
+    reg [64:0]   k_s_diff;
     integer vi;
     always @(*) begin
         for (vi = 0; vi < NV; vi = vi + 1) begin
             k_s_diff     = {1'b0, k_seq} - {1'b0, k_values[64*vi +: 64]};
-            k_end_diff   = {1'b0, k_end} - {1'b0, k_values[64*vi +: 64]};
             k_s_lt[vi]   = k_s_diff[64];
             k_s_eq[vi]   = k_seq == k_values[64*vi +: 64];
             k_near[vi]   = k_s_diff[63:32] == 32'd0;
-            k_end_lt[vi] = k_end_diff[64];
+            k_end_lt[vi] = below(k_end, k_values[64*vi +: 64]);
             k_end_eq[vi] = k_end == k_values[64*vi +: 64];
         end
     end
 
     // count threshold after a hold of this packet, for each change of the
     // held messages that C can make
-    wire [32:0] over_keep = {1'b0, k_climit} - ({11'd0, k_held_msgs} + {17'd0, k_cnt});
-    wire [32:0] over_add  = {1'b0, k_climit} - ({11'd0, k_held_msgs} + {17'd0, k_cnt} + {17'd0, c_cnt});
-    wire [32:0] over_sub  = {1'b0, k_climit} - ({11'd0, k_held_msgs} + {17'd0, k_cnt} - {17'd0, k_head_cnt});
+    wire [63:0] climit_wide = {32'd0, k_climit};
+    wire [63:0] msgs_keep   = {42'd0, k_held_msgs} + {48'd0, k_cnt};
+    wire [63:0] msgs_added  = msgs_keep + {48'd0, c_cnt};
+    wire [63:0] msgs_taken  = msgs_keep - {48'd0, k_head_cnt};
 
     // distances from E, whose low 16 bits and nibble flags give a lost count
     wire [63:0] k_dist_head = k_head_seq - k_E;
     wire [63:0] k_dist_ann  = k_ann - k_E;
-    wire [32:0] k_over_now  = {1'b0, k_climit} - {11'd0, k_held_msgs};
 
     // ------------------------------------------------------------------
     // Stage C: decide
@@ -726,9 +726,9 @@ module tracker (
         c_near        <= k_near;
         c_end_lt      <= k_end_lt;
         c_end_eq      <= k_end_eq;
-        c_over_keep   <= over_keep[32];
-        c_over_add    <= over_add[32];
-        c_over_sub    <= over_sub[32];
+        c_over_keep   <= below(climit_wide, msgs_keep);
+        c_over_add    <= below(climit_wide, msgs_added);
+        c_over_sub    <= below(climit_wide, msgs_taken);
 
         // compares of the state for an internal event
         c_head_lt_e       <= below(k_head_seq, k_E);
@@ -740,7 +740,7 @@ module tracker (
         c_ann_gt_r        <= below(k_R, k_ann);
         c_ann_le_head_end <= !below(k_head_end, k_ann);
         c_ann_le_head     <= !below(k_head_seq, k_ann);
-        c_over_now        <= k_over_now[32];
+        c_over_now        <= below(climit_wide, {42'd0, k_held_msgs});
         c_single          <= k_held == 6'd1;
         c_some_held       <= k_held != 6'd0;
         c_msgs_sub        <= k_held_msgs - {6'd0, k_head_cnt};
@@ -753,10 +753,12 @@ module tracker (
     end
 
     // decision in W, which selects the compares of a packet
+    reg  [SW-1:0] w_pre;
+    wire         w_win = w_pre[320];
     reg  [5:0]   w_slot, w_rank_new;
     reg  [143:0] w_rec_data;
     reg  [26:0]  w_rec_fh;
-    reg          w_restart, w_close, w_win;
+    reg          w_restart, w_close;
     reg          w_e_keep, w_e_end, w_e_head_end, w_e_head_seq, w_e_ann, w_e_staged;
     reg          w_r_keep, w_r_seq, w_r_end, w_r_head_end, w_r_head_seq, w_r_ann, w_r_staged;
     reg          w_a_keep, w_a_seq, w_a_end, w_a_head_end;
@@ -1305,7 +1307,6 @@ module tracker (
     // The decision is registered as selects and the values they choose
     // from, and the new state is put together here, so that no 64-bit
     // select follows the decision in C.
-    reg [SW-1:0]    w_pre;
     reg [63:0]      w_seq, w_end, w_staged;
     reg [15:0]      w_cnt;
     reg [143:0]     w_next_rec;
@@ -1332,8 +1333,8 @@ module tracker (
     always @(posedge clk) begin
         w_store <= init_busy || c_valid;
         w_ch    <= init_busy ? init_count[4:0] : c_ch;
-        w_pre   <= init_busy ? RESET_WORD : c_word;
-        w_win   <= !init_busy && n_win;
+        // the window bit of w_pre is already the new one
+        w_pre   <= init_busy ? RESET_WORD : {c_word[SW-1:321], n_win, c_word[319:0]};
 
         w_e_keep     <= init_busy || c_E_keep;
         w_e_end      <= !init_busy && c_E_end;
