@@ -158,8 +158,70 @@ The tracker takes one event per core cycle. Feed descriptors go ahead of
 internal events (expiry, release, free of a held packet, re-arm) while the
 internal queue held seven events or fewer in the cycle before. Otherwise
 internal events go first, so the queue of 16 never fills and always drains.
-Internal events are served oldest first. Two events of one channel always
-see each other's result, at any spacing.
+Internal events are served oldest first, and one waits a cycle when the event
+taken in the cycle before carries its channel (see Pipeline). Two events of
+one channel always see each other's result, at any spacing.
+
+Pipeline
+--------
+
+The tracker has six stages and takes one event in every cycle. Stage A
+selects the event, B reads the channel's state and searches the hold records,
+M combines the search, K compares and counts the records below ``S``, C
+decides, and W puts the new state together and writes it, the records and the
+window back. Every stage moves in every cycle, so a descriptor is decided
+exactly five cycles after A takes it and dispatched in the sixth.
+
+C registers its decision as selects (which value E, R, the announced number,
+the head and the next record take, and whether a record is held or dropped)
+together with the values they choose from. W combines them into the new
+state, which every earlier stage takes for its channel as it loads:
+
+=============  ==============================================================
+Stage          State of the channel it works on
+=============  ==============================================================
+M              the state that W writes back in the cycle, else the state
+               that B read
+K              the state that W writes back in the cycle, else that of M
+C              for a packet, the state that W writes back in the cycle, else
+               that of K; for an internal event, that of K
+=============  ==============================================================
+
+Every state a stage works on thus lacks only the decision that C makes in
+the same cycle. For a packet in K, that decision can leave E, R and the
+announced number only at the old value or at one of the values that C holds
+(its ``S``, its end, the head and its end, the announced number and the staged
+E). K compares the packet's ``S`` and end with all eight values, and with
+three counts of held messages for the count threshold. In the next cycle, C
+takes the compares that the selects now in W name. The decision of a packet
+therefore never waits for a 64-bit compare of the decision before it, and two
+packets of one channel can be decided in consecutive cycles.
+
+An internal event needs compares between state fields (the head against E,
+the announced number against E and R), which K makes on the state it has. An
+internal event therefore waits one cycle in the queue when the event that A
+took in the cycle before carries its channel, and a descriptor or nothing
+enters instead. Descriptors are never held back.
+
+The hold records are not forwarded. The search of B sees the records as W
+has written them, and W adds or removes at most one record per cycle, that of
+the decision C made a cycle before. Each stage compares its ``S`` with the
+``seq`` of the event in C and with that event's head. When W then holds or
+drops for the same channel, the stage sets or clears its duplicate flag and
+moves its count of lower records by one. C applies the hold or drop of W in
+its own cycle in the same way.
+
+The loop state keeps the lowest held packet (head) and the next one. When an
+internal event drops the head, the next one becomes the head and the one after
+it becomes next. W keeps a successor for every record: a new record takes the
+successor of the record one rank below it, or the old head if it is the new
+head, and that record then points to the new one. Only internal events drop
+records, so C reads the successor table after W has written every insert of
+the channel.
+
+The expired bit sits beside the loop. C reads it when it decides and W only
+clears it. Only internal events read it, and W never carries the channel of
+an internal event in C, so no clear of W falls in the cycle that C reads it.
 
 Model checking
 --------------
@@ -184,12 +246,13 @@ host then writes the session and re-arms. The count threshold of channel 0 is
 while the window is open.
 
 The pipeline model (``murphi/pipeline.m``) steps the tracker pipeline one
-clock at a time for one channel with two slots, with the six stages and the
-stall described under Decisions. In every cycle the model may
-present a descriptor (packet 1, 2 or 3 with one message, or an answer covering
-1 and 2), let the time threshold pass, free a slot in the replicator or take
-one on allocation port 1. Every event is decided twice, once from the state
-that stage B read and once atomically on a reference copy, and the two
+clock at a time for one channel with two slots, with the six stages, the
+forwarding and the search corrections described under Pipeline. In every
+cycle the model may present a descriptor (packet 1, 2 or 3 with one message,
+or an answer covering 1 and 2), let the time threshold pass or free a slot in
+the replicator. Each feed sends each packet once and the server answers once.
+Every event is decided twice, once in stage C from the forwarded state and
+the corrected search, and once atomically on a reference copy, and the two
 decisions and the states after them must be equal.
 
 ===================  =========================================================
@@ -239,11 +302,11 @@ Findings
 | is already 4, so message 3 is never    |                                        |
 | requested (message model).             |                                        |
 +----------------------------------------+----------------------------------------+
-| The A and B copies of packet 1 in      | Stage B holds its event while a later  |
-| consecutive cycles. The second copy    | stage carries the same channel. Test   |
-| reads E before the first one's write-  | case murphi_3.                         |
-| back and is forwarded again (pipeline  |                                        |
-| model without the hold).               |                                        |
+| The A and B copies of packet 1 in      | Every stage takes the state that W     |
+| consecutive cycles. The second copy    | writes back as it loads, and a packet  |
+| reads E before the first one's write-  | in C takes the compares that the       |
+| back and is forwarded again (pipeline  | decision in W selects. Test cases      |
+| model without forwarding).             | murphi_3 and r1_ab_spacing_0 to 5.     |
 +----------------------------------------+----------------------------------------+
 | The deadline compare sets a channel's  | The bit sits beside the loop. Stage C  |
 | expired bit while that channel is      | reads it when it decides and stage W   |
@@ -251,11 +314,20 @@ Findings
 | back the bit as read loses the expiry  | The clear wins over the compare in the |
 | (pipeline model).                      | cycles of C and W.                     |
 +----------------------------------------+----------------------------------------+
-| With the write-back in a stage W of    | Stage B also holds behind W. Test      |
-| its own, a hold that covers only M and | cases r1_ab_spacing_0 to 2 fail        |
-| C lets a second copy of packet 1 read  | without it (five-stage pipeline).      |
-| E while the first copy waits in W, and |                                        |
-| both are forwarded (pipeline model).   |                                        |
+| A probe one cycle behind the forward   | An internal event waits one cycle      |
+| of packet 2 that moves E to 3 while 3  | behind an event of its channel. 90 of  |
+| is held. Deciding on compares made     | the 118 testbench cases fail without   |
+| before that forward, it finds nothing  | it, among them r1_release_vs_live_5    |
+| to release, and 3 stays held (pipeline | and r1_hold_vs_release_5 to 12.        |
+| model without the spacing).            |                                        |
++----------------------------------------+----------------------------------------+
+| The A and B copies of packet 2, held   | Every stage applies to its search the  |
+| while E is 1, in consecutive cycles.   | hold or drop that W writes after the   |
+| The search of the second copy runs     | search. Test cases r1_duplicate_0 to 5 |
+| before the first copy's record is      | and murphi_4.                          |
+| written, and the copy is held a second |                                        |
+| time (pipeline model without the       |                                        |
+| correction).                           |                                        |
 +----------------------------------------+----------------------------------------+
 
 Decisions
@@ -269,15 +341,9 @@ the next probe while packets remain. A probe that finds nothing to do does
 nothing. A re-arm discards one held packet per event and posts itself again,
 and changes the state only when nothing is held.
 
-The pipeline has six stages: A selects the event, B reads the channel and
-searches the hold records, M compares, K picks the row, C decides, and W
-writes the state, the hold records and the window back. Stage C decides
-every event from the state that stage B read, with no forwarding path. Stage
-B instead holds an event while stage M, K, C or W carries an event of the
-same channel, which costs at most four cycles for each such pair. The slot
-of a hold is taken from the pool in the cycle of the decision. The throttle
-of descriptors (Event order) leaves room in the queue for every event that
-the pipeline may still post.
+The slot of a hold is taken from the pool in the cycle of the decision. The
+throttle of descriptors (Event order) leaves room in the queue for every event
+that the pipeline may still post.
 
 The trace of decisions has one line for every packet event and for every
 internal event that changed something. A free or drop of a held packet is
@@ -289,4 +355,9 @@ re-arm with the new ``E``. The discards of a re-arm are not traced.
 Each model leaves out what the other covers. The message model has no
 pipeline, no statistics and no gap-bank capacity, and its streams are three
 messages long. The pipeline model has one channel, no heartbeat, End of
-Session, session or re-arm, and no gap operations or statistics.
+Session, session or re-arm, and no gap operations or statistics. It sends
+each packet once per feed and one answer, and the replicator never takes a
+slot on its own allocation port, so that the run ends within five minutes.
+A re-arm is the only event that drops a held packet above ``E``, so the
+correction of a search for such a drop is checked by neither model, only by
+the testbench cases r1_rearm_discard_0 to 16.

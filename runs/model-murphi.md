@@ -22,6 +22,67 @@ The pipeline figure is the run of the six-stage tracker of commit 1060b9f
 fails with "pipeline decision differs from the atomic reference" after 85,090
 states when the stall leaves out W, and after 81,250 states without the stall.
 
+## Pipeline without the stall
+
+The tracker now takes one event per cycle and forwards between its stages,
+so the pipeline model was changed before the RTL. Its first version forwarded
+the decision of C to every earlier stage in the cycle it was made, and
+corrected the record search of each stage for the hold or drop that W writes
+after the search. With every descriptor allowed in every cycle it did not end
+within five minutes, and three cuts brought it under:
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| 1 | decision of C forwarded to every stage, any descriptor in any cycle, replicator takes on port 1 | over 6,400,000, 3,600,000 queued | no error, cut at 300 s |
+| 2 | each packet sent at most twice (its A and B copies), the answer at most twice | over 9,290,000, 2,000,000 queued | no error, cut at 300 s |
+| 3 | as 2, without port 1 takes | over 13,470,000 | no error, stopped at 181 s |
+| 4 | as 3, without the answer | 1,604,247 | no error, 21 s |
+| 5 | as 3, the answer once | 8,034,855 | no error, 121 s on three threads |
+| 5a | run 5 without forwarding | 6,310 | decision differs from the reference |
+| 5b | run 5 without the search correction | 11,857 | decision differs from the reference |
+| 5c | run 5 with the expired bit read before W's write-back | 949,845 | decision differs from the reference |
+
+Run 5 held, but the RTL written to it placed at 73 to 82 MHz on grade 8
+(Tracker out of context), because the compares of an event, its row and the
+selection of the new 64-bit state had to finish in the cycle before the next
+event of the channel compared. The model was therefore changed again. Every
+stage now takes only the state that W writes back, a packet in C decides on
+W's state (the RTL reaches it by comparing the packet in K with every value
+that the decision ahead can leave), and an internal event waits one cycle
+behind an event of its channel, because it decides on compares that K made
+on its own state:
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| 6 | forwarding from W, internal events spaced, environment of run 5 | 3,215,660 | no error, 49 s on three threads |
+| 6a | run 6 without forwarding (`FORWARD_STATE` false) | 6,310 | decision differs from the reference |
+| 6b | run 6 without the search correction (`PATCH_SEARCH` false) | 11,857 | decision differs from the reference |
+| 6c | run 6 without the spacing (`SPACE_INTERNAL` false) | 886,405 | decision differs from the reference |
+
+The counterexamples of runs 6a to 6c are these:
+
+- 6a: the A and B copies of packet 1 in consecutive cycles. The second copy
+  reads E before the first one's write-back and is forwarded again. This is
+  the old case murphi_3 and the testbench cases r1_ab_spacing_0 to 5.
+- 6b: the A and B copies of packet 2 in consecutive cycles while E is 1. The
+  search of the second copy runs before the first copy's record is written,
+  so it is held a second time instead of dropped as a duplicate. It is the
+  new scenario murphi_4 and the testbench cases r1_duplicate_0 to 5.
+- 6c: a probe directly behind the forward of packet 2 that moves E to 3
+  while 3 is held. Its compares were made before that forward, so it finds
+  nothing to release and 3 stays held. The testbench cases
+  r1_release_vs_live_0 to 5 and r1_hold_vs_release_0 to 12 put a probe and a
+  packet of one channel next to each other; a copy of the RTL without the
+  spacing fails 90 of the 118 cases. The spacing decides only when an
+  internal event is taken, which the top-level testbench cannot set to the
+  cycle, so 6c has no scenario of its own.
+
+Run 5c was the counterexample for the expired bit in the first version, an
+expiry directly behind a forward that restarts the window. Internal events no
+longer follow an event of their channel directly, so the hazard cannot arise.
+The testbench cases r1_forward_before_expiry_35 to 50 keep the pair in
+neighbouring cycles.
+
 ## What each model leaves out
 
 The message model decides events atomically, so it says nothing about the
