@@ -81,6 +81,7 @@ var
   snap_m      : view_t;
   snap_k      : view_t;
   snap_c      : view_t;
+  snap_own    : view_t;
   stage_a     : stage_t;
   stage_b     : stage_t;
   stage_m     : stage_t;
@@ -399,6 +400,7 @@ begin
   undefine snap_m;
   undefine snap_k;
   undefine snap_c;
+  undefine snap_own;
   clear_stage(stage_a);
   clear_stage(stage_b);
   clear_stage(stage_m);
@@ -431,7 +433,7 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       decided : boolean; ce : event_t; taken : slot_opt; other : slot_opt;
       wo : outcome_t; saved : boolean; w_posted : boolean; written : write_t;
       ref_dup : boolean; ref_below : 0..NSLOT; expired_before : boolean;
-      ahead : boolean;
+      ahead : boolean; ahead_two : boolean;
   begin
     -- stage B reads the state and searches the records committed at the
     -- start of the cycle
@@ -487,13 +489,16 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
     -- Decide in stage C and compare with the atomic reference. A packet
     -- takes the state that W writes back in this cycle, the decision of the
     -- event directly ahead, because K compared it with every value that
-    -- decision can leave. An internal event decides on what K compared it
-    -- with, so it must not directly follow an event of its channel.
+    -- decision can leave. An internal event decides on the state that K
+    -- loaded, without the two decisions made since, so it must not follow
+    -- an event of its channel at a distance of one or two.
     decided := stage_c.valid;
     taken := NSLOT;
     if decided then
       ce := stage_c.ev;
-      if written.valid & FORWARD_STATE & ce.kind = K_PACKET then
+      if ce.kind != K_PACKET then
+        work := snap_own;
+      elsif written.valid & FORWARD_STATE then
         work := written.view;
       else
         work := snap_c;
@@ -565,8 +570,11 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
     if stage_k.valid then
       if written.valid & FORWARD_STATE then snap_c := written.view; else snap_c := snap_k; endif;
       undefine snap_c.expired;
+      snap_own := snap_k;
+      undefine snap_own.expired;
     else
       undefine snap_c;
+      undefine snap_own;
     endif;
     stage_k := stage_m;
     if stage_m.valid then
@@ -583,17 +591,19 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       undefine snap_m;
     endif;
     ahead := stage_a.valid;
+    ahead_two := stage_b.valid;
     stage_b := stage_a;
     clear_stage(stage_a);
 
     -- Descriptors go ahead of internal events while the queue has room. An
-    -- internal event waits one cycle behind an event of its channel.
+    -- internal event waits while either of the two events taken before it
+    -- carries its channel.
     if waiting & queued < QROOM then
       stage_a.valid := true;
       stage_a.ev := packet(waiting_pkt);
       waiting := false;
       undefine waiting_pkt;
-    elsif queued > 0 & !(SPACE_INTERNAL & ahead) then
+    elsif queued > 0 & !(SPACE_INTERNAL & (ahead | ahead_two)) then
       stage_a.valid := true;
       stage_a.ev := internal(queue[0]);
       if queue[0] = K_EXPIRY then exp_clear := true; endif;

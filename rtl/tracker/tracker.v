@@ -267,11 +267,12 @@ module tracker (
 
     assign ev_ready = a_open_desc;
 
-    // An internal event waits one cycle behind an event of its own channel,
-    // because C decides it on compares that K made before the decision of
-    // the event ahead. Packets are compared with every outcome instead.
+    // An internal event waits while either of the two events taken before
+    // it carries its channel, because K compares it on the state it loaded,
+    // without the two decisions made since. Packets are compared with every
+    // outcome instead.
     wire [6:0] iq_head = iq_mem[iq_rd];
-    wire iq_spaced = !(a_valid && a_ch == iq_head[4:0]);
+    wire iq_spaced = !(a_valid && a_ch == iq_head[4:0]) && !(b_valid && b_ch == iq_head[4:0]);
 
     wire take_ev  = ev_valid && a_open_desc;
     wire take_int = !take_ev && a_open && iq_any && iq_spaced;
@@ -555,6 +556,67 @@ module tracker (
     wire m_dec     = m_patch && w_drop && m_cmp[0];
 
     // ------------------------------------------------------------------
+    // Registers of stage W
+    // ------------------------------------------------------------------
+
+    // decision in W, which selects the compares of a packet
+    reg  [SW-1:0] w_pre;
+    wire         w_win = w_pre[320];
+    reg  [5:0]   w_slot, w_rank_new;
+    reg  [143:0] w_rec_data;
+    reg  [26:0]  w_rec_fh;
+    reg          w_restart, w_close;
+    reg          w_e_keep, w_e_end, w_e_head_end, w_e_head_seq, w_e_ann, w_e_staged;
+    reg          w_r_keep, w_r_seq, w_r_end, w_r_head_end, w_r_head_seq, w_r_ann, w_r_staged;
+    reg          w_a_keep, w_a_seq, w_a_end, w_a_head_end;
+    reg          w_held_zero, w_held_one;
+
+    // The decision is registered as selects and the values they choose
+    // from, and the new state is put together here, so that no 64-bit
+    // select follows the decision in C.
+    reg [63:0]      w_seq, w_end, w_staged;
+    reg [15:0]      w_cnt;
+    reg [143:0]     w_next_rec;
+    reg [5:0]       w_third, w_held_up, w_held_down, w_head_slot;
+    reg [21:0]      w_msgs_add, w_msgs_sub;
+    reg             w_h_new, w_n_third, w_n_head, w_n_slot;
+    reg [4:0]       w_rec_ch;
+    reg [RW-1:0]    w_rec_seq;
+    reg             w_exp_again, w_expire_now, w_expire_next, w_expire_two;
+    reg [31:0]      w_deadline;
+    reg             w_post;
+
+    // row and compares of the event in W, for its gap operation
+    reg [17:0]      g_row;
+    reg             g_s_gt_r, g_end_gt_r, g_s_lt_r, g_slot_avail, g_win, g_none_held, g_ann_le_end;
+    reg             g_single, g_ann_le_head_end, g_head_end_gt_e, g_ann_le_e;
+    reg             g_gap;
+    reg [1:0]       g_gap_op;
+    reg [2:0]       g_gap_lo;
+    reg [3:0]       g_gap_hi;
+
+    // bounds of a gap operation, one-hot
+    localparam [2:0] GAP_R = 3'b001, GAP_E = 3'b010, GAP_SEQ = 3'b100;
+    localparam [3:0] GAP_HI_SEQ = 4'b0001, GAP_HI_END = 4'b0010, GAP_HI_HEAD_END = 4'b0100, GAP_HI_HEAD = 4'b1000;
+    reg [1:0]       w_post_kind;
+    reg             w_st0, w_st1;
+    reg [26:0]      w_st_word0, w_st_word1;
+
+    // state before the event in W
+    wire [63:0] pre_E        = w_pre[63:0];
+    wire [63:0] pre_R        = w_pre[127:64];
+    wire [63:0] pre_ann      = w_pre[191:128];
+    wire [63:0] pre_head_seq = w_pre[255:192];
+    wire [63:0] pre_head_end = w_pre[319:256];
+    wire [5:0]  pre_held     = w_pre[326:321];
+    wire [21:0] pre_msgs     = w_pre[348:327];
+    wire [5:0]  pre_head     = w_pre[354:349];
+    wire [15:0] pre_head_cnt = w_pre[370:355];
+    wire [5:0]  pre_next     = w_pre[376:371];
+
+    wire w_h_keep = !(w_h_new || w_drop);
+
+    // ------------------------------------------------------------------
     // Stage K: compare, count the lower records
     // ------------------------------------------------------------------
 
@@ -636,6 +698,7 @@ module tracker (
     reg         c_primary;
     reg [NV-1:0] c_s_lt, c_s_eq, c_near, c_end_lt, c_end_eq;
     reg         c_over_keep, c_over_add, c_over_sub;
+    reg         c_expired;
     reg         c_head_lt_e, c_head_eq_e, c_ann_le_e, c_head_end_gt_e, c_head_gt_r, c_head_end_gt_r;
     reg         c_ann_gt_r, c_ann_le_head_end, c_ann_le_head, c_over_now, c_single, c_some_held;
     reg [15:0]  c_head_dist, c_ann_dist;
@@ -645,35 +708,86 @@ module tracker (
 
     // state after every decision up to the one in W
     wire [SW-1:0] k_state     = k_patch ? q_word : k_word;
-    wire [63:0]   k_E         = k_state[63:0];
-    wire [63:0]   k_R         = k_state[127:64];
-    wire [63:0]   k_ann       = k_state[191:128];
-    wire [63:0]   k_head_seq  = k_state[255:192];
-    wire [63:0]   k_head_end  = k_state[319:256];
-    wire [5:0]    k_held      = k_state[326:321];
     wire [21:0]   k_held_msgs = k_state[348:327];
     wire [15:0]   k_head_cnt  = k_state[370:355];
+
+    // state as loaded, which an internal event decides on
+    wire [63:0]   own_E        = k_word[63:0];
+    wire [63:0]   own_R        = k_word[127:64];
+    wire [63:0]   own_ann      = k_word[191:128];
+    wire [63:0]   own_head_seq = k_word[255:192];
+    wire [63:0]   own_head_end = k_word[319:256];
+    wire [5:0]    own_held     = k_word[326:321];
+    wire [21:0]   own_msgs     = k_word[348:327];
+    wire [15:0]   own_head_cnt = k_word[370:355];
 
     // Compare a packet with every value that the decision in C can leave
     // in E, R or the announced number of its channel, because that decision
     // is not known before this packet decides in the next cycle. C then
-    // selects the compares that apply.
+    // selects the compares that apply. The old values come from the state
+    // that W puts together in this cycle, so they are compared as the values
+    // W chooses from and the compares are selected as W selects.
+    localparam NU = 13;
+    wire [64*NU-1:0] k_values = {c_staged, c_end, c_seq, w_next_rec[127:64], w_next_rec[63:0], w_staged, w_end,
+                                 w_seq, pre_head_end, pre_head_seq, pre_ann, pre_R, pre_E};
+    wire [64*(NU+5)-1:0] k_all = {own_head_end, own_head_seq, own_ann, own_R, own_E, k_values};
 
-    wire [64*NV-1:0] k_values = {c_staged, c_end, c_seq, k_head_end, k_head_seq, k_ann, k_R, k_E};
-
-    reg [NV-1:0] k_s_lt, k_s_eq, k_near, k_end_lt, k_end_eq;
+    reg [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq;
     reg [64:0]   k_s_diff;
     integer vi;
     always @(*) begin
-        for (vi = 0; vi < NV; vi = vi + 1) begin
-            k_s_diff     = {1'b0, k_seq} - {1'b0, k_values[64*vi +: 64]};
-            k_s_lt[vi]   = k_s_diff[64];
-            k_s_eq[vi]   = k_seq == k_values[64*vi +: 64];
-            k_near[vi]   = k_s_diff[63:32] == 32'd0;
-            k_end_lt[vi] = below(k_end, k_values[64*vi +: 64]);
-            k_end_eq[vi] = k_end == k_values[64*vi +: 64];
+        for (vi = 0; vi < NU + 5; vi = vi + 1) begin
+            k_s_diff     = {1'b0, k_seq} - {1'b0, k_all[64*vi +: 64]};
+            u_s_lt[vi]   = k_s_diff[64];
+            u_s_eq[vi]   = k_seq == k_all[64*vi +: 64];
+            u_near[vi]   = k_s_diff[63:32] == 32'd0;
+            u_end_lt[vi] = below(k_end, k_all[64*vi +: 64]);
+            u_end_eq[vi] = k_end == k_all[64*vi +: 64];
         end
     end
+
+    // W's selects over the candidates, in the order of k_values
+    wire [NU-1:0] u_E    = {5'd0, w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep};
+    wire [NU-1:0] u_R    = {5'd0, w_r_staged, w_r_end, w_r_seq, w_r_head_end, w_r_head_seq, w_r_ann, w_r_keep, 1'b0};
+    wire [NU-1:0] u_ann  = {6'd0, w_a_end, w_a_seq, w_a_head_end, 1'b0, w_a_keep, 2'd0};
+    wire [NU-1:0] u_head = {4'd0, w_drop, 2'd0, w_h_new, 1'b0, w_h_keep, 3'd0};
+    wire [NU-1:0] u_hend = {3'd0, w_drop, 2'd0, w_h_new, 1'b0, w_h_keep, 4'd0};
+
+    // compares with zero, which a cleared announced number takes
+    wire [2:0] k_zero = {k_seq == 64'd0, k_seq[63:32] == 32'd0, k_end == 64'd0};
+
+    // one compare of the state for each of its fields
+    function [4:0] pick;
+        input [NU-1:0] sel;
+        input [4:0]    loaded;
+        input          zero;
+        input          use_w;
+        input [NU+4:0] s_lt, s_eq, near, end_lt, end_eq;
+        input [2:0]    zero_cmp;
+        begin
+            if (use_w)
+                pick = {(sel & s_lt[NU-1:0]) != 0, ((sel & s_eq[NU-1:0]) != 0) || (zero && zero_cmp[2]),
+                        ((sel & near[NU-1:0]) != 0) || (zero && zero_cmp[1]),
+                        (sel & end_lt[NU-1:0]) != 0, ((sel & end_eq[NU-1:0]) != 0) || (zero && zero_cmp[0])};
+            else
+                pick = {(loaded & s_lt[NU+4:NU]) != 0, (loaded & s_eq[NU+4:NU]) != 0, (loaded & near[NU+4:NU]) != 0,
+                        (loaded & end_lt[NU+4:NU]) != 0, (loaded & end_eq[NU+4:NU]) != 0};
+        end
+    endfunction
+
+    wire ann_zero = !(w_a_keep || w_a_seq || w_a_end || w_a_head_end);
+    wire [4:0] f_E    = pick(u_E,    5'b00001, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+    wire [4:0] f_R    = pick(u_R,    5'b00010, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+    wire [4:0] f_ann  = pick(u_ann,  5'b00100, ann_zero, k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+    wire [4:0] f_head = pick(u_head, 5'b01000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+    wire [4:0] f_hend = pick(u_hend, 5'b10000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+
+    // compares of the eight values in the order of C's selects
+    wire [NV-1:0] k_s_lt   = {u_s_lt[NU-1],   u_s_lt[NU-2],   u_s_lt[NU-3],   f_hend[4], f_head[4], f_ann[4], f_R[4], f_E[4]};
+    wire [NV-1:0] k_s_eq   = {u_s_eq[NU-1],   u_s_eq[NU-2],   u_s_eq[NU-3],   f_hend[3], f_head[3], f_ann[3], f_R[3], f_E[3]};
+    wire [NV-1:0] k_near   = {u_near[NU-1],   u_near[NU-2],   u_near[NU-3],   f_hend[2], f_head[2], f_ann[2], f_R[2], f_E[2]};
+    wire [NV-1:0] k_end_lt = {u_end_lt[NU-1], u_end_lt[NU-2], u_end_lt[NU-3], f_hend[1], f_head[1], f_ann[1], f_R[1], f_E[1]};
+    wire [NV-1:0] k_end_eq = {u_end_eq[NU-1], u_end_eq[NU-2], u_end_eq[NU-3], f_hend[0], f_head[0], f_ann[0], f_R[0], f_E[0]};
 
     // count threshold after a hold of this packet, for each change of the
     // held messages that C can make
@@ -683,8 +797,8 @@ module tracker (
     wire [63:0] msgs_taken  = msgs_keep - {48'd0, k_head_cnt};
 
     // distances from E, whose low 16 bits and nibble flags give a lost count
-    wire [63:0] k_dist_head = k_head_seq - k_E;
-    wire [63:0] k_dist_ann  = k_ann - k_E;
+    wire [63:0] k_dist_head = own_head_seq - own_E;
+    wire [63:0] k_dist_ann  = own_ann - own_E;
 
     // ------------------------------------------------------------------
     // Stage C: decide
@@ -731,19 +845,24 @@ module tracker (
         c_over_sub    <= below(climit_wide, msgs_taken);
 
         // compares of the state for an internal event
-        c_head_lt_e       <= below(k_head_seq, k_E);
-        c_head_eq_e       <= k_head_seq == k_E;
-        c_ann_le_e        <= !below(k_E, k_ann);
-        c_head_end_gt_e   <= below(k_E, k_head_end);
-        c_head_gt_r       <= below(k_R, k_head_seq);
-        c_head_end_gt_r   <= below(k_R, k_head_end);
-        c_ann_gt_r        <= below(k_R, k_ann);
-        c_ann_le_head_end <= !below(k_head_end, k_ann);
-        c_ann_le_head     <= !below(k_head_seq, k_ann);
-        c_over_now        <= below(climit_wide, {42'd0, k_held_msgs});
-        c_single          <= k_held == 6'd1;
-        c_some_held       <= k_held != 6'd0;
-        c_msgs_sub        <= k_held_msgs - {6'd0, k_head_cnt};
+        c_head_lt_e       <= below(own_head_seq, own_E);
+        c_head_eq_e       <= own_head_seq == own_E;
+        c_ann_le_e        <= !below(own_E, own_ann);
+        c_head_end_gt_e   <= below(own_E, own_head_end);
+        c_head_gt_r       <= below(own_R, own_head_seq);
+        c_head_end_gt_r   <= below(own_R, own_head_end);
+        c_ann_gt_r        <= below(own_R, own_ann);
+        c_ann_le_head_end <= !below(own_head_end, own_ann);
+        c_ann_le_head     <= !below(own_head_seq, own_ann);
+        c_over_now        <= below(climit_wide, {42'd0, own_msgs});
+
+        // The expired bit as it stands when C decides. W's restart or
+        // closure of the channel would change it in between, but W never
+        // carries the channel of an internal event in K or C.
+        c_expired         <= expired[k_ch] | fire[k_ch];
+        c_single          <= own_held == 6'd1;
+        c_some_held       <= k_state[326:321] != 6'd0;
+        c_msgs_sub        <= own_msgs - {6'd0, own_head_cnt};
         c_head_dist       <= k_dist_head[15:0];
         c_ann_dist        <= k_dist_ann[15:0];
         for (g = 0; g < 12; g = g + 1) begin
@@ -752,17 +871,6 @@ module tracker (
         end
     end
 
-    // decision in W, which selects the compares of a packet
-    reg  [SW-1:0] w_pre;
-    wire         w_win = w_pre[320];
-    reg  [5:0]   w_slot, w_rank_new;
-    reg  [143:0] w_rec_data;
-    reg  [26:0]  w_rec_fh;
-    reg          w_restart, w_close;
-    reg          w_e_keep, w_e_end, w_e_head_end, w_e_head_seq, w_e_ann, w_e_staged;
-    reg          w_r_keep, w_r_seq, w_r_end, w_r_head_end, w_r_head_seq, w_r_ann, w_r_staged;
-    reg          w_a_keep, w_a_seq, w_a_end, w_a_head_end;
-    reg          w_held_zero, w_held_one;
 
     // The state before this event is that of W when W carries the same
     // channel. A packet decides on it through the compares selected below.
@@ -771,9 +879,7 @@ module tracker (
     wire [SW-1:0] c_word = c_patch ? q_word : c_base;
 
     wire [63:0] c_E         = c_word[63:0];
-    wire [63:0] c_R         = c_word[127:64];
     wire [63:0] c_ann       = c_word[191:128];
-    wire [63:0] c_head_end  = c_base[319:256];
     wire        c_win       = c_patch ? w_win : c_base[320];
     wire [5:0]  c_held      = c_word[326:321];
     wire [21:0] c_held_msgs = c_word[348:327];
@@ -798,7 +904,6 @@ module tracker (
     wire [26:0]  c_head_fh  = rec_fh[c_head_slot];
     wire [5:0]   third_slot = rec_succ[c_next_slot];
 
-    wire c_expired = expired[c_ch];
 
 
     wire [NV-1:0] sel_e = c_patch ? {w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep}
@@ -906,9 +1011,6 @@ module tracker (
     reg        d_forward, d_free_live, d_release, d_retire;
     reg        d_sess;
     reg        n_win;
-    reg        d_gap;
-    reg [1:0]  d_gap_op;
-    reg [63:0] d_gap_lo, d_gap_hi;
     reg        d_st0, d_st1;
     reg [3:0]  d_ctr0, d_ctr1;
     reg [15:0] d_amt0, d_amt1;
@@ -926,108 +1028,6 @@ module tracker (
     wire ann_end  = c_ann_end || (c_ann_end_full && !slot_avail);
 
     // gap operation
-    wire [17:0] c_row_gap = c_valid ? c_row : 18'd0;
-
-    // Work out the gap operation in a block of its own.
-    always @(*) begin
-        d_gap    = 1'b0;
-        d_gap_op = `GAP_OPEN;
-        d_gap_lo = 64'd0;
-        d_gap_hi = 64'd0;
-        (* parallel_case *)
-        case (1'b1)
-        c_row_gap[2]: begin
-            // open up to S
-            d_gap    = s_gt_r;
-            d_gap_lo = c_R;
-            d_gap_hi = c_seq;
-        end
-
-        c_row_gap[6],
-        c_row_gap[9]: begin
-            // open up to the end
-            d_gap    = end_gt_r;
-            d_gap_lo = c_R;
-            d_gap_hi = c_end;
-        end
-
-        c_row_gap[8]: begin
-            // fill or open for a hold, open for an overflow
-            if (!slot_avail) begin
-                d_gap    = end_gt_r;
-                d_gap_lo = c_R;
-                d_gap_hi = c_end;
-            end else if (s_lt_r) begin
-                d_gap    = 1'b1;
-                d_gap_op = `GAP_FILL;
-                d_gap_lo = c_seq;
-                d_gap_hi = c_end;
-            end else begin
-                d_gap    = s_gt_r;
-                d_gap_lo = c_R;
-                d_gap_hi = c_seq;
-            end
-        end
-
-        c_row_gap[4]: begin
-            // forward, fill up to the end or close
-            d_gap = c_win;
-            if (none_held && ann_le_end) begin
-                d_gap_op = `GAP_CLOSE;
-            end else begin
-                d_gap_op = `GAP_FILL;
-                d_gap_lo = c_E;
-                d_gap_hi = c_end;
-            end
-        end
-
-        c_row_gap[11]: begin
-            // release, fill up to its end or close
-            d_gap = c_win;
-            if (single && ann_le_head_end) begin
-                d_gap_op = `GAP_CLOSE;
-            end else begin
-                d_gap_op = `GAP_FILL;
-                d_gap_lo = c_E;
-                d_gap_hi = c_head_end;
-            end
-        end
-
-        c_row_gap[13]: begin
-            // close up to the head, cut the lost part
-            d_gap    = c_win;
-            d_gap_op = `GAP_FILL;
-            d_gap_lo = c_E;
-            d_gap_hi = c_head_seq;
-        end
-
-        c_row_gap[14],
-        c_row_gap[15]: begin
-            d_gap    = c_win;
-            d_gap_op = `GAP_CLOSE;
-        end
-
-        c_row_gap[10],
-        c_row_gap[12]: begin
-            // reopen behind a straddling head, or close with the last one
-            if (head_end_gt_e) begin
-                d_gap    = 1'b1;
-                d_gap_lo = c_E;
-                d_gap_hi = c_head_end;
-            end else if (single && ann_le_e) begin
-                d_gap    = 1'b1;
-                d_gap_op = `GAP_CLOSE;
-            end
-        end
-
-        c_row_gap[17]: begin
-            d_gap    = 1'b1;
-            d_gap_op = `GAP_CLOSE;
-        end
-
-        default: ;
-        endcase
-    end
 
     // close or restart the window after E advances
     task advance_to;
@@ -1304,23 +1304,6 @@ module tracker (
     // Stage W: register the decision, write back
     // ------------------------------------------------------------------
 
-    // The decision is registered as selects and the values they choose
-    // from, and the new state is put together here, so that no 64-bit
-    // select follows the decision in C.
-    reg [63:0]      w_seq, w_end, w_staged;
-    reg [15:0]      w_cnt;
-    reg [143:0]     w_next_rec;
-    reg [5:0]       w_third, w_held_up, w_held_down, w_head_slot;
-    reg [21:0]      w_msgs_add, w_msgs_sub;
-    reg             w_h_new, w_n_third, w_n_head, w_n_slot;
-    reg [4:0]       w_rec_ch;
-    reg [RW-1:0]    w_rec_seq;
-    reg             w_exp_again, w_expire_now, w_expire_next, w_expire_two;
-    reg [31:0]      w_deadline;
-    reg             w_post;
-    reg [1:0]       w_post_kind;
-    reg             w_st0, w_st1;
-    reg [26:0]      w_st_word0, w_st_word1;
 
     // reset word: E = R = 1, everything else zero
     localparam [SW-1:0] RESET_WORD = {{(SW-128){1'b0}}, 64'd1, 64'd1};
@@ -1388,6 +1371,18 @@ module tracker (
         w_expire_two  <= c_tlimit_two;
         w_deadline    <= tick[31:0] + c_tlimit;
         w_post        <= c_valid && d_post;
+        g_row             <= c_valid ? c_row : 18'd0;
+        g_s_gt_r          <= s_gt_r;
+        g_end_gt_r        <= end_gt_r;
+        g_s_lt_r          <= s_lt_r;
+        g_slot_avail      <= slot_avail;
+        g_win             <= c_win;
+        g_none_held       <= none_held;
+        g_ann_le_end      <= ann_le_end;
+        g_single          <= single;
+        g_ann_le_head_end <= ann_le_head_end;
+        g_head_end_gt_e   <= head_end_gt_e;
+        g_ann_le_e        <= ann_le_e;
         w_post_kind   <= d_post_kind;
         w_st0         <= c_valid && d_st0;
         w_st1         <= c_valid && d_st1;
@@ -1395,20 +1390,8 @@ module tracker (
         w_st_word1    <= {`ST_GRP_CH, c_ch, d_ctr1, d_amt1};
     end
 
-    // state before the event in W
-    wire [63:0] pre_E        = w_pre[63:0];
-    wire [63:0] pre_R        = w_pre[127:64];
-    wire [63:0] pre_ann      = w_pre[191:128];
-    wire [63:0] pre_head_seq = w_pre[255:192];
-    wire [63:0] pre_head_end = w_pre[319:256];
-    wire [5:0]  pre_held     = w_pre[326:321];
-    wire [21:0] pre_msgs     = w_pre[348:327];
-    wire [5:0]  pre_head     = w_pre[354:349];
-    wire [15:0] pre_head_cnt = w_pre[370:355];
-    wire [5:0]  pre_next     = w_pre[376:371];
 
     // put the state after it together
-    wire w_h_keep = !(w_h_new || w_drop);
     wire w_n_keep = !(w_n_third || w_n_head || w_n_slot);
 
     wire [63:0] q_E = ({64{w_e_keep}} & pre_E) | ({64{w_e_end}} & w_end) | ({64{w_e_head_end}} & pre_head_end) |
@@ -1429,6 +1412,108 @@ module tracker (
 
     assign q_word = {q_next, q_head_cnt, q_head, q_msgs, q_held, w_win, q_head_end, q_head_seq, q_ann, q_R, q_E};
 
+    // Work out the gap operation in W from the registered row and compares,
+    // with selects of its bounds among the values W holds.
+    always @(*) begin
+        g_gap    = 1'b0;
+        g_gap_op = `GAP_OPEN;
+        g_gap_lo = 3'd0;
+        g_gap_hi = 4'd0;
+        (* parallel_case *)
+        case (1'b1)
+        g_row[2]: begin
+            // open up to S
+            g_gap    = g_s_gt_r;
+            g_gap_lo = GAP_R;
+            g_gap_hi = GAP_HI_SEQ;
+        end
+
+        g_row[6],
+        g_row[9]: begin
+            // open up to the end
+            g_gap    = g_end_gt_r;
+            g_gap_lo = GAP_R;
+            g_gap_hi = GAP_HI_END;
+        end
+
+        g_row[8]: begin
+            // fill or open for a hold, open for an overflow
+            if (!g_slot_avail) begin
+                g_gap    = g_end_gt_r;
+                g_gap_lo = GAP_R;
+                g_gap_hi = GAP_HI_END;
+            end else if (g_s_lt_r) begin
+                g_gap    = 1'b1;
+                g_gap_op = `GAP_FILL;
+                g_gap_lo = GAP_SEQ;
+                g_gap_hi = GAP_HI_END;
+            end else begin
+                g_gap    = g_s_gt_r;
+                g_gap_lo = GAP_R;
+                g_gap_hi = GAP_HI_SEQ;
+            end
+        end
+
+        g_row[4]: begin
+            // forward, fill up to the end or close
+            g_gap = g_win;
+            if (g_none_held && g_ann_le_end) begin
+                g_gap_op = `GAP_CLOSE;
+            end else begin
+                g_gap_op = `GAP_FILL;
+                g_gap_lo = GAP_E;
+                g_gap_hi = GAP_HI_END;
+            end
+        end
+
+        g_row[11]: begin
+            // release, fill up to its end or close
+            g_gap = g_win;
+            if (g_single && g_ann_le_head_end) begin
+                g_gap_op = `GAP_CLOSE;
+            end else begin
+                g_gap_op = `GAP_FILL;
+                g_gap_lo = GAP_E;
+                g_gap_hi = GAP_HI_HEAD_END;
+            end
+        end
+
+        g_row[13]: begin
+            // close up to the head, cut the lost part
+            g_gap    = g_win;
+            g_gap_op = `GAP_FILL;
+            g_gap_lo = GAP_E;
+            g_gap_hi = GAP_HI_HEAD;
+        end
+
+        g_row[14],
+        g_row[15]: begin
+            g_gap    = g_win;
+            g_gap_op = `GAP_CLOSE;
+        end
+
+        g_row[10],
+        g_row[12]: begin
+            // reopen behind a straddling head, or close with the last one
+            if (g_head_end_gt_e) begin
+                g_gap    = 1'b1;
+                g_gap_lo = GAP_E;
+                g_gap_hi = GAP_HI_HEAD_END;
+            end else if (g_single && g_ann_le_e) begin
+                g_gap    = 1'b1;
+                g_gap_op = `GAP_CLOSE;
+            end
+        end
+
+        g_row[17]: begin
+            g_gap    = 1'b1;
+            g_gap_op = `GAP_CLOSE;
+        end
+
+        default: ;
+        endcase
+    end
+
     always @(posedge clk) begin
         if (w_store) begin
             state_low[w_ch]  <= q_word[191:0];
@@ -1439,20 +1524,16 @@ module tracker (
 
     // Update the records from their ranks as they stand, which W alone
     // writes. A new record takes the count of records below it and moves
-    // every record of the channel at or above that rank up, and its
-    // predecessor (rank one lower) points to it. A dropped head moves every
-    // other record of the channel down.
+    // every record of the channel at or above that rank up. A dropped head
+    // moves every other record of the channel down.
     reg [NSLOT-1:0] w_same, w_inc, w_dec, w_pred;
-    reg [5:0]       w_pred_succ;
     integer k;
     always @(*) begin
-        w_pred_succ = 6'd0;
         for (k = 0; k < NSLOT; k = k + 1) begin
             w_same[k] = rec_valid[k] && (rec_ch[k] == w_rec_ch);
             w_inc[k]  = w_hold && w_same[k] && (rec_rank[k] >= w_rank_new);
             w_dec[k]  = w_drop && w_same[k] && (w_head_slot != k[5:0]);
             w_pred[k] = w_hold && w_same[k] && (w_rank_new != 6'd0) && (rec_rank[k] == w_rank_new - 6'd1);
-            w_pred_succ = w_pred_succ | ({6{w_pred[k]}} & rec_succ[k]);
         end
     end
 
@@ -1466,7 +1547,6 @@ module tracker (
                 rec_ch[entry]    <= w_rec_ch;
                 rec_seq[entry]   <= w_rec_seq;
                 rec_rank[entry]  <= w_rank_new;
-                rec_succ[entry]  <= (w_rank_new == 6'd0) ? w_head_slot : w_pred_succ;
             end else begin
                 if (w_drop && w_head_slot == entry[5:0])
                     rec_valid[entry] <= 1'b0;
@@ -1474,9 +1554,41 @@ module tracker (
                     rec_rank[entry] <= rec_rank[entry] + 6'd1;
                 if (w_dec[entry])
                     rec_rank[entry] <= rec_rank[entry] - 6'd1;
-                if (w_pred[entry])
-                    rec_succ[entry] <= w_slot;
             end
+        end
+    end
+
+    // Link a new record a cycle after W, into the successor of the record
+    // one rank below it (its predecessor), or after the old head. Only an
+    // internal event reads the successors, and it never follows an event of
+    // its channel by less than three cycles.
+    reg             link_valid, link_first;
+    reg [5:0]       link_slot, link_head;
+    reg [NSLOT-1:0] link_pred;
+    reg [5:0]       link_succ;
+    integer li;
+
+    always @(posedge clk) begin
+        link_valid <= !rst && w_hold;
+        link_first <= w_rank_new == 6'd0;
+        link_slot  <= w_slot;
+        link_head  <= w_head_slot;
+        link_pred  <= w_pred;
+    end
+
+    always @(*) begin
+        link_succ = 6'd0;
+        for (li = 0; li < NSLOT; li = li + 1)
+            link_succ = link_succ | ({6{link_pred[li]}} & rec_succ[li]);
+    end
+
+    integer link_entry;
+    always @(posedge clk) begin
+        for (link_entry = 0; link_entry < NSLOT; link_entry = link_entry + 1) begin
+            if (link_valid && link_slot == link_entry[5:0])
+                rec_succ[link_entry] <= link_first ? link_head : link_succ;
+            else if (link_valid && link_pred[link_entry])
+                rec_succ[link_entry] <= link_slot;
         end
     end
 
@@ -1690,7 +1802,7 @@ module tracker (
             disp_valid_q <= c_valid && (d_forward || d_release || d_retire);
             hold_valid_q <= hold_now;
             free_valid_q <= c_valid && d_free_live;
-            gap_valid_q  <= c_valid && d_gap;
+            gap_valid_q  <= g_gap;
             sess_flag_q  <= (c_valid && d_sess) ? (32'd1 << c_ch) : 32'd0;
         end
 
@@ -1702,10 +1814,11 @@ module tracker (
         hold_fh_q   <= c_fh;
         free_feed_q <= c_feed;
         free_tag_q  <= c_fh[`FH_ID];
-        gap_op_q    <= d_gap_op;
-        gap_ch_q    <= c_ch;
-        gap_lo_q    <= d_gap_lo;
-        gap_hi_q    <= d_gap_hi;
+        gap_op_q    <= g_gap_op;
+        gap_ch_q    <= w_ch;
+        gap_lo_q    <= ({64{g_gap_lo[0]}} & pre_R) | ({64{g_gap_lo[1]}} & pre_E) | ({64{g_gap_lo[2]}} & w_seq);
+        gap_hi_q    <= ({64{g_gap_hi[0]}} & w_seq) | ({64{g_gap_hi[1]}} & w_end) |
+                       ({64{g_gap_hi[2]}} & pre_head_end) | ({64{g_gap_hi[3]}} & pre_head_seq);
     end
 
     assign disp_valid = disp_valid_q;
