@@ -158,8 +158,8 @@ The tracker takes one event per core cycle. Feed descriptors go ahead of
 internal events (expiry, release, free of a held packet, re-arm) while the
 internal queue held seven events or fewer in the cycle before. Otherwise
 internal events go first, so the queue of 16 never fills and always drains.
-Internal events are served oldest first, and one waits a cycle when the event
-taken in the cycle before carries its channel (see Pipeline). Two events of
+Internal events are served oldest first, and one waits while either of the
+two events taken before it carries its channel (see Pipeline). Two events of
 one channel always see each other's result, at any spacing.
 
 Pipeline
@@ -184,7 +184,7 @@ M              the state that W writes back in the cycle, else the state
                that B read
 K              the state that W writes back in the cycle, else that of M
 C              for a packet, the state that W writes back in the cycle, else
-               that of K; for an internal event, that of K
+               that of K; for an internal event, the state that K loaded
 =============  ==============================================================
 
 Every state a stage works on thus lacks only the decision that C makes in
@@ -193,15 +193,17 @@ announced number only at the old value or at one of the values that C holds
 (its ``S``, its end, the head and its end, the announced number and the staged
 E). K compares the packet's ``S`` and end with all eight values, and with
 three counts of held messages for the count threshold. In the next cycle, C
-takes the compares that the selects now in W name. The decision of a packet
-therefore never waits for a 64-bit compare of the decision before it, and two
-packets of one channel can be decided in consecutive cycles.
+takes the compares that the selects now in W name. The old values in turn are
+those that W puts together in the cycle of K, so K compares with every value
+that W chooses from and selects the compares as W selects. The decision of a
+packet therefore never waits for a 64-bit compare of the decision before it,
+and two packets of one channel can be decided in consecutive cycles.
 
 An internal event needs compares between state fields (the head against E,
-the announced number against E and R), which K makes on the state it has. An
-internal event therefore waits one cycle in the queue when the event that A
-took in the cycle before carries its channel, and a descriptor or nothing
-enters instead. Descriptors are never held back.
+the announced number against E and R), which K makes on the state it loaded.
+An internal event therefore waits in the queue while either of the two events
+that A took in the two cycles before carries its channel, and a descriptor or
+nothing enters instead. Descriptors are never held back.
 
 The hold records are not forwarded. The search of B sees the records as W
 has written them, and W adds or removes at most one record per cycle, that of
@@ -215,13 +217,17 @@ The loop state keeps the lowest held packet (head) and the next one. When an
 internal event drops the head, the next one becomes the head and the one after
 it becomes next. W keeps a successor for every record: a new record takes the
 successor of the record one rank below it, or the old head if it is the new
-head, and that record then points to the new one. Only internal events drop
-records, so C reads the successor table after W has written every insert of
-the channel.
+head, and that record then points to the new one. These links are written a
+cycle after W. Only internal events drop records and read the successors,
+and they follow an event of their channel by three cycles at least, so every
+link of the channel is written when C reads it.
 
-The expired bit sits beside the loop. C reads it when it decides and W only
-clears it. Only internal events read it, and W never carries the channel of
-an internal event in C, so no clear of W falls in the cycle that C reads it.
+The expired bit sits beside the loop. K reads it for C, and W only clears
+it. Only internal events read it, and W never carries the channel of an
+internal event in K or C, so no clear of W falls between.
+
+The gap operation of an event is worked out in W from C's row and compares,
+so it reaches the gap banks a cycle after the dispatch of the same event.
 
 Model checking
 --------------
@@ -314,12 +320,12 @@ Findings
 | back the bit as read loses the expiry  | The clear wins over the compare in the |
 | (pipeline model).                      | cycles of C and W.                     |
 +----------------------------------------+----------------------------------------+
-| A probe one cycle behind the forward   | An internal event waits one cycle      |
-| of packet 2 that moves E to 3 while 3  | behind an event of its channel. 90 of  |
-| is held. Deciding on compares made     | the 118 testbench cases fail without   |
-| before that forward, it finds nothing  | it, among them r1_release_vs_live_5    |
-| to release, and 3 stays held (pipeline | and r1_hold_vs_release_5 to 12.        |
-| model without the spacing).            |                                        |
+| A probe two cycles behind the forward  | An internal event waits while either   |
+| of packet 2 that moves E to 3 while 3  | of the two events ahead carries its    |
+| is held. Deciding on the state that K  | channel. 92 of the 118 testbench cases |
+| loaded before that forward, it finds   | fail without it.                       |
+| nothing to release, and 3 stays held   |                                        |
+| (pipeline model without the spacing).  |                                        |
 +----------------------------------------+----------------------------------------+
 | The A and B copies of packet 2, held   | Every stage applies to its search the  |
 | while E is 1, in consecutive cycles.   | hold or drop that W writes after the   |

@@ -119,10 +119,10 @@ commands and the report lines.
 | Item | Figure | Commit |
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
-| Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
+| Murphi pipeline model of the forwarding tracker | 2,499,410 states, 46 s, no error | de7d94b |
 | Model tests | 119 passed | 5fda8a3 |
 | Unit testbenches | 89 passed, 0 failed | 5fda8a3 |
-| Tracker testbench | 60 cases passed | 5fda8a3 |
+| Tracker testbench | 118 cases passed | de7d94b |
 | Top-level cases against the model | 21 passed, 1 failed (listed miss below) | 5fda8a3 |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
 | Worst latency of an idle port, last byte to start | 533 ns against 800 ns | 5fda8a3 |
@@ -141,10 +141,10 @@ commands and the report lines.
 | Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1 | `runs/pnr-full.md` runs 18 and 19 |
 | Four seeds, crossings and hold bounded on routed delays, bitstream | seeds 1 to 4 routed at 4732240, each with 0 of 78 crossing groups failing and hold met on 6 clocks (assumed figures); no seed meets timing, so no release run and no bitstream yet | timing above | `runs/pnr-full.md` run 19 |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
-| Tracker at 167 MHz out of context | 154 MHz grade 8, 131 MHz grade 7 (139 to 154 MHz on three seeds) | record compares behind the carry chain, the internal-queue pick, the K row and the rank count, each 6.5 to 8.7 ns with 70 to 83% routing; three rounds of pipelining (65 to 154 MHz) | `runs/ooc-tracker.md` |
+| Tracker at 167 MHz out of context | 98.6 to 100.3 MHz grade 8 and 82.7 to 87.8 MHz grade 7 with forwarding (de7d94b, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 10.0 to 10.1 ns with 70 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
 | Grade 7 (second release) | only the global registers reach 167 MHz on every clock; the slowest clock of each other unit is at 131 to 166 MHz | block RAM reads without the DP16KD output register, which yosys does not use, and the tracker's and replicator's logic paths | `runs/ooc-summary.md` |
-| LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
+| LUT budgets | tracker 22,338 LUT4 with carries at de7d94b (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
 ### Known issues
@@ -153,10 +153,17 @@ commands and the report lines.
   feed as up within 5 us of a link edge and does not expect the heartbeat
   that the RTL rightly forwards 2 us before link up. It stays in CI as a
   listed miss (`tests/known_misses.txt`).
-* The tracker does not forward results between its stages, as the
-  architecture planned. It holds an event while a later stage carries the
-  same channel, which the Murphi pipeline model checks, and which costs up to
-  four cycles between two events of one channel.
+* The tracker forwards between its stages and takes one event per cycle, but
+  out of context it reaches only 98.6 to 100.3 MHz on grade 8 (82.7 to 87.8 MHz on
+  grade 7), below the 125 MHz core clock and the 139 to 154 MHz of the
+  stalled version it replaced, so the whole design cannot close with it yet.
+  Its worst paths are the compares of K with the values of W's decision and
+  the decision of C, with 70 to 80 percent routing in a unit of 22,338 LUT4
+  (`runs/ooc-tracker.md`).
+* An internal event (release, expiry, re-arm) waits in the queue while
+  either of the two events taken before it carries the same channel, so an
+  expiry directly behind an answer of its channel enters up to two cycles
+  later. Descriptors are never held back.
 * With every priority turn and the host's forced turn taken at once, a
   copy-bus stream is guaranteed 7.73 M words/s, just below the 7.81 M words/s
   that a port drains; averaged over time the host turn is held to the bridge

@@ -12,15 +12,18 @@ what they found. This record keeps the runs that decided something.
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
 | messages | 6,476,618 | 49,099,603 | 143 s | no error |
-| pipeline | 2,329,197 | 19,099,540 | 46 s | no error |
+| pipeline | 2,499,410 | 9,523,473 | 46 s | no error |
 
 `make model` in a fresh clone of commit 40490cc ran both in 3 min 26 s and
-gave the figures above (the messages model took 146 s there).
+gave the messages figure above (the model took 146 s there). The messages
+model has not changed since, and it was not run again.
 
-The pipeline figure is the run of the six-stage tracker of commit 1060b9f
-(stages A, B, M, K, C and W, with the stall covering M to W). That model
-fails with "pipeline decision differs from the atomic reference" after 85,090
-states when the stall leaves out W, and after 81,250 states without the stall.
+The pipeline figure is run 7 below, the forwarding tracker of commit
+de7d94b, from `make model MURPHI_MODELS=pipeline` (54 s in all). The model
+of the stalled tracker of commit 1060b9f passed with 2,329,197 states in
+46 s, and failed with "pipeline decision differs from the atomic reference"
+after 85,090 states when the stall left out W, and after 81,250 states
+without the stall.
 
 ## Pipeline without the stall
 
@@ -59,6 +62,25 @@ on its own state:
 | 6b | run 6 without the search correction (`PATCH_SEARCH` false) | 11,857 | decision differs from the reference |
 | 6c | run 6 without the spacing (`SPACE_INTERNAL` false) | 886,405 | decision differs from the reference |
 
+Run 6's RTL placed at 79 to 81 MHz. Comparing in K with the state that W
+puts together was among its worst paths, so K now compares the packet with
+the values W chooses from, and an internal event, which needs compares
+between state fields, decides on the state that K loaded. It must then wait
+while either of the two events taken before it carries its channel. The
+model follows that:
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| 7 | as 6, internal events spaced by two and decided on K's loaded state | 2,499,410 | no error, 48 s on two threads |
+| 7a | run 7 without forwarding | 6,310 | decision differs from the reference |
+| 7b | run 7 without the search correction | 11,857 | decision differs from the reference |
+| 7c | run 7 without the spacing | 999,013 | decision differs from the reference |
+
+The counterexamples of runs 7a and 7b are those of 6a and 6b. Run 7c is a
+probe two cycles behind the forward of packet 2 that moves E to 3 while 3 is
+held, with the drop of a stale copy of 1 between them: decided on the state
+that K loaded before the forward, the probe finds nothing to release.
+
 The counterexamples of runs 6a to 6c are these:
 
 - 6a: the A and B copies of packet 1 in consecutive cycles. The second copy
@@ -72,8 +94,9 @@ The counterexamples of runs 6a to 6c are these:
   while 3 is held. Its compares were made before that forward, so it finds
   nothing to release and 3 stays held. The testbench cases
   r1_release_vs_live_0 to 5 and r1_hold_vs_release_0 to 12 put a probe and a
-  packet of one channel next to each other; a copy of the RTL without the
-  spacing fails 90 of the 118 cases. The spacing decides only when an
+  packet of one channel next to each other. A copy of run 6's RTL without
+  the spacing failed 90 of the 118 cases, and a copy of run 7's RTL that
+  spaces by one event or not at all fails 92. The spacing decides only when an
   internal event is taken, which the top-level testbench cannot set to the
   cycle, so 6c has no scenario of its own.
 
@@ -96,11 +119,18 @@ checked. Statistics, gap-bank capacity and the request builder are not
 modelled.
 
 The pipeline model has one channel with two slots and the packets (1, 1),
-(2, 1), (3, 1) and an answer (1, 2). It has no heartbeat, End of Session,
-session change or re-arm, and no gap operations or statistics. The ranks of
-the hold records are modelled as in the RTL, and so are the stall of stage B,
-the internal queue with its room check, the expired bit and the slot pool,
-which offers port 0 the lowest free slot from the cycle after a take.
+(2, 1), (3, 1) and an answer (1, 2). Each packet is sent at most twice and
+the answer once, and the replicator frees slots but never takes one on its
+own port. It has no heartbeat, End of Session, session change or re-arm, and
+no gap operations or statistics. The ranks of the hold records are modelled
+as in the RTL, and so are the forwarding from W, the corrections of the
+record search, the spacing of internal events, the internal queue with its
+room check, the expired bit and the slot pool, which offers port 0 the lowest
+free slot from the cycle after a take. The model decides a packet in C on the
+exact state after the decision ahead; that the RTL's selection among the
+compares of K gives the same result is checked by the tracker testbench, not
+by the model. With one channel and two slots the successor table has no
+record after the next one, so its links are not exercised either.
 
 ## Cutting the message model down
 

@@ -333,6 +333,129 @@ bit already relied on that. Values of `gap_lo`, `gap_hi` and `gap_op` while
 `gap_valid` is low now differ from run 19, as does the sequence number of
 the decision trace for internal events, which is not a port.
 
+## Forwarding instead of the stall
+
+The tracker no longer holds an event while a later stage carries its
+channel. It takes one event per cycle and forwards between its stages
+(Pipeline in Sequence tracker rules). Four versions were placed, each
+synthesized as the `ooc` rule does (`make build/ooc/tracker.json`) and placed
+with seeds 1 to 3:
+
+```
+nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/ooc/tracker.json \
+    --out-of-context --freq 167 --placer static --seed N --log build/ooc/r4/sS-N.log
+```
+
+| Figure | Run 27 (stall) | Run 28 | Run 29 | Run 30 | Run 31 |
+|---|---|---|---|---|---|
+| Commit | 4a70a1e | 3b914d2 | a33ba9f | not committed | de7d94b |
+| LUT4 | 14,201 | 18,005 | 19,247 | 22,285 | 22,338 |
+| Logic LUT4 | 7,741 | 10,973 | 11,407 | 13,125 | 13,178 |
+| Carry LUT4 (two per CCU2C) | 3,658 | 4,230 | 5,038 | 6,358 | 6,358 |
+| Distributed RAM and write ports | 2,802 | 2,802 | 2,802 | 2,802 | 2,802 |
+| Flip-flops | 8,772 | 7,858 | 8,242 | 8,314 | 8,328 |
+| Grade 8, seeds 1, 2, 3 (MHz) | 142.2, 139.2, 153.8 | 77.9, 81.7, 72.9 | 80.7, 81.0, 78.9 | 93.2, 97.2, 99.9 | 98.6, 99.3, 100.3 |
+| Grade 7, seeds 1, 2, 3 (MHz) | 126.4, 115.4, 128.6 | not run | 71.0, 67.3, 68.8 | not run | 84.8, 87.8, 82.7 |
+| Cycles between two events of one channel | 1 to 5 | 1 | 1, 2 for a release, expiry or re-arm | 1, up to 3 for a release, expiry or re-arm | as run 30 |
+
+Neither grade reaches 167 MHz, and every forwarding version is slower than
+the stalled tracker and than the 125 MHz core clock. Run 31 is the source of
+this branch. Run 28's source is commit 3b914d2 with the loop variable of the
+record update renamed, which changed no cell, and run 30's is commit de7d94b
+without its last two changes (the expired bit read in K, the gap operation
+worked out in W).
+
+### Cause and fix
+
+In run 28 stage C compared each event with the state that the decision of
+the event ahead had just selected, so a 64-bit compare, the row, the
+selection of the new 377-bit state and the forwarding multiplexers lay in
+one cycle. Its worst paths ran from the window outputs of the decision into
+the forwarded word of M (13.7 ns) and from the new record's rank through the
+successor update (12.8 ns), with 10 to 12 ns of routing each.
+
+Run 29 took the compares out of that loop. K compares a packet with the
+eight values that the decision in C can leave in E, R and the announced
+number, C selects among the compares by the decision that W now holds, and
+W puts the new state together from registered selects. The figure moved
+only to 79 to 81 MHz, because three paths of 12.3 to 12.7 ns took the loop's
+place: W's selects through the new state and K's state multiplexer into a
+64-bit subtraction (`c_near`), `c_patch` through the row into the gap fields
+(`gap_hi_q`), and the new record's rank through the rank compares of the 48
+records into the successor table (`rec_succ`).
+
+Run 30 cut all three. K compares the packet with the values that W chooses
+from and selects the compares after the carry chain as W selects; the gap
+fields are worked out as selects that W applies to the values it holds; and
+the successor of a new record is linked a cycle after W. An internal event
+then decides on the state that K loaded, without the two decisions made
+since, so it waits while either of the two events taken before it carries
+its channel, and the successor links are never read a cycle too early. Run
+31 also reads the expired bit in K and works out the whole gap operation in
+W from C's registered row, which took the worst path of run 30 on seed 2.
+
+| Path of run 31 | Seed | Delay |
+|---|---|---|
+| `k_seq` through a 64-bit subtraction, its upper-half zero test and the select of W's candidates into `c_near` | 1 | 10.14 ns, 6.96 ns routing |
+| `k_end` through an equality compare and the select of W's candidates into `c_end_eq` | 2 | 10.07 ns, 8.05 ns routing |
+| `c_patch` through the compare select, the row and the hold row into the statistics word `w_st_word1` | 3 | 9.98 ns, 7.85 ns routing |
+
+```
+ERROR: Max frequency for clock 'clk': 98.64 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source k_seq_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00 10.14 Source c_near_TRELLIS_FF_Q_1.DI
+Info: 3.17 ns logic, 6.96 ns routing
+```
+
+Routing is 70 to 80 percent of every path. The forwarding adds a 377-bit
+state word that W assembles and that the forwarding multiplexers of M, K and
+C and the state RAM all read, and 18 compares of 64 bits in K. The unit grew
+by 8,100 LUT4 against run 27, which lengthens every route, and its worst
+paths now lie in K and in the decision of C, each five to seven LUTs after a
+register or a carry chain.
+
+### Next steps
+
+- Work out the statistics words in W from the registered row, as the gap
+  operation is, so that C only makes the selects of the new state.
+- Register the raw compares of K and select them in C together with the
+  decision of W, or split the 64-bit compares of K into halves a stage
+  earlier for the values that are known then.
+- Copy W's state word for each of its readers, as `pipe_reg` instances that
+  synthesis keeps apart.
+- Keep the record search and the state RAM of one channel group close to
+  each other with a placement region.
+
+### Tests
+
+The tracker testbench passes 118 cases with run 31's source: the 60 earlier
+ones and 58 new ones. Every descriptor is now checked to be decided exactly
+five cycles after it is taken. Each new group was seen to fail on a bad
+design:
+
+| Cases | Checks | Fails on |
+|---|---|---|
+| r1_ab_spacing_0 to 5, r1_release_vs_live_0 to 5, r1_session_0 to 5 | two events of one channel at spacings of 0 to 5 cycles are taken that many cycles apart and decided as one at a time | a copy that always selects the compares of the state before the decision ahead (r1_ab_spacing_0, r1_session_0 and 1, and r1_forward_before_expiry_39) |
+| r1_duplicate_0 to 5 | a copy of a held packet is dropped as a duplicate | a copy without the correction of the search for holds (all six) |
+| r1_hold_vs_release_0 to 12 | a packet held in the cycles around two releases keeps the records in order | a copy that spaces internal events by one event, or not at all (r1_hold_vs_release_4 to 12, r1_release_vs_live_4 and 5, and 81 other cases) |
+| r1_forward_before_expiry_35 to 50 | a forward that restarts the window just ahead of its expiry does not let the expiry close it | run 28's source without the override of the expired bit that it then had (37 and 38) |
+| r1_rearm_discard_0 to 16 | a copy of a held packet decided after the re-arm discarded it is held, not counted a duplicate | a copy without the correction of the search for drops (3 to 6) |
+
+The check that a jump in the delivered sequence is covered by a counted loss
+now settles when a case drains, because the loss of a closure leaves through
+the statistics queue and can follow the release behind it. A copy of run
+28's source that counts every loss as zero fails it in 33 cases.
+
+`make test-top TB_JOBS=3` passes the self-test and 22 cases with run 31's source,
+murphi_4 among them, and s5_heartbeat_at_e fails as the listed miss. `make
+lint` shows no `%Error`; the tracker has 10 warnings against 12 before.
+
+### Not checked
+
+Hold timing was not examined, and the whole design was not placed with this
+source. Runs 28 to 31 were placed with seeds 1 to 3 only, and runs 28 and 30
+not on grade 7.
+
 ## Why the unit is large and slow
 
 The report has no hierarchy, so the split below is estimated from the
