@@ -585,6 +585,9 @@ module tracker (
     reg             w_exp_again, w_expire_now, w_expire_next, w_expire_two;
     reg [31:0]      w_deadline;
     reg             w_post;
+    reg [1:0]       w_post_kind;
+    reg             w_st0, w_st1;
+    reg [26:0]      w_st_word0, w_st_word1;
 
     // row and compares of the event in W, for its gap operation
     reg [17:0]      g_row;
@@ -598,9 +601,6 @@ module tracker (
     // bounds of a gap operation, one-hot
     localparam [2:0] GAP_R = 3'b001, GAP_E = 3'b010, GAP_SEQ = 3'b100;
     localparam [3:0] GAP_HI_SEQ = 4'b0001, GAP_HI_END = 4'b0010, GAP_HI_HEAD_END = 4'b0100, GAP_HI_HEAD = 4'b1000;
-    reg [1:0]       w_post_kind;
-    reg             w_st0, w_st1;
-    reg [26:0]      w_st_word0, w_st_word1;
 
     // state before the event in W
     wire [63:0] pre_E        = w_pre[63:0];
