@@ -453,8 +453,10 @@ lint` shows no `%Error`; the tracker has 10 warnings against 12 before.
 ### Not checked
 
 Hold timing was not examined, and the whole design was not placed with this
-source. Runs 28 to 31 were placed with seeds 1 to 3 only, and runs 28 and 30
-not on grade 7.
+source. It was synthesized and packed (`make synth`, `make pack` at commit
+9756a26: 40,175 LUT4, 7,637 CCU2C, 1,276 TRELLIS_DPR16X4, 136 DP16KD and
+48,968 flip-flops, packed without error). Runs 28 to 31 were placed with
+seeds 1 to 3 only, and runs 28 and 30 not on grade 7.
 
 ## Why the unit is large and slow
 
