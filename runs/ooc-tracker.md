@@ -13,10 +13,15 @@ nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/tracker/tracker.jso
 
 ## Result
 
-Run 27, under Runs 20 to 27 below, reaches 142.2, 139.2 and 153.8 MHz on
-grade 8 and 126.4, 115.4 and 128.6 MHz on grade 7 with seeds 1 to 3. It
-uses 14,201 LUT4 and 8,772 flip-flops. The rest of this section describes
-run 19.
+The tracker now forwards between its stages. Run 31, under Forwarding
+instead of the stall below, reaches 98.6, 99.3 and 100.3 MHz on grade 8 and
+84.8, 87.8 and 82.7 MHz on grade 7 with seeds 1 to 3, and uses 22,338 LUT4
+and 8,328 flip-flops.
+
+Run 27, the last of the stalled tracker, under Runs 20 to 27 below, reaches
+142.2, 139.2 and 153.8 MHz on grade 8 and 126.4, 115.4 and 128.6 MHz on
+grade 7 with seeds 1 to 3. It uses 14,201 LUT4 and 8,772 flip-flops. The rest
+of this section describes run 19.
 
 Run 19 reaches 127.2 MHz on grade 8 and 110.6 MHz on grade 7,
 against 167 MHz. Neither target is met. Grade 8 is just above the 125 MHz
