@@ -154,22 +154,33 @@ soon as it opens and the engine never waits for a gap.
 Gap ranges and requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker opens, fills and closes ranges in the gap unit, which keeps 16
-range entries per channel. A new range is requested at once, and then again
-every CH_RETRY core cycles until it is filled or closed. A CH_RETRY of zero
-sends each range once. A retry falls due CH_RETRY cycles after the previous
-request of the range. Due ranges are found by a scan that looks at one entry
-every other cycle, so a retry leaves up to about 4,096 core cycles after it
-falls due.
+The tracker opens, fills and closes ranges in the gap unit. The unit keeps
+them in eight banks of 64 entries, and the four channels 4b to 4b + 3 share
+bank b. A new range is requested at once, whatever the state of its bank, and
+then again every CH_RETRY core cycles until it is filled or closed. A
+CH_RETRY of zero sends each range once. A retry falls due CH_RETRY cycles
+after the previous request of the range. Due ranges are found by a scan that
+looks at one entry every other cycle, so a retry leaves up to about 4,096
+core cycles after it falls due.
+
+An open that overlaps or touches a range of the same channel is merged with
+it, and with every other range it overlaps or touches, into one range. The
+first request covers exactly the opened numbers, and later retries cover the
+merged range. A merged range falls due at the earliest due time of its
+parts, so no part waits longer for its retry than it would alone. A fill cuts
+the filled numbers out of every range of the channel, and a fill inside a
+range splits it in two, both keeping its due time.
 
 A request asks for at most 65,535 messages, so a longer range is sent as
 consecutive requests of 65,535 messages and one for the rest. A range makes
 at most 16 requests in one turn.
 
-A new range that finds no free entry, and any operation that finds the gap
-unit's input queue full, is neither kept nor requested and is counted in
-global counter 5. A fill that would split a range when no entry is free
-leaves the range whole.
+An operation that finds the gap unit's input queue full is lost and counted
+in global counter 5. The same counter counts an open that finds its bank
+full, which is requested once but not kept, and a fill that would split a
+range in a full bank, which leaves the range whole. "Gap ranges" under
+"Sizes and margins" derives the bank size, and a bank that keeps to that
+bound is full only after an operation has been lost.
 
 A request leaves on the transmitter of the channel's primary feed (CH_CTRL
 bit 1), or on the other feed's transmitter while the primary feed is down. If
@@ -485,10 +496,37 @@ drops.
 Gap ranges
 ~~~~~~~~~~
 
-Each range of a channel ends at the start of a held packet or at the highest
-announced number, so a channel never needs more than one range more than it
-has held packets. That is at most 49 ranges for one channel and 80 for the
-engine. The gap unit keeps 16 per channel (see the open points).
+The ranges of a channel lie between its expected number ``E`` and its
+requested-up-to mark ``R``, and every number in that span that is in no range
+is covered by a held packet. Every open but one starts at ``R``, and the
+exception, the reopening behind a dropped held packet that ``E`` has passed,
+starts at ``E``. Because the gap unit merges every open with the ranges it
+overlaps or touches, no two ranges of a channel overlap or touch, so the
+number just above every range but the highest is held. Take for each such
+range the held packet that covers that number. Two ranges can share one
+packet only if the upper range lies inside it, which needs a reopening that
+overlaps a packet still held, and so two held packets that overlap. While the
+held packets of a channel do not overlap each other, the channel therefore
+has at most one range more than it has held packets.
+
+The 48 hold slots are shared by all channels, so one channel needs at most
+48 + 1 = 49 ranges and the engine at most 48 + 32 = 80. A bank serves four
+channels and needs at most 48 + 4 = 52 of its 64 entries. An open that merges
+reuses the entry of the first range it takes in, and a fill splits at most
+one range, so no operation needs more than one free entry.
+
+Held packets of one channel overlap only when an answer is packed
+differently from the feed. That case is not bounded here, and the 12 entries
+of every bank beyond 52 are its margin.
+
+The merge is what keeps the bound. Hold overflows, overlaps and heartbeats
+beyond ``R`` each open a range that starts where the last one ended, and
+without the merge a run of hold overflows at line rate would take one entry
+per packet.
+
+The banks take 512 entries of 128 bits of range and 32 bits of due time,
+which is the 512 x 36 shape of five block RAMs, and the channel masks of the
+entries take 8 x 256 bits of distributed RAM.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -553,9 +591,6 @@ The points below are known and not yet resolved.
   buffers plus the 2n/16 words that arrive, so n <= 14 x 512 + 14n/16 and n
   can reach 57,344 cycles. At line rate that is 57 KB of arrivals, 49 KB more
   than the feed buffer holds.
-* A channel can need up to 49 gap ranges but has 16 entries. A range that
-  finds no entry is counted but not requested, and only the other feed or a
-  window closure recovers it.
 * The sustained copy-bus cases in the copy bus share section, several ports
   taking a priority turn for every frame and a host copy that waits without a
   break, are bounded only by simulation.
