@@ -36,7 +36,6 @@ module gap_unit (
     output wire                rb_rack
 );
 
-    localparam RANGES = 16;
     localparam MAX_CHUNKS = 16;
     localparam MAX_FRAME_WORDS = 10'd96;
 
@@ -181,285 +180,366 @@ module gap_unit (
     );
 
     // range engine state
-    reg [4:0]        state;
-    reg              scan_hit;
-    reg [RANGES-1:0] todo;
-    reg [8:0]        scan;
-    reg [4:0]        cur_ch;
-    reg [63:0]       cur_lo;
-    reg [63:0]       cur_hi;
-    reg [63:0]       split_hi;
-    reg [3:0]        split_entry;
-    reg              range_lost;
+    reg [3:0]   state;
+    reg [1:0]   cur_op;
+    reg [4:0]   cur_ch;
+    reg [63:0]  cur_lo;
+    reg [63:0]  cur_hi;
+    reg [8:0]   scan;
+    reg         range_lost;
+    wire [2:0]  cur_bank = cur_ch[4:2];
+    wire [1:0]  cur_sub  = cur_ch[1:0];
 
-    // range table, RANGES entries per channel; valid bits cleared while in reset
-    reg  [RANGES-1:0] valid_mem [0:31];
-    reg               valid_we;
-    reg  [4:0]        valid_ch;
-    reg  [RANGES-1:0] valid_wdata;
+    // entries of each channel and used entries of each bank; cleared while in reset
+    reg  [63:0] chan_mem [0:31];
+    reg  [63:0] used_mem [0:7];
+    reg  [2:0]  used_bank;
+    reg  [63:0] chan_q;
+    reg  [63:0] used_q;
+    reg         mask_we;
+    reg  [63:0] chan_mask;
+    reg  [63:0] chan_old;
 
     always @(posedge clk) begin
-        if (rst)
-            valid_mem[clear_ch] <= {RANGES{1'b0}};
-        else if (valid_we)
-            valid_mem[valid_ch] <= valid_wdata;
+        if (rst) begin
+            chan_mem[clear_ch]      <= 64'd0;
+            used_mem[clear_ch[2:0]] <= 64'd0;
+        end else if (mask_we) begin
+            chan_mem[cur_ch]   <= chan_mask;
+            used_mem[cur_bank] <= (used_q & ~chan_old) | chan_mask;
+        end
+        chan_q <= chan_mem[cur_ch];
+        used_q <= used_mem[used_bank];
     end
 
-    wire [RANGES-1:0] cur_valid  = valid_mem[cur_ch];
-    wire [RANGES-1:0] scan_valid = valid_mem[scan[8:4]];
-    reg [127:0]      range_mem [0:32*RANGES-1];
-    reg [31:0]       due_mem   [0:32*RANGES-1];
+    // range and due-time entries, 64 to a bank
+    // Every write takes its data from the union registers, which a fill sets
+    // to the values its cuts write, so the fields have separate enables and
+    // no write data multiplexer. The low word also keeps the entry's channel
+    // within the bank for the scan.
+    reg [65:0] lo_mem  [0:511];
+    reg [63:0] hi_mem  [0:511];
+    reg [31:0] due_mem [0:511];
 
-    reg  [8:0]   mem_addr;
-    reg          mem_we;
-    reg  [127:0] mem_wdata;
+    reg  [8:0]   rd_addr;
+    reg  [8:0]   wr_addr;
+    reg          lo_we;
+    reg          hi_we;
     reg          due_we;
-    reg  [31:0]  due_wdata;
-    reg  [127:0] mem_rdata;
+    reg  [63:0]  union_lo;
+    reg  [63:0]  union_hi;
+    reg  [31:0]  union_due;
+    reg  [129:0] mem_rdata;
     reg  [31:0]  due_rdata;
 
     always @(posedge clk) begin
-        if (mem_we)
-            range_mem[mem_addr] <= mem_wdata;
+        if (lo_we)
+            lo_mem[wr_addr] <= {cur_sub, union_lo};
+        if (hi_we)
+            hi_mem[wr_addr] <= union_hi;
         if (due_we)
-            due_mem[mem_addr] <= due_wdata;
-        mem_rdata <= range_mem[mem_addr];
-        due_rdata <= due_mem[mem_addr];
+            due_mem[wr_addr] <= union_due;
+        mem_rdata <= {lo_mem[rd_addr], hi_mem[rd_addr]};
+        due_rdata <= due_mem[rd_addr];
     end
 
-    // lowest clear bit, found per group of four and then between the groups
-    function [3:0] first_clear(input [RANGES-1:0] mask);
-        reg [7:0] group_index;
-        reg [1:0] group;
-        integer g;
-        begin
-            for (g = 0; g < 4; g = g + 1)
-                group_index[2*g +: 2] = !mask[4*g]     ? 2'd0
-                                      : !mask[4*g + 1] ? 2'd1
-                                      : !mask[4*g + 2] ? 2'd2 : 2'd3;
-            group = !(&mask[3:0]) ? 2'd0 : !(&mask[7:4]) ? 2'd1 : !(&mask[11:8]) ? 2'd2 : 2'd3;
-            first_clear = {group, group_index[2*group +: 2]};
-        end
-    endfunction
-
-    function [3:0] onehot_index(input [RANGES-1:0] onehot);
+    // lowest set bit of eight
+    function [2:0] lowest8(input [7:0] bits);
         integer i;
         begin
-            onehot_index = 4'd0;
-            for (i = 0; i < RANGES; i = i + 1)
-                if (onehot[i])
-                    onehot_index = onehot_index | i[3:0];
+            lowest8 = 3'd0;
+            for (i = 7; i >= 0; i = i - 1)
+                if (bits[i])
+                    lowest8 = i[2:0];
         end
     endfunction
 
-    // range engine
-    localparam S_IDLE = 5'd0, S_FILL_NEXT = 5'd1, S_FILL_WAIT = 5'd2, S_FILL = 5'd3,
-               S_SPLIT = 5'd4, S_SCAN_WAIT = 5'd5, S_SCAN = 5'd6, S_OPEN = 5'd7, S_CLOSE = 5'd8,
-               S_FILL_COMPARE = 5'd9, S_SCAN_COMPARE = 5'd10, S_FILL_LOAD = 5'd11, S_SCAN_LOAD = 5'd12,
-               S_OPEN_WAIT = 5'd13, S_FILL_START = 5'd14, S_FILL_SNAP = 5'd15, S_SCAN_LOOK = 5'd16,
-               S_OPEN_WAIT2 = 5'd17, S_FILL_SNAP2 = 5'd18;
-
-
     // register the block RAM outputs and the comparisons before acting on them
+    reg  [1:0]  entry_sub;
     reg  [63:0] entry_lo;
     reg  [63:0] entry_hi;
     reg  [31:0] entry_due;
+    reg  [63:0] act_lo;
+    reg  [63:0] act_hi;
+    reg  [31:0] act_due;
     reg         scan_due;
-    reg         below, above, covers_front, covers_back;
-    wire [31:0] now        = tick[31:0];
-    wire [31:0] since_due  = now - entry_due;
-    reg  [3:0]  free_entry;
-    reg         free_none;
-    reg  [RANGES-1:0] free_onehot;
-    reg  [RANGES-1:0] entry_onehot;
-    reg  [RANGES-1:0] todo_lowest;
-    reg  [RANGES-1:0] cur_valid_q;
+    reg         below, above, covers_front, covers_back, touch_below, touch_above;
+    wire [31:0] now       = tick[31:0];
+    wire [31:0] since_due = now - entry_due;
     reg  [31:0] retry_cur;
     reg  [31:0] retry_scan;
     reg         retry_scan_set;
-
     reg         nonempty;
 
     always @(posedge clk) begin
-        nonempty     <= cur_hi > cur_lo;
-        retry_cur    <= retry_mem[cur_ch];
-        retry_scan   <= retry_mem[scan[8:4]];
-        retry_scan_set <= retry_scan != 32'd0;
-        cur_valid_q  <= cur_valid;
-        todo_lowest  <= todo & (~todo + {{(RANGES-1){1'b0}}, 1'b1});
-        free_entry   <= first_clear(cur_valid_q);
-        free_none    <= &cur_valid_q;
-        free_onehot  <= ~cur_valid_q & (cur_valid_q + {{(RANGES-1){1'b0}}, 1'b1});
-        entry_lo     <= mem_rdata[127:64];
-        entry_hi     <= mem_rdata[63:0];
-        entry_due    <= due_rdata;
-        scan_due     <= !since_due[31];
-        below        <= cur_hi <= entry_lo;
-        above        <= cur_lo >= entry_hi;
-        covers_front <= cur_lo <= entry_lo;
-        covers_back  <= cur_hi >= entry_hi;
+        nonempty       <= cur_hi > cur_lo;
+        retry_cur      <= retry_mem[cur_ch];
+        entry_sub      <= mem_rdata[129:128];
+        entry_lo       <= mem_rdata[127:64];
+        entry_hi       <= mem_rdata[63:0];
+        entry_due      <= due_rdata;
+        act_lo         <= entry_lo;
+        act_hi         <= entry_hi;
+        act_due        <= entry_due;
+        scan_due       <= !since_due[31];
+        below          <= cur_hi <= entry_lo;
+        above          <= cur_lo >= entry_hi;
+        covers_front   <= cur_lo <= entry_lo;
+        covers_back    <= cur_hi >= entry_hi;
+        touch_below    <= cur_hi == entry_lo;
+        touch_above    <= cur_lo == entry_hi;
     end
 
+    // walk of the channel's entries, one issued per cycle
+    // The mask is kept in groups of eight, each with its lowest member
+    // registered, so an issue only picks the first group that is not empty.
+    reg  [63:0] walk_bits;
+    reg  [23:0] walk_low;
+    reg  [7:0]  walk_any;
+    wire [7:0]  walk_pick = walk_any & (~walk_any + 8'd1);
+    reg  [2:0]  pick_group;
+    reg  [5:0]  pick_entry;
+    integer     g, h;
+
+    always @(*) begin
+        pick_group = lowest8(walk_any);
+        pick_entry = {pick_group, walk_low[3*pick_group +: 3]};
+    end
+
+    // entries in flight from the read address to the action
+    reg         issue;
+    reg  [2:0]  flight;
+    reg  [5:0]  flight_entry [1:4];
+    wire        act = flight[2];
+    wire [5:0]  act_entry = flight_entry[4];
+
+    // first free entry of the bank, by groups of eight
+    wire [63:0] bank_free = ~used_q;
+    reg  [23:0] free_low;
+    reg  [7:0]  free_any_group;
+    reg  [5:0]  free_entry;
+    reg         free_any;
+
     always @(posedge clk) begin
-        op_pop   <= 1'b0;
-        mem_we   <= 1'b0;
-        due_we   <= 1'b0;
-        job_push <= 1'b0;
-        valid_we <= 1'b0;
+        for (h = 0; h < 8; h = h + 1) begin
+            free_low[3*h +: 3] <= lowest8(bank_free[8*h +: 8]);
+            free_any_group[h]  <= |bank_free[8*h +: 8];
+        end
+        free_entry <= {lowest8(free_any_group), free_low[3*lowest8(free_any_group) +: 3]};
+        free_any   <= |free_any_group;
+    end
+
+    // merge and split results
+    reg         split_wait;
+    reg  [63:0] split_hi;
+    reg         absorbed;
+    reg  [5:0]  first_absorbed;
+    wire [31:0] due_gap = act_due - union_due;
+    wire        apart_fill = below || above;
+    wire        apart_open = (below && !touch_below) || (above && !touch_above);
+
+    // scan look-up, ready once the used entries of the scan's bank are read
+    reg  [4:0]  scan_ch;
+    reg         scan_ready;
+
+    localparam S_IDLE = 4'd0, S_START = 4'd1, S_LOAD = 4'd2, S_CLOSE = 4'd3, S_WALK_INIT = 4'd4,
+               S_WALK = 4'd5, S_END = 4'd6, S_MASK = 4'd7, S_SCAN_LOOK = 4'd8, S_SCAN_WAIT = 4'd9,
+               S_SCAN_LOAD = 4'd10, S_SCAN_RETRY = 4'd11, S_SCAN_COMPARE = 4'd12, S_SCAN = 4'd13;
+
+    always @(posedge clk) begin
+        op_pop     <= 1'b0;
+        lo_we      <= 1'b0;
+        hi_we      <= 1'b0;
+        due_we     <= 1'b0;
+        job_push   <= 1'b0;
+        mask_we    <= 1'b0;
         range_lost <= 1'b0;
+        issue      <= 1'b0;
+        flight     <= {flight[1:0], issue};
+        flight_entry[2] <= flight_entry[1];
+        flight_entry[3] <= flight_entry[2];
+        flight_entry[4] <= flight_entry[3];
         if (rst) begin
-            state <= S_IDLE;
-            scan  <= 9'd0;
+            state       <= S_IDLE;
+            scan        <= 9'd0;
+            scan_ready  <= 1'b0;
+            flight      <= 3'd0;
         end else begin
             case (state)
                 S_IDLE: begin
                     // a push still in flight is not yet in job_full, so wait for it
                     if (!op_empty && !op_pop && !job_full && !job_push) begin
-                        op_pop <= 1'b1;
-                        cur_ch <= head_ch;
-                        cur_lo <= head_lo;
-                        cur_hi <= head_hi;
-                        case (head_op)
-                            `GAP_CLOSE: state <= S_CLOSE;
-                            `GAP_OPEN:  state <= S_OPEN_WAIT;
-                            default:    state <= S_FILL_START;
-                        endcase
+                        op_pop    <= 1'b1;
+                        cur_op    <= head_op;
+                        cur_ch    <= head_ch;
+                        cur_lo    <= head_lo;
+                        cur_hi    <= head_hi;
+                        used_bank <= head_ch[4:2];
+                        state     <= S_START;
+                        scan_ready <= 1'b0;
+                    end else if (!op_pop && !scan_ready) begin
+                        used_bank <= scan[8:6];
+                        state     <= S_SCAN_LOOK;
+                    end else if (!op_pop && used_q[scan[5:0]]) begin
+                        rd_addr <= scan;
+                        state   <= S_SCAN_WAIT;
                     end else if (!op_pop) begin
-                        scan_hit <= scan_valid[scan[3:0]];
-                        state    <= S_SCAN_LOOK;
+                        scan       <= scan + 9'd1;
+                        scan_ready <= scan[5:0] != 6'd63;
                     end
                 end
 
-                // look at one entry of the retry scan every other cycle
-                S_SCAN_LOOK: begin
-                    if (scan_hit) begin
-                        mem_addr <= scan;
-                        state    <= S_SCAN_WAIT;
-                    end else begin
-                        scan  <= scan + 9'd1;
+                S_START: state <= S_LOAD;
+
+                // take the channel's mask and the bank's free entries, and request an open at once
+                S_LOAD: begin
+                    chan_mask <= chan_q;
+                    chan_old  <= chan_q;
+                    job_ch    <= cur_ch;
+                    job_lo    <= cur_lo;
+                    job_hi    <= cur_hi;
+                    if (cur_op == `GAP_CLOSE)
+                        state <= S_CLOSE;
+                    else if (!nonempty)
                         state <= S_IDLE;
-                    end
+                    else
+                        state <= S_WALK_INIT;
+                    if (cur_op == `GAP_OPEN && nonempty)
+                        job_push <= 1'b1;
                 end
 
                 S_CLOSE: begin
-                    valid_we    <= 1'b1;
-                    valid_ch    <= cur_ch;
-                    valid_wdata <= {RANGES{1'b0}};
-                    state       <= S_IDLE;
+                    chan_mask <= 64'd0;
+                    state     <= S_MASK;
                 end
 
-                S_OPEN_WAIT:  state <= S_OPEN_WAIT2;
-                S_OPEN_WAIT2: state <= S_OPEN;
+                S_WALK_INIT: begin
+                    walk_bits  <= chan_mask;
+                    for (g = 0; g < 8; g = g + 1) begin
+                        walk_low[3*g +: 3] <= lowest8(chan_mask[8*g +: 8]);
+                        walk_any[g]        <= |chan_mask[8*g +: 8];
+                    end
+                    split_wait <= 1'b0;
+                    absorbed   <= 1'b0;
+                    union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
+                    union_hi   <= (cur_op == `GAP_FILL) ? cur_lo : cur_hi;
+                    union_due  <= now + retry_cur;
+                    state      <= S_WALK;
+                end
 
-                // open the range and request it at once
-                S_OPEN: begin
+                // issue the next entry, and act on the one read four cycles ago
+                S_WALK: begin
+                    if (walk_any != 8'd0) begin
+                        issue           <= 1'b1;
+                        rd_addr         <= {cur_bank, pick_entry};
+                        flight_entry[1] <= pick_entry;
+                    end
+                    for (g = 0; g < 8; g = g + 1)
+                        if (walk_pick[g]) begin
+                            walk_bits[8*g +: 8] <= walk_bits[8*g +: 8] & (walk_bits[8*g +: 8] - 8'd1);
+                            walk_low[3*g +: 3]  <= lowest8(walk_bits[8*g +: 8] & (walk_bits[8*g +: 8] - 8'd1));
+                            walk_any[g]         <= |(walk_bits[8*g +: 8] & (walk_bits[8*g +: 8] - 8'd1));
+                        end
+                    if (walk_any == 8'd0 && !issue && flight == 3'd0) begin
+                        state <= S_END;
+                        if (cur_op == `GAP_FILL)
+                            union_hi <= split_hi;
+                    end
+
+                    // cut the front or the back, or keep the front and write the back at the end
+                    wr_addr <= {cur_bank, act_entry};
+                    if (act && cur_op == `GAP_FILL && !apart_fill) begin
+                        if (covers_front && covers_back) begin
+                            chan_mask[act_entry] <= 1'b0;
+                        end else if (covers_front) begin
+                            lo_we <= 1'b1;
+                        end else if (covers_back) begin
+                            hi_we <= 1'b1;
+                        end else if (free_any) begin
+                            hi_we      <= 1'b1;
+                            split_wait <= 1'b1;
+                            split_hi   <= act_hi;
+                            union_due  <= act_due;
+                        end else begin
+                            range_lost <= 1'b1;
+                        end
+                    end
+                    if (act && cur_op == `GAP_OPEN && !apart_open) begin
+                        chan_mask[act_entry] <= 1'b0;
+                        absorbed <= 1'b1;
+                        if (!absorbed)
+                            first_absorbed <= act_entry;
+                        if (!covers_front)
+                            union_lo <= act_lo;
+                        if (!covers_back)
+                            union_hi <= act_hi;
+                        if (due_gap[31])
+                            union_due <= act_due;
+                    end
+                end
+
+                // write the merged range or the back of a split
+                S_END: begin
+                    state     <= S_MASK;
+                    wr_addr   <= {cur_bank, absorbed ? first_absorbed : free_entry};
+                    if ((cur_op == `GAP_OPEN && (absorbed || free_any)) || split_wait) begin
+                        lo_we  <= 1'b1;
+                        hi_we  <= 1'b1;
+                        due_we <= 1'b1;
+                        chan_mask[absorbed ? first_absorbed : free_entry] <= 1'b1;
+                    end
+                    if (cur_op == `GAP_OPEN && !absorbed && !free_any)
+                        range_lost <= 1'b1;
+                end
+
+                S_MASK: begin
+                    mask_we <= 1'b1;
+                    state   <= S_IDLE;
+                end
+
+                S_SCAN_LOOK: begin
+                    scan_ready <= 1'b1;
                     state      <= S_IDLE;
-                    range_lost <= free_none && nonempty;
-
-                    // load the write data whether or not it is used
-                    // This keeps the free-entry decision off the clock enables
-                    // of some 300 data flip-flops.
-                    valid_ch    <= cur_ch;
-                    valid_wdata <= cur_valid | free_onehot;
-                    mem_wdata   <= {cur_lo, cur_hi};
-                    due_wdata   <= now + retry_cur;
-                    job_ch      <= cur_ch;
-                    job_lo      <= cur_lo;
-                    job_hi      <= cur_hi;
-                    if (!free_none && nonempty) begin
-                        valid_we    <= 1'b1;
-                        mem_addr    <= {cur_ch, free_entry};
-                        mem_we      <= 1'b1;
-                        due_we      <= 1'b1;
-                        job_push    <= 1'b1;
-                    end
                 end
 
-                // walk the entries that were valid when the fill started
-                S_FILL_START: state <= S_FILL_SNAP;
+                // read a used entry and retry it if it is due
+                S_SCAN_WAIT: state <= S_SCAN_LOAD;
 
-                S_FILL_SNAP: begin
-                    todo  <= cur_valid_q;
-                    state <= S_FILL_SNAP2;
+                S_SCAN_LOAD: begin
+                    scan_ch <= {scan[8:6], mem_rdata[129:128]};
+                    state   <= S_SCAN_RETRY;
                 end
 
-                S_FILL_SNAP2: state <= S_FILL_NEXT;
-
-                S_FILL_NEXT: begin
-                    if (todo == {RANGES{1'b0}}) begin
-                        state <= S_IDLE;
-                    end else begin
-                        mem_addr     <= {cur_ch, onehot_index(todo_lowest)};
-                        entry_onehot <= todo_lowest;
-                        todo         <= todo & ~todo_lowest;
-                        state    <= S_FILL_WAIT;
-                    end
-                end
-
-                S_FILL_WAIT:    state <= S_FILL_LOAD;
-                S_FILL_LOAD:    state <= S_FILL_COMPARE;
-                S_FILL_COMPARE: state <= S_FILL;
-
-                S_FILL: begin
-                    state <= S_FILL_NEXT;
-                    if (below || above) begin
-                        state <= S_FILL_NEXT;
-                    end else if (covers_front && covers_back) begin
-                        valid_we    <= 1'b1;
-                        valid_ch    <= cur_ch;
-                        valid_wdata <= cur_valid & ~entry_onehot;
-                    end else if (covers_front) begin
-                        mem_we    <= 1'b1;
-                        mem_wdata <= {cur_hi, entry_hi};
-                    end else if (covers_back) begin
-                        mem_we    <= 1'b1;
-                        mem_wdata <= {entry_lo, cur_lo};
-                    end else if (!free_none) begin
-                        // keep the front here and move the back to a free entry
-                        mem_we      <= 1'b1;
-                        mem_wdata   <= {entry_lo, cur_lo};
-                        split_hi    <= entry_hi;
-                        split_entry <= free_entry;
-                        valid_we    <= 1'b1;
-                        valid_ch    <= cur_ch;
-                        valid_wdata <= cur_valid | free_onehot;
-                        state       <= S_SPLIT;
-                    end
-                end
-
-                S_SPLIT: begin
-                    mem_addr  <= {cur_ch, split_entry};
-                    mem_we    <= 1'b1;
-                    mem_wdata <= {cur_hi, split_hi};
-                    due_we    <= 1'b1;
-                    due_wdata <= entry_due;
-                    state     <= S_FILL_NEXT;
-                end
-
-                // retry of one due entry
-                S_SCAN_WAIT:    state <= S_SCAN_LOAD;
-                S_SCAN_LOAD:    state <= S_SCAN_COMPARE;
+                S_SCAN_RETRY:   state <= S_SCAN_COMPARE;
                 S_SCAN_COMPARE: state <= S_SCAN;
 
                 S_SCAN: begin
                     state <= S_IDLE;
 
                     // load the request whether or not the entry is due
-                    due_wdata <= now + retry_scan;
-                    job_ch    <= scan[8:4];
+                    wr_addr   <= scan;
+                    union_due <= now + retry_scan;
+                    job_ch    <= scan_ch;
                     job_lo    <= entry_lo;
                     job_hi    <= entry_hi;
-                    if (!scan_due || !job_full || !retry_scan_set)
-                        scan <= scan + 9'd1;
+                    if (!scan_due || !job_full || !retry_scan_set) begin
+                        scan       <= scan + 9'd1;
+                        scan_ready <= scan[5:0] != 6'd63;
+                    end
                     if (scan_due && !job_full && retry_scan_set) begin
-                        due_we    <= 1'b1;
-                        job_push  <= 1'b1;
+                        due_we   <= 1'b1;
+                        job_push <= 1'b1;
                     end
                 end
 
                 default: state <= S_IDLE;
             endcase
         end
+    end
+
+    always @(posedge clk) begin
+        retry_scan     <= retry_mem[scan_ch];
+        retry_scan_set <= retry_scan != 32'd0;
     end
 
     // request builder
@@ -744,6 +824,6 @@ module gap_unit (
                      : {`ST_GRP_GLOB, 5'd0, 4'd5};
     assign st_amount = st_pick[0] ? st_entry[16:1] : 16'd1;
 
-    wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]);
+    wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]) | (|entry_sub);
 
 endmodule

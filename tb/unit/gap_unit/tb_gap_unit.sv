@@ -194,6 +194,12 @@ module tb_gap_unit;
         end
     endtask
 
+    // one operation every 64 cycles, about the packet rate of both feeds
+    task automatic gap_spaced(input [1:0] op, input integer ch, input [63:0] lo, input [63:0] hi);
+        gap(op, ch, lo, hi);
+        idle(62);
+    endtask
+
     task automatic gap(input [1:0] op, input integer ch, input [63:0] lo, input [63:0] hi);
         @(negedge clk);
         gap_valid = 1;
@@ -362,6 +368,102 @@ module tb_gap_unit;
             check(used[s - stat_mark], $sformatf("statistics event 0x%03h amount %0d matches no frame", stat_id[s], stat_amount[s]));
     endtask
 
+    // channel of a request frame, or -1
+    function automatic integer frame_channel(input integer index);
+        logic [1023:0] bytes;
+        integer s;
+        bytes = frame_bytes[index];
+        frame_channel = -1;
+        if (frame_len[index] == 62 && bytes[8*23 +: 8] == 17)
+            for (s = 0; s < 32; s = s + 1)
+                if ({bytes[8*36 +: 8], bytes[8*37 +: 8]} == server_port[s][15:0] && server_port[s] != 0)
+                    frame_channel = s;
+    endfunction
+
+    // ranges a channel must retry in one round, and nothing else
+    longint range_lo [$];
+    longint range_hi [$];
+
+    task automatic expected_clear();
+        range_lo.delete();
+        range_hi.delete();
+    endtask
+
+    task automatic expected_add(input longint lo, input longint hi);
+        range_lo.push_back(lo);
+        range_hi.push_back(hi);
+    endtask
+
+    // gaps 1000 + 20k to 1010 + 20k from k = first, and the trailing range
+    task automatic expected_ranges(input integer first);
+        integer k;
+        expected_clear();
+        for (k = first; k < 48; k = k + 1)
+            expected_add(1000 + 20 * k, 1010 + 20 * k);
+        expected_add(1960, 2110);
+    endtask
+
+    task automatic check_round(input integer mark, input integer ch);
+        integer k, r, hit;
+        longint seq, count;
+        logic [1023:0] bytes;
+        integer seen [$];
+        for (r = 0; r < range_lo.size(); r = r + 1)
+            seen.push_back(0);
+        for (k = mark; k < frame_bytes.size(); k = k + 1) begin
+            if (frame_channel(k) != ch)
+                continue;
+            bytes = frame_bytes[k];
+            seq = {bytes[8*52 +: 8], bytes[8*53 +: 8], bytes[8*54 +: 8], bytes[8*55 +: 8],
+                   bytes[8*56 +: 8], bytes[8*57 +: 8], bytes[8*58 +: 8], bytes[8*59 +: 8]};
+            count = {bytes[8*60 +: 8], bytes[8*61 +: 8]};
+            hit = 0;
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                if (seq == range_lo[r] && count == range_hi[r] - range_lo[r]) begin
+                    seen[r] = seen[r] + 1;
+                    hit = 1;
+                    check_request(k, primary[ch], ch, seq, count);
+                end
+            check(hit, $sformatf("channel %0d request %0d+%0d is of no open range", ch, seq, count));
+        end
+        for (r = 0; r < range_lo.size(); r = r + 1)
+            check(seen[r] > 0, $sformatf("channel %0d range %0d to %0d not retried", ch, range_lo[r], range_hi[r]));
+        $display("INFO %0d ns: channel %0d, %0d ranges retried", $time, ch, range_lo.size());
+    endtask
+
+    // first requests of a channel in the order given, retries between them taken as such
+    task automatic check_first(input integer mark, input integer ch);
+        integer k, r, next;
+        longint seq, count;
+        logic [1023:0] bytes;
+        next = 0;
+        for (k = mark; k < frame_bytes.size(); k = k + 1) begin
+            if (frame_channel(k) != ch)
+                continue;
+            bytes = frame_bytes[k];
+            seq = {bytes[8*52 +: 8], bytes[8*53 +: 8], bytes[8*54 +: 8], bytes[8*55 +: 8],
+                   bytes[8*56 +: 8], bytes[8*57 +: 8], bytes[8*58 +: 8], bytes[8*59 +: 8]};
+            count = {bytes[8*60 +: 8], bytes[8*61 +: 8]};
+            if (next < range_lo.size() && seq == range_lo[next] && count == range_hi[next] - range_lo[next]) begin
+                check_request(k, primary[ch], ch, seq, count);
+                next = next + 1;
+            end else begin
+                for (r = 0; r < next && !(seq >= range_lo[r] && seq < range_hi[r]); r = r + 1)
+                    ;
+                check(r < next, $sformatf("channel %0d request %0d+%0d before its open", ch, seq, count));
+            end
+        end
+        check_eq(next, range_lo.size(), $sformatf("first requests of channel %0d", ch));
+    endtask
+
+    function automatic integer lost_events(input integer stat_mark);
+        integer k;
+        lost_events = 0;
+        for (k = stat_mark; k < stat_id.size(); k = k + 1)
+            if (stat_id[k] == {`ST_GRP_GLOB, 5'd0, 4'd5})
+                lost_events = lost_events + 1;
+    endfunction
+
     // host frame of words for one feed, presented with bubbles
     task automatic send_host(input bit feed, input integer length, input integer seed, input bit bubbles);
         integer words, w, b;
@@ -396,10 +498,14 @@ module tb_gap_unit;
             host_bytes[8*b +: 8] = seed + b;
     endfunction
 
+    // a retry interval of 1,000 and a scan of about 1,100 cycles fit a round
+    localparam ROUND = 2400;
+
     // test cases
     logic [31:0] value;
     bit          answered;
     integer      mark, stat_mark, k, n;
+    integer      case_mark, case_stat_mark;
     longint      first;
     logic [1023:0] held;
 
@@ -667,38 +773,133 @@ module tb_gap_unit;
         gap(`GAP_CLOSE, 12, 0, 0);
         case_end();
 
-        // 16 ranges per channel, and a 17th is counted as a lost operation and not requested
-        case_begin("range_table_full");
-        set_channel(13, 0, 6000);
+        // one channel with 48 held packets behind 49 gaps, its bank full to the bound of 52
+        case_begin("held_48_gaps_49");
+        for (k = 12; k < 16; k = k + 1)
+            set_channel(k, 0, 1000);
         begin_frames();
-        for (k = 0; k < 17; k = k + 1)
-            gap(`GAP_OPEN, 13, 64'd10000 + 100 * k, 64'd10050 + 100 * k);
-        wait_frames(mark, 17, 400);
+        case_mark = mark;
+        case_stat_mark = stat_mark;
+        for (k = 0; k < 48; k = k + 1)
+            gap_spaced(`GAP_OPEN, 13, 64'd1000 + 20 * k, 64'd1010 + 20 * k);
+
+        // hold overflows and a heartbeat beyond R extend the trailing range
+        gap_spaced(`GAP_OPEN, 13, 64'd1960, 64'd2010);
+        gap_spaced(`GAP_OPEN, 13, 64'd2010, 64'd2100);
+        gap_spaced(`GAP_OPEN, 13, 64'd2100, 64'd2110);
+        for (k = 12; k < 16; k = k + 1)
+            if (k != 13)
+                gap_spaced(`GAP_OPEN, k, 64'd500, 64'd600);
+        idle(ROUND);
+
+        // first requests in order, among the retries of ranges already open
+        expected_clear();
+        for (k = 0; k < 48; k = k + 1)
+            expected_add(1000 + 20 * k, 1010 + 20 * k);
+        expected_add(1960, 2010);
+        expected_add(2010, 2100);
+        expected_add(2100, 2110);
+        check_first(mark, 13);
+        expected_clear();
+        expected_add(500, 600);
+        for (k = 12; k < 16; k = k + 1)
+            if (k != 13)
+                check_first(mark, k);
+        check_stats(mark, stat_mark);
+
+        // close the window 48 times with a silent server, each closure cutting
+        // the lowest gap and releasing the packet behind it, and check the
+        // retries after every fourth
+        for (n = 0; n <= 48; n = n + 4) begin
+            expected_ranges(n);
+            begin_frames();
+            idle(ROUND);
+            check_round(mark, 13);
+            for (k = n; k < n + 4 && k < 48; k = k + 1) begin
+                gap_spaced(`GAP_FILL, 13, 64'd1000 + 20 * k, 64'd1010 + 20 * k);
+                gap_spaced(`GAP_FILL, 13, 64'd1010 + 20 * k, 64'd1020 + 20 * k);
+            end
+            idle(100);
+        end
+        gap(`GAP_CLOSE, 13, 0, 0);
+        idle(100);
+        begin_frames();
+        idle(ROUND);
+        expected_clear();
+        check_round(mark, 13);
+        for (k = 12; k < 16; k = k + 1)
+            gap(`GAP_CLOSE, k, 0, 0);
+
+        // every request of the case counted, and no operation lost
+        idle(200);
+        check_stats(case_mark, case_stat_mark);
+        case_end();
+
+        // opens merge with the ranges they touch or overlap, and fills split them
+        case_begin("merge_and_split");
+        set_channel(20, 1, 5000);
+        begin_frames();
+        gap(`GAP_OPEN, 20, 64'd100, 64'd110);
+        first = tick;
+        idle(1000);
+        gap(`GAP_OPEN, 20, 64'd120, 64'd130);
+        gap(`GAP_OPEN, 20, 64'd110, 64'd120);
+        wait_frames(mark, 3, 200);
+        check_request(mark, 1, 20, 64'd100, 10);
+        check_request(mark + 1, 1, 20, 64'd120, 10);
+        check_request(mark + 2, 1, 20, 64'd110, 10);
+
+        // the merged range falls due with its earliest part
+        wait_frames(mark, 4, 5000 + 4096 + 200);
+        check_request(mark + 3, 1, 20, 64'd100, 30);
+        if (frames_since(mark) >= 4) begin
+            n = frame_start[mark + 3] - first;
+            check(n >= 5000 - 4 && n <= 5000 + 4096, $sformatf("merged range retried %0d cycles after its first part", n));
+        end
+
+        // a reopening at E overlaps the range and is merged too
+        begin_frames();
+        gap(`GAP_OPEN, 20, 64'd95, 64'd140);
+        wait_frames(mark, 1, 200);
+        check_request(mark, 1, 20, 64'd95, 45);
+        gap(`GAP_FILL, 20, 64'd100, 64'd130);
+        idle(20);
+        expected_clear();
+        expected_add(95, 100);
+        expected_add(130, 140);
+        begin_frames();
+        idle(5000 + 4096 + 100);
+        check_round(mark, 20);
+        check_stats(mark, stat_mark);
+        gap(`GAP_CLOSE, 20, 0, 0);
+        case_end();
+
+        // a bank of 64 entries taken by four channels: the 65th range is requested once and counted
+        case_begin("bank_full");
+        for (k = 16; k < 20; k = k + 1)
+            set_channel(k, 0, 6000);
+        begin_frames();
+        for (k = 0; k < 64; k = k + 1)
+            gap_spaced(`GAP_OPEN, 16 + k / 16, 64'd10000 + 100 * (k % 16), 64'd10050 + 100 * (k % 16));
+        gap_spaced(`GAP_OPEN, 16, 64'd20000, 64'd20010);
+        wait_frames(mark, 65, 2000);
         idle(50);
-        check_eq(frames_since(mark), 16, "requests for 17 ranges");
-        for (k = 0; k < 16; k = k + 1)
-            check_request(mark + k, 0, 13, 64'd10000 + 100 * k, 50);
-        n = 0;
-        for (k = stat_mark; k < stat_id.size(); k = k + 1)
-            if (stat_id[k] == {`ST_GRP_GLOB, 5'd0, 4'd5})
-                n = n + 1;
-        check_eq(n, 1, "lost operation events for the 17th range");
+        check_eq(frames_since(mark), 65, "requests for 65 ranges");
+        check_request(mark + 64, 0, 16, 64'd20000, 10);
+        check_eq(lost_events(stat_mark), 1, "lost operation events for the 65th range");
 
         // a fill that needs a new entry leaves the range whole
-        gap(`GAP_FILL, 13, 64'd10010, 64'd10020);
+        gap(`GAP_FILL, 16, 64'd10010, 64'd10020);
+        idle(200);
+        check_eq(lost_events(stat_mark), 2, "lost operation events after the split");
+        expected_clear();
+        for (k = 0; k < 16; k = k + 1)
+            expected_add(10000 + 100 * k, 10050 + 100 * k);
         begin_frames();
-        wait_frames(mark, 17, 6000 + 4096 + 200);
-        idle(50);
-        check_eq(frames_since(mark), 16, "retries of 16 ranges");
-        n = 0;
-        for (k = mark; k < frame_bytes.size(); k = k + 1)
-        begin
-            held = frame_bytes[k];
-            if (held[8*60 +: 16] == {8'd50, 8'd0} && held[8*52 +: 64] == {8'h10, 8'h27, 48'd0})
-                n = n + 1;
-        end
-        check_eq(n, 1, "retries of the first range whole");
-        gap(`GAP_CLOSE, 13, 0, 0);
+        idle(6000 + 4096 + 200);
+        check_round(mark, 16);
+        for (k = 16; k < 20; k = k + 1)
+            gap(`GAP_CLOSE, k, 0, 0);
         case_end();
 
         // a burst of opens: each is requested or counted lost
