@@ -1,9 +1,13 @@
 # Gap ranges and request builder
-from . import moldudp64
+from . import moldudp64, stats
 
 # A request whose range is cut or closed this many ticks after it fell due
 # may or may not be sent by the gap unit, so it is optional in a check.
 GRACE = 32
+
+# Four channels share each bank of entries.
+BANK_CHANNELS = 4
+BANK_ENTRIES = 64
 
 
 class Request:
@@ -29,16 +33,34 @@ class Range:
         self.due = due
 
 
+def earliest(dues):
+    """Earliest due tick of merged ranges, None if none is ever retried."""
+    known = [due for due in dues if due is not None]
+    return min(known) if known else None
+
+
 class GapBanks:
     """Open ranges per channel and the requests that the builder sends."""
 
-    def __init__(self, retry_of, feed_of):
+    def __init__(self, retry_of, feed_of, counters=None):
         self.retry_of = retry_of
         self.feed_of = feed_of
+        self.counters = counters
         self.ranges = {}
         self.requests = []
         self.ops = []
         self.history = {}
+        self.lost = 0
+
+    def bank_used(self, ch):
+        bank = ch // BANK_CHANNELS
+        return sum(len(self.ranges.get(other, []))
+                   for other in range(bank * BANK_CHANNELS, (bank + 1) * BANK_CHANNELS))
+
+    def count_lost(self):
+        self.lost += 1
+        if self.counters is not None:
+            self.counters.count(stats.GROUP_GLOBAL, 0, "gap_op_lost")
 
     def channel_ranges(self, ch):
         return [(r.lo, r.hi) for r in self.ranges.get(ch, [])]
@@ -67,16 +89,32 @@ class GapBanks:
             return
         self.run_until(tick)
         item = Range(lo, hi, tick)
-        self.ranges.setdefault(ch, []).append(item)
-        self.record(tick, ch)
         self._send(tick, ch, item, retry=False)
+
+        # merge with every range it overlaps or touches, reusing the first entry
+        items = self.ranges.setdefault(ch, [])
+        touching = [other for other in items if other.lo <= hi and lo <= other.hi]
+        if not touching and self.bank_used(ch) >= BANK_ENTRIES:
+            self.count_lost()
+            return
+        merged = Range(min([lo] + [other.lo for other in touching]),
+                       max([hi] + [other.hi for other in touching]),
+                       earliest([item.due] + [other.due for other in touching]))
+        self.ranges[ch] = [other for other in items if other not in touching] + [merged]
+        self.record(tick, ch)
 
     def fill(self, tick, ch, lo, hi):
         self.ops.append((tick, "fill", ch, lo, hi))
         self.run_until(tick)
+        full = self.bank_used(ch) >= BANK_ENTRIES
         kept = []
         for item in self.ranges.get(ch, []):
             if hi <= item.lo or lo >= item.hi:
+                kept.append(item)
+                continue
+            if item.lo < lo and hi < item.hi and full:
+                # a split in a full bank leaves the range whole
+                self.count_lost()
                 kept.append(item)
                 continue
             if item.lo < lo:

@@ -251,9 +251,9 @@ def run(case, events, tick0_ns=None, end_tick=None, since_ns=None, until_ns=None
 
     # tracker over the trace
     clock = Clock()
-    gaps = GapBanks(lambda ch: timeline.registers_at(clock.tick).channel(ch).retry,
-                    timeline.request_feed)
     counters = Counters()
+    gaps = GapBanks(lambda ch: timeline.registers_at(clock.tick).channel(ch).retry,
+                    timeline.request_feed, counters)
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
                       timeline.feed_up, gaps, counters)
     rearms = rearm_values(case, since_ns, until_ns)

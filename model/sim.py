@@ -28,10 +28,11 @@ def simulate(case):
     """Tracker trace in arrival order, as an RTL with no back-pressure would make it."""
     timeline = replay.Timeline(case, 0)
     clock = replay.Clock()
+    counters = Counters()
     gaps = GapBanks(lambda ch: timeline.registers_at(clock.tick).channel(ch).retry,
-                    timeline.request_feed)
+                    timeline.request_feed, counters)
     tracker = Tracker(lambda ch: timeline.registers_at(clock.tick).channel(ch),
-                      timeline.feed_up, gaps, Counters())
+                      timeline.feed_up, gaps, counters)
 
     # feed descriptors
     arrivals = []

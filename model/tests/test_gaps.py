@@ -67,3 +67,43 @@ def test_request_cut_soon_after_is_optional():
     bench.packet(10, 105, 5)
     bench.expire(12)
     assert [r.optional for r in bench.gaps.requests] == [True]
+
+
+def test_open_merges_with_the_range_it_touches():
+    bench = Bench(retry=40)
+    bench.packet(10, 110, 0)
+    bench.packet(20, 120, 0)
+    assert bench.ranges == [(100, 120)]
+    bench.gaps.run_until(50)
+    assert bench.requests == [(10, 100, 10), (20, 110, 10), (50, 100, 20)]
+
+
+def test_hold_overflows_keep_one_trailing_range():
+    bench = Bench(time_limit=1_000_000, count_limit=1_000_000)
+    for k in range(48):
+        bench.packet(10 + k, 110 + 20 * k, 10)
+    for k in range(20):
+        bench.packet(100 + k, 1100 + 10 * k, 10)
+    assert len(bench.ranges) == 49
+    assert bench.ranges[-1] == (1060, 1300)
+    assert bench.gaps.lost == 0
+
+
+def test_48_held_behind_49_gaps_with_a_silent_server():
+    bench = Bench(time_limit=100, count_limit=1_000_000, retry=0)
+    for k in range(48):
+        bench.packet(10 + k, 110 + 20 * k, 10)
+    bench.packet(100, 1200, 0)
+    assert bench.ranges == [(100 + 20 * k, 110 + 20 * k) for k in range(48)] + [(1060, 1200)]
+    assert [r[1:] for r in bench.requests] == [(100 + 20 * k, 10) for k in range(48)] + [(1060, 140)]
+
+    # every window closure cuts one gap and counts it lost
+    tick = 100
+    for k in range(49):
+        tick += 101
+        assert bench.expire(tick) == "closed_by_time"
+        tick = bench.drain(tick)
+        assert len(bench.ranges) == 48 - k
+    assert bench.count("lost") == 49
+    assert bench.amount("lost") == 48 * 10 + 140
+    assert bench.gaps.lost == 0
