@@ -263,7 +263,8 @@ module gap_unit (
     reg  [63:0] act_hi;
     reg  [31:0] act_due;
     reg         scan_due;
-    reg         below, above, covers_front, covers_back, touch_below, touch_above;
+    reg         hit, covers_front, covers_back;
+    reg         opening;
     wire [31:0] now       = tick[31:0];
     wire [31:0] since_due = now - entry_due;
     reg  [31:0] retry_cur;
@@ -282,29 +283,23 @@ module gap_unit (
         act_hi         <= entry_hi;
         act_due        <= entry_due;
         scan_due       <= !since_due[31];
-        below          <= cur_hi <= entry_lo;
-        above          <= cur_lo >= entry_hi;
+        opening        <= cur_op == `GAP_OPEN;
         covers_front   <= cur_lo <= entry_lo;
         covers_back    <= cur_hi >= entry_hi;
-        touch_below    <= cur_hi == entry_lo;
-        touch_above    <= cur_lo == entry_hi;
+
+        // act on the ranges a fill overlaps, and on those an open overlaps or touches
+        // The extra low bit turns each strict comparison into its inclusive
+        // form for an open, so one comparator serves both.
+        hit <= {cur_hi, opening} > {entry_lo, 1'b0} && {cur_lo, 1'b0} < {entry_hi, opening};
     end
 
     // walk of the channel's entries, one issued per cycle
-    // The mask is kept in groups of eight, each with its lowest member
-    // registered, so an issue only picks the first group that is not empty.
+    // The mask is shifted down a group of eight at a time, so an issue looks
+    // only at the low group and an empty group costs one cycle.
     reg  [63:0] walk_bits;
-    reg  [23:0] walk_low;
-    reg  [7:0]  walk_any;
-    wire [7:0]  walk_pick = walk_any & (~walk_any + 8'd1);
-    reg  [2:0]  pick_group;
-    reg  [5:0]  pick_entry;
-    integer     g, h;
-
-    always @(*) begin
-        pick_group = lowest8(walk_any);
-        pick_entry = {pick_group, walk_low[3*pick_group +: 3]};
-    end
+    reg  [2:0]  walk_group;
+    wire [5:0]  pick_entry = {walk_group, lowest8(walk_bits[7:0])};
+    integer     h;
 
     // entries in flight from the read address to the action
     reg         issue;
@@ -335,8 +330,11 @@ module gap_unit (
     reg         absorbed;
     reg  [5:0]  first_absorbed;
     wire [31:0] due_gap = act_due - union_due;
-    wire        apart_fill = below || above;
-    wire        apart_open = (below && !touch_below) || (above && !touch_above);
+    reg         set_now;
+    reg  [5:0]  set_entry;
+    reg         mask_now;
+    reg  [5:0]  mask_entry;
+    reg         mask_value;
 
     // scan look-up, ready once the used entries of the scan's bank are read
     reg  [4:0]  scan_ch;
@@ -345,6 +343,14 @@ module gap_unit (
     localparam S_IDLE = 4'd0, S_START = 4'd1, S_LOAD = 4'd2, S_CLOSE = 4'd3, S_WALK_INIT = 4'd4,
                S_WALK = 4'd5, S_END = 4'd6, S_MASK = 4'd7, S_SCAN_LOOK = 4'd8, S_SCAN_WAIT = 4'd9,
                S_SCAN_LOAD = 4'd10, S_SCAN_RETRY = 4'd11, S_SCAN_COMPARE = 4'd12, S_SCAN = 4'd13;
+
+    // take the channel's entries at the start, then change one entry a cycle
+    always @(posedge clk) begin
+        if (state == S_LOAD)
+            chan_mask <= (cur_op == `GAP_CLOSE) ? 64'd0 : chan_q;
+        else if (mask_now)
+            chan_mask[mask_entry] <= mask_value;
+    end
 
     always @(posedge clk) begin
         op_pop     <= 1'b0;
@@ -355,6 +361,7 @@ module gap_unit (
         mask_we    <= 1'b0;
         range_lost <= 1'b0;
         issue      <= 1'b0;
+        mask_now   <= 1'b0;
         flight     <= {flight[1:0], issue};
         flight_entry[2] <= flight_entry[1];
         flight_entry[3] <= flight_entry[2];
@@ -393,7 +400,6 @@ module gap_unit (
 
                 // take the channel's mask and the bank's free entries, and request an open at once
                 S_LOAD: begin
-                    chan_mask <= chan_q;
                     chan_old  <= chan_q;
                     job_ch    <= cur_ch;
                     job_lo    <= cur_lo;
@@ -408,17 +414,11 @@ module gap_unit (
                         job_push <= 1'b1;
                 end
 
-                S_CLOSE: begin
-                    chan_mask <= 64'd0;
-                    state     <= S_MASK;
-                end
+                S_CLOSE: state <= S_MASK;
 
                 S_WALK_INIT: begin
                     walk_bits  <= chan_mask;
-                    for (g = 0; g < 8; g = g + 1) begin
-                        walk_low[3*g +: 3] <= lowest8(chan_mask[8*g +: 8]);
-                        walk_any[g]        <= |chan_mask[8*g +: 8];
-                    end
+                    walk_group <= 3'd0;
                     split_wait <= 1'b0;
                     absorbed   <= 1'b0;
                     union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
@@ -429,29 +429,32 @@ module gap_unit (
 
                 // issue the next entry, and act on the one read four cycles ago
                 S_WALK: begin
-                    if (walk_any != 8'd0) begin
+                    if (walk_bits[7:0] != 8'd0) begin
                         issue           <= 1'b1;
                         rd_addr         <= {cur_bank, pick_entry};
                         flight_entry[1] <= pick_entry;
+                        walk_bits[7:0]  <= walk_bits[7:0] & (walk_bits[7:0] - 8'd1);
+                    end else if (walk_bits != 64'd0) begin
+                        walk_bits  <= walk_bits >> 8;
+                        walk_group <= walk_group + 3'd1;
                     end
-                    for (g = 0; g < 8; g = g + 1)
-                        if (walk_pick[g]) begin
-                            walk_bits[8*g +: 8] <= walk_bits[8*g +: 8] & (walk_bits[8*g +: 8] - 8'd1);
-                            walk_low[3*g +: 3]  <= lowest8(walk_bits[8*g +: 8] & (walk_bits[8*g +: 8] - 8'd1));
-                            walk_any[g]         <= |(walk_bits[8*g +: 8] & (walk_bits[8*g +: 8] - 8'd1));
-                        end
-                    if (walk_any == 8'd0 && !issue && flight == 3'd0) begin
-                        state <= S_END;
-                        if (cur_op == `GAP_FILL)
+                    if (walk_bits == 64'd0 && !issue && flight == 3'd0) begin
+                        state     <= S_END;
+                        set_now   <= (opening && (absorbed || free_any)) || split_wait;
+                        set_entry <= absorbed ? first_absorbed : free_entry;
+                        if (!opening)
                             union_hi <= split_hi;
                     end
 
+                    // clear the entry of a removed range a cycle after the decision
+                    mask_now   <= act && hit && (opening || (covers_front && covers_back));
+                    mask_entry <= act_entry;
+                    mask_value <= 1'b0;
+
                     // cut the front or the back, or keep the front and write the back at the end
                     wr_addr <= {cur_bank, act_entry};
-                    if (act && cur_op == `GAP_FILL && !apart_fill) begin
-                        if (covers_front && covers_back) begin
-                            chan_mask[act_entry] <= 1'b0;
-                        end else if (covers_front) begin
+                    if (act && hit && !opening && !(covers_front && covers_back)) begin
+                        if (covers_front) begin
                             lo_we <= 1'b1;
                         end else if (covers_back) begin
                             hi_we <= 1'b1;
@@ -464,8 +467,7 @@ module gap_unit (
                             range_lost <= 1'b1;
                         end
                     end
-                    if (act && cur_op == `GAP_OPEN && !apart_open) begin
-                        chan_mask[act_entry] <= 1'b0;
+                    if (act && hit && opening) begin
                         absorbed <= 1'b1;
                         if (!absorbed)
                             first_absorbed <= act_entry;
@@ -480,15 +482,17 @@ module gap_unit (
 
                 // write the merged range or the back of a split
                 S_END: begin
-                    state     <= S_MASK;
-                    wr_addr   <= {cur_bank, absorbed ? first_absorbed : free_entry};
-                    if ((cur_op == `GAP_OPEN && (absorbed || free_any)) || split_wait) begin
+                    state   <= S_MASK;
+                    wr_addr <= {cur_bank, set_entry};
+                    mask_now   <= set_now;
+                    mask_entry <= set_entry;
+                    mask_value <= 1'b1;
+                    if (set_now) begin
                         lo_we  <= 1'b1;
                         hi_we  <= 1'b1;
                         due_we <= 1'b1;
-                        chan_mask[absorbed ? first_absorbed : free_entry] <= 1'b1;
                     end
-                    if (cur_op == `GAP_OPEN && !absorbed && !free_any)
+                    if (opening && !set_now)
                         range_lost <= 1'b1;
                 end
 

@@ -900,6 +900,9 @@ module tb_gap_unit;
         check_round(mark, 16);
         for (k = 16; k < 20; k = k + 1)
             gap(`GAP_CLOSE, k, 0, 0);
+
+        // let retries already queued for the builder leave before the next case
+        idle(1000);
         case_end();
 
         // a burst of opens: each is requested or counted lost
