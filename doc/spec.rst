@@ -160,8 +160,10 @@ bank b. A new range is requested at once, whatever the state of its bank, and
 then again every CH_RETRY core cycles until it is filled or closed. A
 CH_RETRY of zero sends each range once. A retry falls due CH_RETRY cycles
 after the previous request of the range. Due ranges are found by a scan that
-looks at one entry every other cycle, so a retry leaves up to about 4,096
-core cycles after it falls due.
+passes an unused entry in two core cycles and reads a used one in seven. With
+the 80 ranges of the bound, a retry therefore leaves within about 1,450 core
+cycles after it falls due, unless operations or a full request queue hold the
+scan up. With all 512 entries used the figure would be 3,600 cycles.
 
 An open that overlaps or touches a range of the same channel is merged with
 it, and with every other range it overlaps or touches, into one range. The
@@ -174,6 +176,16 @@ range splits it in two, both keeping its due time.
 A request asks for at most 65,535 messages, so a longer range is sent as
 consecutive requests of 65,535 messages and one for the rest. A range makes
 at most 16 requests in one turn.
+
+The gap unit carries out one operation at a time from an input queue of 32.
+A close takes 5 core cycles. An open or a fill reads every range of its
+channel, one per cycle, and takes 11 to 18 cycles more than the channel has
+ranges, which is at most 67 cycles with the 49 ranges of the bound. A
+channel's packets arrive at most once every 84 core cycles on one feed, and
+the copy from the other feed makes no operation, so one feed alone leaves the
+unit at least 84 cycles for each operation. Answers, releases and the
+operations of other channels share the queue, and this arithmetic does not
+bound their mix.
 
 An operation that finds the gap unit's input queue full is lost and counted
 in global counter 5. The same counter counts an open that finds its bank
@@ -524,9 +536,10 @@ beyond ``R`` each open a range that starts where the last one ended, and
 without the merge a run of hold overflows at line rate would take one entry
 per packet.
 
-The banks take 512 entries of 128 bits of range and 32 bits of due time,
-which is the 512 x 36 shape of five block RAMs, and the channel masks of the
-entries take 8 x 256 bits of distributed RAM.
+The banks take 512 entries, each with a 64-bit range start and end, the
+channel within the bank and a 32-bit due time. In the 512 x 36 shape these
+fill five block RAMs. The entries of each channel and the used entries of
+each bank are kept as 64-bit masks in distributed RAM.
 
 Latency budget
 ~~~~~~~~~~~~~~

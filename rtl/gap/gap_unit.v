@@ -337,8 +337,12 @@ module gap_unit (
     reg         mask_value;
 
     // scan look-up, ready once the used entries of the scan's bank are read
+    // An entry's used bit is registered before the scan acts on it, so the
+    // scan passes an unused entry in two cycles.
     reg  [4:0]  scan_ch;
     reg         scan_ready;
+    reg         scan_looked;
+    reg         scan_used;
 
     localparam S_IDLE = 4'd0, S_START = 4'd1, S_LOAD = 4'd2, S_CLOSE = 4'd3, S_WALK_INIT = 4'd4,
                S_WALK = 4'd5, S_END = 4'd6, S_MASK = 4'd7, S_SCAN_LOOK = 4'd8, S_SCAN_WAIT = 4'd9,
@@ -370,10 +374,13 @@ module gap_unit (
             state       <= S_IDLE;
             scan        <= 9'd0;
             scan_ready  <= 1'b0;
+            scan_looked <= 1'b0;
             flight      <= 3'd0;
         end else begin
             case (state)
                 S_IDLE: begin
+                    rd_addr <= scan;
+
                     // a push still in flight is not yet in job_full, so wait for it
                     if (!op_empty && !op_pop && !job_full && !job_push) begin
                         op_pop    <= 1'b1;
@@ -383,16 +390,21 @@ module gap_unit (
                         cur_hi    <= head_hi;
                         used_bank <= head_ch[4:2];
                         state     <= S_START;
-                        scan_ready <= 1'b0;
+                        scan_ready  <= 1'b0;
+                        scan_looked <= 1'b0;
                     end else if (!op_pop && !scan_ready) begin
                         used_bank <= scan[8:6];
                         state     <= S_SCAN_LOOK;
-                    end else if (!op_pop && used_q[scan[5:0]]) begin
-                        rd_addr <= scan;
-                        state   <= S_SCAN_WAIT;
+                    end else if (!op_pop && !scan_looked) begin
+                        scan_used   <= used_q[scan[5:0]];
+                        scan_looked <= 1'b1;
+                    end else if (!op_pop && scan_used) begin
+                        scan_looked <= 1'b0;
+                        state       <= S_SCAN_WAIT;
                     end else if (!op_pop) begin
-                        scan       <= scan + 9'd1;
-                        scan_ready <= scan[5:0] != 6'd63;
+                        scan        <= scan + 9'd1;
+                        scan_ready  <= scan[5:0] != 6'd63;
+                        scan_looked <= 1'b0;
                     end
                 end
 
@@ -429,22 +441,19 @@ module gap_unit (
 
                 // issue the next entry, and act on the one read four cycles ago
                 S_WALK: begin
+                    rd_addr         <= {cur_bank, pick_entry};
+                    flight_entry[1] <= pick_entry;
                     if (walk_bits[7:0] != 8'd0) begin
-                        issue           <= 1'b1;
-                        rd_addr         <= {cur_bank, pick_entry};
-                        flight_entry[1] <= pick_entry;
-                        walk_bits[7:0]  <= walk_bits[7:0] & (walk_bits[7:0] - 8'd1);
+                        issue          <= 1'b1;
+                        walk_bits[7:0] <= walk_bits[7:0] & (walk_bits[7:0] - 8'd1);
                     end else if (walk_bits != 64'd0) begin
                         walk_bits  <= walk_bits >> 8;
                         walk_group <= walk_group + 3'd1;
                     end
-                    if (walk_bits == 64'd0 && !issue && flight == 3'd0) begin
-                        state     <= S_END;
-                        set_now   <= (opening && (absorbed || free_any)) || split_wait;
-                        set_entry <= absorbed ? first_absorbed : free_entry;
-                        if (!opening)
-                            union_hi <= split_hi;
-                    end
+                    if (walk_bits == 64'd0 && !issue && flight == 3'd0)
+                        state <= S_END;
+                    set_now   <= (opening && (absorbed || free_any)) || split_wait;
+                    set_entry <= absorbed ? first_absorbed : free_entry;
 
                     // clear the entry of a removed range a cycle after the decision
                     mask_now   <= act && hit && (opening || (covers_front && covers_back));
@@ -484,6 +493,8 @@ module gap_unit (
                 S_END: begin
                     state   <= S_MASK;
                     wr_addr <= {cur_bank, set_entry};
+                    if (!opening)
+                        union_hi <= split_hi;
                     mask_now   <= set_now;
                     mask_entry <= set_entry;
                     mask_value <= 1'b1;
