@@ -345,9 +345,11 @@ gap_unit        the registers it answers, the request frame byte by byte
                 and middle, close, the 65,535-message split and the limit of
                 16 requests, feed choice for each primary feed and
                 ``feed_up``, both feeds down, a request ahead of a waiting
-                host frame and behind a started one, the 16-entry range
-                table, a burst of 40 opens, and a core reset followed by an
-                open in the first cycle.
+                host frame and behind a started one, one channel with 48
+                held packets behind 49 gaps closed in turn with a silent
+                server, merged and split ranges, a full bank of 64 entries,
+                a burst of 40 opens, and a core reset followed by an open in
+                the first cycle.
 slot_pool       lowest offers on both ports, exhaustion and frees, 20,000
                 cycles of random takes and frees with a model of the
                 allocated slots, and a reset in mid-traffic.

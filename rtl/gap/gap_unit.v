@@ -263,7 +263,8 @@ module gap_unit (
     reg  [63:0] act_hi;
     reg  [31:0] act_due;
     reg         scan_due;
-    reg         hit, covers_front, covers_back;
+    reg         hit_front, hit_back, covers_front, covers_back;
+    wire        hit = hit_front && hit_back;
     reg         opening;
     wire [31:0] now       = tick[31:0];
     wire [31:0] since_due = now - entry_due;
@@ -289,14 +290,18 @@ module gap_unit (
 
         // act on the ranges a fill overlaps, and on those an open overlaps or touches
         // The extra low bit turns each strict comparison into its inclusive
-        // form for an open, so one comparator serves both.
-        hit <= {cur_hi, opening} > {entry_lo, 1'b0} && {cur_lo, 1'b0} < {entry_hi, opening};
+        // form for an open, so one comparator serves both. The two halves are
+        // registered apart, because synthesis otherwise chains both carries.
+        hit_front <= {cur_hi, opening} > {entry_lo, 1'b0};
+        hit_back  <= {cur_lo, 1'b0} < {entry_hi, opening};
     end
 
     // walk of the channel's entries, one issued per cycle
     // The mask is shifted down a group of eight at a time, so an issue looks
-    // only at the low group and an empty group costs one cycle.
+    // only at the low group and an empty group costs one cycle. A register
+    // per group tells whether it has members left.
     reg  [63:0] walk_bits;
+    reg  [7:0]  walk_any;
     reg  [2:0]  walk_group;
     wire [5:0]  pick_entry = {walk_group, lowest8(walk_bits[7:0])};
     integer     h;
@@ -431,6 +436,8 @@ module gap_unit (
                 S_WALK_INIT: begin
                     walk_bits  <= chan_mask;
                     walk_group <= 3'd0;
+                    for (h = 0; h < 8; h = h + 1)
+                        walk_any[h] <= |chan_mask[8*h +: 8];
                     split_wait <= 1'b0;
                     absorbed   <= 1'b0;
                     union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
@@ -443,14 +450,16 @@ module gap_unit (
                 S_WALK: begin
                     rd_addr         <= {cur_bank, pick_entry};
                     flight_entry[1] <= pick_entry;
-                    if (walk_bits[7:0] != 8'd0) begin
+                    if (walk_any[0]) begin
                         issue          <= 1'b1;
                         walk_bits[7:0] <= walk_bits[7:0] & (walk_bits[7:0] - 8'd1);
-                    end else if (walk_bits != 64'd0) begin
+                        walk_any[0]    <= |(walk_bits[7:0] & (walk_bits[7:0] - 8'd1));
+                    end else if (walk_any != 8'd0) begin
                         walk_bits  <= walk_bits >> 8;
+                        walk_any   <= walk_any >> 1;
                         walk_group <= walk_group + 3'd1;
                     end
-                    if (walk_bits == 64'd0 && !issue && flight == 3'd0)
+                    if (walk_any == 8'd0 && !issue && flight == 3'd0)
                         state <= S_END;
                     set_now   <= (opening && (absorbed || free_any)) || split_wait;
                     set_entry <= absorbed ? first_absorbed : free_entry;
@@ -581,7 +590,12 @@ module gap_unit (
     reg  [63:0] req_left;
     reg         req_last;
     reg  [2:0]  size_step;
-    wire        want_feed = primary[req_ch] ? (feed_up[1] || !feed_up[0]) : (!feed_up[0] && feed_up[1]);
+    reg         req_primary;
+    wire        want_feed = req_primary ? (feed_up[1] || !feed_up[0]) : (!feed_up[0] && feed_up[1]);
+
+    // take the channel's primary feed a cycle ahead, off the 32-way selection
+    always @(posedge clk)
+        req_primary <= primary[req_ch];
     wire        any_up    = |feed_up;
 
     // request frame

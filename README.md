@@ -203,9 +203,17 @@ commands and the report lines.
   4732240, most of them unused signals.
 * A read of CH_EXPECT_LO latches CH_EXPECT_HI, and no directed test reads
   the two halves while the expected number moves.
-* The gap unit keeps 16 ranges per channel, and a channel can need up to 49;
-  a range that finds no entry is counted (global counter 5) and not
-  requested.
+* The gap unit's banks of 64 entries are sized from a bound of 52 ranges per
+  bank of four channels, which holds while the held packets of a channel do
+  not overlap. Answers packed differently from the feed can make them
+  overlap, and that case is bounded only by the 12 spare entries of each
+  bank. A range that finds its bank full is still requested once, and is
+  counted in global counter 5.
+* An operation that finds the gap unit's input queue of 32 full is lost and
+  counted in global counter 5. One feed leaves the unit at least 84 core
+  cycles for each operation, against the 67 that a channel with 49 ranges
+  takes, but the mix of answers, releases and other channels' operations in
+  the same queue is not bounded.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 
