@@ -172,3 +172,91 @@ warning and no error, and `make xcheck` passes. Hold was not checked out of
 context, the gate-level simulation and the whole-design place and route were
 not run, and `make ooc` was not rerun, so the summary table still shows
 commit 5469b23.
+
+## Range banks sized from the bound
+
+The gap unit kept 16 ranges per channel, while a channel can need 49. This
+series replaces the per-channel table with eight banks of 64 entries, each
+shared by four channels, merges every open with the ranges it overlaps or
+touches, and reads a channel's ranges at one per cycle, as "Gap ranges" in
+the specification derives. It starts from commit 60e1af4, whose netlist was
+routed again on seeds 1, 2 and 3 of both grades for the table below, and uses
+the commands of the series before.
+
+The first version held the four channel masks of a bank in one 256-bit word
+of distributed RAM and found the owner of a scanned entry with four 64-way
+selections. It took 5,213 LUT4 against the budget of 3,500. The channel masks
+moved to a 32 x 64 memory with a separate mask of used entries per bank, the
+entry's channel moved into the block RAM word, the range fields got separate
+write enables so that every write takes its data from the union registers,
+the fill and open comparisons share one comparator pair through an extra low
+bit, and the walk shifts the mask down a group of eight at a time instead of
+keeping a lowest member per group. That brought the unit to 3,398 LUT4.
+
+The runs after that each removed the worst path of the run before: the mask
+update from the open decision (run 24), the scan's 64-way used-bit selection
+into the read address (run 25), the 64-bit zero test of the walk mask into
+the walk state (runs 26 and 27), the 32-way primary-feed selection into
+`req_feed` (run 28), and the two range comparisons, which synthesis had
+chained into one carry of 130 bits:
+
+```
+Info:   clk-to-q  0.40  0.40 Source cur_hi_TRELLIS_FF_Q_9.Q
+Info:      setup  0.00  6.03 Source hit_TRELLIS_FF_Q.DI
+Info: 2.95 ns logic, 3.08 ns routing
+ERROR: Max frequency for clock 'clk': 165.73 MHz (FAIL at 167.00 MHz)
+```
+
+| Run | Change | LUT4 | FF | Grade 8 seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|
+| 22 | banks of 64 entries, bank masks in one 256-bit word | 5,213 | 3,758 | stopped, stopped, 151.5 |
+| 23 | channel and bank masks apart, channel in the range word | 4,171 | 3,436 | 143.7, 154.2, 147.4 |
+| 24 | range fields with their own write enables (commit b11fea0) | 3,769 | 3,053 | 140.1, 145.9, 148.4 |
+| 25 | one comparator pair, mask changed a cycle after the decision | 3,659 | 3,066 | 155.1, 146.7, 152.4 |
+| 26 | walk shifted a group at a time (commit e3a5bce) | 3,458 | 3,037 | 138.2, 154.1, 149.4 |
+| 27 | scan bit and walk end registered (commit 974b8c9) | 3,398 | 3,039 | 173.8, 157.3, 145.8 |
+| 28 | a flag per walk group | 3,406 | 3,047 | 159.7, 169.5, 172.3 |
+| 29 | primary feed registered | 3,422 | 3,048 | 165.7, 169.6, 167.4 |
+| 30 | comparison halves registered apart (commit 745b0c4) | 3,454 | 3,049 | 170.5, 170.8, 171.5 |
+
+Every run has 5 DP16KD, and runs 23 to 30 have 309 DPR16X4. Run 22 was
+stopped on seeds 1 and 2 once its size was known. Two synthesis-only steps
+between runs 23 and 24 are not listed. In run 30 seeds 1 and 2 end on the
+block RAM read into `entry_hi` (4.26 ns clock to output) and seed 3 on the
+front comparison into `hit_front`.
+
+| | LUT4 | FF | DPR16X4 | DP16KD | Grade 8 (MHz) | Grade 7 (MHz) |
+|---|---|---|---|---|---|---|
+| Before (60e1af4) | 2,909 | 2,563 | 277 | 5 | 176.2 to 181.6 | 149.2 to 153.5 |
+| After (run 30) | 3,454 | 3,049 | 309 | 5 | 170.5 to 171.5 | 145.3 to 150.2 |
+
+The unit grows by 545 LUT4 and stays within its budget of 3,500 LUT4 and 8
+block RAMs, with 46 LUT4 to spare.
+
+### Grade 7
+
+Grade 7 gives 150.2, 145.3 and 149.7 MHz on seeds 1, 2 and 3, which is still
+short of 167 MHz, as before this series. Seeds 1 and 2 end on the one-entry
+mask change, from `mask_entry` through the entry decode into `chan_mask`
+(about 4.7 ns of routing), and seed 3 on the block RAM read, whose clock to
+output time is 5.05 ns against the 5.99 ns period:
+
+```
+Info:   clk-to-q  0.46  0.46 Source mask_entry_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.88 Source chan_mask_TRELLIS_FF_Q_31.DI
+Info: 2.08 ns logic, 4.80 ns routing
+ERROR: Max frequency for clock 'clk': 145.33 MHz (FAIL at 167.00 MHz)
+```
+
+### Checks and what was not run
+
+All 13 gap unit cases pass, among them `held_48_gaps_49`, `merge_and_split`
+and `bank_full`, which fail on the unit of commit 60e1af4. `make model-test`
+passes 122 tests. `make test-top TB_JOBS=3` passes 21 cases, and
+`s5_heartbeat_at_e` fails as its listed miss. `make lint` shows no new warning
+in the gap unit, and `make xcheck` passes. Replayed through the model, no
+top-level case holds more than two ranges on one channel at a time, so the
+new storage is exercised at its bound only by the unit and model tests. Hold was not checked out of context,
+the gate-level simulation and the whole-design place and route were not run,
+and `make ooc` was not rerun, so the summary table still shows the unit before
+this series.
