@@ -190,7 +190,7 @@ module gap_unit (
     wire [2:0]  cur_bank = cur_ch[4:2];
     wire [1:0]  cur_sub  = cur_ch[1:0];
 
-    // entries of each channel and used entries of each bank; cleared while in reset
+    // channel masks and bank masks of used entries, cleared while in reset
     reg  [63:0] chan_mem [0:31];
     reg  [63:0] used_mem [0:7];
     reg  [2:0]  used_bank;
@@ -255,7 +255,6 @@ module gap_unit (
     endfunction
 
     // register the block RAM outputs and the comparisons before acting on them
-    reg  [1:0]  entry_sub;
     reg  [63:0] entry_lo;
     reg  [63:0] entry_hi;
     reg  [31:0] entry_due;
@@ -276,7 +275,6 @@ module gap_unit (
     always @(posedge clk) begin
         nonempty       <= cur_hi > cur_lo;
         retry_cur      <= retry_mem[cur_ch];
-        entry_sub      <= mem_rdata[129:128];
         entry_lo       <= mem_rdata[127:64];
         entry_hi       <= mem_rdata[63:0];
         entry_due      <= due_rdata;
@@ -304,7 +302,7 @@ module gap_unit (
     reg  [7:0]  walk_any;
     reg  [2:0]  walk_group;
     wire [5:0]  pick_entry = {walk_group, lowest8(walk_bits[7:0])};
-    integer     h;
+    integer     g, h;
 
     // entries in flight from the read address to the action
     reg         issue;
@@ -436,8 +434,8 @@ module gap_unit (
                 S_WALK_INIT: begin
                     walk_bits  <= chan_mask;
                     walk_group <= 3'd0;
-                    for (h = 0; h < 8; h = h + 1)
-                        walk_any[h] <= |chan_mask[8*h +: 8];
+                    for (g = 0; g < 8; g = g + 1)
+                        walk_any[g] <= |chan_mask[8*g +: 8];
                     split_wait <= 1'b0;
                     absorbed   <= 1'b0;
                     union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
@@ -853,6 +851,6 @@ module gap_unit (
                      : {`ST_GRP_GLOB, 5'd0, 4'd5};
     assign st_amount = st_pick[0] ? st_entry[16:1] : 16'd1;
 
-    wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]) | (|entry_sub);
+    wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]);
 
 endmodule
