@@ -335,8 +335,8 @@ module gap_unit (
     wire [31:0] due_gap = act_due - union_due;
     reg         set_now;
     reg  [5:0]  set_entry;
-    reg         mask_now;
-    reg  [5:0]  mask_entry;
+    reg  [7:0]  mask_group;
+    reg  [7:0]  mask_bit;
     reg         mask_value;
 
     // scan look-up, ready once the used entries of the scan's bank are read
@@ -352,11 +352,17 @@ module gap_unit (
                S_SCAN_LOAD = 4'd10, S_SCAN_RETRY = 4'd11, S_SCAN_COMPARE = 4'd12, S_SCAN = 4'd13;
 
     // take the channel's entries at the start, then change one entry a cycle
+    // The entry comes decoded into its group and bit, so no decoder sits in
+    // front of the 64 mask flip-flops.
+    integer m;
+
     always @(posedge clk) begin
         if (state == S_LOAD)
             chan_mask <= (cur_op == `GAP_CLOSE) ? 64'd0 : chan_q;
-        else if (mask_now)
-            chan_mask[mask_entry] <= mask_value;
+        else
+            for (m = 0; m < 64; m = m + 1)
+                if (mask_group[m / 8] && mask_bit[m % 8])
+                    chan_mask[m] <= mask_value;
     end
 
     always @(posedge clk) begin
@@ -368,7 +374,7 @@ module gap_unit (
         mask_we    <= 1'b0;
         range_lost <= 1'b0;
         issue      <= 1'b0;
-        mask_now   <= 1'b0;
+        mask_group <= 8'd0;
         flight     <= {flight[1:0], issue};
         flight_entry[2] <= flight_entry[1];
         flight_entry[3] <= flight_entry[2];
@@ -463,8 +469,9 @@ module gap_unit (
                     set_entry <= absorbed ? first_absorbed : free_entry;
 
                     // clear the entry of a removed range a cycle after the decision
-                    mask_now   <= act && hit && (opening || (covers_front && covers_back));
-                    mask_entry <= act_entry;
+                    if (act && hit && (opening || (covers_front && covers_back)))
+                        mask_group <= 8'd1 << act_entry[5:3];
+                    mask_bit   <= 8'd1 << act_entry[2:0];
                     mask_value <= 1'b0;
 
                     // cut the front or the back, or keep the front and write the back at the end
@@ -502,8 +509,9 @@ module gap_unit (
                     wr_addr <= {cur_bank, set_entry};
                     if (!opening)
                         union_hi <= split_hi;
-                    mask_now   <= set_now;
-                    mask_entry <= set_entry;
+                    if (set_now)
+                        mask_group <= 8'd1 << set_entry[5:3];
+                    mask_bit   <= 8'd1 << set_entry[2:0];
                     mask_value <= 1'b1;
                     if (set_now) begin
                         lo_we  <= 1'b1;
