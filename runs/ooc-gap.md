@@ -191,7 +191,8 @@ entry's channel moved into the block RAM word, the range fields got separate
 write enables so that every write takes its data from the union registers,
 the fill and open comparisons share one comparator pair through an extra low
 bit, and the walk shifts the mask down a group of eight at a time instead of
-keeping a lowest member per group. That brought the unit to 3,398 LUT4.
+keeping a lowest member per group. Over runs 23 to 27 these steps brought
+the unit to 3,398 LUT4.
 
 The runs after that each removed the worst path of the run before: the mask
 update from the open decision (run 24), the scan's 64-way used-bit selection
@@ -218,45 +219,62 @@ ERROR: Max frequency for clock 'clk': 165.73 MHz (FAIL at 167.00 MHz)
 | 28 | a flag per walk group | 3,406 | 3,047 | 159.7, 169.5, 172.3 |
 | 29 | primary feed registered | 3,422 | 3,048 | 165.7, 169.6, 167.4 |
 | 30 | comparison halves registered apart (commit 745b0c4) | 3,454 | 3,049 | 170.5, 170.8, 171.5 |
+| 31 | one loop index per block (commit f745e09) | 3,453 | 3,049 | 171.6, 162.3, 169.6 |
+| 32 | mask change decoded a cycle ahead (commit c351375) | 3,410 | 3,058 | 176.2, 167.1, 170.4 |
 
-Every run has 5 DP16KD, and runs 23 to 30 have 309 DPR16X4. Run 22 was
-stopped on seeds 1 and 2 once its size was known. Two synthesis-only steps
-between runs 23 and 24 are not listed. In run 30 seeds 1 and 2 end on the
-block RAM read into `entry_hi` (4.26 ns clock to output) and seed 3 on the
-front comparison into `hit_front`.
+Every run has 5 DP16KD, and runs 23 to 32 have 309 DPR16X4. Run 22 was
+stopped on seeds 1 and 2 once its size was known, and one run between runs 24
+and 25 was stopped before it finished. Two synthesis-only steps between runs
+23 and 24 are not listed. Run 31 only gave two loops their own index, because
+synthesis reported a second driver of the shared one, yet its netlist came
+out different and seed 2 fell to 162.3 MHz on the one-entry mask change,
+which went through a carry cell to decode the entry. Run 32 registers the
+entry decoded into its group and bit. All three seeds of run 32 end on the
+block RAM read into `entry_hi` (4.26 ns clock to output and the collision
+bypass LUT that yosys adds), seed 2 with 0.06 MHz to spare:
+
+```
+Info:   clk-to-q  4.26  4.26 Source hi_mem.0.1.DOB8
+Info:      setup  0.00  5.99 Source entry_hi_TRELLIS_FF_Q_63.DI
+Info: 4.44 ns logic, 1.54 ns routing
+Info: Max frequency for clock 'clk': 167.06 MHz (PASS at 167.00 MHz)
+```
 
 | | LUT4 | FF | DPR16X4 | DP16KD | Grade 8 (MHz) | Grade 7 (MHz) |
 |---|---|---|---|---|---|---|
 | Before (60e1af4) | 2,909 | 2,563 | 277 | 5 | 176.2 to 181.6 | 149.2 to 153.5 |
-| After (run 30) | 3,454 | 3,049 | 309 | 5 | 170.5 to 171.5 | 145.3 to 150.2 |
+| After (run 32) | 3,410 | 3,058 | 309 | 5 | 167.1 to 176.2 | 143.1 to 149.8 |
 
-The unit grows by 545 LUT4 and stays within its budget of 3,500 LUT4 and 8
-block RAMs, with 46 LUT4 to spare.
+The unit grows by 501 LUT4 and stays within its budget of 3,500 LUT4 and 8
+block RAMs, with 90 LUT4 to spare.
 
 ### Grade 7
 
-Grade 7 gives 150.2, 145.3 and 149.7 MHz on seeds 1, 2 and 3, which is still
-short of 167 MHz, as before this series. Seeds 1 and 2 end on the one-entry
-mask change, from `mask_entry` through the entry decode into `chan_mask`
-(about 4.7 ns of routing), and seed 3 on the block RAM read, whose clock to
-output time is 5.05 ns against the 5.99 ns period:
+Run 32 gives 149.8, 145.9 and 143.1 MHz on grade 7, seeds 1, 2 and 3, which
+is still short of 167 MHz, as before this series, and 3.7 MHz lower at its
+best. Every seed ends on a block RAM read, whose clock to output time is
+5.05 ns against the 5.99 ns period:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source mask_entry_TRELLIS_FF_Q_1.Q
-Info:      setup  0.00  6.88 Source chan_mask_TRELLIS_FF_Q_31.DI
-Info: 2.08 ns logic, 4.80 ns routing
-ERROR: Max frequency for clock 'clk': 145.33 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  5.05  5.05 Source hi_mem.0.0.DOB6
+Info:      setup  0.00  6.99 Source entry_hi_TRELLIS_FF_Q_25.DI
+Info: 5.25 ns logic, 1.73 ns routing
+ERROR: Max frequency for clock 'clk': 143.14 MHz (FAIL at 167.00 MHz)
 ```
+
+Run 30 on grade 7 gave 150.2, 145.3 and 149.7 MHz, with seeds 1 and 2 on the
+one-entry mask change that run 32 decodes ahead. As the series before found,
+only the DP16KD output register would remove the block RAM path.
 
 ### Checks and what was not run
 
-All 13 gap unit cases pass, among them `held_48_gaps_49`, `merge_and_split`
-and `bank_full`, which fail on the unit of commit 60e1af4. `make model-test`
-passes 122 tests. `make test-top TB_JOBS=3` passes 21 cases, and
-`s5_heartbeat_at_e` fails as its listed miss. `make lint` shows no new warning
-in the gap unit, and `make xcheck` passes. Replayed through the model, no
-top-level case holds more than two ranges on one channel at a time, so the
-new storage is exercised at its bound only by the unit and model tests. Hold was not checked out of context,
-the gate-level simulation and the whole-design place and route were not run,
-and `make ooc` was not rerun, so the summary table still shows the unit before
-this series.
+At commit c351375 all 13 gap unit cases pass, among them `held_48_gaps_49`,
+`merge_and_split` and `bank_full`, which fail on the unit of commit 60e1af4.
+`make model-test` passes 122 tests. `make test-top TB_JOBS=3` passes 21
+cases, and `s5_heartbeat_at_e` fails as its listed miss. `make lint` shows no
+new warning in the gap unit, and `make xcheck` passes. Replayed through the
+model, no top-level case holds more than two ranges on one channel at a time,
+so the new storage is exercised at its bound only by the unit and model
+tests. Hold was not checked out of context, the gate-level simulation and the
+whole-design place and route were not run, and `make ooc` was not rerun, so
+the summary table still shows the unit before this series.
