@@ -498,8 +498,8 @@ module tb_gap_unit;
             host_bytes[8*b +: 8] = seed + b;
     endfunction
 
-    // a retry interval of 1,000 and a scan of about 1,100 cycles fit a round
-    localparam ROUND = 2400;
+    // a retry interval of 1,000 and a scan of about 1,300 cycles fit a round
+    localparam ROUND = 3000;
 
     // test cases
     logic [31:0] value;
