@@ -268,8 +268,9 @@ only the DP16KD output register would remove the block RAM path.
 
 ### Checks and what was not run
 
-At commit c351375 all 13 gap unit cases pass, among them `held_48_gaps_49`,
-`merge_and_split` and `bank_full`, which fail on the unit of commit 60e1af4.
+At commit 51afd4c, whose RTL is that of commit c351375, all 13 gap unit cases
+pass, among them `held_48_gaps_49`, `merge_and_split` and `bank_full`, which
+fail on the unit of commit 60e1af4. `make synth` builds the whole design.
 `make model-test` passes 122 tests. `make test-top TB_JOBS=3` passes 21
 cases, and `s5_heartbeat_at_e` fails as its listed miss. `make lint` shows no
 new warning in the gap unit, and `make xcheck` passes. Replayed through the
