@@ -233,14 +233,21 @@ commands and the report lines.
   c1_expect_reads, which reads both halves of two channels while their
   expected numbers cross a multiple of 2^32, fails on it as a listed miss; its
   reads of one channel alone were never torn.
-* The gap unit keeps 16 ranges per channel, and a channel can need up to 49;
-  a range that finds no entry is counted (global counter 5) and not
-  requested. g1_gap_ranges (48 held packets behind 49 gaps) fails on it as a
-  listed miss: 33 ranges are never requested.
 * When one hold slot is left, the slot pool can hold it in the offer of the
   replicator's allocation port, so the tracker sees no free slot and drops the
   packet as a hold overflow where the tracker rules hold it. g1_gap_ranges
   shows it at its 48th held packet.
+* The gap unit's banks of 64 entries are sized from a bound of 52 ranges per
+  bank of four channels, which holds while the held packets of a channel do
+  not overlap. Answers packed differently from the feed can make them
+  overlap, and that case is bounded only by the 12 spare entries of each
+  bank. A range that finds its bank full is still requested once, and is
+  counted in global counter 5.
+* An operation that finds the gap unit's input queue of 32 full is lost and
+  counted in global counter 5. One feed leaves the unit at least 84 core
+  cycles for each operation, against the 67 that a channel with 49 ranges
+  takes, but the mix of answers, releases and other channels' operations in
+  the same queue is not bounded.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The slot pool registers its takes, but the tracker and the replicator
