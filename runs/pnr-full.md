@@ -413,11 +413,78 @@ that the tracker gave up, or one the replicator took, might not have come
 back yet ("slot decisions"). No case of the current set comes near that
 point.
 
-The seed 4 path of run 19 ends in a replicator lag-limit register, and the
-replicator, tracker, gap unit and classifier still decode their group's
-copy directly. The top level needs no change for any of the four items.
+The seed 4 path of run 19 ends in a replicator lag-limit register. Commit
+cc61c9b gives every unit its own copy of the register bus after its group
+copy, and registers the tracker's dispatch, hold, gap and free outputs again
+at the replicator, the gap unit and each feed buffer.
 
 The next whole-design run should show whether the core clock still ends in
 the slot pool, whether the transmit clock still ends in the word enable of
 a feed transmitter, and how the egress FIFO's DP16KD with both output
 registers is timed and packed on the full die.
+
+## Run 20: a register bus copy at every unit, tracker outputs registered (commit cc61c9b, diagnostic)
+
+`make pnr` on seeds 1 and 2, grade 8, with `--timing-allow-fail`. Only the
+top-level change of cc61c9b is in this netlist, not the four changes above.
+
+| Clock (target, MHz) | Seed 1 | Seed 2 |
+|---|---|---|
+| core (125) | 91.81 | 98.63 |
+| tx (125) | 124.07 | 121.29 |
+| rx_a (125) | 142.39 | 142.69 |
+| rx_b (125) | 146.26 | 153.19 |
+| bridge (60) | 95.55 | 120.85 |
+| Router1 time (s) | 2,194 | 1,957 |
+
+Crossings (78 groups) and hold (6 clocks) pass on both. Seed 4's register
+bus path of run 19 is gone, but the worst core path of both seeds runs from
+the replicator through its slot take into the slot pool's refill logic:
+
+```
+replicate.s1_valid -> replicate.d_direct -> slots.offer1_ok -> replicate.d_got_slot
+  -> slots.spare0_ok -> slots.keep2_ok -> slots.head2_ok    10.89 ns, 8.88 ns routing (seed 1)
+```
+
+## Run 21: registered takes and the transmit MAC enable (commit 6b21e1e, diagnostic)
+
+Commit 6b21e1e is cc61c9b with the four changes above (9205d0d) merged.
+Seeds 1 to 3 on grade 8, with `--timing-allow-fail`.
+
+| Clock (target, MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| core (125) | 96.06 | 101.28 | 97.53 |
+| tx (125) | 130.01 | 137.06 | 129.87 |
+| rx_a (125) | 148.04 | 148.88 | 163.75 |
+| rx_b (125) | 146.09 | 119.99 | 124.15 |
+| bridge (60) | 145.82 | 155.01 | 144.97 |
+| Router1 time (s) | 1,657 | 1,378 | 1,952 |
+
+The transmit clock now meets 125 MHz on all three seeds, and the start skew
+check passes on seeds 1 and 2 (bound 8.80 ns, transmit stages 0.49 and
+0.89 ns to spare). Crossings and hold pass on all three. The I/O check fails
+on all three, on the bridge and RGMII receive budgets that the I/O record
+describes.
+
+The core clock gained about 5 MHz. Its worst path no longer passes the
+pool's refill logic but still makes the round trip between the pool and a
+consumer, because each consumer decides from `slot_avail` in the cycle it
+sees it:
+
+```
+slots.shown0_q -> slots.take0_q (LUT) -> track.slot_avail -> track.c_s_lt_r
+  -> track.gap_hi_q                                          10.41 ns, 8.94 ns routing (seed 1)
+slots.take1_q -> replicate.slot_avail -> replicate.d_got_slot
+  -> replicate.a_live_any                                    9.87 ns, 8.58 ns routing (seed 2)
+track.c_take_hold -> slots.take0 (LUT) -> track.c_none_lower
+  -> track.w_word                                            10.25 ns, 9.14 ns routing (seed 3)
+```
+
+Feed B's receive clock missed on seeds 2 and 3, once in the descriptor
+FIFO's write-side push (`w_local_rst` to `w_ptr_gray`, 8.33 ns) and once in
+the MAC's start-of-frame decode (`end2` to `arr`, 8.06 ns, 6.94 ns routing),
+with feed B's logic placed across the die from its pins as before.
+
+The next change is a slot port beside each consumer that registers the
+pool's offer and spare, so that neither consumer decides from a signal that
+crosses the die in the same cycle.
