@@ -1,4 +1,4 @@
-// Asynchronous FIFO with reset handshake
+// Asynchronous FIFO with registered flags
 module async_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH_LOG2 = 4
@@ -21,6 +21,7 @@ module async_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
     localparam AW = DEPTH_LOG2;
+    localparam [AW:0] WRAP = {1'b1, {AW{1'b0}}};
 
     function [AW:0] to_gray(input [AW:0] value);
         to_gray = value ^ (value >> 1);
@@ -35,62 +36,81 @@ module async_fifo #(
         end
     endfunction
 
-    // reset handshake
-    // A side that is reset raises its request and keeps it until it has seen
-    // the other side in reset, so that a reset of one cycle still clears both
-    // sides. Each side is held while the other side's request is seen.
-    reg  w_request;
-    reg  r_request;
-    wire w_request_seen;
+    // Reset handshake. A reset on either side starts a four-phase round: the
+    // side raises its request, the other side holds, clears and acknowledges,
+    // and both stay held until the request and then the acknowledge have
+    // fallen. A side clears its own pointers only once it knows the other side
+    // is held, so a pointer never jumps under a running synchronizer. Every
+    // signal that crosses comes straight from a register.
+    reg  w_request = 1'b1;
+    reg  w_pending = 1'b0;
+    reg  w_ack     = 1'b0;
+    reg  w_hold    = 1'b1;
+    reg  r_request = 1'b1;
+    reg  r_pending = 1'b0;
+    reg  r_ack     = 1'b0;
+    reg  r_hold    = 1'b1;
     wire r_request_seen;
-    wire w_reset_seen;
-    wire r_reset_seen;
-    wire r_local_rst = rst_r | r_request | w_request_seen;
-    wire w_local_rst = rst_w | w_request | r_request_seen;
+    wire r_ack_seen;
+    wire w_request_seen;
+    wire w_ack_seen;
 
-    sync_bit #(.WIDTH(2), .RESET_VALUE(1)) w_to_r (
-        .clk(clk_r), .rst(1'b0), .d({w_request, w_local_rst}), .q({w_request_seen, w_reset_seen})
+    sync_bit #(.WIDTH(2)) r_to_w (
+        .clk(clk_w), .rst(1'b0), .d({r_request, r_ack}), .q({r_request_seen, r_ack_seen})
     );
 
-    sync_bit #(.WIDTH(2), .RESET_VALUE(1)) r_to_w (
-        .clk(clk_w), .rst(1'b0), .d({r_request, r_local_rst}), .q({r_request_seen, r_reset_seen})
+    sync_bit #(.WIDTH(2)) w_to_r (
+        .clk(clk_r), .rst(1'b0), .d({w_request, w_ack}), .q({w_request_seen, w_ack_seen})
     );
 
-    initial begin
-        w_request = 1'b1;
-        r_request = 1'b1;
-    end
+    wire w_hold_next = rst_w | w_request | w_pending | r_ack_seen | r_request_seen;
+    wire r_hold_next = rst_r | r_request | r_pending | w_ack_seen | w_request_seen;
+    wire w_clear     = (w_request & r_ack_seen) | (r_request_seen & w_hold);
+    wire r_clear     = (r_request & w_ack_seen) | (w_request_seen & r_hold);
 
+    // run the write side's round
+    // A reset that comes while the last acknowledge is still high waits for
+    // it to fall and then starts a round of its own, because the other side
+    // may already have been released and have moved its pointer.
     always @(posedge clk_w) begin
-        if (rst_w)
-            w_request <= 1'b1;
-        else if (r_reset_seen)
-            w_request <= 1'b0;
+        if (w_request)
+            w_request <= rst_w | ~r_ack_seen;
+        else
+            w_request <= (rst_w | w_pending) & ~r_ack_seen;
+        w_pending <= ~w_request & r_ack_seen & (rst_w | w_pending);
+        w_ack     <= r_request_seen & w_hold;
+        w_hold    <= w_hold_next;
     end
 
+    // run the read side's round
     always @(posedge clk_r) begin
-        if (rst_r)
-            r_request <= 1'b1;
-        else if (w_reset_seen)
-            r_request <= 1'b0;
+        if (r_request)
+            r_request <= rst_r | ~w_ack_seen;
+        else
+            r_request <= (rst_r | r_pending) & ~w_ack_seen;
+        r_pending <= ~r_request & w_ack_seen & (rst_r | r_pending);
+        r_ack     <= w_request_seen & r_hold;
+        r_hold    <= r_hold_next;
     end
 
-    assign w_ready = ~w_local_rst;
-    assign r_ready = ~r_local_rst;
+    assign w_ready = ~(rst_w | w_hold);
+    assign r_ready = ~(rst_r | r_hold);
 
     // storage
     reg [WIDTH-1:0] mem [0:DEPTH-1];
 
     // write side
-    reg  [AW:0] w_ptr;
-    reg  [AW:0] w_ptr_gray;
+    reg  [AW:0] w_ptr      = {(AW+1){1'b0}};
+    reg  [AW:0] w_ptr_next = {{AW{1'b0}}, 1'b1};
+    reg  [AW:0] w_ptr_gray = {(AW+1){1'b0}};
+    reg  [AW:0] r_ptr_w    = {(AW+1){1'b0}};
+    reg         full       = 1'b1;
+    reg  [AW:0] free       = {(AW+1){1'b0}};
     wire [AW:0] r_ptr_gray_w;
-    wire [AW:0] r_ptr_w = from_gray(r_ptr_gray_w);
-    wire [AW:0] w_used = w_ptr - r_ptr_w;
-    wire        w_push = w_en && !w_full && !w_local_rst;
+    wire        w_push = w_en & ~w_full;
 
-    assign w_full = w_local_rst || (w_used[AW] == 1'b1);
-    assign w_free = w_local_rst ? {(AW+1){1'b0}} : (DEPTH[AW:0] - w_used);
+    assign w_full = rst_w | full;
+    assign w_free = rst_w ? {(AW+1){1'b0}} : free;
 
     always @(posedge clk_w) begin
         if (w_push)
@@ -98,41 +118,80 @@ module async_fifo #(
     end
 
     always @(posedge clk_w) begin
-        if (w_local_rst) begin
+        if (w_clear) begin
             w_ptr      <= {(AW+1){1'b0}};
+            w_ptr_next <= {{AW{1'b0}}, 1'b1};
             w_ptr_gray <= {(AW+1){1'b0}};
         end else if (w_push) begin
-            w_ptr      <= w_ptr + 1'b1;
-            w_ptr_gray <= to_gray(w_ptr + 1'b1);
+            w_ptr      <= w_ptr_next;
+            w_ptr_next <= w_ptr_next + 1'b1;
+            w_ptr_gray <= to_gray(w_ptr_next);
+        end
+    end
+
+    // decode the read pointer a cycle ahead of the flags
+    // Both flags are chosen by the push between two values made from
+    // registers only, so the write enable passes one multiplexer.
+    always @(posedge clk_w) begin
+        if (w_hold)
+            r_ptr_w <= {(AW+1){1'b0}};
+        else
+            r_ptr_w <= from_gray(r_ptr_gray_w);
+
+        if (w_hold_next) begin
+            full <= 1'b1;
+            free <= {(AW+1){1'b0}};
+        end else if (w_push) begin
+            full <= (w_ptr_next ^ r_ptr_w) == WRAP;
+            free <= WRAP - (w_ptr_next - r_ptr_w);
+        end else begin
+            full <= (w_ptr ^ r_ptr_w) == WRAP;
+            free <= WRAP - (w_ptr - r_ptr_w);
         end
     end
 
     // read side
-    reg  [AW:0] r_ptr;
-    reg  [AW:0] r_ptr_gray;
+    reg  [AW:0] r_ptr           = {(AW+1){1'b0}};
+    reg  [AW:0] r_ptr_next      = {{AW{1'b0}}, 1'b1};
+    reg  [AW:0] r_ptr_gray      = {(AW+1){1'b0}};
+    reg  [AW:0] r_ptr_gray_next = {{AW{1'b0}}, 1'b1};
+    reg         empty           = 1'b1;
     wire [AW:0] w_ptr_gray_r;
-    wire        r_pop = r_en && !r_empty;
+    wire        r_pop = r_en & ~r_empty;
 
-    assign r_empty = r_local_rst || (r_ptr_gray == w_ptr_gray_r);
+    assign r_empty = rst_r | empty;
     assign r_data  = mem[r_ptr[AW-1:0]];
 
     always @(posedge clk_r) begin
-        if (r_local_rst) begin
-            r_ptr      <= {(AW+1){1'b0}};
-            r_ptr_gray <= {(AW+1){1'b0}};
+        if (r_clear) begin
+            r_ptr           <= {(AW+1){1'b0}};
+            r_ptr_next      <= {{AW{1'b0}}, 1'b1};
+            r_ptr_gray      <= {(AW+1){1'b0}};
+            r_ptr_gray_next <= {{AW{1'b0}}, 1'b1};
         end else if (r_pop) begin
-            r_ptr      <= r_ptr + 1'b1;
-            r_ptr_gray <= to_gray(r_ptr + 1'b1);
+            r_ptr           <= r_ptr_next;
+            r_ptr_next      <= r_ptr_next + 1'b1;
+            r_ptr_gray      <= r_ptr_gray_next;
+            r_ptr_gray_next <= to_gray(r_ptr_next + 1'b1);
         end
     end
 
-    // pointer crossings
+    always @(posedge clk_r) begin
+        if (r_hold_next)
+            empty <= 1'b1;
+        else if (r_pop)
+            empty <= r_ptr_gray_next == w_ptr_gray_r;
+        else
+            empty <= r_ptr_gray == w_ptr_gray_r;
+    end
+
+    // pointer crossings, held at zero while their side is held
     sync_bit #(.WIDTH(AW+1)) w_ptr_sync (
-        .clk(clk_r), .rst(r_local_rst), .d(w_ptr_gray), .q(w_ptr_gray_r)
+        .clk(clk_r), .rst(r_hold), .d(w_ptr_gray), .q(w_ptr_gray_r)
     );
 
     sync_bit #(.WIDTH(AW+1)) r_ptr_sync (
-        .clk(clk_w), .rst(w_local_rst), .d(r_ptr_gray), .q(r_ptr_gray_w)
+        .clk(clk_w), .rst(w_hold), .d(r_ptr_gray), .q(r_ptr_gray_w)
     );
 
 endmodule
