@@ -9,7 +9,7 @@ mkdir -p "$OUT"
 status=0
 
 FEED_FILES="rtl/feed/feed_port.v rtl/feed/rgmii_rx_mac.v rtl/feed/crc32.v rtl/feed/feed_buffer.v
-            rtl/feed/desc_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
+            rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
 
 for unit in $UNITS; do
     files=rtl/feed/classifier.v
