@@ -168,3 +168,84 @@ freed and the buffer has stayed empty for 16 core cycles. Only then does it
 clear the pointers on both sides, so no committed frame is lost or read twice
 and no descriptor still crossing is lost behind the clear. The receive side
 starts again at the next start-of-frame delimiter once the feed rejoins.
+
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+``async_fifo`` carries the descriptors of each feed from its receive clock to
+the core clock, 16 entries deep. Its pointers cross as Gray code through
+two-flop synchronizers. The words are held in LUT RAM and read at the read
+pointer without a register, so ``r_data`` is valid whenever ``r_empty`` is
+low.
+
+The flags are registered. Each flag register takes one of two values, both
+computed from registers, and the push or pop selects between them, so the
+write enable passes through one multiplexer and no pointer arithmetic. The
+write side decodes the synchronized read pointer into a register of its own
+before it compares. ``w_full`` rises with the write that fills the last
+entry, never earlier, and ``w_free`` is the free space as the write side
+knows it. Because the write side sees reads late, ``w_free`` can be lower
+than the true free space but never higher. The only gate after a flag
+register is an OR with the side's own reset.
+
+=====================  ==============================  ==========================
+Event                  Flag                            Latest change
+=====================  ==============================  ==========================
+write accepted         ``r_empty`` falls               4th read clock edge
+read accepted          ``w_full`` falls, ``w_free``    5th write clock edge
+                       rises
+end of the last reset  ``w_ready`` and ``r_ready``     13 read plus 13 write
+                       high                            clock cycles later
+own reset high         ``w_full`` high, ``w_free`` 0,  same cycle
+                       ``r_empty`` high, ready low
+=====================  ==============================  ==========================
+
+A synchronizer takes two edges of the receiving clock, and one more when a
+bit that changed just before an edge is taken late. The first two rows are
+therefore three and four edges when no bit is late. The unit testbench
+models late bits (see below) and checks each row as given.
+
+A reset of either side, of any length that one edge of its own clock sees,
+flushes the FIFO in a four-phase handshake:
+
+1. The reset side holds (it reports full or empty and not ready) and raises
+   its request.
+2. The other side sees the request, holds, clears its pointers and raises
+   its acknowledge.
+3. The reset side sees the acknowledge, clears its own pointers and drops
+   its request once its reset has ended.
+4. The other side sees the request fall, drops its acknowledge and runs. The
+   reset side runs once it sees the acknowledge fall.
+
+A side clears its pointers only when the other side is known to be held, so
+a pointer never jumps under a running synchronizer. Every signal that
+crosses comes straight from a register. Rounds started from both sides at
+once run side by side, and each side runs only when both are complete. A
+reset that comes while its side's last round is closing (request low,
+acknowledge still high) is kept and starts a new round when the
+acknowledge falls, because the other side may already be running and
+writing. If the other side's clock has stopped, a reset side stays held
+until that clock runs again.
+
+The release bound follows from three edges per crossing. A round from the
+write side takes at most 9 read and 8 write cycles from the first edge that
+sees the reset: three edges to see the request, two register stages to hold
+and acknowledge, four write edges to see the acknowledge and drop the
+request, four read edges to see it fall and run, and four write edges to see
+the acknowledge fall and run. A reset kept during a closing round waits at
+most 4 cycles of each clock before its own round starts. Both sides are
+therefore ready at most 13 read and 13 write cycles after the last reset
+ends, and the same holds with the sides swapped.
+
+Words written before a write-side reset can still be read until the read
+side sees the request. With two resets close together, the first words
+written between them can be read after the second has begun. No word
+written before a read-side reset is read after it, and once the write side
+is ready again no word written before its hold is read.
+
+The unit testbench (``python3 tb/unit/run.py async_fifo``) checks these
+rules. It takes a synchronizer input bit that changed less than the shorter
+clock period before an edge one edge late, at random one time in four, so
+the bits of a value that jumps in several bits arrive apart, as they can in
+the device. Pointers that are cleared while the other side runs are caught
+this way, which a simulation with ideal synchronizers does not show.

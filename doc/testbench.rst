@@ -331,12 +331,16 @@ Unit            Cases
 ==============  ============================================================
 async_fifo      fill and drain with equal, fast-writer, fast-reader and
                 drifting clocks. A reset of either side alone in
-                mid-traffic, 40 cycles long and 3 cycles long (the shortest
-                a ``reset_sync`` gives), with an access forced into the
-                first cycle after it. Both sides reset together. Every word
+                mid-traffic, 40, 3 and 1 cycles long, with an access forced
+                into the first cycle after it. Both sides reset together, a
+                second reset swept across the first one's handshake, and 80
+                resets of random side, length and clock ratio. Every word
                 is tagged with its epoch and number, so a stale, duplicated
                 or lost word is caught, and ``w_free`` is checked against
-                the words really free.
+                the words really free. The flag latencies and the release
+                time are checked against the rules in the clock and reset
+                plan, and synchronizer input bits arrive one edge late at
+                random.
 sync_fifo       random traffic at three balances, full and empty, reset with
                 words held and an access in the first cycle after it.
 gap_unit        the registers it answers, the request frame byte by byte

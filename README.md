@@ -133,6 +133,7 @@ commands and the report lines.
 | Planted faults | 3 of 3 caught | 5fda8a3 |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
+| Asynchronous FIFO, shared by both feed ports | 22 unit cases passed with late synchronizer bits; feed port out of context 187 to 202 MHz on grade 8, seeds 1 to 3, both clocks | 6d3c34d |
 
 ### Open
 
@@ -164,14 +165,6 @@ commands and the report lines.
 * The whole design uses 34,820 LUT4, 6,244 carry cells and 49,411
   flip-flops after synthesis at commit 1d03974, against the plan's 45,600
   LUTs; the tracker alone is 2.6 times its budget.
-* The feed port's descriptor FIFO fails the shared FIFO's unit testbench,
-  which was run on it by hand and is not in CI: 12 of 14 cases fail. Most
-  failures are its full flag, which rises one entry early by design and
-  which that testbench does not expect. One case is a real fault: after a
-  read-side reset shorter than the synchronizer round trip with a slow
-  writer (read_reset_short_slow_writer), a stale or duplicated word is read
-  and the write side reports more free words than exist. The reset
-  controller's resets are longer, so the engine does not meet this case.
 * Synthesis merges registers that have the same input, whatever their keep
   attribute. Copies that must stay apart are `pipe_reg` instances with
   `keep_hierarchy` (the copy-bus chains, register bus and tick copies); the
@@ -187,15 +180,11 @@ commands and the report lines.
   arrives, so a dispatch and a write to that channel's CH_SUBSCRIBE in one
   cycle use the old value, which "Concurrent requests" in the interface
   specification allows (free order).
-* The feed port keeps a private copy of the asynchronous FIFO with
-  registered flags (`rtl/feed/desc_fifo.v`), because the shared one held the
-  receive clock to 144 to 152 MHz; the two should become one. The copy has
-  the earlier reset handshake, which needs a reset longer than the
-  synchronizer round trip (the fault above); the reset controller's 2.56 us
-  gives that. Its read-side reset reaches the synchronizer to the write side
-  from a register since commit 4732240, where an OR had been. The egress and
-  host FIFOs have handshakes of their own, tested in their units' reset
-  cases.
+* The asynchronous FIFO's handshake holds a reset side until the other
+  side has answered, so after a reset while the other clock is stopped
+  (a feed without its receive clock) that side stays held until the clock
+  runs again. The egress and host FIFOs have handshakes of their own,
+  tested in their units' reset cases.
 * nextpnr-ecp5 0.11 does not analyse hold and ignores false paths, so
   `flow/check_hold.py` and `flow/check_crossings.py` bound them from the
   routed delays, with the assumed figures they print.

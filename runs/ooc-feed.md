@@ -223,3 +223,68 @@ warnings as before.
 * `tb/feed/ooc.sh` was not run, hold timing was not examined, and the unit
   was not placed in the full design. The classifier row of
   `ooc-summary.md` still shows commit 5469b23.
+
+## Shared FIFO in the feed port (commit 6d3c34d)
+
+The feed port's private `desc_fifo` is gone, and its descriptors now cross
+in the shared `async_fifo`, which has registered flags and the four-phase
+reset handshake described in "Clock and reset plan", section "Asynchronous
+FIFO". Both flags are chosen by the push or pop between two values computed
+from registers, so neither the receive write enable nor the core pop passes
+any pointer arithmetic. The full flag no longer rises one entry early.
+
+The runs below read every RTL file with `-DSYNTHESIS`, ran
+`synth_ecp5 -nowidelut -top feed_port` (yosys 0.69) and placed and routed
+the same netlist out of context with nextpnr-ecp5 0.11.1 at 167 MHz, static
+placer, seeds 1, 2 and 3, on grades 8 and 7, three runs side by side. The
+before column is commit 60e1af4 with `desc_fifo`, rerun the same way.
+
+| Clock | Grade | 60e1af4, seeds 1, 2, 3 (MHz) | 6d3c34d, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|
+| clk_rx | 8 | 191.68, 182.45, 204.58 | 187.34, 201.45, 201.69 |
+| clk_core | 8 | 173.76, **161.52**, 185.94 | 190.29, 189.00, 189.79 |
+| clk_rx | 7 | 176.34, 179.02, 166.86 | 172.47, 175.41, 154.73 |
+| clk_core | 7 | 156.91, 145.14, 157.28 | 158.13, 162.50, 153.73 |
+
+| Commit | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | COMB (seed 1) |
+|---|---|---|---|---|---|---|
+| 60e1af4 | 1,032 | 218 | 1,847 | 104 | 4 | 2,254 |
+| 6d3c34d | 1,049 | 213 | 1,873 | 104 | 4 | 2,253 |
+
+Commit 60e1af4 missed 167 MHz on the core clock on seed 2. Its path ran from
+the synchronized write pointer through the combinational empty compare and
+the pop into the enables of the read pointer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source descriptors.w_ptr_sync.sync_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  6.19 Source descriptors.r_ptr_gray_TRELLIS_FF_Q_4.CE
+ERROR: Max frequency for clock 'clk_core': 161.52 MHz (FAIL at 167.00 MHz)
+```
+
+With the registered empty flag that path is gone. On grade 8 every seed now
+meets 167 MHz on both clocks, and no worst path touches the FIFO. The
+receive clock ends in the MAC's length checks and the core clock in the
+feed buffer read (the block RAM output alone is 4.26 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source mac.ip_end_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.34 Source mac.f_tl_TRELLIS_FF_Q.DI
+Info: Max frequency for clock   'clk_rx': 187.34 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source buffer.mem.0.1.DOB17
+Info: Max frequency for clock 'clk_core': 190.29 MHz (PASS at 167.00 MHz)
+```
+
+On grade 7 the core clock still misses on all seeds, now in the `settle`
+counter's reset term (6.3 to 6.5 ns from `head`), and the receive clock
+misses on seed 3 in the MAC's length checks, as it nearly did before. The
+FIFO adds 26 flip-flops, mostly the incremented pointers and the handshake.
+
+The crossing check ran on seed 1 of grade 8, routed again with
+`--post-route flow/dump_delays.py`. It finds the FIFO's storage read into
+`out_desc` (350 paths, 0.92 ns against 16 ns), both pointer synchronizers
+and the request and acknowledge synchronizers, each with no logic in front,
+and passes 10 of 10 groups. A copy with an OR of `rst_w` in front of the
+request synchronizer fails as `logic before synchronizer`.
+
+Not run: `tb/feed/ooc.sh` itself (its default seed is seed 1 above), hold
+timing, and the whole design.
