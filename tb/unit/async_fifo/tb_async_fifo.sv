@@ -527,6 +527,7 @@ module late_bits #(
 );
 
     realtime        changed_at [0:WIDTH-1];
+    reg [31:0]      window_then [0:WIDTH-1];
     reg [WIDTH-1:0] last;
     integer         i;
 
@@ -534,23 +535,29 @@ module late_bits #(
         late = {WIDTH{1'b0}};
         from = {WIDTH{1'b0}};
         last = {WIDTH{1'b0}};
-        for (i = 0; i < WIDTH; i = i + 1)
+        for (i = 0; i < WIDTH; i = i + 1) begin
             changed_at[i] = -1.0e9;
+            window_then[i] = 0;
+        end
     end
 
-    // note each bit's last change and its value before it
+    // note each bit's last change, its value before it and the window then
     always @(d) begin
         for (i = 0; i < WIDTH; i = i + 1)
             if (d[i] !== last[i]) begin
                 from[i] = last[i];
                 changed_at[i] = $realtime;
+                window_then[i] = window_ps;
             end
         last = d;
     end
 
     // pick the recent changes that arrive late at this edge
+    // The window is the shorter of the one when the bit changed and the one
+    // now, so that a change of clock periods does not widen it backwards.
     always @(posedge clk)
         for (i = 0; i < WIDTH; i = i + 1)
-            late[i] = 1000.0 * ($realtime - changed_at[i]) < window_ps && ($urandom % 4) == 0;
+            late[i] = 1000.0 * ($realtime - changed_at[i]) < (window_then[i] < window_ps ? window_then[i] : window_ps)
+                      && ($urandom % 4) == 0;
 
 endmodule
