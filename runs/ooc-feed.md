@@ -286,5 +286,25 @@ and the request and acknowledge synchronizers, each with no logic in front,
 and passes 10 of 10 groups. A copy with an OR of `rst_w` in front of the
 request synchronizer fails as `logic before synchronizer`.
 
-Not run: `tb/feed/ooc.sh` itself (its default seed is seed 1 above), hold
-timing, and the whole design.
+`sh tb/feed/ooc.sh`, which reads only the feed files and no
+`-DSYNTHESIS`, gives the feed port 203.96 MHz (clk_rx) and 187.55 MHz
+(clk_core) on grade 8 and 169.32 and 158.81 MHz on grade 7. It still ends in
+FAIL, on the classifier's LUT budget alone (2,108 COMB against 1,500).
+
+The whole design was routed once on seed 1, grade 8, with `make pnr SEED=1
+PNR_FLAGS=--timing-allow-fail` (commit 93ae97e, the same RTL). It is a
+diagnostic run like run 19 of "Whole design on the LFE5U-85F", and the clocks
+are where they were: core 86.28, tx 115.62, rx_a 140.83, rx_b 126.81 and
+bridge 145.62 MHz. Both checks pass, and the crossing check names the FIFO
+of each feed in the full hierarchy:
+
+```
+| rx_a | core | fifo storage | `feed_a.out_desc` | 350 | 0.92 | 16.00 | pass |
+| rx_a | core | synchronizer | `feed_a.descriptors.w_to_r.meta` | 2 | 0.96 | 8.00 | pass |
+| core | rx_b | synchronizer | `feed_b.descriptors.r_ptr_sync.meta` | 5 | 1.40 | 8.00 | pass |
+check_crossings: 78 crossing groups, 0 failing
+check_hold: 6 clocks, 0 failing
+```
+
+Not run: hold timing of the out-of-context runs, and seeds other than 1 for
+the whole design.
