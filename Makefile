@@ -32,11 +32,17 @@ constraints:
 mutants:
 	python3 flow/mutate.py run
 
-# lint
+# lint with every warning on; any warning that flow/lint_waivers.vlt does not
+# waive fails, and so does a lint run that cannot start
 lint:
-	verilator --lint-only -Wall -Wno-fatal --timing -Irtl/common -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
-		--top-module mdf_top $(RTL) $(SIM_PRIMS) 2>&1 | tee $(BUILD)/lint.log
-	@! grep -q '^%Error' $(BUILD)/lint.log
+	mkdir -p $(BUILD)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl/common --top-module mdf_top \
+		flow/lint_waivers.vlt $(RTL) $(SIM_PRIMS) > $(BUILD)/lint.log 2>&1; status=$$?; \
+	cat $(BUILD)/lint.log; \
+	if [ $$status -ne 0 ] || grep -q '^%' $(BUILD)/lint.log; then \
+		echo "lint: FAIL, $$(grep -c '^%Warning' $(BUILD)/lint.log) warnings, verilator exit $$status"; exit 1; \
+	fi; \
+	echo "lint: PASS, no warning"
 
 # reference model tests
 model-test:

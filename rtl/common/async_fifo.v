@@ -42,14 +42,14 @@ module async_fifo #(
     // fallen. A side clears its own pointers only once it knows the other side
     // is held, so a pointer never jumps under a running synchronizer. Every
     // signal that crosses comes straight from a register.
-    reg  w_request = 1'b1;
-    reg  w_pending = 1'b0;
-    reg  w_ack     = 1'b0;
-    reg  w_hold    = 1'b1;
-    reg  r_request = 1'b1;
-    reg  r_pending = 1'b0;
-    reg  r_ack     = 1'b0;
-    reg  r_hold    = 1'b1;
+    reg  w_request;
+    reg  w_pending;
+    reg  w_ack;
+    reg  w_hold;
+    reg  r_request;
+    reg  r_pending;
+    reg  r_ack;
+    reg  r_hold;
     wire r_request_seen;
     wire r_ack_seen;
     wire w_request_seen;
@@ -100,12 +100,12 @@ module async_fifo #(
     reg [WIDTH-1:0] mem [0:DEPTH-1];
 
     // write side
-    reg  [AW:0] w_ptr      = {(AW+1){1'b0}};
-    reg  [AW:0] w_ptr_next = {{AW{1'b0}}, 1'b1};
-    reg  [AW:0] w_ptr_gray = {(AW+1){1'b0}};
-    reg  [AW:0] r_ptr_w    = {(AW+1){1'b0}};
-    reg         full       = 1'b1;
-    reg  [AW:0] free       = {(AW+1){1'b0}};
+    reg  [AW:0] w_ptr;
+    reg  [AW:0] w_ptr_next;
+    reg  [AW:0] w_ptr_gray;
+    reg  [AW:0] r_ptr_w;
+    reg         full;
+    reg  [AW:0] free;
     wire [AW:0] r_ptr_gray_w;
     wire        w_push = w_en & ~w_full;
 
@@ -151,25 +151,25 @@ module async_fifo #(
     end
 
     // read side
-    reg  [AW:0] r_ptr           = {(AW+1){1'b0}};
-    reg  [AW:0] r_ptr_next      = {{AW{1'b0}}, 1'b1};
-    reg  [AW:0] r_ptr_gray      = {(AW+1){1'b0}};
-    reg  [AW:0] r_ptr_gray_next = {{AW{1'b0}}, 1'b1};
-    reg         empty           = 1'b1;
+    reg  [AW-1:0] r_addr;
+    reg  [AW:0]   r_ptr_next;
+    reg  [AW:0]   r_ptr_gray;
+    reg  [AW:0]   r_ptr_gray_next;
+    reg           empty;
     wire [AW:0] w_ptr_gray_r;
     wire        r_pop = r_en & ~r_empty;
 
     assign r_empty = rst_r | empty;
-    assign r_data  = mem[r_ptr[AW-1:0]];
+    assign r_data  = mem[r_addr];
 
     always @(posedge clk_r) begin
         if (r_clear) begin
-            r_ptr           <= {(AW+1){1'b0}};
+            r_addr          <= {AW{1'b0}};
             r_ptr_next      <= {{AW{1'b0}}, 1'b1};
             r_ptr_gray      <= {(AW+1){1'b0}};
             r_ptr_gray_next <= {{AW{1'b0}}, 1'b1};
         end else if (r_pop) begin
-            r_ptr           <= r_ptr_next;
+            r_addr          <= r_ptr_next[AW-1:0];
             r_ptr_next      <= r_ptr_next + 1'b1;
             r_ptr_gray      <= r_ptr_gray_next;
             r_ptr_gray_next <= to_gray(r_ptr_next + 1'b1);
@@ -183,6 +183,29 @@ module async_fifo #(
             empty <= r_ptr_gray_next == w_ptr_gray_r;
         else
             empty <= r_ptr_gray == w_ptr_gray_r;
+    end
+
+    // power-up state, both sides held with a request raised
+    initial begin
+        w_request       = 1'b1;
+        w_pending       = 1'b0;
+        w_ack           = 1'b0;
+        w_hold          = 1'b1;
+        w_ptr           = {(AW+1){1'b0}};
+        w_ptr_next      = {{AW{1'b0}}, 1'b1};
+        w_ptr_gray      = {(AW+1){1'b0}};
+        r_ptr_w         = {(AW+1){1'b0}};
+        full            = 1'b1;
+        free            = {(AW+1){1'b0}};
+        r_request       = 1'b1;
+        r_pending       = 1'b0;
+        r_ack           = 1'b0;
+        r_hold          = 1'b1;
+        r_addr          = {AW{1'b0}};
+        r_ptr_next      = {{AW{1'b0}}, 1'b1};
+        r_ptr_gray      = {(AW+1){1'b0}};
+        r_ptr_gray_next = {{AW{1'b0}}, 1'b1};
+        empty           = 1'b1;
     end
 
     // pointer crossings, held at zero while their side is held

@@ -126,7 +126,9 @@ module classifier (
         end
     end
 
-    reg rst_seen = 1'b0;
+    reg rst_seen;
+    initial rst_seen = 1'b0;
+
     always @(posedge clk) begin
         rst_seen <= rst;
         if (rst && !rst_seen) begin

@@ -90,7 +90,8 @@ module rgmii_rx_mac (
     end
 
     // header fields
-    reg [15:0] ether_type, total_len, frag, udp_len, udp_csum, dst_port;
+    reg [15:0] ether_type, total_len, udp_len, udp_csum, dst_port;
+    reg [13:0] frag;
     reg  [7:0] ver_ihl, proto;
     reg [31:0] dst_ip;
     reg [16:0] ip_end;
@@ -164,7 +165,7 @@ module rgmii_rx_mac (
             if (s_cap[2])  ver_ihl          <= s_byte;
             if (s_cap[3])  total_len[15:8]  <= s_byte;
             if (s_cap[4])  total_len[7:0]   <= s_byte;
-            if (s_cap[5])  frag[15:8]       <= s_byte;
+            if (s_cap[5])  frag[13:8]       <= s_byte[5:0];
             if (s_cap[6])  frag[7:0]        <= s_byte;
             if (s_cap[7])  proto            <= s_byte;
             if (s_cap[8])  dst_ip[31:24]    <= s_byte;

@@ -11,17 +11,19 @@ module reset_ctrl #(
 );
 
     // power-up and board reset
-    reg [7:0] por_count = 8'd0;
-    wire      por = ~por_count[7];
-    wire [2:0] pin_sync;
+    reg  [7:0] por_count;
+    wire       por = ~por_count[7];
+    wire [2:1] pin_sync;
     wire [4:0] req_sync;
+
+    initial por_count = 8'd0;
 
     always @(posedge clk25)
         if (por)
             por_count <= por_count + 8'd1;
 
-    sync_bit #(.WIDTH(3), .RESET_VALUE(1)) pin_cells (
-        .clk(clk25), .rst(por), .d({~rst_n_pin, ~pll_locked, 1'b0}), .q(pin_sync)
+    sync_bit #(.WIDTH(2), .RESET_VALUE(1)) pin_cells (
+        .clk(clk25), .rst(por), .d({~rst_n_pin, ~pll_locked}), .q(pin_sync)
     );
 
     sync_bit #(.WIDTH(5)) req_cells (
@@ -29,7 +31,9 @@ module reset_ctrl #(
     );
 
     // hold the PHYs in reset for about 10 ms after power-up and board reset
-    reg [PHY_HOLD_LOG2:0] phy_count = {(PHY_HOLD_LOG2+1){1'b0}};
+    reg [PHY_HOLD_LOG2:0] phy_count;
+
+    initial phy_count = {(PHY_HOLD_LOG2+1){1'b0}};
 
     always @(posedge clk25) begin
         if (por || pin_sync[2])
