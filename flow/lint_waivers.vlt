@@ -45,8 +45,9 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'idle'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_valid'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_id'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_amount'*"
-// The overrun output of the port statistics merge is not counted anywhere, so a
-// statistics event that the merge drops is lost without a trace.
+// The overrun output of the port statistics merge is not counted anywhere, so an
+// event that finds its entry still full, which its sources are meant never to
+// cause, would be lost without a trace.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'overrun'*"
 
 // gap unit

@@ -246,6 +246,19 @@ before column is commit 60e1af4 with `desc_fifo`, rerun the same way.
 | clk_rx | 7 | 176.34, 179.02, 166.86 | 172.47, 175.41, 154.73 |
 | clk_core | 7 | 156.91, 145.14, 157.28 | 158.13, 162.50, 153.73 |
 
+Commit 7841ade, which moves the power-up values into initial blocks,
+narrows the FIFO read address and the IP fragment field to their used bits
+and drops a constant synchronizer bit for lint, was run the same way:
+
+| Clock | Grade | 7841ade, seeds 1, 2, 3 (MHz) |
+|---|---|---|
+| clk_rx | 8 | 206.10, 203.92, 212.99 |
+| clk_core | 8 | 185.98, 188.75, 189.36 |
+| clk_rx | 7 | 185.98, 172.24, 177.49 |
+| clk_core | 7 | 160.00, 154.75, 161.55 |
+
+It synthesizes to 1,053 LUT4, 213 CCU2C and 1,873 flip-flops.
+
 | Commit | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | COMB (seed 1) |
 |---|---|---|---|---|---|---|
 | 60e1af4 | 1,032 | 218 | 1,847 | 104 | 4 | 2,254 |
