@@ -75,7 +75,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/port/tx_mac.v" -match "*'rd_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/tx_mac.v" -match "*'sums_ready'*"
 
 // replicator
-// Shared lowest-bit and count helpers, whose callers leave the top bits unused.
+// Shared lowest-bit and count functions, whose callers leave the top bits unused.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'low'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'any'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'c'*"
