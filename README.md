@@ -139,6 +139,8 @@ commands and the report lines.
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 515 ns, skew 0 ns | e61ef3f |
 | Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
+| Asynchronous FIFO, shared by both feed ports | 22 unit cases passed with late synchronizer bits; feed port out of context 186 to 213 MHz on grade 8, seeds 1 to 3, both clocks | 7841ade |
+| Lint (Verilator -Wall) | 0 warnings; 113 waived by file, rule and signal, each with its reason, in `flow/lint_waivers.vlt` | 7841ade |
 
 ### Open
 
@@ -166,14 +168,6 @@ commands and the report lines.
 * The whole design uses 34,820 LUT4, 6,244 carry cells and 49,411
   flip-flops after synthesis at commit 1d03974, against the plan's 45,600
   LUTs; the tracker alone is 2.6 times its budget.
-* The feed port's descriptor FIFO fails the shared FIFO's unit testbench,
-  which was run on it by hand and is not in CI: 12 of 14 cases fail. Most
-  failures are its full flag, which rises one entry early by design and
-  which that testbench does not expect. One case is a real fault: after a
-  read-side reset shorter than the synchronizer round trip with a slow
-  writer (read_reset_short_slow_writer), a stale or duplicated word is read
-  and the write side reports more free words than exist. The reset
-  controller's resets are longer, so the engine does not meet this case.
 * Synthesis merges registers that have the same input, whatever their keep
   attribute. Copies that must stay apart are `pipe_reg` instances with
   `keep_hierarchy` (the copy-bus chains, register bus and tick copies); the
@@ -189,15 +183,11 @@ commands and the report lines.
   arrives, so a dispatch and a write to that channel's CH_SUBSCRIBE in one
   cycle use the old value, which "Concurrent requests" in the interface
   specification allows (free order).
-* The feed port keeps a private copy of the asynchronous FIFO with
-  registered flags (`rtl/feed/desc_fifo.v`), because the shared one held the
-  receive clock to 144 to 152 MHz; the two should become one. The copy has
-  the earlier reset handshake, which needs a reset longer than the
-  synchronizer round trip (the fault above); the reset controller's 2.56 us
-  gives that. Its read-side reset reaches the synchronizer to the write side
-  from a register since commit 4732240, where an OR had been. The egress and
-  host FIFOs have handshakes of their own, tested in their units' reset
-  cases.
+* The asynchronous FIFO's handshake holds a reset side until the other
+  side has answered, so after a reset while the other clock is stopped
+  (a feed without its receive clock) that side stays held until the clock
+  runs again. The egress and host FIFOs have handshakes of their own,
+  tested in their units' reset cases.
 * nextpnr-ecp5 0.11 does not analyse hold and ignores false paths, so
   `flow/check_hold.py` and `flow/check_crossings.py` bound them from the
   routed delays, with the assumed figures they print. It also gives every
@@ -225,8 +215,6 @@ commands and the report lines.
 * The rate scenarios are in `tests/cases/`, so the model test that runs
   every scenario through the model takes them as well (about 22 s in all);
   `make test-top` leaves them out.
-* Lint fails only on errors; 119 Verilator warnings remain at commit
-  4732240, most of them unused signals.
 * The tracker keeps one CH_EXPECT_HI latch for all 32 channels, where the
   interface specification has one per channel, so a CH_EXPECT_LO read of
   another channel between a channel's LO and HI reads changes that HI read.
@@ -248,6 +236,13 @@ commands and the report lines.
   cycles for each operation, against the 67 that a channel with 49 ranges
   takes, but the mix of answers, releases and other channels' operations in
   the same queue is not bounded.
+* `make lint` fails on any Verilator warning that `flow/lint_waivers.vlt`
+  does not waive. Two waived warnings point at gaps that lint cannot judge:
+  the port statistics merge drops an event that finds its entry still full,
+  which its sources are meant never to cause, and its `overrun` output,
+  which would show such a drop, is not connected in `mdf_top`. The
+  replicator does not read the full flags of its hold and free queues, so a
+  push into a full queue would be lost. Neither was checked further.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The slot pool registers its takes, but the tracker and the replicator
