@@ -79,10 +79,16 @@ module slot_pool (
     wire move01 = kept0_spare && !kept1_ok;
     wire move10 = kept1_spare && !kept0_ok;
 
-    wire       offer0_next_ok = kept0_ok || move10;
-    wire [5:0] offer0_next    = kept0_ok ? kept0 : spare1;
+    // Port 1's last slot goes to port 0 when port 0 has none, because the
+    // tracker must get every free slot. It is hidden from port 1 in this
+    // cycle and moves at the edge, so a take of it can only be the one
+    // registered before, which took0 and took1 have already resolved.
+    wire withdraw1 = kept1_ok && !kept1_spare && !kept0_ok;
+
+    wire       offer0_next_ok = kept0_ok || kept1_ok;
+    wire [5:0] offer0_next    = kept0_ok ? kept0 : kept1_spare ? spare1 : kept1;
     wire       spare0_next_ok = kept0_spare && !move01;
-    wire       offer1_next_ok = kept1_ok || move01;
+    wire       offer1_next_ok = (kept1_ok && !withdraw1) || move01;
     wire [5:0] offer1_next    = kept1_ok ? kept1 : spare0;
     wire       spare1_next_ok = kept1_spare && !move10;
 
@@ -204,7 +210,7 @@ module slot_pool (
     // hide a slot taken in the previous cycle
     assign avail0 = took0 ? spare0_ok : offer0_ok;
     assign slot0  = took0 ? spare0 : offer0;
-    assign avail1 = took1 ? spare1_ok : offer1_ok;
+    assign avail1 = (took1 ? spare1_ok : offer1_ok) && !withdraw1;
     assign slot1  = took1 ? spare1 : offer1;
 
 endmodule

@@ -23,6 +23,9 @@ module tb_slot_pool;
         .free_valid(free_valid), .free_slot(free_slot)
     );
 
+    // A freed slot passes the ring before it is offered.
+    localparam integer SETTLE_CYCLES = 3;
+
     // model of the allocated slots
     bit     allocated [0:47];
     integer free_count = 48;
@@ -30,11 +33,21 @@ module tb_slot_pool;
     integer free_streak = 0;
     integer k;
 
+    // cycle of each slot's last free and of port 0's last take
+    integer cycle = 0;
+    integer freed_at [0:47];
+    integer took0_at = -100;
+    integer settled;
+    integer withdrawn_seen = 0;
+
     task automatic clear_model();
-        for (k = 0; k < 48; k = k + 1)
+        for (k = 0; k < 48; k = k + 1) begin
             allocated[k] = 0;
+            freed_at[k] = -100;
+        end
         free_count = 48;
         free_streak = 0;
+        took0_at = cycle;
     endtask
 
     initial clear_model();
@@ -52,6 +65,21 @@ module tb_slot_pool;
             if (free_streak >= 2)
                 check(avail0 + avail1 >= ((free_count >= 2) ? 2 : (free_count >= 1) ? 1 : 0),
                       $sformatf("%0d slots free but offers %0d and %0d", free_count, avail0, avail1));
+
+            // Port 0 gets any slot that is back in the pool, except in the
+            // cycle after its own take, when a withdrawn slot is in flight.
+            settled = 0;
+            for (k = 0; k < 48; k = k + 1)
+                settled = settled + (!allocated[k] && cycle - freed_at[k] >= SETTLE_CYCLES);
+            if (settled >= 1 && cycle - took0_at >= 2)
+                check(avail0, $sformatf("%0d slots back in the pool but port 0 offers none", settled));
+
+            // spares sit behind offers, and a registered take always finds its offer
+            check(!dut.spare0_ok || dut.offer0_ok, "spare 0 without offer 0");
+            check(!dut.spare1_ok || dut.offer1_ok, "spare 1 without offer 1");
+            check(!dut.took0 || dut.offer0_ok, "take 0 registered without offer 0");
+            check(!dut.took1 || dut.offer1_ok, "take 1 registered without offer 1");
+            withdrawn_seen = withdrawn_seen + dut.withdraw1;
         end
 
         // apply the takes and the free of this edge
@@ -59,14 +87,18 @@ module tb_slot_pool;
             if (take0 && avail0) begin
                 allocated[slot0] = 1;
                 taken_total = taken_total + 1;
+                took0_at = cycle;
             end
             if (take1 && avail1) begin
                 allocated[slot1] = 1;
                 taken_total = taken_total + 1;
             end
-            if (free_valid)
+            if (free_valid) begin
                 allocated[free_slot] = 0;
+                freed_at[free_slot] = cycle;
+            end
         end
+        cycle = cycle + 1;
         free_count = 0;
         for (k = 0; k < 48; k = k + 1)
             free_count = free_count + !allocated[k];
@@ -256,6 +288,74 @@ module tb_slot_pool;
         @(negedge clk);
         check(avail0 && slot0 == 40, $sformatf("offer %0d:%0d, a take without an offer was not ignored", avail0, slot0));
         check(avail1 && slot1 == 20, $sformatf("port 1 offers %0d:%0d, slot 20 expected", avail1, slot1));
+        free_all();
+        case_end();
+
+        // Two slots left, one staged on each port. Port 0 takes its slot,
+        // so port 1's becomes the last one. Port 1 takes it in the cycle
+        // of port 0's take, or one cycle later, when it is already hidden,
+        // or not at all.
+        case_begin("withdraw");
+        for (pick = 0; pick < 3; pick = pick + 1) begin
+            take_all(count);
+            repeat (3) @(negedge clk);
+            step(0, 0, 1, 6'd12);
+            step(0, 0, 1, 6'd34);
+            repeat (3) @(negedge clk);
+            check(avail0 && slot0 == 12 && avail1 && slot1 == 34,
+                  $sformatf("offers %0d:%0d and %0d:%0d after freeing 12 and 34", avail0, slot0, avail1, slot1));
+
+            // port 0 takes, port 1 perhaps too
+            take0 = 1;
+            take1 = pick == 0;
+            @(negedge clk);
+            take0 = 0;
+            take1 = pick == 1;
+            check(!avail0, $sformatf("port 0 offers %0d:%0d after its last take", avail0, slot0));
+            check(!avail1, $sformatf("port 1 offers %0d:%0d while its slot is withdrawn", avail1, slot1));
+            @(negedge clk);
+            take1 = 0;
+            if (pick == 0) begin
+                check(!avail0 && !avail1, $sformatf("offers %0d:%0d and %0d:%0d after both took the last slots",
+                                                    avail0, slot0, avail1, slot1));
+            end else begin
+                check(avail0 && slot0 == 34, $sformatf("port 0 offers %0d:%0d, withdrawn slot 34 expected", avail0, slot0));
+                check(!avail1, $sformatf("port 1 offers %0d:%0d with no slot left", avail1, slot1));
+                take0 = 1;
+                @(negedge clk);
+                take0 = 0;
+                check(!avail0 && !avail1, $sformatf("offers %0d:%0d and %0d:%0d after port 0 took slot 34",
+                                                    avail0, slot0, avail1, slot1));
+            end
+            repeat (3) @(negedge clk);
+            check(!avail0 && !avail1, "offer with every slot taken");
+            check_eq(allocated[12] + allocated[34], 2, "slots 12 and 34 taken");
+            free_all();
+        end
+        case_end();
+
+        // slots trickle back while both ports take whenever offered
+        case_begin("scarce_random");
+        withdrawn_seen = 0;
+        take_all(count);
+        for (n = 0; n < 20000; n = n + 1) begin
+            @(negedge clk);
+            take0 = avail0 && ($urandom % 100) < 60;
+            take1 = ($urandom % 100) < 60;
+            pick = $urandom % 48;
+            free_valid = allocated[pick] && ($urandom % 100) < 15
+                       && !(take0 && slot0 == pick) && !(take1 && avail1 && slot1 == pick);
+            free_slot = pick;
+        end
+        @(negedge clk);
+        take0 = 0;
+        take1 = 0;
+        free_valid = 0;
+        check(withdrawn_seen > 200, $sformatf("only %0d withdrawals in the scarce run", withdrawn_seen));
+        free_all();
+        repeat (3) @(negedge clk);
+        take_all(count);
+        check_eq(count, 48, "slots handed out after the scarce run");
         free_all();
         case_end();
 
