@@ -2,10 +2,9 @@
 from .stats import Counters
 
 NSLOT = 48
-# The replicator's allocation port keeps one free slot in its offer, and
-# that slot never moves to the tracker's port, so the tracker can hold one
-# slot fewer than the pool has while the replicator takes none.
-TRACKER_SLOTS = NSLOT - 1
+# The pool moves the replicator's last offered slot to the tracker, so the
+# tracker can hold every slot.
+TRACKER_SLOTS = NSLOT
 EXPIRY_SLACK = 256
 
 PACKET, EXPIRE, RELEASE, REARM = 0, 1, 2, 3

@@ -5,7 +5,7 @@ import sys
 import traceback
 
 from . import frames, regs, replay, stats
-from .arbiter import NSLOT, TRACKER_SLOTS
+from .arbiter import TRACKER_SLOTS
 from .case import Case, CaseError, read_lines
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
 
@@ -849,28 +849,32 @@ def check_expectations(report, case, results):
         report.result(f"expect {label}", got >= least, f"{got} in the model run, at least {least} wanted")
 
 
-def undecided_slots(decisions, busy_at, replicator_took):
-    """Hold decisions whose outcome depends on when the replicator frees or takes slots.
+def undecided_slots(decisions, busy_at):
+    """Hold decisions that the slot pool may take otherwise than the model.
 
     busy_at(tick) bounds the slots that may still be out of the pool at that
-    tick, given up by the tracker or taken by the replicator. While the
-    replicator takes none, one slot stays in its offer, so the tracker is sure
-    of a slot while it holds fewer than TRACKER_SLOTS with the busy ones, and
-    sure of none at TRACKER_SLOTS. Once the replicator has taken, the slot in
-    its offer may have changed, and the tracker is sure of a slot only while
-    two are free."""
-    undecided = []
+    tick, given up by the tracker or taken by the replicator. The tracker gets
+    any other free slot, so it is sure of one while it holds fewer than
+    TRACKER_SLOTS with the busy ones, and sure of none at TRACKER_SLOTS.
+
+    The exception is the cycle after a hold. The pool then shows the
+    tracker's spare, and if there is none, the last slot of the replicator's
+    port is on its way to the tracker and shown a cycle later. A decision in
+    that cycle is returned apart, as in flight, whenever the model holds.
+    Returns (undecided, in_flight), each a list of (decision, busy)."""
+    undecided, in_flight = [], []
+    previous_hold = None
     for decision in decisions:
         busy = busy_at(decision.tick)
-        if replicator_took:
-            sure_hold = NSLOT - decision.held - busy >= 2
-            sure_overflow = decision.held >= NSLOT
-        else:
-            sure_hold = TRACKER_SLOTS - decision.held - busy >= 1
-            sure_overflow = decision.held >= TRACKER_SLOTS
-        if not (sure_hold and decision.hold or sure_overflow and not decision.hold):
+        sure_hold = TRACKER_SLOTS - decision.held - busy >= 1
+        sure_overflow = decision.held >= TRACKER_SLOTS
+        if decision.hold and previous_hold == decision.tick - 1:
+            in_flight.append((decision, busy))
+        elif not (sure_hold and decision.hold or sure_overflow and not decision.hold):
             undecided.append((decision, busy))
-    return undecided
+        if decision.hold:
+            previous_hold = decision.tick
+    return undecided, in_flight
 
 
 def check_slots(report, results, actual, counted, slow):
@@ -898,7 +902,7 @@ def check_slots(report, results, actual, counted, slow):
         slot_drops, released, held = (entry[0] for entry in entries)
         took = took or slot_drops > 0 or held > released
 
-    total, undecided = 0, []
+    total, undecided, in_flight = 0, [], []
     for result in results:
         tracker = result.tracker
         tick0 = result.timeline.tick0_ns
@@ -924,7 +928,9 @@ def check_slots(report, results, actual, counted, slow):
             return sum(1 for start, end in spans if start < tick <= end)
 
         total += len(tracker.slot_decisions)
-        undecided += undecided_slots(tracker.slot_decisions, busy_at, took)
+        found = undecided_slots(tracker.slot_decisions, busy_at)
+        undecided += found[0]
+        in_flight += found[1]
 
     regime = "after replicator takes" if took else "with no replicator take"
     detail = f"packets that needed a slot: {total}, {regime}"
@@ -932,6 +938,9 @@ def check_slots(report, results, actual, counted, slow):
         decision, busy = undecided[0]
         detail += (f", {len(undecided)} depend on when slots come back, first at tick {decision.tick} "
                    f"with {decision.held} held and up to {busy} busy")
+    if in_flight:
+        detail += (f", {len(in_flight)} held in the cycle after a hold, left to the counter checks, "
+                   f"first at tick {in_flight[0][0].tick}")
     report.result("slot decisions", not undecided, detail)
 
 def check_expect_reads(report, case, results, directory):

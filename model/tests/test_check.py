@@ -240,25 +240,29 @@ def test_unmet_expectation_fails(tmp_path):
 
 # hold decisions near the end of the slots
 
-def slot_cases(took, cases):
-    decisions = [SlotDecision(10 * index, held, hold) for index, (held, hold, _) in enumerate(cases)]
-    busy = {10 * index: count for index, (_, _, count) in enumerate(cases)}
-    undecided = check.undecided_slots(decisions, busy.get, took)
-    return [decision.held for decision, _ in undecided]
+def slot_cases(cases, ticks=None):
+    """Undecided and in-flight decisions as held counts, from (held, hold, busy) rows."""
+    ticks = ticks or [10 * index for index in range(len(cases))]
+    decisions = [SlotDecision(tick, held, hold) for tick, (held, hold, _) in zip(ticks, cases)]
+    busy = {tick: count for tick, (_, _, count) in zip(ticks, cases)}
+    undecided, in_flight = check.undecided_slots(decisions, busy.get)
+    return [d.held for d, _ in undecided], [d.held for d, _ in in_flight]
 
 
-def test_slot_decisions_without_replicator_takes():
-    assert slot_cases(False, [(0, True, 0), (46, True, 0), (47, False, 0), (47, False, 5)]) == []
-    assert slot_cases(False, [(46, True, 1), (45, True, 2)]) == [46, 45]
-
-
-def test_slot_decisions_after_replicator_takes():
-    assert slot_cases(True, [(46, True, 0), (40, True, 6)]) == []
-    assert slot_cases(True, [(47, False, 0), (46, True, 1)]) == [47, 46]
+def test_slot_decisions_up_to_every_slot():
+    assert slot_cases([(0, True, 0), (47, True, 0), (48, False, 0), (48, False, 5)]) == ([], [])
+    assert slot_cases([(47, True, 1), (46, True, 2)]) == ([47, 46], [])
 
 
 def test_slot_decision_against_the_pool_fails():
-    assert slot_cases(False, [(10, False, 0), (47, True, 0)]) == [10, 47]
+    assert slot_cases([(10, False, 0), (48, True, 0), (47, False, 0)]) == ([10, 48, 47], [])
+
+
+def test_slot_decision_in_the_cycle_after_a_hold():
+    ticks = [100, 101, 102, 104]
+    assert slot_cases([(44, True, 0), (45, True, 0), (46, True, 0), (47, True, 0)], ticks) == ([], [45, 46])
+    assert slot_cases([(44, True, 0), (45, False, 0), (46, True, 3)], ticks[:3]) == ([45, 46], [])
+    assert slot_cases([(44, False, 0), (44, True, 0)], [100, 101]) == ([44], [])
 
 
 def test_good_run_checks_slot_decisions(run, capsys):

@@ -1,7 +1,7 @@
 # Tracker decision rules
 from conftest import Bench
 
-SLOTS = 47
+SLOTS = 48
 
 
 # decision table
