@@ -81,8 +81,8 @@ module slot_pool (
 
     // Port 1's last slot goes to port 0 when port 0 has none, because the
     // tracker must get every free slot. It is hidden from port 1 in this
-    // cycle and moves at the edge, so a take of it can only be the one
-    // registered before, which took0 and took1 have already resolved.
+    // cycle and moves at the edge, so the only take that can reach it is
+    // the registered one, which took1 has already applied.
     wire withdraw1 = kept1_ok && !kept1_spare && !kept0_ok;
 
     wire       offer0_next_ok = kept0_ok || kept1_ok;
