@@ -129,9 +129,16 @@ A port takes the offered slot by asserting ``take`` in the cycle of the offer.
 The pool registers the takes and acts on them one cycle later. In the cycle
 after a take it offers the port's spare slot, so a port can take in every
 cycle, or no slot if the port has no spare. A take in a cycle without an offer
-is ignored. The replicator's offer keeps one free slot that never moves to
-port 0, so while the replicator takes no slot the tracker can hold at most 47
-packets.
+is ignored.
+
+The tracker comes first. When port 0 has no slot and port 1 has one without
+a spare, the pool withdraws port 1's slot: it is hidden from port 1 in that
+cycle and offered on port 0 from the next, unless port 1 took it in the
+cycle before. The tracker can therefore hold all 48 slots, and port 1 is
+offered a slot only while at least two are free. Port 0 offers a slot
+whenever one has been free for 3 cycles, except in the cycle after its own
+take, when the slot may still be on its way from port 1 or the spare may
+still be empty.
 
 Egress word
 -----------

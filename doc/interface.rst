@@ -408,11 +408,10 @@ Two frees of one feed buffer tag     Never occurs, because the tracker frees
                                      second free as an error. Frees of two
                                      different tags in one cycle both take
                                      effect.
-Two slot allocations in one cycle    The slot pool offers a free slot on
-                                     each of its two ports whenever one is
-                                     free for it, and different slots on the
-                                     two. The order of the offered slots is
-                                     free.
+Two slot allocations in one cycle    The slot pool offers different free
+                                     slots on its two ports. The last free
+                                     slot goes to the tracker's port. The
+                                     order of the offered slots is free.
 Copy from a slot and the hold copy   The copy never reads past the words the
 into it                              hold copy has written.
 Port disabled with frames queued     Queued frames are still copied and sent.

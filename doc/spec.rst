@@ -482,6 +482,18 @@ same slots. Twelve ports at the reset lag limit of 16 could queue 192 frames,
 so slots run out before the lag limits do, and the excess is counted as slot
 drops.
 
+The slot pool hands free slots to the tracker and the replicator on two
+allocation ports, and the tracker comes first. A packet that finds no slot is
+dropped as a hold overflow and has to be requested again, while a frame that
+finds none for its hold copy is dropped only for the lagging ports. The pool
+therefore moves the replicator's last offered slot to the tracker when the
+tracker has none, so the tracker can hold all 48 slots, and the replicator
+gets a slot only while at least two are free. Because the pool acts on a take
+one cycle late, the slot is first hidden from the replicator for one cycle,
+and moves to the tracker's port at the end of it unless the replicator took it
+in the cycle before. A slot is therefore never given twice. "Internal formats"
+gives the port rules in its section on the hold buffer and slot pool.
+
 Gap ranges
 ~~~~~~~~~~
 

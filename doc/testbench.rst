@@ -436,6 +436,11 @@ slot_pool       lowest offers on both ports, takes in consecutive cycles,
                 frees with a model of the allocated slots, a reset in
                 mid-traffic, and the cycle without an offer after a take
                 that leaves no spare, with a take in it that must be ignored.
+                The last slot withdrawn from port 1 while port 1 takes in
+                the same cycle, in the next one or not at all, and 20,000
+                cycles with slots scarce. Every edge checks that port 0
+                offers a slot whenever one has been free for 3 cycles,
+                except in the cycle after its own take.
 stats           one event per source, seven sources on one entry at once,
                 one entry every cycle, two entries interleaved, the 32-bit
                 wrap of an amount, ignored writes, reads that meet updates

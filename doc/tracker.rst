@@ -275,9 +275,11 @@ writes the state, the hold records and the window back. Stage C decides
 every event from the state that stage B read, with no forwarding path. Stage
 B instead holds an event while stage M, K, C or W carries an event of the
 same channel, which costs at most four cycles for each such pair. The slot
-of a hold is taken from the pool in the cycle of the decision. The throttle
-of descriptors (Event order) leaves room in the queue for every event that
-the pipeline may still post.
+of a hold is taken from the pool in the cycle of the decision. The pool
+offers the tracker every free slot, except that in the cycle after a hold it
+can show none while a slot is still on its way to the tracker's port. The
+throttle of descriptors (Event order) leaves room in the queue for every
+event that the pipeline may still post.
 
 The trace of decisions has one line for every packet event and for every
 internal event that changed something. A free or drop of a held packet is

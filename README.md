@@ -125,10 +125,10 @@ commands and the report lines.
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the six-stage tracker | 2,329,197 states, 51 s, no error | 1060b9f |
-| Model tests | 128 passed | a40abed |
-| Unit testbenches | 90 passed, 0 failed | 556016c |
+| Model tests | 134 passed | 1bbc23c |
+| Unit testbenches | 92 passed, 0 failed | 1bbc23c |
 | Tracker testbench | 60 cases passed | 5fda8a3 |
-| Top-level cases against the model | 29 passed, 2 failed (listed misses below); `make test-top TB_JOBS=3` took 207 s with the build cached | a40abed |
+| Top-level cases against the model | 29 passed, 2 failed (listed misses below) with `make test-top TB_JOBS=3` | 1bbc23c |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
 | Worst latency of an idle port, last byte to start | 545 ns against 800 ns (f1_forwarding) | a40abed |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | a40abed |
@@ -151,7 +151,7 @@ commands and the report lines.
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
 | Tracker at 167 MHz out of context | 154 MHz grade 8, 131 MHz grade 7 (139 to 154 MHz on three seeds) | record compares behind the carry chain, the internal-queue pick, the K row and the rank count, each 6.5 to 8.7 ns with 70 to 83% routing; three rounds of pipelining (65 to 154 MHz) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
-| Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 150.8 MHz (ebd074b); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
+| Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 161.3 and 164.8 MHz on seeds 1 and 2 (989a0b2); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
 | LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
@@ -239,16 +239,24 @@ commands and the report lines.
   a range that finds no entry is counted (global counter 5) and not
   requested. g1_gap_ranges (48 held packets behind 49 gaps) fails on it as a
   listed miss: 33 ranges are never requested.
-* When one hold slot is left, the slot pool can hold it in the offer of the
-  replicator's allocation port, so the tracker sees no free slot and drops the
-  packet as a hold overflow where the tracker rules hold it. g1_gap_ranges
-  shows it at its 48th held packet.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The slot pool registers its takes, but the tracker and the replicator
   still form their take from the offer in the same cycle, so a path still
   runs from the pool to each of them and back. Registering the offer at
-  each consumer would cut it.
+  each consumer would cut it. The replicator's offer also depends on the
+  tracker's, because the pool withdraws the replicator's last slot for the
+  tracker, which adds a LUT level to that path.
+* The rule that the slot pool never gives a slot twice is checked by its
+  testbench only. A bounded model check of the pool alone from reset reached
+  13 cycles in about 70 s, short of the 24 that handing out every slot takes,
+  and was not kept.
+* The tracker works out a window's deadline (tick plus CH_TIME_LIMIT) when
+  the window opens or restarts, so a lower CH_TIME_LIMIT written while the
+  window is open takes effect only at its next restart. The interface
+  specification applies it from the next comparison. In g1_gap_ranges, once
+  the gap unit requests every range, the first expiry comes 1,847 cycles
+  after the model's due tick, at the deadline of the old limit.
 * The egress FIFO sets both register modes of its four DP16KD to OUTREG,
   because nextpnr times the DOA half of the 36-bit read by REGMODE_A. That
   this half's register then runs on the read clock is taken from nextpnr's
@@ -256,12 +264,14 @@ commands and the report lines.
   into the gate-level model the same way. No vendor document or board
   confirms it.
 * The model sees the tracker's own holds and releases, but not when the
-  replicator frees a slot or takes one for a lagging port. It therefore
-  predicts a hold overflow only at 47 held slots, and the checker fails a
-  case ("slot decisions") in which a decision could have gone either way
-  because a given-up slot might not have come back yet. Slot drops are not
-  modelled, so every case expects none. No case runs that short of slots
-  yet: the most held at once is 43 (`r2_release_burst`).
+  replicator frees a slot or takes one for a lagging port. The checker
+  therefore fails a case ("slot decisions") in which a decision could have
+  gone either way because a given-up slot might not have come back yet. A
+  hold decided in the cycle after another hold is not judged there, because
+  the pool may show no slot in that cycle while its last one moves to the
+  tracker. Only the comparison of the held and hold overflow counters
+  catches such a decision. Slot drops are not modelled, so every case
+  expects none.
 * Host frames that a bridge reset flushes from the host receive FIFO are
   counted neither as received (global counter 0) nor as dropped (feed
   counter 6), so the sum that the specification tells a testbench to check

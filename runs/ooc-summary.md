@@ -101,3 +101,35 @@ arbiter on all seeds (169.9 to 178.5 MHz, 144.2 on grade 7).
 
 No whole-design run was made with these changes, and only three seeds per
 unit were run.
+
+## Slot pool with the last slot withdrawn for the tracker
+
+With one free slot left, the pool could keep it in the replicator's offer,
+so the tracker saw none and dropped a packet as a hold overflow. The pool
+now hides the replicator's last offer when the tracker's port is empty and
+moves it there at the edge. The change adds one term to port 0's next offer
+and gates port 1's offer with port 0's state. The unit was synthesized as in
+`make ooc` and placed and routed at 167 MHz with `--seed 1`, `2` and `3` on
+grade 8 and `--seed 1` and `2` on grade 7. Before is commit ebd074b (the
+figures above) and after is commit 989a0b2. Frequencies are routed figures
+in MHz.
+
+| Unit, clock | LUT4 before, after | FF before, after | Grade 8 before | Grade 8 after | Grade 7 before | Grade 7 after |
+|---|---|---|---|---|---|---|
+| slot_pool, clk | 248, 264 | 105, 105 | 177.9, 197.4, 183.9 | 188.3, 189.2, 194.4 | 150.8 | 161.3, 164.8 |
+
+The worst path still runs from a registered take through the refill logic
+to a staged slot, six LUT levels on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source take1_q_TRELLIS_FF_Q.Q
+Info:      logic  0.18  4.73 Source fill_spare1_LUT4_Z.F
+Info:    routing  0.58  5.31 Net fill_spare1 (57,61) -> (56,62)
+```
+
+Seed 2 ends in the ring's head flags (5.28 ns from `spare1_ok`). The pool
+meets 167 MHz on grade 8 on all three seeds and misses it on grade 7 on both
+seeds run (6.20 ns on seed 1, from `take1_q` to the fresh counter's enable).
+The logic between the take flops and the refill is not shorter than
+before, so the gain over the earlier run is taken to be placement. Only the
+pool alone was run, with no whole-design run.
