@@ -157,7 +157,7 @@ module tb_slot_pool;
                 step(0, 0, 1, s);
     endtask
 
-    integer count, n, pick;
+    integer count, n, pick, variant;
 
     initial begin
         repeat (5) @(negedge clk);
@@ -296,7 +296,7 @@ module tb_slot_pool;
         // of port 0's take, or one cycle later, when it is already hidden,
         // or not at all.
         case_begin("withdraw");
-        for (pick = 0; pick < 3; pick = pick + 1) begin
+        for (variant = 0; variant < 3; variant = variant + 1) begin
             take_all(count);
             repeat (3) @(negedge clk);
             step(0, 0, 1, 6'd12);
@@ -307,15 +307,15 @@ module tb_slot_pool;
 
             // port 0 takes, port 1 perhaps too
             take0 = 1;
-            take1 = pick == 0;
+            take1 = variant == 0;
             @(negedge clk);
             take0 = 0;
-            take1 = pick == 1;
+            take1 = variant == 1;
             check(!avail0, $sformatf("port 0 offers %0d:%0d after its last take", avail0, slot0));
             check(!avail1, $sformatf("port 1 offers %0d:%0d while its slot is withdrawn", avail1, slot1));
             @(negedge clk);
             take1 = 0;
-            if (pick == 0) begin
+            if (variant == 0) begin
                 check(!avail0 && !avail1, $sformatf("offers %0d:%0d and %0d:%0d after both took the last slots",
                                                     avail0, slot0, avail1, slot1));
             end else begin
@@ -334,7 +334,8 @@ module tb_slot_pool;
         end
         case_end();
 
-        // slots trickle back while both ports take whenever offered
+        // Slots trickle back. Port 0 takes most offers, and port 1
+        // asserts take at random, offered or not.
         case_begin("scarce_random");
         withdrawn_seen = 0;
         take_all(count);
