@@ -858,8 +858,8 @@ def undecided_slots(decisions, busy_at):
     TRACKER_SLOTS with the busy ones, and sure of none at TRACKER_SLOTS.
 
     The exception is the cycle after a hold. The pool then shows the
-    tracker's spare, and if there is none, the last slot of the replicator's
-    port is on its way to the tracker and shown a cycle later. A decision in
+    tracker's spare, and if there is none, a slot may still be on its way
+    from the replicator's port and is shown a cycle later. A decision in
     that cycle is returned apart, as in flight, whenever the model holds.
     Returns (undecided, in_flight), each a list of (decision, busy)."""
     undecided, in_flight = [], []
