@@ -249,8 +249,11 @@ commands and the report lines.
   tracker, which adds a LUT level to that path.
 * The rule that the slot pool never gives a slot twice is checked by its
   testbench only. A bounded model check of the pool alone from reset reached
-  13 cycles in about 70 s, short of the 24 that handing out every slot takes,
-  and was not kept.
+  13 cycles in about 70 s, short of the 24 that handing out every slot
+  takes. A k-induction (SymbiYosys with yices, depths 1 to 3) with an
+  invariant that puts every slot in exactly one place, and an ABC PDR run,
+  found no counterexample but did not finish in 15 to 25 minutes. None of
+  them was kept.
 * The tracker works out a window's deadline (tick plus CH_TIME_LIMIT) when
   the window opens or restarts, so a lower CH_TIME_LIMIT written while the
   window is open takes effect only at its next restart. The interface
