@@ -252,7 +252,7 @@ commands and the report lines.
   13 cycles in about 70 s, short of the 24 that handing out every slot
   takes. A k-induction (SymbiYosys with yices, depths 1 to 3) with an
   invariant that puts every slot in exactly one place, and an ABC PDR run,
-  found no counterexample but did not finish in 15 to 25 minutes. None of
+  found no counterexample but did not finish in 9 to 25 minutes. None of
   them was kept.
 * The tracker works out a window's deadline (tick plus CH_TIME_LIMIT) when
   the window opens or restarts, so a lower CH_TIME_LIMIT written while the
