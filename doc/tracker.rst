@@ -348,6 +348,8 @@ nothing. A re-arm discards one held packet per event and posts itself again,
 and changes the state only when nothing is held.
 
 The slot of a hold is taken from the pool in the cycle of the decision. The
+pool offers the tracker every free slot, except that in the cycle after a hold
+it can show none while a slot is still on its way to the tracker's port. The
 throttle of descriptors (Event order) leaves room in the queue for every event
 that the pipeline may still post.
 
