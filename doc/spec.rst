@@ -219,12 +219,24 @@ needs room for itself plus a reserve of 96 words, so released bursts never
 take the space that a live frame needs. Ports that start the same frame in the
 same cycle form one group and share its bus cycles.
 
-The copy bus moves one 16-byte word per core cycle in round robin between the
-active groups and the two hold copy streams. A group that contains an idle
-port takes its first three words ahead of the round robin, and they reach the
-egress FIFOs 19 core cycles after the dispatch when the bus is otherwise
-idle. Host copies use the cycles that no other stream wants, and a waiting
-host copy takes at least one cycle in 16. On the way to the egress FIFOs the
+The copy bus moves one 16-byte word per core cycle between at most 15
+streams: the active groups, the two hold copy streams and the host copy. The
+streams take turns in rounds, and in each round every stream with a word
+waiting has one turn of one word. The group of a live frame that contains an
+idle port instead takes a priority turn, its first three words ahead of the
+round robin, and they reach the egress FIFOs 19 core cycles after the
+dispatch when the bus is otherwise idle. The group is given the stream of one
+of its idle ports, and the priority turn counts as that stream's turn in the
+round. A priority turn also needs a token. One token is added every 40 core
+cycles and at most four are kept. A group that finds no token, or whose
+stream has already had its turn in the round, takes all its words in the
+round robin. Released frames and host copies never take a priority turn.
+
+A host frame at the head of the host queue starts its copy four cycles after
+it reaches the head, or in the first cycle after that without a direct start
+of a dispatched frame. A host frame that is dropped there also waits for a
+cycle without a decision on a frame from a feed buffer, because both free a
+feed buffer tag through the same queue. On the way to the egress FIFOs the
 bus replaces the UDP source and destination ports of every channel frame with
 CH_OUT_PORTS and corrects the UDP checksum, so answers leave on the channel's
 own ports. A word reaches the egress FIFOs of all 12 ports through the same
@@ -409,30 +421,51 @@ rest.
 Copy bus share
 ~~~~~~~~~~~~~~
 
-At most 14 streams take part in the round robin, because a port is in one
-group at a time and there are two hold copy streams. A stream with words
-waiting therefore gets at least one cycle in 14, or 8.93 M words/s. With one
-priority turn per received frame, priority takes at most
-3 x 2.98 M = 8.93 M words/s, which leaves every stream
-(125 - 8.93)/14 = 8.29 M words/s, above the 7.81 M words/s a port drains.
-A queued copy that starts on an idle port also takes a priority turn, and the
-burst case below covers it.
+A port is in one group at a time, so at most 12 groups, the two hold copy
+streams and the host copy take part, which is 15 streams. A round gives each
+of them at most one turn, either one word or a priority turn of three words,
+so a round with p priority turns lasts at most 15 + 2p cycles. Tokens allow
+at most 4 + ceil(W/40) priority turns in any W consecutive cycles, and at
+most 125/40 = 3.125 M priority turns/s over time. That is more than the
+2.98 M frames/s that both feeds can deliver, so live frames do not run out of
+tokens.
 
-A waiting host copy takes one cycle in 16 (7.81 M words/s). While it waits
-the share of every stream drops to (125 - 8.93 - 7.81)/14 = 7.73 M words/s,
-1% below the drain of a port at line rate with frames of the worst length.
-Host frames and channel frames arrive on the same two feeds, so a host copy
-that waits without a break and twelve ports at line rate cannot both be fed
-for long, but this arithmetic does not bound the mix.
+The worst mix has all 15 streams with words waiting and priority turns at
+the token rate. Each priority turn takes two cycles beyond the turn it
+replaces, 2 x 3.125 = 6.25 M words/s in all, so every stream gets at least
 
-A port that starts on three words needs its fourth word about 56 transmit
-cycles after the third is written (8 bytes of preamble and 48 bytes of data),
-since both words pass the same pipeline. In the worst burst the eleven other
-ports each take one priority turn (33 cycles), the 13 other streams one round
-robin turn each (13 cycles) and a host copy four cycles before it, which is
-50 cycles and leaves 6 cycles of margin. A sustained pattern in which several
-ports take a priority turn for every frame is not bounded by this arithmetic
-and is left to the testbench.
+  (125 - 6.25)/15 = 7.92 M words/s.
+
+That is more than one cycle in 16 (7.81 M words/s), and a port drains less
+than 7.81 M words/s at every frame length (7.77 M words/s at the worst
+length of 1,505 bytes). The figure covers every mix. Hold copy streams and
+the host copy have one turn per round like any group, and released frames
+are ordinary groups without priority, so a released burst adds no cycles
+beyond its own turns.
+
+The same count bounds the cycles. From a turn of a stream, its j-th next turn
+follows after at most 14 other turns in the rest of the round and 15 turns
+in each of the next j rounds, its own included, plus two cycles for each
+priority turn among them. In W cycles at most 5 + W/40 priority turns fit, so
+
+  W <= 14 + 15j + 2 x (5 + W/40), which gives W <= (24 + 15j) x 20/19.
+
+A port that starts on three words needs its fourth word about 56 cycles
+after the third is written (8 bytes of preamble and 48 bytes of data) and
+every later word 16 cycles after the one before. All words pass the same
+pipeline, so the spacing of writes equals the spacing of grants. Word 3 + j
+is granted within (24 + 15j) x 20/19 cycles of the third, and it is needed
+within 40 + 16j cycles. The margin is (280 + 4j)/19 cycles, at least 14.9.
+The fourth word, for example, comes within 41 cycles against 56.
+
+The priority turn of a port that is really idle is never refused for its
+stream's turn. Its last copy ended at least 34 cycles earlier, because the
+last word is written 11 cycles after its grant and the port then sends at
+least one byte, the FCS and the inter-frame gap before its idle flag crosses
+into the core. A round lasts at most 15 + 2 x 5 = 25 cycles, since no more
+than 4 + 1 priority turns fit in it, so that round has ended. Only a port
+whose idle flag has not yet fallen after its last copy loses the turn, and it
+is not idle.
 
 Feed buffer
 ~~~~~~~~~~~
@@ -446,17 +479,26 @@ slot, because a frame that finds none is dropped for the lagging ports. The
 lag limit therefore does not enter this bound.
 
 The oldest frame arrives for at most 12.3 us (1,538 bytes of wire time), waits
-about 0.2 us for its decision and is copied in at most 95 / 8.29 M = 11.5 us.
-A stored frame never takes more buffer bytes than it takes bytes of wire
-time, so the buffer holds at most 125 MB/s x 24.0 us = 3.0 KB, and 8 KB holds
-at line rate with 5.2 KB to spare. The same 24 us window holds at most 36
-frames, well within 128 tags.
+about 0.2 us for its decision and is copied in at most 12.2 us, because a copy
+of 95 words has its last turn within (24 + 15 x 95) x 20/19 = 1,526 cycles
+(see "Copy bus share"). A stored frame never takes more buffer bytes than it
+takes bytes of wire time, so the buffer holds at most
+125 MB/s x 24.7 us = 3.1 KB, and 8 KB holds at line rate with 5.1 KB to
+spare. The same 24.7 us window holds at most 37 frames, well within 128 tags.
 
 A host frame waits for at most one other host frame and then for its own
-copy, each of at most 95 words at one cycle in 16, which is 3,040 cycles
-(24.3 us). The oldest frame then leaves within 12.3 + 0.2 + 24.3 = 36.8 us,
-which at line rate is 4.6 KB and 55 frames, within 8 KB and 128 tags. This
-bound needs the host turn of one cycle in 16 (see the open points).
+copy. Each of the two starts within 20 cycles of reaching the head of the
+host queue and moves at most 95 words within 1,526 cycles, so together they
+take at most 3,092 cycles (24.7 us). The oldest frame then leaves within
+12.3 + 0.2 + 24.7 = 37.2 us, which at line rate is 4.7 KB and 56 frames,
+within 8 KB and 128 tags.
+
+The start bound comes from the direct starts, which are the only starts that
+go ahead of a host copy. Each direct start needs a port that no running copy
+holds, and its ports are free again only after its copy has moved at least
+four words, so in n consecutive cycles of direct starts at most 12 + n/4 of
+them fit, and n is at most 16. With the four cycles at the head, a host copy
+starts within 20 cycles.
 
 Egress FIFO reserve
 ~~~~~~~~~~~~~~~~~~~
@@ -536,26 +578,14 @@ The bridge throughput given in "Interface" is shared between host frames and
 register traffic. A RECEIVE message adds 4 bytes to each frame, and a register
 read or write costs 8 bytes in all. Host-bound traffic above what the host
 reads fills the 8 KB host receive FIFO, and later host frames are dropped and
-counted. A waiting host copy gets at least 7.81 M words/s (125 MB/s) of the
-copy bus, about twice the bridge rate.
+counted. A host copy gets at least 7.92 M words/s (127 MB/s) of the copy
+bus, about twice the bridge rate.
 
 Open points
 -----------
 
 The points below are known and not yet resolved.
 
-* The host turn of one bus cycle in 16 and the limit of two waiting host
-  frames are not yet in the replicator RTL or its unit testbench. Until they
-  are, a host copy uses only the cycles
-  that no other stream wants and can wait in a feed buffer for up to 459 us.
-  In a busy period of n cycles each egress FIFO takes at most its 512 words
-  plus the n/16 it drains, and the hold copies take at most the two feed
-  buffers plus the 2n/16 words that arrive, so n <= 14 x 512 + 14n/16 and n
-  can reach 57,344 cycles. At line rate that is 57 KB of arrivals, 49 KB more
-  than the feed buffer holds.
 * A channel can need up to 49 gap ranges but has 16 entries. A range that
   finds no entry is counted but not requested, and only the other feed or a
   window closure recovers it.
-* The sustained copy-bus cases in the copy bus share section, several ports
-  taking a priority turn for every frame and a host copy that waits without a
-  break, are bounded only by simulation.
