@@ -137,6 +137,17 @@ module replicator (
         end
     endfunction
 
+    function [14:0] group_pick15;
+        input [15:0] low;
+        input [3:0]  any;
+        begin
+            group_pick15 = {low[14:12] & {3{!any[0] && !any[1] && !any[2]}},
+                            low[11:8]  & {4{!any[0] && !any[1]}},
+                            low[7:4]   & {4{!any[0]}},
+                            low[3:0]};
+        end
+    endfunction
+
     // lowest set bit of 14, in groups of four to keep the logic shallow
     function [13:0] lowest14;
         input [13:0] v;
@@ -572,7 +583,7 @@ module replicator (
     // ------------------------------------------------------------------
     // dispatch snapshot
 
-    reg           s1_valid, s1_rel, s1_drop;
+    reg           s1_valid, s1_rel, s1_drop, s1_feed;
     reg  [31:0]   s1_fh;
     reg  [4:0]    s1_ch;
     reg  [15:0]   s1_arr;
@@ -593,6 +604,7 @@ module replicator (
 
     always @(posedge clk) begin
         s1_valid   <= !rst && s0_valid;
+        s1_feed    <= !rst && s0_valid && !s0_src_slot;
         s1_fh      <= s0_fh;
         s1_ch      <= s0_ch;
         s1_rel     <= s0_rel;
@@ -648,9 +660,9 @@ module replicator (
     // ------------------------------------------------------------------
     // dispatch accounting, a cycle after the decision
 
-    reg           a_disp, a_src_slot, a_got_slot, a_prio, a_any_direct, a_any_want;
+    reg           a_disp, a_src_slot, a_got_slot, a_any_direct, a_any_want;
     reg           a_push_any, a_push_room, a_live_any, a_live_room;
-    reg  [NP-1:0] a_direct, a_lag_drop;
+    reg  [NP-1:0] a_direct, a_idle_direct, a_lag_drop;
     reg  [47:0]   a_hot;
     reg           a_done_forward, a_hold_clear, a_hold_set;
     reg  [31:0]   a_fh;
@@ -682,7 +694,7 @@ module replicator (
         a_live_any   <= (d_src_slot || (d_got_slot && |d_direct)) && !s1_rel;
         a_live_room  <= d_got_slot && !s1_rel;
         a_any_want   <= !rst && |d_queue_want;
-        a_prio       <= |(d_direct & idle_q);
+        a_idle_direct <= d_direct & idle_q;
         a_lag_drop   <= d_lag_drop;
         a_fh         <= s1_fh;
         a_ch         <= s1_ch;
@@ -757,7 +769,10 @@ module replicator (
     reg           q4_busy_early;
     reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_hot;
     reg  [3:0]    q5_entry;
-    reg           q5_one;
+    reg           q5_one, q5_prio;
+    wire [NP-1:0] q4_group = q4_match & ~busy;
+    wire [NP-1:0] q4_idle  = q4_group & idle_q;
+    wire [NP-1:0] q4_lead  = |q4_idle ? q4_idle : q4_group;
     wire          q_act;
     reg           q5_same, q_act_prev;
     wire          q4_filling = q4_busy_early || |q4_busy_group;
@@ -805,8 +820,9 @@ module replicator (
         q5_info    <= q4_info;
         q5_one     <= q4_info[32:26] == 7'd1;
         q5_group   <= q4_match & ~busy;
-        q5_entry   <= lowest_index12(q4_match & ~busy);
-        q5_hot     <= lowest12(q4_match & ~busy);
+        q5_entry   <= lowest_index12(q4_lead);
+        q5_hot     <= lowest12(q4_lead);
+        q5_prio    <= |q4_idle && !q4_info[0];
         q5_can     <= !rst && q4_valid && !q4_filling;
         q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_match & ~busy;
         q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_match & ~busy;
@@ -882,22 +898,26 @@ module replicator (
 
     always @(posedge clk) begin
         a_start       <= !rst && |a_direct;
-        a_start_entry <= lowest_index12(a_direct);
-        a_start_hot   <= lowest12(a_direct);
-        a_start_prio  <= a_prio;
+        a_start_entry <= lowest_index12(|a_idle_direct ? a_idle_direct : a_direct);
+        a_start_hot   <= lowest12(|a_idle_direct ? a_idle_direct : a_direct);
+        a_start_prio  <= |a_idle_direct && !a_rel;
         a_start_one   <= a_words == 7'd1;
         a_start_mask  <= a_direct;
         a_start_data  <= {a_fh[26:20], 4'd0, 1'b0, a_rel, a_arr, a_ch,
                           a_slot, a_hold, a_direct, a_fh[3:0], a_words,
                           a_src_slot ? {3'd0, a_fh[25:20]} : a_fh[19:11], a_fh[28:27]};
     end
+
     // Hold and host readiness is registered, so each may start at most every
-    // other cycle. Both flags already leave out the cycle after a start.
+    // other cycle. Both flags already leave out the cycle after a start. A
+    // host start goes ahead of a hold start and waits only for direct
+    // starts. A host drop also waits while a feed frame is decided, because
+    // the decision may free a feed tag through the same FIFO a cycle later.
     reg           hold_ready, host_ready_q, host_drop_q2;
     reg  [3:0]    hold_entry_q;
     reg  [1:0]    host_age;
-    wire          hold_act   = hold_ready && !a_start;
-    assign        host_act   = host_ready_q && !s1_valid && !a_start && !hold_ready;
+    assign        host_act   = host_ready_q && !a_start && !(s1_feed && host_drop_q2);
+    wire          hold_act   = hold_ready && !a_start && !host_act;
     // A queued start goes when no other start wants the cycle. The pops are
     // kept per port, so that the wide fanout hangs off one gate level.
     assign        q_idle     = !s1_valid && !a_start && !hold_ready && !host_ready_q;
@@ -920,6 +940,32 @@ module replicator (
         host_drop_q2 <= host_drop;
     end
 
+    // Priority tokens: one every 40 cycles, at most four kept. The take of
+    // the start registered last cycle is not in the count yet.
+    localparam [5:0] TOKEN_PERIOD = 6'd40;
+    localparam [2:0] TOKEN_DEPTH  = 3'd4;
+    reg  [2:0]    tokens;
+    reg  [5:0]    token_timer;
+    reg           start_q_took;
+    wire          token_ok   = tokens > 3'd1 || (tokens == 3'd1 && !start_q_took);
+    wire          token_add  = token_timer == TOKEN_PERIOD - 6'd1;
+    wire [2:0]    tokens_up  = (token_add && tokens != TOKEN_DEPTH) ? tokens + 3'd1 : tokens;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tokens      <= TOKEN_DEPTH;
+            token_timer <= 6'd0;
+        end else begin
+            tokens      <= tokens_up - {2'd0, start_q_took};
+            token_timer <= token_add ? 6'd0 : token_timer + 6'd1;
+        end
+    end
+
+    // A stream that has had its turn in this round takes no priority turn.
+    wire [14:0]   served_now;
+    wire          a_start_served = |(a_start_hot & served_now[11:0]);
+    wire          q5_served      = |(q5_hot & served_now[11:0]);
+
     // Table entry: tag, refs, host, rel, arr, ch, hold slot, hold enable,
     // port mask, last bytes, words, base address, source. The entry, data
     // and priority of a queued start are taken without waiting for q_act,
@@ -939,15 +985,8 @@ module replicator (
             start_valid = 1'b1;
             start_one   = a_start_one;
             start_entry = a_start_entry;
-            start_prio  = a_start_prio ? 2'd3 : 2'd0;
+            start_prio  = (a_start_prio && token_ok && !a_start_served) ? 2'd3 : 2'd0;
             start_data  = a_start_data;
-        end else if (hold_act) begin
-            start_valid = 1'b1;
-            start_one   = hold_next[34];
-            start_entry = hold_entry_q;
-            start_data  = {hold_next[32:26], 4'd0, 1'b0, 1'b0, 16'd0, 5'd0,
-                           hold_next[5:0], 1'b1, {NP{1'b0}}, hold_next[16:13], hold_next[12:6],
-                           hold_next[25:17], 1'b0, hold_next[33]};
         end else if (host_act) begin
             start_valid = !host_drop_q2;
             start_one   = hb_one;
@@ -955,11 +994,18 @@ module replicator (
             start_data  = {hb_fh[26:20], 4'd0, 1'b1, 1'b0, hb_arr, 5'd0,
                            6'd0, 1'b0, {NP{1'b0}}, hb_fh[3:0], hb_words,
                            hb_fh[19:11], hb_fh[28:27]};
+        end else if (hold_act) begin
+            start_valid = 1'b1;
+            start_one   = hold_next[34];
+            start_entry = hold_entry_q;
+            start_data  = {hold_next[32:26], 4'd0, 1'b0, 1'b0, 16'd0, 5'd0,
+                           hold_next[5:0], 1'b1, {NP{1'b0}}, hold_next[16:13], hold_next[12:6],
+                           hold_next[25:17], 1'b0, hold_next[33]};
         end else begin
             start_valid = q_act;
             start_one   = q5_one;
             start_entry = q5_entry;
-            start_prio  = |(q_group & idle_q) ? 2'd3 : 2'd0;
+            start_prio  = (q5_prio && token_ok && !q5_served) ? 2'd3 : 2'd0;
             start_data  = {7'd0, 4'd0, 1'b0, q5_info[0], q5_info[16:1], q5_info[21:17],
                            6'd0, 1'b0, q_group, q5_info[25:22], q5_info[32:26],
                            {3'd0, q5_slot}, `SRC_HOLD};
@@ -968,8 +1014,8 @@ module replicator (
 
     // the started entry as a one-hot, for the entry counters and flags
     wire [NE-1:0] start_hot  = a_start  ? {3'd0, a_start_hot} :
-                               hold_act ? {1'b0, hold_entry_q[0], !hold_entry_q[0], 12'd0} :
                                host_act ? {!host_drop_q2, 14'd0} :
+                               hold_act ? {1'b0, hold_entry_q[0], !hold_entry_q[0], 12'd0} :
                                q_act    ? {3'd0, q5_hot} : {NE{1'b0}};
 
     wire [NP-1:0] start_mask = (s1_valid ? d_direct : {NP{1'b0}}) | queue_pop;
@@ -994,6 +1040,7 @@ module replicator (
         start_q_words <= start_data[17:11];
         start_q_one      <= start_one;
         start_q_prio_one <= start_prio == 2'd1;
+        start_q_took     <= !rst && start_valid && start_prio != 2'd0;
     end
 
     always @(posedge clk)
@@ -1041,7 +1088,8 @@ module replicator (
     // word, and its priority turn is counted as used.
     reg  [NE-1:0] b1_hot;
     reg           b1_valid;
-    reg  [13:0]   served;
+    reg  [14:0]   served;
+    assign        served_now = served;
 
     // The stream granted now on its last word, or on its last priority
     // turn, is registered with the grant from the next values of its
@@ -1055,18 +1103,18 @@ module replicator (
     (* keep *) wire [11:0]   prio_req   = active[11:0] & prio_left[11:0] & ~b1_prio_last;
 
     // round robin in rounds: each requester once, then a new round
-    (* keep *) wire [13:0]   round_req  = active[13:0] & ~b1_last[13:0] & ~served;
+    (* keep *) wire [14:0]   round_req  = active & ~b1_last & ~served;
 
     // The group flags are kept too. Otherwise synthesis builds the request
     // flags from the lowest-bit search and adds two gate levels.
-    (* keep *) wire [15:0]   round_low  = group_low({2'b00, round_req});
-    (* keep *) wire [15:0]   fresh_low  = group_low({2'b00, requesting[13:0]});
+    (* keep *) wire [15:0]   round_low  = group_low({1'b0, round_req});
+    (* keep *) wire [15:0]   fresh_low  = group_low({1'b0, requesting});
     (* keep *) wire [15:0]   prio_low4  = group_low({4'd0, prio_req});
-    (* keep *) wire [3:0]    round_any  = group_any({2'b00, round_req});
-    (* keep *) wire [3:0]    fresh_any  = group_any({2'b00, requesting[13:0]});
+    (* keep *) wire [3:0]    round_any  = group_any({1'b0, round_req});
+    (* keep *) wire [3:0]    fresh_any  = group_any({1'b0, requesting});
     (* keep *) wire [3:0]    prio_any   = group_any({4'd0, prio_req});
-    (* keep *) wire [13:0]   round_hot  = group_pick(round_low, round_any);
-    (* keep *) wire [13:0]   fresh_hot  = group_pick(fresh_low, fresh_any);
+    (* keep *) wire [14:0]   round_hot  = group_pick15(round_low, round_any);
+    (* keep *) wire [14:0]   fresh_hot  = group_pick15(fresh_low, fresh_any);
     (* keep *) wire          round_left = |round_any;
     (* keep *) wire          rr_any     = |fresh_any;
     (* keep *) wire [13:0]   prio_low   = group_pick(prio_low4, prio_any);
@@ -1075,42 +1123,33 @@ module replicator (
 
     // Split the choice in two kept halves, so that the last gate of the
     // grant has three inputs. A round pick implies round_left.
-    (* keep *) wire [13:0]   pick_first  = grant_prio ? {2'd0, prio_hot} : round_hot;
-    (* keep *) wire [13:0]   pick_fresh  = fresh_hot & {14{!grant_prio && !round_left}};
-    // A host copy that has waited 14 cycles takes the next one ahead of
-    // everything else, so it gets at least one cycle in 16. The count works
-    // from the registered grant, so a due turn can follow a normal grant
-    // and give the host one spare cycle.
-    reg           host_due;
-    reg  [3:0]    host_wait;
-    wire          host_forced = host_due && requesting[HOST_ENTRY];
-    wire [NE-1:0] grant_hot   = host_forced ? {1'b1, 14'd0} :
-                                {requesting[HOST_ENTRY] && !rr_any && !grant_prio, pick_first | pick_fresh};
-    wire          grant_valid = rr_any || requesting[HOST_ENTRY];
+    (* keep *) wire [14:0]   pick_first  = grant_prio ? {3'd0, prio_hot} : round_hot;
+    (* keep *) wire [14:0]   pick_fresh  = fresh_hot & {15{!grant_prio && !round_left}};
+    wire [NE-1:0] grant_hot   = pick_first | pick_fresh;
+    wire          grant_valid = rr_any;
+
+    // A stream that starts with a priority turn is marked served at once,
+    // so that the whole turn counts in one round. No grant goes to the round
+    // robin while a priority turn waits, so the round cannot end in between.
+    wire [14:0]   prio_mark   = start_q_took ? start_q_hot : 15'd0;
 
     // b1_hot needs no reset, because it is zero whenever nothing runs
     always @(posedge clk) begin
         if (rst) begin
-            served   <= 14'd0;
+            served   <= 15'd0;
             b1_valid <= 1'b0;
         end else begin
             b1_valid <= grant_valid;
-            if (!host_forced && !grant_prio && rr_any)
-                served <= round_left ? served | round_hot : fresh_hot;
+            if (grant_prio)
+                served <= served | prio_mark;
+            else if (rr_any)
+                served <= (round_left ? served | round_hot : fresh_hot) | prio_mark;
+            else
+                served <= prio_mark;
         end
         b1_hot       <= grant_hot;
         b1_last      <= grant_hot & last_next;
         b1_prio_last <= grant_hot[11:0] & (last_next[11:0] | prio_last_next[11:0]);
-    end
-
-    // count host cycles without the bus
-    always @(posedge clk) begin
-        if (rst || b1_hot[HOST_ENTRY] || !active[HOST_ENTRY])
-            host_wait <= 4'd0;
-        else
-            host_wait <= host_wait + 4'd1;
-
-        host_due <= !rst && active[HOST_ENTRY] && !b1_hot[HOST_ENTRY] && host_wait == 4'd13;
     end
 
     // per-entry word counters, applied in the cycle after the grant
@@ -1412,8 +1451,8 @@ module replicator (
     wire       free_x_pop    = !free_x_empty;
     wire       free_y_pop    = !free_y_empty && (free_x_empty || free_y_head[7] != free_x_head[7]);
 
-    // A host drop at the start is decided only in a cycle without a
-    // dispatch, so it never meets a dispatch free in the FIFO. A drop at
+    // A host drop at the start is decided only in a cycle without a feed
+    // frame decision, so it never meets a dispatch free in the FIFO. A drop at
     // arrival waits for a cycle without a feed dispatch or a start drop,
     // judged from registers only to keep it off the accounting path.
     assign dq_push = dq_valid && !(a_disp && !a_src_slot) && !host_drop_q;
