@@ -70,7 +70,7 @@ module tb_replicator;
     );
 
     // frames known to the testbench, by number
-    localparam NFRAMES = 512;
+    localparam NFRAMES = 1024;
     byte unsigned frame_data [0:NFRAMES-1][0:1599];
     integer       frame_len  [0:NFRAMES-1];
     integer       frame_feed [0:NFRAMES-1];
@@ -158,6 +158,7 @@ module tb_replicator;
     // Egress FIFO models behind the two bus registers of the top level, with
     // a registered free count like the real FIFO's.
     integer fifo_used [0:11];
+    bit     force_idle = 0;
     integer drain_period [0:11];
     integer drain_count [0:11];
     reg [`NPORT-1:0] we_q1, we_q2;
@@ -188,7 +189,7 @@ module tb_replicator;
                 drain_count[p] = 0;
             end
             eg_free[p*10 +: 10] <= 512 - fifo_used[p];
-            port_idle[p] <= fifo_used[p] == 0 && !we_q1[p] && !we_q2[p];
+            port_idle[p] <= force_idle || (fifo_used[p] == 0 && !we_q1[p] && !we_q2[p]);
         end
     end
 
@@ -358,6 +359,22 @@ module tb_replicator;
         end
     endtask
 
+    // Whether a frame of this many words at addr would overwrite a frame that
+    // still holds its tag. Space comes back out of order here, so the
+    // allocation waits as the real buffer would.
+    function automatic bit ring_busy(input integer feed, input integer addr, input integer words);
+        integer other, offset;
+        ring_busy = 0;
+        for (int t = 0; t < 128; t = t + 1) begin
+            other = tag_frame[feed][t];
+            if (other >= 0) begin
+                offset = (frame_addr[other] - addr + 512) % 512;
+                if (offset < words || (512 - offset) % 512 < (frame_len[other] + 15) / 16)
+                    ring_busy = 1;
+            end
+        end
+    endfunction
+
     // build a UDP frame in a feed buffer; the frame number sits in payload bytes 0 and 1
     task automatic new_frame(input integer feed, input integer length, input integer ch, output integer f);
         integer k, w, tag, addr, udp_len;
@@ -366,12 +383,13 @@ module tb_replicator;
         f = frames % NFRAMES;
         frames = frames + 1;
         tag = next_tag[feed];
-        while (tag_frame[feed][tag] >= 0) begin
+        while (tag_frame[feed][tag] >= 0 || ring_busy(feed, next_addr[feed], (length + 15) / 16)) begin
             @(negedge clk);
         end
         next_tag[feed] = (tag + 1) % 128;
         addr = next_addr[feed];
         next_addr[feed] = (addr + (length + 15) / 16) % 512;
+        frame_addr[f] = addr;
         tag_frame[feed][tag] = f;
         frame_len[f] = length;
         frame_feed[f] = feed;
@@ -442,10 +460,8 @@ module tb_replicator;
     endtask
 
     task automatic send_frame(input integer feed, input integer length, input integer ch, input bit drop, input [11:0] lag_ok);
-        integer f, addr;
-        addr = next_addr[feed];
+        integer f;
         new_frame(feed, length, ch, f);
-        frame_addr[f] = addr;
         dispatch(f, drop, lag_ok);
     endtask
 
@@ -529,10 +545,8 @@ module tb_replicator;
     endfunction
 
     task automatic send_host(input integer feed, input integer length, output integer f);
-        integer addr, n;
-        addr = next_addr[feed];
+        integer n;
         new_frame(feed, length, 0, f);
-        frame_addr[f] = addr;
         @(negedge clk);
         host_valid = 1;
         host_fh = handle(f);
@@ -654,8 +668,150 @@ module tb_replicator;
         meet_next <= dut.hold_fifo_t_empty && dut.h0_valid && !dut.hold_fifo_i_empty;
     end
 
-    integer n, p, f, count_before, slow_before, dropped;
-    integer held_list [0:15], host_list [0:3];
+
+    // Copy-bus turns against the bound of the specification: from a turn of a
+    // stream, or from its start, its j-th next turn comes within
+    // (24 + 15j) x 20/19 cycles. Every grant of every case is checked.
+    integer grant_at [0:14][0:127];
+    integer grant_count [0:14];
+    integer stream_start [0:14];
+    integer bound_checks = 0, bound_margin = 1000000;
+
+    initial
+        for (int e = 0; e < 15; e = e + 1)
+            grant_count[e] = 0;
+
+    task automatic grant_bound(input integer e, input integer since, input integer j, input string what);
+        integer limit;
+        limit = (24 + 15 * j) * 20;
+        bound_checks = bound_checks + 1;
+        if ((limit - (cycle - since) * 19) / 19 < bound_margin)
+            bound_margin = (limit - (cycle - since) * 19) / 19;
+        if ((cycle - since) * 19 > limit)
+            check(0, $sformatf("stream %0d: turn %0d after %s came %0d cycles later, bound %0d",
+                               e, j, what, cycle - since, limit / 19));
+    endtask
+
+    always @(posedge clk) begin
+        integer e, k;
+        if (rst) begin
+            for (e = 0; e < 15; e = e + 1)
+                grant_count[e] = 0;
+        end else
+            for (e = 0; e < 15; e = e + 1) begin
+                if (dut.start_q_hot[e]) begin
+                    stream_start[e] = cycle + 1;
+                    grant_count[e] = 0;
+                end else if (dut.b1_hot[e]) begin
+                    k = grant_count[e];
+                    grant_bound(e, stream_start[e], k + 1, "its start");
+                    for (int i = 0; i < k && i < 128; i = i + 1)
+                        grant_bound(e, grant_at[e][i], k - i, "an earlier turn");
+                    if (k < 128)
+                        grant_at[e][k] = cycle;
+                    grant_count[e] = k + 1;
+                end
+            end
+    end
+
+    // words and waiting cycles per stream, priority turns, host starts
+    bit     measure = 0;
+    integer words_of [0:14], waiting_of [0:14];
+    integer prio_turns = 0, tokens_low = 10;
+    integer host_head_wait = 0, host_head_worst = 0;
+
+    always @(posedge clk) begin
+        if (!rst && measure) begin
+            for (int e = 0; e < 15; e = e + 1) begin
+                if (dut.b1_hot[e])
+                    words_of[e] = words_of[e] + 1;
+                if (dut.active[e])
+                    waiting_of[e] = waiting_of[e] + 1;
+            end
+            if (dut.start_q_took)
+                prio_turns = prio_turns + 1;
+            if (dut.tokens < tokens_low)
+                tokens_low = dut.tokens;
+        end
+        // cycles a host frame waits at the head for its start
+        if (!rst && dut.hb_valid && !dut.host_act && dut.host_free && dut.host_fits)
+            host_head_wait = host_head_wait + 1;
+        else
+            host_head_wait = 0;
+        if (host_head_wait > host_head_worst)
+            host_head_worst = host_head_wait;
+    end
+
+    task automatic measure_begin();
+        for (int e = 0; e < 15; e = e + 1) begin
+            words_of[e] = 0;
+            waiting_of[e] = 0;
+        end
+        prio_turns = 0;
+        tokens_low = 10;
+        measure = 1;
+    endtask
+
+    // Report each stream's words against the share of the specification,
+    // (125 - 6.25)/15 M words/s while it waits. A stream that waits through
+    // whole runs loses at most 24 x 20/19 cycles per run to the bound's
+    // constant, so the share is asserted on the long streams only.
+    task automatic measure_report(input string what, input integer from, input integer to);
+        integer e, window;
+        real    rate;
+        measure = 0;
+        window = cycle - from;
+        for (e = from; e <= to; e = e + 1) begin
+            rate = waiting_of[e] == 0 ? 0.0 : 125.0 * words_of[e] / waiting_of[e];
+            $display("INFO %0d ns: %s: stream %0d moved %0d words in %0d waiting cycles, %.2f M words/s",
+                     $time, what, e, words_of[e], waiting_of[e], rate);
+        end
+    endtask
+
+    // Host frames that hold a feed buffer tag, the drop register left out.
+    // The head keeps a started frame for one more cycle.
+    integer host_tags_worst = 0;
+
+    always @(posedge clk) begin
+        integer held;
+        held = (dut.hb_valid && !dut.host_act_prev) + dut.hn_valid + (dut.active[14] || dut.start_q_hot[14]);
+        if (!rst && held > host_tags_worst)
+            host_tags_worst = held;
+    end
+
+    // keep a live frame going on each port that has finished its copy
+    bit     mix_run = 0;
+    integer mix_len [0:11];
+    integer mix_state [0:11];
+
+    task automatic mix_dispatches();
+        integer p, pick, turn;
+        for (p = 0; p < 12; p = p + 1)
+            mix_state[p] = 0;
+        turn = 0;
+        while (mix_run) begin
+            pick = -1;
+            for (p = 0; p < 12; p = p + 1) begin
+                if (mix_state[p] == 1 && dut.busy[p])
+                    mix_state[p] = 2;
+                if (mix_state[p] == 2 && !dut.busy[p])
+                    mix_state[p] = 0;
+            end
+            for (p = 0; p < 12 && pick < 0; p = p + 1)
+                if (mix_state[(turn + p) % 12] == 0 && !dut.busy[(turn + p) % 12] && dut.queue_empty[(turn + p) % 12])
+                    pick = (turn + p) % 12;
+            if (pick >= 0) begin
+                mix_state[pick] = 1;
+                turn = pick + 1;
+                send_frame(0, mix_len[pick], 12 + pick, 0, 0);
+            end else
+                @(negedge clk);
+        end
+    endtask
+
+    integer n, p, f, count_before, slow_before, dropped, tags;
+    integer held_list [0:47], host_list [0:3];
+    integer held_count, host_sent, mix_from, window, hold_f, host_f;
     reg [31:0] value;
     bit answered;
 
@@ -801,6 +957,161 @@ module tb_replicator;
         end
         check(meets > 0, "no tracker hold met a hold start");
         $display("INFO %0d ns: hold_push_meets_start: %0d pushes met a hold start", $time, meets);
+        case_end();
+
+        // Every stream waits: eleven ports with 32-word frames, one with
+        // 4-word frames, both hold copy streams and the host copy. Every port
+        // shows idle, so each live start asks for a priority turn and the
+        // tokens run out.
+        case_begin("worst_mix");
+        for (p = 0; p < 12; p = p + 1) begin
+            set_channel(12 + p, 12'd1 << p, 32'h2000_0000 + p);
+            mix_len[p] = (p == 11) ? 60 : 500;
+        end
+        set_channel(24, 12'b0000_0000_0001, 32'h3333_4444);
+        force_idle = 1;
+        host_seen.delete();
+        held_count = 0;
+        host_sent = 0;
+        mix_run = 1;
+        fork
+            mix_dispatches();
+            begin
+                repeat (500) @(negedge clk);
+                measure_begin();
+                mix_from = cycle;
+                repeat (4000) @(negedge clk);
+                window = cycle - mix_from;
+                measure_report("worst mix", 0, 14);
+                mix_run = 0;
+            end
+            while (mix_run) begin
+                if (dut.hold_fifo_t_empty && held_count < 40) begin
+                    new_frame(1, 500, 24, hold_f);
+                    held_list[held_count] = hold_f;
+                    hold_frame(hold_f);
+                    held_count = held_count + 1;
+                    repeat (20) @(negedge clk);
+                end else
+                    @(negedge clk);
+            end
+            while (mix_run) begin
+                if (!(dut.hb_valid && (dut.hn_valid || !dut.host_free)) && !dut.dq_valid) begin
+                    send_host(1, 500, host_f);
+                    host_sent = host_sent + 1;
+                end else
+                    @(negedge clk);
+            end
+        join
+        force_idle = 0;
+        $display("INFO %0d ns: worst mix: %0d priority turns in %0d cycles, fewest tokens %0d, %0d holds, %0d host frames",
+                 $time, prio_turns, window, tokens_low, held_count, host_sent);
+        check(prio_turns <= 4 + (window + 39) / 40, $sformatf("%0d priority turns in %0d cycles", prio_turns, window));
+        check(tokens_low == 0 && prio_turns >= window / 40 - 4, "priority turns did not reach the token rate");
+        for (n = 0; n < 15; n = n + 1) begin
+            check(waiting_of[n] > window / 2, $sformatf("stream %0d waited only %0d cycles", n, waiting_of[n]));
+            check(words_of[n] * 16 >= waiting_of[n], $sformatf("stream %0d moved %0d words in %0d cycles, under one in 16",
+                                                              n, words_of[n], waiting_of[n]));
+        end
+
+        // The hold and host streams wait through the whole window, so their
+        // words meet the bound with its constant once, 15k >= 19W/20 - 24.
+        for (n = 12; n < 15; n = n + 1)
+            check(300 * words_of[n] >= 19 * waiting_of[n] - 480,
+                  $sformatf("stream %0d moved %0d words in %0d cycles, under the share", n, words_of[n], waiting_of[n]));
+        repeat (2000) @(negedge clk);
+        for (n = 0; n < held_count; n = n + 1)
+            release_frame(held_list[n]);
+        settle("worst mix", 60000);
+        check_eq(host_seen.size(), host_sent, "host frames copied");
+        $display("INFO %0d ns: worst mix: %0d turns checked against the bound, least margin %0d cycles",
+                 $time, bound_checks, bound_margin);
+        case_end();
+
+        // The host copy keeps its turn under full load: twelve ports and both
+        // hold streams busy, host frames of 95 words back to back.
+        case_begin("host_turn");
+        for (p = 0; p < 12; p = p + 1)
+            mix_len[p] = 500;
+        host_seen.delete();
+        held_count = 0;
+        host_sent = 0;
+        host_head_worst = 0;
+        mix_run = 1;
+        fork
+            mix_dispatches();
+            begin
+                repeat (300) @(negedge clk);
+                measure_begin();
+                mix_from = cycle;
+                repeat (6000) @(negedge clk);
+                window = cycle - mix_from;
+                measure_report("host turn", 12, 14);
+                mix_run = 0;
+            end
+            while (mix_run) begin
+                if (dut.hold_fifo_t_empty && held_count < 40) begin
+                    new_frame(1, 500, 24, hold_f);
+                    held_list[held_count] = hold_f;
+                    hold_frame(hold_f);
+                    held_count = held_count + 1;
+                    repeat (20) @(negedge clk);
+                end else
+                    @(negedge clk);
+            end
+            while (mix_run) begin
+                if (!(dut.hb_valid && (dut.hn_valid || !dut.host_free)) && !dut.dq_valid) begin
+                    send_host(1, 1514, host_f);
+                    host_sent = host_sent + 1;
+                end else
+                    @(negedge clk);
+            end
+        join
+        $display("INFO %0d ns: host turn: %0d host frames, longest wait at the head %0d cycles",
+                 $time, host_sent, host_head_worst);
+        check(waiting_of[14] > window * 9 / 10, $sformatf("host copy waited only %0d of %0d cycles", waiting_of[14], window));
+        check(words_of[14] * 16 >= waiting_of[14], $sformatf("host copy moved %0d words in %0d cycles, under one in 16",
+                                                            words_of[14], waiting_of[14]));
+        check(host_head_worst <= 20, $sformatf("host frame waited %0d cycles at the head", host_head_worst));
+        repeat (2000) @(negedge clk);
+        for (n = 0; n < held_count; n = n + 1)
+            release_frame(held_list[n]);
+        settle("host turn", 60000);
+        check_eq(host_seen.size(), host_sent, "host frames copied");
+        case_end();
+
+        // At most two host frames wait: the one being copied and the next.
+        // Two more offered behind them are freed at once and counted.
+        case_begin("host_two_waiting");
+        host_seen.delete();
+        host_tags_worst = 0;
+        count_before = stat_count[{`ST_GRP_FEED, 5'd1, 4'd6}];
+        mix_run = 1;
+        fork
+            mix_dispatches();
+            begin
+                repeat (200) @(negedge clk);
+                for (n = 0; n < 4; n = n + 1)
+                    send_host(1, 1000, host_list[n]);
+                repeat (40) @(negedge clk);
+                tags = 0;
+                for (int t = 0; t < 128; t = t + 1)
+                    for (n = 0; n < 4; n = n + 1)
+                        if (tag_frame[1][t] == host_list[n])
+                            tags = tags + 1;
+                check_eq(tags, 2, "host frames holding feed tags after the offers");
+                repeat (3000) @(negedge clk);
+                mix_run = 0;
+            end
+        join
+        settle("host two waiting", 30000);
+        check_eq(host_seen.size(), 2, "host frames copied");
+        if (host_seen.size() >= 2) begin
+            check(host_seen[0] == $sformatf("%0d %08h", 1000, host_hash_of(host_list[0])), {"first host frame ", host_seen[0]});
+            check(host_seen[1] == $sformatf("%0d %08h", 1000, host_hash_of(host_list[1])), {"second host frame ", host_seen[1]});
+        end
+        check_eq(stat_count[{`ST_GRP_FEED, 5'd1, 4'd6}] - count_before, 2, "host frames counted as dropped");
+        check(host_tags_worst <= 2, $sformatf("%0d host frames waited at once", host_tags_worst));
         case_end();
 
         // a core reset mid-traffic, then a dispatch in the first cycle after it
