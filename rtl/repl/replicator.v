@@ -767,12 +767,17 @@ module replicator (
     reg  [7:0]    q3_need;
     reg  [7:0]    q3_busy_group, q4_busy_group;
     reg           q4_busy_early;
-    reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_hot;
-    reg  [3:0]    q5_entry;
+    reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_low_hot, q5_idle_hot;
+    reg  [3:0]    q5_low_entry, q5_idle_entry;
     reg           q5_one, q5_prio;
     wire [NP-1:0] q4_group = q4_match & ~busy;
     wire [NP-1:0] q4_idle  = q4_group & idle_q;
-    wire [NP-1:0] q4_lead  = |q4_idle ? q4_idle : q4_group;
+
+    // A group with an idle port runs as the stream of its lowest idle port,
+    // whose turn in the round is still free. Both searches are registered
+    // and the choice is made at the start, to keep them short.
+    wire [3:0]    q5_entry = q5_prio ? q5_idle_entry : q5_low_entry;
+    wire [NP-1:0] q5_hot   = q5_prio ? q5_idle_hot : q5_low_hot;
     wire          q_act;
     reg           q5_same, q_act_prev;
     wire          q4_filling = q4_busy_early || |q4_busy_group;
@@ -820,9 +825,11 @@ module replicator (
         q5_info    <= q4_info;
         q5_one     <= q4_info[32:26] == 7'd1;
         q5_group   <= q4_match & ~busy;
-        q5_entry   <= lowest_index12(q4_lead);
-        q5_hot     <= lowest12(q4_lead);
-        q5_prio    <= |q4_idle && !q4_info[0];
+        q5_low_entry  <= lowest_index12(q4_group);
+        q5_low_hot    <= lowest12(q4_group);
+        q5_idle_entry <= lowest_index12(q4_idle);
+        q5_idle_hot   <= lowest12(q4_idle);
+        q5_prio       <= |q4_idle && !q4_info[0];
         q5_can     <= !rst && q4_valid && !q4_filling;
         q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_match & ~busy;
         q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_match & ~busy;
@@ -830,11 +837,17 @@ module replicator (
         q_act_prev <= q_act;
     end
 
+    // The head compare runs a cycle ahead of the room compare, so each has
+    // a cycle of its own. The head it uses is a cycle older still, which is
+    // safe for the same reason as the registered head itself.
+    reg [NP-1:0] q3_head_match;
+
     generate
         for (p = 0; p < NP; p = p + 1) begin : port_match
-            always @(posedge clk)
-                q4_match[p] <= head_ok[p] && head[p*6 +: 6] == q3_slot &&
-                               room_ok(room[p*11 +: 11], q3_need);
+            always @(posedge clk) begin
+                q3_head_match[p] <= head_ok[p] && head[p*6 +: 6] == q2_slot;
+                q4_match[p]      <= q3_head_match[p] && room_ok(room[p*11 +: 11], q3_need);
+            end
         end
     endgenerate
 
@@ -891,15 +904,20 @@ module replicator (
     // A dispatch start reaches the table two cycles after its decision and
     // goes first. Queued starts wait while a dispatch is decided, so that each
     // cycle writes one statistics record at most.
-    reg           a_start, a_start_prio, a_start_one;
-    reg  [3:0]    a_start_entry;
+    reg           a_start, a_start_prio, a_start_one, a_start_idle;
+    reg  [3:0]    a_low_entry, a_idle_entry;
     reg  [74:0]   a_start_data;
-    reg  [NP-1:0] a_start_mask, a_start_hot;
+    reg  [NP-1:0] a_start_mask, a_low_hot, a_idle_hot;
+    wire [3:0]    a_start_entry = a_start_idle ? a_idle_entry : a_low_entry;
+    wire [NP-1:0] a_start_hot   = a_start_idle ? a_idle_hot : a_low_hot;
 
     always @(posedge clk) begin
         a_start       <= !rst && |a_direct;
-        a_start_entry <= lowest_index12(|a_idle_direct ? a_idle_direct : a_direct);
-        a_start_hot   <= lowest12(|a_idle_direct ? a_idle_direct : a_direct);
+        a_low_entry   <= lowest_index12(a_direct);
+        a_low_hot     <= lowest12(a_direct);
+        a_idle_entry  <= lowest_index12(a_idle_direct);
+        a_idle_hot    <= lowest12(a_idle_direct);
+        a_start_idle  <= |a_idle_direct;
         a_start_prio  <= |a_idle_direct && !a_rel;
         a_start_one   <= a_words == 7'd1;
         a_start_mask  <= a_direct;

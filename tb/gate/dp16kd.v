@@ -81,8 +81,8 @@ module DP16KD (
             $display("DP16KD: ERROR %m data widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
             $fatal(1);
         end
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-            $display("DP16KD: ERROR %m output registers are not modelled");
+        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" && (REGMODE_B != "OUTREG" || DATA_WIDTH_B == 36)) begin
+            $display("DP16KD: ERROR %m output registers are modelled on port B alone, below 36 bits");
             $fatal(1);
         end
     end
@@ -192,7 +192,17 @@ module DP16KD (
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
             DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? out_wide : out_a;
+    // output register of port B, cleared by its reset like the latch
+    reg [17:0] out_b_reg = 18'd0;
+
+    always @(posedge clock_b or posedge clear_b) begin
+        if (clear_b || RSTB)
+            out_b_reg <= 18'd0;
+        else if (OCEB)
+            out_b_reg <= out_b;
+    end
+
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? out_b_reg : out_b;
 
 endmodule
