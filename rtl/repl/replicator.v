@@ -652,7 +652,11 @@ module replicator (
     // A slot is taken for any lagging port of a live frame. The next stage
     // returns it unused when every lagging port is over its limit, or when a
     // pure hold copy would find its request FIFO full.
-    wire          d_got_slot   = d_live && !d_src_slot && |d_lag && slot_avail;
+    // Whether any port lags, as two kept halves: ports not ready in the
+    // snapshot, and ready ports that the last cycles have taken.
+    (* keep *) wire d_lag_base  = |(s1_ports & ~s1_ready);
+    (* keep *) wire d_lag_fresh = |(s1_ports & s1_ready & (start_prev | a_want | a_push_prev));
+    wire          d_got_slot   = d_live && !d_src_slot && (d_lag_base || d_lag_fresh) && slot_avail;
     wire [5:0]    d_slot       = d_src_slot ? s1_fh[25:20] : slot_id;
 
     assign slot_take = d_got_slot;
@@ -770,7 +774,8 @@ module replicator (
     reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_low_hot, q5_idle_hot;
     reg  [3:0]    q5_low_entry, q5_idle_entry;
     reg           q5_one, q5_prio;
-    wire [NP-1:0] q4_group = q4_match & ~busy;
+    wire [NP-1:0] busy_queued;
+    wire [NP-1:0] q4_group = q4_match & ~busy_queued;
     wire [NP-1:0] q4_idle  = q4_group & idle_q;
 
     // A group with an idle port runs as the stream of its lowest idle port,
@@ -824,15 +829,15 @@ module replicator (
         q5_slot    <= q4_slot;
         q5_info    <= q4_info;
         q5_one     <= q4_info[32:26] == 7'd1;
-        q5_group   <= q4_match & ~busy;
+        q5_group   <= q4_group;
         q5_low_entry  <= lowest_index12(q4_group);
         q5_low_hot    <= lowest12(q4_group);
         q5_idle_entry <= lowest_index12(q4_idle);
         q5_idle_hot   <= lowest12(q4_idle);
         q5_prio       <= |q4_idle && !q4_info[0];
         q5_can     <= !rst && q4_valid && !q4_filling;
-        q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_match & ~busy;
-        q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_match & ~busy;
+        q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_group;
+        q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_group;
         q5_same    <= q5_slot == q4_slot;
         q_act_prev <= q_act;
     end
@@ -964,7 +969,7 @@ module replicator (
     localparam [2:0] TOKEN_DEPTH  = 3'd4;
     reg  [2:0]    tokens;
     reg  [5:0]    token_timer;
-    reg           start_q_took;
+    wire          start_q_took;
     wire          token_ok   = tokens > 3'd1 || (tokens == 3'd1 && !start_q_took);
     wire          token_add  = token_timer == TOKEN_PERIOD - 6'd1;
     wire [2:0]    tokens_up  = (token_add && tokens != TOKEN_DEPTH) ? tokens + 3'd1 : tokens;
@@ -1058,14 +1063,18 @@ module replicator (
         start_q_words <= start_data[17:11];
         start_q_one      <= start_one;
         start_q_prio_one <= start_prio == 2'd1;
-        start_q_took     <= !rst && start_valid && start_prio != 2'd0;
     end
 
+    assign start_q_took = start_q_valid && start_q_prio != 2'd0;
+
+    // A copy of the busy flags for the queued starts keeps their group
+    // search close to its own registers.
+    wire [NP-1:0] busy_next = rst ? {NP{1'b0}} : (busy & ~release_mask) | start_mask;
+
     always @(posedge clk)
-        if (rst)
-            busy <= {NP{1'b0}};
-        else
-            busy <= (busy & ~release_mask) | start_mask;
+        busy <= busy_next;
+
+    pipe_reg #(.WIDTH(NP)) busy_for_queue (.clk(clk), .rst(1'b0), .d(busy_next), .q(busy_queued));
 
     // ------------------------------------------------------------------
     // hold copy requests

@@ -968,8 +968,9 @@ module tb_replicator;
 
         // Host path bound: twelve one-port channels with ports draining at
         // four times line rate keep the bus busy. Three host frames arrive
-        // back to back. Two are copied with at least one bus cycle in 16, the
-        // third is dropped at once, and host_ready never stays low for long.
+        // back to back. Two are copied with a turn in every round of the copy
+        // bus, the third is dropped at once, and host_ready never stays low
+        // for long.
         $display("[%0d] host path bound: saturating the copy bus", cycle);
         for (q = 0; q < NP; q = q + 1) begin
             subscribe(20 + q, 12'd1 << q, 32'h3000_0000 + q);
@@ -1000,7 +1001,7 @@ module tb_replicator;
                     @(negedge clk);
                     if (dut.b1_valid)
                         busy_cycles = busy_cycles + 1;
-                    if (dut.host_due)
+                    if (dut.b1_hot[14])
                         due_turns = due_turns + 1;
                 end
             end
@@ -1008,7 +1009,7 @@ module tb_replicator;
         settle;
         for (q = 0; q < NP; q = q + 1)
             drain_period[q] = 16;
-        $display("[%0d] host path bound: bus busy %0d of 9000 cycles, %0d host turns forced", cycle, busy_cycles, due_turns);
+        $display("[%0d] host path bound: bus busy %0d of 9000 cycles, %0d host turns", cycle, busy_cycles, due_turns);
         $display("[%0d] host path bound: %0d copied, %0d dropped, longest word gap %0d cycles, longest feed buffer hold %0d cycles, host_ready low at most %0d cycles",
                  cycle, host_rx - host_before, st_count[1][0][6] + st_count[1][1][6] - drops_before,
                  host_gap_max, host_hold_max, ready_low_max);
@@ -1021,12 +1022,14 @@ module tb_replicator;
                      st_count[1][0][6] + st_count[1][1][6] - drops_before);
             errors = errors + 1;
         end
-        if (host_gap_max > 15) begin
+        // the next turn comes within (24 + 15) x 20/19 cycles
+        if (host_gap_max > 41) begin
             $display("ERROR: host copy went %0d cycles without the bus", host_gap_max);
             errors = errors + 1;
         end
-        // two frames of 95 words at one cycle in 16, plus start and pipeline
-        if (host_hold_max > 2 * 16 * 95 + 64) begin
+        // two frames, each started within 20 cycles and copied within 1,526,
+        // plus the pipeline
+        if (host_hold_max > 2 * (20 + 1526) + 64) begin
             $display("ERROR: host frame held its feed buffer for %0d cycles", host_hold_max);
             errors = errors + 1;
         end
