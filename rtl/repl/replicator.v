@@ -288,7 +288,9 @@ module replicator (
     // configuration registers
 
     reg  [11:0]     subscribe [0:31];
-    (* ram_style = "block", no_rw_check *)
+    // Kept in distributed RAM, because a block RAM read without its output
+    // register is too slow for the bus pipeline on grade 7.
+    (* ram_style = "distributed" *)
     reg  [31:0]     out_ports [0:31];
     reg  [31:0]     subscribe_set, out_ports_set;
     reg  [NP-1:0]   port_enable;
@@ -655,7 +657,7 @@ module replicator (
     // Whether any port lags, as two kept halves: ports not ready in the
     // snapshot, and ready ports that the last cycles have taken.
     (* keep *) wire d_lag_base  = |(s1_ports & ~s1_ready);
-    (* keep *) wire d_lag_fresh = |(s1_ports & s1_ready & (start_prev | a_want | a_push_prev));
+    (* keep *) wire d_lag_fresh = |(s1_ready & (start_prev | a_want | a_push_prev));
     wire          d_got_slot   = d_live && !d_src_slot && (d_lag_base || d_lag_fresh) && slot_avail;
     wire [5:0]    d_slot       = d_src_slot ? s1_fh[25:20] : slot_id;
 
@@ -1371,8 +1373,8 @@ module replicator (
 
     // Read the counts of the slot a cycle ahead, with the writes of the
     // current cycle forwarded.
-    wire       b4_hold_en  = b4_bundle[P_HOLD];
-    wire [5:0] b4_ref_slot = b4_hold_en ? b4_bundle[P_HOLD + 1 +: 6] : b4_bundle[7:2];
+    reg  [5:0] b4_ref_slot;
+    reg        b4_slot_end, b4_fill_end;
     wire       w_slot_done = w_valid && w_eop && w_src == `SRC_HOLD;
     wire [5:0] w_ref_slot  = w_hold_en ? w_hold_slot : w_slot;
     reg  [3:0] w_done, w_added;
@@ -1384,9 +1386,16 @@ module replicator (
     wire [5:0] b3_ref_slot = b3_bundle[P_HOLD] ? b3_bundle[P_HOLD + 1 +: 6] : b3_bundle[7:2];
     reg        done_forward, added_forward;
 
+    // The slot of the B4 stage and its two end flags are registered from
+    // the B3 stage, because the compares below reach far from the bundle.
     always @(posedge clk) begin
-        done_forward  <= !rst && b4_valid && b4_bundle[16] && b4_bundle[1:0] == `SRC_HOLD &&
-                         b4_ref_slot == b3_ref_slot;
+        b4_ref_slot <= b3_ref_slot;
+        b4_slot_end <= !rst && b3_valid && b3_bundle[16] && b3_bundle[1:0] == `SRC_HOLD;
+        b4_fill_end <= !rst && b3_valid && b3_bundle[16] && b3_bundle[P_HOLD];
+    end
+
+    always @(posedge clk) begin
+        done_forward  <= !rst && b4_slot_end && b4_ref_slot == b3_ref_slot;
         added_forward <= !rst && a_valid && a_slot == b3_ref_slot;
     end
 
@@ -1401,8 +1410,7 @@ module replicator (
     // ahead, with the changes of that cycle applied, and decode the slot.
     always @(posedge clk) begin
         a2_hold_busy  <= (|(hold_busy & a_hot) && !a_hold_clear) || a_hold_set;
-        a2_hold_clear <= !rst && b4_valid && b4_bundle[16] && b4_bundle[P_HOLD] &&
-                         b4_bundle[P_HOLD + 1 +: 6] == a_slot;
+        a2_hold_clear <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == a_slot;
         a2_done       <= a_done_forward ? w_done_next : refs_done[a_slot];
         a2_hot        <= a_hot;
     end
@@ -1411,10 +1419,8 @@ module replicator (
     // cycle early, to keep synthesis from moving the read behind a2_slot.
     // The changes to hold_busy in the A cycle are matched a cycle early too.
     always @(posedge clk) begin
-        a_done_forward <= !rst && b4_valid && b4_bundle[16] && b4_bundle[1:0] == `SRC_HOLD &&
-                          b4_ref_slot == d_slot;
-        a_hold_clear   <= !rst && b4_valid && b4_bundle[16] && b4_bundle[P_HOLD] &&
-                          b4_bundle[P_HOLD + 1 +: 6] == d_slot;
+        a_done_forward <= !rst && b4_slot_end && b4_ref_slot == d_slot;
+        a_hold_clear   <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == d_slot;
         a_hold_set     <= !rst && ((hold_valid && hold_slot == d_slot) || (a_valid && a_hold && a_slot == d_slot));
     end
 
@@ -1657,11 +1663,10 @@ module replicator (
                             a_valid_any ? a_src_slot : 1'b1,
                             a_direct | rec_start_mask};
 
-    // Records wait in block RAM, because a release burst can queue many.
-    (* ram_style = "block", no_rw_check *)
-    reg  [50:0] rec_mem [0:511];
+    // Records wait in three block RAMs, because a release burst can queue
+    // many. The head comes from their output registers.
     reg  [9:0]  rec_wr, rec_rd;
-    reg  [50:0] rec_head, rec_next;
+    wire [50:0] rec_head;
     reg         rec_loading, rec_reading;
     wire        rec_empty = rec_wr == rec_rd;
     wire        rec_full  = rec_wr[9] != rec_rd[9] && rec_wr[8:0] == rec_rd[8:0];
@@ -1686,11 +1691,24 @@ module replicator (
         rec_data_q <= rec_data;
     end
 
+    wire [53:0] rec_write = {3'd0, rec_data_q};
+    wire [53:0] rec_read;
+    genvar r;
+
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : rec_block
+            ram_1024x18 ram (
+                .clk(clk),
+                .write(rec_push_q && !rec_full), .write_addr({1'b0, rec_wr[8:0]}),
+                .write_data(rec_write[18*r +: 18]),
+                .read_addr({1'b0, rec_rd[8:0]}), .read_data(rec_read[18*r +: 18])
+            );
+        end
+    endgenerate
+
+    assign rec_head = rec_read[50:0];
+
     always @(posedge clk) begin
-        if (rec_push_q && !rec_full)
-            rec_mem[rec_wr[8:0]] <= rec_data_q;
-        rec_next <= rec_mem[rec_rd[8:0]];
-        rec_head <= rec_next;
         if (rst) begin
             rec_wr      <= 10'd0;
             rec_rd      <= 10'd0;
