@@ -1117,8 +1117,8 @@ module replicator (
     // word, and its priority turn is counted as used.
     reg  [NE-1:0] b1_hot;
     reg           b1_valid;
-    reg  [14:0]   served;
-    assign        served_now = served;
+    reg  [14:0]   served, marked;
+    assign        served_now = served | marked;
 
     // The stream granted now on its last word, or on its last priority
     // turn, is registered with the grant from the next values of its
@@ -1132,7 +1132,7 @@ module replicator (
     (* keep *) wire [11:0]   prio_req   = active[11:0] & prio_left[11:0] & ~b1_prio_last;
 
     // round robin in rounds: each requester once, then a new round
-    (* keep *) wire [14:0]   round_req  = active & ~b1_last & ~served;
+    (* keep *) wire [14:0]   round_req  = active & ~b1_last & ~served & ~marked;
 
     // The group flags are kept too. Otherwise synthesis builds the request
     // flags from the lowest-bit search and adds two gate levels.
@@ -1157,24 +1157,24 @@ module replicator (
     wire [NE-1:0] grant_hot   = pick_first | pick_fresh;
     wire          grant_valid = rr_any;
 
-    // A stream that starts with a priority turn is marked served at once,
-    // so that the whole turn counts in one round. No grant goes to the round
-    // robin while a priority turn waits, so the round cannot end in between.
+    // A stream that starts with a priority turn is marked at once, so that
+    // the whole turn counts as its turn in one round. No grant goes to the
+    // round robin while a priority turn waits, so the round cannot end in
+    // between. Marks are kept apart from the served flags and both clear
+    // when a round ends, also when nothing is left to grant.
     wire [14:0]   prio_mark   = start_q_took ? start_q_hot : 15'd0;
 
     // b1_hot needs no reset, because it is zero whenever nothing runs
     always @(posedge clk) begin
         if (rst) begin
             served   <= 15'd0;
+            marked   <= 15'd0;
             b1_valid <= 1'b0;
         end else begin
             b1_valid <= grant_valid;
-            if (grant_prio)
-                served <= served | prio_mark;
-            else if (rr_any)
-                served <= (round_left ? served | round_hot : fresh_hot) | prio_mark;
-            else
-                served <= prio_mark;
+            if (!grant_prio)
+                served <= round_left ? served | round_hot : fresh_hot;
+            marked <= ((grant_prio || round_left) ? marked : 15'd0) | prio_mark;
         end
         b1_hot       <= grant_hot;
         b1_last      <= grant_hot & last_next;
@@ -1666,8 +1666,8 @@ module replicator (
     // Records wait in three block RAMs, because a release burst can queue
     // many. The head comes from their output registers.
     reg  [9:0]  rec_wr, rec_rd;
-    wire [50:0] rec_head;
-    reg         rec_loading, rec_reading;
+    reg  [50:0] rec_head;
+    reg         rec_loading, rec_reading, rec_reading2;
     wire        rec_empty = rec_wr == rec_rd;
     wire        rec_full  = rec_wr[9] != rec_rd[9] && rec_wr[8:0] == rec_rd[8:0];
 
@@ -1680,7 +1680,7 @@ module replicator (
     reg           x_host_feed, x_through_slot;
     reg  [10:0]   x_len;
     wire          x_busy  = |x_phase;
-    wire          rec_pop = !x_busy && !rec_reading && !rec_loading && !rec_empty;
+    wire          rec_pop = !x_busy && !rec_reading && !rec_reading2 && !rec_loading && !rec_empty;
 
     // register the record before the block RAM address and data
     reg         rec_push_q;
@@ -1706,21 +1706,25 @@ module replicator (
         end
     endgenerate
 
-    assign rec_head = rec_read[50:0];
+    // take the head beside the serializer
+    always @(posedge clk)
+        rec_head <= rec_read[50:0];
 
     always @(posedge clk) begin
         if (rst) begin
             rec_wr      <= 10'd0;
             rec_rd      <= 10'd0;
-            rec_reading <= 1'b0;
-            rec_loading <= 1'b0;
+            rec_reading  <= 1'b0;
+            rec_reading2 <= 1'b0;
+            rec_loading  <= 1'b0;
         end else begin
             if (rec_push_q && !rec_full)
                 rec_wr <= rec_wr + 10'd1;
             if (rec_pop)
                 rec_rd <= rec_rd + 10'd1;
-            rec_reading <= rec_pop;
-            rec_loading <= rec_reading;
+            rec_reading  <= rec_pop;
+            rec_reading2 <= rec_reading;
+            rec_loading  <= rec_reading2;
         end
     end
 
