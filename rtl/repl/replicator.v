@@ -937,17 +937,22 @@ module replicator (
     // other cycle. Both flags already leave out the cycle after a start. A
     // host start goes ahead of a hold start and waits only for direct
     // starts. A host drop also waits while a feed frame is decided, because
-    // the decision may free a feed tag through the same FIFO a cycle later.
+    // the decision may free a feed tag through the same FIFO a cycle later,
+    // and the hold start waits with it to keep its own gate short.
     reg           hold_ready, host_ready_q, host_drop_q2;
     reg  [3:0]    hold_entry_q;
     reg  [1:0]    host_age;
     assign        host_act   = host_ready_q && !a_start && !(s1_feed && host_drop_q2);
-    wire          hold_act   = hold_ready && !a_start && !host_act;
+    wire          hold_act   = hold_ready && !a_start && !host_ready_q;
     // A queued start goes when no other start wants the cycle. The pops are
     // kept per port, so that the wide fanout hangs off one gate level.
     assign        q_idle     = !s1_valid && !a_start && !hold_ready && !host_ready_q;
     assign        q_repeat   = q_act_prev && q5_same;
     assign        q_act      = q5_can && !q_repeat && q_idle && |q5_group;
+
+    // The pop gate is kept apart from q_act, so that each port's pop is one
+    // gate behind registers.
+    (* keep *) wire q_pop_go = q_idle && !q_repeat;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1045,7 +1050,7 @@ module replicator (
 
     wire [NP-1:0] start_mask = (s1_valid ? d_direct : {NP{1'b0}}) | queue_pop;
     wire [NP-1:0] table_mask = a_start ? a_start_mask : queue_pop;
-    assign queue_pop = (q_idle && !q_repeat) ? q5_pop : {NP{1'b0}};
+    assign queue_pop = q5_pop & {NP{q_pop_go}};
 
     always @(posedge clk) begin
         if (rst) begin
