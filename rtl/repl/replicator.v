@@ -952,7 +952,16 @@ module replicator (
 
     // The pop gate is kept apart from q_act, so that each port's pop is one
     // gate behind registers.
-    (* keep *) wire q_pop_go = q_idle && !q_repeat;
+    // The pop gate is registered from the next values of its terms, so that
+    // each port's pop is one gate behind registers. It equals
+    // q_idle && !q_repeat in every cycle.
+    wire hold_ready_next = hold_pending && (entry12_free || entry13_free) && !hold_act;
+    wire host_ready_next = hb_valid && !host_act && host_age == 2'd3 && (host_drop || host_free);
+    reg  q_pop_go;
+
+    always @(posedge clk)
+        q_pop_go <= !((!rst && (s0_valid || |a_direct || hold_ready_next || host_ready_next)) ||
+                      (q_act && q5_slot == q4_slot));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -961,10 +970,10 @@ module replicator (
             host_act_prev <= 1'b0;
             host_age      <= 2'd0;
         end else begin
-            hold_ready    <= hold_pending && (entry12_free || entry13_free) && !hold_act;
+            hold_ready    <= hold_ready_next;
             host_act_prev <= host_act;
             host_age      <= (!hb_valid || host_act) ? 2'd0 : (host_age == 2'd3 ? 2'd3 : host_age + 2'd1);
-            host_ready_q  <= hb_valid && !host_act && host_age == 2'd3 && (host_drop || host_free);
+            host_ready_q  <= host_ready_next;
         end
         hold_entry_q <= hold_entry;
         host_drop_q2 <= host_drop;
@@ -1431,15 +1440,25 @@ module replicator (
 
     // decide the free here and apply it a cycle later
     reg        x_free_valid;
-    reg [47:0] x_free_hot, w_hold_hot;
+    reg [47:0] x_free_hot, w_hold_hot, b4_hold_hot;
+    reg        w_hold_dispatched;
 
     // decode the hold slot of the W stage a cycle ahead
     always @(posedge clk)
         w_hold_hot <= 48'd1 << b4_bundle[P_HOLD + 1 +: 6];
 
+    // Whether the slot whose hold copy ends in W was dispatched, found a
+    // cycle early with the dispatch of that cycle added. A slot is never
+    // freed while its hold copy runs, so no clear needs to be applied.
+    always @(posedge clk) begin
+        b4_hold_hot       <= 48'd1 << b3_bundle[P_HOLD + 1 +: 6];
+        w_hold_dispatched <= |(dispatched & b4_hold_hot) ||
+                             (a2_valid && a2_slot == b4_bundle[P_HOLD + 1 +: 6]);
+    end
+
     always @(posedge clk) begin
         x_free_valid <= !rst && ((w_slot_done && w_done_next == w_added) ||
-                                 (w_hold_done && |(dispatched & w_hold_hot) && w_done == w_added));
+                                 (w_hold_done && w_hold_dispatched && w_done == w_added));
         x_free_hot   <= 48'd1 << w_ref_slot;
     end
 

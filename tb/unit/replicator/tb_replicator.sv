@@ -714,6 +714,17 @@ module tb_replicator;
             end
     end
 
+    // Two flags are registered from the next values of their terms, and
+    // must equal the terms in every cycle.
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.q_pop_go !== (dut.q_idle && !dut.q_repeat))
+                check(0, $sformatf("q_pop_go is %b, q_idle and q_repeat give %b", dut.q_pop_go, dut.q_idle && !dut.q_repeat));
+            if (dut.w_hold_done && dut.w_hold_dispatched !== |(dut.dispatched & dut.w_hold_hot))
+                check(0, $sformatf("w_hold_dispatched is %b, the dispatched flag of the slot %b",
+                                   dut.w_hold_dispatched, |(dut.dispatched & dut.w_hold_hot)));
+        end
+
     // words and waiting cycles per stream, priority turns, host starts
     bit     measure = 0;
     integer words_of [0:14], waiting_of [0:14];
