@@ -668,7 +668,7 @@ module replicator (
 
     reg           a_disp, a_src_slot, a_got_slot, a_any_direct, a_any_want;
     reg           a_push_any, a_push_room, a_live_any, a_live_room;
-    reg  [NP-1:0] a_direct, a_idle_direct, a_lag_drop;
+    reg  [NP-1:0] a_direct, a_idle_direct, a_slot_direct, a_lag_drop;
     reg  [47:0]   a_hot;
     reg           a_done_forward, a_hold_clear, a_hold_set;
     reg  [31:0]   a_fh;
@@ -694,6 +694,7 @@ module replicator (
         a_hot        <= 48'd1 << d_slot;
         a_src_slot   <= d_src_slot;
         a_direct     <= rst ? {NP{1'b0}} : d_direct;
+        a_slot_direct <= d_direct & {NP{d_src_slot}};
         a_any_direct <= !rst && |d_direct;
         a_push_any   <= d_src_slot || (d_got_slot && |d_direct);
         a_push_room  <= d_got_slot;
@@ -733,7 +734,7 @@ module replicator (
     reg  [3:0] a2_refs_low;
     reg  [2:0] a2_refs_high;
     reg        a2_no_refs;
-    wire [NP-1:0] a_ref_ports = a_want | (a_src_slot ? a_direct : {NP{1'b0}});
+    wire [NP-1:0] a_ref_ports = a_want | a_slot_direct;
 
     always @(posedge clk) begin
         a2_valid    <= !rst && a_valid;
@@ -1390,7 +1391,14 @@ module replicator (
     reg  [5:0] b4_ref_slot;
     reg        b4_slot_end, b4_fill_end;
     wire       w_slot_done = w_valid && w_eop && w_src == `SRC_HOLD;
-    wire [5:0] w_ref_slot  = w_hold_en ? w_hold_slot : w_slot;
+    reg  [5:0] w_ref_slot;
+    reg  [47:0] w_ref_hot;
+
+    // the slot of the W stage, registered and decoded from the B4 stage
+    always @(posedge clk) begin
+        w_ref_slot <= b4_ref_slot;
+        w_ref_hot  <= 48'd1 << b4_ref_slot;
+    end
     reg  [3:0] w_done, w_added;
     wire [3:0] w_done_next = w_done + w_refs;
 
@@ -1459,7 +1467,7 @@ module replicator (
     always @(posedge clk) begin
         x_free_valid <= !rst && ((w_slot_done && w_done_next == w_added) ||
                                  (w_hold_done && w_hold_dispatched && w_done == w_added));
-        x_free_hot   <= 48'd1 << w_ref_slot;
+        x_free_hot   <= w_ref_hot;
     end
 
     // The pick is registered as a one-hot and encoded a cycle later.
