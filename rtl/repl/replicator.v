@@ -837,7 +837,7 @@ module replicator (
         q5_low_hot    <= lowest12(q4_group);
         q5_idle_entry <= lowest_index12(q4_idle);
         q5_idle_hot   <= lowest12(q4_idle);
-        q5_prio       <= |q4_idle && !q4_info[0];
+        q5_prio       <= |q4_idle && !q4_info[0] && q4_info[32:26] > 7'd3;
         q5_can     <= !rst && q4_valid && !q4_filling;
         q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_group;
         q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_group;
@@ -870,7 +870,7 @@ module replicator (
     reg  [NE-1:0] start_q_hot;
     reg  [74:0]   start_q_data;
     reg  [1:0]    start_q_prio;
-    reg           start_q_one, start_q_prio_one;
+    reg           start_q_one;
 
     wire          hold_fifo_t_empty, hold_fifo_i_empty;
     wire [34:0]   hold_fifo_t_head, hold_fifo_i_head;
@@ -926,7 +926,7 @@ module replicator (
         a_idle_entry  <= lowest_index12(a_idle_direct);
         a_idle_hot    <= lowest12(a_idle_direct);
         a_start_idle  <= |a_idle_direct;
-        a_start_prio  <= |a_idle_direct && !a_rel;
+        a_start_prio  <= |a_idle_direct && !a_rel && a_words > 7'd3;
         a_start_one   <= a_words == 7'd1;
         a_start_mask  <= a_direct;
         a_start_data  <= {a_fh[26:20], 4'd0, 1'b0, a_rel, a_arr, a_ch,
@@ -1079,7 +1079,6 @@ module replicator (
         start_q_prio  <= start_prio;
         start_q_words <= start_data[17:11];
         start_q_one      <= start_one;
-        start_q_prio_one <= start_prio == 2'd1;
     end
 
     assign start_q_took = start_q_valid && start_q_prio != 2'd0;
@@ -1121,7 +1120,7 @@ module replicator (
 
     reg  [74:0]     table_mem [0:15];
     wire [7*NE-1:0] word_index;
-    wire [NE-1:0]   last_word, prio_left, last_next, prio_last_next;
+    wire [NE-1:0]   last_word, last_next;
 
     always @(posedge clk)
         if (start_q_valid)
@@ -1129,96 +1128,101 @@ module replicator (
 
     // The grant for the next cycle is computed from registers and applied a
     // cycle later. The stream granted now is left out if this is its last
-    // word, and its priority turn is counted as used.
-    reg  [NE-1:0] b1_hot;
+    // word.
+    reg  [NE-1:0] b1_hot, b1_last;
     reg           b1_valid;
-    reg  [14:0]   served, marked;
-    assign        served_now = served | marked;
+    reg  [14:0]   served, marked, taken;
+    assign        served_now = taken;
 
-    // The stream granted now on its last word, or on its last priority
-    // turn, is registered with the grant from the next values of its
-    // flags, so that each request is one gate from the registers.
-    reg  [NE-1:0] b1_last;
-    reg  [11:0]   b1_prio_last;
+    // Priority turns are chosen from registers a cycle ahead: the stream
+    // being served keeps the bus for its three words, and the next one is
+    // the lowest waiting stream, a stream loaded this cycle included.
+    reg  [11:0]   prio_sel, prio_waiting;
+    reg  [1:0]    prio_sel_left;
+    reg           grant_prio;
+    wire          prio_next  = !grant_prio || prio_sel_left == 2'd1;
+    wire [11:0]   prio_cands = prio_waiting | (start_q_took ? start_q_hot[11:0] : 12'd0);
+    wire [11:0]   prio_pick  = lowest12(prio_cands);
 
-    // The intermediate vectors are kept, so that synthesis leaves the
-    // arbiter as a shallow tree.
-    (* keep *) wire [NE-1:0] requesting = active & ~b1_last;
-    (* keep *) wire [11:0]   prio_req   = active[11:0] & prio_left[11:0] & ~b1_prio_last;
+    always @(posedge clk) begin
+        if (rst) begin
+            prio_sel      <= 12'd0;
+            prio_waiting  <= 12'd0;
+            grant_prio    <= 1'b0;
+            prio_sel_left <= 2'd0;
+        end else if (prio_next) begin
+            prio_sel      <= prio_pick;
+            prio_waiting  <= prio_cands & ~prio_pick;
+            grant_prio    <= |prio_cands;
+            prio_sel_left <= 2'd3;
+        end else begin
+            prio_waiting  <= prio_cands;
+            prio_sel_left <= prio_sel_left - 2'd1;
+        end
+    end
 
-    // round robin in rounds: each requester once, then a new round
-    (* keep *) wire [14:0]   round_req  = active & ~b1_last & ~served & ~marked;
-
-    // The group flags are kept too. Otherwise synthesis builds the request
-    // flags from the lowest-bit search and adds two gate levels.
+    // Round robin in rounds: each requester once, then a new round. A
+    // priority turn masks every request, so the round-robin search stays
+    // off the priority choice. The intermediate vectors are kept, so that
+    // synthesis leaves the arbiter as a shallow tree.
+    (* keep *) wire [14:0]   requesting = active & ~b1_last & {15{!grant_prio}};
+    (* keep *) wire [14:0]   round_req  = active & ~b1_last & ~taken & {15{!grant_prio}};
     (* keep *) wire [15:0]   round_low  = group_low({1'b0, round_req});
     (* keep *) wire [15:0]   fresh_low  = group_low({1'b0, requesting});
-    (* keep *) wire [15:0]   prio_low4  = group_low({4'd0, prio_req});
     (* keep *) wire [3:0]    round_any  = group_any({1'b0, round_req});
     (* keep *) wire [3:0]    fresh_any  = group_any({1'b0, requesting});
-    (* keep *) wire [3:0]    prio_any   = group_any({4'd0, prio_req});
     (* keep *) wire [14:0]   round_hot  = group_pick15(round_low, round_any);
     (* keep *) wire [14:0]   fresh_hot  = group_pick15(fresh_low, fresh_any);
     (* keep *) wire          round_left = |round_any;
     (* keep *) wire          rr_any     = |fresh_any;
-    (* keep *) wire [13:0]   prio_low   = group_pick(prio_low4, prio_any);
-    (* keep *) wire          grant_prio = |prio_any;
-    wire [11:0]   prio_hot    = prio_low[11:0];
 
-    // Split the choice in two kept halves, so that the last gate of the
-    // grant has three inputs. A round pick implies round_left.
-    (* keep *) wire [14:0]   pick_first  = grant_prio ? {3'd0, prio_hot} : round_hot;
-    (* keep *) wire [14:0]   pick_fresh  = fresh_hot & {15{!grant_prio && !round_left}};
-    wire [NE-1:0] grant_hot   = pick_first | pick_fresh;
-    wire          grant_valid = rr_any;
+    wire [NE-1:0] grant_hot   = {3'd0, prio_sel} | (round_left ? round_hot : fresh_hot);
+    wire          grant_valid = rr_any || grant_prio;
 
     // A stream that starts with a priority turn is marked at once, so that
     // the whole turn counts as its turn in one round. No grant goes to the
     // round robin while a priority turn waits, so the round cannot end in
     // between. Marks are kept apart from the served flags and both clear
-    // when a round ends, also when nothing is left to grant.
+    // when a round ends, also when nothing is left to grant. The taken
+    // flags are their OR, kept as a register of its own.
     wire [14:0]   prio_mark   = start_q_took ? start_q_hot : 15'd0;
+    wire [14:0]   served_next = grant_prio ? served : round_left ? served | round_hot : fresh_hot;
+    wire [14:0]   marked_next = ((grant_prio || round_left) ? marked : 15'd0) | prio_mark;
 
     // b1_hot needs no reset, because it is zero whenever nothing runs
     always @(posedge clk) begin
         if (rst) begin
             served   <= 15'd0;
             marked   <= 15'd0;
+            taken    <= 15'd0;
             b1_valid <= 1'b0;
         end else begin
             b1_valid <= grant_valid;
-            if (!grant_prio)
-                served <= round_left ? served | round_hot : fresh_hot;
-            marked <= ((grant_prio || round_left) ? marked : 15'd0) | prio_mark;
+            served   <= served_next;
+            marked   <= marked_next;
+            taken    <= served_next | marked_next;
         end
-        b1_hot       <= grant_hot;
-        b1_last      <= grant_hot & last_next;
-        b1_prio_last <= grant_hot[11:0] & (last_next[11:0] | prio_last_next[11:0]);
+        b1_hot  <= grant_hot;
+        b1_last <= grant_hot & last_next;
     end
 
     // per-entry word counters, applied in the cycle after the grant
     generate
         for (e = 0; e < NE; e = e + 1) begin : entry
             reg [6:0] index, left;
-            reg [1:0] prio;
             reg       running, last;
 
-            // next values of the last-word and last-turn flags
-            assign last_next[e]      = start_q_hot[e] ? start_q_one : b1_hot[e] ? left == 7'd2 : last;
-            assign prio_last_next[e] = !rst && (start_q_hot[e] ? start_q_prio_one :
-                                                b1_hot[e] ? prio == 2'd2 : prio == 2'd1);
+            // next value of the last-word flag
+            assign last_next[e] = start_q_hot[e] ? start_q_one : b1_hot[e] ? left == 7'd2 : last;
 
             always @(posedge clk) begin
                 last <= last_next[e];
                 if (start_q_hot[e]) begin
                     index <= 7'd0;
                     left  <= start_q_words;
-                    prio  <= start_q_prio;
                 end else if (b1_hot[e]) begin
                     index <= index + 7'd1;
                     left  <= left - 7'd1;
-                    if (prio != 2'd0)
-                        prio <= prio - 2'd1;
                 end
 
                 if (rst)
@@ -1227,15 +1231,11 @@ module replicator (
                     running <= 1'b1;
                 else if (b1_hot[e] && last)
                     running <= 1'b0;
-
-                if (rst)
-                    prio <= 2'd0;
             end
 
             assign active[e]            = running;
             assign word_index[e*7 +: 7] = index;
             assign last_word[e]         = last;
-            assign prio_left[e]         = prio != 2'd0;
         end
     endgenerate
 
@@ -1348,7 +1348,6 @@ module replicator (
 
     // W stage fields
     wire [1:0]    w_src   = w_bundle[1:0];
-    wire [5:0]    w_slot  = w_bundle[7:2];
     wire [6:0]    w_word  = w_bundle[14:8];
     wire          w_sop   = w_bundle[15];
     wire [3:0]    w_last  = w_bundle[20:17];
