@@ -666,7 +666,13 @@ module replicator (
     // ------------------------------------------------------------------
     // dispatch accounting, a cycle after the decision
 
-    reg           a_disp, a_src_slot, a_got_slot, a_any_direct, a_any_want;
+    reg           a_disp, a_src_slot, a_got_slot;
+
+    // Whether any port copies directly or wants a push, each registered as
+    // two halves to keep the wide OR off the decision.
+    reg  [1:0]    a_direct_half, a_want_half;
+    wire          a_any_direct = |a_direct_half;
+    wire          a_any_want   = |a_want_half;
     reg           a_push_any, a_push_room, a_live_any, a_live_room;
     reg  [NP-1:0] a_direct, a_idle_direct, a_slot_direct, a_lag_drop;
     reg  [47:0]   a_hot;
@@ -695,12 +701,12 @@ module replicator (
         a_src_slot   <= d_src_slot;
         a_direct     <= rst ? {NP{1'b0}} : d_direct;
         a_slot_direct <= d_direct & {NP{d_src_slot}};
-        a_any_direct <= !rst && |d_direct;
+        a_direct_half <= rst ? 2'd0 : {|d_direct[11:6], |d_direct[5:0]};
         a_push_any   <= d_src_slot || (d_got_slot && |d_direct);
         a_push_room  <= d_got_slot;
         a_live_any   <= (d_src_slot || (d_got_slot && |d_direct)) && !s1_rel;
         a_live_room  <= d_got_slot && !s1_rel;
-        a_any_want   <= !rst && |d_queue_want;
+        a_want_half   <= rst ? 2'd0 : {|d_queue_want[11:6], |d_queue_want[5:0]};
         a_idle_direct <= d_direct & idle_q;
         a_lag_drop   <= d_lag_drop;
         a_fh         <= s1_fh;
