@@ -669,10 +669,10 @@ module replicator (
     reg           a_disp, a_src_slot, a_got_slot;
 
     // Whether any port copies directly or wants a push, each registered as
-    // two halves to keep the wide OR off the decision.
-    reg  [1:0]    a_direct_half, a_want_half;
-    wire          a_any_direct = |a_direct_half;
-    wire          a_any_want   = |a_want_half;
+    // four groups of three ports to keep the wide OR off the decision.
+    reg  [3:0]    a_direct_part, a_want_part;
+    wire          a_any_direct = |a_direct_part;
+    wire          a_any_want   = |a_want_part;
     reg           a_push_any, a_push_room, a_live_any, a_live_room;
     reg  [NP-1:0] a_direct, a_idle_direct, a_slot_direct, a_lag_drop;
     reg  [47:0]   a_hot;
@@ -701,12 +701,13 @@ module replicator (
         a_src_slot   <= d_src_slot;
         a_direct     <= rst ? {NP{1'b0}} : d_direct;
         a_slot_direct <= d_direct & {NP{d_src_slot}};
-        a_direct_half <= rst ? 2'd0 : {|d_direct[11:6], |d_direct[5:0]};
+        a_direct_part <= rst ? 4'd0 : {|d_direct[11:9], |d_direct[8:6], |d_direct[5:3], |d_direct[2:0]};
         a_push_any   <= d_src_slot || (d_got_slot && |d_direct);
         a_push_room  <= d_got_slot;
         a_live_any   <= (d_src_slot || (d_got_slot && |d_direct)) && !s1_rel;
         a_live_room  <= d_got_slot && !s1_rel;
-        a_want_half   <= rst ? 2'd0 : {|d_queue_want[11:6], |d_queue_want[5:0]};
+        a_want_part   <= rst ? 4'd0 : {|d_queue_want[11:9], |d_queue_want[8:6], |d_queue_want[5:3],
+                                           |d_queue_want[2:0]};
         a_idle_direct <= d_direct & idle_q;
         a_lag_drop   <= d_lag_drop;
         a_fh         <= s1_fh;
@@ -1534,8 +1535,18 @@ module replicator (
         host_drop_tag <= {hb_fh[27], hb_fh[26:20]};
     end
 
+    // The push is registered once, because its terms come from the
+    // dispatch accounting. The frees still go out in the order decided.
+    reg       free_x_in;
+    reg [7:0] free_x_in_data;
+
+    always @(posedge clk) begin
+        free_x_in      <= !rst && free_x_push;
+        free_x_in_data <= free_x_data;
+    end
+
     repl_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) free_x (
-        .clk(clk), .rst(rst), .push(free_x_push), .push_data(free_x_data),
+        .clk(clk), .rst(rst), .push(free_x_in), .push_data(free_x_in_data),
         .pop(free_x_pop), .head(free_x_head), .empty(free_x_empty), .full(free_x_full),
         .nearly_full()
     );
