@@ -783,7 +783,7 @@ module replicator (
     reg           q4_busy_early;
     reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_low_hot, q5_idle_hot;
     reg  [3:0]    q5_low_entry, q5_idle_entry;
-    reg           q5_one, q5_prio;
+    reg           q5_one, q5_prio, q5_any;
     wire [NP-1:0] busy_queued;
     wire [NP-1:0] q4_group = q4_match & ~busy_queued;
     wire [NP-1:0] q4_idle  = q4_group & idle_q;
@@ -840,6 +840,7 @@ module replicator (
         q5_info    <= q4_info;
         q5_one     <= q4_info[32:26] == 7'd1;
         q5_group   <= q4_group;
+        q5_any     <= |q4_group;
         q5_low_entry  <= lowest_index12(q4_group);
         q5_low_hot    <= lowest12(q4_group);
         q5_idle_entry <= lowest_index12(q4_idle);
@@ -950,13 +951,14 @@ module replicator (
     reg           hold_ready, host_ready_q, host_drop_q2;
     reg  [3:0]    hold_entry_q;
     reg  [1:0]    host_age;
+    reg           q_pop_go;
     assign        host_act   = host_ready_q && !a_start && !(s1_feed && host_drop_q2);
     wire          hold_act   = hold_ready && !a_start && !host_ready_q;
     // A queued start goes when no other start wants the cycle. The pops are
     // kept per port, so that the wide fanout hangs off one gate level.
     assign        q_idle     = !s1_valid && !a_start && !hold_ready && !host_ready_q;
     assign        q_repeat   = q_act_prev && q5_same;
-    assign        q_act      = q5_can && !q_repeat && q_idle && |q5_group;
+    assign        q_act      = q5_can && q_pop_go && q5_any;
 
     // The pop gate is kept apart from q_act, so that each port's pop is one
     // gate behind registers.
@@ -965,7 +967,6 @@ module replicator (
     // q_idle && !q_repeat in every cycle.
     wire hold_ready_next = hold_pending && (entry12_free || entry13_free) && !hold_act;
     wire host_ready_next = hb_valid && !host_act && host_age == 2'd3 && (host_drop || host_free);
-    reg  q_pop_go;
 
     always @(posedge clk)
         q_pop_go <= !((!rst && (s0_valid || |a_direct || hold_ready_next || host_ready_next)) ||
