@@ -560,6 +560,7 @@ module replicator (
     // slot state
 
     reg  [47:0] hold_busy, dispatched, free_pending;
+    wire [47:0] hold_busy_dispatch;
     reg  [3:0]  refs_added [0:47];
     reg  [3:0]  refs_done  [0:47];
     integer     slot_index;
@@ -1438,7 +1439,7 @@ module replicator (
     // Look up the hold state and the done count of a dispatched slot a cycle
     // ahead, with the changes of that cycle applied, and decode the slot.
     always @(posedge clk) begin
-        a2_hold_busy  <= (|(hold_busy & a_hot) && !a_hold_clear) || a_hold_set;
+        a2_hold_busy  <= (|(hold_busy_dispatch & a_hot) && !a_hold_clear) || a_hold_set;
         a2_hold_clear <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == a_slot;
         a2_done       <= a_done_forward ? w_done_next : refs_done[a_slot];
         a2_hot        <= a_hot;
@@ -1485,18 +1486,25 @@ module replicator (
     // here than a search in groups.
     wire [47:0] free_first = free_pending & (~free_pending + 48'd1);
 
+    // The dispatch stage looks up its own copy of the hold flags, placed
+    // beside it.
+    wire [47:0] hold_busy_next = rst ? 48'd0 :
+                                 (hold_busy & ~(w_hold_done ? w_hold_hot : 48'd0)) |
+                                 (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
+                                 ((a2_valid && a2_got_slot) ? (48'd1 << a2_slot) : 48'd0);
+
+    always @(posedge clk)
+        hold_busy <= hold_busy_next;
+
+    pipe_reg #(.WIDTH(48)) hold_busy_for_dispatch (.clk(clk), .rst(1'b0), .d(hold_busy_next), .q(hold_busy_dispatch));
+
     always @(posedge clk) begin
         if (rst) begin
-            hold_busy      <= 48'd0;
             dispatched     <= 48'd0;
             free_pending   <= 48'd0;
             free_out_valid  <= 1'b0;
             free_pick_valid <= 1'b0;
         end else begin
-            hold_busy <= (hold_busy & ~(w_hold_done ? w_hold_hot : 48'd0)) |
-                         (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
-                         ((a2_valid && a2_got_slot) ? (48'd1 << a2_slot) : 48'd0);
-
             dispatched <= (dispatched & ~free_first) | (a2_valid ? a2_hot : 48'd0);
 
             free_pending <= (free_pending & ~free_first) | (a2_free ? a2_hot : 48'd0) |
@@ -1703,9 +1711,8 @@ module replicator (
     // record: host feed, host drop, slot drops, lag drops, length, released,
     // through a slot, copied ports
     // The flags stand for the OR of each vector. Slot drops are the wanted
-    // ports of a frame that neither came from a slot nor kept one.
-    wire        rec_push = rec_start_any || a_any_direct || |a_lag_drop || host_drop_any ||
-                           (a_any_want && !a_src_slot && !a_hold);
+    // ports of a frame that neither came from a slot nor kept one. The push
+    // condition is registered below.
     wire [50:0] rec_data = {host_drop_feed, host_drop_any, a_slot_drop, a_lag_drop,
                             a_valid_any ? a_fh[10:0] : rec_start_len,
                             a_valid_any ? a_rel : rec_start_rel,
@@ -1731,13 +1738,16 @@ module replicator (
     wire          x_busy  = |x_phase;
     wire          rec_pop = !x_busy && !rec_reading && !rec_reading2 && !rec_loading && !rec_empty;
 
-    // register the record before the block RAM address and data
-    reg         rec_push_q;
+    // Register the record before the block RAM address and data, its push
+    // as three terms.
+    reg  [2:0]  rec_push_terms;
     reg  [50:0] rec_data_q;
+    wire        rec_push_q = |rec_push_terms;
 
     always @(posedge clk) begin
-        rec_push_q <= !rst && rec_push;
-        rec_data_q <= rec_data;
+        rec_push_terms <= rst ? 3'd0 : {rec_start_any || a_any_direct || host_drop_any, |a_lag_drop,
+                                        a_any_want && !a_src_slot && !a_hold};
+        rec_data_q     <= rec_data;
     end
 
     wire [53:0] rec_write = {3'd0, rec_data_q};
