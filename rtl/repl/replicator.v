@@ -1138,7 +1138,7 @@ module replicator (
     // The grant for the next cycle is computed from registers and applied a
     // cycle later. The stream granted now is left out if this is its last
     // word.
-    reg  [NE-1:0] b1_hot, b1_last;
+    reg  [NE-1:0] b1_hot, b1_block;
     reg           b1_valid;
     reg  [14:0]   served, marked, taken;
     assign        served_now = taken;
@@ -1150,6 +1150,7 @@ module replicator (
     reg  [1:0]    prio_sel_left;
     reg           grant_prio;
     wire          prio_next  = !grant_prio || prio_sel_left == 2'd1;
+    wire          prio_coming;
     wire [11:0]   prio_cands = prio_waiting | (start_q_took ? start_q_hot[11:0] : 12'd0);
     wire [11:0]   prio_pick  = lowest12(prio_cands);
 
@@ -1170,12 +1171,14 @@ module replicator (
         end
     end
 
+    assign prio_coming = !rst && (prio_next ? |prio_cands : grant_prio);
+
     // Round robin in rounds: each requester once, then a new round. A
     // priority turn masks every request, so the round-robin search stays
     // off the priority choice. The intermediate vectors are kept, so that
     // synthesis leaves the arbiter as a shallow tree.
-    (* keep *) wire [14:0]   requesting = active & ~b1_last & {15{!grant_prio}};
-    (* keep *) wire [14:0]   round_req  = active & ~b1_last & ~taken & {15{!grant_prio}};
+    (* keep *) wire [14:0]   requesting = active & ~b1_block;
+    (* keep *) wire [14:0]   round_req  = active & ~b1_block & ~taken;
     (* keep *) wire [15:0]   round_low  = group_low({1'b0, round_req});
     (* keep *) wire [15:0]   fresh_low  = group_low({1'b0, requesting});
     (* keep *) wire [3:0]    round_any  = group_any({1'b0, round_req});
@@ -1211,8 +1214,10 @@ module replicator (
             marked   <= marked_next;
             taken    <= served_next | marked_next;
         end
-        b1_hot  <= grant_hot;
-        b1_last <= grant_hot & last_next;
+        // Block the stream granted on its last word, and every stream while a
+        // priority turn runs in the next cycle.
+        b1_hot   <= grant_hot;
+        b1_block <= (grant_hot & last_next) | {15{prio_coming}};
     end
 
     // per-entry word counters, applied in the cycle after the grant
@@ -1765,9 +1770,15 @@ module replicator (
         end
     endgenerate
 
-    // take the head beside the serializer
-    always @(posedge clk)
-        rec_head <= rec_read[50:0];
+    // Take the head beside the serializer, with the flags of its three port
+    // vectors: any port, and at most one port.
+    reg  [5:0]  rec_flags;
+
+    always @(posedge clk) begin
+        rec_head  <= rec_read[50:0];
+        rec_flags <= {one_or_none12(rec_read[48:37]), one_or_none12(rec_read[36:25]), one_or_none12(rec_read[11:0]),
+                      |rec_read[48:37], |rec_read[36:25], |rec_read[11:0]};
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1795,14 +1806,14 @@ module replicator (
     wire [NP-1:0] load_ports = rec_head[11:0];
     wire [NP-1:0] load_lag   = rec_head[36:25];
     wire [NP-1:0] load_slot  = rec_head[48:37];
-    wire          any_ports  = |load_ports;
-    wire          any_lag    = |load_lag;
-    wire [5:0]    load_flags = {rec_head[49], |load_slot, any_lag, rec_head[13] && any_ports, any_ports, any_ports};
+    wire          any_ports  = rec_flags[0];
+    wire          any_lag    = rec_flags[1];
+    wire [5:0]    load_flags = {rec_head[49], rec_flags[2], any_lag, rec_head[13] && any_ports, any_ports, any_ports};
     wire [5:0]    load_phase = lowest6(load_flags);
     wire [NP-1:0] load_work  = any_ports ? load_ports : any_lag ? load_lag : load_slot;
-    wire          ports_single = one_or_none12(load_ports);
-    wire          lag_single   = one_or_none12(load_lag);
-    wire          slot_single  = one_or_none12(load_slot);
+    wire          ports_single = rec_flags[3];
+    wire          lag_single   = rec_flags[4];
+    wire          slot_single  = rec_flags[5];
     wire          load_single  = any_ports ? ports_single : any_lag ? lag_single : slot_single;
 
     // Drop the lowest port, or move to the next phase after the last one.
