@@ -1011,9 +1011,15 @@ module replicator (
     end
 
     // A stream that has had its turn in this round takes no priority turn.
+    // A priority start always runs as the stream of an idle port, so only
+    // that search is looked up. The priority is decided apart from the
+    // start multiplexer, which selects a direct start or a queued one.
     wire [14:0]   served_now;
-    wire          a_start_served = |(a_start_hot & served_now[11:0]);
-    wire          q5_served      = |(q5_hot & served_now[11:0]);
+    wire          a_start_served = |(a_idle_hot & served_now[11:0]);
+    wire          q5_served      = |(q5_idle_hot & served_now[11:0]);
+    wire          start_prio_on  = a_start ? a_start_prio && token_ok && !a_start_served :
+                                             q_act && q5_prio && token_ok && !q5_served;
+    wire [1:0]    start_prio     = start_prio_on ? 2'd3 : 2'd0;
 
     // Table entry: tag, refs, host, rel, arr, ch, hold slot, hold enable,
     // port mask, last bytes, words, base address, source. The entry, data
@@ -1022,19 +1028,16 @@ module replicator (
     reg  [74:0]   start_data;
     reg  [3:0]    start_entry;
     reg           start_valid, start_one;
-    reg  [1:0]    start_prio;
 
     always @(*) begin
         start_valid = 1'b0;
         start_entry = 4'd0;
-        start_prio  = 2'd0;
         start_data  = 75'd0;
         start_one   = 1'b0;
         if (a_start) begin
             start_valid = 1'b1;
             start_one   = a_start_one;
             start_entry = a_start_entry;
-            start_prio  = (a_start_prio && token_ok && !a_start_served) ? 2'd3 : 2'd0;
             start_data  = a_start_data;
         end else if (host_act) begin
             start_valid = !host_drop_q2;
@@ -1054,7 +1057,6 @@ module replicator (
             start_valid = q_act;
             start_one   = q5_one;
             start_entry = q5_entry;
-            start_prio  = (q5_prio && token_ok && !q5_served) ? 2'd3 : 2'd0;
             start_data  = {7'd0, 4'd0, 1'b0, q5_info[0], q5_info[16:1], q5_info[21:17],
                            6'd0, 1'b0, q_group, q5_info[25:22], q5_info[32:26],
                            {3'd0, q5_slot}, `SRC_HOLD};
@@ -1171,7 +1173,12 @@ module replicator (
         end
     end
 
-    assign prio_coming = !rst && (prio_next ? |prio_cands : grant_prio);
+    reg    prio_waiting_any;
+
+    always @(posedge clk)
+        prio_waiting_any <= !rst && (prio_next ? |(prio_cands & ~prio_pick) : |prio_cands);
+
+    assign prio_coming = !rst && (prio_next ? prio_waiting_any || start_q_took : grant_prio);
 
     // Round robin in rounds: each requester once, then a new round. A
     // priority turn masks every request, so the round-robin search stays
