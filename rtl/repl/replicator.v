@@ -1195,7 +1195,10 @@ module replicator (
     (* keep *) wire          round_left = |round_any;
     (* keep *) wire          rr_any     = |fresh_any;
 
-    wire [NE-1:0] grant_hot   = {3'd0, prio_sel} | (round_left ? round_hot : fresh_hot);
+    // A priority word is never a last word, so the block flags take the
+    // round-robin pick alone, one gate after the searches.
+    (* keep *) wire [14:0]   rr_pick = round_left ? round_hot : fresh_hot;
+    wire [NE-1:0] grant_hot   = {3'd0, prio_sel} | rr_pick;
     wire          grant_valid = rr_any || grant_prio;
 
     // A stream that starts with a priority turn is marked at once, so that
@@ -1224,7 +1227,7 @@ module replicator (
         // Block the stream granted on its last word, and every stream while a
         // priority turn runs in the next cycle.
         b1_hot   <= grant_hot;
-        b1_block <= (grant_hot & last_next) | {15{prio_coming}};
+        b1_block <= (rr_pick & last_next) | {15{prio_coming}};
     end
 
     // per-entry word counters, applied in the cycle after the grant
