@@ -1173,10 +1173,13 @@ module replicator (
         end
     end
 
+    // After a pick, streams still wait if two waited, or one waited and
+    // another has just started.
     reg    prio_waiting_any;
 
     always @(posedge clk)
-        prio_waiting_any <= !rst && (prio_next ? |(prio_cands & ~prio_pick) : |prio_cands);
+        prio_waiting_any <= !rst && (prio_next ? !one_or_none12(prio_waiting) || (prio_waiting_any && start_q_took) :
+                                                 prio_waiting_any || start_q_took);
 
     assign prio_coming = !rst && (prio_next ? prio_waiting_any || start_q_took : grant_prio);
 
