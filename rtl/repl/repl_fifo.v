@@ -33,6 +33,10 @@ module repl_fifo #(
     wire                at_two   = used >= (1 << DEPTH_LOG2) - 1;
     wire                at_three = used >= (1 << DEPTH_LOG2);
 
+    // both outcomes of the fill flag, so that a late push selects one
+    (* keep *) wire     nearly_if_add = removing ? at_two : at_one;
+    (* keep *) wire     nearly_if_not = removing ? at_three : at_two;
+
     always @(posedge clk) begin
         if (rst) begin
             wr_ptr      <= {(DEPTH_LOG2+1){1'b0}};
@@ -42,7 +46,7 @@ module repl_fifo #(
             empty_q     <= 1'b1;
             full_q      <= 1'b0;
         end else begin
-            nearly_full <= (adding && !removing) ? at_one : (removing && !adding) ? at_three : at_two;
+            nearly_full <= adding ? nearly_if_add : nearly_if_not;
             empty_q     <= !adding && (used == 0 || (used == 1 && removing));
             full_q      <= (adding && !removing) ? at_two : (removing && !adding) ? 1'b0 : at_three;
             if (adding != removing)

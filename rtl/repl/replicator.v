@@ -722,7 +722,7 @@ module replicator (
     wire          a_hold      = a_got_slot && a_any_want && (a_any_direct || !hold_fifo_i_nearly);
     wire          a_return    = a_got_slot && !a_hold;
     wire          a_valid     = a_disp && a_src_slot || a_hold;
-    wire          a_pure_hold = a_hold && !a_any_direct;
+    wire          a_pure_hold = a_got_slot && a_any_want && !a_any_direct && !hold_fifo_i_nearly;
     wire          a_free_feed = a_disp && !a_src_slot && !a_any_direct && !a_hold;
     wire [NP-1:0] a_slot_drop = (a_src_slot || a_hold) ? {NP{1'b0}} : a_want;
 
@@ -1147,14 +1147,17 @@ module replicator (
 
     // Priority turns are chosen from registers a cycle ahead: the stream
     // being served keeps the bus for its three words, and the next one is
-    // the lowest waiting stream, a stream loaded this cycle included.
+    // the lowest waiting stream, or the stream loaded this cycle when none
+    // waits.
     reg  [11:0]   prio_sel, prio_waiting;
     reg  [1:0]    prio_sel_left;
     reg           grant_prio;
     wire          prio_next  = !grant_prio || prio_sel_left == 2'd1;
     wire          prio_coming;
-    wire [11:0]   prio_cands = prio_waiting | (start_q_took ? start_q_hot[11:0] : 12'd0);
-    wire [11:0]   prio_pick  = lowest12(prio_cands);
+    reg           prio_waiting_any;
+    wire [11:0]   prio_new   = start_q_took ? start_q_hot[11:0] : 12'd0;
+    wire [11:0]   prio_first = lowest12(prio_waiting);
+    wire [11:0]   prio_pick  = prio_waiting_any ? prio_first : prio_new;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1164,19 +1167,17 @@ module replicator (
             prio_sel_left <= 2'd0;
         end else if (prio_next) begin
             prio_sel      <= prio_pick;
-            prio_waiting  <= prio_cands & ~prio_pick;
-            grant_prio    <= |prio_cands;
+            prio_waiting  <= prio_waiting_any ? (prio_waiting & ~prio_first) | prio_new : 12'd0;
+            grant_prio    <= prio_waiting_any || start_q_took;
             prio_sel_left <= 2'd3;
         end else begin
-            prio_waiting  <= prio_cands;
+            prio_waiting  <= prio_waiting | prio_new;
             prio_sel_left <= prio_sel_left - 2'd1;
         end
     end
 
     // After a pick, streams still wait if two waited, or one waited and
     // another has just started.
-    reg    prio_waiting_any;
-
     always @(posedge clk)
         prio_waiting_any <= !rst && (prio_next ? !one_or_none12(prio_waiting) || (prio_waiting_any && start_q_took) :
                                                  prio_waiting_any || start_q_took);
