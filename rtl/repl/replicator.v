@@ -1501,9 +1501,14 @@ module replicator (
     reg         free_out_valid, free_pick_valid;
     reg  [5:0]  free_out_slot;
     reg  [47:0] free_pick;
-    // The lowest pending slot comes from a carry chain, which is shorter
-    // here than a search in groups.
-    wire [47:0] free_first = free_pending & (~free_pending + 48'd1);
+    // The lowest pending slot comes from carry chains, which are shorter
+    // here than a search in groups. Each half of the slots has its own
+    // chain, and the carry out of the lower one shows that its half is
+    // empty.
+    wire [24:0] free_low_sum  = {1'b0, ~free_pending[23:0]} + 25'd1;
+    wire [23:0] free_high_sum = ~free_pending[47:24] + 24'd1;
+    wire [47:0] free_first    = free_low_sum[24] ? {free_pending[47:24] & free_high_sum, 24'd0} :
+                                                   {24'd0, free_pending[23:0] & free_low_sum[23:0]};
 
     // The dispatch stage looks up its own copy of the hold flags, placed
     // beside it.
