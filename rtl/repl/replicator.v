@@ -87,14 +87,6 @@ module replicator (
         end
     endfunction
 
-    // count in groups of four, then add the three sums
-    function [3:0] count12;
-        input [11:0] v;
-        begin
-            count12 = {1'b0, count4(v[3:0])} + {1'b0, count4(v[7:4])} + {1'b0, count4(v[11:8])};
-        end
-    endfunction
-
     function [3:0] encode16;
         input [15:0] onehot;
         integer j;
@@ -1317,6 +1309,9 @@ module replicator (
     reg  [BW-1:0] b2_bundle, b3_bundle, b4_bundle, w_bundle;
     reg  [8:0]    b2_addr;
 
+    // the port count of a copy, in groups of four and then summed
+    reg  [8:0]    b3_refs;
+
     always @(posedge clk) begin
         if (rst) begin
             b2_valid <= 1'b0;
@@ -1331,8 +1326,10 @@ module replicator (
         end
         b2_bundle <= c_bundle;
         b2_addr   <= c_base + {2'd0, c_word};
-        b3_bundle <= {b2_bundle[BW-1:P_REFS+4], count12(b2_bundle[P_MASK +: NP]), b2_bundle[P_REFS-1:0]};
-        b4_bundle <= b3_bundle;
+        b3_bundle <= b2_bundle;
+        b3_refs   <= {count4(b2_bundle[P_MASK + 8 +: 4]), count4(b2_bundle[P_MASK + 4 +: 4]), count4(b2_bundle[P_MASK +: 4])};
+        b4_bundle <= {b3_bundle[BW-1:P_REFS+4],
+                      {1'b0, b3_refs[2:0]} + {1'b0, b3_refs[5:3]} + {1'b0, b3_refs[8:6]}, b3_bundle[P_REFS-1:0]};
         w_bundle  <= b4_bundle;
     end
 
