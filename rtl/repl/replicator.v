@@ -1498,14 +1498,25 @@ module replicator (
     reg         free_out_valid, free_pick_valid;
     reg  [5:0]  free_out_slot;
     reg  [47:0] free_pick;
-    // The lowest pending slot comes from carry chains, which are shorter
-    // here than a search in groups. Each half of the slots has its own
-    // chain, and the carry out of the lower one shows that its half is
-    // empty.
-    wire [24:0] free_low_sum  = {1'b0, ~free_pending[23:0]} + 25'd1;
-    wire [23:0] free_high_sum = ~free_pending[47:24] + 24'd1;
-    wire [47:0] free_first    = free_low_sum[24] ? {free_pending[47:24] & free_high_sum, 24'd0} :
-                                                   {24'd0, free_pending[23:0] & free_low_sum[23:0]};
+    // The slot to free is the lowest pending one in a group of eight, and
+    // the group is the lowest with a pending slot a cycle ago. A group that
+    // has emptied since gives no pick for a cycle, which only delays the
+    // free, and the search needs no carry chain.
+    reg  [5:0]  free_group;
+    wire [5:0]  free_group_any;
+    wire [47:0] free_first;
+    genvar      g;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : free_search
+            wire [7:0] pending = free_pending[8*g +: 8];
+
+            assign free_group_any[g]    = |pending;
+            assign free_first[8*g +: 8] = (pending & ~{pending[6:0], 1'b0} & ~{pending[5:0], 2'b0} &
+                                           ~{pending[4:0], 3'b0} & ~{pending[3:0], 4'b0} & ~{pending[2:0], 5'b0} &
+                                           ~{pending[1:0], 6'b0} & ~{pending[0], 7'b0}) & {8{free_group[g]}};
+        end
+    endgenerate
 
     // The dispatch stage looks up its own copy of the hold flags, placed
     // beside it.
@@ -1523,6 +1534,7 @@ module replicator (
         if (rst) begin
             dispatched     <= 48'd0;
             free_pending   <= 48'd0;
+            free_group     <= 6'd0;
             free_out_valid  <= 1'b0;
             free_pick_valid <= 1'b0;
         end else begin
@@ -1530,8 +1542,9 @@ module replicator (
 
             free_pending <= (free_pending & ~free_first) | (a2_free ? a2_hot : 48'd0) |
                             (x_free_valid ? x_free_hot : 48'd0);
+            free_group   <= lowest6(free_group_any);
 
-            free_pick_valid <= |free_pending;
+            free_pick_valid <= |(free_group_any & free_group);
             free_out_valid  <= free_pick_valid;
         end
         free_pick     <= free_first;
