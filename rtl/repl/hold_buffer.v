@@ -43,6 +43,7 @@ module hold_buffer (
             end
 
             assign bank_data[b] = read_data[127:0] & {128{read_q2}};
+            wire [15:0] unused_read_bits = read_data[143:128];
         end
     endgenerate
 

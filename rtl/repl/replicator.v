@@ -130,8 +130,8 @@ module replicator (
     endfunction
 
     function [14:0] group_pick15;
-        input [15:0] low;
-        input [3:0]  any;
+        input [14:0] low;
+        input [2:0]  any;
         begin
             group_pick15 = {low[14:12] & {3{!any[0] && !any[1] && !any[2]}},
                             low[11:8]  & {4{!any[0] && !any[1]}},
@@ -572,7 +572,7 @@ module replicator (
 
     // W stage signals used by the decisions below
     reg         w_valid, w_eop, w_hold_en;
-    reg  [5:0]  w_hold_slot;
+    reg  [2:0]  w_hold_slot;
     wire        w_hold_done = w_valid && w_eop && w_hold_en;
 
     // ------------------------------------------------------------------
@@ -1006,9 +1006,9 @@ module replicator (
     // A priority start always runs as the stream of an idle port, so only
     // that search is looked up. The priority is decided apart from the
     // start multiplexer, which selects a direct start or a queued one.
-    wire [14:0]   served_now;
-    wire          a_start_served = |(a_idle_hot & served_now[11:0]);
-    wire          q5_served      = |(q5_idle_hot & served_now[11:0]);
+    wire [11:0]   served_now;
+    wire          a_start_served = |(a_idle_hot & served_now);
+    wire          q5_served      = |(q5_idle_hot & served_now);
     wire          start_prio_on  = a_start ? a_start_prio && token_ok && !a_start_served :
                                              q_act && q5_prio && token_ok && !q5_served;
     wire [1:0]    start_prio     = start_prio_on ? 2'd3 : 2'd0;
@@ -1135,7 +1135,7 @@ module replicator (
     reg  [NE-1:0] b1_hot, b1_block;
     reg           b1_valid;
     reg  [14:0]   served, marked, taken;
-    assign        served_now = taken;
+    assign        served_now = taken[11:0];
 
     // Priority turns are chosen from registers a cycle ahead: the stream
     // being served keeps the bus for its three words, and the next one is
@@ -1186,8 +1186,9 @@ module replicator (
     (* keep *) wire [15:0]   fresh_low  = group_low({1'b0, requesting});
     (* keep *) wire [3:0]    round_any  = group_any({1'b0, round_req});
     (* keep *) wire [3:0]    fresh_any  = group_any({1'b0, requesting});
-    (* keep *) wire [14:0]   round_hot  = group_pick15(round_low, round_any);
-    (* keep *) wire [14:0]   fresh_hot  = group_pick15(fresh_low, fresh_any);
+    (* keep *) wire [14:0]   round_hot  = group_pick15(round_low[14:0], round_any[2:0]);
+    (* keep *) wire [14:0]   fresh_hot  = group_pick15(fresh_low[14:0], fresh_any[2:0]);
+    wire [1:0]               unused_low_bits = {round_low[15], fresh_low[15]};
     (* keep *) wire          round_left = |round_any;
     (* keep *) wire          rr_any     = |fresh_any;
 
@@ -1387,7 +1388,7 @@ module replicator (
     always @(*) begin
         w_eop       = w_bundle[16];
         w_hold_en   = w_bundle[P_HOLD];
-        w_hold_slot = w_bundle[P_HOLD + 1 +: 6];
+        w_hold_slot = w_bundle[P_HOLD + 1 +: 3];
     end
 
     // Decode the bank of each hold buffer access a cycle ahead, because the
@@ -1403,7 +1404,7 @@ module replicator (
 
     hold_buffer holds (
         .clk(clk),
-        .wr_bank(w_bank), .wr_slot(w_hold_slot[2:0]), .wr_word(w_word), .wr_data(w_data),
+        .wr_bank(w_bank), .wr_slot(w_hold_slot), .wr_word(w_word), .wr_data(w_data),
         .rd_bank(b2_bank), .rd_slot(b2_slot[2:0]), .rd_word(b2_word), .rd_data(hold_rd_data)
     );
 
@@ -1786,6 +1787,7 @@ module replicator (
 
     wire [53:0] rec_write = {3'd0, rec_data_q};
     wire [53:0] rec_read;
+    wire [2:0]  unused_rec_bits = rec_read[53:51];
     genvar r;
 
     generate
