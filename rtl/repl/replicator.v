@@ -669,7 +669,7 @@ module replicator (
     reg           a_push_any, a_push_room, a_live_any, a_live_room;
     reg  [NP-1:0] a_direct, a_idle_direct, a_slot_direct, a_lag_drop;
     reg  [47:0]   a_hot;
-    reg           a_done_forward, a_hold_clear, a_hold_set;
+    reg           a_done_forward, a_hold_clear, a_hold_set_tracker, a_hold_set_lag;
     reg  [31:0]   a_fh;
     reg  [4:0]    a_ch;
     reg  [15:0]   a_arr;
@@ -1456,7 +1456,7 @@ module replicator (
     // Look up the hold state and the done count of a dispatched slot a cycle
     // ahead, with the changes of that cycle applied, and decode the slot.
     always @(posedge clk) begin
-        a2_hold_busy  <= (|(hold_busy_dispatch & a_hot) && !a_hold_clear) || a_hold_set;
+        a2_hold_busy  <= (|(hold_busy_dispatch & a_hot) && !a_hold_clear) || a_hold_set_tracker || a_hold_set_lag;
         a2_hold_clear <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == a_slot;
         a2_done       <= a_done_forward ? w_done_next : refs_done[a_slot];
         a2_hot        <= a_hot;
@@ -1468,7 +1468,8 @@ module replicator (
     always @(posedge clk) begin
         a_done_forward <= !rst && b4_slot_end && b4_ref_slot == d_slot;
         a_hold_clear   <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == d_slot;
-        a_hold_set     <= !rst && ((hold_valid && hold_slot == d_slot) || (a_valid && a_hold && a_slot == d_slot));
+        a_hold_set_tracker <= !rst && hold_valid && hold_slot == d_slot;
+        a_hold_set_lag     <= !rst && a_hold && a_slot == d_slot;
     end
 
     // decide the free here and apply it a cycle later

@@ -35,7 +35,7 @@ plant no_reserve "RESERVE = 8'd96" "RESERVE = 8'd0"
 plant checksum_sign 'oc_add(~old_dst, w_port_sum)' 'oc_add(old_dst, w_port_sum)'
 plant early_feed_free 'free_y_push   = w_valid \&\& w_eop' 'free_y_push   = w_valid \&\& w_sop'
 plant release_lag_drop 'd_over       = s1_rel ?' 'd_over       = 1'"'"'b0 ?'
-plant host_out_of_rounds 'round_req  = active \& ~b1_last' 'round_req  = active \& 15'"'"'h3fff \& ~b1_last'
+plant host_out_of_rounds 'round_req  = active \& ~b1_block' 'round_req  = active \& 15'"'"'h3fff \& ~b1_block'
 plant host_no_limit 'host_full  = hb_valid \&\&' 'host_full  = 1'"'"'b0 \&\&'
 
 if [ $missed -ne 0 ]; then
