@@ -1761,9 +1761,7 @@ module replicator (
     reg  [50:0] rec_head;
     reg         rec_loading, rec_reading, rec_reading2;
     wire        rec_empty = rec_wr == rec_rd;
-    reg         rec_full;
-    wire [9:0]  rec_wr_next;
-    wire [9:0]  rec_rd_next;
+    wire        rec_full  = rec_wr[9] != rec_rd[9] && rec_wr[8:0] == rec_rd[8:0];
 
     // The serializer sends the copied ports, their kind, the released
     // ports, the lag drops, the slot drops and then the host drop. Phases
@@ -1775,14 +1773,12 @@ module replicator (
     reg  [10:0]   x_len;
     wire          x_busy  = |x_phase;
     wire          rec_pop = !x_busy && !rec_reading && !rec_reading2 && !rec_loading && !rec_empty;
-    assign        rec_rd_next = rec_rd + {9'd0, rec_pop};
 
     // Register the record before the block RAM address and data, its push
     // as three terms.
     reg  [2:0]  rec_push_terms;
     reg  [50:0] rec_data_q;
     wire        rec_push_q = |rec_push_terms;
-    assign      rec_wr_next = rec_wr + {9'd0, rec_push_q && !rec_full};
 
     always @(posedge clk) begin
         rec_push_terms <= rst ? 3'd0 : {rec_start_any || a_any_direct || host_drop_any, |a_lag_drop,
@@ -1819,7 +1815,6 @@ module replicator (
     always @(posedge clk) begin
         if (rst) begin
             rec_wr      <= 10'd0;
-            rec_full    <= 1'b0;
             rec_rd      <= 10'd0;
             rec_reading  <= 1'b0;
             rec_reading2 <= 1'b0;
@@ -1827,10 +1822,6 @@ module replicator (
         end else begin
             if (rec_push_q && !rec_full)
                 rec_wr <= rec_wr + 10'd1;
-
-            // The full flag is registered from the next pointers, because
-            // the write enable reaches three block RAMs.
-            rec_full <= rec_wr_next == {~rec_rd_next[9], rec_rd_next[8:0]};
             if (rec_pop)
                 rec_rd <= rec_rd + 10'd1;
             rec_reading  <= rec_pop;

@@ -714,14 +714,12 @@ module tb_replicator;
             end
     end
 
-    // Four flags are registered from the next values of their terms, and
+    // Three flags are registered from the next values of their terms, and
     // must equal the terms in every cycle.
     always @(posedge clk)
         if (!rst) begin
             if (dut.q_pop_go !== (dut.q_idle && !dut.q_repeat))
                 check(0, $sformatf("q_pop_go is %b, q_idle and q_repeat give %b", dut.q_pop_go, dut.q_idle && !dut.q_repeat));
-            if (dut.rec_full !== (dut.rec_wr[9] != dut.rec_rd[9] && dut.rec_wr[8:0] == dut.rec_rd[8:0]))
-                check(0, $sformatf("rec_full is %b with pointers %h and %h", dut.rec_full, dut.rec_wr, dut.rec_rd));
             if (dut.prio_waiting_any !== |dut.prio_waiting)
                 check(0, $sformatf("prio_waiting_any is %b with waiting streams %h", dut.prio_waiting_any, dut.prio_waiting));
             if (dut.w_hold_done && dut.w_hold_dispatched !== |(dut.dispatched & dut.w_hold_hot))
