@@ -1761,7 +1761,14 @@ module replicator (
     reg  [50:0] rec_head;
     reg         rec_loading, rec_reading, rec_reading2;
     wire        rec_empty = rec_wr == rec_rd;
-    wire        rec_full  = rec_wr[9] != rec_rd[9] && rec_wr[8:0] == rec_rd[8:0];
+    // The room flag is registered from pointers a cycle old and keeps two
+    // entries spare, because the write enable reaches three block RAMs. A
+    // record that finds no room is lost, as at 512 before.
+    reg         rec_room;
+    wire        rec_full  = !rec_room;
+
+    always @(posedge clk)
+        rec_room <= !rst && rec_wr - rec_rd < 10'd510;
 
     // The serializer sends the copied ports, their kind, the released
     // ports, the lag drops, the slot drops and then the host drop. Phases
