@@ -110,7 +110,8 @@ the top-level testbench runs the whole engine against the bit-exact model.
 The whole design places and routes on the LFE5U-85F, but the first release
 does not close yet: the routed core clock reaches 68 to 101 MHz and the
 transmit clock 112 to 126 MHz against 125 MHz, depending on the seed, and
-the tracker and the replicator miss their out-of-context target of 167 MHz.
+the tracker misses its out-of-context target of 167 MHz, and the replicator
+meets it on grade 8 only.
 Each figure names the commit it came from; the records in `runs/` give the
 commands and the report lines.
 
@@ -133,6 +134,8 @@ commands and the report lines.
 | Planted faults | 3 of 3 caught | 5fda8a3 |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
+| Replicator at 167 MHz out of context on grade 8 | 172.3, 172.5 and 168.6 MHz on seeds 1 to 3 | 76cd724 |
+| Copy-bus share of every stream in the worst mix | 7.92 M words/s derived, 7.95 to 8.43 measured in the unit case `worst_mix`, against a port drain below 7.81 | 76cd724 |
 
 ### Open
 
@@ -142,9 +145,9 @@ commands and the report lines.
 | Four seeds, crossings and hold bounded on routed delays, bitstream | seeds 1 to 4 routed at 4732240, each with 0 of 78 crossing groups failing and hold met on 6 clocks (assumed figures); no seed meets timing, so no release run and no bitstream yet | timing above | `runs/pnr-full.md` run 19 |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
 | Tracker at 167 MHz out of context | 154 MHz grade 8, 131 MHz grade 7 (139 to 154 MHz on three seeds) | record compares behind the carry chain, the internal-queue pick, the K row and the rank count, each 6.5 to 8.7 ns with 70 to 83% routing; three rounds of pipelining (65 to 154 MHz) | `runs/ooc-tracker.md` |
-| Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
+| Replicator at 167 MHz on grade 7 | 151.1, 133.6 and 147.2 MHz on seeds 1 to 3 (76cd724) | subscription look-up from the dispatch channel and the round-robin taken flags, five or six LUTs with grade 7 delays; no block RAM read limits it since the hold buffer and record queue use the DP16KD output register | `runs/ooc-repl.md` |
 | Grade 7 (second release) | only the global registers reach 167 MHz on every clock; the slowest clock of each other unit is at 131 to 166 MHz | block RAM reads without the DP16KD output register, which yosys does not use, and the tracker's and replicator's logic paths | `runs/ooc-summary.md` |
-| LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
+| LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 5,503 LUT4 and 9,557 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
 ### Known issues
@@ -157,10 +160,16 @@ commands and the report lines.
   architecture planned. It holds an event while a later stage carries the
   same channel, which the Murphi pipeline model checks, and which costs up to
   four cycles between two events of one channel.
-* With every priority turn and the host's forced turn taken at once, a
-  copy-bus stream is guaranteed 7.73 M words/s, just below the 7.81 M words/s
-  that a port drains; averaged over time the host turn is held to the bridge
-  rate, which leaves 8.02. The worst case was not simulated.
+* A live frame whose group finds no priority token, or whose stream has had
+  its turn in the round, starts in the round robin, and its idle ports start
+  later than the latency budget allows for. Tokens come at 3.125 M/s against
+  2.98 M live frames/s, so this needs more than four idle starts within about
+  40 cycles; no top-level case provokes it.
+* That a really idle port never loses its priority turn to the round rule
+  rests on its idle flag falling at least 34 core cycles after its last
+  write, read from the subscriber port RTL and not simulated.
+* A host frame dropped at the head of the host queue waits for a cycle
+  without a feed frame decision, which the specification does not bound.
 * The whole design uses 34,820 LUT4, 6,244 carry cells and 49,411
   flip-flops after synthesis at commit 1d03974, against the plan's 45,600
   LUTs; the tracker alone is 2.6 times its budget.

@@ -538,3 +538,193 @@ checks (`feed 1 tag 41 freed but not in use`), and the other cases pass.
 - The registered hold request relies on a hold start never following a hold
   start. The new case met that timing once in its six offsets.
 - `make ooc` and the summary of all units were not rerun.
+
+## Copy-bus share, host limits and 167 MHz from commit 60e1af4
+
+This pass changes the copy-bus arbitration to the one that "Copy bus share"
+in the engine specification derives, builds the two host limits into the
+replicator, and closes 167 MHz on grade 8. Every netlist was synthesized
+from all of the RTL with `-DSYNTHESIS` and placed and routed alone at
+167 MHz with the static placer, on seeds 1 to 3, with the commands at the
+top of this record and `--seed`.
+
+### Arbitration and host path
+
+The host copy is now one of the 15 round-robin streams, so the forced host
+turn is gone. A host frame at the head starts ahead of hold starts and
+waits only for direct starts (a drop also for a feed frame decision). The
+limit of two waiting host frames was already in the replicator, in its head
+and next registers, and the feed port is unchanged. Priority turns are for
+live frames of four words or more, run as the stream of an idle port, need
+one of four tokens (one added every 40 cycles), and mark the stream as
+having had its turn in the round. The priority choice is registered a cycle
+ahead and masks the round-robin requests while it runs.
+
+### Timing
+
+The first netlist with the new arbitration fell to 147 to 154 MHz, on the
+queued-start and direct-start entry searches that the idle-port stream
+added. The fixes, in order, cut one path each: both entry searches
+registered and chosen at the start, the queue head compare a cycle before
+the room compare, a copy of the busy flags beside the queued starts, the
+hold buffer and the statistics record queue on DP16KD with the output
+register (`ram_1024x18`, three blocks for the records instead of two), the
+output-port table in LUT RAM (two blocks fewer), the B4 and W slot compares
+and decodes from registers, the queue pop gate and the dispatched flag of
+an ending hold copy registered from the next values of their terms, the
+any-direct and any-want flags registered in four groups, the feed free
+push registered once, the record push registered as three terms, the
+priority choice a cycle ahead with one block register for last words and
+priority turns, and the slot free picked per group of eight without a carry
+chain. The last netlists moved between 156 and 177 MHz from seed to seed
+before the free pick was changed:
+
+```
+Info:   clk-to-q  0.40  0.40 Source free_pending_TRELLIS_FF_Q.Q
+ERROR: Max frequency for clock 'clk': 164.61 MHz (FAIL at 167.00 MHz)
+```
+
+Commit ec0881f met 167 MHz on all three seeds. Its worst paths are the
+round-robin taken flags, the dispatched hold-slot compare and the block
+flags, each five or six LUTs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source entry[12].running_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.90 Source taken_TRELLIS_FF_Q_11.DI
+Info: Max frequency for clock 'clk': 169.43 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source s1_fh_TRELLIS_FF_Q_28.Q
+Info:      setup  0.00  5.94 Source a_hold_set_TRELLIS_FF_Q.DI
+Info: Max frequency for clock 'clk': 168.32 MHz (PASS at 167.00 MHz)
+```
+
+The next commit, c2a92b1, only named unused bits for lint, and moved seeds
+1 and 3 to 165.3 and 161.7 MHz, so the margin lies within what a new
+placement changes. Two more paths were cut after it, the hold-set flag of
+the dispatch look-up (split into two registers, commit 5186a5b) and the
+full flag of the record queue, which then limited seed 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source rec_rd_TRELLIS_FF_Q_1.Q
+Info:      setup  0.13  6.01 Source rec_block[2].ram.ram.WEA
+ERROR: Max frequency for clock 'clk': 166.47 MHz (FAIL at 167.00 MHz)
+```
+
+A full flag registered from the next pointers put the pop and a ten-bit
+add in front of it and fell to 133.6 to 148.6 MHz (commit 1495abe,
+reverted). The room flag of commit 76cd724 is registered from pointers a
+cycle old instead and keeps two entries spare, so the queue now drops a
+record at 510 entries rather than 512. Commit 76cd724 meets 167 MHz on all
+three seeds, with the arbiter and the queued-start entry search as its
+worst paths:
+
+```
+Info:   clk-to-q  0.40  0.40 Source q4_match_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.93 Source q5_idle_entry_TRELLIS_FF_Q.DI
+Info: Max frequency for clock 'clk': 168.61 MHz (PASS at 167.00 MHz)
+```
+
+Grade 7 reaches 133.6 to 151.1 MHz at commit 76cd724, against 136.1 to
+148.1 at 60e1af4, and no block RAM read appears in its reports. Its worst
+paths are the subscription look-up from the dispatch channel into
+`s0_subscribed` and the round-robin taken flags:
+
+```
+Info:   clk-to-q  0.46  0.46 Source subscribe_set_TRELLIS_FF_Q_12.Q
+Info:      setup  0.36  7.49 Source s0_subscribed_TRELLIS_FF_Q_6.LSR
+ERROR: Max frequency for clock 'clk': 133.56 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source b1_block_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  6.79 Source taken_TRELLIS_FF_Q_14.DI
+```
+
+| Netlist | LUT4 | CCU2C | COMB | FF | DP16KD | Grade 8, seeds 1/2/3 | Grade 7, seeds 1/2/3 |
+|---|---|---|---|---|---|---|---|
+| 60e1af4 | 4,559 | 871 | 8,407 | 5,127 | 52 | 163.1 / 161.4 / 155.1 | 146.5 / 136.1 / 148.1 |
+| 18dff9d, arbitration alone | 4,663 | 874 | | 5,148 | 52 | 153.6 / 147.4 / 149.3 | not run |
+| ec0881f | 5,505 | 859 | 9,533 | 4,725 | 51 | 169.4 / 168.3 / 177.2 | 146.9 / 141.1 / 145.0 |
+| c2a92b1, lint names only | | | | | 51 | 165.3 / 168.2 / 161.7 | not run |
+| 5186a5b, hold-set flag split | | | | | 51 | 170.0 / 167.9 / 166.5 | 147.9 / 150.3 / 153.5 |
+| 76cd724, record room flag (final) | 5,503 | 868 | 9,557 | 4,727 | 51 | 172.3 / 172.5 / 168.6 | 151.1 / 133.6 / 147.2 |
+
+Frequencies are in MHz, against 167 MHz. LUT4, CCU2C and FF are synthesis
+counts, FF including the two `pipe_reg` copies, and COMB is the routed count
+of seed 1. The 21 netlists between 18dff9d and ec0881f were run on grade 8
+only. The build folder is not kept, so the logs quoted here are the record
+of those runs.
+
+### Tests
+
+The unit testbench checks every grant of every case against the bound of
+the specification, (24 + 15j) x 20/19 cycles from a stream's start or from
+any earlier turn, and three new cases:
+
+```
+INFO 330304 ns: worst mix: stream 12 moved 253 words in 3975 waiting cycles, 7.96 M words/s
+INFO 330312 ns: worst mix: 101 priority turns in 4000 cycles, fewest tokens 0, 19 holds, 10 host frames
+INFO 408672 ns: worst mix: 157504 turns checked against the bound, least margin 7 cycles
+INFO 459072 ns: host turn: stream 14 moved 436 words in 5988 waiting cycles, 9.10 M words/s
+INFO 461472 ns: host turn: 6 host frames, longest wait at the head 4 cycles
+CASE host_two_waiting PASS 7718 checks
+```
+
+`worst_mix` keeps all 15 streams waiting and every port idle, so that each
+live start asks for a priority turn and the tokens run out. Each stream
+moved 7.95 to 8.43 M words/s, against 7.92 derived, and the hold and host
+streams are asserted against the bound with its constant. `host_turn` keeps
+the bus full and sends 95-word host frames back to back, and
+`host_two_waiting` offers four host frames behind a running copy and
+expects two copied and two counted drops. Three registered flags are
+asserted in every cycle against the terms they replace.
+
+Each new check was seen to fail on a planted fault, in a copy of the
+replicator run with the unit testbench by hand:
+
+| Fault | Cases that failed | First error |
+|---|---|---|
+| no token limit | `worst_mix`, `host_turn` | stream 12: turn 1 after an earlier turn came 51 cycles later, bound 41 |
+| priority turn not counted as the round's turn | `worst_mix`, `host_turn` | stream 12: turn 5 after an earlier turn came 105 cycles later, bound 104 |
+| host copy left out of the rounds | `worst_mix`, `host_turn`, `host_two_waiting` | stream 14: turn 1 after its start came 4779 cycles later, bound 41 |
+| no limit on waiting host frames | `host_two_waiting` | host frames holding feed tags after the offers is 0x4, expected 0x2 |
+| pop gate without the direct-start term | eight cases | q_pop_go is 1, q_idle and q_repeat give 0 |
+
+The development testbench checks the host against the round bound (a word
+gap of at most 41 cycles and two frames within 2 x (20 + 1,526) cycles),
+and its forced-turn mutant became a host left out of the rounds:
+
+```
+[849197] host path bound: bus busy 8993 of 9000 cycles, 126 host turns
+[849197] host path bound: 2 copied, 1 dropped, longest word gap 14 cycles, longest feed buffer hold 898 cycles, host_ready low at most 1 cycles
+```
+
+All results below are from commit 76cd724 unless marked.
+
+| Test | Result |
+|---|---|
+| Unit, replicator | 11 passed (8 before) |
+| Unit, replicator with `-DSYNTHESIS` and the gate-level DP16KD model | 11 passed |
+| `tb/repl/run.sh` | passed, 789 frames (at ec0881f) |
+| `tb/repl/mutants.sh` | 7 of 7 caught (at 5186a5b; the first run missed the host mutant because its pattern still named `b1_last`) |
+| `make model-test` | 138 passed |
+| `make test-top TB_JOBS=3` | 21 passed, `s5_heartbeat_at_e` failed as its listed miss; worst idle-port latency 533 ns |
+| `make lint` | no error; 114 warnings, none new in the replicator files |
+
+### Not checked
+
+- Grade 7 misses 167 MHz by 12 to 16%. The subscription look-up would need
+  a register on the dispatch channel, which adds a cycle to every idle
+  start, and that was not tried.
+- The unit grew from 4,559 to 5,503 LUT4, against its budget of 4,000. Most
+  of the growth is the bank masking of the hold buffer read (the block RAM
+  output reset would clear a read in the same cycle in some modes, which
+  the gate-level model does not cover, so it was not used), the LUT RAM
+  output-port table and the registered copies.
+- The bound that a really idle port never loses its priority turn to the
+  round rule rests on its idle flag falling at least 34 cycles after its
+  last write, read from the subscriber port RTL and not simulated.
+- A host drop at the head waits for a cycle without a feed frame decision,
+  which the specification does not bound.
+- The grade 8 margin is thin: commit c2a92b1, which changed no logic,
+  missed on two seeds, and the final netlist's worst seed has 1.6 MHz to
+  spare. Any later change to the unit can move it under 167 MHz again.
+- `make ooc` and the whole-design place and route were not rerun, and the
+  gate-level smoke test (`make gatesim`), which needs the DP16KD output
+  register that the model now has, was not run.
