@@ -87,14 +87,6 @@ module replicator (
         end
     endfunction
 
-    // count in groups of four, then add the three sums
-    function [3:0] count12;
-        input [11:0] v;
-        begin
-            count12 = {1'b0, count4(v[3:0])} + {1'b0, count4(v[7:4])} + {1'b0, count4(v[11:8])};
-        end
-    endfunction
-
     function [3:0] encode16;
         input [15:0] onehot;
         integer j;
@@ -134,6 +126,17 @@ module replicator (
                           low[11:8]  & {4{!any[0] && !any[1]}},
                           low[7:4]   & {4{!any[0]}},
                           low[3:0]};
+        end
+    endfunction
+
+    function [14:0] group_pick15;
+        input [14:0] low;
+        input [2:0]  any;
+        begin
+            group_pick15 = {low[14:12] & {3{!any[0] && !any[1] && !any[2]}},
+                            low[11:8]  & {4{!any[0] && !any[1]}},
+                            low[7:4]   & {4{!any[0]}},
+                            low[3:0]};
         end
     endfunction
 
@@ -277,7 +280,9 @@ module replicator (
     // configuration registers
 
     reg  [11:0]     subscribe [0:31];
-    (* ram_style = "block", no_rw_check *)
+    // Kept in distributed RAM, because a block RAM read without its output
+    // register is too slow for the bus pipeline on grade 7.
+    (* ram_style = "distributed" *)
     reg  [31:0]     out_ports [0:31];
     reg  [31:0]     subscribe_set, out_ports_set;
     reg  [NP-1:0]   port_enable;
@@ -547,6 +552,7 @@ module replicator (
     // slot state
 
     reg  [47:0] hold_busy, dispatched, free_pending;
+    wire [47:0] hold_busy_dispatch;
     reg  [3:0]  refs_added [0:47];
     reg  [3:0]  refs_done  [0:47];
     integer     slot_index;
@@ -566,13 +572,13 @@ module replicator (
 
     // W stage signals used by the decisions below
     reg         w_valid, w_eop, w_hold_en;
-    reg  [5:0]  w_hold_slot;
+    reg  [2:0]  w_hold_slot;
     wire        w_hold_done = w_valid && w_eop && w_hold_en;
 
     // ------------------------------------------------------------------
     // dispatch snapshot
 
-    reg           s1_valid, s1_rel, s1_drop;
+    reg           s1_valid, s1_rel, s1_drop, s1_feed;
     reg  [31:0]   s1_fh;
     reg  [4:0]    s1_ch;
     reg  [15:0]   s1_arr;
@@ -593,6 +599,7 @@ module replicator (
 
     always @(posedge clk) begin
         s1_valid   <= !rst && s0_valid;
+        s1_feed    <= !rst && s0_valid && !s0_src_slot;
         s1_fh      <= s0_fh;
         s1_ch      <= s0_ch;
         s1_rel     <= s0_rel;
@@ -640,7 +647,11 @@ module replicator (
     // A slot is taken for any lagging port of a live frame. The next stage
     // returns it unused when every lagging port is over its limit, or when a
     // pure hold copy would find its request FIFO full.
-    wire          d_got_slot   = d_live && !d_src_slot && |d_lag && slot_avail;
+    // Whether any port lags, as two kept halves: ports not ready in the
+    // snapshot, and ready ports that the last cycles have taken.
+    (* keep *) wire d_lag_base  = |(s1_ports & ~s1_ready);
+    (* keep *) wire d_lag_fresh = |(s1_ready & (start_prev | a_want | a_push_prev));
+    wire          d_got_slot   = d_live && !d_src_slot && (d_lag_base || d_lag_fresh) && slot_avail;
     wire [5:0]    d_slot       = d_src_slot ? s1_fh[25:20] : slot_id;
 
     assign slot_take = d_got_slot;
@@ -648,11 +659,17 @@ module replicator (
     // ------------------------------------------------------------------
     // dispatch accounting, a cycle after the decision
 
-    reg           a_disp, a_src_slot, a_got_slot, a_prio, a_any_direct, a_any_want;
+    reg           a_disp, a_src_slot, a_got_slot;
+
+    // Whether any port copies directly or wants a push, each registered as
+    // four groups of three ports to keep the wide OR off the decision.
+    reg  [3:0]    a_direct_part, a_want_part;
+    wire          a_any_direct = |a_direct_part;
+    wire          a_any_want   = |a_want_part;
     reg           a_push_any, a_push_room, a_live_any, a_live_room;
-    reg  [NP-1:0] a_direct, a_lag_drop;
+    reg  [NP-1:0] a_direct, a_idle_direct, a_slot_direct, a_lag_drop;
     reg  [47:0]   a_hot;
-    reg           a_done_forward, a_hold_clear, a_hold_set;
+    reg           a_done_forward, a_hold_clear, a_hold_set_tracker, a_hold_set_lag;
     reg  [31:0]   a_fh;
     reg  [4:0]    a_ch;
     reg  [15:0]   a_arr;
@@ -676,13 +693,15 @@ module replicator (
         a_hot        <= 48'd1 << d_slot;
         a_src_slot   <= d_src_slot;
         a_direct     <= rst ? {NP{1'b0}} : d_direct;
-        a_any_direct <= !rst && |d_direct;
+        a_slot_direct <= d_direct & {NP{d_src_slot}};
+        a_direct_part <= rst ? 4'd0 : {|d_direct[11:9], |d_direct[8:6], |d_direct[5:3], |d_direct[2:0]};
         a_push_any   <= d_src_slot || (d_got_slot && |d_direct);
         a_push_room  <= d_got_slot;
         a_live_any   <= (d_src_slot || (d_got_slot && |d_direct)) && !s1_rel;
         a_live_room  <= d_got_slot && !s1_rel;
-        a_any_want   <= !rst && |d_queue_want;
-        a_prio       <= |(d_direct & idle_q);
+        a_want_part   <= rst ? 4'd0 : {|d_queue_want[11:9], |d_queue_want[8:6], |d_queue_want[5:3],
+                                           |d_queue_want[2:0]};
+        a_idle_direct <= d_direct & idle_q;
         a_lag_drop   <= d_lag_drop;
         a_fh         <= s1_fh;
         a_ch         <= s1_ch;
@@ -695,7 +714,7 @@ module replicator (
     wire          a_hold      = a_got_slot && a_any_want && (a_any_direct || !hold_fifo_i_nearly);
     wire          a_return    = a_got_slot && !a_hold;
     wire          a_valid     = a_disp && a_src_slot || a_hold;
-    wire          a_pure_hold = a_hold && !a_any_direct;
+    wire          a_pure_hold = a_got_slot && a_any_want && !a_any_direct && !hold_fifo_i_nearly;
     wire          a_free_feed = a_disp && !a_src_slot && !a_any_direct && !a_hold;
     wire [NP-1:0] a_slot_drop = (a_src_slot || a_hold) ? {NP{1'b0}} : a_want;
 
@@ -715,7 +734,7 @@ module replicator (
     reg  [3:0] a2_refs_low;
     reg  [2:0] a2_refs_high;
     reg        a2_no_refs;
-    wire [NP-1:0] a_ref_ports = a_want | (a_src_slot ? a_direct : {NP{1'b0}});
+    wire [NP-1:0] a_ref_ports = a_want | a_slot_direct;
 
     always @(posedge clk) begin
         a2_valid    <= !rst && a_valid;
@@ -755,9 +774,18 @@ module replicator (
     reg  [7:0]    q3_need;
     reg  [7:0]    q3_busy_group, q4_busy_group;
     reg           q4_busy_early;
-    reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_hot;
-    reg  [3:0]    q5_entry;
-    reg           q5_one;
+    reg  [NP-1:0] q4_match, q5_group, q5_pop, q5_low_hot, q5_idle_hot;
+    reg  [3:0]    q5_low_entry, q5_idle_entry;
+    reg           q5_one, q5_prio, q5_any;
+    wire [NP-1:0] busy_queued;
+    wire [NP-1:0] q4_group = q4_match & ~busy_queued;
+    wire [NP-1:0] q4_idle  = q4_group & idle_q;
+
+    // A group with an idle port runs as the stream of its lowest idle port,
+    // whose turn in the round is still free. Both searches are registered
+    // and the choice is made at the start, to keep them short.
+    wire [3:0]    q5_entry = q5_prio ? q5_idle_entry : q5_low_entry;
+    wire [NP-1:0] q5_hot   = q5_prio ? q5_idle_hot : q5_low_hot;
     wire          q_act;
     reg           q5_same, q_act_prev;
     wire          q4_filling = q4_busy_early || |q4_busy_group;
@@ -804,21 +832,31 @@ module replicator (
         q5_slot    <= q4_slot;
         q5_info    <= q4_info;
         q5_one     <= q4_info[32:26] == 7'd1;
-        q5_group   <= q4_match & ~busy;
-        q5_entry   <= lowest_index12(q4_match & ~busy);
-        q5_hot     <= lowest12(q4_match & ~busy);
+        q5_group   <= q4_group;
+        q5_any     <= |q4_group;
+        q5_low_entry  <= lowest_index12(q4_group);
+        q5_low_hot    <= lowest12(q4_group);
+        q5_idle_entry <= lowest_index12(q4_idle);
+        q5_idle_hot   <= lowest12(q4_idle);
+        q5_prio       <= |q4_idle && !q4_info[0] && q4_info[32:26] > 7'd3;
         q5_can     <= !rst && q4_valid && !q4_filling;
-        q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_match & ~busy;
-        q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_match & ~busy;
+        q5_pop     <= {NP{!rst && q4_valid && !q4_filling}} & q4_group;
+        q5_live    <= {NP{!rst && q4_valid && !q4_filling && !q4_info[0]}} & q4_group;
         q5_same    <= q5_slot == q4_slot;
         q_act_prev <= q_act;
     end
 
+    // The head compare runs a cycle ahead of the room compare, so each has
+    // a cycle of its own. The head it uses is a cycle older still, which is
+    // safe for the same reason as the registered head itself.
+    reg [NP-1:0] q3_head_match;
+
     generate
         for (p = 0; p < NP; p = p + 1) begin : port_match
-            always @(posedge clk)
-                q4_match[p] <= head_ok[p] && head[p*6 +: 6] == q3_slot &&
-                               room_ok(room[p*11 +: 11], q3_need);
+            always @(posedge clk) begin
+                q3_head_match[p] <= head_ok[p] && head[p*6 +: 6] == q2_slot;
+                q4_match[p]      <= q3_head_match[p] && room_ok(room[p*11 +: 11], q3_need);
+            end
         end
     endgenerate
 
@@ -833,7 +871,7 @@ module replicator (
     reg  [NE-1:0] start_q_hot;
     reg  [74:0]   start_q_data;
     reg  [1:0]    start_q_prio;
-    reg           start_q_one, start_q_prio_one;
+    reg           start_q_one;
 
     wire          hold_fifo_t_empty, hold_fifo_i_empty;
     wire [34:0]   hold_fifo_t_head, hold_fifo_i_head;
@@ -875,34 +913,57 @@ module replicator (
     // A dispatch start reaches the table two cycles after its decision and
     // goes first. Queued starts wait while a dispatch is decided, so that each
     // cycle writes one statistics record at most.
-    reg           a_start, a_start_prio, a_start_one;
-    reg  [3:0]    a_start_entry;
+    reg           a_start, a_start_prio, a_start_one, a_start_idle;
+    reg  [3:0]    a_low_entry, a_idle_entry;
     reg  [74:0]   a_start_data;
-    reg  [NP-1:0] a_start_mask, a_start_hot;
+    reg  [NP-1:0] a_start_mask, a_low_hot, a_idle_hot;
+    wire [3:0]    a_start_entry = a_start_idle ? a_idle_entry : a_low_entry;
+    wire [NP-1:0] a_start_hot   = a_start_idle ? a_idle_hot : a_low_hot;
 
     always @(posedge clk) begin
         a_start       <= !rst && |a_direct;
-        a_start_entry <= lowest_index12(a_direct);
-        a_start_hot   <= lowest12(a_direct);
-        a_start_prio  <= a_prio;
+        a_low_entry   <= lowest_index12(a_direct);
+        a_low_hot     <= lowest12(a_direct);
+        a_idle_entry  <= lowest_index12(a_idle_direct);
+        a_idle_hot    <= lowest12(a_idle_direct);
+        a_start_idle  <= |a_idle_direct;
+        a_start_prio  <= |a_idle_direct && !a_rel && a_words > 7'd3;
         a_start_one   <= a_words == 7'd1;
         a_start_mask  <= a_direct;
         a_start_data  <= {a_fh[26:20], 4'd0, 1'b0, a_rel, a_arr, a_ch,
                           a_slot, a_hold, a_direct, a_fh[3:0], a_words,
                           a_src_slot ? {3'd0, a_fh[25:20]} : a_fh[19:11], a_fh[28:27]};
     end
+
     // Hold and host readiness is registered, so each may start at most every
-    // other cycle. Both flags already leave out the cycle after a start.
+    // other cycle. Both flags already leave out the cycle after a start. A
+    // host start goes ahead of a hold start and waits only for direct
+    // starts. A host drop also waits while a feed frame is decided, because
+    // the decision may free a feed tag through the same FIFO a cycle later,
+    // and the hold start waits with it to keep its own gate short.
     reg           hold_ready, host_ready_q, host_drop_q2;
     reg  [3:0]    hold_entry_q;
     reg  [1:0]    host_age;
-    wire          hold_act   = hold_ready && !a_start;
-    assign        host_act   = host_ready_q && !s1_valid && !a_start && !hold_ready;
+    reg           q_pop_go;
+    assign        host_act   = host_ready_q && !a_start && !(s1_feed && host_drop_q2);
+    wire          hold_act   = hold_ready && !a_start && !host_ready_q;
     // A queued start goes when no other start wants the cycle. The pops are
     // kept per port, so that the wide fanout hangs off one gate level.
     assign        q_idle     = !s1_valid && !a_start && !hold_ready && !host_ready_q;
     assign        q_repeat   = q_act_prev && q5_same;
-    assign        q_act      = q5_can && !q_repeat && q_idle && |q5_group;
+    assign        q_act      = q5_can && q_pop_go && q5_any;
+
+    // The pop gate is kept apart from q_act, so that each port's pop is one
+    // gate behind registers.
+    // The pop gate is registered from the next values of its terms, so that
+    // each port's pop is one gate behind registers. It equals
+    // q_idle && !q_repeat in every cycle.
+    wire hold_ready_next = hold_pending && (entry12_free || entry13_free) && !hold_act;
+    wire host_ready_next = hb_valid && !host_act && host_age == 2'd3 && (host_drop || host_free);
+
+    always @(posedge clk)
+        q_pop_go <= !((!rst && (s0_valid || |a_direct || hold_ready_next || host_ready_next)) ||
+                      (q_act && q5_slot == q4_slot));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -911,14 +972,46 @@ module replicator (
             host_act_prev <= 1'b0;
             host_age      <= 2'd0;
         end else begin
-            hold_ready    <= hold_pending && (entry12_free || entry13_free) && !hold_act;
+            hold_ready    <= hold_ready_next;
             host_act_prev <= host_act;
             host_age      <= (!hb_valid || host_act) ? 2'd0 : (host_age == 2'd3 ? 2'd3 : host_age + 2'd1);
-            host_ready_q  <= hb_valid && !host_act && host_age == 2'd3 && (host_drop || host_free);
+            host_ready_q  <= host_ready_next;
         end
         hold_entry_q <= hold_entry;
         host_drop_q2 <= host_drop;
     end
+
+    // Priority tokens: one every 40 cycles, at most four kept. The take of
+    // the start registered last cycle is not in the count yet.
+    localparam [5:0] TOKEN_PERIOD = 6'd40;
+    localparam [2:0] TOKEN_DEPTH  = 3'd4;
+    reg  [2:0]    tokens;
+    reg  [5:0]    token_timer;
+    wire          start_q_took;
+    wire          token_ok   = tokens > 3'd1 || (tokens == 3'd1 && !start_q_took);
+    wire          token_add  = token_timer == TOKEN_PERIOD - 6'd1;
+    wire [2:0]    tokens_up  = (token_add && tokens != TOKEN_DEPTH) ? tokens + 3'd1 : tokens;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tokens      <= TOKEN_DEPTH;
+            token_timer <= 6'd0;
+        end else begin
+            tokens      <= tokens_up - {2'd0, start_q_took};
+            token_timer <= token_add ? 6'd0 : token_timer + 6'd1;
+        end
+    end
+
+    // A stream that has had its turn in this round takes no priority turn.
+    // A priority start always runs as the stream of an idle port, so only
+    // that search is looked up. The priority is decided apart from the
+    // start multiplexer, which selects a direct start or a queued one.
+    wire [11:0]   served_now;
+    wire          a_start_served = |(a_idle_hot & served_now);
+    wire          q5_served      = |(q5_idle_hot & served_now);
+    wire          start_prio_on  = a_start ? a_start_prio && token_ok && !a_start_served :
+                                             q_act && q5_prio && token_ok && !q5_served;
+    wire [1:0]    start_prio     = start_prio_on ? 2'd3 : 2'd0;
 
     // Table entry: tag, refs, host, rel, arr, ch, hold slot, hold enable,
     // port mask, last bytes, words, base address, source. The entry, data
@@ -927,27 +1020,17 @@ module replicator (
     reg  [74:0]   start_data;
     reg  [3:0]    start_entry;
     reg           start_valid, start_one;
-    reg  [1:0]    start_prio;
 
     always @(*) begin
         start_valid = 1'b0;
         start_entry = 4'd0;
-        start_prio  = 2'd0;
         start_data  = 75'd0;
         start_one   = 1'b0;
         if (a_start) begin
             start_valid = 1'b1;
             start_one   = a_start_one;
             start_entry = a_start_entry;
-            start_prio  = a_start_prio ? 2'd3 : 2'd0;
             start_data  = a_start_data;
-        end else if (hold_act) begin
-            start_valid = 1'b1;
-            start_one   = hold_next[34];
-            start_entry = hold_entry_q;
-            start_data  = {hold_next[32:26], 4'd0, 1'b0, 1'b0, 16'd0, 5'd0,
-                           hold_next[5:0], 1'b1, {NP{1'b0}}, hold_next[16:13], hold_next[12:6],
-                           hold_next[25:17], 1'b0, hold_next[33]};
         end else if (host_act) begin
             start_valid = !host_drop_q2;
             start_one   = hb_one;
@@ -955,11 +1038,17 @@ module replicator (
             start_data  = {hb_fh[26:20], 4'd0, 1'b1, 1'b0, hb_arr, 5'd0,
                            6'd0, 1'b0, {NP{1'b0}}, hb_fh[3:0], hb_words,
                            hb_fh[19:11], hb_fh[28:27]};
+        end else if (hold_act) begin
+            start_valid = 1'b1;
+            start_one   = hold_next[34];
+            start_entry = hold_entry_q;
+            start_data  = {hold_next[32:26], 4'd0, 1'b0, 1'b0, 16'd0, 5'd0,
+                           hold_next[5:0], 1'b1, {NP{1'b0}}, hold_next[16:13], hold_next[12:6],
+                           hold_next[25:17], 1'b0, hold_next[33]};
         end else begin
             start_valid = q_act;
             start_one   = q5_one;
             start_entry = q5_entry;
-            start_prio  = |(q_group & idle_q) ? 2'd3 : 2'd0;
             start_data  = {7'd0, 4'd0, 1'b0, q5_info[0], q5_info[16:1], q5_info[21:17],
                            6'd0, 1'b0, q_group, q5_info[25:22], q5_info[32:26],
                            {3'd0, q5_slot}, `SRC_HOLD};
@@ -968,13 +1057,13 @@ module replicator (
 
     // the started entry as a one-hot, for the entry counters and flags
     wire [NE-1:0] start_hot  = a_start  ? {3'd0, a_start_hot} :
-                               hold_act ? {1'b0, hold_entry_q[0], !hold_entry_q[0], 12'd0} :
                                host_act ? {!host_drop_q2, 14'd0} :
+                               hold_act ? {1'b0, hold_entry_q[0], !hold_entry_q[0], 12'd0} :
                                q_act    ? {3'd0, q5_hot} : {NE{1'b0}};
 
     wire [NP-1:0] start_mask = (s1_valid ? d_direct : {NP{1'b0}}) | queue_pop;
     wire [NP-1:0] table_mask = a_start ? a_start_mask : queue_pop;
-    assign queue_pop = (q_idle && !q_repeat) ? q5_pop : {NP{1'b0}};
+    assign queue_pop = q5_pop & {NP{q_pop_go}};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -993,14 +1082,18 @@ module replicator (
         start_q_prio  <= start_prio;
         start_q_words <= start_data[17:11];
         start_q_one      <= start_one;
-        start_q_prio_one <= start_prio == 2'd1;
     end
 
+    assign start_q_took = start_q_valid && start_q_prio != 2'd0;
+
+    // A copy of the busy flags for the queued starts keeps their group
+    // search close to its own registers.
+    wire [NP-1:0] busy_next = rst ? {NP{1'b0}} : (busy & ~release_mask) | start_mask;
+
     always @(posedge clk)
-        if (rst)
-            busy <= {NP{1'b0}};
-        else
-            busy <= (busy & ~release_mask) | start_mask;
+        busy <= busy_next;
+
+    pipe_reg #(.WIDTH(NP)) busy_for_queue (.clk(clk), .rst(1'b0), .d(busy_next), .q(busy_queued));
 
     // ------------------------------------------------------------------
     // hold copy requests
@@ -1030,7 +1123,7 @@ module replicator (
 
     reg  [74:0]     table_mem [0:15];
     wire [7*NE-1:0] word_index;
-    wire [NE-1:0]   last_word, prio_left, last_next, prio_last_next;
+    wire [NE-1:0]   last_word, last_next;
 
     always @(posedge clk)
         if (start_q_valid)
@@ -1038,104 +1131,119 @@ module replicator (
 
     // The grant for the next cycle is computed from registers and applied a
     // cycle later. The stream granted now is left out if this is its last
-    // word, and its priority turn is counted as used.
-    reg  [NE-1:0] b1_hot;
+    // word.
+    reg  [NE-1:0] b1_hot, b1_block;
     reg           b1_valid;
-    reg  [13:0]   served;
+    reg  [14:0]   served, marked, taken;
+    assign        served_now = taken[11:0];
 
-    // The stream granted now on its last word, or on its last priority
-    // turn, is registered with the grant from the next values of its
-    // flags, so that each request is one gate from the registers.
-    reg  [NE-1:0] b1_last;
-    reg  [11:0]   b1_prio_last;
+    // Priority turns are chosen from registers a cycle ahead: the stream
+    // being served keeps the bus for its three words, and the next one is
+    // the lowest waiting stream, or the stream loaded this cycle when none
+    // waits.
+    reg  [11:0]   prio_sel, prio_waiting;
+    reg  [1:0]    prio_sel_left;
+    reg           grant_prio;
+    wire          prio_next  = !grant_prio || prio_sel_left == 2'd1;
+    wire          prio_coming;
+    reg           prio_waiting_any;
+    wire [11:0]   prio_new   = start_q_took ? start_q_hot[11:0] : 12'd0;
+    wire [11:0]   prio_first = lowest12(prio_waiting);
+    wire [11:0]   prio_pick  = prio_waiting_any ? prio_first : prio_new;
 
-    // The intermediate vectors are kept, so that synthesis leaves the
-    // arbiter as a shallow tree.
-    (* keep *) wire [NE-1:0] requesting = active & ~b1_last;
-    (* keep *) wire [11:0]   prio_req   = active[11:0] & prio_left[11:0] & ~b1_prio_last;
+    always @(posedge clk) begin
+        if (rst) begin
+            prio_sel      <= 12'd0;
+            prio_waiting  <= 12'd0;
+            grant_prio    <= 1'b0;
+            prio_sel_left <= 2'd0;
+        end else if (prio_next) begin
+            prio_sel      <= prio_pick;
+            prio_waiting  <= prio_waiting_any ? (prio_waiting & ~prio_first) | prio_new : 12'd0;
+            grant_prio    <= prio_waiting_any || start_q_took;
+            prio_sel_left <= 2'd3;
+        end else begin
+            prio_waiting  <= prio_waiting | prio_new;
+            prio_sel_left <= prio_sel_left - 2'd1;
+        end
+    end
 
-    // round robin in rounds: each requester once, then a new round
-    (* keep *) wire [13:0]   round_req  = active[13:0] & ~b1_last[13:0] & ~served;
+    // After a pick, streams still wait if two waited, or one waited and
+    // another has just started.
+    always @(posedge clk)
+        prio_waiting_any <= !rst && (prio_next ? !one_or_none12(prio_waiting) || (prio_waiting_any && start_q_took) :
+                                                 prio_waiting_any || start_q_took);
 
-    // The group flags are kept too. Otherwise synthesis builds the request
-    // flags from the lowest-bit search and adds two gate levels.
-    (* keep *) wire [15:0]   round_low  = group_low({2'b00, round_req});
-    (* keep *) wire [15:0]   fresh_low  = group_low({2'b00, requesting[13:0]});
-    (* keep *) wire [15:0]   prio_low4  = group_low({4'd0, prio_req});
-    (* keep *) wire [3:0]    round_any  = group_any({2'b00, round_req});
-    (* keep *) wire [3:0]    fresh_any  = group_any({2'b00, requesting[13:0]});
-    (* keep *) wire [3:0]    prio_any   = group_any({4'd0, prio_req});
-    (* keep *) wire [13:0]   round_hot  = group_pick(round_low, round_any);
-    (* keep *) wire [13:0]   fresh_hot  = group_pick(fresh_low, fresh_any);
+    assign prio_coming = !rst && (prio_next ? prio_waiting_any || start_q_took : grant_prio);
+
+    // Round robin in rounds: each requester once, then a new round. A
+    // priority turn masks every request, so the round-robin search stays
+    // off the priority choice. The intermediate vectors are kept, so that
+    // synthesis leaves the arbiter as a shallow tree.
+    (* keep *) wire [14:0]   requesting = active & ~b1_block;
+    (* keep *) wire [14:0]   round_req  = active & ~b1_block & ~taken;
+    (* keep *) wire [15:0]   round_low  = group_low({1'b0, round_req});
+    (* keep *) wire [15:0]   fresh_low  = group_low({1'b0, requesting});
+    (* keep *) wire [3:0]    round_any  = group_any({1'b0, round_req});
+    (* keep *) wire [3:0]    fresh_any  = group_any({1'b0, requesting});
+    (* keep *) wire [14:0]   round_hot  = group_pick15(round_low[14:0], round_any[2:0]);
+    (* keep *) wire [14:0]   fresh_hot  = group_pick15(fresh_low[14:0], fresh_any[2:0]);
+    wire [1:0]               unused_low_bits = {round_low[15], fresh_low[15]};
     (* keep *) wire          round_left = |round_any;
     (* keep *) wire          rr_any     = |fresh_any;
-    (* keep *) wire [13:0]   prio_low   = group_pick(prio_low4, prio_any);
-    (* keep *) wire          grant_prio = |prio_any;
-    wire [11:0]   prio_hot    = prio_low[11:0];
 
-    // Split the choice in two kept halves, so that the last gate of the
-    // grant has three inputs. A round pick implies round_left.
-    (* keep *) wire [13:0]   pick_first  = grant_prio ? {2'd0, prio_hot} : round_hot;
-    (* keep *) wire [13:0]   pick_fresh  = fresh_hot & {14{!grant_prio && !round_left}};
-    // A host copy that has waited 14 cycles takes the next one ahead of
-    // everything else, so it gets at least one cycle in 16. The count works
-    // from the registered grant, so a due turn can follow a normal grant
-    // and give the host one spare cycle.
-    reg           host_due;
-    reg  [3:0]    host_wait;
-    wire          host_forced = host_due && requesting[HOST_ENTRY];
-    wire [NE-1:0] grant_hot   = host_forced ? {1'b1, 14'd0} :
-                                {requesting[HOST_ENTRY] && !rr_any && !grant_prio, pick_first | pick_fresh};
-    wire          grant_valid = rr_any || requesting[HOST_ENTRY];
+    // A priority word is never a last word, so the block flags take the
+    // round-robin pick alone, one gate after the searches.
+    (* keep *) wire [14:0]   rr_pick = round_left ? round_hot : fresh_hot;
+    wire [NE-1:0] grant_hot   = {3'd0, prio_sel} | rr_pick;
+    wire          grant_valid = rr_any || grant_prio;
+
+    // A stream that starts with a priority turn is marked at once, so that
+    // the whole turn counts as its turn in one round. No grant goes to the
+    // round robin while a priority turn waits, so the round cannot end in
+    // between. Marks are kept apart from the served flags and both clear
+    // when a round ends, also when nothing is left to grant. The taken
+    // flags are their OR, kept as a register of its own.
+    wire [14:0]   prio_mark   = start_q_took ? start_q_hot : 15'd0;
+    wire [14:0]   served_next = grant_prio ? served : round_left ? served | round_hot : fresh_hot;
+    wire [14:0]   marked_next = ((grant_prio || round_left) ? marked : 15'd0) | prio_mark;
 
     // b1_hot needs no reset, because it is zero whenever nothing runs
     always @(posedge clk) begin
         if (rst) begin
-            served   <= 14'd0;
+            served   <= 15'd0;
+            marked   <= 15'd0;
+            taken    <= 15'd0;
             b1_valid <= 1'b0;
         end else begin
             b1_valid <= grant_valid;
-            if (!host_forced && !grant_prio && rr_any)
-                served <= round_left ? served | round_hot : fresh_hot;
+            served   <= served_next;
+            marked   <= marked_next;
+            taken    <= served_next | marked_next;
         end
-        b1_hot       <= grant_hot;
-        b1_last      <= grant_hot & last_next;
-        b1_prio_last <= grant_hot[11:0] & (last_next[11:0] | prio_last_next[11:0]);
-    end
-
-    // count host cycles without the bus
-    always @(posedge clk) begin
-        if (rst || b1_hot[HOST_ENTRY] || !active[HOST_ENTRY])
-            host_wait <= 4'd0;
-        else
-            host_wait <= host_wait + 4'd1;
-
-        host_due <= !rst && active[HOST_ENTRY] && !b1_hot[HOST_ENTRY] && host_wait == 4'd13;
+        // Block the stream granted on its last word, and every stream while a
+        // priority turn runs in the next cycle.
+        b1_hot   <= grant_hot;
+        b1_block <= (rr_pick & last_next) | {15{prio_coming}};
     end
 
     // per-entry word counters, applied in the cycle after the grant
     generate
         for (e = 0; e < NE; e = e + 1) begin : entry
             reg [6:0] index, left;
-            reg [1:0] prio;
             reg       running, last;
 
-            // next values of the last-word and last-turn flags
-            assign last_next[e]      = start_q_hot[e] ? start_q_one : b1_hot[e] ? left == 7'd2 : last;
-            assign prio_last_next[e] = !rst && (start_q_hot[e] ? start_q_prio_one :
-                                                b1_hot[e] ? prio == 2'd2 : prio == 2'd1);
+            // next value of the last-word flag
+            assign last_next[e] = start_q_hot[e] ? start_q_one : b1_hot[e] ? left == 7'd2 : last;
 
             always @(posedge clk) begin
                 last <= last_next[e];
                 if (start_q_hot[e]) begin
                     index <= 7'd0;
                     left  <= start_q_words;
-                    prio  <= start_q_prio;
                 end else if (b1_hot[e]) begin
                     index <= index + 7'd1;
                     left  <= left - 7'd1;
-                    if (prio != 2'd0)
-                        prio <= prio - 2'd1;
                 end
 
                 if (rst)
@@ -1144,15 +1252,11 @@ module replicator (
                     running <= 1'b1;
                 else if (b1_hot[e] && last)
                     running <= 1'b0;
-
-                if (rst)
-                    prio <= 2'd0;
             end
 
             assign active[e]            = running;
             assign word_index[e*7 +: 7] = index;
             assign last_word[e]         = last;
-            assign prio_left[e]         = prio != 2'd0;
         end
     endgenerate
 
@@ -1206,6 +1310,9 @@ module replicator (
     reg  [BW-1:0] b2_bundle, b3_bundle, b4_bundle, w_bundle;
     reg  [8:0]    b2_addr;
 
+    // the port count of a copy, in groups of four and then summed
+    reg  [8:0]    b3_refs;
+
     always @(posedge clk) begin
         if (rst) begin
             b2_valid <= 1'b0;
@@ -1220,8 +1327,10 @@ module replicator (
         end
         b2_bundle <= c_bundle;
         b2_addr   <= c_base + {2'd0, c_word};
-        b3_bundle <= {b2_bundle[BW-1:P_REFS+4], count12(b2_bundle[P_MASK +: NP]), b2_bundle[P_REFS-1:0]};
-        b4_bundle <= b3_bundle;
+        b3_bundle <= b2_bundle;
+        b3_refs   <= {count4(b2_bundle[P_MASK + 8 +: 4]), count4(b2_bundle[P_MASK + 4 +: 4]), count4(b2_bundle[P_MASK +: 4])};
+        b4_bundle <= {b3_bundle[BW-1:P_REFS+4],
+                      {1'b0, b3_refs[2:0]} + {1'b0, b3_refs[5:3]} + {1'b0, b3_refs[8:6]}, b3_bundle[P_REFS-1:0]};
         w_bundle  <= b4_bundle;
     end
 
@@ -1265,7 +1374,6 @@ module replicator (
 
     // W stage fields
     wire [1:0]    w_src   = w_bundle[1:0];
-    wire [5:0]    w_slot  = w_bundle[7:2];
     wire [6:0]    w_word  = w_bundle[14:8];
     wire          w_sop   = w_bundle[15];
     wire [3:0]    w_last  = w_bundle[20:17];
@@ -1280,7 +1388,7 @@ module replicator (
     always @(*) begin
         w_eop       = w_bundle[16];
         w_hold_en   = w_bundle[P_HOLD];
-        w_hold_slot = w_bundle[P_HOLD + 1 +: 6];
+        w_hold_slot = w_bundle[P_HOLD + 1 +: 3];
     end
 
     // Decode the bank of each hold buffer access a cycle ahead, because the
@@ -1296,7 +1404,7 @@ module replicator (
 
     hold_buffer holds (
         .clk(clk),
-        .wr_bank(w_bank), .wr_slot(w_hold_slot[2:0]), .wr_word(w_word), .wr_data(w_data),
+        .wr_bank(w_bank), .wr_slot(w_hold_slot), .wr_word(w_word), .wr_data(w_data),
         .rd_bank(b2_bank), .rd_slot(b2_slot[2:0]), .rd_word(b2_word), .rd_data(hold_rd_data)
     );
 
@@ -1305,10 +1413,17 @@ module replicator (
 
     // Read the counts of the slot a cycle ahead, with the writes of the
     // current cycle forwarded.
-    wire       b4_hold_en  = b4_bundle[P_HOLD];
-    wire [5:0] b4_ref_slot = b4_hold_en ? b4_bundle[P_HOLD + 1 +: 6] : b4_bundle[7:2];
+    reg  [5:0] b4_ref_slot;
+    reg        b4_slot_end, b4_fill_end;
     wire       w_slot_done = w_valid && w_eop && w_src == `SRC_HOLD;
-    wire [5:0] w_ref_slot  = w_hold_en ? w_hold_slot : w_slot;
+    reg  [5:0] w_ref_slot;
+    reg  [47:0] w_ref_hot;
+
+    // the slot of the W stage, registered and decoded from the B4 stage
+    always @(posedge clk) begin
+        w_ref_slot <= b4_ref_slot;
+        w_ref_hot  <= 48'd1 << b4_ref_slot;
+    end
     reg  [3:0] w_done, w_added;
     wire [3:0] w_done_next = w_done + w_refs;
 
@@ -1318,9 +1433,16 @@ module replicator (
     wire [5:0] b3_ref_slot = b3_bundle[P_HOLD] ? b3_bundle[P_HOLD + 1 +: 6] : b3_bundle[7:2];
     reg        done_forward, added_forward;
 
+    // The slot of the B4 stage and its two end flags are registered from
+    // the B3 stage, because the compares below reach far from the bundle.
     always @(posedge clk) begin
-        done_forward  <= !rst && b4_valid && b4_bundle[16] && b4_bundle[1:0] == `SRC_HOLD &&
-                         b4_ref_slot == b3_ref_slot;
+        b4_ref_slot <= b3_ref_slot;
+        b4_slot_end <= !rst && b3_valid && b3_bundle[16] && b3_bundle[1:0] == `SRC_HOLD;
+        b4_fill_end <= !rst && b3_valid && b3_bundle[16] && b3_bundle[P_HOLD];
+    end
+
+    always @(posedge clk) begin
+        done_forward  <= !rst && b4_slot_end && b4_ref_slot == b3_ref_slot;
         added_forward <= !rst && a_valid && a_slot == b3_ref_slot;
     end
 
@@ -1334,9 +1456,8 @@ module replicator (
     // Look up the hold state and the done count of a dispatched slot a cycle
     // ahead, with the changes of that cycle applied, and decode the slot.
     always @(posedge clk) begin
-        a2_hold_busy  <= (|(hold_busy & a_hot) && !a_hold_clear) || a_hold_set;
-        a2_hold_clear <= !rst && b4_valid && b4_bundle[16] && b4_bundle[P_HOLD] &&
-                         b4_bundle[P_HOLD + 1 +: 6] == a_slot;
+        a2_hold_busy  <= (|(hold_busy_dispatch & a_hot) && !a_hold_clear) || a_hold_set_tracker || a_hold_set_lag;
+        a2_hold_clear <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == a_slot;
         a2_done       <= a_done_forward ? w_done_next : refs_done[a_slot];
         a2_hot        <= a_hot;
     end
@@ -1345,53 +1466,87 @@ module replicator (
     // cycle early, to keep synthesis from moving the read behind a2_slot.
     // The changes to hold_busy in the A cycle are matched a cycle early too.
     always @(posedge clk) begin
-        a_done_forward <= !rst && b4_valid && b4_bundle[16] && b4_bundle[1:0] == `SRC_HOLD &&
-                          b4_ref_slot == d_slot;
-        a_hold_clear   <= !rst && b4_valid && b4_bundle[16] && b4_bundle[P_HOLD] &&
-                          b4_bundle[P_HOLD + 1 +: 6] == d_slot;
-        a_hold_set     <= !rst && ((hold_valid && hold_slot == d_slot) || (a_valid && a_hold && a_slot == d_slot));
+        a_done_forward <= !rst && b4_slot_end && b4_ref_slot == d_slot;
+        a_hold_clear   <= !rst && b4_fill_end && b4_bundle[P_HOLD + 1 +: 6] == d_slot;
+        a_hold_set_tracker <= !rst && hold_valid && hold_slot == d_slot;
+        a_hold_set_lag     <= !rst && a_hold && a_slot == d_slot;
     end
 
     // decide the free here and apply it a cycle later
     reg        x_free_valid;
-    reg [47:0] x_free_hot, w_hold_hot;
+    reg [47:0] x_free_hot, w_hold_hot, b4_hold_hot;
+    reg        w_hold_dispatched;
 
     // decode the hold slot of the W stage a cycle ahead
     always @(posedge clk)
         w_hold_hot <= 48'd1 << b4_bundle[P_HOLD + 1 +: 6];
 
+    // Whether the slot whose hold copy ends in W was dispatched, found a
+    // cycle early with the dispatch of that cycle added. A slot is never
+    // freed while its hold copy runs, so no clear needs to be applied.
+    always @(posedge clk) begin
+        b4_hold_hot       <= 48'd1 << b3_bundle[P_HOLD + 1 +: 6];
+        w_hold_dispatched <= |(dispatched & b4_hold_hot) ||
+                             (a2_valid && a2_slot == b4_bundle[P_HOLD + 1 +: 6]);
+    end
+
     always @(posedge clk) begin
         x_free_valid <= !rst && ((w_slot_done && w_done_next == w_added) ||
-                                 (w_hold_done && |(dispatched & w_hold_hot) && w_done == w_added));
-        x_free_hot   <= 48'd1 << w_ref_slot;
+                                 (w_hold_done && w_hold_dispatched && w_done == w_added));
+        x_free_hot   <= w_ref_hot;
     end
 
     // The pick is registered as a one-hot and encoded a cycle later.
     reg         free_out_valid, free_pick_valid;
     reg  [5:0]  free_out_slot;
     reg  [47:0] free_pick;
-    // The lowest pending slot comes from a carry chain, which is shorter
-    // here than a search in groups.
-    wire [47:0] free_first = free_pending & (~free_pending + 48'd1);
+    // The slot to free is the lowest pending one in a group of eight, and
+    // the group is the lowest with a pending slot a cycle ago. A group that
+    // has emptied since gives no pick for a cycle, which only delays the
+    // free, and the search needs no carry chain.
+    reg  [5:0]  free_group;
+    wire [5:0]  free_group_any;
+    wire [47:0] free_first;
+    genvar      g;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : free_search
+            wire [7:0] pending = free_pending[8*g +: 8];
+
+            assign free_group_any[g]    = |pending;
+            assign free_first[8*g +: 8] = (pending & ~{pending[6:0], 1'b0} & ~{pending[5:0], 2'b0} &
+                                           ~{pending[4:0], 3'b0} & ~{pending[3:0], 4'b0} & ~{pending[2:0], 5'b0} &
+                                           ~{pending[1:0], 6'b0} & ~{pending[0], 7'b0}) & {8{free_group[g]}};
+        end
+    endgenerate
+
+    // The dispatch stage looks up its own copy of the hold flags, placed
+    // beside it.
+    wire [47:0] hold_busy_next = rst ? 48'd0 :
+                                 (hold_busy & ~(w_hold_done ? w_hold_hot : 48'd0)) |
+                                 (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
+                                 ((a2_valid && a2_got_slot) ? (48'd1 << a2_slot) : 48'd0);
+
+    always @(posedge clk)
+        hold_busy <= hold_busy_next;
+
+    pipe_reg #(.WIDTH(48)) hold_busy_for_dispatch (.clk(clk), .rst(1'b0), .d(hold_busy_next), .q(hold_busy_dispatch));
 
     always @(posedge clk) begin
         if (rst) begin
-            hold_busy      <= 48'd0;
             dispatched     <= 48'd0;
             free_pending   <= 48'd0;
+            free_group     <= 6'd0;
             free_out_valid  <= 1'b0;
             free_pick_valid <= 1'b0;
         end else begin
-            hold_busy <= (hold_busy & ~(w_hold_done ? w_hold_hot : 48'd0)) |
-                         (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
-                         ((a2_valid && a2_got_slot) ? (48'd1 << a2_slot) : 48'd0);
-
             dispatched <= (dispatched & ~free_first) | (a2_valid ? a2_hot : 48'd0);
 
             free_pending <= (free_pending & ~free_first) | (a2_free ? a2_hot : 48'd0) |
                             (x_free_valid ? x_free_hot : 48'd0);
+            free_group   <= lowest6(free_group_any);
 
-            free_pick_valid <= |free_pending;
+            free_pick_valid <= |(free_group_any & free_group);
             free_out_valid  <= free_pick_valid;
         end
         free_pick     <= free_first;
@@ -1412,8 +1567,8 @@ module replicator (
     wire       free_x_pop    = !free_x_empty;
     wire       free_y_pop    = !free_y_empty && (free_x_empty || free_y_head[7] != free_x_head[7]);
 
-    // A host drop at the start is decided only in a cycle without a
-    // dispatch, so it never meets a dispatch free in the FIFO. A drop at
+    // A host drop at the start is decided only in a cycle without a feed
+    // frame decision, so it never meets a dispatch free in the FIFO. A drop at
     // arrival waits for a cycle without a feed dispatch or a start drop,
     // judged from registers only to keep it off the accounting path.
     assign dq_push = dq_valid && !(a_disp && !a_src_slot) && !host_drop_q;
@@ -1425,8 +1580,18 @@ module replicator (
         host_drop_tag <= {hb_fh[27], hb_fh[26:20]};
     end
 
+    // The push is registered once, because its terms come from the
+    // dispatch accounting. The frees still go out in the order decided.
+    reg       free_x_in;
+    reg [7:0] free_x_in_data;
+
+    always @(posedge clk) begin
+        free_x_in      <= !rst && free_x_push;
+        free_x_in_data <= free_x_data;
+    end
+
     repl_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) free_x (
-        .clk(clk), .rst(rst), .push(free_x_push), .push_data(free_x_data),
+        .clk(clk), .rst(rst), .push(free_x_in), .push_data(free_x_in_data),
         .pop(free_x_pop), .head(free_x_head), .empty(free_x_empty), .full(free_x_full),
         .nearly_full()
     );
@@ -1582,23 +1747,28 @@ module replicator (
     // record: host feed, host drop, slot drops, lag drops, length, released,
     // through a slot, copied ports
     // The flags stand for the OR of each vector. Slot drops are the wanted
-    // ports of a frame that neither came from a slot nor kept one.
-    wire        rec_push = rec_start_any || a_any_direct || |a_lag_drop || host_drop_any ||
-                           (a_any_want && !a_src_slot && !a_hold);
+    // ports of a frame that neither came from a slot nor kept one. The push
+    // condition is registered below.
     wire [50:0] rec_data = {host_drop_feed, host_drop_any, a_slot_drop, a_lag_drop,
                             a_valid_any ? a_fh[10:0] : rec_start_len,
                             a_valid_any ? a_rel : rec_start_rel,
                             a_valid_any ? a_src_slot : 1'b1,
                             a_direct | rec_start_mask};
 
-    // Records wait in block RAM, because a release burst can queue many.
-    (* ram_style = "block", no_rw_check *)
-    reg  [50:0] rec_mem [0:511];
+    // Records wait in three block RAMs, because a release burst can queue
+    // many. The head comes from their output registers.
     reg  [9:0]  rec_wr, rec_rd;
-    reg  [50:0] rec_head, rec_next;
-    reg         rec_loading, rec_reading;
+    reg  [50:0] rec_head;
+    reg         rec_loading, rec_reading, rec_reading2;
     wire        rec_empty = rec_wr == rec_rd;
-    wire        rec_full  = rec_wr[9] != rec_rd[9] && rec_wr[8:0] == rec_rd[8:0];
+    // The room flag is registered from pointers a cycle old and keeps two
+    // entries spare, because the write enable reaches three block RAMs. A
+    // record that finds no room is lost, as at 512 before.
+    reg         rec_room;
+    wire        rec_full  = !rec_room;
+
+    always @(posedge clk)
+        rec_room <= !rst && rec_wr - rec_rd < 10'd510;
 
     // The serializer sends the copied ports, their kind, the released
     // ports, the lag drops, the slot drops and then the host drop. Phases
@@ -1609,34 +1779,61 @@ module replicator (
     reg           x_host_feed, x_through_slot;
     reg  [10:0]   x_len;
     wire          x_busy  = |x_phase;
-    wire          rec_pop = !x_busy && !rec_reading && !rec_loading && !rec_empty;
+    wire          rec_pop = !x_busy && !rec_reading && !rec_reading2 && !rec_loading && !rec_empty;
 
-    // register the record before the block RAM address and data
-    reg         rec_push_q;
+    // Register the record before the block RAM address and data, its push
+    // as three terms.
+    reg  [2:0]  rec_push_terms;
     reg  [50:0] rec_data_q;
+    wire        rec_push_q = |rec_push_terms;
 
     always @(posedge clk) begin
-        rec_push_q <= !rst && rec_push;
-        rec_data_q <= rec_data;
+        rec_push_terms <= rst ? 3'd0 : {rec_start_any || a_any_direct || host_drop_any, |a_lag_drop,
+                                        a_any_want && !a_src_slot && !a_hold};
+        rec_data_q     <= rec_data;
+    end
+
+    wire [53:0] rec_write = {3'd0, rec_data_q};
+    wire [53:0] rec_read;
+    wire [2:0]  unused_rec_bits = rec_read[53:51];
+    genvar r;
+
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : rec_block
+            ram_1024x18 ram (
+                .clk(clk),
+                .write(rec_push_q && !rec_full), .write_addr({1'b0, rec_wr[8:0]}),
+                .write_data(rec_write[18*r +: 18]),
+                .read_addr({1'b0, rec_rd[8:0]}), .read_data(rec_read[18*r +: 18])
+            );
+        end
+    endgenerate
+
+    // Take the head beside the serializer, with the flags of its three port
+    // vectors: any port, and at most one port.
+    reg  [5:0]  rec_flags;
+
+    always @(posedge clk) begin
+        rec_head  <= rec_read[50:0];
+        rec_flags <= {one_or_none12(rec_read[48:37]), one_or_none12(rec_read[36:25]), one_or_none12(rec_read[11:0]),
+                      |rec_read[48:37], |rec_read[36:25], |rec_read[11:0]};
     end
 
     always @(posedge clk) begin
-        if (rec_push_q && !rec_full)
-            rec_mem[rec_wr[8:0]] <= rec_data_q;
-        rec_next <= rec_mem[rec_rd[8:0]];
-        rec_head <= rec_next;
         if (rst) begin
             rec_wr      <= 10'd0;
             rec_rd      <= 10'd0;
-            rec_reading <= 1'b0;
-            rec_loading <= 1'b0;
+            rec_reading  <= 1'b0;
+            rec_reading2 <= 1'b0;
+            rec_loading  <= 1'b0;
         end else begin
             if (rec_push_q && !rec_full)
                 rec_wr <= rec_wr + 10'd1;
             if (rec_pop)
                 rec_rd <= rec_rd + 10'd1;
-            rec_reading <= rec_pop;
-            rec_loading <= rec_reading;
+            rec_reading  <= rec_pop;
+            rec_reading2 <= rec_reading;
+            rec_loading  <= rec_reading2;
         end
     end
 
@@ -1648,14 +1845,14 @@ module replicator (
     wire [NP-1:0] load_ports = rec_head[11:0];
     wire [NP-1:0] load_lag   = rec_head[36:25];
     wire [NP-1:0] load_slot  = rec_head[48:37];
-    wire          any_ports  = |load_ports;
-    wire          any_lag    = |load_lag;
-    wire [5:0]    load_flags = {rec_head[49], |load_slot, any_lag, rec_head[13] && any_ports, any_ports, any_ports};
+    wire          any_ports  = rec_flags[0];
+    wire          any_lag    = rec_flags[1];
+    wire [5:0]    load_flags = {rec_head[49], rec_flags[2], any_lag, rec_head[13] && any_ports, any_ports, any_ports};
     wire [5:0]    load_phase = lowest6(load_flags);
     wire [NP-1:0] load_work  = any_ports ? load_ports : any_lag ? load_lag : load_slot;
-    wire          ports_single = one_or_none12(load_ports);
-    wire          lag_single   = one_or_none12(load_lag);
-    wire          slot_single  = one_or_none12(load_slot);
+    wire          ports_single = rec_flags[3];
+    wire          lag_single   = rec_flags[4];
+    wire          slot_single  = rec_flags[5];
     wire          load_single  = any_ports ? ports_single : any_lag ? lag_single : slot_single;
 
     // Drop the lowest port, or move to the next phase after the last one.
