@@ -58,7 +58,7 @@ def build(unit):
     if missing:
         return None, "missing file " + ", ".join(missing)
     image = os.path.join(folder, "sim.vvp")
-    command = ["iverilog", "-g2012", "-Irtl/common", "-Itb/unit/lib", "-s", "tb_" + unit, "-o", image] + files
+    command = ["iverilog", "-g2012", "-Irtl/common", "-Itb/unit/lib", "-Itb/unit/" + unit, "-s", "tb_" + unit, "-o", image] + files
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
     except FileNotFoundError:

@@ -1162,6 +1162,8 @@ module tb_replicator;
         settle("after the reset with settings", 5000);
         case_end();
 
+        `include "hold_race_cases.svh"
+
         tests_done();
     end
 
