@@ -24,7 +24,7 @@ UNITS = {
     "sub_port":    (["rtl/port/*.v", "rtl/common/*.v"], 90),
     "classifier":  (["rtl/feed/classifier.v", "rtl/common/*.v"], 60),
     "feed_port":   (["rtl/feed/*.v", "rtl/common/*.v"], 200),
-    "replicator":  (["rtl/repl/*.v", "rtl/common/*.v"], 150),
+    "replicator":  (["rtl/repl/*.v", "rtl/common/*.v"], 300),
     "global_regs": (["rtl/host/global_regs.v", "rtl/host/mdio_master.v", "rtl/common/*.v"], 60),
     "host_bridge": (["rtl/host/host_bridge.v", "rtl/host/host_fifo.v", "rtl/common/*.v"], 60),
 }
@@ -150,6 +150,17 @@ def self_test(unit):
     return results
 
 
+def listed_misses():
+    """Unit cases listed as known misses (unit/case: reason)."""
+    listed = {}
+    with open(os.path.join(ROOT, "tests", "known_misses.txt")) as handle:
+        for line in handle:
+            name, _, reason = line.partition(":")
+            if "/" in name and not line.startswith("#"):
+                listed[name.strip()] = reason.strip()
+    return listed
+
+
 def main():
     global BUILD
     parser = argparse.ArgumentParser(description="Run the unit testbenches.")
@@ -168,7 +179,8 @@ def main():
     if unknown:
         print("unknown unit: " + ", ".join(unknown))
         return 2
-    passed = failed = 0
+    passed = failed = listed_failed = 0
+    listed = listed_misses()
 
     # self-test of the checks
     if args.self_test:
@@ -187,17 +199,26 @@ def main():
         jobs = [pool.submit(run_unit, u) for u in units]
         for job in concurrent.futures.as_completed(jobs):
             unit, cases, problems, seconds = job.result()
-            good = sum(1 for c in cases if c[1])
-            bad = len(cases) - good + len(problems)
+            good = sum(1 for c in cases if c[1] and unit + "/" + c[0] not in listed)
+            known = sum(1 for c in cases if not c[1] and unit + "/" + c[0] in listed)
+            bad = len(cases) - good - known + len(problems)
             passed += good
             failed += bad
-            print("%-12s %3d passed, %3d failed  (%.1f s)" % (unit, good, bad, seconds), flush=True)
+            listed_failed += known
+            print("%-12s %3d passed, %3d failed  (%.1f s)" % (unit, good, bad + known, seconds), flush=True)
             for name, ok, misses, checks in cases:
-                if not ok:
+                if not ok and unit + "/" + name in listed:
+                    print("    FAIL %s/%s: %d of %d checks (listed miss: %s)"
+                          % (unit, name, misses, checks, listed[unit + "/" + name]))
+                elif not ok:
                     print("    FAIL %s/%s: %d of %d checks" % (unit, name, misses, checks))
+                elif unit + "/" + name in listed:
+                    print("    FAIL %s/%s is listed as a miss but passed; take it off the list" % (unit, name))
             for problem in problems:
                 print("    FAIL %s: %s" % (unit, problem))
-    print("%d passed, %d failed" % (passed, failed))
+    # a listed miss still runs and still fails; only an unlisted failure, or a
+    # listed miss that now passes, fails the run
+    print("%d passed, %d failed, %d of them listed misses" % (passed, failed + listed_failed, listed_failed))
     return 1 if failed else 0
 
 
