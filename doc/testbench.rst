@@ -514,10 +514,87 @@ slot pool's offers, the statistics unit's drop count under four-state
 simulation, the replicator's slot leak and feed bit, the feed port's kind
 table and the classifier's four-cycle slot.
 
+Pipeline and hold slot hazard cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second set of cases is written from "Sequence tracker rules" and "Engine
+specification" alone, for the cycles in which two events meet on one channel
+or one hold slot. ``tb/tracker/tb_tracker_review.sv`` is a tracker testbench
+of its own with the slot and replicator model of the development testbench,
+and ``make test-tracker`` runs it after that testbench and judges its log with
+``tb/tracker/check_cases.py``. The replicator cases are in
+``tb/unit/replicator/hold_race_cases.svh``, which the replicator testbench
+includes after its own cases. A spacing d is counted in cycles between the
+takes of two events of one channel at stage A, so d = 1 is consecutive cycles.
+
+=======================================  ==================================================
+Case                                     Passes when
+=======================================  ==================================================
+ab_copies_forwarded_once_d1 to d6        the A and B copies of the packet at ``E`` are
+                                         forwarded once
+ab_copies_held_once_d1 to d6             the copies of a packet above ``E`` are held once,
+                                         so a CH_COUNT_LIMIT of 1 is not passed
+live_packet_around_release               a live packet at ``E``, taken 1 to 15 cycles behind
+                                         the forward that starts a release, leaves within
+                                         20 cycles of being taken
+hold_beside_free_of_passed_record        a packet held while the free of a record that ``E``
+                                         has passed waits keeps its record and its range,
+                                         and the fill releases it
+expiry_beside_answer                     with the answer around the expiry, a loss is counted
+                                         exactly when the window closed
+internal_event_2_and_4_behind_packet     the sweeps above took a probe and an expiry 2 and 4
+                                         cycles behind a packet of their channel
+session_change_d1 to d6                  packets of another session beside in-sequence ones
+                                         are dropped and counted
+expiry_burst_32_channels                 32 windows expiring on consecutive cycles under a
+                                         stream of descriptors: every window closes, the
+                                         internal queue stays below 16 and no descriptor
+                                         waits more than 31 cycles
+expiry_burst_32_channels_one_cycle       the same with every deadline in one cycle
+expiry_burst_16_channels_3_held          the same with 16 channels of three held packets
+far_packet_beside_record                 S = 5 + 2^34 beside a record at 5 is a hold
+                                         overflow that opens the gap to S + 1
+record_rank_below_d1 to d4               records 10, 15 and 40, then packets 20 and 30:
+                                         all five are released in order
+no_expiry_after_fill_10, 50, 90          no expiry follows a fill that closed the window, and
+                                         ``E`` never decreases
+no_expiry_after_announced_fill           the same after a heartbeat announced the gap
+release_before_hold_copy                 a 95-word frame released 0 to 15 cycles after its
+                                         hold, behind another 95-word hold, reaches both
+                                         ports byte for byte
+lagging_start_meets_hold_copy            a 1514-byte frame dispatched 0 to 5 cycles after a
+                                         short one to port 2 reaches idle port 1 directly
+                                         and lagging port 2 from its slot, byte for byte
+two_lagging_ports_share_slot             the same while port 1 still drains its last frame,
+                                         so both ports lag on one slot
+=======================================  ==================================================
+
+The limit of 31 cycles is the 255 ns that the latency budget leaves for pad
+and clock insertion delays. It is a necessary bound only, because those
+delays take part of it.
+
+A failing case that ``tests/known_misses.txt`` names as ``tracker/<case>`` or
+``replicator/<case>`` is printed with its reason and does not fail the run.
+An unlisted failure, or a listed case that passes, fails it. The unit runner
+follows the same rule for every unit.
+
+At commit e78ede3, 33 of the 34 tracker cases pass and 13 of the 14
+replicator cases pass, and the two others are listed misses. The longest
+descriptor wait was 21 cycles (168 ns) in the 32-channel bursts, with at most
+12 events queued, and 8 cycles with 11 queued in the 16-channel burst. The
+tracker holds an internal event back while either of the two events before it
+carries its channel, so no spacing of 2 is reached. A copy of the tracker in
+``build/`` with the one-cycle hold-back of "Event order" failed the live
+packet, free, expiry and burst cases. Copies with row 8 matched on the low
+34 bits alone, or with the deadline compare and the expiry taken on a closed
+window, failed the far packet and the fill cases. No such copy was made for
+the record rank cases.
+
 What they do not cover
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The tracker has no unit testbench written apart from its RTL. Its
+* Apart from the hazard cases above, the tracker has no unit testbench
+  written apart from its RTL. Its
   development testbench (``tb/tracker``, 118 cases in Icarus), written
   together with the RTL, runs in CI as ``make test-tracker``, and the
   top-level cases and the Murphi pipeline model cover its rules.
