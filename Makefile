@@ -13,7 +13,7 @@ SEED     ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all ci docs constraints mutants lint test model-test synth pack pnr bit release seeds ooc model clean
+.PHONY: all ci docs constraints mutants lint test model-test synth pack pnr bit release release-seeds seeds ooc model clean
 
 all: lint test synth pack
 
@@ -122,19 +122,24 @@ bit:
 
 # every full-size result, from committed files; outside CI
 release:
-	$(MAKE) ci
-	$(MAKE) seeds
-	$(MAKE) bit SEED=1
-	$(MAKE) pnr SEED=1 SPEED=7
-	$(MAKE) ooc
-	$(MAKE) model
-	$(MAKE) xcheck
-	$(MAKE) coverage
-	$(MAKE) gatesim
+	mkdir -p $(BUILD)/release
+	rm -f $(BUILD)/release/summary.txt
+	status=0; \
+	for step in ci seeds release-seeds bit "pnr SEED=1 SPEED=7" ooc model rates xcheck coverage gatesim; do \
+		echo "release: make $$step"; \
+		$(MAKE) $$step > $(BUILD)/release/$$(echo $$step | tr ' =' '__').log 2>&1; code=$$?; \
+		echo "release: make $$step exit $$code" | tee -a $(BUILD)/release/summary.txt; \
+		test $$code -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+# the committed seed and one other of three must pass every check
+release-seeds:
+	python3 flow/release_summary.py $(BUILD)/pnr/s8-seed1 $(BUILD)/pnr/s8-seed2 $(BUILD)/pnr/s8-seed3 $(BUILD)/pnr/s8-seed4
 
 # the committed seed and three others, side by side
 seeds:
-	$(MAKE) -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
