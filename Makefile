@@ -3,7 +3,7 @@
 BUILD    ?= build
 RTL      := $(sort $(wildcard rtl/*/*.v))
 HEADERS  := $(wildcard rtl/common/*.vh)
-SIM_PRIMS := sim/ecp5_prims.v
+SIM_PRIMS := sim/ecp5_prims.v sim/ecp5_io.v
 STAGE    := python3 flow/stage.py
 YOSYS    ?= yosys
 NEXTPNR  ?= nextpnr-ecp5

@@ -78,10 +78,12 @@ else
     PROBES="$PROBES mdf_top/w:rx_dv_a mdf_top/w:rx_dv_b mdf_top/w:ft_data_oe mdf_top/w:clk_core"
 
     # Allow only cell types that have a simulation model below. The $_TBUF_
-    # model is in the yosys simcells.v. The $scopeinfo cells hold hierarchy
-    # names only, and write_verilog leaves them out.
+    # model is in the yosys simcells.v and the TRELLIS_IO model in its
+    # cells_sim.v. The $scopeinfo cells hold hierarchy names only, and
+    # write_verilog leaves them out.
     MODELLED="t:LUT4 %d t:TRELLIS_FF %d t:CCU2C %d t:PFUMX %d t:L6MUX21 %d t:TRELLIS_DPR16X4 %d"
-    MODELLED="$MODELLED t:DCCA %d t:DP16KD %d t:EHXPLLL %d t:IDDRX1F %d t:ODDRX1F %d t:\$_TBUF_ %d t:\$scopeinfo %d"
+    MODELLED="$MODELLED t:DCCA %d t:DP16KD %d t:EHXPLLL %d t:IDDRX1F %d t:ODDRX1F %d t:DELAYG %d t:TRELLIS_IO %d"
+    MODELLED="$MODELLED t:\$_TBUF_ %d t:\$scopeinfo %d"
 
     # synthesize and write the netlist
     step "synthesizing mdf_top with synth_ecp5, about 6 minutes"
@@ -109,7 +111,7 @@ rm -rf $OUT/obj
 verilator --cc --exe --build --timing --no-sched-zero-delay --prefix Vtop -o Vtb_top -j $JOBS -MAKEFLAGS OPT_FAST=$OPT \
     --top-module tb_top -I$HEADERS -I$CELLS --timescale 1ns/1ps +1800-2017ext+v +1800-2017ext+sv \
     -Wno-fatal -Wno-lint -Wno-style -Wwarn-MODDUP -CFLAGS -DVL_USER_FINISH --Mdir $OUT/obj $TRACE_DEFINE \
-    +define+NO_INCLUDES tb/gate/dp16kd.v sim/ecp5_prims.v $CELLS/cells_sim.v $CELLS/cells_bb.v $SIMCELLS \
+    +define+NO_INCLUDES tb/gate/dp16kd.v sim/ecp5_prims.v sim/ecp5_io.v $CELLS/cells_sim.v $CELLS/cells_bb.v $SIMCELLS \
     $NETLIST tb/gate/mdf_top_gate.v \
     tb/top/tb_pkg.sv tb/top/rgmii_source.sv tb/top/rgmii_sink.sv tb/top/ft_host.sv tb/top/retrans_server.sv \
     tb/top/tb_top.sv tb/top/sim_main.cpp > $OUT/build.log 2>&1
@@ -118,14 +120,14 @@ grep "^%Error" $OUT/build.log | head -10 | sed 's/^/gatesim: /'
 [ $built -eq 0 ] && [ -x $OUT/obj/Vtb_top ] || fail "the testbench did not build, see $OUT/build.log"
 
 # The project models must replace the yosys black boxes of exactly these
-# five cells, and Verilator keeps the first definition that it reads.
+# six cells, and Verilator keeps the first definition that it reads.
 # NO_INCLUDES keeps cells_sim.v from reading its flip-flop and I/O wrappers
 # twice.
 duplicates=$(grep -o "Duplicate declaration of module: '[A-Za-z0-9_]*'" $OUT/build.log | sed "s/.*: //; s/'//g" \
     | sort -u | tr '\n' ' ')
-[ "$duplicates" = "DCCA DP16KD EHXPLLL IDDRX1F ODDRX1F " ] \
-    || fail "cell models replaced '$duplicates', expected DCCA DP16KD EHXPLLL IDDRX1F ODDRX1F"
-step "built, the models of DCCA, DP16KD, EHXPLLL, IDDRX1F and ODDRX1F replace the black boxes"
+[ "$duplicates" = "DCCA DELAYG DP16KD EHXPLLL IDDRX1F ODDRX1F " ] \
+    || fail "cell models replaced '$duplicates', expected DCCA DELAYG DP16KD EHXPLLL IDDRX1F ODDRX1F"
+step "built, the models of DCCA, DELAYG, DP16KD, EHXPLLL, IDDRX1F and ODDRX1F replace the black boxes"
 
 # generate the case
 CASE_DIR=$OUT/cases/$CASE

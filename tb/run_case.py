@@ -38,7 +38,7 @@ def rtl_sources():
 def build(top, jobs):
     """Verilate the testbench once per content of its sources and command."""
     tb = [os.path.join(ROOT, "tb", "top", name) for name in TB_FILES + [top + ".sv"]]
-    sources = [os.path.join(ROOT, "sim", "ecp5_prims.v")] + tb
+    sources = [os.path.join(ROOT, "sim", "ecp5_prims.v"), os.path.join(ROOT, "sim", "ecp5_io.v")] + tb
     if top == "tb_top":
         sources = rtl_sources() + sources
     headers = sorted(glob.glob(os.path.join(ROOT, "rtl", "common", "*.vh")))

@@ -1,12 +1,15 @@
 // USB FIFO bridge
 `include "mdf_defs.vh"
 
-module host_bridge (
+module host_bridge #(
+    parameter PIN_REGISTERS = 0
+) (
     input  wire                clk_bridge,
     input  wire                rst_bridge,
     input  wire [7:0]          ft_data_in,
     output wire [7:0]          ft_data_out,
     output wire                ft_data_oe,
+    output wire [7:0]          ft_data_t,
     input  wire                ft_rxf_n,
     input  wire                ft_txe_n,
     output wire                ft_rd_n,
@@ -63,18 +66,58 @@ module host_bridge (
 
     // bridge domain
 
-    // register the chip pins
+    // chip pins
     reg       oe_n, rd_n, wr_n, data_oe;
     reg [7:0] data_out;
     reg [7:0] in_data;
     reg       in_valid;
     reg       rxf_q, txe_q;
+    wire [7:0] data_pin;
+    wire       rxf_pin, txe_pin;
+    reg       oe_n_next, rd_n_next, wr_n_next, data_oe_next;
+    reg [7:0] data_out_next;
 
-    assign ft_oe_n     = oe_n;
-    assign ft_rd_n     = rd_n;
-    assign ft_wr_n     = wr_n;
-    assign ft_data_oe  = data_oe;
-    assign ft_data_out = data_out;
+    assign ft_data_oe = data_oe;
+
+    // Sample the chip outputs on the falling edge. The chip changes them 1.0 to
+    // 7.15 ns after its rising edge, so the falling edge sees the value that the
+    // next rising edge acts on, and paths from here are half a cycle long.
+    // With PIN_REGISTERS set every pin register is placed in its I/O cell, and
+    // each tristate enable is a register of its own for that reason.
+    genvar pin;
+    generate
+        if (PIN_REGISTERS) begin : io_cells
+            (* syn_useioff *) reg [9:0] sampled;
+            (* syn_useioff *) reg [10:0] driven = 11'h700;
+            (* syn_useioff *) reg [7:0] tristate = 8'hff;
+
+            always @(negedge clk_bridge)
+                sampled <= {ft_rxf_n, ft_txe_n, ft_data_in};
+
+            for (pin = 0; pin < 8; pin = pin + 1) begin : data
+                (* keep *) always @(posedge clk_bridge) begin
+                    driven[pin]   <= data_out_next[pin];
+                    tristate[pin] <= !data_oe_next;
+                end
+            end
+
+            (* keep *) always @(posedge clk_bridge)
+                driven[10:8] <= {oe_n_next, rd_n_next, wr_n_next};
+
+            assign {rxf_pin, txe_pin, data_pin} = sampled;
+            assign {ft_oe_n, ft_rd_n, ft_wr_n, ft_data_out} = driven;
+            assign ft_data_t = tristate;
+        end else begin : fabric
+            reg [9:0] sampled;
+
+            always @(negedge clk_bridge)
+                sampled <= {ft_rxf_n, ft_txe_n, ft_data_in};
+
+            assign {rxf_pin, txe_pin, data_pin} = sampled;
+            assign {ft_oe_n, ft_rd_n, ft_wr_n, ft_data_out} = {oe_n, rd_n, wr_n, data_out};
+            assign ft_data_t = {8{!data_oe}};
+        end
+    endgenerate
 
     // buffer received bytes with their command class
     reg [10:0] rx_buf [0:15];
@@ -99,10 +142,10 @@ module host_bridge (
 
     // capture every delivered byte
     always @(posedge clk_bridge) begin
-        in_data  <= ft_data_in;
-        in_valid <= !rst_bridge && !rd_n && !ft_rxf_n;
-        rxf_q    <= ft_rxf_n;
-        txe_q    <= ft_txe_n;
+        in_data  <= data_pin;
+        in_valid <= !rst_bridge && !rd_n && !rxf_pin;
+        rxf_q    <= rxf_pin;
+        txe_q    <= txe_pin;
     end
 
     always @(posedge clk_bridge)
@@ -131,28 +174,109 @@ module host_bridge (
 
     // sequence the chip port
     localparam IO_IDLE = 3'd0, IO_OE = 3'd1, IO_READ = 3'd2, IO_WRITE = 3'd3, IO_TURN = 3'd4;
-    reg [2:0] io_state;
-    reg [5:0] burst;
-    reg       last_write;
+    reg [2:0] io_state, io_state_next;
+    reg [5:0] burst, burst_next;
+    reg       last_write, last_write_next;
 
     // Keep RD# low only with room for three more bytes. The byte on the bus
     // now and the one at the edge where RD# rises are still delivered.
     wire rx_room_run   = (rx_count <= 5'd12);
     wire rx_room_start = (rx_count <= 5'd8);
     wire want_write    = tx_any;
-    wire write_taken   = (io_state == IO_WRITE) && !wr_n && !ft_txe_n;
+    wire write_taken   = (io_state == IO_WRITE) && !wr_n && !txe_pin;
     wire burst_end     = (burst == 6'd63);
+
+    // Form the next pin levels in logic, because the pin registers and the
+    // state registers below both load them.
+    always @(*) begin
+        io_state_next   = io_state;
+        burst_next      = burst;
+        last_write_next = last_write;
+        oe_n_next       = oe_n;
+        rd_n_next       = rd_n;
+        wr_n_next       = wr_n;
+        data_oe_next    = data_oe;
+        data_out_next   = data_out;
+
+        case (io_state)
+            IO_IDLE: begin
+                burst_next = 6'd0;
+                if (!rxf_q && rx_room_start && (!want_write || txe_q || last_write)) begin
+                    oe_n_next       = 1'b0;
+                    io_state_next   = IO_OE;
+                    last_write_next = 1'b0;
+                end else if (want_write && !txe_q) begin
+                    data_oe_next    = 1'b1;
+                    data_out_next   = tx_buf[tx_rp];
+                    wr_n_next       = 1'b0;
+                    io_state_next   = IO_WRITE;
+                    last_write_next = 1'b1;
+                end
+            end
+
+            // turn the bus around first
+            IO_OE: begin
+                if (!rxf_pin && rx_room_run) begin
+                    rd_n_next     = 1'b0;
+                    io_state_next = IO_READ;
+                end else begin
+                    oe_n_next     = 1'b1;
+                    io_state_next = IO_TURN;
+                end
+            end
+
+            // stop when RXF# rises
+            IO_READ: begin
+                if (!rxf_pin && rx_room_run && !(want_write && burst_end)) begin
+                    if (want_write)
+                        burst_next = burst + 6'd1;
+                end else begin
+                    rd_n_next     = 1'b1;
+                    oe_n_next     = 1'b1;
+                    io_state_next = IO_TURN;
+                end
+            end
+
+            // hold each byte until taken
+            IO_WRITE: begin
+                if (write_taken && tx_several && !(burst_end && !rxf_q)) begin
+                    data_out_next = tx_buf[tx_rp_next];
+                    burst_next    = burst + 6'd1;
+                end else if (write_taken || txe_pin) begin
+                    wr_n_next     = 1'b1;
+                    data_oe_next  = 1'b0;
+                    io_state_next = IO_TURN;
+                end
+            end
+
+            default: io_state_next = IO_IDLE;
+        endcase
+
+        if (rst_bridge) begin
+            io_state_next   = IO_IDLE;
+            burst_next      = 6'd0;
+            last_write_next = 1'b0;
+            oe_n_next       = 1'b1;
+            rd_n_next       = 1'b1;
+            wr_n_next       = 1'b1;
+            data_oe_next    = 1'b0;
+            data_out_next   = 8'd0;
+        end
+    end
+
+    always @(posedge clk_bridge) begin
+        io_state   <= io_state_next;
+        burst      <= burst_next;
+        last_write <= last_write_next;
+        oe_n       <= oe_n_next;
+        rd_n       <= rd_n_next;
+        wr_n       <= wr_n_next;
+        data_oe    <= data_oe_next;
+        data_out   <= data_out_next;
+    end
 
     always @(posedge clk_bridge) begin
         if (rst_bridge) begin
-            io_state   <= IO_IDLE;
-            oe_n       <= 1'b1;
-            rd_n       <= 1'b1;
-            wr_n       <= 1'b1;
-            data_oe    <= 1'b0;
-            data_out   <= 8'd0;
-            burst      <= 6'd0;
-            last_write <= 1'b0;
             tx_wp      <= 4'd0;
             tx_rp      <= 4'd0;
             tx_count   <= 5'd0;
@@ -171,62 +295,6 @@ module host_bridge (
             tx_several <= (tx_count > 5'd2) || (tx_count == 5'd2 && (tx_push || !write_taken)) ||
                           (tx_count == 5'd1 && tx_push && !write_taken);
             tx_full    <= (tx_count == 5'd16 && !write_taken) || (tx_count == 5'd15 && tx_push && !write_taken);
-
-            case (io_state)
-                IO_IDLE: begin
-                    burst <= 6'd0;
-                    if (!rxf_q && rx_room_start && (!want_write || txe_q || last_write)) begin
-                        oe_n       <= 1'b0;
-                        io_state   <= IO_OE;
-                        last_write <= 1'b0;
-                    end else if (want_write && !txe_q) begin
-                        data_oe    <= 1'b1;
-                        data_out   <= tx_buf[tx_rp];
-                        wr_n       <= 1'b0;
-                        io_state   <= IO_WRITE;
-                        last_write <= 1'b1;
-                    end
-                end
-
-                // turn the bus around first
-                IO_OE: begin
-                    if (!ft_rxf_n && rx_room_run) begin
-                        rd_n     <= 1'b0;
-                        io_state <= IO_READ;
-                    end else begin
-                        oe_n     <= 1'b1;
-                        io_state <= IO_TURN;
-                    end
-                end
-
-                // stop when RXF# rises
-                IO_READ: begin
-                    if (!ft_rxf_n && rx_room_run && !(want_write && burst_end)) begin
-                        if (want_write)
-                            burst <= burst + 6'd1;
-                    end else begin
-                        rd_n     <= 1'b1;
-                        oe_n     <= 1'b1;
-                        io_state <= IO_TURN;
-                    end
-                end
-
-                // hold each byte until taken
-                IO_WRITE: begin
-                    if (write_taken && tx_several && !(burst_end && !rxf_q)) begin
-                        data_out <= tx_buf[tx_rp_next];
-                        burst    <= burst + 6'd1;
-                    end else if (write_taken || ft_txe_n) begin
-                        wr_n     <= 1'b1;
-                        data_oe  <= 1'b0;
-                        io_state <= IO_TURN;
-                    end
-                end
-
-                default: begin
-                    io_state <= IO_IDLE;
-                end
-            endcase
         end
     end
 

@@ -194,11 +194,22 @@ module mdf_top #(
     pipe_reg #(.WIDTH(64)) tick_to_gap   (.clk(clk_core), .rst(1'b0), .d(tick), .q(tick_gap));
 
     // PHY resets follow the register, the core reset and the power-up hold
-    assign fa_phy_rst_n    = ~(phy_reset[0] | rst_core | phy_hold);
-    assign fb_phy_rst_n    = ~(phy_reset[1] | rst_core | phy_hold);
-    assign sp_phy_rst_n[0] = ~(phy_reset[2] | rst_core | phy_hold);
-    assign sp_phy_rst_n[1] = ~(phy_reset[3] | rst_core | phy_hold);
-    assign sp_phy_rst_n[2] = ~(phy_reset[4] | rst_core | phy_hold);
+    // Each output is a register of the oscillator domain, so that no pin sees
+    // a glitch of the logic that joins the two domains.
+    wire [4:0] phy_reset_sync;
+    wire       rst_core_sync;
+    reg  [4:0] phy_rst_n;
+
+    sync_bit #(.WIDTH(6)) phy_reset_cells (
+        .clk(clk25), .rst(1'b0), .d({rst_core, phy_reset}), .q({rst_core_sync, phy_reset_sync})
+    );
+
+    initial phy_rst_n = 5'd0;
+
+    always @(posedge clk25)
+        phy_rst_n <= ~(phy_reset_sync | {5{rst_core_sync | phy_hold}});
+
+    assign {sp_phy_rst_n, fb_phy_rst_n, fa_phy_rst_n} = phy_rst_n;
 
     // feed ports
     wire [7:0] rx_data_a, rx_data_b;
@@ -485,12 +496,16 @@ module mdf_top #(
     );
 
     // host bridge
-    wire [7:0] ft_data_out;
-    wire       ft_data_oe;
+    wire [7:0] ft_data_in, ft_data_out, ft_data_t;
 
-    host_bridge bridge (
+    // the testbench watches the bus enable
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       ft_data_oe;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    host_bridge #(.PIN_REGISTERS(1)) bridge (
         .clk_bridge(clk_bridge), .rst_bridge(rst_bridge),
-        .ft_data_in(ft_data), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe),
+        .ft_data_in(ft_data_in), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe), .ft_data_t(ft_data_t),
         .ft_rxf_n(ft_rxf_n), .ft_txe_n(ft_txe_n), .ft_rd_n(ft_rd_n), .ft_wr_n(ft_wr_n), .ft_oe_n(ft_oe_n),
         .dom_reset_req(dom_reset_req),
         .clk_core(clk_core), .rst_core(rst_core),
@@ -501,7 +516,8 @@ module mdf_top #(
         .st_valid(st_valid_host), .st_id(st_id_host), .st_amount(st_amt_host)
     );
 
-    assign ft_data   = ft_data_oe ? ft_data_out : 8'bz;
+    // one pad cell per data pin, so that each takes its own tristate register
+    BB ft_data_pad [7:0] (.I(ft_data_out), .T(ft_data_t), .O(ft_data_in), .B(ft_data));
 
     // statistics
     wire                 st_valid_lat;

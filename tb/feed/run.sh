@@ -13,7 +13,7 @@ for mode in bytes pins; do
     if ! iverilog -g2005 $define -I rtl/common -o "$OUT/tb_feed_$mode.vvp" tb/feed/tb_feed.v \
             rtl/feed/desc_fifo.v rtl/feed/feed_port.v rtl/feed/rgmii_rx_mac.v rtl/feed/crc32.v \
             rtl/feed/feed_buffer.v rtl/feed/classifier.v rtl/common/sync_bit.v rtl/common/reset_sync.v \
-            rtl/top/rgmii_rx_phy.v sim/ecp5_prims.v; then
+            rtl/top/rgmii_rx_phy.v sim/ecp5_prims.v sim/ecp5_io.v; then
         echo "run: FAIL $mode, compile"
         status=1
         continue
