@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-from routed_timing import ASSUMED, PERIODS, Routed
+from routed_timing import ASSUMED, IO_CELLS, PERIODS, Routed
 
 # Board and external device figures, all assumed, as "Interface" gives them.
 BOARD_TRACE = 0.5
@@ -25,7 +25,11 @@ CORE_RESET = 2560.0           # core reset pulse, 64 oscillator cycles
 POWER_UP_HOLD = 2 ** 18 * 40.0  # PHY hold of the reset controller after power-up
 PHY_POWER_UP = 10e6           # least PHY reset after power-up, assumed
 
+# DELAYG step per tap, least and most, assumed for the device class
+DELAY_STEP = {8: (0.020, 0.030), 7: (0.023, 0.035)}
+
 FEED_TRANSMITTERS = {"fa": "feed A", "fb": "feed B"}
+PHY_RESETS = ["fa_phy_rst_n", "fb_phy_rst_n"] + [f"sp_phy_rst_n[{bit}]" for bit in range(3)]
 
 
 class Budget:
@@ -86,9 +90,29 @@ class Budget:
                             stack.append(design.net_of(user, out_port))
         return found
 
-    def output_path(self, pin, domain):
+    def delay_taps(self, cell):
+        """Fixed input delay of an I/O logic cell in taps, zero without one."""
+        parameters = self.routed.design.cells[cell]["parameters"]
+        value = parameters.get("DELAY.DEL_VALUE")
+        if value is None:
+            return 0
+        try:
+            return int(str(value).strip(), 2)
+        except ValueError:
+            return None
+
+    def falling(self, cell):
+        """Whether a register takes its data on the falling clock edge."""
+        parameters = self.routed.design.cells[cell]["parameters"]
+        mux = parameters.get("CLKIMUX") if self.routed.design.cells[cell]["type"] in IO_CELLS else \
+            parameters.get("CLKMUX")
+        return str(mux).strip() == "INV"
+
+    def output_path(self, pin, domain, tristate=False):
         """Longest routed path from a register of the domain to the pad, with
-        whether the pad is driven straight from an I/O cell register."""
+        whether the pad is driven straight from an I/O cell register. With
+        tristate set the output enable counts as well and must be registered
+        in the same I/O cell."""
         routed = self.routed
         pad = self.pad(pin)
         if pad is None:
@@ -97,7 +121,13 @@ class Budget:
         if logic is not None and routed.design.cells[logic]["type"] in ("IOLOGIC", "SIOLOGIC"):
             ioldo = routed.route(logic, "IOLDO", pad, "IOLDO")
             if ioldo is not None and routed.design.net_of(pad, "IOLDO") is not None:
-                return routed.figure("io_clock_to_output_max") + ioldo, True
+                worst = routed.figure("io_clock_to_output_max") + ioldo
+                if not tristate:
+                    return worst, True
+                iolto = routed.route(logic, "IOLTO", pad, "IOLTO")
+                if iolto is None or routed.design.net_of(pad, "IOLTO") is None:
+                    return worst, False
+                return max(worst, routed.figure("io_clock_to_output_max") + iolto), True
         worst = None
         for port in ("I", "T"):
             value = routed.input_arrival(pad, port, domain)
@@ -113,7 +143,8 @@ def rgmii_receive(budget, prefix, domain):
     name = f"RGMII receive {FEED_TRANSMITTERS[prefix]}"
     insertion_min = routed.figure("clock_insertion_min")
     insertion_max = routed.figure("clock_insertion_max")
-    worst_setup, worst_hold = None, None
+    step_min, step_max = DELAY_STEP[routed.grade]
+    worst_setup, worst_hold, taps_seen = None, None, set()
     for pin in [f"{prefix}_rxd[{bit}]" for bit in range(4)] + [f"{prefix}_rx_ctl"]:
         paths = budget.input_paths(pin)
         if not paths:
@@ -123,20 +154,28 @@ def rgmii_receive(budget, prefix, domain):
             if cell_domain != domain or port != "PADDI":
                 budget.fail(name, f"{pin} is not captured by an IDDRX1F on its own receive clock")
                 continue
+            taps = budget.delay_taps(cell)
+            if taps is None:
+                budget.fail(name, f"{pin}: the input delay of {cell} cannot be read")
+                continue
+            taps_seen.add(taps)
 
-            # data valid window at the pin against the clock at the IDDRX1F
+            # data valid window at the pin, delayed in the I/O cell, against the clock at the IDDRX1F
             setup = (RGMII_RX_VALID + insertion_min - routed.figure("input_buffer_max") - longest
-                     - routed.figure("io_setup"))
-            hold = (RGMII_RX_VALID + routed.figure("input_buffer_min") + shortest - insertion_max
-                    - routed.figure("io_hold"))
+                     - taps * step_max - routed.figure("io_setup"))
+            hold = (RGMII_RX_VALID + routed.figure("input_buffer_min") + shortest + taps * step_min
+                    - insertion_max - routed.figure("io_hold"))
             worst_setup = setup if worst_setup is None else min(worst_setup, setup)
             worst_hold = hold if worst_hold is None else min(worst_hold, hold)
     if worst_setup is not None:
+        delay = ", ".join(f"{taps} taps ({taps * step_min:.2f} to {taps * step_max:.2f} ns)"
+                          for taps in sorted(taps_seen))
         budget.row(name, "setup at the IDDRX1F", worst_setup,
-                   f"{RGMII_RX_VALID} ns valid before RXC, clock insertion at least {insertion_min} ns")
+                   f"{RGMII_RX_VALID} ns valid before RXC, clock insertion at least {insertion_min} ns, "
+                   f"input delay {delay}")
         budget.row(name, "hold at the IDDRX1F", worst_hold,
                    f"{RGMII_RX_VALID} ns valid after RXC, clock insertion up to {insertion_max} ns, "
-                   f"no input delay in the I/O cell")
+                   f"input delay {delay}")
 
 
 def rgmii_transmit(budget, label, data_pins, clock_pin):
@@ -165,43 +204,57 @@ def bridge(budget):
     name = "USB FIFO bridge"
     insertion_min = routed.figure("clock_insertion_min")
     insertion_max = routed.figure("clock_insertion_max")
-    ff_setup, ff_hold = routed.figure("ff_setup"), routed.figure("ff_hold")
+    io_setup, io_hold = routed.figure("io_setup"), routed.figure("io_hold")
 
-    # chip to engine
-    worst_setup, worst_hold, where = None, None, ""
+    # chip to engine, into I/O cell registers only
+    worst_setup, worst_hold, where, edges = None, None, "", set()
     for pin in [f"ft_data[{bit}]" for bit in range(8)] + ["ft_rxf_n", "ft_txe_n"]:
         paths = budget.input_paths(pin)
         if not paths:
             budget.fail(name, f"{pin} reaches no register")
             continue
+        fabric = sorted(path[0] for path in paths if routed.design.cells[path[0]]["type"] not in IO_CELLS)
+        if fabric:
+            budget.fail(name, f"{pin} reaches {len(fabric)} fabric registers ({fabric[0]} first)")
+            continue
         for cell, port, longest, shortest, domain in paths:
             if domain != "bridge":
                 continue
-            setup = (BRIDGE_PERIOD + BOARD_TRACE + insertion_min - BRIDGE_VALID_MAX - BOARD_TRACE
-                     - routed.figure("input_buffer_max") - longest - ff_setup)
-            hold = (BRIDGE_VALID_MIN + BOARD_TRACE + routed.figure("input_buffer_min") + shortest
-                    - BOARD_TRACE - insertion_max - ff_hold)
+
+            # a falling-edge register samples half a period after the rising edge
+            edge = BRIDGE_PERIOD / 2 if budget.falling(cell) else BRIDGE_PERIOD
+            edges.add("falling" if edge < BRIDGE_PERIOD else "rising")
+            setup = (edge + BOARD_TRACE + insertion_min - BRIDGE_VALID_MAX - BOARD_TRACE
+                     - routed.figure("input_buffer_max") - longest - io_setup)
+            hold = (BRIDGE_PERIOD + BRIDGE_VALID_MIN + BOARD_TRACE + routed.figure("input_buffer_min") + shortest
+                    - edge - BOARD_TRACE - insertion_max - io_hold)
             if worst_setup is None or setup < worst_setup:
                 worst_setup, where = setup, f"{pin} to {cell}.{port}, {longest:.2f} ns routed"
             worst_hold = hold if worst_hold is None else min(worst_hold, hold)
-    budget.row(name, "setup at the engine", worst_setup, where)
-    budget.row(name, "hold at the engine", worst_hold,
-               f"chip output changes {BRIDGE_VALID_MIN} ns after its edge, clock insertion up to "
-               f"{insertion_max} ns, inputs not in I/O registers")
+    if worst_setup is not None:
+        sampled = " and ".join(sorted(edges))
+        budget.row(name, "setup at the engine", worst_setup, f"{where}, I/O register on the {sampled} edge")
+        budget.row(name, "hold at the engine", worst_hold,
+                   f"chip output changes {BRIDGE_VALID_MIN} ns after its edge, clock insertion up to "
+                   f"{insertion_max} ns, I/O register on the {sampled} edge")
 
-    # engine to chip
+    # engine to chip, from I/O cell registers only
     worst, where = None, ""
     for pin in ["ft_rd_n", "ft_wr_n", "ft_oe_n"] + [f"ft_data[{bit}]" for bit in range(8)]:
-        path, registered = budget.output_path(pin, "bridge")
+        path, registered = budget.output_path(pin, "bridge", tristate=pin.startswith("ft_data"))
         if path is None:
             budget.fail(name, f"{pin} has no routed path from a bridge register")
             continue
+        if not registered:
+            budget.fail(name, f"{pin} does not leave an I/O cell register" +
+                        (" for both data and output enable" if pin.startswith("ft_data") else ""))
+            continue
         total = BOARD_TRACE + insertion_max + path + routed.figure("output_buffer_max") + BOARD_TRACE
         if worst is None or total > worst:
-            worst, where = total, f"{pin}, {path:.2f} ns from the clock at its register, " + \
-                ("I/O register" if registered else "fabric register")
-    budget.row(name, "setup at the chip", BRIDGE_PERIOD - BRIDGE_SETUP - worst,
-               f"clock to chip pin {worst:.2f} ns worst: {where}")
+            worst, where = total, f"{pin}, {path:.2f} ns from the clock at its I/O register"
+    if worst is not None:
+        budget.row(name, "setup at the chip", BRIDGE_PERIOD - BRIDGE_SETUP - worst,
+                   f"clock to chip pin {worst:.2f} ns worst: {where}")
 
     # the earliest output change, with every routed connection taken as zero
     earliest = (BOARD_TRACE + insertion_min + routed.figure("io_clock_to_output_min")
@@ -250,18 +303,26 @@ def pps(budget):
 
 def phy_resets(budget):
     routed = budget.routed
+    design = routed.design
     name = "PHY resets"
-    pins = ["fa_phy_rst_n", "fb_phy_rst_n"] + [f"sp_phy_rst_n[{bit}]" for bit in range(3)]
-    for pin in pins:
+    for pin in PHY_RESETS:
         pad = budget.pad(pin)
         if pad is None:
             budget.fail(name, f"{pin} not found")
             return
-        for domain in ("core", "osc"):
-            value = routed.input_arrival(pad, "I", domain)
-            if value is None or value == "unknown":
-                budget.fail(name, f"{pin} has no routed path from a {domain} register")
-                return
+
+        # the pad must be driven straight from one oscillator-domain register
+        bit = design.net_of(pad, "I")
+        driver = design.driver.get(bit) if bit is not None else None
+        if driver is None or design.cells[driver[0]]["type"] != "TRELLIS_FF" or driver[1] != "Q":
+            budget.fail(name, f"{pin} is not driven straight from a register, so it can glitch")
+            return
+        if design.clock_domain(driver[0]) != "osc":
+            budget.fail(name, f"{pin} is driven from a register of the {design.clock_domain(driver[0])} domain, "
+                              f"not the oscillator domain")
+            return
+    budget.row(name, "register at every pin", 0.0,
+               f"{len(PHY_RESETS)} pins, each driven straight from an oscillator-domain register")
     budget.row(name, "hold after power-up", (POWER_UP_HOLD - PHY_POWER_UP) / 1000,
                f"{POWER_UP_HOLD / 1e6:.2f} ms against {PHY_POWER_UP / 1e6:.0f} ms (slack in us); a core "
                f"reset alone lasts {CORE_RESET / 1000:.2f} us, so a longer reset needs PHY_RESET")
@@ -279,7 +340,8 @@ def main():
         sys.exit("check_io: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
     budget = Budget(routed)
     print(f"check_io: grade {routed.grade}, assumed figures: " +
-          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(ASSUMED)), flush=True)
+          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(ASSUMED)) +
+          f", input_delay_step {DELAY_STEP[routed.grade][0]} to {DELAY_STEP[routed.grade][1]}", flush=True)
 
     # check each interface
     rgmii_receive(budget, "fa", "rx_a")
