@@ -20,6 +20,7 @@ module tb_host_bridge;
     reg  [7:0]           ft_data_in = 0;
     wire [7:0]           ft_data_out;
     wire                 ft_data_oe;
+    wire [7:0]           ft_data_t;
     reg                  ft_rxf_n = 1, ft_txe_n = 1;
     wire                 ft_rd_n, ft_wr_n, ft_oe_n;
     wire [4:0]           dom_reset_req;
@@ -40,9 +41,9 @@ module tb_host_bridge;
     wire [`ST_W-1:0]     st_id;
     wire [`ST_AMT_W-1:0] st_amount;
 
-    host_bridge dut (
+    host_bridge #(.PIN_REGISTERS(1)) dut (
         .clk_bridge(clk_bridge), .rst_bridge(rst_bridge),
-        .ft_data_in(ft_data_in), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe),
+        .ft_data_in(ft_data_in), .ft_data_out(ft_data_out), .ft_data_oe(ft_data_oe), .ft_data_t(ft_data_t),
         .ft_rxf_n(ft_rxf_n), .ft_txe_n(ft_txe_n), .ft_rd_n(ft_rd_n), .ft_wr_n(ft_wr_n), .ft_oe_n(ft_oe_n),
         .dom_reset_req(dom_reset_req),
         .clk_core(clk_core), .rst_core(rst_core),
@@ -67,7 +68,11 @@ module tb_host_bridge;
         end
         if (!ft_oe_n && ft_data_oe)
             check(0, "data bus driven from both sides");
-        #3;
+        if (!rst_bridge && ft_data_t !== {8{!ft_data_oe}})
+            check(0, "a pad tristate register differs from the bus enable");
+
+        // change the chip outputs as late as the chip may, 7.15 ns after the edge
+        #7.15;
         ft_rxf_n = to_engine.size() == 0;
         ft_data_in = (to_engine.size() > 0) ? to_engine[0] : 8'h00;
         ft_txe_n = host_busy;
