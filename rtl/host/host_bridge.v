@@ -74,8 +74,8 @@ module host_bridge #(
     reg       rxf_q, txe_q;
     wire [7:0] data_pin;
     wire       rxf_pin, txe_pin;
-    reg       oe_n_next, rd_n_next, wr_n_next, data_oe_next;
-    reg [7:0] data_out_next;
+    wire       oe_n_next, rd_n_next, wr_n_next, data_oe_next;
+    wire [7:0] data_out_next;
 
     assign ft_data_oe = data_oe;
 
@@ -132,6 +132,7 @@ module host_bridge #(
 
     // buffer bytes for the chip
     reg [7:0] tx_buf [0:15];
+    reg [7:0] tx_buf_ahead [0:15];
     reg [3:0] tx_wp, tx_rp;
     reg [4:0] tx_count;
     reg       tx_any, tx_several, tx_full;
@@ -139,6 +140,14 @@ module host_bridge #(
     wire [7:0] tx_push_byte;
     wire      tx_room = !tx_full;
     wire [3:0] tx_rp_next = tx_rp + 4'd1;
+    wire [4:0] tx_count_up   = tx_count + 5'd1;
+    wire [4:0] tx_count_down = tx_count - 5'd1;
+
+    // Read both candidate bytes straight from the pointer registers. The
+    // buffer is held twice, because synthesis would otherwise share one read
+    // port and put the byte choice in front of its address.
+    wire [7:0] tx_byte_first = tx_buf[tx_rp];
+    wire [7:0] tx_byte_next  = tx_buf_ahead[tx_rp_next];
 
     // capture every delivered byte
     always @(posedge clk_bridge) begin
@@ -169,134 +178,194 @@ module host_bridge #(
     end
 
     always @(posedge clk_bridge)
-        if (tx_push)
-            tx_buf[tx_wp] <= tx_push_byte;
+        if (tx_push) begin
+            tx_buf[tx_wp]       <= tx_push_byte;
+            tx_buf_ahead[tx_wp] <= tx_push_byte;
+        end
 
     // sequence the chip port
     localparam IO_IDLE = 3'd0, IO_OE = 3'd1, IO_READ = 3'd2, IO_WRITE = 3'd3, IO_TURN = 3'd4;
-    reg [2:0] io_state, io_state_next;
-    reg [5:0] burst, burst_next;
-    reg       last_write, last_write_next;
+    reg [2:0] io_state;
+    reg [5:0] burst;
+    reg       last_write;
+    reg       writing;
 
     // Keep RD# low only with room for three more bytes. The byte on the bus
     // now and the one at the edge where RD# rises are still delivered.
     wire rx_room_run   = (rx_count <= 5'd12);
     wire rx_room_start = (rx_count <= 5'd8);
     wire want_write    = tx_any;
-    wire write_taken   = (io_state == IO_WRITE) && !wr_n && !txe_pin;
     wire burst_end     = (burst == 6'd63);
 
-    // Form the next pin levels in logic, because the pin registers and the
-    // state registers below both load them.
+    // Work out the next state for both levels of the sampled RXF# and TXE#,
+    // and select with the samples last, because they arrive half a cycle
+    // late. In every state at most one of the two pins matters, so both take
+    // the level of the option. The selects sit in modules of their own to
+    // stop synthesis from pulling the samples back into the logic. Only the
+    // low option carries last_write, which no pin affects.
+    reg [34:0] next_low;
+    reg [33:0] next_high;
+    reg [2:0] n_state;
+    reg [5:0] n_burst;
+    reg       n_last, n_oe_n, n_rd_n, n_wr_n, n_data_oe;
+    reg [7:0] n_data_out;
+    reg [3:0] n_tx_rp;
+    reg [4:0] n_tx_count;
+    reg       n_tx_any, n_tx_several, n_tx_full;
+    reg       high, taken;
+    integer   level;
+
     always @(*) begin
-        io_state_next   = io_state;
-        burst_next      = burst;
-        last_write_next = last_write;
-        oe_n_next       = oe_n;
-        rd_n_next       = rd_n;
-        wr_n_next       = wr_n;
-        data_oe_next    = data_oe;
-        data_out_next   = data_out;
+        next_low  = 35'd0;
+        next_high = 34'd0;
+        for (level = 0; level < 2; level = level + 1) begin
+            high  = (level == 1);
+            taken = (io_state == IO_WRITE) && !wr_n && !high;
 
-        case (io_state)
-            IO_IDLE: begin
-                burst_next = 6'd0;
-                if (!rxf_q && rx_room_start && (!want_write || txe_q || last_write)) begin
-                    oe_n_next       = 1'b0;
-                    io_state_next   = IO_OE;
-                    last_write_next = 1'b0;
-                end else if (want_write && !txe_q) begin
-                    data_oe_next    = 1'b1;
-                    data_out_next   = tx_buf[tx_rp];
-                    wr_n_next       = 1'b0;
-                    io_state_next   = IO_WRITE;
-                    last_write_next = 1'b1;
+            n_state    = io_state;
+            n_burst    = burst;
+            n_last     = last_write;
+            n_oe_n     = oe_n;
+            n_rd_n     = rd_n;
+            n_wr_n     = wr_n;
+            n_data_oe  = data_oe;
+            n_data_out = data_out;
+
+            case (io_state)
+                IO_IDLE: begin
+                    n_burst = 6'd0;
+                    if (!rxf_q && rx_room_start && (!want_write || txe_q || last_write)) begin
+                        n_oe_n  = 1'b0;
+                        n_state = IO_OE;
+                        n_last  = 1'b0;
+                    end else if (want_write && !txe_q) begin
+                        n_data_oe  = 1'b1;
+                        n_data_out = tx_byte_first;
+                        n_wr_n     = 1'b0;
+                        n_state    = IO_WRITE;
+                        n_last     = 1'b1;
+                    end
                 end
+
+                // turn the bus around first
+                IO_OE: begin
+                    if (!high && rx_room_run) begin
+                        n_rd_n  = 1'b0;
+                        n_state = IO_READ;
+                    end else begin
+                        n_oe_n  = 1'b1;
+                        n_state = IO_TURN;
+                    end
+                end
+
+                // stop when RXF# rises
+                IO_READ: begin
+                    if (!high && rx_room_run && !(want_write && burst_end)) begin
+                        if (want_write)
+                            n_burst = burst + 6'd1;
+                    end else begin
+                        n_rd_n  = 1'b1;
+                        n_oe_n  = 1'b1;
+                        n_state = IO_TURN;
+                    end
+                end
+
+                // hold each byte until taken
+                IO_WRITE: begin
+                    if (taken && tx_several && !(burst_end && !rxf_q)) begin
+                        n_data_out = tx_byte_next;
+                        n_burst    = burst + 6'd1;
+                    end else if (taken || high) begin
+                        n_wr_n    = 1'b1;
+                        n_data_oe = 1'b0;
+                        n_state   = IO_TURN;
+                    end
+                end
+
+                default: n_state = IO_IDLE;
+            endcase
+
+            // register level flags off the pin path
+            n_tx_rp      = taken ? tx_rp_next : tx_rp;
+            n_tx_count   = (tx_push && !taken) ? tx_count_up : (!tx_push && taken) ? tx_count_down : tx_count;
+            n_tx_any     = tx_push || (tx_count > 5'd1) || (tx_count == 5'd1 && !taken);
+            n_tx_several = (tx_count > 5'd2) || (tx_count == 5'd2 && (tx_push || !taken)) ||
+                           (tx_count == 5'd1 && tx_push && !taken);
+            n_tx_full    = (tx_count == 5'd16 && !taken) || (tx_count == 5'd15 && tx_push && !taken);
+
+            if (rst_bridge) begin
+                n_state      = IO_IDLE;
+                n_burst      = 6'd0;
+                n_last       = 1'b0;
+                n_oe_n       = 1'b1;
+                n_rd_n       = 1'b1;
+                n_wr_n       = 1'b1;
+                n_data_oe    = 1'b0;
+                n_data_out   = 8'd0;
+                n_tx_rp      = 4'd0;
+                n_tx_count   = 5'd0;
+                n_tx_any     = 1'b0;
+                n_tx_several = 1'b0;
+                n_tx_full    = 1'b0;
             end
 
-            // turn the bus around first
-            IO_OE: begin
-                if (!rxf_pin && rx_room_run) begin
-                    rd_n_next     = 1'b0;
-                    io_state_next = IO_READ;
-                end else begin
-                    oe_n_next     = 1'b1;
-                    io_state_next = IO_TURN;
-                end
-            end
-
-            // stop when RXF# rises
-            IO_READ: begin
-                if (!rxf_pin && rx_room_run && !(want_write && burst_end)) begin
-                    if (want_write)
-                        burst_next = burst + 6'd1;
-                end else begin
-                    rd_n_next     = 1'b1;
-                    oe_n_next     = 1'b1;
-                    io_state_next = IO_TURN;
-                end
-            end
-
-            // hold each byte until taken
-            IO_WRITE: begin
-                if (write_taken && tx_several && !(burst_end && !rxf_q)) begin
-                    data_out_next = tx_buf[tx_rp_next];
-                    burst_next    = burst + 6'd1;
-                end else if (write_taken || txe_pin) begin
-                    wr_n_next     = 1'b1;
-                    data_oe_next  = 1'b0;
-                    io_state_next = IO_TURN;
-                end
-            end
-
-            default: io_state_next = IO_IDLE;
-        endcase
-
-        if (rst_bridge) begin
-            io_state_next   = IO_IDLE;
-            burst_next      = 6'd0;
-            last_write_next = 1'b0;
-            oe_n_next       = 1'b1;
-            rd_n_next       = 1'b1;
-            wr_n_next       = 1'b1;
-            data_oe_next    = 1'b0;
-            data_out_next   = 8'd0;
+            if (high)
+                next_high = {n_state == IO_WRITE, n_state, n_burst, n_oe_n, n_rd_n, n_wr_n, n_data_oe,
+                             n_data_out, n_tx_rp, n_tx_count, n_tx_any, n_tx_several, n_tx_full};
+            else
+                next_low  = {n_state == IO_WRITE, n_state, n_burst, n_last, n_oe_n, n_rd_n, n_wr_n,
+                             n_data_oe, n_data_out, n_tx_rp, n_tx_count, n_tx_any, n_tx_several, n_tx_full};
         end
     end
 
+    // name the fields of both options
+    wire       low_writing, high_writing;
+    wire [2:0] low_state, high_state;
+    wire [5:0] low_burst, high_burst;
+    wire       low_last;
+    wire [1:0] low_read, high_read;
+    wire [9:0]  low_write, high_write;
+    wire [11:0] low_tx, high_tx;
+
+    assign {low_writing, low_state, low_burst, low_last, low_read, low_write, low_tx} = next_low;
+    assign {high_writing, high_state, high_burst, high_read, high_write, high_tx} = next_high;
+
+    // select by the pin that each register depends on
+    wire        either;
+    wire        writing_next;
+    wire [2:0]  io_state_next;
+    wire [5:0]  burst_next;
+    wire [11:0] tx_next;
+
+    bridge_select #(.WIDTH(1)) pin_in_use (
+        .select(writing), .high(txe_pin), .low(rxf_pin), .out(either));
+    bridge_select #(.WIDTH(10)) state_select (
+        .select(either), .high({high_writing, high_state, high_burst}), .low({low_writing, low_state, low_burst}),
+        .out({writing_next, io_state_next, burst_next}));
+    bridge_select #(.WIDTH(2)) read_select (
+        .select(rxf_pin), .high(high_read), .low(low_read), .out({oe_n_next, rd_n_next}));
+    bridge_select #(.WIDTH(22)) write_select (
+        .select(txe_pin), .high({high_write, high_tx}), .low({low_write, low_tx}),
+        .out({wr_n_next, data_oe_next, data_out_next, tx_next}));
+
     always @(posedge clk_bridge) begin
         io_state   <= io_state_next;
+        writing    <= writing_next;
         burst      <= burst_next;
-        last_write <= last_write_next;
+        last_write <= low_last;
         oe_n       <= oe_n_next;
         rd_n       <= rd_n_next;
         wr_n       <= wr_n_next;
         data_oe    <= data_oe_next;
         data_out   <= data_out_next;
+        {tx_rp, tx_count, tx_any, tx_several, tx_full} <= tx_next;
     end
 
-    always @(posedge clk_bridge) begin
-        if (rst_bridge) begin
-            tx_wp      <= 4'd0;
-            tx_rp      <= 4'd0;
-            tx_count   <= 5'd0;
-            tx_any     <= 1'b0;
-            tx_several <= 1'b0;
-            tx_full    <= 1'b0;
-        end else begin
-            if (tx_push)
-                tx_wp <= tx_wp + 4'd1;
-            if (write_taken)
-                tx_rp <= tx_rp_next;
-
-            // register level flags off the pin path
-            tx_count   <= tx_count + {4'd0, tx_push} - {4'd0, write_taken};
-            tx_any     <= tx_push || (tx_count > 5'd1) || (tx_count == 5'd1 && !write_taken);
-            tx_several <= (tx_count > 5'd2) || (tx_count == 5'd2 && (tx_push || !write_taken)) ||
-                          (tx_count == 5'd1 && tx_push && !write_taken);
-            tx_full    <= (tx_count == 5'd16 && !write_taken) || (tx_count == 5'd15 && tx_push && !write_taken);
-        end
-    end
+    always @(posedge clk_bridge)
+        if (rst_bridge)
+            tx_wp <= 4'd0;
+        else if (tx_push)
+            tx_wp <= tx_wp + 4'd1;
 
     // hand requests to the core
     // Toggles and bundles are never reset. A reset on one side must not look
@@ -948,5 +1017,20 @@ module host_bridge #(
     assign st_valid  = er_valid;
     assign st_id     = {`ST_GRP_GLOB, 5'd0, 2'b00, er_data[17:16]};
     assign st_amount = er_data[15:0];
+
+endmodule
+
+// Two-way select kept apart from the logic in front of it
+(* keep_hierarchy *)
+module bridge_select #(
+    parameter WIDTH = 1
+) (
+    input  wire             select,
+    input  wire [WIDTH-1:0] high,
+    input  wire [WIDTH-1:0] low,
+    output wire [WIDTH-1:0] out
+);
+
+    assign out = select ? high : low;
 
 endmodule
