@@ -4,7 +4,8 @@ Clock and reset plan
 The engine has five clocks. Each feed's receive clock comes from its PHY, the
 transmit and core clocks come from one PLL on the 25 MHz board oscillator, and
 the bridge supplies its own clock. The oscillator also runs the reset
-controller, which is the only logic in its domain. Every domain has its own
+controller and the PHY reset registers, which are the only logic in its
+domain. Every domain has its own
 reset, and every signal that passes between domains goes through the
 synchronizers of ``rtl/common`` or a Gray-coded FIFO with a reset handshake.
 
@@ -25,9 +26,11 @@ clk_tx90    PLL CLKOS                           125 MHz,   TXC output cells only
 clk_core    PLL CLKOS2                          125 MHz    classifier, tracker, gap unit,
                                                            replicator, hold buffer, statistics,
                                                            registers, core sides of all FIFOs
-clk_bridge  bridge CLKOUT, pin H2 (PCLKT6_0)    60 MHz     bridge interface, bridge sides of the
-                                                           host FIFOs
-clk25       oscillator, pin W2 (LLC_GPLL0T_IN)  25 MHz     PLL reference, reset controller
+clk_bridge  bridge CLKOUT, pin H2 (PCLKT6_0)    60 MHz     bridge interface (inputs sampled on
+                                                           the falling edge), bridge sides of
+                                                           the host FIFOs
+clk25       oscillator, pin W2 (LLC_GPLL0T_IN)  25 MHz     PLL reference, reset controller, PHY
+                                                           reset outputs
 ==========  ==================================  =========  ======================================
 
 The PLL (``clock_gen``) runs its VCO at 25 MHz x 5 x 5 = 625 MHz, because the
@@ -99,6 +102,9 @@ bridge   clk25    domain reset requests                 two-flop synchronizer,
                                                         request held 16 bridge
                                                         cycles
 pins     clk25    board reset, PLL lock                 two-flop synchronizer
+core     clk25    PHY_RESET bits, core reset            two-flop synchronizer, then
+                                                        one register per PHY reset
+                                                        pin
 clk25    all      domain resets                         reset synchronizer per
                                                         domain
 pins     core     PPS, MDIO input, PLL lock             two-flop synchronizer

@@ -29,21 +29,21 @@ fa_txc             out     7      clk_tx90                feed A transmit clock,
 fa_txd[3:0]        out     7      clk_tx, both edges      feed A transmit data (requests and
                                                           host frames)
 fa_tx_ctl          out     7      clk_tx, both edges      TX_EN rising, TX_EN xor TX_ER falling
-fa_phy_rst_n       out     7      core, static            feed A PHY reset, active low
+fa_phy_rst_n       out     7      clk25, static           feed A PHY reset, active low
 fb_rxc             in      2      own (125 MHz)           feed B receive clock
 fb_rxd[3:0]        in      2      fb_rxc, both edges      as for feed A
 fb_rx_ctl          in      2      fb_rxc, both edges      as for feed A
 fb_txc             out     2      clk_tx90                as for feed A
 fb_txd[3:0]        out     2      clk_tx, both edges      as for feed A
 fb_tx_ctl          out     2      clk_tx, both edges      as for feed A
-fb_phy_rst_n       out     2      core, static            feed B PHY reset, active low
+fb_phy_rst_n       out     2      clk25, static           feed B PHY reset, active low
 mdc                out     7      core                    MDIO clock for all 14 PHYs
 mdio               inout   7      mdc                     MDIO data
 sp_txc[11:0]       out     0,1,4  clk_tx90                port ``p`` transmit clock
 sp_txd[47:0]       out     0,1,4  clk_tx, both edges      port ``p`` data in bits
                                                           ``4p+3:4p``
 sp_tx_ctl[11:0]    out     0,1,4  clk_tx, both edges      port ``p`` TX_CTL
-sp_phy_rst_n[2:0]  out     0,1,4  core, static            PHY resets of ports 0 to 4, 5 to 9,
+sp_phy_rst_n[2:0]  out     0,1,4  clk25, static           PHY resets of ports 0 to 4, 5 to 9,
                                                           10 and 11, active low
 ft_clk             in      6      own (60 MHz)            bridge clock
 ft_data[7:0]       inout   6      ft_clk                  bridge data
@@ -68,9 +68,9 @@ and must be confirmed against the parts fitted to the board.
 RGMII
 ~~~~~
 
-Every RGMII port runs at 1000 Mb/s only. The receive side captures data with
-IDDRX1F cells on the feed's own receive clock, so the feed PHYs must add the
-receive clock delay themselves. The transmit side launches data with ODDRX1F
+Every RGMII port runs at 1000 Mb/s only. The receive side delays the data in
+its I/O cells and captures it with IDDRX1F cells on the feed's own receive
+clock, so the feed PHYs must add the receive clock delay themselves. The transmit side launches data with ODDRX1F
 cells on ``clk_tx`` and drives TXC from an ODDRX1F cell on the 90-degree
 phase, so TXC edges come 2.0 ns after data edges at the I/O cells, and the
 PHYs must have their transmit clock delay turned off. Between frames the
@@ -99,9 +99,11 @@ skew between the data and clock output paths and the board traces.
 Bridge
 ~~~~~~
 
-The bridge is an FT232H-class device in synchronous FIFO mode. Every bridge
-signal is sampled and driven on the rising edge of ``ft_clk``, which the
-bridge supplies.
+The bridge is an FT232H-class device in synchronous FIFO mode. The engine
+drives every bridge signal on the rising edge of ``ft_clk``, which the
+bridge supplies, and samples data, RXF# and TXE# on the falling edge before
+the rising edge at which they take effect. The bridge outputs must therefore
+settle within half a period of its clock edge.
 
 ===================================================  ============  =========
 Figure                                               Value         Source
@@ -114,12 +116,12 @@ Hold of the same                                     0 ns min      assumed
 Throughput                                           60 MB/s max   assumed
 ===================================================  ============  =========
 
-An input that changes 7.15 ns after one edge leaves 9.5 ns before the next,
-less board delay and the input setup. An output must be launched no later
-than 8.67 ns after the edge at the pin, including the clock insertion delay.
-Because inputs may change as early as 1.0 ns after the edge, the clock
-insertion delay must also stay below 1.0 ns plus the input path delay to meet
-hold.
+An input that changes 7.15 ns after one edge leaves 1.2 ns before the
+falling edge, less board delay and the input setup. An output must be
+launched no later than 8.67 ns after the edge at the pin, including the clock
+insertion delay. Inputs may change as early as 1.0 ns after the edge, which
+is half a period after the falling edge that samples them, so hold needs no
+input delay.
 
 PPS, reset and oscillator
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,19 +12,21 @@ figures, and it failed that way on the first nine runs below.
 
 | Unit | Clock | Grade 8 | Grade 7 | LUTs | FFs | LUT RAM | DP16KD |
 |---|---|---|---|---|---|---|---|
-| host_bridge | clk_core | 181.42 MHz | 164.96 MHz | 1,536 | 1,227 | 10 | 5 |
-| host_bridge | clk_bridge | 183.86 MHz | 158.15 MHz | | | | |
+| host_bridge | clk_core | 187.69 MHz | 148.08 MHz | 1,675 | 1,236 | 12 | 5 |
+| host_bridge | clk_bridge | 177.43 MHz | 156.05 MHz | | | | |
 | global_regs | clk | 207.60 MHz | 189.57 MHz | 733 | 608 | 0 | 0 |
 | stats | clk | 178.89 MHz | 143.43 MHz | 1,221 | 727 | 49 | 8 |
 
-LUTs are nextpnr's TRELLIS_COMB count, which includes the carry cells and the
-LUTs of LUT RAM. Every clock meets 167 MHz on grade 8. On grade 7 the bridge
-and the statistics unit do not, which the second release must fix. The final
-lines of the grade 8 logs read:
+The host bridge figures are those of commit 5bfbadf, seed 1, after its pins
+moved into I/O cell registers (see "Bridge pins in I/O registers" below). The
+other two units are unchanged. LUTs are nextpnr's TRELLIS_COMB count, which
+includes the carry cells and the LUTs of LUT RAM. Every clock meets 167 MHz
+on grade 8. On grade 7 the bridge and the statistics unit do not, which the
+second release must fix. The final lines of the grade 8 logs read:
 
 ```
-Info: Max frequency for clock   'clk_core': 181.42 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock 'clk_bridge': 183.86 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_core': 187.69 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_bridge': 177.43 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'clk': 207.60 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'clk': 178.89 MHz (PASS at 167.00 MHz)
 ```
@@ -33,7 +35,7 @@ Info: Max frequency for clock 'clk': 178.89 MHz (PASS at 167.00 MHz)
 
 | Unit group | LUTs used | LUT budget | Block RAMs used | Block RAM budget |
 |---|---|---|---|---|
-| Host bridge and register bus | 1,536 | 1,800 | 5 | 4 |
+| Host bridge and register bus | 1,675 | 1,800 | 5 | 4 |
 | Timestamps and statistics | 1,954 | 3,500 | 8 | 8 |
 
 The host bridge misses its block RAM budget by one. The host receive FIFO
@@ -120,12 +122,65 @@ sampling short) and the testbench fails on each. An eleventh change, MDIO
 sampling one slot early, is equivalent because the extra sample is shifted
 out, and it is listed but not counted.
 
+## Bridge pins in I/O registers
+
+Commit da74923 put every bridge pin in an I/O cell register, because the
+routed I/O check failed setup at the chip and hold at the engine on every
+run of commit 4732240 (run record of the routed checks). The chip outputs are
+sampled on the falling edge, so that the engine still acts on RXF# and TXE#
+at the rising edge where the chip sees RD# and WR#, as "Interface" states.
+Every decision that used the pins in the same cycle then had half a period.
+In the out-of-context runs a half period is 3.0 ns, and the bridge clock fell
+to 139 MHz on seed 2:
+
+```
+Info: Critical path report for clock 'clk_bridge' (negedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source txe_pin_TRELLIS_FF_Q.Q
+Info:      setup  0.00  3.59 Source data_out_TRELLIS_FF_Q_6.DI
+```
+
+The fix works out the next state of the pin sequencer for both levels of the
+sampled RXF# and TXE# and selects last. Synthesis at first pulled the select
+back into the logic (99.70 MHz), so the selects went into a small module
+with `keep_hierarchy`. That moved the worst path to the full cycle, through
+the byte count adders and then through a transmit buffer read whose address
+synthesis had merged from two read ports. The count now steps between
+precomputed values, and the buffer is held twice so that each read port
+keeps its own address.
+
+| Step | Commit | Seed | clk_bridge grade 8 | Worst path |
+|---|---|---|---|---|
+| before the change | 1d03974 | default | 183.86 MHz | LUT RAM into the message parser |
+| pins in I/O registers | da74923 | 2 | 139.24 MHz | TXE# sample to `data_out`, half period |
+| both levels, selects inline | (not kept) | 2 | 99.70 MHz | TXE# sample into the sequencer logic |
+| selects in their own module | (not kept) | 2 | 164.96 MHz | byte count adders into the select |
+| count from precomputed values | (not kept) | 2 | 145.77 MHz | merged buffer read address |
+| buffer held twice | 5bfbadf | 1, 2, 3 | 177.43, 170.44, 167.56 MHz | `rxf_q` through the IDLE decision to `data_out` |
+
+The core clock of the bridge is 187.69, 186.53 and 184.57 MHz on the three
+grade 8 seeds. On grade 7 (seed 1 only) the bridge clock reaches 156.05 MHz
+and the core clock 148.08 MHz. The core side was not changed, and it reached
+164.96 MHz before, so placement moves it by more than the noise of a few MHz
+that the runs above showed. The unit grew by 139 LUTs, from the two copies of
+the sequencer logic and the second transmit buffer, and stays within its
+budget of 1,800.
+
+Each step was run with
+
+```
+make build/ooc/host_bridge.json
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/ooc/host_bridge.json \
+    --out-of-context --freq 167 --placer static --seed N --log build/ooc/host_bridge-s8-seedN.log
+```
+
+Out of context the pin registers are ordinary flip-flops, because the I/O
+cell packing of nextpnr needs pads. `host_bridge` asks for I/O cells only
+when `mdf_top` sets its `PIN_REGISTERS` parameter. The routed check of the
+whole design confirms the packing.
+
 ## Not checked
 
-- I/O timing of the bridge pins. The budget is in "Bridge interface timing"
-  with assumed figures, and no tool run checks it. Hold at the engine inputs is
-  at risk without input delay or a deskewed clock.
 - Hold times in general. nextpnr reported no hold analysis for these runs.
-- Placement of the bridge outputs in I/O registers, which the budget assumes.
-- Seeds other than the default, and the units inside the full design.
+- Grade 7 seeds other than seed 1 for the bridge, and seeds other than the
+  default for the other two units.
 - Line coverage of the testbench was not measured.
