@@ -517,7 +517,12 @@ module mdf_top #(
     );
 
     // one pad cell per data pin, so that each takes its own tristate register
-    BB ft_data_pad [7:0] (.I(ft_data_out), .T(ft_data_t), .O(ft_data_in), .B(ft_data));
+    genvar fb;
+    generate
+        for (fb = 0; fb < 8; fb = fb + 1) begin : ft_data_pad
+            BB pad (.I(ft_data_out[fb]), .T(ft_data_t[fb]), .O(ft_data_in[fb]), .B(ft_data[fb]));
+        end
+    endgenerate
 
     // statistics
     wire                 st_valid_lat;
