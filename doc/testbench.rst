@@ -513,21 +513,22 @@ The yosys models are read in place from the yosys data directory
 Cell                                Model
 ==================================  =========================================
 LUT4, TRELLIS_FF, CCU2C,            ``ecp5/cells_sim.v`` of yosys
-TRELLIS_DPR16X4, PFUMX, L6MUX21,
-TRELLIS_IO (bridge data)
+TRELLIS_DPR16X4, PFUMX, L6MUX21
 ``$_TBUF_`` (MDIO)                  ``simcells.v`` of yosys
 DP16KD                              ``tb/gate/dp16kd.v``
 IDDRX1F, ODDRX1F, EHXPLLL, DCCA     ``sim/ecp5_prims.v``
-DELAYG, BB                          ``sim/ecp5_io.v``
+DELAYG, BB, TRELLIS_IO (bridge      ``sim/ecp5_io.v``
+data)
 ==================================  =========================================
 
 The installed ``cells_sim.v`` declares DP16KD as a black box without
 behaviour, and ``cells_bb.v`` does the same for IDDRX1F, ODDRX1F, DCCA,
-DELAYG and EHXPLLL. The project models are therefore read first, because
-Verilator keeps the first definition of a module and warns about the later
-one (MODDUP). The flow fails unless exactly these six cells are replaced.
-Synthesis turns every BB into a TRELLIS_IO, so the BB model serves the RTL
-simulations only.
+DELAYG and EHXPLLL. The yosys TRELLIS_IO model tests its tristate input
+against Z, which Verilator cannot build at a top-level pin. The project
+models are therefore read first, because Verilator keeps the first
+definition of a module and warns about the later one (MODDUP). The flow
+fails unless exactly these seven cells are replaced. Synthesis turns every
+BB into a TRELLIS_IO, so the BB model serves the RTL simulations only.
 ``NO_INCLUDES`` is defined so that ``cells_sim.v`` reads its flip-flop and
 I/O wrappers once. Synthesis fails if the netlist holds any cell type outside
 the table, because such a cell would simulate as an empty black box.

@@ -78,9 +78,8 @@ else
     PROBES="$PROBES mdf_top/w:rx_dv_a mdf_top/w:rx_dv_b mdf_top/w:ft_data_oe mdf_top/w:clk_core"
 
     # Allow only cell types that have a simulation model below. The $_TBUF_
-    # model is in the yosys simcells.v and the TRELLIS_IO model in its
-    # cells_sim.v. The $scopeinfo cells hold hierarchy names only, and
-    # write_verilog leaves them out.
+    # model is in the yosys simcells.v. The $scopeinfo cells hold hierarchy
+    # names only, and write_verilog leaves them out.
     MODELLED="t:LUT4 %d t:TRELLIS_FF %d t:CCU2C %d t:PFUMX %d t:L6MUX21 %d t:TRELLIS_DPR16X4 %d"
     MODELLED="$MODELLED t:DCCA %d t:DP16KD %d t:EHXPLLL %d t:IDDRX1F %d t:ODDRX1F %d t:DELAYG %d t:TRELLIS_IO %d"
     MODELLED="$MODELLED t:\$_TBUF_ %d t:\$scopeinfo %d"
@@ -119,15 +118,16 @@ built=$?
 grep "^%Error" $OUT/build.log | head -10 | sed 's/^/gatesim: /'
 [ $built -eq 0 ] && [ -x $OUT/obj/Vtb_top ] || fail "the testbench did not build, see $OUT/build.log"
 
-# The project models must replace the yosys black boxes of exactly these
-# six cells, and Verilator keeps the first definition that it reads.
+# The project models must replace the yosys black boxes and the pad model of
+# exactly these seven cells, and Verilator keeps the first definition that it
+# reads.
 # NO_INCLUDES keeps cells_sim.v from reading its flip-flop and I/O wrappers
 # twice.
 duplicates=$(grep -o "Duplicate declaration of module: '[A-Za-z0-9_]*'" $OUT/build.log | sed "s/.*: //; s/'//g" \
     | sort -u | tr '\n' ' ')
-[ "$duplicates" = "DCCA DELAYG DP16KD EHXPLLL IDDRX1F ODDRX1F " ] \
-    || fail "cell models replaced '$duplicates', expected DCCA DELAYG DP16KD EHXPLLL IDDRX1F ODDRX1F"
-step "built, the models of DCCA, DELAYG, DP16KD, EHXPLLL, IDDRX1F and ODDRX1F replace the black boxes"
+[ "$duplicates" = "DCCA DELAYG DP16KD EHXPLLL IDDRX1F ODDRX1F TRELLIS_IO " ] \
+    || fail "cell models replaced '$duplicates', expected DCCA DELAYG DP16KD EHXPLLL IDDRX1F ODDRX1F TRELLIS_IO"
+step "built, the models of DCCA, DELAYG, DP16KD, EHXPLLL, IDDRX1F, ODDRX1F and TRELLIS_IO replace the yosys ones"
 
 # generate the case
 CASE_DIR=$OUT/cases/$CASE
