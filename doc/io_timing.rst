@@ -40,6 +40,8 @@ I/O cell register setup, hold              0.3, 0.3     0.35, 0.35   assumed
 Fabric flip-flop setup, hold               0.1, 0.1     0.12, 0.12   assumed
 Output cell and buffer spread, two pins    0.3          0.35         assumed
 of one standard
+Input delay per DELAYG tap                 0.020 to     0.023 to     assumed
+                                           0.030        0.035
 =========================================  ===========  ===========  ========
 
 The board and external device figures are those of "Interface", section
@@ -57,26 +59,57 @@ RGMII receive
 RXD and RX_CTL of each feed enter IDDRX1F cells in their I/O cells, clocked
 by the feed's own RXC through its PCLK pin, a DCCA and a primary clock
 network. The feed PHY adds the receive clock delay, so data is valid 1.0 ns
-before and after each RXC edge at the pins. The routed pad to IDDRX1F
-connection is 0.05 ns on every run, and no input delay is set in the I/O
-cell.
+before and after each RXC edge at the pins. The clock reaches the IDDRX1F
+cells 2.0 to 3.5 ns after the pin edge, which puts the sampling point after
+the end of the data window. Each data pin is therefore delayed in its I/O
+cell by a DELAYG of 75 taps (``DATA_DELAY`` of ``rgmii_rx_phy``), which is
+1.50 to 2.25 ns with the assumed tap:
 
-For setup the data must arrive before the delayed clock edge, and for hold it
-must still be there after the latest one:
+* setup slack = 1.0 + insertion (least) - input buffer (most) - route -
+  delay (most) - I/O setup;
+* hold slack = 1.0 + input buffer (least) + route + delay (least) -
+  insertion (most) - I/O hold.
 
-* setup slack = 1.0 + insertion (least) - input buffer (most) - route - I/O
-  setup = 1.45 ns on grade 8;
-* hold slack = 1.0 + input buffer (least) + route - insertion (most) - I/O
-  hold = -2.30 ns on grade 8.
+=========================  ===========  ===========  ===========
+Slack (ns)                 No delay,    75 taps,     75 taps,
+                           grade 8      grade 8      grade 7
+                                                     figures
+=========================  ===========  ===========  ===========
+Setup at the IDDRX1F       1.45         -0.80        -1.13
+Hold at the IDDRX1F        -2.30        -0.80        -1.02
+=========================  ===========  ===========  ===========
 
-Hold fails on both feeds. The clock insertion delay puts the sampling point
-2.0 to 3.5 ns after the RXC edge at the pin, while the data may change 1.0 ns
-after it. With the assumed spreads the 2.0 ns data window is also shorter
-than the 2.8 ns that the insertion spread, the buffer spread and the setup
-and hold take together, so no fixed input delay on the data closes both
-sides. The remedy needs a smaller insertion spread at the I/O cells (an edge
-clock, or a PLL that removes the insertion delay), or the vendor's figures,
-which may be narrower. This is listed among the known issues.
+The first column is seed 1 of commit 4732240 and the others are run
+io-s8-seed1 of commit 5bfbadf, with the grade 7 figures applied to its
+grade 8 routing. Neither side closes, and with the assumed figures no remedy
+closes both. The
+data window is 2.0 ns wide, and the spreads that it must cover are larger
+for every remedy that the table allows you to compute:
+
+===============================  ================================  ==============
+Remedy                           Spread to cover (grade 8)         Best slack on
+                                                                   each side
+===============================  ================================  ==============
+Fixed input delay (built)        insertion 1.5, input buffer 0.7,  -0.40, or
+                                 setup and hold 0.6, and the       -0.78 with the
+                                 delay's own spread                assumed tap
+PLL per feed, fed back through   clock pin buffer 0.7, skew 1.0    -0.50, less the
+the primary network              (0.5 either way), input buffer    PLL's phase
+                                 0.7, setup and hold 0.6           error
+Edge clock                       no insertion figure for edge      not computed
+                                 clocks
+===============================  ================================  ==============
+
+The fixed delay leaves the smaller deficit by the figures that the table
+states (0.40 against 0.50 ns on each side), needs no PLL, and leaves a feed
+that loses its clock to behave as before. It stays ahead of the PLL only
+while the spread of the delay line itself is below 0.2 ns, which the assumed
+tap figure does not give, and the PLL adds its own phase error, which the
+table does not give either. The vendor's figures for the insertion delay,
+the delay line and the PLL therefore decide whether either remedy closes. An
+edge clock would need IDDRX2F cells, because an IDDRX1F takes no edge clock,
+and with them a receive domain at half the rate. This is listed among the
+known issues.
 
 RGMII transmit
 --------------
@@ -163,38 +196,48 @@ ft_wr_n             out        Held low with the same byte until an edge sees
                                is seen high.
 ft_data             in/out     Driven by the engine only while ft_oe_n is high,
                                and never in the cycle after ft_oe_n is released.
-ft_rxf_n, ft_txe_n  in         Used at the edge they are sampled, so the engine
-                               stops in the cycle they rise.
+ft_rxf_n, ft_txe_n  in         Sampled on the falling edge and used at the rising
+                               edge after it, so the engine stops in the cycle
+                               they rise.
 ==================  =========  =================================================
 
 The bus is idle for at least one cycle at each change of direction. A burst
 in one direction is cut after 64 bytes when the other direction has work.
 
-In the routed runs no bridge signal uses an I/O cell register. The data byte
-is captured in fabric flip-flops away from the pads, ft_rxf_n and ft_txe_n
-pass several logic levels before a register (5.5 to 7.0 ns routed on the
-worst path of each grade 8 seed), and every output leaves a fabric flip-flop
-(3.4 to 4.5 ns from the clock at the register to the pad on the worst
-output).
+Every bridge pin has its register in its I/O cell. The engine samples data,
+RXF# and TXE# on the falling edge of ``ft_clk``, half a period before the
+rising edge at which the chip moves a byte. The chip holds each of them from
+its output time after one rising edge until 1.0 ns after the next, so the
+falling edge sees the level that the chip acts on at the following rising
+edge, and the engine still stops in the cycle in which RXF# or TXE# rises.
+The engine works out its next state for both levels of RXF# and TXE# in the
+full cycle and selects with the samples last, so the half-period path from
+the falling-edge registers passes the selects only. nextpnr times it with
+the rest of the bridge clock, which reaches 111.57 MHz against 60 MHz in run
+io-s8-seed1. RD#, WR#,
+OE#, each data bit and the output enable of each data bit leave I/O
+registers on the rising edge. Each output register is loaded with the same
+next value as the state register behind it, so no cycle is added at the
+pins.
 
-Chip to engine, setup at the engine register:
+Chip to engine, setup at the falling-edge register:
 
 =====================================================  ===========
 Step                                                   Time (ns)
 =====================================================  ===========
-Clock period                                           16.67
+Half clock period                                      8.33
 Clock trace and least insertion (later edge)           +2.50
 Chip clock to output, latest, and trace                -7.65
 Input buffer, most                                     -1.20
-Routed path to the register (seed 1, ft_rxf_n)         -6.92
-Setup                                                  -0.10
-Margin                                                 3.29
+Routed pad to I/O register (run io-s8-seed1)           -0.05
+I/O register setup                                     -0.30
+Margin                                                 1.63
 =====================================================  ===========
 
-Hold at the engine register is the weak point. The chip output may change
-1.0 ns after its edge and reach an engine register after 1.5 ns plus the
-input buffer and route, while the clock edge arrives up to 4.0 ns after it
-leaves the chip. The margin is -0.13 to -0.95 ns on the four grade 8 seeds.
+Hold at the engine is met with room, because the level sampled on the
+falling edge changes only 1.0 ns after the chip's next rising edge. The
+margin is the full period, 1.0 ns and the least buffer and trace, less half
+a period, the latest clock and the I/O hold, 6.03 ns.
 
 Engine to chip, setup at the chip:
 
@@ -203,22 +246,23 @@ Step                                                   Time (ns)
 =====================================================  ===========
 Clock period                                           16.67
 Clock trace and most insertion                         -4.00
-Register clock to pad (seed 1, ft_data[1], routed)     -4.54
+I/O register clock to output, most, and routed         -0.90
+connection to the pad (ft_rd_n)
 Output buffer, most, and trace                         -3.50
 Chip setup                                             -8.00
-Margin                                                 -3.37
+Margin                                                 0.27
 =====================================================  ===========
 
 Hold at the chip is met with room, because no output can change earlier
 than 4.9 ns after the chip's clock edge (traces, least insertion, I/O cell
-and buffer, with every routed connection taken as zero).
-
-Both failures need the bridge outputs and inputs in I/O cell registers and
-an input delay on the data, or the bridge clock taken through a PLL that
-removes the insertion delay. An I/O register would take about 3.6 ns off the
-worst output path of seed 1 and leave a margin of about 0.3 ns with the
-assumed figures. The margin ranges over the seeds are in the run record of
-the routed checks.
+and buffer, with every routed connection taken as zero). A data bit and its
+output enable leave registers of the same I/O cell, so the bus is driven no
+later than the data is valid. The figures are those of run io-s8-seed1 of
+commit 5bfbadf. With the grade 7 figures the margin at the chip is
+-0.83 ns, because the most insertion (4.0 ns) and output buffer (3.5 ns)
+leave too little of the period, so the second release needs a bridge clock
+with less insertion delay or the vendor's figures. The margins before the
+change are in the run record of the routed checks.
 
 MDIO and MDC
 ------------
@@ -236,26 +280,33 @@ PPS and PHY resets
 ------------------
 
 PPS goes straight from its pad into a two-flop synchronizer in the core
-domain (2.9 ns routed on seed 1). A pulse of 24 ns, as "Interface" requires,
+domain (1.26 ns routed on run io-s8-seed1). A pulse of 24 ns, as "Interface" requires,
 is seen by the synchronizer with 8 ns to spare, and PPS_TICK is taken two to
 four core cycles after the edge at the pin.
 
-Each PHY reset output is an OR of a PHY_RESET bit and the core reset (core
-domain) and the power-up hold (oscillator domain), formed in one LUT and not
-registered. The power-up hold lasts 2^18 oscillator cycles (10.49 ms),
-against an assumed 10 ms that PHYs need after power-up. A core reset alone
-lasts 2.56 us, so set PHY_RESET for as long as your PHY needs. A LUT output
-can glitch low when one input rises while another falls, which the two
-domains make possible, and which no check covers.
+Each PHY reset output is a register of the oscillator domain. The PHY_RESET
+bits and the core reset pass a two-flop synchronizer into that domain and
+are joined there with the power-up hold, so no pin sees a glitch of the
+logic that joins the two domains. An output follows its causes two to three
+oscillator cycles (80 to 120 ns) later, and it is low from configuration
+on. The power-up hold lasts 2^18 oscillator cycles (10.49 ms), against an
+assumed 10 ms that PHYs need after power-up. A core reset alone lasts
+2.56 us, so set PHY_RESET for as long as your PHY needs. The check confirms
+in the routed design that every PHY reset pin is driven straight from an
+oscillator-domain register.
 
 What was not checked
 --------------------
 
-* Every clock insertion, buffer and I/O cell figure is assumed, because
-  nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
+* Every clock insertion, buffer, delay line and I/O cell figure is assumed,
+  because nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
 * The shortest paths of the hold checks count only the routed minimum of the
   last connection and no logic delay, which can only make them shorter.
 * Board traces, their matching and simultaneous switching are not modelled.
 * The grade 7 figures are the grade 8 ones raised by about 15 percent.
-* The checks ran on the five routed runs of commit 4732240, none of which
-  meets every clock, so no release run has been checked yet.
+* The testbenches change the bridge inputs at most 7.15 ns after the rising
+  edge and do not delay the RGMII data, so the falling-edge sampling and the
+  input delay are checked by these budgets only.
+* The figures above come from one routed run (io-s8-seed1 of commit
+  5bfbadf, grade 8, seed 1), which does not meet every clock, so no release
+  run has been checked yet. No grade 7 run of that commit was made.
