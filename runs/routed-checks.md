@@ -121,11 +121,94 @@ skew check failed with `no routed delay from port[5].sub.fifo.write_gray...`
 for each missing connection, and the I/O check with `fa_rxd[0] reaches no
 register`. Seed 3 shows that the skew check can pass.
 
+## I/O cell registers, RGMII input delay and PHY reset registers (commit 5bfbadf)
+
+The bridge and PHY reset budgets above failed because of the RTL, so the RTL
+changed: every bridge pin got a register in its I/O cell (inputs sampled on
+the falling edge of `ft_clk`, outputs and each data bit's output enable on
+the rising edge), each RGMII receive data pin got a DELAYG of 75 taps in
+front of its IDDRX1F, and each PHY reset pin became a register of the
+oscillator domain. The I/O check was changed with the structure: a bridge
+input that reaches a fabric register, a bridge output or output enable that
+leaves a fabric register, or a PHY reset pin that is not driven straight from
+an oscillator-domain register now fails the check, and the sampling edge and
+the input delay are read from the routed cells. On seed 1 of 4732240 the
+changed check fails 24 of 59 checks, each for one of those reasons.
+
+The netlist of commit 5bfbadf was routed once on grade 8, seed 1, in 38 min
+on one core:
+
+```
+make synth
+make pnr SEED=1 RUN=io-s8-seed1 PNR_FLAGS=--timing-allow-fail
+python3 flow/check_io.py build/pnr/io-s8-seed1 --grade 7 --table build/pnr/io-s8-seed1/io-grade7.md
+```
+
+The last command applies the grade 7 figures to the grade 8 routing, because
+no grade 7 run of this commit was made. The routed netlist holds 35 IOLOGIC
+cells, among them the ten bridge input registers with `CLKIMUX` inverted,
+the three control and eight data output registers, the eight tristate
+registers in the same cells as the data, and the ten RGMII receive cells
+with `DELAY.DEL_VALUE` 75.
+
+| Check (slack, ns) | 4732240 seed 1 | 5bfbadf seed 1 | 5bfbadf seed 1, grade 7 figures |
+|---|---|---|---|
+| RGMII receive setup at the IDDRX1F | 1.45 | -0.80 | -1.13 |
+| RGMII receive hold at the IDDRX1F | -2.30 | -0.80 | -1.02 |
+| RGMII transmit setup and hold at the PHY | 0.20 | 0.20 | 0.05 |
+| Bridge setup at the engine | 3.29 | 1.63 | 1.68 |
+| Bridge hold at the engine | -0.95 | 6.03 | 5.58 |
+| Bridge setup at the chip | -3.37 | 0.27 | -0.83 |
+| Bridge hold at the chip | 4.90 | 4.90 | 5.45 |
+| MDIO setup and hold at the PHY | 244.00 | 244.34 | 244.19 |
+| MDIO read data at the engine | 188.97 | 187.48 | 186.78 |
+| PPS pulse at the synchronizer | 8.00 | 8.00 | 8.00 |
+| PHY reset pins, each from an oscillator register | not checked (LUT) | pass | pass |
+| PHY reset hold after power-up (us) | 485.76 | 485.76 | 485.76 |
+
+```
+| USB FIFO bridge | setup at the engine | 1.63 | pass | ft_data[0] to ft_data_pad[0]$IOL.PADDI, 0.05 ns routed, I/O register on the falling edge |
+| USB FIFO bridge | setup at the chip | 0.27 | pass | clock to chip pin 8.40 ns worst: ft_rd_n, 0.90 ns from the clock at its I/O register |
+| PHY resets | register at every pin | 0.00 | pass | 5 pins, each driven straight from an oscillator-domain register |
+check_io: 42 checks, 4 failing
+```
+
+The bridge budget is met on grade 8 with the assumed figures. Setup at the
+engine fell from 3.29 to 1.63 ns because the falling edge leaves half a
+period, but the chip's latest output time still fits in it. Setup at the
+chip rose by 3.64 ns, because the register moved from the fabric (4.54 ns of
+routing to the pad) into the I/O cell (0.10 ns). On grade 7 the assumed
+insertion and output buffer take 0.83 ns more than the period leaves, so the
+second release still needs a bridge clock with less insertion or the
+vendor's figures.
+
+The four failing checks are the RGMII receive setup and hold on both feeds.
+The delay of 75 taps balances them at -0.80 ns, against 1.45 and -2.30 ns
+without it, and "I/O timing" shows why no remedy that the figures allow
+closes both sides. The 75 taps suit grade 8, and grade 7 would need its own
+value and still fail.
+
+The other checks of the run: 79 crossing groups with none failing (the new
+one is the PHY reset synchronizer from the core to the oscillator domain,
+1.84 ns routed), hold met on 6 clocks, and the start skew bound at 8.80 ns
+but failing on ports 5, 7 and 10, where the transmit MAC misses 8 ns by up
+to 0.62 ns, as on the earlier runs. The run meets neither the core clock
+(77.12 MHz) nor the transmit clock (117.32 MHz), as before. The bridge clock
+reaches 111.57 MHz and the receive clocks 140.41 and 146.20 MHz.
+
+A first run of commit da74923, which had the same pins but the earlier
+bridge sequencer, was stopped during routing when the sequencer changed, and
+gave no figures. Commit 9e0765a later split the array of eight BB cells in
+`mdf_top` into a generate loop, because the netlist smoke test elaborates
+without the cell library. The cells and their connections are the same, but
+that commit was not routed.
+
 ## Not checked
 
 - No vendor timing model was available, so insertion, buffer and I/O cell
   delays are assumed on both grades.
 - None of these runs meets the core or transmit clock, so no release run
   was checked.
+- Commit 5bfbadf was routed on grade 8 seed 1 only.
 - The minimum delays of the hold checks count only the last connection of a
   path.
