@@ -136,7 +136,7 @@ commands and the report lines.
 | Planted faults | 3 of 3 caught | 5fda8a3 |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 515 ns, skew 0 ns | e61ef3f |
-| Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
+| Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics; host bridge again with its pins in I/O registers at 167.56 to 177.43 MHz on seeds 1 to 3 | 1d03974, 5bfbadf |
 
 ### Open
 
@@ -145,7 +145,7 @@ commands and the report lines.
 | Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1 | `runs/pnr-full.md` runs 18 and 19 |
 | Four seeds, crossings and hold bounded on routed delays, bitstream | seeds 1 to 4 routed at 4732240, each with 0 of 78 crossing groups failing and hold met on 6 clocks (assumed figures); no seed meets timing, so no release run and no bitstream yet | timing above | `runs/pnr-full.md` run 19 |
 | Start skew at the balls from routed delays | bound 8.80 ns on grade 8 and 8.95 ns on grade 7 against 16 ns, but the check passes only on seed 3, because the transmit MAC of 2 to 12 ports misses 8 ns on the other runs (assumed insertion and buffer figures) | start path stages in the transmit domain, the same `current_word` enable that holds the transmit clock down | `runs/routed-checks.md` |
-| I/O budgets against routed delays | RGMII transmit 0.20 ns (grade 7 0.05 ns), MDIO, PPS and PHY resets met; RGMII receive hold -2.30 ns; bridge -3.37 ns at the chip and -0.95 ns hold at the engine (seed 1) | receive clock insertion of 2.0 to 3.5 ns (assumed) against 1.0 ns of PHY hold; no bridge signal in an I/O cell register | `runs/routed-checks.md` |
+| I/O budgets against routed delays | at 5bfbadf, seed 1: bridge met (1.63 ns setup and 6.03 ns hold at the engine, 0.27 ns at the chip; -0.83 ns at the chip with the grade 7 figures), PHY resets registered, RGMII transmit 0.20 ns, MDIO and PPS met; RGMII receive setup and hold -0.80 ns with 75 taps of input delay (grade 7 figures -1.13 and -1.02 ns) | receive clock insertion spread of 1.5 ns (assumed) against a 2.0 ns data window; tried: a fixed input delay (built), and by arithmetic a PLL per feed (-0.50 ns a side) and an edge clock (no figure) | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
 | Tracker at 167 MHz out of context | 154 MHz grade 8, 131 MHz grade 7 (139 to 154 MHz on three seeds) | record compares behind the carry chain, the internal-queue pick, the K row and the rank count, each 6.5 to 8.7 ns with 70 to 83% routing; three rounds of pipelining (65 to 154 MHz) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
@@ -209,18 +209,25 @@ commands and the report lines.
   checks use assumed insertion, buffer and I/O cell figures ("I/O timing",
   section "Figures") until a vendor timing model replaces them. The
   difference between top and bottom ports in the skew bound rests on them.
-* The RGMII receive budget fails hold by 2.30 ns: the receive clock reaches
-  the IDDRX1F cells through a primary network, 2.0 to 3.5 ns late (assumed),
-  and no input delay is set. With the assumed spreads no fixed delay closes
-  both setup and hold; it needs a clock with less insertion spread at the
-  I/O cells or the vendor's figures.
-* No bridge signal is in an I/O cell register, so the bridge budget misses
-  setup at the chip (-2.23 to -3.37 ns) and hold at the engine (-0.13 to
-  -0.95 ns) on the grade 8 seeds. The RGMII transmit budget meets the PHY
-  by 0.20 ns only through the assumed skew figures.
-* Each PHY reset output is a LUT that ORs registers of the core and
-  oscillator domains, so it can glitch low when one input rises while
-  another falls; nothing checks for it.
+* The RGMII receive budget fails setup and hold by 0.80 ns each on grade 8
+  (1.13 and 1.02 ns with the grade 7 figures): the receive clock reaches the
+  IDDRX1F cells through a primary network 2.0 to 3.5 ns late (assumed), and
+  the 2.0 ns data window is narrower than that spread, the input buffer
+  spread and the setup and hold together. A DELAYG of 75 taps on each data
+  pin balances the two sides. A PLL per feed computes to -0.50 ns a side
+  before its phase error, and the delay line's own spread is an assumed
+  figure, so the vendor's figures decide whether either closes ("I/O
+  timing", section "RGMII receive").
+* With the grade 7 figures the bridge misses setup at the chip by 0.83 ns
+  even with I/O cell registers; it needs a bridge clock with less insertion
+  delay or the vendor's figures. The bridge samples its inputs on the
+  falling edge, so it relies on the chip's outputs settling within half a
+  period (7.15 ns assumed against 8.33 ns). The RGMII transmit budget meets
+  the PHY by 0.20 ns only through the assumed skew figures.
+* `make xcheck` stops with 42 elaboration errors in Icarus (names in
+  `mdf_top` used before their declaration) at commit 1cb686a and on the
+  branch that registered the bridge pins, so the four-state run was not
+  repeated after that change.
 * At line rate a port has no spare time, so after a release its egress FIFO
   keeps a backlog, and the latency of copies on busy ports reached 8.7 us
   (rate_min) and 32.8 us (rate_itch). Only 396 of 153,600 and 144 of 34,560
