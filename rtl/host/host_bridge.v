@@ -82,8 +82,11 @@ module host_bridge #(
     // Sample the chip outputs on the falling edge. The chip changes them 1.0 to
     // 7.15 ns after its rising edge, so the falling edge sees the value that the
     // next rising edge acts on, and paths from here are half a cycle long.
-    // With PIN_REGISTERS set every pin register is placed in its I/O cell, and
-    // each tristate enable is a register of its own for that reason.
+    // With PIN_REGISTERS set every pin register is placed in its I/O cell. An
+    // I/O cell register drives one pin only, so each tristate enable is a
+    // register of its own, and the kept processes stop synthesis from merging
+    // the equal copies. Out of context there are no pads to pack into, so only
+    // the top level sets PIN_REGISTERS.
     genvar pin;
     generate
         if (PIN_REGISTERS) begin : io_cells
