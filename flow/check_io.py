@@ -217,6 +217,9 @@ def bridge(budget):
         if fabric:
             budget.fail(name, f"{pin} reaches {len(fabric)} fabric registers ({fabric[0]} first)")
             continue
+        if not any(path[4] == "bridge" for path in paths):
+            budget.fail(name, f"{pin} reaches no register of the bridge clock")
+            continue
         for cell, port, longest, shortest, domain in paths:
             if domain != "bridge":
                 continue
