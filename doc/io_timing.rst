@@ -82,9 +82,8 @@ Hold at the IDDRX1F        -2.30        -0.80        -1.02
 The first column is seed 1 of commit 4732240 and the others are run
 io-s8-seed1 of commit 5bfbadf, with the grade 7 figures applied to its
 grade 8 routing. Neither side closes, and with the assumed figures no remedy
-closes both. The
-data window is 2.0 ns wide, and the spreads that it must cover are larger
-for every remedy that the table allows you to compute:
+closes both. The data window is 2.0 ns wide, and the spreads that it must
+cover are larger for every remedy that the table allows you to compute:
 
 ===============================  ================================  ==============
 Remedy                           Spread to cover (grade 8)         Best slack on
