@@ -158,10 +158,12 @@ keeps its own address.
 | buffer held twice | 5bfbadf | 1, 2, 3 | 177.43, 170.44, 167.56 MHz | `rxf_q` through the IDLE decision to `data_out` |
 
 The core clock of the bridge is 187.69, 186.53 and 184.57 MHz on the three
-grade 8 seeds. On grade 7 (seed 1 only) the bridge clock reaches 156.05 MHz
-and the core clock 148.08 MHz. The core side was not changed, and it reached
-164.96 MHz before, so placement moves it by more than the noise of a few MHz
-that the runs above showed. The unit grew by 139 LUTs, from the two copies of
+grade 8 seeds. On grade 7 the bridge clock reaches 156.05, 134.44 and
+150.38 MHz on seeds 1 to 3 (158.15 MHz before, default seed), and the core
+clock 148.08, 161.94 and 153.68 MHz (164.96 MHz before). The core side was
+not changed, so placement moves it by more than the noise of a few MHz that
+the runs above showed. Grade 7 missed 167 MHz before the change and misses
+it by more now. The unit grew by 139 LUTs, from the two copies of
 the sequencer logic and the second transmit buffer, and stays within its
 budget of 1,800.
 
@@ -181,6 +183,5 @@ whole design confirms the packing.
 ## Not checked
 
 - Hold times in general. nextpnr reported no hold analysis for these runs.
-- Grade 7 seeds other than seed 1 for the bridge, and seeds other than the
-  default for the other two units.
+- Seeds other than the default for the other two units.
 - Line coverage of the testbench was not measured.
