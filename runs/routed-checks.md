@@ -200,8 +200,12 @@ A first run of commit da74923, which had the same pins but the earlier
 bridge sequencer, was stopped during routing when the sequencer changed, and
 gave no figures. Commit 9e0765a later split the array of eight BB cells in
 `mdf_top` into a generate loop, because the netlist smoke test elaborates
-without the cell library. The cells and their connections are the same, but
-that commit was not routed.
+without the cell library. The RTL of commit 7db9f39 differs from 5bfbadf by
+that loop and by comments only. It was synthesized and routed again the
+same way (`make pnr SEED=1 RUN=io-s8-seed1-final PNR_FLAGS=--timing-allow-fail`,
+about 40 min), and every I/O slack, the 79 crossing groups, hold on 6 clocks,
+the skew check with the same three ports failing, and the Fmax of every
+clock came out as in run io-s8-seed1.
 
 ## Not checked
 
