@@ -231,6 +231,8 @@ module mdf_top #(
     wire [8:0]         fa_rd_addr, fb_rd_addr;
     wire [127:0]       fa_rd_data, fb_rd_data;
     wire               fa_free_valid, fb_free_valid;
+    wire [1:0]         free_valid_at_feed;
+    wire [6:0]         free_tag_at_feed [0:1];
     wire [6:0]         fa_free_tag, fb_free_tag;
 
     wire               st_valid_fa, st_valid_fb, st_valid_class, st_valid_track, st_valid_gap, st_valid_repl, st_valid_host;
@@ -294,6 +296,19 @@ module mdf_top #(
     wire [4:0]       gap_ch;
     wire [63:0]      gap_lo, gap_hi;
 
+    // tracker outputs before their registers at the consumers
+    wire             track_hold_valid, track_disp_valid, track_disp_rel, track_disp_drop;
+    wire [`FH_W-1:0] track_hold_fh, track_disp_fh;
+    wire [5:0]       track_hold_slot;
+    wire [4:0]       track_disp_ch;
+    wire [15:0]      track_disp_arr;
+    wire             track_free_valid, track_free_feed;
+    wire [6:0]       track_free_tag;
+    wire             track_gap_valid;
+    wire [1:0]       track_gap_op;
+    wire [4:0]       track_gap_ch;
+    wire [63:0]      track_gap_lo, track_gap_hi;
+
     tracker track (
         .clk(clk_core), .rst(rst_core), .tick(tick_track), .feed_up(feed_up),
         .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
@@ -315,19 +330,6 @@ module mdf_top #(
     // unit and the feed buffers
     // None of these outputs has a ready, and each consumer sees all of its
     // inputs from the tracker one cycle later in the same order.
-    wire             track_hold_valid, track_disp_valid, track_disp_rel, track_disp_drop;
-    wire [`FH_W-1:0] track_hold_fh, track_disp_fh;
-    wire [5:0]       track_hold_slot;
-    wire [4:0]       track_disp_ch;
-    wire [15:0]      track_disp_arr;
-    wire             track_free_valid, track_free_feed;
-    wire [6:0]       track_free_tag;
-    wire             track_gap_valid;
-    wire [1:0]       track_gap_op;
-    wire [4:0]       track_gap_ch;
-    wire [63:0]      track_gap_lo, track_gap_hi;
-    wire [1:0]       free_valid_at_feed;
-    wire [6:0]       free_tag_at_feed [0:1];
 
     pipe_reg #(.WIDTH(2), .RESET(1)) hold_dispatch_valid (
         .clk(clk_core), .rst(rst_core), .d({track_hold_valid, track_disp_valid}),
