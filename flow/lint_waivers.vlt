@@ -23,6 +23,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/feed/classifier.v" -match "*'x_sfield'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/feed/classifier.v" -match "*'x_s2'*"
 
 // host bridge
+// The pin-side next-state selector is a small module kept in the bridge's own file.
+lint_off -rule DECLFILENAME -file "*rtl/host/host_bridge.v" -match "*'bridge_select'*"
 // A host FIFO reports empty while its read side is held, so its ready output adds
 // nothing for the reader.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_bridge.v" -match "*'sr_ready'*"
@@ -173,3 +175,7 @@ lint_off -rule UNUSEDSIGNAL -file "*sim/ecp5_prims.v" -match "*'ENCLKOP'*"
 lint_off -rule UNUSEDSIGNAL -file "*sim/ecp5_prims.v" -match "*'ENCLKOS'*"
 lint_off -rule UNUSEDSIGNAL -file "*sim/ecp5_prims.v" -match "*'ENCLKOS2'*"
 lint_off -rule UNUSEDSIGNAL -file "*sim/ecp5_prims.v" -match "*'ENCLKOS3'*"
+
+// I/O cell models
+// The bidirectional buffer model shares one file with the other I/O cell models.
+lint_off -rule DECLFILENAME -file "*sim/ecp5_io.v" -match "*'BB'*"
