@@ -156,14 +156,20 @@ module tracker (
     wire [63:0] mirror_E    = mirror_word[63:0];
     wire [7:0]  mirror_bits = mirror_word[71:64];
 
-    // a read of the low half latches the high half, so E is never read torn
-    reg [31:0] expect_hi_latch;
+    // A read of the low half latches the high half of the same channel, so
+    // E is never read torn. The latch is cleared in reset with the other
+    // tables.
+    reg  [31:0] expect_hi_latch [0:31];
+    wire        rd_exp_lo = rb_re && rb_chan && rb_off == 5'd15;
+
+    always @(posedge clk)
+        if (rst || rd_exp_lo)
+            expect_hi_latch[set_ch] <= rst ? 32'd0 : mirror_E[63:32];
 
     always @(posedge clk) begin
         if (rst) begin
-            rack_q          <= 1'b0;
-            rdata_q         <= 32'd0;
-            expect_hi_latch <= 32'd0;
+            rack_q  <= 1'b0;
+            rdata_q <= 32'd0;
         end else begin
             rack_q  <= 1'b0;
             rdata_q <= 32'd0;
@@ -171,8 +177,8 @@ module tracker (
                 case (rb_off)
                 5'd8:  begin rack_q <= 1'b1; rdata_q <= time_limit_r[rb_ch]; end
                 5'd9:  begin rack_q <= 1'b1; rdata_q <= count_limit_r[rb_ch]; end
-                5'd15: begin rack_q <= 1'b1; rdata_q <= mirror_E[31:0]; expect_hi_latch <= mirror_E[63:32]; end
-                5'd16: begin rack_q <= 1'b1; rdata_q <= expect_hi_latch; end
+                5'd15: begin rack_q <= 1'b1; rdata_q <= mirror_E[31:0]; end
+                5'd16: begin rack_q <= 1'b1; rdata_q <= expect_hi_latch[rb_ch]; end
                 5'd17: begin rack_q <= 1'b1; rdata_q <= 32'd0; end
                 5'd18: begin rack_q <= 1'b1; rdata_q <= {16'd0, 2'b00, mirror_bits[7:2], 6'd0, mirror_bits[1:0]}; end
                 default: ;
@@ -198,10 +204,16 @@ module tracker (
     reg [31:0] exp_req;
     reg [31:0] exp_pending;
     reg [31:0] rearm_req;
+    reg [31:0] probe_req;
+    reg [31:0] probe_pending;
 
-    reg        post_rearm, post_expiry;
+    reg        post_rearm, post_expiry, post_probe;
+
+    // The room check uses the count of the last cycle, so it leaves one
+    // entry for the post of that cycle.
+    reg        post_room;
     reg [4:0]  post_ch;
-    reg [31:0] rearm_hot, exp_hot;
+    reg [31:0] rearm_hot, exp_hot, probe_hot;
     reg [31:0] fire, fire_next, fire_ahead;
 
     // Write the reset state of every channel after a reset, one per cycle,
@@ -250,19 +262,21 @@ module tracker (
 
     reg [5:0]   st_count;
 
-    // Throttle descriptors only on the internal queue. Internal events must
-    // still be taken then, or a full queue never drains. The throttles and
-    // the end of the table writes are registered as two opens, one for any
-    // event and one for descriptors, so they look at counts one cycle old
-    // and keep one more cycle of margin.
+    // Descriptors go first. While an internal event waits or the
+    // statistics queue is filling, a descriptor taken in one cycle closes
+    // the next cycle to descriptors, so a descriptor never waits more than
+    // one cycle and internal events still get every other cycle. Internal
+    // events stop while the statistics queue is filling, and every post to
+    // the internal queue checks for room, so neither queue overflows. The
+    // opens are registered and look at counts one cycle old.
     reg  a_open, a_open_desc, iq_any;
     wire st_throttle = st_count > ST_DEPTH - 15;
-    wire iq_throttle = iq_count > IQ_DEPTH - 9;
     wire init_done   = !rst && (init_count[5] || init_count[4:0] == 5'd31);
+    wire take_ev;
 
     always @(posedge clk) begin
         a_open      <= init_done && !st_throttle;
-        a_open_desc <= init_done && !st_throttle && !iq_throttle;
+        a_open_desc <= init_done && !((st_throttle || iq_count != 5'd0) && take_ev);
     end
 
     assign ev_ready = a_open_desc;
@@ -274,7 +288,7 @@ module tracker (
     wire [6:0] iq_head = iq_mem[iq_rd];
     wire iq_spaced = !(a_valid && a_ch == iq_head[4:0]) && !(b_valid && b_ch == iq_head[4:0]);
 
-    wire take_ev  = ev_valid && a_open_desc;
+    assign take_ev = ev_valid && a_open_desc;
     wire take_int = !take_ev && a_open && iq_any && iq_spaced;
 
     // Clear the pending bit of an expiry in the cycle after it is taken,
@@ -1649,6 +1663,7 @@ module tracker (
             expired     <= 32'd0;
             exp_req     <= 32'd0;
             rearm_req   <= 32'd0;
+            probe_req   <= 32'd0;
         end else begin
             expired <= expired | fire;
 
@@ -1664,14 +1679,24 @@ module tracker (
             if (w_close)
                 exp_req[w_ch] <= 1'b0;
 
+            // keep a post of W that finds the queue without room
+            if (w_post && !post_room && w_post_kind == 2'd2)
+                probe_req[w_ch] <= 1'b1;
+            if (w_post && !post_room && w_post_kind == 2'd3)
+                rearm_req[w_ch] <= 1'b1;
             if (wr_rearm)
                 rearm_req[rb_ch] <= 1'b1;
 
+            // A post clears its request even when W set it again in the
+            // same cycle, because the posted event is taken after W's
+            // write and sees it.
             for (v = 0; v < 32; v = v + 1) begin
                 if (post_rearm && rearm_hot[v])
                     rearm_req[v] <= 1'b0;
                 if (post_expiry && exp_hot[v])
                     exp_req[v] <= 1'b0;
+                if (post_probe && probe_hot[v])
+                    probe_req[v] <= 1'b0;
             end
         end
     end
@@ -1681,58 +1706,67 @@ module tracker (
     // kept one-hot and encoded when it is posted. The last pick is masked
     // from the next one whether it was posted or not, so a request that
     // finds no room is picked every other cycle.
-    reg         rearm_pick, exp_pick;
-
-    // The room check uses the count of the last cycle, one entry lower.
-    reg  room_left;
-    wire post_room = !w_post && room_left;
+    reg         rearm_pick, exp_pick, probe_pick;
 
     always @(posedge clk)
-        room_left <= iq_count < IQ_DEPTH - 8;
+        post_room <= iq_count < IQ_DEPTH - 2;
 
     // encode the pick
-    reg  [4:0]  rearm_code, exp_code;
+    reg  [4:0]  rearm_code, exp_code, probe_code;
     integer q, code_bit;
     always @(*) begin
         for (code_bit = 0; code_bit < 5; code_bit = code_bit + 1) begin
             exp_code[code_bit]   = 1'b0;
             rearm_code[code_bit] = 1'b0;
+            probe_code[code_bit] = 1'b0;
             for (q = 0; q < 32; q = q + 1)
                 if (((q >> code_bit) & 1) != 0) begin
                     exp_code[code_bit]   = exp_code[code_bit] | exp_hot[q];
                     rearm_code[code_bit] = rearm_code[code_bit] | rearm_hot[q];
+                    probe_code[code_bit] = probe_code[code_bit] | probe_hot[q];
                 end
         end
     end
 
+    // Post W's event directly when there is room, else a picked re-arm,
+    // expiry or probe, in that order.
+    wire pick_room = post_room && !w_post;
+
     always @(*) begin
-        post_rearm  = post_room && rearm_pick;
-        post_expiry = post_room && !rearm_pick && exp_pick;
-        post_ch     = rearm_pick ? rearm_code : exp_code;
+        post_rearm  = pick_room && rearm_pick;
+        post_expiry = pick_room && !rearm_pick && exp_pick;
+        post_probe  = pick_room && !rearm_pick && !exp_pick && probe_pick;
+        post_ch     = rearm_pick ? rearm_code : exp_pick ? exp_code : probe_code;
     end
 
     // isolate the lowest request
     wire [31:0] rearm_left = rearm_req & ~rearm_hot;
     wire [31:0] exp_left   = (expired | exp_req) & win_bit & ~exp_pending & ~exp_hot;
+    wire [31:0] probe_left = probe_req & ~probe_pending & ~probe_hot;
     wire [31:0] rearm_low  = rearm_left & (~rearm_left + 32'd1);
     wire [31:0] exp_low    = exp_left & (~exp_left + 32'd1);
+    wire [31:0] probe_low  = probe_left & (~probe_left + 32'd1);
 
     always @(posedge clk) begin
         if (rst) begin
             rearm_pick <= 1'b0;
             exp_pick   <= 1'b0;
+            probe_pick <= 1'b0;
         end else begin
             rearm_pick <= rearm_left != 32'd0;
             exp_pick   <= exp_left != 32'd0;
+            probe_pick <= probe_left != 32'd0;
         end
         rearm_hot <= rearm_low;
         exp_hot   <= exp_low;
+        probe_hot <= probe_low;
     end
 
     // internal event queue
-    wire       iq_push = w_post || post_rearm || post_expiry;
-    wire [6:0] iq_in   = w_post     ? {w_post_kind, w_ch} :
-                         post_rearm ? {2'd3, post_ch} : {2'd1, post_ch};
+    wire       w_push  = w_post && post_room;
+    wire       iq_push = w_push || post_rearm || post_expiry || post_probe;
+    wire [6:0] iq_in   = w_push ? {w_post_kind, w_ch} :
+                         {post_rearm ? 2'd3 : post_expiry ? 2'd1 : 2'd2, post_ch};
 
     always @(posedge clk) begin
         if (iq_push)
@@ -1753,7 +1787,8 @@ module tracker (
             iq_rd       <= 4'd0;
             iq_wr       <= 4'd0;
             iq_count    <= 5'd0;
-            exp_pending <= 32'd0;
+            exp_pending   <= 32'd0;
+            probe_pending <= 32'd0;
         end else begin
             if (iq_push)
                 iq_wr <= iq_wr + 4'd1;
@@ -1768,6 +1803,14 @@ module tracker (
                 exp_pending <= exp_pending | exp_hot;
             if (a_from_queue && a_kind == `EVK_EXPIRE)
                 exp_pending[a_ch] <= 1'b0;
+
+            // A probe that W asks for while one of the channel is queued
+            // waits for that one to be taken, so one channel holds at most
+            // one queued probe.
+            if (post_probe)
+                probe_pending <= probe_pending | probe_hot;
+            if (a_from_queue && a_kind == `EVK_RELEASE)
+                probe_pending[a_ch] <= 1'b0;
         end
     end
 

@@ -263,8 +263,12 @@ module tb_tracker;
     endtask
 
     // present one descriptor and wait until it is taken
+    // longest wait of a descriptor, in cycles
+    reg [63:0] wait_worst = 64'd0;
+
     task automatic send(input [4:0] ch, input [63:0] seq, input [15:0] cnt, input feed_b, input answer);
-        reg [6:0] tag;
+        reg [6:0]  tag;
+        reg [63:0] presented;
         tag = next_tag;
         next_tag = next_tag + 7'd1;
         tag_ch[tag]  = ch;
@@ -282,8 +286,11 @@ module tb_tracker;
         ev[`EV_KIND]    = `EVK_PACKET;
         ev[`EV_ARR]     = tick[15:0];
         ev_valid = 1'b1;
+        presented = tick;
         @(posedge clk);
         while (!ev_ready) @(posedge clk);
+        if (tick - presented > wait_worst)
+            wait_worst = tick - presented;
         #1;
         ev_valid = 1'b0;
     endtask
@@ -659,6 +666,44 @@ module tb_tracker;
         check_drained("hold order");
         case_end();
 
+        // Ten forwards of a channel with six held packets post ten probes
+        // of one channel, which are taken no closer than three cycles apart.
+        case_begin("probe_chain_wait");
+        arm(5'd17, 64'd100, 32'd100000, 32'd1000);
+        arm(5'd18, 64'd100, 32'd100000, 32'd1000);
+        for (offset = 0; offset < 6; offset = offset + 1)
+            send(5'd17, 64'd110 + offset, 16'd1, 1'b0, 1'b0);
+        idle(10);
+        wait_worst = 64'd0;
+        for (offset = 0; offset < 10; offset = offset + 1)
+            send(5'd17, 64'd100 + offset, 16'd1, 1'b1, 1'b0);
+        for (offset = 0; offset < 60; offset = offset + 1)
+            send(5'd18, 64'd50, 16'd1, 1'b0, 1'b0);
+        idle(100);
+        $display("INFO %0d ns: probe chain: longest descriptor wait %0d cycles", $time, wait_worst);
+        read_expect(5'd17, value);
+        check_eq(value, 64'd116, "expected number");
+        check_eq(released[17], 6, "held packets released");
+        check(wait_worst <= 64'd2, $sformatf("a descriptor waited %0d cycles behind internal events", wait_worst));
+        check_drained("probe chain");
+        case_end();
+
+        // Reads of CH_EXPECT_LO of two channels before their CH_EXPECT_HI
+        // reads. Each channel keeps its own high half.
+        case_begin("expect_hi_per_channel");
+        arm(5'd20, 64'h0000_0001_0000_0005, 32'd100000, 32'd1000);
+        arm(5'd21, 64'h0000_0003_0000_0007, 32'd100000, 32'd1000);
+        begin : expect_reads
+            reg [31:0] lo20, lo21, hi20, hi21;
+            reg_read(ch_reg(5'd20, 15), lo20);
+            reg_read(ch_reg(5'd21, 15), lo21);
+            reg_read(ch_reg(5'd20, 16), hi20);
+            reg_read(ch_reg(5'd21, 16), hi21);
+            check_eq({hi20, lo20}, 64'h0000_0001_0000_0005, "ch 20 expected number, LO reads of two channels first");
+            check_eq({hi21, lo21}, 64'h0000_0003_0000_0007, "ch 21 expected number, LO reads of two channels first");
+        end
+        case_end();
+
         // sixteen windows expire under a steady stream of descriptors
         case_begin("queue_full");
         for (c = 0; c < 16; c = c + 1)
@@ -678,6 +723,14 @@ module tb_tracker;
         case_end();
 
         tests_done();
+    end
+
+    // Neither queue may take an entry while full.
+    always @(posedge clk) begin
+        if (!rst && dut.iq_push && !dut.take_int && dut.iq_count >= 5'd16)
+            check(1'b0, $sformatf("internal queue overflow at %0d ns", $time));
+        if (!rst && dut.st_count > 6'd32)
+            check(1'b0, $sformatf("statistics queue overflow at %0d ns", $time));
     end
 
     // time-out
