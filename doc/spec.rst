@@ -132,15 +132,19 @@ Sequence tracker
 
 The tracker decides every packet, answer and internal event exactly as
 "Sequence tracker rules" states, at most one event per core cycle. Feed
-descriptors go ahead of internal events, so window expiries, releases and
-frees never delay a packet. A forwarded packet is dispatched to the
-replicator, a held packet is moved into a hold slot, and a dropped packet is
-freed in its feed buffer at once.
+descriptors go ahead of internal events. While internal events wait, a
+descriptor taken in one cycle leaves the next cycle to them, so window
+expiries, releases and frees delay a packet by one core cycle at most (8 ns,
+within the allowances of the latency budget). A forwarded packet is
+dispatched to the replicator, a held packet is moved into a hold slot, and a
+dropped packet is freed in its feed buffer at once.
 
 The tracker is pipelined and forwards each decision to the stages behind it,
-as "Fanout engine architecture" describes, so it takes one event in every
-cycle. Its stages and forwarding paths are given under Pipeline in "Sequence
-tracker rules", and the pipeline model checks them. The loop state of the 32
+so it takes one event in every cycle and two events of one channel can be
+decided in consecutive cycles. Its stages, the cycle in which each forwarding
+path applies, and the spacing that an internal event keeps behind an event of
+its channel are given under Pipeline in "Sequence tracker rules", and the
+pipeline model checks them. The loop state of the 32
 channels is kept in distributed RAM. After a core reset the tracker writes
 the reset state of every channel into it in 32 cycles and holds ``ev_ready``
 low until it has finished. The expected number of every channel resets to 1.
@@ -546,18 +550,18 @@ RGMII capture, checks and descriptor commit      about 6 rx     48 ns   RTL
 Descriptor crossing and output register          about 5 core   40 ns   RTL
 Classifier, from the offer to the event          13 to 16 core  128 ns  simulation
 Other feed's descriptor first in its turn        4 core         32 ns   RTL
+Tracker wait behind an internal event           1 core         8 ns    RTL
 Tracker stages A to W                            6 core         48 ns   RTL
 Wait behind another group's priority turn        3 core         24 ns   allowance
 Dispatch to the third word in the egress FIFOs   19 core        152 ns  simulation
 Third word to TX_EN, pointer crossing and start  41 to 49 ns    49 ns   simulation
 Two pad registers and ODDRX1F to TX_CTL          3 tx           24 ns   RTL
-Total                                                           545 ns
+Total                                                           553 ns
 ===============================================  =============  ======  ==========
 
-The total leaves 255 ns of the 800 ns limit for pad and clock insertion
-delays. It leaves out two waits that have no fixed bound: a tracker that
-takes no descriptor while its internal queue is too full, and more than one
-other group's priority turn in a burst. The top-level testbench judges the
+The total leaves 247 ns of the 800 ns limit for pad and clock insertion
+delays. It leaves out one wait that has no fixed bound, more than one other
+group's priority turn in a burst. The top-level testbench judges the
 latency of every idle port at the pins, with no pad or board delay, and the
 worst in the twenty cases at commit 5469b23 was 541 ns.
 

@@ -53,10 +53,11 @@ Row  Condition                         Action
 6    ``S + C <= E``                    drop, count *stale*
 7    ``S < E``                         drop, count *overlap*, announce
                                        ``S + C``, open the gap up to ``S + C``
-8    a held packet of the channel      drop, count *duplicate*
-     starts at ``S``
-9    the pool offers a slot and        hold, count *held*, open the gap up to
-     ``S - E < 2^32``                  ``S``, fill ``S`` to ``S + C``, add
+8    ``S - E < 2^32`` and a held       drop, count *duplicate*
+     packet of the channel starts at
+     ``S``
+9    ``S - E < 2^32`` and the pool     hold, count *held*, open the gap up to
+     offers a slot                     ``S``, fill ``S`` to ``S + C``, add
                                        ``C`` to ``held_msgs``, then apply the
                                        count check
 10   otherwise                         drop, count *hold overflow*, announce
@@ -72,7 +73,11 @@ and a held packet that ``E`` has passed only waits for its probe. At most 48
 such packets each wait behind at most 16 queued events, and ``E`` moves by at
 most 65,535 per advance, so they stay within 2^27 below ``E``. Rows 8 and 9
 therefore compare ``S`` only with records less than 2^33 away, which 34-bit
-serial-number arithmetic decides exactly.
+serial-number arithmetic decides exactly. The condition ``S - E < 2^32`` of
+row 8 changes nothing in 64 bits, because no held packet starts that far
+above ``E``. It must still be tested before the records are, because a record
+can match the low 34 bits of a packet far above ``E`` (a record at 5 and a
+packet at 5 + 2^34 with ``E`` = 1 is a hold overflow, not a duplicate).
 
 Every dropped packet frees its feed buffer frame at once. The counters are the
 channel counters of the internal formats. An answer that is forwarded or held
@@ -119,12 +124,15 @@ outputs are the same frames in the same order either way.
 Window closure
 --------------
 
-The window closes at an expiry event. The deadline compare posts one in the
-first cycle in which ``tick - T0 > CH_TIME_LIMIT``, and a hold that makes
-``held_msgs > CH_COUNT_LIMIT`` posts one as well. The expiry is decided
-against the state at that moment: the window closes by count if
-``held_msgs > CH_COUNT_LIMIT``, otherwise by time if the deadline has passed
-since the last restart of ``T0``, and otherwise the event does nothing. When
+The window closes at an expiry event. While the window is open, the
+deadline compare posts one in the first cycle in which
+``tick - T0 > CH_TIME_LIMIT``, and a hold that makes
+``held_msgs > CH_COUNT_LIMIT`` posts one as well. A closed window has no
+deadline, so ``T0`` left over from the last window never posts an expiry.
+The expiry is decided against the state at that moment. If the window is
+closed, it does nothing. Otherwise the window closes by count if
+``held_msgs > CH_COUNT_LIMIT``, by time if the deadline has passed since the
+last restart of ``T0``, and otherwise the event does nothing. When
 the lowest held packet of the channel is below ``E`` (its free is still
 waiting), the expiry frees or drops that packet as in Advancing, is posted
 again, and counts nothing lost. At closure:
@@ -155,12 +163,40 @@ Event order
 -----------
 
 The tracker takes one event per core cycle. Feed descriptors go ahead of
-internal events (expiry, release, free of a held packet, re-arm) while the
-internal queue held seven events or fewer in the cycle before. Otherwise
-internal events go first, so the queue of 16 never fills and always drains.
+internal events (expiry, release, free of a held packet, re-arm). While an
+internal event waits, or while the statistics queue holds more than 17
+entries, a descriptor taken in one cycle closes the next cycle to
+descriptors, which then goes to an internal event. A descriptor therefore
+waits at most one cycle in the tracker, and internal events get at least
+every other cycle. While the statistics queue holds more than 17 entries,
+internal events are not taken at all.
+
 Internal events are served oldest first, and one waits while either of the
 two events taken before it carries its channel (see Pipeline). Two events of
 one channel always see each other's result, at any spacing.
+
+At most one event enters the internal queue of 16 per cycle, and only while
+it held 13 events or fewer in the cycle before, so the queue never fills.
+W posts the probe or the next re-arm step of its decision directly when
+there is room. Otherwise the post is kept as a request bit of its channel,
+and it waits beside the expiry and re-arm requests:
+
+===========  =================================  ===========================
+Request      Set by                             Posted
+===========  =================================  ===========================
+re-arm       a CH_REARM write, or a re-arm      first
+             step that finds no room
+expiry       the deadline compare or a hold     second, at most one queued
+             over the count threshold, while    per channel
+             the window is open
+probe        a probe that finds no room         last, at most one queued
+                                                per channel
+===========  =================================  ===========================
+
+A request is posted in a cycle in which W posts nothing. Posting clears the
+request even when W sets it again in that cycle, because the posted event is
+taken after W's write and sees its result. A probe request waits while a
+probe of its channel is queued, for the same reason.
 
 Pipeline
 --------
@@ -175,20 +211,34 @@ exactly five cycles after A takes it and dispatched in the sixth.
 C registers its decision as selects (which value E, R, the announced number,
 the head and the next record take, and whether a record is held or dropped)
 together with the values they choose from. W combines them into the new
-state, which every earlier stage takes for its channel as it loads:
+state in its own cycle.
 
-=============  ==============================================================
-Stage          State of the channel it works on
-=============  ==============================================================
-M              the state that W writes back in the cycle, else the state
-               that B read
-K              the state that W writes back in the cycle, else that of M
-C              for a packet, the state that W writes back in the cycle, else
-               that of K; for an internal event, the state that K loaded
-=============  ==============================================================
+Every stage register loads at the clock edge that ends its cycle, and W
+writes the state RAM, the hold records and the window bit at the edge that
+ends its own cycle. B reads the state RAM, which is distributed RAM,
+asynchronously, so in the cycle in which W writes a channel B still reads
+the old word. Take an event X and a later event Y of the same channel that A
+takes d cycles after X. Y sees the result of X at every spacing as follows:
 
-Every state a stage works on thus lacks only the decision that C makes in
-the same cycle. For a packet in K, that decision can leave E, R and the
+===  ==================  ====================================================
+d    Stages in the       What gives Y the result of X
+     cycle of W
+===  ==================  ====================================================
+1    X in C, Y in K      K compares Y with every value that X's decision can
+                         leave (below). In the next cycle X is in W, Y in C
+                         selects the compares with X's selects, and C takes
+                         the state that W puts together (``c_patch``).
+2    X in W, Y in K      K compares Y with the values that W chooses from
+                         and selects the compares as W selects. C's state
+                         register loads W's state (``k_patch``).
+3    X in W, Y in M      K's state register loads W's state instead of M's
+                         (``m_patch``).
+4    X in W, Y in B      B reads the old word, and M's state register loads
+                         W's state instead of it (``b_fwd_w``).
+5+   X written           B reads the word that W wrote.
+===  ==================  ====================================================
+
+For a packet in K at d = 1, the decision of X can leave E, R and the
 announced number only at the old value or at one of the values that C holds
 (its ``S``, its end, the head and its end, the announced number and the staged
 E). K compares the packet's ``S`` and end with all eight values, and with
@@ -200,27 +250,36 @@ packet therefore never waits for a 64-bit compare of the decision before it,
 and two packets of one channel can be decided in consecutive cycles.
 
 An internal event needs compares between state fields (the head against E,
-the announced number against E and R), which K makes on the state it loaded.
-An internal event therefore waits in the queue while either of the two events
-that A took in the two cycles before carries its channel, and a descriptor or
-nothing enters instead. Descriptors are never held back.
+the announced number against E and R), which K makes on its own state
+register, without the forwarding of rows 1 and 2. An internal event
+therefore waits in the queue while either of the two events that A took in
+the two cycles before carries its channel, and a descriptor or nothing enters
+instead. An internal event thus follows an event of its channel by three
+cycles at least, and the same holds for a probe of a queued free that a hold
+overtakes (a probe taken three cycles behind the hold of 12 finds 12 held,
+frees 8 and posts the next probe).
 
-The hold records are not forwarded. The search of B sees the records as W
-has written them, and W adds or removes at most one record per cycle, that of
-the decision C made a cycle before. Each stage compares its ``S`` with the
-``seq`` of the event in C and with that event's head. When W then holds or
-drops for the same channel, the stage sets or clears its duplicate flag and
-moves its count of lower records by one. C applies the hold or drop of W in
-its own cycle in the same way.
+The hold records are not forwarded. B searches the records as they stand at
+the start of its cycle, and W adds or removes at most one record at the end
+of its cycle, so the searches of the events at d = 1 to 4 behind it miss that
+change. Each stage compares its ``S`` with the ``seq`` of the event in C and
+with that event's head. When W then holds or drops for the same channel,
+the stage sets or clears its duplicate flag and moves its count of lower
+records by one. This covers B at d = 4 (B searches in the cycle in which W
+writes the record), M at d = 3, K at d = 2 and C at d = 1, so the B copy of
+a held packet is never held a second time.
 
 The loop state keeps the lowest held packet (head) and the next one. When an
 internal event drops the head, the next one becomes the head and the one after
 it becomes next. W keeps a successor for every record: a new record takes the
 successor of the record one rank below it, or the old head if it is the new
-head, and that record then points to the new one. These links are written a
-cycle after W. Only internal events drop records and read the successors,
-and they follow an event of their channel by three cycles at least, so every
-link of the channel is written when C reads it.
+head, and that record then points to the new one. W finds the record one
+rank below from the ranks as they stand in its own cycle, which W alone
+writes, and not from the search of B. Records 10, 15 and 40 and then packets
+20 and 30 in consecutive cycles thus link 30 after 20. These links are
+written a cycle after W. Only internal events drop records and read the
+successors, and they follow an event of their channel by three cycles at
+least, so every link of the channel is written when C reads it.
 
 The expired bit sits beside the loop. K reads it for C, and W only clears
 it. Only internal events read it, and W never carries the channel of an
@@ -347,9 +406,10 @@ the next probe while packets remain. A probe that finds nothing to do does
 nothing. A re-arm discards one held packet per event and posts itself again,
 and changes the state only when nothing is held.
 
-The slot of a hold is taken from the pool in the cycle of the decision. The
-throttle of descriptors (Event order) leaves room in the queue for every event
-that the pipeline may still post.
+The slot of a hold is taken from the pool in the cycle of the decision. A
+post that finds the internal queue without room waits as a request of its
+channel (Event order), so no post is lost and descriptors are never held
+back for the queue.
 
 The trace of decisions has one line for every packet event and for every
 internal event that changed something. A free or drop of a held packet is
