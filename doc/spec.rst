@@ -550,7 +550,7 @@ RGMII capture, checks and descriptor commit      about 6 rx     48 ns   RTL
 Descriptor crossing and output register          about 5 core   40 ns   RTL
 Classifier, from the offer to the event          13 to 16 core  128 ns  simulation
 Other feed's descriptor first in its turn        4 core         32 ns   RTL
-Tracker wait behind an internal event           1 core         8 ns    RTL
+Tracker wait behind an internal event            1 core         8 ns    RTL
 Tracker stages A to W                            6 core         48 ns   RTL
 Wait behind another group's priority turn        3 core         24 ns   allowance
 Dispatch to the third word in the egress FIFOs   19 core        152 ns  simulation
