@@ -8,10 +8,9 @@ today or nothing covers a finding yet, the row says so. The results are
 those of the last run of each testbench. At commit 40490cc, 21 of the 22
 top-level cases pass and s5_heartbeat_at_e fails in the checker (row S5).
 
-The tracker departs from the forwarding of the reviewed plan. It decides
-from the state that stage B read and holds an event while a later stage
-carries the same channel (R1). The pipeline model checks this change, but
-it has had no review of its own.
+The tracker departs from the forwarding of the reviewed plan (R1). Its
+forwarding pipeline and the copy-bus arbitration had a review of their own,
+which the last section gives.
 
 Review of the architecture
 --------------------------
@@ -33,11 +32,16 @@ Review of the architecture
        the state in block RAM the read, a 64-bit compare and setup take
        6.6 ns on grade 8, so the loop cannot close in one cycle either.
      - high
-     - Loop state of all 32 channels in distributed RAM. Stage C decides
-       from the state that stage B read, with no forwarding path, and stage
-       B holds an event while a later stage carries the same channel.
-     - Murphi pipeline model, which passes with the stall and fails on the
-       A and B copies of packet 1 without it. Tracker testbench cases
+     - Loop state of all 32 channels in distributed RAM. Every stage takes
+       the state that W writes for its channel, in the cycles that Pipeline
+       in "Sequence tracker rules" gives for each spacing. A packet in K is
+       compared with every value that the decision ahead of it can leave,
+       so two packets of one channel are decided in consecutive cycles. An
+       internal event is taken no closer than three cycles behind an event
+       of its channel. Nothing stalls.
+     - Murphi pipeline model, which passes with the forwarding and fails on
+       the A and B copies of packet 1 without it. Hazard cases
+       ``ab_copies_forwarded_once_d1`` to ``d6``. Tracker testbench cases
        ``r1_ab_spacing_0`` to ``5``, ``r1_release_vs_live_0`` to ``5`` and
        ``r1_closure_answer_34`` to ``56``, all passing. Classifier unit case
        ``same_cycle_pair``. Top-level cases r1_spacing, murphi_3 and
@@ -268,3 +272,124 @@ Review of the revised plan
        (thresholds 1,250 and 2,000), counted 5 and 9 messages lost, moved E
        to the announced numbers 51 and 4,057, and no request left after the
        closure. Model test of a gap that only End of Session reveals.
+
+Review of the forwarding tracker and the copy-bus arbitration
+-------------------------------------------------------------
+
+The forwarding tracker and the copy-bus arbitration were reviewed in the same
+way, from the requirements, "Sequence tracker rules" and the specification.
+Where the RTL already handled a case that the text left open, the row says
+which register covers it and the text now states it. The tracker's cases
+were run at commit 524d181. Rows F2, F6 and F7, and the host frames of F9,
+concern the copy-bus arbitration and follow the tracker's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Tests and runs
+   * - F1
+     - The rules did not say when a stage register loads or when the write
+       of W lands. Read one way, live packet 4, taken two cycles behind the
+       probe that moves E from 3 to 4, compares with E = 3 in K and is held
+       instead of forwarded. Read the other way, the B copy of packet 1,
+       taken four cycles behind the A copy, reads E = 1 in the cycle in
+       which W writes E = 2 and is forwarded again. A queued probe that
+       frees record 8, taken two or four cycles behind the hold of 12,
+       closes the window and leaks the slot of 12. At four cycles the B copy
+       of a held packet is held again and, with CH_COUNT_LIMIT = 1, closes
+       the window by count.
+     - high
+     - None of the four occurs in the RTL. At two cycles, K compares the
+       packet with the values that W chooses from and selects as W selects,
+       so packet 4 matches E = 4 and is forwarded. At four cycles, M's state
+       register loads W's state instead of the word that B read, and B's
+       search is corrected for W's hold in the same cycle. An internal event
+       is never taken one or two cycles behind an event of its channel, so
+       the probe is taken three cycles or more behind the hold, finds 12
+       held, frees 8 and posts the next probe. Pipeline in "Sequence tracker
+       rules" now gives, for each spacing, the register that covers it.
+     - Hazard cases ``ab_copies_forwarded_once_d1`` to ``d6``,
+       ``ab_copies_held_once_d1`` to ``d6`` (count threshold 1),
+       ``live_packet_around_release``, ``hold_beside_free_of_passed_record``,
+       ``expiry_beside_answer`` and ``session_change_d1`` to ``d6``, which
+       pass. Their sweeps take a probe and an expiry three to six cycles
+       behind a packet of the channel. Case
+       ``internal_event_2_and_4_behind_packet`` asks for a spacing of two,
+       which the design excludes, and stays a listed miss. Murphi pipeline
+       model run 8, in which B reads the old word in the cycle of W's write.
+   * - F3
+     - Stepping the rules with 32 channels of one held packet each and their
+       deadlines on consecutive cycles, the internal queue peaks at 18 of 16
+       and a descriptor waits up to 44 cycles, 849 to 897 ns with the rest
+       of the latency budget. What a post to a full queue does was not
+       stated.
+     - high
+     - The overflow did not occur in the RTL, because expiries and re-arms
+       reach the queue through a pick that checks for room and one event
+       enters per cycle. The wait was real. Descriptors stopped while more
+       than seven events were queued, 21 cycles in the burst above and 23
+       cycles behind ten probes of one channel, which are taken three cycles
+       apart. Descriptors now go first, and one taken while an internal
+       event waits leaves the next cycle to internal events, so a descriptor
+       waits one cycle at most (a row of 8 ns in the latency budget, now
+       553 ns). A post of W that finds no room sets a probe or re-arm
+       request of its channel, which is posted like an expiry, so no post is
+       lost and the queue never fills.
+     - Tracker testbench case ``probe_chain_wait``, which failed (23 cycles)
+       and passes (1 cycle), and its checks of every cycle for a post to a
+       full internal queue or more than 32 statistics entries. Hazard cases
+       ``expiry_burst_32_channels``, ``expiry_burst_32_channels_one_cycle``
+       and ``expiry_burst_16_channels_3_held``: longest wait 1 cycle (21, 21
+       and 8 before), queue peak 15, every window closed once. Top-level
+       cases, worst idle-port latency 553 ns (f1_forwarding).
+   * - F4
+     - E = 1, a record at 5, and a packet at S = 5 + 2^34 with C = 1. The
+       low 34 bits match the record, so the packet is dropped as a
+       duplicate, where in 64 bits rows 8 and 9 do not apply and row 10
+       does.
+     - medium
+     - Not a fault of the RTL. Rows 8 and 9 apply only when the 64-bit
+       compare in K finds S - E < 2^32, so the packet is a hold overflow.
+       Row 8 of the rules now carries that condition.
+     - Hazard case ``far_packet_beside_record`` (hold overflow, no
+       duplicate, gap opened from 6 to 6 + 2^34), which passes.
+   * - F5
+     - Records 10, 15 and 40 with E = 5, then packets 20 and 30 one to three
+       cycles apart. The search for 30 names 15 as the record one rank
+       below, and 30 is linked after it (10, 15, 30, 20, 40), so 20 is never
+       released and is counted lost at the closure. The pipeline model, with
+       two slots, could not reach the case.
+     - medium
+     - Not a fault of the RTL. W finds the record one rank below from the
+       ranks as they stand in its own cycle, which W alone writes, and not
+       from the search, so 30 is linked after 20. The rules now say so. The
+       pipeline model now has three slots and keeps the head, the next
+       record and the successor links as the RTL does.
+     - Hazard cases ``record_rank_below_d1`` to ``d4`` (five releases, E =
+       41, nothing lost), which pass. Murphi pipeline model run 8, which
+       found no error, and run 8d, which takes the record below from the
+       search of B and fails with "new record linked after no record".
+   * - F8
+     - A window opens at tick 1000 with a limit of 100 and a fill closes it
+       at 1050. At 1101 the deadline compare posts an expiry, which finds
+       nothing held and moves E back to the cleared announced number 0.
+     - low
+     - Not a fault of the RTL. The deadline compare runs only on open
+       windows, a closure clears the expired bit, and C ignores an expiry
+       on a closed window. "Sequence tracker rules" now states both.
+     - Hazard cases ``no_expiry_after_fill_10``, ``50`` and ``90`` and
+       ``no_expiry_after_announced_fill`` (E never goes back, no closure),
+       which pass.
+   * - F9
+     - The specification's Sequence tracker section said that expiries,
+       releases and frees never delay a packet, and it did not describe the
+       forwarding that the rules give.
+     - low
+     - The section now refers to the pipeline of the rules, with the
+       spacing of internal events, and gives the wait of one cycle.
+     - ``make docs``.
