@@ -311,14 +311,20 @@ host then writes the session and re-arms. The count threshold of channel 0 is
 while the window is open.
 
 The pipeline model (``murphi/pipeline.m``) steps the tracker pipeline one
-clock at a time for one channel with two slots, with the six stages, the
-forwarding and the search corrections described under Pipeline. In every
-cycle the model may present a descriptor (packet 1, 2 or 3 with one message,
-or an answer covering 1 and 2), let the time threshold pass or free a slot in
-the replicator. Each feed sends each packet once and the server answers once.
-Every event is decided twice, once in stage C from the forwarded state and
-the corrected search, and once atomically on a reference copy, and the two
-decisions and the states after them must be equal.
+clock at a time for one channel with three slots, with the six stages, the
+forwarding and the search corrections described under Pipeline. B reads the
+state as it stood at the start of the cycle, so a read in the cycle of W's
+write returns the old word. The model keeps the head and the next record in
+the loop state and the successor links beside it, writes the links a cycle
+after W from the ranks as W sees them, and drops a head as the RTL does. In
+every cycle the model may present a descriptor (packet 1, 2, 3 or 4 with one
+message, or an answer covering 1 and 2), let the time threshold pass or free
+a slot in the replicator. Descriptors go first as Event order describes, and
+a probe that finds the queue without room waits as a request. Every event is
+decided twice, once in stage C from the forwarded state, the corrected search
+and the linked head, and once atomically on a reference copy that takes the
+head and next record from the ranks, and the two decisions and the states
+after them must be equal.
 
 ===================  =========================================================
 Check                Meaning
@@ -338,6 +344,9 @@ deadlock             an expired window has its expiry queued, and an open
                      ``E``
 pipeline             same decision and state as the atomic reference, no slot
                      allocated or released twice, ranks in sequence order
+links                every successor link of a record names the record one
+                     rank above, and no internal event reads a link before it
+                     is written
 ===================  =========================================================
 
 Deadlock is checked by invariants because rumur's liveness proof did not end
@@ -421,9 +430,11 @@ re-arm with the new ``E``. The discards of a re-arm are not traced.
 Each model leaves out what the other covers. The message model has no
 pipeline, no statistics and no gap-bank capacity, and its streams are three
 messages long. The pipeline model has one channel, no heartbeat, End of
-Session, session or re-arm, and no gap operations or statistics. It sends
-each packet once per feed and one answer, and the replicator never takes a
-slot on its own allocation port, so that the run ends within five minutes.
+Session, session or re-arm, and no gap operations or statistics. Packets 1
+and 2 come on both feeds, packets 3 and 4 on one feed only, the server
+answers once, and the replicator never takes a slot on its own allocation
+port, so that the run ends within five minutes. The A and B copies of a
+packet that fills the third slot are therefore not checked.
 A re-arm is the only event that drops a held packet above ``E``, so the
 correction of a search for such a drop is checked by neither model, only by
 the testbench cases r1_rearm_discard_0 to 16.

@@ -1,10 +1,9 @@
 -- Tracker pipeline model
 
 const
-  NSLOT  : 2;
-  LAST   : 3;
+  NSLOT  : 3;
+  LAST   : 4;
   QMAX   : 9;
-  QROOM  : 2;
   LIMIT  : 1;
   COPIES : 2;
 
@@ -12,6 +11,8 @@ const
   FORWARD_STATE   : true;
   PATCH_SEARCH    : true;
   SPACE_INTERNAL  : true;
+  -- Set to true to take the record one rank below from the search of B.
+  PRED_FROM_SEARCH : false;
 
 type
   slot_t    : 0..NSLOT-1;
@@ -23,7 +24,7 @@ type
   src_t     : enum { SRC_A, SRC_B, SRC_ANSWER };
   action_t  : enum { A_NONE, A_FORWARD, A_DROP, A_HOLD, A_OVERFLOW,
                      A_RELEASE, A_RETIRE, A_CLOSE };
-  packet_t  : 0..3;
+  packet_t  : 0..4;
 
   record_t : record
     valid : boolean;
@@ -32,7 +33,8 @@ type
     rank  : 0..NSLOT-1;
   end;
 
-  -- per-channel loop state and hold records, as read and written
+  -- per-channel loop state and hold records, as read and written; head
+  -- and next are the slots that the loop state keeps
   view_t : record
     E           : num_t;
     R           : num_t;
@@ -41,6 +43,8 @@ type
     expired     : boolean;
     held_msgs   : held_t;
     held        : array [slot_t] of record_t;
+    head_slot   : slot_opt;
+    next_slot   : slot_opt;
   end;
 
   event_t : record
@@ -56,6 +60,7 @@ type
     ev    : event_t;
     dup   : boolean;
     below : 0..NSLOT;
+    pred  : slot_opt;
   end;
 
   outcome_t : record
@@ -65,6 +70,18 @@ type
     post_probe  : boolean;
     post_expiry : boolean;
     restart     : boolean;
+    first       : boolean;
+    old_head    : slot_opt;
+    pred        : slot_opt;
+  end;
+
+  -- successor link of a new record, written a cycle after W
+  link_t : record
+    valid : boolean;
+    slot  : slot_t;
+    first : boolean;
+    head  : slot_opt;
+    pred  : slot_opt;
   end;
 
   -- a decision between C and its write-back
@@ -100,13 +117,19 @@ var
   waiting     : boolean;
   waiting_pkt : packet_t;
   sent        : array [packet_t] of 0..COPIES;
+  succ        : array [slot_t] of slot_opt;
+  link        : link_t;
+  probe_req   : boolean;
+  probe_pending : boolean;
+  probe_clear : boolean;
+  desc_closed : boolean;
 
--- descriptors: the two copies of three packets and one answer that spans two
+-- descriptors: four packets and one answer that spans the first two
 function packet(p : packet_t) : event_t;
 var e : event_t;
 begin
   e.kind := K_PACKET;
-  if p = 3 then
+  if p = 4 then
     e.seq := 1; e.cnt := 2; e.src := SRC_ANSWER;
   else
     e.seq := p + 1; e.cnt := 1; e.src := SRC_A;
@@ -114,11 +137,11 @@ begin
   return e;
 end;
 
--- Each feed sends each packet once and the server answers once, which keeps
--- the run under five minutes.
+-- Packets 1 and 2 come on both feeds, packets 3 and 4 on one, and the server
+-- answers once, which keeps the run under five minutes.
 function copies(p : packet_t) : 0..COPIES;
 begin
-  if p = 3 then return 1; else return COPIES; endif;
+  if p <= 1 then return COPIES; else return 1; endif;
 end;
 
 function internal(k : kind_t) : event_t;
@@ -152,6 +175,23 @@ begin
     if v.held[s].valid & v.held[s].rank = 0 then h := s; endif;
   endfor;
   return h;
+end;
+
+function ranked(v : view_t; r : 0..NSLOT) : slot_opt;
+var f : slot_opt;
+begin
+  f := NSLOT;
+  for s : slot_t do
+    if v.held[s].valid & v.held[s].rank = r then f := s; endif;
+  endfor;
+  return f;
+end;
+
+-- head and next as the ranks give them, with no slot for a missing one
+procedure rank_ends(var v : view_t);
+begin
+  v.head_slot := ranked(v, 0);
+  v.next_slot := ranked(v, 1);
 end;
 
 function lowest_free() : slot_opt;
@@ -239,10 +279,25 @@ begin
   settle(v, true, o);
 end;
 
+-- Drop the head from the loop state: with linked, next becomes the head and
+-- the successor of next, read in C, becomes next. The reference takes both
+-- from the ranks.
+procedure drop_head(var v : view_t; h : slot_t; linked : boolean; third : slot_opt);
+begin
+  remove(v, h);
+  if linked then
+    v.head_slot := v.next_slot;
+    if held_count(v) >= 2 then v.next_slot := third; else v.next_slot := NSLOT; endif;
+  else
+    rank_ends(v);
+  endif;
+end;
+
 -- One decision, rows of the specification, written from the view it read.
--- Rows 8 and 9 take the record search from the caller.
+-- Rows 8 and 9 take the record search from the caller. With linked, the
+-- head is the slot that the loop state keeps, as in the RTL.
 procedure decide(var v : view_t; e : event_t; free : slot_opt; dup : boolean;
-                 below : 0..NSLOT; var o : outcome_t);
+                 below : 0..NSLOT; linked : boolean; third : slot_opt; var o : outcome_t);
 var h : slot_opt; fin : num_t; target : num_t;
 begin
   o.action := A_NONE;
@@ -251,6 +306,8 @@ begin
   o.post_probe := false;
   o.post_expiry := false;
   o.restart := false;
+  o.first := false;
+  o.old_head := v.head_slot;
 
   switch e.kind
   case K_PACKET:
@@ -269,7 +326,16 @@ begin
       elsif free != NSLOT then
         o.action := A_HOLD;
         o.slot := free;
+        o.first := below = 0;
         insert(v, free, e.seq, e.cnt, below);
+        if !linked then
+          rank_ends(v);
+        elsif below = 0 then
+          if held_count(v) >= 2 then v.next_slot := v.head_slot; else v.next_slot := NSLOT; endif;
+          v.head_slot := free;
+        elsif below = 1 then
+          v.next_slot := free;
+        endif;
         open_gap(v, e.seq, o);
         v.R := max_num(v.R, e.seq + e.cnt);
         o.post_expiry := v.held_msgs > LIMIT;
@@ -281,14 +347,14 @@ begin
     endif;
 
   case K_PROBE:
-    h := head(v);
+    if linked then h := v.head_slot; else h := head(v); endif;
     if h != NSLOT then
       if v.held[h].seq < v.E then
         o.action := A_RETIRE;
         o.slot := h;
         o.dropped := v.held[h].seq;
         fin := v.held[h].seq + v.held[h].cnt;
-        remove(v, h);
+        drop_head(v, h, linked, third);
         if fin > v.E then
           v.announced := max_num(v.announced, fin);
           open_gap(v, fin, o);
@@ -300,20 +366,20 @@ begin
         o.slot := h;
         o.dropped := v.held[h].seq;
         fin := v.held[h].seq + v.held[h].cnt;
-        remove(v, h);
+        drop_head(v, h, linked, third);
         advance(v, fin, o);
       endif;
     endif;
 
   case K_EXPIRY:
     if v.window & (v.expired | v.held_msgs > LIMIT) then
-      h := head(v);
+      if linked then h := v.head_slot; else h := head(v); endif;
       if h != NSLOT & v.held[h].seq < v.E then
         o.action := A_RETIRE;
         o.slot := h;
         o.dropped := v.held[h].seq;
         fin := v.held[h].seq + v.held[h].cnt;
-        remove(v, h);
+        drop_head(v, h, linked, third);
         if fin > v.E then
           v.announced := max_num(v.announced, fin);
           open_gap(v, fin, o);
@@ -354,6 +420,22 @@ begin
   undefine st.ev;
   undefine st.dup;
   undefine st.below;
+  undefine st.pred;
+end;
+
+-- the record just below S among those that the search sees
+function lower_slot(v : view_t; S : num_t) : slot_opt;
+var f : slot_opt;
+begin
+  f := NSLOT;
+  for t : slot_t do
+    if v.held[t].valid & v.held[t].seq < S then
+      if f = NSLOT then f := t;
+      elsif v.held[t].seq > v.held[f].seq then f := t;
+      endif;
+    endif;
+  endfor;
+  return f;
 end;
 
 -- Correct a search in flight for the record that this cycle's write-back
@@ -388,6 +470,8 @@ begin
   live.window := false;
   live.expired := false;
   live.held_msgs := 0;
+  live.head_slot := NSLOT;
+  live.next_slot := NSLOT;
   for s : slot_t do
     live.held[s].valid := false;
     undefine live.held[s].seq;
@@ -395,7 +479,17 @@ begin
     undefine live.held[s].rank;
     busy[s] := false;
     verdict[s] := false;
+    succ[s] := NSLOT;
   endfor;
+  link.valid := false;
+  undefine link.slot;
+  undefine link.first;
+  undefine link.head;
+  undefine link.pred;
+  probe_req := false;
+  probe_pending := false;
+  probe_clear := false;
+  desc_closed := false;
   ref := live;
   undefine snap_m;
   undefine snap_k;
@@ -433,13 +527,32 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       decided : boolean; ce : event_t; taken : slot_opt; other : slot_opt;
       wo : outcome_t; saved : boolean; w_posted : boolean; written : write_t;
       ref_dup : boolean; ref_below : 0..NSLOT; expired_before : boolean;
-      ahead : boolean; ahead_two : boolean;
+      ahead : boolean; ahead_two : boolean; third : slot_opt;
+      link_succ : slot_opt; next_link : link_t; queued_before : 0..QMAX;
+      took_desc : boolean;
   begin
+    queued_before := queued;
+
+    -- the link stage reads the successor of the record below before this
+    -- cycle's write
+    if link.valid then
+      if link.first then
+        link_succ := link.head;
+      elsif link.pred = NSLOT then
+        error "new record linked after no record";
+      else
+        link_succ := succ[link.pred];
+      endif;
+    else
+      link_succ := NSLOT;
+    endif;
+
     -- stage B reads the state and searches the records committed at the
     -- start of the cycle
     read := live;
     if stage_b.valid & stage_b.ev.kind = K_PACKET then
       search(read, stage_b.ev.seq, stage_b.dup, stage_b.below);
+      if PRED_FROM_SEARCH then stage_b.pred := lower_slot(read, stage_b.ev.seq); endif;
     endif;
 
     -- descriptor from the classifier
@@ -453,6 +566,11 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
     expired_before := live.expired;
     written := stage_w;
     w_posted := false;
+    next_link.valid := false;
+    undefine next_link.slot;
+    undefine next_link.first;
+    undefine next_link.head;
+    undefine next_link.pred;
     if stage_w.valid then
       wo := stage_w.out;
       switch wo.action
@@ -469,10 +587,34 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       live.expired := saved & !wo.restart;
       if live != ref then error "pipeline state differs from the atomic reference"; endif;
 
-      -- a probe goes into the queue, an expiry to the arbiter
+      -- W finds the record one rank below a new one from the ranks as they
+      -- stand now, and the link stage writes both links next cycle
+      if wo.action = A_HOLD then
+        next_link.valid := true;
+        next_link.slot := wo.slot;
+        next_link.first := wo.first;
+        if wo.first then
+          next_link.head := wo.old_head;
+          next_link.pred := NSLOT;
+        else
+          next_link.head := NSLOT;
+          if PRED_FROM_SEARCH then
+            next_link.pred := wo.pred;
+          else
+            next_link.pred := ranked(live, live.held[wo.slot].rank - 1);
+          endif;
+        endif;
+      endif;
+
+      -- A probe goes into the queue when there is room, else it waits as
+      -- the channel's probe request. An expiry goes to the arbiter.
       if wo.post_probe then
-        post(K_PROBE);
-        w_posted := true;
+        if queued < QMAX - 1 then
+          post(K_PROBE);
+          w_posted := true;
+        else
+          probe_req := true;
+        endif;
       endif;
       if wo.post_expiry then exp_req := true; endif;
       if !live.window then exp_req := false; endif;
@@ -507,14 +649,22 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       -- the expired bit is read as it stands at decision, because the
       -- deadline compare sets it outside the loop
       work.expired := expired_before;
-      decide(work, ce, offer, stage_c.dup, stage_c.below, o);
+
+      -- A drop reads the successor of next in C, which a link still being
+      -- written would make stale.
+      if ce.kind != K_PACKET & link.valid then
+        error "internal event reads a successor before its link is written";
+      endif;
+      if work.next_slot != NSLOT then third := succ[work.next_slot]; else third := NSLOT; endif;
+      decide(work, ce, offer, stage_c.dup, stage_c.below, true, third, o);
+      if PRED_FROM_SEARCH & o.action = A_HOLD then o.pred := stage_c.pred; else undefine o.pred; endif;
       if ce.kind = K_PACKET then
         search(ref, ce.seq, ref_dup, ref_below);
       else
         ref_dup := false;
         ref_below := 0;
       endif;
-      decide(ref, ce, offer, ref_dup, ref_below, r);
+      decide(ref, ce, offer, ref_dup, ref_below, false, NSLOT, r);
       if o.action != r.action | o.slot != r.slot then
         error "pipeline decision differs from the atomic reference";
       endif;
@@ -536,8 +686,9 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       if ref.window & !(decided & o.restart) then ref.expired := true; endif;
     endif;
 
-    -- the arbiter posts what it picked in the cycle before, when W posts
-    -- nothing and the queue has room
+    -- The arbiter posts what it picked in the cycle before, when W posts
+    -- nothing and the queue has room, an expiry ahead of a probe request.
+    -- A probe request waits while a probe is queued.
     if exp_pick then
       if !w_posted & queued < QMAX - 1 then
         exp_pick := false;
@@ -547,12 +698,21 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
       endif;
     elsif live.window & (live.expired | exp_req) & !exp_pending then
       exp_pick := true;
+    elsif probe_req & !probe_pending & !w_posted & queued < QMAX - 1 then
+      probe_req := false;
+      probe_pending := true;
+      post(K_PROBE);
     endif;
 
-    -- an expiry taken into stage A last cycle clears its pending bit now
+    -- an expiry or probe taken into stage A last cycle clears its pending
+    -- bit now
     if exp_clear then
       exp_pending := false;
       exp_clear := false;
+    endif;
+    if probe_clear then
+      probe_pending := false;
+      probe_clear := false;
     endif;
 
     -- Advance the pipeline, which never stalls. Each stage takes the state
@@ -595,20 +755,24 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
     stage_b := stage_a;
     clear_stage(stage_a);
 
-    -- Descriptors go ahead of internal events while the queue has room. An
-    -- internal event waits while either of the two events taken before it
-    -- carries its channel.
-    if waiting & queued < QROOM then
+    -- Descriptors go first, but a descriptor taken while an internal event
+    -- waited closes the next cycle to descriptors. An internal event waits
+    -- while either of the two events taken before it carries its channel.
+    took_desc := false;
+    if waiting & !desc_closed then
       stage_a.valid := true;
       stage_a.ev := packet(waiting_pkt);
       waiting := false;
       undefine waiting_pkt;
+      took_desc := true;
     elsif queued > 0 & !(SPACE_INTERNAL & (ahead | ahead_two)) then
       stage_a.valid := true;
       stage_a.ev := internal(queue[0]);
       if queue[0] = K_EXPIRY then exp_clear := true; endif;
+      if queue[0] = K_PROBE then probe_clear := true; endif;
       pop();
     endif;
+    desc_closed := took_desc & queued_before > 0;
 
     -- replicator frees a slot or takes one on port 1
     if freeing != NSLOT then
@@ -618,8 +782,26 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
 
     -- the pool offers port 0 the lowest free slot from next cycle
     offer := lowest_free();
+
+    -- write the links of last cycle's hold, and clear those of dropped
+    -- records
+    if link.valid then
+      succ[link.slot] := link_succ;
+      if !link.first then succ[link.pred] := link.slot; endif;
+    endif;
+    for s : slot_t do
+      if !live.held[s].valid then succ[s] := NSLOT; endif;
+    endfor;
+    link := next_link;
   end;
 end;
+
+invariant "successor links follow sequence order"
+  !link.valid ->
+    forall s : slot_t do
+      (live.held[s].valid & live.held[s].rank + 1 < held_count(live)) ->
+        succ[s] = ranked(live, live.held[s].rank + 1)
+    end;
 
 invariant "ranks follow sequence order"
   forall s : slot_t do forall t : slot_t do
