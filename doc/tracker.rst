@@ -431,10 +431,10 @@ Each model leaves out what the other covers. The message model has no
 pipeline, no statistics and no gap-bank capacity, and its streams are three
 messages long. The pipeline model has one channel, no heartbeat, End of
 Session, session or re-arm, and no gap operations or statistics. Packets 1
-and 2 come on both feeds, packets 3 and 4 on one feed only, the server
-answers once, and the replicator never takes a slot on its own allocation
-port, so that the run ends within five minutes. The A and B copies of a
-packet that fills the third slot are therefore not checked.
+to 3 come on both feeds and packet 4 on feed A only, the server answers
+once, and the replicator never takes a slot on its own allocation port, so
+that the run ends within five minutes. The A and B copies of a packet that
+fills the third slot are therefore not checked.
 A re-arm is the only event that drops a held packet above ``E``, so the
 correction of a search for such a drop is checked by neither model, only by
 the testbench cases r1_rearm_discard_0 to 16.

@@ -137,11 +137,11 @@ begin
   return e;
 end;
 
--- Packets 1 and 2 come on both feeds, packets 3 and 4 on one, and the server
+-- Packets 1 to 3 come on both feeds, packet 4 on one, and the server
 -- answers once, which keeps the run under five minutes.
 function copies(p : packet_t) : 0..COPIES;
 begin
-  if p <= 1 then return COPIES; else return 1; endif;
+  if p <= 2 then return COPIES; else return 1; endif;
 end;
 
 function internal(k : kind_t) : event_t;
