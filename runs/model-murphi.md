@@ -12,14 +12,16 @@ what they found. This record keeps the runs that decided something.
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
 | messages | 6,476,618 | 49,099,603 | 143 s | no error |
-| pipeline | 2,499,410 | 9,523,473 | 46 s | no error |
+| pipeline | 6,916,133 | 28,818,360 | 180 s | no error |
 
 `make model` in a fresh clone of commit 40490cc ran both in 3 min 26 s and
 gave the messages figure above (the model took 146 s there). The messages
 model has not changed since, and it was not run again.
 
-The pipeline figure is run 7 below, the forwarding tracker of commit
-de7d94b, from `make model MURPHI_MODELS=pipeline` (54 s in all). The model
+The pipeline figure is run 8 below, the model of three slots with linked
+records, from `make model MURPHI_MODELS=pipeline` at commit 385ecfc.
+Run 7, the two-slot model of the forwarding tracker of commit de7d94b,
+explored 2,499,410 states in 46 s. The model
 of the stalled tracker of commit 1060b9f passed with 2,329,197 states in
 46 s, and failed with "pipeline decision differs from the atomic reference"
 after 85,090 states when the stall left out W, and after 81,250 states
@@ -106,6 +108,44 @@ longer follow an event of their channel directly, so the hazard cannot arise.
 The testbench cases r1_forward_before_expiry_35 to 50 keep the pair in
 neighbouring cycles.
 
+## Three slots and linked records
+
+A review of the forwarding tracker asked for three slots, so that the record
+one rank below a new record can be other than the head, and for a state RAM
+that returns the old word when it is read in the cycle of its write. The
+model already read the state at the start of the cycle, before W's
+write-back, so the second point needed no change. Run 8 adds the third slot
+and a fourth packet, and keeps the head and the next record in the loop state
+and a successor link per record as the RTL does. W names the record one rank
+below a new one from the ranks of its own cycle, the links are written a
+cycle after W, and a drop of the head takes next as the head and the
+successor of next, read in C, as next. The reference takes head and next from
+the ranks, so the comparison of states checks the pointers, and an invariant
+checks every written link. The same run follows the new event order:
+descriptors go first, a descriptor taken while an internal event waits closes
+the next cycle to descriptors, and a probe that finds the queue without room
+waits as a request.
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| 8 | three slots, packets 1 to 3 on both feeds and 4 on feed A, one answer | 6,916,133 | no error, 180 s |
+| 8' | as 8 with packet 3 on feed A only | 1,698,971 | no error, 41 s |
+| 8a | run 8' without forwarding | 396 | state differs from the reference |
+| 8b | run 8' without the search correction | 11,183 | decision differs from the reference |
+| 8c | run 8' without the spacing | 54,261 | internal event reads a successor before its link is written |
+| 8d | run 8' with the record below taken from the search of B (`PRED_FROM_SEARCH`) | 101,987 | new record linked after no record |
+| 8e | run 8' without the link of the record below to the new one | 46,022 | successor links follow sequence order fails |
+
+Runs 8a to 8e were made on the model of run 8' and stop within a second, so
+they were not repeated on run 8's environment. Run 8d is the case of the
+review: a record is added between the search of a packet and its hold, and
+the record below that the search named is no longer the one below. The RTL
+takes it from the ranks in W, which run 8 checks, and the tracker's hazard
+cases `record_rank_below_d1` to `d4` pass. Run 8c shows that an internal event
+one or two cycles behind a hold would read a successor link that is not yet
+written, so the spacing also protects the links. Run 8e was made by deleting
+one line of the model and shows that the invariant on the links can fail.
+
 ## What each model leaves out
 
 The message model decides events atomically, so it says nothing about the
@@ -118,10 +158,10 @@ Time thresholds are a nondeterministic expiry, so no deadline arithmetic is
 checked. Statistics, gap-bank capacity and the request builder are not
 modelled.
 
-The pipeline model has one channel with two slots and the packets (1, 1),
-(2, 1), (3, 1) and an answer (1, 2). Each packet is sent at most twice and
-the answer once, and the replicator frees slots but never takes one on its
-own port. It has no heartbeat, End of Session, session change or re-arm, and
+The pipeline model has one channel with three slots and the packets (1, 1),
+(2, 1), (3, 1), (4, 1) and an answer (1, 2). Packets 1 to 3 are sent at
+most twice, packet 4 and the answer once, and the replicator frees slots but
+never takes one on its own port. It has no heartbeat, End of Session, session change or re-arm, and
 no gap operations or statistics. The ranks of the hold records are modelled
 as in the RTL, and so are the forwarding from W, the corrections of the
 record search, the spacing of internal events, the internal queue with its
@@ -129,8 +169,8 @@ room check, the expired bit and the slot pool, which offers port 0 the lowest
 free slot from the cycle after a take. The model decides a packet in C on the
 exact state after the decision ahead; that the RTL's selection among the
 compares of K gives the same result is checked by the tracker testbench, not
-by the model. With one channel and two slots the successor table has no
-record after the next one, so its links are not exercised either.
+by the model. Each request bit of the model stands for the one of its
+channel, and with one channel the pick among channels is not checked.
 
 ## Cutting the message model down
 
