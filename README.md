@@ -124,13 +124,13 @@ commands and the report lines.
 | Item | Figure | Commit |
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
-| Murphi pipeline model of the forwarding tracker | 2,499,410 states, 46 s, no error | de7d94b |
+| Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
 | Model tests | 128 passed | a40abed |
 | Unit testbenches | 90 passed, 0 failed | 556016c |
-| Tracker testbench | 118 cases passed | de7d94b |
-| Top-level cases against the model | 29 passed, 2 failed (listed misses below); `make test-top TB_JOBS=3` took 207 s with the build cached | a40abed |
+| Tracker testbench | 120 cases passed, and 33 of the 34 pipeline hazard cases (one listed miss below) | 524d181 |
+| Top-level cases against the model | 31 passed, 1 failed (listed miss below) | 524d181 |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
-| Worst latency of an idle port, last byte to start | 545 ns against 800 ns (f1_forwarding) | a40abed |
+| Worst latency of an idle port, last byte to start | 553 ns against 800 ns (f1_forwarding) | 524d181 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | a40abed |
 | RTL line coverage of the top-level cases | 94.8% (3,779 of 3,985 lines) | 1d03974 |
 | Smoke test on the synthesized netlist (basic_ab) | 634 passed, 0 failed | 556016c |
@@ -157,8 +157,6 @@ commands and the report lines.
 
 ### Known issues
 
-* The tracker does not forward results between its stages, as the
-  feed as up within 5 us of a link edge and does not expect the heartbeat
 * With every priority turn and the host's forced turn taken at once, a
   copy-bus stream is guaranteed 7.73 M words/s, just below the 7.81 M words/s
   that a port drains; averaged over time the host turn is held to the bridge
@@ -227,12 +225,11 @@ commands and the report lines.
   `make test-top` leaves them out.
 * Lint fails only on errors; 119 Verilator warnings remain at commit
   4732240, most of them unused signals.
-* The tracker keeps one CH_EXPECT_HI latch for all 32 channels, where the
-  interface specification has one per channel, so a CH_EXPECT_LO read of
-  another channel between a channel's LO and HI reads changes that HI read.
-  c1_expect_reads, which reads both halves of two channels while their
-  expected numbers cross a multiple of 2^32, fails on it as a listed miss; its
-  reads of one channel alone were never torn.
+* The tracker hazard case internal_event_2_and_4_behind_packet fails as a
+  listed miss. It asks for a probe and an expiry two cycles behind a packet of
+  their channel, which the tracker excludes by design because an internal
+  event decides on compares made without the forwarding of the two events
+  ahead of it; its sweeps reach three to six cycles.
 * The gap unit keeps 16 ranges per channel, and a channel can need up to 49;
   a range that finds no entry is counted (global counter 5) and not
   requested. g1_gap_ranges (48 held packets behind 49 gaps) fails on it as a
