@@ -221,12 +221,11 @@ the old word. Take an event X and a later event Y of the same channel that A
 takes d cycles after X. Y sees the result of X at every spacing as follows:
 
 ===  ==================  ====================================================
-d    Stages in the       What gives Y the result of X
-     cycle of W
+d    Stages              What gives Y the result of X
 ===  ==================  ====================================================
 1    X in C, Y in K      K compares Y with every value that X's decision can
-                         leave (below). In the next cycle X is in W, Y in C
-                         selects the compares with X's selects, and C takes
+                         leave (below). In the next cycle, with X in W, C
+                         selects those compares with X's selects and takes
                          the state that W puts together (``c_patch``).
 2    X in W, Y in K      K compares Y with the values that W chooses from
                          and selects the compares as W selects. C's state
