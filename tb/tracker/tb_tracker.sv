@@ -266,6 +266,9 @@ module tb_tracker;
     // longest wait of a descriptor, in cycles
     reg [63:0] wait_worst = 64'd0;
 
+    // posts of W kept as requests, and probes posted from them
+    integer posts_kept = 0, probes_picked = 0;
+
     task automatic send(input [4:0] ch, input [63:0] seq, input [15:0] cnt, input feed_b, input answer);
         reg [6:0]  tag;
         reg [63:0] presented;
@@ -666,25 +669,31 @@ module tb_tracker;
         check_drained("hold order");
         case_end();
 
-        // Ten forwards of a channel with six held packets post ten probes
-        // of one channel, which are taken no closer than three cycles apart.
+        // Twenty forwards of a channel with six held packets post twenty
+        // probes of one channel, which are taken no closer than three cycles
+        // apart, so the queue fills and later probes wait as requests.
         case_begin("probe_chain_wait");
         arm(5'd17, 64'd100, 32'd100000, 32'd1000);
         arm(5'd18, 64'd100, 32'd100000, 32'd1000);
         for (offset = 0; offset < 6; offset = offset + 1)
-            send(5'd17, 64'd110 + offset, 16'd1, 1'b0, 1'b0);
+            send(5'd17, 64'd120 + offset, 16'd1, 1'b0, 1'b0);
         idle(10);
         wait_worst = 64'd0;
-        for (offset = 0; offset < 10; offset = offset + 1)
+        posts_kept = 0;
+        probes_picked = 0;
+        for (offset = 0; offset < 20; offset = offset + 1)
             send(5'd17, 64'd100 + offset, 16'd1, 1'b1, 1'b0);
         for (offset = 0; offset < 60; offset = offset + 1)
             send(5'd18, 64'd50, 16'd1, 1'b0, 1'b0);
-        idle(100);
-        $display("INFO %0d ns: probe chain: longest descriptor wait %0d cycles", $time, wait_worst);
+        idle(150);
+        $display("INFO %0d ns: probe chain: longest descriptor wait %0d cycles, %0d posts kept, %0d probes picked",
+                 $time, wait_worst, posts_kept, probes_picked);
         read_expect(5'd17, value);
-        check_eq(value, 64'd116, "expected number");
+        check_eq(value, 64'd126, "expected number");
         check_eq(released[17], 6, "held packets released");
-        check(wait_worst <= 64'd2, $sformatf("a descriptor waited %0d cycles behind internal events", wait_worst));
+        check(wait_worst <= 64'd1, $sformatf("a descriptor waited %0d cycles behind internal events", wait_worst));
+        check(posts_kept > 0 && probes_picked > 0,
+              $sformatf("probe requests not reached (%0d kept, %0d picked)", posts_kept, probes_picked));
         check_drained("probe chain");
         case_end();
 
@@ -723,6 +732,14 @@ module tb_tracker;
         case_end();
 
         tests_done();
+    end
+
+    // count posts of W kept as requests, and probes posted from them
+    always @(posedge clk) begin
+        if (!rst && dut.w_post && !dut.post_room)
+            posts_kept = posts_kept + 1;
+        if (!rst && dut.post_probe)
+            probes_picked = probes_picked + 1;
     end
 
     // Neither queue may take an entry while full.
