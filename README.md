@@ -149,10 +149,10 @@ commands and the report lines.
 | Start skew at the balls from routed delays | bound 8.80 ns on grade 8 and 8.95 ns on grade 7 against 16 ns, but the check passes only on seed 3, because the transmit MAC of 2 to 12 ports misses 8 ns on the other runs (assumed insertion and buffer figures) | start path stages in the transmit domain, the same `current_word` enable that holds the transmit clock down | `runs/routed-checks.md` |
 | I/O budgets against routed delays | RGMII transmit 0.20 ns (grade 7 0.05 ns), MDIO, PPS and PHY resets met; RGMII receive hold -2.30 ns; bridge -3.37 ns at the chip and -0.95 ns hold at the engine (seed 1) | receive clock insertion of 2.0 to 3.5 ns (assumed) against 1.0 ns of PHY hold; no bridge signal in an I/O cell register | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
-| Tracker at 167 MHz out of context | 98.6 to 100.3 MHz grade 8 and 82.7 to 87.8 MHz grade 7 with forwarding (de7d94b, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 10.0 to 10.1 ns with 70 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
+| Tracker at 167 MHz out of context | 99.7 to 100.8 MHz grade 8 and 85.5 to 89.5 MHz grade 7 with forwarding (524d181, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 9.9 to 10.0 ns on grade 8 with 65 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz | 169 MHz grade 8 with the default seed, but 157 to 164 MHz on seeds 1 to 4; 131 MHz grade 7 | six-LUT dispatch, busy-flag and bus-arbiter paths with 4.6 to 4.8 ns of routing; two rounds of pipelining | `runs/ooc-repl.md` |
 | Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 150.8 MHz (ebd074b); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
-| LUT budgets | tracker 22,338 LUT4 with carries at de7d94b (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
+| LUT budgets | tracker 22,728 LUT4 with carries at 524d181 (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
 ### Known issues

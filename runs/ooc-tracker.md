@@ -13,10 +13,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/tracker/tracker.jso
 
 ## Result
 
-The tracker now forwards between its stages. Run 31, under Forwarding
-instead of the stall below, reaches 98.6, 99.3 and 100.3 MHz on grade 8 and
-84.8, 87.8 and 82.7 MHz on grade 7 with seeds 1 to 3, and uses 22,338 LUT4
-and 8,328 flip-flops.
+The tracker now forwards between its stages. Run 32, under Run 32 below,
+reaches 100.66, 100.77 and 99.70 MHz on grade 8 and 89.53, 85.47 and 85.46
+MHz on grade 7 with seeds 1 to 3, and uses 22,728 LUT4 and 8,393
+flip-flops. Run 31,
+under Forwarding instead of the stall, reached 98.6 to 100.3 MHz on grade 8
+and 82.7 to 87.8 MHz on grade 7.
 
 Run 27, the last of the stalled tracker, under Runs 20 to 27 below, reaches
 142.2, 139.2 and 153.8 MHz on grade 8 and 126.4, 115.4 and 128.6 MHz on
@@ -462,6 +464,59 @@ source. It was synthesized and packed (`make synth`, `make pack` at commit
 9756a26: 40,175 LUT4, 7,637 CCU2C, 1,276 TRELLIS_DPR16X4, 136 DP16KD and
 48,968 flip-flops, packed without error). Runs 28 to 31 were placed with
 seeds 1 to 3 only, and runs 28 and 30 not on grade 7.
+
+## Run 32: review corrections
+
+Run 32 is the source of commit 524d181, which gives every channel its own
+CH_EXPECT_HI latch (a 32 x 32 LUT RAM) and replaces the descriptor throttle.
+Descriptors now go first, one taken while an internal event waits closes the
+next cycle to descriptors, and a post of W that finds the internal queue
+without room becomes a probe or re-arm request of its channel, picked beside
+the expiry requests. It was synthesized and placed as the runs above, with
+seeds 1 to 3 on both grades:
+
+```
+TMPDIR=/tmp yosys -q -p "read_verilog -DSYNTHESIS -Irtl/common $(ls rtl/*/*.v | tr '\n' ' '); \
+    synth_ecp5 -nowidelut -top tracker -json build/ooc/tracker.json; \
+    tee -q -o build/ooc/tracker-stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/ooc/tracker.json \
+    --out-of-context --freq 167 --placer static --seed N --log build/ooc/tracker-sS-N.log
+```
+
+| Figure | Run 31 | Run 32 |
+|---|---|---|
+| Commit | de7d94b | 524d181 |
+| LUT4 | 22,338 | 22,728 |
+| Logic LUT4 | 13,178 | 13,442 |
+| Carry LUT4 (two per CCU2C) | 6,358 | 6,388 |
+| Distributed RAM and write ports | 2,802 | 2,898 |
+| Flip-flops | 8,328 | 8,393 |
+| Grade 8, seeds 1, 2, 3 (MHz) | 98.6, 99.3, 100.3 | 100.66, 100.77, 99.70 |
+| Grade 7, seeds 1, 2, 3 (MHz) | 84.8, 87.8, 82.7 | 89.53, 85.47, 85.46 |
+
+The figure did not move, because the change lies off the worst paths, which
+are still the compares of K with the values that W chooses from. The latch
+adds 96 LUT4 of distributed RAM, and the probe requests and their pick add
+264 logic LUT4 and 65 flip-flops.
+
+| Path of run 32 | Seed | Delay |
+|---|---|---|
+| `w_pre` into the candidates of K, a 64-bit compare and the select of W's E into `c_near` | 1 | 9.93 ns, 6.44 ns routing |
+| `k_seq` through a 64-bit compare and the select of W's head end into `c_near` | 2 | 9.92 ns, 6.46 ns routing |
+| `k_seq` through a 64-bit compare and the select of W's head end into `c_near` | 3 | 10.03 ns, 6.70 ns routing |
+| grade 7: `w_pre` into `c_near`, as seed 1 of grade 8 | 1 | 11.17 ns, 7.09 ns routing |
+| grade 7: `c_patch` through the compare select and the row into `w_r_end` | 2, 3 | 11.70 ns, 9.37 ns routing |
+
+```
+ERROR: Max frequency for clock 'clk': 100.66 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source w_pre_TRELLIS_FF_Q_246.Q
+Info:      setup  0.00  9.93 Source c_near_TRELLIS_FF_Q.DI
+Info: 3.49 ns logic, 6.44 ns routing
+```
+
+No timing change was tried in this run. The next steps of Forwarding
+instead of the stall still apply. Hold timing was not examined and the whole
+design was not placed with this source.
 
 ## Why the unit is large and slow
 
