@@ -87,14 +87,6 @@ module replicator (
         end
     endfunction
 
-    // count in groups of four, then add the three sums
-    function [3:0] count12;
-        input [11:0] v;
-        begin
-            count12 = {1'b0, count4(v[3:0])} + {1'b0, count4(v[7:4])} + {1'b0, count4(v[11:8])};
-        end
-    endfunction
-
     function [3:0] encode16;
         input [15:0] onehot;
         integer j;
@@ -722,7 +714,7 @@ module replicator (
     wire          a_hold      = a_got_slot && a_any_want && (a_any_direct || !hold_fifo_i_nearly);
     wire          a_return    = a_got_slot && !a_hold;
     wire          a_valid     = a_disp && a_src_slot || a_hold;
-    wire          a_pure_hold = a_hold && !a_any_direct;
+    wire          a_pure_hold = a_got_slot && a_any_want && !a_any_direct && !hold_fifo_i_nearly;
     wire          a_free_feed = a_disp && !a_src_slot && !a_any_direct && !a_hold;
     wire [NP-1:0] a_slot_drop = (a_src_slot || a_hold) ? {NP{1'b0}} : a_want;
 
@@ -1147,14 +1139,17 @@ module replicator (
 
     // Priority turns are chosen from registers a cycle ahead: the stream
     // being served keeps the bus for its three words, and the next one is
-    // the lowest waiting stream, a stream loaded this cycle included.
+    // the lowest waiting stream, or the stream loaded this cycle when none
+    // waits.
     reg  [11:0]   prio_sel, prio_waiting;
     reg  [1:0]    prio_sel_left;
     reg           grant_prio;
     wire          prio_next  = !grant_prio || prio_sel_left == 2'd1;
     wire          prio_coming;
-    wire [11:0]   prio_cands = prio_waiting | (start_q_took ? start_q_hot[11:0] : 12'd0);
-    wire [11:0]   prio_pick  = lowest12(prio_cands);
+    reg           prio_waiting_any;
+    wire [11:0]   prio_new   = start_q_took ? start_q_hot[11:0] : 12'd0;
+    wire [11:0]   prio_first = lowest12(prio_waiting);
+    wire [11:0]   prio_pick  = prio_waiting_any ? prio_first : prio_new;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1164,19 +1159,20 @@ module replicator (
             prio_sel_left <= 2'd0;
         end else if (prio_next) begin
             prio_sel      <= prio_pick;
-            prio_waiting  <= prio_cands & ~prio_pick;
-            grant_prio    <= |prio_cands;
+            prio_waiting  <= prio_waiting_any ? (prio_waiting & ~prio_first) | prio_new : 12'd0;
+            grant_prio    <= prio_waiting_any || start_q_took;
             prio_sel_left <= 2'd3;
         end else begin
-            prio_waiting  <= prio_cands;
+            prio_waiting  <= prio_waiting | prio_new;
             prio_sel_left <= prio_sel_left - 2'd1;
         end
     end
 
-    reg    prio_waiting_any;
-
+    // After a pick, streams still wait if two waited, or one waited and
+    // another has just started.
     always @(posedge clk)
-        prio_waiting_any <= !rst && (prio_next ? |(prio_cands & ~prio_pick) : |prio_cands);
+        prio_waiting_any <= !rst && (prio_next ? !one_or_none12(prio_waiting) || (prio_waiting_any && start_q_took) :
+                                                 prio_waiting_any || start_q_took);
 
     assign prio_coming = !rst && (prio_next ? prio_waiting_any || start_q_took : grant_prio);
 
@@ -1195,7 +1191,10 @@ module replicator (
     (* keep *) wire          round_left = |round_any;
     (* keep *) wire          rr_any     = |fresh_any;
 
-    wire [NE-1:0] grant_hot   = {3'd0, prio_sel} | (round_left ? round_hot : fresh_hot);
+    // A priority word is never a last word, so the block flags take the
+    // round-robin pick alone, one gate after the searches.
+    (* keep *) wire [14:0]   rr_pick = round_left ? round_hot : fresh_hot;
+    wire [NE-1:0] grant_hot   = {3'd0, prio_sel} | rr_pick;
     wire          grant_valid = rr_any || grant_prio;
 
     // A stream that starts with a priority turn is marked at once, so that
@@ -1224,7 +1223,7 @@ module replicator (
         // Block the stream granted on its last word, and every stream while a
         // priority turn runs in the next cycle.
         b1_hot   <= grant_hot;
-        b1_block <= (grant_hot & last_next) | {15{prio_coming}};
+        b1_block <= (rr_pick & last_next) | {15{prio_coming}};
     end
 
     // per-entry word counters, applied in the cycle after the grant
@@ -1310,6 +1309,9 @@ module replicator (
     reg  [BW-1:0] b2_bundle, b3_bundle, b4_bundle, w_bundle;
     reg  [8:0]    b2_addr;
 
+    // the port count of a copy, in groups of four and then summed
+    reg  [8:0]    b3_refs;
+
     always @(posedge clk) begin
         if (rst) begin
             b2_valid <= 1'b0;
@@ -1324,8 +1326,10 @@ module replicator (
         end
         b2_bundle <= c_bundle;
         b2_addr   <= c_base + {2'd0, c_word};
-        b3_bundle <= {b2_bundle[BW-1:P_REFS+4], count12(b2_bundle[P_MASK +: NP]), b2_bundle[P_REFS-1:0]};
-        b4_bundle <= b3_bundle;
+        b3_bundle <= b2_bundle;
+        b3_refs   <= {count4(b2_bundle[P_MASK + 8 +: 4]), count4(b2_bundle[P_MASK + 4 +: 4]), count4(b2_bundle[P_MASK +: 4])};
+        b4_bundle <= {b3_bundle[BW-1:P_REFS+4],
+                      {1'b0, b3_refs[2:0]} + {1'b0, b3_refs[5:3]} + {1'b0, b3_refs[8:6]}, b3_bundle[P_REFS-1:0]};
         w_bundle  <= b4_bundle;
     end
 
@@ -1494,9 +1498,25 @@ module replicator (
     reg         free_out_valid, free_pick_valid;
     reg  [5:0]  free_out_slot;
     reg  [47:0] free_pick;
-    // The lowest pending slot comes from a carry chain, which is shorter
-    // here than a search in groups.
-    wire [47:0] free_first = free_pending & (~free_pending + 48'd1);
+    // The slot to free is the lowest pending one in a group of eight, and
+    // the group is the lowest with a pending slot a cycle ago. A group that
+    // has emptied since gives no pick for a cycle, which only delays the
+    // free, and the search needs no carry chain.
+    reg  [5:0]  free_group;
+    wire [5:0]  free_group_any;
+    wire [47:0] free_first;
+    genvar      g;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : free_search
+            wire [7:0] pending = free_pending[8*g +: 8];
+
+            assign free_group_any[g]    = |pending;
+            assign free_first[8*g +: 8] = (pending & ~{pending[6:0], 1'b0} & ~{pending[5:0], 2'b0} &
+                                           ~{pending[4:0], 3'b0} & ~{pending[3:0], 4'b0} & ~{pending[2:0], 5'b0} &
+                                           ~{pending[1:0], 6'b0} & ~{pending[0], 7'b0}) & {8{free_group[g]}};
+        end
+    endgenerate
 
     // The dispatch stage looks up its own copy of the hold flags, placed
     // beside it.
@@ -1514,6 +1534,7 @@ module replicator (
         if (rst) begin
             dispatched     <= 48'd0;
             free_pending   <= 48'd0;
+            free_group     <= 6'd0;
             free_out_valid  <= 1'b0;
             free_pick_valid <= 1'b0;
         end else begin
@@ -1521,8 +1542,9 @@ module replicator (
 
             free_pending <= (free_pending & ~free_first) | (a2_free ? a2_hot : 48'd0) |
                             (x_free_valid ? x_free_hot : 48'd0);
+            free_group   <= lowest6(free_group_any);
 
-            free_pick_valid <= |free_pending;
+            free_pick_valid <= |(free_group_any & free_group);
             free_out_valid  <= free_pick_valid;
         end
         free_pick     <= free_first;
