@@ -189,14 +189,16 @@ re-arm       a CH_REARM write, or a re-arm      first
 expiry       the deadline compare or a hold     second, at most one queued
              over the count threshold, while    per channel
              the window is open
-probe        a probe that finds no room         last, at most one queued
-                                                per channel
+probe        a probe that finds no room         last, and not while one
+                                                that a request posted for
+                                                the channel is queued
 ===========  =================================  ===========================
 
 A request is posted in a cycle in which W posts nothing. Posting clears the
 request even when W sets it again in that cycle, because the posted event is
 taken after W's write and sees its result. A probe request waits while a
-probe of its channel is queued, for the same reason.
+probe that an earlier request of its channel posted is queued, for the same
+reason.
 
 Pipeline
 --------

@@ -1804,9 +1804,9 @@ module tracker (
             if (a_from_queue && a_kind == `EVK_EXPIRE)
                 exp_pending[a_ch] <= 1'b0;
 
-            // A probe that W asks for while one of the channel is queued
-            // waits for that one to be taken, so one channel holds at most
-            // one queued probe.
+            // Hold a probe request back while an earlier one of its channel
+            // waits in the queue, because that probe is taken after W's
+            // write and sees it.
             if (post_probe)
                 probe_pending <= probe_pending | probe_hot;
             if (a_from_queue && a_kind == `EVK_RELEASE)
