@@ -329,9 +329,10 @@ concern the copy-bus arbitration and follow the tracker's rows.
        of the latency budget. What a post to a full queue does was not
        stated.
      - high
-     - The overflow did not occur in the RTL, because expiries and re-arms
-       reach the queue through a pick that checks for room and one event
-       enters per cycle. The wait was real. Descriptors stopped while more
+     - The overflow did not occur in the RTL. Expiries and re-arms reached
+       the queue through a pick that checks for room, one event entered per
+       cycle, and the descriptor throttle left room for a post of every
+       event in flight (at most 15 entries). The wait was real. Descriptors stopped while more
        than seven events were queued, 21 cycles in the burst above and 23
        cycles behind ten probes of one channel, which are taken three cycles
        apart. Descriptors now go first, and one taken while an internal
