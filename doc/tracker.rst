@@ -53,10 +53,11 @@ Row  Condition                         Action
 6    ``S + C <= E``                    drop, count *stale*
 7    ``S < E``                         drop, count *overlap*, announce
                                        ``S + C``, open the gap up to ``S + C``
-8    a held packet of the channel      drop, count *duplicate*
-     starts at ``S``
-9    the pool offers a slot and        hold, count *held*, open the gap up to
-     ``S - E < 2^32``                  ``S``, fill ``S`` to ``S + C``, add
+8    ``S - E < 2^32`` and a held       drop, count *duplicate*
+     packet of the channel starts at
+     ``S``
+9    ``S - E < 2^32`` and the pool     hold, count *held*, open the gap up to
+     offers a slot                     ``S``, fill ``S`` to ``S + C``, add
                                        ``C`` to ``held_msgs``, then apply the
                                        count check
 10   otherwise                         drop, count *hold overflow*, announce
@@ -72,7 +73,11 @@ and a held packet that ``E`` has passed only waits for its probe. At most 48
 such packets each wait behind at most 16 queued events, and ``E`` moves by at
 most 65,535 per advance, so they stay within 2^27 below ``E``. Rows 8 and 9
 therefore compare ``S`` only with records less than 2^33 away, which 34-bit
-serial-number arithmetic decides exactly.
+serial-number arithmetic decides exactly. The condition ``S - E < 2^32`` of
+row 8 changes nothing in 64 bits, because no held packet starts that far
+above ``E``. It must still be tested before the records are, because a record
+can match the low 34 bits of a packet far above ``E`` (a record at 5 and a
+packet at 5 + 2^34 with ``E`` = 1 is a hold overflow, not a duplicate).
 
 Every dropped packet frees its feed buffer frame at once. The counters are the
 channel counters of the internal formats. An answer that is forwarded or held
@@ -119,12 +124,15 @@ outputs are the same frames in the same order either way.
 Window closure
 --------------
 
-The window closes at an expiry event. The deadline compare posts one in the
-first cycle in which ``tick - T0 > CH_TIME_LIMIT``, and a hold that makes
-``held_msgs > CH_COUNT_LIMIT`` posts one as well. The expiry is decided
-against the state at that moment: the window closes by count if
-``held_msgs > CH_COUNT_LIMIT``, otherwise by time if the deadline has passed
-since the last restart of ``T0``, and otherwise the event does nothing. When
+The window closes at an expiry event. While the window is open, the
+deadline compare posts one in the first cycle in which
+``tick - T0 > CH_TIME_LIMIT``, and a hold that makes
+``held_msgs > CH_COUNT_LIMIT`` posts one as well. A closed window has no
+deadline, so ``T0`` left over from the last window never posts an expiry.
+The expiry is decided against the state at that moment. If the window is
+closed, it does nothing. Otherwise the window closes by count if
+``held_msgs > CH_COUNT_LIMIT``, by time if the deadline has passed since the
+last restart of ``T0``, and otherwise the event does nothing. When
 the lowest held packet of the channel is below ``E`` (its free is still
 waiting), the expiry frees or drops that packet as in Advancing, is posted
 again, and counts nothing lost. At closure:
@@ -155,12 +163,42 @@ Event order
 -----------
 
 The tracker takes one event per core cycle. Feed descriptors go ahead of
-internal events (expiry, release, free of a held packet, re-arm) while the
-internal queue held seven events or fewer in the cycle before. Otherwise
-internal events go first, so the queue of 16 never fills and always drains.
+internal events (expiry, release, free of a held packet, re-arm). While an
+internal event waits, or while the statistics queue holds more than 17
+entries, a descriptor taken in one cycle closes the next cycle to
+descriptors, which then goes to an internal event. A descriptor therefore
+waits at most one cycle in the tracker, and internal events get at least
+every other cycle. While the statistics queue holds more than 17 entries,
+internal events are not taken at all.
+
 Internal events are served oldest first, and one waits while either of the
 two events taken before it carries its channel (see Pipeline). Two events of
 one channel always see each other's result, at any spacing.
+
+At most one event enters the internal queue of 16 per cycle, and only while
+it held 13 events or fewer in the cycle before, so the queue never fills.
+W posts the probe or the next re-arm step of its decision directly when
+there is room. Otherwise the post is kept as a request bit of its channel,
+and it waits beside the expiry and re-arm requests:
+
+===========  =================================  ===========================
+Request      Set by                             Posted
+===========  =================================  ===========================
+re-arm       a CH_REARM write, or a re-arm      first
+             step that finds no room
+expiry       the deadline compare or a hold     second, at most one queued
+             over the count threshold, while    per channel
+             the window is open
+probe        a probe that finds no room         last, and not while one
+                                                that a request posted for
+                                                the channel is queued
+===========  =================================  ===========================
+
+A request is posted in a cycle in which W posts nothing. Posting clears the
+request even when W sets it again in that cycle, because the posted event is
+taken after W's write and sees its result. A probe request waits while a
+probe that an earlier request of its channel posted is queued, for the same
+reason.
 
 Pipeline
 --------
@@ -175,20 +213,33 @@ exactly five cycles after A takes it and dispatched in the sixth.
 C registers its decision as selects (which value E, R, the announced number,
 the head and the next record take, and whether a record is held or dropped)
 together with the values they choose from. W combines them into the new
-state, which every earlier stage takes for its channel as it loads:
+state in its own cycle.
 
-=============  ==============================================================
-Stage          State of the channel it works on
-=============  ==============================================================
-M              the state that W writes back in the cycle, else the state
-               that B read
-K              the state that W writes back in the cycle, else that of M
-C              for a packet, the state that W writes back in the cycle, else
-               that of K; for an internal event, the state that K loaded
-=============  ==============================================================
+Every stage register loads at the clock edge that ends its cycle, and W
+writes the state RAM, the hold records and the window bit at the edge that
+ends its own cycle. B reads the state RAM, which is distributed RAM,
+asynchronously, so in the cycle in which W writes a channel B still reads
+the old word. Take an event X and a later event Y of the same channel that A
+takes d cycles after X. Y sees the result of X at every spacing as follows:
 
-Every state a stage works on thus lacks only the decision that C makes in
-the same cycle. For a packet in K, that decision can leave E, R and the
+===  ==================  ====================================================
+d    Stages              What gives Y the result of X
+===  ==================  ====================================================
+1    X in C, Y in K      K compares Y with every value that X's decision can
+                         leave (below). In the next cycle, with X in W, C
+                         selects those compares with X's selects and takes
+                         the state that W puts together (``c_patch``).
+2    X in W, Y in K      K compares Y with the values that W chooses from
+                         and selects the compares as W selects. C's state
+                         register loads W's state (``k_patch``).
+3    X in W, Y in M      K's state register loads W's state instead of M's
+                         (``m_patch``).
+4    X in W, Y in B      B reads the old word, and M's state register loads
+                         W's state instead of it (``b_fwd_w``).
+5+   X written           B reads the word that W wrote.
+===  ==================  ====================================================
+
+For a packet in K at d = 1, the decision of X can leave E, R and the
 announced number only at the old value or at one of the values that C holds
 (its ``S``, its end, the head and its end, the announced number and the staged
 E). K compares the packet's ``S`` and end with all eight values, and with
@@ -200,27 +251,36 @@ packet therefore never waits for a 64-bit compare of the decision before it,
 and two packets of one channel can be decided in consecutive cycles.
 
 An internal event needs compares between state fields (the head against E,
-the announced number against E and R), which K makes on the state it loaded.
-An internal event therefore waits in the queue while either of the two events
-that A took in the two cycles before carries its channel, and a descriptor or
-nothing enters instead. Descriptors are never held back.
+the announced number against E and R), which K makes on its own state
+register, without the forwarding of rows 1 and 2. An internal event
+therefore waits in the queue while either of the two events that A took in
+the two cycles before carries its channel, and a descriptor or nothing enters
+instead. An internal event thus follows an event of its channel by three
+cycles at least, and the same holds for a probe of a queued free that a hold
+overtakes (a probe taken three cycles behind the hold of 12 finds 12 held,
+frees 8 and posts the next probe).
 
-The hold records are not forwarded. The search of B sees the records as W
-has written them, and W adds or removes at most one record per cycle, that of
-the decision C made a cycle before. Each stage compares its ``S`` with the
-``seq`` of the event in C and with that event's head. When W then holds or
-drops for the same channel, the stage sets or clears its duplicate flag and
-moves its count of lower records by one. C applies the hold or drop of W in
-its own cycle in the same way.
+The hold records are not forwarded. B searches the records as they stand at
+the start of its cycle, and W adds or removes at most one record at the end
+of its cycle, so the searches of the events at d = 1 to 4 behind it miss that
+change. Each stage compares its ``S`` with the ``seq`` of the event in C and
+with that event's head. When W then holds or drops for the same channel,
+the stage sets or clears its duplicate flag and moves its count of lower
+records by one. This covers B at d = 4 (B searches in the cycle in which W
+writes the record), M at d = 3, K at d = 2 and C at d = 1, so the B copy of
+a held packet is never held a second time.
 
 The loop state keeps the lowest held packet (head) and the next one. When an
 internal event drops the head, the next one becomes the head and the one after
 it becomes next. W keeps a successor for every record: a new record takes the
 successor of the record one rank below it, or the old head if it is the new
-head, and that record then points to the new one. These links are written a
-cycle after W. Only internal events drop records and read the successors,
-and they follow an event of their channel by three cycles at least, so every
-link of the channel is written when C reads it.
+head, and that record then points to the new one. W finds the record one
+rank below from the ranks as they stand in its own cycle, which W alone
+writes, and not from the search of B. Records 10, 15 and 40 and then packets
+20 and 30 in consecutive cycles thus link 30 after 20. These links are
+written a cycle after W. Only internal events drop records and read the
+successors, and they follow an event of their channel by three cycles at
+least, so every link of the channel is written when C reads it.
 
 The expired bit sits beside the loop. K reads it for C, and W only clears
 it. Only internal events read it, and W never carries the channel of an
@@ -252,14 +312,20 @@ host then writes the session and re-arms. The count threshold of channel 0 is
 while the window is open.
 
 The pipeline model (``murphi/pipeline.m``) steps the tracker pipeline one
-clock at a time for one channel with two slots, with the six stages, the
-forwarding and the search corrections described under Pipeline. In every
-cycle the model may present a descriptor (packet 1, 2 or 3 with one message,
-or an answer covering 1 and 2), let the time threshold pass or free a slot in
-the replicator. Each feed sends each packet once and the server answers once.
-Every event is decided twice, once in stage C from the forwarded state and
-the corrected search, and once atomically on a reference copy, and the two
-decisions and the states after them must be equal.
+clock at a time for one channel with three slots, with the six stages, the
+forwarding and the search corrections described under Pipeline. B reads the
+state as it stood at the start of the cycle, so a read in the cycle of W's
+write returns the old word. The model keeps the head and the next record in
+the loop state and the successor links beside it, writes the links a cycle
+after W from the ranks as W sees them, and drops a head as the RTL does. In
+every cycle the model may present a descriptor (packet 1, 2, 3 or 4 with one
+message, or an answer covering 1 and 2), let the time threshold pass or free
+a slot in the replicator. Descriptors go first as Event order describes, and
+a probe that finds the queue without room waits as a request. Every event is
+decided twice, once in stage C from the forwarded state, the corrected search
+and the linked head, and once atomically on a reference copy that takes the
+head and next record from the ranks, and the two decisions and the states
+after them must be equal.
 
 ===================  =========================================================
 Check                Meaning
@@ -279,6 +345,9 @@ deadlock             an expired window has its expiry queued, and an open
                      ``E``
 pipeline             same decision and state as the atomic reference, no slot
                      allocated or released twice, ranks in sequence order
+links                every successor link of a record names the record one
+                     rank above, and no internal event reads a link before it
+                     is written
 ===================  =========================================================
 
 Deadlock is checked by invariants because rumur's liveness proof did not end
@@ -349,9 +418,10 @@ and changes the state only when nothing is held.
 
 The slot of a hold is taken from the pool in the cycle of the decision. The
 pool offers the tracker every free slot, except that in the cycle after a hold
-it can show none while a slot is still on its way to the tracker's port. The
-throttle of descriptors (Event order) leaves room in the queue for every event
-that the pipeline may still post.
+it can show none while a slot is still on its way to the tracker's port. A
+post that finds the internal queue without room waits as a request of its
+channel (Event order), so no post is lost and descriptors are never held
+back for the queue.
 
 The trace of decisions has one line for every packet event and for every
 internal event that changed something. A free or drop of a held packet is
@@ -363,9 +433,11 @@ re-arm with the new ``E``. The discards of a re-arm are not traced.
 Each model leaves out what the other covers. The message model has no
 pipeline, no statistics and no gap-bank capacity, and its streams are three
 messages long. The pipeline model has one channel, no heartbeat, End of
-Session, session or re-arm, and no gap operations or statistics. It sends
-each packet once per feed and one answer, and the replicator never takes a
-slot on its own allocation port, so that the run ends within five minutes.
+Session, session or re-arm, and no gap operations or statistics. Packets 1
+to 3 come on both feeds and packet 4 on feed A only, the server answers
+once, and the replicator never takes a slot on its own allocation port, so
+that the run ends within five minutes. The A and B copies of a packet that
+fills the third slot are therefore not checked.
 A re-arm is the only event that drops a held packet above ``E``, so the
 correction of a search for such a drop is checked by neither model, only by
 the testbench cases r1_rearm_discard_0 to 16.

@@ -125,13 +125,13 @@ commands and the report lines.
 | Item | Figure | Commit |
 |---|---|---|
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
-| Murphi pipeline model of the forwarding tracker | 2,499,410 states, 46 s, no error | de7d94b |
+| Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
 | Model tests | 134 passed | 1bbc23c |
 | Unit testbenches | 92 passed, 0 failed | 1bbc23c |
-| Tracker testbench | 118 cases passed | de7d94b |
-| Top-level cases against the model | 29 passed, 2 failed (listed misses below) with `make test-top TB_JOBS=3` | 1bbc23c |
+| Tracker testbench | 120 cases passed, and 33 of the 34 pipeline hazard cases (one listed miss below) | 524d181 |
+| Top-level cases against the model | 31 passed, 1 failed (listed miss below) | 524d181 |
 | `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
-| Worst latency of an idle port, last byte to start | 545 ns against 800 ns (f1_forwarding) | a40abed |
+| Worst latency of an idle port, last byte to start | 553 ns against 800 ns (f1_forwarding) | 524d181 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | a40abed |
 | RTL line coverage of the top-level cases | 94.8% (3,779 of 3,985 lines) | 1d03974 |
 | Smoke test on the synthesized netlist (basic_ab) | 634 passed, 0 failed | 556016c |
@@ -154,10 +154,10 @@ commands and the report lines.
 | Start skew at the balls from routed delays | bound 8.80 ns on grade 8 and 8.95 ns on grade 7 against 16 ns, but the check passes only on seed 3, because the transmit MAC of 2 to 12 ports misses 8 ns on the other runs (assumed insertion and buffer figures) | start path stages in the transmit domain, the same `current_word` enable that holds the transmit clock down | `runs/routed-checks.md` |
 | I/O budgets against routed delays | at 5bfbadf, seed 1: bridge met (1.63 ns setup and 6.03 ns hold at the engine, 0.27 ns at the chip; -0.83 ns at the chip with the grade 7 figures), PHY resets registered, RGMII transmit 0.20 ns, MDIO and PPS met; RGMII receive setup and hold -0.80 ns with 75 taps of input delay (grade 7 figures -1.13 and -1.02 ns) | receive clock insertion spread of 1.5 ns (assumed) against a 2.0 ns data window; tried: a fixed input delay (built), and by arithmetic a PLL per feed (-0.50 ns a side) and an edge clock (no figure) | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
-| Tracker at 167 MHz out of context | 98.6 to 100.3 MHz grade 8 and 82.7 to 87.8 MHz grade 7 with forwarding (de7d94b, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 10.0 to 10.1 ns with 70 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
+| Tracker at 167 MHz out of context | 99.7 to 100.8 MHz grade 8 and 85.5 to 89.5 MHz grade 7 with forwarding (524d181, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 9.9 to 10.0 ns on grade 8 with 65 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
 | Replicator at 167 MHz on grade 7 | 151.1, 133.6 and 147.2 MHz on seeds 1 to 3 (76cd724) | subscription look-up from the dispatch channel and the round-robin taken flags, five or six LUTs with grade 7 delays; no block RAM read limits it since the hold buffer and record queue use the DP16KD output register | `runs/ooc-repl.md` |
 | Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 161.3 and 164.8 MHz on seeds 1 and 2 (989a0b2); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
-| LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 5,503 LUT4 and 9,557 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
+| LUT budgets | tracker 22,728 LUT4 with carries at 524d181 (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
 ### Known issues
@@ -229,12 +229,6 @@ commands and the report lines.
 * The rate scenarios are in `tests/cases/`, so the model test that runs
   every scenario through the model takes them as well (about 22 s in all);
   `make test-top` leaves them out.
-* The tracker keeps one CH_EXPECT_HI latch for all 32 channels, where the
-  interface specification has one per channel, so a CH_EXPECT_LO read of
-  another channel between a channel's LO and HI reads changes that HI read.
-  c1_expect_reads, which reads both halves of two channels while their
-  expected numbers cross a multiple of 2^32, fails on it as a listed miss; its
-  reads of one channel alone were never torn.
 * The gap unit's banks of 64 entries are sized from a bound of 52 ranges per
   bank of four channels, which holds while the held packets of a channel do
   not overlap. Answers packed differently from the feed can make them
