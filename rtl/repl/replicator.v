@@ -790,7 +790,10 @@ module replicator (
     reg           q5_same, q_act_prev;
     wire          q4_filling = q4_busy_early || |q4_busy_group;
 
-    // pick the next eligible port after the last pick
+    // Pick the next eligible port after the last pick. The eligible flags
+    // are two cycles old when the head is read, so a port that has started
+    // its last queued frame can still be picked. Its head register then holds
+    // a stale or never-written entry, and the pick is dropped at q2_valid.
     wire [2*NP-1:0] q_double  = {q_eligible, q_eligible & q_rotate};
     wire [2*NP-1:0] q_first   = q_double & (~q_double + 1'b1);
     wire [NP-1:0]   q_pick    = q_first[NP-1:0] | q_first[2*NP-1:NP];
@@ -811,7 +814,7 @@ module replicator (
             if (q1_valid)
                 q_rotate <= q_above;
             q1_valid <= |q_eligible;
-            q2_valid <= q1_valid;
+            q2_valid <= q1_valid && |(q1_hot & head_ok);
             q3_valid <= q2_valid;
             q4_valid <= q3_valid;
         end
