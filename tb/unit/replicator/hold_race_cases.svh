@@ -77,3 +77,118 @@
                  $time, stat_count[{`ST_GRP_PORT, 5'd1, 4'd5}] - count_before);
         check(stat_count[{`ST_GRP_PORT, 5'd1, 4'd5}] - count_before >= 3, "port 1 lagged in too few rounds");
         case_end();
+
+        // Three lagging ports on one slot. Ports 2 and 3 copy a short frame
+        // and port 1 still drains the frame before, so each empties its queue
+        // with its own start from the slot.
+        case_begin("three_lagging_ports_share_slot");
+        set_channel(28, 12'b0000_0000_1100, 32'h1111_2222);
+        set_channel(29, 12'b0000_0000_1110, 32'h3333_4444);
+        count_before = queued_starts[1] + queued_starts[2] + queued_starts[3];
+        for (n = 0; n < 18 && case_misses == 0; n = n + 1) begin
+            $display("INFO %0d ns: three_lagging_ports_share_slot: %0d-byte frame, dispatch %0d cycles later",
+                     $time, 60 + 64 * (n / 6), n % 6);
+            new_frame(0, 60 + 64 * (n / 6), 28, f);
+            new_frame(1, 1514, 29, hold_f);
+            dispatch(f, 0, 0);
+            repeat (n % 6) @(negedge clk);
+            dispatch(hold_f, 0, 0);
+            settle("three lagging ports share a slot", 20000);
+        end
+        $display("INFO %0d ns: three_lagging_ports_share_slot: %0d queued starts on ports 1 to 3",
+                 $time, queued_starts[1] + queued_starts[2] + queued_starts[3] - count_before);
+        check(queued_starts[1] + queued_starts[2] + queued_starts[3] - count_before >= 36,
+              "ports 1 to 3 lagged in too few rounds");
+        case_end();
+
+        // A release from a slot that a lagging port also waits for. Port 2
+        // copies a short frame, and port 1 is idle in even rounds and still
+        // drains the frame before in odd ones. Releases soon after the hold
+        // find the slot filling, so both ports queue on it.
+        case_begin("lagging_port_and_release_share_slot");
+        count_before = queued_starts[2];
+        slow_before = queued_starts[1];
+        for (n = 0; n < 24 && case_misses == 0; n = n + 1) begin
+            $display("INFO %0d ns: lagging_port_and_release_share_slot: %0d-byte frame, release %0d cycles after the hold",
+                     $time, 60 + 64 * (n / 12), 4 * ((n / 2) % 6));
+            if (n % 2 == 0)
+                while (!port_idle[1] || !port_idle[2])
+                    @(negedge clk);
+            new_frame(1, 1514, 27, hold_f);
+            hold_frame(hold_f);
+            new_frame(0, 60 + 64 * (n / 12), 26, f);
+            dispatch(f, 0, 0);
+            repeat (4 * ((n / 2) % 6)) @(negedge clk);
+            release_frame(hold_f);
+            settle("lagging port and release share a slot", 20000);
+        end
+        $display("INFO %0d ns: lagging_port_and_release_share_slot: %0d queued starts on port 1, %0d on port 2",
+                 $time, queued_starts[1] - slow_before, queued_starts[2] - count_before);
+        check(queued_starts[2] - count_before >= 24, "port 2 lagged in too few rounds");
+        check(queued_starts[1] - slow_before >= 6, "port 1 lagged in too few rounds");
+        case_end();
+
+        // A core reset while two lagging ports wait on one slot, then the
+        // same traffic again from the cleared state.
+        case_begin("reset_with_lagging_ports");
+        for (n = 0; n < 6 && case_misses == 0; n = n + 1) begin
+            $display("INFO %0d ns: reset_with_lagging_ports: reset %0d cycles after the long frame", $time, 2 + 7 * n);
+            for (p = 0; p < 12; p = p + 1)
+                set_port(p, 1, 16);
+            set_channel(26, 12'b0000_0000_0100, 32'h1357_9BDF);
+            set_channel(27, 12'b0000_0000_0110, 32'h0246_8ACE);
+            send_frame(1, 1514, 27, 0, 0);
+            settle("before the reset", 20000);
+            new_frame(0, 124, 26, f);
+            new_frame(1, 1514, 27, hold_f);
+            dispatch(f, 0, 0);
+            dispatch(hold_f, 0, 0);
+            repeat (2 + 7 * n) @(negedge clk);
+            core_reset();
+
+            // an access in the first cycle after the reset
+            dispatch_now = 1;
+            send_frame(0, 100, 27, 0, 0);
+            dispatch_now = 0;
+            for (p = 0; p < 12; p = p + 1)
+                set_port(p, 1, 16);
+            set_channel(26, 12'b0000_0000_0100, 32'h1357_9BDF);
+            set_channel(27, 12'b0000_0000_0110, 32'h0246_8ACE);
+            send_frame(1, 1514, 27, 0, 0);
+            new_frame(0, 124, 26, f);
+            new_frame(1, 1514, 27, hold_f);
+            dispatch(f, 0, 0);
+            dispatch(hold_f, 0, 0);
+            settle("after a reset with lagging ports", 20000);
+        end
+        case_end();
+
+        // Ten released frames of 95 words to idle port 4, then a live frame
+        // of another channel while releases still wait. The port lags for
+        // the live frame, which goes through a hold slot.
+        case_begin("live_frame_behind_release_burst");
+        set_channel(30, 12'b0000_0001_0000, 32'h5151_1515);
+        set_channel(31, 12'b0000_0001_0000, 32'h6262_2626);
+        while (!port_idle[4])
+            @(negedge clk);
+        for (n = 0; n < 10; n = n + 1) begin
+            new_frame(n % 2, 1514, 30, f);
+            hold_frame(f);
+            held_list[n] = f;
+        end
+        repeat (2000) @(negedge clk);
+        count_before = stat_count[{`ST_GRP_PORT, 5'd4, 4'd4}];
+        slow_before = stat_count[{`ST_GRP_PORT, 5'd4, 4'd5}];
+        dropped = queued_starts[4];
+        for (n = 0; n < 10; n = n + 1)
+            release_frame(held_list[n]);
+        new_frame(0, 1514, 31, f);
+        dispatch(f, 0, 0);
+        settle("live frame behind a release burst", 20000);
+        $display("INFO %0d ns: live_frame_behind_release_burst: port 4 copied %0d frames through a slot, %0d directly, %0d queued",
+                 $time, stat_count[{`ST_GRP_PORT, 5'd4, 4'd5}] - slow_before,
+                 stat_count[{`ST_GRP_PORT, 5'd4, 4'd4}] - count_before, queued_starts[4] - dropped);
+        check_eq(stat_count[{`ST_GRP_PORT, 5'd4, 4'd4}] - count_before, 0, "direct copies of the live frame to port 4");
+        check_eq(stat_count[{`ST_GRP_PORT, 5'd4, 4'd5}] - slow_before, 11, "copies to port 4 through a slot");
+        check_eq(queued_starts[4] - dropped, 10, "queued starts on port 4");
+        case_end();

@@ -727,6 +727,26 @@ module tb_replicator;
                                    dut.w_hold_dispatched, |(dut.dispatched & dut.w_hold_hot)));
         end
 
+    // Flag an unknown start, pop, release or busy flag. An unknown busy flag
+    // never clears, so the port would stall for good.
+    always @(posedge clk)
+        if (!rst && ^{dut.busy, dut.queue_pop, dut.release_mask, dut.start_q_valid, dut.start_q_hot, dut.q_act} === 1'bx)
+            check(0, $sformatf("unknown control flag: busy %b, queue pop %b, release %b, start %b %b",
+                               dut.busy, dut.queue_pop, dut.release_mask, dut.start_q_valid, dut.start_q_hot));
+
+    // queued starts per port
+    integer queued_starts [0:11];
+
+    initial
+        for (int p = 0; p < 12; p = p + 1)
+            queued_starts[p] = 0;
+
+    always @(posedge clk)
+        if (!rst)
+            for (int p = 0; p < 12; p = p + 1)
+                if (dut.queue_pop[p] === 1'b1)
+                    queued_starts[p] = queued_starts[p] + 1;
+
     // words and waiting cycles per stream, priority turns, host starts
     bit     measure = 0;
     integer words_of [0:14], waiting_of [0:14];
@@ -791,6 +811,30 @@ module tb_replicator;
         if (!rst && held > host_tags_worst)
             host_tags_worst = held;
     end
+
+    // Hold the core in reset for 40 cycles and forget what was in flight.
+    // Ports, channels and slots come back cleared, as the unit's own are.
+    task automatic core_reset();
+        rst = 1;
+        repeat (40) @(negedge clk);
+        check(eg_we == 0 && !hr_we && !fa_free_valid && !fb_free_valid, "output during the reset");
+        for (int p = 0; p < 12; p = p + 1) begin
+            want_head[p] = want_tail[p];
+            fifo_used[p] = 0;
+            got_open[p] = 0;
+            enabled[p] = 0;
+        end
+        for (int t = 0; t < 128; t = t + 1) begin
+            tag_frame[0][t] = -1;
+            tag_frame[1][t] = -1;
+        end
+        for (int s = 0; s < 48; s = s + 1)
+            slot_used[s] = 0;
+        slot_baseline = 0;
+        for (int c = 0; c < 32; c = c + 1)
+            subscribe[c] = 0;
+        rst = 0;
+    endtask
 
     // keep a live frame going on each port that has finished its copy
     bit     mix_run = 0;
@@ -1132,25 +1176,7 @@ module tb_replicator;
         for (n = 0; n < 5; n = n + 1)
             send_frame(n % 2, 1000, 3, 0, 12'hFFF);
         repeat (40) @(negedge clk);
-        rst = 1;
-        repeat (40) @(negedge clk);
-        check(eg_we == 0 && !hr_we && !fa_free_valid && !fb_free_valid, "output during the reset");
-        for (p = 0; p < 12; p = p + 1) begin
-            want_head[p] = want_tail[p];
-            fifo_used[p] = 0;
-            got_open[p] = 0;
-            enabled[p] = 0;
-        end
-        for (int t = 0; t < 128; t = t + 1) begin
-            tag_frame[0][t] = -1;
-            tag_frame[1][t] = -1;
-        end
-        for (int s = 0; s < 48; s = s + 1)
-            slot_used[s] = 0;
-        slot_baseline = 0;
-        for (int c = 0; c < 32; c = c + 1)
-            subscribe[c] = 0;
-        rst = 0;
+        core_reset();
         dispatch_now = 1;
         send_frame(0, 100, 3, 0, 0);
         dispatch_now = 0;
