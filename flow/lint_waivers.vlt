@@ -105,6 +105,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'free_x_full
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'free_y_full'*"
 // Only the interactive hold queue uses its nearly-full flag.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/repl/replicator.v" -match "*'nearly_full'*"
+// The block RAM wrapper of the hold banks and the record queue sits in the
+// hold buffer's file, beside its main user.
+lint_off -rule DECLFILENAME -file "*rtl/repl/hold_buffer.v" -match "*'ram_1024x18'*"
 
 // tracker
 // Event fields that the tracker does not use.
