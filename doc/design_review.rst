@@ -132,13 +132,17 @@ Review of the architecture
        feeds drop market data after 66 us.
      - high
      - A host frame is freed and counted unless the host FIFO has room for
-       all of it and the bridge is out of reset. At most two host frames
-       wait for the bus, and a waiting host copy takes at least one bus
-       cycle in 16. The host path has a stated budget.
-     - Top-level case r6_bridge_reset, which passed. Replicator unit case
-       ``host_copies`` (host FIFO offline). The limit of two waiting host
-       frames and the turn of one cycle in 16 are not in the RTL yet, and
-       no test covers them.
+       all of it and the bridge is out of reset. At most two host frames,
+       the one being copied included, hold feed buffer space, and a third
+       is freed and counted. The host copy is one of the 15 streams of the
+       copy bus and has a turn in every round. The host path has a stated
+       budget.
+     - Top-level case r6_bridge_reset, which passed. Replicator unit cases
+       ``host_copies`` (host FIFO offline), ``host_two_waiting`` (four host
+       frames behind a running copy, two copied and two counted drops, at
+       most two holding a tag in any cycle) and ``host_turn`` (95-word
+       host frames on a full bus, 9.10 M words/s against 7.92 derived),
+       which pass.
    * - R7
      - A count threshold of 2 and a held packet of 5 messages close the
        window at once, and the idle group reads the slot ahead of the hold
@@ -268,3 +272,92 @@ Review of the revised plan
        (thresholds 1,250 and 2,000), counted 5 and 9 messages lost, moved E
        to the announced numbers 51 and 4,057, and no request left after the
        closure. Model test of a gap that only End of Session reveals.
+
+Review of the forwarding tracker and the copy-bus arbitration
+-------------------------------------------------------------
+
+Copy bus and hold copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows below cover the copy bus, the hold copies and the host frames. The
+unit cases named here were run at the commit that added this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Tests and runs
+   * - F2
+     - A 95-word frame is held and its release is dispatched about 15
+       cycles later, while at most one word of the slot is written. Or a
+       lagging port starts from the slot in the round of the hold copy,
+       with its stream ahead of the hold stream. Either copy reads words
+       that the hold copy has not written yet.
+     - high
+     - Not a fault of the RTL. The filling flag of the slot (``hold_busy``)
+       is set from the hold request, or from the dispatch decision of a
+       hold copy for lagging ports, and cleared only when the last word of
+       the hold copy is written. A release that finds the flag set, or the
+       hold request of the cycle before, makes every port lag and only
+       queues the frame, and a queued start waits while the slot at the
+       head of its queue is filling. Every copy from a slot therefore starts
+       after the hold copy has ended. The tracker never releases a slot in
+       the cycle of its hold request. "Replication" in the specification
+       now states the rule.
+     - Replicator unit cases ``release_before_hold_copy`` (release 0 to
+       15 cycles after the hold of the second of two 95-word frames),
+       ``lagging_start_meets_hold_copy``, ``two_lagging_ports_share_slot``,
+       ``three_lagging_ports_share_slot``,
+       ``lagging_port_and_release_share_slot`` and
+       ``reset_with_lagging_ports``, which pass and check every byte that
+       each port receives. ``two_lagging_ports_share_slot`` had failed on
+       an unknown busy flag, which came from a queued-start pick and not
+       from this rule ("Two lagging ports on one slot" in the replicator
+       run record).
+   * - F6
+     - Ten released frames of 95 words go to idle port 4, then a live
+       frame of another channel comes. The specification said that a live
+       frame behind a released burst always finds room at once and is
+       copied directly, but the queue is not empty, so the port lags and
+       the frame goes through a hold slot.
+     - medium
+     - The text was wrong and the RTL is as intended. "Egress FIFO reserve"
+       now says that a live frame is copied directly only once the released
+       frames have left the queue. Until then it goes through a hold slot
+       and starts behind the last of them without waiting for room.
+     - Replicator unit case ``live_frame_behind_release_burst`` (the case
+       of the finding: no direct copy, 11 copies through a slot, 10 queued
+       starts) and ``release_reserve`` (a live frame behind six released
+       frames of 63 words finds the queue empty and is copied directly),
+       which pass.
+   * - F7
+     - Short error frames (fragments of 16 bytes or less, 36 byte-times
+       each) queue behind the oldest frame for 37.2 us and need 129 or more
+       of the 128 feed buffer tags.
+     - medium
+     - Not a fault of the RTL. A feed port stores and tags only frames of
+       kind 0 and 1, which have at least 60 bytes. A runt or fragment is
+       kind 4 and is rewound at its end, so it takes neither space nor a
+       tag. A stored frame takes at least four of the 512 words, so at most
+       128 stored frames fit and the tags never run out before the space
+       does. No good frame is lost for want of a tag. "Feed buffer" in the
+       specification now says so.
+     - Read from the receive MAC and feed port RTL (commit and rewind at
+       the end of a frame, tag count). Feed port unit case ``kind_table``
+       sends a 59-byte frame of kind 4 between stored frames, which
+       passes. No case sends fragments of 16 bytes or fills the tags.
+   * - F9
+     - The specification said in "Host path" that at most two host frames
+       wait for the bus, and in "Feed buffer" that a host frame waits for
+       at most one other. If the copy in progress is not among the two,
+       three host frames hold feed buffer space.
+     - low
+     - The replicator counts the copy in progress among the two, so the
+       bound of 37.2 us stands. Both sections now say so, and "Feed buffer"
+       gives the bound without the copy counted, 49.6 us, 6.2 KB and 74
+       frames, within 8 KB and 128 tags.
+     - Replicator unit case ``host_two_waiting``, which passes.

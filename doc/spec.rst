@@ -242,6 +242,20 @@ needs room for itself plus a reserve of 96 words, so released bursts never
 take the space that a live frame needs. Ports that start the same frame in the
 same cycle form one group and share its bus cycles.
 
+No copy reads a hold slot before the hold copy into it has written its last
+word. Each slot has a filling flag (``hold_busy``). It reads as set two
+cycles after a tracker hold request, or three cycles after the dispatch
+decision for a hold copy of lagging ports, and it is cleared when the last
+word of the hold copy is written. A release reads the flag at its dispatch, with the
+hold request of the cycle before forwarded, and while it is set every
+subscribed port counts as lagging, so the release only joins the port queues.
+A queued start looks the flag up for the slot at the head of the queues
+and waits while it is set. A slot therefore reaches the head of a queue only
+after its flag is set, and every copy from it starts after the hold copy has
+ended, never in the same round. The tracker never dispatches a release in
+the cycle of its slot's hold request, because a release names a slot that
+the channel already held, and the replicator relies on this.
+
 The copy bus moves one 16-byte word per core cycle between at most 15
 streams: the active groups, the two hold copy streams and the host copy. The
 streams take turns in rounds, and in each round every stream with a word
@@ -305,8 +319,8 @@ A host frame is copied into the host receive FIFO only if the FIFO has room for
 all of it, the bridge domain is out of reset and the host path is enabled
 (CONTROL bit 0). Otherwise it is freed at once and counted as a host frame
 dropped, so a full host FIFO or a bridge reset never holds a feed buffer. The
-replicator keeps at most two host frames waiting for the bus, and a third that
-arrives while two wait is freed and counted in the same way. The host receive
+replicator keeps at most two host frames, the one being copied included, and
+a third that arrives while it keeps two is freed and counted in the same way. The host receive
 FIFO holds 512 words, and the bridge reports at most 511 of them free
 (``hr_free``), because it holds one word back so that the count never shows
 a word already taken. The bridge sends each frame to the host as a RECEIVE
@@ -501,6 +515,14 @@ because lagging ports get it through a hold slot, and it never waits for a
 slot, because a frame that finds none is dropped for the lagging ports. The
 lag limit therefore does not enter this bound.
 
+Only frames of kind 0 and 1 are stored and take a tag. A frame that fails a
+check, such as a runt or a fragment of 16 bytes, is rewound at its end and
+takes neither space nor a tag. A stored frame has at least 60 bytes, so it
+takes at least four words and 84 byte-times (672 ns) on the wire. The
+512 words hold at most 128 stored frames, so the tags never run out before
+the space does, and the frame counts below are the window divided by
+672 ns.
+
 The oldest frame arrives for at most 12.3 us (1,538 bytes of wire time), waits
 about 0.2 us for its decision and is copied in at most 12.2 us, because a copy
 of 95 words has its last turn within (24 + 15 x 95) x 20/19 = 1,526 cycles
@@ -509,12 +531,16 @@ takes bytes of wire time, so the buffer holds at most
 125 MB/s x 24.7 us = 3.1 KB, and 8 KB holds at line rate with 5.1 KB to
 spare. The same 24.7 us window holds at most 37 frames, well within 128 tags.
 
-A host frame waits for at most one other host frame and then for its own
-copy. Each of the two starts within 20 cycles of reaching the head of the
-host queue and moves at most 95 words within 1,526 cycles, so together they
-take at most 3,092 cycles (24.7 us). The oldest frame then leaves within
+At most two host frames hold feed buffer space at once, and a host copy in
+progress is one of them (see "Host path"). A host frame therefore waits for
+the copy of at most one other host frame and then for its own copy. Each of
+the two starts within 20 cycles of reaching the head of the host queue and
+moves at most 95 words within 1,526 cycles, so together they take at most
+3,092 cycles (24.7 us). The oldest frame then leaves within
 12.3 + 0.2 + 24.7 = 37.2 us, which at line rate is 4.7 KB and 56 frames,
-within 8 KB and 128 tags.
+within 8 KB and 128 tags. If the copy in progress were not counted, three
+host copies would give 3 x 1,546 cycles + 12.5 us = 49.6 us, 6.2 KB and
+74 frames, which still fit.
 
 The start bound comes from the direct starts, which are the only starts that
 go ahead of a host copy. Each direct start needs a port that no running copy
@@ -528,10 +554,19 @@ Egress FIFO reserve
 
 Every copy starts only when the FIFO has room for the whole frame, counting
 words still in the bus pipeline as used, so no copy ever overflows an egress
-FIFO. A released frame also leaves 96 words free after it. The largest frame
-is 95 words, so a live frame that arrives behind a released burst always
-finds room at once and is copied directly, with one word to spare. A released
-burst fills at most 512 - 96 = 416 words.
+FIFO. A released frame also leaves 96 words free after it, so a released
+burst fills at most 512 - 96 = 416 words. The largest frame is 95 words, so
+a live frame always finds room behind a released burst, with one word to
+spare.
+
+A live frame is copied directly only once the released frames of the port
+have left its queue. While any of them still waits, the queue is not empty,
+so the port lags for the live frame and gets it through a hold slot. The
+frame then starts when the last released frame ahead of it has been copied,
+and it does not wait for room. For example, after ten released frames of
+95 words to idle port 4, a live frame of another channel that comes while
+some of them still wait goes through a hold slot. If no slot is free, it is
+counted as a slot drop on that port.
 
 Hold buffer
 ~~~~~~~~~~~
