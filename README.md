@@ -142,7 +142,7 @@ commands and the report lines.
 | Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics | 1d03974 |
 | Asynchronous FIFO, shared by both feed ports | 22 unit cases passed with late synchronizer bits; feed port out of context 186 to 213 MHz on grade 8, seeds 1 to 3, both clocks | 7841ade |
 | Lint (Verilator -Wall) | 0 warnings; 113 waived by file, rule and signal, each with its reason, in `flow/lint_waivers.vlt` | 7841ade |
-| Replicator at 167 MHz out of context on grade 8 | 172.3, 172.5 and 168.6 MHz on seeds 1 to 3 | 76cd724 |
+| Replicator at 167 MHz out of context on grade 8 | 173.5, 177.1 and 181.9 MHz on seeds 1 to 3 | 384d4f7 |
 | Copy-bus share of every stream in the worst mix | 7.92 M words/s derived, 7.95 to 8.43 measured in the unit case `worst_mix`, against a port drain below 7.81 | 76cd724 |
 
 ### Open
@@ -155,9 +155,9 @@ commands and the report lines.
 | I/O budgets against routed delays | RGMII transmit 0.20 ns (grade 7 0.05 ns), MDIO, PPS and PHY resets met; RGMII receive hold -2.30 ns; bridge -3.37 ns at the chip and -0.95 ns hold at the engine (seed 1) | receive clock insertion of 2.0 to 3.5 ns (assumed) against 1.0 ns of PHY hold; no bridge signal in an I/O cell register | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
 | Tracker at 167 MHz out of context | 98.6 to 100.3 MHz grade 8 and 82.7 to 87.8 MHz grade 7 with forwarding (de7d94b, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 10.0 to 10.1 ns with 70 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
-| Replicator at 167 MHz on grade 7 | 151.1, 133.6 and 147.2 MHz on seeds 1 to 3 (76cd724) | subscription look-up from the dispatch channel and the round-robin taken flags, five or six LUTs with grade 7 delays; no block RAM read limits it since the hold buffer and record queue use the DP16KD output register | `runs/ooc-repl.md` |
+| Replicator at 167 MHz on grade 7 | 150.9, 151.6 and 155.6 MHz on seeds 1 to 3 (384d4f7) | block flags of the copy-bus arbiter on all three seeds, before them the subscription look-up from the dispatch channel and the round-robin taken flags, five or six LUTs with grade 7 delays; no block RAM read limits it since the hold buffer and record queue use the DP16KD output register | `runs/ooc-repl.md` |
 | Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 161.3 and 164.8 MHz on seeds 1 and 2 (989a0b2); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
-| LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 5,503 LUT4 and 9,557 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
+| LUT budgets | tracker 14,201 LUT4 with carries (budget 5,500), replicator 5,520 LUT4 and 9,574 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
 ### Known issues
@@ -186,6 +186,11 @@ commands and the report lines.
 * The replicator's registered hold request is correct only because a hold
   start never directly follows another hold start, and its reset-gated
   dispatch flags were checked by reasoning, not by a test of their own.
+* The replicator never copies from a hold slot while its filling flag is
+  set, but a release in the same cycle as its slot's hold request would
+  miss the flag. The tracker never issues that pair, because a release names
+  a slot that the channel already held. This was read from the tracker RTL,
+  and no testbench asserts it.
 * The replicator reads a channel's subscription in the cycle a dispatch
   arrives, so a dispatch and a write to that channel's CH_SUBSCRIBE in one
   cycle use the old value, which "Concurrent requests" in the interface

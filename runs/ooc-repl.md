@@ -728,3 +728,131 @@ All results below are from commit 76cd724 unless marked.
 - `make ooc` and the whole-design place and route were not rerun, and the
   gate-level smoke test (`make gatesim`), which needs the DP16KD output
   register that the model now has, was not run.
+
+## Two lagging ports on one slot, from commit 4fd2d29
+
+The unit case `two_lagging_ports_share_slot` sends a short frame to port 2
+and a 1514-byte frame to ports 1 and 2, with port 1 still draining the frame
+before, so both ports lag and queue the long frame on one hold slot. With a
+124-byte short frame dispatched in the same cycle, port 2 never started its
+copy and the slot was never freed:
+
+```
+ERROR 1126624 ns: two_lagging_ports_share_slot: two lagging ports share a slot: port 2 still waits for 1 frames
+ERROR 1126624 ns: two_lagging_ports_share_slot: two lagging ports share a slot: 1 hold slots never freed
+INFO 1126624 ns: two_lagging_ports_share_slot: port 1 busy 0 queue empty 1, port 2 busy x queue empty 0
+```
+
+### Cause
+
+The queued-start search picks a port from eligible flags (`q_eligible`)
+that are two cycles old when the head of the picked port is read. Port 1
+started the long frame alone, because port 2 was still copying the short
+one, and its queue was then empty. The search picked port 1 twice more from
+the old flags, and `q2_slot` read port 1's head register, which held a
+queue entry that had never been written. Port 2 had by then finished its
+short copy, so its head compare against the unknown slot gave an unknown
+group, and the unknown pop set `busy[2]` to unknown. An unknown busy flag
+is never cleared, because no copy of port 2 ever ends, so port 2 was never
+picked again:
+
+```
+966636000 q4slot= x q4m=000000000x00 q4g=000000000x00 head1= x head2= 0 hok=000000000100
+966644000 busy=000000000010 sm=000000000x00 qpop=000000000x00
+966652000 busy=000000000x10
+```
+
+In the device the entry holds an older slot number, or zero from
+configuration, and the group search only takes ports whose head equals that
+slot, so such a start would have been a correct one. This was read from the
+RTL and not shown by a gate-level run. The fault is one of the four-state
+simulation, but it hides every later fault on that port.
+
+### Fix
+
+The stage that reads the head now drops the pick when the picked port has
+no valid head (`q2_valid` also needs `q1_hot & head_ok`). A dropped pick
+forms no group, so the unknown slot reaches no control flag. The group
+search, the room compare and the busy flags are unchanged, and the fix adds
+a 25-input AND-OR in front of one register.
+
+The testbench now checks in every cycle that the busy flags, the queue
+pops, the release mask and the start flags are known. Icarus 13 returned 1
+from `$isunknown` on a concatenation of known values, so the check uses
+`^{...} === 1'bx`.
+
+### Timing
+
+The netlist of commit 384d4f7 was placed and routed alone with the
+commands at the top of this record and `--seed 1` to `3`, on grades 8
+and 7. Grade 8 meets 167 MHz on all three seeds. Its worst paths are the
+round-robin taken flags, the start data of a host drop and the block flags:
+
+```
+Info:   clk-to-q  0.40  0.40 Source taken_TRELLIS_FF_Q_14.Q
+Info:      setup  0.00  5.76 Source taken_TRELLIS_FF_Q_3.DI
+Info: Max frequency for clock 'clk': 173.49 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source host_drop_q2_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.65 Source start_q_data_TRELLIS_FF_Q_6.DI
+Info: Max frequency for clock 'clk': 177.09 MHz (PASS at 167.00 MHz)
+```
+
+Grade 7 is limited on all three seeds by the block flags of the arbiter:
+
+```
+Info:   clk-to-q  0.46  0.46 Source entry[7].running_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.63 Source b1_block_TRELLIS_FF_Q_14.DI
+ERROR: Max frequency for clock 'clk': 150.92 MHz (FAIL at 167.00 MHz)
+```
+
+| Netlist | LUT4 | CCU2C | COMB | FF | DP16KD | Grade 8, seeds 1/2/3 | Grade 7, seeds 1/2/3 |
+|---|---|---|---|---|---|---|---|
+| 76cd724 (before) | 5,503 | 868 | 9,557 | 4,727 | 51 | 172.3 / 172.5 / 168.6 | 151.1 / 133.6 / 147.2 |
+| 384d4f7, stale pick dropped | 5,520 | 868 | 9,574 | 4,727 | 51 | 173.5 / 177.1 / 181.9 | 150.9 / 151.6 / 155.6 |
+
+Frequencies are in MHz, against 167 MHz. LUT4, CCU2C and FF are synthesis
+counts and COMB is the routed count. The worst grade-8 seed now has
+6.5 MHz to spare, against 1.6 MHz before. The change is small, so most of
+the gain is a different placement, and the margin can move again with the
+next change.
+
+### Tests
+
+Four neighbouring cases were added. `three_lagging_ports_share_slot` does
+the same with ports 1 to 3. `lagging_port_and_release_share_slot` releases
+a held frame of ports 1 and 2 0 to 20 cycles after its hold, while port 2
+copies a short frame, so both ports queue on the slot being filled.
+`reset_with_lagging_ports` resets the core 2 to 37 cycles after the long
+frame of the first case, then dispatches in the first cycle after the
+reset and runs the first case again. `live_frame_behind_release_burst` is
+the egress reserve case of the specification (ten released frames of 95
+words to idle port 4, then a live frame of another channel, which must go
+through a hold slot).
+
+On the RTL before the fix, run by hand with the new testbench, the unknown
+flag check and `three_lagging_ports_share_slot` fail on their own (with
+`two_lagging_ports_share_slot` taken out):
+
+```
+ERROR 966644 ns: three_lagging_ports_share_slot: unknown control flag: busy 000000000010, queue pop 000000000x00, release 000000000000, start 0 000000000000000
+CASE three_lagging_ports_share_slot FAIL 20009 of 24230 checks
+```
+
+The release and reset cases pass on the old RTL when the earlier cases are
+taken out, so they did not meet the window in which a port becomes free
+within two cycles of another port's last queued start. They stay in as
+checks of the neighbouring orders.
+
+| Test | Result |
+|---|---|
+| Unit, replicator | 18 passed (13 of 14 before, the listed miss now passes) |
+| `tb/repl/run.sh` | passed, 789 frames |
+| `make lint` | fails on three warnings in the tracker that main also has; the replicator files add none |
+
+### Not checked
+
+- Grade 7 still misses 167 MHz by 7 to 10%, on the arbiter's block flags.
+- `tb/repl/mutants.sh`, `make ooc`, `make gatesim` and the whole-design
+  place and route were not rerun.
+- The fix was not simulated at gate level, and no unit case showed the
+  window for the release and reset orders.
