@@ -847,7 +847,9 @@ checks of the neighbouring orders.
 |---|---|
 | Unit, replicator | 18 passed (13 of 14 before, the listed miss now passes) |
 | `tb/repl/run.sh` | passed, 789 frames |
+| `make test-top TB_JOBS=2` | 30 passed, `c1_expect_reads` and `g1_gap_ranges` failed as listed misses; worst idle-port latency 559 ns |
 | `make lint` | fails on three warnings in the tracker that main also has; the replicator files add none |
+| `make docs` | 10 passed |
 
 ### Not checked
 
@@ -855,4 +857,8 @@ checks of the neighbouring orders.
 - `tb/repl/mutants.sh`, `make ooc`, `make gatesim` and the whole-design
   place and route were not rerun.
 - The fix was not simulated at gate level, and no unit case showed the
-  window for the release and reset orders.
+  window for the release and reset orders. A sweep of a 1514-byte frame to
+  port 2, dispatched 0 to 117 cycles after the hold of a frame released 4
+  cycles after it, also passed on the old RTL and was not kept.
+- The top-level cases were run with two jobs instead of three, to stay
+  within three cores beside a unit run.
