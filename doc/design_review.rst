@@ -310,11 +310,18 @@ unit cases named here were run at the commit that added this table.
        now states the rule.
      - Replicator unit cases ``release_before_hold_copy`` (release 0 to
        15 cycles after the hold of the second of two 95-word frames),
-       ``lagging_start_meets_hold_copy``, ``two_lagging_ports_share_slot``,
+       ``lagging_start_meets_hold_copy``,
+       ``lagging_starts_before_hold_stream``,
+       ``two_lagging_ports_share_slot``,
        ``three_lagging_ports_share_slot``,
        ``lagging_port_and_release_share_slot`` and
        ``reset_with_lagging_ports``, which pass and check every byte that
-       each port receives. ``two_lagging_ports_share_slot`` had failed on
+       each port receives. With the release gate removed,
+       ``release_before_hold_copy`` and
+       ``lagging_port_and_release_share_slot`` fail. With the queued-start
+       gate removed, ``lagging_starts_before_hold_stream`` fails (port 1
+       reads the last word of the slot before it is written), and no
+       earlier case did. ``two_lagging_ports_share_slot`` had failed on
        an unknown busy flag, which came from a queued-start pick and not
        from this rule ("Two lagging ports on one slot" in the replicator
        run record).

@@ -163,6 +163,32 @@
         end
         case_end();
 
+        // Ports 1 and 2 both copy a short frame when the long frame comes,
+        // so the frame goes through the hold copy stream alone. Each port
+        // finishes a few cycles later and queues its start from the slot,
+        // whose stream comes ahead of the hold stream in every round.
+        case_begin("lagging_starts_before_hold_stream");
+        set_channel(24, 12'b0000_0000_0010, 32'h7373_3737);
+        count_before = queued_starts[1] + queued_starts[2];
+        for (n = 0; n < 24 && case_misses == 0; n = n + 1) begin
+            $display("INFO %0d ns: lagging_starts_before_hold_stream: %0d-byte frames, dispatch %0d cycles later",
+                     $time, 60 + 64 * (n / 8), n % 8);
+            while (!port_idle[1] || !port_idle[2])
+                @(negedge clk);
+            new_frame(0, 60 + 64 * (n / 8), 24, f);
+            new_frame(0, 60 + 64 * (n / 8), 26, host_f);
+            new_frame(1, 1514, 27, hold_f);
+            dispatch(f, 0, 0);
+            dispatch(host_f, 0, 0);
+            repeat (n % 8) @(negedge clk);
+            dispatch(hold_f, 0, 0);
+            settle("lagging starts before the hold stream", 20000);
+        end
+        $display("INFO %0d ns: lagging_starts_before_hold_stream: %0d queued starts on ports 1 and 2",
+                 $time, queued_starts[1] + queued_starts[2] - count_before);
+        check(queued_starts[1] + queued_starts[2] - count_before >= 24, "ports 1 and 2 lagged in too few rounds");
+        case_end();
+
         // Ten released frames of 95 words to idle port 4, then a live frame
         // of another channel while releases still wait. The port lags for
         // the live frame, which goes through a hold slot.

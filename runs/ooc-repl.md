@@ -838,6 +838,22 @@ ERROR 966644 ns: three_lagging_ports_share_slot: unknown control flag: busy 0000
 CASE three_lagging_ports_share_slot FAIL 20009 of 24230 checks
 ```
 
+Both gates of "Replication" in the specification were also removed by hand
+in copies of the fixed RTL. Without the release gate
+(`!(s0_src_slot && s0_filling)` in the ready flags),
+`release_before_hold_copy` and `lagging_port_and_release_share_slot` fail.
+Without the queued-start gate (`q4_filling`), no case failed, so
+`lagging_starts_before_hold_stream` was added: ports 1 and 2 both copy a
+short frame when the long frame comes, so it goes through the hold stream
+alone, and each port queues its start a few cycles later, ahead of the hold
+stream in every round. It passes on the fixed RTL and fails without the
+gate:
+
+```
+ERROR 1872524 ns: lagging_starts_before_hold_stream: port 1 frame 898: 10 bytes differ, first is byte 1504
+CASE lagging_starts_before_hold_stream FAIL 3 of 3046 checks
+```
+
 The release and reset cases pass on the old RTL when the earlier cases are
 taken out, so they did not meet the window in which a port becomes free
 within two cycles of another port's last queued start. They stay in as
@@ -845,7 +861,8 @@ checks of the neighbouring orders.
 
 | Test | Result |
 |---|---|
-| Unit, replicator | 18 passed (13 of 14 before, the listed miss now passes) |
+| Unit, replicator | 19 passed (13 of 14 before, the listed miss now passes) |
+| `tb/repl/mutants.sh` | 7 of 7 caught |
 | `tb/repl/run.sh` | passed, 789 frames |
 | `make test-top TB_JOBS=2` | 30 passed, `c1_expect_reads` and `g1_gap_ranges` failed as listed misses; worst idle-port latency 559 ns |
 | `make lint` | fails on three warnings in the tracker that main also has; the replicator files add none |
@@ -854,8 +871,8 @@ checks of the neighbouring orders.
 ### Not checked
 
 - Grade 7 still misses 167 MHz by 7 to 10%, on the arbiter's block flags.
-- `tb/repl/mutants.sh`, `make ooc`, `make gatesim` and the whole-design
-  place and route were not rerun.
+- `make ooc`, `make gatesim`, the unit self-test (`--self-test`) and the
+  whole-design place and route were not rerun.
 - The fix was not simulated at gate level, and no unit case showed the
   window for the release and reset orders. A sweep of a 1514-byte frame to
   port 2, dispatched 0 to 117 cycles after the hold of a frame released 4
