@@ -488,3 +488,44 @@ with feed B's logic placed across the die from its pins as before.
 The next change is a slot port beside each consumer that registers the
 pool's offer and spare, so that neither consumer decides from a signal that
 crosses the die in the same cycle.
+
+## Run 22: registered slot offers at the consumers (experiment, not merged)
+
+A slot port between the pool and each consumer registered the pool's first
+slot and its spare, so that the tracker and the replicator decided from a
+register instead of the pool's offer multiplexer. The pool exposed its
+spares and withdrew the replicator's last slot in two steps. The RTL was
+built on a branch from commit 3398b47 with the slot pool of 989a0b2 (the
+stalled tracker), and `make pnr` ran on seeds 1 and 2, grade 8, without
+`--timing-allow-fail`.
+
+| Seed | core | tx | rx_a | rx_b | bridge |
+|---|---|---|---|---|---|
+| 1 | 94.34 | 113.19 | 149.54 | 129.68 | 152.23 |
+| 2 | 93.70 | 128.09 | 156.99 | 112.79 | 128.50 |
+
+The worst core path no longer touched the slot pool on either seed. It ran
+from the replicator's register bus copy, placed 15 columns away, into its
+port limits (10.60 ns, 8.66 ns routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source bus_unit[5].request.q_TRELLIS_FF_Q_8.Q
+Info:    routing  1.30  1.69 Net unit_wdata[5][9] (78,43) -> (93,43)
+Info:      setup  0.00  10.60 Source replicate.port_limit[2].limit_m1_TRELLIS_FF_Q_1.M
+```
+
+The placer put both slot ports beside the pool (x 24 and 21, y 91 and 90,
+against the pool at x 15, y 92), not beside the tracker (x 83, y 69), so
+3.7 ns of routing still ran from the tracker's port register into its
+decision. A port could also take a slot in only two of any three cycles,
+and the tracker could see no slot for up to three cycles after a hold while
+slots were free. The core clock did not gain, and the port changed the
+tracker's hold decisions, so the experiment was not merged. The slot pool
+of main keeps its registered takes and its one-step withdrawal.
+
+The core clock is now limited by long wires between units in general
+rather than by one path: in runs 20 to 22 its worst path moved from the
+pool's refill logic to the pool's round trip with a consumer and then to a
+register bus copy, each between 9.9 and 10.9 ns with 8.1 to 9.1 ns of
+routing. Registering a signal does not help when the placer puts the new
+register beside its source.
