@@ -597,7 +597,7 @@ module tracker (
     reg [4:0]       w_rec_ch;
     reg [RW-1:0]    w_rec_seq;
     reg             w_exp_again, w_expire_now, w_expire_next, w_expire_two;
-    reg [31:0]      w_deadline;
+    reg [31:0]      w_deadline, w_start;
     reg             w_post;
     reg [1:0]       w_post_kind;
     reg             w_st0, w_st1;
@@ -894,7 +894,7 @@ module tracker (
 
     wire [63:0] c_E         = c_word[63:0];
     wire [63:0] c_ann       = c_word[191:128];
-    wire        c_win       = c_patch ? w_win : c_base[320];
+    wire        c_win       = c_word[320];
     wire [5:0]  c_held      = c_word[326:321];
     wire [21:0] c_held_msgs = c_word[348:327];
     wire [5:0]  c_head_slot = c_base[354:349];
@@ -1384,6 +1384,7 @@ module tracker (
         w_expire_next <= c_tlimit_one;
         w_expire_two  <= c_tlimit_two;
         w_deadline    <= tick[31:0] + c_tlimit;
+        w_start       <= tick[31:0];
         w_post        <= c_valid && d_post;
         g_row             <= c_valid ? c_row : 18'd0;
         g_s_gt_r          <= s_gt_r;
@@ -1617,7 +1618,67 @@ module tracker (
     // Window deadlines beside the loop
     // ------------------------------------------------------------------
 
+    reg [31:0] window_start [0:31];
+    reg        w_last_change, w_last_two;
+    reg [4:0]  w_last_ch;
+
+    always @(posedge clk)
+        if (w_restart)
+            window_start[w_ch] <= w_start;
+
+    // Recompute the deadline of an open window when its time limit is
+    // written, from the window start, which does not move. The write waits
+    // five cycles so that every restart decided on the old limit has
+    // written its deadline first. The new limit applies from the sixth
+    // cycle after the write.
+    reg [4:0]  limit_wait;
+    reg [24:0] limit_wait_ch;
+
     always @(posedge clk) begin
+        limit_wait    <= rst ? 5'd0 : {limit_wait[3:0], wr_time};
+        limit_wait_ch <= {limit_wait_ch[19:0], rb_ch};
+    end
+
+    // read the start and the new limit
+    wire [4:0]  recalc_read_ch = limit_wait_ch[24:20];
+    wire [31:0] recalc_start   = window_start[recalc_read_ch];
+    wire [31:0] recalc_limit   = time_limit[recalc_read_ch];
+
+    reg        recalc_valid;
+    reg [4:0]  recalc_ch;
+    reg [31:0] recalc_deadline, recalc_elapsed, recalc_new_limit;
+
+    always @(posedge clk) begin
+        recalc_valid     <= !rst && limit_wait[4];
+        recalc_ch        <= recalc_read_ch;
+        recalc_deadline  <= recalc_start + recalc_limit;
+        recalc_elapsed   <= tick[31:0] - recalc_start;
+        recalc_new_limit <= recalc_limit;
+    end
+
+    // Compare the new limit with the time elapsed in this cycle, one more
+    // than when it was read. A restart or closure of the channel in W, now
+    // or a cycle ago, already used the new limit and wins.
+    wire [32:0] recalc_margin = {1'b0, recalc_new_limit} - {1'b0, recalc_elapsed};
+    wire        recalc_now    = recalc_margin[32] || recalc_margin == 33'd0;
+    wire        recalc_next   = recalc_margin == 33'd1;
+    wire        recalc_two    = recalc_margin == 33'd2;
+    wire        recalc_apply  = recalc_valid && win_bit[recalc_ch] &&
+                                !(w_last_change && w_last_ch == recalc_ch) &&
+                                !((w_restart || w_close) && w_ch == recalc_ch);
+
+    reg       recalc_last, recalc_last_two;
+    reg [4:0] recalc_last_ch;
+
+    always @(posedge clk) begin
+        recalc_last     <= !rst && recalc_apply;
+        recalc_last_two <= recalc_two;
+        recalc_last_ch  <= recalc_ch;
+    end
+
+    always @(posedge clk) begin
+        if (recalc_apply)
+            deadline[recalc_ch] <= recalc_deadline;
         if (w_restart)
             deadline[w_ch] <= w_deadline;
     end
@@ -1636,9 +1697,7 @@ module tracker (
     // wrote last cycle was compared with its old deadline, so its bit is
     // set directly, high only for a time limit of 2. W writes its own
     // deadline too late for either compare, so a limit of 1 is set directly
-    // as well.
-    reg       w_last_change, w_last_two;
-    reg [4:0] w_last_ch;
+    // as well. A recomputed deadline is treated the same way.
 
     always @(posedge clk) begin
         w_last_change <= !rst && (w_restart || w_close);
@@ -1648,6 +1707,10 @@ module tracker (
 
     always @(*) begin
         fire_next = rst ? 32'd0 : fire_ahead;
+        if (recalc_last)
+            fire_next[recalc_last_ch] = !rst && recalc_last_two;
+        if (recalc_apply)
+            fire_next[recalc_ch] = !rst && recalc_next;
         if (w_last_change)
             fire_next[w_last_ch] = !rst && w_last_two;
         if (w_restart || w_close)
@@ -1666,6 +1729,8 @@ module tracker (
             probe_req   <= 32'd0;
         end else begin
             expired <= expired | fire;
+            if (recalc_apply)
+                expired[recalc_ch] <= recalc_now;
 
             // A restart or closure in W wins over the compare. The deadline
             // is written one cycle after the decision, so a zero time limit

@@ -329,6 +329,11 @@ module tb_tracker;
     reg [63:0] value, base, first_accept;
     integer    held_before, dup_before;
     reg [63:0] closure_delay [0:2];
+    reg [63:0] write_tick, due;
+
+    // A time limit written in one cycle is compared from the sixth cycle
+    // after it.
+    localparam LIMIT_CYCLES = 6;
 
     initial begin
         for (c = 0; c < 32; c = c + 1) begin
@@ -615,6 +620,92 @@ module tb_tracker;
             else
                 check(first_closure_tick - hold_tick == 64'd30 + closure_delay[0], "closure before the restart");
             check_drained("forward before expiry");
+            case_end();
+        end
+
+        // time limit written while a window is open
+        for (c = 0; c < 4; c = c + 1) begin
+            case ({c})
+            0: case_begin("time_limit_lowered");
+            1: case_begin("time_limit_raised");
+            2: case_begin("time_limit_lowered_then_raised");
+            default: case_begin("time_limit_below_elapsed");
+            endcase
+            base = 64'd500 + 1000 * c;
+            arm(5'd22, base, (c == 1) ? 32'd100 : 32'd1000, 32'd1000);
+            first_closure_tick = 64'd0;
+            send(5'd22, base + 2, 16'd1, 1'b0, 1'b0);
+            idle(20);
+            write_tick = tick;
+            case (c)
+            0: begin reg_write(ch_reg(5'd22, 5'd8), 32'd200); due = hold_tick + 200; end
+            1: begin reg_write(ch_reg(5'd22, 5'd8), 32'd400); due = hold_tick + 400; end
+            2: begin
+                reg_write(ch_reg(5'd22, 5'd8), 32'd150);
+                idle(40);
+                reg_write(ch_reg(5'd22, 5'd8), 32'd500);
+                due = hold_tick + 500;
+            end
+            default: begin
+                idle(280);
+                write_tick = tick;
+                reg_write(ch_reg(5'd22, 5'd8), 32'd50);
+                due = write_tick + LIMIT_CYCLES - 1;
+            end
+            endcase
+            idle(700);
+            read_expect(5'd22, value);
+            check_eq(value, base + 3, "expected number");
+            $display("INFO hold at %0d, write at %0d, closure at %0d", hold_tick, write_tick, first_closure_tick);
+            check_eq(first_closure_tick - due, closure_delay[0], "closure delay after the due tick");
+            check_drained("time limit written");
+            case_end();
+        end
+
+        // limit lowered in the cycles around the new deadline, where the
+        // recomputed deadline is already due, due next or compared later
+        for (offset = 0; offset <= 8; offset = offset + 1) begin
+            case_begin($sformatf("time_limit_lowered_near_deadline_%0d", offset));
+            base = 64'd5000 + 1000 * offset;
+            arm(5'd22, base, 32'd1000, 32'd1000);
+            first_closure_tick = 64'd0;
+            send(5'd22, base + 2, 16'd1, 1'b0, 1'b0);
+            idle(8);
+            while (tick + LIMIT_CYCLES + 4 < hold_tick + 100 + offset)
+                idle(1);
+            write_tick = tick;
+            reg_write(ch_reg(5'd22, 5'd8), 32'd100);
+            idle(400);
+            due = (write_tick + LIMIT_CYCLES - 1 > hold_tick + 100) ? write_tick + LIMIT_CYCLES - 1 : hold_tick + 100;
+            $display("INFO hold at %0d, write at %0d, closure at %0d", hold_tick, write_tick, first_closure_tick);
+            check_eq(first_closure_tick - due, closure_delay[0], "closure delay after the due tick");
+            check_drained("time limit near deadline");
+            case_end();
+        end
+
+        // limit lowered in the cycles around the start of a window, while
+        // the restart may still carry the old limit
+        for (offset = 0; offset <= 16; offset = offset + 1) begin
+            case_begin($sformatf("time_limit_at_window_start_%0d", offset));
+            base = 64'd15000 + 1000 * offset;
+            arm(5'd22, base, 32'd1000, 32'd1000);
+            first_closure_tick = 64'd0;
+            fork
+                begin
+                    idle(offset);
+                    write_tick = tick;
+                    reg_write(ch_reg(5'd22, 5'd8), 32'd60);
+                end
+                begin
+                    idle(8);
+                    send(5'd22, base + 2, 16'd1, 1'b0, 1'b0);
+                end
+            join
+            idle(400);
+            due = hold_tick + 60;
+            $display("INFO hold at %0d, write at %0d, closure at %0d", hold_tick, write_tick, first_closure_tick);
+            check_eq(first_closure_tick - due, closure_delay[0], "closure delay after the due tick");
+            check_drained("time limit at window start");
             case_end();
         end
 
