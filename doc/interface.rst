@@ -378,10 +378,15 @@ the same gap                         comes first it is forwarded and the
                                      dropped as stale or overlap. An answer
                                      that arrives after the deadline can
                                      still win, because descriptors go first.
-Register write to CH_TIME_LIMIT or   The new value applies from the next
-CH_COUNT_LIMIT while a window is     comparison, the next cycle for time and
-open                                 the next hold for count. The window start
-                                     does not move.
+Register write to CH_TIME_LIMIT or   A new CH_TIME_LIMIT applies to the
+CH_COUNT_LIMIT while a window is     deadline compare eight cycles after the
+open                                 bridge drives the write, five cycles
+                                     later than other writes take effect. The
+                                     window start does not move, so a window
+                                     that has been open longer than the new
+                                     limit expires in that cycle. A new
+                                     CH_COUNT_LIMIT applies from the next
+                                     hold.
 Register write and counter update    Counters ignore writes, so the update is
 of the same statistics entry         always counted.
 Register read and counter update     The read returns the value before or

@@ -262,12 +262,10 @@ commands and the report lines.
   invariant that puts every slot in exactly one place, and an ABC PDR run,
   found no counterexample but did not finish in 9 to 25 minutes. None of
   them was kept.
-* The tracker works out a window's deadline (tick plus CH_TIME_LIMIT) when
-  the window opens or restarts, so a lower CH_TIME_LIMIT written while the
-  window is open takes effect only at its next restart. The interface
-  specification applies it from the next comparison. In g1_gap_ranges, once
-  the gap unit requests every range, the first expiry comes 1,847 cycles
-  after the model's due tick, at the deadline of the old limit.
+* The tracker reads CH_COUNT_LIMIT in stage B, so a hold decided in the
+  first three cycles after a CH_COUNT_LIMIT write still uses the old value,
+  where the interface specification applies the new one from the next hold.
+  This was found by reading the RTL and has no test.
 * The egress FIFO sets both register modes of its four DP16KD to OUTREG,
   because nextpnr times the DOA half of the 36-bit read by REGMODE_A. That
   this half's register then runs on the read clock is taken from nextpnr's
