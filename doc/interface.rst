@@ -379,8 +379,8 @@ the same gap                         comes first it is forwarded and the
                                      that arrives after the deadline can
                                      still win, because descriptors go first.
 Register write to CH_TIME_LIMIT or   A new CH_TIME_LIMIT applies to the
-CH_COUNT_LIMIT while a window is     deadline compare eight cycles after the
-open                                 bridge drives the write, five cycles
+CH_COUNT_LIMIT while a window is     deadline compare nine cycles after the
+open                                 bridge drives the write, six cycles
                                      later than other writes take effect. The
                                      window start does not move, so a window
                                      that has been open longer than the new

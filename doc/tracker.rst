@@ -130,16 +130,17 @@ deadline compare posts one in the first cycle in which
 ``held_msgs > CH_COUNT_LIMIT`` posts one as well. A closed window has no
 deadline, so ``T0`` left over from the last window never posts an expiry.
 A CH_TIME_LIMIT write moves the deadline of an open window but not its
-``T0``. The tracker keeps ``T0`` of every window beside its deadline, and six
-cycles after it takes the write it recomputes the deadline from ``T0`` and
-the new limit. From that cycle on the compare uses the new limit, and a window
-with ``tick - T0`` already above it is expired in that cycle. The six cycles
-are needed because stage B reads the limit four cycles before W writes a
-restart's deadline, so every restart decided on the old limit must be written
-first. A restart or closure of the channel in W in that cycle or the cycle
-before has read the new limit, and the recomputation then gives way to it. A
-raised limit also clears an expired bit that the old limit set, so an expiry
-decided after the recomputation does nothing.
+``T0``. The tracker keeps ``T0`` of every window beside its deadline. Five
+cycles after it takes the write it reads ``T0`` and the new limit, and two
+cycles later it writes the recomputed deadline. From that cycle on the
+compare uses the new limit, and a window with ``tick - T0`` already above it
+is expired in that cycle. The wait is needed because stage B reads the limit
+four cycles before W writes a restart's deadline, so every restart decided on
+the old limit must be written first. A restart or closure of the channel in
+W from the cycle of the read on has used the new limit, and the
+recomputation then gives way to it. A raised limit also clears an expired
+bit that the old limit set, so an expiry decided after the recomputation does
+nothing.
 
 The expiry is decided against the state at that moment. If the window is
 closed, it does nothing. Otherwise the window closes by count if

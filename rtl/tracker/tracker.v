@@ -1629,7 +1629,7 @@ module tracker (
     // Recompute the deadline of an open window when its time limit is
     // written, from the window start, which does not move. The write waits
     // five cycles so that every restart decided on the old limit has
-    // written its deadline first. The new limit applies from the sixth
+    // written its deadline first. The new limit applies from the seventh
     // cycle after the write.
     reg [4:0]  limit_wait;
     reg [24:0] limit_wait_ch;
@@ -1644,28 +1644,40 @@ module tracker (
     wire [31:0] recalc_start   = window_start[recalc_read_ch];
     wire [31:0] recalc_limit   = time_limit[recalc_read_ch];
 
-    reg        recalc_valid;
-    reg [4:0]  recalc_ch;
-    reg [31:0] recalc_deadline, recalc_elapsed, recalc_new_limit;
+    reg        recalc_read;
+    reg [4:0]  recalc_read_q;
+    reg [31:0] recalc_sum, recalc_elapsed, recalc_new_limit;
 
     always @(posedge clk) begin
-        recalc_valid     <= !rst && limit_wait[4];
-        recalc_ch        <= recalc_read_ch;
-        recalc_deadline  <= recalc_start + recalc_limit;
+        recalc_read      <= !rst && limit_wait[4];
+        recalc_read_q    <= recalc_read_ch;
+        recalc_sum       <= recalc_start + recalc_limit;
         recalc_elapsed   <= tick[31:0] - recalc_start;
         recalc_new_limit <= recalc_limit;
     end
 
-    // Compare the new limit with the time elapsed in this cycle, one more
-    // than when it was read. A restart or closure of the channel in W, now
-    // or a cycle ago, already used the new limit and wins.
+    // Compare the new limit with the time elapsed two cycles after the
+    // read, and register the result off the path into the fire bits. A
+    // restart or closure of the channel in W in the cycle of the read or
+    // later already used the new limit and wins.
     wire [32:0] recalc_margin = {1'b0, recalc_new_limit} - {1'b0, recalc_elapsed};
-    wire        recalc_now    = recalc_margin[32] || recalc_margin == 33'd0;
-    wire        recalc_next   = recalc_margin == 33'd1;
-    wire        recalc_two    = recalc_margin == 33'd2;
-    wire        recalc_apply  = recalc_valid && win_bit[recalc_ch] &&
-                                !(w_last_change && w_last_ch == recalc_ch) &&
-                                !((w_restart || w_close) && w_ch == recalc_ch);
+
+    reg        recalc_valid, recalc_now, recalc_next, recalc_two;
+    reg [4:0]  recalc_ch;
+    reg [31:0] recalc_deadline;
+
+    always @(posedge clk) begin
+        recalc_valid    <= !rst && recalc_read &&
+                           !(w_last_change && w_last_ch == recalc_read_q) &&
+                           !((w_restart || w_close) && w_ch == recalc_read_q);
+        recalc_now      <= recalc_margin[32] || recalc_margin[31:1] == 31'd0;
+        recalc_next     <= recalc_margin == 33'd2;
+        recalc_two      <= recalc_margin == 33'd3;
+        recalc_ch       <= recalc_read_q;
+        recalc_deadline <= recalc_sum;
+    end
+
+    wire recalc_apply = recalc_valid && win_bit[recalc_ch] && !((w_restart || w_close) && w_ch == recalc_ch);
 
     reg       recalc_last, recalc_last_two;
     reg [4:0] recalc_last_ch;

@@ -331,9 +331,9 @@ module tb_tracker;
     reg [63:0] closure_delay [0:2];
     reg [63:0] write_tick, due;
 
-    // A time limit written in one cycle is compared from the sixth cycle
+    // A time limit written in one cycle is compared from the seventh cycle
     // after it.
-    localparam LIMIT_CYCLES = 6;
+    localparam LIMIT_CYCLES = 7;
 
     initial begin
         for (c = 0; c < 32; c = c + 1) begin
