@@ -518,6 +518,8 @@ No timing change was tried in this run. The next steps of Forwarding
 instead of the stall still apply. Hold timing was not examined and the whole
 design was not placed with this source.
 
+The source of commit e3aaef4, which keeps each window's start and recomputes its deadline when CH_TIME_LIMIT is written, gives 99.90 MHz on grade 8 seed 1 with the same commands (seeds 2 and 3 96.86 and 93.15 MHz, grade 7 seed 1 86.09 MHz, 8,605 flip-flops), and every worst path is still `k_seq` through K's compares into `c_near` or `c_s_eq` (seed 1 10.01 ns, 7.82 ns routing).
+
 ## Why the unit is large and slow
 
 The report has no hierarchy, so the split below is estimated from the
