@@ -5,8 +5,8 @@ The review worked from the plan and the requirements only. Each finding below
 is a case that breaks the plan as first written, the change that the design
 makes for it, and the tests and runs that now cover it. Where a test fails
 today or nothing covers a finding yet, the row says so. The results are
-those of the last run of each testbench. At commit 40490cc, 21 of the 22
-top-level cases pass and s5_heartbeat_at_e fails in the checker (row S5).
+those of the last run of each testbench. At commit 8feaddb every top-level
+case passes, s5_heartbeat_at_e included (row S5).
 
 The tracker departs from the forwarding of the reviewed plan (R1). Its
 forwarding pipeline and the copy-bus arbitration had a review of their own,
@@ -249,8 +249,10 @@ Review of the revised plan
      - Row 3 of "Sequence tracker rules": forwarded from the primary feed,
        or from the other feed while the primary is down, and the expected
        number is unchanged.
-     - Top-level case s5_heartbeat_at_e, which fails (629 passed, 6
-       failed). Its heartbeats at E come on both feeds in either order and
+     - Top-level case s5_heartbeat_at_e, which passes since the interface
+       specification allows either outcome within 5 us of a change of the
+       primary feed's state ("Feed state near a change") and the checker
+       follows it. Its heartbeats at E come on both feeds in either order and
        on one feed alone, with each channel's primary feed up, down, and
        back up. The model's feed timeline now ends a link outage at link up
        when the receive clock never stopped, as "Feed loss and rejoin" in
@@ -258,9 +260,8 @@ Review of the revised plan
        heartbeat from the other feed 2 us before the primary feed's link
        came back up: the RTL forwarded it, which row 3 asks for, but the
        model treats a feed as up within 5 us of a link edge and expected no
-       such frame. The fault is in the checker's handling of that margin,
-       and the case stays in until the checker accepts either outcome near
-       an edge. Model tests of row 3 from the primary feed, from the other
+       such frame. The fault was in the checker's handling of that margin.
+       Model tests of row 3 from the primary feed, from the other
        feed and while the primary feed is down. Murphi message model
        (primary feed fails and rejoins).
    * - S6

@@ -682,9 +682,3 @@ read or write costs 8 bytes in all. Host-bound traffic above what the host
 reads fills the 8 KB host receive FIFO, and later host frames are dropped and
 counted. A host copy gets at least 7.92 M words/s (127 MB/s) of the copy
 bus, about twice the bridge rate.
-
-Open points
------------
-
-The points below are known and not yet resolved.
-

@@ -606,7 +606,7 @@ What they do not cover
 
 * Apart from the hazard cases above, the tracker has no unit testbench
   written apart from its RTL. Its
-  development testbench (``tb/tracker``, 118 cases in Icarus), written
+  development testbench (``tb/tracker``, 150 cases in Icarus), written
   together with the RTL, runs in CI as ``make test-tracker``, and the
   top-level cases and the Murphi pipeline model cover its rules.
 * ``tick`` is not run to the 32-bit carry, so TICK_HI and PPS_TICK_HI are
