@@ -8,7 +8,11 @@ import sys
 def stat(path, cell):
     if not os.path.exists(path):
         return None
-    match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", open(path).read(), re.M)
+    text = open(path).read()
+    # with submodules, only the totals of the design hierarchy count the whole unit
+    if "=== design hierarchy ===" in text:
+        text = text.split("=== design hierarchy ===")[-1]
+    match = re.search(rf"^\s+(\d+)\s+{cell}\s*$", text, re.M)
     return int(match.group(1)) if match else 0
 
 

@@ -133,3 +133,32 @@ seeds run (6.20 ns on seed 1, from `take1_q` to the fresh counter's enable).
 The logic between the take flops and the refill is not shorter than
 before, so the gain over the earlier run is taken to be placement. Only the
 pool alone was run, with no whole-design run.
+
+## Every unit at commit 8feaddb
+
+`make -k -j3 ooc` ran on commit 8feaddb, after the forwarding tracker, the
+new gap banks, the copy-bus arbitration, the shared asynchronous FIFO and
+the bridge's I/O registers were merged. It places each unit with nextpnr's
+default seed, so the figures below are one seed each; the unit records give
+three seeds for the units that were changed. `flow/ooc_summary.py` read the
+first cell counts of a statistics report, which became those of a submodule
+once the units had `pipe_reg` and block RAM wrappers inside them; it now
+reads the totals of the design hierarchy.
+
+| Unit | LUT4 | DPR16X4 | FF | DP16KD | Fmax grade 8 (MHz) | Fmax grade 7 (MHz) |
+|---|---|---|---|---|---|---|
+| feed_port | 1053 | 104 | 1873 | 4 | clk_core 191, clk_rx 205 | clk_core 160, clk_rx 173 |
+| classifier | 1853 | 32 | 3927 | 2 | clk 178 | clk 153 |
+| tracker | 14887 | 515 | 8605 | 0 | clk 92 | clk 84 |
+| gap_unit | 3410 | 309 | 3058 | 5 | clk 169 | clk 146 |
+| replicator | 5522 | 242 | 4727 | 51 | clk 169 | clk 142 |
+| sub_port | 1019 | 0 | 1670 | 4 | clk_core 202, clk_tx 202 | clk_core 184, clk_tx 169 |
+| host_bridge | 1256 | 12 | 1236 | 5 | clk_bridge 165, clk_core 182 | clk_bridge 144, clk_core 162 |
+| global_regs | 625 | 0 | 659 | 0 | clk 177 | clk 163 |
+| stats | 688 | 49 | 727 | 8 | clk 176 | clk 148 |
+
+On grade 8 the tracker (92 MHz) and, with this seed, the host bridge's
+bridge clock (165 MHz, 167.56 to 177.43 MHz on seeds 1 to 3 in the host
+record) miss 167 MHz. Every other unit meets it. On grade 7 only the
+subscriber port meets it on both clocks. The tracker's worst paths are its
+K compares against the values of W's decision (records of the tracker).
