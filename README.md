@@ -60,7 +60,9 @@ make model        # the Murphi models (needs rumur)
 make gatesim      # basic_ab on the synthesized netlist
 make xcheck       # four-state run after reset in Icarus
 make coverage     # line coverage of the top-level cases
-make release      # every full-size result from committed files, outside CI
+make release      # every full-size result from committed files, outside CI;
+                  # each step's exit code goes to build/release/summary.txt, and
+                  # the seeds pass only if seed 1 and one other meet every check
 ```
 
 `.ci/run` installs the packages it needs (make, pytest, docutils) and runs
@@ -110,54 +112,65 @@ nothing in `answers.txt` for the server to send.
 
 ## Status
 
-Every unit of the engine is built at full size with its whole function, and
-the top-level testbench runs the whole engine against the bit-exact model.
-The whole design places and routes on the LFE5U-85F, but the first release
-does not close yet: the routed core clock reaches 68 to 101 MHz and the
-transmit clock 112 to 126 MHz against 125 MHz, depending on the seed, and
-the tracker misses its out-of-context target of 167 MHz, and the replicator
-meets it on grade 8 only.
-Each figure names the commit it came from; the records in `runs/` give the
-commands and the report lines.
+Release 1.0 is not met. The engine has its whole function at full size: the
+tracker forwards between its stages and takes one event in every cycle,
+every gap is requested, the host path keeps its limits, the copy bus gives
+every stream more than a port drains, and each clock domain is reset alone
+in the top-level cases. Every check of `make ci` passes at commit 8feaddb.
+The whole design does not meet its clocks. The last routed figures (run 21,
+commit 6b21e1e) reach 96 to 101 MHz on the core clock against 125 MHz. The
+transmit, feed A and bridge clocks are met on all three seeds and feed B's
+receive clock on one. The forwarding tracker then
+raised the design from 69% to 85% of the logic cells, and router1 did not
+finish routing that netlist within this session. Three different attempts
+on the core clock (runs 20 to 22) each moved its worst path without
+reaching 125 MHz, so it stays open with its best figure below, and the
+tracker alone reaches about 100 MHz after four designs of its pipeline.
+Each figure names the commit it came from, and the records in `runs/` give
+the commands and the report lines.
 
 ### Met
 
 | Item | Figure | Commit |
 |---|---|---|
+| `.ci/run` in a fresh clone with an empty HOME | passes in 18 min 56 s, beside eight place-and-route runs | 8feaddb |
+| Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason | 8feaddb |
+| Model tests | 138 passed | 8feaddb |
+| Unit testbenches | 113 passed, 0 failed | 8feaddb |
+| Tracker testbench | 150 cases passed, and 33 of the 34 pipeline hazard cases (one listed miss below) | 8feaddb |
+| Top-level cases against the model | 32 passed, 0 failed | 8feaddb |
+| Planted faults | 3 of 3 caught | 8feaddb |
+| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | 8feaddb |
+| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 8feaddb |
+| RTL line coverage of the top-level cases | 95.2% (4,022 of 4,227 lines) against 90% | 8feaddb |
+| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 8feaddb |
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
-| Model tests | 134 passed | 1bbc23c |
-| Unit testbenches | 92 passed, 0 failed | 1bbc23c |
-| Tracker testbench | 120 cases passed, and 33 of the 34 pipeline hazard cases (one listed miss below) | 524d181 |
-| Top-level cases against the model | 31 passed, 1 failed (listed miss below) | 524d181 |
-| `.ci/run` in a fresh clone with an empty HOME | passes in 9 min 43 s | 5fda8a3 |
-| Worst latency of an idle port, last byte to start | 553 ns against 800 ns (f1_forwarding) | 524d181 |
-| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | a40abed |
-| RTL line coverage of the top-level cases | 94.8% (3,779 of 3,985 lines) | 1d03974 |
-| Smoke test on the synthesized netlist (basic_ab) | 634 passed, 0 failed | 556016c |
-| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 556016c |
-| Planted faults | 3 of 3 caught | 5fda8a3 |
-| Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
+| One event per cycle in the tracker | R1 cases at spacings 0 to 5 take one event each cycle and decide each descriptor five cycles after it is taken; a descriptor waits at most one cycle for internal events | 8feaddb |
+| Every gap requested | g1_gap_ranges (48 held packets behind 49 gaps, silent server) and the unit case `held_48_gaps_49` pass | 8feaddb |
+| Host path limits and copy-bus share | 7.92 M words/s a stream derived for the worst mix, 7.95 to 8.43 measured (`worst_mix`); h1_host_worst and c2_copy_bus pass with no feed buffer overflow and no underrun | 76cd724, 8feaddb |
+| Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 515 ns, skew 0 ns | e61ef3f |
-| Out-of-context 167 MHz on grade 8 | feed port, classifier, gap unit, subscriber port, host bridge, global registers, statistics; host bridge again with its pins in I/O registers at 167.56 to 177.43 MHz on seeds 1 to 3 | 1d03974, 5bfbadf |
-| Asynchronous FIFO, shared by both feed ports | 22 unit cases passed with late synchronizer bits; feed port out of context 186 to 213 MHz on grade 8, seeds 1 to 3, both clocks | 7841ade |
-| Lint (Verilator -Wall) | 0 warnings; 113 waived by file, rule and signal, each with its reason, in `flow/lint_waivers.vlt` | 7841ade |
-| Replicator at 167 MHz out of context on grade 8 | 173.5, 177.1 and 181.9 MHz on seeds 1 to 3 | 384d4f7 |
-| Copy-bus share of every stream in the worst mix | 7.92 M words/s derived, 7.95 to 8.43 measured in the unit case `worst_mix`, against a port drain below 7.81 | 76cd724 |
+| Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
+| Crossings and hold on routed delays | 0 of 78 crossing groups failing and hold met on 6 clocks on seeds 1 to 3 of run 21 (assumed figures) | 6b21e1e |
+| Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 | 6b21e1e |
+| I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
+| Out of context at 167 MHz on grade 8 | feed port, classifier, gap unit, replicator, subscriber port, global registers and statistics on the default seed; replicator 173.5 to 181.9 and gap unit 167.1 to 176.2 MHz on seeds 1 to 3 | 8feaddb, 384d4f7, c351375 |
 
 ### Open
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
-| Whole design meets every clock on grade 8 | best core 100.65 MHz and tx 126.15 MHz (1d03974, seed 2); at 4732240 on seeds 1 to 4: core 68 to 90, tx 112 to 123, rx_a 122 to 135, rx_b 123 to 139 MHz against 125, bridge 113 to 144 MHz against 60; all diagnostic runs with `--timing-allow-fail` | every worst core path but one ends in the slot pool, whose next offer depends at once on takes from the tracker and the replicator, placed far apart (9 to 13 ns of routing); tried: register stages toward the pads, three copy-bus chains, resets on global networks, a registered register bus, local tick copies, a block RAM floorplan, router2 and router1; since then the pool registers its takes (ebd074b), the transmit MAC's word enable comes from two flops (c3ac655), the ports and global registers register the bus again (82cd6e7) and the egress FIFO reads through the DP16KD output register (556016c), with no whole-design run yet | `runs/pnr-full.md` runs 18 and 19, "Changes after run 19" |
-| Four seeds, crossings and hold bounded on routed delays, bitstream | seeds 1 to 4 routed at 4732240, each with 0 of 78 crossing groups failing and hold met on 6 clocks (assumed figures); no seed meets timing, so no release run and no bitstream yet | timing above | `runs/pnr-full.md` run 19 |
-| Start skew at the balls from routed delays | bound 8.80 ns on grade 8 and 8.95 ns on grade 7 against 16 ns, but the check passes only on seed 3, because the transmit MAC of 2 to 12 ports misses 8 ns on the other runs (assumed insertion and buffer figures) | start path stages in the transmit domain, the same `current_word` enable that holds the transmit clock down | `runs/routed-checks.md` |
-| I/O budgets against routed delays | at 5bfbadf, seed 1: bridge met (1.63 ns setup and 6.03 ns hold at the engine, 0.27 ns at the chip; -0.83 ns at the chip with the grade 7 figures), PHY resets registered, RGMII transmit 0.20 ns, MDIO and PPS met; RGMII receive setup and hold -0.80 ns with 75 taps of input delay (grade 7 figures -1.13 and -1.02 ns) | receive clock insertion spread of 1.5 ns (assumed) against a 2.0 ns data window; tried: a fixed input delay (built), and by arithmetic a PLL per feed (-0.50 ns a side) and an edge clock (no figure) | `runs/routed-checks.md` |
-| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells | `runs/pnr-full.md` run 19 |
-| Tracker at 167 MHz out of context | 99.7 to 100.8 MHz grade 8 and 85.5 to 89.5 MHz grade 7 with forwarding (524d181, seeds 1 to 3); the stalled version of 4a70a1e reached 139 to 154 and 115 to 129 MHz | compares of K with the values of W's decision and the decision of C, 9.9 to 10.0 ns on grade 8 with 65 to 80% routing; tried: the decision loop in C (73 to 82 MHz), compares of every outcome in K (79 to 81), compares selected after the carry chain with the gap operation in W (93 to 100) | `runs/ooc-tracker.md` |
-| Replicator at 167 MHz on grade 7 | 150.9, 151.6 and 155.6 MHz on seeds 1 to 3 (384d4f7) | block flags of the copy-bus arbiter on all three seeds, before them the subscription look-up from the dispatch channel and the round-robin taken flags, five or six LUTs with grade 7 delays; no block RAM read limits it since the hold buffer and record queue use the DP16KD output register | `runs/ooc-repl.md` |
-| Grade 7 (second release) | the subscriber port reaches 167 MHz on both clocks (170.2 and 177.7 MHz at 556016c); the global registers 163.3 MHz (82cd6e7) and the slot pool 161.3 and 164.8 MHz on seeds 1 and 2 (989a0b2); the slowest clock of each other unit is at 131 to 166 MHz (1d03974) | the global registers' decode, now timed from the bus flops, the slot pool's refill logic, the tracker's and replicator's logic paths, and block RAM reads without the DP16KD output register in the units that still infer their memories | `runs/ooc-summary.md` |
-| LUT budgets | tracker 22,728 LUT4 with carries at 524d181 (budget 5,500), replicator 8,436 logic cells (4,000), classifier 2,107 (1,500) | hold-record comparators, 64-entry port queues, feed-select multiplexer and shifter | unit records |
+| Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
+| Routed figures of the current RTL | none; at 8feaddb the design fills 85% of the logic cells, and router1 still had about 77,000 to 91,000 overused wires after 4,300 s on the runs of 4fd2d29 | the forwarding tracker's 22,728 LUT4 | `runs/pnr-full.md` runs 23 and 24 |
+| Counted release runs and bitstream | none | no run meets its clocks | |
+| Tracker at 167 MHz out of context | 92 MHz on the default seed at 8feaddb, 99.9, 96.9 and 93.2 MHz on seeds 1 to 3 (e3aaef4); 86 MHz on grade 7 | K's compares against the values of W's decision, 9.9 to 10 ns with 65 to 80% routing; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
+| Host bridge at 167 MHz | 165 MHz on the bridge clock on the default seed at 8feaddb, 167.56 to 177.43 MHz on seeds 1 to 3 (5bfbadf) | the input and output registers moved into the I/O cells, whose paths run on both clock edges | `runs/ooc-host.md` |
+| RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
+| Netlist smoke test | fails in the model check at 8feaddb; the netlist run itself passes its testbench | synthesis leaves the frame handle bits of the tracker's trace undefined, so the checker finds no frame for a dispatch; 634 passed at 556016c | known issues below |
+| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 and 24 did not finish routing | `runs/pnr-full.md` run 19 |
+| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 8feaddb; the others reach 84 (tracker) to 163 MHz | logic paths of the tracker, arbiter and decoders with grade 7 delays | `runs/ooc-summary.md` |
+| LUT budgets | tracker 22,728 LUT4 with carries (budget 5,500), replicator 5,522 LUT4 (4,000), gap unit 3,410 (3,500), classifier 1,853 (1,500); whole design 43,979 LUT4 and 7,716 carry cells at 8feaddb against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
 
 ### Known issues
@@ -172,9 +185,6 @@ commands and the report lines.
   write, read from the subscriber port RTL and not simulated.
 * A host frame dropped at the head of the host queue waits for a cycle
   without a feed frame decision, which the specification does not bound.
-* The whole design uses 34,820 LUT4, 6,244 carry cells and 49,411
-  flip-flops after synthesis at commit 1d03974, against the plan's 45,600
-  LUTs; the tracker alone is 2.6 times its budget.
 * Synthesis merges registers that have the same input, whatever their keep
   attribute. Copies that must stay apart are `pipe_reg` instances with
   `keep_hierarchy` (the copy-bus chains, register bus and tick copies); the
@@ -222,10 +232,6 @@ commands and the report lines.
   falling edge, so it relies on the chip's outputs settling within half a
   period (7.15 ns assumed against 8.33 ns). The RGMII transmit budget meets
   the PHY by 0.20 ns only through the assumed skew figures.
-* `make xcheck` stops with 42 elaboration errors in Icarus (names in
-  `mdf_top` used before their declaration) at commit 1cb686a and on the
-  branch that registered the bridge pins, so the four-state run was not
-  repeated after that change.
 * At line rate a port has no spare time, so after a release its egress FIFO
   keeps a backlog, and the latency of copies on busy ports reached 8.7 us
   (rate_min) and 32.8 us (rate_itch). Only 396 of 153,600 and 144 of 34,560
@@ -254,12 +260,12 @@ commands and the report lines.
   push into a full queue would be lost. Neither was checked further.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
-* The slot pool registers its takes, but the tracker and the replicator
-  still form their take from the offer in the same cycle, so a path still
-  runs from the pool to each of them and back. Registering the offer at
-  each consumer would cut it. The replicator's offer also depends on the
-  tracker's, because the pool withdraws the replicator's last slot for the
-  tracker, which adds a LUT level to that path.
+* The tracker and the replicator decide from the slot pool's offer in the
+  cycle they see it, so a path runs from the pool's registers into each
+  consumer's decision. Registering the offer at each consumer was tried
+  (run 22) and not kept: the placer put the new registers beside the pool,
+  the core clock did not gain, and a port could then take a slot in only two
+  of three cycles.
 * The rule that the slot pool never gives a slot twice is checked by its
   testbench only. A bounded model check of the pool alone from reset reached
   13 cycles in about 70 s, short of the 24 that handing out every slot
@@ -296,6 +302,25 @@ commands and the report lines.
   interface specification now states. The margin covers the checker's
   estimate of the tick origin and the bridge's command latency; the RTL's
   own delay from a link edge to its feed state was not measured.
+
+* The tracker keeps every internal event (release, expiry, re-arm) three
+  cycles or more behind an event of its channel, as its rules now state. The
+  hazard case internal_event_2_and_4_behind_packet, written when the rules
+  let an internal event follow a cycle sooner, fails and stays a listed
+  miss. Descriptors are never held back for it, and an internal event waits
+  at most one cycle for a descriptor.
+* `make gatesim` fails at commit 8feaddb. The netlist run of basic_ab passes
+  its testbench, but synthesis leaves bits 31:0 of the tracker's trace word
+  (the frame handle, which the trace takes from `c_fh` or the held record)
+  undefined (`32'b000x...` in the netlist), so the trace gives every event
+  source 0 and length 0, and the model check stops at the first dispatch it
+  cannot match to a frame. The cause inside synthesis was not found. The
+  last passing netlist run was 634 checks at commit 556016c.
+* `make ooc` places each unit with nextpnr's default seed only; the
+  three-seed figures of the changed units are in their own records.
+* CI took 18 min 56 s at 8feaddb with eight place-and-route runs on the same
+  machine, close to its aim of twenty minutes; the replicator's unit cases
+  alone take about four minutes.
 
 The package registries serve every package the project uses, so nothing was
 replaced.

@@ -529,3 +529,39 @@ pool's refill logic to the pool's round trip with a consumer and then to a
 register bus copy, each between 9.9 and 10.9 ns with 8.1 to 9.1 ns of
 routing. Registering a signal does not help when the placer puts the new
 register beside its source.
+
+## Runs 23 and 24: the forwarding tracker on the whole die (commits 4fd2d29 and 8feaddb)
+
+Commit 4fd2d29 brought the forwarding tracker, the gap banks of 64 shared
+entries, the copy-bus arbitration of rounds and tokens, the shared
+asynchronous FIFO and the slot pool that withdraws its last slot for the
+tracker. Commit 8feaddb added the bridge's I/O cell registers, the receive
+data delay lines, the registered PHY resets, the per-channel CH_EXPECT_HI
+latch, the one-cycle descriptor wait and the CH_TIME_LIMIT recomputation.
+`make pnr` ran without `--timing-allow-fail`, on seeds 1 and 2 and grade 7
+seed 1 for run 23 and on seeds 1 to 4 and grade 7 seed 1 for run 24.
+
+The forwarding tracker grew from 14,201 to 22,728 LUT4 with carries, and
+the design from 69% to 85% of the logic cells:
+
+```
+run 24, seed 1, after packing:
+Info: 	          TRELLIS_COMB:   71720/  83640    85%
+Info: 	          TRELLIS_FF:   50952/  83640    60%
+Info: 	              DP16KD:     135/    208    64%
+```
+
+The placer's estimates of run 23 fell to 55 to 73 MHz for the core clock
+and 59 to 70 MHz for the transmit clock, against 96 to 101 and 130 to 137
+routed in run 21. Router1 did not finish either run in this session:
+
+RUN23_TABLE
+
+The placement picture (`placement.png`, seed 1 of run 24, drawn from the
+placement before routing) shows the tracker (magenta) spread over more than
+half of the die, between the subscriber ports along the top edge and the
+feed ports and bridge along the bottom and sides.
+
+No routed figure exists for the RTL of 4fd2d29 or 8feaddb, so the crossing,
+hold, skew and I/O checks were not run on it. The checks of run 21 and the
+I/O figures of the bridge branch (`routed-checks.md`) are the latest.
