@@ -314,8 +314,14 @@ the commands and the report lines.
   (the frame handle, which the trace takes from `c_fh` or the held record)
   undefined (`32'b000x...` in the netlist), so the trace gives every event
   source 0 and length 0, and the model check stops at the first dispatch it
-  cannot match to a frame. The cause inside synthesis was not found. The
-  last passing netlist run was 634 checks at commit 556016c.
+  cannot match to a frame. The tracker synthesized alone shows the same:
+  after `proc` the bits are the multiplexer of `c_fh` and the held record's
+  handle, and after the coarse step of `synth_ecp5` they are `32'hxxxxxxxx`,
+  while `c_fh` and the held record still drive the dispatch. Which pass makes
+  them undefined was not found. The subscriber port outputs of the netlist
+  run match the RTL run of basic_ab byte for byte on the ports compared (0,
+  1, 5 and feed transmitter A). The last passing netlist run was 634 checks
+  at commit 556016c.
 * `make ooc` places each unit with nextpnr's default seed only; the
   three-seed figures of the changed units are in their own records.
 * CI took 18 min 56 s at 8feaddb with eight place-and-route runs on the same
