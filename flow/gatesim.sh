@@ -61,8 +61,11 @@ else
     grep -q "End of script" $OUT/probe.log 2> /dev/null || grep -q "Assertion failed" $OUT/probe.log 2> /dev/null \
         || fail "yosys could not elaborate the design, see $OUT/probe.log"
     if [ $probe -eq 0 ]; then
-        TRACE_KEEP="setattr -set keep 1 $TRACE_WIRES;"
+        # Make the trace ports of the top level before synthesis, because the
+        # share pass of synth_ecp5 took a wire that was only kept as unobserved
+        # and left the frame handle bits of the trace undefined.
         TRACE_PORTS="mdf_top/w:track.trace_valid mdf_top/w:track.trace_ev mdf_top/w:track.trace_tick"
+        TRACE_KEEP="setattr -set keep 1 $TRACE_WIRES; proc; flatten; expose $TRACE_PORTS;"
         step "trace wires found"
     else
         TRACE_KEEP=""
@@ -93,7 +96,7 @@ else
         setattr -mod -unset keep_hierarchy; flatten; opt_clean; \
         select -assert-none mdf_top/t:* $MODELLED; \
         tee -q -o $OUT/utilisation.txt stat; \
-        expose $PROBES $TRACE_PORTS; \
+        expose $PROBES; \
         rename mdf_top mdf_top_netlist; \
         write_verilog -noattr $NETLIST" > /dev/null 2>&1 \
         || fail "synthesis stopped, see the end of $OUT/yosys.log"
