@@ -116,7 +116,8 @@ Release 1.0 is not met. The engine has its whole function at full size: the
 tracker forwards between its stages and takes one event in every cycle,
 every gap is requested, the host path keeps its limits, the copy bus gives
 every stream more than a port drains, and each clock domain is reset alone
-in the top-level cases. Every check of `make ci` passes at commit 8feaddb.
+in the top-level cases. Every check of `make ci` passes at commit f58438f,
+and so does the smoke test on the synthesized netlist.
 The whole design does not meet its clocks. The last routed figures (run 21,
 commit 6b21e1e) reach 96 to 101 MHz on the core clock against 125 MHz. The
 transmit, feed A and bridge clocks are met on all three seeds and feed B's
@@ -133,7 +134,7 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 18 min 56 s, beside eight place-and-route runs | 8feaddb |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 16 min 30 s, beside eight place-and-route runs (18 min 56 s at 8feaddb) | f58438f |
 | Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason | 8feaddb |
 | Model tests | 138 passed | 8feaddb |
 | Unit testbenches | 113 passed, 0 failed | 8feaddb |
@@ -144,6 +145,7 @@ the commands and the report lines.
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 8feaddb |
 | RTL line coverage of the top-level cases | 95.2% (4,022 of 4,227 lines) against 90% | 8feaddb |
 | Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 8feaddb |
+| Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | f58438f |
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
 | One event per cycle in the tracker | R1 cases at spacings 0 to 5 take one event each cycle and decide each descriptor five cycles after it is taken; a descriptor waits at most one cycle for internal events | 8feaddb |
@@ -167,7 +169,6 @@ the commands and the report lines.
 | Tracker at 167 MHz out of context | 92 MHz on the default seed at 8feaddb, 99.9, 96.9 and 93.2 MHz on seeds 1 to 3 (e3aaef4); 86 MHz on grade 7 | K's compares against the values of W's decision, 9.9 to 10 ns with 65 to 80% routing; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | Host bridge at 167 MHz | 165 MHz on the bridge clock on the default seed at 8feaddb, 167.56 to 177.43 MHz on seeds 1 to 3 (5bfbadf) | the input and output registers moved into the I/O cells, whose paths run on both clock edges | `runs/ooc-host.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
-| Netlist smoke test | fails in the model check at 8feaddb; the netlist run itself passes its testbench | synthesis leaves the frame handle bits of the tracker's trace undefined, so the checker finds no frame for a dispatch; 634 passed at 556016c | known issues below |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 and 24 did not finish routing | `runs/pnr-full.md` run 19 |
 | Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 8feaddb; the others reach 84 (tracker) to 163 MHz | logic paths of the tracker, arbiter and decoders with grade 7 delays | `runs/ooc-summary.md` |
 | LUT budgets | tracker 22,728 LUT4 with carries (budget 5,500), replicator 5,522 LUT4 (4,000), gap unit 3,410 (3,500), classifier 1,853 (1,500); whole design 43,979 LUT4 and 7,716 carry cells at 8feaddb against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
@@ -309,24 +310,20 @@ the commands and the report lines.
   let an internal event follow a cycle sooner, fails and stays a listed
   miss. Descriptors are never held back for it, and an internal event waits
   at most one cycle for a descriptor.
-* `make gatesim` fails at commit 8feaddb. The netlist run of basic_ab passes
-  its testbench, but synthesis leaves bits 31:0 of the tracker's trace word
-  (the frame handle, which the trace takes from `c_fh` or the held record)
-  undefined (`32'b000x...` in the netlist), so the trace gives every event
-  source 0 and length 0, and the model check stops at the first dispatch it
-  cannot match to a frame. The tracker synthesized alone shows the same:
-  after `proc` the bits are the multiplexer of `c_fh` and the held record's
-  handle, and after the coarse step of `synth_ecp5` they are `32'hxxxxxxxx`,
-  while `c_fh` and the held record still drive the dispatch. Which pass makes
-  them undefined was not found. The subscriber port outputs of the netlist
-  run match the RTL run of basic_ab byte for byte on the ports compared (0,
-  1, 5 and feed transmitter A). The last passing netlist run was 634 checks
-  at commit 556016c.
+* At commit 8feaddb the netlist smoke test failed in the model check: the
+  share pass of `synth_ecp5` treated the tracker's trace word, a wire that
+  was only kept, as unobserved and left its frame handle bits undefined
+  (`32'hxxxxxxxx` after the coarse step), so the checker found no frame for
+  a dispatch. The port outputs of that netlist run matched the RTL run byte
+  for byte. `flow/gatesim.sh` now makes the trace wires ports of the
+  flattened top level before synthesis, and the smoke test passes
+  (f58438f). The netlist of the smoke test is therefore flattened before
+  synthesis, unlike the netlist that `make synth` places.
 * `make ooc` places each unit with nextpnr's default seed only; the
   three-seed figures of the changed units are in their own records.
-* CI took 18 min 56 s at 8feaddb with eight place-and-route runs on the same
-  machine, close to its aim of twenty minutes; the replicator's unit cases
-  alone take about four minutes.
+* CI took 16 min 30 s at f58438f and 18 min 56 s at 8feaddb with eight
+  place-and-route runs on the same machine, close to its aim of twenty
+  minutes; the replicator's unit cases alone take about four minutes.
 
 The package registries serve every package the project uses, so nothing was
 replaced.

@@ -555,7 +555,21 @@ The placer's estimates of run 23 fell to 55 to 73 MHz for the core clock
 and 59 to 70 MHz for the transmit clock, against 96 to 101 and 130 to 137
 routed in run 21. Router1 did not finish either run in this session:
 
-RUN23_TABLE
+| Run | Seed, grade | Router1 time so far (s) | Overused wires then | At the start of routing |
+|---|---|---|---|---|
+| 23 | 1, grade 8 | 5,988 | 71,413 | about 270,000 |
+| 23 | 2, grade 8 | 5,995 | 79,260 | about 260,000 |
+| 23 | 1, grade 7 | 6,180 | 51,492 | about 255,000 |
+| 24 | 1, grade 8 | 2,291 | 107,728 | about 270,000 |
+| 24 | 2, grade 8 | 2,272 | 133,028 | |
+| 24 | 3, grade 8 | 2,318 | 157,969 | |
+| 24 | 4, grade 8 | 1,986 | 167,949 | |
+| 24 | 1, grade 7 | 2,194 | 149,523 | |
+
+Run 21 had about 20,000 overused wires left after 1,300 s and finished in
+1,378 to 1,952 s. At the rate of runs 23 and 24, about 1,000 wires every
+100 s near the end, router1 needs hours more for the current netlist.
+The runs were left going when this record was written.
 
 The placement picture (`placement.png`, seed 1 of run 24, drawn from the
 placement before routing) shows the tracker (magenta) spread over more than
