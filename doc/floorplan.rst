@@ -48,8 +48,12 @@ Splitting the hold buffer over two rows lowered router2's least overuse by
 a fifth on the same netlist, but router2 has not finished with or without
 the floorplan, and router1 routes the design without it and with better
 timing (runs 13 to 18 of "Whole design on the LFE5U-85F"). ``make pnr``
-therefore leaves it off. In the routed placement
-(``runs/placement.png``, one colour per unit) the tracker takes most of the
-right half of the die and feed B's logic still lies on the left, across the
-die from its pins, where the register stages toward the pads keep its
-receive clock at 128 MHz.
+therefore leaves it off.
+
+The placement picture (``runs/placement.png``, one colour per unit) is the
+placement of seed 1 at commit 8feaddb before routing (run 24 of "Whole
+design on the LFE5U-85F"). The forwarding tracker (magenta) spreads over
+more than half of the die, between the subscriber ports along the top edge
+and the feed ports, classifier and bridge lower down. The design fills 85%
+of the logic cells, and router1 had not finished routing it when the run
+record was written.
