@@ -164,7 +164,7 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | none; at 8feaddb the design fills 85% of the logic cells, and router1 still had about 77,000 to 91,000 overused wires after 4,300 s on the runs of 4fd2d29 | the forwarding tracker's 22,728 LUT4 | `runs/pnr-full.md` runs 23 and 24 |
+| Routed figures of the current RTL | none; at 8feaddb the design fills 85% of the logic cells, and router1 still had 51,000 to 79,000 overused wires after about 6,000 s on the runs of 4fd2d29, and 108,000 to 168,000 after about 2,200 s on those of 8feaddb | the forwarding tracker's 22,728 LUT4 | `runs/pnr-full.md` runs 23 and 24 |
 | Counted release runs and bitstream | none | no run meets its clocks | |
 | Tracker at 167 MHz out of context | 92 MHz on the default seed at 8feaddb, 99.9, 96.9 and 93.2 MHz on seeds 1 to 3 (e3aaef4); 86 MHz on grade 7 | K's compares against the values of W's decision, 9.9 to 10 ns with 65 to 80% routing; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | Host bridge at 167 MHz | 165 MHz on the bridge clock on the default seed at 8feaddb, 167.56 to 177.43 MHz on seeds 1 to 3 (5bfbadf) | the input and output registers moved into the I/O cells, whose paths run on both clock edges | `runs/ooc-host.md` |
