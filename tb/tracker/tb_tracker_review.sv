@@ -358,6 +358,24 @@ module tb_tracker_review;
                                             what, ch, -lost_msgs[ch]));
     endtask
 
+    // check every channel of an expiry burst, the queue peak and the longest
+    // descriptor wait, then that each channel drained
+    task automatic check_expiry_burst(input integer channels, input [63:0] expected, input by_time);
+        reg [63:0] got;
+        integer ch;
+        for (ch = 0; ch < channels; ch = ch + 1) begin
+            read_expect(ch[4:0], got);
+            check_eq(got, expected, $sformatf("ch %0d expected number", ch));
+            if (by_time)
+                check_eq(count_of(ch[4:0], CNT_BY_TIME), 1, $sformatf("ch %0d windows closed by time", ch));
+        end
+        check(queue_peak < 16, $sformatf("internal queue reached %0d of 16", queue_peak));
+        check(wait_worst <= 31, $sformatf("a descriptor waited %0d cycles, %0d ns over the budget's 545 ns",
+                                          wait_worst, 8 * wait_worst));
+        for (ch = 0; ch < channels; ch = ch + 1)
+            check_drained(ch[4:0], $sformatf("expiry burst ch %0d", ch));
+    endtask
+
     // ------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------
@@ -568,16 +586,7 @@ module tb_tracker_review;
         idle(200);
         $display("INFO %0d ns: expiry burst of 32: internal queue peak %0d, longest descriptor wait %0d cycles",
                  $time, queue_peak, wait_worst);
-        for (c = 0; c < 32; c = c + 1) begin
-            read_expect(c[4:0], value);
-            check_eq(value, 64'd103, $sformatf("ch %0d expected number", c));
-            check_eq(count_of(c[4:0], CNT_BY_TIME), 1, $sformatf("ch %0d windows closed by time", c));
-        end
-        check(queue_peak < 16, $sformatf("internal queue reached %0d of 16", queue_peak));
-        check(wait_worst <= 31, $sformatf("a descriptor waited %0d cycles, %0d ns over the budget's 545 ns",
-                                          wait_worst, 8 * wait_worst));
-        for (c = 0; c < 32; c = c + 1)
-            check_drained(c[4:0], $sformatf("expiry burst ch %0d", c));
+        check_expiry_burst(32, 64'd103, 1'b1);
         case_end();
 
         // The same with every deadline in one cycle, and the stream on the
@@ -595,16 +604,7 @@ module tb_tracker_review;
         idle(200);
         $display("INFO %0d ns: expiry burst of 32 in one cycle: internal queue peak %0d, longest descriptor wait %0d cycles",
                  $time, queue_peak, wait_worst);
-        for (c = 0; c < 32; c = c + 1) begin
-            read_expect(c[4:0], value);
-            check_eq(value, 64'd103, $sformatf("ch %0d expected number", c));
-            check_eq(count_of(c[4:0], CNT_BY_TIME), 1, $sformatf("ch %0d windows closed by time", c));
-        end
-        check(queue_peak < 16, $sformatf("internal queue reached %0d of 16", queue_peak));
-        check(wait_worst <= 31, $sformatf("a descriptor waited %0d cycles, %0d ns over the budget's 545 ns",
-                                          wait_worst, 8 * wait_worst));
-        for (c = 0; c < 32; c = c + 1)
-            check_drained(c[4:0], $sformatf("expiry burst ch %0d", c));
+        check_expiry_burst(32, 64'd103, 1'b1);
         case_end();
 
         // the same with 16 channels of three held packets each
@@ -625,15 +625,7 @@ module tb_tracker_review;
         idle(300);
         $display("INFO %0d ns: expiry burst of 16 x 3: internal queue peak %0d, longest descriptor wait %0d cycles",
                  $time, queue_peak, wait_worst);
-        for (c = 0; c < 16; c = c + 1) begin
-            read_expect(c[4:0], value);
-            check_eq(value, 64'd107, $sformatf("ch %0d expected number", c));
-        end
-        check(queue_peak < 16, $sformatf("internal queue reached %0d of 16", queue_peak));
-        check(wait_worst <= 31, $sformatf("a descriptor waited %0d cycles, %0d ns over the budget's 545 ns",
-                                          wait_worst, 8 * wait_worst));
-        for (c = 0; c < 16; c = c + 1)
-            check_drained(c[4:0], $sformatf("expiry burst ch %0d", c));
+        check_expiry_burst(16, 64'd107, 1'b0);
         case_end();
 
         // S = 5 + 2^34 beside a held record at 5: row 10, not a duplicate
