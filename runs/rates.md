@@ -1,13 +1,13 @@
-# Full-length rate runs at line rate (commit e61ef3f)
+# Full-length rate runs at line rate (commit 72b975f)
 
 `make rates TB_JOBS=2` ran the two line-rate scenarios through the top-level
 testbench in Verilator and the model checker, and `flow/rates.py` wrote the
 figures below from the testbench's output files, with one line for every
 forwarded packet (arrival, first and last start, latency range and spread
 over its ports) in `build/rates/NAME-packets.txt`. The RTL is that of commit
-0366fc2, unchanged at e61ef3f. Each case simulates 11.4 ms, of which
-10.26 ms carry traffic, and took about 2 minutes to generate, simulate and
-check, the two side by side.
+72b975f, with the forwarding tracker. Each case simulates 11.4 ms, of which
+10.26 ms carry traffic, and the two cases took 3 min 54 s side by side,
+with five place-and-route runs on the machine.
 
 | Case | Feed traffic | Subscription | Impairments |
 |---|---|---|---|
@@ -17,22 +17,25 @@ check, the two side by side.
 Feed A's receive clock runs 100 ppm fast and feed B's 100 ppm slow against
 the transmit clock. Both cases pass: the testbench ends in `tb_top: PASS`,
 and the checker compares every port frame, every request, every statistics
-entry and the idle-port latency and skew with the model (633 passed,
-0 failed in each). No lag drop, slot drop, feed buffer overflow or lost
-packet was counted. The smallest MoldUDP64 frame that carries a message is
-80 bytes with FCS, so the descriptor rate reaches 2.50 M/s, not the
-2.98 M/s that 64-byte frames would give.
+entry except the latency histogram, and the idle-port latency and skew with
+the model (635 passed, 0 failed in each). No lag drop, slot drop, feed
+buffer overflow or lost packet was counted. The smallest MoldUDP64 frame
+that carries a message is 80 bytes with FCS, so the descriptor rate reaches
+2.50 M/s, not the 2.98 M/s that 64-byte frames would give.
 
 ```
 case rate_min: tb: 12836 frames in on feed A, 12838 on feed B, 153604 out, 0 cut by resets, 25590 trace events, 0 warnings
-case rate_min: check: latency: ok 408 starts, worst 515 ns
-case rate_itch: check: latency: ok 144 starts, worst 514 ns
+case rate_itch: tb: 2933 frames in on feed A, 2930 on feed B, 34568 out, 0 cut by resets, 5780 trace events, 0 warnings
+case rate_itch: check: latency: ok 132 starts, worst 527 ns
+case rate_min: check: latency: ok 396 starts, worst 530 ns
 rates: 2 passed, 0 failed
 ```
 
 ## rate_min (minimum-size frames)
 
-Traffic window 10.266 ms. Model check: 633 passed, 0 failed.
+Traffic window 10.266 ms. Model check: 635 passed, 0 failed.
+
+Traffic window 10.266 ms. Model check: 635 passed, 0 failed.
 
 | Figure | Measured | Stated limit |
 |---|---|---|
@@ -49,21 +52,23 @@ Traffic window 10.266 ms. Model check: 633 passed, 0 failed.
 | Port line load while sending | 99.8% to 99.8% | 100% |
 | Egress words of the busiest port | 6.234 M/s | 7.810 M/s |
 | Copy-bus words, inferred from start times | 6.234 M/s, 1.00 groups a packet | 125 M/s |
-| Latency, every port copy | 153600 copies, mean 956 ns, worst 8650 ns | 800 ns on idle ports |
-| Latency, idle ports | 396 copies, worst 515 ns | 800 ns |
+| Latency, every port copy | 153600 copies, mean 971 ns, worst 9458 ns | 800 ns on idle ports |
+| Latency, idle ports | 396 copies, worst 530 ns | 800 ns |
 | Start spread, every packet over all its ports | 12800 packets, worst 0 ns, 0 above 16 ns | idle ports only |
 | Start skew, idle ports | 33 packets, worst 0 ns | 16 ns |
 
 ## rate_itch (ITCH message mix)
 
-Traffic window 10.263 ms. Model check: 633 passed, 0 failed.
+Traffic window 10.263 ms. Model check: 635 passed, 0 failed.
+
+Traffic window 10.263 ms. Model check: 635 passed, 0 failed.
 
 | Figure | Measured | Stated limit |
 |---|---|---|
 | Feed A frames in | 0.286 M/s (2933, 5 answers, 60 host frames) | 0.286 M/s at line rate for this mix |
 | Feed A packets in | 0.279 M/s | |
 | Feed A line load | 100.0% | 100% |
-| Feed B frames in | 0.285 M/s (2929, 2 answers, 60 host frames) | 0.286 M/s at line rate for this mix |
+| Feed B frames in | 0.285 M/s (2930, 3 answers, 60 host frames) | 0.286 M/s at line rate for this mix |
 | Feed B packets in | 0.279 M/s | |
 | Feed B line load | 99.9% | 100% |
 | Descriptors, both feeds | 0.571 M/s | 2.980 M/s |
@@ -73,15 +78,30 @@ Traffic window 10.263 ms. Model check: 633 passed, 0 failed.
 | Port line load while sending | 99.8% to 99.8% | 100% |
 | Egress words of the busiest port | 7.511 M/s | 7.810 M/s |
 | Copy-bus words, inferred from start times | 7.511 M/s, 1.00 groups a packet | 125 M/s |
-| Latency, every port copy | 34560 copies, mean 9269 ns, worst 32755 ns | 800 ns on idle ports |
-| Latency, idle ports | 144 copies, worst 514 ns | 800 ns |
+| Latency, every port copy | 34560 copies, mean 9213 ns, worst 32795 ns | 800 ns on idle ports |
+| Latency, idle ports | 132 copies, worst 527 ns | 800 ns |
 | Start spread, every packet over all its ports | 2880 packets, worst 0 ns, 0 above 16 ns | idle ports only |
-| Start skew, idle ports | 12 packets, worst 0 ns | 16 ns |
+| Start skew, idle ports | 11 packets, worst 0 ns | 16 ns |
+
+## Before the forwarding tracker
+
+The same cases at commit e61ef3f, whose tracker stalled an event behind one
+of its channel, gave these figures. The forwarding tracker decides a
+descriptor five cycles after it is taken, and the idle-port latency grew by
+15 ns in rate_min and 13 ns in rate_itch; the model checks grew by two
+statistics entries.
+
+| Figure | rate_min, e61ef3f | rate_min, 72b975f | rate_itch, e61ef3f | rate_itch, 72b975f |
+|---|---|---|---|---|
+| Worst idle-port latency (ns) | 515 | 530 | 514 | 527 |
+| Idle-port copies | 396 | 396 | 144 | 132 |
+| Busy-port latency, mean and worst (us) | 0.96, 8.65 | 0.97, 9.46 | 9.27, 32.76 | 9.21, 32.80 |
+| Model checks | 633, 0 failed | 635, 0 failed | 633, 0 failed | 635, 0 failed |
 
 ## Clock offsets
 
 The first run (commit a9a9485) had both feeds at 0 ppm. With the offsets
-the figures move only slightly:
+the figures of commit e61ef3f moved only slightly:
 
 | Figure | rate_min, 0 ppm | rate_min, 100 ppm | rate_itch, 0 ppm | rate_itch, 100 ppm |
 |---|---|---|---|---|
@@ -102,9 +122,9 @@ that case arises only in bursts, and no burst case was run at full length.
 With the feeds full, a port has no spare line time. After a gap is filled
 and the held frames are released, the port's egress FIFO keeps a backlog
 that drains only where host frames, answers and lost copies leave a gap on
-the feeds. The latency of a copy on a busy port therefore reaches 8.7 us
+the feeds. The latency of a copy on a busy port therefore reaches 9.5 us
 (rate_min) and 32.8 us (rate_itch). The limits apply to idle ports only,
-and these were met, but only 396 of 153,600 and 144 of 34,560 copies started
+and these were met, but only 396 of 153,600 and 132 of 34,560 copies started
 on an idle port, so the idle-port figures rest on few samples.
 
 ## Not run
