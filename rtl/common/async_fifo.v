@@ -1,7 +1,8 @@
 // Asynchronous FIFO with registered flags
 module async_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter BLOCK_RAM = 0
 ) (
     input  wire                  clk_w,
     input  wire                  rst_w,
@@ -96,9 +97,6 @@ module async_fifo #(
     assign w_ready = ~(rst_w | w_hold);
     assign r_ready = ~(rst_r | r_hold);
 
-    // storage
-    reg [WIDTH-1:0] mem [0:DEPTH-1];
-
     // write side
     reg  [AW:0] w_ptr;
     reg  [AW:0] w_ptr_next;
@@ -111,11 +109,6 @@ module async_fifo #(
 
     assign w_full = rst_w | full;
     assign w_free = rst_w ? {(AW+1){1'b0}} : free;
-
-    always @(posedge clk_w) begin
-        if (w_push)
-            mem[w_ptr[AW-1:0]] <= w_data;
-    end
 
     always @(posedge clk_w) begin
         if (w_clear) begin
@@ -159,17 +152,17 @@ module async_fifo #(
     wire [AW:0] w_ptr_gray_r;
     wire        r_pop = r_en & ~r_empty;
 
+    wire [AW-1:0] r_addr_next = r_clear ? {AW{1'b0}} : r_pop ? r_ptr_next[AW-1:0] : r_addr;
+
     assign r_empty = rst_r | empty;
-    assign r_data  = mem[r_addr];
 
     always @(posedge clk_r) begin
+        r_addr <= r_addr_next;
         if (r_clear) begin
-            r_addr          <= {AW{1'b0}};
             r_ptr_next      <= {{AW{1'b0}}, 1'b1};
             r_ptr_gray      <= {(AW+1){1'b0}};
             r_ptr_gray_next <= {{AW{1'b0}}, 1'b1};
         end else if (r_pop) begin
-            r_addr          <= r_ptr_next[AW-1:0];
             r_ptr_next      <= r_ptr_next + 1'b1;
             r_ptr_gray      <= r_ptr_gray_next;
             r_ptr_gray_next <= to_gray(r_ptr_next + 1'b1);
@@ -207,6 +200,37 @@ module async_fifo #(
         r_ptr_gray_next = {{AW{1'b0}}, 1'b1};
         empty           = 1'b1;
     end
+
+    // storage
+    // The block RAM reads the address that r_addr takes at the same edge, so
+    // its output follows r_addr as the LUT RAM read does. A word is read only
+    // after its write pointer has passed the synchronizer, at least two read
+    // edges after the write, so no read meets its own write and no bypass is
+    // needed. A read of the empty entry can meet a write to it, and its
+    // result is not used.
+    generate
+        if (BLOCK_RAM) begin : block
+            (* ram_style = "block" *) reg [WIDTH-1:0] mem [0:DEPTH-1];
+            reg [WIDTH-1:0] word;
+
+            always @(posedge clk_w)
+                if (w_push)
+                    mem[w_ptr[AW-1:0]] <= w_data;
+
+            always @(posedge clk_r)
+                word <= mem[r_addr_next];
+
+            assign r_data = word;
+        end else begin : lut
+            reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+            always @(posedge clk_w)
+                if (w_push)
+                    mem[w_ptr[AW-1:0]] <= w_data;
+
+            assign r_data = mem[r_addr];
+        end
+    endgenerate
 
     // pointer crossings, held at zero while their side is held
     sync_bit #(.WIDTH(AW+1)) w_ptr_sync (

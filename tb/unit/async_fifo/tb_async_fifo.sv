@@ -37,6 +37,22 @@ module tb_async_fifo;
         .r_empty(r_empty), .r_ready(r_ready)
     );
 
+    // The block RAM build takes the same traffic and the same late bits, so
+    // every output must match the LUT RAM build at every edge.
+    wire                 block_w_full;
+    wire [DEPTH_LOG2:0]  block_w_free;
+    wire                 block_w_ready;
+    wire [WIDTH-1:0]     block_r_data;
+    wire                 block_r_empty;
+    wire                 block_r_ready;
+
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .BLOCK_RAM(1)) dut_block (
+        .clk_w(clk_w), .rst_w(rst_w), .w_en(w_en), .w_data(w_data),
+        .w_full(block_w_full), .w_free(block_w_free), .w_ready(block_w_ready),
+        .clk_r(clk_r), .rst_r(rst_r), .r_en(r_en), .r_data(block_r_data),
+        .r_empty(block_r_empty), .r_ready(block_r_ready)
+    );
+
     // A word carries its epoch in 15:12 and its number in the epoch in 11:0.
     // The writer starts a new epoch whenever its side is held, because the
     // handshake flushes everything written before.
@@ -96,22 +112,42 @@ module tb_async_fifo;
     always @(posedge clk_r) begin
         w_ptr_held = dut.w_ptr_sync.rst;
         #0.01;
-        if (!w_ptr_held)
+        if (!w_ptr_held) begin
             dut.w_ptr_sync.meta = (dut.w_ptr_sync.meta & ~w_ptr_lag) | (w_ptr_from & w_ptr_lag);
+            dut_block.w_ptr_sync.meta = (dut_block.w_ptr_sync.meta & ~w_ptr_lag) | (w_ptr_from & w_ptr_lag);
+        end
         dut.w_to_r.meta = (dut.w_to_r.meta & ~w_flags_lag) | (w_flags_from & w_flags_lag);
+        dut_block.w_to_r.meta = (dut_block.w_to_r.meta & ~w_flags_lag) | (w_flags_from & w_flags_lag);
     end
 
     always @(posedge clk_w) begin
         r_ptr_held = dut.r_ptr_sync.rst;
         #0.01;
-        if (!r_ptr_held)
+        if (!r_ptr_held) begin
             dut.r_ptr_sync.meta = (dut.r_ptr_sync.meta & ~r_ptr_lag) | (r_ptr_from & r_ptr_lag);
+            dut_block.r_ptr_sync.meta = (dut_block.r_ptr_sync.meta & ~r_ptr_lag) | (r_ptr_from & r_ptr_lag);
+        end
         dut.r_to_w.meta = (dut.r_to_w.meta & ~r_flags_lag) | (r_flags_from & r_flags_lag);
+        dut_block.r_to_w.meta = (dut_block.r_to_w.meta & ~r_flags_lag) | (r_flags_from & r_flags_lag);
     end
+
+    // Note the read edge count at each block RAM write. A word must be taken
+    // no sooner than the fourth read edge after its write. Its pointer passes
+    // the synchronizer at the second, and r_empty falls and the block reads
+    // the word at the third, long after the write has settled.
+    integer written_mark [0:DEPTH-1];
+    integer fewest_edges = 1000;
+
+    always @(posedge clk_w)
+        if (dut_block.w_push)
+            written_mark[dut_block.w_ptr[DEPTH_LOG2-1:0]] = read_edges;
 
     // write side
     always @(posedge clk_w) begin
         if (case_name != "") begin
+            check(block_w_full == w_full && block_w_free == w_free && block_w_ready == w_ready,
+                  $sformatf("block RAM write side full %0d free %0d ready %0d, LUT RAM %0d %0d %0d",
+                            block_w_full, block_w_free, block_w_ready, w_full, w_free, w_ready));
             if (rst_w) begin
                 check(w_full && w_free == 0 && !w_ready, "write side open during its own reset");
             end else if (w_ready) begin
@@ -148,7 +184,21 @@ module tb_async_fifo;
         if (case_name != "" && (rst_r || !r_ready))
             check(r_empty, "read side not empty while held");
 
+        if (case_name != "") begin
+            check(block_r_empty == r_empty && block_r_ready == r_ready,
+                  $sformatf("block RAM read side empty %0d ready %0d, LUT RAM %0d %0d",
+                            block_r_empty, block_r_ready, r_empty, r_ready));
+            if (!r_empty)
+                check_eq(block_r_data, r_data, "block RAM word at the head");
+        end
+
         if (r_en && !r_empty) begin
+            if (read_edges - written_mark[dut_block.r_addr] < fewest_edges)
+                fewest_edges = read_edges - written_mark[dut_block.r_addr];
+            if (case_name != "")
+                check(read_edges - written_mark[dut_block.r_addr] >= 4,
+                      $sformatf("block RAM word taken %0d read edges after its write",
+                                read_edges - written_mark[dut_block.r_addr]));
             check_read(r_data);
             words_read = words_read + 1;
         end
@@ -504,6 +554,7 @@ module tb_async_fifo;
         case_end();
 
         $display("INFO slowest release used %.0f%% of its limit", 100.0 * worst_release);
+        $display("INFO block RAM words taken %0d read edges after their write at the soonest", fewest_edges);
         tests_done();
     end
 
