@@ -147,7 +147,7 @@ module feed_port #(
     wire               fifo_pop;
     wire               pop;
 
-    async_fifo #(.WIDTH(`DESC_W), .DEPTH_LOG2(4)) descriptors (
+    async_fifo #(.WIDTH(`DESC_W), .DEPTH_LOG2(4), .BLOCK_RAM(1)) descriptors (
         .clk_w(clk_rx), .rst_w(rst_rx), .w_en(push), .w_data(push_desc),
         .w_full(fifo_full), .w_free(), .w_ready(fifo_w_ready),
         .clk_r(clk_core), .rst_r(rst_core), .r_en(fifo_pop), .r_data(fifo_data),
