@@ -191,6 +191,7 @@ module feed_port #(
     // tag bookkeeping
     reg  [7:0]   head, tail;
     reg  [127:0] freed;
+    (* ram_style = "block", no_rw_check *)
     reg  [6:0]   words [0:127];
     reg  [9:0]   free_ptr, free_step;
     reg          advance, nonempty;
@@ -255,6 +256,20 @@ module feed_port #(
     always @(posedge clk_core)
         if (pop && pop_stored)
             words[desc[`DESC_TAG]] <= pop_len[10:4] + {6'd0, pop_len[3:0] != 4'd0};
+
+    // read the head's length in words
+    // The block output is copied into advance_words before the add, because
+    // it comes too late in the cycle for the adder. Writes go to the entry
+    // at tail. A read is used only for an advance, which needs a step 0 that
+    // saw head and tail apart, so a used read never meets a write to its
+    // own entry.
+    reg [6:0] head_words;
+
+    always @(posedge clk_core) begin
+        if (step == 2'd1)
+            head_words <= words[head[6:0]];
+        advance_words <= head_words;
+    end
 
     // flags n, n + 16, ... n + 112
     function [7:0] flag_column;
@@ -321,11 +336,9 @@ module feed_port #(
                     nonempty <= head != tail;
                     advance  <= 1'b0;
                 end
-                2'd1: begin
+                2'd1:
                     for (n = 0; n < 16; n = n + 1)
                         group[n] <= |(flag_column(freed, n) & clear_high);
-                    advance_words <= words[head[6:0]];
-                end
                 2'd2:
                     advance <= nonempty && |(group & clear_low);
                 default:
