@@ -152,7 +152,7 @@ module gap_unit (
         end
     end
 
-    sync_fifo #(.WIDTH(135), .DEPTH_LOG2(5)) op_queue (
+    sync_fifo #(.WIDTH(135), .DEPTH_LOG2(5), .BLOCK_RAM(1)) op_queue (
         .clk(clk), .rst(rst),
         .w_en(op_push), .w_data(pend), .w_full(op_full),
         .r_en(op_pop), .r_data(op_head), .r_empty(op_empty)
