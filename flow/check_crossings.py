@@ -4,11 +4,23 @@
 nextpnr does not apply false paths, so the crossings are checked here: each one
 must end in a synchronizer, in a crossing FIFO's storage read, in a reset
 synchronizer, or be listed in flow/crossings.txt with a reason, as
-quasi-static or as data held under a toggle handshake. Synchronizer, FIFO and
-handshake paths must meet their bounds in the routed delays.
+quasi-static, as data held under a toggle handshake or as storage read behind
+a descriptor. Synchronizer, FIFO and handshake paths must meet their bounds in
+the routed delays.
+
+nextpnr times a block RAM output by its read clock, so a block written on
+another clock is a crossing that its timing report never shows. Every path
+from such a block into a register of its read clock is listed from the write
+clock. It counts as FIFO storage only when the block's read address or enables
+come, within a few register stages of the read clock, from a two-flop
+synchronizer that carries the block's own write pointer, that is, whose source
+registers and the block's write address registers are fed from a common
+register. --self-test judges three small netlists by this rule, whose
+synchronizer carries the write pointer, an unrelated flop or nothing.
 """
 import argparse
 import collections
+import itertools
 import json
 import re
 import sys
@@ -28,6 +40,13 @@ CLK_TO_Q = {"TRELLIS_FF": 0.40, "DPRAM": 0.80, "DP16KD": 4.26, "IOLOGIC": 0.40, 
 LOGIC_DELAY = 0.24
 
 SEQUENTIAL_INPUTS = {"DI", "M", "CE", "LSR"}
+DATA_INPUTS = ("DI", "M")
+
+# first flop of a two-flop synchronizer
+SYNCHRONIZER = re.compile(r"(^|\.)meta(\[|_|$)")
+
+# register stages of the read clock searched behind a block RAM read port
+POINTER_STAGES = 8
 
 
 def domain_of(net):
@@ -94,6 +113,97 @@ class Design:
         bit = self.net_of(cname, clock) if clock else None
         return domain_of(self.bit_name.get(bit)) if bit is not None else None
 
+    def pin_constant(self, cname, port):
+        """Value of a pin tied to a constant, or None for a pin on a net.
+
+        nextpnr leaves a constant pin unconnected and inverts it through its
+        multiplexer for a zero.
+        """
+        cell = self.cells[cname]
+        bits = cell["connections"].get(port, [])
+        if bits and isinstance(bits[0], int):
+            return None
+        if bits and str(bits[0]) in ("0", "1"):
+            return int(bits[0])
+        return 0 if cell["parameters"].get(port + "MUX") == "INV" else 1
+
+    def ram_width(self, cname, side):
+        return int(str(self.cells[cname]["parameters"].get("DATA_WIDTH_" + side, "0")), 2)
+
+    def ram_write_sides(self, cname):
+        return [side for side in "AB" if self.pin_constant(cname, "WE" + side) != 0]
+
+    def ram_read_side(self, cname, port):
+        if self.ram_width(cname, "B") == 36:
+            return "B"
+        return "B" if port.startswith("DOB") else "A"
+
+    def side_domain(self, cname, side):
+        bit = self.net_of(cname, "CLK" + side)
+        return domain_of(self.bit_name.get(bit)) if bit is not None else None
+
+    def registers_behind(self, bits, domain, stages, inputs):
+        """Registers of one domain that drive the nets through logic, and the
+        registers up to a number of stages behind them, each with its stage."""
+        found = {}
+        best = {}
+        queue = collections.deque((bit, 0) for bit in bits if bit is not None)
+        while queue:
+            bit, stage = queue.popleft()
+            if best.get(bit, stages + 1) <= stage:
+                continue
+            best[bit] = stage
+            driver = self.driver.get(bit)
+            if driver is None:
+                continue
+            cname = driver[0]
+            cell = self.cells[cname]
+            if cell["type"] == "TRELLIS_FF":
+                if self.clock_domain(cname) != domain:
+                    continue
+                found[cname] = min(stage, found.get(cname, stage))
+                if stage < stages:
+                    for port in inputs:
+                        queue.append((self.net_of(cname, port), stage + 1))
+            elif cell["type"] in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                for port, direction in cell["port_directions"].items():
+                    if direction == "input" and port not in ("WCK", "CLK"):
+                        queue.append((self.net_of(cname, port), stage))
+        return found
+
+    def pointer_synchronizer(self, ram, read_side, write_domain, read_domain):
+        """Name of the synchronizer that carries a block RAM's write pointer to
+        its read port, or None."""
+        controls = [f"AD{read_side}{i}" for i in range(14)] + [f"CE{read_side}", f"OCE{read_side}"]
+        reached = self.registers_behind([self.net_of(ram, p) for p in controls], read_domain,
+                                        POINTER_STAGES, SEQUENTIAL_INPUTS)
+
+        # first flops fed straight from a register of the write clock
+        groups = collections.defaultdict(set)
+        for flop in reached:
+            if not SYNCHRONIZER.search(flop):
+                continue
+            for port in DATA_INPUTS:
+                bit = self.net_of(flop, port)
+                driver = self.driver.get(bit) if bit is not None else None
+                if (driver and self.cells[driver[0]]["type"] == "TRELLIS_FF"
+                        and self.clock_domain(driver[0]) == write_domain):
+                    groups[stem(flop)].add(driver[0])
+
+        # write address registers and the registers that feed them
+        address = set()
+        for side in self.ram_write_sides(ram):
+            if self.side_domain(ram, side) == write_domain:
+                pins = [self.net_of(ram, f"AD{side}{i}") for i in range(14)]
+                address |= set(self.registers_behind(pins, write_domain, 1, DATA_INPUTS))
+
+        # the widest synchronizer whose sources share a register with them
+        for name, sources in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
+            outputs = [self.net_of(source, "Q") for source in sources]
+            if address & set(self.registers_behind(outputs, write_domain, 1, DATA_INPUTS)):
+                return name
+        return None
+
     def is_sequential_source(self, cname, port):
         cell = self.cells[cname]
         kind = cell["type"]
@@ -152,6 +262,9 @@ def load_delays(path):
     return delays
 
 
+WAIVER_KINDS = ("quasi-static", "handshake", "descriptor")
+
+
 def load_waivers(path):
     waivers = []
     with open(path) as f:
@@ -160,43 +273,35 @@ def load_waivers(path):
             if not line or line.startswith("#"):
                 continue
             fields = line.split(None, 4)
-            if len(fields) < 5 or fields[2] not in ("quasi-static", "handshake"):
-                sys.exit(f"check_crossings: {path}:{number}: want 'from to quasi-static|handshake regex reason'")
+            if len(fields) < 5 or fields[2] not in WAIVER_KINDS:
+                sys.exit(f"check_crossings: {path}:{number}: want 'from to {'|'.join(WAIVER_KINDS)} regex reason'")
             waivers.append((fields[0], fields[1], fields[2], re.compile(fields[3]), fields[4]))
     return waivers
 
 
-# storage that is written in one domain and read in another only behind a
-# pointer or descriptor that has crossed through a synchronizer
-STORAGE = re.compile(r"(^|\.)(descriptors\.mem|[a-z_]*fifo\.(mem|memory)|buffer\.mem)\.")
+# LUT RAM that is written in one domain and read in another only behind a
+# pointer that has crossed through a synchronizer
+STORAGE = re.compile(r"(^|\.)(descriptors\.(lut\.)?mem|[a-z_]*fifo\.(mem|memory)|buffer\.mem)\.")
+
+
+def stem(cell_name):
+    return re.sub(r"\[\d+\]|_TRELLIS_FF_Q(_\d+)?|\$.*", "", cell_name)
 
 
 def classify(sink_name, sink_port, sink_cell, source_name, source_kind):
     if sink_port == "LSR" and (re.search(r"reset|rst", sink_name) or sink_cell["parameters"].get("SRMODE") == "ASYNC"):
         return "reset"
-    if re.search(r"(^|\.)meta(\[|_|$)", sink_name) or ".meta" in sink_name:
+    if SYNCHRONIZER.search(sink_name) or ".meta" in sink_name:
         return "synchronizer"
-    if source_kind in ("DPRAM", "DP16KD") and STORAGE.search(source_name):
+    if source_kind == "DPRAM" and STORAGE.search(source_name):
         return "fifo storage"
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("routed")
-    parser.add_argument("delays")
-    parser.add_argument("--waivers", default="flow/crossings.txt")
-    parser.add_argument("--table", help="write the crossing table here (Markdown)")
-    args = parser.parse_args()
-
-    design = Design(json.load(open(args.routed)))
-    delays = load_delays(args.delays)
-    if not delays:
-        sys.exit("check_crossings: the delay file is empty")
-    waivers = load_waivers(args.waivers)
-
+def check(design, delays, waivers):
+    """Group every crossing path by its ends and kind, with its worst delay."""
     groups = {}
-    failures = 0
+    pointers = {}
     for sink, cell in design.cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -211,24 +316,44 @@ def main():
                 if kind == "PIN":
                     continue
                 src_domain = design.clock_domain(src, src_port)
-                if src_domain is None or src_domain == sink_domain:
+                if src_domain is None:
+                    continue
+                name = stem(sink)
+                category = None
+                if kind == "DP16KD" and src_domain == sink_domain:
+                    # a block written on another clock than it is read
+                    side = design.ram_read_side(src, src_port)
+                    written = sorted({design.side_domain(src, s) for s in design.ram_write_sides(src)}
+                                     - {sink_domain, None})
+                    if not written:
+                        continue
+                    src_domain = written[0]
+                    key = (src, side, src_domain)
+                    if key not in pointers:
+                        pointers[key] = design.pointer_synchronizer(src, side, src_domain, sink_domain)
+                    if pointers[key]:
+                        category = "block RAM storage"
+                        name = f"{name}` behind `{pointers[key]}"
+                elif src_domain == sink_domain:
                     continue
                 if {src_domain, sink_domain} == {"tx", "tx90"}:
                     continue
-                category = classify(sink, port, cell, src, kind)
+                if category is None:
+                    category = classify(sink, port, cell, src, kind)
                 reason = None
                 if category is None:
                     for wfrom, wto, wkind, pattern, why in waivers:
-                        if wfrom in (src_domain, "*") and wto in (sink_domain, "*") and pattern.search(sink):
+                        if (wfrom in (src_domain, "*") and wto in (sink_domain, "*")
+                                and (pattern.search(sink) or (kind == "DP16KD" and pattern.search(src)))):
                             category, reason = wkind, why
                             break
                 # delay: clock to output, then each net of the path, and a LUT per level
                 delay = CLK_TO_Q.get(kind, 0.4) + depth * LOGIC_DELAY
                 route = 0.0
                 known = True
-                for key in hops:
-                    if key in delays:
-                        route += delays[key]
+                for hop in hops:
+                    if hop in delays:
+                        route += delays[hop]
                     else:
                         known = False
                 delay += route
@@ -237,20 +362,24 @@ def main():
                     if depth > 0:
                         category = "logic before synchronizer"
                         bound = None
-                elif category in ("fifo storage", "handshake"):
-                    # read two sink cycles or more after its pointer or toggle
-                    # was seen, so the data must settle within them
+                elif category in ("fifo storage", "block RAM storage", "handshake", "descriptor"):
+                    # read two sink cycles or more after its pointer, toggle or
+                    # descriptor was seen, so the data must settle within them
                     bound = 2 * (period_of(sink_domain) or 8.0)
                 else:
                     bound = None
-                name = re.sub(r"\[\d+\]|_TRELLIS_FF_Q(_\d+)?|\$.*", "", sink)
                 key = (src_domain, sink_domain, category or "unsynchronized", name)
                 entry = groups.setdefault(key, {"count": 0, "max": 0.0, "bound": bound, "known": True,
                                                 "reason": reason})
                 entry["count"] += 1
                 entry["max"] = max(entry["max"], delay)
                 entry["known"] = entry["known"] and known
+    return groups
 
+
+def table(groups):
+    """The crossing table as Markdown lines, and the number of failing rows."""
+    failures = 0
     lines = ["| From | To | Kind | Sink | Paths | Worst delay (ns) | Bound (ns) | Result |",
              "|---|---|---|---|---|---|---|---|"]
     for (src, dst, category, name), entry in sorted(groups.items()):
@@ -265,6 +394,121 @@ def main():
         bound_text = f"{bound:.2f}" if bound is not None else "-"
         lines.append(f"| {src} | {dst} | {category} | `{name}` | {entry['count']} | {entry['max']:.2f} | "
                      f"{bound_text} | {verdict} |")
+    return lines, failures
+
+
+def fragment(crossed):
+    """A block RAM written on rx_a and read on core, in the shape of a routed
+    netlist, and the routed delays of its connections.
+
+    The write pointer register feeds the block's write address and a Gray
+    register. A two-flop synchronizer takes the register named by crossed
+    (the Gray pointer as in async_fifo, or an unrelated status flop) into the
+    empty flag that gates the read address. With crossed None the read
+    address counts on its own.
+    """
+    cells = {}
+    nets = {}
+    numbers = itertools.count(2)
+
+    def net(name):
+        if name not in nets:
+            nets[name] = next(numbers)
+        return nets[name]
+
+    def flop(name, clock, data, output, port="DI"):
+        cells[name] = {"type": "TRELLIS_FF", "parameters": {},
+                       "port_directions": {"CLK": "input", port: "input", "Q": "output"},
+                       "connections": {"CLK": [net(clock)], port: [net(data)], "Q": [net(output)]}}
+
+    def lut(name, inputs, output):
+        pins = dict(zip("ABCD", inputs))
+        cells[name] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+                       "port_directions": {**{p: "input" for p in pins}, "F": "output"},
+                       "connections": {**{p: [net(n)] for p, n in pins.items()}, "F": [net(output)]}}
+
+    # write side on fa_rxc
+    lut("w_step", ["w_ptr_next"], "w_ptr_next_d")
+    flop("w_ptr_next", "fa_rxc", "w_ptr_next_d", "w_ptr_next")
+    flop("w_ptr", "fa_rxc", "w_ptr_next", "w_ptr")
+    lut("w_gray_code", ["w_ptr_next"], "w_gray_d")
+    flop("w_ptr_gray", "fa_rxc", "w_gray_d", "w_ptr_gray")
+
+    lut("status_step", ["status"], "status_d")
+    flop("status", "fa_rxc", "status_d", "status")
+
+    # read side on clk_core
+    if crossed:
+        flop("w_ptr_sync.meta_TRELLIS_FF_Q", "clk_core", crossed, "meta", port="M")
+        flop("w_ptr_sync.sync_TRELLIS_FF_Q", "clk_core", "meta", "w_seen", port="M")
+        lut("empty_compare", ["w_seen", "r_addr"], "empty_d")
+        flop("empty", "clk_core", "empty_d", "empty")
+        lut("r_step", ["r_addr", "empty"], "r_addr_d")
+    else:
+        lut("r_step", ["r_addr"], "r_addr_d")
+    flop("r_addr", "clk_core", "r_addr_d", "r_addr")
+
+    width = format(36, "032b")
+    cells["fifo.mem.0.0"] = {
+        "type": "DP16KD",
+        "parameters": {"DATA_WIDTH_A": width, "DATA_WIDTH_B": width, "WEAMUX": "WEA", "WEBMUX": "INV"},
+        "port_directions": {"CLKA": "input", "CLKB": "input", "WEA": "input", "WEB": "input",
+                            "ADA5": "input", "ADB5": "input", "DIA0": "input", "DOB0": "output"},
+        "connections": {"CLKA": [net("fa_rxc")], "CLKB": [net("clk_core")], "WEA": [], "WEB": [],
+                        "ADA5": [net("w_ptr")], "ADB5": [net("r_addr")], "DIA0": [net("w_word")],
+                        "DOB0": [net("r_word")]}}
+    flop("word", "clk_core", "r_word", "word")
+
+    netnames = {name: {"bits": [bit], "hide_name": 0} for name, bit in nets.items()}
+    routed = {"modules": {"fragment": {"cells": cells, "netnames": netnames}}}
+    design = Design(routed)
+    delays = {}
+    for bit, (driver, driver_port) in design.driver.items():
+        for user, user_port in design.sinks[bit]:
+            delays[(driver, driver_port, user, user_port)] = 0.5
+    return design, delays
+
+
+def self_test():
+    """Only the fragment whose synchronizer carries the write pointer may pass."""
+    failed = 0
+    for crossed, title in (("w_ptr_gray", "the write pointer"), ("status", "a status flop"), (None, "nothing")):
+        design, delays = fragment(crossed)
+        lines, failures = table(check(design, delays, []))
+        unsynchronized = any("| unsynchronized | `word` |" in line for line in lines)
+        print(f"check_crossings self-test, synchronizer carrying {title}:")
+        print("\n".join(lines))
+        if (failures == 0) if crossed == "w_ptr_gray" else unsynchronized:
+            print("check_crossings self-test: judged as expected")
+        else:
+            failed += 1
+            print("check_crossings self-test: FAIL, the block RAM crossing was not judged as expected")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed", nargs="?")
+    parser.add_argument("delays", nargs="?")
+    parser.add_argument("--waivers", default="flow/crossings.txt")
+    parser.add_argument("--table", help="write the crossing table here (Markdown)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge two small block RAM netlists, with and without a pointer synchronizer")
+    args = parser.parse_args()
+
+    if args.self_test:
+        sys.exit(1 if self_test() else 0)
+    if not args.routed or not args.delays:
+        parser.error("the routed netlist and the delay file are needed")
+
+    design = Design(json.load(open(args.routed)))
+    delays = load_delays(args.delays)
+    if not delays:
+        sys.exit("check_crossings: the delay file is empty")
+    waivers = load_waivers(args.waivers)
+
+    groups = check(design, delays, waivers)
+    lines, failures = table(groups)
     text = "\n".join(lines) + "\n"
     print(text)
     if args.table:
