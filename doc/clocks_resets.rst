@@ -63,7 +63,10 @@ Clock crossings
 From     To       Signals                               Method
 =======  =======  ====================================  ===========================
 rx       core     feed descriptors                      Gray-coded FIFO with reset
-                                                        handshake
+                                                        handshake, words in
+                                                        dual-clock block RAM read
+                                                        only after the write
+                                                        pointer has crossed
 rx       core     feed buffer data                      dual-clock block RAM, read
                                                         only after the descriptor
                                                         naming the frame has
@@ -118,6 +121,25 @@ delays of a run; the crossings without a synchronizer of their own are listed
 in ``flow/crossings.txt`` with their reason. A multi-bit count crossed as Gray code (the free
 pointer, ``tick_gray``, the frame counts) must change by at most one step per
 cycle of its own clock, and the free pointer is stepped for that reason.
+
+nextpnr times a block RAM output by the block's read clock alone, so a block
+written on another clock never shows in its timing report. The check
+therefore lists every path from such a block into a register of the read
+clock as a crossing from the write clock. The path passes as block RAM
+storage when the block's read address or enables come, within eight register
+stages of the read clock, from a two-flop synchronizer whose source registers
+are fed from a register that also feeds the block's write address, and the
+table names that synchronizer. The descriptor FIFOs, egress FIFOs, feed
+transmit FIFOs and host FIFOs are built to pass this way, and the run record
+"FIFO and table memories in block RAM" gives the netlists on which they were
+seen to. The feed buffer is read behind
+the descriptor rather than a pointer of its own and is listed in
+``flow/crossings.txt``. Note that the rule follows registers, not names, so
+a synchronizer that carries another value from the write pointer's register
+would pass as well. You can see the rule judged on three small netlists with
+``python3 flow/check_crossings.py --self-test``. The one whose synchronizer
+carries the write pointer passes, and the ones with a synchronizer that
+carries an unrelated flop or with no synchronizer fail as unsynchronized.
 
 Resets
 ------
@@ -180,9 +202,20 @@ Asynchronous FIFO
 
 ``async_fifo`` carries the descriptors of each feed from its receive clock to
 the core clock, 16 entries deep. Its pointers cross as Gray code through
-two-flop synchronizers. The words are held in LUT RAM and read at the read
-pointer without a register, so ``r_data`` is valid whenever ``r_empty`` is
-low.
+two-flop synchronizers. The words are held in LUT RAM, or in block RAM when
+``BLOCK_RAM`` is set, as it is for both descriptor FIFOs (ten DP16KD each).
+In both builds ``r_data`` is valid whenever ``r_empty`` is low. LUT RAM is
+read at the read pointer without a register. The block RAM reads, at every
+read clock edge, the address that the read pointer takes at that edge, so
+its output follows the pointer as the LUT RAM read does.
+
+A word is read only after its write pointer has passed the synchronizer, at
+the third read clock edge after its write or later, so a block RAM read never
+returns a word written at the same time and the FIFO needs no bypass. A read
+of the empty entry can meet a write to it, and that result is not used. The
+block output comes 4.26 ns after the read clock edge on grade 8 (5.1 ns on
+grade 7), so the reader must register ``r_data`` before any logic, as the
+feed port does.
 
 The flags are registered. Each flag register takes one of two values, both
 computed from registers, and the push or pop selects between them, so the
@@ -254,4 +287,7 @@ rules. It takes a synchronizer input bit that changed less than the shorter
 clock period before an edge one edge late, at random one time in four, so
 the bits of a value that jumps in several bits arrive apart, as they can in
 the device. Pointers that are cleared while the other side runs are caught
-this way, which a simulation with ideal synchronizers does not show.
+this way, which a simulation with ideal synchronizers does not show. The
+block RAM build runs beside the LUT RAM build with the same traffic and late
+bits, every output of the two must match at every edge, and no word of the
+block RAM build may be taken before the fourth read edge after its write.

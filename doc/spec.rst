@@ -182,7 +182,9 @@ consecutive requests of 65,535 messages and one for the rest. A range makes
 at most 16 requests in one turn.
 
 The gap unit carries out one operation at a time from an input queue of 32.
-A close takes 5 core cycles. An open or a fill reads every range of its
+The queue is held in four block RAMs, and its head word and flags reach the
+unit in the same cycles as they would from LUT RAM. A close takes 5 core
+cycles. An open or a fill reads every range of its
 channel, one per cycle, and takes 11 to 18 cycles more than the channel has
 ranges, which is at most 67 cycles with the 49 ranges of the bound. A
 channel's packets arrive at most once every 84 core cycles on one feed, and

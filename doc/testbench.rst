@@ -423,9 +423,17 @@ async_fifo      fill and drain with equal, fast-writer, fast-reader and
                 the words really free. The flag latencies and the release
                 time are checked against the rules in the clock and reset
                 plan, and synchronizer input bits arrive one edge late at
-                random.
+                random. The block RAM build runs beside the LUT RAM build on
+                the same traffic and late bits, and every output of the two
+                must match at every edge. No word of the block RAM build may
+                be taken before the fourth read edge after its write.
 sync_fifo       random traffic at three balances, full and empty, reset with
-                words held and an access in the first cycle after it.
+                words held and an access in the first cycle after it, and
+                every pattern of three push and pop cycles from fills of 0
+                to 3 words and from full. The block RAM build runs beside
+                the LUT RAM build on the same traffic, its flags must match
+                at every edge, and its head word is checked whenever it is
+                not empty.
 gap_unit        the registers it answers, the request frame byte by byte
                 with both checksums computed from scratch, a computed zero
                 UDP checksum, retry timing, fills that cut the front, back
