@@ -104,32 +104,38 @@ module tracker (
     wire wr_exp_hi = rb_we && rb_chan && rb_off == 5'd16;
     wire wr_rearm  = rb_we && rb_chan && rb_off == 5'd17 && rb_wdata[0];
 
-    // thresholds and staged values in LUT RAM
-    reg [31:0] time_limit   [0:31];
-    reg [31:0] time_limit_r [0:31];
-    reg [31:0] count_limit  [0:31];
-    reg [31:0] count_limit_r[0:31];
-    reg [31:0] staged_lo    [0:31];
-    reg [31:0] staged_hi    [0:31];
+    // Thresholds and staged values in block RAM, read for stage B at the
+    // channel that A holds. The recomputed deadline reads the time limit at
+    // another channel, so it keeps a copy in LUT RAM.
+    (* ram_style = "block", no_rw_check *) reg [31:0] time_limit  [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] count_limit [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] staged_lo   [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] staged_hi   [0:31];
+    reg [31:0] time_limit_copy [0:31];
+
+    // Host copies of the limits and the CH_EXPECT_HI latches share one
+    // block, addressed by table and channel.
+    localparam [1:0] HOST_TIME = 2'd0, HOST_COUNT = 2'd1, HOST_LATCH = 2'd2;
+    (* ram_style = "block", no_rw_check *) reg [31:0] host_tab [0:127];
 
     // Clear every entry while the core is in reset, one a cycle. The core
-    // reset lasts far longer than 32 cycles, so all read zero when it ends.
-    reg  [4:0]  clear_ch = 5'd0;
-    wire [4:0]  set_ch   = rst ? clear_ch : rb_ch;
+    // reset lasts at least 64 cycles of the 25 MHz oscillator (320 core
+    // cycles), more than the 128 that the host block needs, so every entry
+    // reads zero when it ends.
+    reg  [6:0]  clear_ch = 7'd0;
+    wire [4:0]  set_ch   = rst ? clear_ch[4:0] : rb_ch;
     wire [31:0] set_data = rst ? 32'd0 : rb_wdata;
 
     always @(posedge clk)
-        clear_ch <= rst ? clear_ch + 5'd1 : 5'd0;
+        clear_ch <= rst ? clear_ch + 7'd1 : 7'd0;
 
     always @(posedge clk) begin
         if (rst || wr_time) begin
-            time_limit[set_ch]   <= set_data;
-            time_limit_r[set_ch] <= set_data;
+            time_limit[set_ch]      <= set_data;
+            time_limit_copy[set_ch] <= set_data;
         end
-        if (rst || wr_count) begin
-            count_limit[set_ch]   <= set_data;
-            count_limit_r[set_ch] <= set_data;
-        end
+        if (rst || wr_count)
+            count_limit[set_ch] <= set_data;
         if (rst || wr_exp_lo)
             staged_lo[set_ch] <= set_data;
         if (rst || wr_exp_hi)
@@ -146,25 +152,66 @@ module tracker (
             primary[rb_ch] <= rb_wdata[1];
     end
 
-    // state mirror for host reads
-    reg [63+8:0] mirror [0:31];
+    // state mirror for host reads, written by W
+    reg        w_store;
+    reg [4:0]  w_ch;
+    (* ram_style = "block", no_rw_check *) reg [71:0] mirror [0:31];
+    wire [71:0] mirror_in;
 
-    // answer reads one cycle later
-    reg        rack_q;
-    reg [31:0] rdata_q;
-    wire [71:0] mirror_word = mirror[rb_ch];
-    wire [63:0] mirror_E    = mirror_word[63:0];
-    wire [7:0]  mirror_bits = mirror_word[71:64];
+    // Read the host block and the mirror in the cycle of the access, and
+    // register both outputs before the answer is put together. The answer
+    // comes three cycles after the access.
+    wire       rd_take = rb_re && rb_chan;
+    wire [1:0] rd_table = rb_off == 5'd9 ? HOST_COUNT : rb_off == 5'd16 ? HOST_LATCH : HOST_TIME;
+
+    reg [31:0] host_word;
+    reg [71:0] mirror_word;
+
+    always @(posedge clk) begin
+        host_word   <= host_tab[{rd_table, rb_ch}];
+        mirror_word <= mirror[rb_ch];
+    end
+
+    // A write of W to the channel in the cycle of the read is not seen by
+    // the block output, so keep its word and answer with it.
+    reg        rd_first, rd_second;
+    reg [4:0]  rd_off, rd_ch;
+    reg        rd_hit;
+    reg [71:0] rd_new;
+    reg [31:0] host_q;
+    reg [71:0] mirror_q;
+
+    always @(posedge clk) begin
+        rd_first  <= !rst && rd_take;
+        rd_second <= !rst && rd_first;
+        host_q    <= host_word;
+        mirror_q  <= mirror_word;
+        if (rd_take) begin
+            rd_off <= rb_off;
+            rd_ch  <= rb_ch;
+            rd_hit <= w_store && w_ch == rb_ch;
+            rd_new <= mirror_in;
+        end
+    end
+
+    wire [71:0] mirror_seen = rd_hit ? rd_new : mirror_q;
+    wire [63:0] mirror_E    = mirror_seen[63:0];
+    wire [7:0]  mirror_bits = mirror_seen[71:64];
 
     // A read of the low half latches the high half of the same channel, so
-    // E is never read torn. The latch is cleared in reset with the other
-    // tables.
-    reg  [31:0] expect_hi_latch [0:31];
-    wire        rd_exp_lo = rb_re && rb_chan && rb_off == 5'd15;
+    // E is never read torn. The bus waits for the answer before its next
+    // access, so the latch write never meets a bus write.
+    wire        latch_we  = !rst && rd_second && rd_off == 5'd15;
+    wire        host_we   = rst || wr_time || wr_count || latch_we;
+    wire [6:0]  host_addr = rst ? clear_ch : latch_we ? {HOST_LATCH, rd_ch} : {1'b0, wr_count, rb_ch};
+    wire [31:0] host_data = latch_we ? mirror_E[63:32] : set_data;
 
     always @(posedge clk)
-        if (rst || rd_exp_lo)
-            expect_hi_latch[set_ch] <= rst ? 32'd0 : mirror_E[63:32];
+        if (host_we)
+            host_tab[host_addr] <= host_data;
+
+    reg        rack_q;
+    reg [31:0] rdata_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -173,12 +220,10 @@ module tracker (
         end else begin
             rack_q  <= 1'b0;
             rdata_q <= 32'd0;
-            if (rb_re && rb_chan) begin
-                case (rb_off)
-                5'd8:  begin rack_q <= 1'b1; rdata_q <= time_limit_r[rb_ch]; end
-                5'd9:  begin rack_q <= 1'b1; rdata_q <= count_limit_r[rb_ch]; end
+            if (rd_second) begin
+                case (rd_off)
+                5'd8, 5'd9, 5'd16: begin rack_q <= 1'b1; rdata_q <= host_q; end
                 5'd15: begin rack_q <= 1'b1; rdata_q <= mirror_E[31:0]; end
-                5'd16: begin rack_q <= 1'b1; rdata_q <= expect_hi_latch[rb_ch]; end
                 5'd17: begin rack_q <= 1'b1; rdata_q <= 32'd0; end
                 5'd18: begin rack_q <= 1'b1; rdata_q <= {16'd0, 2'b00, mirror_bits[7:2], 6'd0, mirror_bits[1:0]}; end
                 default: ;
@@ -258,7 +303,6 @@ module tracker (
     reg [4:0]   k_ch;
     reg         c_valid;
     reg [4:0]   c_ch;
-    reg [4:0]   w_ch;
 
     reg [5:0]   st_count;
 
@@ -432,10 +476,9 @@ module tracker (
     reg [5:0]       rec_rank [0:NSLOT-1];
     reg [5:0]       rec_succ [0:NSLOT-1];
 
-    // Keep the record payload in LUT RAM and read it in C.
-    (* ram_style = "distributed" *)
-    reg [143:0] rec_tab [0:NSLOT-1];
-    reg [26:0]  rec_fh  [0:NSLOT-1];
+    // Keep the record payload in block RAM. Only internal events read it.
+    (* ram_style = "block", no_rw_check *) reg [143:0] rec_tab [0:NSLOT-1];
+    (* ram_style = "block", no_rw_check *) reg [26:0]  rec_fh  [0:NSLOT-1];
 
     // Compare records with S on the low RW bits as serial numbers. Every
     // record of a channel lies within 2^33 of S when the result is used.
@@ -456,9 +499,24 @@ module tracker (
         end
     end
 
-    wire [31:0] b_climit = count_limit[b_ch];
-    wire [31:0] b_tlimit = time_limit[b_ch];
-    wire [63:0] b_staged = {staged_hi[b_ch], staged_lo[b_ch]};
+    // Read the thresholds at the channel of A, so that the block output is
+    // that of B. A bus write in the cycle of the read is missing from it,
+    // while the LUT RAM read that it replaces saw the write, so M takes the
+    // written word in its place.
+    reg [31:0] b_tlimit, b_climit, b_staged_lo, b_staged_hi;
+    reg [3:0]  b_wrote;
+    reg [31:0] b_wrote_data;
+
+    always @(posedge clk) begin
+        b_tlimit     <= time_limit[a_ch];
+        b_climit     <= count_limit[a_ch];
+        b_staged_lo  <= staged_lo[a_ch];
+        b_staged_hi  <= staged_hi[a_ch];
+        b_wrote      <= (!rst && rb_ch == a_ch) ? {wr_exp_hi, wr_exp_lo, wr_count, wr_time} : 4'd0;
+        b_wrote_data <= rb_wdata;
+    end
+
+    wire [63:0] b_staged = {b_staged_hi, b_staged_lo};
 
     // ------------------------------------------------------------------
     // Record search patches
@@ -505,6 +563,8 @@ module tracker (
     reg [3*NSLOT-1:0] m_zero;
     reg [31:0]  m_climit, m_tlimit;
     reg [63:0]  m_staged;
+    reg [3:0]   m_wrote;
+    reg [31:0]  m_wrote_data;
     reg         m_set, m_clr;
     reg [3:0]   m_adj;
 
@@ -534,10 +594,18 @@ module tracker (
         m_climit  <= b_climit;
         m_tlimit  <= b_tlimit;
         m_staged  <= b_staged;
+        m_wrote   <= b_wrote;
+        m_wrote_data <= b_wrote_data;
         m_set     <= b_set;
         m_clr     <= b_clr;
         m_adj     <= {3'd0, b_inc} - {3'd0, b_dec};
     end
+
+    // thresholds with a write in the cycle of the read
+    wire [31:0] m_tlimit_now = m_wrote[0] ? m_wrote_data : m_tlimit;
+    wire [31:0] m_climit_now = m_wrote[1] ? m_wrote_data : m_climit;
+    wire [63:0] m_staged_now = {m_wrote[3] ? m_wrote_data : m_staged[63:32],
+                                m_wrote[2] ? m_wrote_data : m_staged[31:0]};
 
     reg  [NSLOT-1:0] m_eq;
     wire [NSLOT-1:0] m_lt = m_same & m_neg;
@@ -669,12 +737,12 @@ module tracker (
         k_dup     <= m_set_now || (!m_clr_now && m_dup);
         k_sum8    <= sum8;
         k_adj     <= m_adj + {3'd0, m_inc} - {3'd0, m_dec};
-        k_climit  <= m_climit;
-        k_tlimit  <= m_tlimit;
-        k_tlimit_zero <= m_tlimit == 32'd0;
-        k_tlimit_one  <= m_tlimit == 32'd1;
-        k_tlimit_two  <= m_tlimit == 32'd2;
-        k_staged  <= m_staged;
+        k_climit  <= m_climit_now;
+        k_tlimit  <= m_tlimit_now;
+        k_tlimit_zero <= m_tlimit_now == 32'd0;
+        k_tlimit_one  <= m_tlimit_now == 32'd1;
+        k_tlimit_two  <= m_tlimit_now == 32'd2;
+        k_staged  <= m_staged_now;
         k_primary <= (wr_ctrl && rb_ch == m_ch) ? rb_wdata[1] : primary[m_ch];
     end
 
@@ -913,10 +981,35 @@ module tracker (
     wire none_lower = (c_below_zero && !inc_now) || (c_below_one && dec_now);
     wire one_lower  = (c_below_one && !inc_now && !dec_now) || (c_below_zero && inc_now) || (c_below_two && dec_now);
 
-    // record payloads, written by W two cycles before any drop reads them
-    wire [143:0] next_rec   = rec_tab[c_next_slot];
-    wire [26:0]  c_head_fh  = rec_fh[c_head_slot];
-    wire [5:0]   third_slot = rec_succ[c_next_slot];
+    // Read the next record at the slot that K loaded. An internal event
+    // never has K's state forwarded, and the event in W is of another
+    // channel, whose hold cannot write a record that this channel holds, so
+    // the block output is exact wherever it is used.
+    reg [143:0] next_rec;
+
+    always @(posedge clk)
+        next_rec <= rec_tab[k_word[376:371]];
+
+    wire [5:0] third_slot = rec_succ[c_next_slot];
+
+    // Read the frame fields of the head in M, at the head that K will load,
+    // and register them in K. A hold of W in the cycle of the read can write
+    // that head (an event three cycles ahead), and the block output misses
+    // it, so C then takes the held fields.
+    wire [5:0]  m_head_next = m_patch ? q_word[354:349] : m_word[354:349];
+    reg  [26:0] k_head_fh, k_fh_new, c_fh_read, c_fh_new;
+    reg         k_fh_hit, c_fh_hit;
+
+    always @(posedge clk) begin
+        k_head_fh <= rec_fh[m_head_next];
+        k_fh_hit  <= w_hold && w_slot == m_head_next;
+        k_fh_new  <= w_rec_fh;
+        c_fh_read <= k_head_fh;
+        c_fh_hit  <= k_fh_hit;
+        c_fh_new  <= k_fh_new;
+    end
+
+    wire [26:0] c_head_fh = c_fh_hit ? c_fh_new : c_fh_read;
 
 
 
@@ -1325,8 +1418,6 @@ module tracker (
     // Send the reset state of each channel through W while init_busy, so
     // that the RAM write port has one source and the reset word costs no
     // multiplexer. No event is in the pipeline then.
-    reg w_store;
-
     always @(posedge clk) begin
         w_store <= init_busy || c_valid;
         w_ch    <= init_busy ? init_count[4:0] : c_ch;
@@ -1529,13 +1620,18 @@ module tracker (
         endcase
     end
 
+    assign mirror_in = {q_held, below(q_E, q_R), w_win, q_E};
+
     always @(posedge clk) begin
         if (w_store) begin
             state_low[w_ch]  <= q_word[191:0];
             state_high[w_ch] <= q_word[SW-1:192];
-            mirror[w_ch]     <= {q_held, below(q_E, q_R), w_win, q_E};
         end
     end
+
+    always @(posedge clk)
+        if (w_store)
+            mirror[w_ch] <= mirror_in;
 
     // Update the records from their ranks as they stand, which W alone
     // writes. A new record takes the count of records below it and moves
@@ -1607,12 +1703,13 @@ module tracker (
         end
     end
 
-    always @(posedge clk) begin
-        if (w_hold) begin
+    always @(posedge clk)
+        if (w_hold)
             rec_tab[w_slot] <= w_rec_data;
-            rec_fh[w_slot]  <= w_rec_fh;
-        end
-    end
+
+    always @(posedge clk)
+        if (w_hold)
+            rec_fh[w_slot] <= w_rec_fh;
 
     // ------------------------------------------------------------------
     // Window deadlines beside the loop
@@ -1642,7 +1739,7 @@ module tracker (
     // read the start and the new limit
     wire [4:0]  recalc_read_ch = limit_wait_ch[24:20];
     wire [31:0] recalc_start   = window_start[recalc_read_ch];
-    wire [31:0] recalc_limit   = time_limit[recalc_read_ch];
+    wire [31:0] recalc_limit   = time_limit_copy[recalc_read_ch];
 
     reg        recalc_read;
     reg [4:0]  recalc_read_q;

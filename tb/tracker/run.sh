@@ -7,13 +7,13 @@ SIM=${SIM:-build/tracker/sim}
 mkdir -p "$SIM"
 
 echo "building testbench with $RTL"
-iverilog -g2012 -Irtl/common -Itb/unit/lib -s tb_tracker -o "$SIM/tb.vvp" tb/tracker/tb_tracker.sv "$RTL"
+iverilog -g2012 -Irtl/common -Itb/unit/lib -Itb/tracker -s tb_tracker -o "$SIM/tb.vvp" tb/tracker/tb_tracker.sv "$RTL"
 
 echo "running testbench"
 timeout 600 vvp -n "$SIM/tb.vvp" "$@" | tee "$SIM/run.log" | grep -v '^INFO'
 
 echo "building pipeline hazard cases"
-iverilog -g2012 -Irtl/common -Itb/unit/lib -s tb_tracker_review -o "$SIM/review.vvp" tb/tracker/tb_tracker_review.sv "$RTL"
+iverilog -g2012 -Irtl/common -Itb/unit/lib -Itb/tracker -s tb_tracker_review -o "$SIM/review.vvp" tb/tracker/tb_tracker_review.sv "$RTL"
 echo "running pipeline hazard cases"
 timeout 600 vvp -n "$SIM/review.vvp" "$@" > "$SIM/review.log" || true
 review=0

@@ -51,6 +51,8 @@ module tb_tracker;
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
 
+    `include "ram_check.svh"
+
     // ------------------------------------------------------------------
     // Slot pool and replicator
     // ------------------------------------------------------------------
@@ -820,6 +822,42 @@ module tb_tracker;
             check_eq(value, 64'd103, $sformatf("ch %0d expected number", c));
         end
         check_drained("queue full");
+        case_end();
+
+        // Register reads and writes of a channel while W writes its state
+        // in almost every cycle. The block RAM checks compare every answer
+        // with the state as written up to the cycle of the read.
+        case_begin("registers_during_forwards");
+        base = 64'h0000_0002_0000_1000;
+        arm(5'd22, base, 32'd100000, 32'd1000);
+        fork
+            for (offset = 0; offset < 60; offset = offset + 1)
+                send(5'd22, base + offset, 16'd1, offset[0], 1'b0);
+            begin : bus_accesses
+                reg [31:0] lo, hi, word;
+                integer n;
+                for (n = 0; n < 6; n = n + 1) begin
+                    reg_read(ch_reg(5'd22, 15), lo);
+                    reg_read(ch_reg(5'd22, 16), hi);
+                    check(hi == base[63:32] && lo >= base[31:0] && lo <= base[31:0] + 60,
+                          $sformatf("expected number 0x%08h_%08h read during forwards", hi, lo));
+                    reg_write(ch_reg(5'd22, 9), 32'd1000 + n);
+                    reg_read(ch_reg(5'd22, 9), word);
+                    check_eq(word, 32'd1000 + n, "count limit read back");
+                    reg_write(ch_reg(5'd22, 8), 32'd100000 + n);
+                    reg_read(ch_reg(5'd22, 8), word);
+                    check_eq(word, 32'd100000 + n, "time limit read back");
+                    reg_read(ch_reg(5'd22, 18), word);
+                    check_eq(word[13:8], 6'd0, "held packets during forwards");
+                end
+            end
+        join
+        idle(20);
+        read_expect(5'd22, value);
+        check_eq(value, base + 60, "expected number after the forwards");
+        check(mirror_writes_seen > 0, "no register read met a write of W");
+        check(threshold_writes_seen > 0, "no threshold write met the read of B");
+        check_drained("registers during forwards");
         case_end();
 
         tests_done();

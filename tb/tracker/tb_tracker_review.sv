@@ -51,6 +51,8 @@ module tb_tracker_review;
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
 
+    `include "ram_check.svh"
+
     // ------------------------------------------------------------------
     // Slot pool and replicator
     // ------------------------------------------------------------------
