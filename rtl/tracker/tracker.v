@@ -283,6 +283,7 @@ module tracker (
     reg [63:0]  a_seq;
     reg [15:0]  a_cnt;
     reg [63:0]  a_end;
+    reg         a_wrap;
     reg         a_eos, a_sess_ok, a_answer;
     reg [31:0]  a_fh;
     reg [15:0]  a_arr;
@@ -293,6 +294,7 @@ module tracker (
     reg [63:0]  b_seq;
     reg [15:0]  b_cnt;
     reg [63:0]  b_end;
+    reg         b_wrap;
     reg         b_eos, b_sess_ok, b_answer;
     reg [31:0]  b_fh;
     reg [15:0]  b_arr;
@@ -350,7 +352,7 @@ module tracker (
     always @(posedge clk) begin
         a_seq <= ev[`EV_SEQ];
         a_cnt <= ev_cnt_eff;
-        a_end <= ev[`EV_SEQ] + {48'd0, ev_cnt_eff};
+        {a_wrap, a_end} <= {1'b0, ev[`EV_SEQ]} + {49'd0, ev_cnt_eff};
         a_fh  <= ev[`EV_FH];
         a_arr <= ev[`EV_ARR];
     end
@@ -456,6 +458,7 @@ module tracker (
         b_seq     <= a_seq;
         b_cnt     <= a_cnt;
         b_end     <= a_end;
+        b_wrap    <= a_wrap;
         b_eos     <= a_eos;
         b_sess_ok <= a_sess_ok;
         b_answer  <= a_answer;
@@ -554,6 +557,7 @@ module tracker (
 
     reg [2:0]   m_kind;
     reg [63:0]  m_seq, m_end;
+    reg         m_wrap;
     reg [15:0]  m_cnt;
     reg         m_eos, m_sess_ok, m_answer;
     reg [31:0]  m_fh;
@@ -581,6 +585,7 @@ module tracker (
         m_kind    <= b_kind;
         m_seq     <= b_seq;
         m_end     <= b_end;
+        m_wrap    <= b_wrap;
         m_cnt     <= b_cnt;
         m_eos     <= b_eos;
         m_sess_ok <= b_sess_ok;
@@ -704,6 +709,7 @@ module tracker (
 
     reg [2:0]   k_kind;
     reg [63:0]  k_seq, k_end;
+    reg         k_wrap;
     reg [15:0]  k_cnt;
     reg         k_eos, k_sess_ok, k_answer;
     reg [31:0]  k_fh;
@@ -727,6 +733,7 @@ module tracker (
         k_kind    <= m_kind;
         k_seq     <= m_seq;
         k_end     <= m_end;
+        k_wrap    <= m_wrap;
         k_cnt     <= m_cnt;
         k_eos     <= m_eos;
         k_sess_ok <= m_sess_ok;
@@ -814,19 +821,51 @@ module tracker (
                                  w_seq, pre_head_end, pre_head_seq, pre_ann, pre_R, pre_E};
     wire [64*(NU+5)-1:0] k_all = {own_head_end, own_head_seq, own_ann, own_R, own_E, k_values};
 
-    reg [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq;
-    reg [64:0]   k_s_diff;
-    integer vi;
-    always @(*) begin
-        for (vi = 0; vi < NU + 5; vi = vi + 1) begin
-            k_s_diff     = {1'b0, k_seq} - {1'b0, k_all[64*vi +: 64]};
-            u_s_lt[vi]   = k_s_diff[64];
-            u_s_eq[vi]   = k_seq == k_all[64*vi +: 64];
-            u_near[vi]   = k_s_diff[63:32] == 32'd0;
-            u_end_lt[vi] = below(k_end, k_all[64*vi +: 64]);
-            u_end_eq[vi] = k_end == k_all[64*vi +: 64];
+    // Compare S and the end with a value V, all from the 65-bit difference
+    // D = S - V. The end is S + C with C below 2^16, so end - V = D + C,
+    // which is D with C added to its low 16 bits and the carry into its
+    // upper 49 bits (borrow and bits 63:16). That sum is negative only if D
+    // is, and not if D is -1 above bit 16 and the low add carries, and it is
+    // zero only if the low sum is zero and D is 0 or -1 above bit 16 with a
+    // matching carry. When S + C passes 2^64 (wrap) the end register holds
+    // it less 2^64, which is below V unless D + C reaches 2^64, and equals
+    // V only at exactly 2^64. tb/tracker/compare_equiv.sh proves this equal
+    // to two 65-bit compares and two 64-bit equalities.
+    function [4:0] compare_value;
+        input [63:0] seq;
+        input [15:0] cnt;
+        input        wrap;
+        input [63:0] value;
+        reg   [64:0] diff;
+        reg   [16:0] low;
+        reg          zero, ones, carry, borrow;
+        begin
+            diff   = {1'b0, seq} - {1'b0, value};
+            low    = {1'b0, diff[15:0]} + {1'b0, cnt};
+            zero   = diff[63:16] == 48'd0;
+            ones   = &diff[63:16];
+            carry  = low[16];
+            borrow = diff[64];
+
+            // S below V, S equal to V, S less than 2^32 above V
+            compare_value[4] = borrow;
+            compare_value[3] = zero && diff[15:0] == 16'd0;
+            compare_value[2] = diff[63:32] == 32'd0;
+
+            // end below V, end equal to V
+            compare_value[1] = wrap ? !(!borrow && ones && carry) : borrow && !(ones && carry);
+            compare_value[0] = low[15:0] == 16'd0 &&
+                               (wrap ? !borrow && ones && carry
+                                     : (!borrow && zero && !carry) || (borrow && ones && carry));
         end
-    end
+    endfunction
+
+    reg [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq;
+    integer vi;
+    always @(*)
+        for (vi = 0; vi < NU + 5; vi = vi + 1)
+            {u_s_lt[vi], u_s_eq[vi], u_near[vi], u_end_lt[vi], u_end_eq[vi]} =
+                compare_value(k_seq, k_cnt, k_wrap, k_all[64*vi +: 64]);
 
     // W's selects over the candidates, in the order of k_values
     wire [NU-1:0] u_E    = {5'd0, w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep};

@@ -19,5 +19,8 @@ timeout 600 vvp -n "$SIM/review.vvp" "$@" > "$SIM/review.log" || true
 review=0
 python3 tb/tracker/check_cases.py tracker "$SIM/review.log" tests/known_misses.txt || review=1
 
+equiv=0
+RTL="$RTL" SIM="$SIM" sh tb/tracker/compare_equiv.sh || equiv=1
+
 grep -q '^DONE [0-9]* cases, 0 failed$' "$SIM/run.log"
-test $review -eq 0
+test $review -eq 0 -a $equiv -eq 0
