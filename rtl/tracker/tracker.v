@@ -1676,14 +1676,36 @@ module tracker (
     // writes. A new record takes the count of records below it and moves
     // every record of the channel at or above that rank up. A dropped head
     // moves every other record of the channel down.
+    // Place a record's rank against a new rank from one 7-bit difference:
+    // at or above it (no borrow), or exactly one below it (all ones, which
+    // a new rank of zero never gives).
+    function [1:0] rank_order;
+        input [5:0] rank;
+        input [5:0] new_rank;
+        reg   [6:0] diff;
+        begin
+            diff       = {1'b0, rank} - {1'b0, new_rank};
+            rank_order = {!diff[6], &diff};
+        end
+    endfunction
+
+    // step a rank up, or down for a drop
+    function [5:0] rank_step;
+        input [5:0] rank;
+        input       down;
+        rank_step = rank + {{5{down}}, 1'b1};
+    endfunction
+
     reg [NSLOT-1:0] w_same, w_inc, w_dec, w_pred;
+    reg [1:0]       w_order;
     integer k;
     always @(*) begin
         for (k = 0; k < NSLOT; k = k + 1) begin
+            w_order   = rank_order(rec_rank[k], w_rank_new);
             w_same[k] = rec_valid[k] && (rec_ch[k] == w_rec_ch);
-            w_inc[k]  = w_hold && w_same[k] && (rec_rank[k] >= w_rank_new);
+            w_inc[k]  = w_hold && w_same[k] && w_order[1];
             w_dec[k]  = w_drop && w_same[k] && (w_head_slot != k[5:0]);
-            w_pred[k] = w_hold && w_same[k] && (w_rank_new != 6'd0) && (rec_rank[k] == w_rank_new - 6'd1);
+            w_pred[k] = w_hold && w_same[k] && w_order[0];
         end
     end
 
@@ -1700,10 +1722,8 @@ module tracker (
             end else begin
                 if (w_drop && w_head_slot == entry[5:0])
                     rec_valid[entry] <= 1'b0;
-                if (w_inc[entry])
-                    rec_rank[entry] <= rec_rank[entry] + 6'd1;
-                if (w_dec[entry])
-                    rec_rank[entry] <= rec_rank[entry] - 6'd1;
+                if (w_inc[entry] || w_dec[entry])
+                    rec_rank[entry] <= rank_step(rec_rank[entry], w_dec[entry]);
             end
         end
     end
