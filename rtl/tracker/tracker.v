@@ -283,7 +283,6 @@ module tracker (
     reg [63:0]  a_seq;
     reg [15:0]  a_cnt;
     reg [63:0]  a_end;
-    reg         a_wrap;
     reg         a_eos, a_sess_ok, a_answer;
     reg [31:0]  a_fh;
     reg [15:0]  a_arr;
@@ -294,7 +293,6 @@ module tracker (
     reg [63:0]  b_seq;
     reg [15:0]  b_cnt;
     reg [63:0]  b_end;
-    reg         b_wrap;
     reg         b_eos, b_sess_ok, b_answer;
     reg [31:0]  b_fh;
     reg [15:0]  b_arr;
@@ -352,7 +350,7 @@ module tracker (
     always @(posedge clk) begin
         a_seq <= ev[`EV_SEQ];
         a_cnt <= ev_cnt_eff;
-        {a_wrap, a_end} <= {1'b0, ev[`EV_SEQ]} + {49'd0, ev_cnt_eff};
+        a_end <= ev[`EV_SEQ] + {48'd0, ev_cnt_eff};
         a_fh  <= ev[`EV_FH];
         a_arr <= ev[`EV_ARR];
     end
@@ -458,7 +456,6 @@ module tracker (
         b_seq     <= a_seq;
         b_cnt     <= a_cnt;
         b_end     <= a_end;
-        b_wrap    <= a_wrap;
         b_eos     <= a_eos;
         b_sess_ok <= a_sess_ok;
         b_answer  <= a_answer;
@@ -557,7 +554,6 @@ module tracker (
 
     reg [2:0]   m_kind;
     reg [63:0]  m_seq, m_end;
-    reg         m_wrap;
     reg [15:0]  m_cnt;
     reg         m_eos, m_sess_ok, m_answer;
     reg [31:0]  m_fh;
@@ -585,7 +581,6 @@ module tracker (
         m_kind    <= b_kind;
         m_seq     <= b_seq;
         m_end     <= b_end;
-        m_wrap    <= b_wrap;
         m_cnt     <= b_cnt;
         m_eos     <= b_eos;
         m_sess_ok <= b_sess_ok;
@@ -709,7 +704,6 @@ module tracker (
 
     reg [2:0]   k_kind;
     reg [63:0]  k_seq, k_end;
-    reg         k_wrap;
     reg [15:0]  k_cnt;
     reg         k_eos, k_sess_ok, k_answer;
     reg [31:0]  k_fh;
@@ -719,6 +713,7 @@ module tracker (
     reg [23:0]  k_sum8;
     reg [3:0]   k_adj;
     reg [31:0]  k_climit, k_tlimit;
+    reg [67:0]  k_count_room;
     reg         k_tlimit_zero, k_tlimit_one, k_tlimit_two;
     reg [63:0]  k_staged;
     reg         k_primary;
@@ -733,7 +728,6 @@ module tracker (
         k_kind    <= m_kind;
         k_seq     <= m_seq;
         k_end     <= m_end;
-        k_wrap    <= m_wrap;
         k_cnt     <= m_cnt;
         k_eos     <= m_eos;
         k_sess_ok <= m_sess_ok;
@@ -745,6 +739,7 @@ module tracker (
         k_sum8    <= sum8;
         k_adj     <= m_adj + {3'd0, m_inc} - {3'd0, m_dec};
         k_climit  <= m_climit_now;
+        k_count_room <= count_room(m_climit_now, m_cnt, k_cnt);
         k_tlimit  <= m_tlimit_now;
         k_tlimit_zero <= m_tlimit_now == 32'd0;
         k_tlimit_one  <= m_tlimit_now == 32'd1;
@@ -785,7 +780,7 @@ module tracker (
     reg         c_tlimit_zero, c_tlimit_one, c_tlimit_two;
     reg [63:0]  c_staged;
     reg         c_primary;
-    reg [NV-1:0] c_s_lt, c_s_eq, c_near, c_end_lt, c_end_eq;
+    reg [NV-1:0] c_s_lt, c_s_eq, c_near, c_end_lt, c_end_le;
     reg         c_over_keep, c_over_add, c_over_sub;
     reg         c_expired;
     reg         c_head_lt_e, c_head_eq_e, c_ann_le_e, c_head_end_gt_e, c_head_gt_r, c_head_end_gt_r;
@@ -821,51 +816,56 @@ module tracker (
                                  w_seq, pre_head_end, pre_head_seq, pre_ann, pre_R, pre_E};
     wire [64*(NU+5)-1:0] k_all = {own_head_end, own_head_seq, own_ann, own_R, own_E, k_values};
 
-    // Compare S and the end with a value V, all from the 65-bit difference
-    // D = S - V. The end is S + C with C below 2^16, so end - V = D + C,
-    // which is D with C added to its low 16 bits and the carry into its
-    // upper 49 bits (borrow and bits 63:16). That sum is negative only if D
-    // is, and not if D is -1 above bit 16 and the low add carries, and it is
-    // zero only if the low sum is zero and D is 0 or -1 above bit 16 with a
-    // matching carry. When S + C passes 2^64 (wrap) the end register holds
-    // it less 2^64, which is below V unless D + C reaches 2^64, and equals
-    // V only at exactly 2^64. tb/tracker/compare_equiv.sh proves this equal
-    // to two 65-bit compares and two 64-bit equalities.
-    function [4:0] compare_value;
+    // Compare S and the end with a value V through the differences S - V
+    // and end - V, whose borrows give the order and whose zero tests give
+    // the equalities. Zero tests behind the carry chains take about a
+    // third of the LUTs that equalities with the shared S and end take.
+    // The end is only ever used as below V, or at or below it.
+    function [7:0] value_parts;
         input [63:0] seq;
-        input [15:0] cnt;
-        input        wrap;
+        input [63:0] last;
         input [63:0] value;
-        reg   [64:0] diff;
-        reg   [16:0] low;
-        reg          zero, ones, carry, borrow;
+        reg   [64:0] seq_diff, end_diff;
         begin
-            diff   = {1'b0, seq} - {1'b0, value};
-            low    = {1'b0, diff[15:0]} + {1'b0, cnt};
-            zero   = diff[63:16] == 48'd0;
-            ones   = &diff[63:16];
-            carry  = low[16];
-            borrow = diff[64];
-
-            // S below V, S equal to V, S less than 2^32 above V
-            compare_value[4] = borrow;
-            compare_value[3] = zero && diff[15:0] == 16'd0;
-            compare_value[2] = diff[63:32] == 32'd0;
-
-            // end below V, end equal to V
-            compare_value[1] = wrap ? !(!borrow && ones && carry) : borrow && !(ones && carry);
-            compare_value[0] = low[15:0] == 16'd0 &&
-                               (wrap ? !borrow && ones && carry
-                                     : (!borrow && zero && !carry) || (borrow && ones && carry));
+            seq_diff    = {1'b0, seq} - {1'b0, value};
+            end_diff    = {1'b0, last} - {1'b0, value};
+            value_parts = {seq_diff[64], seq_diff[63:48] == 16'd0, seq_diff[47:32] == 16'd0, seq_diff[31:0] == 32'd0,
+                           end_diff[64], end_diff[63:50] == 14'd0, end_diff[49:36] == 14'd0, end_diff[35:0] == 36'd0};
         end
     endfunction
 
-    reg [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq;
-    integer vi;
-    always @(*)
-        for (vi = 0; vi < NU + 5; vi = vi + 1)
-            {u_s_lt[vi], u_s_eq[vi], u_near[vi], u_end_lt[vi], u_end_eq[vi]} =
-                compare_value(k_seq, k_cnt, k_wrap, k_all[64*vi +: 64]);
+    // S below V, S equal to V, S less than 2^32 above V, end below V, end at
+    // or below V
+    function [4:0] value_compare;
+        input [7:0] parts;
+        value_compare = {parts[7], parts[6] && parts[5] && parts[4], parts[6] && parts[5],
+                         parts[3], parts[3] || (parts[2] && parts[1] && parts[0])};
+    endfunction
+
+    // Keep the zero tests of the upper bits apart from those of the lower
+    // bits, which leave the carry chain earlier. ABC balances each test over
+    // all 64 bits otherwise, which puts one LUT more behind the last carry
+    // than the compares with the shared S and end had. The lower end bits
+    // join the middle group, so that the select of the compare takes the
+    // end's two groups and its borrow in one LUT.
+    wire [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le;
+    genvar candidate;
+
+    generate
+        for (candidate = 0; candidate < NU + 5; candidate = candidate + 1) begin : value_compares
+            wire [7:0] parts = value_parts(k_seq, k_end, k_all[64*candidate +: 64]);
+            (* keep *) wire seq_top_zero = parts[6];
+            (* keep *) wire seq_mid_zero = parts[5];
+            (* keep *) wire seq_low_zero = parts[4];
+            (* keep *) wire end_top_zero = parts[2];
+            (* keep *) wire end_low_zero = parts[0];
+            (* keep *) wire end_mid_zero = parts[1] && end_low_zero;
+
+            assign {u_s_lt[candidate], u_s_eq[candidate], u_near[candidate], u_end_lt[candidate], u_end_le[candidate]} =
+                value_compare({parts[7], seq_top_zero, seq_mid_zero, seq_low_zero,
+                               parts[3], end_top_zero, end_mid_zero, 1'b1});
+        end
+    endgenerate
 
     // W's selects over the candidates, in the order of k_values
     wire [NU-1:0] u_E    = {5'd0, w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep};
@@ -883,39 +883,89 @@ module tracker (
         input [4:0]    loaded;
         input          zero;
         input          use_w;
-        input [NU+4:0] s_lt, s_eq, near, end_lt, end_eq;
+        input [NU+4:0] s_lt, s_eq, near, end_lt, end_le;
         input [2:0]    zero_cmp;
         begin
             if (use_w)
                 pick = {(sel & s_lt[NU-1:0]) != 0, ((sel & s_eq[NU-1:0]) != 0) || (zero && zero_cmp[2]),
                         ((sel & near[NU-1:0]) != 0) || (zero && zero_cmp[1]),
-                        (sel & end_lt[NU-1:0]) != 0, ((sel & end_eq[NU-1:0]) != 0) || (zero && zero_cmp[0])};
+                        (sel & end_lt[NU-1:0]) != 0, ((sel & end_le[NU-1:0]) != 0) || (zero && zero_cmp[0])};
             else
                 pick = {(loaded & s_lt[NU+4:NU]) != 0, (loaded & s_eq[NU+4:NU]) != 0, (loaded & near[NU+4:NU]) != 0,
-                        (loaded & end_lt[NU+4:NU]) != 0, (loaded & end_eq[NU+4:NU]) != 0};
+                        (loaded & end_lt[NU+4:NU]) != 0, (loaded & end_le[NU+4:NU]) != 0};
         end
     endfunction
 
     wire ann_zero = !(w_a_keep || w_a_seq || w_a_end || w_a_head_end);
-    wire [4:0] f_E    = pick(u_E,    5'b00001, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_R    = pick(u_R,    5'b00010, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_ann  = pick(u_ann,  5'b00100, ann_zero, k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_head = pick(u_head, 5'b01000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_hend = pick(u_hend, 5'b10000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+    wire [4:0] f_E    = pick(u_E,    5'b00001, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_R    = pick(u_R,    5'b00010, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_ann  = pick(u_ann,  5'b00100, ann_zero, k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_head = pick(u_head, 5'b01000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_hend = pick(u_hend, 5'b10000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
 
     // compares of the eight values in the order of C's selects
     wire [NV-1:0] k_s_lt   = {u_s_lt[NU-1],   u_s_lt[NU-2],   u_s_lt[NU-3],   f_hend[4], f_head[4], f_ann[4], f_R[4], f_E[4]};
     wire [NV-1:0] k_s_eq   = {u_s_eq[NU-1],   u_s_eq[NU-2],   u_s_eq[NU-3],   f_hend[3], f_head[3], f_ann[3], f_R[3], f_E[3]};
     wire [NV-1:0] k_near   = {u_near[NU-1],   u_near[NU-2],   u_near[NU-3],   f_hend[2], f_head[2], f_ann[2], f_R[2], f_E[2]};
     wire [NV-1:0] k_end_lt = {u_end_lt[NU-1], u_end_lt[NU-2], u_end_lt[NU-3], f_hend[1], f_head[1], f_ann[1], f_R[1], f_E[1]};
-    wire [NV-1:0] k_end_eq = {u_end_eq[NU-1], u_end_eq[NU-2], u_end_eq[NU-3], f_hend[0], f_head[0], f_ann[0], f_R[0], f_E[0]};
+    wire [NV-1:0] k_end_le = {u_end_le[NU-1], u_end_le[NU-2], u_end_le[NU-3], f_hend[0], f_head[0], f_ann[0], f_R[0], f_E[0]};
 
-    // count threshold after a hold of this packet, for each change of the
-    // held messages that C can make
-    wire [63:0] climit_wide = {32'd0, k_climit};
-    wire [63:0] msgs_keep   = {42'd0, k_held_msgs} + {48'd0, k_cnt};
-    wire [63:0] msgs_added  = msgs_keep + {48'd0, c_cnt};
-    wire [63:0] msgs_taken  = msgs_keep - {48'd0, k_head_cnt};
+    // Compare the count threshold with the messages held after a hold of
+    // this packet, for each change of them that C can make. M works out how
+    // far the threshold lies above the packet's count, and above both
+    // counts for a packet behind a hold (count_room), so that K compares the
+    // held messages, which arrive late through the forwarded state, behind
+    // one carry chain. A head count larger than the count left (a stale head
+    // of a channel with nothing held) makes that count negative, which the
+    // 64-bit difference made larger than any threshold.
+    function limit_below;
+        input [31:0] limit;
+        input [24:0] count;
+        reg   [32:0] d;
+        begin
+            d           = {1'b0, limit} - {8'd0, count};
+            limit_below = d[32];
+        end
+    endfunction
+
+    function signed_below;
+        input [34:0] a;
+        input [34:0] b;
+        reg   [35:0] d;
+        begin
+            d            = {a[34], a} - {b[34], b};
+            signed_below = d[35];
+        end
+    endfunction
+
+    function [67:0] count_room;
+        input [31:0] limit;
+        input [15:0] cnt;
+        input [15:0] next_cnt;
+        reg   [33:0] keep;
+        begin
+            keep       = {2'd0, limit} - {18'd0, cnt};
+            count_room = {keep, keep - {18'd0, next_cnt}};
+        end
+    endfunction
+
+    function [2:0] count_over;
+        input [67:0] room;
+        input [21:0] held;
+        input [15:0] cnt;
+        input [15:0] head_cnt;
+        reg   [34:0] keep_room, add_room, held_wide;
+        begin
+            keep_room  = {room[67], room[67:34]};
+            add_room   = {room[33], room[33:0]};
+            held_wide  = {13'd0, held};
+            count_over = {signed_below(keep_room, held_wide), signed_below(add_room, held_wide),
+                          signed_below(held_wide + {19'd0, cnt}, {19'd0, head_cnt}) ||
+                          signed_below(keep_room, held_wide - {19'd0, head_cnt})};
+        end
+    endfunction
+
+    wire [2:0] k_over = count_over(k_count_room, k_held_msgs, k_cnt, k_head_cnt);
 
     // distances from E, whose low 16 bits and nibble flags give a lost count
     wire [63:0] k_dist_head = own_head_seq - own_E;
@@ -960,10 +1010,10 @@ module tracker (
         c_s_eq        <= k_s_eq;
         c_near        <= k_near;
         c_end_lt      <= k_end_lt;
-        c_end_eq      <= k_end_eq;
-        c_over_keep   <= below(climit_wide, msgs_keep);
-        c_over_add    <= below(climit_wide, msgs_added);
-        c_over_sub    <= below(climit_wide, msgs_taken);
+        c_end_le      <= k_end_le;
+        c_over_keep   <= k_over[2];
+        c_over_add    <= k_over[1];
+        c_over_sub    <= k_over[0];
 
         // compares of the state for an internal event
         c_head_lt_e       <= below(own_head_seq, own_E);
@@ -975,7 +1025,7 @@ module tracker (
         c_ann_gt_r        <= below(own_R, own_ann);
         c_ann_le_head_end <= !below(own_head_end, own_ann);
         c_ann_le_head     <= !below(own_head_seq, own_ann);
-        c_over_now        <= below(climit_wide, {42'd0, own_msgs});
+        c_over_now        <= limit_below(k_climit, {3'd0, own_msgs});
 
         // The expired bit as it stands when C decides. W's restart or
         // closure of the channel would change it in between, but W never
@@ -1063,11 +1113,11 @@ module tracker (
     // compares of a packet against the state before it
     wire s_eq_e     = (sel_e & c_s_eq) != 8'd0;
     wire s_lt_e     = (sel_e & c_s_lt) != 8'd0;
-    wire end_le_e   = (sel_e & (c_end_lt | c_end_eq)) != 8'd0;
+    wire end_le_e   = (sel_e & c_end_le) != 8'd0;
     wire near       = (sel_e & c_near) != 8'd0;
     wire s_gt_r     = (sel_r & ~c_s_lt & ~c_s_eq) != 8'd0;
     wire s_lt_r     = (sel_r & c_s_lt) != 8'd0;
-    wire end_gt_r   = (sel_r & ~c_end_lt & ~c_end_eq) != 8'd0;
+    wire end_gt_r   = (sel_r & ~c_end_le) != 8'd0;
     wire ann_le_end = (sel_a & c_end_lt) == 8'd0;
     wire is_over_hold = (sel_m[0] && c_over_keep) || (sel_m[1] && c_over_add) || (sel_m[2] && c_over_sub);
     wire some_held  = c_patch ? (w_hold || !(w_held_zero || (w_held_one && w_drop))) : c_some_held;
