@@ -409,6 +409,14 @@ module tracker (
         end
     end
 
+    // Give the decision of C a copy of c_patch of its own, away from the
+    // 377 selects of C's state. The copy differs in reset value only so
+    // that synthesis keeps it apart, and no event is valid then.
+    reg c_decide_patch;
+
+    always @(posedge clk)
+        c_decide_patch <= rst ? 1'b1 : k_fwd_c;
+
     // ------------------------------------------------------------------
     // Stage B: read the channel, search the hold records
     // ------------------------------------------------------------------
@@ -817,53 +825,46 @@ module tracker (
     wire [64*(NU+5)-1:0] k_all = {own_head_end, own_head_seq, own_ann, own_R, own_E, k_values};
 
     // Compare S and the end with a value V through the differences S - V
-    // and end - V, whose borrows give the order and whose zero tests give
-    // the equalities. Zero tests behind the carry chains take about a
-    // third of the LUTs that equalities with the shared S and end take.
-    // The end is only ever used as below V, or at or below it.
-    function [7:0] value_parts;
+    // and end - V, whose borrows give the order. The equality of S comes
+    // from a zero test of its difference, which takes about a third of the
+    // LUTs of an equality with the shared S. The end keeps its equality,
+    // so that the end compares never wait for a zero test behind the carry
+    // chain, and it is only ever used as below V, or at or below it.
+    function [5:0] value_parts;
         input [63:0] seq;
         input [63:0] last;
         input [63:0] value;
-        reg   [64:0] seq_diff, end_diff;
+        reg   [64:0] seq_diff;
         begin
             seq_diff    = {1'b0, seq} - {1'b0, value};
-            end_diff    = {1'b0, last} - {1'b0, value};
             value_parts = {seq_diff[64], seq_diff[63:48] == 16'd0, seq_diff[47:32] == 16'd0, seq_diff[31:0] == 32'd0,
-                           end_diff[64], end_diff[63:50] == 14'd0, end_diff[49:36] == 14'd0, end_diff[35:0] == 36'd0};
+                           below(last, value), last == value};
         end
     endfunction
 
     // S below V, S equal to V, S less than 2^32 above V, end below V, end at
     // or below V
     function [4:0] value_compare;
-        input [7:0] parts;
-        value_compare = {parts[7], parts[6] && parts[5] && parts[4], parts[6] && parts[5],
-                         parts[3], parts[3] || (parts[2] && parts[1] && parts[0])};
+        input [5:0] parts;
+        value_compare = {parts[5], parts[4] && parts[3] && parts[2], parts[4] && parts[3], parts[1], parts[1] || parts[0]};
     endfunction
 
-    // Keep the zero tests of the upper bits apart from those of the lower
-    // bits, which leave the carry chain earlier. ABC balances each test over
-    // all 64 bits otherwise, which puts one LUT more behind the last carry
-    // than the compares with the shared S and end had. The lower end bits
-    // join the middle group, so that the select of the compare takes the
-    // end's two groups and its borrow in one LUT.
+    // Keep the zero tests of the upper bits of S - V apart from those of the
+    // lower bits, which leave the carry chain earlier. ABC balances the test
+    // over all 64 bits otherwise, which puts one LUT more behind the last
+    // carry than the select in K can take.
     wire [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le;
     genvar candidate;
 
     generate
         for (candidate = 0; candidate < NU + 5; candidate = candidate + 1) begin : value_compares
-            wire [7:0] parts = value_parts(k_seq, k_end, k_all[64*candidate +: 64]);
-            (* keep *) wire seq_top_zero = parts[6];
-            (* keep *) wire seq_mid_zero = parts[5];
-            (* keep *) wire seq_low_zero = parts[4];
-            (* keep *) wire end_top_zero = parts[2];
-            (* keep *) wire end_low_zero = parts[0];
-            (* keep *) wire end_mid_zero = parts[1] && end_low_zero;
+            wire [5:0] parts = value_parts(k_seq, k_end, k_all[64*candidate +: 64]);
+            (* keep *) wire seq_top_zero = parts[4];
+            (* keep *) wire seq_mid_zero = parts[3];
+            (* keep *) wire seq_low_zero = parts[2];
 
             assign {u_s_lt[candidate], u_s_eq[candidate], u_near[candidate], u_end_lt[candidate], u_end_le[candidate]} =
-                value_compare({parts[7], seq_top_zero, seq_mid_zero, seq_low_zero,
-                               parts[3], end_top_zero, end_mid_zero, 1'b1});
+                value_compare({parts[5], seq_top_zero, seq_mid_zero, seq_low_zero, parts[1:0]});
         end
     endgenerate
 
@@ -1062,10 +1063,10 @@ module tracker (
         c_head_seq = c_base[255:192];
 
     // search as patched for the hold or drop that W makes in this cycle
-    wire set_now  = c_patch && w_hold && c_cmp[3];
-    wire clr_now  = c_patch && w_drop && c_cmp[1];
-    wire inc_now  = c_patch && w_hold && c_cmp[2];
-    wire dec_now  = c_patch && w_drop && c_cmp[0];
+    wire set_now  = c_decide_patch && w_hold && c_cmp[3];
+    wire clr_now  = c_decide_patch && w_drop && c_cmp[1];
+    wire inc_now  = c_decide_patch && w_hold && c_cmp[2];
+    wire dec_now  = c_decide_patch && w_drop && c_cmp[0];
     wire dup      = set_now || (!clr_now && c_dup);
     wire none_lower = (c_below_zero && !inc_now) || (c_below_one && dec_now);
     wire one_lower  = (c_below_one && !inc_now && !dec_now) || (c_below_zero && inc_now) || (c_below_two && dec_now);
@@ -1102,13 +1103,13 @@ module tracker (
 
 
 
-    wire [NV-1:0] sel_e = c_patch ? {w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep}
+    wire [NV-1:0] sel_e = c_decide_patch ? {w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep}
                                   : 8'd1 << V_E;
-    wire [NV-1:0] sel_r = c_patch ? {w_r_staged, w_r_end, w_r_seq, w_r_head_end, w_r_head_seq, w_r_ann, w_r_keep, 1'b0}
+    wire [NV-1:0] sel_r = c_decide_patch ? {w_r_staged, w_r_end, w_r_seq, w_r_head_end, w_r_head_seq, w_r_ann, w_r_keep, 1'b0}
                                   : 8'd1 << V_R;
-    wire [NV-1:0] sel_a = c_patch ? {1'b0, w_a_end, w_a_seq, w_a_head_end, 1'b0, w_a_keep, 2'b00}
+    wire [NV-1:0] sel_a = c_decide_patch ? {1'b0, w_a_end, w_a_seq, w_a_head_end, 1'b0, w_a_keep, 2'b00}
                                   : 8'd1 << V_ANN;
-    wire [2:0]    sel_m = !c_patch ? 3'b001 : w_hold ? 3'b010 : w_drop ? 3'b100 : 3'b001;
+    wire [2:0]    sel_m = !c_decide_patch ? 3'b001 : w_hold ? 3'b010 : w_drop ? 3'b100 : 3'b001;
 
     // compares of a packet against the state before it
     wire s_eq_e     = (sel_e & c_s_eq) != 8'd0;
@@ -1120,7 +1121,7 @@ module tracker (
     wire end_gt_r   = (sel_r & ~c_end_le) != 8'd0;
     wire ann_le_end = (sel_a & c_end_lt) == 8'd0;
     wire is_over_hold = (sel_m[0] && c_over_keep) || (sel_m[1] && c_over_add) || (sel_m[2] && c_over_sub);
-    wire some_held  = c_patch ? (w_hold || !(w_held_zero || (w_held_one && w_drop))) : c_some_held;
+    wire some_held  = c_decide_patch ? (w_hold || !(w_held_zero || (w_held_one && w_drop))) : c_some_held;
     wire none_held  = !some_held;
 
     // compares of an internal event

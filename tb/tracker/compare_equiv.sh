@@ -19,6 +19,7 @@ function_text() {
 }
 
 echo "compare_equiv: taking the compare functions from $RTL"
+below64_text=$(function_text below) || exit 1
 parts_text=$(function_text value_parts) || exit 1
 value_text=$(function_text value_compare) || exit 1
 order_text=$(function_text rank_order) || exit 1
@@ -58,10 +59,9 @@ endmodule
 
 module tracker_value (input [63:0] seq, input [15:0] cnt, input [63:0] value, output [4:0] result);
 EOF
-printf '%s\n%s\n' "$parts_text" "$value_text" >> "$OUT"
+printf '%s\n%s\n%s\n' "$below64_text" "$parts_text" "$value_text" >> "$OUT"
 cat >> "$OUT" <<'EOF'
-    wire [7:0] parts = value_parts(seq, seq + {48'd0, cnt}, value);
-    assign result = value_compare({parts[7:2], parts[1] && parts[0], 1'b1});
+    assign result = value_compare(value_parts(seq, seq + {48'd0, cnt}, value));
 endmodule
 
 module tracker_rank (input [5:0] rank, input [5:0] new_rank, input down, output [7:0] result);
