@@ -302,6 +302,79 @@ internal event in K or C, so no clear of W falls between.
 The gap operation of an event is worked out in W from C's row and compares,
 so it reaches the gap banks a cycle after the dispatch of the same event.
 
+Memories
+--------
+
+The loop state stays in distributed RAM, because B reads it in the cycle in
+which W may write it (see Pipeline). The other tables that are read at one
+address per cycle are block RAM with a registered read wherever the address
+is known a cycle before its value is needed.
+
+===========================  ============  ===========  =========================
+Table                        Words x bits  Memory       Read
+===========================  ============  ===========  =========================
+loop state                   32 x 377      LUT RAM      in B, at B's channel
+CH_TIME_LIMIT,               4 x 32 x 32   4 DP16KD     at A's channel, for B
+CH_COUNT_LIMIT and the
+staged E halves
+host copies of the limits    3 x 32 x 32   1 DP16KD     at a register read
+and the CH_EXPECT_HI
+latches
+state mirror (E, R > E,      32 x 72       2 DP16KD     at a register read
+window, held packets)
+record payload (``seq``,     48 x 144      4 DP16KD     in K, at the next record
+end, ``cnt``)                                           that K loaded
+record frame fields          48 x 27       1 DP16KD     in M, at the head that K
+(length, arrival time)                                  will load
+window start ``T0`` and a    2 x 32 x 32   LUT RAM      five cycles after a
+copy of CH_TIME_LIMIT                                   CH_TIME_LIMIT write
+statistics queue             2 x 16 x 27   LUT RAM      at the head of the queue
+internal queue               16 x 7        LUT RAM      at the head of the queue
+===========================  ============  ===========  =========================
+
+A block RAM read in the cycle of a write to the same word returns an
+undefined word, and the tracker never uses such a word:
+
+* A register write in the cycle in which the thresholds of its channel are
+  read for B is taken from the bus in M. Every event therefore sees the
+  writes made before its cycle in B, as a read in B would.
+* Only internal events use the record payload and the frame fields, and an
+  internal event follows an event of its channel by three cycles or more
+  (Event order). While the payload is read in K, W carries another channel,
+  whose hold can only write a slot that the channel of the read does not
+  hold. The frame fields are read in M, where W can carry a hold of the same
+  channel three cycles ahead that writes the new head. C then takes the
+  fields of that hold instead.
+* W writes the mirror of its channel in most cycles, and a register read that
+  meets that write answers with the written word.
+
+The testbench keeps a LUT RAM copy of each of these tables and checks every
+read that a decision or an answer uses against it.
+
+The window start and the copy of the time limit stay in LUT RAM. The
+recomputed deadline reads both five cycles after a CH_TIME_LIMIT write and
+adds them in the same cycle, and it must see every restart written up to the
+cycle before. A registered read would need a bypass of the last two restarts
+in front of the adder, which costs about as much as the LUT RAM it would
+replace.
+
+The tables are cleared one word per cycle while the core is in reset, which
+takes 128 cycles for the host block. The core reset lasts at least 320 core
+cycles (64 cycles of the 25 MHz oscillator).
+
+Register reads
+~~~~~~~~~~~~~~
+
+The tracker answers your read of CH_TIME_LIMIT, CH_COUNT_LIMIT,
+CH_EXPECT_LO, CH_EXPECT_HI, CH_REARM or CH_STATE three cycles after it takes
+the read, well within the eight cycles that "Register bus" in "Internal
+formats" allows. A
+read of CH_EXPECT_LO or CH_STATE returns the state as W has written it up to
+the end of the cycle in which the tracker takes the read. A read of
+CH_EXPECT_LO latches the high half of the same value for CH_EXPECT_HI in the
+cycle before the answer. The bus waits for the answer before its next access,
+so that latch write never meets a register write.
+
 Model checking
 --------------
 

@@ -106,7 +106,9 @@ module tracker (
 
     // Thresholds and staged values in block RAM, read for stage B at the
     // channel that A holds. The recomputed deadline reads the time limit at
-    // another channel, so it keeps a copy in LUT RAM.
+    // another channel, so it keeps a copy in LUT RAM. No block read that
+    // meets a write of the same word is used, as each read below explains,
+    // so no_rw_check spares yosys the logic that would return the old word.
     (* ram_style = "block", no_rw_check *) reg [31:0] time_limit  [0:31];
     (* ram_style = "block", no_rw_check *) reg [31:0] count_limit [0:31];
     (* ram_style = "block", no_rw_check *) reg [31:0] staged_lo   [0:31];
