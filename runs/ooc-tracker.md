@@ -13,6 +13,14 @@ nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/tracker/tracker.jso
 
 ## Result
 
+Run 33, under Run 33 below, keeps the tables outside the loop state in 12
+DP16KD and compares through fewer carry chains. It uses 12,362 LUT4, 3,170
+CCU2C, 238 TRELLIS_DPR16X4 and 9,015 flip-flops (21,072 logic cells after
+packing, against 25,564 before), and reaches 98.94, 96.04 and 102.81 MHz on
+grade 8 and 90.95, 88.55 and 89.69 MHz on grade 7 with seeds 1 to 3,
+against 98.79, 98.74 and 96.81 MHz and 83.33, 84.95 and 85.77 MHz for the
+source before it.
+
 The tracker now forwards between its stages. Run 32, under Run 32 below,
 reaches 100.66, 100.77 and 99.70 MHz on grade 8 and 89.53, 85.47 and 85.46
 MHz on grade 7 with seeds 1 to 3, and uses 22,728 LUT4 and 8,393
@@ -84,6 +92,7 @@ nanosecond.
 | 17 | S copied for each half of the records | 17,041 | 9,332 | 0 | 120.9 | 107.7 |
 | 18 | room check of the internal queue registered | 16,984 | 9,333 | 0 | 122.7 | 99.0 |
 | 19 | flag for a channel with nothing held registered in K | 16,885 | 9,334 | 0 | 127.2 | 110.6 |
+| 33 | tables outside the loop state in block RAM, K and the count threshold compared through differences, rank updates from one difference (commit 3e1bc29, under Run 33) | 20,130 | 9,015 | 12 | 98.9, 96.0, 102.8 | 91.0, 88.6, 89.7 |
 
 Run 1 encoded the successor of a channel's lowest held packet with a loop
 that synthesized into a 48-deep priority chain, and its path ran from stage
@@ -519,6 +528,152 @@ instead of the stall still apply. Hold timing was not examined and the whole
 design was not placed with this source.
 
 The source of commit e3aaef4, which keeps each window's start and recomputes its deadline when CH_TIME_LIMIT is written, gives 99.90 MHz on grade 8 seed 1 with the same commands (seeds 2 and 3 96.86 and 93.15 MHz, grade 7 seed 1 86.09 MHz, 8,605 flip-flops), and every worst path is still `k_seq` through K's compares into `c_near` or `c_s_eq` (seed 1 10.01 ns, 7.82 ns routing).
+
+## Run 33: block RAM tables and smaller compares
+
+Run 33 is the source of commit 3e1bc29. It moves the tables outside the loop
+state from distributed RAM into 12 DP16KD and cuts the compares of K, the
+count threshold and the rank updates of the hold records, with no change of
+what the ports show in any cycle in which they are valid, except that
+register reads are answered three cycles after the access instead of one and
+return the state as W has written it up to the cycle of the access (Memories
+in Sequence tracker rules). Each step was synthesized from the tracker file
+alone and placed with one thread:
+
+```
+yosys -q -p "read_verilog -DSYNTHESIS -Irtl/common rtl/tracker/tracker.v; \
+    synth_ecp5 -nowidelut -top tracker -json build/x/tracker.json; tee -q -o build/x/tracker-stat.txt stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed S --json build/x/tracker.json --out-of-context \
+    --freq 167 --placer static --seed N --threads 1 --log build/x/tracker-sS-N.log
+```
+
+The source of commit 72b975f was placed again in the same way, as the figure
+before the change.
+
+| Figure | 72b975f | Run 33 (3e1bc29) |
+|---|---|---|
+| LUT4 | 14,846 | 12,362 |
+| CCU2C | 3,249 | 3,170 |
+| TRELLIS_DPR16X4 | 515 | 238 |
+| TRELLIS_FF | 8,605 | 9,015 |
+| DP16KD | 0 | 12 |
+| LUT4 with carries and RAM (two per CCU2C, six per TRELLIS_DPR16X4) | 24,434 | 20,130 |
+| TRELLIS_COMB after packing | 25,564 | 21,072 |
+| Grade 8, seeds 1, 2, 3 (MHz) | 98.79, 98.74, 96.81 | 98.94, 96.04, 102.81 |
+| Grade 7, seeds 1, 2, 3 (MHz) | 83.33, 84.95, 85.77 | 90.95, 88.55, 89.69 |
+
+```
+ERROR: Max frequency for clock 'clk': 96.04 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source c_decide_patch_TRELLIS_FF_Q.Q
+Info:      setup  0.00 10.41 Source w_st_word1_TRELLIS_FF_Q_14.LSR
+Info: 2.30 ns logic, 8.11 ns routing
+```
+
+### Cause and fix
+
+The distributed RAM of the tracker took about 3,100 logic-cell sites, a
+sixth of the unit. The thresholds and staged values are now read at the
+channel of A, one cycle before B needs them. The host copies of the limits
+and the CH_EXPECT_HI latches share one block, because they share the bus's
+write and read. The record payload is read in K at the next record that K
+loaded, and the frame fields of the head in M at the head that K will load.
+A block RAM read in the cycle of a write to the same word returns an
+undefined word, so the tracker takes a bus write in the cycle of the
+threshold read from the bus, W's hold of a new head in the cycle of the
+frame read from W, and W's mirror write in the cycle of a register read from
+W. The recomputed deadline keeps its two tables in LUT RAM, because it adds
+them in the cycle of the read. This took 1,988 logic cells off (commit
+d8cd68a).
+
+K compared each packet with 18 values through two 65-bit subtractions and two
+64-bit equalities. Commit 32e9bfb took the end compares from the difference
+S - V and took 2,428 more cells off, but the end compares then waited for one
+LUT more behind the carry chain, and seeds 1 and 2 fell to 92.87 and 91.88
+MHz on paths from `k_seq` into `c_end_eq` (10.77 ns). Taking the carry of
+the low sum from borrows instead of a second adder (86.66, 92.46 and 89.92
+MHz) did not help, so run 33 compares through S - V and end - V again. The
+equality of S now comes from a zero test of S - V, kept in three groups so
+that the select in K takes them in one LUT, and the end keeps its equality.
+C only used the end's equality together with its order, so K passes on the
+end at or below each value. With zero tests of end - V as well, the end
+compares were still the worst paths on two seeds (94.62 and 95.74 MHz), so
+the end equality stays.
+
+The count threshold was compared through three 64-bit chains in a row (the
+held messages plus the count, less the head count, against the threshold),
+which became the worst path on two seeds once K shrank. The counts stay below
+2^25, and M now works out the room between the threshold and the packet
+counts, so K compares the forwarded held messages behind one chain. The rank
+updates take the order of a record against the new rank from one 7-bit
+difference and step it with one adder (commit 67fbbd5, 628 cells). ABC mapped
+the 32 deadline compares with the shared next tick into about 42 LUT4 each,
+and 16 kept two-bit equalities per compare bring that to about 23 (commit
+16bfe88, 532 LUT4). The decision of C takes a copy of `c_patch` of its own,
+away from the 377 selects of C's state. Every rewrite of a pure function is
+proved equal to the expression it replaces by `tb/tracker/compare_equiv.sh`
+(yosys `sat`), which the tracker testbench runs.
+
+| Step | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB | Grade 8, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|
+| 72b975f | 14,846 | 3,249 | 8,605 | 25,564 | 98.79, 98.74, 96.81 |
+| d8cd68a, tables in 12 DP16KD | 14,518 | 3,250 | 8,951 | 23,576 | not placed (seed 1 stopped while routing) |
+| 32e9bfb, end compares from S - V | 12,952 | 2,819 | 8,955 | 21,148 | 92.87, 91.88, not placed |
+| 67fbbd5, rank updates | 12,522 | 2,720 | 8,955 | not packed | not placed |
+| 16bfe88, deadline compares in pairs | 11,990 | 2,720 | 8,955 | not packed | not placed |
+| not committed, low carry from borrows | 12,033 | 2,720 | 8,955 | 19,835 | 86.66, 92.46, 89.92 |
+| not committed, zero tests of both differences | 11,877 | 3,135 | 8,947 | not packed | 99.00, 99.64, 94.77 |
+| 6b929a9, as above with the count room from M | 11,916 | 3,170 | 9,014 | not packed | 98.69, 92.19, 98.24 |
+| not committed, as above with the copy of `c_patch` | 11,893 | 3,170 | 9,015 | not packed | 98.56, 94.62, 95.74 |
+| 3e1bc29, end equality kept | 12,362 | 3,170 | 9,015 | 21,072 | 98.94, 96.04, 102.81 |
+
+On grade 8 run 33 is 0.8 MHz below 72b975f on its worst seed and above it on
+the other two, and on grade 7 it is 4 to 8 MHz above it on every seed. Its
+worst grade 8 paths are the decision of C into the statistics words (seeds 1
+and 2, 10.11 and 10.41 ns, 77 and 78 percent routing) and W's new E through
+the R > E flag into the data input of the mirror block (seed 3, 9.73 ns). On
+grade 7 they are the zero test of S - V into `c_s_eq` (seeds 1 and 3, 10.99
+and 11.15 ns) and the decision of C (seed 2, 11.29 ns), where 72b975f had the
+equalities of the end and of S with the shared `k_end` and `k_seq` (11.66 to
+12.00 ns, with 7.9 to 9.7 ns of routing). The unit still uses 20,130 LUT4
+with carries and RAM against the budget of 5,500, and neither grade reaches
+167 MHz.
+
+### Tests
+
+`make test-tracker` passes the 151 cases of the tracker testbench, the 150
+earlier ones and registers_during_forwards, which reads and writes the
+registers of a channel while W writes its state in almost every cycle. The
+hazard cases pass 33 of 34, and internal_event_2_and_4_behind_packet fails as
+the listed miss. The testbench keeps a LUT RAM copy of every moved table
+(`tb/tracker/ram_check.svh`) and compares each read that a decision or an
+answer uses. Copies of the source without the bus write in M, without W's
+frame fields in C, and without W's mirror word each fail it, and so does a
+copy that reads the payload a cycle earlier, at the next record that K will
+load (r1_hold_vs_release_10 to 12). The three proofs of `compare_equiv.sh`
+pass, and a copy whose equality of S leaves out the low bits, whose rank
+test ignores the top bit of the difference, or that drops the negative count
+fails its proof. `make test-top TB_JOBS=3` passes the self-test and 32
+cases. `make lint` passes with no warning, and `make xcheck` passes.
+
+The whole design at 3e1bc29, with the other units as on 72b975f, gives 41,511
+LUT4, 7,635 CCU2C, 1,113 TRELLIS_DPR16X4, 51,391 TRELLIS_FF and 147 DP16KD
+(`make synth`), and packs into 67,236 TRELLIS_COMB of 83,640, 80% against
+the 85% of the figures before this run (`make pack`). `make gatesim` passes
+basic_ab on the netlist (`tb_top: PASS`, 298 frames out, 223 trace events,
+635 checks passed) after 1,195 s. `make model` passes both Murphi models (messages 6,476,618
+states in 143 s, pipeline 6,916,133 states in 188 s); they do not read the
+RTL, and the pipeline of their model is unchanged.
+
+### Not checked
+
+Hold timing was not examined, and the whole design was not placed with this
+source. Values at the dispatch ports while `disp_valid` is low can differ
+from 72b975f, because the frame fields of a head are read a cycle earlier
+and a block RAM read that meets a write is not used. The intermediate steps
+were placed with one to three seeds as the table shows, and only run 33 and
+72b975f on grade 7. The window start and the copy of the time limit were
+left in LUT RAM, for the reason given in Memories of Sequence tracker rules,
+and no DP16KD beyond the 12 was tried.
 
 ## Why the unit is large and slow
 
