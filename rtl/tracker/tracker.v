@@ -104,32 +104,40 @@ module tracker (
     wire wr_exp_hi = rb_we && rb_chan && rb_off == 5'd16;
     wire wr_rearm  = rb_we && rb_chan && rb_off == 5'd17 && rb_wdata[0];
 
-    // thresholds and staged values in LUT RAM
-    reg [31:0] time_limit   [0:31];
-    reg [31:0] time_limit_r [0:31];
-    reg [31:0] count_limit  [0:31];
-    reg [31:0] count_limit_r[0:31];
-    reg [31:0] staged_lo    [0:31];
-    reg [31:0] staged_hi    [0:31];
+    // Thresholds and staged values in block RAM, read for stage B at the
+    // channel that A holds. The recomputed deadline reads the time limit at
+    // another channel, so it keeps a copy in LUT RAM. No block read that
+    // meets a write of the same word is used, as each read below explains,
+    // so no_rw_check spares yosys the logic that would return the old word.
+    (* ram_style = "block", no_rw_check *) reg [31:0] time_limit  [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] count_limit [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] staged_lo   [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] staged_hi   [0:31];
+    reg [31:0] time_limit_copy [0:31];
+
+    // Host copies of the limits and the CH_EXPECT_HI latches share one
+    // block, addressed by table and channel.
+    localparam [1:0] HOST_TIME = 2'd0, HOST_COUNT = 2'd1, HOST_LATCH = 2'd2;
+    (* ram_style = "block", no_rw_check *) reg [31:0] host_tab [0:127];
 
     // Clear every entry while the core is in reset, one a cycle. The core
-    // reset lasts far longer than 32 cycles, so all read zero when it ends.
-    reg  [4:0]  clear_ch = 5'd0;
-    wire [4:0]  set_ch   = rst ? clear_ch : rb_ch;
+    // reset lasts at least 64 cycles of the 25 MHz oscillator (320 core
+    // cycles), more than the 128 that the host block needs, so every entry
+    // reads zero when it ends.
+    reg  [6:0]  clear_ch = 7'd0;
+    wire [4:0]  set_ch   = rst ? clear_ch[4:0] : rb_ch;
     wire [31:0] set_data = rst ? 32'd0 : rb_wdata;
 
     always @(posedge clk)
-        clear_ch <= rst ? clear_ch + 5'd1 : 5'd0;
+        clear_ch <= rst ? clear_ch + 7'd1 : 7'd0;
 
     always @(posedge clk) begin
         if (rst || wr_time) begin
-            time_limit[set_ch]   <= set_data;
-            time_limit_r[set_ch] <= set_data;
+            time_limit[set_ch]      <= set_data;
+            time_limit_copy[set_ch] <= set_data;
         end
-        if (rst || wr_count) begin
-            count_limit[set_ch]   <= set_data;
-            count_limit_r[set_ch] <= set_data;
-        end
+        if (rst || wr_count)
+            count_limit[set_ch] <= set_data;
         if (rst || wr_exp_lo)
             staged_lo[set_ch] <= set_data;
         if (rst || wr_exp_hi)
@@ -146,25 +154,66 @@ module tracker (
             primary[rb_ch] <= rb_wdata[1];
     end
 
-    // state mirror for host reads
-    reg [63+8:0] mirror [0:31];
+    // state mirror for host reads, written by W
+    reg        w_store;
+    reg [4:0]  w_ch;
+    (* ram_style = "block", no_rw_check *) reg [71:0] mirror [0:31];
+    wire [71:0] mirror_in;
 
-    // answer reads one cycle later
-    reg        rack_q;
-    reg [31:0] rdata_q;
-    wire [71:0] mirror_word = mirror[rb_ch];
-    wire [63:0] mirror_E    = mirror_word[63:0];
-    wire [7:0]  mirror_bits = mirror_word[71:64];
+    // Read the host block and the mirror in the cycle of the access, and
+    // register both outputs before the answer is put together. The answer
+    // comes three cycles after the access.
+    wire       rd_take = rb_re && rb_chan;
+    wire [1:0] rd_table = rb_off == 5'd9 ? HOST_COUNT : rb_off == 5'd16 ? HOST_LATCH : HOST_TIME;
+
+    reg [31:0] host_word;
+    reg [71:0] mirror_word;
+
+    always @(posedge clk) begin
+        host_word   <= host_tab[{rd_table, rb_ch}];
+        mirror_word <= mirror[rb_ch];
+    end
+
+    // A write of W to the channel in the cycle of the read is not seen by
+    // the block output, so keep its word and answer with it.
+    reg        rd_first, rd_second;
+    reg [4:0]  rd_off, rd_ch;
+    reg        rd_hit;
+    reg [71:0] rd_new;
+    reg [31:0] host_q;
+    reg [71:0] mirror_q;
+
+    always @(posedge clk) begin
+        rd_first  <= !rst && rd_take;
+        rd_second <= !rst && rd_first;
+        host_q    <= host_word;
+        mirror_q  <= mirror_word;
+        if (rd_take) begin
+            rd_off <= rb_off;
+            rd_ch  <= rb_ch;
+            rd_hit <= w_store && w_ch == rb_ch;
+            rd_new <= mirror_in;
+        end
+    end
+
+    wire [71:0] mirror_seen = rd_hit ? rd_new : mirror_q;
+    wire [63:0] mirror_E    = mirror_seen[63:0];
+    wire [7:0]  mirror_bits = mirror_seen[71:64];
 
     // A read of the low half latches the high half of the same channel, so
-    // E is never read torn. The latch is cleared in reset with the other
-    // tables.
-    reg  [31:0] expect_hi_latch [0:31];
-    wire        rd_exp_lo = rb_re && rb_chan && rb_off == 5'd15;
+    // E is never read torn. The bus waits for the answer before its next
+    // access, so the latch write never meets a bus write.
+    wire        latch_we  = !rst && rd_second && rd_off == 5'd15;
+    wire        host_we   = rst || wr_time || wr_count || latch_we;
+    wire [6:0]  host_addr = rst ? clear_ch : latch_we ? {HOST_LATCH, rd_ch} : {1'b0, wr_count, rb_ch};
+    wire [31:0] host_data = latch_we ? mirror_E[63:32] : set_data;
 
     always @(posedge clk)
-        if (rst || rd_exp_lo)
-            expect_hi_latch[set_ch] <= rst ? 32'd0 : mirror_E[63:32];
+        if (host_we)
+            host_tab[host_addr] <= host_data;
+
+    reg        rack_q;
+    reg [31:0] rdata_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -173,12 +222,10 @@ module tracker (
         end else begin
             rack_q  <= 1'b0;
             rdata_q <= 32'd0;
-            if (rb_re && rb_chan) begin
-                case (rb_off)
-                5'd8:  begin rack_q <= 1'b1; rdata_q <= time_limit_r[rb_ch]; end
-                5'd9:  begin rack_q <= 1'b1; rdata_q <= count_limit_r[rb_ch]; end
+            if (rd_second) begin
+                case (rd_off)
+                5'd8, 5'd9, 5'd16: begin rack_q <= 1'b1; rdata_q <= host_q; end
                 5'd15: begin rack_q <= 1'b1; rdata_q <= mirror_E[31:0]; end
-                5'd16: begin rack_q <= 1'b1; rdata_q <= expect_hi_latch[rb_ch]; end
                 5'd17: begin rack_q <= 1'b1; rdata_q <= 32'd0; end
                 5'd18: begin rack_q <= 1'b1; rdata_q <= {16'd0, 2'b00, mirror_bits[7:2], 6'd0, mirror_bits[1:0]}; end
                 default: ;
@@ -258,7 +305,6 @@ module tracker (
     reg [4:0]   k_ch;
     reg         c_valid;
     reg [4:0]   c_ch;
-    reg [4:0]   w_ch;
 
     reg [5:0]   st_count;
 
@@ -365,6 +411,14 @@ module tracker (
         end
     end
 
+    // Give the decision of C a copy of c_patch of its own, away from the
+    // 377 selects of C's state. The copy differs in reset value only so
+    // that synthesis keeps it apart, and no event is valid then.
+    reg c_decide_patch;
+
+    always @(posedge clk)
+        c_decide_patch <= rst ? 1'b1 : k_fwd_c;
+
     // ------------------------------------------------------------------
     // Stage B: read the channel, search the hold records
     // ------------------------------------------------------------------
@@ -432,10 +486,9 @@ module tracker (
     reg [5:0]       rec_rank [0:NSLOT-1];
     reg [5:0]       rec_succ [0:NSLOT-1];
 
-    // Keep the record payload in LUT RAM and read it in C.
-    (* ram_style = "distributed" *)
-    reg [143:0] rec_tab [0:NSLOT-1];
-    reg [26:0]  rec_fh  [0:NSLOT-1];
+    // Keep the record payload in block RAM. Only internal events read it.
+    (* ram_style = "block", no_rw_check *) reg [143:0] rec_tab [0:NSLOT-1];
+    (* ram_style = "block", no_rw_check *) reg [26:0]  rec_fh  [0:NSLOT-1];
 
     // Compare records with S on the low RW bits as serial numbers. Every
     // record of a channel lies within 2^33 of S when the result is used.
@@ -456,9 +509,24 @@ module tracker (
         end
     end
 
-    wire [31:0] b_climit = count_limit[b_ch];
-    wire [31:0] b_tlimit = time_limit[b_ch];
-    wire [63:0] b_staged = {staged_hi[b_ch], staged_lo[b_ch]};
+    // Read the thresholds at the channel of A, so that the block output is
+    // that of B. A bus write in the cycle of the read is missing from it,
+    // while the LUT RAM read that it replaces saw the write, so M takes the
+    // written word in its place.
+    reg [31:0] b_tlimit, b_climit, b_staged_lo, b_staged_hi;
+    reg [3:0]  b_wrote;
+    reg [31:0] b_wrote_data;
+
+    always @(posedge clk) begin
+        b_tlimit     <= time_limit[a_ch];
+        b_climit     <= count_limit[a_ch];
+        b_staged_lo  <= staged_lo[a_ch];
+        b_staged_hi  <= staged_hi[a_ch];
+        b_wrote      <= (!rst && rb_ch == a_ch) ? {wr_exp_hi, wr_exp_lo, wr_count, wr_time} : 4'd0;
+        b_wrote_data <= rb_wdata;
+    end
+
+    wire [63:0] b_staged = {b_staged_hi, b_staged_lo};
 
     // ------------------------------------------------------------------
     // Record search patches
@@ -505,6 +573,8 @@ module tracker (
     reg [3*NSLOT-1:0] m_zero;
     reg [31:0]  m_climit, m_tlimit;
     reg [63:0]  m_staged;
+    reg [3:0]   m_wrote;
+    reg [31:0]  m_wrote_data;
     reg         m_set, m_clr;
     reg [3:0]   m_adj;
 
@@ -534,10 +604,18 @@ module tracker (
         m_climit  <= b_climit;
         m_tlimit  <= b_tlimit;
         m_staged  <= b_staged;
+        m_wrote   <= b_wrote;
+        m_wrote_data <= b_wrote_data;
         m_set     <= b_set;
         m_clr     <= b_clr;
         m_adj     <= {3'd0, b_inc} - {3'd0, b_dec};
     end
+
+    // thresholds with a write in the cycle of the read
+    wire [31:0] m_tlimit_now = m_wrote[0] ? m_wrote_data : m_tlimit;
+    wire [31:0] m_climit_now = m_wrote[1] ? m_wrote_data : m_climit;
+    wire [63:0] m_staged_now = {m_wrote[3] ? m_wrote_data : m_staged[63:32],
+                                m_wrote[2] ? m_wrote_data : m_staged[31:0]};
 
     reg  [NSLOT-1:0] m_eq;
     wire [NSLOT-1:0] m_lt = m_same & m_neg;
@@ -645,6 +723,7 @@ module tracker (
     reg [23:0]  k_sum8;
     reg [3:0]   k_adj;
     reg [31:0]  k_climit, k_tlimit;
+    reg [67:0]  k_count_room;
     reg         k_tlimit_zero, k_tlimit_one, k_tlimit_two;
     reg [63:0]  k_staged;
     reg         k_primary;
@@ -669,12 +748,13 @@ module tracker (
         k_dup     <= m_set_now || (!m_clr_now && m_dup);
         k_sum8    <= sum8;
         k_adj     <= m_adj + {3'd0, m_inc} - {3'd0, m_dec};
-        k_climit  <= m_climit;
-        k_tlimit  <= m_tlimit;
-        k_tlimit_zero <= m_tlimit == 32'd0;
-        k_tlimit_one  <= m_tlimit == 32'd1;
-        k_tlimit_two  <= m_tlimit == 32'd2;
-        k_staged  <= m_staged;
+        k_climit  <= m_climit_now;
+        k_count_room <= count_room(m_climit_now, m_cnt, k_cnt);
+        k_tlimit  <= m_tlimit_now;
+        k_tlimit_zero <= m_tlimit_now == 32'd0;
+        k_tlimit_one  <= m_tlimit_now == 32'd1;
+        k_tlimit_two  <= m_tlimit_now == 32'd2;
+        k_staged  <= m_staged_now;
         k_primary <= (wr_ctrl && rb_ch == m_ch) ? rb_wdata[1] : primary[m_ch];
     end
 
@@ -710,7 +790,7 @@ module tracker (
     reg         c_tlimit_zero, c_tlimit_one, c_tlimit_two;
     reg [63:0]  c_staged;
     reg         c_primary;
-    reg [NV-1:0] c_s_lt, c_s_eq, c_near, c_end_lt, c_end_eq;
+    reg [NV-1:0] c_s_lt, c_s_eq, c_near, c_end_lt, c_end_le;
     reg         c_over_keep, c_over_add, c_over_sub;
     reg         c_expired;
     reg         c_head_lt_e, c_head_eq_e, c_ann_le_e, c_head_end_gt_e, c_head_gt_r, c_head_end_gt_r;
@@ -746,19 +826,49 @@ module tracker (
                                  w_seq, pre_head_end, pre_head_seq, pre_ann, pre_R, pre_E};
     wire [64*(NU+5)-1:0] k_all = {own_head_end, own_head_seq, own_ann, own_R, own_E, k_values};
 
-    reg [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq;
-    reg [64:0]   k_s_diff;
-    integer vi;
-    always @(*) begin
-        for (vi = 0; vi < NU + 5; vi = vi + 1) begin
-            k_s_diff     = {1'b0, k_seq} - {1'b0, k_all[64*vi +: 64]};
-            u_s_lt[vi]   = k_s_diff[64];
-            u_s_eq[vi]   = k_seq == k_all[64*vi +: 64];
-            u_near[vi]   = k_s_diff[63:32] == 32'd0;
-            u_end_lt[vi] = below(k_end, k_all[64*vi +: 64]);
-            u_end_eq[vi] = k_end == k_all[64*vi +: 64];
+    // Compare S and the end with a value V through the differences S - V
+    // and end - V, whose borrows give the order. The equality of S comes
+    // from a zero test of its difference, which takes about a third of the
+    // LUTs of an equality with the shared S. The end keeps its equality,
+    // so that the end compares never wait for a zero test behind the carry
+    // chain, and it is only ever used as below V, or at or below it.
+    function [5:0] value_parts;
+        input [63:0] seq;
+        input [63:0] last;
+        input [63:0] value;
+        reg   [64:0] seq_diff;
+        begin
+            seq_diff    = {1'b0, seq} - {1'b0, value};
+            value_parts = {seq_diff[64], seq_diff[63:48] == 16'd0, seq_diff[47:32] == 16'd0, seq_diff[31:0] == 32'd0,
+                           below(last, value), last == value};
         end
-    end
+    endfunction
+
+    // S below V, S equal to V, S less than 2^32 above V, end below V, end at
+    // or below V
+    function [4:0] value_compare;
+        input [5:0] parts;
+        value_compare = {parts[5], parts[4] && parts[3] && parts[2], parts[4] && parts[3], parts[1], parts[1] || parts[0]};
+    endfunction
+
+    // Keep the zero tests of the upper bits of S - V apart from those of the
+    // lower bits, which leave the carry chain earlier. ABC balances the test
+    // over all 64 bits otherwise, which puts one LUT more behind the last
+    // carry than the select in K can take.
+    wire [NU+4:0] u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le;
+    genvar candidate;
+
+    generate
+        for (candidate = 0; candidate < NU + 5; candidate = candidate + 1) begin : value_compares
+            wire [5:0] parts = value_parts(k_seq, k_end, k_all[64*candidate +: 64]);
+            (* keep *) wire seq_top_zero = parts[4];
+            (* keep *) wire seq_mid_zero = parts[3];
+            (* keep *) wire seq_low_zero = parts[2];
+
+            assign {u_s_lt[candidate], u_s_eq[candidate], u_near[candidate], u_end_lt[candidate], u_end_le[candidate]} =
+                value_compare({parts[5], seq_top_zero, seq_mid_zero, seq_low_zero, parts[1:0]});
+        end
+    endgenerate
 
     // W's selects over the candidates, in the order of k_values
     wire [NU-1:0] u_E    = {5'd0, w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep};
@@ -776,39 +886,89 @@ module tracker (
         input [4:0]    loaded;
         input          zero;
         input          use_w;
-        input [NU+4:0] s_lt, s_eq, near, end_lt, end_eq;
+        input [NU+4:0] s_lt, s_eq, near, end_lt, end_le;
         input [2:0]    zero_cmp;
         begin
             if (use_w)
                 pick = {(sel & s_lt[NU-1:0]) != 0, ((sel & s_eq[NU-1:0]) != 0) || (zero && zero_cmp[2]),
                         ((sel & near[NU-1:0]) != 0) || (zero && zero_cmp[1]),
-                        (sel & end_lt[NU-1:0]) != 0, ((sel & end_eq[NU-1:0]) != 0) || (zero && zero_cmp[0])};
+                        (sel & end_lt[NU-1:0]) != 0, ((sel & end_le[NU-1:0]) != 0) || (zero && zero_cmp[0])};
             else
                 pick = {(loaded & s_lt[NU+4:NU]) != 0, (loaded & s_eq[NU+4:NU]) != 0, (loaded & near[NU+4:NU]) != 0,
-                        (loaded & end_lt[NU+4:NU]) != 0, (loaded & end_eq[NU+4:NU]) != 0};
+                        (loaded & end_lt[NU+4:NU]) != 0, (loaded & end_le[NU+4:NU]) != 0};
         end
     endfunction
 
     wire ann_zero = !(w_a_keep || w_a_seq || w_a_end || w_a_head_end);
-    wire [4:0] f_E    = pick(u_E,    5'b00001, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_R    = pick(u_R,    5'b00010, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_ann  = pick(u_ann,  5'b00100, ann_zero, k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_head = pick(u_head, 5'b01000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
-    wire [4:0] f_hend = pick(u_hend, 5'b10000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_eq, k_zero);
+    wire [4:0] f_E    = pick(u_E,    5'b00001, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_R    = pick(u_R,    5'b00010, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_ann  = pick(u_ann,  5'b00100, ann_zero, k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_head = pick(u_head, 5'b01000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
+    wire [4:0] f_hend = pick(u_hend, 5'b10000, 1'b0,     k_patch, u_s_lt, u_s_eq, u_near, u_end_lt, u_end_le, k_zero);
 
     // compares of the eight values in the order of C's selects
     wire [NV-1:0] k_s_lt   = {u_s_lt[NU-1],   u_s_lt[NU-2],   u_s_lt[NU-3],   f_hend[4], f_head[4], f_ann[4], f_R[4], f_E[4]};
     wire [NV-1:0] k_s_eq   = {u_s_eq[NU-1],   u_s_eq[NU-2],   u_s_eq[NU-3],   f_hend[3], f_head[3], f_ann[3], f_R[3], f_E[3]};
     wire [NV-1:0] k_near   = {u_near[NU-1],   u_near[NU-2],   u_near[NU-3],   f_hend[2], f_head[2], f_ann[2], f_R[2], f_E[2]};
     wire [NV-1:0] k_end_lt = {u_end_lt[NU-1], u_end_lt[NU-2], u_end_lt[NU-3], f_hend[1], f_head[1], f_ann[1], f_R[1], f_E[1]};
-    wire [NV-1:0] k_end_eq = {u_end_eq[NU-1], u_end_eq[NU-2], u_end_eq[NU-3], f_hend[0], f_head[0], f_ann[0], f_R[0], f_E[0]};
+    wire [NV-1:0] k_end_le = {u_end_le[NU-1], u_end_le[NU-2], u_end_le[NU-3], f_hend[0], f_head[0], f_ann[0], f_R[0], f_E[0]};
 
-    // count threshold after a hold of this packet, for each change of the
-    // held messages that C can make
-    wire [63:0] climit_wide = {32'd0, k_climit};
-    wire [63:0] msgs_keep   = {42'd0, k_held_msgs} + {48'd0, k_cnt};
-    wire [63:0] msgs_added  = msgs_keep + {48'd0, c_cnt};
-    wire [63:0] msgs_taken  = msgs_keep - {48'd0, k_head_cnt};
+    // Compare the count threshold with the messages held after a hold of
+    // this packet, for each change of them that C can make. M works out how
+    // far the threshold lies above the packet's count, and above both
+    // counts for a packet behind a hold (count_room), so that K compares the
+    // held messages, which arrive late through the forwarded state, behind
+    // one carry chain. A head count larger than the count left (a stale head
+    // of a channel with nothing held) makes that count negative, which the
+    // 64-bit difference made larger than any threshold.
+    function limit_below;
+        input [31:0] limit;
+        input [24:0] count;
+        reg   [32:0] d;
+        begin
+            d           = {1'b0, limit} - {8'd0, count};
+            limit_below = d[32];
+        end
+    endfunction
+
+    function signed_below;
+        input [34:0] a;
+        input [34:0] b;
+        reg   [35:0] d;
+        begin
+            d            = {a[34], a} - {b[34], b};
+            signed_below = d[35];
+        end
+    endfunction
+
+    function [67:0] count_room;
+        input [31:0] limit;
+        input [15:0] cnt;
+        input [15:0] next_cnt;
+        reg   [33:0] keep;
+        begin
+            keep       = {2'd0, limit} - {18'd0, cnt};
+            count_room = {keep, keep - {18'd0, next_cnt}};
+        end
+    endfunction
+
+    function [2:0] count_over;
+        input [67:0] room;
+        input [21:0] held;
+        input [15:0] cnt;
+        input [15:0] head_cnt;
+        reg   [34:0] keep_room, add_room, held_wide;
+        begin
+            keep_room  = {room[67], room[67:34]};
+            add_room   = {room[33], room[33:0]};
+            held_wide  = {13'd0, held};
+            count_over = {signed_below(keep_room, held_wide), signed_below(add_room, held_wide),
+                          signed_below(held_wide + {19'd0, cnt}, {19'd0, head_cnt}) ||
+                          signed_below(keep_room, held_wide - {19'd0, head_cnt})};
+        end
+    endfunction
+
+    wire [2:0] k_over = count_over(k_count_room, k_held_msgs, k_cnt, k_head_cnt);
 
     // distances from E, whose low 16 bits and nibble flags give a lost count
     wire [63:0] k_dist_head = own_head_seq - own_E;
@@ -853,10 +1013,10 @@ module tracker (
         c_s_eq        <= k_s_eq;
         c_near        <= k_near;
         c_end_lt      <= k_end_lt;
-        c_end_eq      <= k_end_eq;
-        c_over_keep   <= below(climit_wide, msgs_keep);
-        c_over_add    <= below(climit_wide, msgs_added);
-        c_over_sub    <= below(climit_wide, msgs_taken);
+        c_end_le      <= k_end_le;
+        c_over_keep   <= k_over[2];
+        c_over_add    <= k_over[1];
+        c_over_sub    <= k_over[0];
 
         // compares of the state for an internal event
         c_head_lt_e       <= below(own_head_seq, own_E);
@@ -868,7 +1028,7 @@ module tracker (
         c_ann_gt_r        <= below(own_R, own_ann);
         c_ann_le_head_end <= !below(own_head_end, own_ann);
         c_ann_le_head     <= !below(own_head_seq, own_ann);
-        c_over_now        <= below(climit_wide, {42'd0, own_msgs});
+        c_over_now        <= limit_below(k_climit, {3'd0, own_msgs});
 
         // The expired bit as it stands when C decides. W's restart or
         // closure of the channel would change it in between, but W never
@@ -905,40 +1065,65 @@ module tracker (
         c_head_seq = c_base[255:192];
 
     // search as patched for the hold or drop that W makes in this cycle
-    wire set_now  = c_patch && w_hold && c_cmp[3];
-    wire clr_now  = c_patch && w_drop && c_cmp[1];
-    wire inc_now  = c_patch && w_hold && c_cmp[2];
-    wire dec_now  = c_patch && w_drop && c_cmp[0];
+    wire set_now  = c_decide_patch && w_hold && c_cmp[3];
+    wire clr_now  = c_decide_patch && w_drop && c_cmp[1];
+    wire inc_now  = c_decide_patch && w_hold && c_cmp[2];
+    wire dec_now  = c_decide_patch && w_drop && c_cmp[0];
     wire dup      = set_now || (!clr_now && c_dup);
     wire none_lower = (c_below_zero && !inc_now) || (c_below_one && dec_now);
     wire one_lower  = (c_below_one && !inc_now && !dec_now) || (c_below_zero && inc_now) || (c_below_two && dec_now);
 
-    // record payloads, written by W two cycles before any drop reads them
-    wire [143:0] next_rec   = rec_tab[c_next_slot];
-    wire [26:0]  c_head_fh  = rec_fh[c_head_slot];
-    wire [5:0]   third_slot = rec_succ[c_next_slot];
+    // Read the next record at the slot that K loaded. An internal event
+    // never has K's state forwarded, and the event in W is of another
+    // channel, whose hold cannot write a record that this channel holds, so
+    // the block output is exact wherever it is used.
+    reg [143:0] next_rec;
+
+    always @(posedge clk)
+        next_rec <= rec_tab[k_word[376:371]];
+
+    wire [5:0] third_slot = rec_succ[c_next_slot];
+
+    // Read the frame fields of the head in M, at the head that K will load,
+    // and register them in K. A hold of W in the cycle of the read can write
+    // that head (an event three cycles ahead), and the block output misses
+    // it, so C then takes the held fields.
+    wire [5:0]  m_head_next = m_patch ? q_word[354:349] : m_word[354:349];
+    reg  [26:0] k_head_fh, k_fh_new, c_fh_read, c_fh_new;
+    reg         k_fh_hit, c_fh_hit;
+
+    always @(posedge clk) begin
+        k_head_fh <= rec_fh[m_head_next];
+        k_fh_hit  <= w_hold && w_slot == m_head_next;
+        k_fh_new  <= w_rec_fh;
+        c_fh_read <= k_head_fh;
+        c_fh_hit  <= k_fh_hit;
+        c_fh_new  <= k_fh_new;
+    end
+
+    wire [26:0] c_head_fh = c_fh_hit ? c_fh_new : c_fh_read;
 
 
 
-    wire [NV-1:0] sel_e = c_patch ? {w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep}
+    wire [NV-1:0] sel_e = c_decide_patch ? {w_e_staged, w_e_end, 1'b0, w_e_head_end, w_e_head_seq, w_e_ann, 1'b0, w_e_keep}
                                   : 8'd1 << V_E;
-    wire [NV-1:0] sel_r = c_patch ? {w_r_staged, w_r_end, w_r_seq, w_r_head_end, w_r_head_seq, w_r_ann, w_r_keep, 1'b0}
+    wire [NV-1:0] sel_r = c_decide_patch ? {w_r_staged, w_r_end, w_r_seq, w_r_head_end, w_r_head_seq, w_r_ann, w_r_keep, 1'b0}
                                   : 8'd1 << V_R;
-    wire [NV-1:0] sel_a = c_patch ? {1'b0, w_a_end, w_a_seq, w_a_head_end, 1'b0, w_a_keep, 2'b00}
+    wire [NV-1:0] sel_a = c_decide_patch ? {1'b0, w_a_end, w_a_seq, w_a_head_end, 1'b0, w_a_keep, 2'b00}
                                   : 8'd1 << V_ANN;
-    wire [2:0]    sel_m = !c_patch ? 3'b001 : w_hold ? 3'b010 : w_drop ? 3'b100 : 3'b001;
+    wire [2:0]    sel_m = !c_decide_patch ? 3'b001 : w_hold ? 3'b010 : w_drop ? 3'b100 : 3'b001;
 
     // compares of a packet against the state before it
     wire s_eq_e     = (sel_e & c_s_eq) != 8'd0;
     wire s_lt_e     = (sel_e & c_s_lt) != 8'd0;
-    wire end_le_e   = (sel_e & (c_end_lt | c_end_eq)) != 8'd0;
+    wire end_le_e   = (sel_e & c_end_le) != 8'd0;
     wire near       = (sel_e & c_near) != 8'd0;
     wire s_gt_r     = (sel_r & ~c_s_lt & ~c_s_eq) != 8'd0;
     wire s_lt_r     = (sel_r & c_s_lt) != 8'd0;
-    wire end_gt_r   = (sel_r & ~c_end_lt & ~c_end_eq) != 8'd0;
+    wire end_gt_r   = (sel_r & ~c_end_le) != 8'd0;
     wire ann_le_end = (sel_a & c_end_lt) == 8'd0;
     wire is_over_hold = (sel_m[0] && c_over_keep) || (sel_m[1] && c_over_add) || (sel_m[2] && c_over_sub);
-    wire some_held  = c_patch ? (w_hold || !(w_held_zero || (w_held_one && w_drop))) : c_some_held;
+    wire some_held  = c_decide_patch ? (w_hold || !(w_held_zero || (w_held_one && w_drop))) : c_some_held;
     wire none_held  = !some_held;
 
     // compares of an internal event
@@ -1325,8 +1510,6 @@ module tracker (
     // Send the reset state of each channel through W while init_busy, so
     // that the RAM write port has one source and the reset word costs no
     // multiplexer. No event is in the pipeline then.
-    reg w_store;
-
     always @(posedge clk) begin
         w_store <= init_busy || c_valid;
         w_ch    <= init_busy ? init_count[4:0] : c_ch;
@@ -1529,26 +1712,53 @@ module tracker (
         endcase
     end
 
+    assign mirror_in = {q_held, below(q_E, q_R), w_win, q_E};
+
     always @(posedge clk) begin
         if (w_store) begin
             state_low[w_ch]  <= q_word[191:0];
             state_high[w_ch] <= q_word[SW-1:192];
-            mirror[w_ch]     <= {q_held, below(q_E, q_R), w_win, q_E};
         end
     end
+
+    always @(posedge clk)
+        if (w_store)
+            mirror[w_ch] <= mirror_in;
 
     // Update the records from their ranks as they stand, which W alone
     // writes. A new record takes the count of records below it and moves
     // every record of the channel at or above that rank up. A dropped head
     // moves every other record of the channel down.
+    // Place a record's rank against a new rank from one 7-bit difference:
+    // at or above it (no borrow), or exactly one below it (all ones, which
+    // a new rank of zero never gives).
+    function [1:0] rank_order;
+        input [5:0] rank;
+        input [5:0] new_rank;
+        reg   [6:0] diff;
+        begin
+            diff       = {1'b0, rank} - {1'b0, new_rank};
+            rank_order = {!diff[6], &diff};
+        end
+    endfunction
+
+    // step a rank up, or down for a drop
+    function [5:0] rank_step;
+        input [5:0] rank;
+        input       down;
+        rank_step = rank + {{5{down}}, 1'b1};
+    endfunction
+
     reg [NSLOT-1:0] w_same, w_inc, w_dec, w_pred;
+    reg [1:0]       w_order;
     integer k;
     always @(*) begin
         for (k = 0; k < NSLOT; k = k + 1) begin
+            w_order   = rank_order(rec_rank[k], w_rank_new);
             w_same[k] = rec_valid[k] && (rec_ch[k] == w_rec_ch);
-            w_inc[k]  = w_hold && w_same[k] && (rec_rank[k] >= w_rank_new);
+            w_inc[k]  = w_hold && w_same[k] && w_order[1];
             w_dec[k]  = w_drop && w_same[k] && (w_head_slot != k[5:0]);
-            w_pred[k] = w_hold && w_same[k] && (w_rank_new != 6'd0) && (rec_rank[k] == w_rank_new - 6'd1);
+            w_pred[k] = w_hold && w_same[k] && w_order[0];
         end
     end
 
@@ -1565,10 +1775,8 @@ module tracker (
             end else begin
                 if (w_drop && w_head_slot == entry[5:0])
                     rec_valid[entry] <= 1'b0;
-                if (w_inc[entry])
-                    rec_rank[entry] <= rec_rank[entry] + 6'd1;
-                if (w_dec[entry])
-                    rec_rank[entry] <= rec_rank[entry] - 6'd1;
+                if (w_inc[entry] || w_dec[entry])
+                    rec_rank[entry] <= rank_step(rec_rank[entry], w_dec[entry]);
             end
         end
     end
@@ -1607,12 +1815,13 @@ module tracker (
         end
     end
 
-    always @(posedge clk) begin
-        if (w_hold) begin
+    always @(posedge clk)
+        if (w_hold)
             rec_tab[w_slot] <= w_rec_data;
-            rec_fh[w_slot]  <= w_rec_fh;
-        end
-    end
+
+    always @(posedge clk)
+        if (w_hold)
+            rec_fh[w_slot] <= w_rec_fh;
 
     // ------------------------------------------------------------------
     // Window deadlines beside the loop
@@ -1642,7 +1851,7 @@ module tracker (
     // read the start and the new limit
     wire [4:0]  recalc_read_ch = limit_wait_ch[24:20];
     wire [31:0] recalc_start   = window_start[recalc_read_ch];
-    wire [31:0] recalc_limit   = time_limit[recalc_read_ch];
+    wire [31:0] recalc_limit   = time_limit_copy[recalc_read_ch];
 
     reg        recalc_read;
     reg [4:0]  recalc_read_q;
@@ -1698,11 +1907,25 @@ module tracker (
     integer v;
 
     // Compare every open window with the next tick. A deadline is kept one
-    // below the first expired tick.
-    integer u;
+    // below the first expired tick. Each compare is kept as 16 nets of two
+    // bits each, because ABC maps 32 compares with one shared operand into
+    // nearly twice the LUTs (1,376 LUT4 against 736) when left alone.
+    wire [31:0] next_tick = tick[31:0] + 32'd1;
+    wire [31:0] window_due;
+    genvar window, pair;
+
+    generate
+        for (window = 0; window < 32; window = window + 1) begin : deadline_compare
+            (* keep *) wire [15:0] pair_equal;
+            for (pair = 0; pair < 16; pair = pair + 1) begin : bit_pair
+                assign pair_equal[pair] = deadline[window][2*pair +: 2] == next_tick[2*pair +: 2];
+            end
+            assign window_due[window] = win_bit[window] && (&pair_equal);
+        end
+    endgenerate
+
     always @(posedge clk)
-        for (u = 0; u < 32; u = u + 1)
-            fire_ahead[u] <= !rst && win_bit[u] && (deadline[u] == tick[31:0] + 32'd1);
+        fire_ahead <= rst ? 32'd0 : window_due;
 
     // Take the compare with this tick from the one made a cycle ago, which
     // holds because tick advances by one every cycle. The channel that W
