@@ -116,19 +116,11 @@ lint_off -rule DECLFILENAME -file "*rtl/repl/hold_buffer.v" -match "*'ram_1024x1
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'ev'*"
 // Compares and limits that use only the sign or the upper half of a difference.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'d'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'dist_seq'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'over_now'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'over_hold'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'k_s_diff'*"
 // Register block index, of which the channel bits are used.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'rb_block'*"
-// One-hot row code with states that need no action of their own.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'c_row_gap'*"
 // The row code in W keeps the bit positions of C's rows, and only the rows
 // with a gap operation are read from it.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'g_row'*"
-// Named but not read.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'m_some_held'*"
 // Decision trace, read by the tracker testbench through the hierarchy.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'trace_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker/tracker.v" -match "*'trace_ev'*"
