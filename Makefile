@@ -33,9 +33,12 @@ mutants:
 	python3 flow/mutate.py run
 
 # lint with every warning on; any warning that flow/lint_waivers.vlt does not
-# waive fails, and so does a lint run that cannot start
+# waive fails, and so does a lint run that cannot start or a waiver whose
+# signal is gone
 lint:
 	mkdir -p $(BUILD)
+	python3 flow/check_waivers.py --self-test
+	python3 flow/check_waivers.py
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Irtl/common --top-module mdf_top \
 		flow/lint_waivers.vlt $(RTL) $(SIM_PRIMS) > $(BUILD)/lint.log 2>&1; status=$$?; \
 	cat $(BUILD)/lint.log; \

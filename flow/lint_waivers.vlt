@@ -81,7 +81,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/port/tx_mac.v" -match "*'sums_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'low'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'any'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'c'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'prio_low'*"
 // Slices of wider words: the register address, frame handles, the subscription
 // table entry, the pipeline bundle and its slot field.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'ch_offset'*"
@@ -95,9 +94,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'b2_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'disp_round'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'hold_round'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'host_round'*"
-// Per-entry flags of which only the 12 port entries are read.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'prio_left'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/repl/replicator.v" -match "*'prio_last_next'*"
 // The full flags of the hold and free queues are not read, so the replicator
 // relies on the depth of each queue. Whether the depth always suffices was not
 // checked with these waivers.
