@@ -155,9 +155,10 @@ unit. The global registers, subscriber ports and feed transmitters register
 the bus once more before they decode it, so their writes take effect after
 four cycles and their reads are answered one cycle later. A read is answered
 within twelve cycles, at most eight in the unit ("Register bus" in "Internal
-formats"), three registers on the way and one for the answer, and the
-statistics unit answers within six cycles and the replicator
-(CH_SUBSCRIBE, CH_OUT_PORTS) within two.
+formats"), three registers on the way and one for the answer. The
+statistics unit answers within six cycles, and the replicator (CH_SUBSCRIBE,
+CH_OUT_PORTS) and the gap unit (CH_RETRY, CH_SERVER_IP, CH_SERVER_PORT)
+within two.
 
 Global registers
 ~~~~~~~~~~~~~~~~

@@ -631,8 +631,9 @@ per packet.
 
 The banks take 512 entries, each with a 64-bit range start and end, the
 channel within the bank and a 32-bit due time. In the 512 x 36 shape these
-fill five block RAMs. The entries of each channel and the used entries of
-each bank are kept as 64-bit masks in distributed RAM.
+fill five block RAMs. The entries of each channel are kept as 64-bit masks
+in two more block RAMs, and the used entries of each bank in distributed
+RAM.
 
 Latency budget
 ~~~~~~~~~~~~~~

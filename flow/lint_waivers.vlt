@@ -54,7 +54,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'overrun'*"
 
 // gap unit
 // The clear index starts at zero at power-up and is stepped during the reset.
-lint_off -rule PROCASSINIT -file "*rtl/gap/gap_unit.v" -match "*'clear_ch'*"
+lint_off -rule PROCASSINIT -file "*rtl/gap/gap_unit.v" -match "*'clear_count'*"
 
 // statistics
 // The statistics registers are read-only, and the write inputs keep the common

@@ -39,10 +39,11 @@ module gap_unit (
     localparam MAX_CHUNKS = 16;
     localparam MAX_FRAME_WORDS = 10'd96;
 
-    // channel settings in distributed RAM, cleared while in reset
-    // The core reset lasts far longer than the 32 cycles of the sweep, so
+    // channel settings, cleared while in reset
+    // The core reset lasts far longer than the 128 cycles of the sweep, so
     // every entry reads zero when the reset ends.
-    reg  [4:0] clear_ch = 5'd0;
+    reg  [6:0] clear_count = 7'd0;
+    wire [4:0] clear_ch   = clear_count[4:0];
     wire       rb_channel = (rb_addr >= 16'h0100) && (rb_addr < 16'h0500);
     wire [4:0] rb_ch      = rb_addr[9:5] - 5'd8;
     wire [4:0] rb_offset  = rb_addr[4:0];
@@ -51,9 +52,8 @@ module gap_unit (
     wire [31:0] set_data  = rst ? 32'd0 : rb_wdata;
 
     always @(posedge clk)
-        clear_ch <= rst ? clear_ch + 5'd1 : 5'd0;
+        clear_count <= rst ? clear_count + 7'd1 : 7'd0;
 
-    reg [31:0] retry_mem       [0:31];
     reg [31:0] server_ip_mem   [0:31];
     reg [31:0] server_port_mem [0:31];
     reg [31:0] session0_mem    [0:31];
@@ -61,7 +61,6 @@ module gap_unit (
     reg [15:0] session2_mem    [0:31];
 
     always @(posedge clk) begin
-        if (set_any && (rst || rb_offset == 5'd10)) retry_mem[set_ch]       <= set_data;
         if (set_any && (rst || rb_offset == 5'd13)) server_ip_mem[set_ch]   <= set_data;
         if (set_any && (rst || rb_offset == 5'd14)) server_port_mem[set_ch] <= set_data;
         if (set_any && (rst || rb_offset == 5'd5))  session0_mem[set_ch]    <= set_data;
@@ -95,21 +94,32 @@ module gap_unit (
         end
     end
 
-    // register reads
-    reg [31:0] read_data;
-    reg        read_ack;
+    // register reads from a copy of the readable settings
+    // The copy is swept with all four field numbers during the reset. A read
+    // never meets a write, because the bus makes one access at a time, so
+    // the read port is left free running.
+    wire       rb_readable = rb_channel && (rb_offset == 5'd10 || rb_offset == 5'd13 || rb_offset == 5'd14);
+    wire [1:0] rb_field    = rb_offset == 5'd10 ? 2'd0 : rb_offset == 5'd13 ? 2'd1 : 2'd2;
+    wire [6:0] copy_addr   = rst ? clear_count : {rb_field, rb_ch};
+
+    (* ram_style = "block", no_rw_check *)
+    reg  [31:0] readback_mem [0:127];
+    reg  [31:0] readback_q;
 
     always @(posedge clk) begin
-        read_ack  <= 1'b0;
-        read_data <= 32'd0;
-        if (!rst && rb_re && rb_channel) begin
-            case (rb_offset)
-                5'd10: begin read_ack <= 1'b1; read_data <= retry_mem[rb_ch];       end
-                5'd13: begin read_ack <= 1'b1; read_data <= server_ip_mem[rb_ch];   end
-                5'd14: begin read_ack <= 1'b1; read_data <= server_port_mem[rb_ch]; end
-                default: ;
-            endcase
-        end
+        if (rst || (rb_we && rb_readable))
+            readback_mem[copy_addr] <= set_data;
+        readback_q <= readback_mem[{rb_field, rb_ch}];
+    end
+
+    // answer two cycles after the read
+    reg  [31:0] read_data;
+    reg         read_go, read_ack;
+
+    always @(posedge clk) begin
+        read_go   <= !rst && rb_re && rb_readable;
+        read_ack  <= !rst && read_go;
+        read_data <= (!rst && read_go) ? readback_q : 32'd0;
     end
 
     assign rb_rdata = read_data;
@@ -180,6 +190,10 @@ module gap_unit (
     );
 
     // range engine state
+    localparam S_IDLE = 4'd0, S_START = 4'd1, S_LOAD = 4'd2, S_CLOSE = 4'd3, S_WALK_INIT = 4'd4,
+               S_WALK = 4'd5, S_END = 4'd6, S_MASK = 4'd7, S_SCAN_LOOK = 4'd8, S_SCAN_WAIT = 4'd9,
+               S_SCAN_LOAD = 4'd10, S_SCAN_RETRY = 4'd11, S_SCAN_COMPARE = 4'd12, S_SCAN = 4'd13;
+
     reg [3:0]   state;
     reg [1:0]   cur_op;
     reg [4:0]   cur_ch;
@@ -191,25 +205,36 @@ module gap_unit (
     wire [1:0]  cur_sub  = cur_ch[1:0];
 
     // channel masks and bank masks of used entries, cleared while in reset
-    reg  [63:0] chan_mem [0:31];
     reg  [63:0] used_mem [0:7];
     reg  [2:0]  used_bank;
-    reg  [63:0] chan_q;
     reg  [63:0] used_q;
     reg         mask_we;
     reg  [63:0] chan_mask;
     reg  [63:0] chan_old;
 
     always @(posedge clk) begin
-        if (rst) begin
-            chan_mem[clear_ch]      <= 64'd0;
+        if (rst)
             used_mem[clear_ch[2:0]] <= 64'd0;
-        end else if (mask_we) begin
-            chan_mem[cur_ch]   <= chan_mask;
+        else if (mask_we)
             used_mem[cur_bank] <= (used_q & ~chan_old) | chan_mask;
-        end
-        chan_q <= chan_mem[cur_ch];
         used_q <= used_mem[used_bank];
+    end
+
+    // The channel masks are read in S_START only and written in the cycle
+    // after S_MASK or in reset, so a read never meets a write. The block
+    // output goes straight into chan_old, and the walk takes the mask from
+    // there.
+    (* ram_style = "block", no_rw_check *)
+    reg  [63:0] chan_mem [0:31];
+    reg  [63:0] chan_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            chan_mem[clear_ch] <= 64'd0;
+        else if (mask_we)
+            chan_mem[cur_ch] <= chan_mask;
+        if (state == S_START)
+            chan_q <= chan_mem[cur_ch];
     end
 
     // range and due-time entries, 64 to a bank
@@ -267,14 +292,13 @@ module gap_unit (
     reg         opening;
     wire [31:0] now       = tick[31:0];
     wire [31:0] since_due = now - entry_due;
-    reg  [31:0] retry_cur;
-    reg  [31:0] retry_scan;
-    reg         retry_scan_set;
+    wire [31:0] retry_cur;
+    wire [31:0] retry_scan;
+    wire        retry_scan_set;
     reg         nonempty;
 
     always @(posedge clk) begin
         nonempty       <= cur_hi > cur_lo;
-        retry_cur      <= retry_mem[cur_ch];
         entry_lo       <= mem_rdata[127:64];
         entry_hi       <= mem_rdata[63:0];
         entry_due      <= due_rdata;
@@ -347,18 +371,14 @@ module gap_unit (
     reg         scan_looked;
     reg         scan_used;
 
-    localparam S_IDLE = 4'd0, S_START = 4'd1, S_LOAD = 4'd2, S_CLOSE = 4'd3, S_WALK_INIT = 4'd4,
-               S_WALK = 4'd5, S_END = 4'd6, S_MASK = 4'd7, S_SCAN_LOOK = 4'd8, S_SCAN_WAIT = 4'd9,
-               S_SCAN_LOAD = 4'd10, S_SCAN_RETRY = 4'd11, S_SCAN_COMPARE = 4'd12, S_SCAN = 4'd13;
-
-    // take the channel's entries at the start, then change one entry a cycle
+    // take the channel's entries before the walk, then change one entry a cycle
     // The entry comes decoded into its group and bit, so no decoder sits in
     // front of the 64 mask flip-flops.
     integer m;
 
     always @(posedge clk) begin
-        if (state == S_LOAD)
-            chan_mask <= (cur_op == `GAP_CLOSE) ? 64'd0 : chan_q;
+        if (state == S_WALK_INIT || state == S_CLOSE)
+            chan_mask <= (cur_op == `GAP_CLOSE) ? 64'd0 : chan_old;
         else
             for (m = 0; m < 64; m = m + 1)
                 if (mask_group[m / 8] && mask_bit[m % 8])
@@ -438,10 +458,10 @@ module gap_unit (
                 S_CLOSE: state <= S_MASK;
 
                 S_WALK_INIT: begin
-                    walk_bits  <= chan_mask;
+                    walk_bits  <= chan_old;
                     walk_group <= 3'd0;
                     for (g = 0; g < 8; g = g + 1)
-                        walk_any[g] <= |chan_mask[8*g +: 8];
+                        walk_any[g] <= |chan_old[8*g +: 8];
                     split_wait <= 1'b0;
                     absorbed   <= 1'b0;
                     union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
@@ -567,10 +587,43 @@ module gap_unit (
         end
     end
 
+    // retry intervals of an operation, read in S_START, and of the scan, read
+    // in S_SCAN_RETRY
+    // The interval leaves the block RAM output register two cycles after its
+    // address, where the distributed RAM gave it a cycle later, so a write in
+    // the cycle of the address is forwarded. The zero flags are kept in
+    // registers and read as before, a cycle ahead of the interval.
+    wire [4:0]  retry_addr = (state == S_SCAN_RETRY) ? scan_ch : cur_ch;
+    wire        retry_we   = set_any && (rst || rb_offset == 5'd10);
+    wire [31:0] retry_word;
+    reg         retry_hit, retry_hit_q;
+    reg  [31:0] retry_hit_data, retry_hit_data_q;
+    reg  [31:0] retry_nonzero;
+    reg         retry_scan_nonzero, retry_scan_set_q;
+
+    table_ram #(.WIDTH(32), .OUTREG(1)) retry_table (
+        .clk(clk),
+        .write(retry_we), .write_addr({4'd0, set_ch}), .write_data(set_data),
+        .read(1'b1), .read_addr({4'd0, retry_addr}), .read_data(retry_word)
+    );
+
     always @(posedge clk) begin
-        retry_scan     <= retry_mem[scan_ch];
-        retry_scan_set <= retry_scan != 32'd0;
+        retry_hit        <= retry_we && set_ch == retry_addr;
+        retry_hit_data   <= set_data;
+        retry_hit_q      <= retry_hit;
+        retry_hit_data_q <= retry_hit_data;
     end
+
+    always @(posedge clk) begin
+        if (retry_we)
+            retry_nonzero[set_ch] <= set_data != 32'd0;
+        retry_scan_nonzero <= retry_nonzero[scan_ch];
+        retry_scan_set_q   <= retry_scan_nonzero;
+    end
+
+    assign retry_cur      = retry_hit_q ? retry_hit_data_q : retry_word;
+    assign retry_scan     = retry_cur;
+    assign retry_scan_set = retry_scan_set_q;
 
     // request builder
     reg         building;

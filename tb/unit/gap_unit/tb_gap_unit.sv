@@ -170,6 +170,15 @@ module tb_gap_unit;
         server_port[ch] = {16'hC000 + ch[15:0], 16'd9000 + ch[15:0]};
     endtask
 
+    // a register write that the unit takes at the next rising edge, made at a falling edge
+    task automatic rb_write_now(input [15:0] addr, input [31:0] data);
+        rb_addr = addr;
+        rb_wdata = data;
+        rb_we = 1;
+        @(negedge clk);
+        rb_we = 0;
+    endtask
+
     task automatic set_addresses();
         local_mac = 48'h02_11_22_33_44_55;
         gateway_mac = 48'h02_AA_BB_CC_DD_EE;
@@ -928,6 +937,49 @@ module tb_gap_unit;
         check_eq(frames_since(mark) + n, 40, "requests plus lost operations for 40 opens");
         for (k = 14; k < 18; k = k + 1)
             gap(`GAP_CLOSE, k, 0, 0);
+        case_end();
+
+        // CH_RETRY written at the edge where an operation or the scan reads it
+        // The first write meets the end of S_START (state 1) of an open. Then
+        // every visit of the scan to the range meets a write of 800 at the
+        // end of S_SCAN_RETRY (state 11), and 6000 is written back after it,
+        // so the spacing of the retries shows which value each one was given.
+        case_begin("retry_write_at_read");
+        set_channel(21, 0, 6000);
+        begin_frames();
+        gap(`GAP_OPEN, 21, 64'd700, 64'd710);
+        for (n = 0; n < 64 && !(dut.state == 4'd1 && dut.cur_ch == 5'd21); n = n + 1)
+            @(negedge clk);
+        check(n < 64, "the open of channel 21 never reached S_START");
+        rb_write_now(channel_reg(21, 10), 32'd1500);
+        wait_frames(mark, 2, 6000 + 4096);
+        check_eq(frames_since(mark), 2, "requests of the open within 10,096 cycles");
+        for (k = mark; k < frame_bytes.size(); k = k + 1)
+            check_request(k, 0, 21, 64'd700, 10);
+        if (frames_since(mark) >= 2) begin
+            n = frame_start[mark + 1] - frame_start[mark];
+            check(n >= 1500 - 4 && n < 6000 - 4, $sformatf("first retry came %0d cycles after the request, not after 1,500", n));
+        end
+
+        rb_write(channel_reg(21, 10), 32'd6000);
+        begin_frames();
+        for (n = 0; n < 30000 && frames_since(mark) < 3; n = n + 1) begin
+            @(negedge clk);
+            if (dut.state == 4'd11 && dut.scan_ch == 5'd21) begin
+                rb_write_now(channel_reg(21, 10), 32'd800);
+                repeat (8) @(negedge clk);
+                rb_write_now(channel_reg(21, 10), 32'd6000);
+            end
+        end
+        check_eq(frames_since(mark), 3, "retries with writes at the scan's reads");
+        for (k = mark; k < frame_bytes.size(); k = k + 1)
+            check_request(k, 0, 21, 64'd700, 10);
+        for (k = 1; k < 3 && mark + k < frame_start.size(); k = k + 1) begin
+            n = frame_start[mark + k] - frame_start[mark + k - 1];
+            check(n >= 800 - 4 && n < 6000 - 4, $sformatf("retry %0d came %0d cycles after the one before, not after 800", k, n));
+        end
+        gap(`GAP_CLOSE, 21, 0, 0);
+        idle(20);
         case_end();
 
         // core reset mid-traffic, then an open in the first cycle after it
