@@ -100,8 +100,6 @@ module classifier (
     wire        bus_write   = rb_we && rb_ch_space;
 
     reg  [31:0] enable;
-    reg  [31:0] key_ip   [0:31];
-    reg  [31:0] key_ports [0:31];
 
     // The register file is written with its reset values while the core reset is
     // asserted. That needs 256 cycles and the reset controller holds a core reset
@@ -157,14 +155,6 @@ module classifier (
         else if (rb_we && rb_addr == 16'h0012)
             local_ip <= rb_wdata;
 
-    always @(posedge clk)
-        if (bus_write && rb_off == R_DST_IP)
-            key_ip[rb_ch] <= rb_wdata;
-
-    always @(posedge clk)
-        if (bus_write && rb_off == R_PORTS)
-            key_ports[rb_ch] <= rb_wdata;
-
     // Two copies, one read port each. A read that meets a write to the same
     // register may return either value, so no collision logic is added.
     (* no_rw_check *) reg [31:0] regs_a [0:255];
@@ -189,23 +179,58 @@ module classifier (
 
     // The keys circulate through a ring of 32 registers, one position per cycle,
     // and eight fixed positions are compared, so every key is seen once per slot.
-    // A key write reaches the ring within 32 cycles.
-    reg  [31:0] ring_ip    [0:31];
-    reg  [15:0] ring_port  [0:31];
-    reg  [15:0] ring_answer [0:31];
+    // A key write reaches the ring within 32 cycles. Position 31 is the output
+    // of the two key block RAMs, which are read at the channel of the phase.
+    reg  [31:0] ring_ip    [0:30];
+    reg  [15:0] ring_port  [0:30];
+    reg  [15:0] ring_answer [0:30];
     reg  [31:0] ring_en;
-    wire [31:0] load_ports = key_ports[phase];
+    wire [31:0] load_ip, load_ports;
     integer position;
 
+    // A key write to the channel that the ring reads in the same cycle waits
+    // a cycle, because the block RAM does not define that read, and the ring
+    // takes the old key as it did from distributed RAM. The phase has moved
+    // on by then. Register writes come many cycles apart, so a held write
+    // never meets the next one.
+    wire        key_write   = bus_write && (rb_off == R_DST_IP || rb_off == R_PORTS);
+    wire        key_now     = key_write && rb_ch != phase;
+    reg         key_late, key_late_ip;
+    reg  [4:0]  key_late_ch;
+    reg  [31:0] key_late_data;
+    wire        key_ip_we   = key_late ? key_late_ip : key_now && rb_off == R_DST_IP;
+    wire        key_port_we = key_late ? !key_late_ip : key_now && rb_off == R_PORTS;
+    wire [4:0]  key_ch      = key_late ? key_late_ch : rb_ch;
+    wire [31:0] key_data    = key_late ? key_late_data : rb_wdata;
+
     always @(posedge clk) begin
-        for (position = 0; position < 31; position = position + 1) begin
+        key_late      <= key_write && rb_ch == phase;
+        key_late_ip   <= rb_off == R_DST_IP;
+        key_late_ch   <= rb_ch;
+        key_late_data <= rb_wdata;
+    end
+
+    table_ram #(.WIDTH(32), .OUTREG(0)) key_ip_table (
+        .clk(clk),
+        .write(key_ip_we), .write_addr({4'd0, key_ch}), .write_data(key_data),
+        .read(1'b1), .read_addr({4'd0, phase}), .read_data(load_ip)
+    );
+
+    table_ram #(.WIDTH(32), .OUTREG(0)) key_port_table (
+        .clk(clk),
+        .write(key_port_we), .write_addr({4'd0, key_ch}), .write_data(key_data),
+        .read(1'b1), .read_addr({4'd0, phase}), .read_data(load_ports)
+    );
+
+    always @(posedge clk) begin
+        for (position = 0; position < 30; position = position + 1) begin
             ring_ip[position]     <= ring_ip[position+1];
             ring_port[position]   <= ring_port[position+1];
             ring_answer[position] <= ring_answer[position+1];
         end
-        ring_ip[31]     <= key_ip[phase];
-        ring_port[31]   <= load_ports[15:0];
-        ring_answer[31] <= load_ports[31:16];
+        ring_ip[30]     <= load_ip;
+        ring_port[30]   <= load_ports[15:0];
+        ring_answer[30] <= load_ports[31:16];
     end
 
     always @(posedge clk)
@@ -669,9 +694,12 @@ module classifier (
     assign st_amount  = st_amt_q;
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (!rst && rst_seen && clearing)
             $display("ERROR classifier: core reset ended before the register file was cleared");
+        if (key_late && key_write)
+            $display("ERROR classifier: key write in the cycle after a held key write");
+    end
 `endif
 
 endmodule

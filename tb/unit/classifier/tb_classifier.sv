@@ -436,6 +436,7 @@ module tb_classifier;
     end
 
     integer n, trial, first_event, second_event;
+    integer waited, events_before;
     reg [3:0] waits_seen;
     reg [31:0] value;
     bit answered;
@@ -588,6 +589,43 @@ module tb_classifier;
         end
         check_eq(waits_seen, 4'b1111, "waits for the slot seen in the pair trials");
         settle_and_check("pair");
+        case_end();
+
+        // a key written at the edge where the ring reads it
+        // The write is driven while the phase holds the channel, so the unit
+        // takes it at the edge that loads the channel's key into the ring. A
+        // descriptor with the new key then matches after one turn.
+        case_begin("key_write_at_ring_read");
+        events_before = events_seen;
+        for (trial = 0; trial < 4; trial = trial + 1) begin
+            n = 20 + trial;
+            for (waited = 0; waited < 40 && dut.phase != n; waited = waited + 1)
+                @(negedge clk);
+            check(dut.phase == n, $sformatf("phase never reached channel %0d", n));
+            rb_addr = channel_reg(n, 1 + trial % 2);
+            rb_wdata = (trial % 2 == 0) ? 32'hEF100000 + n : {16'd41000 + n[15:0], 16'd31000 + n[15:0]};
+            rb_we = 1;
+            if (trial % 2 == 0)
+                key_ip[n] = rb_wdata;
+            else
+                key_ports[n] = rb_wdata;
+            @(negedge clk);
+            rb_we = 0;
+            repeat (40) @(negedge clk);
+            da = make_desc(0);
+            da[`DESC_KIND] = `KIND_UDP;
+            da[`DESC_DST_IP] = key_ip[n];
+            da[`DESC_DPORT] = key_ports[n][15:0];
+            da[`DESC_TAG] = tag_a;
+            tag_a = (tag_a + 1) % 128;
+            da_valid = 1;
+            @(negedge clk);
+            while (!da_ready_q)
+                @(negedge clk);
+            da_valid = 0;
+            settle_and_check($sformatf("key of channel %0d written at the ring read", n));
+        end
+        check_eq(events_seen - events_before, 4, "events for the new keys");
         case_end();
 
         // reset mid-traffic, then a descriptor in the first cycle after it
