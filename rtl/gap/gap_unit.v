@@ -293,8 +293,12 @@ module gap_unit (
     wire [31:0] now       = tick[31:0];
     wire [31:0] since_due = now - entry_due;
     wire [31:0] retry_cur;
-    wire [31:0] retry_scan;
     wire        retry_scan_set;
+
+    // The due time of a retry is one adder, kept apart so that synthesis
+    // does not merge it with the other adders on now and move the walk's
+    // selection in front of it.
+    (* keep *) wire [31:0] retry_due = now + retry_cur;
     reg         nonempty;
 
     always @(posedge clk) begin
@@ -466,7 +470,7 @@ module gap_unit (
                     absorbed   <= 1'b0;
                     union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
                     union_hi   <= (cur_op == `GAP_FILL) ? cur_lo : cur_hi;
-                    union_due  <= now + retry_cur;
+                    union_due  <= retry_due;
                     state      <= S_WALK;
                 end
 
@@ -568,7 +572,7 @@ module gap_unit (
 
                     // load the request whether or not the entry is due
                     wr_addr   <= scan;
-                    union_due <= now + retry_scan;
+                    union_due <= retry_due;
                     job_ch    <= scan_ch;
                     job_lo    <= entry_lo;
                     job_hi    <= entry_hi;
@@ -588,42 +592,42 @@ module gap_unit (
     end
 
     // retry intervals of an operation, read in S_START, and of the scan, read
-    // in S_SCAN_RETRY
-    // The interval leaves the block RAM output register two cycles after its
-    // address, where the distributed RAM gave it a cycle later, so a write in
-    // the cycle of the address is forwarded. The zero flags are kept in
-    // registers and read as before, a cycle ahead of the interval.
+    // in S_SCAN_RETRY, each with a flag for a nonzero interval
+    // The word leaves the block RAM output register two cycles after its
+    // address, where the distributed RAM gave it a cycle later. A write that
+    // would land in the cycle of such a read is held back a cycle, so the
+    // zero flag still sees the word before the write, and the interval
+    // takes the written word from the held one. Register writes come many
+    // cycles apart, so a held write never meets the next one.
     wire [4:0]  retry_addr = (state == S_SCAN_RETRY) ? scan_ch : cur_ch;
+    wire        retry_read = state == S_START || state == S_SCAN_RETRY;
     wire        retry_we   = set_any && (rst || rb_offset == 5'd10);
-    wire [31:0] retry_word;
-    reg         retry_hit, retry_hit_q;
-    reg  [31:0] retry_hit_data, retry_hit_data_q;
-    reg  [31:0] retry_nonzero;
-    reg         retry_scan_nonzero, retry_scan_set_q;
+    wire        retry_hold = retry_we && !rst && retry_read && set_ch == retry_addr;
+    wire [32:0] retry_in   = {set_data != 32'd0, set_data};
+    wire [32:0] retry_word;
+    reg         retry_held, retry_held_q;
+    reg  [4:0]  retry_held_ch;
+    reg  [32:0] retry_held_word;
+    reg  [31:0] retry_held_word_q;
 
-    table_ram #(.WIDTH(32), .OUTREG(1)) retry_table (
+    table_ram #(.WIDTH(33), .OUTREG(1)) retry_table (
         .clk(clk),
-        .write(retry_we), .write_addr({4'd0, set_ch}), .write_data(set_data),
+        .write(retry_held || (retry_we && !retry_hold)),
+        .write_addr({4'd0, retry_held ? retry_held_ch : set_ch}),
+        .write_data(retry_held ? retry_held_word : retry_in),
         .read(1'b1), .read_addr({4'd0, retry_addr}), .read_data(retry_word)
     );
 
     always @(posedge clk) begin
-        retry_hit        <= retry_we && set_ch == retry_addr;
-        retry_hit_data   <= set_data;
-        retry_hit_q      <= retry_hit;
-        retry_hit_data_q <= retry_hit_data;
+        retry_held        <= retry_hold;
+        retry_held_ch     <= set_ch;
+        retry_held_word   <= retry_in;
+        retry_held_q      <= retry_held;
+        retry_held_word_q <= retry_held_word[31:0];
     end
 
-    always @(posedge clk) begin
-        if (retry_we)
-            retry_nonzero[set_ch] <= set_data != 32'd0;
-        retry_scan_nonzero <= retry_nonzero[scan_ch];
-        retry_scan_set_q   <= retry_scan_nonzero;
-    end
-
-    assign retry_cur      = retry_hit_q ? retry_hit_data_q : retry_word;
-    assign retry_scan     = retry_cur;
-    assign retry_scan_set = retry_scan_set_q;
+    assign retry_cur      = retry_held_q ? retry_held_word_q : retry_word[31:0];
+    assign retry_scan_set = retry_word[32];
 
     // request builder
     reg         building;
@@ -913,5 +917,11 @@ module gap_unit (
     assign st_amount = st_pick[0] ? st_entry[16:1] : 16'd1;
 
     wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]);
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && retry_held && retry_we)
+            $display("ERROR gap_unit: CH_RETRY write in the cycle after a held one");
+`endif
 
 endmodule
