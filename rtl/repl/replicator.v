@@ -280,10 +280,11 @@ module replicator (
     // configuration registers
 
     reg  [11:0]     subscribe [0:31];
-    // Kept in distributed RAM, because a block RAM read without its output
-    // register is too slow for the bus pipeline on grade 7.
-    (* ram_style = "distributed" *)
-    reg  [31:0]     out_ports [0:31];
+    // CH_OUT_PORTS has two block RAM copies, this one for register reads and
+    // one for the bus pipeline. A write meets a read of this copy only in
+    // its own cycle, when no register read is under way.
+    (* ram_style = "block", no_rw_check *)
+    reg  [31:0]     out_ports_copy [0:31];
     reg  [31:0]     subscribe_set, out_ports_set;
     reg  [NP-1:0]   port_enable;
     wire [6*NP-1:0] lag_limit, lag_limit_m1, lag_limit_m2;
@@ -304,9 +305,9 @@ module replicator (
         if (rb_we && sub_hit)
             subscribe[rb_ch] <= rb_wdata[11:0];
         if (rb_we && out_hit)
-            out_ports[rb_ch] <= rb_wdata;
+            out_ports_copy[rb_ch] <= rb_wdata;
         subscribe_read <= subscribe[rb_ch];
-        out_ports_read <= out_ports[rb_ch];
+        out_ports_read <= out_ports_copy[rb_ch];
         out_ports_hold <= out_ports_read;
     end
 
@@ -492,6 +493,9 @@ module replicator (
 
     generate
         for (p = 0; p < NP; p = p + 1) begin : port
+            // The queues stay in distributed RAM. In block RAM they saved about
+            // 600 logic cells, but the twelve blocks spread the start logic
+            // and slowed the unit alone by 3 to 14 MHz.
             reg  [5:0]  queue [0:63];
             reg  [5:0]  wr_ptr, rd_ptr;
             reg  [5:0]  count;
@@ -1106,8 +1110,10 @@ module replicator (
     wire hold_pop_i = hold_act && hold_fifo_t_empty;
 
     // Every queued hold owns a distinct slot, so 64 entries never overflow.
-    // The top bit marks a copy of one word, for the last-word flag.
-    repl_fifo #(.WIDTH(35), .DEPTH_LOG2(6)) hold_fifo_t (
+    // The top bit marks a copy of one word, for the last-word flag. The
+    // tracker's queue is in block RAM, which needs its pops two cycles apart,
+    // as every hold start is.
+    hold_queue #(.WIDTH(35), .DEPTH_LOG2(6)) hold_fifo_t (
         .clk(clk), .rst(rst),
         .push(h0_valid), .push_data(hold_t_entry),
         .pop(hold_pop_t), .head(hold_fifo_t_head), .empty(hold_fifo_t_empty), .full(hold_fifo_t_full),
@@ -1348,18 +1354,40 @@ module replicator (
     assign fb_rd_en   = b2_valid && b2_src == `SRC_FEED_B;
     assign fb_rd_addr = b2_addr;
 
-    // output ports, read two cycles ahead from block RAM
+    // output ports, read in B2 through the block RAM output register
+    // The write reaches this copy a cycle late, and a read in the cycle that
+    // it lands takes the written word from a bypass. Every read therefore
+    // sees the writes before its address, as the distributed RAM read did.
     wire [4:0]   b2_ch = b2_bundle[P_CH +: 5];
-    reg  [31:0]  b3_port_word, b4_port_word;
+    wire [31:0]  port_word;
+    reg          port_write, port_hit, port_hit_q;
+    reg  [4:0]   port_write_ch;
+    reg  [31:0]  port_write_data, port_hit_data, port_hit_data_q;
     reg          b3_port_set, b4_port_set;
-    wire [31:0]  b4_ports = b4_port_set ? b4_port_word : 32'd0;
 
     always @(posedge clk) begin
-        b3_port_word <= out_ports[b2_ch];
-        b3_port_set  <= out_ports_set[b2_ch];
-        b4_port_word <= b3_port_word;
-        b4_port_set  <= b3_port_set;
+        port_write      <= rb_we && out_hit;
+        port_write_ch   <= rb_ch;
+        port_write_data <= rb_wdata;
+        port_hit        <= port_write && port_write_ch == b2_ch;
+        port_hit_data   <= port_write_data;
+        port_hit_q      <= port_hit;
+        port_hit_data_q <= port_hit_data;
     end
+
+    table_ram #(.WIDTH(32), .OUTREG(1)) out_ports (
+        .clk(clk),
+        .write(port_write), .write_addr({4'd0, port_write_ch}), .write_data(port_write_data),
+        .read(1'b1), .read_addr({4'd0, b2_ch}), .read_data(port_word)
+    );
+
+    always @(posedge clk) begin
+        b3_port_set <= out_ports_set[b2_ch];
+        b4_port_set <= b3_port_set;
+    end
+
+    wire [31:0]  b4_port_word = port_hit_q ? port_hit_data_q : port_word;
+    wire [31:0]  b4_ports     = b4_port_set ? b4_port_word : 32'd0;
 
     // Data arrives two cycles after the address. Hold banks give zero when
     // they were not read, so the sources are simply combined.

@@ -218,3 +218,44 @@
         check_eq(stat_count[{`ST_GRP_PORT, 5'd4, 4'd5}] - slow_before, 11, "copies to port 4 through a slot");
         check_eq(queued_starts[4] - dropped, 10, "queued starts on port 4");
         case_end();
+
+        // Tracker hold requests in runs of two to five, one to three cycles
+        // apart. The hold request queue keeps its head in a register and
+        // takes the entry behind it from its block RAM, or from its push
+        // registers when that entry was written in the last two cycles, and
+        // close runs reach both. Every held frame is released to ports 0 and
+        // 3 and must arrive whole.
+        case_begin("hold_requests_back_to_back");
+        set_channel(29, 12'b0000_0000_1001, 32'h2468_1357);
+        count_before = stat_count[{`ST_GRP_PORT, 5'd0, 4'd3}];
+        slow_before = 0;
+        for (n = 0; n < 12; n = n + 1) begin
+            held_count = 2 + n % 4;
+            window = 1 + n / 4;
+            $display("INFO %0d ns: hold_requests_back_to_back: %0d requests %0d cycles apart", $time, held_count, window);
+            for (p = 0; p < held_count; p = p + 1) begin
+                new_frame(p % 2, 100 + 280 * p + 10 * n, 29, f);
+                held_list[p] = f;
+            end
+            @(negedge clk);
+            for (p = 0; p < held_count; p = p + 1) begin
+                for (waited = 47; waited >= 0 && slot_used[waited]; waited = waited - 1)
+                    ;
+                check(waited >= 0, "no slot left for a hold");
+                slot_used[waited] = 1;
+                frame_slot[held_list[p]] = waited;
+                hold_valid = 1;
+                hold_fh = handle(held_list[p]);
+                hold_slot = waited;
+                @(negedge clk);
+                hold_valid = 0;
+                repeat (window - 1) @(negedge clk);
+            end
+            repeat (20) @(negedge clk);
+            for (p = 0; p < held_count; p = p + 1)
+                release_frame(held_list[p]);
+            slow_before = slow_before + held_count;
+            settle("hold requests back to back", 20000);
+        end
+        check_eq(stat_count[{`ST_GRP_PORT, 5'd0, 4'd3}] - count_before, slow_before, "released frames copied to port 0");
+        case_end();

@@ -867,6 +867,7 @@ module tb_replicator;
     endtask
 
     integer n, p, f, count_before, slow_before, dropped, tags;
+    integer waited;
     integer held_list [0:47], host_list [0:3];
     integer held_count, host_sent, mix_from, window, hold_f, host_f;
     reg [31:0] value;
@@ -1186,6 +1187,31 @@ module tb_replicator;
         set_channel(3, 12'b0000_0000_0001, 32'h0102_0304);
         send_frame(1, 300, 3, 0, 0);
         settle("after the reset with settings", 5000);
+        case_end();
+
+        // CH_OUT_PORTS written at the edge where the copy bus reads the ports
+        // The write is driven while the third word of a frame of channel 9
+        // is in stage C, so the unit takes it at the edge that moves the word
+        // into B2, where its ports are read, and the frame must carry the new
+        // ports.
+        case_begin("out_ports_write_at_read");
+        set_channel(9, 12'b0000_0000_0011, 32'h1111_2222);
+        count_before = received[0] + received[1];
+        for (n = 0; n < 4; n = n + 1) begin
+            send_frame(n % 2, 200 + 40 * n, 9, 0, 0);
+            for (waited = 0; waited < 100 && !(dut.c_valid && dut.c_word == 7'd2 && dut.c_table[45:41] == 5'd9);
+                 waited = waited + 1)
+                @(negedge clk);
+            check(waited < 100, "third word of the frame of channel 9 never reached stage C");
+            rb_addr = 16'h0100 + 32 * 9 + 12;
+            rb_wdata = 32'h3300_4400 + n;
+            rb_we = 1;
+            out_ports[9] = rb_wdata;
+            @(negedge clk);
+            rb_we = 0;
+            settle("out_ports_write_at_read", 5000);
+        end
+        check_eq(received[0] + received[1] - count_before, 8, "frames of channel 9 received");
         case_end();
 
         `include "hold_race_cases.svh"
