@@ -435,8 +435,10 @@ gap_unit        the registers it answers, the request frame byte by byte
                 host frame and behind a started one, one channel with 48
                 held packets behind 49 gaps closed in turn with a silent
                 server, merged and split ranges, a full bank of 64 entries,
-                a burst of 40 opens, and a core reset followed by an open in
-                the first cycle.
+                a burst of 40 opens, CH_RETRY written at the edge where an
+                open or the retry scan reads it (timed from the unit's
+                state), and a core reset followed by an open in the first
+                cycle.
 slot_pool       lowest offers on both ports, takes in consecutive cycles,
                 exhaustion and frees, 20,000 cycles of random takes and
                 frees with a model of the allocated slots, a reset in
@@ -462,7 +464,9 @@ sub_port        registers, rewrite of MAC and IPv4 addresses with both
 classifier      registers and their reset values, keys, first match,
                 answer keys, field extraction with MoldUDP64 and two other
                 layouts, End of Session, the host path, back-pressure on
-                both outputs, A and B copies in one cycle, and a reset.
+                both outputs, A and B copies in one cycle, keys written at
+                the edge where the key ring reads them (timed from the
+                phase), and a reset.
 feed_port       bring-up, good frames read back from the feed buffer, every
                 step of the kind table, buffer overflow, descriptor
                 back-pressure, receive clock loss, in-band link down, a
@@ -470,8 +474,11 @@ feed_port       bring-up, good frames read back from the feed buffer, every
 replicator      registers, fan-out with the UDP port rewrite, a disabled
                 port, dropped dispatches, a lagging port with hold slots and
                 lag drops, released frames with the 96-word reserve and a
-                live frame behind them, host copies online and offline, and
-                a core reset followed by a dispatch in the first cycle.
+                live frame behind them, host copies online and offline, a
+                core reset followed by a dispatch in the first cycle,
+                CH_OUT_PORTS written at the edge where the copy bus reads a
+                frame's ports (timed from stage C), and runs of tracker
+                hold requests one to three cycles apart.
 global_regs     every global register, SESSION_FLAGS, ``tick`` and
                 ``tick_gray``, PPS capture, MDIO write and read against a
                 PHY model, a command while busy, and a core reset.

@@ -173,6 +173,7 @@ the commands and the report lines.
 | Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 8feaddb; the others reach 84 (tracker) to 163 MHz | logic paths of the tracker, arbiter and decoders with grade 7 delays | `runs/ooc-summary.md` |
 | LUT budgets | tracker 22,728 LUT4 with carries (budget 5,500), replicator 5,522 LUT4 (4,000), gap unit 3,410 (3,500), classifier 1,853 (1,500); whole design 43,979 LUT4 and 7,716 carry cells at 8feaddb against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
 | Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
+| Block RAM budgets of the classifier, gap unit and replicator | classifier 4 (budget 2), gap unit 9 (8), replicator 6 beside the hold buffer's 48 (4) | tables moved out of distributed RAM, which frees 1,947 logic-cell sites of the three units; alone, the gap unit then meets 167 MHz on seeds 1 to 3 but misses on seeds 4 and 6 of nine (161.5 MHz) | `runs/ooc-tables.md` |
 
 ### Known issues
 
@@ -196,7 +197,14 @@ the commands and the report lines.
   jumps would close a window late or early by the jump.
 * The replicator's registered hold request is correct only because a hold
   start never directly follows another hold start, and its reset-gated
-  dispatch flags were checked by reasoning, not by a test of their own.
+  dispatch flags were checked by reasoning, not by a test of their own. The
+  tracker's hold request queue in block RAM relies on the same spacing of
+  its pops, and a simulation check reports two pops in a row.
+* The gap unit's CH_RETRY table and the classifier's key tables hold back a
+  register write by one cycle when it would meet a read of its own word,
+  and rely on register writes being more than one cycle apart, which the
+  bridge's request handshake gives. A simulation check in each unit reports
+  a write in the cycle after a held one.
 * The replicator never copies from a hold slot while its filling flag is
   set, but a release in the same cycle as its slot's hold request would
   miss the flag. The tracker never issues that pair, because a release names
@@ -278,7 +286,8 @@ the commands and the report lines.
   first three cycles after a CH_COUNT_LIMIT write still uses the old value,
   where the interface specification applies the new one from the next hold.
   This was found by reading the RTL and has no test.
-* The egress FIFO sets both register modes of its four DP16KD to OUTREG,
+* The egress FIFO and the table wrapper `table_ram` set both register
+  modes of their DP16KD to OUTREG where they use the output register,
   because nextpnr times the DOA half of the 36-bit read by REGMODE_A. That
   this half's register then runs on the read clock is taken from nextpnr's
   timing model, which puts every output of that mode on CLKB, and is built
