@@ -2,11 +2,32 @@
 
 `make ooc` synthesizes each unit alone and places and routes it at 167 MHz on
 speed grades 8 and 7 (static placer, default seed). This table is the run of
-commit 1d03974; LUT4 is the synthesis count without the carry cells, and the
-frequencies are the routed figures for each clock of the unit. The unit
-records (`ooc-feed.md`, `ooc-tracker.md`, `ooc-gap.md`, `ooc-repl.md`,
-`ooc-port.md`, `ooc-host.md`) give each unit's history, worst paths and the
-runs on other seeds.
+commit 51cca65, after the memories of the feed port, tracker, gap unit,
+replicator and classifier moved into block RAM; LUT4 is the synthesis count
+without the carry cells, and the frequencies are the routed figures for each
+clock of the unit. The unit records (`ooc-feed.md`, `ooc-tracker.md`,
+`ooc-gap.md`, `ooc-repl.md`, `ooc-port.md`, `ooc-host.md`, `ooc-tables.md`
+and `block-ram-fifos.md`) give each unit's history, worst paths and the runs
+on other seeds.
+
+| Unit | LUT4 | DPR16X4 | FF | DP16KD | Fmax grade 8 (MHz) | Fmax grade 7 (MHz) |
+|---|---|---|---|---|---|---|
+| feed_port | 1,000 | 0 | 1,873 | 15 | clk_core 173, clk_rx 181 | clk_core 156, clk_rx 156 |
+| classifier | 1,832 | 0 | 3,902 | 4 | clk 181 | clk 158 |
+| tracker | 12,306 | 238 | 9,015 | 12 | clk 104 | clk 88 |
+| gap_unit | 3,360 | 129 | 3,412 | 13 | clk 171 | clk 149 |
+| replicator | 5,515 | 174 | 4,854 | 54 | clk 176 | clk 148 |
+| sub_port | 1,019 | 0 | 1,670 | 4 | clk_core 202, clk_tx 202 | clk_core 184, clk_tx 169 |
+| host_bridge | 1,261 | 12 | 1,236 | 5 | clk_bridge 168, clk_core 186 | clk_bridge 140, clk_core 160 |
+| global_regs | 625 | 0 | 659 | 0 | clk 177 | clk 163 |
+| stats | 688 | 49 | 727 | 8 | clk 176 | clk 148 |
+
+On grade 8 every unit but the tracker reaches 167 MHz in this run. The
+tracker reaches 104 MHz. On grade 7 only the subscriber port reaches it on
+both clocks. The run took 9 min 22 s with six jobs, beside seven
+place-and-route runs of the whole design.
+
+The run of commit 1d03974 before it gave:
 
 | Unit | LUT4 | DPR16X4 | FF | DP16KD | Fmax grade 8 (MHz) | Fmax grade 7 (MHz) |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -20,14 +41,14 @@ runs on other seeds.
 | global_regs | 629 | 0 | 608 | 0 | clk 225 | clk 192 |
 | stats | 694 | 49 | 727 | 8 | clk 178 | clk 151 |
 
-On grade 8 every unit but the tracker reaches 167 MHz in this run. The
-tracker reaches 154 MHz. The replicator passes here with 169 MHz but missed
+In that run every unit but the tracker reached 167 MHz on grade 8, and the
+tracker reached 154 MHz. The replicator passed there with 169 MHz but missed
 on each of seeds 1 to 4 of its own record (157 to 164 MHz), so its margin is
 within the 10 MHz that placement moves a netlist, and it is not counted as
 met. The gap unit (170 to 182 MHz on six seeds) and the classifier (176 MHz
 on three) passed on every seed of their records.
 
-On grade 7 only the global registers reach 167 MHz. In this run block RAM
+On grade 7 only the global registers reached 167 MHz. In that run block RAM
 reads without the DP16KD output register, which yosys does not use, end the
 worst paths of the statistics unit, the bridge side of the host bridge, the
 core side of the feed port and the subscriber port (5.05 ns from the clock
