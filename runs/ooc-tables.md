@@ -108,6 +108,7 @@ the queued starts and the hold flag of a lagging port, all with 4.3 to
 | `python3 tb/unit/run.py -j 3 gap_unit replicator slot_pool classifier` | 49 passed, 0 failed (gap unit 14, replicator 21, slot pool 7, classifier 7) |
 | `make lint` | no warning |
 | `make test-top TB_JOBS=3` | self-test 2 passed; 32 cases passed, 0 failed; worst idle-port latency 559 ns (f1_forwarding) |
+| `make gatesim` (basic_ab on the synthesized netlist) | 635 passed, 0 failed; the netlist has 44,214 LUT4, 7,703 CCU2C, 1,178 TRELLIS_DPR16X4, 51,061 TRELLIS_FF and 144 DP16KD |
 
 New unit cases time register writes from the unit's state onto the reads
 that the tables forward: `retry_write_at_read` (gap unit), `out_ports_write_at_read`
@@ -132,8 +133,9 @@ to the classifier during traffic (12 of them held).
 
 ## Not checked
 
-Grade 7 was not run, nor `make ooc`, the gate-level smoke test or the whole
-design's place and route. The classifier's and the gap unit's block RAM
+Grade 7 was not run, nor `make ooc`, the whole design's packing or its
+place and route, so the whole-design counts above have no figure from
+72b975f beside them. The classifier's and the gap unit's block RAM
 budgets (2 and 8) are exceeded, with 4 and 9, and the replicator has 6
 beside the hold buffer's 48 against its 4. No device run confirms that a
 DP16KD read meets a write of the other port the way the tables assume, and
