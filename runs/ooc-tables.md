@@ -108,6 +108,7 @@ the queued starts and the hold flag of a lagging port, all with 4.3 to
 | `python3 tb/unit/run.py -j 3 gap_unit replicator slot_pool classifier` | 49 passed, 0 failed (gap unit 14, replicator 21, slot pool 7, classifier 7) |
 | `make lint` | no warning |
 | `make test-top TB_JOBS=3` | self-test 2 passed; 32 cases passed, 0 failed; worst idle-port latency 559 ns (f1_forwarding) |
+| `make xcheck` | 20,000 samples of 102 outputs without X or Z after reset |
 | `make gatesim` (basic_ab on the synthesized netlist) | 635 passed, 0 failed; the netlist has 44,214 LUT4, 7,703 CCU2C, 1,178 TRELLIS_DPR16X4, 51,061 TRELLIS_FF and 144 DP16KD |
 
 New unit cases time register writes from the unit's state onto the reads
