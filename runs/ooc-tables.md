@@ -1,6 +1,6 @@
 # Tables of the gap unit, replicator and classifier in block RAM
 
-At commit 72b975f the whole design packs into 71,720 TRELLIS_COMB of the
+At commit 8feaddb the whole design packs into 71,720 TRELLIS_COMB of the
 device's 83,640, and router1 does not finish. A TRELLIS_DPR16X4 of
 distributed RAM takes four logic cells and the two of its write slice, and a
 32-deep table also needs a LUT per bit to join its halves, while a DP16KD
