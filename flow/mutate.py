@@ -160,7 +160,7 @@ def run(args):
                 continue
             lines[index] = row["mutated"]
             open(target, "w").write("\n".join(lines))
-            print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running {row['check']}",
+            print(f"mutate: {row['id']} {row['file']}:{index + 1} {row['operator']}: running {row['check']}",
                   flush=True)
             start = time.time()
             try:
