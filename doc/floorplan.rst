@@ -51,9 +51,12 @@ timing (runs 13 to 18 of "Whole design on the LFE5U-85F"). ``make pnr``
 therefore leaves it off.
 
 The placement picture (``runs/placement.png``, one colour per unit) is the
-placement of seed 1 at commit 8feaddb before routing (run 24 of "Whole
-design on the LFE5U-85F"). The forwarding tracker (magenta) spreads over
-more than half of the die, between the subscriber ports along the top edge
-and the feed ports, classifier and bridge lower down. The design fills 85%
-of the logic cells, and router1 had not finished routing it when the run
-record was written.
+placement of seed 1 at commit 51cca65 before routing (run 27 of "Whole
+design on the LFE5U-85F"). The tracker (magenta) takes most of the lower
+right half of the die, the gap unit (cyan) sits above it, the subscriber
+ports (brown) run along the top and down the middle, and the replicator (green), classifier (orange), bridge
+(yellow) and both feed ports fill the left half. Feed B's logic (blue) is
+placed on the left with feed A's, 100 columns from its own pins on the
+right edge, because its wide descriptor and buffer paths go to the
+classifier and the replicator; only its input registers sit at the pins.
+The design fills 76% of the logic cells.

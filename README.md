@@ -116,17 +116,20 @@ Release 1.0 is not met. The engine has its whole function at full size: the
 tracker forwards between its stages and takes one event in every cycle,
 every gap is requested, the host path keeps its limits, the copy bus gives
 every stream more than a port drains, and each clock domain is reset alone
-in the top-level cases. Every check of `make ci` passes at commit f58438f,
-and so does the smoke test on the synthesized netlist.
+in the top-level cases. Every check of `make ci` passes at commit 0f13d50.
 The whole design does not meet its clocks. The last routed figures (run 21,
 commit 6b21e1e) reach 96 to 101 MHz on the core clock against 125 MHz. The
 transmit, feed A and bridge clocks are met on all three seeds and feed B's
-receive clock on one. The forwarding tracker then
-raised the design from 69% to 85% of the logic cells, and router1 did not
-finish routing that netlist within this session. Three different attempts
-on the core clock (runs 20 to 22) each moved its worst path without
-reaching 125 MHz, so it stays open with its best figure below, and the
-tracker alone reaches about 100 MHz after four designs of its pipeline.
+receive clock on one. The forwarding tracker then raised the design from
+69% to 85% of the logic cells, and router1 did not finish that netlist
+(runs 23 to 25). Distributed RAM was the largest waste: each 16 x 4 block
+takes six logic-cell sites. With the memories whose read can be registered
+moved into block RAM, and the tracker's compares rebuilt from shared
+differences, the design fills 76% (commit 51cca65), and router1 is
+ROUTING_STATE Three different attempts on the core clock (runs 20 to
+22) each moved its worst path without reaching 125 MHz, so it stays open
+with its best figure below, and the tracker alone reaches about 100 MHz
+after four designs of its pipeline and the area work.
 Each figure names the commit it came from, and the records in `runs/` give
 the commands and the report lines.
 
@@ -134,17 +137,17 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 16 min 30 s, beside eight place-and-route runs (18 min 56 s at 8feaddb) | f58438f |
-| Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason | 8feaddb |
-| Model tests | 138 passed | 8feaddb |
-| Unit testbenches | 113 passed, 0 failed | 8feaddb |
-| Tracker testbench | 150 cases passed, and 33 of the 34 pipeline hazard cases (one listed miss below) | 8feaddb |
-| Top-level cases against the model | 32 passed, 0 failed | 8feaddb |
-| Planted faults | 3 of 3 caught | 8feaddb |
-| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | 8feaddb |
-| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 8feaddb |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 17 min 25 s, beside eight place-and-route runs | 0f13d50 |
+| Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | 0f13d50 |
+| Model tests | 138 passed | 0f13d50 |
+| Unit testbenches | 118 passed, 0 failed | 0f13d50 |
+| Tracker testbench | 151 cases passed, 33 of the 34 pipeline hazard cases (one listed miss below), and the three equivalence proofs of its rebuilt compares | 0f13d50 |
+| Top-level cases against the model | 32 passed, 0 failed | 0f13d50 |
+| Planted faults | 3 of 3 caught | 0f13d50 |
+| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | 0f13d50 |
+| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 0f13d50 |
 | RTL line coverage of the top-level cases | 95.2% (4,022 of 4,227 lines) against 90% | 8feaddb |
-| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 8feaddb |
+| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | e895acc |
 | Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | f58438f |
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
@@ -152,28 +155,26 @@ the commands and the report lines.
 | Every gap requested | g1_gap_ranges (48 held packets behind 49 gaps, silent server) and the unit case `held_48_gaps_49` pass | 8feaddb |
 | Host path limits and copy-bus share | 7.92 M words/s a stream derived for the worst mix, 7.95 to 8.43 measured (`worst_mix`); h1_host_worst and c2_copy_bus pass with no feed buffer overflow and no underrun | 76cd724, 8feaddb |
 | Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
-| Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 633 passed, 0 failed each; idle-port latency at most 515 ns, skew 0 ns | e61ef3f |
+| Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 72b975f |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Crossings and hold on routed delays | 0 of 78 crossing groups failing and hold met on 6 clocks on seeds 1 to 3 of run 21 (assumed figures) | 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
-| Out of context at 167 MHz on grade 8 | feed port, classifier, gap unit, replicator, subscriber port, global registers and statistics on the default seed; replicator 173.5 to 181.9 and gap unit 167.1 to 176.2 MHz on seeds 1 to 3 | 8feaddb, 384d4f7, c351375 |
+| Out of context at 167 MHz on grade 8 | feed port, classifier, gap unit, replicator, subscriber port, host bridge (168 MHz), global registers and statistics on the default seed; replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 51cca65 |
 
 ### Open
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | none; at 8feaddb the design fills 85% of the logic cells, and router1 still had 51,000 to 79,000 overused wires after about 6,000 s on the runs of 4fd2d29, and 108,000 to 168,000 after about 2,200 s on those of 8feaddb | the forwarding tracker's 22,728 LUT4 | `runs/pnr-full.md` runs 23 and 24 |
+| Routed figures of the current RTL | ROUTED_ROW | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65) | `runs/pnr-full.md` runs 23 to 27 |
 | Counted release runs and bitstream | none | no run meets its clocks | |
-| Tracker at 167 MHz out of context | 92 MHz on the default seed at 8feaddb, 99.9, 96.9 and 93.2 MHz on seeds 1 to 3 (e3aaef4); 86 MHz on grade 7 | K's compares against the values of W's decision, 9.9 to 10 ns with 65 to 80% routing; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
-| Host bridge at 167 MHz | 165 MHz on the bridge clock on the default seed at 8feaddb, 167.56 to 177.43 MHz on seeds 1 to 3 (5bfbadf) | the input and output registers moved into the I/O cells, whose paths run on both clock edges | `runs/ooc-host.md` |
+| Tracker at 167 MHz out of context | 104 MHz on the default seed at 51cca65; 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
-| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 and 24 did not finish routing | `runs/pnr-full.md` run 19 |
-| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 8feaddb; the others reach 84 (tracker) to 163 MHz | logic paths of the tracker, arbiter and decoders with grade 7 delays | `runs/ooc-summary.md` |
-| LUT budgets | tracker 22,728 LUT4 with carries (budget 5,500), replicator 5,522 LUT4 (4,000), gap unit 3,410 (3,500), classifier 1,853 (1,500); whole design 43,979 LUT4 and 7,716 carry cells at 8feaddb against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
-| Block RAM budget of the bridge | 5 (budget 4) | a 512 x 144 receive FIFO takes four blocks at any depth | `runs/ooc-host.md` |
-| Block RAM budgets of the classifier, gap unit and replicator | classifier 4 (budget 2), gap unit 9 (8), replicator 6 beside the hold buffer's 48 (4) | tables moved out of distributed RAM, which frees 1,947 logic-cell sites of the three units; alone, the gap unit then meets 167 MHz on seeds 1 to 3 but misses on seeds 4 and 6 of nine (161.5 MHz) | `runs/ooc-tables.md` |
+| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, GRADE7_STATE | `runs/pnr-full.md` runs 19 and 25 to 27 |
+| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
+| LUT budgets | tracker 12,306 LUT4, 3,170 carry cells and 238 distributed RAMs (budget 5,500 LUTs), replicator 5,515 LUT4 (4,000), classifier 1,832 (1,500); whole design 41,374 LUT4, 7,622 carry cells and 625 distributed RAMs at 51cca65 against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
+| Block RAM budgets | 182 of 208 DP16KD in all (the plan's 138): feed port 15 a feed (budget 4), tracker 12 (8), gap unit 13 (8), classifier 4 (2), replicator 6 beside the hold buffer's 48 (4), bridge 5 (4) | tables and queues moved out of distributed RAM to free logic cells; a 512 x 144 receive FIFO in the bridge takes four blocks at any depth | `runs/block-ram-fifos.md`, `runs/ooc-tables.md`, `runs/ooc-tracker.md`, `runs/ooc-host.md` |
 
 ### Known issues
 
@@ -200,6 +201,29 @@ the commands and the report lines.
   dispatch flags were checked by reasoning, not by a test of their own. The
   tracker's hold request queue in block RAM relies on the same spacing of
   its pops, and a simulation check reports two pops in a row.
+* Alone, the gap unit with its tables in block RAM meets 167 MHz on seeds 1
+  to 3 (172.1, 175.5 and 168.9 MHz) but not on seeds 4 and 6 of nine (162.3
+  and 161.5 MHz, the split decision into `split_hi` with about 5 ns of
+  routing), where the unit before the change met it on all nine (c187a3f,
+  `runs/ooc-tables.md`).
+* The memories moved into block RAM keep what each unit shows at its ports
+  cycle by cycle, except register reads: the tracker answers in three
+  cycles and the gap unit's CH_RETRY, CH_SERVER_IP and CH_SERVER_PORT in
+  two, within the eight cycles that "Register bus" allows. Each table treats
+  a read of a word that the other port writes in the same cycle as
+  undefined, which no device test confirms. The change was checked by the
+  unit, tracker and top-level cases, equivalence proofs of the rebuilt
+  tracker compares and a side-by-side run of old and new unit RTL that was
+  not kept; it had no design review of its own.
+* The replicator's twelve port queues stay in distributed RAM: in block RAM
+  they cost the unit 4 to 8 MHz alone (161.5 to 163.8 MHz on seeds 1 to 3).
+  The tracker's loop state stays there too, because a registered read a
+  stage earlier adds a bypass that the Murphi pipeline model does not have.
+* The crossing check now sees block RAMs whose ports run on two clocks. The
+  feed buffers, written on a receive clock and read on the core clock at the
+  addresses of a descriptor that has crossed its FIFO, are listed in
+  `flow/crossings.txt` as descriptor crossings with that reason; before
+  commit 43be864 the check did not look at block RAMs at all.
 * The gap unit's CH_RETRY table and the classifier's key tables hold back a
   register write by one cycle when it would meet a read of its own word,
   and rely on register writes being more than one cycle apart, which the
@@ -242,8 +266,8 @@ the commands and the report lines.
   period (7.15 ns assumed against 8.33 ns). The RGMII transmit budget meets
   the PHY by 0.20 ns only through the assumed skew figures.
 * At line rate a port has no spare time, so after a release its egress FIFO
-  keeps a backlog, and the latency of copies on busy ports reached 8.7 us
-  (rate_min) and 32.8 us (rate_itch). Only 396 of 153,600 and 144 of 34,560
+  keeps a backlog, and the latency of copies on busy ports reached 9.5 us
+  (rate_min) and 32.8 us (rate_itch). Only 396 of 153,600 and 132 of 34,560
   copies started on an idle port. The rate runs put all twelve ports in one
   copy-bus group, so the separate-group bus load was not run.
 * The rate scenarios are in `tests/cases/`, so the model test that runs
@@ -330,9 +354,9 @@ the commands and the report lines.
   synthesis, unlike the netlist that `make synth` places.
 * `make ooc` places each unit with nextpnr's default seed only; the
   three-seed figures of the changed units are in their own records.
-* CI took 16 min 30 s at f58438f and 18 min 56 s at 8feaddb with eight
-  place-and-route runs on the same machine, close to its aim of twenty
-  minutes; the replicator's unit cases alone take about four minutes.
+* CI took 17 min 25 s at 0f13d50 with eight place-and-route runs on the
+  same machine, close to its aim of twenty minutes; the replicator's unit
+  cases alone take about four minutes.
 
 The package registries serve every package the project uses, so nothing was
 replaced.

@@ -579,3 +579,36 @@ feed ports and bridge along the bottom and sides.
 No routed figure exists for the RTL of 4fd2d29 or 8feaddb, so the crossing,
 hold, skew and I/O checks were not run on it. The checks of run 21 and the
 I/O figures of the bridge branch (`routed-checks.md`) are the latest.
+
+## Runs 25 to 27: the memories in block RAM (commits 72b975f, e55f09d and 51cca65)
+
+Run 25 repeated run 24 on commit 72b975f with seeds 1 to 4 and grade 7
+seed 1, to see how long router1 needs at 85% of the logic cells. A count of
+the netlist showed why the design is so full: a TRELLIS_DPR16X4 of
+distributed RAM packs into four logic cells and the two of its write slice,
+and a 32-deep table adds a LUT per bit to join its halves. The 1,390
+distributed RAMs of 72b975f took about 8,300 logic-cell sites, a tenth of
+the device, while 73 DP16KD stood free. Measured with `--pack-only`, a
+32 x 32 table with a registered read packs into 131 TRELLIS_COMB.
+
+So the memories whose read can be registered moved into DP16KD
+(`block-ram-fifos.md`, `ooc-tables.md`, run 33 of `ooc-tracker.md`): the
+feed descriptor FIFOs and tag lengths, the gap unit's operation queue,
+masks and retry intervals, the classifier's keys, the replicator's
+CH_OUT_PORTS and hold request queue, and every tracker table outside the
+loop state. The tracker's compares of the packet end and its record rank
+updates were also rebuilt from shared differences, each proved equal to
+the old expression with yosys `sat`. Run 26 placed the intermediate state
+(main at 7bf5a50 with the tracker commits up to 3e1bc29 and the table
+commits up to 27d2766, merge e55f09d on branch run-26) on seeds 1 and 2,
+and run 27 the merged commit 51cca65 on seeds 1 to 4 and grade 7 seed 1.
+
+| Run | Commit | TRELLIS_COMB | RAMW LUTs | DP16KD | Arcs to route |
+|---|---|---|---|---|---|
+| 25 | 72b975f | 71,720 (85%) | 2,780 | 135 | 316,925 |
+| 26 | e55f09d | 64,555 (77%) | 1,386 | 179 | 283,139 |
+| 27 | 51cca65 | 64,139 (76%) | 1,250 | 182 | 280,987 |
+
+The placer's estimates of the core clock stayed at 47.8 to 71.1 MHz in all
+three runs, as in runs 23 and 24. Router1 shows the arcs it still has to
+route; the table gives the count at the time shown.
