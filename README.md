@@ -125,11 +125,13 @@ receive clock on one. The forwarding tracker then raised the design from
 (runs 23 to 25). Distributed RAM was the largest waste: each 16 x 4 block
 takes six logic-cell sites. With the memories whose read can be registered
 moved into block RAM, and the tracker's compares rebuilt from shared
-differences, the design fills 76% (commit 51cca65), and router1 is
-ROUTING_STATE Three different attempts on the core clock (runs 20 to
-22) each moved its worst path without reaching 125 MHz, so it stays open
-with its best figure below, and the tracker alone reaches about 100 MHz
-after four designs of its pipeline and the area work.
+differences, the design fills 76% (commit 51cca65). Router1 had not
+finished that netlist either when this was written (run 27, 81,000 to
+118,000 arcs left after about 2,300 s on seeds 1 to 4 and grade 7), so no
+routed figure exists for the current RTL. Three different attempts on the
+core clock (runs 20 to 22) each moved its worst path without reaching
+125 MHz, so it stays open with its best figure below, and the tracker alone
+reaches about 100 MHz after four designs of its pipeline and the area work.
 Each figure names the commit it came from, and the records in `runs/` give
 the commands and the report lines.
 
@@ -167,11 +169,11 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | ROUTED_ROW | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65) | `runs/pnr-full.md` runs 23 to 27 |
+| Routed figures of the current RTL | none; router1 had 81,000 to 118,000 arcs left after about 2,300 s on run 27 (51cca65, 76%), 36,000 and 59,000 after 7,300 s on run 26 (e55f09d, 77%), and 14,000 after 14,450 s on run 25 (72b975f, 85%) | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65) | `runs/pnr-full.md` runs 23 to 27 |
 | Counted release runs and bitstream | none | no run meets its clocks | |
 | Tracker at 167 MHz out of context | 104 MHz on the default seed at 51cca65; 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
-| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, GRADE7_STATE | `runs/pnr-full.md` runs 19 and 25 to 27 |
+| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, nor had that of run 27 when this was written | `runs/pnr-full.md` runs 19 and 25 to 27 |
 | Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
 | LUT budgets | tracker 12,306 LUT4, 3,170 carry cells and 238 distributed RAMs (budget 5,500 LUTs), replicator 5,515 LUT4 (4,000), classifier 1,832 (1,500); whole design 41,374 LUT4, 7,622 carry cells and 625 distributed RAMs at 51cca65 against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
 | Block RAM budgets | 182 of 208 DP16KD in all (the plan's 138): feed port 15 a feed (budget 4), tracker 12 (8), gap unit 13 (8), classifier 4 (2), replicator 6 beside the hold buffer's 48 (4), bridge 5 (4) | tables and queues moved out of distributed RAM to free logic cells; a 512 x 144 receive FIFO in the bridge takes four blocks at any depth | `runs/block-ram-fifos.md`, `runs/ooc-tables.md`, `runs/ooc-tracker.md`, `runs/ooc-host.md` |
