@@ -29,7 +29,7 @@ Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 123.41 MHz (PASS a
 ```
 
 The router started with 291,601 arcs. After 2,122 s it still had 206,183
-overused wires and had cleared only about 30% of them, so at that rate it
+arcs left to route and had cleared only about 30% of them, so at that rate it
 would have needed well over an hour more. The run was stopped, and no routed
 figures exist for it.
 
@@ -555,7 +555,7 @@ The placer's estimates of run 23 fell to 55 to 73 MHz for the core clock
 and 59 to 70 MHz for the transmit clock, against 96 to 101 and 130 to 137
 routed in run 21. Router1 did not finish either run in this session:
 
-| Run | Seed, grade | Router1 time so far (s) | Overused wires then | At the start of routing |
+| Run | Seed, grade | Router1 time so far (s) | Arcs left then | At the start of routing |
 |---|---|---|---|---|
 | 23 | 1, grade 8 | 5,988 | 71,413 | about 270,000 |
 | 23 | 2, grade 8 | 5,995 | 79,260 | about 260,000 |
@@ -566,8 +566,8 @@ routed in run 21. Router1 did not finish either run in this session:
 | 24 | 4, grade 8 | 1,986 | 167,949 | |
 | 24 | 1, grade 7 | 2,194 | 149,523 | |
 
-Run 21 had about 20,000 overused wires left after 1,300 s and finished in
-1,378 to 1,952 s. At the rate of runs 23 and 24, about 1,000 wires every
+Run 21 had about 20,000 arcs left after 1,300 s and finished in
+1,378 to 1,952 s. At the rate of runs 23 and 24, about 1,000 arcs every
 100 s near the end, router1 needs hours more for the current netlist.
 The runs were left going when this record was written.
 
@@ -612,3 +612,25 @@ and run 27 the merged commit 51cca65 on seeds 1 to 4 and grade 7 seed 1.
 The placer's estimates of the core clock stayed at 47.8 to 71.1 MHz in all
 three runs, as in runs 23 and 24. Router1 shows the arcs it still has to
 route; the table gives the count at the time shown.
+
+Router1's progress column counts the arcs it still has to route. The
+records of runs 1, 23 and 24 called these overused wires when they were
+first written; they are arcs, as the log's column heading says.
+
+| Run | Seed, grade | Arcs left after about 2,300 s | Last count | At time (s) |
+|---|---|---|---|---|
+| 25 | 1, grade 8 | 104,830 | 13,072 | 14,517 |
+| 25 | 2, grade 8 | 133,028 | 107,562 | 4,606 (stopped) |
+| 25 | 3, grade 8 | 156,209 | 109,543 | 4,702 (stopped) |
+| 25 | 4, grade 8 | 160,992 | 134,473 | 4,411 (stopped) |
+| 25 | 1, grade 7 | 145,825 | 78,670 | 8,787 (stopped) |
+| 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 |
+| 26 | 2, grade 8 | 94,242 | 35,991 | 7,308 |
+| 27 | 1, grade 8 | 94,261 | 93,873 | 2,347 |
+| 27 | 2, grade 8 | 115,308 | 113,450 | 2,353 |
+| 27 | 3, grade 8 | 81,102 | 80,846 | 2,356 |
+| 27 | 4, grade 8 | 93,127 | 93,127 | 2,263 |
+| 27 | 1, grade 7 | 118,275 | 116,809 | 2,352 |
+
+Seeds 2 to 4 and grade 7 of run 25 were stopped to free their cores once
+the netlist of run 27 was ready.
