@@ -619,18 +619,55 @@ first written; they are arcs, as the log's column heading says.
 
 | Run | Seed, grade | Arcs left after about 2,300 s | Last count | At time (s) |
 |---|---|---|---|---|
-| 25 | 1, grade 8 | 104,830 | 13,072 | 14,517 |
+| 25 | 1, grade 8 | 104,830 | 0 | 14,804 (routed) |
 | 25 | 2, grade 8 | 133,028 | 107,562 | 4,606 (stopped) |
 | 25 | 3, grade 8 | 156,209 | 109,543 | 4,702 (stopped) |
 | 25 | 4, grade 8 | 160,992 | 134,473 | 4,411 (stopped) |
 | 25 | 1, grade 7 | 145,825 | 78,670 | 8,787 (stopped) |
 | 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 |
-| 26 | 2, grade 8 | 94,242 | 35,991 | 7,308 |
-| 27 | 1, grade 8 | 94,261 | 93,873 | 2,347 |
-| 27 | 2, grade 8 | 115,308 | 113,450 | 2,353 |
-| 27 | 3, grade 8 | 81,102 | 80,846 | 2,356 |
-| 27 | 4, grade 8 | 93,127 | 93,127 | 2,263 |
-| 27 | 1, grade 7 | 118,275 | 116,809 | 2,352 |
+| 26 | 2, grade 8 | 94,242 | 32,699 | 7,902 |
+| 27 | 1, grade 8 | 94,261 | 82,574 | 2,989 |
+| 27 | 2, grade 8 | 115,308 | 98,694 | 2,994 |
+| 27 | 3, grade 8 | 81,102 | 65,183 | 3,001 |
+| 27 | 4, grade 8 | 92,997 | 77,326 | 2,893 |
+| 27 | 1, grade 7 | 118,275 | 104,140 | 2,991 |
 
 Seeds 2 to 4 and grade 7 of run 25 were stopped to free their cores once
 the netlist of run 27 was ready.
+
+### Run 25, seed 1: the forwarding tracker routed
+
+Seed 1 of run 25 finished after 14,804 s of router1 (4 h 7 min), the first
+route of the forwarding tracker. `make pnr` then ran every routed check.
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 121.58 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 147.89 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 139.02 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 190.66 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 96.17 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$clk_core': 86.58 MHz (FAIL at 125.00 MHz)
+pnr r25-s8-seed1: nextpnr 1, picture 0, crossings 0, hold 0, skew 1, io 1 (exit codes)
+```
+
+| Check | Run 21, seeds 1 to 3 (6b21e1e) | Run 25, seed 1 (72b975f) |
+|---|---|---|
+| Core clock (MHz) | 96.06, 101.28, 97.53 | 86.58 |
+| Transmit clock (MHz) | 130.01, 137.06, 129.87 | 121.58 |
+| Receive clocks A and B (MHz) | 148.04 to 163.75, 119.99 to 146.09 | 139.02, 147.89 |
+| Bridge clock (MHz) | 144.97 to 155.01 | 96.17 |
+| Crossing groups failing | 0 of 78 | 0 of 79 |
+| Hold | met on 6 clocks | met on 6 clocks |
+| Start skew bound at the balls | 8.80 ns | 8.80 ns, but port 3's transmit stage fails by 0.25 ns |
+| I/O budgets | RGMII receive -0.80 ns, the rest met | the same |
+
+The core clock's worst path stays inside the tracker but crosses the die:
+from `c_patch` through the decision's session and E-end terms at (80,50)
+to the record frame fields at (32,72) and back to `disp_valid_q` at (70,61),
+11.55 ns with 10.07 ns of routing. The transmit clock's runs from port 3's
+FIFO reset hold at (86,40) to its MAC's `probe_eop` reset at (33,66), 8.23 ns
+with 7.18 ns of routing, because the placer spread port 3 over 60 rows. The
+bitstream packs from this route (`make bit`, 1,782,255 bytes, not kept), but
+the route does not meet its clocks and does not count for a release. The
+crossing check of this run predates the rule for block RAMs written on
+another clock (commit 43be864).
