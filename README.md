@@ -149,7 +149,7 @@ the commands and the report lines.
 | Planted faults | 3 of 3 caught | 0f13d50 |
 | Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | 0f13d50 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 0f13d50 |
-| RTL line coverage of the top-level cases | 95.2% (4,022 of 4,227 lines) against 90% | 8feaddb |
+| RTL line coverage of the top-level cases | 95.4% (4,204 of 4,407 lines) against 90% | c63c444 |
 | Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | e895acc |
 | Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | f58438f |
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
