@@ -156,9 +156,10 @@ the bus once more before they decode it, so their writes take effect after
 four cycles and their reads are answered one cycle later. A read is answered
 within twelve cycles, at most eight in the unit ("Register bus" in "Internal
 formats"), three registers on the way and one for the answer. The
-statistics unit answers within six cycles, and the replicator (CH_SUBSCRIBE,
-CH_OUT_PORTS) and the gap unit (CH_RETRY, CH_SERVER_IP, CH_SERVER_PORT)
-within two.
+statistics unit answers within six cycles, the tracker (CH_TIME_LIMIT,
+CH_COUNT_LIMIT, CH_EXPECT_LO, CH_EXPECT_HI, CH_REARM, CH_STATE) within three,
+and the replicator (CH_SUBSCRIBE, CH_OUT_PORTS) and the gap unit (CH_RETRY,
+CH_SERVER_IP, CH_SERVER_PORT) within two.
 
 Global registers
 ~~~~~~~~~~~~~~~~
