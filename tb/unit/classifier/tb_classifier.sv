@@ -661,6 +661,69 @@ module tb_classifier;
         check(hosts_seen > 0, "no host frame after the reset");
         case_end();
 
+        // A core reset clears the keys, so a channel enabled again without a new
+        // key no longer matches the key it had before the reset.
+        case_begin("reset_clears_keys");
+        set_channel(5, 1, 32'hEF0000A5, {16'd41005, 16'd31005}, 32'h0212080A, 32'hFFFF0A00, 80'h0);
+        repeat (40) @(negedge clk);
+
+        // check that the key matches before the reset
+        events_before = events_seen;
+        da = make_desc(0);
+        da[`DESC_KIND] = `KIND_UDP;
+        da[`DESC_DST_IP] = 32'hEF0000A5;
+        da[`DESC_DPORT] = 16'd31005;
+        da[`DESC_TAG] = tag_a;
+        tag_a = (tag_a + 1) % 128;
+        da_valid = 1;
+        @(negedge clk);
+        while (!da_ready_q)
+            @(negedge clk);
+        da_valid = 0;
+        settle_and_check("key before the reset");
+        check_eq(events_seen - events_before, 1, "events for the key before the reset");
+
+        // reset, then read CH_DST_IP in the first cycle after the reset ends
+        rst = 1;
+        repeat (400) @(negedge clk);
+        fork
+            rb_read(channel_reg(5, 1), value, answered);
+            begin
+                @(negedge clk);
+                rst = 0;
+            end
+        join
+        reset_model();
+        check(answered, "CH_DST_IP read in the first cycle after the reset not answered");
+        check_eq(value, 32'd0, "CH_DST_IP in the first cycle after the reset");
+        rb_read(channel_reg(5, 2), value, answered);
+        check(answered, "CH_UDP_PORTS read after the reset not answered");
+        check_eq(value, 32'd0, "CH_UDP_PORTS after the reset");
+
+        // enable the channel again without writing its key
+        rb_write(channel_reg(5, 0), 32'd1);
+        enable[5] = 1;
+        repeat (40) @(negedge clk);
+
+        // offer the old key, each half of it, and the old answer port
+        events_before = events_seen;
+        for (trial = 0; trial < 4; trial = trial + 1) begin
+            da = make_desc(0);
+            da[`DESC_KIND] = `KIND_UDP;
+            da[`DESC_DST_IP] = trial == 0 || trial == 2 ? 32'hEF0000A5 : 32'd0;
+            da[`DESC_DPORT] = trial == 0 || trial == 1 ? 16'd31005 : trial == 2 ? 16'd0 : 16'd41005;
+            da[`DESC_TAG] = tag_a;
+            tag_a = (tag_a + 1) % 128;
+            da_valid = 1;
+            @(negedge clk);
+            while (!da_ready_q)
+                @(negedge clk);
+            da_valid = 0;
+            settle_and_check($sformatf("old key part %0d after the reset", trial));
+        end
+        check_eq(events_seen - events_before, 0, "events for the old key after the reset");
+        case_end();
+
         tests_done();
     end
 
