@@ -107,6 +107,7 @@ module classifier (
     // reset was shorter.
     reg         clearing;
     reg  [7:0]  clear_addr;
+    reg         key_late;
 
     reg         mem_we;
     reg  [7:0]  mem_waddr;
@@ -132,7 +133,7 @@ module classifier (
         if (rst && !rst_seen) begin
             clearing   <= 1'b1;
             clear_addr <= 8'd0;
-        end else if (clearing && !bus_write) begin
+        end else if (clearing && !bus_write && !key_late) begin
             clear_addr <= clear_addr + 8'd1;
             if (clear_addr == 8'd255)
                 clearing <= 1'b0;
@@ -195,13 +196,19 @@ module classifier (
     // never meets the next one.
     wire        key_write   = bus_write && (rb_off == R_DST_IP || rb_off == R_PORTS);
     wire        key_now     = key_write && rb_ch != phase;
-    reg         key_late, key_late_ip;
+    reg         key_late_ip;
     reg  [4:0]  key_late_ch;
     reg  [31:0] key_late_data;
-    wire        key_ip_we   = key_late ? key_late_ip : key_now && rb_off == R_DST_IP;
-    wire        key_port_we = key_late ? !key_late_ip : key_now && rb_off == R_PORTS;
-    wire [4:0]  key_ch      = key_late ? key_late_ch : rb_ch;
-    wire [31:0] key_data    = key_late ? key_late_data : rb_wdata;
+
+    // The key tables are cleared along with their registers in the register
+    // file. The clear waits while a held key write uses the write port.
+    wire        key_clear   = clearing && !bus_write && !key_late;
+    wire        key_ip_we   = key_late ? key_late_ip :
+                              (key_now && rb_off == R_DST_IP) || (key_clear && clear_addr[2:0] == R_DST_IP);
+    wire        key_port_we = key_late ? !key_late_ip :
+                              (key_now && rb_off == R_PORTS) || (key_clear && clear_addr[2:0] == R_PORTS);
+    wire [4:0]  key_ch      = key_late ? key_late_ch : key_clear ? clear_addr[7:3] : rb_ch;
+    wire [31:0] key_data    = key_late ? key_late_data : key_clear ? 32'd0 : rb_wdata;
 
     always @(posedge clk) begin
         key_late      <= key_write && rb_ch == phase;
