@@ -474,7 +474,11 @@ classifier      registers and their reset values, keys, first match,
                 layouts, End of Session, the host path, back-pressure on
                 both outputs, A and B copies in one cycle, keys written at
                 the edge where the key ring reads them (timed from the
-                phase), and a reset.
+                phase), a reset with a descriptor in the first cycle after
+                it, and a core reset after which a channel enabled again
+                without a new key matches neither its old key nor its old
+                answer port, with CH_DST_IP read in the first cycle after
+                the reset.
 feed_port       bring-up, good frames read back from the feed buffer, every
                 step of the kind table, buffer overflow, descriptor
                 back-pressure, receive clock loss, in-band link down, a
