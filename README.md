@@ -151,7 +151,7 @@ the commands and the report lines.
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 0f13d50 |
 | RTL line coverage of the top-level cases | 95.4% (4,204 of 4,407 lines) against 90% | c63c444 |
 | Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | e895acc |
-| Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | f58438f |
+| Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | 73fb578 |
 | Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
 | Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
 | One event per cycle in the tracker | R1 cases at spacings 0 to 5 take one event each cycle and decide each descriptor five cycles after it is taken; a descriptor waits at most one cycle for internal events | 8feaddb |
