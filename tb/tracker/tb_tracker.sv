@@ -333,6 +333,13 @@ module tb_tracker;
     reg [63:0] closure_delay [0:2];
     reg [63:0] write_tick, due;
 
+    // reads in the table sweep after a core reset
+    integer    sweep_phase, sweep_order, sweep_cycle, sweep_read;
+    reg [31:0] sweep_word;
+    string     sweep_name;
+    reg [35:0] sweep_seen  [0:5];
+    reg [35:0] sweep_stale [0:5];
+
     // A time limit written in one cycle is compared from the seventh cycle
     // after it.
     localparam LIMIT_CYCLES = 7;
@@ -858,6 +865,71 @@ module tb_tracker;
         check(mirror_writes_seen > 0, "no register read met a write of W");
         check(threshold_writes_seen > 0, "no threshold write met the read of B");
         check_drained("registers during forwards");
+        case_end();
+
+        // Reads of CH_EXPECT_LO, CH_EXPECT_HI and CH_STATE of two channels
+        // with a held packet, taken in every cycle of the table sweep that
+        // follows a core reset. The bus waits three cycles for each answer,
+        // so 18 resets, in three phases of six read orders, place each of
+        // the six reads in each of the cycles 0 to 35 after the reset.
+        case_begin("channel_reads_after_core_reset");
+        for (sweep_read = 0; sweep_read < 6; sweep_read = sweep_read + 1) begin
+            sweep_seen[sweep_read]  = 36'd0;
+            sweep_stale[sweep_read] = 36'd0;
+        end
+        for (sweep_phase = 0; sweep_phase < 3; sweep_phase = sweep_phase + 1)
+            for (sweep_order = 0; sweep_order < 6; sweep_order = sweep_order + 1) begin
+                // hold a packet on channels 31 and 30
+                arm(5'd31, 64'h0000_0001_0000_1000, 32'd100000, 32'd1000);
+                arm(5'd30, 64'h0000_0002_0000_2000, 32'd100000, 32'd1000);
+                send(5'd31, 64'h0000_0001_0000_1002, 16'd1, 1'b0, 1'b0);
+                send(5'd30, 64'h0000_0002_0000_2003, 16'd2, 1'b1, 1'b0);
+                idle(20);
+                for (c = 30; c <= 31; c = c + 1) begin
+                    read_expect(c[4:0], value);
+                    check_eq(value, c == 31 ? 64'h0000_0001_0000_1000 : 64'h0000_0002_0000_2000,
+                             $sformatf("ch %0d expected number before the reset", c));
+                    reg_read(ch_reg(c[4:0], 18), sweep_word);
+                    check_eq({sweep_word[13:8], sweep_word[0]}, 7'b000001_1,
+                             $sformatf("ch %0d held packets and window before the reset", c));
+                end
+
+                // reset the core for its shortest time, which also empties the slots
+                rst = 1'b1;
+                idle(320);
+                slot_busy    = 48'd0;
+                slot_done    = 48'd0;
+                slot_verdict = 48'd0;
+                for (c = 0; c < 48; c = c + 1)
+                    copy_timer[c] = 3'd0;
+                rst = 1'b0;
+
+                // read from cycle sweep_phase on, one read every three cycles
+                idle(sweep_phase);
+                for (sweep_cycle = sweep_phase; sweep_cycle < 36; sweep_cycle = sweep_cycle + 3) begin
+                    sweep_read = (sweep_cycle / 3 + sweep_order) % 6;
+                    c = sweep_read < 3 ? 31 : 30;
+                    check_eq(tick, sweep_cycle, "cycle of the read after the reset");
+                    reg_read(ch_reg(c[4:0], sweep_read % 3 == 0 ? 5'd15 : sweep_read % 3 == 1 ? 5'd16 : 5'd18),
+                             sweep_word);
+                    sweep_seen[sweep_read][sweep_cycle] = 1'b1;
+                    if (sweep_word !== (sweep_read % 3 == 0 ? 32'd1 : 32'd0))
+                        sweep_stale[sweep_read][sweep_cycle] = 1'b1;
+                    sweep_name = sweep_read % 3 == 0 ? "CH_EXPECT_LO" : sweep_read % 3 == 1 ? "CH_EXPECT_HI" : "CH_STATE";
+                    check_eq(sweep_word, sweep_read % 3 == 0 ? 32'd1 : 32'd0,
+                             $sformatf("ch %0d %0s read in cycle %0d after the reset", c, sweep_name, sweep_cycle));
+                end
+                idle(10);
+            end
+
+        // report the cycles of wrong answers, and check that every read met every cycle
+        for (sweep_read = 0; sweep_read < 6; sweep_read = sweep_read + 1) begin
+            $display("INFO %0d ns: ch %0d register %0d after a core reset: wrong in cycles %b (35 to 0)", $time,
+                     sweep_read < 3 ? 31 : 30, sweep_read % 3 == 0 ? 15 : sweep_read % 3 == 1 ? 16 : 18,
+                     sweep_stale[sweep_read]);
+            check_eq(sweep_seen[sweep_read], {36{1'b1}},
+                     $sformatf("cycles reached by read %0d after the reset", sweep_read));
+        end
         case_end();
 
         tests_done();
