@@ -375,6 +375,16 @@ CH_EXPECT_LO latches the high half of the same value for CH_EXPECT_HI in the
 cycle before the answer. The bus waits for the answer before its next access,
 so that latch write never meets a register write.
 
+Neither the loop state nor the mirror has a reset. After a core reset W writes
+the reset state of one channel per cycle for 32 cycles, and until it has
+written a channel, the mirror of that channel still holds its state from
+before the reset. A read taken in those 32 cycles is therefore answered with
+the reset state (CH_EXPECT_LO 1, CH_STATE 0) of whatever channel it names.
+No event is taken before the last channel is written, so that is the state of
+every channel. A read taken in the cycle after the 32 meets the write of
+channel 31 and answers with the written word, as any read that meets a write
+of W does.
+
 Model checking
 --------------
 

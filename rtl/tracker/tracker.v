@@ -154,6 +154,18 @@ module tracker (
             primary[rb_ch] <= rb_wdata[1];
     end
 
+    // Write the reset state of every channel after a reset, one per cycle,
+    // because LUT RAM has no reset. No event is taken meanwhile.
+    reg [5:0]    init_count;
+    wire         init_busy = !init_count[5];
+
+    always @(posedge clk) begin
+        if (rst)
+            init_count <= 6'd0;
+        else if (init_busy)
+            init_count <= init_count + 6'd1;
+    end
+
     // state mirror for host reads, written by W
     reg        w_store;
     reg [4:0]  w_ch;
@@ -178,7 +190,7 @@ module tracker (
     // the block output, so keep its word and answer with it.
     reg        rd_first, rd_second;
     reg [4:0]  rd_off, rd_ch;
-    reg        rd_hit;
+    reg        rd_hit, rd_sweep;
     reg [71:0] rd_new;
     reg [31:0] host_q;
     reg [71:0] mirror_q;
@@ -193,12 +205,17 @@ module tracker (
             rd_ch  <= rb_ch;
             rd_hit <= w_store && w_ch == rb_ch;
             rd_new <= mirror_in;
+            rd_sweep <= init_busy;
         end
     end
 
+    // Answer a read taken during the sweep after a reset with the reset
+    // word, because the mirror of a channel not yet swept still holds its
+    // state from before the reset. No event is taken until the sweep ends.
     wire [71:0] mirror_seen = rd_hit ? rd_new : mirror_q;
-    wire [63:0] mirror_E    = mirror_seen[63:0];
-    wire [7:0]  mirror_bits = mirror_seen[71:64];
+    wire [71:0] mirror_now  = rd_sweep ? 72'd1 : mirror_seen;
+    wire [63:0] mirror_E    = mirror_now[63:0];
+    wire [7:0]  mirror_bits = mirror_now[71:64];
 
     // A read of the low half latches the high half of the same channel, so
     // E is never read torn. The bus waits for the answer before its next
@@ -262,18 +279,6 @@ module tracker (
     reg [4:0]  post_ch;
     reg [31:0] rearm_hot, exp_hot, probe_hot;
     reg [31:0] fire, fire_next, fire_ahead;
-
-    // Write the reset state of every channel after a reset, one per cycle,
-    // because LUT RAM has no reset. No event is taken meanwhile.
-    reg [5:0]    init_count;
-    wire         init_busy = !init_count[5];
-
-    always @(posedge clk) begin
-        if (rst)
-            init_count <= 6'd0;
-        else if (init_busy)
-            init_count <= init_count + 6'd1;
-    end
 
     // ------------------------------------------------------------------
     // Stage A: select one event
