@@ -492,3 +492,74 @@ unit cases named here were run at the commit that added this table.
        gives the bound without the copy counted, 49.6 us, 6.2 KB and 74
        frames, within 8 KB and 128 tags.
      - Replicator unit case ``host_two_waiting``, which passes.
+
+Review of the memories in block RAM
+-----------------------------------
+
+The move of the feed, gap unit, classifier, replicator and tracker tables
+from distributed RAM into block RAM (commits 72b975f to 51cca65) was
+reviewed from the requirements, the specification and the RTL diff by a
+reviewer who had no part in it. The reviewer stepped register writes in the
+cycle of a read of the same word, writes one and two cycles before a read,
+back-to-back pushes and pops, FIFOs at one entry and resets during reads and
+clears through the new RTL, and ran the block RAM FIFO options and the hold
+request queue against queue models in scratch benches that were not kept.
+None of those cases failed. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Tests and runs
+   * - M1
+     - The interface specification gave the register read latency of the
+       statistics unit, the replicator and the gap unit, but not the
+       tracker's three cycles, which only the tracker rules stated.
+     - low
+     - "Register map" in the interface specification now gives it. Every read
+       stays within the twelve cycles it states.
+     - Read from the documents (commit 943a2d0).
+   * - M2
+     - Run traffic so that channel 31 has E = 0x1_0000_1000, reset the
+       core, and read CH_EXPECT_LO of channel 31 in the first cycle after
+       the reset ends: the answer is 0x1000, not 1. The tracker rewrites
+       its channel state and the host mirror one channel a cycle for 32
+       cycles after the reset, and a read of a channel not yet rewritten
+       returned its state from before the reset. The fault predates the
+       block RAM change.
+     - medium
+     - A read taken while the rewrite runs is answered with the reset
+       state, which every channel has then, because no event is taken
+       until the rewrite ends. "Register access and a core reset" in the
+       interface specification states it.
+     - Tracker case ``channel_reads_after_core_reset`` reads CH_EXPECT_LO,
+       CH_EXPECT_HI and CH_STATE of channels 30 and 31 in every cycle from
+       0 to 35 after the reset; it failed 189 of 618 checks before the fix
+       and passes after it.
+   * - M3
+     - Write a key for channel 5, reset the core, enable channel 5 again
+       without a new key, and send a frame with the old key: the frame is
+       classified to channel 5, although CH_DST_IP reads 0. The core reset
+       cleared the classifier's register file but not the key tables that
+       the compare ring reads. The fault predates the block RAM change.
+     - medium
+     - The key tables are cleared during the core reset with the register
+       file, one entry a cycle. The interface specification states that a
+       channel enabled again matches only a key written after the reset.
+     - Classifier unit case ``reset_clears_keys``; it failed 13 of 436
+       checks before the fix and passes after it.
+   * - M4
+     - The simulation model of the block RAM wrapper returns the old word
+       when a read meets a write of the same word from the other port,
+       while the device leaves that read undefined. A table that relied on
+       such a read would pass its unit cases.
+     - low
+     - Not changed. Each table's comment gives the reason why no used read
+       meets a write. Only the tracker's tables are checked against a shadow
+       copy in simulation (``tb/tracker/ram_check.svh``); for the other
+       units the reason was read, not simulated.
+     - Listed among the known issues in the README.

@@ -438,5 +438,12 @@ MDIO_CMD written while busy          The write is ignored.
 Register access and a core reset     As under the bridge protocol. Whether
                                      an access near the end of the reset
                                      meets it or is carried out is free, but
-                                     every access is one or the other.
+                                     every access is one or the other. A read
+                                     carried out after the reset returns the
+                                     reset value, also of CH_EXPECT_LO,
+                                     CH_EXPECT_HI and CH_STATE in the 32
+                                     cycles in which the tracker rewrites
+                                     its channel state, and a channel that
+                                     you enable again matches only a key
+                                     written after the reset.
 ===================================  =========================================

@@ -214,10 +214,14 @@ the commands and the report lines.
   cycles and the gap unit's CH_RETRY, CH_SERVER_IP and CH_SERVER_PORT in
   two, within the eight cycles that "Register bus" allows. Each table treats
   a read of a word that the other port writes in the same cycle as
-  undefined, which no device test confirms. The change was checked by the
-  unit, tracker and top-level cases, equivalence proofs of the rebuilt
-  tracker compares and a side-by-side run of old and new unit RTL that was
-  not kept; it had no design review of its own.
+  undefined, which no device test confirms, and the simulation model of
+  the block RAM wrapper returns the old word there, so only the tracker's
+  tables are checked against a shadow copy (row M4 of the design review).
+  The change was checked by the unit, tracker and top-level cases,
+  equivalence proofs of the rebuilt tracker compares, a side-by-side run of
+  old and new unit RTL that was not kept, and a review whose two faults
+  (rows M2 and M3, stale channel reads and keys after a core reset, both
+  older than the change) are fixed with a case each.
 * The replicator's twelve port queues stay in distributed RAM: in block RAM
   they cost the unit 4 to 8 MHz alone (161.5 to 163.8 MHz on seeds 1 to 3).
   The tracker's loop state stays there too, because a registered read a
