@@ -624,16 +624,34 @@ first written; they are arcs, as the log's column heading says.
 | 25 | 3, grade 8 | 156,209 | 109,543 | 4,702 (stopped) |
 | 25 | 4, grade 8 | 160,992 | 134,473 | 4,411 (stopped) |
 | 25 | 1, grade 7 | 145,825 | 78,670 | 8,787 (stopped) |
-| 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 |
-| 26 | 2, grade 8 | 94,242 | 32,699 | 7,902 |
-| 27 | 1, grade 8 | 94,261 | 82,574 | 2,989 |
-| 27 | 2, grade 8 | 115,308 | 98,694 | 2,994 |
-| 27 | 3, grade 8 | 81,102 | 65,183 | 3,001 |
-| 27 | 4, grade 8 | 92,997 | 77,326 | 2,893 |
-| 27 | 1, grade 7 | 118,275 | 104,140 | 2,991 |
+| 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 (stopped) |
+| 26 | 2, grade 8 | 94,242 | 22,828 | 10,413 |
+| 27 | 1, grade 8 | 94,261 | 47,440 | 5,451 |
+| 27 | 2, grade 8 | 115,308 | 64,209 | 5,443 |
+| 27 | 3, grade 8 | 81,102 | 40,942 | 5,460 |
+| 27 | 4, grade 8 | 92,997 | 43,077 | 5,365 |
+| 27 | 1, grade 7 | 118,275 | 69,529 | 5,452 |
+
+The lower fill did not make router1 much faster. At about 5,450 s the four
+seeds of run 27 had 41,000 to 64,000 arcs left, and seed 1 of run 25, which
+then needed another 9,400 s, had 50,154. Router1 spends its time on the
+last congested spots, not on the total, so the logic-cell count alone does
+not predict the routing time. Run 27 was still routing when this record was
+written.
 
 Seeds 2 to 4 and grade 7 of run 25 were stopped to free their cores once
-the netlist of run 27 was ready.
+the netlist of run 27 was ready, and seed 1 of run 26 once its count had
+stopped falling (59,000 arcs from 7,300 s on).
+
+Router2 was tried once more on the netlist of run 27 (seed 1,
+`--router router2 --threads 4`). As in runs 2, 3, 7, 12, 13, 15 and 17 it
+came down fast and then turned back up, so it was stopped after pass 13:
+
+```
+Info:     iter=1 wires=1305367 overused=106031 overuse=126959 archfail=NA
+Info:     iter=7 wires=1440722 overused=36230 overuse=37111 archfail=NA
+Info:     iter=13 wires=1512356 overused=53328 overuse=54809 archfail=NA
+```
 
 ### Run 25, seed 1: the forwarding tracker routed
 
