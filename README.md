@@ -116,7 +116,7 @@ Release 1.0 is not met. The engine has its whole function at full size: the
 tracker forwards between its stages and takes one event in every cycle,
 every gap is requested, the host path keeps its limits, the copy bus gives
 every stream more than a port drains, and each clock domain is reset alone
-in the top-level cases. Every check of `make ci` passes at commit 0f13d50.
+in the top-level cases. Every check of `make ci` passes at commit e65bda7.
 The whole design does not meet its clocks. The last routed figures (run 21,
 commit 6b21e1e) reach 96 to 101 MHz on the core clock against 125 MHz. The
 transmit, feed A and bridge clocks are met on all three seeds and feed B's
@@ -141,15 +141,15 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 17 min 25 s, beside eight place-and-route runs | 0f13d50 |
-| Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | 0f13d50 |
-| Model tests | 138 passed | 0f13d50 |
-| Unit testbenches | 118 passed, 0 failed | 0f13d50 |
-| Tracker testbench | 151 cases passed, 33 of the 34 pipeline hazard cases (one listed miss below), and the three equivalence proofs of its rebuilt compares | 0f13d50 |
-| Top-level cases against the model | 32 passed, 0 failed | 0f13d50 |
-| Planted faults | 3 of 3 caught | 0f13d50 |
-| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | 0f13d50 |
-| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | 0f13d50 |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 18 min 34 s, beside six place-and-route runs (17 min 25 s at 0f13d50) | e65bda7 |
+| Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | e65bda7 |
+| Model tests | 138 passed | e65bda7 |
+| Unit testbenches | 119 passed, 0 failed | e65bda7 |
+| Tracker testbench | 152 cases passed, 33 of the 34 pipeline hazard cases (one listed miss below), and the three equivalence proofs of its rebuilt compares | e65bda7 |
+| Top-level cases against the model | 32 passed, 0 failed | e65bda7 |
+| Planted faults | 3 of 3 caught | e65bda7 |
+| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | e65bda7 |
+| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | e65bda7 |
 | RTL line coverage of the top-level cases | 95.4% (4,204 of 4,407 lines) against 90% | c63c444 |
 | Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | e895acc |
 | Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | 73fb578 |
@@ -362,7 +362,7 @@ the commands and the report lines.
   synthesis, unlike the netlist that `make synth` places.
 * `make ooc` places each unit with nextpnr's default seed only; the
   three-seed figures of the changed units are in their own records.
-* CI took 17 min 25 s at 0f13d50 with eight place-and-route runs on the
+* CI took 18 min 34 s at e65bda7 with six place-and-route runs on the
   same machine, close to its aim of twenty minutes; the replicator's unit
   cases alone take about four minutes.
 
