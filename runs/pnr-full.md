@@ -625,12 +625,12 @@ first written; they are arcs, as the log's column heading says.
 | 25 | 4, grade 8 | 160,992 | 134,473 | 4,411 (stopped) |
 | 25 | 1, grade 7 | 145,825 | 78,670 | 8,787 (stopped) |
 | 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 (stopped) |
-| 26 | 2, grade 8 | 94,242 | 22,828 | 10,413 |
-| 27 | 1, grade 8 | 94,261 | 47,440 | 5,451 |
-| 27 | 2, grade 8 | 115,308 | 64,209 | 5,443 |
-| 27 | 3, grade 8 | 81,102 | 40,942 | 5,460 |
-| 27 | 4, grade 8 | 92,997 | 43,077 | 5,365 |
-| 27 | 1, grade 7 | 118,275 | 69,529 | 5,452 |
+| 26 | 2, grade 8 | 94,242 | 19,705 | 11,509 |
+| 27 | 1, grade 8 | 94,261 | 34,081 | 6,543 |
+| 27 | 2, grade 8 | 115,308 | 56,996 | 6,542 |
+| 27 | 3, grade 8 | 81,102 | 32,653 | 6,551 |
+| 27 | 4, grade 8 | 92,997 | 32,661 | 6,457 |
+| 27 | 1, grade 7 | 118,275 | 55,114 | 6,548 |
 
 The lower fill did not make router1 much faster. At about 5,450 s the four
 seeds of run 27 had 41,000 to 64,000 arcs left, and seed 1 of run 25, which
