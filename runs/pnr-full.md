@@ -625,12 +625,12 @@ first written; they are arcs, as the log's column heading says.
 | 25 | 4, grade 8 | 160,992 | 134,473 | 4,411 (stopped) |
 | 25 | 1, grade 7 | 145,825 | 78,670 | 8,787 (stopped) |
 | 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 (stopped) |
-| 26 | 2, grade 8 | 94,242 | 19,705 | 11,509 |
-| 27 | 1, grade 8 | 94,261 | 34,081 | 6,543 |
-| 27 | 2, grade 8 | 115,308 | 56,996 | 6,542 |
-| 27 | 3, grade 8 | 81,102 | 32,653 | 6,551 |
-| 27 | 4, grade 8 | 92,997 | 32,661 | 6,457 |
-| 27 | 1, grade 7 | 118,275 | 55,114 | 6,548 |
+| 26 | 2, grade 8 | 94,242 | 0 | 14,303 (routed) |
+| 27 | 1, grade 8 | 94,261 | 15,570 | 9,571 |
+| 27 | 2, grade 8 | 115,308 | 32,973 | 9,524 |
+| 27 | 3, grade 8 | 81,102 | 20,213 | 9,595 |
+| 27 | 4, grade 8 | 92,997 | 19,701 | 9,466 |
+| 27 | 1, grade 7 | 118,275 | 38,403 | 9,576 |
 
 The lower fill did not make router1 much faster. At about 5,450 s the four
 seeds of run 27 had 41,000 to 64,000 arcs left, and seed 1 of run 25, which
@@ -689,3 +689,31 @@ bitstream packs from this route (`make bit`, 1,782,255 bytes, not kept), but
 the route does not meet its clocks and does not count for a release. The
 crossing check of this run predates the rule for block RAMs written on
 another clock (commit 43be864).
+
+### Run 26, seed 2: the intermediate block RAM netlist routed
+
+Seed 2 of run 26 (e55f09d, 77%) finished after 14,303 s of router1, about
+as long as seed 1 of run 25 at 85%.
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 97.89 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 125.49 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 139.30 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 204.83 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 123.67 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$clk_core': 79.03 MHz (FAIL at 125.00 MHz)
+pnr r26-s8-seed2: nextpnr 1, picture 0, crossings 0, hold 0, skew 1, io 1 (exit codes)
+```
+
+The crossing check, now with its rule for block RAMs written on another
+clock, passes 98 groups and fails none, and hold is met on all six clocks.
+The start skew bound is 8.80 ns, but the transmit stages miss their clock,
+so the skew check fails; the I/O budgets fail only at the RGMII receive, as
+before. Both failing clocks now end in one subscriber port whose logic the
+placer spread across the die: the core clock from port 9's latency maximum
+at (19,48) to its compare at (90,4), 12.65 ns with 11.00 ns of routing, and
+the transmit clock from port 7's FIFO reset hold at (33,61) through (84,7)
+to its MAC's reset at (25,39), 10.21 ns with 9.17 ns of routing. A region
+for each subscriber port by its own pins is the next thing to try; the
+static placer did not legalise with regions in runs 10 and 11, so that
+needs a placer or a legaliser that keeps a unit together.
