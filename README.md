@@ -117,23 +117,24 @@ tracker forwards between its stages and takes one event in every cycle,
 every gap is requested, the host path keeps its limits, the copy bus gives
 every stream more than a port drains, and each clock domain is reset alone
 in the top-level cases. Every check of `make ci` passes at commit e65bda7.
-The whole design does not meet its clocks. The last routed figures (run 21,
-commit 6b21e1e) reach 96 to 101 MHz on the core clock against 125 MHz. The
-transmit, feed A and bridge clocks are met on all three seeds and feed B's
-receive clock on one. The forwarding tracker then raised the design from
-69% to 85% of the logic cells, and router1 needed 4 h 7 min for that
-netlist (run 25, seed 1 of commit 72b975f): core 86.58 and transmit 121.58
-MHz, the receive, bridge and oscillator clocks met, crossings and hold met. Distributed RAM was the largest waste: each 16 x 4 block
-takes six logic-cell sites. With the memories whose read can be registered
-moved into block RAM, and the tracker's compares rebuilt from shared
-differences, the design fills 76% (commit 51cca65). Router1 had not
-finished that netlist when this was written (run 27, 41,000 to 70,000
-arcs left after about 5,450 s on seeds 1 to 4 and grade 7, about what the
-85% netlist had at that time), so no routed figure exists for the current
-RTL, and router2 turned back after its seventh pass as before. Three different attempts on the
-core clock (runs 20 to 22) each moved its worst path without reaching
-125 MHz, so it stays open with its best figure below, and the tracker alone
-reaches about 100 MHz after four designs of its pipeline and the area work.
+The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
+reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
+feed A and bridge clocks met on all three seeds and feed B's receive clock
+on one. The forwarding tracker then raised the design from 69% to 85% of
+the logic cells, and router1 needed 4 h 7 min for that netlist (run 25,
+seed 1 of commit 72b975f): core 86.58 and transmit 121.58 MHz, the receive,
+bridge and oscillator clocks met, crossings and hold met. Distributed RAM
+was the largest waste, six logic-cell sites for each 16 x 4 block. With the
+memories whose read can be registered moved into block RAM, and the
+tracker's compares rebuilt from shared differences, the design fills 76%
+(commit 51cca65), and router1 finished seed 1 of it in 3 h 7 min (run 27):
+core 85.48 and transmit 91.29 MHz, the receive, bridge and oscillator
+clocks met, crossings and hold met. Its worst paths run inside the
+tracker's compare stage and inside single subscriber ports that the placer
+spread across the die. Three different attempts on the core clock (runs 20
+to 22) each moved its worst path without reaching 125 MHz, so it stays open
+with its best figure below, and the tracker alone reaches about 100 MHz
+after four designs of its pipeline and the area work.
 Each figure names the commit it came from, and the records in `runs/` give
 the commands and the report lines.
 
@@ -171,8 +172,8 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | none for 51cca65; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; router1 had 41,000 to 70,000 arcs left after about 5,450 s on run 27 (51cca65, 76%), against 50,154 for run 25 at that time, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
-| Counted release runs and bitstream | none; `ecppack` packs the route of run 25 seed 1, which does not count | no run meets its clocks | `runs/pnr-full.md` run 25 |
+| Routed figures of the current RTL | run 27 seed 1 (51cca65, 76%, without the two reset fixes) routed in 11,244 s: core 85.48, tx 91.29, rx_a 130.40, rx_b 130.57, bridge 102.41 MHz, crossings 0 of 98 failing, hold met; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; seeds 2 to 4 and grade 7 of run 27 had 13,888 to 32,204 arcs left after about 11,300 s, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
+| Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 104 MHz on the default seed at 51cca65; 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, nor had that of run 27 when this was written | `runs/pnr-full.md` runs 19 and 25 to 27 |
@@ -227,6 +228,11 @@ the commands and the report lines.
   they cost the unit 4 to 8 MHz alone (161.5 to 163.8 MHz on seeds 1 to 3).
   The tracker's loop state stays there too, because a registered read a
   stage earlier adds a bypass that the Murphi pipeline model does not have.
+* The static placer spreads single units over the die: in runs 26 and 27
+  the transmit clock's worst path runs inside one subscriber port across 50
+  to 70 rows, and feed B's logic sits on the left half, 100 columns from its
+  pins. Region constraints did not legalise with this placer (runs 10 and
+  11), so no unit is held together.
 * The crossing check now sees block RAMs whose ports run on two clocks. The
   feed buffers, written on a receive clock and read on the core clock at the
   addresses of a descriptor that has crossed its FIFO, are listed in

@@ -626,11 +626,11 @@ first written; they are arcs, as the log's column heading says.
 | 25 | 1, grade 7 | 145,825 | 78,670 | 8,787 (stopped) |
 | 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 (stopped) |
 | 26 | 2, grade 8 | 94,242 | 0 | 14,303 (routed) |
-| 27 | 1, grade 8 | 94,261 | 15,570 | 9,571 |
-| 27 | 2, grade 8 | 115,308 | 32,973 | 9,524 |
-| 27 | 3, grade 8 | 81,102 | 20,213 | 9,595 |
-| 27 | 4, grade 8 | 92,997 | 19,701 | 9,466 |
-| 27 | 1, grade 7 | 118,275 | 38,403 | 9,576 |
+| 27 | 1, grade 8 | 94,261 | 0 | 11,244 (routed) |
+| 27 | 2, grade 8 | 115,308 | 27,163 | 11,397 |
+| 27 | 3, grade 8 | 81,102 | 13,663 | 11,449 |
+| 27 | 4, grade 8 | 92,997 | 14,063 | 11,374 |
+| 27 | 1, grade 7 | 118,275 | 32,153 | 11,441 |
 
 The lower fill did not make router1 much faster. At about 5,450 s the four
 seeds of run 27 had 41,000 to 64,000 arcs left, and seed 1 of run 25, which
@@ -717,3 +717,47 @@ to its MAC's reset at (25,39), 10.21 ns with 9.17 ns of routing. A region
 for each subscriber port by its own pins is the next thing to try; the
 static placer did not legalise with regions in runs 10 and 11, so that
 needs a placer or a legaliser that keeps a unit together.
+
+### Run 27, seed 1: the current memories routed
+
+Seed 1 of run 27 (51cca65, 76%) finished after 11,244 s of router1, a
+quarter faster than runs 25 and 26. Its RTL differs from the head of main
+only by the two reset fixes of the block RAM review (tracker channel reads
+and classifier keys after a core reset).
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 91.29 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 130.57 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 130.40 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 193.99 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 102.41 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$clk_core': 85.48 MHz (FAIL at 125.00 MHz)
+pnr s8-seed1: nextpnr 1, picture 0, crossings 0, hold 0, skew 1, io 1 (exit codes)
+```
+
+| Check | Run 25 seed 1 (72b975f) | Run 26 seed 2 (e55f09d) | Run 27 seed 1 (51cca65) |
+|---|---|---|---|
+| Router1 time (s) | 14,804 | 14,303 | 11,244 |
+| Core clock (MHz) | 86.58 | 79.03 | 85.48 |
+| Transmit clock (MHz) | 121.58 | 97.89 | 91.29 |
+| Receive clocks A and B (MHz) | 139.02, 147.89 | 139.30, 125.49 | 130.40, 130.57 |
+| Bridge clock (MHz) | 96.17 | 123.67 | 102.41 |
+| Crossing groups failing | 0 of 79 | 0 of 98 | 0 of 98 |
+| Hold | met on 6 clocks | met on 6 clocks | met on 6 clocks |
+| Start skew bound at the balls | 8.80 ns | 8.80 ns | 8.80 ns |
+| Transmit stages failing in the skew check | port 3 | several | ports 0, 1, 3, 5, 6, 7 and 8 (-0.01 to -2.77 ns) |
+| I/O budgets | RGMII receive -0.80 ns, the rest met | the same | the same |
+
+The core clock's worst path is the tracker's compare stage K: from
+`k_end` at (103,47) through the compares of E, the announced number and R
+down to (110,50), 11.70 ns with 9.68 ns of routing, the tracker's own logic
+spread over 20 rows. The transmit clock's worst path again runs inside one subscriber
+port, from port 6's FIFO reset hold at (45,72) through (94,11) to its MAC
+at (62,85), 10.95 ns with 9.91 ns of routing. Feed B's receive path runs
+from its input register at (118,45) to its MAC at (60,44) and on to (49,85),
+because the placer put feed B's logic on the left half (see the placement
+picture). The bitstream packs from this route (`make bit`, 1,841,637 bytes,
+not kept); the route does not meet its clocks and does not count.
+
+The other seeds and grade 7 of run 27 were still routing when this was
+written, with 13,888 to 32,204 arcs left after about 11,300 s.
