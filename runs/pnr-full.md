@@ -627,10 +627,10 @@ first written; they are arcs, as the log's column heading says.
 | 26 | 1, grade 8 | 125,258 | 59,079 | 7,478 (stopped) |
 | 26 | 2, grade 8 | 94,242 | 0 | 14,303 (routed) |
 | 27 | 1, grade 8 | 94,261 | 0 | 11,244 (routed) |
-| 27 | 2, grade 8 | 115,308 | 27,163 | 11,397 |
-| 27 | 3, grade 8 | 81,102 | 13,663 | 11,449 |
-| 27 | 4, grade 8 | 92,997 | 14,063 | 11,374 |
-| 27 | 1, grade 7 | 118,275 | 32,153 | 11,441 |
+| 27 | 2, grade 8 | 115,308 | 20,388 | 12,840 |
+| 27 | 3, grade 8 | 81,102 | 0 | 12,421 (routed) |
+| 27 | 4, grade 8 | 92,997 | 0 | 12,555 (routed) |
+| 27 | 1, grade 7 | 118,275 | 27,469 | 12,818 |
 
 The lower fill did not make router1 much faster. At about 5,450 s the four
 seeds of run 27 had 41,000 to 64,000 arcs left, and seed 1 of run 25, which
@@ -759,5 +759,25 @@ because the placer put feed B's logic on the left half (see the placement
 picture). The bitstream packs from this route (`make bit`, 1,841,637 bytes,
 not kept); the route does not meet its clocks and does not count.
 
-The other seeds and grade 7 of run 27 were still routing when this was
-written, with 13,888 to 32,204 arcs left after about 11,300 s.
+Seeds 3 and 4 finished after 12,421 and 12,555 s:
+
+| Clock or check | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| Core (MHz) | 85.48 | 89.32 | 82.52 |
+| Transmit (MHz) | 91.29 | 100.25 | 93.48 |
+| Receive A (MHz) | 130.40 | 110.42 | 119.98 |
+| Receive B (MHz) | 130.57 | 130.12 | 131.27 |
+| Bridge (MHz) | 102.41 | 98.73 | 105.35 |
+| Oscillator (MHz) | 193.99 | 177.24 | 225.99 |
+| Crossing groups failing | 0 of 98 | 0 of 98 | 0 of 98 |
+| Hold | met on 6 clocks | met on 6 clocks | met on 6 clocks |
+| Transmit stages failing in the skew check | 7 ports | 6 ports | 7 ports |
+| I/O budgets failing | RGMII receive | RGMII receive | RGMII receive |
+
+The core clock's worst path of seed 3 starts at the tracker's `w_drop`
+(11.20 ns with 9.18 ns of routing), and that of seed 4 at the slot pool's
+registered take `take0_q` (12.12 ns with 11.00 ns of routing), the
+inter-unit path of runs 20 and 21. Seed 2 and grade 7 seed 1 were still
+routing when this was written, with 20,388 and 27,469 arcs left after about
+12,830 s, so the four-seed report and the grade 7 figure of this RTL do
+not exist.
