@@ -361,6 +361,22 @@ module tb_classifier;
         check_eq(unmatched_counted[1], unmatched_b, {what, ": unmatched UDP counted for feed B"});
     endtask
 
+    // offer one UDP descriptor on feed A and wait for its outcome
+    task automatic offer_udp_a(input [31:0] ip, input [15:0] port, input string what);
+        da = make_desc(0);
+        da[`DESC_KIND] = `KIND_UDP;
+        da[`DESC_DST_IP] = ip;
+        da[`DESC_DPORT] = port;
+        da[`DESC_TAG] = tag_a;
+        tag_a = (tag_a + 1) % 128;
+        da_valid = 1;
+        @(negedge clk);
+        while (!da_ready_q)
+            @(negedge clk);
+        da_valid = 0;
+        settle_and_check(what);
+    endtask
+
     task automatic configure();
         integer c;
         reg [79:0] name;
@@ -612,18 +628,7 @@ module tb_classifier;
             @(negedge clk);
             rb_we = 0;
             repeat (40) @(negedge clk);
-            da = make_desc(0);
-            da[`DESC_KIND] = `KIND_UDP;
-            da[`DESC_DST_IP] = key_ip[n];
-            da[`DESC_DPORT] = key_ports[n][15:0];
-            da[`DESC_TAG] = tag_a;
-            tag_a = (tag_a + 1) % 128;
-            da_valid = 1;
-            @(negedge clk);
-            while (!da_ready_q)
-                @(negedge clk);
-            da_valid = 0;
-            settle_and_check($sformatf("key of channel %0d written at the ring read", n));
+            offer_udp_a(key_ip[n], key_ports[n][15:0], $sformatf("key of channel %0d written at the ring read", n));
         end
         check_eq(events_seen - events_before, 4, "events for the new keys");
         case_end();
@@ -669,18 +674,7 @@ module tb_classifier;
 
         // check that the key matches before the reset
         events_before = events_seen;
-        da = make_desc(0);
-        da[`DESC_KIND] = `KIND_UDP;
-        da[`DESC_DST_IP] = 32'hEF0000A5;
-        da[`DESC_DPORT] = 16'd31005;
-        da[`DESC_TAG] = tag_a;
-        tag_a = (tag_a + 1) % 128;
-        da_valid = 1;
-        @(negedge clk);
-        while (!da_ready_q)
-            @(negedge clk);
-        da_valid = 0;
-        settle_and_check("key before the reset");
+        offer_udp_a(32'hEF0000A5, 16'd31005, "key before the reset");
         check_eq(events_seen - events_before, 1, "events for the key before the reset");
 
         // reset, then read CH_DST_IP in the first cycle after the reset ends
@@ -708,18 +702,9 @@ module tb_classifier;
         // offer the old key, each half of it, and the old answer port
         events_before = events_seen;
         for (trial = 0; trial < 4; trial = trial + 1) begin
-            da = make_desc(0);
-            da[`DESC_KIND] = `KIND_UDP;
-            da[`DESC_DST_IP] = trial == 0 || trial == 2 ? 32'hEF0000A5 : 32'd0;
-            da[`DESC_DPORT] = trial == 0 || trial == 1 ? 16'd31005 : trial == 2 ? 16'd0 : 16'd41005;
-            da[`DESC_TAG] = tag_a;
-            tag_a = (tag_a + 1) % 128;
-            da_valid = 1;
-            @(negedge clk);
-            while (!da_ready_q)
-                @(negedge clk);
-            da_valid = 0;
-            settle_and_check($sformatf("old key part %0d after the reset", trial));
+            offer_udp_a(trial == 0 || trial == 2 ? 32'hEF0000A5 : 32'd0,
+                        trial == 0 || trial == 1 ? 16'd31005 : trial == 2 ? 16'd0 : 16'd41005,
+                        $sformatf("old key part %0d after the reset", trial));
         end
         check_eq(events_seen - events_before, 0, "events for the old key after the reset");
         case_end();
