@@ -182,19 +182,25 @@ Group   Index       Counters
                     by time, 11 window closed by count, 12 request (messages),
                     13 answer used, 14 released, 15 held copy freed
 1       feed 0, 1   0 frame received (bytes), 1 FCS error, 2 IPv4 or UDP
-                    error, 3 length error, 4 buffer overflow, 5 host frame,
-                    6 host frame dropped, 7 link down, 8 request sent,
-                    9 host frame sent, 10 unmatched UDP
+                    error, 3 length error, 4 buffer overflow, 5 host-only
+                    frame (kind 1), 6 host frame dropped, 7 link down,
+                    8 request sent, 9 host frame sent, 10 unmatched UDP
 2       port        0 frame copied (bytes), 1 lag drop, 2 slot drop,
                     3 released frame copied, 4 direct copy, 5 copy through a
                     hold slot, 8 latency below 200 ns (ns), 9 latency 200 to
                     399 ns (ns), 10 latency 400 to 599 ns (ns), 11 latency
                     600 to 799 ns (ns), 12 latency 800 ns or more (ns, held
                     at 65,535), 13 latency sample lost
-3       0           0 host frame received, 1 host frame dropped, 2 host frame
-                    sent, 3 bridge protocol error, 4 statistics event lost,
-                    5 gap operation lost
+3       0           0 RECEIVE message sent to the host, 1 not used, 2 SEND
+                    frame taken for a feed transmitter, 3 bridge protocol
+                    error, 4 statistics event lost, 5 gap operation lost
 ======  ==========  ========================================================
+
+The amount of a counter without a unit is not defined. Every copy counts in
+port counter 0 and in either 4 or 5, and a copy of a released frame also in 3.
+Feed counters 8 and 9 count a frame when it is written into the feed transmit
+FIFO, and global counter 2 when the bridge takes the SEND frame, so a transmit
+reset can flush a frame that was counted.
 
 Gap operations
 --------------

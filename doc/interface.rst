@@ -137,9 +137,10 @@ MDIO and PHY resets
 MDC runs at one core cycle in 64 (1.95 MHz), below the 2.5 MHz limit of
 clause 22. The engine drives MDIO after the falling edge of MDC and samples
 read data on the rising edge. A PHY reset output is low while its PHY_RESET
-bit is set or the core domain is in reset. A core reset lasts only about
-3 us, which is shorter than most PHYs need, so set PHY_RESET for the time
-that your PHY requires.
+bit is set, while the core domain is in reset, and for 2^18 oscillator cycles
+(10.49 ms) after the power-up reset or a board reset. A core reset lasts
+only about 3 us, which is shorter than most PHYs need, so set PHY_RESET for
+the time that your PHY requires.
 
 Register map
 ------------
@@ -219,8 +220,8 @@ Offset  Name              Access  Fields
 7       CH_SESSION_2      RW      session bytes 8 and 9 in 15:0
 8       CH_TIME_LIMIT     RW      window time threshold in core cycles
 9       CH_COUNT_LIMIT    RW      window message count threshold
-10      CH_RETRY          RW      request retry interval in core cycles, 0
-                                  for no retry
+10      CH_RETRY          RW      request retry interval in core cycles,
+                                  below 2^31, 0 for no retry
 11      CH_SUBSCRIBE      RW      11:0 subscriber port mask
 12      CH_OUT_PORTS      RW      15:0 output UDP source port, 31:16 output
                                   UDP destination port
@@ -307,7 +308,9 @@ Byte   Direction  Name       Rest of the message
 =====  =========  =========  =================================================
 
 Register commands are answered in order, and register answers go ahead of
-RECEIVE messages. RESET has no answer. A READ or WRITE that meets a core reset
+RECEIVE messages. RESET has no answer. After a RESET that names the bridge,
+wait 1 us before you send the next command, because bytes taken before the
+reset acts are lost. A READ or WRITE that meets a core reset
 is answered with zero data or acknowledged, and has no effect. One that
 reaches the core in the first cycle after the reset ends is carried out.
 SEND frames are dropped while the core is in reset.

@@ -171,6 +171,45 @@ most 232.4 ns on every port, from the 19 core cycles to the third word and
 the 49 ns to TX_EN of the specification's latency budget, three pad cycles
 and the output path at its most.
 
+Latency offset
+--------------
+
+A port measures from the frame's arrival time to the start time that it takes
+when TX_EN rises. Both are values of ``tick_gray``, which trails ``tick`` by
+one core cycle, sampled through two flops in the receive or transmit domain.
+The table follows the last byte of a frame through the registers of the RTL,
+with the cells as the simulation models give them. The reference is the
+falling RXC edge that samples the last nibble (``t``) and the transmit cycle
+in which TX_EN is set (``e``).
+
+==========================================================  ==============
+Step                                                        Time
+==========================================================  ==============
+IDDRX1F presents the last byte                              t + 4
+``rx_data`` after the two registers of the receive cells    t + 20
+Arrival time taken, the ``tick_gray`` value that the first  t + 28
+synchronizer flop sampled at t + 4
+Arrival time, as a core edge                                t - 12 to t - 4
+Start time taken, from the flop that sampled at e - 8       e + 8
+Start time, as a core edge                                  e - 24 to e - 16
+TX_CTL rises at the pin, after two pad registers and the    e + 24
+ODDRX1F
+==========================================================  ==============
+
+TX_CTL therefore rises 40 to 48 ns after the start time, and the arrival time
+lies 4 to 12 ns before the RXC edge of the last nibble. RGMII with internal
+delay presents RXD 2 ns ahead of RXC, so the latency at the pins, from the
+last nibble at RXD to TX_CTL rising, lies 30 to 46 ns above the measured
+figure in simulation. On the device the receive clock insertion, the I/O cell
+clock to output and the output buffer of "Figures" add 3.9 to 7.3 ns on
+grade 8 and 4.5 to 8.4 ns on grade 7, and the clock skew between the
+transmit synchronizer and the ODDRX1F up to 0.6 ns more, so the latency at the
+pins lies at most 55.0 ns above the measured figure. Because the figure is a
+whole number of core cycles, a port meets 800 ns at the pins while
+PORT_LAT_MAX reads 744 ns or less (752 ns in simulation). A difference between
+the routed delays of ``tick_gray`` to the receive and the transmit
+synchronizers adds to the offset as well, and is not in these figures.
+
 Bridge interface timing
 -----------------------
 
@@ -288,7 +327,8 @@ bits and the core reset pass a two-flop synchronizer into that domain and
 are joined there with the power-up hold, so no pin sees a glitch of the
 logic that joins the two domains. An output follows its causes two to three
 oscillator cycles (80 to 120 ns) later, and it is low from configuration
-on. The power-up hold lasts 2^18 oscillator cycles (10.49 ms), against an
+on. The power-up hold lasts 2^18 oscillator cycles (10.49 ms) from the end
+of the power-up reset or of a board reset, against an
 assumed 10 ms that PHYs need after power-up. A core reset alone lasts
 2.56 us, so set PHY_RESET for as long as your PHY needs. The check confirms
 in the routed design that every PHY reset pin is driven straight from an

@@ -307,15 +307,16 @@ Latency and start skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Latency is measured on every idle port subscribed to a forwarded packet's
-channel, from the last byte of the winning copy at the feed's RGMII pins to
-TX_CTL rising at the subscriber port's pins. Start skew is the spread of the
+channel, from the last nibble of the winning copy's last byte at the feed's
+RXD pins to TX_CTL rising at the subscriber port's pins. Start skew is the spread of the
 TX_CTL rising edges of those ports. The limits are 800 ns and 16 ns.
 
 Each subscriber port also measures every frame it starts, from the frame's
 arrival time to its TX_EN, and keeps the largest figure in PORT_LAT_MAX and a
-histogram in port counters 8 to 13. The measured figure lies 8 to 24 ns below
-the latency at the pins, so a port meets the limit while PORT_LAT_MAX reads
-776 ns or less. A frame released from a hold slot keeps its arrival time, so
+histogram in port counters 8 to 13. The measured figure lies 30 to 46 ns
+below the latency at the pins in simulation and up to 55.0 ns below on the
+device, as "I/O timing", section "Latency offset", derives, so a port meets
+the limit while PORT_LAT_MAX reads 744 ns or less (752 ns in simulation). A frame released from a hold slot keeps its arrival time, so
 its figure includes the time it was held.
 
 Host path

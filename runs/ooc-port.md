@@ -282,6 +282,12 @@ ERROR: Max frequency for clock 'clk': 151.38 MHz (FAIL at 167.00 MHz)
 
 ### Offsets to the pins
 
+Correction: the table below leaves out the second register of the receive
+cells and the two pad registers of the transmit side, so its 8 to 24 ns and
+776 ns are wrong. "I/O timing", section "Latency offset", derives the offset
+again from the RTL (30 to 46 ns in simulation, up to 55.0 ns on the device,
+744 ns as the reading that meets 800 ns).
+
 The measured figure runs from the arrival time to the `clk_tx` cycle in which
 TX_EN rises before the ODDRX1F. Both ends sample the same `tick_gray` through
 two flops, so the register delay of `tick_gray` cancels. The offsets below are
