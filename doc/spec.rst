@@ -316,8 +316,9 @@ arrival time to its TX_EN, and keeps the largest figure in PORT_LAT_MAX and a
 histogram in port counters 8 to 13. The measured figure lies 30 to 46 ns
 below the latency at the pins in simulation and up to 55.0 ns below on the
 device, as "I/O timing", section "Latency offset", derives, so a port meets
-the limit while PORT_LAT_MAX reads 744 ns or less (752 ns in simulation). A frame released from a hold slot keeps its arrival time, so
-its figure includes the time it was held.
+the limit while PORT_LAT_MAX reads 744 ns or less (752 ns in simulation). A
+frame released from a hold slot keeps its arrival time, so its figure
+includes the time it was held.
 
 Host path
 ~~~~~~~~~
