@@ -254,11 +254,14 @@ class Design:
                 yield (found[0], found[1], found[2], found[3], found[4] + [hop])
 
 
-def load_delays(path):
-    """Routed delay of every connection, as flow/dump_delays.py wrote it."""
+def load_delays(path, least=False):
+    """Routed delay of every connection, as flow/dump_delays.py wrote it, the
+    largest or the least."""
     delays = {}
-    for driver, driver_port, user, user_port, delay in json.load(open(path)):
-        delays[(driver, driver_port, user, user_port)] = delay
+    for entry in json.load(open(path)):
+        if least and len(entry) < 6:
+            sys.exit(f"check_crossings: {path} has no least delays (route again with the current flow/dump_delays.py)")
+        delays[tuple(entry[:4])] = entry[5] if least else entry[4]
     return delays
 
 
