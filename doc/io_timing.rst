@@ -22,36 +22,51 @@ Figures
 nextpnr-ecp5 gives every global clock network and every I/O buffer a delay of
 zero, so the clock insertion and buffer delays are assumed figures for the
 device class. The routed part of every path (fabric and I/O cell connections,
-logic levels) comes from the run. Flip-flop clock-to-output and logic delays
-are the largest that nextpnr reports for the run itself (0.395 ns and 0.18 ns
-on grade 8).
+logic levels) comes from the run. For setup, flip-flop clock-to-output and
+logic delays are the largest that nextpnr reports for the run itself
+(0.395 ns and 0.18 ns on grade 8). The figures marked "database" are the
+least delays (or the largest hold times) of the Project Trellis timing
+database for the grade, the data that nextpnr-ecp5 itself times with.
 
-=========================================  ===========  ===========  ========
-Device figure                              Grade 8      Grade 7      Source
-=========================================  ===========  ===========  ========
-Clock insertion, clock pin or PLL output   2.0 to 3.5   2.3 to 4.0   assumed
-to any cell
-Skew between two cells on one primary      0.5          0.6          assumed
-clock
-Input buffer, pad to fabric                0.5 to 1.2   0.6 to 1.4   assumed
-Output buffer, LVCMOS25 or LVCMOS33        1.5 to 3.0   1.7 to 3.5   assumed
-I/O cell register clock to output          0.4 to 0.8   0.45 to 0.9  assumed
-I/O cell register setup, hold              0.3, 0.3     0.35, 0.35   assumed
-Fabric flip-flop setup, hold               0.1, 0.1     0.12, 0.12   assumed
-Output cell and buffer spread, two pins    0.3          0.35         assumed
-of one standard
-Input delay per DELAYG tap                 0.020 to     0.023 to     assumed
-                                           0.030        0.035
-=========================================  ===========  ===========  ========
+The checks read this table, so a figure changes here and nowhere else. Each
+row needs its name and both grades, and a check that cannot read the table
+fails.
+
+======================================================  ===================================  =======  =======  ========
+Device figure (ns)                                      Name                                 Grade 8  Grade 7  Source
+======================================================  ===================================  =======  =======  ========
+Clock insertion to any cell, least                      ``clock_insertion_min``              2.0      2.3      assumed
+Clock insertion to any cell, most                       ``clock_insertion_max``              3.5      4.0      assumed
+Skew between two cells on one primary clock             ``clock_skew``                       0.5      0.6      assumed
+Input buffer, pad to fabric, least                      ``input_buffer_min``                 0.5      0.6      assumed
+Input buffer, pad to fabric, most                       ``input_buffer_max``                 1.2      1.4      assumed
+Output buffer, LVCMOS25 or LVCMOS33, least              ``output_buffer_min``                1.5      1.7      assumed
+Output buffer, LVCMOS25 or LVCMOS33, most               ``output_buffer_max``                3.0      3.5      assumed
+I/O cell register clock to output, least                ``io_clock_to_output_min``           0.4      0.45     assumed
+I/O cell register clock to output, most                 ``io_clock_to_output_max``           0.8      0.9      assumed
+I/O cell register setup                                 ``io_setup``                         0.3      0.35     assumed
+I/O cell register hold                                  ``io_hold``                          0.3      0.35     assumed
+Fabric flip-flop setup                                  ``ff_setup``                         0.1      0.12     assumed
+Fabric flip-flop hold                                   ``ff_hold``                          0.1      0.12     assumed
+Output spread of two pins of one standard               ``output_spread``                    0.3      0.35     assumed
+Input delay per DELAYG tap, least                       ``input_delay_step_min``             0.020    0.023    assumed
+Input delay per DELAYG tap, most                        ``input_delay_step_max``             0.030    0.035    assumed
+Fabric flip-flop clock to output, least                 ``ff_clock_to_output_min``           0.328    0.378    database
+LUT input to output, least                              ``logic_min``                        0.153    0.176    database
+Carry input to carry output, least                      ``carry_min``                        0.050    0.056    database
+Distributed RAM write clock to read output, least       ``distributed_ram_clock_to_output``  0.706    0.806    database
+Distributed RAM write port hold, largest                ``distributed_ram_hold``             0.278    0.320    database
+Block RAM clock to output, no output register, least    ``block_ram_clock_to_output``        4.074    4.804    database
+Block RAM clock to output, output register, least       ``block_ram_register_to_output``     0.679    0.781    database
+Block RAM input hold, largest                           ``block_ram_hold``                   0.323    0.357    database
+======================================================  ===================================  =======  =======  ========
 
 The board and external device figures are those of "Interface", section
 "External interfaces", and are assumed as well. The board trace of every
 bridge signal and of its clock is taken as 0.5 ns. Traces of one RGMII port
-are taken as matched.
-
-The figures live in ``flow/routed_timing.py`` and ``flow/check_io.py``. You
-must replace them with the vendor's timing model and the data of the parts
-fitted before the budgets below can be trusted.
+are taken as matched. You must replace the assumed figures with the vendor's
+timing model and the data of the parts fitted before the budgets below can
+be trusted.
 
 RGMII receive
 -------------

@@ -25,9 +25,6 @@ CORE_RESET = 2560.0           # core reset pulse, 64 oscillator cycles
 POWER_UP_HOLD = 2 ** 18 * 40.0  # PHY hold of the reset controller after power-up
 PHY_POWER_UP = 10e6           # least PHY reset after power-up, assumed
 
-# DELAYG step per tap, least and most, assumed for the device class
-DELAY_STEP = {8: (0.020, 0.030), 7: (0.023, 0.035)}
-
 FEED_TRANSMITTERS = {"fa": "feed A", "fb": "feed B"}
 PHY_RESETS = ["fa_phy_rst_n", "fb_phy_rst_n"] + [f"sp_phy_rst_n[{bit}]" for bit in range(3)]
 
@@ -143,7 +140,7 @@ def rgmii_receive(budget, prefix, domain):
     name = f"RGMII receive {FEED_TRANSMITTERS[prefix]}"
     insertion_min = routed.figure("clock_insertion_min")
     insertion_max = routed.figure("clock_insertion_max")
-    step_min, step_max = DELAY_STEP[routed.grade]
+    step_min, step_max = routed.figure("input_delay_step_min"), routed.figure("input_delay_step_max")
     worst_setup, worst_hold, taps_seen = None, None, set()
     for pin in [f"{prefix}_rxd[{bit}]" for bit in range(4)] + [f"{prefix}_rx_ctl"]:
         paths = budget.input_paths(pin)
@@ -343,8 +340,7 @@ def main():
         sys.exit("check_io: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
     budget = Budget(routed)
     print(f"check_io: grade {routed.grade}, assumed figures: " +
-          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(ASSUMED)) +
-          f", input_delay_step {DELAY_STEP[routed.grade][0]} to {DELAY_STEP[routed.grade][1]}", flush=True)
+          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(ASSUMED)), flush=True)
 
     # check each interface
     rgmii_receive(budget, "fa", "rx_a")

@@ -1,33 +1,47 @@
 # Routed path delays and assumed device figures
 import json
+import os
 import re
 import sys
 
 from check_crossings import Design, load_delays
 
+FIGURES_DOCUMENT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "io_timing.rst")
+
+
+def load_figures(path=FIGURES_DOCUMENT):
+    """Device figures by name, (grade 8, grade 7) in ns, from the table in
+    section "Figures" of "I/O timing"."""
+    from docutils import nodes
+    from docutils.core import publish_doctree
+
+    tree = publish_doctree(open(path).read(), source_path=path,
+                           settings_overrides={"report_level": 5, "halt_level": 5})
+    sections = [node for node in tree.findall(nodes.section) if "figures" in node["names"]]
+    tables = [table for section in sections for table in section.findall(nodes.table)]
+    if not tables:
+        sys.exit(f"routed_timing: {path} has no table in section Figures")
+    figures = {}
+    for row in tables[0].findall(nodes.row):
+        if isinstance(row.parent, nodes.thead):
+            continue
+        cells = [entry.astext().strip() for entry in row.findall(nodes.entry)]
+        try:
+            figures[cells[1]] = (float(cells[2]), float(cells[3]))
+        except (IndexError, ValueError):
+            sys.exit(f"routed_timing: {path}, section Figures: cannot read the row {cells}")
+    return figures
+
+
 # nextpnr-ecp5 gives every global network and every I/O buffer zero delay, so
-# these figures are assumed for the device class (grade 8, grade 7 in the
-# second column) until the vendor's timing model confirms them. Each is
-# printed wherever it is used.
-ASSUMED = {
-    "clock_insertion_min": (2.0, 2.3),   # clock pin or PLL output to any cell, least
-    "clock_insertion_max": (3.5, 4.0),   # the same, most
-    "clock_skew": (0.5, 0.6),            # between two sinks of one primary clock
-    "input_buffer_min": (0.5, 0.6),      # pad to the buffer output
-    "input_buffer_max": (1.2, 1.4),
-    "output_buffer_min": (1.5, 1.7),     # buffer input to pad, LVCMOS25 or 33, fast slew
-    "output_buffer_max": (3.0, 3.5),
-    "io_clock_to_output_min": (0.4, 0.45),  # IDDRX1F, ODDRX1F and I/O registers
-    "io_clock_to_output_max": (0.8, 0.9),
-    "io_setup": (0.3, 0.35),
-    "io_hold": (0.3, 0.35),
-    "ff_setup": (0.1, 0.12),
-    "ff_hold": (0.1, 0.12),
-    "output_spread": (0.3, 0.35),        # output cell and buffer, two pins of one standard
-}
+# these figures are assumed for the device class until the vendor's timing
+# model confirms them. Each is printed wherever it is used.
+ASSUMED = load_figures()
 
 
 def assumed(name, grade):
+    if grade not in (7, 8):
+        sys.exit(f"routed_timing: no figures for speed grade {grade}")
     return ASSUMED[name][0 if grade == 8 else 1]
 
 
