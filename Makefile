@@ -13,12 +13,12 @@ SEED     ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all ci docs constraints mutants lint test model-test synth pack pnr bit release release-seeds seeds ooc model clean
+.PHONY: all ci docs constraints hold-selftest mutants lint test model-test synth pack pnr bit release release-seeds seeds ooc model clean
 
 all: lint test synth pack
 
 # what continuous integration runs
-ci: lint docs constraints model-test test-units test-tracker test-top synth pack mutants
+ci: lint docs constraints hold-selftest model-test test-units test-tracker test-top synth pack mutants
 
 # documents parse without a warning
 docs:
@@ -27,6 +27,23 @@ docs:
 # constraints match the pin plan and the top level
 constraints:
 	python3 flow/check_constraints.py
+
+# hold check on small netlists and on a routed test design at both grades
+HOLD_TEST := $(BUILD)/hold-test
+
+hold-selftest:
+	mkdir -p $(HOLD_TEST)
+	$(YOSYS) -q -l $(HOLD_TEST)/yosys.log -p "read_verilog tests/cases/hold_pair.v; \
+		synth_ecp5 -nowidelut -top hold_pair; write_json $(HOLD_TEST)/hold_pair.json"
+	for grade in 8 7; do \
+		echo "hold-selftest: routing the test design on grade $$grade"; \
+		DELAYS_OUT=$(HOLD_TEST)/delays-s$$grade.json $(NEXTPNR) $(DEVICE) --speed $$grade --seed 1 \
+			--json $(HOLD_TEST)/hold_pair.json --lpf tests/cases/hold_pair.lpf \
+			--write $(HOLD_TEST)/routed-s$$grade.json --post-route flow/dump_delays.py \
+			--log $(HOLD_TEST)/nextpnr-s$$grade.log > /dev/null 2>&1 || { echo "hold-selftest: nextpnr failed"; exit 1; }; \
+		python3 flow/check_hold.py --self-test $(HOLD_TEST)/routed-s$$grade.json $(HOLD_TEST)/delays-s$$grade.json \
+			--grade $$grade || exit 1; \
+	done
 
 # planted faults must be caught
 mutants:
@@ -96,7 +113,7 @@ pnr: $(BUILD)/synth/mdf_top.json constraints/mdf_top.lpf
 	test -s $(PNR_DIR)/routed.json || exit 1; \
 	python3 flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png; png=$$?; \
 	python3 flow/check_crossings.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --table $(PNR_DIR)/crossings.md; crossings=$$?; \
-	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/report.json --table $(PNR_DIR)/hold.md; hold=$$?; \
+	python3 flow/check_hold.py $(PNR_DIR)/routed.json $(PNR_DIR)/delays.json --grade $(SPEED) --table $(PNR_DIR)/hold.md; hold=$$?; \
 	python3 flow/check_skew.py $(PNR_DIR) --grade $(SPEED) --table $(PNR_DIR)/skew.md; skew=$$?; \
 	python3 flow/check_io.py $(PNR_DIR) --grade $(SPEED) --table $(PNR_DIR)/io.md; io=$$?; \
 	echo "pnr $(RUN): nextpnr $$route, picture $$png, crossings $$crossings, hold $$hold, skew $$skew, io $$io (exit codes)" \
@@ -112,7 +129,7 @@ routed-checks:
 	mkdir -p $(BUILD)/routed-checks
 	python3 flow/check_crossings.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/delays.json \
 		--table $(BUILD)/routed-checks/crossings.md; crossings=$$?; \
-	python3 flow/check_hold.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/report.json \
+	python3 flow/check_hold.py $(ROUTED_DIR)/routed.json $(ROUTED_DIR)/delays.json --grade $(SPEED) \
 		--table $(BUILD)/routed-checks/hold.md; hold=$$?; \
 	python3 flow/check_skew.py $(ROUTED_DIR) --grade $(SPEED) --table $(BUILD)/routed-checks/skew.md; skew=$$?; \
 	python3 flow/check_io.py $(ROUTED_DIR) --grade $(SPEED) --table $(BUILD)/routed-checks/io.md; io=$$?; \

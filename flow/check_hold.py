@@ -1,83 +1,338 @@
 #!/usr/bin/env python3
-"""Hold check of a routed design from nextpnr's minimum routed delays.
-
-nextpnr-ecp5 0.11 analyses setup only, so every register-to-register path
-inside one clock domain is checked here against an assumed hold requirement.
-The detailed report gives a minimum delay only for the last connection of a
-path, into the register. Every earlier connection is taken as zero, which can
-only make a path look shorter than it is. The clock skew and the register
-figures below are assumed values; the report says so.
-"""
+# Hold check of a routed design
 import argparse
+import itertools
 import json
+import re
 import sys
 
-from check_crossings import Design, SEQUENTIAL_INPUTS
+from check_crossings import Design, load_delays
+from routed_timing import assumed
 
-# assumed figures in ns
-CLK_TO_Q_MIN = 0.30
-LOGIC_MIN = 0.10
-HOLD = 0.0
-SKEW = 0.30
+IO_CELLS = ("IOLOGIC", "SIOLOGIC")
+
+# cells that hold no register and take no clocked input
+PLAIN_CELLS = ("TRELLIS_IO", "TRELLIS_RAMW", "DCCA", "EHXPLLL")
+
+IO_CLOCKED = re.compile(r"(TXDATA|TSDATA)\d$|CE$|LSR$")
+RAM_CLOCKED = re.compile(r"(AD|DI|CE|OCE|WE|CS|RST)([AB])\d*$")
+DPRAM_WRITE = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
+FF_CLOCKED = ("DI", "M", "CE", "LSR")
+
+# each write port output of a TRELLIS_RAMW passes one input
+RAMW_INPUT = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
+              "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
+
+FIGURES = ("ff_clock_to_output_min", "io_clock_to_output_min", "distributed_ram_clock_to_output",
+           "block_ram_clock_to_output", "block_ram_register_to_output", "logic_min", "carry_min",
+           "ff_hold", "io_hold", "distributed_ram_hold", "block_ram_hold", "clock_skew")
+
+# inputs that carry a clock or come straight from a pad
+IGNORED = {"TRELLIS_FF": ("CLK",), "IOLOGIC": ("CLK", "PADDI"), "SIOLOGIC": ("CLK", "PADDI"),
+           "DP16KD": ("CLKA", "CLKB")}
+
+
+def width(cell, side):
+    return int(str(cell["parameters"].get("DATA_WIDTH_" + side, "0")), 2)
+
+
+def clocked_inputs(design, name):
+    """(input port, clock domain, hold figure name) of every clocked input of
+    a cell, and the connected inputs that the check does not know."""
+    cell = design.cells[name]
+    kind = cell["type"]
+    mode = cell["parameters"].get("MODE", "LOGIC")
+    connected = [port for port, direction in cell["port_directions"].items()
+                 if direction == "input" and design.net_of(name, port) is not None]
+    found, unknown = [], []
+    if kind == "TRELLIS_COMB":
+        if mode == "DPRAM":
+            domain = design.clock_domain(name)
+            found = [(port, domain, "distributed_ram_hold") for port in connected if port in DPRAM_WRITE]
+        elif mode not in ("LOGIC", "CCU2"):
+            unknown = [f"{port} (mode {mode})" for port in connected]
+        return found, unknown
+    if kind in PLAIN_CELLS:
+        return found, unknown
+    for port in connected:
+        if port in IGNORED.get(kind, ()):
+            continue
+        if kind == "TRELLIS_FF" and port in FF_CLOCKED:
+            found.append((port, design.clock_domain(name), "ff_hold"))
+        elif kind in IO_CELLS and IO_CLOCKED.match(port):
+            found.append((port, design.clock_domain(name), "io_hold"))
+        elif kind == "DP16KD" and RAM_CLOCKED.match(port):
+            side = RAM_CLOCKED.match(port).group(2)
+            # in the 36-bit mode port A writes the upper half through DIB
+            if port.startswith("DIB") and width(cell, "A") == 36:
+                side = "A"
+            found.append((port, design.side_domain(name, side), "block_ram_hold"))
+        else:
+            unknown.append(port)
+    return found, unknown
+
+
+class Shortest:
+    """Least arrival time at each net after an edge of one clock, from the
+    registers of that clock through the least routed delays."""
+
+    def __init__(self, design, delays, grade):
+        self.design = design
+        self.delays = delays
+        self.grade = grade
+        self.memo = {}
+        self.missing = set()
+        self.unknown_drivers = set()
+        sys.setrecursionlimit(20000)
+
+    def figure(self, name):
+        return assumed(name, self.grade)
+
+    def start(self, cell_name, port, domain):
+        """Clock to output of a register output, or None if it is not one of the domain."""
+        design = self.design
+        cell = design.cells[cell_name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF" and port == "Q":
+            figure = "ff_clock_to_output_min"
+        elif kind in IO_CELLS and port in ("INFF", "RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3"):
+            figure = "io_clock_to_output_min"
+        elif kind == "DP16KD" and port.startswith("DO"):
+            side = design.ram_read_side(cell_name, port)
+            registered = cell["parameters"].get("REGMODE_" + side, "NOREG") == "OUTREG"
+            figure = "block_ram_register_to_output" if registered else "block_ram_clock_to_output"
+        elif kind == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM" and port == "F":
+            figure = "distributed_ram_clock_to_output"
+        else:
+            return None
+        return self.figure(figure) if design.clock_domain(cell_name, port) == domain else None
+
+    def arrival(self, bit, domain):
+        """Least arrival at a net, with the register it starts from, or None."""
+        key = (bit, domain)
+        if key in self.memo:
+            return self.memo[key]
+        self.memo[key] = None
+        design = self.design
+        driver = design.driver.get(bit)
+        best = None
+        if driver is not None:
+            cell_name, port = driver
+            cell = design.cells[cell_name]
+            kind = cell["type"]
+            mode = cell["parameters"].get("MODE", "LOGIC")
+            launch = self.start(cell_name, port, domain)
+            if launch is not None:
+                best = (launch, cell_name)
+            if kind == "TRELLIS_RAMW":
+                step, inputs = 0.0, [RAMW_INPUT[port]] if port in RAMW_INPUT else []
+                if not inputs:
+                    self.unknown_drivers.add(f"{cell_name}.{port} ({kind})")
+            elif kind == "TRELLIS_COMB" and mode in ("LOGIC", "CCU2", "DPRAM"):
+                step = self.figure("carry_min" if mode == "CCU2" else "logic_min")
+                inputs = [p for p, d in cell["port_directions"].items()
+                          if d == "input" and p not in DPRAM_WRITE and p != "WCK"]
+            elif kind in ("TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "EHXPLLL") or kind in IO_CELLS:
+                inputs = []
+            else:
+                self.unknown_drivers.add(f"{cell_name} ({kind})")
+                inputs = []
+            for input_port in inputs:
+                before = self.at_input(cell_name, input_port, domain)
+                if before is not None and (best is None or before[0] + step < best[0]):
+                    best = (before[0] + step, before[1])
+        self.memo[key] = best
+        return best
+
+    def at_input(self, cell_name, port, domain):
+        """Least arrival at one cell input, or None."""
+        bit = self.design.net_of(cell_name, port)
+        if bit is None or bit not in self.design.driver:
+            return None
+        before = self.arrival(bit, domain)
+        if before is None:
+            return None
+        hop = (*self.design.driver[bit], cell_name, port)
+        if hop not in self.delays:
+            self.missing.add(hop)
+            return None
+        return (before[0] + self.delays[hop], before[1])
+
+
+def check(design, delays, grade):
+    """Every clocked input against the hold figure of its cell and the clock
+    skew: rows of (sink, port, domain, arrival, required, source), and the
+    problems that stop the check."""
+    shortest = Shortest(design, delays, grade)
+    skew = assumed("clock_skew", grade)
+    rows, problems = [], []
+    for name, cell in sorted(design.cells.items()):
+        kind = cell["type"]
+        if kind not in PLAIN_CELLS + IO_CELLS + ("TRELLIS_FF", "TRELLIS_COMB", "DP16KD"):
+            problems.append(f"cell {name} of type {kind} is not known to the hold check")
+            continue
+        found, unknown = clocked_inputs(design, name)
+        problems += [f"input {name}.{port} ({kind}) is not known to the hold check" for port in unknown]
+        for port, domain, hold in found:
+            if domain is None:
+                problems.append(f"clocked input {name}.{port} ({kind}) has no clock")
+                continue
+            reached = shortest.at_input(name, port, domain)
+            if reached is not None:
+                rows.append((name, port, kind, domain, reached[0], assumed(hold, grade) + skew, reached[1]))
+    problems += [f"driver {driver} is not known to the hold check" for driver in sorted(shortest.unknown_drivers)]
+    problems += [f"no routed delay for {a}.{b} to {c}.{d}" for a, b, c, d in sorted(shortest.missing)]
+    return rows, problems
+
+
+def report(rows, problems, grade, listed=20):
+    """Result lines, with one table row per clock and every failing input
+    listed, and the number of failures."""
+    failing = [row for row in rows if not row[4] > row[5]]
+    lines = ["| Clock | Inputs | Shortest path (ns) | Required (ns) | Slack (ns) | From | To | Result |",
+             "|---|---|---|---|---|---|---|---|"]
+    for domain, group in itertools.groupby(sorted(rows, key=lambda row: (row[3], row[4] - row[5])),
+                                           key=lambda row: row[3]):
+        group = list(group)
+        sink, port, _, _, arrival, required, source = group[0]
+        verdict = "pass" if arrival > required else f"FAIL ({sum(1 for row in group if row in failing)})"
+        lines.append(f"| {domain} | {len(group)} | {arrival:.3f} | {required:.3f} | {arrival - required:.3f} | "
+                     f"`{source}` | `{sink}.{port}` | {verdict} |")
+    kinds = {}
+    for row in rows:
+        kinds[row[2]] = kinds.get(row[2], 0) + 1
+    figures = ", ".join(f"{name} {assumed(name, grade)}" for name in FIGURES)
+    lines += ["", "Inputs checked by cell: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())),
+              f"Grade {grade} figures (ns): {figures}", ""]
+    for sink, port, kind, domain, arrival, required, source in failing[:listed]:
+        lines.append(f"FAIL {domain} {sink}.{port} ({kind}) from {source}: {arrival:.3f} ns, "
+                     f"needs more than {required:.3f} ns")
+    if len(failing) > listed:
+        lines.append(f"FAIL and {len(failing) - listed} more inputs")
+    lines += [f"FAIL {problem}" for problem in problems]
+    return lines, len(failing) + len(problems)
+
+
+def pair_design(route):
+    """Two clk_core flip-flops joined by one connection of the given routed
+    delay, the second also fed through a LUT, in the shape of a routed
+    netlist."""
+    cells = {}
+    nets = {"clk_core": 2, "first": 3, "lut": 4, "d": 5}
+
+    def cell(name, kind, ports, parameters=None):
+        cells[name] = {"type": kind, "parameters": parameters or {},
+                       "port_directions": {port: direction for port, (direction, _) in ports.items()},
+                       "connections": {port: [nets[net]] for port, (_, net) in ports.items()}}
+
+    cell("first", "TRELLIS_FF", {"CLK": ("input", "clk_core"), "M": ("input", "d"), "Q": ("output", "first")})
+    cell("step", "TRELLIS_COMB", {"A": ("input", "first"), "F": ("output", "lut")}, {"MODE": "LOGIC"})
+    cell("second", "TRELLIS_FF", {"CLK": ("input", "clk_core"), "M": ("input", "first"),
+                                  "DI": ("input", "lut"), "Q": ("output", "d")})
+    netnames = {name: {"bits": [bit], "hide_name": 0} for name, bit in nets.items()}
+    design = Design({"modules": {"pair": {"cells": cells, "netnames": netnames}}})
+    delays = {("first", "Q", "second", "M"): route, ("first", "Q", "step", "A"): 1.0,
+              ("step", "F", "second", "DI"): 1.0, ("second", "Q", "first", "M"): 1.0}
+    return design, delays
+
+
+def self_test():
+    """A zero-delay connection must fail and a long one pass on both grades,
+    and a cell type that the check does not know must fail."""
+    failed = 0
+    for grade in (8, 7):
+        need = assumed("ff_hold", grade) + assumed("clock_skew", grade) - assumed("ff_clock_to_output_min", grade)
+        for route, expect in ((0.0, "fail"), (round(need + 0.05, 3), "pass")):
+            design, delays = pair_design(route)
+            lines, failures = report(*check(design, delays, grade), grade)
+            print(f"check_hold self-test: grade {grade}, first to second routed {route:.3f} ns, expected to {expect}")
+            print("\n".join(lines))
+            if (failures == 0) != (expect == "pass"):
+                print("check_hold self-test: FAIL, judged otherwise")
+                failed += 1
+        design, delays = pair_design(1.0)
+        design.cells["second"]["type"] = "TRELLIS_FF_X"
+        lines, failures = report(*check(design, delays, grade), grade)
+        print(f"check_hold self-test: grade {grade}, a sink of an unknown type, expected to fail")
+        print("\n".join(lines))
+        if failures == 0:
+            print("check_hold self-test: FAIL, the unknown sink passed")
+            failed += 1
+    print(f"check_hold self-test: {'FAIL' if failed else 'PASS'}, {failed} cases judged wrongly of 6")
+    return failed
+
+
+ROUTED_KINDS = ("DP16KD", "SIOLOGIC", "TRELLIS_COMB", "TRELLIS_FF")
+ROUTED_PAIR = ("first_TRELLIS_FF_Q", "Q", "second_TRELLIS_FF_Q", "M")
+
+
+def routed_test(routed, delays_path, grade):
+    """On the routed test design every kind of clocked cell must be checked,
+    and its first to second connection must fail at zero and pass at 1 ns."""
+    design = Design(json.load(open(routed)))
+    delays = load_delays(delays_path, least=True)
+    rows, problems = check(design, delays, grade)
+    lines, failures = report(rows, problems, grade)
+    print(f"check_hold routed test, grade {grade}, as routed:")
+    print("\n".join(lines))
+    print(f"check_hold routed test: {len(rows)} inputs, {failures} failing (not judged)")
+    failed = 0
+    missing = [kind for kind in ROUTED_KINDS if not any(row[2] == kind for row in rows)]
+    if missing or problems:
+        print(f"check_hold routed test: FAIL, unchecked cell kinds {missing}, problems {len(problems)}")
+        failed += 1
+    if ROUTED_PAIR not in delays:
+        print(f"check_hold routed test: FAIL, no connection {ROUTED_PAIR}")
+        return failed + 1
+    for route, expect in ((0.0, False), (1.0, True)):
+        rows, _ = check(design, {**delays, ROUTED_PAIR: route}, grade)
+        judged = [row for row in rows if row[:2] == ROUTED_PAIR[2:]]
+        passed = bool(judged) and judged[0][4] > judged[0][5]
+        print(f"check_hold routed test: {ROUTED_PAIR[0]} to {ROUTED_PAIR[2]} at {route:.3f} ns "
+              f"{'passes' if passed else 'fails'}, expected to {'pass' if expect else 'fail'}")
+        if passed != expect:
+            failed += 1
+    print(f"check_hold routed test: {'FAIL' if failed else 'PASS'}")
+    return failed
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("routed")
-    parser.add_argument("report")
-    parser.add_argument("--table", help="write the result table here (Markdown)")
+    parser = argparse.ArgumentParser(description="hold check of a routed run from its least routed delays")
+    parser.add_argument("routed", nargs="?", help="routed netlist (nextpnr --write)")
+    parser.add_argument("delays", nargs="?", help="routed delays written by flow/dump_delays.py")
+    parser.add_argument("--grade", type=int, choices=(7, 8), help="speed grade of the run")
+    parser.add_argument("--table", help="write the result here (Markdown)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge two flip-flops joined by a zero and a long connection and an unknown cell, "
+                        "and with a routed netlist, its first to second connection")
     args = parser.parse_args()
 
+    if args.self_test:
+        failed = self_test()
+        if args.routed:
+            if not args.delays or args.grade is None:
+                parser.error("the routed test needs the delay file and the grade")
+            failed += routed_test(args.routed, args.delays, args.grade)
+        sys.exit(1 if failed else 0)
+    if not args.routed or not args.delays or args.grade is None:
+        parser.error("the routed netlist, the delay file and the grade are needed")
+
     design = Design(json.load(open(args.routed)))
-    report = json.load(open(args.report))
-    if "detailed_net_timings" not in report:
-        sys.exit("check_hold: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
-    minimum = {}
-    for net in report["detailed_net_timings"]:
-        for end in net["endpoints"]:
-            minimum[(net["driver"], net["port"], end["cell"], end["port"])] = min(end["delay"])
-
-    worst = {}
-    paths = 0
-    unknown = 0
-    for sink, cell in design.cells.items():
-        if cell["type"] != "TRELLIS_FF":
-            continue
-        domain = design.clock_domain(sink)
-        if domain is None:
-            continue
-        for port in SEQUENTIAL_INPUTS:
-            bit = design.net_of(sink, port)
-            if bit is None:
-                continue
-            for src, src_port, kind, depth, hops in design.sources(bit, (sink, port)):
-                if kind == "PIN" or design.clock_domain(src, src_port) != domain:
-                    continue
-                if hops[-1] not in minimum:
-                    unknown += 1
-                    continue
-                delay = CLK_TO_Q_MIN + depth * LOGIC_MIN + minimum[hops[-1]]
-                paths += 1
-                if domain not in worst or delay < worst[domain][0]:
-                    worst[domain] = (delay, src, sink)
-
-    lines = ["| Clock | Paths | Shortest path (ns) | Required (ns) | From | To | Result |",
-             "|---|---|---|---|---|---|---|"]
-    failures = 0
-    for domain, (delay, src, sink) in sorted(worst.items()):
-        required = HOLD + SKEW
-        verdict = "pass" if delay >= required else "FAIL"
-        failures += verdict != "pass"
-        lines.append(f"| {domain} | - | {delay:.2f} | {required:.2f} | `{src}` | `{sink}` | {verdict} |")
-    text = "\n".join(lines) + f"\n\nAssumed: clock-to-output {CLK_TO_Q_MIN} ns, {LOGIC_MIN} ns a logic level, " \
-        f"hold {HOLD} ns, clock skew {SKEW} ns. {paths} paths checked, {unknown} without a routed delay.\n"
+    delays = load_delays(args.delays, least=True)
+    if not delays:
+        sys.exit("check_hold: the delay file is empty")
+    print(f"check_hold: {len(design.cells)} cells, {len(delays)} connections, grade {args.grade}", flush=True)
+    rows, problems = check(design, delays, args.grade)
+    if not rows:
+        problems.append("no clocked input is reached from a register of its own clock")
+    lines, failures = report(rows, problems, args.grade)
+    text = "\n".join(lines) + "\n"
     print(text)
     if args.table:
-        open(args.table, "w").write(text)
-    if unknown:
-        print(f"check_hold: {unknown} paths have no routed delay in the report")
-    print(f"check_hold: {len(worst)} clocks, {failures} failing")
-    sys.exit(1 if failures or unknown or not worst else 0)
+        with open(args.table, "w") as f:
+            f.write(text)
+    print(f"check_hold: {len(rows)} inputs on {len({row[3] for row in rows})} clocks, {failures} failing")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":
