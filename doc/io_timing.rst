@@ -309,13 +309,81 @@ assumed 10 ms that PHYs need after power-up. A core reset alone lasts
 in the routed design that every PHY reset pin is driven straight from an
 oscillator-domain register.
 
+Hold inside each clock
+----------------------
+
+nextpnr-ecp5 analyses setup only, so ``flow/check_hold.py`` checks hold on
+the routed design. ``make pnr`` runs it after routing, and ``make
+routed-checks`` runs it on a saved run, with the grade given by ``SPEED``.
+Every clocked input is checked against the registers of its own clock:
+
+* data, clock enable and set or reset of fabric flip-flops;
+* data, tristate, clock enable and set or reset of I/O cell registers
+  (IDDRX1F, ODDRX1F and the input and output flip-flops);
+* address, data, enables, chip selects, write enables and resets of block
+  RAM;
+* write data, write address and write enable of distributed RAM.
+
+An input passes only when its shortest path from a register of its clock is
+longer than the hold time of the input's cell plus the clock skew. The path
+starts with the least clock to output of its register, and each LUT adds
+``logic_min`` and each carry cell ``carry_min``. The least delay of each
+routed connection is summed over the pips of its route by
+``flow/dump_delays.py`` when the run is routed, because nextpnr reports
+only the largest.
+
+=====================  ===================================  ========================
+Cell                   Clock to output                      Hold
+=====================  ===================================  ========================
+Fabric flip-flop       ``ff_clock_to_output_min``           ``ff_hold``
+I/O cell register      ``io_clock_to_output_min``           ``io_hold``
+Block RAM              ``block_ram_clock_to_output``, or    ``block_ram_hold``
+                       ``block_ram_register_to_output``
+                       with the output register
+Distributed RAM        ``distributed_ram_clock_to_output``  ``distributed_ram_hold``
+=====================  ===================================  ========================
+
+A cell type, a cell mode or a connected input that the check does not know
+fails the check, and so does a connection without a routed delay. Paths
+from registers of the opposite clock edge are checked as if both used the
+same edge, which can only make them shorter. The release of an asynchronous
+reset is checked as hold, with the hold figure of its cell. Paths between
+clocks are left to the crossing check.
+
+``make hold-selftest`` runs in CI. It judges two fabric flip-flops joined by
+a connection of zero routed delay, which must fail, and of 0.05 ns more than
+the hold needs, which must pass, on both grades, and a cell of an unknown
+type, which must fail. It then synthesizes and routes a small test design
+(``tests/cases/hold_pair.v``) with two flip-flops in a row, a block RAM,
+distributed RAM, an IDDRX1F, an ODDRX1F and I/O cell flip-flops on one
+clock, on both grades. Every kind of clocked cell must be checked there,
+and its first to second flip-flop connection must fail at zero routed
+delay and pass at 1 ns. The test design itself is reported but not judged:
+
+==========  ======  =======  ==============  ==============================
+Grade       Inputs  Failing  Least slack     Failing inputs
+                             (ns)
+==========  ======  =======  ==============  ==============================
+8           90      17       -0.160          3 block RAM, 8 distributed RAM,
+                                             6 flip-flop
+7           90      20       -0.170          4 block RAM, 8 distributed RAM,
+                                             8 flip-flop
+==========  ======  =======  ==============  ==============================
+
+Every failure there is a path from a register with no logic on the way,
+which the assumed clock skew of 0.5 ns (0.6 ns on grade 7) outweighs.
+
 What was not checked
 --------------------
 
 * Every clock insertion, buffer, delay line and I/O cell figure is assumed,
   because nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
-* The shortest paths of the hold checks count only the routed minimum of the
-  last connection and no logic delay, which can only make them shorter.
+* The hold check applies the assumed clock skew in full to every path, also
+  between neighbouring cells. No whole-design run has been checked by it.
+* The Trellis database gives a larger fabric flip-flop hold (0.196 to
+  0.232 ns on grade 8) than the assumed 0.1 ns, and a smaller IDDRX1F clock
+  to output (0.281 ns) than the assumed 0.4 ns. Both make the hold check
+  less strict than the database would.
 * Board traces, their matching and simultaneous switching are not modelled.
 * The grade 7 figures are the grade 8 ones raised by about 15 percent.
 * The testbenches change the bridge inputs at most 7.15 ns after the rising

@@ -123,13 +123,13 @@ feed A and bridge clocks met on all three seeds and feed B's receive clock
 on one. The forwarding tracker then raised the design from 69% to 85% of
 the logic cells, and router1 needed 4 h 7 min for that netlist (run 25,
 seed 1 of commit 72b975f): core 86.58 and transmit 121.58 MHz, the receive,
-bridge and oscillator clocks met, crossings and hold met. Distributed RAM
+bridge and oscillator clocks met, crossings met. Distributed RAM
 was the largest waste, six logic-cell sites for each 16 x 4 block. With the
 memories whose read can be registered moved into block RAM, and the
 tracker's compares rebuilt from shared differences, the design fills 76%
 (commit 51cca65), and router1 finished seed 1 of it in 3 h 7 min (run 27):
 core 85.48 and transmit 91.29 MHz, the receive, bridge and oscillator
-clocks met, crossings and hold met. Its worst paths run inside the
+clocks met, crossings met. Its worst paths run inside the
 tracker's compare stage and inside single subscriber ports that the placer
 spread across the die. Three different attempts on the core clock (runs 20
 to 22) each moved its worst path without reaching 125 MHz, so it stays open
@@ -162,7 +162,7 @@ the commands and the report lines.
 | Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 72b975f |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
-| Crossings and hold on routed delays | 0 of 78 crossing groups failing and hold met on 6 clocks on seeds 1 to 3 of run 21, and 0 of 79 with hold met on seed 1 of run 25 (assumed figures) | 6b21e1e, 72b975f |
+| Crossings and hold on routed delays | 0 of 78 crossing groups failing on seeds 1 to 3 of run 21, and 0 of 79 on seed 1 of run 25 (assumed figures); hold not yet checked on a whole-design run by the current hold check, which fails 17 of 90 inputs of its routed test design on grade 8 and 20 on grade 7 through the assumed clock skew | 6b21e1e, 72b975f |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
 | Out of context at 167 MHz on grade 8 | feed port, classifier, gap unit, replicator, subscriber port, host bridge (168 MHz), global registers and statistics on the default seed; replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 51cca65 |
@@ -172,7 +172,7 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | run 27 seed 1 (51cca65, 76%, without the two reset fixes) routed in 11,244 s: core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57, bridge 102.41 MHz, crossings 0 of 98 failing, hold met; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; seeds 3 and 4 of run 27 routed with core 89.32 and 82.52, tx 100.25 and 93.48 MHz, and seed 2 and grade 7 had 20,388 and 27,469 arcs left after about 12,830 s, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
+| Routed figures of the current RTL | run 27 seed 1 (51cca65, 76%, without the two reset fixes) routed in 11,244 s: core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57, bridge 102.41 MHz, crossings 0 of 98 failing, hold not checked by the current check; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; seeds 3 and 4 of run 27 routed with core 89.32 and 82.52, tx 100.25 and 93.48 MHz, and seed 2 and grade 7 had 20,388 and 27,469 arcs left after about 12,830 s, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 104 MHz on the default seed at 51cca65; 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
