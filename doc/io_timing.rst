@@ -22,36 +22,51 @@ Figures
 nextpnr-ecp5 gives every global clock network and every I/O buffer a delay of
 zero, so the clock insertion and buffer delays are assumed figures for the
 device class. The routed part of every path (fabric and I/O cell connections,
-logic levels) comes from the run. Flip-flop clock-to-output and logic delays
-are the largest that nextpnr reports for the run itself (0.395 ns and 0.18 ns
-on grade 8).
+logic levels) comes from the run. For setup, flip-flop clock-to-output and
+logic delays are the largest that nextpnr reports for the run itself
+(0.395 ns and 0.18 ns on grade 8). The figures marked "database" are the
+least delays (or the largest hold times) of the Project Trellis timing
+database for the grade, the data that nextpnr-ecp5 itself times with.
 
-=========================================  ===========  ===========  ========
-Device figure                              Grade 8      Grade 7      Source
-=========================================  ===========  ===========  ========
-Clock insertion, clock pin or PLL output   2.0 to 3.5   2.3 to 4.0   assumed
-to any cell
-Skew between two cells on one primary      0.5          0.6          assumed
-clock
-Input buffer, pad to fabric                0.5 to 1.2   0.6 to 1.4   assumed
-Output buffer, LVCMOS25 or LVCMOS33        1.5 to 3.0   1.7 to 3.5   assumed
-I/O cell register clock to output          0.4 to 0.8   0.45 to 0.9  assumed
-I/O cell register setup, hold              0.3, 0.3     0.35, 0.35   assumed
-Fabric flip-flop setup, hold               0.1, 0.1     0.12, 0.12   assumed
-Output cell and buffer spread, two pins    0.3          0.35         assumed
-of one standard
-Input delay per DELAYG tap                 0.020 to     0.023 to     assumed
-                                           0.030        0.035
-=========================================  ===========  ===========  ========
+The checks read this table, so a figure changes here and nowhere else. Each
+row needs its name and both grades, and a check that cannot read the table
+fails.
+
+======================================================  ===================================  =======  =======  ========
+Device figure (ns)                                      Name                                 Grade 8  Grade 7  Source
+======================================================  ===================================  =======  =======  ========
+Clock insertion to any cell, least                      ``clock_insertion_min``              2.0      2.3      assumed
+Clock insertion to any cell, most                       ``clock_insertion_max``              3.5      4.0      assumed
+Skew between two cells on one primary clock             ``clock_skew``                       0.5      0.6      assumed
+Input buffer, pad to fabric, least                      ``input_buffer_min``                 0.5      0.6      assumed
+Input buffer, pad to fabric, most                       ``input_buffer_max``                 1.2      1.4      assumed
+Output buffer, LVCMOS25 or LVCMOS33, least              ``output_buffer_min``                1.5      1.7      assumed
+Output buffer, LVCMOS25 or LVCMOS33, most               ``output_buffer_max``                3.0      3.5      assumed
+I/O cell register clock to output, least                ``io_clock_to_output_min``           0.4      0.45     assumed
+I/O cell register clock to output, most                 ``io_clock_to_output_max``           0.8      0.9      assumed
+I/O cell register setup                                 ``io_setup``                         0.3      0.35     assumed
+I/O cell register hold                                  ``io_hold``                          0.3      0.35     assumed
+Fabric flip-flop setup                                  ``ff_setup``                         0.1      0.12     assumed
+Fabric flip-flop hold                                   ``ff_hold``                          0.1      0.12     assumed
+Output spread of two pins of one standard               ``output_spread``                    0.3      0.35     assumed
+Input delay per DELAYG tap, least                       ``input_delay_step_min``             0.020    0.023    assumed
+Input delay per DELAYG tap, most                        ``input_delay_step_max``             0.030    0.035    assumed
+Fabric flip-flop clock to output, least                 ``ff_clock_to_output_min``           0.328    0.378    database
+LUT input to output, least                              ``logic_min``                        0.153    0.176    database
+Carry input to carry output, least                      ``carry_min``                        0.050    0.056    database
+Distributed RAM write clock to read output, least       ``distributed_ram_clock_to_output``  0.706    0.806    database
+Distributed RAM write port hold, largest                ``distributed_ram_hold``             0.278    0.320    database
+Block RAM clock to output, no output register, least    ``block_ram_clock_to_output``        4.074    4.804    database
+Block RAM clock to output, output register, least       ``block_ram_register_to_output``     0.679    0.781    database
+Block RAM input hold, largest                           ``block_ram_hold``                   0.323    0.357    database
+======================================================  ===================================  =======  =======  ========
 
 The board and external device figures are those of "Interface", section
 "External interfaces", and are assumed as well. The board trace of every
 bridge signal and of its clock is taken as 0.5 ns. Traces of one RGMII port
-are taken as matched.
-
-The figures live in ``flow/routed_timing.py`` and ``flow/check_io.py``. You
-must replace them with the vendor's timing model and the data of the parts
-fitted before the budgets below can be trusted.
+are taken as matched. You must replace the assumed figures with the vendor's
+timing model and the data of the parts fitted before the budgets below can
+be trusted.
 
 RGMII receive
 -------------
@@ -334,13 +349,81 @@ assumed 10 ms that PHYs need after power-up. A core reset alone lasts
 in the routed design that every PHY reset pin is driven straight from an
 oscillator-domain register.
 
+Hold inside each clock
+----------------------
+
+nextpnr-ecp5 analyses setup only, so ``flow/check_hold.py`` checks hold on
+the routed design. ``make pnr`` runs it after routing, and ``make
+routed-checks`` runs it on a saved run, with the grade given by ``SPEED``.
+Every clocked input is checked against the registers of its own clock:
+
+* data, clock enable and set or reset of fabric flip-flops;
+* data, tristate, clock enable and set or reset of I/O cell registers
+  (IDDRX1F, ODDRX1F and the input and output flip-flops);
+* address, data, enables, chip selects, write enables and resets of block
+  RAM;
+* write data, write address and write enable of distributed RAM.
+
+An input passes only when its shortest path from a register of its clock is
+longer than the hold time of the input's cell plus the clock skew. The path
+starts with the least clock to output of its register, and each LUT adds
+``logic_min`` and each carry cell ``carry_min``. The least delay of each
+routed connection is summed over the pips of its route by
+``flow/dump_delays.py`` when the run is routed, because nextpnr reports
+only the largest.
+
+=====================  ===================================  ========================
+Cell                   Clock to output                      Hold
+=====================  ===================================  ========================
+Fabric flip-flop       ``ff_clock_to_output_min``           ``ff_hold``
+I/O cell register      ``io_clock_to_output_min``           ``io_hold``
+Block RAM              ``block_ram_clock_to_output``, or    ``block_ram_hold``
+                       ``block_ram_register_to_output``
+                       with the output register
+Distributed RAM        ``distributed_ram_clock_to_output``  ``distributed_ram_hold``
+=====================  ===================================  ========================
+
+A cell type, a cell mode or a connected input that the check does not know
+fails the check, and so does a connection without a routed delay. Paths
+from registers of the opposite clock edge are checked as if both used the
+same edge, which can only make them shorter. The release of an asynchronous
+reset is checked as hold, with the hold figure of its cell. Paths between
+clocks are left to the crossing check.
+
+``make hold-selftest`` runs in CI. It judges two fabric flip-flops joined by
+a connection of zero routed delay, which must fail, and of 0.05 ns more than
+the hold needs, which must pass, on both grades, and a cell of an unknown
+type, which must fail. It then synthesizes and routes a small test design
+(``tests/cases/hold_pair.v``) with two flip-flops in a row, a block RAM,
+distributed RAM, an IDDRX1F, an ODDRX1F and I/O cell flip-flops on one
+clock, on both grades. Every kind of clocked cell must be checked there,
+and its first to second flip-flop connection must fail at zero routed
+delay and pass at 1 ns. The test design itself is reported but not judged:
+
+==========  ======  =======  ==============  ==============================
+Grade       Inputs  Failing  Least slack     Failing inputs
+                             (ns)
+==========  ======  =======  ==============  ==============================
+8           90      17       -0.160          3 block RAM, 8 distributed RAM,
+                                             6 flip-flop
+7           90      20       -0.170          4 block RAM, 8 distributed RAM,
+                                             8 flip-flop
+==========  ======  =======  ==============  ==============================
+
+Every failure there is a path from a register with no logic on the way,
+which the assumed clock skew of 0.5 ns (0.6 ns on grade 7) outweighs.
+
 What was not checked
 --------------------
 
 * Every clock insertion, buffer, delay line and I/O cell figure is assumed,
   because nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
-* The shortest paths of the hold checks count only the routed minimum of the
-  last connection and no logic delay, which can only make them shorter.
+* The hold check applies the assumed clock skew in full to every path, also
+  between neighbouring cells. No whole-design run has been checked by it.
+* The Trellis database gives a larger fabric flip-flop hold (0.196 to
+  0.232 ns on grade 8) than the assumed 0.1 ns, and a smaller IDDRX1F clock
+  to output (0.281 ns) than the assumed 0.4 ns. Both make the hold check
+  less strict than the database would.
 * Board traces, their matching and simultaneous switching are not modelled.
 * The grade 7 figures are the grade 8 ones raised by about 15 percent.
 * The testbenches change the bridge inputs at most 7.15 ns after the rising
