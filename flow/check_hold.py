@@ -153,7 +153,7 @@ class Shortest:
         if before is None:
             return None
         hop = (*self.design.driver[bit], cell_name, port)
-        if hop not in self.delays:
+        if self.delays.get(hop) is None:
             self.missing.add(hop)
             return None
         return (before[0] + self.delays[hop], before[1])

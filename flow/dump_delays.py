@@ -17,14 +17,19 @@ for name, net in ctx.nets:
     for user in net.users:
         delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
         least = 0
-        wire = ctx.getBelPinWire(user.cell.bel, user.port)
-        while pips[str(wire)] is not None:
-            least += ctx.getPipDelay(pips[str(wire)]).minDelay()
-            wire = ctx.getPipSrcWire(pips[str(wire)])
+        wire = str(ctx.getBelPinWire(user.cell.bel, user.port))
+        while pips.get(wire) is not None:
+            least += ctx.getPipDelay(pips[wire]).minDelay()
+            wire = str(ctx.getPipSrcWire(pips[wire]))
 
-        # global networks are given zero delay, so keep the least below it
-        delays.append([driver.cell.name, driver.port, user.cell.name, user.port, delay,
-                       min(ctx.getDelayNS(least), delay)])
+        # A route that does not lead back to the driver gives no least delay,
+        # which the hold check then reports. Global networks are given zero
+        # delay, so the least is kept below the largest.
+        if wire not in pips:
+            least_ns = None
+        else:
+            least_ns = min(ctx.getDelayNS(least), delay)
+        delays.append([driver.cell.name, driver.port, user.cell.name, user.port, delay, least_ns])
 
 with open(os.environ["DELAYS_OUT"], "w") as f:
     json.dump(delays, f)
