@@ -383,7 +383,11 @@ class Tracker:
         due = self.channels[ch].count_since if reason == "closed_by_count" else self.deadline(ch)
         if reason == "closed_by_time" and self.limit_since is not None:
             due = max(due, self.limit_since(ch, tick))
-        if tick > due + EXPIRY_SLACK:
+
+        # report a closure by count with no hold over the limit since the last one
+        if due is None:
+            self.error(tick, f"ch {ch}: closure by count with no hold over the limit since the last closure")
+        elif tick > due + EXPIRY_SLACK:
             self.error(tick, f"ch {ch}: expiry {tick - due} cycles after it was due")
         self.close_window(tick, ch, reason)
 

@@ -832,6 +832,22 @@ def check_zero(report, case, counted):
         report.result(name, ok, f"{events} events in the run" + ("" if most == 0 else f", at least {least} wanted"))
 
 
+def check_exact(report, case, counted):
+    """Statistics entries whose event count, and amount where given, the run
+    must reach exactly, for rules that the model is not trusted to judge."""
+    wanted = case.meta.get("scenario", {}).get("exact", {})
+    for label, figures in sorted(wanted.items()):
+        key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
+        if key is None:
+            report.result(f"exact {label}", False, "no such statistics entry")
+            continue
+        events, amount = counted.get(key, (None, None))
+        ok = events == figures[0] and (len(figures) < 2 or amount == figures[1])
+        detail = f"{events} events" + (f" of amount {amount}" if len(figures) > 1 else "")
+        want = f"{figures[0]}" + (f" of amount {figures[1]}" if len(figures) > 1 else "")
+        report.result(f"exact {label}", ok, f"{detail} in the run, {want} wanted")
+
+
 def check_expectations(report, case, results):
     """Events that the scenario was written to produce, counted in the model
     run over every epoch between core resets."""
@@ -1181,6 +1197,7 @@ def check(directory):
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)
+    check_exact(report, case, counted)
     check_zero_registers(report, case, directory)
     check_spacing(report, case, events)
     check_expectations(report, case, results)

@@ -12,12 +12,31 @@ from model.case import Case
 SCENARIOS = sorted(glob.glob("tests/cases/*.json"))
 
 
+def model_misses():
+    """Scenarios listed as known misses of the model run (model/case: reason)."""
+    listed = {}
+    with open("tests/known_misses.txt") as handle:
+        for line in handle:
+            name, _, reason = line.partition(":")
+            if name.startswith("model/"):
+                listed[name[len("model/"):].strip()] = reason.strip()
+    return listed
+
+
+# A listed scenario must still fail, so a strict xfail turns a pass into a failure.
+MISSES = model_misses()
+SCENARIO_PARAMS = [pytest.param(path, id=os.path.basename(path)[:-5], marks=pytest.mark.xfail(
+                       strict=True, reason=MISSES[os.path.basename(path)[:-5]]))
+                   if os.path.basename(path)[:-5] in MISSES else
+                   pytest.param(path, id=os.path.basename(path)[:-5]) for path in SCENARIOS]
+
+
 @pytest.fixture(scope="module")
 def cases(tmp_path_factory):
     return str(tmp_path_factory.mktemp("cases"))
 
 
-@pytest.mark.parametrize("path", SCENARIOS, ids=[os.path.basename(p)[:-5] for p in SCENARIOS])
+@pytest.mark.parametrize("path", SCENARIO_PARAMS)
 def test_scenario_passes_against_its_own_trace(path, cases):
     directory, _ = gen.generate(path, cases)
     _, result = sim.run_case(directory, os.path.join(directory, "out"))
@@ -236,6 +255,28 @@ def test_unmet_expectation_fails(tmp_path):
     path.write_text(json.dumps(scenario))
     directory, _ = gen.generate(str(path), str(tmp_path))
     assert failed_checks(directory) == ["expect ch0.answer_dispatched", "expect ch9.no_such_counter"]
+
+
+def test_inexact_statistics_fail(tmp_path):
+    scenario = json.load(open("tests/cases/loss_answer.json"))
+    directory, _ = gen.generate("tests/cases/loss_answer.json", str(tmp_path))
+    sim.run_case(directory, os.path.join(directory, "out"))
+    counted = check.read_stats(out_file(directory, "stats.txt"))
+    key = stats.ident(stats.GROUP_CHANNEL, 0, stats.CHANNEL.index("forwarded"))
+    events, amount = counted[key]
+    assert events > 0
+
+    # ask for the figures the run has, then for one event more
+    scenario.update(name="exact", exact={"ch0.forwarded": [events, amount]})
+    path = tmp_path / "exact.json"
+    path.write_text(json.dumps(scenario))
+    directory, _ = gen.generate(str(path), str(tmp_path))
+    sim.run_case(directory, os.path.join(directory, "out"))
+    assert failures(directory) == 0
+    scenario["exact"] = {"ch0.forwarded": [events + 1], "ch0.no_such_counter": [0]}
+    path.write_text(json.dumps(scenario))
+    directory, _ = gen.generate(str(path), str(tmp_path))
+    assert failed_checks(directory) == ["exact ch0.forwarded", "exact ch0.no_such_counter"]
 
 
 # hold decisions near the end of the slots
