@@ -222,6 +222,8 @@ Key                    Check
 ``expect``             least counts in the model run, summed over the
                        epochs between core resets
 ``zero``               statistics entries that must read zero in the run
+``exact``              statistics entries whose event count, and amount where
+                       a second figure is given, the run must reach exactly
 ``run_at_least``       least counts in the run, such as the host frames that
                        a full host FIFO drops
 ``spacing``            least number of trace events that follow an event of
@@ -249,7 +251,8 @@ Cases from the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cases below each test one rule of the specification at the top level.
-Two of them fail today and are listed misses in ``tests/known_misses.txt``.
+Those marked as listed misses fail today and are named in
+``tests/known_misses.txt``.
 
 =====================  ======================================================
 Case                   What it tests
@@ -261,12 +264,22 @@ r4_tx_reset_requests   a transmit reset with a request on the wire of feed
 r4_core_reset_held     a core reset with two gaps open, frames held and
                        requests going out
 c1_expect_reads        CH_EXPECT_LO and CH_EXPECT_HI of two channels read
-                       while ``E`` crosses a multiple of 2^32 (listed miss)
+                       while ``E`` crosses a multiple of 2^32
 f1_forwarding          A and B copies of four channels at line rate, the
                        feeds 80 ppm apart, with holds, release chains and
                        answers, and the latency limit on idle ports
 g1_gap_ranges          48 held packets behind 49 gaps of one channel, with a
-                       silent server (listed miss)
+                       silent server
+g2_closure_storm       32 windows that close within a few core cycles, each
+                       with one range, so that the gap unit takes 64
+                       operations at once (listed miss)
+g3_fill_stream         fills from both feeds at line rate on a channel with
+                       45 ranges, while three other channels open and close
+                       twelve gaps (listed miss)
+w1_zero_limits         five one-message gaps on each of three channels with
+                       CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
+                       counted as exactly one loss and one closure (listed
+                       miss)
 h1_host_worst          host frames at line rate, a host FIFO that overflows
                        and a bridge reset while it is full
 c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
@@ -275,6 +288,24 @@ c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
 
 In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and
 each port sends up to 24 frames back to back.
+
+The gap cases require global counter 5 to stay at zero. A first request is
+judged against the bound of the checker, 4 us after the tracker decided the
+gap plus the wire time of the frames queued ahead of it on its transmitter.
+"Gap ranges and requests" in the engine specification requests a new range
+at once. An open waits for at most the operation in progress and then takes
+its own turn, and each takes at most 67 cycles with the 49 ranges of the
+bound, so the 4 us leave room for the frame build and the transmitter. A
+retry is accepted only for a range that was open in the 4,096 cycles before
+it, so g2_closure_storm keeps CH_RETRY at 2,500 for 120 us after the closure
+before it sets it to 0 to end the run.
+
+The model posts the same second expiry as the tracker when a window with a
+limit of 0 closes while its released packet waits at ``E``, so the
+comparison with the model cannot see the double count. w1_zero_limits
+therefore states its figures with the ``exact`` key, and its run against the
+model's own trace is a listed miss (``model/w1_zero_limits``) of ``make
+model-test``.
 
 Running it
 ----------
