@@ -12,6 +12,7 @@ module gap_unit (
     input  wire [4:0]          gap_ch,
     input  wire [63:0]         gap_lo,
     input  wire [63:0]         gap_hi,
+    output reg                 gap_room,
 
     // host frames for a feed transmitter
     input  wire                htx_valid,
@@ -126,28 +127,41 @@ module gap_unit (
     assign rb_rack  = read_ack;
 
     // operation queue
+    // The tracker takes no event while gap_room is low. From the count that
+    // sets gap_room to the queue write of an event taken on it, 14 events
+    // can be taken (the room register, its copy at the tracker, the
+    // tracker's open register, six tracker stages, its output register, the
+    // copy at the unit, in_op and pend), and one more can wait in pend, so
+    // 15 entries are kept free.
+    localparam [9:0] OP_DEPTH     = 10'd512;
+    localparam [9:0] OP_IN_FLIGHT = 10'd15;
+
     wire         op_empty;
     wire         op_full;
     wire [134:0] op_head;
     reg          op_pop;
+    reg  [9:0]   op_count;
 
-    // merge a fill that continues the one before, as a release chain makes them
-    // The comparison is made as the operation enters, so that the merge
+    // merge a fill into the waiting fill that it continues
+    // The last operation waits in pend while the unit is busy, so the fills
+    // of an advancing channel join into one walk. The comparison is made as
+    // the operation enters, against what pend will hold, so that the merge
     // decision starts from registers.
     reg          in_valid;
     reg  [134:0] in_op;
     reg          in_continues;
     reg          pend_valid;
     reg  [134:0] pend;
-    wire         merge = pend_valid && in_valid && in_continues;
-    wire         op_push = pend_valid && !merge;
-    reg          op_lost;
+    wire         unit_waiting;
+    wire         merge   = pend_valid && in_valid && in_continues;
+    wire         op_push = pend_valid && ((in_valid && !merge) || (!in_valid && unit_waiting));
+    wire         gap_fill      = gap_op == `GAP_FILL;
+    wire         follows_in    = in_op[134:133] == `GAP_FILL && gap_ch == in_op[132:128] && gap_lo == in_op[63:0];
+    wire         follows_pend  = pend[134:133] == `GAP_FILL && gap_ch == pend[132:128] && gap_lo == pend[63:0];
 
     always @(posedge clk) begin
         in_op        <= {gap_op, gap_ch, gap_lo, gap_hi};
-        in_continues <= gap_valid && in_valid && gap_op == `GAP_FILL && in_op[134:133] == `GAP_FILL
-                     && gap_ch == in_op[132:128] && gap_lo == in_op[63:0];
-        op_lost      <= op_push && op_full;
+        in_continues <= gap_valid && gap_fill && (in_valid ? follows_in : follows_pend);
         if (rst) begin
             in_valid   <= 1'b0;
             pend_valid <= 1'b0;
@@ -155,18 +169,34 @@ module gap_unit (
             in_valid <= gap_valid;
             if (merge) begin
                 pend[63:0] <= in_op[63:0];
-            end else begin
-                pend_valid <= in_valid;
+            end else if (in_valid) begin
+                pend_valid <= 1'b1;
                 pend       <= in_op;
+            end else if (op_push) begin
+                pend_valid <= 1'b0;
             end
         end
     end
 
-    sync_fifo #(.WIDTH(135), .DEPTH_LOG2(5), .BLOCK_RAM(1)) op_queue (
+    sync_fifo #(.WIDTH(135), .DEPTH_LOG2(9), .BLOCK_RAM(1)) op_queue (
         .clk(clk), .rst(rst),
         .w_en(op_push), .w_data(pend), .w_full(op_full),
         .r_en(op_pop), .r_data(op_head), .r_empty(op_empty)
     );
+
+    // count the queue for the tracker
+    always @(posedge clk) begin
+        if (rst) begin
+            op_count <= 10'd0;
+            gap_room <= 1'b0;
+        end else begin
+            if (op_push && !op_pop)
+                op_count <= op_count + 10'd1;
+            else if (op_pop && !op_push)
+                op_count <= op_count - 10'd1;
+            gap_room <= op_count <= OP_DEPTH - OP_IN_FLIGHT;
+        end
+    end
 
     wire [1:0]  head_op = op_head[134:133];
     wire [4:0]  head_ch = op_head[132:128];
@@ -203,6 +233,9 @@ module gap_unit (
     reg         range_lost;
     wire [2:0]  cur_bank = cur_ch[4:2];
     wire [1:0]  cur_sub  = cur_ch[1:0];
+
+    // hold the last operation back while the unit is busy
+    assign unit_waiting = state == S_IDLE && op_empty;
 
     // channel masks and bank masks of used entries, cleared while in reset
     reg  [63:0] used_mem [0:7];
@@ -414,8 +447,9 @@ module gap_unit (
                 S_IDLE: begin
                     rd_addr <= scan;
 
-                    // a push still in flight is not yet in job_full, so wait for it
-                    if (!op_empty && !op_pop && !job_full && !job_push) begin
+                    // only an open needs room for its request, and a push still
+                    // in flight is not yet in job_full, so wait for it
+                    if (!op_empty && !op_pop && (head_op != `GAP_OPEN || (!job_full && !job_push))) begin
                         op_pop    <= 1'b1;
                         cur_op    <= head_op;
                         cur_ch    <= head_ch;
@@ -866,8 +900,8 @@ module gap_unit (
     always @(posedge clk) begin
         st_count_q <= req_count;
         st_ch_q    <= req_ch;
-        st_push    <= !rst && (st_request || st_host || op_lost || range_lost);
-        st_word    <= {st_request, st_host, st_feed, st_ch_q, st_count_q, op_lost || range_lost};
+        st_push    <= !rst && (st_request || st_host || range_lost);
+        st_word    <= {st_request, st_host, st_feed, st_ch_q, st_count_q, range_lost};
     end
 
     sync_fifo #(.WIDTH(25), .DEPTH_LOG2(3)) st_queue (
@@ -916,12 +950,15 @@ module gap_unit (
                      : {`ST_GRP_GLOB, 5'd0, 4'd5};
     assign st_amount = st_pick[0] ? st_entry[16:1] : 16'd1;
 
-    wire unused = st_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]);
+    wire unused = st_full | op_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]);
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (!rst && retry_held && retry_we)
             $display("ERROR gap_unit: CH_RETRY write in the cycle after a held one");
+        if (!rst && op_push && op_full)
+            $display("ERROR gap_unit: operation pushed into a full queue");
+    end
 `endif
 
 endmodule

@@ -295,6 +295,7 @@ module mdf_top #(
     wire [1:0]       gap_op;
     wire [4:0]       gap_ch;
     wire [63:0]      gap_lo, gap_hi;
+    wire             gap_room;
 
     // tracker outputs before their registers at the consumers
     wire             track_hold_valid, track_disp_valid, track_disp_rel, track_disp_drop;
@@ -308,6 +309,7 @@ module mdf_top #(
     wire [1:0]       track_gap_op;
     wire [4:0]       track_gap_ch;
     wire [63:0]      track_gap_lo, track_gap_hi;
+    wire             track_gap_room;
 
     tracker track (
         .clk(clk_core), .rst(rst_core), .tick(tick_track), .feed_up(feed_up),
@@ -318,7 +320,7 @@ module mdf_top #(
         .disp_rel(track_disp_rel), .disp_drop(track_disp_drop), .disp_arr(track_disp_arr),
         .free_valid(track_free_valid), .free_feed(track_free_feed), .free_tag(track_free_tag),
         .gap_valid(track_gap_valid), .gap_op(track_gap_op), .gap_ch(track_gap_ch),
-        .gap_lo(track_gap_lo), .gap_hi(track_gap_hi),
+        .gap_lo(track_gap_lo), .gap_hi(track_gap_hi), .gap_room(track_gap_room),
         .sess_flag(sess_flag),
         .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track),
         .rb_addr(unit_addr[3]), .rb_wdata(unit_wdata[3]), .rb_we(unit_we[3]), .rb_re(unit_re[3]),
@@ -343,6 +345,11 @@ module mdf_top #(
     pipe_reg #(.WIDTH(2 + 5 + 128)) gap_request (
         .clk(clk_core), .rst(1'b0), .d({track_gap_op, track_gap_ch, track_gap_lo, track_gap_hi}),
         .q({gap_op, gap_ch, gap_lo, gap_hi}));
+
+    // The gap unit's room goes back to the tracker through a register of
+    // its own, which the unit counts among the operations in flight.
+    pipe_reg #(.WIDTH(1), .RESET(1)) gap_request_room (
+        .clk(clk_core), .rst(rst_core), .d(gap_room), .q(track_gap_room));
 
     // one copy of the frees for each feed buffer, on its own side
     genvar fd;
@@ -372,7 +379,7 @@ module mdf_top #(
 
     gap_unit gaps (
         .clk(clk_core), .rst(rst_core), .tick(tick_gap), .feed_up(feed_up),
-        .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi), .gap_room(gap_room),
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
         .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap),

@@ -40,6 +40,7 @@ module tracker (
     output wire [4:0]          gap_ch,
     output wire [63:0]         gap_lo,
     output wire [63:0]         gap_hi,
+    input  wire                gap_room,
 
     output wire [31:0]         sess_flag,
 
@@ -318,16 +319,18 @@ module tracker (
     // the next cycle to descriptors, so a descriptor never waits more than
     // one cycle and internal events still get every other cycle. Internal
     // events stop while the statistics queue is filling, and every post to
-    // the internal queue checks for room, so neither queue overflows. The
-    // opens are registered and look at counts one cycle old.
+    // the internal queue checks for room, so neither queue overflows. No
+    // event is taken while the gap unit has no room, because any event can
+    // make a gap operation. The opens are registered and look at counts one
+    // cycle old.
     reg  a_open, a_open_desc, iq_any;
     wire st_throttle = st_count > ST_DEPTH - 15;
     wire init_done   = !rst && (init_count[5] || init_count[4:0] == 5'd31);
     wire take_ev;
 
     always @(posedge clk) begin
-        a_open      <= init_done && !st_throttle;
-        a_open_desc <= init_done && !((st_throttle || iq_count != 5'd0) && take_ev);
+        a_open      <= init_done && gap_room && !st_throttle;
+        a_open_desc <= init_done && gap_room && !((st_throttle || iq_count != 5'd0) && take_ev);
     end
 
     assign ev_ready = a_open_desc;

@@ -36,6 +36,8 @@ module tb_tracker_review;
     reg  [31:0]       rb_wdata = 32'd0;
     reg               rb_we = 1'b0, rb_re = 1'b0;
 
+    reg               gap_room = 1'b1;
+
     tracker dut (
         .clk(clk), .rst(rst), .tick(tick), .feed_up(feed_up),
         .ev_valid(ev_valid), .ev_ready(ev_ready), .ev(ev),
@@ -45,6 +47,7 @@ module tb_tracker_review;
         .disp_rel(disp_rel), .disp_drop(disp_drop), .disp_arr(disp_arr),
         .free_valid(free_valid), .free_feed(free_feed), .free_tag(free_tag),
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .gap_room(gap_room),
         .sess_flag(sess_flag),
         .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),

@@ -38,9 +38,12 @@ module tb_gap_unit;
     wire [31:0]         rb_rdata;
     wire                rb_rack;
 
+    wire                gap_room;
+
     gap_unit dut (
         .clk(clk), .rst(rst), .tick(tick), .feed_up(feed_up),
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
+        .gap_room(gap_room),
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
         .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
