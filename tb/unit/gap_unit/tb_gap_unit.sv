@@ -526,6 +526,34 @@ module tb_gap_unit;
         stat_mark = stat_id.size();
     endtask
 
+    // walks started and pushes into a full queue, seen inside the unit
+    integer walks = 0;
+    integer full_pushes = 0;
+    integer most_queued = 0;
+
+    always @(posedge clk) begin
+        if (!rst && dut.state == 4'd1)
+            walks = walks + 1;
+        if (!rst && dut.op_push && dut.op_full)
+            full_pushes = full_pushes + 1;
+        if (dut.op_count > most_queued)
+            most_queued = dut.op_count;
+    end
+
+    // The tracker sees gap_room two registers late and its operation reaches
+    // the unit eight registers after the event is taken.
+    localparam ROOM_DELAY = 2;
+    localparam ISSUE_DELAY = 8;
+
+    // first request of a channel since a mark, as cycles after a tick, or -1
+    function automatic integer request_delay(input integer from, input integer ch, input longint since);
+        integer k;
+        request_delay = -1;
+        for (k = from; k < frame_bytes.size() && request_delay < 0; k = k + 1)
+            if (frame_channel(k) == ch)
+                request_delay = frame_start[k] - since;
+    endfunction
+
     task automatic core_reset(input integer cycles);
         @(negedge clk);
         rst = 1;
@@ -917,7 +945,7 @@ module tb_gap_unit;
         idle(1000);
         case_end();
 
-        // a burst of opens: each is requested or counted lost
+        // a burst of opens: each is requested
         case_begin("operation_burst");
         for (k = 14; k < 18; k = k + 1)
             set_channel(k, 0, 32'd100_000_000);
@@ -937,9 +965,122 @@ module tb_gap_unit;
         for (k = stat_mark; k < stat_id.size(); k = k + 1)
             if (stat_id[k] == {`ST_GRP_GLOB, 5'd0, 4'd5})
                 n = n + stat_amount[k];
-        check_eq(frames_since(mark) + n, 40, "requests plus lost operations for 40 opens");
+        check_eq(frames_since(mark), 40, "requests for 40 opens");
+        check_eq(n, 0, "lost operations for 40 opens");
         for (k = 14; k < 18; k = k + 1)
             gap(`GAP_CLOSE, k, 0, 0);
+        case_end();
+
+        // fills of an advancing channel merge while the unit walks its 40
+        // ranges, and opens of other channels between them go out at once
+        case_begin("fill_chain_merged");
+        for (k = 24; k < 28; k = k + 1)
+            set_channel(k, 0, 4000);
+        for (k = 0; k < 40; k = k + 1)
+            gap_spaced(`GAP_OPEN, 24, 64'd1000 + 20 * k, 64'd1010 + 20 * k);
+        idle(200);
+        begin_frames();
+        n = walks;
+        begin
+            longint open_tick [0:2];
+            integer delay;
+            for (k = 0; k < 60; k = k + 1) begin
+                gap(`GAP_FILL, 24, 64'd1000 + k, 64'd1001 + k);
+                if (k % 20 == 10) begin
+                    open_tick[k / 20] = tick;
+                    gap(`GAP_OPEN, 25 + k / 20, 64'd300, 64'd310);
+                end
+                idle(42);
+            end
+            idle(300);
+            $display("INFO %0d ns: 63 operations in %0d walks", $time, walks - n);
+            check(walks - n < 63, $sformatf("%0d walks for 60 fills and 3 opens, none merged", walks - n));
+            for (k = 0; k < 3; k = k + 1) begin
+                delay = request_delay(mark, 25 + k, open_tick[k]);
+                $display("INFO %0d ns: open of channel %0d requested after %0d cycles", $time, 25 + k, delay);
+                check(delay >= 0 && delay <= 300, $sformatf("open of channel %0d requested after %0d cycles", 25 + k, delay));
+            end
+        end
+
+        // the fills cut the three lowest ranges and nothing else
+        expected_clear();
+        for (k = 3; k < 40; k = k + 1)
+            expected_add(1000 + 20 * k, 1010 + 20 * k);
+        begin_frames();
+        idle(4000 + ROUND);
+        check_round(mark, 24);
+        for (k = 24; k < 28; k = k + 1)
+            gap(`GAP_CLOSE, k, 0, 0);
+        idle(200);
+        case_end();
+
+        // operations at one per cycle, taken only while gap_room is high as
+        // the tracker sees it, fill the queue to its margin and none is lost
+        case_begin("operation_back_pressure");
+        for (k = 24; k < 26; k = k + 1)
+            set_channel(k, 0, 32'd100_000_000);
+        for (k = 0; k < 40; k = k + 1)
+            gap_spaced(`GAP_OPEN, 24, 64'd1000 + 20 * k, 64'd1010 + 20 * k);
+        idle(200);
+        begin_frames();
+        full_pushes = 0;
+        most_queued = 0;
+        begin
+            bit [ROOM_DELAY-1:0]  room_seen;
+            bit [ISSUE_DELAY-1:0] issue_valid;
+            longint issue_lo [0:ISSUE_DELAY-1];
+            integer taken, held_cycles;
+            longint open_tick;
+            room_seen = 0;
+            issue_valid = 0;
+            taken = 0;
+            held_cycles = 0;
+            while (taken < 600 || issue_valid != 0) begin
+                @(negedge clk);
+
+                // present the oldest operation, a fill that continues none
+                gap_valid = issue_valid[ISSUE_DELAY-1];
+                gap_op = `GAP_FILL;
+                gap_ch = 24;
+                gap_lo = issue_lo[ISSUE_DELAY-1];
+                gap_hi = issue_lo[ISSUE_DELAY-1] + 1;
+                for (k = ISSUE_DELAY - 1; k > 0; k = k - 1) begin
+                    issue_valid[k] = issue_valid[k-1];
+                    issue_lo[k] = issue_lo[k-1];
+                end
+
+                // take an event if the room seen allows it
+                issue_valid[0] = taken < 600 && room_seen[ROOM_DELAY-1];
+                issue_lo[0] = 64'd100000 + 2 * taken;
+                if (taken < 600 && !room_seen[ROOM_DELAY-1])
+                    held_cycles = held_cycles + 1;
+                if (issue_valid[0])
+                    taken = taken + 1;
+                for (k = ROOM_DELAY - 1; k > 0; k = k - 1)
+                    room_seen[k] = room_seen[k-1];
+                room_seen[0] = gap_room;
+            end
+            @(negedge clk);
+            gap_valid = 0;
+            $display("INFO %0d ns: 600 operations taken, %0d cycles held, %0d queued at most", $time, held_cycles, most_queued);
+            check(held_cycles > 0, "gap_room never held the operations back");
+            check(most_queued >= 490, $sformatf("queue reached only %0d entries", most_queued));
+            check_eq(full_pushes, 0, "pushes into a full queue");
+
+            // drain, then an open of another channel goes out at once
+            for (n = 0; n < 50000 && !(dut.op_empty && !dut.pend_valid && dut.state == 4'd0); n = n + 1)
+                @(negedge clk);
+            check(n < 50000, "queue not drained within 50,000 cycles");
+            open_tick = tick;
+            gap(`GAP_OPEN, 25, 64'd300, 64'd310);
+            idle(200);
+            n = request_delay(mark, 25, open_tick);
+            check(n >= 0 && n <= 100, $sformatf("open after the drain requested after %0d cycles", n));
+        end
+        check_eq(lost_events(stat_mark), 0, "lost operation events");
+        for (k = 24; k < 26; k = k + 1)
+            gap(`GAP_CLOSE, k, 0, 0);
+        idle(200);
         case_end();
 
         // CH_RETRY written at the edge where an operation or the scan reads it
