@@ -202,7 +202,8 @@ Gap operations
 The tracker drives the gap banks with one operation per cycle: ``open``
 (channel, first missing number, first number not missing), ``fill`` (the same
 fields, for a part delivered by a held packet or an answer) and ``close`` (all
-ranges of a channel, at window closure or re-arm).
+ranges of a channel, at window closure or re-arm). The gap unit drives ``gap_room`` back,
+and the tracker takes no event while it is low.
 
 Register bus
 ------------

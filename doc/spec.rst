@@ -181,24 +181,35 @@ A request asks for at most 65,535 messages, so a longer range is sent as
 consecutive requests of 65,535 messages and one for the rest. A range makes
 at most 16 requests in one turn.
 
-The gap unit carries out one operation at a time from an input queue of 32.
+The gap unit carries out one operation at a time from an input queue of 512.
 The queue is held in four block RAMs, and its head word and flags reach the
 unit in the same cycles as they would from LUT RAM. A close takes 5 core
-cycles. An open or a fill reads every range of its
-channel, one per cycle, and takes 11 to 18 cycles more than the channel has
-ranges, which is at most 67 cycles with the 49 ranges of the bound. A
-channel's packets arrive at most once every 84 core cycles on one feed, and
-the copy from the other feed makes no operation, so one feed alone leaves the
-unit at least 84 cycles for each operation. Answers, releases and the
-operations of other channels share the queue, and this arithmetic does not
-bound their mix.
+cycles. An open or a fill reads every range of its channel, one per cycle,
+and takes 11 to 18 cycles more than the channel has ranges, which is at most
+67 cycles with the 49 ranges of the bound.
 
-An operation that finds the gap unit's input queue full is lost and counted
-in global counter 5. The same counter counts an open that finds its bank
-full, which is requested once but not kept, and a fill that would split a
-range in a full bank, which leaves the range whole. "Gap ranges" under
-"Sizes and margins" derives the bank size, and a bank that keeps to that
-bound is full only after an operation has been lost.
+The last operation to arrive waits in front of the queue while the unit is
+busy. A fill that continues it (a fill of the same channel whose first number
+is the end of that operation, itself a fill) is merged into it. When ``E`` of
+a channel advances faster than the unit walks its ranges, every fill that
+arrives during one walk therefore joins the next walk, and the unit keeps
+pace. An open of another channel that arrives meanwhile waits for at most the
+walk in progress and one more.
+
+The tracker takes no event while the queue has fewer than 15 free entries,
+because any event can make an operation, so no operation is ever dropped.
+"Gap operation queue" under "Sizes and margins" derives the figure. Held back
+this way, descriptors wait in the classifier and frames in the feed buffers,
+and a frame that then finds no room in its feed buffer becomes kind 5 as
+described under "Feed ports". Only an open needs room in the queue of 16
+requests for the builder, so an open at the head of the input queue waits
+while that queue is full, for example while both feeds are down. Fills and
+closes at the head do not wait for it.
+
+Global counter 5 counts an open that finds its bank full, which is requested
+once but not kept, and a fill that would split a range in a full bank, which
+leaves the range whole. "Gap ranges" under "Sizes and margins" derives the
+bank size, and a bank that keeps to that bound is never full.
 
 A request leaves on the transmitter of the channel's primary feed (CH_CTRL
 bit 1), or on the other feed's transmitter while the primary feed is down. If
@@ -636,6 +647,30 @@ channel within the bank and a 32-bit due time. In the 512 x 36 shape these
 fill five block RAMs. The entries of each channel are kept as 64-bit masks
 in two more block RAMs, and the used entries of each bank in distributed
 RAM.
+
+Gap operation queue
+~~~~~~~~~~~~~~~~~~~
+
+The gap unit sets ``gap_room`` from its count of queued operations in a
+register, the top level registers it again, and the tracker registers it once
+more into the opens of stage A. An event that the tracker takes passes stages
+A, B, M, K, C and W, the tracker's output register, the copy at the gap unit
+and the unit's ``in_op`` register, and reaches ``pend``, the register in
+front of the queue, ten cycles after it is taken. Take a count of queued
+operations in some cycle. The events that the tracker takes from ten cycles
+before that cycle up to the third cycle after it, 14 in all, can still be
+written after the count, and the operation that waits in ``pend`` can be one
+more. Each event makes at most one operation and a merge only removes one,
+so a count of 497 or less leaves room for all of them. The unit drives
+``gap_room`` high exactly while its count is 497 or less.
+
+A 135-bit queue word takes four DP16KD at every depth up to 512, so the full
+depth costs no more memory than a shorter queue would. The queue fills only while operations come faster than the unit
+works for a long time. Both feeds full of minimum frames, each frame making
+one operation that no merge removes, give one operation every 42 cycles. A
+channel with 49 ranges takes 67 cycles for each, so the queue gains an entry
+in about 112 cycles and reaches 497 entries after about 56,000 cycles
+(450 us). The tracker then takes events at the rate of the unit.
 
 Latency budget
 ~~~~~~~~~~~~~~

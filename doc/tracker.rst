@@ -184,6 +184,16 @@ waits at most one cycle in the tracker, and internal events get at least
 every other cycle. While the statistics queue holds more than 17 entries,
 internal events are not taken at all.
 
+While the gap unit reports no room (``gap_room`` low), the tracker takes no
+event of either kind, because every kind can make a gap operation. The
+events already taken go on through the pipeline, and their posts go to the
+internal queue or wait as requests as described below, so neither queue
+overflows. Expiry, re-arm and probe requests that are set meanwhile wait as
+request bits. The gap unit works off its queue without any help from the
+tracker, so taking resumes once the unit has worked off enough operations.
+``gap_room`` reaches the opens of stage A through a register, so it adds no
+logic to the pick.
+
 Internal events are served oldest first, and one waits while either of the
 two events taken before it carries its channel (see Pipeline). Two events of
 one channel always see each other's result, at any spacing.
@@ -300,7 +310,10 @@ it. Only internal events read it, and W never carries the channel of an
 internal event in K or C, so no clear of W falls between.
 
 The gap operation of an event is worked out in W from C's row and compares,
-so it reaches the gap banks a cycle after the dispatch of the same event.
+so it reaches the gap banks a cycle after the dispatch of the same event. An
+event taken in one cycle reaches the register in front of the gap unit's
+queue ten cycles later, which "Gap operation queue" in the specification
+counts.
 
 Memories
 --------

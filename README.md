@@ -293,11 +293,13 @@ the commands and the report lines.
   overlap, and that case is bounded only by the 12 spare entries of each
   bank. A range that finds its bank full is still requested once, and is
   counted in global counter 5.
-* An operation that finds the gap unit's input queue of 32 full is lost and
-  counted in global counter 5. One feed leaves the unit at least 84 core
-  cycles for each operation, against the 67 that a channel with 49 ranges
-  takes, but the mix of answers, releases and other channels' operations in
-  the same queue is not bounded.
+* The tracker takes no event while the gap unit's input queue of 512 has
+  fewer than 15 free entries, so no gap operation is lost. A mix of
+  operations that outruns the unit for about 450 us holds descriptors back
+  instead, and the feed buffers can then overflow. While both feeds are down
+  an open waits for room in the request queue, and the operations behind it
+  wait too, so a long outage with many window closures or re-arms can stop
+  the tracker until a feed returns. Neither case has a test.
 * `make lint` fails on any Verilator warning that `flow/lint_waivers.vlt`
   does not waive. Two waived warnings point at gaps that lint cannot judge:
   the port statistics merge drops an event that finds its entry still full,
