@@ -443,7 +443,13 @@ gap_unit        the registers it answers, the request frame byte by byte
                 host frame and behind a started one, one channel with 48
                 held packets behind 49 gaps closed in turn with a silent
                 server, merged and split ranges, a full bank of 64 entries,
-                a burst of 40 opens, CH_RETRY written at the edge where an
+                a burst of 40 opens all requested, 60 continuing fills
+                44 cycles apart on a channel of 40 ranges with opens of
+                three other channels among them (each requested within
+                300 cycles, fewer walks than operations), 600 operations
+                at one a cycle taken on ``gap_room`` as the tracker sees it
+                (queue filled to 490 or more, no push into a full queue),
+                CH_RETRY written at the edge where an
                 open or the retry scan reads it (timed from the unit's
                 state), and a core reset followed by an open in the first
                 cycle.

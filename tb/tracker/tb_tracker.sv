@@ -834,6 +834,43 @@ module tb_tracker;
         check_drained("queue full");
         case_end();
 
+        // While gap_room is low the tracker takes neither a descriptor nor
+        // the expiry that falls due meanwhile, and takes both once it rises.
+        case_begin("gap_room_low");
+        arm(5'd22, 64'd100, 32'd100000, 32'd1000);
+        arm(5'd23, 64'd100, 32'd60, 32'd1000);
+        send(5'd23, 64'd102, 16'd1, 1'b0, 1'b0);
+        gap_room = 1'b0;
+        idle(12);
+        begin : room_low
+            integer taken_low, gaps_low;
+            taken_low = 0;
+            gaps_low = 0;
+            fork
+                send(5'd22, 64'd100, 16'd1, 1'b0, 1'b0);
+                begin
+                    repeat (300) begin
+                        @(posedge clk);
+                        if (dut.a_valid)
+                            taken_low = taken_low + 1;
+                        if (gap_valid)
+                            gaps_low = gaps_low + 1;
+                    end
+                    #1;
+                    gap_room = 1'b1;
+                end
+            join
+            check_eq(taken_low, 0, "events taken while gap_room was low");
+            check_eq(gaps_low, 0, "gap operations while gap_room was low");
+        end
+        idle(100);
+        read_expect(5'd22, value);
+        check_eq(value, 64'd101, "ch 22 expected number after the held descriptor");
+        read_expect(5'd23, value);
+        check_eq(value, 64'd103, "ch 23 expected number after the held expiry");
+        check_drained("gap room low");
+        case_end();
+
         // Register reads and writes of a channel while W writes its state
         // in almost every cycle. The block RAM checks compare every answer
         // with the state as written up to the cycle of the read.
