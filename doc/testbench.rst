@@ -496,7 +496,9 @@ global_regs     every global register, SESSION_FLAGS, ``tick`` and
                 PHY model, a command while busy, and a core reset.
 host_bridge     WRITE and READ in order, an unanswered read, stray bytes,
                 SEND with good and bad feed bytes and lengths, RECEIVE,
-                an answer ahead of a waiting RECEIVE, host back-pressure,
+                an answer ahead of a waiting RECEIVE, READs of ID among
+                waiting 1,000-byte frames with the host reading at full
+                speed and 1 us in every 5 us, host back-pressure,
                 RESET, commands while the core is in reset, and a bridge
                 reset in mid-message.
 ==============  ============================================================

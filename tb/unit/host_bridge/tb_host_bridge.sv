@@ -57,14 +57,20 @@ module tb_host_bridge;
     // FIFO chip model: bytes from the host, bytes to the host
     byte unsigned to_engine [$];
     byte unsigned to_host [$];
+    realtime      to_host_time [$];
+    realtime      engine_took_all = 0;
     bit           host_busy = 0;
 
     always @(posedge clk_bridge) begin
-        if (!ft_rd_n && !ft_rxf_n && !ft_oe_n && to_engine.size() > 0)
+        if (!ft_rd_n && !ft_rxf_n && !ft_oe_n && to_engine.size() > 0) begin
             void'(to_engine.pop_front());
+            if (to_engine.size() == 0)
+                engine_took_all = $realtime;
+        end
         if (!ft_wr_n && !ft_txe_n) begin
             check(ft_data_oe, "byte written without the data bus driven");
             to_host.push_back(ft_data_out);
+            to_host_time.push_back($realtime);
         end
         if (!ft_oe_n && ft_data_oe)
             check(0, "data bus driven from both sides");
@@ -161,13 +167,16 @@ module tb_host_bridge;
     endtask
 
     // parse what the host receives into messages
-    string  messages [$];
-    integer parse_errors = 0;
+    string   messages [$];
+    realtime message_times [$];
+    integer  parse_errors = 0;
 
     task automatic parse_host();
-        integer length, k;
+        integer length, k, before_bytes, before_messages;
         reg [31:0] data;
         while (to_host.size() > 0) begin
+            before_bytes = to_host.size();
+            before_messages = messages.size();
             case (to_host[0])
                 8'hB1: begin
                     void'(to_host.pop_front());
@@ -199,6 +208,12 @@ module tb_host_bridge;
                     void'(to_host.pop_front());
                 end
             endcase
+
+            // keep the time of each message's first byte
+            if (messages.size() > before_messages)
+                message_times.push_back(to_host_time[0]);
+            repeat (before_bytes - to_host.size())
+                void'(to_host_time.pop_front());
         end
     endtask
 
@@ -241,6 +256,7 @@ module tb_host_bridge;
         for (n = 0; n < want.size() && n < messages.size(); n = n + 1)
             check(messages[n] == want[n], $sformatf("%s: message %0d is \"%s\", expected \"%s\"", what, n, messages[n], want[n]));
         messages.delete();
+        message_times.delete();
     endtask
 
     // host frames out to the feed transmitters, with back-pressure
@@ -311,6 +327,128 @@ module tb_host_bridge;
         end
         @(negedge clk_core);
         hr_we = 0;
+    endtask
+
+    // READs of ID among waiting 1,000-byte host frames, one READ at a time.
+    // An answer is ready at most ANSWER_READY_NS after the last byte of its
+    // READ is taken: two bridge cycles to parse it, a toggle handshake each way
+    // (one cycle of the sending clock and three of the receiving one) and
+    // twelve core cycles on the register bus ("Register map" in "Interface"),
+    // 228 ns in all, rounded up for the pin registers. A RECEIVE that starts at
+    // the pins after that must come after the answer.
+    localparam realtime ANSWER_READY_NS = 500.0;
+
+    bit     frames_stop = 0, host_bursts = 0;
+    integer frames_pushed = 0;
+    reg [31:0] frame_hashes [$];
+
+    task automatic answers_among_frames(input integer reads, input integer gap_step_ns);
+        integer r, m, overtaken, late_frames, receives, answered;
+        realtime taken, ready, answer_at, worst;
+        string  first_miss;
+
+        frames_stop = 0;
+        frames_pushed = 0;
+        frame_hashes.delete();
+        messages.delete();
+        message_times.delete();
+        overtaken = 0;
+        receives = 0;
+        answered = 0;
+        worst = 0;
+        first_miss = "";
+        fork
+            // keep the host receive FIFO supplied
+            while (!frames_stop) begin
+                push_host_frame(frames_pushed % 2, 1000, 60 + frames_pushed);
+                frame_hashes.push_back(frame_hash(1000, 60 + frames_pushed));
+                frames_pushed = frames_pushed + 1;
+            end
+
+            // slow host takes bytes for 1 us in every 5 us
+            begin
+                while (!frames_stop) begin
+                    host_busy = 0;
+                    if (host_bursts) begin
+                        #1000;
+                        host_busy = 1;
+                        #4000;
+                    end else
+                        @(negedge clk_bridge);
+                end
+                host_busy = 0;
+            end
+
+            // host sends a READ, waits for its answer, then waits a while
+            begin
+                repeat (2000) @(negedge clk_bridge);
+                for (r = 0; r < reads; r = r + 1) begin
+                    cmd_read(16'h0000);
+                    while (to_engine.size() > 0)
+                        @(negedge clk_bridge);
+                    taken = engine_took_all;
+                    ready = taken + ANSWER_READY_NS;
+                    answer_at = -1;
+                    late_frames = 0;
+                    while (answer_at < 0 && $realtime < taken + 400000) begin
+                        @(negedge clk_bridge);
+                        parse_host();
+                        while (answer_at < 0 && messages.size() > 0) begin
+                            if (messages[0].substr(0, 3) == "data") begin
+                                check(messages[0] == $sformatf("data %08h", {16'h0000, ~16'h0000}),
+                                      $sformatf("READ %0d answered \"%s\"", r, messages[0]));
+                                answer_at = message_times[0];
+                            end else begin
+                                if (message_times[0] > ready)
+                                    late_frames = late_frames + 1;
+                                if (receives < frame_hashes.size())
+                                    check(messages[0] == $sformatf("receive %0d 1000 %08h", receives % 2, frame_hashes[receives]),
+                                          $sformatf("RECEIVE %0d is \"%s\"", receives, messages[0]));
+                                receives = receives + 1;
+                            end
+                            void'(messages.pop_front());
+                            void'(message_times.pop_front());
+                        end
+                    end
+                    check(answer_at >= 0, $sformatf("READ %0d taken at %0.0f ns got no answer", r, taken));
+                    if (answer_at >= 0) begin
+                        answered = answered + 1;
+                        if (answer_at - taken > worst)
+                            worst = answer_at - taken;
+                    end
+                    if (late_frames > 0) begin
+                        overtaken = overtaken + 1;
+                        if (first_miss == "")
+                            first_miss = $sformatf("READ %0d taken at %0.0f ns, READ_DATA at %0.0f ns behind %0d RECEIVE begun after %0.0f ns",
+                                                   r, taken, answer_at, late_frames, ready);
+                    end
+                    check(late_frames == 0, $sformatf("READ %0d taken at %0.0f ns: READ_DATA at %0.0f ns behind %0d RECEIVE begun after %0.0f ns",
+                                                      r, taken, answer_at, late_frames, ready));
+                    repeat ((r * gap_step_ns % 20000) / 16) @(negedge clk_bridge);
+                end
+                frames_stop = 1;
+            end
+        join
+
+        // drain the frames still waiting
+        host_busy = 0;
+        for (m = 0; m < 400000 && receives + messages.size() < frames_pushed; m = m + 1) begin
+            @(negedge clk_bridge);
+            parse_host();
+        end
+        for (m = 0; m < messages.size(); m = m + 1) begin
+            if (receives < frame_hashes.size())
+                check(messages[m] == $sformatf("receive %0d 1000 %08h", receives % 2, frame_hashes[receives]),
+                      $sformatf("RECEIVE %0d is \"%s\"", receives, messages[m]));
+            receives = receives + 1;
+        end
+        messages.delete();
+        message_times.delete();
+        check_eq(receives, frames_pushed, "RECEIVE messages for the frames pushed");
+        if (first_miss != "")
+            first_miss = {", first: ", first_miss};
+        $display("INFO %0d ns: %0d READs answered, worst %0.0f ns after the command, %0d behind a later RECEIVE%s",
+                 $time, answered, worst, overtaken, first_miss);
     endtask
 
     integer n, k, held, before_errors, before_writes, before_reads, zero_answers, real_answers;
@@ -422,7 +560,19 @@ module tb_host_bridge;
         expect_messages("answer ahead");
         case_end();
 
-        // the host side stalls: nothing is lost
+        // READ_DATA goes ahead of every RECEIVE not yet begun when it is ready
+        case_begin("answer_before_frame");
+        host_bursts = 0;
+        answers_among_frames(8, 1900);
+        case_end();
+
+        case_begin("answer_before_frame_bursts");
+        host_bursts = 1;
+        answers_among_frames(3, 1900);
+        host_bursts = 0;
+        case_end();
+
+        // the host side stalls: nothing is lost, and answers may overtake the frame
         case_begin("host_backpressure");
         fork
             begin
@@ -442,7 +592,9 @@ module tb_host_bridge;
         want.push_back($sformatf("receive 0 300 %08h", frame_hash(300, 31)));
         for (n = 0; n < 5; n = n + 1)
             want.push_back($sformatf("data %08h", {16'h0010 + n[15:0], ~(16'h0010 + n[15:0])}));
+        split_messages = 1;
         expect_messages("host back-pressure");
+        split_messages = 0;
         case_end();
 
         // RESET raises the domain requests for 16 bridge cycles and has no answer
@@ -520,6 +672,7 @@ module tb_host_bridge;
                 end
             end
             messages.delete();
+            message_times.delete();
         end
         $display("INFO %0d ns: %0d reads answered with zero, %0d carried out", $time, zero_answers, real_answers);
         check(zero_answers > 0 && real_answers > 0, "the sweep did not cross the end of the reset");
@@ -535,6 +688,7 @@ module tb_host_bridge;
         check(!hr_online, "host receive FIFO online during the bridge reset");
         to_engine.delete();
         to_host.delete();
+        to_host_time.delete();
         rst_bridge = 0;
         cmd_read(16'h000A);
         want.delete();
