@@ -229,6 +229,11 @@ Key                    Check
                        by the kinds of the pair
 ``zero_registers``     registers read at ``at_ns`` that must read zero, such
                        as PORT_UNDERRUNS
+``latency_max``        ports whose PORT_LAT_MAX, read with ``read`` events,
+                       must be no less than the largest latency at the pins
+                       of a frame started since the ``write`` before the
+                       read, less 24 ns, so a figure that is too large to
+                       show may read as any larger value
 ``expect_reads``       CH_EXPECT_LO and CH_EXPECT_HI reads in three orders:
                        every LO value is one that ``E`` held while the read
                        was under way, and every HI read returns the half of
@@ -249,7 +254,8 @@ Cases from the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cases below each test one rule of the specification at the top level.
-Two of them fail today and are listed misses in ``tests/known_misses.txt``.
+Those marked as a listed miss fail today and are listed in
+``tests/known_misses.txt`` with the reason.
 
 =====================  ======================================================
 Case                   What it tests
@@ -261,16 +267,23 @@ r4_tx_reset_requests   a transmit reset with a request on the wire of feed
 r4_core_reset_held     a core reset with two gaps open, frames held and
                        requests going out
 c1_expect_reads        CH_EXPECT_LO and CH_EXPECT_HI of two channels read
-                       while ``E`` crosses a multiple of 2^32 (listed miss)
+                       while ``E`` crosses a multiple of 2^32
 f1_forwarding          A and B copies of four channels at line rate, the
                        feeds 80 ppm apart, with holds, release chains and
                        answers, and the latency limit on idle ports
 g1_gap_ranges          48 held packets behind 49 gaps of one channel, with a
-                       silent server (listed miss)
+                       silent server
 h1_host_worst          host frames at line rate, a host FIFO that overflows
                        and a bridge reset while it is full
 c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
                        groups of their own, host frames and a released burst
+s7_held_latency        PORT_LAT_MAX and latency counter 12 for frames released
+                       after holds of 600 us and of 2^16 ticks plus about
+                       100 ns (listed miss)
+s8_burst_stats         three bursts of 47 held frames released at once to all
+                       twelve ports, with no statistics event lost and the
+                       frame and released frame counters of every port equal
+                       to the frames at its pins (listed miss)
 =====================  ======================================================
 
 In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and

@@ -44,6 +44,11 @@ FIRST_AFTER_NS = 100
 # those cycles and the error of the estimated tick origin.
 SLOT_RETURN_TICKS = 64
 
+# PORT_LAT_MAX lies at most this far below the latency at the pins, and a
+# write that clears it has taken effect this long after its action.
+LATENCY_OFFSET_NS = 24
+CLEAR_MARGIN_NS = 2000
+
 # A register read samples its value between the read action and the answer.
 # The tick origin is estimated from the trace, so decisions are placed in ns
 # within EXPECT_MARGIN_NS.
@@ -1009,6 +1014,46 @@ def check_expect_reads(report, case, results, directory):
     report.result("CH_EXPECT reads", not problems and pairs > 0, detail)
 
 
+def check_latency_max(report, case, pairs, directory):
+    """PORT_LAT_MAX of the ports that the scenario names, read after traffic.
+    Each read must be no less than the largest latency at the pins of a frame
+    started since the last write before it, less the offset of the measured
+    figure. A figure too large to show may read as anything larger."""
+    ports = case.meta.get("scenario", {}).get("latency_max", [])
+    if not ports:
+        return
+    try:
+        reads = read_reads(os.path.join(directory, "out", "reads.txt"))
+    except CaseError as problem:
+        report.result("PORT_LAT_MAX", False, str(problem))
+        return
+    for port in ports:
+        name = f"port{port} PORT_LAT_MAX"
+        number = regs.port_reg(port, regs.PORT_LAT_MAX)
+        actions = sorted((action for action in case.actions
+                          if action.name in ("W", "R") and action.args[0] == number), key=lambda a: a.time_ns)
+        issued = [action for action in actions if action.name == "R"]
+        answers = [entry for entry in reads if entry[1] == number]
+        if not issued or len(answers) != len(issued):
+            report.result(name, False, f"{len(issued)} reads issued, {len(answers)} answered")
+            continue
+        for action, (answer_ns, _, value) in zip(issued, answers):
+            cleared = max((a.time_ns for a in actions if a.name == "W" and a.time_ns < action.time_ns),
+                          default=float("-inf"))
+            latencies = [start - item.dispatch.event.end_ns for item, (start, _) in pairs.get(port, [])
+                         if item.dispatch.event.end_ns is not None
+                         and cleared + CLEAR_MARGIN_NS <= start < action.time_ns]
+            if not latencies:
+                report.result(name, False, f"read at {action.time_ns} ns with no frame started on the port "
+                                           f"since the write before it")
+                continue
+            worst = max(latencies)
+            least = worst - LATENCY_OFFSET_NS
+            report.result(name, value >= least,
+                          f"read {value} ns at {answer_ns} ns, largest latency at the pins {worst} ns "
+                          f"over {len(latencies)} frames, at least {least} ns wanted")
+
+
 def compare_timing(report, result, actual, slow, pairs=None, resets=()):
     """Latency and start skew on idle ports, for frames forwarded live from a feed.
 
@@ -1178,6 +1223,7 @@ def check(directory):
     check_slots(report, results, actual, counted, slow)
     compare_host(report, case, result, received, counted)
     compare_timing(report, result, actual, slow, pairs, resets)
+    check_latency_max(report, case, pairs, directory)
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)

@@ -9,9 +9,10 @@ from . import check, frames, gen, replay
 from .case import Case, FeedFrame
 from .arbiter import EXPIRE, PACKET, REARM, RELEASE, Event, Tracker
 from .gaps import GapBanks
-from .regs import CH_BASE, CH_EXPECT_HI, CH_EXPECT_LO, CH_REARM, CH_TIME_LIMIT, Registers
+from .regs import (CH_BASE, CH_EXPECT_HI, CH_EXPECT_LO, CH_REARM, CH_TIME_LIMIT, PORT_BASE, PORT_LAT_MAX,
+                   Registers)
 from . import stats
-from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, Counters
+from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT, LATENCY_BINS, Counters
 
 # Core cycles from the last byte on a feed to the tracker decision, taken
 # from the latency budget of the architecture (capture, crossing, classify).
@@ -221,6 +222,9 @@ def answer_item(case, answer, feed, start_ns):
 # Time from a tracker decision to the start on a port. The value only
 # has to pass the latency and skew checks, it is not a prediction.
 START_NS = 400
+# The port measures from the arrival time to its TX_EN, this much below the
+# latency at the pins.
+MEASURE_NS = 8
 
 
 def write_out(case, result, directory):
@@ -231,6 +235,7 @@ def write_out(case, result, directory):
             handle.write(event.trace_line() + "\n")
 
     counters = result.expect.low
+    figures = {}
     for port in range(14):
         lines = []
         free = 0
@@ -243,12 +248,19 @@ def write_out(case, result, directory):
             items += [(a.time_ns + START_NS, a.args[1], False) for a in result.sends
                       if a.args[0] == port - 12]
             items.sort(key=lambda item: item[0])
-        for when, data, released in items:
+        for number, (when, data, released) in enumerate(items):
             start = max(when, free)
             free = start + frames.wire_ns(len(data) + 4)
             lines.append(f"{start} {data.hex()}")
             if port < 12:
                 counters.count(GROUP_PORT, port, "hold_copy" if released else "direct_copy")
+
+                # measure from the arrival time, as the port does
+                arrival = result.ports[port][number].dispatch.event.end_ns
+                if arrival is not None:
+                    figure = start - arrival - MEASURE_NS
+                    counters.count(GROUP_PORT, port, LATENCY_BINS[0] + min(max(figure, 0) // 200, 4))
+                    figures.setdefault(port, []).append((start, figure))
         with open(os.path.join(directory, f"port_{port}.txt"), "w") as handle:
             handle.write("".join(line + "\n" for line in lines))
 
@@ -279,6 +291,12 @@ def write_out(case, result, directory):
                     value = expected & 0xFFFFFFFF
                 else:
                     value = latched.get(ch, 0)
+            port, offset = (number - PORT_BASE) // 16, (number - PORT_BASE) % 16
+            if 0 <= port < 12 and offset == PORT_LAT_MAX:
+                cleared = max((a.time_ns for a in case.actions if a.name == "W" and a.args[0] == number
+                               and a.time_ns < action.time_ns), default=float("-inf"))
+                value = max((figure for start, figure in figures.get(port, [])
+                             if cleared < start < action.time_ns), default=0)
             handle.write(f"{action.time_ns + START_NS} 0x{number:04X} 0x{value:08X}\n")
 
     # count requests as they were written to the transmitters
