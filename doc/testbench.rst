@@ -231,6 +231,11 @@ Key                    Check
                        by the kinds of the pair
 ``zero_registers``     registers read at ``at_ns`` that must read zero, such
                        as PORT_UNDERRUNS
+``latency_max``        ports whose PORT_LAT_MAX, read with ``read`` events,
+                       must be no less than the largest latency at the pins
+                       of a frame started since the ``write`` before the
+                       read, less 24 ns, so a figure that is too large to
+                       show may read as any larger value
 ``expect_reads``       CH_EXPECT_LO and CH_EXPECT_HI reads in three orders:
                        every LO value is one that ``E`` held while the read
                        was under way, and every HI read returns the half of
@@ -251,8 +256,8 @@ Cases from the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cases below each test one rule of the specification at the top level.
-Those marked as listed misses fail today and are named in
-``tests/known_misses.txt``.
+Those marked as a listed miss fail today and are listed in
+``tests/known_misses.txt`` with the reason.
 
 =====================  ======================================================
 Case                   What it tests
@@ -275,7 +280,7 @@ g2_closure_storm       32 windows that close within a few core cycles, each
                        operations at once (listed miss)
 g3_fill_stream         fills from both feeds at line rate on a channel with
                        45 ranges, while three other channels open and close
-                       twelve gaps (listed miss)
+                       twelve gaps
 w1_zero_limits         five one-message gaps on each of three channels with
                        CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
                        counted as exactly one loss and one closure (listed
@@ -284,6 +289,13 @@ h1_host_worst          host frames at line rate, a host FIFO that overflows
                        and a bridge reset while it is full
 c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
                        groups of their own, host frames and a released burst
+s7_held_latency        PORT_LAT_MAX and latency counter 12 for frames released
+                       after holds of 600 us and of 2^16 ticks plus about
+                       100 ns (listed miss)
+s8_burst_stats         three bursts of 47 held frames released at once to all
+                       twelve ports, with no statistics event lost and the
+                       frame and released frame counters of every port equal
+                       to the frames at its pins (listed miss)
 =====================  ======================================================
 
 In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and
@@ -533,7 +545,9 @@ global_regs     every global register, SESSION_FLAGS, ``tick`` and
                 PHY model, a command while busy, and a core reset.
 host_bridge     WRITE and READ in order, an unanswered read, stray bytes,
                 SEND with good and bad feed bytes and lengths, RECEIVE,
-                an answer ahead of a waiting RECEIVE, host back-pressure,
+                an answer ahead of a waiting RECEIVE, READs of ID among
+                waiting 1,000-byte frames with the host reading at full
+                speed and 1 us in every 5 us, host back-pressure,
                 RESET, commands while the core is in reset, and a bridge
                 reset in mid-message.
 ==============  ============================================================
