@@ -19,7 +19,7 @@ module port_latency #(
     input  wire                 rst_core,
     input  wire                 hold_core,
     input  wire                 clear_max,
-    output reg  [15:0]          max_cycles,
+    output reg  [16:0]          max_cycles,
     output reg                  st_valid,
     output reg  [`ST_W-1:0]     st_id,
     output reg  [`ST_AMT_W-1:0] st_amount
@@ -47,6 +47,7 @@ module port_latency #(
     reg       reading_low, reading_high, landing_low, landing_high;
     reg [9:0] arrival_low;
     reg [5:0] arrival_high;
+    reg       arrival_aged;
 
     always @(posedge clk_tx) begin
         if (hold_tx) begin
@@ -62,8 +63,10 @@ module port_latency #(
         end
         if (landing_low)
             arrival_low <= rd_meta;
-        if (landing_high)
+        if (landing_high) begin
             arrival_high <= rd_meta[5:0];
+            arrival_aged <= rd_meta[6];
+        end
     end
 
     // take the start time in the cycle TX_EN rises
@@ -72,7 +75,8 @@ module port_latency #(
     reg        arrival_fresh;
     reg [15:0] start_gray;
     reg [7:0]  start_high, start_low;
-    reg [15:0] start_time, latency;
+    reg [15:0] start_time;
+    reg [16:0] latency;
 
     wire sample_ready = step[3] && arrival_fresh;
 
@@ -98,14 +102,17 @@ module port_latency #(
         start_high <= gray_to_binary(start_gray[15:8]);
         start_low  <= gray_to_binary(start_gray[7:0]);
         start_time <= {start_high, start_low ^ {8{start_high[0]}}};
-        latency    <= start_time - {arrival_high, arrival_low};
+
+        // Carry the aged mark as bit 16. Such a figure is out of range, and
+        // its low bits mean nothing.
+        latency    <= {arrival_aged, start_time - {arrival_high, arrival_low}};
     end
 
     // Hand each sample to the core with a toggle. The held value stays put
     // until the core has answered, and the core reads it at least two cycles
-    // after the toggle, so the 16 bits need no synchronizer of their own.
+    // after the toggle, so the 17 bits need no synchronizer of their own.
     reg        request;
-    reg [15:0] held;
+    reg [16:0] held;
     wire       answer_seen;
     wire       busy = request != answer_seen;
     wire       sample_take;
@@ -161,7 +168,7 @@ module port_latency #(
     end
 
     reg        sample_valid;
-    reg [15:0] sample_cycles;
+    reg [16:0] sample_cycles;
 
     always @(posedge clk_core) begin
         if (rst_core) begin
@@ -184,7 +191,7 @@ module port_latency #(
 
     // Bin by looking the low seven bits up in constant masks. Compares
     // against constants were mapped to carry chains, four per port.
-    wire       long_wait = sample_cycles[15:7] != 9'd0;
+    wire       long_wait = sample_cycles[16:7] != 10'd0;
     wire [6:0] short_wait = sample_cycles[6:0];
     wire [3:0] counter = long_wait                 ? 4'd12 :
                          BELOW_200NS[short_wait]   ? 4'd8 :
@@ -193,16 +200,16 @@ module port_latency #(
                          BELOW_800NS[short_wait]   ? 4'd11 : 4'd12;
 
     // amount in ns, held at its top beyond 65,535 ns
-    wire [15:0] amount = sample_cycles[15:13] != 3'd0 ? 16'hFFFF : {sample_cycles[12:0], 3'd0};
+    wire [15:0] amount = sample_cycles[16:13] != 4'd0 ? 16'hFFFF : {sample_cycles[12:0], 3'd0};
 
     always @(posedge clk_core) begin
         if (rst_core) begin
             st_valid   <= 1'b0;
-            max_cycles <= 16'd0;
+            max_cycles <= 17'd0;
         end else begin
             st_valid <= sample_valid || lost_emit;
             if (clear_max)
-                max_cycles <= 16'd0;
+                max_cycles <= 17'd0;
             else if (sample_valid && sample_cycles > max_cycles)
                 max_cycles <= sample_cycles;
         end

@@ -174,7 +174,7 @@ module sub_port #(
     end
 
     // latency statistics, subscriber ports only
-    wire [15:0] latency_max;
+    wire [16:0] latency_max;
     wire        latency_clear = bus_we && selected && bus_addr[3:0] == 4'd11;
 
     generate
@@ -188,7 +188,7 @@ module sub_port #(
                 .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount)
             );
         end else begin : no_latency
-            assign latency_max = 16'd0;
+            assign latency_max = 17'd0;
             assign st_valid    = 1'b0;
             assign st_id       = {`ST_W{1'b0}};
             assign st_amount   = {`ST_AMT_W{1'b0}};
@@ -219,7 +219,7 @@ module sub_port #(
                     4'd8:  read_value <= {31'd0, idle};
                     4'd9:  read_value <= frames_total;
                     4'd10: read_value <= {16'd0, underruns_total};
-                    4'd11: read_value <= {13'd0, latency_max, 3'd0};
+                    4'd11: read_value <= latency_max[16] ? 32'hFFFFFFFF : {13'd0, latency_max[15:0], 3'd0};
                     default: ;
                 endcase
             end

@@ -1553,15 +1553,47 @@ module replicator (
 
     // The dispatch stage looks up its own copy of the hold flags, placed
     // beside it.
-    wire [47:0] hold_busy_next = rst ? 48'd0 :
-                                 (hold_busy & ~(w_hold_done ? w_hold_hot : 48'd0)) |
-                                 (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
+    wire [47:0] hold_begin     = (h0_valid ? (48'd1 << h0_slot) : 48'd0) |
                                  ((a2_valid && a2_got_slot) ? (48'd1 << a2_slot) : 48'd0);
+    wire [47:0] hold_busy_next = rst ? 48'd0 :
+                                 (hold_busy & ~(w_hold_done ? w_hold_hot : 48'd0)) | hold_begin;
 
     always @(posedge clk)
         hold_busy <= hold_busy_next;
 
     pipe_reg #(.WIDTH(48)) hold_busy_for_dispatch (.clk(clk), .rst(1'b0), .d(hold_busy_next), .q(hold_busy_dispatch));
+
+    // Mark a held frame aged at the second epoch of 2^14 cycles after its
+    // hold began. Only a marked frame can have waited 2^16 cycles, where its
+    // 16-bit arrival time wraps.
+    reg  [13:0] epoch_timer;
+    reg         epoch;
+    reg  [47:0] slot_seen, slot_aged;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            epoch_timer <= 14'd0;
+            epoch       <= 1'b0;
+            slot_seen   <= 48'd0;
+            slot_aged   <= 48'd0;
+        end else begin
+            epoch_timer <= epoch_timer + 14'd1;
+            epoch       <= &epoch_timer;
+            slot_seen   <= (slot_seen | {48{epoch}}) & ~hold_begin;
+            slot_aged   <= (slot_aged | (slot_seen & {48{epoch}})) & ~hold_begin;
+        end
+    end
+
+    // look up the mark of the copy source in two steps
+    wire [63:0] aged_padded = {16'd0, slot_aged};
+    reg  [7:0]  b3_aged_group;
+    reg         b4_aged, w_aged;
+
+    always @(posedge clk) begin
+        b3_aged_group <= aged_padded[{b2_slot[5:3], 3'd0} +: 8];
+        b4_aged       <= b3_bundle[1:0] == `SRC_HOLD && b3_aged_group[b3_bundle[4:2]];
+        w_aged        <= b4_aged;
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1662,7 +1694,7 @@ module replicator (
     wire        w_rewrite = w_word == 7'd2 && |w_mask;
     wire [9:0]  w_meta = w_sop ? {2'd0, w_src == `SRC_FEED_B, w_host, w_rel, w_ch} :
                          w_word == 7'd1 ? w_arr[9:0] :
-                         w_word == 7'd2 ? {4'd0, w_arr[15:10]} : 10'd0;
+                         w_word == 7'd2 ? {3'd0, w_aged, w_arr[15:10]} : 10'd0;
 
     reg           r1_valid, r2_valid;
     reg  [127:0]  r1_data, r2_data;
