@@ -155,8 +155,8 @@ Bits       Name     Meaning
 133:130    last     valid bytes in the last word, 0 meaning 16
 143:134    meta     word 0: channel (4:0), released (5), host (6),
                     feed B (7, zero for a copy from a hold slot);
-                    word 1: ``arr[9:0]``; word 2: ``arr[15:10]`` in 5:0;
-                    zero elsewhere
+                    word 1: ``arr[9:0]``; word 2: ``arr[15:10]`` in 5:0,
+                    the source slot aged (6); zero elsewhere
 =========  =======  ========================================================
 
 Before a word reaches the egress FIFOs the copy bus replaces the UDP source
@@ -189,8 +189,8 @@ Group   Index       Counters
                     3 released frame copied, 4 direct copy, 5 copy through a
                     hold slot, 8 latency below 200 ns (ns), 9 latency 200 to
                     399 ns (ns), 10 latency 400 to 599 ns (ns), 11 latency
-                    600 to 799 ns (ns), 12 latency 800 ns or more (ns, held
-                    at 65,535), 13 latency sample lost
+                    600 to 799 ns (ns), 12 latency 800 ns or more or out
+                    of range (ns, held at 65,535), 13 latency sample lost
 3       0           0 RECEIVE message sent to the host, 1 not used, 2 SEND
                     frame taken for a feed transmitter, 3 bridge protocol
                     error, 4 statistics event lost, 5 gap operation lost

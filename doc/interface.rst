@@ -274,7 +274,10 @@ Offset  Name              Access  Fields
                                   missing
 11      PORT_LAT_MAX      RW      largest latency in ns, from the arrival time
                                   of a frame to its TX_EN, since a core reset
-                                  or a write of any value, which clears it
+                                  or a write of any value, which clears it.
+                                  It reads 0xFFFFFFFF after a frame whose
+                                  figure is out of range (see "Latency and
+                                  start skew")
 ======  ================  ======  ============================================
 
 PORT_TX_FRAMES and PORT_UNDERRUNS restart from zero only after a core reset,

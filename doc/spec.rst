@@ -318,7 +318,9 @@ below the latency at the pins in simulation and up to 55.0 ns below on the
 device, as "I/O timing", section "Latency offset", derives, so a port meets
 the limit while PORT_LAT_MAX reads 744 ns or less (752 ns in simulation). A
 frame released from a hold slot keeps its arrival time, so its figure
-includes the time it was held.
+includes the time it was held. A frame whose slot was marked aged before its
+copy (see "Latency figure range") has no figure. It is counted in port
+counter 12 and shows PORT_LAT_MAX as out of range.
 
 Host path
 ~~~~~~~~~
@@ -667,6 +669,41 @@ delays. It leaves out one wait that has no fixed bound, more than one other
 group's priority turn in a burst. The top-level testbench judges the
 latency of every idle port at the pins, with no pad or board delay, and the
 worst in the twenty cases at commit 5469b23 was 541 ns.
+
+Latency figure range
+~~~~~~~~~~~~~~~~~~~~
+
+The arrival time is ``tick[15:0]``, so a port's figure is exact only for a
+frame that starts less than 2^16 ticks (524,288 ns) after it arrived. A frame
+copied from a feed buffer starts within 37.2 us of its arrival (see "Feed
+buffer") plus at most 86.3 us in the egress FIFO (below), far inside that
+range. A frame in a hold slot can wait much longer, because the tracker holds
+it for up to CH_TIME_LIMIT and a lagging port's queue can take about 0.8 ms
+to drain.
+
+The replicator therefore ages every slot. A hold begins with the tracker's
+hold request or with the decision on a hold copy for lagging ports, and it
+clears the slot's mark. At every boundary of 2^14 ticks the slot is first
+seen and then, at the next boundary, marked aged, so the mark is set between
+2^14 and 2 x 2^14 ticks after the hold began and stays set until the slot is
+taken again. The copy bus looks the mark up with word 2 of every copy from
+the slot and passes it in that word's meta.
+
+A frame copied without the mark has not waited longer than the sum below.
+
+================================================================  ============
+Step                                                              Ticks
+================================================================  ============
+Arrival to the start of the hold, within the feed buffer bound    4,650
+Start of the hold to the look-up of word 2, without the mark      32,768
+Word 2 to TX_EN, behind at most 509 words (127 frames of 672 ns)  10,788
+and with the first three words of each in the FIFO within 1 us
+Total                                                             48,206
+================================================================  ============
+
+That leaves 17,330 ticks (138.6 us) below 2^16. A marked frame has waited at
+least 2^14 ticks (131 us), far beyond 800 ns, so counting it in port counter
+12 is always right.
 
 Start skew budget
 ~~~~~~~~~~~~~~~~~
