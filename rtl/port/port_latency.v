@@ -208,10 +208,17 @@ module port_latency #(
             max_cycles <= 17'd0;
         end else begin
             st_valid <= sample_valid || lost_emit;
+
+            // Keep the out-of-range flag apart, so that the compare stays
+            // 16 bits wide. The low bits are not read while the flag is set.
             if (clear_max)
                 max_cycles <= 17'd0;
-            else if (sample_valid && sample_cycles > max_cycles)
-                max_cycles <= sample_cycles;
+            else begin
+                if (sample_valid && sample_cycles[15:0] > max_cycles[15:0])
+                    max_cycles[15:0] <= sample_cycles[15:0];
+                if (sample_valid && sample_cycles[16])
+                    max_cycles[16] <= 1'b1;
+            end
         end
         st_id     <= {`ST_GRP_PORT, PORT[4:0], sample_valid ? counter : COUNTER_LOST};
         st_amount <= sample_valid ? amount : 16'd0;
