@@ -675,21 +675,21 @@ Latency figure range
 
 The arrival time is ``tick[15:0]``, so a port's figure is exact only for a
 frame that starts less than 2^16 ticks (524,288 ns) after it arrived. A frame
-copied from a feed buffer starts within 37.2 us of its arrival (see "Feed
-buffer") plus at most 86.3 us in the egress FIFO (below), far inside that
-range. A frame in a hold slot can wait much longer, because the tracker holds
-it for up to CH_TIME_LIMIT and a lagging port's queue can take about 0.8 ms
-to drain.
+copied from a feed buffer leaves it within 37.2 us of its arrival (see "Feed
+buffer") and then waits at most 86.3 us in the egress FIFO (below), far inside
+that range. A frame in a hold slot can wait much longer, because the tracker
+holds it for up to CH_TIME_LIMIT and a lagging port's queue can take about
+0.8 ms to drain.
 
-The replicator therefore ages every slot. A hold begins with the tracker's
-hold request or with the decision on a hold copy for lagging ports, and it
-clears the slot's mark. At every boundary of 2^14 ticks the slot is first
-seen and then, at the next boundary, marked aged, so the mark is set between
-2^14 and 2 x 2^14 ticks after the hold began and stays set until the slot is
-taken again. The copy bus looks the mark up with word 2 of every copy from
-the slot and passes it in that word's meta.
+The replicator therefore counts epochs of 2^14 core cycles and keeps an aged
+mark for every slot. A hold begins with the tracker's hold request or with the
+decision on a hold copy for lagging ports, and it clears the mark. The mark
+is set at the second epoch boundary after that, between 2^14 and 2 x 2^14
+cycles after the hold began, and stays set until the slot is taken again.
+The copy bus looks the mark up with word 2 of every copy from the slot and
+passes it in that word's meta.
 
-A frame copied without the mark has not waited longer than the sum below.
+A frame copied without the mark has waited at most the sum below.
 
 ================================================================  ============
 Step                                                              Ticks
