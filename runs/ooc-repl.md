@@ -879,3 +879,53 @@ checks of the neighbouring orders.
   cycles after it, also passed on the old RTL and was not kept.
 - The top-level cases were run with two jobs instead of three, to stay
   within three cores beside a unit run.
+
+## Aged mark of hold slots, from commit cc16827
+
+A port took its latency figure as ``tick[15:0]`` at TX_EN minus the 16-bit
+arrival time, so a frame that waited 2^16 ticks or more in a hold slot read
+short by a multiple of 524,288 ns. A frame held for 65,500 ticks was counted
+at 328 ns in port counter 9. The replicator now marks a slot aged at the
+second epoch of 2^14 cycles after its hold began and passes the mark in bit 6
+of the meta of word 2. The port counts a marked frame in counter 12 and
+shows PORT_LAT_MAX as 0xFFFFFFFF. The margin is derived in the
+specification, "Latency figure range". A first version widened the port's
+maximum compare to 17 bits, which became the worst core path of the port
+(185 MHz), so the out-of-range flag is now kept beside the 16-bit maximum.
+
+Out of context on grade 8 at 167 MHz, static placer, against main at
+023687f:
+
+| Unit | LUT4 | FF | Fmax, seeds default, 2, 3, 4 (MHz) |
+|---|---|---|---|
+| replicator, main | 5,515 | 4,854 | 175.6, 169.4, 169.9, 172.6 |
+| replicator, aged mark | 5,648 | 4,975 | 161.7, 166.0, 171.5, 175.0 |
+| sub_port, main | 1,019 | 1,670 | core 202.3, 204.4, 195.5; tx 201.9, 197.8, 187.5 |
+| sub_port, aged mark | 1,039 | 1,675 | core 187.0, 202.1, 206.7; tx 191.8, 210.7, 185.1 |
+
+The replicator misses 167 MHz on the default seed and on seed 2. None of its
+four worst paths touches the new logic. They run through the dispatch
+accounting into the write enable of `slot_info` (default seed), the
+round-robin search (seeds 2 and 3) and the queued group (seed 4), with 4.2
+to 4.8 ns of routing, so the added 133 LUT4 and 121 flip-flops moved the
+placement. The port's worst core path on the default seed is the register
+bus decode.
+
+| Test | Result |
+|---|---|
+| `make lint` | pass, no warning |
+| `python3 tb/unit/run.py -j 2` | 119 passed, 0 failed |
+| `make test-top TB_JOBS=3` | self-test passed, 32 passed, 0 failed |
+| `make xcheck` | pass, 102 outputs without X or Z after reset |
+| `make docs` | 10 passed |
+
+### Not checked
+
+- Grade 7 and `make ooc` for the other units were not run.
+- The whole design was not synthesized, so its cell count after the change
+  is not known. Twelve ports and the replicator add about 370 LUT4 out of
+  context.
+- No committed test covers the mark. A case held for 65,500 ticks was run
+  outside the tree: on main it counted the frame in counter 9 and PORT_LAT_MAX
+  stayed at 488 ns, and with the mark it counted it in counter 12 with
+  65,535 ns and PORT_LAT_MAX read 0xFFFFFFFF.
