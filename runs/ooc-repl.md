@@ -880,7 +880,7 @@ checks of the neighbouring orders.
 - The top-level cases were run with two jobs instead of three, to stay
   within three cores beside a unit run.
 
-## Aged mark of hold slots, from commit cc16827
+## Aged mark of hold slots, from commit 9a6d131
 
 A port took its latency figure as ``tick[15:0]`` at TX_EN minus the 16-bit
 arrival time, so a frame that waited 2^16 ticks or more in a hold slot read
