@@ -291,7 +291,7 @@ c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
                        groups of their own, host frames and a released burst
 s7_held_latency        PORT_LAT_MAX and latency counter 12 for frames released
                        after holds of 600 us and of 2^16 ticks plus about
-                       100 ns (listed miss)
+                       100 ns
 s8_burst_stats         three bursts of 47 held frames released at once to all
                        twelve ports, with no statistics event lost and the
                        frame and released frame counters of every port equal
