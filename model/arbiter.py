@@ -174,7 +174,8 @@ class Tracker:
         return deadline
 
     def expiry_action(self, ch, tick):
-        """What an expiry decided now does: free a waiting copy, close, or nothing."""
+        """What an expiry decided now does: free a waiting copy, wait for a
+        release, close, or nothing."""
         state = self.channels[ch]
         if not state.window:
             return None
@@ -182,10 +183,16 @@ class Tracker:
         if held and held[0].seq < state.expected:
             return ("free", held[0])
         if state.held_msgs > self.config(ch).count_limit:
-            return ("close", "closed_by_count")
-        if tick - state.t0 > self.config(ch).time_limit:
-            return ("close", "closed_by_time")
-        return None
+            reason = "closed_by_count"
+        elif tick - state.t0 > self.config(ch).time_limit:
+            reason = "closed_by_time"
+        else:
+            return None
+
+        # leave a packet at E to its release, which restarts or closes the window
+        if held and held[0].seq == state.expected:
+            return ("wait", held[0])
+        return ("close", reason)
 
     def event(self, event):
         if event.tick < self.last_tick:
@@ -378,6 +385,9 @@ class Tracker:
             return None
         if action[0] == "free":
             self.error(tick, f"ch {ch}: closure while the free of {action[1].seq} still waits")
+            return None
+        if action[0] == "wait":
+            self.error(tick, f"ch {ch}: closure while the release of {action[1].seq} still waits")
             return None
         reason = action[1]
         due = self.channels[ch].count_since if reason == "closed_by_count" else self.deadline(ch)

@@ -116,6 +116,11 @@ def simulate(case):
                 action = tracker.expiry_action(event.ch, tick)
                 if action is None:
                     continue
+                if action[0] == "wait":
+                    # decide again behind the release
+                    fifo.append(Event(tick + 1, EXPIRE, event.ch))
+                    posted.add(event.ch)
+                    continue
                 if action[0] == "free":
                     held = action[1]
                     event = Event(tick, RELEASE, event.ch, seq=held.seq, cnt=held.cnt,

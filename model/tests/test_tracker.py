@@ -238,6 +238,42 @@ def test_expiry_frees_waiting_copy_before_closing():
     assert bench.tracker.errors == []
 
 
+def test_expiry_waits_for_release_at_expected():
+    bench = Bench(expected=1, time_limit=0, count_limit=1000)
+    bench.packet(10, 1, 1)
+    bench.packet(11, 3, 1)
+    assert bench.expire(12, seq=3) == "closed_by_time"
+
+    # second expiry ahead of the release probe
+    assert bench.tracker.expiry_action(0, 13)[0] == "wait"
+    bench.expire(13)
+    assert any("release of 3 still waits" in e for e in bench.tracker.errors)
+    assert bench.count("closed_by_time") == 1
+
+    # release closes the window
+    assert bench.release(14, 3, 1) == "release"
+    assert bench.tracker.expiry_action(0, 15) is None
+    assert bench.state.expected == 4 and not bench.state.window
+    assert bench.count("lost") == 1 and bench.amount("lost") == 1
+
+
+def test_count_expiry_waits_for_release_at_expected():
+    bench = Bench(expected=1, time_limit=1000, count_limit=1)
+    bench.packet(10, 3, 1)
+    bench.packet(11, 5, 1)
+    assert bench.packet(12, 1, 2, feed=1) == "forward"
+    bench.packet(13, 7, 1)
+    assert bench.state.held_msgs == 3
+    assert bench.tracker.expiry_action(0, 14)[0] == "wait"
+
+    # closure after the release, still over the threshold
+    assert bench.release(15, 3, 1) == "release"
+    assert bench.expire(16, seq=5) == "closed_by_count"
+    assert bench.count("closed_by_count") == 1
+    assert bench.count("lost") == 1 and bench.amount("lost") == 1
+    assert bench.tracker.errors == []
+
+
 def test_probe_takes_lowest_held_packet(bench):
     bench.packet(10, 105, 5)
     bench.packet(11, 110, 3)
