@@ -1167,7 +1167,8 @@ module tracker (
     wire probe_retire  = (c_kind == `EVK_RELEASE) && some_held && head_lt_e;
     wire probe_release = (c_kind == `EVK_RELEASE) && some_held && !head_lt_e && head_eq_e;
     wire expire_retire = (c_kind == `EVK_EXPIRE) && active && some_held && head_lt_e;
-    wire expire_head   = (c_kind == `EVK_EXPIRE) && active && some_held && !head_lt_e;
+    wire expire_head   = (c_kind == `EVK_EXPIRE) && active && some_held && !head_lt_e && !head_eq_e;
+    wire expire_wait   = (c_kind == `EVK_EXPIRE) && active && some_held && !head_lt_e && head_eq_e;
     wire expire_ann    = (c_kind == `EVK_EXPIRE) && active && !some_held && !ann_le_e;
     wire expire_none   = (c_kind == `EVK_EXPIRE) && active && !some_held && ann_le_e;
     wire rearm_discard = (c_kind == `EVK_REARM) && some_held;
@@ -1498,6 +1499,12 @@ module tracker (
 
         default: ;
         endcase
+
+        // Leave a head at E to its release, which restarts or closes the
+        // window, and expire again so that a count still above the
+        // threshold after the release closes it.
+        if (expire_wait)
+            d_exp_again = 1'b1;
     end
 
     // take the slot in the cycle of the decision

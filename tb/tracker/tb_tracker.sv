@@ -329,7 +329,7 @@ module tb_tracker;
 
     integer spacing, offset, c, limit;
     reg [63:0] value, base, first_accept;
-    integer    held_before, dup_before;
+    integer    held_before, dup_before, lost_before, closed_before;
     reg [63:0] closure_delay [0:2];
     reg [63:0] write_tick, due;
 
@@ -572,10 +572,15 @@ module tb_tracker;
             hold_tick    = 64'd0;
             arm(5'd12, 64'd1, limit, 32'd1000);
             first_closure_tick = 64'd0;
+            lost_before   = counted[12*16 + 6];
+            closed_before = counted[12*16 + 10];
             send(5'd12, 64'd3, 16'd1, 1'b0, 1'b0);
             idle(300);
             read_expect(5'd12, value);
             check_eq(value, 64'd4, "expected number");
+            check_eq(counted[12*16 + 6] - lost_before, 1, "lost events");
+            check_eq(counted[12*16 + 10] - closed_before, 1, "closures by time");
+            check_eq(lost_msgs[12], 0, "messages lost less those skipped");
             check(first_closure_tick > hold_tick, "window closed by time");
             closure_delay[limit] = first_closure_tick - hold_tick - limit;
             $display("INFO hold at %0d, closure at %0d", hold_tick, first_closure_tick);
