@@ -380,6 +380,11 @@ the same gap                         comes first it is forwarded and the
                                      dropped as stale or overlap. An answer
                                      that arrives after the deadline can
                                      still win, because descriptors go first.
+Window expiry and the release of     The release goes first. An expiry taken
+the held packet at ``E``             ahead of it counts nothing and is taken
+                                     again after it, so every closure moves
+                                     ``E`` forward and each gap is counted
+                                     lost once.
 Register write to CH_TIME_LIMIT or   A new CH_TIME_LIMIT applies to the
 CH_COUNT_LIMIT while a window is     deadline compare nine cycles after the
 open                                 bridge drives the write, six cycles

@@ -148,7 +148,12 @@ closed, it does nothing. Otherwise the window closes by count if
 last restart of ``T0``, and otherwise the event does nothing. When
 the lowest held packet of the channel is below ``E`` (its free is still
 waiting), the expiry frees or drops that packet as in Advancing, is posted
-again, and counts nothing lost. At closure:
+again, and counts nothing lost. When the lowest held packet is at ``E`` (its
+release is still waiting), the expiry closes nothing and counts nothing, and
+it is posted again behind the release. The release restarts or closes the
+window as in Advancing, so the expiry posted again closes it only if the
+count is still above CH_COUNT_LIMIT or the deadline passes again after the
+restart. A closure therefore always moves ``E`` forward. At closure:
 
 1. ``E'`` is the lowest held ``seq`` of the channel, or ``announced`` if
    nothing is held;
@@ -199,9 +204,11 @@ Request      Set by                             Posted
 ===========  =================================  ===========================
 re-arm       a CH_REARM write, or a re-arm      first
              step that finds no room
-expiry       the deadline compare or a hold     second, at most one queued
-             over the count threshold, while    per channel
-             the window is open
+expiry       the deadline compare, a hold over  second, at most one queued
+             the count threshold, or an expiry  per channel
+             that finds the lowest held packet
+             at or below ``E``, while the
+             window is open
 probe        a probe that finds no room         last, and not while one
                                                 that a request posted for
                                                 the channel is queued
@@ -431,14 +438,16 @@ slot ownership       a held record owns its slot, no slot in use is left
                      slot, and no slot gets two dispatches
 data                 a forwarded packet starts exactly at the next message the
                      subscribers expect, and a counted loss starts there and
-                     moves forward, so no message is delivered or lost twice
+                     moves forward, so no message is delivered or lost twice,
+                     and every closure moves ``E`` forward
 order                the next message the subscribers expect equals ``E``
 requests             every message from ``E`` to ``R`` is held or lies in an
                      open range
 closed window        ``R = E``, nothing held and no open range
-deadlock             an expired window has its expiry queued, and an open
+deadlock             an expired window has its expiry queued, an open
                      window holds a packet or has an announced number above
-                     ``E``
+                     ``E``, and a held packet at ``E`` has its probe queued
+                     (message model)
 pipeline             same decision and state as the atomic reference, no slot
                      allocated or released twice, ranks in sequence order
 links                every successor link of a record names the record one
@@ -499,6 +508,15 @@ Findings
 | written, and the copy is held a second |                                        |
 | time (pipeline model without the       |                                        |
 | correction).                           |                                        |
++----------------------------------------+----------------------------------------+
+| Feed A loses 1 and holds 2 and 3,      | An expiry that finds the lowest held   |
+| which passes the count threshold of 1. | packet at E waits for its release and  |
+| Feed B forwards 1, so E = 2 while the  | is posted again (Window closure).      |
+| release of 2 waits behind the expiry.  | Tracker testbench cases time_limit_0   |
+| The expiry closes the window at 2 and  | to 2 count one closure and one loss.   |
+| counts a closure with nothing lost     |                                        |
+| (message model, with the check that a  |                                        |
+| closure moves E forward).              |                                        |
 +----------------------------------------+----------------------------------------+
 
 Decisions

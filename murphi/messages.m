@@ -11,6 +11,8 @@ const
   -- Set both to false to get back the rules that the first run broke.
   DEFER_COUNT_CLOSURE : true;
   REOPEN_STRADDLE     : true;
+  -- Set to false to close again when an expiry finds the head at E.
+  WAIT_FOR_RELEASE    : true;
 
 type
   ch_t      : 0..1;
@@ -286,6 +288,7 @@ begin
   endif;
   old := chan[c].E;
   if target < old then error "window closure moves E backward"; endif;
+  if target = old then error "window closure loses nothing"; endif;
   count_lost(c, old, target);
   if chan[c].announced <= target then chan[c].announced := 0; endif;
   advance(c, target);
@@ -385,6 +388,10 @@ begin
       s := lowest_slot(c);
       if s != NSLOT & held[s].seq < chan[c].E then
         retire(c, s);
+        chan[c].exp_pending := true;
+        post(I_EXPIRY, c);
+      elsif s != NSLOT & held[s].seq = chan[c].E & WAIT_FOR_RELEASE then
+        -- expire again behind the release probe
         chan[c].exp_pending := true;
         post(I_EXPIRY, c);
       else
@@ -618,6 +625,12 @@ invariant "held packets lie above E or await their probe"
   forall s : slot_t do
     (held[s].valid & held[s].ch = 0) -> (held[s].seq > chan[0].E |
                       exists i : 0..QMAX-1 do i < queued & queue[i].ch = 0 end)
+  end;
+
+invariant "a held packet at E has its probe queued"
+  forall s : slot_t do
+    (held[s].valid & held[s].ch = 0 & held[s].seq = chan[0].E) ->
+      exists i : 0..QMAX-1 do i < queued & queue[i].kind = I_PROBE & queue[i].ch = 0 end
   end;
 
 invariant "held message count"

@@ -13,6 +13,8 @@ const
   SPACE_INTERNAL  : true;
   -- Set to true to take the record one rank below from the search of B.
   PRED_FROM_SEARCH : false;
+  -- Set to false to close again when an expiry finds the head at E.
+  WAIT_FOR_RELEASE : true;
 
 type
   slot_t    : 0..NSLOT-1;
@@ -387,10 +389,14 @@ begin
         o.post_probe := held_count(v) > 0;
         o.post_expiry := true;
         settle(v, false, o);
+      elsif h != NSLOT & v.held[h].seq = v.E & WAIT_FOR_RELEASE then
+        -- expire again behind the release probe
+        o.post_expiry := true;
       else
         o.action := A_CLOSE;
         if h != NSLOT then target := v.held[h].seq; else target := v.announced; endif;
         if target < v.E then error "window closure moves E backward"; endif;
+        if target = v.E then error "window closure loses nothing"; endif;
         if v.announced <= target then v.announced := 0; endif;
         advance(v, target, o);
       endif;
