@@ -11,15 +11,17 @@ what they found. This record keeps the runs that decided something.
 
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| messages | 6,476,618 | 49,099,603 | 143 s | no error |
-| pipeline | 6,916,133 | 28,818,360 | 180 s | no error |
+| messages | 6,194,904 | 47,188,505 | 121 s | no error |
+| pipeline | 5,156,791 | 20,169,278 | 117 s | no error |
 
-`make model` in a fresh clone of commit 40490cc ran both in 3 min 26 s and
-gave the messages figure above (the model took 146 s there). The messages
-model has not changed since, and it was not run again.
+These are the runs of `make model` with the expiry that waits for the
+release of the packet at E, under Expiry with the head at E below. Before
+that change the same command gave 6,476,618 states in 124 s for messages
+and 6,916,133 states in 170 s for pipeline, which are the figures of the
+runs below.
 
-The pipeline figure is run 8 below, the model of three slots with linked
-records, from `make model MURPHI_MODELS=pipeline` at commit 385ecfc.
+The earlier pipeline figure is run 8 below, the model of three slots with
+linked records, from `make model MURPHI_MODELS=pipeline` at commit 385ecfc.
 Run 7, the two-slot model of the forwarding tracker of commit de7d94b,
 explored 2,499,410 states in 46 s. The model
 of the stalled tracker of commit 1060b9f passed with 2,329,197 states in
@@ -145,6 +147,38 @@ cases `record_rank_below_d1` to `d4` pass. Run 8c shows that an internal event
 one or two cycles behind a hold would read a successor link that is not yet
 written, so the spacing also protects the links. Run 8e was made by deleting
 one line of the model and shows that the invariant on the links can fail.
+
+## Expiry with the head at E
+
+With CH_TIME_LIMIT 0 the window that a closure restarts is expired again at
+once, and an expiry taken before the release probe of the new head found
+the lowest held packet at E. The old rule closed the window again with
+E' = E, so the tracker counted a second closure and a second lost event of
+amount 0 for every gap. Neither model failed, because a closure to E passed
+"loss does not start at the next message" and no model counts closures.
+
+Both models now check that a closure moves E forward ("window closure
+loses nothing"), and the message model checks that a held packet at E has
+its probe queued. An expiry that finds the head at E does nothing and is
+posted again behind the release, and `WAIT_FOR_RELEASE` false gives back
+the old rule:
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| messages, old rule | `WAIT_FOR_RELEASE` false, one thread | 691 | window closure loses nothing |
+| pipeline, old rule | `WAIT_FOR_RELEASE` false, one thread | 783,238 | window closure loses nothing, 27 s |
+| messages | new rule, `make model` | 6,194,904 | no error, 121 s |
+| pipeline | new rule, `make model` | 5,156,791 | no error, 117 s |
+
+In the message model feed A loses 1 and holds 2 and 3, which passes the
+count threshold of 1 and queues an expiry. Feed B then forwards 1, and the
+probe of 2 is queued behind that expiry, which closes at 2. In the pipeline
+model packet 2 is held and time expires its window. The expiry is taken
+while the forward of packet 1 is in the pipeline, and it is decided after
+that forward has moved E onto 2 and queued the probe of 2, so it closes at
+2 too. Both
+models explore fewer states with the new rule, because the closures with
+nothing lost and the probes they posted are gone.
 
 ## What each model leaves out
 
