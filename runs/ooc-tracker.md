@@ -675,6 +675,32 @@ were placed with one to three seeds as the table shows, and only run 33 and
 left in LUT RAM, for the reason given in Memories of Sequence tracker rules,
 and no DP16KD beyond the 12 was tried.
 
+## Expiry with the head at E
+
+An expiry that finds the head at E now does nothing and sets the channel's
+expiry request (Window closure in Sequence tracker rules), which adds one
+compare term to two rows of stage C. The tracker was placed out of context
+with `make build/ooc/tracker-s8.log` (grade 8, seed 1, static placer), from
+the source before the change and after it:
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 12,355 | 12,344 |
+| CCU2C | 3,170 | 3,170 |
+| TRELLIS_FF | 9,016 | 9,016 |
+| TRELLIS_COMB after packing | 21,065 | 21,054 |
+| Grade 8, seed 1 (MHz) | 97.00 | 100.23 |
+
+```
+before: ERROR: Max frequency for clock 'clk': 97.00 MHz (FAIL at 167.00 MHz)
+before: Source k_seq_TRELLIS_FF_Q.Q to c_near_TRELLIS_FF_Q.DI, 3.50 ns logic, 6.81 ns routing
+after:  ERROR: Max frequency for clock 'clk': 100.23 MHz (FAIL at 167.00 MHz)
+after:  Source k_word_TRELLIS_FF_Q_3.Q to c_s_eq_TRELLIS_FF_Q_1.DI, 3.02 ns logic, 6.96 ns routing
+```
+
+Neither worst path passes through the expiry rows, so the difference is
+placement noise. Other seeds and grade 7 were not run.
+
 ## Why the unit is large and slow
 
 The report has no hierarchy, so the split below is estimated from the
