@@ -283,8 +283,7 @@ g3_fill_stream         fills from both feeds at line rate on a channel with
                        twelve gaps
 w1_zero_limits         five one-message gaps on each of three channels with
                        CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
-                       counted as exactly one loss and one closure (listed
-                       miss)
+                       counted as exactly one loss and one closure
 h1_host_worst          host frames at line rate, a host FIFO that overflows
                        and a bridge reset while it is full
 c2_copy_bus            all twelve ports at line rate with 1,505-byte frames in
@@ -312,12 +311,9 @@ retry is accepted only for a range that was open in the 4,096 cycles before
 it, so g2_closure_storm keeps CH_RETRY at 2,500 for 120 us after the closure
 before it sets it to 0 to end the run.
 
-The model posts the same second expiry as the tracker when a window with a
-limit of 0 closes while its released packet waits at ``E``, so the
-comparison with the model cannot see the double count. w1_zero_limits
-therefore states its figures with the ``exact`` key, and its run against the
-model's own trace is a listed miss (``model/w1_zero_limits``) of ``make
-model-test``.
+A comparison with the model alone cannot see a loss counted twice, because
+the model and the tracker follow the same rules. w1_zero_limits therefore
+states its figures with the ``exact`` key.
 
 Running it
 ----------
