@@ -647,8 +647,10 @@ module host_bridge #(
     wire         hf_hold;
 
     // generate host messages
-    localparam G_IDLE = 3'd0, G_RESP = 3'd1, G_SCAN = 3'd2, G_HDR = 3'd3, G_DATA = 3'd4, G_DROP = 3'd5;
+    localparam G_IDLE = 3'd0, G_RESP = 3'd1, G_SCAN = 3'd2, G_HDR = 3'd3, G_DATA = 3'd4, G_DROP = 3'd5,
+               G_WAIT = 3'd6;
     reg [2:0]  g_state;
+    reg [2:0]  g_resume;
     reg [39:0] g_shift;
     reg [2:0]  g_left;
     reg [1:0]  g_pipe;
@@ -660,7 +662,8 @@ module host_bridge #(
     reg [3:0]  g_byte;
 
     assign resp_take = (g_state == G_IDLE) && resp_valid;
-    assign hf_hold   = (g_state == G_SCAN) || (g_state == G_HDR) || (g_state == G_DATA);
+    assign hf_hold   = (g_state == G_SCAN) || (g_state == G_WAIT) || (g_state == G_HDR) ||
+                       (g_state == G_DATA) || (g_resume != G_IDLE);
 
     wire [7:0] frame_byte = hf_data[{1'b0, g_byte, 3'b000} +: 8];
 
@@ -674,6 +677,7 @@ module host_bridge #(
     always @(posedge clk_bridge) begin
         if (rst_bridge) begin
             g_state        <= G_IDLE;
+            g_resume       <= G_IDLE;
             g_shift        <= 40'd0;
             g_left         <= 3'd0;
             g_pipe         <= 2'd0;
@@ -697,12 +701,15 @@ module host_bridge #(
             g_pipe     <= {g_pipe[0], hf_en};
 
             case (g_state)
-                // answer registers first
+                // answer registers first, then go on with a frame
                 G_IDLE: begin
                     if (resp_valid) begin
                         g_shift <= resp_read ? {RSP_RDATA, resp_data} : {RSP_WACK, 32'd0};
                         g_left  <= resp_read ? 3'd4 : 3'd0;
                         g_state <= G_RESP;
+                    end else if (g_resume != G_IDLE) begin
+                        g_resume <= G_IDLE;
+                        g_state  <= g_resume;
                     end else if (!hf_empty) begin
                         hf_en   <= 1'b1;
                         g_first <= 1'b1;
@@ -718,9 +725,17 @@ module host_bridge #(
                         if (g_left == 3'd0)
                             g_state <= G_IDLE;
                     end
+
+                    // give up a set-aside frame when the core side resets
+                    if (!hf_ready && g_resume != G_IDLE) begin
+                        hf_rewind <= 1'b1;
+                        g_resume  <= G_IDLE;
+                    end
                 end
 
-                // find the frame length
+                // Find the frame length. An answer that becomes ready sets the
+                // scan aside once no word is in flight, and the scan goes on
+                // from the same word afterwards, so answers cannot starve it.
                 G_SCAN: begin
                     if (g_pipe[1]) begin
                         g_first <= 1'b0;
@@ -734,13 +749,13 @@ module host_bridge #(
                             hf_rewind <= 1'b1;
                             g_len     <= scan_len;
                             g_rem     <= scan_len;
-                            g_shift   <= {RSP_RECV, 7'd0, g_first ? hf_data[FEED_BIT] : g_feed,
-                                          5'd0, scan_len, 8'd0};
-                            g_left    <= 3'd3;
-                            g_state   <= G_HDR;
+                            g_state   <= G_WAIT;
                         end else if (!hf_ready) begin
                             hf_rewind <= 1'b1;
                             g_state   <= G_IDLE;
+                        end else if (resp_valid) begin
+                            g_resume <= G_SCAN;
+                            g_state  <= G_IDLE;
                         end else begin
                             hf_en <= !hf_empty;
                         end
@@ -748,7 +763,28 @@ module host_bridge #(
                         hf_rewind <= 1'b1;
                         g_state   <= G_IDLE;
                     end else if (!hf_en && g_pipe == 2'd0) begin
-                        hf_en <= !hf_empty;
+                        if (resp_valid) begin
+                            g_resume <= G_SCAN;
+                            g_state  <= G_IDLE;
+                        end else
+                            hf_en <= !hf_empty;
+                    end
+                end
+
+                // Begin the RECEIVE only when its first byte can leave at once.
+                // A byte left waiting in the transmit buffer would hold back
+                // every answer that becomes ready behind it.
+                G_WAIT: begin
+                    if (!hf_ready) begin
+                        hf_rewind <= 1'b1;
+                        g_state   <= G_IDLE;
+                    end else if (resp_valid) begin
+                        g_resume <= G_WAIT;
+                        g_state  <= G_IDLE;
+                    end else if (!tx_any && !txe_q) begin
+                        g_shift <= {RSP_RECV, 7'd0, g_feed, 5'd0, g_len, 8'd0};
+                        g_left  <= 3'd3;
+                        g_state <= G_HDR;
                     end
                 end
 

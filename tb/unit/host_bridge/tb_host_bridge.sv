@@ -451,6 +451,7 @@ module tb_host_bridge;
                  $time, answered, worst, overtaken, first_miss);
     endtask
 
+    integer received_at;
     integer n, k, held, before_errors, before_writes, before_reads, zero_answers, real_answers;
 
     initial begin
@@ -543,7 +544,7 @@ module tb_host_bridge;
         split_messages = 0;
         case_end();
 
-        // a register answer goes ahead of a waiting RECEIVE, never into one
+        // a register answer goes ahead of a RECEIVE that has not begun
         case_begin("answer_ahead");
         host_busy = 1;
         repeat (20) @(negedge clk_bridge);
@@ -554,10 +555,51 @@ module tb_host_bridge;
         repeat (200) @(negedge clk_bridge);
         host_busy = 0;
         want.delete();
-        want.push_back($sformatf("receive 0 500 %08h", frame_hash(500, 51)));
         want.push_back($sformatf("data %08h", {16'h0020, ~16'h0020}));
+        want.push_back($sformatf("receive 0 500 %08h", frame_hash(500, 51)));
         want.push_back($sformatf("receive 1 400 %08h", frame_hash(400, 53)));
         expect_messages("answer ahead");
+
+        // stall the host inside a RECEIVE: the answer waits for its end
+        push_host_frame(0, 500, 55);
+        push_host_frame(1, 400, 57);
+        for (n = 0; n < 4000 && to_host.size() < 20; n = n + 1)
+            @(negedge clk_bridge);
+        check(to_host.size() >= 20, "the first RECEIVE did not begin");
+        host_busy = 1;
+        cmd_read(16'h0021);
+        repeat (300) @(negedge clk_bridge);
+        host_busy = 0;
+        want.delete();
+        want.push_back($sformatf("receive 0 500 %08h", frame_hash(500, 55)));
+        want.push_back($sformatf("data %08h", {16'h0021, ~16'h0021}));
+        want.push_back($sformatf("receive 1 400 %08h", frame_hash(400, 57)));
+        expect_messages("answer behind a RECEIVE that has begun");
+        case_end();
+
+        // Send each READ 2 us after the last answer. The gaps are shorter than
+        // the 4.75 us that the engine needs to find the length of this frame.
+        case_begin("receive_between_answers");
+        push_host_frame(1, 1514, 61);
+        received_at = -1;
+        for (n = 0; n < 24; n = n + 1) begin
+            cmd_read(16'h0040 + n);
+            for (k = 0; k < 4000 && (messages.size() == 0 || messages[messages.size() - 1].substr(0, 3) != "data"); k = k + 1) begin
+                @(negedge clk_bridge);
+                parse_host();
+            end
+            check(messages.size() > 0 && messages[messages.size() - 1] == $sformatf("data %08h", {16'h0040 + n[15:0], ~(16'h0040 + n[15:0])}),
+                  $sformatf("answer to read %0d", n));
+            foreach (messages[m])
+                if (messages[m].substr(0, 6) == "receive" && received_at < 0)
+                    received_at = n;
+            messages.delete();
+            repeat (120) @(negedge clk_bridge);
+        end
+        want.delete();
+        expect_messages("receive between answers");
+        $display("INFO %0d ns: RECEIVE complete before the answer to read %0d", $time, received_at);
+        check(received_at >= 0 && received_at < 12, "RECEIVE held back by answers with the bridge idle between them");
         case_end();
 
         // READ_DATA goes ahead of every RECEIVE not yet begun when it is ready
@@ -588,6 +630,7 @@ module tb_host_bridge;
                     cmd_read(16'h0010 + n);
             end
         join
+        // answers ready before the RECEIVE begins go ahead of it
         want.delete();
         want.push_back($sformatf("receive 0 300 %08h", frame_hash(300, 31)));
         for (n = 0; n < 5; n = n + 1)
