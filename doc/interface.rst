@@ -310,13 +310,30 @@ Byte   Direction  Name       Rest of the message
 0xB3   to host    RECEIVE    feed (1), length (2), frame bytes without FCS
 =====  =========  =========  =================================================
 
-Register commands are answered in order, and register answers go ahead of
-RECEIVE messages. RESET has no answer. After a RESET that names the bridge,
-wait 1 us before you send the next command, because bytes taken before the
-reset acts are lost. A READ or WRITE that meets a core reset
-is answered with zero data or acknowledged, and has no effect. One that
-reaches the core in the first cycle after the reset ends is carried out.
-SEND frames are dropped while the core is in reset.
+Register commands are answered in order. A register answer goes ahead of
+every RECEIVE message that has not begun when the answer is ready, and never
+breaks into one that has. The engine reads each host frame once to find its
+length before it begins the RECEIVE, which takes up to 4.75 us for 1,514
+bytes. An answer that becomes ready meanwhile is sent first, and the reading
+then goes on from where it stopped. A RECEIVE begins when the engine commits
+to it, one bridge cycle before it hands the first byte to the bridge port,
+and it commits only when no answer is ready, every byte before it has been
+taken and TXE# is low. The byte then reaches the pins unless TXE# rises
+first, at the latest after one read burst, which the engine ends at 64 bytes
+when it has a byte to write.
+
+A RECEIVE therefore waits only while answers are ready or still being
+taken, and a host that keeps register traffic going back to back can hold
+host frames back for as long as it does so. Host frames that arrive
+meanwhile are dropped and counted once the host receive FIFO is full (see
+"Host path" in the specification).
+
+RESET has no answer. After a RESET that names the bridge, wait 1 us before
+you send the next command, because bytes taken before the reset acts are
+lost. A READ or WRITE that meets a core reset is answered with zero data or
+acknowledged, and has no effect. One that reaches the core in the first
+cycle after the reset ends is carried out. SEND frames are dropped while the
+core is in reset.
 
 The feed byte of SEND and RECEIVE is 0 for feed A and 1 for feed B. RECEIVE
 takes it from bit 7 of the meta field of the frame's first word. The length

@@ -541,9 +541,12 @@ global_regs     every global register, SESSION_FLAGS, ``tick`` and
                 PHY model, a command while busy, and a core reset.
 host_bridge     WRITE and READ in order, an unanswered read, stray bytes,
                 SEND with good and bad feed bytes and lengths, RECEIVE,
-                an answer ahead of a waiting RECEIVE, READs of ID among
-                waiting 1,000-byte frames with the host reading at full
-                speed and 1 us in every 5 us, host back-pressure,
+                an answer ahead of a RECEIVE that has not begun and
+                behind one that has, a RECEIVE between READs spaced
+                closer than its length scan, READs of ID among waiting
+                1,000-byte frames with the host reading at full speed and
+                1 us in every 5 us, a core reset while answers hold a
+                frame scan aside, host back-pressure,
                 RESET, commands while the core is in reset, and a bridge
                 reset in mid-message.
 ==============  ============================================================
