@@ -614,6 +614,31 @@ module tb_host_bridge;
         host_bursts = 0;
         case_end();
 
+        // Reset the core while answers that fill the transmit buffer hold a
+        // frame scan aside. The frame is flushed and the next one is whole.
+        case_begin("core_reset_set_aside");
+        host_busy = 1;
+        repeat (20) @(negedge clk_bridge);
+        push_host_frame(0, 1514, 71);
+        for (n = 0; n < 6; n = n + 1)
+            cmd_read(16'h0060 + n);
+        repeat (150) @(negedge clk_bridge);
+        check(dut.g_resume != 0, "no frame set aside when the core reset begins");
+        rst_core = 1;
+        repeat (40) @(negedge clk_core);
+        rst_core = 0;
+        repeat (20) @(negedge clk_bridge);
+        host_busy = 0;
+        push_host_frame(1, 300, 73);
+        want.delete();
+        want.push_back($sformatf("receive 1 300 %08h", frame_hash(300, 73)));
+        for (n = 0; n < 6; n = n + 1)
+            want.push_back($sformatf("data %08h", {16'h0060 + n[15:0], ~(16'h0060 + n[15:0])}));
+        split_messages = 1;
+        expect_messages("core reset with a frame set aside");
+        split_messages = 0;
+        case_end();
+
         // the host side stalls: nothing is lost, and answers may overtake the frame
         case_begin("host_backpressure");
         fork
@@ -630,7 +655,6 @@ module tb_host_bridge;
                     cmd_read(16'h0010 + n);
             end
         join
-        // answers ready before the RECEIVE begins go ahead of it
         want.delete();
         want.push_back($sformatf("receive 0 300 %08h", frame_hash(300, 31)));
         for (n = 0; n < 5; n = n + 1)
