@@ -180,6 +180,48 @@ cell packing of nextpnr needs pads. `host_bridge` asks for I/O cells only
 when `mdf_top` sets its `PIN_REGISTERS` parameter. The routed check of the
 whole design confirms the packing.
 
+## Answers ahead of a RECEIVE not yet begun
+
+The message generator used to commit to a host frame as soon as no answer
+was waiting and then read the whole frame to find its length, without
+looking at `resp_valid`, so a READ answered during that scan (up to 4.75 us
+for 1,514 bytes) waited for the entire RECEIVE. A RECEIVE header placed in a
+transmit buffer that the host was not reading held answers back in the same
+way. The scan now stops for a ready answer once no word is in flight and
+goes on from the same word afterwards, keeping the receive FIFO hold. A
+frame whose length is known waits in `G_WAIT` until no answer is ready, the
+transmit buffer is empty and TXE# is low. A rewind on each answer was not
+used, because READs spaced closer than the scan would then hold a frame back
+for good, which the unit case `receive_between_answers` shows (no RECEIVE in
+24 READs with that variant).
+
+The out-of-context runs of `host_bridge` at 167 MHz, grade 8, static placer,
+before (main at 023687f) and after the change:
+
+| Seed | clk_core before | clk_core after | clk_bridge before | clk_bridge after |
+|---|---|---|---|---|
+| default | 185.67 MHz | 189.11 MHz | 168.24 MHz | 172.00 MHz |
+| 2 | 180.47 MHz | 178.64 MHz | 169.95 MHz | 170.39 MHz |
+| 3 | 187.27 MHz | 183.05 MHz | 183.79 MHz | 169.06 MHz |
+
+The unit has 1,685 TRELLIS_COMB cells and 1,235 flip-flops after the change
+(1,675 and 1,236 before) and still five DP16KD. The worst bridge path is
+unchanged in kind, from `g_state` through `tx_push` into the transmit level
+flags:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_state_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.81 Source tx_full_TRELLIS_FF_Q.DI
+```
+
+On grade 7, default seed, both clocks still miss 167 MHz: clk_core 158.10
+and clk_bridge 146.16 MHz (159.87 and 139.72 MHz before).
+
+`tb/host/run.sh` fails the same way before and after the change, and the
+Makefile does not run it. Its Icarus build lacks `pipe_reg` in its source
+list, and its Verilator run reads 0 from register 0x0004 where it expects
+0x100. The results in "Tests" above are those of its last passing commit.
+
 ## Not checked
 
 - Hold times in general. nextpnr reported no hold analysis for these runs.
