@@ -220,7 +220,7 @@ and clk_bridge 146.16 MHz (159.87 and 139.72 MHz before).
 `tb/host/run.sh` fails the same way before and after the change, and the
 Makefile does not run it. Its Icarus build lacks `pipe_reg` in its source
 list, and its Verilator run reads 0 from register 0x0004 where it expects
-0x100. The results in "Tests" above are those of its last passing commit.
+0x100. The figures in "Tests" above are from an earlier commit.
 
 ## Not checked
 
