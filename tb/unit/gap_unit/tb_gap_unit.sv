@@ -83,6 +83,10 @@ module tb_gap_unit;
     logic [`ST_W-1:0]     stat_id     [$];
     logic [`ST_AMT_W-1:0] stat_amount [$];
 
+    // cycles per word drained, 1 unless a case paces the transmitters at line rate
+    integer drain_period = 1;
+    integer drain_phase = 0;
+
     integer f;
     initial begin
         for (f = 0; f < 2; f = f + 1) begin
@@ -101,8 +105,8 @@ module tb_gap_unit;
                 in_frame[f] = 0;
             end
 
-            // drain one word per cycle
-            if (fifo_used[f] > 0 && !fifo_block[f])
+            // drain one word per drain_period cycles
+            if (fifo_used[f] > 0 && !fifo_block[f] && drain_phase == 0)
                 fifo_used[f] = fifo_used[f] - 1;
 
             if (ftx_we[f] && !rst) begin
@@ -112,6 +116,8 @@ module tb_gap_unit;
                 collect(f, ftx_word);
             end
         end
+
+        drain_phase = drain_phase + 1 >= drain_period ? 0 : drain_phase + 1;
 
         if (st_valid && !rst) begin
             stat_id.push_back(st_id);
@@ -1081,6 +1087,64 @@ module tb_gap_unit;
         for (k = 24; k < 26; k = k + 1)
             gap(`GAP_CLOSE, k, 0, 0);
         idle(200);
+        case_end();
+
+        // Opens at the 42-cycle spacing of both feeds full of minimum frames,
+        // each a new one-message range, with the transmitters draining a
+        // 64-byte request in its 84-cycle wire slot. Once gap_room has fallen,
+        // the opens must still be taken at the unit's rate of one per 67
+        // cycles or better, as "Gap operation queue" states, but each open
+        // waits for the request builder and goes at one per 84 cycles.
+        case_begin("open_rate_at_line_rate");
+        for (k = 0; k < 32; k = k + 1)
+            set_channel(k, 0, 32'd100_000_000);
+        idle(200);
+        drain_period = 21;
+        begin_frames();
+        full_pushes = 0;
+        most_queued = 0;
+        begin
+            bit [ROOM_DELAY-1:0]  room_seen;
+            integer taken, cycle, low_at, taken_at_low;
+            room_seen = 0;
+            taken = 0;
+            low_at = -1;
+            taken_at_low = 0;
+            for (cycle = 0; low_at < 0 ? cycle < 80000 : cycle < low_at + 8040; cycle = cycle + 1) begin
+                @(negedge clk);
+                gap_valid = 0;
+                if (cycle % 42 == 0 && room_seen[ROOM_DELAY-1]) begin
+                    gap_valid = 1;
+                    gap_op = `GAP_OPEN;
+                    gap_ch = taken % 32;
+                    gap_lo = 64'd1000 + 4 * (taken / 32);
+                    gap_hi = 64'd1001 + 4 * (taken / 32);
+                    taken = taken + 1;
+                end
+                if (!gap_room && low_at < 0) begin
+                    low_at = cycle;
+                    taken_at_low = taken;
+                end
+                for (k = ROOM_DELAY - 1; k > 0; k = k - 1)
+                    room_seen[k] = room_seen[k-1];
+                room_seen[0] = gap_room;
+            end
+            @(negedge clk);
+            gap_valid = 0;
+            $display("INFO %0d ns: %0d opens taken, gap_room low at cycle %0d, %0d taken in the 8,040 cycles after, %0d queued at most, %0d requests sent",
+                     $time, taken, low_at, taken - taken_at_low, most_queued, frames_since(mark));
+            check(low_at < 0 || taken - taken_at_low >= 8040 / 67,
+                  $sformatf("%0d opens taken in 8,040 cycles after gap_room fell, fewer than one per 67 cycles", taken - taken_at_low));
+            check_eq(full_pushes, 0, "pushes into a full queue");
+        end
+
+        // drain at full speed and clear the channels
+        drain_period = 1;
+        for (n = 0; n < 200000 && !(dut.op_empty && !dut.pend_valid && dut.state == 4'd0); n = n + 1)
+            @(negedge clk);
+        for (k = 0; k < 32; k = k + 1)
+            gap(`GAP_CLOSE, k, 0, 0);
+        idle(2000);
         case_end();
 
         // CH_RETRY written at the edge where an operation or the scan reads it
