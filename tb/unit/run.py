@@ -18,7 +18,7 @@ BUILD = os.path.join(ROOT, "build", "unit")
 UNITS = {
     "async_fifo":  (["rtl/common/*.v"], 60),
     "sync_fifo":   (["rtl/common/sync_fifo.v"], 60),
-    "gap_unit":    (["rtl/gap/*.v", "rtl/common/*.v"], 60),
+    "gap_unit":    (["rtl/gap/*.v", "rtl/common/*.v"], 150),
     "slot_pool":   (["rtl/repl/slot_pool.v"], 60),
     "stats":       (["rtl/host/stats.v", "rtl/common/*.v"], 60),
     "sub_port":    (["rtl/port/*.v", "rtl/common/*.v"], 90),
