@@ -2054,9 +2054,12 @@ module tracker (
         post_ch     = rearm_pick ? rearm_code : exp_pick ? exp_code : probe_code;
     end
 
-    // isolate the lowest request
+    // Hold back the expiry of a channel whose probe waits as a request.
+    // Expiries go ahead of probes, and one taken before the release only
+    // waits and is picked again, so a few such channels could keep every
+    // probe out of the queue for good.
     wire [31:0] rearm_left = rearm_req & ~rearm_hot;
-    wire [31:0] exp_left   = (expired | exp_req) & win_bit & ~exp_pending & ~exp_hot;
+    wire [31:0] exp_left   = (expired | exp_req) & win_bit & ~exp_pending & ~exp_hot & ~probe_req;
     wire [31:0] probe_left = probe_req & ~probe_pending & ~probe_hot;
     wire [31:0] rearm_low  = rearm_left & (~rearm_left + 32'd1);
     wire [31:0] exp_low    = exp_left & (~exp_left + 32'd1);
