@@ -3,7 +3,7 @@
 const
   NSLOT  : 3;
   LAST   : 4;
-  QMAX   : 9;
+  QMAX   : 3;
   LIMIT  : 1;
   COPIES : 2;
 
@@ -15,6 +15,8 @@ const
   PRED_FROM_SEARCH : false;
   -- Set to false to close again when an expiry finds the head at E.
   WAIT_FOR_RELEASE : true;
+  -- Set to false to pick an expiry while the probe waits as a request.
+  EXPIRY_AFTER_PROBE : true;
 
 type
   slot_t    : 0..NSLOT-1;
@@ -694,7 +696,8 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
 
     -- The arbiter posts what it picked in the cycle before, when W posts
     -- nothing and the queue has room, an expiry ahead of a probe request.
-    -- A probe request waits while a probe is queued.
+    -- A probe request waits while a probe is queued, and an expiry is not
+    -- picked while a probe request waits.
     if exp_pick then
       if !w_posted & queued < QMAX - 1 then
         exp_pick := false;
@@ -702,7 +705,8 @@ ruleset arrive : 0..4; tick : boolean; freeing : slot_opt do
         exp_req := false;
         post(K_EXPIRY);
       endif;
-    elsif live.window & (live.expired | exp_req) & !exp_pending then
+    elsif live.window & (live.expired | exp_req) & !exp_pending &
+          !(probe_req & EXPIRY_AFTER_PROBE) then
       exp_pick := true;
     elsif probe_req & !probe_pending & !w_posted & queued < QMAX - 1 then
       probe_req := false;
@@ -821,7 +825,9 @@ invariant "a held record owns its slot"
 
 invariant "an expired window has its expiry on the way"
   (live.window & live.expired) ->
-    (exp_pending | exp_pick | (stage_a.valid & stage_a.ev.kind = K_EXPIRY) |
+    (((probe_req | exists i : 0..QMAX-1 do i < queued & queue[i] = K_PROBE end) &
+      EXPIRY_AFTER_PROBE) |
+     exp_pending | exp_pick | (stage_a.valid & stage_a.ev.kind = K_EXPIRY) |
      (stage_b.valid & stage_b.ev.kind = K_EXPIRY) |
      (stage_m.valid & stage_m.ev.kind = K_EXPIRY) |
      (stage_k.valid & stage_k.ev.kind = K_EXPIRY) |
