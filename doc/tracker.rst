@@ -215,9 +215,9 @@ Request      Set by                             Posted
 re-arm       a CH_REARM write, or a re-arm      first
              step that finds no room
 expiry       the deadline compare, a hold over  second, at most one queued
-             the count threshold, or an expiry  per channel
-             that finds the lowest held packet
-             at or below ``E``, while the
+             the count threshold, or an expiry  per channel, and not while
+             that finds the lowest held packet  the channel has a probe
+             at or below ``E``, while the       request
              window is open
 probe        a probe that finds no room         last, and not while one
                                                 that a request posted for
@@ -229,6 +229,14 @@ request even when W sets it again in that cycle, because the posted event is
 taken after W's write and sees its result. A probe request waits while a
 probe that an earlier request of its channel posted is queued, for the same
 reason.
+
+The expiry of a channel with a probe request is held back until the probe is
+posted, and it is then posted behind the probe. Without this, an expiry that
+finds the head at ``E`` would be posted again as soon as it leaves the queue,
+and a few channels in that state could keep the expiry pick busy in every
+cycle, so no probe request would ever be posted. Every expiry that is still
+picked either moves its channel forward or waits for a probe that is already
+queued.
 
 Pipeline
 --------
@@ -437,11 +445,12 @@ after W from the ranks as W sees them, and drops a head as the RTL does. In
 every cycle the model may present a descriptor (packet 1, 2, 3 or 4 with one
 message, or an answer covering 1 and 2), let the time threshold pass or free
 a slot in the replicator. Descriptors go first as Event order describes, and
-a probe that finds the queue without room waits as a request. Every event is
-decided twice, once in stage C from the forwarded state, the corrected search
-and the linked head, and once atomically on a reference copy that takes the
-head and next record from the ranks, and the two decisions and the states
-after them must be equal.
+a probe that finds the queue without room waits as a request. The model's
+queue holds three events, so that a probe can find it without room. Every
+event is decided twice, once in stage C from the forwarded state, the
+corrected search and the linked head, and once atomically on a reference copy
+that takes the head and next record from the ranks, and the two decisions and
+the states after them must be equal.
 
 ===================  =========================================================
 Check                Meaning
@@ -457,7 +466,8 @@ order                the next message the subscribers expect equals ``E``
 requests             every message from ``E`` to ``R`` is held or lies in an
                      open range
 closed window        ``R = E``, nothing held and no open range
-deadlock             an expired window has its expiry queued, an open
+deadlock             an expired window has its expiry queued or waits for
+                     the probe of its channel, an open
                      window holds a packet or has an announced number above
                      ``E``, and a held packet at ``E`` has its probe queued
                      (message model)
@@ -567,4 +577,6 @@ that the run ends within five minutes. The A and B copies of a packet that
 fills the third slot are therefore not checked.
 A re-arm is the only event that drops a held packet above ``E``, so the
 correction of a search for such a drop is checked by neither model, only by
-the testbench cases r1_rearm_discard_0 to 16.
+the testbench cases r1_rearm_discard_0 to 16. Probe requests occur only in
+the pipeline model, which has one channel, so neither model checks that the
+expiries of several channels cannot keep a probe request from being posted.
