@@ -701,6 +701,32 @@ after:  Source k_word_TRELLIS_FF_Q_3.Q to c_s_eq_TRELLIS_FF_Q_1.DI, 3.02 ns logi
 Neither worst path passes through the expiry rows, so the difference is
 placement noise. Other seeds and grade 7 were not run.
 
+## Expiry held back behind a probe request
+
+The expiry pick now leaves out a channel whose probe waits as a request
+(Event order in Sequence tracker rules), which adds one input to each bit of
+the expiry request vector ahead of the lowest-bit search. The tracker was
+placed out of context with `make build/ooc/tracker-s8.log` (grade 8, seed 1,
+static placer). The source before the change differs from the one of the
+record above by the gap unit's room input, and it was not placed again, so
+the column before is that record's:
+
+| Figure | Before (previous record) | After |
+|---|---|---|
+| LUT4 | 12,344 | 12,253 |
+| CCU2C | 3,170 | 3,170 |
+| TRELLIS_FF | 9,016 | 9,016 |
+| TRELLIS_COMB after packing | 21,054 | 20,963 |
+| Grade 8, seed 1 (MHz) | 100.23 | 103.89 |
+
+```
+after: ERROR: Max frequency for clock 'clk': 103.89 MHz (FAIL at 167.00 MHz)
+after: Source k_word_TRELLIS_FF_Q_265.Q to c_s_eq_TRELLIS_FF_Q_4.DI, 3.21 ns logic, 6.42 ns routing
+```
+
+The worst path does not pass through the pick, so the difference is
+placement noise. Other seeds and grade 7 were not run.
+
 ## Why the unit is large and slow
 
 The report has no hierarchy, so the split below is estimated from the
