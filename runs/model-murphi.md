@@ -11,11 +11,14 @@ what they found. This record keeps the runs that decided something.
 
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| messages | 6,194,904 | 47,188,505 | 121 s | no error |
-| pipeline | 5,156,791 | 20,169,278 | 117 s | no error |
+| messages | 6,194,904 | 47,188,505 | 115 s | no error |
+| pipeline | 5,256,850 | 20,550,820 | 113 s | no error |
 
-These are the runs of `make model` with the expiry that waits for the
-release of the packet at E, under Expiry with the head at E below. Before
+These are the runs of `make model` with the pipeline model's queue of three
+and the expiry held back behind a probe request, under Expiry behind a probe
+request below. The runs with the expiry that waits for the release of the
+packet at E gave 6,194,904 states in 121 s for messages and 5,156,791 states
+in 117 s for pipeline, under Expiry with the head at E. Before
 that change the same command gave 6,476,618 states in 124 s for messages
 and 6,916,133 states in 170 s for pipeline, which are the figures of the
 runs below.
@@ -179,6 +182,32 @@ that forward has moved E onto 2 and queued the probe of 2, so it closes at
 2 too. Both
 models explore fewer states with the new rule, because the closures with
 nothing lost and the probes they posted are gone.
+
+## Expiry behind a probe request
+
+The pipeline model had a queue of nine, which its one channel never filled,
+so no probe ever waited as a request. An added invariant that the probe
+request is never set held over all 5,156,791 states. With a queue of three
+the same invariant fails after 28,618 states, so the request path is now
+reached, and the queue stays at three.
+
+An expiry that finds the head at E is posted again, and the RTL picks
+expiries ahead of probes, so several channels in that state could keep a
+probe request from ever being posted. The arbiter of the model, like the
+RTL, now picks no expiry while the probe waits as a request
+(`EXPIRY_AFTER_PROBE`), and the deadlock check accepts a window that waits
+for its probe:
+
+| Run | Configuration | States | Result |
+|---|---|---|---|
+| a | queue of three, expiry held back, deadlock check as before | 58,556 | an expired window has its expiry on the way |
+| b | as a, the check accepts only a waiting request | 92,893 | an expired window has its expiry on the way |
+| c | as a, the check accepts a waiting request or a queued probe | 5,256,850 | no error, 110 s |
+| d | queue of three, `EXPIRY_AFTER_PROBE` false | 5,181,069 | no error, 103 s |
+
+Run b fails in the cycle in which the probe is posted, because the expiry
+is picked in the cycle after. Run d passes because the starvation needs
+several channels, and the model has one, so it is checked by neither model.
 
 ## What each model leaves out
 
