@@ -47,9 +47,8 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'idle'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_valid'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_id'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_amount'*"
-// The overrun output of the port statistics merge is not counted anywhere, so an
-// event that finds its entry still full, which its sources are meant never to
-// cause, would be lost without a trace.
+// The overrun output of the port statistics merge is left open, because every
+// port presents an event only while its entry in the merge is free.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'overrun'*"
 
 // gap unit
@@ -67,10 +66,11 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/host/stats.v" -match "*'rb_we'*"
 lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'tx_hold'*"
 lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'tx_request'*"
 lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'tx_ack'*"
-// The time base and the latency clear are used only by the latency unit, which a
-// feed transmitter (REWRITE 0) does not have.
+// The time base, the latency clear and the statistics ready are used only by the
+// latency unit, which a feed transmitter (REWRITE 0) does not have.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/sub_port.v" -match "*'tick_gray'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/sub_port.v" -match "*'latency_clear'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/port/sub_port.v" -match "*'st_ready'*"
 // The egress word is 144 bits, four block RAM lanes of 36, and a frame word uses 134.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/tx_mac.v" -match "*'rd_data'*"
 // The last stage of the checksum token is named but not read.

@@ -2,13 +2,15 @@
 `include "mdf_defs.vh"
 
 module stats #(
-    parameter NSRC = 7
+    parameter             NSRC = 7,
+    parameter [NSRC-1:0]  LOW  = {NSRC{1'b0}}
 ) (
     input  wire                        clk,
     input  wire                        rst,
     input  wire [NSRC-1:0]             st_valid,
     input  wire [NSRC*`ST_W-1:0]       st_id,
     input  wire [NSRC*`ST_AMT_W-1:0]   st_amount,
+    output wire [NSRC-1:0]             st_ready,
 
     input  wire [15:0]                 rb_addr,
     input  wire [31:0]                 rb_wdata,
@@ -22,7 +24,7 @@ module stats #(
     localparam [`ST_W-1:0] LOST_ID = {`ST_GRP_GLOB, 5'd0, 4'd4};
 
     // queue each source
-    wire [NSRC-1:0] full, nonempty, multi, drop;
+    wire [NSRC-1:0] full, nonempty, multi, drop, room;
     wire [EW-1:0]   head [0:NSRC-1];
     reg  [NSRC-1:0] grant, pop;
 
@@ -32,7 +34,7 @@ module stats #(
             reg [EW-1:0] queue [0:15];
             reg [3:0]    wp, rp;
             reg [4:0]    count;
-            reg          any, several;
+            reg          any, several, space;
             wire         push = st_valid[k] && !full[k];
             wire [4:0]   count_next = count + {4'd0, push} - {4'd0, pop[k]};
 
@@ -47,6 +49,7 @@ module stats #(
                     count   <= 5'd0;
                     any     <= 1'b0;
                     several <= 1'b0;
+                    space   <= 1'b0;
                 end else begin
                     if (push)
                         wp <= wp + 4'd1;
@@ -55,12 +58,14 @@ module stats #(
                     count   <= count_next;
                     any     <= (count_next != 5'd0);
                     several <= (count_next > 5'd1);
+                    space   <= (count_next < 5'd13);
                 end
             end
 
             assign full[k]     = count[4];
             assign nonempty[k] = any;
             assign multi[k]    = several;
+            assign room[k]     = space;
             assign drop[k]     = st_valid[k] && full[k];
             assign head[k]     = queue[rp];
         end
@@ -104,10 +109,16 @@ module stats #(
     reg        read_granted;
     reg        sweep_answer;
 
+    // A source that waits on st_ready has three events in flight at most
+    // when it sees the flag, so the flag falls with three entries still free.
+    assign st_ready = room;
+
     // arbitrate between sources
     // A queue granted last cycle is popped in this one. It asks again only
-    // when it holds a second entry.
-    wire [NSRC-1:0] request = nonempty & (~grant | multi);
+    // when it holds a second entry. Sources in LOW are served only in cycles
+    // that no other source asks for.
+    wire [NSRC-1:0] asking  = nonempty & (~grant | multi);
+    wire [NSRC-1:0] request = (asking & ~LOW) != {NSRC{1'b0}} ? asking & ~LOW : asking;
     reg  [NSRC-1:0] above;
     wire [NSRC-1:0] masked = request & above;
     reg  [NSRC-1:0] first_masked, first_request, pick, pick_above;

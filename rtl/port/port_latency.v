@@ -20,6 +20,7 @@ module port_latency #(
     input  wire                 hold_core,
     input  wire                 clear_max,
     output reg  [15:0]          max_cycles,
+    input  wire                 st_ready,
     output reg                  st_valid,
     output reg  [`ST_W-1:0]     st_id,
     output reg  [`ST_AMT_W-1:0] st_amount
@@ -33,9 +34,8 @@ module port_latency #(
 
     localparam [3:0] COUNTER_LOST = 4'd13;
 
-    // Space events by 16 core cycles. The merge in front of the statistics
-    // unit keeps one entry per port and visits each of the 12 entries every
-    // 12 cycles, so the entry is always free again before the next event.
+    // Space events by 16 core cycles, so that the entry of the port in the
+    // merge shows the last event before the next one looks at st_ready.
     localparam [3:0] SPACING = 4'd15;
 
     // time base in the transmit domain
@@ -144,9 +144,9 @@ module port_latency #(
     reg        quiet;
     reg  [3:0] spacing;
     wire       lost_due  = lost_seen != lost_told;
-    wire       lost_emit = quiet && lost_due;
+    wire       lost_emit = quiet && st_ready && lost_due;
 
-    assign sample_take = quiet && !lost_due && request_seen != answer;
+    assign sample_take = quiet && st_ready && !lost_due && request_seen != answer;
 
     always @(posedge clk_core) begin
         if (hold_core) begin

@@ -9,6 +9,8 @@ module stat_merge #(
     input  wire [N-1:0]              in_valid,
     input  wire [N*`ST_W-1:0]        in_id,
     input  wire [N*`ST_AMT_W-1:0]    in_amount,
+    output wire [N-1:0]              in_ready,
+    input  wire                      st_ready,
     output reg                       st_valid,
     output reg  [`ST_W-1:0]          st_id,
     output reg  [`ST_AMT_W-1:0]      st_amount,
@@ -33,11 +35,13 @@ module stat_merge #(
         end
     endgenerate
 
-    // Visit the entries with a one-hot token, one step per cycle. An entry
-    // waits at most N cycles, so a source that spaces its events by more
-    // than N + 1 cycles always finds its entry free.
+    // Visit the entries with a one-hot token, one step per cycle, and take
+    // one only while the statistics unit has room. A source presents an
+    // event only when its entry is free.
     reg  [N-1:0] token;
-    wire [N-1:0] take = token & full;
+    wire [N-1:0] take = token & full & {N{st_ready}};
+
+    assign in_ready = ~full;
 
     always @(posedge clk) begin
         if (rst) begin

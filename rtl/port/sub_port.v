@@ -28,7 +28,8 @@ module sub_port #(
 
     output wire                st_valid,
     output wire [`ST_W-1:0]    st_id,
-    output wire [`ST_AMT_W-1:0] st_amount
+    output wire [`ST_AMT_W-1:0] st_amount,
+    input  wire                st_ready
 );
 
     // egress FIFO
@@ -184,7 +185,7 @@ module sub_port #(
                 .tick_gray(tick_gray), .tx_en(tx_en),
                 .rd_en(read_en), .rd_offset(read_offset), .rd_pop(read_pop), .rd_meta(read_data[`EW_META]),
                 .clk_core(clk_core), .rst_core(rst_core), .hold_core(write_hold), .clear_max(latency_clear),
-                .max_cycles(latency_max),
+                .max_cycles(latency_max), .st_ready(st_ready),
                 .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount)
             );
         end else begin : no_latency

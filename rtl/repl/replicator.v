@@ -58,6 +58,7 @@ module replicator (
     output wire                st_valid,
     output wire [`ST_W-1:0]    st_id,
     output wire [`ST_AMT_W-1:0] st_amount,
+    input  wire                st_ready,
 
     input  wire [15:0]         rb_addr,
     input  wire [31:0]         rb_wdata,
@@ -1794,7 +1795,7 @@ module replicator (
     wire        rec_empty = rec_wr == rec_rd;
     // The room flag is registered from pointers a cycle old and keeps two
     // entries spare, because the write enable reaches three block RAMs. A
-    // record that finds no room is lost, as at 512 before.
+    // record that finds no room is lost.
     reg         rec_room;
     wire        rec_full  = !rec_room;
 
@@ -1803,14 +1804,25 @@ module replicator (
 
     // The serializer sends the copied ports, their kind, the released
     // ports, the lag drops, the slot drops and then the host drop. Phases
-    // without a port are skipped, so a record takes one cycle per count.
+    // without a port are skipped, so a record takes one cycle per count
+    // that the statistics unit takes, and at least four cycles.
     reg  [5:0]    x_phase, x_left;
     reg  [NP-1:0] x_work, x_ports, x_lag, x_slot;
-    reg           x_single, x_ports_single, x_lag_single, x_slot_single;
+    reg           x_single, x_ports_single, x_lag_single, x_slot_single, x_final;
     reg           x_host_feed, x_through_slot;
     reg  [10:0]   x_len;
-    wire          x_busy  = |x_phase;
-    wire          rec_pop = !x_busy && !rec_reading && !rec_reading2 && !rec_loading && !rec_empty;
+    reg           x_busy;
+    wire          work_last;
+    wire          x_step  = x_busy && st_ready;
+    wire          x_done  = x_step && x_final;
+
+    // Hold the next record beside the serializer and fetch the one after it
+    // while the serializer works.
+    reg           next_valid;
+    reg  [50:0]   next_head;
+    reg  [5:0]    next_flags;
+    wire          x_take  = next_valid && (!x_busy || x_done);
+    wire          rec_pop = !rec_reading && !rec_reading2 && !rec_loading && !rec_empty && (!next_valid || x_take);
 
     // Register the record before the block RAM address and data, its push
     // as three terms.
@@ -1868,28 +1880,37 @@ module replicator (
         end
     end
 
+    always @(posedge clk) begin
+        next_valid <= !rst && (rec_loading || (next_valid && !x_take));
+        if (rec_loading) begin
+            next_head  <= rec_head;
+            next_flags <= rec_flags;
+        end
+    end
+
     reg                 st_valid_q;
     reg [`ST_W-1:0]     st_id_q;
     reg [`ST_AMT_W-1:0] st_amount_q;
 
     // phases: copy, kind, released, lag drop, slot drop, host drop
-    wire [NP-1:0] load_ports = rec_head[11:0];
-    wire [NP-1:0] load_lag   = rec_head[36:25];
-    wire [NP-1:0] load_slot  = rec_head[48:37];
-    wire          any_ports  = rec_flags[0];
-    wire          any_lag    = rec_flags[1];
-    wire [5:0]    load_flags = {rec_head[49], rec_flags[2], any_lag, rec_head[13] && any_ports, any_ports, any_ports};
+    wire [NP-1:0] load_ports = next_head[11:0];
+    wire [NP-1:0] load_lag   = next_head[36:25];
+    wire [NP-1:0] load_slot  = next_head[48:37];
+    wire          any_ports  = next_flags[0];
+    wire          any_lag    = next_flags[1];
+    wire [5:0]    load_flags = {next_head[49], next_flags[2], any_lag, next_head[13] && any_ports, any_ports, any_ports};
     wire [5:0]    load_phase = lowest6(load_flags);
     wire [NP-1:0] load_work  = any_ports ? load_ports : any_lag ? load_lag : load_slot;
-    wire          ports_single = rec_flags[3];
-    wire          lag_single   = rec_flags[4];
-    wire          slot_single  = rec_flags[5];
+    wire          ports_single = next_flags[3];
+    wire          lag_single   = next_flags[4];
+    wire          slot_single  = next_flags[5];
     wire          load_single  = any_ports ? ports_single : any_lag ? lag_single : slot_single;
 
     // Drop the lowest port, or move to the next phase after the last one.
-    // Whether the work vector has one port left is kept in a register.
+    // Whether the work vector has one port left, and whether the record
+    // has one event left, are kept in registers.
     wire [NP-1:0] work_rest  = x_work & (x_work - 1'b1);
-    wire          work_last  = x_phase[5] || x_single;
+    assign        work_last  = x_phase[5] || x_single;
     wire [5:0]    next_phase = lowest6(x_left);
     wire [NP-1:0] next_work  = ({NP{|next_phase[2:0]}} & x_ports) | ({NP{next_phase[3]}} & x_lag) |
                                ({NP{next_phase[4]}} & x_slot);
@@ -1900,31 +1921,38 @@ module replicator (
     always @(posedge clk) begin
         if (rst) begin
             x_phase    <= 6'd0;
+            x_busy     <= 1'b0;
+            x_final    <= 1'b0;
             st_valid_q <= 1'b0;
         end else begin
-            st_valid_q <= x_busy;
-            if (rec_loading) begin
+            st_valid_q <= x_step;
+            if (x_take) begin
                 x_phase        <= load_phase;
+                x_busy         <= |load_flags;
                 x_left         <= load_flags & ~load_phase;
                 x_work         <= load_work;
                 x_single       <= load_single;
+                x_final        <= load_single && (load_flags & ~load_phase) == 6'd0;
                 x_ports_single <= ports_single;
                 x_lag_single   <= lag_single;
                 x_slot_single  <= slot_single;
                 x_ports        <= load_ports;
                 x_lag          <= load_lag;
                 x_slot         <= load_slot;
-                x_through_slot <= rec_head[12];
-                x_len          <= rec_head[24:14];
-                x_host_feed    <= rec_head[50];
-            end else if (x_busy && work_last) begin
+                x_through_slot <= next_head[12];
+                x_len          <= next_head[24:14];
+                x_host_feed    <= next_head[50];
+            end else if (x_step && work_last) begin
                 x_phase  <= next_phase;
+                x_busy   <= |x_left;
                 x_left   <= x_left & ~next_phase;
                 x_work   <= next_work;
                 x_single <= next_single;
-            end else if (x_busy) begin
+                x_final  <= next_single && (x_left & ~next_phase) == 6'd0;
+            end else if (x_step) begin
                 x_work   <= work_rest;
                 x_single <= two_or_none12(x_work);
+                x_final  <= two_or_none12(x_work) && x_left == 6'd0;
             end
         end
 

@@ -239,6 +239,11 @@ module mdf_top #(
     wire [`ST_W-1:0]   st_id_fa, st_id_fb, st_id_class, st_id_track, st_id_gap, st_id_repl, st_id_host;
     wire [`ST_AMT_W-1:0] st_amt_fa, st_amt_fb, st_amt_class, st_amt_track, st_amt_gap, st_amt_repl, st_amt_host;
 
+    // only the port merge and the replicator wait for room
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]           st_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     feed_port #(.FEED(0)) feed_a (
         .clk_rx(clk_rx_a), .rst_rx(rst_rx_a),
         .rx_data(rx_data_a), .rx_dv(rx_dv_a), .rx_er(rx_er_a),
@@ -403,7 +408,7 @@ module mdf_top #(
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
         .eg_we(eg_we), .eg_word(eg_word), .eg_free(eg_free), .port_idle(port_idle),
         .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online && host_enable),
-        .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl),
+        .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl), .st_ready(st_ready[5]),
         .rb_addr(unit_addr[5]), .rb_wdata(unit_wdata[5]), .rb_we(unit_we[5]), .rb_re(unit_re[5]),
         .rb_rdata(rd_repl), .rb_rack(ack_repl)
     );
@@ -435,6 +440,7 @@ module mdf_top #(
     wire [`NPORT-1:0]           st_valid_sub;
     wire [`NPORT*`ST_W-1:0]     st_id_sub;
     wire [`NPORT*`ST_AMT_W-1:0] st_amt_sub;
+    wire [`NPORT-1:0]           st_ready_sub;
 
     genvar p;
     generate
@@ -452,7 +458,7 @@ module mdf_top #(
                 .rb_we(unit_we[6 + bank_group(p)]), .rb_re(unit_re[6 + bank_group(p)]),
                 .rb_rdata(rd_port[p]), .rb_rack(ack_port[p]),
                 .st_valid(st_valid_sub[p]), .st_id(st_id_sub[p*`ST_W +: `ST_W]),
-                .st_amount(st_amt_sub[p*`ST_AMT_W +: `ST_AMT_W])
+                .st_amount(st_amt_sub[p*`ST_AMT_W +: `ST_AMT_W]), .st_ready(st_ready_sub[p])
             );
 
             rgmii_tx_phy phy (
@@ -474,7 +480,7 @@ module mdf_top #(
         .txd(ftxd_a), .tx_en(ftx_en_a), .tx_er(ftx_er_a),
         .rb_addr(unit_addr[8]), .rb_wdata(unit_wdata[8]), .rb_we(unit_we[8]), .rb_re(unit_re[8]),
         .rb_rdata(rd_port[12]), .rb_rack(ack_port[12]),
-        .st_valid(), .st_id(), .st_amount()
+        .st_valid(), .st_id(), .st_amount(), .st_ready(1'b1)
     );
 
     sub_port #(.PORT(13), .REWRITE(0)) feed_tx_b (
@@ -484,7 +490,7 @@ module mdf_top #(
         .txd(ftxd_b), .tx_en(ftx_en_b), .tx_er(ftx_er_b),
         .rb_addr(unit_addr[8]), .rb_wdata(unit_wdata[8]), .rb_we(unit_we[8]), .rb_re(unit_re[8]),
         .rb_rdata(rd_port[13]), .rb_rack(ack_port[13]),
-        .st_valid(), .st_id(), .st_amount()
+        .st_valid(), .st_id(), .st_amount(), .st_ready(1'b1)
     );
 
     rgmii_tx_phy feed_phy_a (
@@ -533,12 +539,14 @@ module mdf_top #(
 
     stat_merge #(.N(`NPORT)) port_events (
         .clk(clk_core), .rst(rst_core),
-        .in_valid(st_valid_sub), .in_id(st_id_sub), .in_amount(st_amt_sub),
+        .in_valid(st_valid_sub), .in_id(st_id_sub), .in_amount(st_amt_sub), .in_ready(st_ready_sub),
+        .st_ready(st_ready[7]),
         .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun()
     );
 
-    stats #(.NSRC(8)) counters (
-        .clk(clk_core), .rst(rst_core),
+    // the replicator is served in cycles that no other source asks for
+    stats #(.NSRC(8), .LOW(8'b0010_0000)) counters (
+        .clk(clk_core), .rst(rst_core), .st_ready(st_ready),
         .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
         .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
         .st_amount({st_amt_lat, st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),

@@ -21,7 +21,7 @@ module stat_merge_tb;
 
     stat_merge #(.N(N)) dut (
         .clk(clk), .rst(rst),
-        .in_valid(in_valid), .in_id(in_id), .in_amount(in_amount),
+        .in_valid(in_valid), .in_id(in_id), .in_amount(in_amount), .in_ready(), .st_ready(1'b1),
         .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .overrun(overrun)
     );
 

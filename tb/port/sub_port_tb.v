@@ -62,7 +62,7 @@ module sub_port_tb;
         .txd(txd8_rw), .tx_en(en_rw), .tx_er(er_rw),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rdata_rw), .rb_rack(rack_rw),
-        .st_valid(st_valid_rw), .st_id(st_id_rw), .st_amount(st_amount_rw)
+        .st_valid(st_valid_rw), .st_id(st_id_rw), .st_amount(st_amount_rw), .st_ready(1'b1)
     );
 
     sub_port #(.PORT(PORT_FEED), .REWRITE(0)) dut_feed (
@@ -72,7 +72,7 @@ module sub_port_tb;
         .txd(txd8_feed), .tx_en(en_feed), .tx_er(er_feed),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rdata_feed), .rb_rack(rack_feed),
-        .st_valid(st_valid_feed), .st_id(st_id_feed), .st_amount(st_amount_feed)
+        .st_valid(st_valid_feed), .st_id(st_id_feed), .st_amount(st_amount_feed), .st_ready(1'b1)
     );
 
     rgmii_tx_phy phy_rw (

@@ -72,7 +72,7 @@ module tb_replicator;
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
         .eg_we(eg_we), .eg_word(eg_word), .eg_free(eg_free), .port_idle(port_idle),
         .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
+        .st_valid(st_valid), .st_id(st_id), .st_ready(1'b1), .st_amount(st_amount),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );

@@ -54,7 +54,7 @@ module tb_sub_port;
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(txd), .tx_en(tx_en), .tx_er(tx_er),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-        .rb_rdata(port_rdata), .rb_rack(port_rack)
+        .rb_rdata(port_rdata), .rb_rack(port_rack), .st_ready(1'b1)
     );
 
     sub_port #(.PORT(12), .REWRITE(0)) feed_tx (
@@ -63,7 +63,7 @@ module tb_sub_port;
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tick_gray(tick_gray),
         .txd(feed_txd), .tx_en(feed_tx_en), .tx_er(feed_tx_er),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
-        .rb_rdata(feed_rdata), .rb_rack(feed_rack)
+        .rb_rdata(feed_rdata), .rb_rack(feed_rack), .st_ready(1'b1)
     );
 
     // frames written and not yet ended on the wire, and a frame being written
