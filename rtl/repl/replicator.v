@@ -1957,9 +1957,7 @@ module replicator (
         end
 
         st_amount_q <= x_phase[0] ? {5'd0, x_len} : 16'd0;
-        if (x_phase[5] || !x_busy)
-            st_id_q <= {`ST_GRP_FEED, 4'd0, x_host_feed, 4'd6};
-        else if (x_phase[0])
+        if (x_phase[0])
             st_id_q <= {`ST_GRP_PORT, 1'b0, work_port, 4'd0};
         else if (x_phase[1])
             st_id_q <= {`ST_GRP_PORT, 1'b0, work_port, x_through_slot ? 4'd5 : 4'd4};
@@ -1967,8 +1965,10 @@ module replicator (
             st_id_q <= {`ST_GRP_PORT, 1'b0, work_port, 4'd3};
         else if (x_phase[3])
             st_id_q <= {`ST_GRP_PORT, 1'b0, work_port, 4'd1};
-        else
+        else if (x_phase[4])
             st_id_q <= {`ST_GRP_PORT, 1'b0, work_port, 4'd2};
+        else
+            st_id_q <= {`ST_GRP_FEED, 4'd0, x_host_feed, 4'd6};
     end
 
     assign st_valid  = st_valid_q;
