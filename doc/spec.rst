@@ -357,10 +357,19 @@ Statistics
 
 Each unit counts by presenting statistics events, and the statistics unit adds
 them into 2,048 entries of an event count and an amount, kept in block RAM by
-read-modify-write. The counters and their identifiers are listed in
-"Internal formats". An event that the unit cannot take is lost and counted in
-global counter 4, and a test whose statistics are compared must see that
-counter at zero.
+read-modify-write, one event per core cycle. The counters and their
+identifiers are listed in "Internal formats". Every source has a queue of 16
+events in the unit.
+
+The replicator and the merge of the port latency samples wait for room in
+their queues, so none of their events is lost. The replicator keeps its
+records in a queue of 510 records and turns each into one event per port and
+counter as the unit takes them. It is served only in cycles in which no other
+source has an event waiting, and the other sources take turns. A port holds
+its latency sample until its entry in the merge is free. The feed ports,
+classifier, tracker, gap unit and host bridge cannot wait. An event of theirs
+that finds its queue full is lost and counted in global counter 4, and a test
+whose statistics are compared must see that counter at zero.
 
 MDIO and PHY resets
 ~~~~~~~~~~~~~~~~~~~
@@ -636,6 +645,65 @@ channel within the bank and a 32-bit due time. In the 512 x 36 shape these
 fill five block RAMs. The entries of each channel are kept as 64-bit masks
 in two more block RAMs, and the used entries of each bank in distributed
 RAM.
+
+Statistics events
+~~~~~~~~~~~~~~~~~
+
+The statistics unit takes 125 M events/s, less one cycle for each register
+read of its page. A read costs 8 bytes of the 60 MB/s bridge, so reads take
+at most 7.5 M cycles/s. The table gives the most events that each source
+other than the replicator presents in 84 core cycles, the wire time of one
+minimum frame, with both feeds and all twelve ports at line rate.
+
+================  ======  ==================================================
+Source            Events  Basis
+================  ======  ==================================================
+Feed ports        9.4     two per frame, fragments of 36 byte-times on both
+                          feeds
+Classifier        2       one per stored frame
+Tracker           12      two per decision, three decisions per packet
+                          (arrival, release, free of its held copy)
+Gap unit          4       two per request frame, one frame per feed
+Host bridge       1       one per host frame of at least 64 bytes at 60 MB/s
+Register reads    5.1     7.5 M reads/s
+Port latency      12      one per frame start on each port
+Total             45.5    54% of the cycles
+================  ======  ==================================================
+
+The other sources are served ahead of the replicator and take turns among
+themselves, so the replicator never delays them. A source whose events come
+no faster than one in seven cycles waits at most one turn of each other
+source and never fills its 16-entry queue. The tracker can present one
+event in every cycle for as long as its own 32-entry queue holds events, and
+the other sources take at most 0.4 of those cycles, so a tracker burst of
+more than about 40 events beside the other sources at their bounds can fill
+its queue. The length of such a burst is not bounded here. The replicator
+gets the remaining 38.5 events in 84 cycles, 0.46 events per cycle.
+
+A copy makes two events (the frame with its length, and a direct copy or a
+copy through a hold slot) and a released copy one more. A lag drop, a slot
+drop and a dropped host frame make one each. The worst burst releases all 48
+hold slots to all 12 ports, 576 copies and 1,728 events. The replicator
+writes one record for each start of a group of ports and one for each
+dispatch with a direct start or a drop, and every group moves at least four
+words on the copy bus, so R records are written in no fewer than 4R cycles.
+A group of g ports makes 3g events. In 4R cycles the unit takes at least
+1.84R events, which drain 0.61R/g records, so at most 0.39R records wait.
+With every port in its own group R is 576, and at most 223 records wait,
+within the 510 of the queue with 287 to spare. Larger groups give fewer
+records. The serializer spends the larger of four cycles and one cycle per
+event on a record, which is never more than the copy bus and the unit give
+it.
+
+Over longer spans every port copies at most one minimum frame in 84 cycles
+and every frame reaches a port once, as a copy or a drop, so each port makes
+at most four events in 84 cycles (a released copy and one drop), 48 for the
+twelve. With the sources above at their bounds this is 93.5 events in 84
+cycles, above the unit's rate. The bounds of the tracker, the gap unit and
+the reads cannot all be reached while every packet is released to every
+port, but no tighter bound is derived here, so a sustained mix at those
+bounds can fill the replicator's record queue. A record that finds the queue
+full is lost without being counted.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -299,12 +299,19 @@ the commands and the report lines.
   takes, but the mix of answers, releases and other channels' operations in
   the same queue is not bounded.
 * `make lint` fails on any Verilator warning that `flow/lint_waivers.vlt`
-  does not waive. Two waived warnings point at gaps that lint cannot judge:
-  the port statistics merge drops an event that finds its entry still full,
-  which its sources are meant never to cause, and its `overrun` output,
-  which would show such a drop, is not connected in `mdf_top`. The
-  replicator does not read the full flags of its hold and free queues, so a
-  push into a full queue would be lost. Neither was checked further.
+  does not waive. One waived warning points at a gap that lint cannot
+  judge: the replicator does not read the full flags of its hold and free
+  queues, so a push into a full queue would be lost. It was not checked
+  further.
+* The statistics unit serves the replicator after every other source, and
+  the replicator and the port latency merge wait for room, so a released
+  burst loses no event. Two bounds are open (see "Statistics events" under
+  "Sizes and margins" in the specification): a tracker burst of more than
+  about 40 events beside the other sources at their bounds can fill the
+  tracker's queue, counted in global counter 4, and a sustained mix with
+  every packet released to every port and the other sources at their bounds
+  asks more than the unit's rate, so the replicator's record queue can fill
+  and lose a record without a count.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The tracker and the replicator decide from the slot pool's offer in the
