@@ -47,9 +47,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'idle'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_valid'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_id'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'st_amount'*"
-// The overrun output of the port statistics merge is left open, because every
-// port presents an event only while its entry in the merge is free.
-lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mdf_top.v" -match "*'overrun'*"
 
 // gap unit
 // The clear index starts at zero at power-up and is stepped during the reset.

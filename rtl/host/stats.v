@@ -2,8 +2,9 @@
 `include "mdf_defs.vh"
 
 module stats #(
-    parameter             NSRC = 7,
-    parameter [NSRC-1:0]  LOW  = {NSRC{1'b0}}
+    parameter             NSRC  = 7,
+    parameter [NSRC-1:0]  LOW   = {NSRC{1'b0}},
+    parameter             NLOST = 1
 ) (
     input  wire                        clk,
     input  wire                        rst,
@@ -11,6 +12,7 @@ module stats #(
     input  wire [NSRC*`ST_W-1:0]       st_id,
     input  wire [NSRC*`ST_AMT_W-1:0]   st_amount,
     output wire [NSRC-1:0]             st_ready,
+    input  wire [NLOST-1:0]            st_lost,
 
     input  wire [15:0]                 rb_addr,
     input  wire [31:0]                 rb_wdata,
@@ -71,18 +73,21 @@ module stats #(
         end
     endgenerate
 
-    // count dropped events, one cycle late
-    function [3:0] count_ones(input [NSRC-1:0] bits);
+    // count dropped events, one cycle late, with the losses that other
+    // units report
+    localparam NDROP = NSRC + NLOST;
+
+    function [3:0] count_ones(input [NDROP-1:0] bits);
         integer i;
         begin
             count_ones = 4'd0;
-            for (i = 0; i < NSRC; i = i + 1)
+            for (i = 0; i < NDROP; i = i + 1)
                 count_ones = count_ones + {3'd0, bits[i]};
         end
     endfunction
 
     reg  [3:0] drops_now;
-    wire [3:0] drops_sum = count_ones(drop);
+    wire [3:0] drops_sum = count_ones({st_lost, drop});
 
     always @(posedge clk)
         drops_now <= rst ? 4'd0 : drops_sum;

@@ -59,6 +59,7 @@ module replicator (
     output wire [`ST_W-1:0]    st_id,
     output wire [`ST_AMT_W-1:0] st_amount,
     input  wire                st_ready,
+    output wire                rec_lost,
 
     input  wire [15:0]         rb_addr,
     input  wire [31:0]         rb_wdata,
@@ -1795,12 +1796,16 @@ module replicator (
     wire        rec_empty = rec_wr == rec_rd;
     // The room flag is registered from pointers a cycle old and keeps two
     // entries spare, because the write enable reaches three block RAMs. A
-    // record that finds no room is lost.
+    // record that finds no room is lost, and the loss goes to the
+    // statistics unit's lost count.
     reg         rec_room;
     wire        rec_full  = !rec_room;
+    reg         rec_lost_q;
 
     always @(posedge clk)
         rec_room <= !rst && rec_wr - rec_rd < 10'd510;
+
+    assign rec_lost = rec_lost_q;
 
     // The serializer sends the copied ports, their kind, the released
     // ports, the lag drops, the slot drops and then the host drop. Phases
@@ -1869,9 +1874,11 @@ module replicator (
             rec_reading  <= 1'b0;
             rec_reading2 <= 1'b0;
             rec_loading  <= 1'b0;
+            rec_lost_q   <= 1'b0;
         end else begin
             if (rec_push_q && !rec_full)
                 rec_wr <= rec_wr + 10'd1;
+            rec_lost_q <= rec_push_q && rec_full;
             if (rec_pop)
                 rec_rd <= rec_rd + 10'd1;
             rec_reading  <= rec_pop;

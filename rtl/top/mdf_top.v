@@ -239,10 +239,11 @@ module mdf_top #(
     wire [`ST_W-1:0]   st_id_fa, st_id_fb, st_id_class, st_id_track, st_id_gap, st_id_repl, st_id_host;
     wire [`ST_AMT_W-1:0] st_amt_fa, st_amt_fb, st_amt_class, st_amt_track, st_amt_gap, st_amt_repl, st_amt_host;
 
-    // only the port merge and the replicator wait for room
+    // only the port merge, the replicator and the tracker wait for room
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]           st_ready;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire                 repl_rec_lost, port_events_lost;
 
     feed_port #(.FEED(0)) feed_a (
         .clk_rx(clk_rx_a), .rst_rx(rst_rx_a),
@@ -325,7 +326,7 @@ module mdf_top #(
         .gap_valid(track_gap_valid), .gap_op(track_gap_op), .gap_ch(track_gap_ch),
         .gap_lo(track_gap_lo), .gap_hi(track_gap_hi),
         .sess_flag(sess_flag),
-        .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track),
+        .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track), .st_ready(st_ready[3]),
         .rb_addr(unit_addr[3]), .rb_wdata(unit_wdata[3]), .rb_we(unit_we[3]), .rb_re(unit_re[3]),
         .rb_rdata(rd_track), .rb_rack(ack_track)
     );
@@ -409,6 +410,7 @@ module mdf_top #(
         .eg_we(eg_we), .eg_word(eg_word), .eg_free(eg_free), .port_idle(port_idle),
         .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online && host_enable),
         .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl), .st_ready(st_ready[5]),
+        .rec_lost(repl_rec_lost),
         .rb_addr(unit_addr[5]), .rb_wdata(unit_wdata[5]), .rb_we(unit_we[5]), .rb_re(unit_re[5]),
         .rb_rdata(rd_repl), .rb_rack(ack_repl)
     );
@@ -541,12 +543,12 @@ module mdf_top #(
         .clk(clk_core), .rst(rst_core),
         .in_valid(st_valid_sub), .in_id(st_id_sub), .in_amount(st_amt_sub), .in_ready(st_ready_sub),
         .st_ready(st_ready[7]),
-        .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun()
+        .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun(port_events_lost)
     );
 
     // the replicator is served in cycles that no other source asks for
-    stats #(.NSRC(8), .LOW(8'b0010_0000)) counters (
-        .clk(clk_core), .rst(rst_core), .st_ready(st_ready),
+    stats #(.NSRC(8), .LOW(8'b0010_0000), .NLOST(2)) counters (
+        .clk(clk_core), .rst(rst_core), .st_ready(st_ready), .st_lost({port_events_lost, repl_rec_lost}),
         .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
         .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
         .st_amount({st_amt_lat, st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),

@@ -84,7 +84,7 @@ module tb_host;
         .clk(clk_core), .rst(rst_core),
         .st_valid({st_valid_host, tb_st_valid}),
         .st_id({st_id_host, tb_st_id}),
-        .st_amount({st_amt_host, tb_st_amount}),
+        .st_amount({st_amt_host, tb_st_amount}), .st_ready(), .st_lost(1'b0),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rd_stats), .rb_rack(ack_stats)
     );

@@ -20,12 +20,13 @@ module tb_stats;
     reg  [15:0]               rb_addr = 0;
     reg  [31:0]               rb_wdata = 0;
     reg                       rb_we = 0, rb_re = 0;
+    reg  [1:0]                st_lost = 0;
     wire [31:0]               rb_rdata;
     wire                      rb_rack;
 
-    stats #(.NSRC(NSRC)) dut (
+    stats #(.NSRC(NSRC), .NLOST(2)) dut (
         .clk(clk), .rst(rst),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_ready(), .st_lost(st_lost),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
@@ -266,6 +267,24 @@ module tb_stats;
             read_value(16'h1000 + 2 * (11'h2F0 + s), events_read);
             check_eq(amount_read, events_read, $sformatf("amount of 0x%03h against its events", 11'h2F0 + s));
         end
+        case_end();
+
+        // losses reported by other units, two in one cycle among them
+        case_begin("reported_losses");
+        read_value(16'h1000 + 2 * LOST_ID, value);
+        lost_before = value;
+        for (n = 0; n < 6; n = n + 1) begin
+            @(negedge clk);
+            st_lost = n[1:0];
+            present(n % NSRC, 11'h350, 16'd2);
+        end
+        @(negedge clk);
+        st_lost = 0;
+        quiet();
+        idle(40);
+        read_value(16'h1000 + 2 * LOST_ID, lost_now);
+        check_eq(lost_now - lost_before, 5, "reported losses counted");
+        check_entry(11'h350, "events beside the reported losses");
         case_end();
 
         // reset mid-traffic, then an event and a read in the first cycle after it
