@@ -361,15 +361,21 @@ read-modify-write, one event per core cycle. The counters and their
 identifiers are listed in "Internal formats". Every source has a queue of 16
 events in the unit.
 
-The replicator and the merge of the port latency samples wait for room in
-their queues, so none of their events is lost. The replicator keeps its
-records in a queue of 510 records and turns each into one event per port and
-counter as the unit takes them. It is served only in cycles in which no other
-source has an event waiting, and the other sources take turns. A port holds
-its latency sample until its entry in the merge is free. The feed ports,
-classifier, tracker, gap unit and host bridge cannot wait. An event of theirs
-that finds its queue full is lost and counted in global counter 4, and a test
-whose statistics are compared must see that counter at zero.
+The replicator, the tracker and the merge of the port latency samples wait
+for room in their queues. The replicator keeps its records in a queue of 510
+records and turns each into one event per port and counter as the unit takes
+them. It is served only in cycles in which no other source has an event
+waiting, and the other sources take turns. The tracker keeps 32 words and
+stops taking events while more than 16 of them wait. A port holds its
+latency sample until its entry in the merge is free. The feed ports,
+classifier, gap unit and host bridge cannot wait without holding back
+frames, so their queues are sized by the bounds under "Statistics events" in
+"Sizes and margins". An event that finds its queue full, and a replicator
+record that finds the record queue full, is lost and counted in global
+counter 4, and a test whose statistics are compared must see that counter at
+zero. For 2,048 cycles after a reset of the core the unit clears its entries
+and takes no event, so the waiting sources hold theirs and the others can
+lose events in that time.
 
 MDIO and PHY resets
 ~~~~~~~~~~~~~~~~~~~
@@ -649,61 +655,105 @@ RAM.
 Statistics events
 ~~~~~~~~~~~~~~~~~
 
-The statistics unit takes 125 M events/s, less one cycle for each register
-read of its page. A read costs 8 bytes of the 60 MB/s bridge, so reads take
-at most 7.5 M cycles/s. The table gives the most events that each source
-other than the replicator presents in 84 core cycles, the wire time of one
-minimum frame, with both feeds and all twelve ports at line rate.
+The statistics unit takes one event per core cycle, less one cycle for each
+register read of its page. A read costs 8 bytes of the 60 MB/s bridge, so
+reads take at most 7.5 M cycles/s (0.060 of the cycles). The bounds below
+are per core cycle, with one byte-time of a feed or a port equal to one
+cycle. A MoldUDP64 packet without messages has 62 bytes before its FCS, so
+every packet takes at least 86 byte-times on the wire, and a feed brings at
+most one packet in 86 cycles. A frame that a feed port discards takes at
+least 36 byte-times. Every figure counts the events that the RTL presents.
 
-================  ======  ==================================================
-Source            Events  Basis
-================  ======  ==================================================
-Feed ports        9.4     two per frame, fragments of 36 byte-times on both
-                          feeds
-Classifier        2       one per stored frame
-Tracker           12      two per decision, three decisions per packet
-                          (arrival, release, free of its held copy)
-Gap unit          4       two per request frame, one frame per feed
-Host bridge       1       one per host frame of at least 64 bytes at 60 MB/s
-Register reads    5.1     7.5 M reads/s
-Port latency      12      one per frame start on each port
-Total             45.5    54% of the cycles
-================  ======  ==================================================
+================  ====================================  ==========  =========
+Source            Events                                Rate bound  Burst
+================  ====================================  ==========  =========
+Feed port (each)  one per frame with its length, one    2/36        2(D/36+2)
+                  more for a frame not of kind 0, one
+                  per link loss
+Classifier        one per kind 0 frame that matches no  2/84        1
+                  key, at most one per 4-cycle slot
+Tracker           at most two words per decision, and   12/86       waits
+                  at most three decisions per packet
+                  (its arrival, its release or free,
+                  and the closure of a window it
+                  opened)
+Gap unit          two per request frame, one per host   4/86        4
+                  frame sent on a feed transmitter,
+                  one per lost operation
+Host bridge       one per host frame of at least 64     0.0075      1
+                  bytes at 60 MB/s
+Port latency      one per frame start on each port      12/86       waits
+Replicator        two per copy, one more per released   48/86       waits
+                  copy, one per lag drop, slot drop
+                  and dropped host frame
+================  ====================================  ==========  =========
 
-The other sources are served ahead of the replicator and take turns among
-themselves, so the replicator never delays them. A source whose events come
-no faster than one in seven cycles waits at most one turn of each other
-source and never fills its 16-entry queue. The tracker can present one
-event in every cycle for as long as its own 32-entry queue holds events, and
-the other sources take at most 0.4 of those cycles, so a tracker burst of
-more than about 40 events beside the other sources at their bounds can fill
-its queue. The length of such a burst is not bounded here. The replicator
-gets the remaining 38.5 events in 84 cycles, 0.46 events per cycle.
+The replicator's bound follows from the egress FIFOs. A port copies a frame
+only when its FIFO has room for the whole frame, so over a long span a port
+copies at most one packet in 86 cycles. Every packet that is forwarded or
+released reaches every port of its group once, as a copy or as a drop, and
+the two feeds bring at most two new packets in 86 cycles. A port with c
+copies in 86 cycles therefore makes at most 3c + (2 - c) events, which is 4
+at c = 1, and the twelve ports 48. Its latency samples add one per copy.
 
-A copy makes two events (the frame with its length, and a direct copy or a
-copy through a hold slot) and a released copy one more. A lag drop, a slot
-drop and a dropped host frame make one each. The worst burst releases all 48
-hold slots to all 12 ports, 576 copies and 1,728 events. The replicator
-writes one record for each start of a group of ports and one for each
-dispatch with a direct start or a drop, and every group moves at least four
-words on the copy bus, so R records are written in no fewer than 4R cycles.
-A group of g ports makes 3g events. In 4R cycles the unit takes at least
-1.84R events, which drain 0.61R/g records, so at most 0.39R records wait.
-With every port in its own group R is 576, and at most 223 records wait,
-within the 510 of the queue with 287 to spare. Larger groups give fewer
-records. The serializer spends the larger of four cycles and one cycle per
-event on a record, which is never more than the copy bus and the unit give
-it.
+The worst sustained mix has both feeds full of distinct packets, each
+forwarded or released to all twelve ports, each held and closing a window of
+its own. The feed ports then present two events in 86 cycles, not the bound
+of discarded frames, because a discarded frame carries no packet. The
+total is (2 + 12 + 4 + 12 + 48)/86 + 0.0075 + 0.060 = 0.975 events per
+cycle, below the one that the unit takes, with 2.5% to spare. Clock offsets
+of 100 ppm change this by 0.02%. Lost gap operations are left out, because
+they are not bounded here.
 
-Over longer spans every port copies at most one minimum frame in 84 cycles
-and every frame reaches a port once, as a copy or a drop, so each port makes
-at most four events in 84 cycles (a released copy and one drop), 48 for the
-twelve. With the sources above at their bounds this is 93.5 events in 84
-cycles, above the unit's rate. The bounds of the tracker, the gap unit and
-the reads cannot all be reached while every packet is released to every
-port, but no tighter bound is derived here, so a sustained mix at those
-bounds can fill the replicator's record queue. A record that finds the queue
-full is lost without being counted.
+Because the total rate is below one, every backlog is bounded by the bursts
+of the sources. The other sources are served ahead of the replicator, and
+the seven of them take turns, so an event that waits behind at most six
+other sources and one register read is taken within eight cycles.
+
+* A feed port presents at most one event per cycle. Its descriptors back up
+  only while the classifier holds them for the tracker, for at most D
+  cycles (below), and at most D/36 + 2 frames of two events then come out
+  together. With D = 28 this is 6 events of its 16.
+* The classifier presents at most one event in four cycles, and every event
+  is taken within eight, so at most two wait.
+* The gap unit sends one frame at a time on each feed transmitter, so at
+  most four events come together. A run of lost operations can add one
+  event per cycle, and its length is not bounded here (see "Gap ranges and
+  requests").
+* The host bridge writes at most one event per host frame of 64 bytes or
+  more, which takes more than 64 bridge cycles, so at most one waits.
+
+The tracker waits on ``st_ready`` and keeps its own queue of 32 words. Its
+gate closes while more than 16 words wait, and at most eight decisions of
+two words are in the pipeline when it closes, so the queue never holds more
+than 32 (the tracker testbench reaches 32 with the ready held low). A
+descriptor waits while the gate is closed, until 16 words have left. With
+the other sources at their rates, 0.42 of the cycles (everything but the
+replicator), that takes about 16/0.58 = 28 cycles (D = 28). If all six other sources had an event waiting in every turn, it
+could take 7 x 16 = 112 cycles, but their rates do not allow that for more
+than their bursts. The gate closes only in a burst of internal events, such
+as a closure of many windows or a release of many held packets.
+
+The worst replicator burst releases all 48 hold slots to all 12 ports, 576
+copies and 1,728 events. The replicator writes one record for each start of
+a group of ports and one for each dispatch with a direct start or a drop,
+and every group moves at least four words on the copy bus, so R records are
+written in no fewer than 4R cycles. The other sources take at most 0.53 of
+the cycles with every source at its own bound (2 x 2/36 for the feeds,
+2/84, 12/86, 4/86, 0.0075, 0.060 and 12/86), plus their bursts. The tracker's
+burst is the largest, at most 2 x 48 words for the releases and 2 x 32 for
+the closures of every window, 160 in all, and the other bursts add about 20.
+A group of one port makes three events, so in 4R cycles the replicator
+drains at least (0.47 x 4R - 180)/3 = 0.63R - 60 records, and at most
+0.37R + 60 wait. With R = 576 that is 273 of the 510 in the queue, with 237
+to spare. Larger groups give fewer records. The serializer spends the larger
+of four cycles and one cycle per event on a record, which is never more than
+the copy bus and the unit give it.
+
+The bound on the record queue is derived for a release burst on top of the
+sustained mix, not for every sequence of bursts. A record that finds the
+queue full is counted in global counter 4, so a test whose statistics are
+compared sees such a loss.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -730,7 +780,12 @@ Total                                                           553 ns
 
 The total leaves 247 ns of the 800 ns limit for pad and clock insertion
 delays. It leaves out one wait that has no fixed bound, more than one other
-group's priority turn in a burst. The top-level testbench judges the
+group's priority turn in a burst, and the wait of a descriptor while the
+tracker's statistics gate is closed. That gate closes only in a burst of
+internal events, and the wait is about 28 cycles (224 ns) with the other
+statistics sources at their rates (see "Statistics events"), which leaves
+23 ns for the pads. It is not bounded below 800 ns if the other sources
+have events waiting in every turn. The top-level testbench judges the
 latency of every idle port at the pins, with no pad or board delay, and the
 worst in the twenty cases at commit 5469b23 was 541 ns.
 
