@@ -680,8 +680,9 @@ Tracker           at most two words per decision, and   12/86       waits
 Gap unit          two per request frame, one per host   4/86        4
                   frame sent on a feed transmitter,
                   one per lost operation
-Host bridge       one per host frame of at least 64     0.0075      1
-                  bytes at 60 MB/s
+Host bridge       one per frame to or from the host,    0.0075      1
+                  at least 64 bytes each at 60 MB/s,
+                  one per protocol error
 Port latency      one per frame start on each port      12/86       waits
 Replicator        two per copy, one more per released   48/86       waits
                   copy, one per lag drop, slot drop
@@ -720,8 +721,10 @@ other sources and one register read is taken within eight cycles.
   most four events come together. A run of lost operations can add one
   event per cycle, and its length is not bounded here (see "Gap ranges and
   requests").
-* The host bridge writes at most one event per host frame of 64 bytes or
-  more, which takes more than 64 bridge cycles, so at most one waits.
+* The host bridge writes at most one event per frame of 64 bytes or more,
+  which takes more than 64 bridge cycles, so at most one waits. Protocol
+  errors, which only a host that breaks the byte protocol causes, are not
+  bounded here.
 
 The tracker waits on ``st_ready`` and keeps its own queue of 32 words. Its
 gate closes while more than 16 words wait, and at most eight decisions of
