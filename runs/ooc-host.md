@@ -89,6 +89,15 @@ statistics unit moved from 171.82 to 178.89 MHz on grade 8, and from 154.39 to
 143.43 MHz on grade 7, with a change that does not touch its worst path, which
 shows the size of that noise.
 
+## Statistics loss input
+
+The statistics unit gained an input for losses that other units report (a
+record that finds the replicator's record queue full, an overrun of the port
+statistics merge). With `make build/ooc/stats-s8.log` (grade 8, default
+seed) it reaches 177.75 MHz with 704 LUT4 and 735 flip-flops, against
+174.58 MHz, 697 LUT4 and 734 flip-flops for the source before it. Grade 7
+was not run.
+
 ## Crossings
 
 Every crossing in `host_bridge` is listed here. The worst routed bundle paths

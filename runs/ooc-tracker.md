@@ -335,7 +335,27 @@ Run 19's source passes the new cases too. `make test-top TB_JOBS=3` with run
 as the listed miss. `make lint` shows no `%Error` and 112 warnings against
 110, with three new unused-bit warnings on the borrow subtractions.
 
-### Not checked or failed
+### Statistics gate
+
+The tracker's statistics queue now sends only while `st_ready` of the
+statistics unit is high (registered once more in the tracker), and the
+issue gate stops descriptors and internal events alike while more than 16
+words wait. Both versions were run with `make build/ooc/tracker-s8.log`
+(grade 8, default seed) in the same hour, beside other place-and-route runs.
+
+| Source | LUT4 | FF | DPR16X4 | DP16KD | Grade 8 (MHz) |
+|---|---|---|---|---|---|
+| before the gate | 12,348 | 9,016 | 238 | 12 | 97.95 |
+| with the gate | 12,344 | 9,017 | 238 | 12 | 102.25 |
+
+The worst path before ran from `c_decide_patch` to `w_r_keep` (2.19 ns of
+cells, 8.01 ns of routing), and with the gate from `k_seq` to `c_s_eq`
+(3.69 and 6.09 ns). No net of the statistics queue, its count or the ready
+is on either path. The difference of 4.3 MHz is within the spread that
+placement gives a netlist, so the change is taken as neutral. Grade 7 and
+other seeds were not run.
+
+## Not checked or failed
 
 `python3 tb/unit/run.py tracker` fails with "unknown unit: tracker", because
 the unit runner has no tracker testbench. `make model` was not run, because
