@@ -177,19 +177,12 @@ Event order
 
 The tracker takes one event per core cycle. Feed descriptors go ahead of
 internal events (expiry, release, free of a held packet, re-arm). While an
-internal event waits, a descriptor taken in one cycle closes the next cycle
-to descriptors, which then goes to an internal event. A descriptor therefore
-waits at most one cycle behind internal events, and internal events get at
-least every other cycle.
-
-The statistics queue of 32 words sends one word per cycle, and only while
-``st_ready`` of the statistics unit, registered once more in the tracker, is
-high. While the queue holds more than 16 words, the tracker takes no event
-of either kind. A decision makes at most two words, and the count that the
-gate sees lags a take by seven cycles, so at most eight takes (16 words)
-can land after the last open cycle and the queue never overflows. A
-descriptor then waits until the queue has drained to 16 words, which is
-derived under "Statistics events" in the specification.
+internal event waits, or while the statistics queue holds more than 17
+entries, a descriptor taken in one cycle closes the next cycle to
+descriptors, which then goes to an internal event. A descriptor therefore
+waits at most one cycle in the tracker, and internal events get at least
+every other cycle. While the statistics queue holds more than 17 entries,
+internal events are not taken at all.
 
 Internal events are served oldest first, and one waits while either of the
 two events taken before it carries its channel (see Pipeline). Two events of

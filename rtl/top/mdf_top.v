@@ -239,7 +239,7 @@ module mdf_top #(
     wire [`ST_W-1:0]   st_id_fa, st_id_fb, st_id_class, st_id_track, st_id_gap, st_id_repl, st_id_host;
     wire [`ST_AMT_W-1:0] st_amt_fa, st_amt_fb, st_amt_class, st_amt_track, st_amt_gap, st_amt_repl, st_amt_host;
 
-    // only the port merge, the replicator and the tracker wait for room
+    // only the port merge and the replicator wait for room
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]           st_ready;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -326,7 +326,7 @@ module mdf_top #(
         .gap_valid(track_gap_valid), .gap_op(track_gap_op), .gap_ch(track_gap_ch),
         .gap_lo(track_gap_lo), .gap_hi(track_gap_hi),
         .sess_flag(sess_flag),
-        .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track), .st_ready(st_ready[3]),
+        .st_valid(st_valid_track), .st_id(st_id_track), .st_amount(st_amt_track),
         .rb_addr(unit_addr[3]), .rb_wdata(unit_wdata[3]), .rb_we(unit_we[3]), .rb_re(unit_re[3]),
         .rb_rdata(rd_track), .rb_rack(ack_track)
     );

@@ -46,7 +46,6 @@ module tracker (
     output wire                st_valid,
     output wire [`ST_W-1:0]    st_id,
     output wire [`ST_AMT_W-1:0] st_amount,
-    input  wire                st_ready,
 
     input  wire [15:0]         rb_addr,
     input  wire [31:0]         rb_wdata,
@@ -314,24 +313,21 @@ module tracker (
 
     reg [5:0]   st_count;
 
-    // Descriptors go first. While an internal event waits, a descriptor
-    // taken in one cycle closes the next cycle to descriptors, so internal
-    // events still get every other cycle. Every post to the internal queue
-    // checks for room. The opens are registered and look at counts one
-    // cycle old.
-    //
-    // Stop taking events of either kind while the statistics queue holds
-    // more than 16 words. The count lags a take by seven cycles, so eight
-    // takes of two words each can still land after the last open cycle,
-    // which fills the 32 entries at most.
+    // Descriptors go first. While an internal event waits or the
+    // statistics queue is filling, a descriptor taken in one cycle closes
+    // the next cycle to descriptors, so a descriptor never waits more than
+    // one cycle and internal events still get every other cycle. Internal
+    // events stop while the statistics queue is filling, and every post to
+    // the internal queue checks for room, so neither queue overflows. The
+    // opens are registered and look at counts one cycle old.
     reg  a_open, a_open_desc, iq_any;
-    wire st_throttle = st_count > ST_DEPTH / 2;
+    wire st_throttle = st_count > ST_DEPTH - 15;
     wire init_done   = !rst && (init_count[5] || init_count[4:0] == 5'd31);
     wire take_ev;
 
     always @(posedge clk) begin
         a_open      <= init_done && !st_throttle;
-        a_open_desc <= init_done && !st_throttle && !(iq_count != 5'd0 && take_ev);
+        a_open_desc <= init_done && !((st_throttle || iq_count != 5'd0) && take_ev);
     end
 
     assign ev_ready = a_open_desc;
@@ -2200,15 +2196,7 @@ module tracker (
     reg [26:0] st_odd  [0:ST_DEPTH/2-1];
     reg [4:0]  st_rd, st_wr;
 
-    // Present a word only while the statistics unit has room. The ready is
-    // registered once more here to keep it off the unit's count, which the
-    // unit allows for.
-    reg  st_ready_q;
-
-    always @(posedge clk)
-        st_ready_q <= !rst && st_ready;
-
-    wire st_out = st_count != 6'd0 && st_ready_q;
+    wire st_out = st_count != 6'd0;
 
     // route each word to its bank
     wire       st_pair     = w_st0 && w_st1;

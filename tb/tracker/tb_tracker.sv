@@ -35,7 +35,6 @@ module tb_tracker;
     reg  [15:0]       rb_addr = 16'd0;
     reg  [31:0]       rb_wdata = 32'd0;
     reg               rb_we = 1'b0, rb_re = 1'b0;
-    reg               st_ready = 1'b1;
 
     tracker dut (
         .clk(clk), .rst(rst), .tick(tick), .feed_up(feed_up),
@@ -47,7 +46,7 @@ module tb_tracker;
         .free_valid(free_valid), .free_feed(free_feed), .free_tag(free_tag),
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
         .sess_flag(sess_flag),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_ready(st_ready),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
@@ -271,11 +270,6 @@ module tb_tracker;
 
     // posts of W kept as requests, and probes posted from them
     integer posts_kept = 0, probes_picked = 0;
-
-    // words presented two cycles into a low ready, and the queue peak
-    integer    presented_low = 0, taken_while_low = 0;
-    reg [5:0]  st_peak = 6'd0;
-    reg [1:0]  ready_seen = 2'b11;
 
     task automatic send(input [4:0] ch, input [63:0] seq, input [15:0] cnt, input feed_b, input answer);
         reg [6:0]  tag;
@@ -938,34 +932,6 @@ module tb_tracker;
         end
         case_end();
 
-        // statistics held back: 30 answers in sequence make 60 words
-        case_begin("stats_ready_low");
-        arm(5'd12, 64'd400, 32'd1000, 32'd1000);
-        for (c = 0; c < 16; c = c + 1)
-            counted[12*16 + c] = 0;
-        st_ready = 1'b0;
-        fork
-            begin
-                idle(300);
-                taken_while_low = forwarded[12];
-                st_ready = 1'b1;
-            end
-        join_none
-        for (c = 0; c < 30; c = c + 1)
-            send(5'd12, 64'd400 + c, 16'd1, c[0], 1'b1);
-        idle(120);
-        $display("INFO stats_ready_low: %0d of 30 decided while the ready was low, queue peak %0d words",
-                 taken_while_low, st_peak);
-        check(taken_while_low > 0 && taken_while_low < 30, "descriptors stop while the ready is low");
-        check(st_peak > 6'd16, "statistics queue filled past the throttle");
-        check_eq(presented_low, 0, "words presented with the ready low");
-        check_eq(forwarded[12], 30, "forwarded packets");
-        check_eq(counted[12*16 + 0], 30, "forwarded events");
-        check_eq(counted[12*16 + 13], 30, "answer events");
-        read_expect(5'd12, value);
-        check_eq(value, 64'd430, "expected number");
-        case_end();
-
         tests_done();
     end
 
@@ -975,15 +941,6 @@ module tb_tracker;
             posts_kept = posts_kept + 1;
         if (!rst && dut.post_probe)
             probes_picked = probes_picked + 1;
-    end
-
-    // count words presented with the ready low
-    always @(posedge clk) begin
-        ready_seen <= {ready_seen[0], st_ready};
-        if (!rst && st_valid && ready_seen == 2'b00)
-            presented_low = presented_low + 1;
-        if (!rst && dut.st_count > st_peak)
-            st_peak = dut.st_count;
     end
 
     // Neither queue may take an entry while full.

@@ -46,7 +46,7 @@ module tb_tracker_review;
         .free_valid(free_valid), .free_feed(free_feed), .free_tag(free_tag),
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
         .sess_flag(sess_flag),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_ready(1'b1),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
