@@ -4,6 +4,7 @@
 module stats #(
     parameter             NSRC  = 7,
     parameter [NSRC-1:0]  LOW   = {NSRC{1'b0}},
+    parameter [NSRC-1:0]  DEEP  = {NSRC{1'b0}},
     parameter             NLOST = 1
 ) (
     input  wire                        clk,
@@ -26,6 +27,7 @@ module stats #(
     localparam [`ST_W-1:0] LOST_ID = {`ST_GRP_GLOB, 5'd0, 4'd4};
 
     // queue each source
+    // Sources in DEEP get 512 entries in block RAM, the others 16 in LUTs.
     wire [NSRC-1:0] full, nonempty, multi, drop, room;
     wire [EW-1:0]   head [0:NSRC-1];
     reg  [NSRC-1:0] grant, pop;
@@ -33,43 +35,72 @@ module stats #(
     genvar k;
     generate
         for (k = 0; k < NSRC; k = k + 1) begin : source
-            reg [EW-1:0] queue [0:15];
-            reg [3:0]    wp, rp;
-            reg [4:0]    count;
-            reg          any, several, space;
-            wire         push = st_valid[k] && !full[k];
-            wire [4:0]   count_next = count + {4'd0, push} - {4'd0, pop[k]};
+            localparam       AW    = DEEP[k] ? 9 : 4;
+            localparam [AW:0] LIMIT = (1 << AW) - 3;
 
-            always @(posedge clk)
-                if (push)
-                    queue[wp] <= {st_id[k*`ST_W +: `ST_W], st_amount[k*`ST_AMT_W +: `ST_AMT_W]};
+            reg  [AW:0]  count;
+            reg          several, space;
+            wire         push = st_valid[k] && !full[k];
+            wire [AW:0]  count_next = count + {{AW{1'b0}}, push} - {{AW{1'b0}}, pop[k]};
+            wire [EW-1:0] word = {st_id[k*`ST_W +: `ST_W], st_amount[k*`ST_AMT_W +: `ST_AMT_W]};
 
             always @(posedge clk) begin
                 if (rst) begin
-                    wp      <= 4'd0;
-                    rp      <= 4'd0;
-                    count   <= 5'd0;
-                    any     <= 1'b0;
+                    count   <= {(AW+1){1'b0}};
                     several <= 1'b0;
                     space   <= 1'b0;
                 end else begin
-                    if (push)
-                        wp <= wp + 4'd1;
-                    if (pop[k])
-                        rp <= rp + 4'd1;
                     count   <= count_next;
-                    any     <= (count_next != 5'd0);
-                    several <= (count_next > 5'd1);
-                    space   <= (count_next < 5'd13);
+                    several <= (count_next > {{AW{1'b0}}, 1'b1});
+                    space   <= (count_next < LIMIT);
                 end
             end
 
-            assign full[k]     = count[4];
-            assign nonempty[k] = any;
-            assign multi[k]    = several;
-            assign room[k]     = space;
-            assign drop[k]     = st_valid[k] && full[k];
-            assign head[k]     = queue[rp];
+            // The block RAM queue shows its head in the cycle after a push
+            // and the next word in the cycle after a pop, as the LUT queue
+            // does, so the arbiter treats both alike.
+            if (DEEP[k]) begin : deep
+                wire fifo_full, fifo_empty;
+
+                sync_fifo #(.WIDTH(EW), .DEPTH_LOG2(AW), .BLOCK_RAM(1)) queue (
+                    .clk(clk), .rst(rst),
+                    .w_en(push), .w_data(word), .w_full(fifo_full),
+                    .r_en(pop[k]), .r_data(head[k]), .r_empty(fifo_empty)
+                );
+
+                assign full[k]     = fifo_full;
+                assign nonempty[k] = !fifo_empty;
+            end else begin : shallow
+                reg [EW-1:0] queue [0:15];
+                reg [3:0]    wp, rp;
+                reg          any;
+
+                always @(posedge clk)
+                    if (push)
+                        queue[wp] <= word;
+
+                always @(posedge clk) begin
+                    if (rst) begin
+                        wp  <= 4'd0;
+                        rp  <= 4'd0;
+                        any <= 1'b0;
+                    end else begin
+                        if (push)
+                            wp <= wp + 4'd1;
+                        if (pop[k])
+                            rp <= rp + 4'd1;
+                        any <= (count_next != {(AW+1){1'b0}});
+                    end
+                end
+
+                assign full[k]     = count[AW];
+                assign nonempty[k] = any;
+                assign head[k]     = queue[rp];
+            end
+
+            assign multi[k] = several;
+            assign room[k]  = space;
+            assign drop[k]  = st_valid[k] && full[k];
         end
     endgenerate
 

@@ -546,8 +546,8 @@ module mdf_top #(
         .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun(port_events_lost)
     );
 
-    // the replicator is served in cycles that no other source asks for
-    stats #(.NSRC(8), .LOW(8'b0010_0000), .NLOST(2)) counters (
+    // serve the replicator last, and give the tracker 512 entries
+    stats #(.NSRC(8), .LOW(8'b0010_0000), .DEEP(8'b0000_1000), .NLOST(2)) counters (
         .clk(clk_core), .rst(rst_core), .st_ready(st_ready), .st_lost({port_events_lost, repl_rec_lost}),
         .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
         .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),

@@ -7,6 +7,7 @@ module tb_stats;
     `include "unit_check.svh"
 
     localparam NSRC = 7;
+    localparam [NSRC-1:0] DEEP = 7'b000_1000;
     localparam [10:0] LOST_ID = {`ST_GRP_GLOB, 5'd0, 4'd4};
 
     reg clk = 0;
@@ -24,7 +25,7 @@ module tb_stats;
     wire [31:0]               rb_rdata;
     wire                      rb_rack;
 
-    stats #(.NSRC(NSRC), .NLOST(2)) dut (
+    stats #(.NSRC(NSRC), .DEEP(DEEP), .NLOST(2)) dut (
         .clk(clk), .rst(rst),
         .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_ready(), .st_lost(st_lost),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
@@ -57,6 +58,13 @@ module tb_stats;
                     presented = presented + 1;
                 end
     end
+
+    // track the fill of the deep queue
+    integer deep_peak = 0;
+
+    always @(posedge clk)
+        if (!rst && dut.source[3].count > deep_peak)
+            deep_peak = dut.source[3].count;
 
     // rb_rdata is zero unless the unit answers
     always @(posedge clk)
@@ -285,6 +293,63 @@ module tb_stats;
         read_value(16'h1000 + 2 * LOST_ID, lost_now);
         check_eq(lost_now - lost_before, 5, "reported losses counted");
         check_entry(11'h350, "events beside the reported losses");
+        case_end();
+
+        // a burst of 400 on the deep source beside the others at one in eight
+        case_begin("deep_burst");
+        read_value(16'h1000 + 2 * LOST_ID, value);
+        lost_before = value;
+        deep_peak = 0;
+        for (n = 0; n < 400; n = n + 1) begin
+            @(negedge clk);
+            quiet();
+            present(3, 11'h400 + n % 5, n[15:0] * 16'd7);
+            for (s = 0; s < NSRC; s = s + 1)
+                if (s != 3 && (n + s) % 8 == 0)
+                    present(s, 11'h410 + s, 16'd1);
+        end
+        @(negedge clk);
+        quiet();
+        idle(600);
+        $display("INFO deep_burst: queue peak %0d entries", deep_peak);
+        check(deep_peak > 16, "deep queue peak within 16 entries");
+        for (n = 0; n < 5; n = n + 1)
+            check_entry(11'h400 + n, "deep burst entry");
+        for (s = 0; s < NSRC; s = s + 1)
+            if (s != 3)
+                check_entry(11'h410 + s, "entry beside the deep burst");
+        read_value(16'h1000 + 2 * LOST_ID, lost_now);
+        check_eq(lost_now - lost_before, 0, "events lost in the deep burst");
+        case_end();
+
+        // the deep queue fills against six sources that ask every cycle
+        case_begin("deep_full");
+        read_value(16'h1000 + 2 * LOST_ID, value);
+        lost_before = value;
+        deep_peak = 0;
+        for (n = 0; n < 1200; n = n + 1) begin
+            @(negedge clk);
+            present(3, 11'h420, 16'd1);
+            for (s = 0; s < NSRC; s = s + 1)
+                if (s != 3)
+                    present(s, 11'h430 + s, 16'd1);
+        end
+        @(negedge clk);
+        quiet();
+        idle(1200);
+        $display("INFO deep_full: queue peak %0d entries", deep_peak);
+        read_value(16'h1000 + 2 * 11'h420, events_read);
+        value = events_read;
+        for (s = 0; s < NSRC; s = s + 1)
+            if (s != 3) begin
+                read_value(16'h1000 + 2 * (11'h430 + s), events_read);
+                value = value + events_read;
+            end
+        read_value(16'h1000 + 2 * LOST_ID, lost_now);
+        check_eq(deep_peak, 512, "deep queue peak");
+        check_eq(value + lost_now - lost_before, 1200 * NSRC, "events counted plus events lost");
+        read_value(16'h1000 + 2 * 11'h420, events_read);
+        check(events_read > 512 && events_read < 1200, "deep source neither kept up nor lost all");
         case_end();
 
         // reset mid-traffic, then an event and a read in the first cycle after it
