@@ -27,6 +27,7 @@ module gap_unit (
     output wire                st_valid,
     output wire [`ST_W-1:0]    st_id,
     output wire [`ST_AMT_W-1:0] st_amount,
+    output reg                 st_lost,
 
     input  wire [15:0]         rb_addr,
     input  wire [31:0]         rb_wdata,
@@ -877,6 +878,10 @@ module gap_unit (
         .w_full(st_full),
         .r_en(st_load), .r_data(st_head), .r_empty(st_empty)
     );
+
+    // report a push that finds the queue full
+    always @(posedge clk)
+        st_lost <= !rst && st_push && st_full;
 
     // an entry makes up to four counts: channel request, feed request, host frame, lost operation
     wire [3:0] head_items = {st_head[0], st_head[23], st_head[24], st_head[24]};

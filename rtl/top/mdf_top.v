@@ -243,7 +243,7 @@ module mdf_top #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]           st_ready;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire                 repl_rec_lost, port_events_lost;
+    wire                 repl_rec_lost, port_events_lost, gap_events_lost;
 
     feed_port #(.FEED(0)) feed_a (
         .clk_rx(clk_rx_a), .rst_rx(rst_rx_a),
@@ -381,7 +381,7 @@ module mdf_top #(
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
-        .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap),
+        .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap), .st_lost(gap_events_lost),
         .rb_addr(unit_addr[4]), .rb_wdata(unit_wdata[4]), .rb_we(unit_we[4]), .rb_re(unit_re[4]),
         .rb_rdata(rd_gap), .rb_rack(ack_gap)
     );
@@ -547,8 +547,8 @@ module mdf_top #(
     );
 
     // serve the replicator last, and give the tracker 512 entries
-    stats #(.NSRC(8), .LOW(8'b0010_0000), .DEEP(8'b0000_1000), .NLOST(2)) counters (
-        .clk(clk_core), .rst(rst_core), .st_ready(st_ready), .st_lost({port_events_lost, repl_rec_lost}),
+    stats #(.NSRC(8), .LOW(8'b0010_0000), .DEEP(8'b0000_1000), .NLOST(3)) counters (
+        .clk(clk_core), .rst(rst_core), .st_ready(st_ready), .st_lost({gap_events_lost, port_events_lost, repl_rec_lost}),
         .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
         .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
         .st_amount({st_amt_lat, st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),

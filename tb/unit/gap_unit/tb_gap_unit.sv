@@ -32,6 +32,7 @@ module tb_gap_unit;
     wire                st_valid;
     wire [`ST_W-1:0]    st_id;
     wire [`ST_AMT_W-1:0] st_amount;
+    wire                st_lost;
     reg  [15:0]         rb_addr = 0;
     reg  [31:0]         rb_wdata = 0;
     reg                 rb_we = 0, rb_re = 0;
@@ -43,7 +44,7 @@ module tb_gap_unit;
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi),
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_lost(st_lost),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
@@ -980,6 +981,32 @@ module tb_gap_unit;
         end
         gap(`GAP_CLOSE, 21, 0, 0);
         idle(20);
+        case_end();
+
+        // the statistics queue held full: every push beyond its 8 entries is reported lost
+        // The pushes are forced as entries without items, so they make no event.
+        case_begin("statistics_queue_full");
+        idle(200);
+        @(negedge clk);
+        force dut.st_load = 1'b0;
+        force dut.st_word = 25'd0;
+        force dut.st_push = 1'b1;
+        n = 0;
+        repeat (12) begin
+            @(negedge clk);
+            n = n + st_lost;
+        end
+        force dut.st_push = 1'b0;
+        repeat (3) begin
+            @(negedge clk);
+            n = n + st_lost;
+        end
+        release dut.st_push;
+        release dut.st_word;
+        release dut.st_load;
+        idle(40);
+        check_eq(n, 4, "pushes reported lost of 12 into 8 entries");
+        check(dut.st_empty, "statistics queue empty after the forced entries");
         case_end();
 
         // core reset mid-traffic, then an open in the first cycle after it
