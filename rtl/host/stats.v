@@ -4,7 +4,9 @@
 module stats #(
     parameter             NSRC  = 7,
     parameter [NSRC-1:0]  LOW   = {NSRC{1'b0}},
-    parameter [NSRC-1:0]  DEEP  = {NSRC{1'b0}},
+    // Source 3 is the tracker in mdf_top. It is deep by default so that an
+    // out-of-context run keeps its block RAM.
+    parameter [NSRC-1:0]  DEEP  = {{(NSRC-4){1'b0}}, 4'b1000},
     parameter             NLOST = 1
 ) (
     input  wire                        clk,
