@@ -343,10 +343,10 @@ concern the copy-bus arbitration and follow the tracker's rows.
        apart. Descriptors now go first, and one taken while an internal
        event waits leaves the next cycle to internal events, so a descriptor
        waits one cycle at most behind internal events (a row of 8 ns in the
-       latency budget, now 553 ns). Descriptors still wait while the
-       tracker's statistics queue holds more than 16 words, which "Latency
-       budget" and "Statistics events" in the specification bound at about
-       28 cycles. A post of W that finds no room sets a probe or re-arm
+       latency budget, now 553 ns). The tracker never waits for the
+       statistics unit, whose queue for it holds 512 words, more than the
+       backlog of 105 that "Statistics events" in the specification derives
+       from the tracker's burst. A post of W that finds no room sets a probe or re-arm
        request of its channel, which is posted like an expiry, so no post is
        lost and the queue never fills.
      - Tracker testbench case ``probe_chain_wait``, which failed (23 cycles)

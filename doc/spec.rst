@@ -358,24 +358,26 @@ Statistics
 Each unit counts by presenting statistics events, and the statistics unit adds
 them into 2,048 entries of an event count and an amount, kept in block RAM by
 read-modify-write, one event per core cycle. The counters and their
-identifiers are listed in "Internal formats". Every source has a queue of 16
-events in the unit.
+identifiers are listed in "Internal formats". The tracker has a queue of 512
+words in the unit, kept in block RAM, and every other source a queue of 16
+events.
 
-The replicator, the tracker and the merge of the port latency samples wait
-for room in their queues. The replicator keeps its records in a queue of 510
-records and turns each into one event per port and counter as the unit takes
-them. It is served only in cycles in which no other source has an event
-waiting, and the other sources take turns. The tracker keeps 32 words and
-stops taking events while more than 16 of them wait. A port holds its
-latency sample until its entry in the merge is free. The feed ports,
-classifier, gap unit and host bridge cannot wait without holding back
-frames, so their queues are sized by the bounds under "Statistics events" in
-"Sizes and margins". An event that finds its queue full, and a replicator
-record that finds the record queue full, is lost and counted in global
-counter 4, and a test whose statistics are compared must see that counter at
-zero. For 2,048 cycles after a reset of the core the unit clears its entries
-and takes no event, so the waiting sources hold theirs and the others can
-lose events in that time.
+The replicator and the merge of the port latency samples wait for room in
+their queues. The replicator keeps its records in a queue of 510 records and
+turns each into one event per port and counter as the unit takes them. It is
+served only in cycles in which no other source has an event waiting, and the
+other sources take turns. A port holds its latency sample until its entry in
+the merge is free. The feed ports, classifier, tracker, gap unit and host
+bridge cannot wait without holding back frames or descriptors, so their
+queues are sized by the bounds under "Statistics events" in "Sizes and
+margins". The tracker sends one word per cycle from its own queue of 32
+words whatever the unit's room. An event is lost and counted in global
+counter 4 when it finds its queue in the unit full, when it finds the gap
+unit's own queue of 8 entries full, or when its replicator record finds the
+record queue full. A test whose statistics are compared must see that
+counter at zero. For 2,048 cycles after a reset of the core the unit clears
+its entries and takes no event, so the waiting sources hold theirs and the
+others can lose events in that time.
 
 MDIO and PHY resets
 ~~~~~~~~~~~~~~~~~~~
@@ -672,14 +674,14 @@ Feed port (each)  one per frame with its length, one    2/36        2(D/36+2)
                   per link loss
 Classifier        one per kind 0 frame that matches no  2/84        1
                   key, at most one per 4-cycle slot
-Tracker           at most two words per decision, and   12/86       waits
+Tracker           at most two words per decision, and   12/86       160
                   at most three decisions per packet
                   (its arrival, its release or free,
                   and the closure of a window it
                   opened)
 Gap unit          two per request frame, one per host   4/86        4
                   frame sent on a feed transmitter,
-                  one per lost operation
+                  one per lost operation or range
 Host bridge       one per frame to or from the host,    0.0075      1
                   at least 64 bytes each at 60 MB/s,
                   one per protocol error
@@ -713,29 +715,36 @@ other sources and one register read is taken within eight cycles.
 
 * A feed port presents at most one event per cycle. Its descriptors back up
   only while the classifier holds them for the tracker, for at most D
-  cycles (below), and at most D/36 + 2 frames of two events then come out
-  together. With D = 28 this is 6 events of its 16.
+  cycles, and at most D/36 + 2 frames of two events then come out together.
+  The tracker holds a descriptor for one cycle at most (see Event order in
+  "Sequence tracker rules"), so D = 1 and this is 4 events of its 16.
 * The classifier presents at most one event in four cycles, and every event
   is taken within eight, so at most two wait.
 * The gap unit sends one frame at a time on each feed transmitter, so at
-  most four events come together. A run of lost operations can add one
-  event per cycle, and its length is not bounded here (see "Gap ranges and
-  requests").
+  most four events come together. A run of lost operations or ranges can
+  add one event per cycle, and its length is not bounded here (see "Gap
+  ranges and requests"). Such a run can also fill the gap unit's own queue
+  of 8 entries, and a push that finds it full is counted in global
+  counter 4.
 * The host bridge writes at most one event per frame of 64 bytes or more,
   which takes more than 64 bridge cycles, so at most one waits. Protocol
   errors, which only a host that breaks the byte protocol causes, are not
   bounded here.
 
-The tracker waits on ``st_ready`` and keeps its own queue of 32 words. Its
-gate closes while more than 16 words wait, and at most eight decisions of
-two words are in the pipeline when it closes, so the queue never holds more
-than 32 (the tracker testbench reaches 32 with the ready held low). A
-descriptor waits while the gate is closed, until 16 words have left. With
-the other sources at their rates, 0.42 of the cycles (everything but the
-replicator), that takes about 16/0.58 = 28 cycles (D = 28). If all six other sources had an event waiting in every turn, it
-could take 7 x 16 = 112 cycles, but their rates do not allow that for more
-than their bursts. The gate closes only in a burst of internal events, such
-as a closure of many windows or a release of many held packets.
+The tracker does not wait for the unit, so its burst lands in its queue of
+512 words. The burst comes from internal events, at most 2 x 48 words for
+the releases of every held packet and 2 x 32 for the closures of every
+window, 160 words above the rate bound of 12/86. The tracker presents at
+most one word per cycle, so in any t cycles it presents at most the smaller
+of t and 160 + 0.14t words. While its queue holds a word, the tracker is
+served in every cycle that no register read and no other source among the
+seven takes. Those take at most 0.39 of the cycles at their bounds (2 x 2/36
+for the feeds, 2/84, 4/86, 0.0075, 0.060 and 12/86), plus their bursts of
+less than 20 events and the 12 latency samples that the ports can hold at
+once, so the tracker gets at least 0.61t - 32 of any t cycles. The backlog
+is largest where the tracker stops presenting a word in every cycle, at
+t = 160/0.86 = 186, and is then at most 186 - (0.61 x 186 - 32) = 105
+words. This is within the 512 of the queue with 407 to spare.
 
 The worst replicator burst releases all 48 hold slots to all 12 ports, 576
 copies and 1,728 events. The replicator writes one record for each start of
@@ -744,8 +753,7 @@ and every group moves at least four words on the copy bus, so R records are
 written in no fewer than 4R cycles. The other sources take at most 0.53 of
 the cycles with every source at its own bound (2 x 2/36 for the feeds,
 2/84, 12/86, 4/86, 0.0075, 0.060 and 12/86), plus their bursts. The tracker's
-burst is the largest, at most 2 x 48 words for the releases and 2 x 32 for
-the closures of every window, 160 in all, and the other bursts add about 20.
+burst of 160 words is the largest, and the other bursts add less than 20.
 A group of one port makes three events, so in 4R cycles the replicator
 drains at least (0.47 x 4R - 180)/3 = 0.63R - 60 records, and at most
 0.37R + 60 wait. With R = 576 that is 273 of the 510 in the queue, with 237
@@ -783,12 +791,7 @@ Total                                                           553 ns
 
 The total leaves 247 ns of the 800 ns limit for pad and clock insertion
 delays. It leaves out one wait that has no fixed bound, more than one other
-group's priority turn in a burst, and the wait of a descriptor while the
-tracker's statistics gate is closed. That gate closes only in a burst of
-internal events, and the wait is about 28 cycles (224 ns) with the other
-statistics sources at their rates (see "Statistics events"), which leaves
-23 ns for the pads. It is not bounded below 800 ns if the other sources
-have events waiting in every turn. The top-level testbench judges the
+group's priority turn in a burst. The top-level testbench judges the
 latency of every idle port at the pins, with no pad or board delay, and the
 worst in the twenty cases at commit 5469b23 was 541 ns.
 

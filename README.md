@@ -304,20 +304,15 @@ the commands and the report lines.
   queues, so a push into a full queue would be lost. It was not checked
   further.
 * The statistics unit serves the replicator after every other source, and
-  the replicator, the tracker and the port latency merge wait for room. A
-  record lost to a full replicator record queue is counted in global
-  counter 4. "Statistics events" under "Sizes and margins" in the
-  specification bounds the sustained rate at 0.975 events per cycle and the
-  bursts of every queue, with three gaps: the record queue bound covers one
-  release burst on the sustained mix, not every sequence of bursts; lost gap
-  operations are not bounded, and the gap unit's own 8-entry statistics
-  queue drops a push when full without a count; and a descriptor waits
-  about 28 cycles (224 ns) while the tracker's statistics gate is closed,
-  which is outside the latency budget's 553 ns and leaves 23 ns of the
-  800 ns limit for the pads.
-* The tracker case `expiry_burst_32_channels` is a listed miss: with the
-  statistics gate closed to descriptors as well, a release waits past its
-  CH_TIME_LIMIT of 100 cycles and the expiry rule counts a second closure.
+  the replicator and the port latency merge wait for room. The tracker does
+  not wait, and its queue in the unit holds 512 words in block RAM. A record
+  lost to a full replicator record queue and an entry lost to the gap
+  unit's full statistics queue are counted in global counter 4. "Statistics
+  events" under "Sizes and margins" in the specification bounds the
+  sustained rate at 0.975 events per cycle and the bursts of every queue
+  (the tracker's at 105 of 512 words), with two gaps: the record queue bound
+  covers one release burst on the sustained mix, not every sequence of
+  bursts, and runs of lost gap operations or ranges are not bounded.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The tracker and the replicator decide from the slot pool's offer in the
