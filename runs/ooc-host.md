@@ -98,6 +98,30 @@ seed) it reaches 177.75 MHz with 704 LUT4 and 735 flip-flops, against
 174.58 MHz, 697 LUT4 and 734 flip-flops for the source before it. Grade 7
 was not run.
 
+## Deep tracker queue
+
+The tracker's queue in the statistics unit became 512 entries in block RAM
+(a `sync_fifo` with `BLOCK_RAM`), and the unit takes the gap unit's queue
+losses as a third loss input in the top level. The default parameters used
+out of context keep the deep queue at source 3. With
+`make build/ooc/stats-s8.log` (grade 8, default seed):
+
+```
+Info: 	              DP16KD:       9/    208     4%
+Info: 	          TRELLIS_FF:     850/  83640     1%
+Info: 	        TRELLIS_COMB:    1373/  83640     1%
+Info: Max frequency for clock 'clk': 178.35 MHz (PASS at 167.00 MHz)
+```
+
+| Source | LUT4 | FF | DP16KD | Grade 8 (MHz) |
+|---|---|---|---|---|
+| loss input, 16-entry tracker queue | 704 | 735 | not recorded | 177.75 |
+| 512-entry tracker queue | 771 | 850 | 9 | 178.35 |
+
+The entries take eight of the nine block RAMs and the tracker's queue one.
+The added flip-flops are mostly the four 27-bit head and bypass registers
+of the queue. Grade 7 and other seeds were not run.
+
 ## Crossings
 
 Every crossing in `host_bridge` is listed here. The worst routed bundle paths
