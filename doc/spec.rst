@@ -372,10 +372,27 @@ Statistics
 
 Each unit counts by presenting statistics events, and the statistics unit adds
 them into 2,048 entries of an event count and an amount, kept in block RAM by
-read-modify-write. The counters and their identifiers are listed in
-"Internal formats". An event that the unit cannot take is lost and counted in
-global counter 4, and a test whose statistics are compared must see that
-counter at zero.
+read-modify-write, one event per core cycle. The counters and their
+identifiers are listed in "Internal formats". The tracker has a queue of 512
+words in the unit, kept in block RAM, and every other source a queue of 16
+events.
+
+The replicator and the merge of the port latency samples wait for room in
+their queues. The replicator keeps its records in a queue of 510 records and
+turns each into one event per port and counter as the unit takes them. It is
+served only in cycles in which no other source has an event waiting, and the
+other sources take turns. A port holds its latency sample until its entry in
+the merge is free. The feed ports, classifier, tracker, gap unit and host
+bridge cannot wait without holding back frames or descriptors, so their
+queues are sized by the bounds under "Statistics events" in "Sizes and
+margins". The tracker sends one word per cycle from its own queue of 32
+words whatever the unit's room. An event is lost and counted in global
+counter 4 when it finds its queue in the unit full, when it finds the gap
+unit's own queue of 8 entries full, or when its replicator record finds the
+record queue full. A test whose statistics are compared must see that
+counter at zero. For 2,048 cycles after a reset of the core the unit clears
+its entries and takes no event, so the waiting sources hold theirs and the
+others can lose events in that time.
 
 MDIO and PHY resets
 ~~~~~~~~~~~~~~~~~~~
@@ -675,6 +692,122 @@ one operation that no merge removes, give one operation every 42 cycles. A
 channel with 49 ranges takes 67 cycles for each, so the queue gains an entry
 in about 112 cycles and reaches 497 entries after about 56,000 cycles
 (450 us). The tracker then takes events at the rate of the unit.
+
+Statistics events
+~~~~~~~~~~~~~~~~~
+
+The statistics unit takes one event per core cycle, less one cycle for each
+register read of its page. A read costs 8 bytes of the 60 MB/s bridge, so
+reads take at most 7.5 M cycles/s (0.060 of the cycles). The bounds below
+are per core cycle, with one byte-time of a feed or a port equal to one
+cycle. A MoldUDP64 packet without messages has 62 bytes before its FCS, so
+every packet takes at least 86 byte-times on the wire, and a feed brings at
+most one packet in 86 cycles. A frame that a feed port discards takes at
+least 36 byte-times. Every figure counts the events that the RTL presents.
+
+================  ====================================  ==========  =========
+Source            Events                                Rate bound  Burst
+================  ====================================  ==========  =========
+Feed port (each)  one per frame with its length, one    2/36        2(D/36+2)
+                  more for a frame not of kind 0, one
+                  per link loss
+Classifier        one per kind 0 frame that matches no  2/84        1
+                  key, at most one per 4-cycle slot
+Tracker           at most two words per decision, and   12/86       160
+                  at most three decisions per packet
+                  (its arrival, its release or free,
+                  and the closure of a window it
+                  opened)
+Gap unit          two per request frame, one per host   4/86        4
+                  frame sent on a feed transmitter,
+                  one per range lost to a full bank
+Host bridge       one per frame to or from the host,    0.0075      1
+                  at least 64 bytes each at 60 MB/s,
+                  one per protocol error
+Port latency      one per frame start on each port      12/86       waits
+Replicator        two per copy, one more per released   48/86       waits
+                  copy, one per lag drop, slot drop
+                  and dropped host frame
+================  ====================================  ==========  =========
+
+The replicator's bound follows from the egress FIFOs. A port copies a frame
+only when its FIFO has room for the whole frame, so over a long span a port
+copies at most one packet in 86 cycles. Every packet that is forwarded or
+released reaches every port of its group once, as a copy or as a drop, and
+the two feeds bring at most two new packets in 86 cycles. A port with c
+copies in 86 cycles therefore makes at most 3c + (2 - c) events, which is 4
+at c = 1, and the twelve ports 48. Its latency samples add one per copy.
+
+The worst sustained mix has both feeds full of distinct packets, each
+forwarded or released to all twelve ports, each held and closing a window of
+its own. The feed ports then present two events in 86 cycles, not the bound
+of discarded frames, because a discarded frame carries no packet. The
+total is (2 + 12 + 4 + 12 + 48)/86 + 0.0075 + 0.060 = 0.975 events per
+cycle, below the one that the unit takes, with 2.5% to spare. Clock offsets
+of 100 ppm change this by 0.02%. Ranges that find their bank full are left
+out, because they are not bounded here.
+
+Because the total rate is below one, every backlog is bounded by the bursts
+of the sources. The other sources are served ahead of the replicator, and
+the seven of them take turns, so an event that waits behind at most six
+other sources and one register read is taken within eight cycles.
+
+* A feed port presents at most one event per cycle. Its descriptors back up
+  only while the classifier holds them for the tracker, for at most D
+  cycles, and at most D/36 + 2 frames of two events then come out together.
+  The tracker holds a descriptor for one cycle at most while the gap unit
+  has room (see Event order in "Sequence tracker rules"), so D = 1 and this
+  is 4 events of its 16. While the gap unit has no room, which needs
+  operations to outrun it for about 450 us (see "Gap operation queue"), the
+  tracker takes no descriptor, D is not bounded here, and a feed port can
+  then lose events, which global counter 4 counts.
+* The classifier presents at most one event in four cycles, and every event
+  is taken within eight, so at most two wait.
+* The gap unit sends one frame at a time on each feed transmitter, so at
+  most four events come together. A run of ranges that find their bank full
+  can add one event per cycle, and its length is not bounded here (see "Gap
+  ranges and requests"). Such a run can also fill the gap unit's own queue
+  of 8 entries, and a push that finds it full is counted in global
+  counter 4.
+* The host bridge writes at most one event per frame of 64 bytes or more,
+  which takes more than 64 bridge cycles, so at most one waits. Protocol
+  errors, which only a host that breaks the byte protocol causes, are not
+  bounded here.
+
+The tracker does not wait for the unit, so its burst lands in its queue of
+512 words. The burst comes from internal events, at most 2 x 48 words for
+the releases of every held packet and 2 x 32 for the closures of every
+window, 160 words above the rate bound of 12/86. The tracker presents at
+most one word per cycle, so in any t cycles it presents at most the smaller
+of t and 160 + 0.14t words. While its queue holds a word, the tracker is
+served in every cycle that no register read and no other source among the
+seven takes. Those take at most 0.39 of the cycles at their bounds (2 x 2/36
+for the feeds, 2/84, 4/86, 0.0075, 0.060 and 12/86), plus their bursts of
+less than 20 events and the 12 latency samples that the ports can hold at
+once, so the tracker gets at least 0.61t - 32 of any t cycles. The backlog
+is largest where the tracker stops presenting a word in every cycle, at
+t = 160/0.86 = 186, and is then at most 186 - (0.61 x 186 - 32) = 105
+words. This is within the 512 of the queue with 407 to spare.
+
+The worst replicator burst releases all 48 hold slots to all 12 ports, 576
+copies and 1,728 events. The replicator writes one record for each start of
+a group of ports and one for each dispatch with a direct start or a drop,
+and every group moves at least four words on the copy bus, so R records are
+written in no fewer than 4R cycles. The other sources take at most 0.53 of
+the cycles with every source at its own bound (2 x 2/36 for the feeds,
+2/84, 12/86, 4/86, 0.0075, 0.060 and 12/86), plus their bursts. The tracker's
+burst of 160 words is the largest, and the other bursts add less than 20.
+A group of one port makes three events, so in 4R cycles the replicator
+drains at least (0.47 x 4R - 180)/3 = 0.63R - 60 records, and at most
+0.37R + 60 wait. With R = 576 that is 273 of the 510 in the queue, with 237
+to spare. Larger groups give fewer records. The serializer spends the larger
+of four cycles and one cycle per event on a record, which is never more than
+the copy bus and the unit give it.
+
+The bound on the record queue is derived for a release burst on top of the
+sustained mix, not for every sequence of bursts. A record that finds the
+queue full is counted in global counter 4, so a test whose statistics are
+compared sees such a loss.
 
 Latency budget
 ~~~~~~~~~~~~~~
