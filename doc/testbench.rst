@@ -277,7 +277,7 @@ g1_gap_ranges          48 held packets behind 49 gaps of one channel, with a
                        silent server
 g2_closure_storm       32 windows that close within a few core cycles, each
                        with one range, so that the gap unit takes 64
-                       operations at once (listed miss)
+                       operations at once
 g3_fill_stream         fills from both feeds at line rate on a channel with
                        45 ranges, while three other channels open and close
                        twelve gaps
@@ -294,7 +294,7 @@ s7_held_latency        PORT_LAT_MAX and latency counter 12 for frames released
 s8_burst_stats         three bursts of 47 held frames released at once to all
                        twelve ports, with no statistics event lost and the
                        frame and released frame counters of every port equal
-                       to the frames at its pins (listed miss)
+                       to the frames at its pins
 =====================  ======================================================
 
 In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and
