@@ -135,6 +135,7 @@ module tb_tracker_review;
     integer    lost_msgs [0:31];
     integer    counted   [0:32*16-1];
     integer    closures  [0:31];
+    integer    lost_amount [0:31];
     reg        gap_seen;
     reg [63:0] gap_seen_lo, gap_seen_hi;
     reg [4:0]  gap_seen_ch;
@@ -173,8 +174,10 @@ module tb_tracker_review;
             gap_seen_lo = gap_lo;
             gap_seen_hi = gap_hi;
         end
-        if (st_valid && st_id[10:9] == `ST_GRP_CH && st_id[3:0] == CNT_LOST)
+        if (st_valid && st_id[10:9] == `ST_GRP_CH && st_id[3:0] == CNT_LOST) begin
             lost_msgs[st_id[8:4]] = lost_msgs[st_id[8:4]] + st_amount;
+            lost_amount[st_id[8:4]] = lost_amount[st_id[8:4]] + st_amount;
+        end
         if (st_valid && st_id[10:9] == `ST_GRP_CH)
             counted[st_id[8:0]] = counted[st_id[8:0]] + 1;
         if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_EXPIRE)
@@ -317,6 +320,7 @@ module tb_tracker_review;
         released[ch]  = 0;
         retired[ch]   = 0;
         closures[ch]  = 0;
+        lost_amount[ch] = 0;
         for (k = 0; k < 16; k = k + 1)
             counted[ch * 16 + k] = 0;
     endtask
@@ -381,6 +385,148 @@ module tb_tracker_review;
             check_drained(ch[4:0], $sformatf("expiry burst ch %0d", ch));
     endtask
 
+    // channels closed up to a held packet and not yet released, requests
+    // left waiting, and the tick of each release
+    reg [31:0] storm_closed = 32'd0;
+    reg [63:0] release_tick [0:31];
+    integer    storm_peak = 0, probe_req_peak = 0, exp_req_peak = 0, storm_expiries = 0;
+    integer    storm_now, storm_i;
+
+    function automatic integer ones(input [31:0] bits);
+        integer i;
+        ones = 0;
+        for (i = 0; i < 32; i = i + 1)
+            ones = ones + bits[i];
+    endfunction
+
+    always @(posedge clk) begin
+        if (dut.trace_valid && dut.trace_ev[`EV_KIND] == `EVK_EXPIRE)
+            storm_closed[dut.trace_ev[`EV_CH]] = 1'b1;
+        if (disp_valid && disp_rel) begin
+            storm_closed[disp_ch] = 1'b0;
+            release_tick[disp_ch] = tick;
+        end
+        if (!rst && dut.take_int && dut.iq_head[6:5] == 2'd1)
+            storm_expiries = storm_expiries + 1;
+        if (ones(storm_closed) > storm_peak)
+            storm_peak = ones(storm_closed);
+        if (ones(dut.probe_req) > probe_req_peak)
+            probe_req_peak = ones(dut.probe_req);
+        if (ones(dut.exp_req | (dut.expired & dut.win_bit)) > exp_req_peak)
+            exp_req_peak = ones(dut.exp_req | (dut.expired & dut.win_bit));
+    end
+
+    // Hold packet 101 of every channel behind message 100, hold internal
+    // events back with gap_room low, write limits that close every window
+    // at once, and let go. Each channel must close once, count message 100
+    // lost, release 101 and end with E at 102.
+    task automatic expiry_storm(input integer channels, input by_count, input integer hold_back,
+                                input integer pulses, input integer pulse_open);
+        reg [63:0] got, low_tick, rise_tick, bound, last_release;
+        integer ch, released_count, never_closed;
+
+        // hold one packet on each channel
+        for (ch = 0; ch < channels; ch = ch + 1)
+            arm(ch[4:0], 64'd100, 32'd100000, by_count ? 32'd1 : 32'd1000);
+        for (ch = 0; ch < channels; ch = ch + 1)
+            send(ch[4:0], 64'd101, 16'd1, ch[0], 1'b0);
+        idle(20);
+        for (ch = 0; ch < channels; ch = ch + 1)
+            check_eq(count_of(ch[4:0], CNT_HELD), 1, $sformatf("ch %0d packets held", ch));
+
+        // close every window while internal events are held back
+        gap_room = 1'b0;
+        low_tick = tick;
+        idle(12);
+        for (ch = 0; ch < channels; ch = ch + 1) begin
+            if (by_count)
+                reg_write(ch_reg(ch[4:0], 5'd9), 32'd0);
+            reg_write(ch_reg(ch[4:0], 5'd8), by_count ? 32'd40 : 32'd0);
+        end
+        storm_peak = 0;
+        probe_req_peak = 0;
+        exp_req_peak = 0;
+        storm_expiries = 0;
+        queue_peak = 0;
+        idle(hold_back);
+
+        // Let a few events through at a time, so that the closures taken
+        // post their probes while the queue is full of expiries and the
+        // probes wait as requests.
+        for (ch = 0; ch < pulses; ch = ch + 1) begin
+            gap_room = 1'b1;
+            idle(pulse_open);
+            gap_room = 1'b0;
+            idle(30);
+        end
+
+        // let go and allow the bound
+        gap_room = 1'b1;
+        rise_tick = tick;
+
+        // Each channel needs its closure, at most one expiry that waits for
+        // the release, and the probe that releases, and internal events get
+        // every other cycle at least (Event order). With 16 queued events
+        // ahead and 20 cycles from a take to the dispatch of the probe that
+        // it posts, every release is due by 2 * (3 * channels + 16) + 20.
+        bound = 2 * (3 * channels + 16) + 20;
+        idle(bound + 40);
+        $display("INFO %0d ns: expiry storm of %0d (%0s): gap_room low %0d cycles, queue peak %0d, closed and unreleased peak %0d, probe requests peak %0d, expiry requests peak %0d, %0d expiries taken",
+                 $time, channels, by_count ? "count" : "time", rise_tick - low_tick, queue_peak, storm_peak,
+                 probe_req_peak, exp_req_peak, storm_expiries);
+
+        // check every channel
+        last_release = 64'd0;
+        released_count = 0;
+        never_closed = 0;
+        for (ch = 0; ch < channels; ch = ch + 1) begin
+            read_expect(ch[4:0], got);
+            $display("INFO %0d ns: ch %0d: E %0d, %0d released, %0d lost events of %0d messages, %0d closures, %0d by time, %0d by count, released at %0d",
+                     $time, ch, got, released[ch], count_of(ch[4:0], CNT_LOST), lost_amount[ch], closures[ch],
+                     count_of(ch[4:0], CNT_BY_TIME), count_of(ch[4:0], CNT_BY_COUNT),
+                     released[ch] == 0 ? -1 : $signed(release_tick[ch] - rise_tick));
+            check_eq(got, 64'd102, $sformatf("ch %0d expected number", ch));
+            check_eq(released[ch], 1, $sformatf("ch %0d held packets released", ch));
+            check_eq(count_of(ch[4:0], CNT_LOST), 1, $sformatf("ch %0d lost events", ch));
+            check_eq(lost_amount[ch], 1, $sformatf("ch %0d messages lost", ch));
+            check_eq(closures[ch], 1, $sformatf("ch %0d closures", ch));
+            if (closures[ch] == 0)
+                never_closed = never_closed + 1;
+            check_eq(count_of(ch[4:0], CNT_BY_TIME), by_count ? 0 : 1, $sformatf("ch %0d windows closed by time", ch));
+            check_eq(count_of(ch[4:0], CNT_BY_COUNT), by_count ? 1 : 0, $sformatf("ch %0d windows closed by count", ch));
+            if (released[ch] == 1) begin
+                check(release_tick[ch] <= rise_tick + bound,
+                      $sformatf("ch %0d released %0d cycles after gap_room rose, bound %0d", ch,
+                                $signed(release_tick[ch] - rise_tick), bound));
+                released_count = released_count + 1;
+                if (release_tick[ch] > last_release)
+                    last_release = release_tick[ch];
+            end
+        end
+        $display("INFO %0d ns: expiry storm of %0d (%0s): %0d released, %0d closed and not released, %0d never closed, last release %0d cycles after gap_room rose, bound %0d",
+                 $time, channels, by_count ? "count" : "time", released_count, ones(storm_closed), never_closed,
+                 released_count == 0 ? 0 : $signed(last_release - rise_tick), bound);
+        for (ch = 0; ch < channels; ch = ch + 1)
+            check_drained(ch[4:0], $sformatf("expiry storm ch %0d", ch));
+
+        // report whether a late release comes at all
+        idle(20000);
+        never_closed = 0;
+        for (ch = 0; ch < channels; ch = ch + 1)
+            if (closures[ch] == 0)
+                never_closed = never_closed + 1;
+        $display("INFO %0d ns: expiry storm of %0d (%0s): 20000 cycles later %0d closed and not released, %0d never closed",
+                 $time, channels, by_count ? "count" : "time", ones(storm_closed), never_closed);
+
+        // Re-arm every channel, which is posted ahead of expiries, so that a
+        // storm left running cannot reach the next case.
+        for (ch = 0; ch < channels; ch = ch + 1)
+            reg_write(ch_reg(ch[4:0], 5'd8), 32'd100000);
+        for (ch = 0; ch < channels; ch = ch + 1)
+            rearm(ch[4:0], 64'd100);
+        slots_left = slot_busy;
+    endtask
+
     // ------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------
@@ -398,6 +544,7 @@ module tb_tracker_review;
             retired[c] = 0;
             lost_msgs[c] = 0;
             closures[c] = 0;
+            lost_amount[c] = 0;
         end
         for (c = 0; c < 32*16; c = c + 1)
             counted[c] = 0;
@@ -719,6 +866,17 @@ module tb_tracker_review;
         check_eq(closures[11], 0, "closures");
         check_eq(count_of(11, CNT_LOST), 0, "lost counts");
         check_drained(5'd11, "no expiry after announced fill");
+        case_end();
+
+        // Closures of 32 windows at a time limit of zero while internal
+        // events are held back and let through three cycles in 33 eight
+        // times, then the same on 24 channels at a count limit of zero.
+        case_begin("release_probes_under_expiry_storm");
+        expiry_storm(32, 1'b0, 400, 8, 3);
+        case_end();
+
+        case_begin("release_probes_under_expiry_storm_count");
+        expiry_storm(24, 1'b1, 400, 8, 3);
         case_end();
 
         tests_done();
