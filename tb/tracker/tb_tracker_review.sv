@@ -390,7 +390,6 @@ module tb_tracker_review;
     reg [31:0] storm_closed = 32'd0;
     reg [63:0] release_tick [0:31];
     integer    storm_peak = 0, probe_req_peak = 0, exp_req_peak = 0, storm_expiries = 0;
-    integer    storm_now, storm_i;
 
     function automatic integer ones(input [31:0] bits);
         integer i;
