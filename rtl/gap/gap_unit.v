@@ -231,6 +231,7 @@ module gap_unit (
     reg [63:0]  cur_hi;
     reg [8:0]   scan;
     reg         range_lost;
+    reg         deferred;
     wire [2:0]  cur_bank = cur_ch[4:2];
     wire [1:0]  cur_sub  = cur_ch[1:0];
 
@@ -274,10 +275,11 @@ module gap_unit (
     // Every write takes its data from the union registers, which a fill sets
     // to the values its cuts write, so the fields have separate enables and
     // no write data multiplexer. The low word also keeps the entry's channel
-    // within the bank for the scan.
+    // within the bank for the scan, and the due word the mark of a first
+    // request not yet sent.
     reg [65:0] lo_mem  [0:511];
     reg [63:0] hi_mem  [0:511];
-    reg [31:0] due_mem [0:511];
+    reg [32:0] due_mem [0:511];
 
     reg  [8:0]   rd_addr;
     reg  [8:0]   wr_addr;
@@ -287,8 +289,9 @@ module gap_unit (
     reg  [63:0]  union_lo;
     reg  [63:0]  union_hi;
     reg  [31:0]  union_due;
+    reg          union_deferred;
     reg  [129:0] mem_rdata;
-    reg  [31:0]  due_rdata;
+    reg  [32:0]  due_rdata;
 
     always @(posedge clk) begin
         if (lo_we)
@@ -296,7 +299,7 @@ module gap_unit (
         if (hi_we)
             hi_mem[wr_addr] <= union_hi;
         if (due_we)
-            due_mem[wr_addr] <= union_due;
+            due_mem[wr_addr] <= {union_deferred, union_due};
         mem_rdata <= {lo_mem[rd_addr], hi_mem[rd_addr]};
         due_rdata <= due_mem[rd_addr];
     end
@@ -316,9 +319,11 @@ module gap_unit (
     reg  [63:0] entry_lo;
     reg  [63:0] entry_hi;
     reg  [31:0] entry_due;
+    reg         entry_deferred;
     reg  [63:0] act_lo;
     reg  [63:0] act_hi;
     reg  [31:0] act_due;
+    reg         act_deferred;
     reg         scan_due;
     reg         hit_front, hit_back, covers_front, covers_back;
     wire        hit = hit_front && hit_back;
@@ -338,10 +343,12 @@ module gap_unit (
         nonempty       <= cur_hi > cur_lo;
         entry_lo       <= mem_rdata[127:64];
         entry_hi       <= mem_rdata[63:0];
-        entry_due      <= due_rdata;
+        entry_due      <= due_rdata[31:0];
+        entry_deferred <= due_rdata[32];
         act_lo         <= entry_lo;
         act_hi         <= entry_hi;
         act_due        <= entry_due;
+        act_deferred   <= entry_deferred;
         scan_due       <= !since_due[31];
         opening        <= cur_op == `GAP_OPEN;
         covers_front   <= cur_lo <= entry_lo;
@@ -404,6 +411,7 @@ module gap_unit (
     // An entry's used bit is registered before the scan acts on it, so the
     // scan passes an unused entry in two cycles.
     reg  [4:0]  scan_ch;
+    wire        scan_send = entry_deferred || (scan_due && retry_scan_set);
     reg         scan_ready;
     reg         scan_looked;
     reg         scan_used;
@@ -447,9 +455,7 @@ module gap_unit (
                 S_IDLE: begin
                     rd_addr <= scan;
 
-                    // only an open needs room for its request, and a push still
-                    // in flight is not yet in job_full, so wait for it
-                    if (!op_empty && !op_pop && (head_op != `GAP_OPEN || (!job_full && !job_push))) begin
+                    if (!op_empty && !op_pop) begin
                         op_pop    <= 1'b1;
                         cur_op    <= head_op;
                         cur_ch    <= head_ch;
@@ -478,6 +484,9 @@ module gap_unit (
                 S_START: state <= S_LOAD;
 
                 // take the channel's mask and the bank's free entries, and request an open at once
+                // An open that finds the request queue full is kept with the
+                // deferred mark, so the unit never waits for the transmitters.
+                // A push still in flight is not yet in job_full.
                 S_LOAD: begin
                     chan_old  <= chan_q;
                     job_ch    <= cur_ch;
@@ -489,7 +498,8 @@ module gap_unit (
                         state <= S_IDLE;
                     else
                         state <= S_WALK_INIT;
-                    if (cur_op == `GAP_OPEN && nonempty)
+                    deferred <= job_full || job_push;
+                    if (cur_op == `GAP_OPEN && nonempty && !job_full && !job_push)
                         job_push <= 1'b1;
                 end
 
@@ -505,6 +515,7 @@ module gap_unit (
                     union_lo   <= (cur_op == `GAP_FILL) ? cur_hi : cur_lo;
                     union_hi   <= (cur_op == `GAP_FILL) ? cur_lo : cur_hi;
                     union_due  <= retry_due;
+                    union_deferred <= opening && deferred;
                     state      <= S_WALK;
                 end
 
@@ -544,6 +555,7 @@ module gap_unit (
                             split_wait <= 1'b1;
                             split_hi   <= act_hi;
                             union_due  <= act_due;
+                            union_deferred <= act_deferred;
                         end else begin
                             range_lost <= 1'b1;
                         end
@@ -558,6 +570,8 @@ module gap_unit (
                             union_hi <= act_hi;
                         if (due_gap[31])
                             union_due <= act_due;
+                        if (act_deferred)
+                            union_deferred <= 1'b1;
                     end
                 end
 
@@ -605,16 +619,18 @@ module gap_unit (
                     state <= S_IDLE;
 
                     // load the request whether or not the entry is due
-                    wr_addr   <= scan;
-                    union_due <= retry_due;
-                    job_ch    <= scan_ch;
-                    job_lo    <= entry_lo;
-                    job_hi    <= entry_hi;
-                    if (!scan_due || !job_full || !retry_scan_set) begin
+                    // A deferred first request is due whatever CH_RETRY holds.
+                    wr_addr        <= scan;
+                    union_due      <= retry_due;
+                    union_deferred <= 1'b0;
+                    job_ch         <= scan_ch;
+                    job_lo         <= entry_lo;
+                    job_hi         <= entry_hi;
+                    if (!scan_send || !job_full) begin
                         scan       <= scan + 9'd1;
                         scan_ready <= scan[5:0] != 6'd63;
                     end
-                    if (scan_due && !job_full && retry_scan_set) begin
+                    if (scan_send && !job_full) begin
                         due_we   <= 1'b1;
                         job_push <= 1'b1;
                     end
