@@ -1147,6 +1147,65 @@ module tb_gap_unit;
         idle(2000);
         case_end();
 
+        // opens while the request queue is full are taken at once and kept
+        // deferred, and with CH_RETRY zero each deferred range is still sent
+        // exactly once, after cuts, a split and a merge
+        case_begin("deferred_open_retry_zero");
+        set_channel(22, 0, 0);
+        idle(200);
+        fifo_block[0] = 1;
+        begin_frames();
+        most_queued = 0;
+        for (k = 0; k < 24; k = k + 1)
+            gap_spaced(`GAP_OPEN, 22, 64'd100 + 10 * k, 64'd105 + 10 * k);
+        gap_spaced(`GAP_OPEN, 22, 64'd305, 64'd310);
+        gap_spaced(`GAP_FILL, 22, 64'd330, 64'd332);
+        gap_spaced(`GAP_FILL, 22, 64'd322, 64'd323);
+        $display("INFO %0d ns: 25 opens and 2 fills with the transmitter blocked, %0d queued at most", $time, most_queued);
+        check(most_queued <= 1, $sformatf("operations waited for the request queue, %0d queued", most_queued));
+        check_eq(frames_since(mark), 0, "frames sent into a blocked FIFO");
+
+        // release the transmitter and collect every request of the channel
+        fifo_block[0] = 0;
+        idle(20000);
+        expected_clear();
+        for (k = 0; k < 20; k = k + 1)
+            expected_add(100 + 10 * k, 105 + 10 * k);
+        expected_add(300, 315);
+        expected_add(320, 322);
+        expected_add(323, 325);
+        expected_add(332, 335);
+        begin
+            integer seen [$];
+            integer r, hit;
+            longint seq, count;
+            logic [1023:0] bytes;
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                seen.push_back(0);
+            for (k = mark; k < frame_bytes.size(); k = k + 1) begin
+                bytes = frame_bytes[k];
+                seq = {bytes[8*52 +: 8], bytes[8*53 +: 8], bytes[8*54 +: 8], bytes[8*55 +: 8],
+                       bytes[8*56 +: 8], bytes[8*57 +: 8], bytes[8*58 +: 8], bytes[8*59 +: 8]};
+                count = {bytes[8*60 +: 8], bytes[8*61 +: 8]};
+                hit = 0;
+                for (r = 0; r < range_lo.size(); r = r + 1)
+                    if (seq == range_lo[r] && count == range_hi[r] - range_lo[r]) begin
+                        seen[r] = seen[r] + 1;
+                        hit = 1;
+                        check_request(k, 0, 22, seq, count);
+                    end
+                check(hit, $sformatf("request %0d+%0d is of no expected range", seq, count));
+            end
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                check_eq(seen[r], 1, $sformatf("requests of range %0d to %0d", range_lo[r], range_hi[r]));
+            $display("INFO %0d ns: %0d requests after the release", $time, frames_since(mark));
+        end
+        check_eq(lost_events(stat_mark), 0, "lost operation events");
+        check_stats(mark, stat_mark);
+        gap(`GAP_CLOSE, 22, 0, 0);
+        idle(20);
+        case_end();
+
         // CH_RETRY written at the edge where an operation or the scan reads it
         // The first write meets the end of S_START (state 1) of an open. Then
         // every visit of the scan to the range meets a write of 800 at the
