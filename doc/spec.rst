@@ -169,13 +169,25 @@ the 80 ranges of the bound, a retry therefore leaves within about 1,450 core
 cycles after it falls due, unless operations or a full request queue hold the
 scan up. With all 512 entries used the figure would be 3,600 cycles.
 
+The builder takes requests from a queue of 16. An open that finds this queue
+full is still taken at once and its range kept, but its first request is
+deferred. The range is marked, and the scan takes a marked range as due
+whatever its due time and CH_RETRY, sends it once the queue has room and
+clears the mark. The range then falls due CH_RETRY cycles later as usual, or
+never with a CH_RETRY of zero. A deferred first request therefore leaves
+within the scan figures above (about 1,450 core cycles with the 80 ranges of
+the bound) after the request queue has room. The scan serves due ranges in
+the order it reaches them, so a marked range does not overtake a due retry
+that the scan reaches first.
+
 An open that overlaps or touches a range of the same channel is merged with
 it, and with every other range it overlaps or touches, into one range. The
 first request covers exactly the opened numbers, and later retries cover the
 merged range. A merged range falls due at the earliest due time of its
-parts, so no part waits longer for its retry than it would alone. A fill cuts
-the filled numbers out of every range of the channel, and a fill inside a
-range splits it in two, both keeping its due time.
+parts, so no part waits longer for its retry than it would alone, and it is
+marked if any part is. A fill cuts the filled numbers out of every range of
+the channel, and a fill inside a range splits it in two, both keeping its due
+time and mark.
 
 A request asks for at most 65,535 messages, so a longer range is sent as
 consecutive requests of 65,535 messages and one for the rest. A range makes
@@ -201,15 +213,16 @@ because any event can make an operation, so no operation is ever dropped.
 "Gap operation queue" under "Sizes and margins" derives the figure. Held back
 this way, descriptors wait in the classifier and frames in the feed buffers,
 and a frame that then finds no room in its feed buffer becomes kind 5 as
-described under "Feed ports". Only an open needs room in the queue of 16
-requests for the builder, so an open at the head of the input queue waits
-while that queue is full, for example while both feeds are down. Fills and
-closes at the head do not wait for it.
+described under "Feed ports". No operation waits for the request queue, so
+the rate of operations depends only on the walks of the unit, also while
+both feeds are down.
 
-Global counter 5 counts an open that finds its bank full, which is requested
-once but not kept, and a fill that would split a range in a full bank, which
-leaves the range whole. "Gap ranges" under "Sizes and margins" derives the
-bank size, and a bank that keeps to that bound is never full.
+Global counter 5 counts an open that finds its bank full, which is not kept,
+and a fill that would split a range in a full bank, which leaves the range
+whole. Such an open is requested once if the request queue had room when the
+open was taken, and never otherwise, because there is no entry to keep its
+mark in. "Gap ranges" under "Sizes and margins" derives the bank size, and a
+bank that keeps to that bound is never full.
 
 A request leaves on the transmitter of the channel's primary feed (CH_CTRL
 bit 1), or on the other feed's transmitter while the primary feed is down. If
@@ -669,12 +682,18 @@ so a count of 497 or less leaves room for all of them. The unit drives
 ``gap_room`` high exactly while its count is 497 or less.
 
 A 135-bit queue word takes four DP16KD at every depth up to 512, so the full
-depth costs no more memory than a shorter queue would. The queue fills only while operations come faster than the unit
-works for a long time. Both feeds full of minimum frames, each frame making
-one operation that no merge removes, give one operation every 42 cycles. A
-channel with 49 ranges takes 67 cycles for each, so the queue gains an entry
-in about 112 cycles and reaches 497 entries after about 56,000 cycles
-(450 us). The tracker then takes events at the rate of the unit.
+depth costs no more memory than a shorter queue would. The queue fills only
+while operations come faster than the unit works for a long time, and the
+request transmitters play no part in that, because an open that finds the
+request queue full is deferred and does not wait. Both feeds full of minimum
+frames, each frame making one operation that no merge removes, give one
+operation every 42 cycles. Each request leaves in an 84-cycle wire slot of
+its transmitter, so with every such operation an open the request queue fills
+and most first requests are deferred. A channel with 49 ranges takes 67
+cycles for each operation, so the queue gains an entry in about 112 cycles
+and reaches 497 entries after about 56,000 cycles (450 us). The tracker then
+takes events at the rate of the unit. With fewer ranges per channel the unit
+keeps pace, and the queue stays nearly empty.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -1093,8 +1093,7 @@ module tb_gap_unit;
         // each a new one-message range, with the transmitters draining a
         // 64-byte request in its 84-cycle wire slot. Once gap_room has fallen,
         // the opens must still be taken at the unit's rate of one per 67
-        // cycles or better, as "Gap operation queue" states, but each open
-        // waits for the request builder and goes at one per 84 cycles.
+        // cycles or better, as "Gap operation queue" states.
         case_begin("open_rate_at_line_rate");
         for (k = 0; k < 32; k = k + 1)
             set_channel(k, 0, 32'd100_000_000);

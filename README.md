@@ -296,10 +296,11 @@ the commands and the report lines.
 * The tracker takes no event while the gap unit's input queue of 512 has
   fewer than 15 free entries, so no gap operation is lost. A mix of
   operations that outruns the unit for about 450 us holds descriptors back
-  instead, and the feed buffers can then overflow. While both feeds are down
-  an open waits for room in the request queue, and the operations behind it
-  wait too, so a long outage with many window closures or re-arms can stop
-  the tracker until a feed returns. Neither case has a test.
+  instead, and the feed buffers can then overflow. That case has no test.
+  An open never waits for the request queue. Its first request is deferred
+  while that queue is full, and then waits for the retry scan, which serves
+  due ranges in the order it reaches them. An open that also finds its bank
+  full is then never requested, and only global counter 5 shows it.
 * `make lint` fails on any Verilator warning that `flow/lint_waivers.vlt`
   does not waive. Two waived warnings point at gaps that lint cannot judge:
   the port statistics merge drops an event that finds its entry still full,
