@@ -239,6 +239,12 @@ module mdf_top #(
     wire [`ST_W-1:0]   st_id_fa, st_id_fb, st_id_class, st_id_track, st_id_gap, st_id_repl, st_id_host;
     wire [`ST_AMT_W-1:0] st_amt_fa, st_amt_fb, st_amt_class, st_amt_track, st_amt_gap, st_amt_repl, st_amt_host;
 
+    // only the port merge and the replicator wait for room
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]           st_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire                 repl_rec_lost, port_events_lost, gap_events_lost;
+
     feed_port #(.FEED(0)) feed_a (
         .clk_rx(clk_rx_a), .rst_rx(rst_rx_a),
         .rx_data(rx_data_a), .rx_dv(rx_dv_a), .rx_er(rx_er_a),
@@ -382,7 +388,7 @@ module mdf_top #(
         .gap_valid(gap_valid), .gap_op(gap_op), .gap_ch(gap_ch), .gap_lo(gap_lo), .gap_hi(gap_hi), .gap_room(gap_room),
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
-        .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap),
+        .st_valid(st_valid_gap), .st_id(st_id_gap), .st_amount(st_amt_gap), .st_lost(gap_events_lost),
         .rb_addr(unit_addr[4]), .rb_wdata(unit_wdata[4]), .rb_we(unit_we[4]), .rb_re(unit_re[4]),
         .rb_rdata(rd_gap), .rb_rack(ack_gap)
     );
@@ -410,7 +416,8 @@ module mdf_top #(
         .slot_free_valid(slot_free_valid), .slot_free_id(slot_free_id),
         .eg_we(eg_we), .eg_word(eg_word), .eg_free(eg_free), .port_idle(port_idle),
         .hr_we(hr_we), .hr_word(hr_word), .hr_free(hr_free), .hr_online(hr_online && host_enable),
-        .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl),
+        .st_valid(st_valid_repl), .st_id(st_id_repl), .st_amount(st_amt_repl), .st_ready(st_ready[5]),
+        .rec_lost(repl_rec_lost),
         .rb_addr(unit_addr[5]), .rb_wdata(unit_wdata[5]), .rb_we(unit_we[5]), .rb_re(unit_re[5]),
         .rb_rdata(rd_repl), .rb_rack(ack_repl)
     );
@@ -442,6 +449,7 @@ module mdf_top #(
     wire [`NPORT-1:0]           st_valid_sub;
     wire [`NPORT*`ST_W-1:0]     st_id_sub;
     wire [`NPORT*`ST_AMT_W-1:0] st_amt_sub;
+    wire [`NPORT-1:0]           st_ready_sub;
 
     genvar p;
     generate
@@ -459,7 +467,7 @@ module mdf_top #(
                 .rb_we(unit_we[6 + bank_group(p)]), .rb_re(unit_re[6 + bank_group(p)]),
                 .rb_rdata(rd_port[p]), .rb_rack(ack_port[p]),
                 .st_valid(st_valid_sub[p]), .st_id(st_id_sub[p*`ST_W +: `ST_W]),
-                .st_amount(st_amt_sub[p*`ST_AMT_W +: `ST_AMT_W])
+                .st_amount(st_amt_sub[p*`ST_AMT_W +: `ST_AMT_W]), .st_ready(st_ready_sub[p])
             );
 
             rgmii_tx_phy phy (
@@ -481,7 +489,7 @@ module mdf_top #(
         .txd(ftxd_a), .tx_en(ftx_en_a), .tx_er(ftx_er_a),
         .rb_addr(unit_addr[8]), .rb_wdata(unit_wdata[8]), .rb_we(unit_we[8]), .rb_re(unit_re[8]),
         .rb_rdata(rd_port[12]), .rb_rack(ack_port[12]),
-        .st_valid(), .st_id(), .st_amount()
+        .st_valid(), .st_id(), .st_amount(), .st_ready(1'b1)
     );
 
     sub_port #(.PORT(13), .REWRITE(0)) feed_tx_b (
@@ -491,7 +499,7 @@ module mdf_top #(
         .txd(ftxd_b), .tx_en(ftx_en_b), .tx_er(ftx_er_b),
         .rb_addr(unit_addr[8]), .rb_wdata(unit_wdata[8]), .rb_we(unit_we[8]), .rb_re(unit_re[8]),
         .rb_rdata(rd_port[13]), .rb_rack(ack_port[13]),
-        .st_valid(), .st_id(), .st_amount()
+        .st_valid(), .st_id(), .st_amount(), .st_ready(1'b1)
     );
 
     rgmii_tx_phy feed_phy_a (
@@ -540,12 +548,14 @@ module mdf_top #(
 
     stat_merge #(.N(`NPORT)) port_events (
         .clk(clk_core), .rst(rst_core),
-        .in_valid(st_valid_sub), .in_id(st_id_sub), .in_amount(st_amt_sub),
-        .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun()
+        .in_valid(st_valid_sub), .in_id(st_id_sub), .in_amount(st_amt_sub), .in_ready(st_ready_sub),
+        .st_ready(st_ready[7]),
+        .st_valid(st_valid_lat), .st_id(st_id_lat), .st_amount(st_amt_lat), .overrun(port_events_lost)
     );
 
-    stats #(.NSRC(8)) counters (
-        .clk(clk_core), .rst(rst_core),
+    // serve the replicator last, and give the tracker 512 entries
+    stats #(.NSRC(8), .LOW(8'b0010_0000), .DEEP(8'b0000_1000), .NLOST(3)) counters (
+        .clk(clk_core), .rst(rst_core), .st_ready(st_ready), .st_lost({gap_events_lost, port_events_lost, repl_rec_lost}),
         .st_valid({st_valid_lat, st_valid_host, st_valid_repl, st_valid_gap, st_valid_track, st_valid_class, st_valid_fb, st_valid_fa}),
         .st_id({st_id_lat, st_id_host, st_id_repl, st_id_gap, st_id_track, st_id_class, st_id_fb, st_id_fa}),
         .st_amount({st_amt_lat, st_amt_host, st_amt_repl, st_amt_gap, st_amt_track, st_amt_class, st_amt_fb, st_amt_fa}),

@@ -32,6 +32,7 @@ module tb_gap_unit;
     wire                st_valid;
     wire [`ST_W-1:0]    st_id;
     wire [`ST_AMT_W-1:0] st_amount;
+    wire                st_lost;
     reg  [15:0]         rb_addr = 0;
     reg  [31:0]         rb_wdata = 0;
     reg                 rb_we = 0, rb_re = 0;
@@ -46,7 +47,7 @@ module tb_gap_unit;
         .gap_room(gap_room),
         .htx_valid(htx_valid), .htx_ready(htx_ready), .htx_word(htx_word), .htx_feed(htx_feed),
         .ftx_we(ftx_we), .ftx_word(ftx_word), .ftx_free(ftx_free),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount),
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_lost(st_lost),
         .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_we(rb_we), .rb_re(rb_re),
         .rb_rdata(rb_rdata), .rb_rack(rb_rack)
     );
@@ -1093,8 +1094,7 @@ module tb_gap_unit;
         // each a new one-message range, with the transmitters draining a
         // 64-byte request in its 84-cycle wire slot. Once gap_room has fallen,
         // the opens must still be taken at the unit's rate of one per 67
-        // cycles or better, as "Gap operation queue" states, but each open
-        // waits for the request builder and goes at one per 84 cycles.
+        // cycles or better, as "Gap operation queue" states.
         case_begin("open_rate_at_line_rate");
         for (k = 0; k < 32; k = k + 1)
             set_channel(k, 0, 32'd100_000_000);
@@ -1147,6 +1147,65 @@ module tb_gap_unit;
         idle(2000);
         case_end();
 
+        // opens while the request queue is full are taken at once and kept
+        // deferred, and with CH_RETRY zero each deferred range is still sent
+        // exactly once, after cuts, a split and a merge
+        case_begin("deferred_open_retry_zero");
+        set_channel(22, 0, 0);
+        idle(200);
+        fifo_block[0] = 1;
+        begin_frames();
+        most_queued = 0;
+        for (k = 0; k < 24; k = k + 1)
+            gap_spaced(`GAP_OPEN, 22, 64'd100 + 10 * k, 64'd105 + 10 * k);
+        gap_spaced(`GAP_OPEN, 22, 64'd305, 64'd310);
+        gap_spaced(`GAP_FILL, 22, 64'd330, 64'd332);
+        gap_spaced(`GAP_FILL, 22, 64'd322, 64'd323);
+        $display("INFO %0d ns: 25 opens and 2 fills with the transmitter blocked, %0d queued at most", $time, most_queued);
+        check(most_queued <= 1, $sformatf("operations waited for the request queue, %0d queued", most_queued));
+        check_eq(frames_since(mark), 0, "frames sent into a blocked FIFO");
+
+        // release the transmitter and collect every request of the channel
+        fifo_block[0] = 0;
+        idle(20000);
+        expected_clear();
+        for (k = 0; k < 20; k = k + 1)
+            expected_add(100 + 10 * k, 105 + 10 * k);
+        expected_add(300, 315);
+        expected_add(320, 322);
+        expected_add(323, 325);
+        expected_add(332, 335);
+        begin
+            integer seen [$];
+            integer r, hit;
+            longint seq, count;
+            logic [1023:0] bytes;
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                seen.push_back(0);
+            for (k = mark; k < frame_bytes.size(); k = k + 1) begin
+                bytes = frame_bytes[k];
+                seq = {bytes[8*52 +: 8], bytes[8*53 +: 8], bytes[8*54 +: 8], bytes[8*55 +: 8],
+                       bytes[8*56 +: 8], bytes[8*57 +: 8], bytes[8*58 +: 8], bytes[8*59 +: 8]};
+                count = {bytes[8*60 +: 8], bytes[8*61 +: 8]};
+                hit = 0;
+                for (r = 0; r < range_lo.size(); r = r + 1)
+                    if (seq == range_lo[r] && count == range_hi[r] - range_lo[r]) begin
+                        seen[r] = seen[r] + 1;
+                        hit = 1;
+                        check_request(k, 0, 22, seq, count);
+                    end
+                check(hit, $sformatf("request %0d+%0d is of no expected range", seq, count));
+            end
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                check_eq(seen[r], 1, $sformatf("requests of range %0d to %0d", range_lo[r], range_hi[r]));
+            $display("INFO %0d ns: %0d requests after the release", $time, frames_since(mark));
+        end
+        check_eq(lost_events(stat_mark), 0, "lost operation events");
+        check_stats(mark, stat_mark);
+        gap(`GAP_CLOSE, 22, 0, 0);
+        idle(20);
+        case_end();
+
         // CH_RETRY written at the edge where an operation or the scan reads it
         // The first write meets the end of S_START (state 1) of an open. Then
         // every visit of the scan to the range meets a write of 800 at the
@@ -1188,6 +1247,32 @@ module tb_gap_unit;
         end
         gap(`GAP_CLOSE, 21, 0, 0);
         idle(20);
+        case_end();
+
+        // the statistics queue held full: every push beyond its 8 entries is reported lost
+        // The pushes are forced as entries without items, so they make no event.
+        case_begin("statistics_queue_full");
+        idle(200);
+        @(negedge clk);
+        force dut.st_load = 1'b0;
+        force dut.st_word = 25'd0;
+        force dut.st_push = 1'b1;
+        n = 0;
+        repeat (12) begin
+            @(negedge clk);
+            n = n + st_lost;
+        end
+        force dut.st_push = 1'b0;
+        repeat (3) begin
+            @(negedge clk);
+            n = n + st_lost;
+        end
+        release dut.st_push;
+        release dut.st_word;
+        release dut.st_load;
+        idle(40);
+        check_eq(n, 4, "pushes reported lost of 12 into 8 entries");
+        check(dut.st_empty, "statistics queue empty after the forced entries");
         case_end();
 
         // core reset mid-traffic, then an open in the first cycle after it

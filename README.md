@@ -296,17 +296,26 @@ the commands and the report lines.
 * The tracker takes no event while the gap unit's input queue of 512 has
   fewer than 15 free entries, so no gap operation is lost. A mix of
   operations that outruns the unit for about 450 us holds descriptors back
-  instead, and the feed buffers can then overflow. While both feeds are down
-  an open waits for room in the request queue, and the operations behind it
-  wait too, so a long outage with many window closures or re-arms can stop
-  the tracker until a feed returns. Neither case has a test.
+  instead, and the feed buffers can then overflow. That case has no test.
+  An open never waits for the request queue. Its first request is deferred
+  while that queue is full, and then waits for the retry scan, which serves
+  due ranges in the order it reaches them. An open that also finds its bank
+  full is then never requested, and only global counter 5 shows it.
 * `make lint` fails on any Verilator warning that `flow/lint_waivers.vlt`
-  does not waive. Two waived warnings point at gaps that lint cannot judge:
-  the port statistics merge drops an event that finds its entry still full,
-  which its sources are meant never to cause, and its `overrun` output,
-  which would show such a drop, is not connected in `mdf_top`. The
-  replicator does not read the full flags of its hold and free queues, so a
-  push into a full queue would be lost. Neither was checked further.
+  does not waive. One waived warning points at a gap that lint cannot
+  judge: the replicator does not read the full flags of its hold and free
+  queues, so a push into a full queue would be lost. It was not checked
+  further.
+* The statistics unit serves the replicator after every other source, and
+  the replicator and the port latency merge wait for room. The tracker does
+  not wait, and its queue in the unit holds 512 words in block RAM. A record
+  lost to a full replicator record queue and an entry lost to the gap
+  unit's full statistics queue are counted in global counter 4. "Statistics
+  events" under "Sizes and margins" in the specification bounds the
+  sustained rate at 0.975 events per cycle and the bursts of every queue
+  (the tracker's at 105 of 512 words), with two gaps: the record queue bound
+  covers one release burst on the sustained mix, not every sequence of
+  bursts, and runs of lost gap operations or ranges are not bounded.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The tracker and the replicator decide from the slot pool's offer in the
