@@ -80,8 +80,17 @@ module egress_fifo (
         end
     end
 
+    // Register the read-side hold, so that its fan-out into the MAC starts
+    // at a flop near the port. A transmit reset reaches the read side one
+    // cycle later, and its end is covered by tx_hold, which stays set until
+    // the handshake lets go.
+    reg read_hold = 1'b1;
+
+    always @(posedge clk_tx)
+        read_hold <= flush_seen || rst_tx || (tx_hold && !tx_ack);
+
     assign wr_run   = !write_hold;
-    assign rd_hold  = tx_hold | rst_tx;
+    assign rd_hold  = read_hold;
 
     // write pointer
     reg  [9:0] read_gray;
