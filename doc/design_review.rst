@@ -566,3 +566,65 @@ None of those cases failed. The rows below are what it found.
        copy in simulation (``tb/tracker/ram_check.svh``); for the other
        units the reason was read, not simulated.
      - Listed among the known issues in the README.
+
+Review of the mends for gap operations, answer order, latency range and closures
+---------------------------------------------------------------------------------
+
+The back-pressure of the gap unit, the expiry that waits for a release at
+``E``, the aged mark of hold slots and the bridge's set-aside scan were
+reviewed from the specification and the RTL diffs by a reviewer who had no
+part in them. The reviewer checked the in-flight margin of ``gap_room``,
+every way a fill merges into the waiting operation, the aged mark's bound
+and the scan's resume and give-up paths, and read the Python and Murphi
+model changes without running them. The statistics mend was not part of
+this review. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Tests and runs
+   * - N1
+     - Opens arrive every 42 cycles, each a new range, with the feed
+       transmitters sending one request in 84 cycles. An open at the head
+       of the operation queue waited for room in the request queue, and
+       every operation behind it waited too, so the queue filled,
+       ``gap_room`` fell and the tracker took one event in 84 cycles.
+     - medium
+     - An open is taken whatever the state of the request queue. A range
+       whose first request finds no room is marked, and the retry scan
+       sends it as soon as the queue has room, also with a CH_RETRY of 0
+       ("Gap ranges and requests").
+     - Gap unit case ``open_rate_at_line_rate``; after ``gap_room`` fell it
+       saw one open taken in 84 cycles before the fix, and 1,904 opens
+       with ``gap_room`` never low after it. Case
+       ``deferred_open_retry_zero`` was written with the fix.
+   * - N2
+     - 32 channels with CH_TIME_LIMIT 0 (or 24 with CH_COUNT_LIMIT 0) each
+       hold a packet behind a one-message gap, and internal events are held
+       back while their windows close. A probe that found the internal
+       queue full waited as a request, expiries were picked ahead of it,
+       and each expiry that found the held packet at ``E`` set its request
+       again, so no probe was posted. 15 channels were never released and
+       17 never closed.
+     - high
+     - An expiry is not picked while its channel has a probe request, so
+       every probe request is posted once new traffic stops (Event order
+       in "Sequence tracker rules"). The pipeline model's queue is three
+       entries, so that a probe waits as a request in the model.
+     - Tracker hazard cases ``release_probes_under_expiry_storm`` and
+       ``release_probes_under_expiry_storm_count``; they failed 179 of 494
+       and 117 of 376 checks before the fix and pass after it. No model
+       has several channels, so the starvation itself is not model checked.
+   * - N3
+     - A RECEIVE counts as begun when the bridge commits to it, one cycle
+       before its first byte goes to the bridge port. If TXE# rises in that
+       cycle, an answer that becomes ready waits behind the whole frame.
+     - low
+     - Not changed. "Bridge byte protocol" in the interface specification
+       states when a RECEIVE counts as begun.
+     - None.
