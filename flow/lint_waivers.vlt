@@ -63,6 +63,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/host/stats.v" -match "*'rb_we'*"
 lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'tx_hold'*"
 lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'tx_request'*"
 lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'tx_ack'*"
+lint_off -rule PROCASSINIT -file "*rtl/port/egress_fifo.v" -match "*'read_hold'*"
 // The time base, the latency clear and the statistics ready are used only by the
 // latency unit, which a feed transmitter (REWRITE 0) does not have.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/port/sub_port.v" -match "*'tick_gray'*"
