@@ -206,11 +206,36 @@ the commands and the report lines.
   dispatch flags were checked by reasoning, not by a test of their own. The
   tracker's hold request queue in block RAM relies on the same spacing of
   its pops, and a simulation check reports two pops in a row.
-* Alone, the gap unit with its tables in block RAM meets 167 MHz on seeds 1
+* Alone, the gap unit with its tables in block RAM met 167 MHz on seeds 1
   to 3 (172.1, 175.5 and 168.9 MHz) but not on seeds 4 and 6 of nine (162.3
   and 161.5 MHz, the split decision into `split_hi` with about 5 ns of
   routing), where the unit before the change met it on all nine (c187a3f,
-  `runs/ooc-tables.md`).
+  `runs/ooc-tables.md`). With the operation back-pressure and the deferred
+  first request it reaches 164.83 MHz on the default seed (dbcc65f, worst
+  path from `scan` to `scan_used`), and the replicator with the aged mark
+  161.7, 166.0, 171.5 and 175.0 MHz on the default seed and seeds 2 to 4
+  (16eec29, `runs/ooc-repl.md`), so both miss 167 MHz alone on some seeds.
+* The margin of 15 free entries behind `gap_room` holds only while the path
+  from the tracker's event issue to the gap unit's waiting register stays
+  ten registers long; a simulation check in the gap unit reports a push
+  into a full queue.
+* An expiry is held back while its channel has a release probe waiting, so
+  every probe is posted once new traffic stops; under traffic that keeps
+  posting new expiries a probe can wait as long as that traffic lasts. No
+  model checks the starvation across channels (the pipeline model has one
+  channel); the two storm cases of the tracker bench do.
+* A RECEIVE counts as begun when the bridge commits to it, one cycle before
+  its first byte goes to the bridge port, so an answer that becomes ready
+  after a TXE# rise in that cycle waits behind the whole frame (row N3 of
+  the design review). The host bench under `tb/host` is stale (its Icarus
+  build lacks `pipe_reg`, and its Verilator run reads 0 where it expects
+  0x100 from register 0x0004); the Makefile does not run it.
+* A frame that may have waited 2^16 ticks or more, which only a frame in a
+  hold slot can, is marked when its slot has been held two epochs of 2^14
+  cycles; its latency is counted in port counter 12 and PORT_LAT_MAX reads
+  all ones until it is cleared, so a marked frame that waited between
+  2^14 and 2^16 ticks also reads as out of range ("Latency figure range" in
+  the specification).
 * The memories moved into block RAM keep what each unit shows at its ports
   cycle by cycle, except register reads: the tracker answers in three
   cycles and the gap unit's CH_RETRY, CH_SERVER_IP and CH_SERVER_PORT in
@@ -313,9 +338,13 @@ the commands and the report lines.
   unit's full statistics queue are counted in global counter 4. "Statistics
   events" under "Sizes and margins" in the specification bounds the
   sustained rate at 0.975 events per cycle and the bursts of every queue
-  (the tracker's at 105 of 512 words), with two gaps: the record queue bound
-  covers one release burst on the sustained mix, not every sequence of
-  bursts, and runs of lost gap operations or ranges are not bounded.
+  (the tracker's at 105 of 512 words), with three gaps: the record queue
+  bound covers one release burst on the sustained mix, not every sequence of
+  bursts, runs of ranges lost to a full bank are not bounded, and neither
+  are a feed port's events while the gap unit has no room and the tracker
+  holds descriptors back. The per-source rates and bursts were read from the
+  RTL, not proved, and the replicator's record-queue loss path has no test
+  that reaches it.
 * Latency statistics of a frame released from a hold slot include its hold
   time.
 * The tracker and the replicator decide from the slot pool's offer in the
