@@ -116,7 +116,11 @@ Release 1.0 is not met. The engine has its whole function at full size: the
 tracker forwards between its stages and takes one event in every cycle,
 every gap is requested, the host path keeps its limits, the copy bus gives
 every stream more than a port drains, and each clock domain is reset alone
-in the top-level cases. Every check of `make ci` passes at commit e65bda7.
+in the top-level cases. Gap operations and statistics events are no longer
+lost in the mixes that the specification allows, register answers go ahead
+of a RECEIVE not yet begun, latency figures never wrap, and a window closes
+once for each gap. Every check of `make ci` passes at commit c6e24c2, whose
+RTL is that of commit 8d554ca.
 The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
 reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
 feed A and bridge clocks met on all three seeds and feed B's receive clock
@@ -142,30 +146,30 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 18 min 34 s, beside six place-and-route runs (17 min 25 s at 0f13d50) | e65bda7 |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 21 min 45 s, beside seven place-and-route runs and the out-of-context runs (18 min 34 s at e65bda7) | c6e24c2 |
 | Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | e65bda7 |
-| Model tests | 138 passed | e65bda7 |
-| Unit testbenches | 119 passed, 0 failed | e65bda7 |
-| Tracker testbench | 152 cases passed, 33 of the 34 pipeline hazard cases (one listed miss below), and the three equivalence proofs of its rebuilt compares | e65bda7 |
-| Top-level cases against the model | 32 passed, 0 failed | e65bda7 |
-| Planted faults | 3 of 3 caught | e65bda7 |
-| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | e65bda7 |
-| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | e65bda7 |
-| RTL line coverage of the top-level cases | 95.4% (4,204 of 4,407 lines) against 90% | c63c444 |
-| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | e895acc |
-| Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed | 73fb578 |
-| Murphi message model | 6,476,618 states, 143 s, no error | 4a194fd |
-| Murphi pipeline model of the forwarding tracker, three slots with linked records | 6,916,133 states, 180 s, no error | 385ecfc |
+| Model tests | 146 passed | c6e24c2 |
+| Unit testbenches | 131 passed, 0 failed | c6e24c2 |
+| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | c6e24c2 |
+| Top-level cases against the model | 37 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, w1_zero_limits, s7_held_latency, s8_burst_stats) | c6e24c2 |
+| Planted faults | 3 of 3 caught | c6e24c2 |
+| Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | c6e24c2 |
+| Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | c6e24c2 |
+| RTL line coverage of the top-level cases | 95.2% (4,282 of 4,497 lines) against 90% | 973154b |
+| Four-state run after reset (Icarus) | no X or Z on 102 outputs for 20 us | 973154b |
+| Smoke test on the synthesized netlist (basic_ab) | 635 passed, 0 failed, idle-port latency at most 525 ns | 973154b |
+| Murphi message model | 6,194,904 states, 130 s, no error | 973154b |
+| Murphi pipeline model of the forwarding tracker, three slots with linked records and an internal queue of three | 5,256,850 states, 116 s, no error | 973154b |
 | One event per cycle in the tracker | R1 cases at spacings 0 to 5 take one event each cycle and decide each descriptor five cycles after it is taken; a descriptor waits at most one cycle for internal events | 8feaddb |
 | Every gap requested | g1_gap_ranges (48 held packets behind 49 gaps, silent server) and the unit case `held_48_gaps_49` pass | 8feaddb |
 | Host path limits and copy-bus share | 7.92 M words/s a stream derived for the worst mix, 7.95 to 8.43 measured (`worst_mix`); h1_host_worst and c2_copy_bus pass with no feed buffer overflow and no underrun | 76cd724, 8feaddb |
 | Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
-| Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 72b975f |
+| Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 973154b |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Crossings and hold on routed delays | 0 of 78 crossing groups failing on seeds 1 to 3 of run 21, and 0 of 79 on seed 1 of run 25 (assumed figures); hold not yet checked on a whole-design run by the current hold check, which fails 17 of 90 inputs of its routed test design on grade 8 and 20 on grade 7 through the assumed clock skew | 6b21e1e, 72b975f |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
-| Out of context at 167 MHz on grade 8 | feed port, classifier, gap unit, replicator, subscriber port, host bridge (168 MHz), global registers and statistics on the default seed; replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 51cca65 |
+| Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit and tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
 
 ### Open
 
@@ -174,10 +178,11 @@ the commands and the report lines.
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
 | Routed figures of the current RTL | run 27 seed 1 (51cca65, 76%, without the two reset fixes) routed in 11,244 s: core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57, bridge 102.41 MHz, crossings 0 of 98 failing, hold not checked by the current check; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; seeds 3 and 4 of run 27 routed with core 89.32 and 82.52, tx 100.25 and 93.48 MHz, and seed 2 and grade 7 had 20,388 and 27,469 arcs left after about 12,830 s, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
-| Tracker at 167 MHz out of context | 104 MHz on the default seed at 51cca65; 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
+| Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
+| Gap unit at 167 MHz out of context | 155.30 MHz on the default seed at 973154b (164.83 at dbcc65f, 170.97 before the back-pressure mend) | the waiting operation's push, which now depends on the unit's state, feeds the block RAM queue's write and read-ahead logic, six levels with 4.96 ns of routing from `state` to the read register's enable; registering the idle flag that holds the waiting operation back would cut the first two levels, and was not tried on this RTL | `runs/ooc-gap.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, nor had that of run 27 when this was written | `runs/pnr-full.md` runs 19 and 25 to 27 |
-| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
+| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 973154b (174 and 168 MHz), as at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
 | LUT budgets | tracker 12,306 LUT4, 3,170 carry cells and 238 distributed RAMs (budget 5,500 LUTs), replicator 5,515 LUT4 (4,000), classifier 1,832 (1,500); whole design 41,374 LUT4, 7,622 carry cells and 625 distributed RAMs at 51cca65 against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
 | Block RAM budgets | 182 of 208 DP16KD in all (the plan's 138): feed port 15 a feed (budget 4), tracker 12 (8), gap unit 13 (8), classifier 4 (2), replicator 6 beside the hold buffer's 48 (4), bridge 5 (4) | tables and queues moved out of distributed RAM to free logic cells; a 512 x 144 receive FIFO in the bridge takes four blocks at any depth | `runs/block-ram-fifos.md`, `runs/ooc-tables.md`, `runs/ooc-tracker.md`, `runs/ooc-host.md` |
 

@@ -183,3 +183,43 @@ bridge clock (165 MHz, 167.56 to 177.43 MHz on seeds 1 to 3 in the host
 record) miss 167 MHz. Every other unit meets it. On grade 7 only the
 subscriber port meets it on both clocks. The tracker's worst paths are its
 K compares against the values of W's decision (records of the tracker).
+
+## After the mends of lost operations, answer order, latency range, statistics and closures (commit 973154b)
+
+`make -j3 ooc` at commit 973154b, whose RTL is that of commit 8d554ca, with
+seven place-and-route runs of the whole design beside it. One seed each.
+
+| Unit | LUT4 | DPR16X4 | FF | DP16KD | Fmax grade 8 (MHz) | Fmax grade 7 (MHz) |
+|---|---|---|---|---|---|---|
+| feed_port | 1000 | 0 | 1873 | 15 | clk_core 173, clk_rx 181 | clk_core 156, clk_rx 156 |
+| classifier | 1841 | 0 | 3902 | 4 | clk 184 | clk 157 |
+| tracker | 12307 | 238 | 9016 | 12 | clk 103 | clk 88 |
+| gap_unit | 3444 | 129 | 3445 | 13 | clk 155 | clk 147 |
+| replicator | 5678 | 174 | 5036 | 54 | clk 181 | clk 149 |
+| sub_port | 1038 | 0 | 1676 | 4 | clk_core 197, clk_tx 208 | clk_core 174, clk_tx 168 |
+| host_bridge | 1271 | 12 | 1235 | 5 | clk_bridge 172, clk_core 189 | clk_bridge 146, clk_core 158 |
+| global_regs | 625 | 0 | 659 | 0 | clk 177 | clk 163 |
+| stats | 771 | 42 | 850 | 9 | clk 178 | clk 152 |
+
+On grade 8 the tracker (103 MHz) and the gap unit (155.30 MHz) miss
+167 MHz. The gap unit's worst path is new with the operation back-pressure:
+
+```
+Info:   clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q.Q
+Info:    routing  0.53  0.93 Net state[0] (68,48) -> (68,49)
+Info:      logic  0.18  2.67 Source op_queue.push_LUT4_Z.F
+Info:    routing  1.05  6.44 Net op_queue.pop_LUT4_C_Z (81,47) -> (86,43)
+Info:      setup  0.00  6.44 Source op_queue.block.read_word_TRELLIS_FF_Q_110.CE
+Info: 1.48 ns logic, 4.96 ns routing
+ERROR: Max frequency for clock 'clk': 155.30 MHz (FAIL at 167.00 MHz)
+```
+
+The waiting operation is pushed when the unit is idle with an empty queue,
+and that condition, taken from `state`, runs through the push into the
+block RAM queue's write and read-ahead logic to the enable of its read
+register, six levels in all. A registered idle flag would cut the first two
+levels; it was not tried on this RTL, because the layout of run 29 had
+started. The replicator meets 167 MHz on this seed (181 MHz), where its
+branch measured 161.7 MHz on the default seed (`runs/ooc-repl.md`), so the
+seed-to-seed spread is about 20 MHz. Grade 7 was run for every unit, and
+only the subscriber port meets 167 MHz there.
