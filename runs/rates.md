@@ -132,3 +132,13 @@ on an idle port, so the idle-port figures rest on few samples.
 - Resets, link loss and clock stops during line-rate traffic.
 - A steady pattern with the ports in separate copy-bus groups.
 - The gate-level netlist at full length.
+
+## After the mends of lost operations, answer order, latency range, statistics and closures (commit 973154b)
+
+`make rates` at commit 973154b, whose RTL is that of commit 8d554ca. Both
+cases pass again with 635 checks each and 0 failures. The idle-port latency
+is at most 530 ns in rate_min (396 copies) and 527 ns in rate_itch (132
+copies), the start skew of idle ports 0 ns, and the busiest port's egress
+words 6.234 and 7.511 M/s, as at commit 72b975f. The statistics
+comparisons of the model check pass, so no statistics event was lost in
+either run.
