@@ -202,6 +202,7 @@ Group   Index       Counters
 3       0           0 RECEIVE message sent to the host, 1 not used, 2 SEND
                     frame taken for a feed transmitter, 3 bridge protocol
                     error, 4 statistics event lost, 5 gap operation lost
+                    to a full bank
 ======  ==========  ========================================================
 
 The amount of a counter without a unit is not defined. Every copy counts in
