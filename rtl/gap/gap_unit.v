@@ -153,7 +153,7 @@ module gap_unit (
     reg          in_continues;
     reg          pend_valid;
     reg  [134:0] pend;
-    wire         unit_waiting;
+    reg          unit_waiting;
     wire         merge   = pend_valid && in_valid && in_continues;
     wire         op_push = pend_valid && ((in_valid && !merge) || (!in_valid && unit_waiting));
     wire         gap_fill      = gap_op == `GAP_FILL;
@@ -237,7 +237,10 @@ module gap_unit (
     wire [1:0]  cur_sub  = cur_ch[1:0];
 
     // hold the last operation back while the unit is busy
-    assign unit_waiting = state == S_IDLE && op_empty;
+    // The flag is a cycle old, so that the push starts from registers. A
+    // push a cycle early or late only changes which fills merge.
+    always @(posedge clk)
+        unit_waiting <= !rst && state == S_IDLE && op_empty;
 
     // channel masks and bank masks of used entries, cleared while in reset
     reg  [63:0] used_mem [0:7];
