@@ -279,3 +279,27 @@ so the new storage is exercised at its bound only by the unit and model
 tests. Hold was not checked out of context, the gate-level simulation and the
 whole-design place and route were not run, and `make ooc` was not rerun, so
 the summary table still shows the unit before this series.
+
+## The waiting operation's push from a register (after commit 973154b)
+
+With the operation back-pressure, the waiting operation in front of the
+queue is pushed when the unit is idle with an empty queue, and that
+condition came from `state` through the push into the block RAM queue's
+write and read-ahead logic, six levels to the enable of its read register
+(155.30 MHz on the default seed at 973154b, `runs/ooc-summary.md`). The
+flag is now a register, a cycle old. A push a cycle early or late changes
+only which fills merge. Grade 8, out of context at 167 MHz, static placer:
+
+| Seed | Before (973154b) | After |
+|---|---|---|
+| default | 155.30 | 144.93 |
+| 1 | 153.54 | 176.96 |
+| 2 | 152.77 | 170.10 |
+| 3 | 150.63 | 171.29 |
+
+On the default seed the worst path after the change runs from the request
+transmitter's `req_feed` through the `req_ready` compare's carry chain to
+`word_index`, 6.90 ns with 4.67 ns of routing, logic that the change did
+not touch. The 19 gap unit cases and the 37 top-level cases pass. Grade 7
+and the whole-design layout were not run with this change; run 29 was
+made before it.
