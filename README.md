@@ -179,7 +179,7 @@ the commands and the report lines.
 | Routed figures of the current RTL | run 27 seed 1 (51cca65, 76%, without the two reset fixes) routed in 11,244 s: core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57, bridge 102.41 MHz, crossings 0 of 98 failing, hold not checked by the current check; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; seeds 3 and 4 of run 27 routed with core 89.32 and 82.52, tx 100.25 and 93.48 MHz, and seed 2 and grade 7 had 20,388 and 27,469 arcs left after about 12,830 s, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
-| Gap unit at 167 MHz out of context | 155.30 MHz on the default seed at 973154b (164.83 at dbcc65f, 170.97 before the back-pressure mend) | the waiting operation's push, which now depends on the unit's state, feeds the block RAM queue's write and read-ahead logic, six levels with 4.96 ns of routing from `state` to the read register's enable; registering the idle flag that holds the waiting operation back would cut the first two levels, and was not tried on this RTL | `runs/ooc-gap.md` |
+| Gap unit at 167 MHz out of context | with the idle flag registered (8dbeb3a): 176.96, 170.10 and 171.29 MHz on seeds 1 to 3 but 144.93 on the default seed; 155.30 on the default seed and 150.63 to 153.54 on seeds 1 to 3 before it (973154b, the RTL of run 29) | the operation back-pressure put the unit's state into the push of the block RAM queue, which the registered flag takes out; on the default seed the worst path is then the request transmitter's `req_ready` compare, 4.67 ns of its 6.90 ns routing | `runs/ooc-gap.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
 | Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, nor had that of run 27 when this was written | `runs/pnr-full.md` runs 19 and 25 to 27 |
 | Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 973154b (174 and 168 MHz), as at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
