@@ -781,3 +781,29 @@ inter-unit path of runs 20 and 21. Seed 2 and grade 7 seed 1 were still
 routing when this was written, with 20,388 and 27,469 arcs left after about
 12,830 s, so the four-seed report and the grade 7 figure of this RTL do
 not exist.
+
+## Runs 28 and 29: the registered transmit hold and the mended RTL (commits 0b94341 and 8d554ca)
+
+The "Hold" rows of runs 21 to 27 come from a hold check that could not
+fail: it compared 0.30 ns of clock-to-output plus 0.10 ns a logic level
+plus the routed delay with 0.30 ns, so any routed delay of zero or more
+passed. The check now takes the least routed delay of every connection,
+the least cell delays of the run's grade and the hold and skew figures of
+"I/O timing", section "Figures", and checks every clocked input of
+flip-flops, I/O cell registers and both RAM kinds (`flow/check_hold.py`,
+with a self-test in CI). The runs of this machine's earlier sessions are
+gone, and their delay files lack the least delays, so none of them was
+checked again.
+
+### Run 28: the transmit read-side hold in a register (stopped)
+
+In runs 26 and 27 the transmit clock's worst path ran from one port's
+egress FIFO handshake register `tx_hold` through an OR with `rst_tx`, which
+the placer put 50 to 70 rows away, into the reset of that port's MAC.
+Commit 0b94341 (commit 7b0b042 with the read-side hold in a register of its
+own) was placed on grade 8 and grade 7, seed 1, to see the transmit paths
+before the mends were ready. The placer's estimates were 66.18 MHz for
+the transmit clock and 65.09 MHz for the core clock on grade 8. Both routes
+were stopped after 12,564 and 12,695 s of router1 with 65,129 and 59,853
+arcs left, falling by about 2,000 arcs in 1,000 s, because run 29 carries
+the same change with the mended RTL. No routed figure of run 28 exists.
