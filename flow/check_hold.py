@@ -27,6 +27,10 @@ FIGURES = ("ff_clock_to_output_min", "io_clock_to_output_min", "distributed_ram_
            "block_ram_clock_to_output", "block_ram_register_to_output", "logic_min", "carry_min",
            "ff_hold", "io_hold", "distributed_ram_hold", "block_ram_hold", "clock_skew")
 
+# the input delay's dynamic controls, and the packer's constant drivers
+DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
+CONSTANT_CELLS = ("$PACKER_GND", "$PACKER_VCC")
+
 # inputs that carry a clock or come straight from a pad
 IGNORED = {"TRELLIS_FF": ("CLK",), "IOLOGIC": ("CLK", "PADDI"), "SIOLOGIC": ("CLK", "PADDI"),
            "DP16KD": ("CLKA", "CLKB")}
@@ -56,6 +60,14 @@ def clocked_inputs(design, name):
         return found, unknown
     for port in connected:
         if port in IGNORED.get(kind, ()):
+            continue
+        driver = design.driver.get(design.net_of(name, port))
+
+        # The input delay's controls tied to a constant, and the pad data
+        # after the delay, which the RGMII receive budget judges.
+        if kind in IO_CELLS and port in DELAY_CONTROLS and driver is not None and driver[0] in CONSTANT_CELLS:
+            continue
+        if kind in IO_CELLS and port == "DI" and driver == (name, "INDD"):
             continue
         if kind == "TRELLIS_FF" and port in FF_CLOCKED:
             found.append((port, design.clock_domain(name), "ff_hold"))
@@ -258,7 +270,26 @@ def self_test():
         if failures == 0:
             print("check_hold self-test: FAIL, the unknown sink passed")
             failed += 1
-    print(f"check_hold self-test: {'FAIL' if failed else 'PASS'}, {failed} cases judged wrongly of 6")
+    for source, expect in (("$PACKER_GND", "pass"), ("second", "fail")):
+        design, delays = pair_design(1.0)
+        design.cells[source] = design.cells.get(source) or {
+            "type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+            "port_directions": {"F": "output"}, "connections": {"F": [6]}}
+        tie = design.cells[source]["connections"]["F" if source == "$PACKER_GND" else "Q"][0]
+        design.cells["pad"] = {"type": "IOLOGIC", "parameters": {},
+                               "port_directions": {"CLK": "input", "DIRECTION": "input"},
+                               "connections": {"CLK": [2], "DIRECTION": [tie]}}
+        design = Design({"modules": {"pair": {"cells": design.cells, "netnames": {
+            "clk_core": {"bits": [2], "hide_name": 0}, "first": {"bits": [3], "hide_name": 0},
+            "lut": {"bits": [4], "hide_name": 0}, "d": {"bits": [5], "hide_name": 0},
+            "gnd": {"bits": [6], "hide_name": 0}}}}})
+        lines, failures = report(*check(design, delays, grade), grade)
+        print(f"check_hold self-test: grade {grade}, an input delay's DIRECTION driven by {source}, expected to {expect}")
+        print("\n".join(lines))
+        if (failures == 0) != (expect == "pass"):
+            print("check_hold self-test: FAIL, judged otherwise")
+            failed += 1
+    print(f"check_hold self-test: {'FAIL' if failed else 'PASS'}, {failed} cases judged wrongly of 8")
     return failed
 
 
