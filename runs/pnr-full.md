@@ -807,3 +807,64 @@ the transmit clock and 65.09 MHz for the core clock on grade 8. Both routes
 were stopped after 12,564 and 12,695 s of router1 with 65,129 and 59,853
 arcs left, falling by about 2,000 arcs in 1,000 s, because run 29 carries
 the same change with the mended RTL. No routed figure of run 28 exists.
+
+### Run 29: the mended RTL (commit 8d554ca)
+
+Commit 8d554ca carries the mends of lost gap operations, answer order,
+latency range, lost statistics events and double closures, the review
+fixes of the open pacing and the probe starvation, and the registered
+transmit hold of run 28. It fills 64,684 of 83,640 logic cells (77%) and
+183 of 208 DP16KD. Seeds 1 to 4 of grade 8 and seed 1 of grade 7 were
+placed and routed side by side with the static placer and router1, five
+cores in all, from 23:58 on.
+
+Grade 7, seed 1, finished after 10,630 s of router1, the first grade 7
+route of the design since commit 4732240:
+
+```
+Info: Max frequency for clock             '$glbnet$clk_core': 66.46 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 65.21 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 112.30 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 118.15 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 169.69 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 107.90 MHz (PASS at 60.00 MHz)
+pnr s7-seed1: nextpnr 1, picture 0, crossings 0, hold 1, skew 1, io 1 (exit codes)
+```
+
+The core clock's worst path starts at feed A's descriptor valid at (9,42),
+runs through the classifier's pick at (29,66) and back into feed A's FIFO
+pop, and ends at the read address of feed A's descriptor block RAM at
+(69,82), 15.05 ns with 12.94 ns of routing. The transmit clock's worst path
+is port 6's MAC register `probe_eop` at (22,72), whose reset logic the
+placer put at (83,2), 15.34 ns with 13.90 ns of routing, so the registered
+read-side hold did not keep that port together: its register and the
+MAC's reset terms sit near the other ports' instead of near their own.
+All 99 crossing groups pass. The start skew bound is 8.95 ns against 16 ns,
+but the transmit stages of most ports miss their clock, so the skew check
+fails; the I/O budgets fail at the RGMII receive (-1.13 and -1.02 ns) and
+the bridge's setup at the chip (-0.83 ns), as the grade 7 figures did
+before.
+
+The hold check, with the grade 7 figures (flip-flop hold 0.12 ns, clock
+skew 0.6 ns), judged 108,035 clocked inputs on six clocks and found 3,590
+failing (after the change that stops it calling the tied-off controls of
+the input delays unknown):
+
+| Clock | Inputs | Failing | Worst slack (ns) |
+|---|---|---|---|
+| core | 73,751 | 2,706 | -0.502 |
+| tx | 26,258 | 784 | -0.502 |
+| rx_b | 2,902 | 43 | -0.502 |
+| rx_a | 2,902 | 36 | -0.059 |
+| bridge | 2,019 | 12 | -0.175 |
+| osc | 203 | 9 | -0.058 |
+
+3,327 of the failures are flip-flop data inputs fed straight from another
+flip-flop (synchronizer and pipeline stages), whose least path of about
+0.38 ns clock to output and 0.3 ns of routing is below the 0.72 ns that
+hold and the assumed skew require; the median failing slack is -0.053 ns.
+The rest are block RAM and distributed RAM write inputs (0.957 and 0.92 ns
+required). Every such miss depends on the assumed clock skew between two
+cells on one primary clock, which no vendor figure confirms, and nextpnr
+cannot lengthen a connection for hold, so the misses are listed, not
+mended.
