@@ -138,7 +138,12 @@ tracker's compare stage and inside single subscriber ports that the placer
 spread across the die. Three different attempts on the core clock (runs 20
 to 22) each moved its worst path without reaching 125 MHz, so it stays open
 with its best figure below, and the tracker alone reaches about 100 MHz
-after four designs of its pipeline and the area work.
+after four designs of its pipeline and the area work. The mended RTL of
+commit 8d554ca fills 77% of the logic cells, and run 29 routed its grade 7
+seed 1 with the core clock at 66.46 MHz and the transmit clock at
+65.21 MHz; its grade 8 seeds were still routing at this commit. The hold
+check, which could not fail before, finds 3,590 of 108,035 clocked inputs
+of that run below hold plus the assumed clock skew.
 Each figure names the commit it came from, and the records in `runs/` give
 the commands and the report lines.
 
@@ -166,7 +171,7 @@ the commands and the report lines.
 | Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 973154b |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
-| Crossings and hold on routed delays | 0 of 78 crossing groups failing on seeds 1 to 3 of run 21, and 0 of 79 on seed 1 of run 25 (assumed figures); hold not yet checked on a whole-design run by the current hold check, which fails 17 of 90 inputs of its routed test design on grade 8 and 20 on grade 7 through the assumed clock skew | 6b21e1e, 72b975f |
+| Crossings on routed delays | 0 of 99 crossing groups failing on grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
 | Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit and tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
@@ -176,12 +181,13 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | run 27 seed 1 (51cca65, 76%, without the two reset fixes) routed in 11,244 s: core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57, bridge 102.41 MHz, crossings 0 of 98 failing, hold not checked by the current check; run 25 seed 1 (72b975f, 85%) routed in 14,804 s with core 86.58, tx 121.58, rx_a 139.02, rx_b 147.89 and bridge 96.17 MHz, and run 26 seed 2 (e55f09d, 77%) in 14,303 s with core 79.03, tx 97.89, rx_a 139.30, rx_b 125.49 and bridge 123.67 MHz, its worst paths inside subscriber ports spread across the die; seeds 3 and 4 of run 27 routed with core 89.32 and 82.52, tx 100.25 and 93.48 MHz, and seed 2 and grade 7 had 20,388 and 27,469 arcs left after about 12,830 s, and router2 on run 27 seed 1 fell to 36,230 overused wires at pass 7 and rose to 53,328 by pass 13 | the forwarding tracker took the design from 69% to 85% of the logic cells (72b975f); block RAM in place of distributed RAM and the tracker's shared compares brought it to 76% (51cca65), but router1 spends its time on the last congested spots, so it is not much faster | `runs/pnr-full.md` runs 23 to 27 |
+| Routed figures of the current RTL | run 29 (8d554ca, 77%, the mended RTL): grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seeds 1 to 4 were still routing at this commit (see the run record). Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots | `runs/pnr-full.md` runs 23 to 29 |
+| Hold on routed delays | 3,590 of 108,035 clocked inputs failing on grade 7 seed 1 of run 29 (worst slack -0.502 ns), 3,327 of them flip-flop data inputs fed straight from a flip-flop | the hold check now takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | Gap unit at 167 MHz out of context | with the idle flag registered (8dbeb3a): 176.96, 170.10 and 171.29 MHz on seeds 1 to 3 but 144.93 on the default seed; 155.30 on the default seed and 150.63 to 153.54 on seeds 1 to 3 before it (973154b, the RTL of run 29) | the operation back-pressure put the unit's state into the push of the block RAM queue, which the registered flag takes out; on the default seed the worst path is then the request transmitter's `req_ready` compare, 4.67 ns of its 6.90 ns routing | `runs/ooc-gap.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
-| Grade 7 whole design | seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells; grade 7 seed 1 of runs 23 to 25 did not finish routing, nor had that of run 27 when this was written | `runs/pnr-full.md` runs 19 and 25 to 27 |
+| Grade 7 whole design | run 29 seed 1 (8d554ca): core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 MHz; seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells, and the unit spread of the static placer | `runs/pnr-full.md` runs 19 and 29 |
 | Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 973154b (174 and 168 MHz), as at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
 | LUT budgets | tracker 12,306 LUT4, 3,170 carry cells and 238 distributed RAMs (budget 5,500 LUTs), replicator 5,515 LUT4 (4,000), classifier 1,832 (1,500); whole design 41,374 LUT4, 7,622 carry cells and 625 distributed RAMs at 51cca65 against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
 | Block RAM budgets | 182 of 208 DP16KD in all (the plan's 138): feed port 15 a feed (budget 4), tracker 12 (8), gap unit 13 (8), classifier 4 (2), replicator 6 beside the hold buffer's 48 (4), bridge 5 (4) | tables and queues moved out of distributed RAM to free logic cells; a 512 x 144 receive FIFO in the bridge takes four blocks at any depth | `runs/block-ram-fifos.md`, `runs/ooc-tables.md`, `runs/ooc-tracker.md`, `runs/ooc-host.md` |
