@@ -355,6 +355,13 @@ is on either path. The difference of 4.3 MHz is within the spread that
 placement gives a netlist, so the change is taken as neutral. Grade 7 and
 other seeds were not run.
 
+The gate was taken back before it reached the main line: while it is
+closed a live descriptor waits about 28 cycles, which the latency budget
+does not cover. The tracker's source in the statistics unit got a queue
+of 512 words in block RAM instead, and the tracker presents its words as
+before ("Statistics events" under "Sizes and margins" in the
+specification).
+
 ## Not checked or failed
 
 `python3 tb/unit/run.py tracker` fails with "unknown unit: tracker", because
