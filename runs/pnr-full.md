@@ -868,3 +868,43 @@ required). Every such miss depends on the assumed clock skew between two
 cells on one primary clock, which no vendor figure confirms, and nextpnr
 cannot lengthen a connection for hold, so the misses are listed, not
 mended.
+
+Grade 8, seed 1, finished after 12,585 s of router1:
+
+```
+ERROR: Max frequency for clock             '$glbnet$clk_core': 85.80 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 111.67 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 119.67 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 132.84 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 186.46 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 117.41 MHz (PASS at 60.00 MHz)
+pnr s8-seed1: nextpnr 1, picture 0, crossings 0, hold 1, skew 1, io 1 (exit codes)
+```
+
+| Check | Run 27 seed 1 (51cca65) | Run 29 seed 1 (8d554ca) | Run 29 grade 7 seed 1 |
+|---|---|---|---|
+| Router1 time (s) | 11,244 | 12,585 | 10,630 |
+| Core clock (MHz) | 85.48 | 85.80 | 66.46 |
+| Transmit clock (MHz) | 91.29 | 111.67 | 65.21 |
+| Receive clocks A and B (MHz) | 130.40, 130.57 | 132.84, 119.67 | 118.15, 112.30 |
+| Bridge clock (MHz) | 102.41 | 117.41 | 107.90 |
+| Crossing groups failing | 0 of 98 | 0 of 99 | 0 of 99 |
+| Hold inputs failing (current check) | not checked | 2,451 of 108,035 | 3,590 of 108,035 |
+| Start skew bound | 8.80 ns | 8.80 ns | 8.95 ns |
+| I/O budgets failing | RGMII receive | RGMII receive | RGMII receive, bridge setup at the chip |
+
+The core clock's worst path on grade 8 runs from the register bus copy of
+unit group 1 at (84,56) through the classifier's write decode, spread over
+(55,65), (70,80) and (37,81), to the write address of its key table at
+(28,82), 11.65 ns with 9.62 ns of routing. The transmit clock's worst path
+is port 2's MAC, from `probe_eop` at (50,49) through its start logic at
+(27,9) to the reset of `eop_fetched` at (65,52), 8.95 ns with 7.73 ns of
+routing, and the transmit stages of several ports miss by 0.04 to 0.77 ns
+in the skew check. The hold check, counted with the grade 8 figures again
+by the current script (the run's own call predates the change for the
+input delays' controls and counted their 40 inputs as unknown), finds
+2,451 failing inputs, 2,250 of them flip-flop data inputs from a
+flip-flop, with a median slack of -0.009 ns and the worst -0.172 ns.
+Seeds 2 to 4 of grade 8 were still routing at the time of writing, with
+33,677, 59,550 and 22,052 arcs left after about 12,000 s, so the four-seed
+report of this RTL does not exist, and no run of it counts.
