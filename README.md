@@ -119,8 +119,9 @@ every stream more than a port drains, and each clock domain is reset alone
 in the top-level cases. Gap operations and statistics events are no longer
 lost in the mixes that the specification allows, register answers go ahead
 of a RECEIVE not yet begun, latency figures never wrap, and a window closes
-once for each gap. Every check of `make ci` passes at commit c6e24c2, whose
-RTL is that of commit 8d554ca.
+once for each gap. Every check of `make ci` passes at commit 5126e8d, whose
+RTL is that of commit 8d554ca with the gap unit's idle flag registered
+(8dbeb3a).
 The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
 reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
 feed A and bridge clocks met on all three seeds and feed B's receive clock
