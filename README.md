@@ -173,7 +173,7 @@ the commands and the report lines.
 | Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 973154b |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
-| Crossings on routed delays | 0 of 99 crossing groups failing on grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
+| Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
 | Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit and tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
