@@ -905,6 +905,25 @@ by the current script (the run's own call predates the change for the
 input delays' controls and counted their 40 inputs as unknown), finds
 2,451 failing inputs, 2,250 of them flip-flop data inputs from a
 flip-flop, with a median slack of -0.009 ns and the worst -0.172 ns.
-Seeds 2 to 4 of grade 8 were still routing at the time of writing, with
-33,677, 59,550 and 22,052 arcs left after about 12,000 s, so the four-seed
-report of this RTL does not exist, and no run of it counts.
+Seed 4 of grade 8 finished after 16,596 s of router1:
+
+```
+ERROR: Max frequency for clock             '$glbnet$clk_core': 89.21 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 92.79 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 137.70 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 131.04 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 251.38 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 92.59 MHz (PASS at 60.00 MHz)
+pnr s8-seed4: nextpnr 1, picture 0, crossings 0, hold 1, skew 1, io 1 (exit codes)
+```
+
+All 99 crossing groups pass, the skew bound is 8.80 ns with transmit stages
+failing, and the RGMII receive budget fails by 0.80 ns as on seed 1. The
+current hold check finds 2,503 of 108,035 inputs failing, 2,306 of them
+flip-flop data inputs from a flip-flop. The core clock's worst path is the
+tracker's compare stage, from `k_seq` to `c_s_eq`, 11.21 ns with 7.64 ns
+of routing, and the transmit clock's again one port's MAC, port 1's
+`probe_eop` into the reset of `eop_fetched`, 10.78 ns with 9.73 ns of
+routing. Seeds 2 and 3 were still routing when this was written, with
+24,051 and 51,138 arcs left after about 16,300 s, so the four-seed report
+of this RTL does not exist, and no run of it counts.
