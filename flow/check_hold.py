@@ -225,12 +225,14 @@ def report(rows, problems, grade, listed=20):
     return lines, len(failing) + len(problems)
 
 
-def pair_design(route):
+def pair_design(route, direction_from=None):
     """Two clk_core flip-flops joined by one connection of the given routed
     delay, the second also fed through a LUT, in the shape of a routed
-    netlist."""
+    netlist. With direction_from, an I/O cell's input delay control
+    DIRECTION is driven from that net ("gnd", the packer's constant, or a
+    flip-flop's)."""
     cells = {}
-    nets = {"clk_core": 2, "first": 3, "lut": 4, "d": 5}
+    nets = {"clk_core": 2, "first": 3, "lut": 4, "d": 5, "gnd": 6}
 
     def cell(name, kind, ports, parameters=None):
         cells[name] = {"type": kind, "parameters": parameters or {},
@@ -241,6 +243,9 @@ def pair_design(route):
     cell("step", "TRELLIS_COMB", {"A": ("input", "first"), "F": ("output", "lut")}, {"MODE": "LOGIC"})
     cell("second", "TRELLIS_FF", {"CLK": ("input", "clk_core"), "M": ("input", "first"),
                                   "DI": ("input", "lut"), "Q": ("output", "d")})
+    if direction_from:
+        cell("$PACKER_GND", "TRELLIS_COMB", {"F": ("output", "gnd")}, {"MODE": "LOGIC"})
+        cell("pad", "IOLOGIC", {"CLK": ("input", "clk_core"), "DIRECTION": ("input", direction_from)})
     netnames = {name: {"bits": [bit], "hide_name": 0} for name, bit in nets.items()}
     design = Design({"modules": {"pair": {"cells": cells, "netnames": netnames}}})
     delays = {("first", "Q", "second", "M"): route, ("first", "Q", "step", "A"): 1.0,
@@ -250,46 +255,30 @@ def pair_design(route):
 
 def self_test():
     """A zero-delay connection must fail and a long one pass on both grades,
-    and a cell type that the check does not know must fail."""
-    failed = 0
-    for grade in (8, 7):
-        need = assumed("ff_hold", grade) + assumed("clock_skew", grade) - assumed("ff_clock_to_output_min", grade)
-        for route, expect in ((0.0, "fail"), (round(need + 0.05, 3), "pass")):
-            design, delays = pair_design(route)
-            lines, failures = report(*check(design, delays, grade), grade)
-            print(f"check_hold self-test: grade {grade}, first to second routed {route:.3f} ns, expected to {expect}")
-            print("\n".join(lines))
-            if (failures == 0) != (expect == "pass"):
-                print("check_hold self-test: FAIL, judged otherwise")
-                failed += 1
-        design, delays = pair_design(1.0)
-        design.cells["second"]["type"] = "TRELLIS_FF_X"
+    a cell type that the check does not know must fail, and an input delay
+    control passes only when a constant drives it."""
+    failed = judged = 0
+
+    def judge(grade, what, design, delays, expect):
+        nonlocal failed, judged
         lines, failures = report(*check(design, delays, grade), grade)
-        print(f"check_hold self-test: grade {grade}, a sink of an unknown type, expected to fail")
+        print(f"check_hold self-test: grade {grade}, {what}, expected to {expect}")
         print("\n".join(lines))
-        if failures == 0:
-            print("check_hold self-test: FAIL, the unknown sink passed")
-            failed += 1
-    for source, expect in (("$PACKER_GND", "pass"), ("second", "fail")):
-        design, delays = pair_design(1.0)
-        design.cells[source] = design.cells.get(source) or {
-            "type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
-            "port_directions": {"F": "output"}, "connections": {"F": [6]}}
-        tie = design.cells[source]["connections"]["F" if source == "$PACKER_GND" else "Q"][0]
-        design.cells["pad"] = {"type": "IOLOGIC", "parameters": {},
-                               "port_directions": {"CLK": "input", "DIRECTION": "input"},
-                               "connections": {"CLK": [2], "DIRECTION": [tie]}}
-        design = Design({"modules": {"pair": {"cells": design.cells, "netnames": {
-            "clk_core": {"bits": [2], "hide_name": 0}, "first": {"bits": [3], "hide_name": 0},
-            "lut": {"bits": [4], "hide_name": 0}, "d": {"bits": [5], "hide_name": 0},
-            "gnd": {"bits": [6], "hide_name": 0}}}}})
-        lines, failures = report(*check(design, delays, grade), grade)
-        print(f"check_hold self-test: grade {grade}, an input delay's DIRECTION driven by {source}, expected to {expect}")
-        print("\n".join(lines))
+        judged += 1
         if (failures == 0) != (expect == "pass"):
             print("check_hold self-test: FAIL, judged otherwise")
             failed += 1
-    print(f"check_hold self-test: {'FAIL' if failed else 'PASS'}, {failed} cases judged wrongly of 8")
+
+    for grade in (8, 7):
+        need = assumed("ff_hold", grade) + assumed("clock_skew", grade) - assumed("ff_clock_to_output_min", grade)
+        for route, expect in ((0.0, "fail"), (round(need + 0.05, 3), "pass")):
+            judge(grade, f"first to second routed {route:.3f} ns", *pair_design(route), expect)
+        design, delays = pair_design(1.0)
+        design.cells["second"]["type"] = "TRELLIS_FF_X"
+        judge(grade, "a sink of an unknown type", design, delays, "fail")
+        for net, expect in (("gnd", "pass"), ("d", "fail")):
+            judge(grade, f"an input delay's DIRECTION driven from net {net}", *pair_design(1.0, net), expect)
+    print(f"check_hold self-test: {'FAIL' if failed else 'PASS'}, {failed} cases judged wrongly of {judged}")
     return failed
 
 
