@@ -201,7 +201,7 @@ Asynchronous FIFO
 ~~~~~~~~~~~~~~~~~
 
 ``async_fifo`` carries the descriptors of each feed from its receive clock to
-the core clock, 16 entries deep. Its pointers cross as Gray code through
+the core clock, 512 entries deep. Its pointers cross as Gray code through
 two-flop synchronizers. The words are held in LUT RAM, or in block RAM when
 ``BLOCK_RAM`` is set, as it is for both descriptor FIFOs (ten DP16KD each).
 In both builds ``r_data`` is valid whenever ``r_empty`` is low. LUT RAM is

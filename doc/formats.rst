@@ -59,10 +59,12 @@ Bits        Name       Meaning
 15:7        addr       first word in the feed buffer
 26:16       len        stored length in bytes
 29:27       kind       0 UDP, 1 host only, 2 FCS error, 3 IPv4 or UDP error,
-                       4 length error, 5 buffer overflow
+                       4 length error, 5 overflow
 61:30       dst_ip     IPv4 destination address
 77:62       dst_port   UDP destination port
-333:78      payload    UDP payload bytes 0 to 31, zero beyond the payload
+333:78      payload    UDP payload bytes 0 to 31, zero beyond the payload;
+                       for kind 5, bits 93:78 the number of frames and
+                       bits 120:94 their byte total
 349:334     arr        ``tick[15:0]`` seen by the feed port at the last byte
 ==========  =========  =====================================================
 
@@ -72,6 +74,13 @@ Kind 1 is any other frame with a good FCS, such as ARP, IGMP, a VLAN-tagged
 frame, an IPv4 header with options or a fragment. Such frames are stored and
 go to the host. Kinds 2 to 5 own no buffer space and the classifier only
 counts them.
+
+A kind 5 descriptor stands for one or more lost frames. A frame that finds
+no room in the feed buffer gets one of its own, with a count of 1 and its
+length. Frames whose descriptors find the descriptor FIFO full are added up
+in the receive clock domain, whatever their kind, and sent as one kind 5
+descriptor with their count and byte total as soon as the FIFO has room
+again; ``len`` is zero in it. The count stops at 65,535.
 
 Tracker event
 -------------

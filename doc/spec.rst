@@ -76,8 +76,10 @@ Step  Condition                                                       Kind
 ====  ==============================================================  ====
 
 A frame of kind 0 or 1 that finds no room in the feed buffer becomes kind 5.
-Kinds 2 to 5 are counted and discarded, so only a bad FCS, a corrupt IPv4 or
-UDP header, a bad length or an overflow loses a frame. Every other good frame
+Descriptors cross into the core through a FIFO of 512 entries, and a frame
+whose descriptor finds that FIFO full is lost and also counted as kind 5,
+whatever its own kind. Kinds 2 to 5 are counted and discarded, so only a bad
+FCS, a corrupt IPv4 or UDP header, a bad length or an overflow loses a frame. Every other good frame
 is stored and reaches either a channel or the host, including ARP, IGMP,
 VLAN-tagged frames, IPv4 options and fragments. The port takes any
 destination MAC address. Every frame is counted in feed counter 0 with its
@@ -581,6 +583,23 @@ of 95 words has its last turn within (24 + 15 x 95) x 20/19 = 1,526 cycles
 takes bytes of wire time, so the buffer holds at most
 125 MB/s x 24.7 us = 3.1 KB, and 8 KB holds at line rate with 5.1 KB to
 spare. The same 24.7 us window holds at most 37 frames, well within 128 tags.
+
+The descriptor FIFO of a feed holds 512 descriptors, and at most 128 of them
+can be of stored frames, so a stored frame finds the buffer full before it
+finds the FIFO full, unless 384 or more discarded descriptors are waiting
+with it. Either way the frame is counted as kind 5.
+
+While the tracker is held back by the gap unit (see "Gap ranges and
+requests"), the classifier passes no stored descriptor, and the descriptors
+of every channel on both feeds wait behind the one in front, in arrival
+order. The packets of the other channels are therefore delayed by the
+hold-back as well, and their start latency grows by as much. The tracker
+then takes events at the rate of the gap unit ("Gap operation queue"), and
+once more frames arrive than it takes, the feed buffers fill: a buffer of
+8 KB holds 128 minimum frames, 86 us at line rate. After that the stored
+frames of every channel on that feed are lost as kind 5 until the tracker
+catches up, and a packet is lost only if its copy on the other feed is lost
+too.
 
 At most two host frames hold feed buffer space at once, and a host copy in
 progress is one of them (see "Host path"). A host frame therefore waits for

@@ -27,6 +27,9 @@
 `define DESC_DPORT   77:62
 `define DESC_PAYLOAD 333:78
 `define DESC_ARR     349:334
+// an overflow descriptor's frame count and byte total, inside the payload field
+`define DESC_LOST_N  93:78
+`define DESC_LOST_B  120:94
 `define KIND_UDP     3'd0
 `define KIND_HOST    3'd1
 `define KIND_FCS     3'd2

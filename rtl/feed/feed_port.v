@@ -127,7 +127,7 @@ module feed_port #(
     wire               fifo_full, fifo_w_ready;
 
     rgmii_rx_mac mac (
-        .clk(clk_rx), .rst(mac_rst),
+        .clk(clk_rx), .rst(mac_rst), .rst_count(rst_rx),
         .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
         .tick(tick_rx), .free_ptr(free_rx),
         .buf_we(buf_we), .buf_waddr(buf_waddr), .buf_wdata(buf_wdata),
@@ -147,7 +147,7 @@ module feed_port #(
     wire               fifo_pop;
     wire               pop;
 
-    async_fifo #(.WIDTH(`DESC_W), .DEPTH_LOG2(4), .BLOCK_RAM(1)) descriptors (
+    async_fifo #(.WIDTH(`DESC_W), .DEPTH_LOG2(9), .BLOCK_RAM(1)) descriptors (
         .clk_w(clk_rx), .rst_w(rst_rx), .w_en(push), .w_data(push_desc),
         .w_full(fifo_full), .w_free(), .w_ready(fifo_w_ready),
         .clk_r(clk_core), .rst_r(rst_core), .r_en(fifo_pop), .r_data(fifo_data),
@@ -200,6 +200,9 @@ module feed_port #(
     reg  [15:0]  group;
     reg          pend_kind;
     reg  [2:0]   pend_code;
+    reg          lost_more;
+    reg  [15:0]  lost_left;
+    reg  [26:0]  lost_rem;
 
     wire [2:0]   pop_kind   = desc[`DESC_KIND];
     wire [10:0]  pop_len    = desc[`DESC_LEN];
@@ -237,7 +240,7 @@ module feed_port #(
     reg               out_valid;
     reg [`DESC_W-1:0] out_desc;
 
-    assign desc_valid = out_valid && !pend_kind;
+    assign desc_valid = out_valid && !pend_kind && !lost_more;
     assign desc       = out_desc;
     assign pop        = desc_valid && desc_ready;
     assign fifo_pop   = fifo_r_ready && !fifo_empty && (!out_valid || pop);
@@ -377,30 +380,49 @@ module feed_port #(
                 end
             endcase
 
-            if (link_down_pend && !pop && !pend_kind)
+            if (link_down_pend && !pop && !pend_kind && !lost_more)
                 link_down_pend <= 1'b0;
         end
     end
 
     // statistics, the second event of a frame blocks the next descriptor
+    // An overflow descriptor of n frames gives n pairs of events, and its byte
+    // total is spread over them at most 2,044 at a time.
     reg                 st_v;
     reg [3:0]           st_counter;
     reg [`ST_AMT_W-1:0] st_amt;
+
+    wire        pop_overrun = pop_kind == `KIND_OVERRUN;
+    wire [26:0] pop_lost_b  = desc[`DESC_LOST_B];
+    wire [26:0] share_from  = pop ? pop_lost_b : lost_rem;
+    wire [10:0] share       = share_from > 27'd2044 ? 11'd2044 : share_from[10:0];
 
     always @(posedge clk_core) begin
         if (rst_core) begin
             st_v      <= 1'b0;
             pend_kind <= 1'b0;
+            lost_more <= 1'b0;
+            lost_left <= 16'd0;
         end else begin
-            st_v <= pend_kind || pop || link_down_pend;
+            st_v <= pend_kind || pop || lost_more || link_down_pend;
             if (pend_kind) begin
                 st_counter <= {1'b0, pend_code};
                 st_amt     <= 16'd0;
                 pend_kind  <= 1'b0;
+                lost_more  <= lost_left != 16'd0;
+            end else if (lost_more) begin
+                st_counter <= 4'd0;
+                st_amt     <= {5'd0, share};
+                lost_rem   <= lost_rem - {16'd0, share};
+                lost_left  <= lost_left - 16'd1;
+                lost_more  <= 1'b0;
+                pend_kind  <= 1'b1;
             end else if (pop) begin
                 st_counter <= 4'd0;
-                st_amt     <= {5'd0, pop_len};
+                st_amt     <= {5'd0, pop_overrun ? share : pop_len};
                 pend_kind  <= pop_kind != `KIND_UDP;
+                lost_left  <= pop_overrun ? desc[`DESC_LOST_N] - 16'd1 : 16'd0;
+                lost_rem   <= pop_lost_b - {16'd0, share};
                 case (pop_kind)
                     `KIND_FCS:     pend_code <= 3'd1;
                     `KIND_IPUDP:   pend_code <= 3'd2;

@@ -4,6 +4,7 @@
 module rgmii_rx_mac (
     input  wire               clk,
     input  wire               rst,
+    input  wire               rst_count,
     input  wire [7:0]         rx_data,
     input  wire               rx_dv,
     input  wire               rx_er,
@@ -275,10 +276,21 @@ module rgmii_rx_mac (
     wire stored = kind == `KIND_UDP || kind == `KIND_HOST;
 
     // Room in the descriptor FIFO is sampled a cycle early. Only the core side
-    // frees entries meanwhile, so the sample is safe.
+    // frees entries meanwhile, and two pushes are at least two cycles apart, so
+    // the sample is safe.
     reg room;
     always @(posedge clk)
         room <= desc_room;
+
+    // Frames whose descriptor finds the FIFO full are added up here and sent
+    // later as one overflow descriptor with their count and byte total, in a
+    // cycle that no frame's descriptor can take.
+    reg  [15:0] lost_n;
+    reg  [26:0] lost_bytes;
+    reg         push_q;
+    wire        frame_push = end4 && room;
+    wire        frame_lost = end4 && !room;
+    wire        lost_push  = room && lost_n != 16'd0 && !end3 && !end4 && !push_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -323,7 +335,34 @@ module rgmii_rx_mac (
         end
     end
 
-    assign desc_push = end4 && room;
-    assign desc      = {arr, payload, dst_port, dst_ip, kind, len, start_ptr[8:0], tag};
+    // The count outlives a hold of the port, so that frames lost before a
+    // link loss are still counted.
+    always @(posedge clk) begin
+        if (rst_count) begin
+            lost_n     <= 16'd0;
+            lost_bytes <= 27'd0;
+            push_q     <= 1'b0;
+        end else begin
+            push_q <= desc_push;
+            if (lost_push) begin
+                lost_n     <= 16'd0;
+                lost_bytes <= 27'd0;
+            end else if (frame_lost && lost_n != 16'hFFFF) begin
+                lost_n     <= lost_n + 16'd1;
+                lost_bytes <= lost_bytes + {16'd0, len};
+            end
+        end
+    end
+
+    // An overflow descriptor carries its frame count and byte total in the
+    // payload field, 1 and the length for a single frame.
+    wire [255:0] overrun_fields = lost_push ? {213'd0, lost_bytes, lost_n}
+                                            : {213'd0, 16'd0, len, 16'd1};
+    wire [2:0]   desc_kind      = lost_push ? `KIND_OVERRUN : kind;
+    wire         desc_overrun   = lost_push || kind == `KIND_OVERRUN;
+
+    assign desc_push = frame_push || lost_push;
+    assign desc      = {arr, desc_overrun ? overrun_fields : payload, dst_port, dst_ip,
+                        desc_kind, lost_push ? 11'd0 : len, start_ptr[8:0], tag};
 
 endmodule
