@@ -30,7 +30,9 @@ database for the grade, the data that nextpnr-ecp5 itself times with.
 
 The checks read this table, so a figure changes here and nowhere else. Each
 row needs its name and both grades, and a check that cannot read the table
-fails.
+fails. The hold check also reads the Trellis timing database of the run's
+grade (``speed_8`` or ``speed_7``) and takes the stricter of the two
+wherever both give a figure, as described in "Hold inside each clock".
 
 ======================================================  ===================================  =======  =======  ========
 Device figure (ns)                                      Name                                 Grade 8  Grade 7  Source
@@ -365,9 +367,9 @@ Every clocked input is checked against the registers of its own clock:
 * write data, write address and write enable of distributed RAM.
 
 An input passes only when its shortest path from a register of its clock is
-longer than the hold time of the input's cell plus the clock skew. The path
-starts with the least clock to output of its register, and each LUT adds
-``logic_min`` and each carry cell ``carry_min``. The least delay of each
+longer than the hold time of the input's cell and pin plus the clock skew.
+The path starts with the least clock to output of its register, and each LUT
+adds ``logic_min`` and each carry cell ``carry_min``. The least delay of each
 routed connection is summed over the pips of its route by
 ``flow/dump_delays.py`` when the run is routed, because nextpnr reports
 only the largest.
@@ -383,6 +385,44 @@ Block RAM              ``block_ram_clock_to_output``, or    ``block_ram_hold``
 Distributed RAM        ``distributed_ram_clock_to_output``  ``distributed_ram_hold``
 =====================  ===================================  ========================
 
+The Trellis timing database gives every figure of this table, and
+``logic_min`` and ``carry_min``, as well. It gives them per pin, in the
+slice cells ``SLOGICB``, ``SCCU2C`` and ``SDPRAME``, the ``IOLOGIC`` modes
+and the ``DP16KD`` output register modes. The check looks each figure up for
+the pin group of the input or output that it judges (``M``, ``DI``, ``CE``,
+``LSR``, ``RXDATA``, ``INFF``, ``DIA`` and so on), takes the largest hold or
+the least delay over the database cells that have that pin, and then uses
+the larger hold or the smaller delay of the database and the table. Only
+``clock_skew`` comes from the table alone, because the database has no
+figure for the clock networks. The check fails if the database of the grade
+is missing, or if a figure that it needs is in neither source or is not
+found in the database. It prints every figure it used, with both values.
+
+The database is stricter than the table for these figures:
+
+=================================  =======  =======  =======  =======
+Figure (ns)                        Table,   Data-    Table,   Data-
+                                   grade 8  base,    grade 7  base,
+                                            grade 8           grade 7
+=================================  =======  =======  =======  =======
+Flip-flop hold, ``M``              0.1      0.232    0.12     0.269
+Flip-flop hold, ``DI``             0.1      0.232    0.12     0.268
+Flip-flop hold, ``CE``             0.1      0.116    0.12     0.133
+IDDRX1F clock to output            0.4      0.281    0.45     0.318
+Input flip-flop clock to output    0.4      0.364    0.45     0.419
+=================================  =======  =======  =======  =======
+
+For every other figure the table is at least as strict. The database gives
+a flip-flop ``LSR`` hold of zero and I/O cell holds of at most 0.062 ns
+(0.069 ns on grade 7), and no hold at all for the ODDRX1F data inputs, which
+therefore take the other I/O cell modes' figures. The block RAM and
+distributed RAM rows of the table are already the database's largest hold
+over all pins and its least clock to output over both ports. A LUT must
+drive its path through ``F``, and a carry cell through ``F`` or ``FCO``. An
+output of any other pin (a wide-function multiplexer, which ``-nowidelut``
+keeps out of the design) fails the check, because the database gives those
+paths less delay than ``logic_min``.
+
 A cell type, a cell mode or a connected input that the check does not know
 fails the check, and so does a connection without a routed delay. Paths
 from registers of the opposite clock edge are checked as if both used the
@@ -390,10 +430,14 @@ same edge, which can only make them shorter. The release of an asynchronous
 reset is checked as hold, with the hold figure of its cell. Paths between
 clocks are left to the crossing check.
 
-``make hold-selftest`` runs in CI. It judges two fabric flip-flops joined by
-a connection of zero routed delay, which must fail, and of 0.05 ns more than
-the hold needs, which must pass, on both grades, and a cell of an unknown
-type, which must fail. It then synthesizes and routes a small test design
+``make hold-selftest`` runs in CI. On both grades it judges two fabric
+flip-flops joined by a connection of zero routed delay, which must fail, and
+of 0.05 ns more than the hold needs, which must pass. A connection halfway
+between what the table's flip-flop hold needs and what the database's needs,
+and an IDDRX1F output joined to a flip-flop halfway between what the two
+clock to output figures need, must both fail. So must an empty database, a
+database without the ``SLOGICB`` cell (the only one with an ``M`` hold) and
+a cell of an unknown type. It then synthesizes and routes a small test design
 (``tests/cases/hold_pair.v``) with two flip-flops in a row, a block RAM,
 distributed RAM, an IDDRX1F, an ODDRX1F and I/O cell flip-flops on one
 clock, on both grades. Every kind of clocked cell must be checked there,
@@ -404,14 +448,15 @@ delay and pass at 1 ns. The test design itself is reported but not judged:
 Grade       Inputs  Failing  Least slack     Failing inputs
                              (ns)
 ==========  ======  =======  ==============  ==============================
-8           90      17       -0.160          3 block RAM, 8 distributed RAM,
-                                             6 flip-flop
-7           90      20       -0.170          4 block RAM, 8 distributed RAM,
-                                             8 flip-flop
+8           90      22       -0.160          3 block RAM, 8 distributed RAM,
+                                             11 flip-flop
+7           90      24       -0.208          4 block RAM, 8 distributed RAM,
+                                             12 flip-flop
 ==========  ======  =======  ==============  ==============================
 
-Every failure there is a path from a register with no logic on the way,
-which the assumed clock skew of 0.5 ns (0.6 ns on grade 7) outweighs.
+Every failure there is a path from a register through at most one LUT or
+carry cell, which the assumed clock skew of 0.5 ns (0.6 ns on grade 7)
+outweighs.
 
 What was not checked
 --------------------
@@ -419,11 +464,13 @@ What was not checked
 * Every clock insertion, buffer, delay line and I/O cell figure is assumed,
   because nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
 * The hold check applies the assumed clock skew in full to every path, also
-  between neighbouring cells. No whole-design run has been checked by it.
-* The Trellis database gives a larger fabric flip-flop hold (0.196 to
-  0.232 ns on grade 8) than the assumed 0.1 ns, and a smaller IDDRX1F clock
-  to output (0.281 ns) than the assumed 0.4 ns. Both make the hold check
-  less strict than the database would.
+  between neighbouring cells. No whole-design run has been checked with the
+  database figures.
+* The I/O budgets and the start skew bound use the table alone. The
+  database is stricter than the table for I/O cell setup (0.317 ns for the
+  input flip-flop against 0.3 ns on grade 8) and for the output flip-flop's
+  clock to output (1.018 ns against 0.8 ns), which would leave 0.05 ns of
+  the bridge's 0.27 ns setup margin at the chip.
 * Board traces, their matching and simultaneous switching are not modelled.
 * The grade 7 figures are the grade 8 ones raised by about 15 percent.
 * The testbenches change the bridge inputs at most 7.15 ns after the rising

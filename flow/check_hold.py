@@ -7,7 +7,7 @@ import re
 import sys
 
 from check_crossings import Design, load_delays
-from routed_timing import assumed
+from routed_timing import ASSUMED, TIMING_DATABASE, load_database
 
 IO_CELLS = ("IOLOGIC", "SIOLOGIC")
 
@@ -23,9 +23,23 @@ FF_CLOCKED = ("DI", "M", "CE", "LSR")
 RAMW_INPUT = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
               "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
 
-FIGURES = ("ff_clock_to_output_min", "io_clock_to_output_min", "distributed_ram_clock_to_output",
-           "block_ram_clock_to_output", "block_ram_register_to_output", "logic_min", "carry_min",
-           "ff_hold", "io_hold", "distributed_ram_hold", "block_ram_hold", "clock_skew")
+# Figures that the Trellis timing database gives as well: its cells, and the
+# clock or input pins that the path starts from. A hold is the largest of the
+# database, a delay the least, each over the pin group that the check asks for.
+SLICES = ("SLOGICB", "SCCU2C", "SDPRAME")
+DATABASE = {
+    "ff_clock_to_output_min": ("path", SLICES, ("CLK",)),
+    "io_clock_to_output_min": ("path", ("IOLOGIC",), ("CLK",)),
+    "distributed_ram_clock_to_output": ("path", ("SDPRAME",), ("WCK",)),
+    "block_ram_clock_to_output": ("path", ("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG",), ("CLKA", "CLKB")),
+    "block_ram_register_to_output": ("path", ("DP16KD:REGMODE_A=OUTREG,REGMODE_B=OUTREG",), ("CLKA", "CLKB")),
+    "logic_min": ("path", ("SLOGICB", "SDPRAME"), ("A", "B", "C", "D", "RAD")),
+    "carry_min": ("path", ("SCCU2C",), ("A", "B", "C", "D", "FCI")),
+    "ff_hold": ("hold", SLICES, ("CLK",)),
+    "io_hold": ("hold", ("IOLOGIC",), ("CLK",)),
+    "distributed_ram_hold": ("hold", ("SDPRAME",), ("WCK",)),
+    "block_ram_hold": ("hold", ("DP16KD",), ("CLKA", "CLKB")),
+}
 
 # the input delay's dynamic controls, and the packer's constant drivers
 DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
@@ -34,6 +48,87 @@ CONSTANT_CELLS = ("$PACKER_GND", "$PACKER_VCC")
 # inputs that carry a clock or come straight from a pad
 IGNORED = {"TRELLIS_FF": ("CLK",), "IOLOGIC": ("CLK", "PADDI"), "SIOLOGIC": ("CLK", "PADDI"),
            "DP16KD": ("CLKA", "CLKB")}
+
+
+def group(pin):
+    """Pin name without its bit index (DIA7 is DIA)."""
+    return pin.rstrip("0123456789")
+
+
+class Figures:
+    """Device figures of one grade. Where the Trellis timing database gives a
+    figure as well as "I/O timing", the stricter of the two is taken: the
+    larger hold and the smaller delay."""
+
+    def __init__(self, grade, database=None):
+        self.grade = grade
+        self.database = load_database(grade) if database is None else database
+        self.problems = []
+        self.used = {}
+        if not self.database:
+            self.problems.append(f"no timing database for grade {grade} under {TIMING_DATABASE}")
+            self.database = {}
+
+    def table(self, name):
+        if name not in ASSUMED:
+            return None
+        return ASSUMED[name][0 if self.grade == 8 else 1]
+
+    def lookup(self, name, pins):
+        """The database figure for pins of the given groups, in ns, or None."""
+        kind, cells, starts = DATABASE[name]
+        values = []
+        for cell_name, entries in self.database.items():
+            if not any(cell_name == cell or cell_name.startswith(cell + ":") for cell in cells):
+                continue
+            for entry in entries:
+                if kind == "hold" and entry.get("type") == "SetupHold":
+                    clock, pin = entry["clock"], entry["pin"]
+                    if isinstance(pin, str) and clock[0] == "posedge" and clock[1] in starts and group(pin) in pins:
+                        values.append(max(entry["hold"]))
+                elif kind == "path" and entry.get("type") == "IOPath":
+                    if group(entry["from_pin"]) in starts and group(entry["to_pin"]) in pins:
+                        values.append(min(entry["rising"] + entry["falling"]))
+        if not values:
+            return None
+        return (max(values) if kind == "hold" else min(values)) / 1000
+
+    def __call__(self, name, pins=()):
+        """The figure to use, for pins of the given groups where the
+        database tells them apart."""
+        key = (name, tuple(pins))
+        if key in self.used:
+            return self.used[key][0]
+        table = self.table(name)
+        database = self.lookup(name, pins) if name in DATABASE else None
+        if table is None:
+            self.problems.append(f"figure {name} is not in \"I/O timing\", section Figures")
+        if name in DATABASE and database is None:
+            self.problems.append(f"figure {name} for {'/'.join(pins)} is not in the grade {self.grade} "
+                                 f"timing database")
+        known = [value for value in (table, database) if value is not None]
+        if not known:
+            value = 0.0
+        elif DATABASE.get(name, ("path",))[0] == "hold":
+            value = max(known)
+        else:
+            value = min(known)
+        self.used[key] = (value, table, database)
+        return value
+
+    def summary(self):
+        """One line per figure used, with the source it came from."""
+        lines = []
+        for (name, pins), (value, table, database) in sorted(self.used.items()):
+            where = f" {'/'.join(pins)}" if pins else ""
+            if name in DATABASE and database is None:
+                source = "not in the database"
+            elif database is None:
+                source = "table only"
+            else:
+                source = f"table {table}, database {database:.3f}"
+            lines.append(f"  {name}{where}: {value:.3f} ({source})")
+        return lines
 
 
 def width(cell, side):
@@ -88,17 +183,14 @@ class Shortest:
     """Least arrival time at each net after an edge of one clock, from the
     registers of that clock through the least routed delays."""
 
-    def __init__(self, design, delays, grade):
+    def __init__(self, design, delays, figures):
         self.design = design
         self.delays = delays
-        self.grade = grade
+        self.figures = figures
         self.memo = {}
         self.missing = set()
         self.unknown_drivers = set()
         sys.setrecursionlimit(20000)
-
-    def figure(self, name):
-        return assumed(name, self.grade)
 
     def start(self, cell_name, port, domain):
         """Clock to output of a register output, or None if it is not one of the domain."""
@@ -117,7 +209,9 @@ class Shortest:
             figure = "distributed_ram_clock_to_output"
         else:
             return None
-        return self.figure(figure) if design.clock_domain(cell_name, port) == domain else None
+        if design.clock_domain(cell_name, port) != domain:
+            return None
+        return self.figures(figure, (group(port),))
 
     def arrival(self, bit, domain):
         """Least arrival at a net, with the register it starts from, or None."""
@@ -136,19 +230,19 @@ class Shortest:
             launch = self.start(cell_name, port, domain)
             if launch is not None:
                 best = (launch, cell_name)
+            logic = [p for p, d in cell["port_directions"].items()
+                     if d == "input" and p not in DPRAM_WRITE and p != "WCK"]
+            step, inputs = 0.0, []
             if kind == "TRELLIS_RAMW":
-                step, inputs = 0.0, [RAMW_INPUT[port]] if port in RAMW_INPUT else []
+                inputs = [RAMW_INPUT[port]] if port in RAMW_INPUT else []
                 if not inputs:
                     self.unknown_drivers.add(f"{cell_name}.{port} ({kind})")
-            elif kind == "TRELLIS_COMB" and mode in ("LOGIC", "CCU2", "DPRAM"):
-                step = self.figure("carry_min" if mode == "CCU2" else "logic_min")
-                inputs = [p for p, d in cell["port_directions"].items()
-                          if d == "input" and p not in DPRAM_WRITE and p != "WCK"]
-            elif kind in ("TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "EHXPLLL") or kind in IO_CELLS:
-                inputs = []
-            else:
-                self.unknown_drivers.add(f"{cell_name} ({kind})")
-                inputs = []
+            elif kind == "TRELLIS_COMB" and mode == "CCU2" and port in ("F", "FCO"):
+                step, inputs = self.figures("carry_min", ("F", "FCO")), logic
+            elif kind == "TRELLIS_COMB" and mode in ("LOGIC", "DPRAM") and port == "F":
+                step, inputs = self.figures("logic_min", ("F",)), logic
+            elif kind not in ("TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "EHXPLLL") + IO_CELLS:
+                self.unknown_drivers.add(f"{cell_name}.{port} ({kind})")
             for input_port in inputs:
                 before = self.at_input(cell_name, input_port, domain)
                 if before is not None and (best is None or before[0] + step < best[0]):
@@ -171,12 +265,12 @@ class Shortest:
         return (before[0] + self.delays[hop], before[1])
 
 
-def check(design, delays, grade):
-    """Every clocked input against the hold figure of its cell and the clock
-    skew: rows of (sink, port, domain, arrival, required, source), and the
-    problems that stop the check."""
-    shortest = Shortest(design, delays, grade)
-    skew = assumed("clock_skew", grade)
+def check(design, delays, figures):
+    """Every clocked input against the hold figure of its cell and pin and
+    the clock skew: rows of (sink, port, domain, arrival, required, source),
+    and the problems that stop the check."""
+    shortest = Shortest(design, delays, figures)
+    skew = figures("clock_skew")
     rows, problems = [], []
     for name, cell in sorted(design.cells.items()):
         kind = cell["type"]
@@ -191,31 +285,33 @@ def check(design, delays, grade):
                 continue
             reached = shortest.at_input(name, port, domain)
             if reached is not None:
-                rows.append((name, port, kind, domain, reached[0], assumed(hold, grade) + skew, reached[1]))
+                rows.append((name, port, kind, domain, reached[0], figures(hold, (group(port),)) + skew,
+                             reached[1]))
     problems += [f"driver {driver} is not known to the hold check" for driver in sorted(shortest.unknown_drivers)]
     problems += [f"no routed delay for {a}.{b} to {c}.{d}" for a, b, c, d in sorted(shortest.missing)]
+    problems += figures.problems
     return rows, problems
 
 
-def report(rows, problems, grade, listed=20):
-    """Result lines, with one table row per clock and every failing input
-    listed, and the number of failures."""
+def report(rows, problems, figures, listed=20):
+    """Result lines, with one table row per clock, the figures used and every
+    failing input listed, and the number of failures."""
     failing = [row for row in rows if not row[4] > row[5]]
     lines = ["| Clock | Inputs | Shortest path (ns) | Required (ns) | Slack (ns) | From | To | Result |",
              "|---|---|---|---|---|---|---|---|"]
-    for domain, group in itertools.groupby(sorted(rows, key=lambda row: (row[3], row[4] - row[5])),
-                                           key=lambda row: row[3]):
-        group = list(group)
-        sink, port, _, _, arrival, required, source = group[0]
-        verdict = "pass" if arrival > required else f"FAIL ({sum(1 for row in group if row in failing)})"
-        lines.append(f"| {domain} | {len(group)} | {arrival:.3f} | {required:.3f} | {arrival - required:.3f} | "
+    for domain, members in itertools.groupby(sorted(rows, key=lambda row: (row[3], row[4] - row[5])),
+                                             key=lambda row: row[3]):
+        members = list(members)
+        sink, port, _, _, arrival, required, source = members[0]
+        verdict = "pass" if arrival > required else f"FAIL ({sum(1 for row in members if row in failing)})"
+        lines.append(f"| {domain} | {len(members)} | {arrival:.3f} | {required:.3f} | {arrival - required:.3f} | "
                      f"`{source}` | `{sink}.{port}` | {verdict} |")
     kinds = {}
     for row in rows:
         kinds[row[2]] = kinds.get(row[2], 0) + 1
-    figures = ", ".join(f"{name} {assumed(name, grade)}" for name in FIGURES)
     lines += ["", "Inputs checked by cell: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())),
-              f"Grade {grade} figures (ns): {figures}", ""]
+              f"Grade {figures.grade} figures (ns), the stricter of \"I/O timing\" and the timing database:",
+              *figures.summary(), ""]
     for sink, port, kind, domain, arrival, required, source in failing[:listed]:
         lines.append(f"FAIL {domain} {sink}.{port} ({kind}) from {source}: {arrival:.3f} ns, "
                      f"needs more than {required:.3f} ns")
@@ -225,12 +321,13 @@ def report(rows, problems, grade, listed=20):
     return lines, len(failing) + len(problems)
 
 
-def pair_design(route, direction_from=None):
-    """Two clk_core flip-flops joined by one connection of the given routed
-    delay, the second also fed through a LUT, in the shape of a routed
-    netlist. With direction_from, an I/O cell's input delay control
-    DIRECTION is driven from that net ("gnd", the packer's constant, or a
-    flip-flop's)."""
+def pair_design(route, direction_from=None, launch="TRELLIS_FF"):
+    """Two clk_core registers joined by one connection of the given routed
+    delay, the second a flip-flop also fed through a LUT, in the shape of a
+    routed netlist. The first is a flip-flop, or with launch "IDDRX1F" an
+    I/O cell register whose RXDATA0 drives the connection. With
+    direction_from, an I/O cell's input delay control DIRECTION is driven
+    from that net ("gnd", the packer's constant, or a flip-flop's)."""
     cells = {}
     nets = {"clk_core": 2, "first": 3, "lut": 4, "d": 5, "gnd": 6}
 
@@ -239,7 +336,13 @@ def pair_design(route, direction_from=None):
                        "port_directions": {port: direction for port, (direction, _) in ports.items()},
                        "connections": {port: [nets[net]] for port, (_, net) in ports.items()}}
 
-    cell("first", "TRELLIS_FF", {"CLK": ("input", "clk_core"), "M": ("input", "d"), "Q": ("output", "first")})
+    if launch == "IDDRX1F":
+        output = "RXDATA0"
+        cell("first", "SIOLOGIC", {"CLK": ("input", "clk_core"), output: ("output", "first")},
+             {"MODE": "IDDRX1_ODDRX1"})
+    else:
+        output = "Q"
+        cell("first", "TRELLIS_FF", {"CLK": ("input", "clk_core"), "M": ("input", "d"), "Q": ("output", "first")})
     cell("step", "TRELLIS_COMB", {"A": ("input", "first"), "F": ("output", "lut")}, {"MODE": "LOGIC"})
     cell("second", "TRELLIS_FF", {"CLK": ("input", "clk_core"), "M": ("input", "first"),
                                   "DI": ("input", "lut"), "Q": ("output", "d")})
@@ -248,20 +351,30 @@ def pair_design(route, direction_from=None):
         cell("pad", "IOLOGIC", {"CLK": ("input", "clk_core"), "DIRECTION": ("input", direction_from)})
     netnames = {name: {"bits": [bit], "hide_name": 0} for name, bit in nets.items()}
     design = Design({"modules": {"pair": {"cells": cells, "netnames": netnames}}})
-    delays = {("first", "Q", "second", "M"): route, ("first", "Q", "step", "A"): 1.0,
+    delays = {("first", output, "second", "M"): route, ("first", output, "step", "A"): 1.0,
               ("step", "F", "second", "DI"): 1.0, ("second", "Q", "first", "M"): 1.0}
     return design, delays
 
 
+# Flip-flop M hold and IDDRX1F clock to output of the Trellis timing
+# database (speed_8 and speed_7, cells.json), typed in so that the cases
+# below do not depend on the lookup that they test.
+DATABASE_CASES = {8: (0.232, 0.281), 7: (0.269, 0.318)}
+
+
 def self_test():
     """A zero-delay connection must fail and a long one pass on both grades,
-    a cell type that the check does not know must fail, and an input delay
-    control passes only when a constant drives it."""
+    a connection that the table's own figures pass but the database's fail
+    must fail, a figure missing from the database or an empty database must
+    fail, a cell type
+    that the check does not know must fail, and an input delay control
+    passes only when a constant drives it."""
     failed = judged = 0
 
-    def judge(grade, what, design, delays, expect):
+    def judge(grade, what, design, delays, expect, database=None):
         nonlocal failed, judged
-        lines, failures = report(*check(design, delays, grade), grade)
+        figures = Figures(grade, database)
+        lines, failures = report(*check(design, delays, figures), figures)
         print(f"check_hold self-test: grade {grade}, {what}, expected to {expect}")
         print("\n".join(lines))
         judged += 1
@@ -270,9 +383,32 @@ def self_test():
             failed += 1
 
     for grade in (8, 7):
-        need = assumed("ff_hold", grade) + assumed("clock_skew", grade) - assumed("ff_clock_to_output_min", grade)
+        figures = Figures(grade)
+        skew = figures.table("clock_skew")
+        clock = figures.table("ff_clock_to_output_min")
+        hold, io_clock = DATABASE_CASES[grade]
+        need = hold + skew - clock
         for route, expect in ((0.0, "fail"), (round(need + 0.05, 3), "pass")):
             judge(grade, f"first to second routed {route:.3f} ns", *pair_design(route), expect)
+
+        # Place each route between the need by the table's figure and by the
+        # database's, so that only the stricter figure fails it.
+        table_hold = figures.table("ff_hold")
+        route = round(((table_hold + skew - clock) + need) / 2, 3)
+        print(f"check_hold self-test: grade {grade}, flip-flop M hold {table_hold} ns in the table and "
+              f"{hold} ns in the database, so {route:.3f} ns passes the table's figure")
+        judge(grade, f"first to second routed {route:.3f} ns against the database hold", *pair_design(route), "fail")
+        table_clock = figures.table("io_clock_to_output_min")
+        route = round(hold + skew - (table_clock + io_clock) / 2, 3)
+        print(f"check_hold self-test: grade {grade}, IDDRX1F clock to output {table_clock} ns in the table and "
+              f"{io_clock} ns in the database, so {route:.3f} ns passes the table's figure")
+        judge(grade, f"IDDRX1F to flip-flop routed {route:.3f} ns against the database clock to output",
+              *pair_design(route, launch="IDDRX1F"), "fail")
+
+        database = {name: entries for name, entries in Figures(grade).database.items() if name != "SLOGICB"}
+        judge(grade, "a timing database without SLOGICB, the only cell with an M hold",
+              *pair_design(1.0), "fail", database)
+        judge(grade, "an empty timing database", *pair_design(1.0), "fail", {})
         design, delays = pair_design(1.0)
         design.cells["second"]["type"] = "TRELLIS_FF_X"
         judge(grade, "a sink of an unknown type", design, delays, "fail")
@@ -291,8 +427,9 @@ def routed_test(routed, delays_path, grade):
     and its first to second connection must fail at zero and pass at 1 ns."""
     design = Design(json.load(open(routed)))
     delays = load_delays(delays_path, least=True)
-    rows, problems = check(design, delays, grade)
-    lines, failures = report(rows, problems, grade)
+    figures = Figures(grade)
+    rows, problems = check(design, delays, figures)
+    lines, failures = report(rows, problems, figures)
     print(f"check_hold routed test, grade {grade}, as routed:")
     print("\n".join(lines))
     print(f"check_hold routed test: {len(rows)} inputs, {failures} failing (not judged)")
@@ -305,7 +442,7 @@ def routed_test(routed, delays_path, grade):
         print(f"check_hold routed test: FAIL, no connection {ROUTED_PAIR}")
         return failed + 1
     for route, expect in ((0.0, False), (1.0, True)):
-        rows, _ = check(design, {**delays, ROUTED_PAIR: route}, grade)
+        rows, _ = check(design, {**delays, ROUTED_PAIR: route}, Figures(grade))
         judged = [row for row in rows if row[:2] == ROUTED_PAIR[2:]]
         passed = bool(judged) and judged[0][4] > judged[0][5]
         print(f"check_hold routed test: {ROUTED_PAIR[0]} to {ROUTED_PAIR[2]} at {route:.3f} ns "
@@ -323,8 +460,8 @@ def main():
     parser.add_argument("--grade", type=int, choices=(7, 8), help="speed grade of the run")
     parser.add_argument("--table", help="write the result here (Markdown)")
     parser.add_argument("--self-test", action="store_true",
-                        help="judge two flip-flops joined by a zero and a long connection and an unknown cell, "
-                        "and with a routed netlist, its first to second connection")
+                        help="judge small netlists against the figures of \"I/O timing\" and the timing "
+                        "database, and with a routed netlist, its first to second connection")
     args = parser.parse_args()
 
     if args.self_test:
@@ -342,10 +479,11 @@ def main():
     if not delays:
         sys.exit("check_hold: the delay file is empty")
     print(f"check_hold: {len(design.cells)} cells, {len(delays)} connections, grade {args.grade}", flush=True)
-    rows, problems = check(design, delays, args.grade)
+    figures = Figures(args.grade)
+    rows, problems = check(design, delays, figures)
     if not rows:
         problems.append("no clocked input is reached from a register of its own clock")
-    lines, failures = report(rows, problems, args.grade)
+    lines, failures = report(rows, problems, figures)
     text = "\n".join(lines) + "\n"
     print(text)
     if args.table:

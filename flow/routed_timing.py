@@ -39,6 +39,21 @@ def load_figures(path=FIGURES_DOCUMENT):
 ASSUMED = load_figures()
 
 
+# Project Trellis timing database, one folder of cell timings per speed grade
+TIMING_DATABASE = "/usr/local/share/trellis/database/ECP5/timing"
+
+
+def load_database(grade, root=TIMING_DATABASE):
+    """Cell timings of one speed grade, by database cell name, or None when
+    the file is missing or unreadable."""
+    path = os.path.join(root, f"speed_{grade}", "cells.json")
+    try:
+        with open(path) as f:
+            return json.load(f)
+    except (OSError, ValueError):
+        return None
+
+
 def assumed(name, grade):
     if grade not in (7, 8):
         sys.exit(f"routed_timing: no figures for speed grade {grade}")
