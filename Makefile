@@ -13,12 +13,12 @@ SEED     ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all ci docs constraints hold-selftest mutants lint test model-test synth pack pnr bit release release-seeds seeds ooc model clean
+.PHONY: all ci docs constraints hold-selftest io-selftest mutants lint test model-test synth pack pnr bit release release-seeds seeds ooc model clean
 
 all: lint test synth pack
 
 # what continuous integration runs
-ci: lint docs constraints hold-selftest model-test test-units test-tracker test-top synth pack mutants
+ci: lint docs constraints hold-selftest io-selftest model-test test-units test-tracker test-top synth pack mutants
 
 # documents parse without a warning
 docs:
@@ -44,6 +44,11 @@ hold-selftest:
 		python3 flow/check_hold.py --self-test $(HOLD_TEST)/routed-s$$grade.json $(HOLD_TEST)/delays-s$$grade.json \
 			--grade $$grade || exit 1; \
 	done
+
+# I/O budget and start skew checks on small netlists at both grades
+io-selftest:
+	python3 flow/check_io.py --self-test
+	python3 flow/check_skew.py --self-test
 
 # planted faults must be caught
 mutants:

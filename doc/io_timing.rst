@@ -12,9 +12,20 @@ folder with::
 
     make routed-checks ROUTED_DIR=path/to/run SPEED=8
 
-Each script prints its assumed figures, one table row per check with its
-slack, and ``FAIL`` with the reason for every check that misses or that it
-cannot make. The exit status is nonzero on any failure.
+Each script prints the figures that it used, one table row per check with
+its slack, and ``FAIL`` with the reason for every check that misses or that
+it cannot make. The exit status is nonzero on any failure.
+
+``make io-selftest`` runs both scripts on small netlists in CI, on both
+grades. A bridge input into an input register, a bridge output from an
+output register and an RGMII data pin into an IDDRX1F must each lose
+exactly the difference between the table's and the database's figure
+(section "Figures") from the setup slack that the table alone gives. A
+pointer arrival spread halfway between what the table's and the database's
+synchronizer window allow must cost a second transmit cycle and fail the
+start skew bound, and a synchronous reset input must be timed with the
+database's ``LSR`` setup. A database without I/O cells, I/O buffers or slice
+cells, and an empty one, must fail.
 
 Figures
 -------
@@ -30,9 +41,7 @@ database for the grade, the data that nextpnr-ecp5 itself times with.
 
 The checks read this table, so a figure changes here and nowhere else. Each
 row needs its name and both grades, and a check that cannot read the table
-fails. The hold check also reads the Trellis timing database of the run's
-grade (``speed_8`` or ``speed_7``) and takes the stricter of the two
-wherever both give a figure, as described in "Hold inside each clock".
+fails.
 
 ======================================================  ===================================  =======  =======  ========
 Device figure (ns)                                      Name                                 Grade 8  Grade 7  Source
@@ -63,6 +72,52 @@ Block RAM clock to output, output register, least       ``block_ram_register_to_
 Block RAM input hold, largest                           ``block_ram_hold``                   0.323    0.357    database
 ======================================================  ===================================  =======  =======  ========
 
+The hold, I/O and start skew checks also read the Trellis timing database
+of the run's grade (``speed_8`` or ``speed_7``). It gives a figure for every
+row above except the clock insertion, the clock skew, the output spread and
+the DELAYG tap, which stay assumed. The database gives its figures per cell
+mode and pin, so a check looks each one up for the pin group that it judges
+(``M``, ``DI``, ``LSR``, ``RXDATA``, ``IOLDO``, ``PADDI`` and so on), over the
+database cells that have that pin. A setup, a hold or a largest delay takes
+the largest value there, and a least delay the least. The check then uses
+the larger setup, hold or largest delay and the smaller least delay of the
+database and the table. The I/O budgets and the start skew bound look up an
+I/O cell figure in the modes of the cell that they judge (IDDRX1F and
+ODDRX1F, or the input, output and tristate registers). A mode without the
+figure takes that of the other I/O cell modes, which is how the ODDRX1F data
+inputs get their setup. The hold check takes every I/O cell figure over all
+modes. A check fails if the database of the grade is missing or lacks a
+figure that it needs, and prints every figure it used with both values.
+
+The database is stricter than the table for these figures:
+
+===============================  ==================  =======  =======  =======  =======
+Figure (ns)                      Cell and pin        Table,   Data-    Table,   Data-
+                                                     grade 8  base,    grade 7  base,
+                                                              grade 8           grade 7
+===============================  ==================  =======  =======  =======  =======
+Flip-flop hold                   ``M``               0.1      0.232    0.12     0.269
+Flip-flop hold                   ``DI``              0.1      0.232    0.12     0.268
+Flip-flop hold                   ``CE``              0.1      0.116    0.12     0.133
+Flip-flop setup                  ``LSR``             0.1      0.287    0.12     0.356
+I/O cell register setup          IDDRX1F ``DI``      0.3      0.305    0.35     0.353
+I/O cell register setup          input register      0.3      0.317    0.35     0.378
+                                 ``DI``
+I/O cell clock to output, least  IDDRX1F ``RXDATA``  0.4      0.281    0.45     0.318
+I/O cell clock to output, least  input register      0.4      0.364    0.45     0.419
+                                 ``INFF``
+I/O cell clock to output, most   output register     0.8      1.018    0.9      1.109
+                                 ``IOLDO``
+===============================  ==================  =======  =======  =======  =======
+
+For every other figure the table is at least as strict. The database puts
+the LVCMOS25 and LVCMOS33 buffers at 0.83 to 0.97 ns from pad to fabric and
+1.74 to 2.54 ns to the pad on grade 8 (0.86 to 1.06 and 1.79 to 2.78 ns on
+grade 7), inside the table's ranges. Its ODDRX1F and tristate registers
+reach the pad at most 0.743 and 0.763 ns after the clock (0.865 and
+0.898 ns on grade 7), below the table's most, and its fabric flip-flops need
+no setup on ``M``, ``DI`` and ``CE``.
+
 The board and external device figures are those of "Interface", section
 "External interfaces", and are assumed as well. The board trace of every
 bridge signal and of its clock is taken as 0.5 ns. Traces of one RGMII port
@@ -92,13 +147,15 @@ Slack (ns)                 No delay,    75 taps,     75 taps,
                            grade 8      grade 8      grade 7
                                                      figures
 =========================  ===========  ===========  ===========
-Setup at the IDDRX1F       1.45         -0.80        -1.13
+Setup at the IDDRX1F       1.44         -0.81        -1.13
 Hold at the IDDRX1F        -2.30        -0.80        -1.02
 =========================  ===========  ===========  ===========
 
 The first column is seed 1 of commit 4732240 and the others are run
 io-s8-seed1 of commit 5bfbadf, with the grade 7 figures applied to its
-grade 8 routing. Neither side closes, and with the assumed figures no remedy
+grade 8 routing. Those runs were checked with the table's I/O setup, so the
+setup row is their slack less the database's larger IDDRX1F setup
+(0.005 ns, 0.003 ns on grade 7). Neither side closes, and with the assumed figures no remedy
 closes both. The data window is 2.0 ns wide, and the spreads that it must
 cover are larger for every remedy that the table allows you to compute:
 
@@ -107,11 +164,11 @@ Remedy                           Spread to cover (grade 8)         Best slack on
                                                                    each side
 ===============================  ================================  ==============
 Fixed input delay (built)        insertion 1.5, input buffer 0.7,  -0.40, or
-                                 setup and hold 0.6, and the       -0.78 with the
+                                 setup and hold 0.61, and the      -0.78 with the
                                  delay's own spread                assumed tap
 PLL per feed, fed back through   clock pin buffer 0.7, skew 1.0    -0.50, less the
 the primary network              (0.5 either way), input buffer    PLL's phase
-                                 0.7, setup and hold 0.6           error
+                                 0.7, setup and hold 0.61          error
 Edge clock                       no insertion figure for edge      not computed
                                  clocks
 ===============================  ================================  ==============
@@ -165,14 +222,16 @@ transmit clock.
 
 The skew between ports ``p`` and ``q`` is bounded by:
 
-* ``1 + floor((A + 0.2) / 8)`` transmit cycles for the synchronizers, where
+* ``1 + floor((A + W) / 8)`` transmit cycles for the synchronizers, where
   ``A`` is the spread of the pointer arrival times at the two synchronizers
-  (routed delays plus twice the assumed clock skew) and 0.2 ns is the setup
-  and hold window;
+  (routed delays plus twice the assumed clock skew) and ``W`` the setup and
+  hold window of the first synchronizer flip-flop, 0.33 ns (0.39 ns on
+  grade 7) with the database's hold;
 * plus the output spread, the routed I/O cell to pad delays plus the assumed
   clock skew and output spread.
 
-With ``A`` below 7.8 ns the first term is one cycle (8 ns), which the
+With ``A`` below 7.67 ns (7.61 ns on grade 7) the first term is one cycle
+(8 ns), which the
 specification's start skew budget allows, and the second must stay within
 the other 8 ns. On the runs of commit 4732240 ``A`` is 1.6 to 2.2 ns and the
 output spread 0.80 ns (0.95 ns on grade 7), so the bound is 8.80 ns on grade 8
@@ -285,8 +344,8 @@ Clock trace and least insertion (later edge)           +2.50
 Chip clock to output, latest, and trace                -7.65
 Input buffer, most                                     -1.20
 Routed pad to I/O register (run io-s8-seed1)           -0.05
-I/O register setup                                     -0.30
-Margin                                                 1.63
+I/O register setup (database)                          -0.32
+Margin                                                 1.62
 =====================================================  ===========
 
 Hold at the engine is met with room, because the level sampled on the
@@ -301,22 +360,24 @@ Step                                                   Time (ns)
 =====================================================  ===========
 Clock period                                           16.67
 Clock trace and most insertion                         -4.00
-I/O register clock to output, most, and routed         -0.90
-connection to the pad (ft_rd_n)
+I/O register clock to output, most (database), and     -1.12
+routed connection to the pad (ft_rd_n)
 Output buffer, most, and trace                         -3.50
 Chip setup                                             -8.00
-Margin                                                 0.27
+Margin                                                 0.05
 =====================================================  ===========
 
 Hold at the chip is met with room, because no output can change earlier
 than 4.9 ns after the chip's clock edge (traces, least insertion, I/O cell
 and buffer, with every routed connection taken as zero). A data bit and its
 output enable leave registers of the same I/O cell, so the bus is driven no
-later than the data is valid. The figures are those of run io-s8-seed1 of
-commit 5bfbadf. With the grade 7 figures the margin at the chip is
--0.83 ns, because the most insertion (4.0 ns) and output buffer (3.5 ns)
-leave too little of the period, so the second release needs a bridge clock
-with less insertion delay or the vendor's figures. The margins before the
+later than the data is valid. The routed figures are those of run
+io-s8-seed1 of commit 5bfbadf, with the database's I/O register setup and
+clock to output in place of the table's 0.3 and 0.8 ns that the run was
+checked with. With the grade 7 figures the margin at the chip is -1.04 ns,
+because the most insertion (4.0 ns), the output register (1.109 ns) and the
+output buffer (3.5 ns) leave too little of the period, so the second release
+needs a bridge clock with less insertion delay or the vendor's figures. The margins before the
 change are in the run record of the routed checks.
 
 MDIO and MDC
@@ -385,39 +446,14 @@ Block RAM              ``block_ram_clock_to_output``, or    ``block_ram_hold``
 Distributed RAM        ``distributed_ram_clock_to_output``  ``distributed_ram_hold``
 =====================  ===================================  ========================
 
-The Trellis timing database gives every figure of this table, and
-``logic_min`` and ``carry_min``, as well. It gives them per pin, in the
-slice cells ``SLOGICB``, ``SCCU2C`` and ``SDPRAME``, the ``IOLOGIC`` modes
-and the ``DP16KD`` output register modes. The check looks each figure up for
-the pin group of the input or output that it judges (``M``, ``DI``, ``CE``,
-``LSR``, ``RXDATA``, ``INFF``, ``DIA`` and so on), takes the largest hold or
-the least delay over the database cells that have that pin, and then uses
-the larger hold or the smaller delay of the database and the table. Only
-``clock_skew`` comes from the table alone, because the database has no
-figure for the clock networks. The check fails if the database of the grade
-is missing, or if a figure that it needs is in neither source or is not
-found in the database. It prints every figure it used, with both values.
-
-The database is stricter than the table for these figures:
-
-=================================  =======  =======  =======  =======
-Figure (ns)                        Table,   Data-    Table,   Data-
-                                   grade 8  base,    grade 7  base,
-                                            grade 8           grade 7
-=================================  =======  =======  =======  =======
-Flip-flop hold, ``M``              0.1      0.232    0.12     0.269
-Flip-flop hold, ``DI``             0.1      0.232    0.12     0.268
-Flip-flop hold, ``CE``             0.1      0.116    0.12     0.133
-IDDRX1F clock to output            0.4      0.281    0.45     0.318
-Input flip-flop clock to output    0.4      0.364    0.45     0.419
-=================================  =======  =======  =======  =======
-
-For every other figure the table is at least as strict. The database gives
-a flip-flop ``LSR`` hold of zero and I/O cell holds of at most 0.062 ns
-(0.069 ns on grade 7), and no hold at all for the ODDRX1F data inputs, which
-therefore take the other I/O cell modes' figures. The block RAM and
-distributed RAM rows of the table are already the database's largest hold
-over all pins and its least clock to output over both ports. A LUT must
+Each figure of this table, ``logic_min`` and ``carry_min`` is the
+stricter of the table and the Trellis timing database for the pin that the
+check judges, as section "Figures" describes. Only ``clock_skew`` comes from
+the table alone. The database gives a flip-flop ``LSR`` hold of zero, I/O
+cell holds of at most 0.062 ns (0.069 ns on grade 7) on the pins that this
+check judges, and no hold at all for the ODDRX1F data inputs. The block RAM
+and distributed RAM rows of the table are already the database's largest
+hold over all pins and its least clock to output over both ports. A LUT must
 drive its path through ``F``, and a carry cell through ``F`` or ``FCO``. An
 output of any other pin (a wide-function multiplexer, which ``-nowidelut``
 keeps out of the design) fails the check, because the database gives those
@@ -461,16 +497,22 @@ outweighs.
 What was not checked
 --------------------
 
-* Every clock insertion, buffer, delay line and I/O cell figure is assumed,
-  because nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
+* The clock insertion, clock skew, output spread and delay line figures
+  are assumed, and the buffer and I/O cell figures are the stricter of an
+  assumed figure and the Trellis database, because nextpnr-ecp5 gives them
+  zero delay. No vendor timing model was run.
 * The hold check applies the assumed clock skew in full to every path, also
-  between neighbouring cells. No whole-design run has been checked with the
-  database figures.
-* The I/O budgets and the start skew bound use the table alone. The
-  database is stricter than the table for I/O cell setup (0.317 ns for the
-  input flip-flop against 0.3 ns on grade 8) and for the output flip-flop's
-  clock to output (1.018 ns against 0.8 ns), which would leave 0.05 ns of
-  the bridge's 0.27 ns setup margin at the chip.
+  between neighbouring cells.
+* No whole-design run has been checked with the database figures. The
+  bridge and RGMII receive margins above are the earlier routed results with
+  the database's figures put in by hand. The start skew bounds stay as
+  those runs gave them, because no pointer arrival spread came near the
+  narrower window, but a stage whose worst path ends at a synchronous reset
+  can lose up to 0.19 ns of slack (0.24 ns on grade 7). The self-tests exercise the I/O and skew checks only on
+  small hand-made netlists, not on routed ones.
+* The start skew check takes the largest flip-flop clock to output that
+  nextpnr reports for the run on both ends of the pointer crossing, not the
+  database's least on the earlier one.
 * Board traces, their matching and simultaneous switching are not modelled.
 * The grade 7 figures are the grade 8 ones raised by about 15 percent.
 * The testbenches change the bridge inputs at most 7.15 ns after the rising

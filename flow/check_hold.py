@@ -7,7 +7,7 @@ import re
 import sys
 
 from check_crossings import Design, load_delays
-from routed_timing import ASSUMED, TIMING_DATABASE, load_database
+from routed_timing import Figures, group
 
 IO_CELLS = ("IOLOGIC", "SIOLOGIC")
 
@@ -23,24 +23,6 @@ FF_CLOCKED = ("DI", "M", "CE", "LSR")
 RAMW_INPUT = {"WADO3": "A0", "WDO1": "A1", "WADO1": "B0", "WDO3": "B1",
               "WADO2": "C0", "WDO0": "C1", "WADO0": "D0", "WDO2": "D1"}
 
-# Figures that the Trellis timing database gives as well: its cells, and the
-# clock or input pins that the path starts from. A hold is the largest of the
-# database, a delay the least, each over the pin group that the check asks for.
-SLICES = ("SLOGICB", "SCCU2C", "SDPRAME")
-DATABASE = {
-    "ff_clock_to_output_min": ("path", SLICES, ("CLK",)),
-    "io_clock_to_output_min": ("path", ("IOLOGIC",), ("CLK",)),
-    "distributed_ram_clock_to_output": ("path", ("SDPRAME",), ("WCK",)),
-    "block_ram_clock_to_output": ("path", ("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG",), ("CLKA", "CLKB")),
-    "block_ram_register_to_output": ("path", ("DP16KD:REGMODE_A=OUTREG,REGMODE_B=OUTREG",), ("CLKA", "CLKB")),
-    "logic_min": ("path", ("SLOGICB", "SDPRAME"), ("A", "B", "C", "D", "RAD")),
-    "carry_min": ("path", ("SCCU2C",), ("A", "B", "C", "D", "FCI")),
-    "ff_hold": ("hold", SLICES, ("CLK",)),
-    "io_hold": ("hold", ("IOLOGIC",), ("CLK",)),
-    "distributed_ram_hold": ("hold", ("SDPRAME",), ("WCK",)),
-    "block_ram_hold": ("hold", ("DP16KD",), ("CLKA", "CLKB")),
-}
-
 # the input delay's dynamic controls, and the packer's constant drivers
 DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
 CONSTANT_CELLS = ("$PACKER_GND", "$PACKER_VCC")
@@ -48,87 +30,6 @@ CONSTANT_CELLS = ("$PACKER_GND", "$PACKER_VCC")
 # inputs that carry a clock or come straight from a pad
 IGNORED = {"TRELLIS_FF": ("CLK",), "IOLOGIC": ("CLK", "PADDI"), "SIOLOGIC": ("CLK", "PADDI"),
            "DP16KD": ("CLKA", "CLKB")}
-
-
-def group(pin):
-    """Pin name without its bit index (DIA7 is DIA)."""
-    return pin.rstrip("0123456789")
-
-
-class Figures:
-    """Device figures of one grade. Where the Trellis timing database gives a
-    figure as well as "I/O timing", the stricter of the two is taken: the
-    larger hold and the smaller delay."""
-
-    def __init__(self, grade, database=None):
-        self.grade = grade
-        self.database = load_database(grade) if database is None else database
-        self.problems = []
-        self.used = {}
-        if not self.database:
-            self.problems.append(f"no timing database for grade {grade} under {TIMING_DATABASE}")
-            self.database = {}
-
-    def table(self, name):
-        if name not in ASSUMED:
-            return None
-        return ASSUMED[name][0 if self.grade == 8 else 1]
-
-    def lookup(self, name, pins):
-        """The database figure for pins of the given groups, in ns, or None."""
-        kind, cells, starts = DATABASE[name]
-        values = []
-        for cell_name, entries in self.database.items():
-            if not any(cell_name == cell or cell_name.startswith(cell + ":") for cell in cells):
-                continue
-            for entry in entries:
-                if kind == "hold" and entry.get("type") == "SetupHold":
-                    clock, pin = entry["clock"], entry["pin"]
-                    if isinstance(pin, str) and clock[0] == "posedge" and clock[1] in starts and group(pin) in pins:
-                        values.append(max(entry["hold"]))
-                elif kind == "path" and entry.get("type") == "IOPath":
-                    if group(entry["from_pin"]) in starts and group(entry["to_pin"]) in pins:
-                        values.append(min(entry["rising"] + entry["falling"]))
-        if not values:
-            return None
-        return (max(values) if kind == "hold" else min(values)) / 1000
-
-    def __call__(self, name, pins=()):
-        """The figure to use, for pins of the given groups where the
-        database tells them apart."""
-        key = (name, tuple(pins))
-        if key in self.used:
-            return self.used[key][0]
-        table = self.table(name)
-        database = self.lookup(name, pins) if name in DATABASE else None
-        if table is None:
-            self.problems.append(f"figure {name} is not in \"I/O timing\", section Figures")
-        if name in DATABASE and database is None:
-            self.problems.append(f"figure {name} for {'/'.join(pins)} is not in the grade {self.grade} "
-                                 f"timing database")
-        known = [value for value in (table, database) if value is not None]
-        if not known:
-            value = 0.0
-        elif DATABASE.get(name, ("path",))[0] == "hold":
-            value = max(known)
-        else:
-            value = min(known)
-        self.used[key] = (value, table, database)
-        return value
-
-    def summary(self):
-        """One line per figure used, with the source it came from."""
-        lines = []
-        for (name, pins), (value, table, database) in sorted(self.used.items()):
-            where = f" {'/'.join(pins)}" if pins else ""
-            if name in DATABASE and database is None:
-                source = "not in the database"
-            elif database is None:
-                source = "table only"
-            else:
-                source = f"table {table}, database {database:.3f}"
-            lines.append(f"  {name}{where}: {value:.3f} ({source})")
-        return lines
 
 
 def width(cell, side):

@@ -2,8 +2,9 @@
 # I/O timing budgets against the routed design
 import argparse
 import sys
+import tempfile
 
-from routed_timing import ASSUMED, IO_CELLS, PERIODS, Routed
+from routed_timing import IO_CELLS, PERIODS, Figures, Routed, write_run
 
 # Board and external device figures, all assumed, as "Interface" gives them.
 BOARD_TRACE = 0.5
@@ -33,6 +34,7 @@ class Budget:
     def __init__(self, routed):
         self.routed = routed
         self.rows = []
+        self.slacks = {}
         self.problems = []
         self.minimum = {}
         for net in routed.report.get("detailed_net_timings", []):
@@ -42,6 +44,7 @@ class Budget:
     def row(self, interface, check, slack, detail):
         verdict = "pass" if slack is not None and slack >= 0 else "FAIL"
         self.rows.append((interface, check, "-" if slack is None else f"{slack:.2f}", verdict, detail))
+        self.slacks[(interface, check)] = slack
         if verdict != "pass":
             self.problems.append(f"{interface}: {check}: {detail}")
 
@@ -118,13 +121,13 @@ class Budget:
         if logic is not None and routed.design.cells[logic]["type"] in ("IOLOGIC", "SIOLOGIC"):
             ioldo = routed.route(logic, "IOLDO", pad, "IOLDO")
             if ioldo is not None and routed.design.net_of(pad, "IOLDO") is not None:
-                worst = routed.figure("io_clock_to_output_max") + ioldo
+                worst = routed.figure("io_clock_to_output_max", ("IOLDO",), logic) + ioldo
                 if not tristate:
                     return worst, True
                 iolto = routed.route(logic, "IOLTO", pad, "IOLTO")
                 if iolto is None or routed.design.net_of(pad, "IOLTO") is None:
                     return worst, False
-                return max(worst, routed.figure("io_clock_to_output_max") + iolto), True
+                return max(worst, routed.figure("io_clock_to_output_max", ("IOLTO",), logic) + iolto), True
         worst = None
         for port in ("I", "T"):
             value = routed.input_arrival(pad, port, domain)
@@ -158,10 +161,10 @@ def rgmii_receive(budget, prefix, domain):
             taps_seen.add(taps)
 
             # data valid window at the pin, delayed in the I/O cell, against the clock at the IDDRX1F
-            setup = (RGMII_RX_VALID + insertion_min - routed.figure("input_buffer_max") - longest
-                     - taps * step_max - routed.figure("io_setup"))
-            hold = (RGMII_RX_VALID + routed.figure("input_buffer_min") + shortest + taps * step_min
-                    - insertion_max - routed.figure("io_hold"))
+            setup = (RGMII_RX_VALID + insertion_min - routed.figure("input_buffer_max", ("PADDI",)) - longest
+                     - taps * step_max - routed.figure("io_setup", ("DI",), cell))
+            hold = (RGMII_RX_VALID + routed.figure("input_buffer_min", ("PADDI",)) + shortest + taps * step_min
+                    - insertion_max - routed.figure("io_hold", ("DI",), cell))
             worst_setup = setup if worst_setup is None else min(worst_setup, setup)
             worst_hold = hold if worst_hold is None else min(worst_hold, hold)
     if worst_setup is not None:
@@ -201,7 +204,6 @@ def bridge(budget):
     name = "USB FIFO bridge"
     insertion_min = routed.figure("clock_insertion_min")
     insertion_max = routed.figure("clock_insertion_max")
-    io_setup, io_hold = routed.figure("io_setup"), routed.figure("io_hold")
 
     # chip to engine, into I/O cell registers only
     worst_setup, worst_hold, where, edges = None, None, "", set()
@@ -225,9 +227,10 @@ def bridge(budget):
             edge = BRIDGE_PERIOD / 2 if budget.falling(cell) else BRIDGE_PERIOD
             edges.add("falling" if edge < BRIDGE_PERIOD else "rising")
             setup = (edge + BOARD_TRACE + insertion_min - BRIDGE_VALID_MAX - BOARD_TRACE
-                     - routed.figure("input_buffer_max") - longest - io_setup)
-            hold = (BRIDGE_PERIOD + BRIDGE_VALID_MIN + BOARD_TRACE + routed.figure("input_buffer_min") + shortest
-                    - edge - BOARD_TRACE - insertion_max - io_hold)
+                     - routed.figure("input_buffer_max", ("PADDI",)) - longest
+                     - routed.figure("io_setup", ("DI",), cell))
+            hold = (BRIDGE_PERIOD + BRIDGE_VALID_MIN + BOARD_TRACE + routed.figure("input_buffer_min", ("PADDI",))
+                    + shortest - edge - BOARD_TRACE - insertion_max - routed.figure("io_hold", ("DI",), cell))
             if worst_setup is None or setup < worst_setup:
                 worst_setup, where = setup, f"{pin} to {cell}.{port}, {longest:.2f} ns routed"
             worst_hold = hold if worst_hold is None else min(worst_hold, hold)
@@ -249,16 +252,17 @@ def bridge(budget):
             budget.fail(name, f"{pin} does not leave an I/O cell register" +
                         (" for both data and output enable" if pin.startswith("ft_data") else ""))
             continue
-        total = BOARD_TRACE + insertion_max + path + routed.figure("output_buffer_max") + BOARD_TRACE
+        total = BOARD_TRACE + insertion_max + path + routed.figure("output_buffer_max", ("PAD",)) + BOARD_TRACE
         if worst is None or total > worst:
             worst, where = total, f"{pin}, {path:.2f} ns from the clock at its I/O register"
     if worst is not None:
         budget.row(name, "setup at the chip", BRIDGE_PERIOD - BRIDGE_SETUP - worst,
                    f"clock to chip pin {worst:.2f} ns worst: {where}")
 
-    # the earliest output change, with every routed connection taken as zero
-    earliest = (BOARD_TRACE + insertion_min + routed.figure("io_clock_to_output_min")
-                + routed.figure("output_buffer_min") + BOARD_TRACE)
+    # Take the earliest output change over every I/O cell mode, with every
+    # routed connection as zero.
+    earliest = (BOARD_TRACE + insertion_min + routed.figure("io_clock_to_output_min", ("IOLDO", "IOLTO"))
+                + routed.figure("output_buffer_min", ("PAD",)) + BOARD_TRACE)
     budget.row(name, "hold at the chip", earliest - BRIDGE_HOLD,
                f"outputs change at least {earliest:.2f} ns after the chip's edge")
 
@@ -282,8 +286,8 @@ def mdio(budget):
     longest = max(path[2] for path in paths)
     if any(not path[0].startswith("globals.mdio.pin_sync.meta") for path in paths):
         budget.fail(name, "mdio is not read through its synchronizer")
-    arrival = (mdc + routed.figure("output_buffer_max") + 2 * BOARD_TRACE + MDIO_PHY_DELAY
-               + routed.figure("input_buffer_max") + longest)
+    arrival = (mdc + routed.figure("output_buffer_max", ("PAD",)) + 2 * BOARD_TRACE + MDIO_PHY_DELAY
+               + routed.figure("input_buffer_max", ("PADDI",)) + longest)
     budget.row(name, "read data at the engine", 2 * half - 2 * PERIODS["core"] - arrival,
                f"PHY output {MDIO_PHY_DELAY:.0f} ns after MDC rising, sampled two core cycles "
                f"before the next rising edge")
@@ -328,19 +332,104 @@ def phy_resets(budget):
                f"reset alone lasts {CORE_RESET / 1000:.2f} us, so a longer reset needs PHY_RESET")
 
 
+def bridge_design(folder, input_route, output_route):
+    """One bridge input through an input register sampling on the falling
+    edge, one bridge output from an output register and one RGMII receive
+    pin into an IDDRX1F, written as a routed run."""
+    cells = {
+        "rxf$tr_io": ("TRELLIS_IO", {"B": ("inout", "ft_rxf_n"), "O": ("output", "rxf_pad")}, {"DIR": "INPUT"}),
+        "rxf$IOL": ("SIOLOGIC", {"CLK": ("input", "ft_clk"), "PADDI": ("input", "rxf_pad"),
+                                 "INFF": ("output", "rxf_q")}, {"MODE": "IREG_OREG", "CLKIMUX": "INV"}),
+        "rd$IOL": ("SIOLOGIC", {"CLK": ("input", "ft_clk"), "IOLDO": ("output", "rd_q")}, {"MODE": "IREG_OREG"}),
+        "rd$tr_io": ("TRELLIS_IO", {"B": ("inout", "ft_rd_n"), "IOLDO": ("input", "rd_q")}, {"DIR": "OUTPUT"}),
+        "rxd$tr_io": ("TRELLIS_IO", {"B": ("inout", "fa_rxd0"), "O": ("output", "rxd_pad")}, {"DIR": "INPUT"}),
+        "rxd$IOL": ("SIOLOGIC", {"CLK": ("input", "fa_rxc"), "PADDI": ("input", "rxd_pad"),
+                                 "RXDATA0": ("output", "rxd_q")},
+                    {"MODE": "IDDRX1_ODDRX1", "DELAY.DEL_VALUE": "0000000"}),
+    }
+    ports = {"ft_rxf_n": ["ft_rxf_n"], "ft_rd_n": ["ft_rd_n"], "fa_rxd": [f"fa_rxd{bit}" for bit in range(4)]}
+    delays = {("rxf$tr_io", "O", "rxf$IOL", "PADDI"): input_route, ("rxd$tr_io", "O", "rxd$IOL", "PADDI"): input_route,
+              ("rd$IOL", "IOLDO", "rd$tr_io", "IOLDO"): output_route}
+    write_run(folder, cells, ports, delays)
+
+
+# Figures of the Trellis timing database (speed_8 and speed_7, cells.json)
+# that are stricter than "I/O timing", typed in so that the cases below do
+# not depend on the lookup that they test: IDDRX1F and input register DI
+# setup, and output register clock to output.
+DATABASE_CASES = {8: {"io_setup IDDRX1F": 0.305, "io_setup IREG": 0.317, "io_clock_to_output_max OREG": 1.018},
+                  7: {"io_setup IDDRX1F": 0.353, "io_setup IREG": 0.378, "io_clock_to_output_max OREG": 1.109}}
+CASES = [("RGMII receive feed A", "setup at the IDDRX1F", "io_setup", "io_setup IDDRX1F"),
+         ("USB FIFO bridge", "setup at the engine", "io_setup", "io_setup IREG"),
+         ("USB FIFO bridge", "setup at the chip", "io_clock_to_output_max", "io_clock_to_output_max OREG")]
+
+
+def self_test():
+    """Each budget whose figure the database gives more strictly than the
+    table must lose exactly the difference, on both grades, and a database
+    that lacks a figure that a budget needs must fail the check."""
+    failed = judged = 0
+
+    def budgets(folder, grade, database=None):
+        budget = Budget(Routed(folder, grade, database))
+        rgmii_receive(budget, "fa", "rx_a")
+        bridge(budget)
+        return budget.slacks, budget.routed.figures
+
+    with tempfile.TemporaryDirectory() as folder:
+        bridge_design(folder, 0.05, 0.10)
+        for grade in (8, 7):
+            print(f"check_io self-test: grade {grade}, bridge and RGMII receive pins, 0.05 ns routed in and "
+                  f"0.10 ns out")
+            table_slacks, _ = budgets(folder, grade, {})
+            slacks, figures = budgets(folder, grade)
+            print("\n".join(figures.summary()))
+            for interface, check, name, case in CASES:
+                difference = DATABASE_CASES[grade][case] - figures.table(name)
+                want = table_slacks[(interface, check)] - difference
+                got = slacks.get((interface, check))
+                right = got is not None and abs(got - want) < 1e-6
+                judged += 1
+                failed += not right
+                print(f"check_io self-test: grade {grade}, {interface}, {check}: {got:.3f} ns, expected "
+                      f"{want:.3f} ns ({case} {DATABASE_CASES[grade][case]} ns in the database, "
+                      f"{figures.table(name)} ns in the table): {'PASS' if right else 'FAIL'}")
+
+            # every figure must be found in the database
+            database = Figures(grade).database
+            for what, kept in (("an empty timing database", {}),
+                               ("a timing database without I/O logic cells",
+                                {name: entries for name, entries in database.items() if not name.startswith("IOLOGIC")}),
+                               ("a timing database without I/O buffers",
+                                {name: entries for name, entries in database.items() if not name.startswith("PIO")})):
+                _, figures = budgets(folder, grade, kept)
+                judged += 1
+                failed += not figures.problems
+                print(f"check_io self-test: grade {grade}, {what}: "
+                      f"{figures.problems[0] if figures.problems else 'no problem found'}, expected to fail: "
+                      f"{'PASS' if figures.problems else 'FAIL'}")
+    print(f"check_io self-test: {judged - failed} of {judged} cases judged right")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="I/O timing budgets against a routed run")
-    parser.add_argument("run", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
-    parser.add_argument("--grade", type=int, choices=(7, 8), required=True, help="speed grade of the run")
+    parser.add_argument("run", nargs="?", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
+    parser.add_argument("--grade", type=int, choices=(7, 8), help="speed grade of the run")
     parser.add_argument("--table", help="write the result as Markdown here")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge small netlists against the figures of \"I/O timing\" and the timing database")
     args = parser.parse_args()
 
+    if args.self_test:
+        sys.exit(1 if self_test() else 0)
+    if args.run is None or args.grade is None:
+        parser.error("a run folder and --grade are needed")
     routed = Routed(args.run, args.grade)
     if "detailed_net_timings" not in routed.report:
         sys.exit("check_io: the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
     budget = Budget(routed)
-    print(f"check_io: grade {routed.grade}, assumed figures: " +
-          ", ".join(f"{key} {routed.figure(key)}" for key in sorted(ASSUMED)), flush=True)
+    print(f"check_io: grade {routed.grade}", flush=True)
 
     # check each interface
     rgmii_receive(budget, "fa", "rx_a")
@@ -355,6 +444,10 @@ def main():
     mdio(budget)
     pps(budget)
     phy_resets(budget)
+    for problem in routed.figures.problems:
+        budget.fail("Device figures", problem)
+    print(f"check_io: grade {routed.grade} figures (ns), the stricter of \"I/O timing\" and the timing database:")
+    print("\n".join(routed.figures.summary()))
 
     lines = ["| Interface | Check | Slack (ns) | Result | Detail |", "|---|---|---|---|---|"]
     for interface, check, slack, verdict, detail in budget.rows:

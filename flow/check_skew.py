@@ -4,8 +4,9 @@ import argparse
 import itertools
 import math
 import sys
+import tempfile
 
-from routed_timing import PERIODS, Routed
+from routed_timing import IO_MODES, PERIODS, Figures, Routed, group, write_run
 
 SKEW_LIMIT = 16.0
 PORTS = 12
@@ -56,30 +57,119 @@ def tx_chain(port):
     ]
 
 
+def start_figures(figures):
+    """Clock skew, output spread, setup and hold window of a synchronizer
+    flip-flop, and the clock pin to pad delay of an ODDRX1F at its most
+    before its routed connection."""
+    skew = figures("clock_skew")
+    spread = figures("output_spread")
+    aperture = figures("ff_setup", ("M", "DI")) + figures("ff_hold", ("M", "DI"))
+    out_max = (figures("clock_insertion_max") + figures("io_clock_to_output_max", ("IOLDO",), IO_MODES["IDDRX1_ODDRX1"])
+               + figures("output_buffer_max", ("PAD",)))
+    return skew, spread, aperture, out_max
+
+
+def worst_pair(ports, skew, spread, aperture):
+    """Pair of ports with the largest start skew bound: (first, last,
+    synchronizer cycles, arrival spread, output spread), and the bound."""
+    period = PERIODS["tx"]
+    worst, worst_bound, worst_key = None, -1.0, None
+    for first, second in itertools.permutations(sorted(ports), 2):
+        late, early = ports[first], ports[second]
+        arrival_spread = late["cross_max"] - early["cross_min"] + 2 * skew
+        cycles = 1 + math.floor(max(0.0, arrival_spread + aperture) / period)
+        output_spread = late["out_max"] - early["out_min"] + skew + spread
+        bound = cycles * period + output_spread
+        if worst_key is None or (bound, arrival_spread) > worst_key:
+            worst_key = (bound, arrival_spread)
+            worst, worst_bound = (second, first, cycles, arrival_spread, output_spread), bound
+    return worst, worst_bound
+
+
+# Figures of the Trellis timing database (speed_8 and speed_7, cells.json)
+# that are stricter than "I/O timing", typed in so that the cases below do
+# not depend on the lookup that they test: flip-flop M hold and LSR setup.
+DATABASE_CASES = {8: (0.232, 0.287), 7: (0.269, 0.356)}
+
+
+def self_test():
+    """A pointer arrival spread that the table's synchronizer window leaves
+    at one transmit cycle and the database's hold pushes to two must fail
+    the bound, a synchronous reset stage must take the database's LSR setup,
+    and a database without slice cells must fail, on both grades."""
+    failed = judged = 0
+
+    def judge(grade, what, right, text):
+        nonlocal failed, judged
+        judged += 1
+        failed += not right
+        print(f"check_skew self-test: grade {grade}, {what}: {text}: {'PASS' if right else 'FAIL'}")
+
+    with tempfile.TemporaryDirectory() as folder:
+        cells = {"launch": ("TRELLIS_FF", {"CLK": ("input", "clk_tx"), "Q": ("output", "launched")}, {}),
+                 "reset": ("TRELLIS_FF", {"CLK": ("input", "clk_tx"), "LSR": ("input", "launched")},
+                           {"SRMODE": "LSR_OVER_CE"})}
+        write_run(folder, cells, {}, {("launch", "Q", "reset", "LSR"): 1.0})
+        for grade in (8, 7):
+            figures = Figures(grade)
+            hold, reset_setup = DATABASE_CASES[grade]
+
+            # Place the arrival spread halfway between the windows of the
+            # table's and the database's hold, so that only the stricter one
+            # costs a second synchronizer cycle.
+            skew, spread, aperture, _ = start_figures(figures)
+            table_window = figures.table("ff_setup") + figures.table("ff_hold")
+            database_window = figures.table("ff_setup") + hold
+            arrival = PERIODS["tx"] - (table_window + database_window) / 2
+            ports = {0: {"cross_min": 0.0, "cross_max": 0.0, "out_min": 0.1, "out_max": 0.1},
+                     1: {"cross_min": 0.0, "cross_max": arrival - 2 * skew, "out_min": 0.1, "out_max": 0.1}}
+            pair, bound = worst_pair(ports, skew, spread, aperture)
+            judge(grade, f"arrival spread {arrival:.3f} ns, window {table_window:.3f} ns by the table and "
+                  f"{database_window:.3f} ns by the database hold",
+                  pair[2] == 2 and bound > SKEW_LIMIT, f"{pair[2]} cycle(s), bound {bound:.2f} ns, expected to fail")
+
+            routed = Routed(folder, grade)
+            table_routed = Routed(folder, grade, {})
+            worst, where, _ = routed.stage(["reset"], "tx")
+            table_worst, _, _ = table_routed.stage(["reset"], "tx")
+            want = table_worst - figures.table("ff_setup") + reset_setup
+            judge(grade, f"{where} with LSR setup {reset_setup} ns in the database and {figures.table('ff_setup')} ns "
+                  f"in the table", abs(worst - want) < 1e-6, f"arrival and setup {worst:.3f} ns, expected {want:.3f} ns")
+
+            database = {name: entries for name, entries in figures.database.items() if name not in
+                        ("SLOGICB", "SCCU2C", "SDPRAME")}
+            lacking = Figures(grade, database)
+            start_figures(lacking)
+            judge(grade, "a timing database without slice cells", bool(lacking.problems),
+                  (lacking.problems or ["no problem found"])[0] + ", expected to fail")
+            print("\n".join(figures.summary()))
+    print(f"check_skew self-test: {judged - failed} of {judged} cases judged right")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="start skew of the subscriber ports from a routed run")
-    parser.add_argument("run", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
-    parser.add_argument("--grade", type=int, choices=(7, 8), required=True, help="speed grade of the run")
+    parser.add_argument("run", nargs="?", help="run folder with routed.json, delays.json, report.json and nextpnr.log")
+    parser.add_argument("--grade", type=int, choices=(7, 8), help="speed grade of the run")
     parser.add_argument("--table", help="write the result as Markdown here")
+    parser.add_argument("--self-test", action="store_true",
+                        help="judge small cases against the figures of \"I/O timing\" and the timing database")
     args = parser.parse_args()
 
+    if args.self_test:
+        sys.exit(1 if self_test() else 0)
+    if args.run is None or args.grade is None:
+        parser.error("a run folder and --grade are needed")
     routed = Routed(args.run, args.grade)
     grade = routed.grade
     problems = []
     print(f"check_skew: grade {grade}, clock to output {routed.clock_to_q:.3f} ns and "
           f"{routed.logic:.3f} ns a logic level from the report")
 
-    # assumed figures
-    skew = routed.figure("clock_skew")
-    spread = routed.figure("output_spread")
-    setup = routed.figure("ff_setup")
-    io_setup = routed.figure("io_setup")
-    aperture = routed.figure("ff_setup") + routed.figure("ff_hold")
-    out_max = routed.figure("clock_insertion_max") + routed.figure("io_clock_to_output_max") + \
-        routed.figure("output_buffer_max")
-    print(f"check_skew: assumed clock skew {skew} ns, output spread {spread} ns, flip-flop setup "
-          f"{setup} ns, I/O setup {io_setup} ns, clock pin to pad at most {out_max:.2f} ns "
-          f"before the routed I/O cell connection")
+    # figures, the stricter of the table and the database
+    skew, spread, aperture, out_max = start_figures(routed.figures)
+    print(f"check_skew: clock skew {skew} ns, output spread {spread} ns, synchronizer setup and hold "
+          f"{aperture:.3f} ns, clock pin to pad at most {out_max:.2f} ns before the routed I/O cell connection")
 
     rows = []
     ports = {}
@@ -108,7 +198,7 @@ def main():
             if worst is None:
                 problems.append(f"port {port}: no core path found into {label}")
                 continue
-            slack = PERIODS["core"] - setup - worst
+            slack = PERIODS["core"] - worst
             entry["core"] = slack if entry["core"] is None else min(entry["core"], slack)
             if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                 entry["worst_slack"], entry["worst_stage"] = slack, f"{label} ({where})"
@@ -126,7 +216,7 @@ def main():
             if unknown:
                 problems.append(f"port {port}: {unknown} paths into the write pointer have no routed delay")
             if worst is not None:
-                slack = PERIODS["core"] - setup - worst
+                slack = PERIODS["core"] - worst
                 entry["core"] = slack if entry["core"] is None else min(entry["core"], slack)
                 if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                     entry["worst_slack"], entry["worst_stage"] = slack, f"write pointer ({where})"
@@ -173,7 +263,7 @@ def main():
                 problems.append(f"port {port}: {unknown} paths into {label} have no routed delay")
             if worst is None:
                 continue
-            slack = PERIODS["tx"] - setup - worst
+            slack = PERIODS["tx"] - worst
             entry["tx"] = slack if entry["tx"] is None else min(entry["tx"], slack)
             if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                 entry["worst_slack"], entry["worst_stage"] = slack, f"{label} ({where})"
@@ -202,7 +292,7 @@ def main():
                 if value == "unknown" or value is None:
                     problems.append(f"port {port}: no routed register path into {pin} {data}")
                     continue
-                slack = PERIODS["tx"] - io_setup - value
+                slack = PERIODS["tx"] - routed.figure("io_setup", (group(data),), logic) - value
                 entry["tx"] = slack if entry["tx"] is None else min(entry["tx"], slack)
                 if entry["worst_slack"] is None or slack < entry["worst_slack"]:
                     entry["worst_slack"], entry["worst_stage"] = slack, f"ODDRX1F {pin}.{data}"
@@ -216,16 +306,7 @@ def main():
 
     # bound every pair of ports
     period = PERIODS["tx"]
-    worst_pair, worst_bound, worst_key = None, -1.0, None
-    for first, second in itertools.permutations(range(PORTS), 2):
-        late, early = ports[first], ports[second]
-        arrival_spread = late["cross_max"] - early["cross_min"] + 2 * skew
-        cycles = 1 + math.floor(max(0.0, arrival_spread + aperture) / period)
-        output_spread = late["out_max"] - early["out_min"] + skew + spread
-        bound = cycles * period + output_spread
-        if worst_key is None or (bound, arrival_spread) > worst_key:
-            worst_key = (bound, arrival_spread)
-            worst_pair, worst_bound = (second, first, cycles, arrival_spread, output_spread), bound
+    pair, worst_bound = worst_pair(ports, skew, spread, aperture)
 
     # latency from the decision to the ball
     fixed = DISPATCH_TO_THIRD_WORD * PERIODS["core"] + THIRD_WORD_TO_TX_EN + PAD_STAGES * period
@@ -241,7 +322,7 @@ def main():
         lines.append(f"| {port} | {entry['side']} | {entry['stages']} | {core_text} | {tx_text} | "
                      f"`{entry['worst_stage']}` | {entry['cross_min']:.2f} to {entry['cross_max']:.2f} | "
                      f"{entry['out_min']:.2f} to {entry['out_max']:.2f} | {latency:.1f} |")
-    early, late, cycles, arrival_spread, output_spread = worst_pair
+    early, late, cycles, arrival_spread, output_spread = pair
     summary = (f"Worst pair: port {early} first, port {late} last. Pointer arrival spread "
                f"{arrival_spread:.2f} ns, so {cycles} transmit cycle(s) of synchronizer uncertainty, "
                f"and output spread {output_spread:.2f} ns: start skew at most {worst_bound:.2f} ns "
@@ -257,6 +338,9 @@ def main():
     stage_counts = {entry["stages"] for entry in ports.values()}
     if len(stage_counts) != 1:
         problems.append(f"ports have different numbers of start path stages: {sorted(stage_counts)}")
+    problems += routed.figures.problems
+    print(f"check_skew: grade {grade} figures (ns), the stricter of \"I/O timing\" and the timing database:")
+    print("\n".join(routed.figures.summary()))
     for problem in problems:
         print(f"check_skew: FAIL {problem}")
     core_slack = min((e["core"] for e in ports.values() if e["core"] is not None), default=None)

@@ -60,6 +60,136 @@ def assumed(name, grade):
     return ASSUMED[name][0 if grade == 8 else 1]
 
 
+# Figures that the Trellis timing database gives as well: its cells, and the
+# clock or input pins that the path starts from. A hold, a setup or a "_max"
+# delay is the largest of the database over the pin group that the check asks
+# for, and any other delay the least.
+SLICES = ("SLOGICB", "SCCU2C", "SDPRAME")
+BUFFERS = ("PIO:IOTYPE=LVCMOS25", "PIO:IOTYPE=LVCMOS33")
+DATABASE = {
+    "ff_clock_to_output_min": ("path", SLICES, ("CLK",)),
+    "io_clock_to_output_min": ("path", ("IOLOGIC",), ("CLK",)),
+    "io_clock_to_output_max": ("path", ("IOLOGIC",), ("CLK",)),
+    "distributed_ram_clock_to_output": ("path", ("SDPRAME",), ("WCK",)),
+    "block_ram_clock_to_output": ("path", ("DP16KD:REGMODE_A=NOREG,REGMODE_B=NOREG",), ("CLKA", "CLKB")),
+    "block_ram_register_to_output": ("path", ("DP16KD:REGMODE_A=OUTREG,REGMODE_B=OUTREG",), ("CLKA", "CLKB")),
+    "logic_min": ("path", ("SLOGICB", "SDPRAME"), ("A", "B", "C", "D", "RAD")),
+    "carry_min": ("path", ("SCCU2C",), ("A", "B", "C", "D", "FCI")),
+    "input_buffer_min": ("path", BUFFERS, ("PAD",)),
+    "input_buffer_max": ("path", BUFFERS, ("PAD",)),
+    "output_buffer_min": ("path", BUFFERS, ("PADDO", "PADDT")),
+    "output_buffer_max": ("path", BUFFERS, ("PADDO", "PADDT")),
+    "ff_setup": ("setup", SLICES, ("CLK",)),
+    "io_setup": ("setup", ("IOLOGIC",), ("CLK",)),
+    "ff_hold": ("hold", SLICES, ("CLK",)),
+    "io_hold": ("hold", ("IOLOGIC",), ("CLK",)),
+    "distributed_ram_hold": ("hold", ("SDPRAME",), ("WCK",)),
+    "block_ram_hold": ("hold", ("DP16KD",), ("CLKA", "CLKB")),
+}
+
+# database cells of each I/O logic mode that nextpnr writes
+IO_MODES = {"IDDRX1_ODDRX1": ("IOLOGIC:MODE=IDDRX1F", "IOLOGIC:MODE=ODDRX1F"),
+            "IREG_OREG": ("IOLOGIC:MODE=IREG", "IOLOGIC:MODE=OREG", "IOLOGIC:MODE=TSREG")}
+
+
+def group(pin):
+    """Pin name without its bit index (DIA7 is DIA)."""
+    return pin.rstrip("0123456789")
+
+
+def largest(name):
+    """Whether the larger value of a figure is the stricter one."""
+    return DATABASE[name][0] in ("setup", "hold") or name.endswith("_max")
+
+
+class Figures:
+    """Device figures of one grade. Where the Trellis timing database gives a
+    figure as well as "I/O timing", the stricter of the two is taken: the
+    larger setup, hold or largest delay and the smaller least delay."""
+
+    def __init__(self, grade, database=None):
+        self.grade = grade
+        self.database = load_database(grade) if database is None else database
+        self.problems = []
+        self.used = {}
+        if not self.database:
+            self.problems.append(f"no timing database for grade {grade} under {TIMING_DATABASE}")
+            self.database = {}
+
+    def table(self, name):
+        if name not in ASSUMED:
+            return None
+        return ASSUMED[name][0 if self.grade == 8 else 1]
+
+    def lookup(self, name, pins, cells=None):
+        """The database figure for pins of the given groups, over the given
+        database cells or all that the figure names, in ns, or None."""
+        kind, named, starts = DATABASE[name]
+        larger = largest(name)
+        values = []
+        for cell_name, entries in self.database.items():
+            if not any(cell_name == cell or cell_name.startswith(cell + ":") for cell in cells or named):
+                continue
+            for entry in entries:
+                if kind in ("setup", "hold") and entry.get("type") == "SetupHold":
+                    clock, pin = entry["clock"], entry["pin"]
+                    if isinstance(pin, str) and clock[0] == "posedge" and clock[1] in starts and group(pin) in pins:
+                        values.append(max(entry[kind]))
+                elif kind == "path" and entry.get("type") == "IOPath":
+                    if group(entry["from_pin"]) in starts and group(entry["to_pin"]) in pins:
+                        both = entry["rising"] + entry["falling"]
+                        values.append(max(both) if larger else min(both))
+        if not values:
+            return None
+        return (max(values) if larger else min(values)) / 1000
+
+    def __call__(self, name, pins=(), cells=None):
+        """The figure to use, for pins of the given groups where the database
+        tells them apart and, given its database cells, for one cell mode."""
+        key = (name, tuple(pins), tuple(cells or ()))
+        if key in self.used:
+            return self.used[key][0]
+        table = self.table(name)
+        database = other = None
+        if name in DATABASE:
+            database = self.lookup(name, pins, cells)
+
+            # A mode without the figure takes the other modes' figure.
+            if database is None and cells:
+                database = other = self.lookup(name, pins)
+        if table is None:
+            self.problems.append(f"figure {name} is not in \"I/O timing\", section Figures")
+        if name in DATABASE and database is None:
+            self.problems.append(f"figure {name} for {'/'.join(pins)} is not in the grade {self.grade} "
+                                 f"timing database")
+        known = [value for value in (table, database) if value is not None]
+        if not known:
+            value = 0.0
+        elif name in DATABASE and largest(name):
+            value = max(known)
+        else:
+            value = min(known)
+        self.used[key] = (value, table, database, other is not None)
+        return value
+
+    def summary(self):
+        """One line per figure used, with the source it came from."""
+        lines = []
+        for (name, pins, cells), (value, table, database, other) in sorted(self.used.items()):
+            where = f" {'/'.join(pins)}" if pins else ""
+            if cells:
+                modes = "/".join(cell.split("=")[-1] for cell in cells)
+                where += f" of {modes}" + (", from the other modes" if other else "")
+            if name in DATABASE and database is None:
+                source = "not in the database"
+            elif database is None:
+                source = "table only"
+            else:
+                source = f"table {table}, database {database:.3f}"
+            lines.append(f"  {name}{where}: {value:.3f} ({source})")
+        return lines
+
+
 def cell_figures(report):
     """Clock-to-output and logic delays as nextpnr reported them in this run."""
     clock_to_q, logic = [], []
@@ -81,7 +211,7 @@ IO_REGISTER_OUTPUTS = ("INFF", "RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3")
 
 
 class Routed:
-    def __init__(self, run_dir, grade):
+    def __init__(self, run_dir, grade, database=None):
         routed = json.load(open(f"{run_dir}/routed.json"))
         self.design = Design(routed)
         self.delays = load_delays(f"{run_dir}/delays.json")
@@ -90,6 +220,7 @@ class Routed:
         self.report = json.load(open(f"{run_dir}/report.json"))
         # nextpnr records the speed grade nowhere in its outputs, so the caller gives it
         self.grade = grade
+        self.figures = Figures(grade, database)
         self.clock_to_q, self.logic = cell_figures(self.report)
         module = next(iter(routed["modules"].values()))
         self.ports = module["ports"]
@@ -105,8 +236,13 @@ class Routed:
         self.memo = {}
         sys.setrecursionlimit(20000)
 
-    def figure(self, name):
-        return assumed(name, self.grade)
+    def figure(self, name, pins=(), cell=None):
+        """The stricter of the table's and the database's figure, for pins of
+        the given groups of an I/O logic cell's own mode where a cell is given."""
+        cells = None
+        if cell is not None and self.design.cells[cell]["type"] in IO_CELLS:
+            cells = IO_MODES.get(str(self.design.cells[cell]["parameters"].get("MODE", "")).strip())
+        return self.figures(name, pins, cells)
 
     def q_names(self, cell):
         bit = self.design.net_of(cell, "Q")
@@ -189,7 +325,7 @@ class Routed:
             if kind == "TRELLIS_FF" and port == "Q":
                 result = self.clock_to_q if design.clock_domain(cell_name) == domain else None
             elif kind in IO_CELLS and port in IO_REGISTER_OUTPUTS:
-                result = (self.figure("io_clock_to_output_max")
+                result = (self.figure("io_clock_to_output_max", (group(port),), cell_name)
                           if design.clock_domain(cell_name) == domain else None)
             elif kind == "TRELLIS_IO":
                 result = 0.0 if domain == "pin" else None
@@ -237,8 +373,9 @@ class Routed:
         return False
 
     def stage(self, sinks, domain, ports=("DI", "M", "CE", "LSR")):
-        """Worst arrival into a group of flip-flops from registers of their
-        own domain, with the sink that has it. Asynchronous resets are left out."""
+        """Worst arrival plus the setup of its pin into a group of flip-flops
+        from registers of their own domain, with the sink that has it.
+        Asynchronous resets are left out."""
         worst, where, unknown = None, None, 0
         for sink in sinks:
             cell = self.design.cells[sink]
@@ -248,6 +385,40 @@ class Routed:
                 value = self.input_arrival(sink, port, domain)
                 if value == "unknown":
                     unknown += 1
-                elif value is not None and (worst is None or value > worst):
-                    worst, where = value, f"{sink}.{port}"
+                elif value is not None:
+                    value += self.figure("ff_setup", (port,))
+                    if worst is None or value > worst:
+                        worst, where = value, f"{sink}.{port}"
         return worst, where, unknown
+
+
+def write_run(folder, cells, ports, delays, clock_to_q=0.4, logic=0.2):
+    """Write a small netlist as the run folder that make pnr leaves. Cells
+    map a name to (type, {port: (direction, net)}, parameters), top-level
+    ports a name to its nets, and delays (driver, port, sink, port) to the
+    routed delay, which is taken as both the largest and the least."""
+    bits = {}
+
+    def bit(net):
+        return bits.setdefault(net, len(bits) + 2)
+
+    module_cells = {}
+    for name, (kind, connections, parameters) in cells.items():
+        module_cells[name] = {"type": kind, "parameters": parameters, "attributes": {},
+                              "port_directions": {port: way for port, (way, _) in connections.items()},
+                              "connections": {port: [bit(net)] for port, (_, net) in connections.items()}}
+    module_ports = {name: {"direction": "inout", "bits": [bit(net) for net in nets]} for name, nets in ports.items()}
+    netnames = {net: {"bits": [number], "hide_name": 0} for net, number in bits.items()}
+    routed = {"modules": {"top": {"ports": module_ports, "cells": module_cells, "netnames": netnames}}}
+
+    endpoints = {}
+    for (driver, port, sink, sink_port), delay in delays.items():
+        endpoints.setdefault((driver, port), []).append({"cell": sink, "port": sink_port, "delay": [delay, delay]})
+    report = {"critical_paths": [{"path": [{"type": "clk-to-q", "delay": clock_to_q},
+                                           {"type": "logic", "delay": logic}]}],
+              "detailed_net_timings": [{"driver": driver, "port": port, "endpoints": ends}
+                                       for (driver, port), ends in endpoints.items()]}
+    for name, content in (("routed.json", routed), ("report.json", report),
+                          ("delays.json", [[*key, delay, delay] for key, delay in delays.items()])):
+        with open(os.path.join(folder, name), "w") as handle:
+            json.dump(content, handle)

@@ -44,9 +44,10 @@ The tools are Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and
 Python 3 with pytest. Build products go to `build/`.
 
 ```
-make ci           # what .ci/run runs: lint, documents, constraints, model tests,
-                  # unit tests, tracker cases, top-level cases, synthesis,
-                  # packing, planted faults
+make ci           # what .ci/run runs: lint, documents, constraints, self-tests
+                  # of the hold, I/O and skew checks, model tests, unit tests,
+                  # tracker cases, top-level cases, synthesis, packing,
+                  # planted faults
 make test-top     # every top-level case against the model (CASE=name with make sim)
 make test-units   # unit testbenches
 make test-tracker # the tracker testbench
@@ -178,7 +179,7 @@ the commands and the report lines.
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
 | Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
-| I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
+| I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.62 ns setup and 6.03 ns hold at the engine and 0.05 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; routed at 5bfbadf and checked there with the table's I/O cell figures (1.63 and 0.27 ns), the database's stricter setup and clock to output put in by hand | 5bfbadf |
 | Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit and tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
 
 ### Open
@@ -302,11 +303,13 @@ the commands and the report lines.
   `flow/check_hold.py` and `flow/check_crossings.py` bound them from the
   routed delays, with the figures they print. It also gives every
   global clock network and I/O buffer zero delay, so the start skew and I/O
-  checks use assumed insertion, buffer and I/O cell figures ("I/O timing",
-  section "Figures") until a vendor timing model replaces them. The
-  difference between top and bottom ports in the skew bound rests on them.
-* The RGMII receive budget fails setup and hold by 0.80 ns each on grade 8
-  (1.13 and 1.02 ns with the grade 7 figures): the receive clock reaches the
+  checks use assumed insertion and skew figures, and the stricter of an
+  assumed figure and the Trellis database for the buffers and I/O cells
+  ("I/O timing", section "Figures"), until a vendor timing model replaces
+  them. The difference between top and bottom ports in the skew bound
+  rests on the assumed skew.
+* The RGMII receive budget fails setup by 0.81 ns and hold by 0.80 ns on
+  grade 8 (1.13 and 1.02 ns with the grade 7 figures): the receive clock reaches the
   IDDRX1F cells through a primary network 2.0 to 3.5 ns late (assumed), and
   the 2.0 ns data window is narrower than that spread, the input buffer
   spread and the setup and hold together. A DELAYG of 75 taps on each data
@@ -314,7 +317,7 @@ the commands and the report lines.
   before its phase error, and the delay line's own spread is an assumed
   figure, so the vendor's figures decide whether either closes ("I/O
   timing", section "RGMII receive").
-* With the grade 7 figures the bridge misses setup at the chip by 0.83 ns
+* With the grade 7 figures the bridge misses setup at the chip by 1.04 ns
   even with I/O cell registers; it needs a bridge clock with less insertion
   delay or the vendor's figures. The bridge samples its inputs on the
   falling edge, so it relies on the chip's outputs settling within half a
