@@ -12,9 +12,20 @@ folder with::
 
     make routed-checks ROUTED_DIR=path/to/run SPEED=8
 
-Each script prints its assumed figures, one table row per check with its
-slack, and ``FAIL`` with the reason for every check that misses or that it
-cannot make. The exit status is nonzero on any failure.
+Each script prints the figures that it used, one table row per check with
+its slack, and ``FAIL`` with the reason for every check that misses or that
+it cannot make. The exit status is nonzero on any failure.
+
+``make io-selftest`` runs both scripts on small netlists in CI, on both
+grades. A bridge input into an input register, a bridge output from an
+output register and an RGMII data pin into an IDDRX1F must each lose
+exactly the difference between the table's and the database's figure
+(section "Figures") from the setup slack that the table alone gives. A
+pointer arrival spread halfway between what the table's and the database's
+synchronizer window allow must cost a second transmit cycle and fail the
+start skew bound, and a synchronous reset input must be timed with the
+database's ``LSR`` setup. A database without I/O cells, I/O buffers or slice
+cells, and an empty one, must fail.
 
 Figures
 -------
@@ -61,6 +72,52 @@ Block RAM clock to output, output register, least       ``block_ram_register_to_
 Block RAM input hold, largest                           ``block_ram_hold``                   0.323    0.357    database
 ======================================================  ===================================  =======  =======  ========
 
+The hold, I/O and start skew checks also read the Trellis timing database
+of the run's grade (``speed_8`` or ``speed_7``). It gives a figure for every
+row above except the clock insertion, the clock skew, the output spread and
+the DELAYG tap, which stay assumed. The database gives its figures per cell
+mode and pin, so a check looks each one up for the pin group that it judges
+(``M``, ``DI``, ``LSR``, ``RXDATA``, ``IOLDO``, ``PADDI`` and so on), over the
+database cells that have that pin. A setup, a hold or a largest delay takes
+the largest value there, and a least delay the least. The check then uses
+the larger setup, hold or largest delay and the smaller least delay of the
+database and the table. The I/O budgets and the start skew bound look up an
+I/O cell figure in the modes of the cell that they judge (IDDRX1F and
+ODDRX1F, or the input, output and tristate registers). A mode without the
+figure takes that of the other I/O cell modes, which is how the ODDRX1F data
+inputs get their setup. The hold check takes every I/O cell figure over all
+modes. A check fails if the database of the grade is missing or lacks a
+figure that it needs, and prints every figure it used with both values.
+
+The database is stricter than the table for these figures:
+
+===============================  ==================  =======  =======  =======  =======
+Figure (ns)                      Cell and pin        Table,   Data-    Table,   Data-
+                                                     grade 8  base,    grade 7  base,
+                                                              grade 8           grade 7
+===============================  ==================  =======  =======  =======  =======
+Flip-flop hold                   ``M``               0.1      0.232    0.12     0.269
+Flip-flop hold                   ``DI``              0.1      0.232    0.12     0.268
+Flip-flop hold                   ``CE``              0.1      0.116    0.12     0.133
+Flip-flop setup                  ``LSR``             0.1      0.287    0.12     0.356
+I/O cell register setup          IDDRX1F ``DI``      0.3      0.305    0.35     0.353
+I/O cell register setup          input register      0.3      0.317    0.35     0.378
+                                 ``DI``
+I/O cell clock to output, least  IDDRX1F ``RXDATA``  0.4      0.281    0.45     0.318
+I/O cell clock to output, least  input register      0.4      0.364    0.45     0.419
+                                 ``INFF``
+I/O cell clock to output, most   output register     0.8      1.018    0.9      1.109
+                                 ``IOLDO``
+===============================  ==================  =======  =======  =======  =======
+
+For every other figure the table is at least as strict. The database puts
+the LVCMOS25 and LVCMOS33 buffers at 0.83 to 0.97 ns from pad to fabric and
+1.74 to 2.54 ns to the pad on grade 8 (0.86 to 1.06 and 1.79 to 2.78 ns on
+grade 7), inside the table's ranges. Its ODDRX1F and tristate registers
+reach the pad at most 0.743 and 0.763 ns after the clock (0.865 and
+0.898 ns on grade 7), below the table's most, and its fabric flip-flops need
+no setup on ``M``, ``DI`` and ``CE``.
+
 The board and external device figures are those of "Interface", section
 "External interfaces", and are assumed as well. The board trace of every
 bridge signal and of its clock is taken as 0.5 ns. Traces of one RGMII port
@@ -90,13 +147,15 @@ Slack (ns)                 No delay,    75 taps,     75 taps,
                            grade 8      grade 8      grade 7
                                                      figures
 =========================  ===========  ===========  ===========
-Setup at the IDDRX1F       1.45         -0.80        -1.13
+Setup at the IDDRX1F       1.44         -0.81        -1.13
 Hold at the IDDRX1F        -2.30        -0.80        -1.02
 =========================  ===========  ===========  ===========
 
 The first column is seed 1 of commit 4732240 and the others are run
 io-s8-seed1 of commit 5bfbadf, with the grade 7 figures applied to its
-grade 8 routing. Neither side closes, and with the assumed figures no remedy
+grade 8 routing. Those runs were checked with the table's I/O setup, so the
+setup row is their slack less the database's larger IDDRX1F setup
+(0.005 ns, 0.003 ns on grade 7). Neither side closes, and with the assumed figures no remedy
 closes both. The data window is 2.0 ns wide, and the spreads that it must
 cover are larger for every remedy that the table allows you to compute:
 
@@ -105,11 +164,11 @@ Remedy                           Spread to cover (grade 8)         Best slack on
                                                                    each side
 ===============================  ================================  ==============
 Fixed input delay (built)        insertion 1.5, input buffer 0.7,  -0.40, or
-                                 setup and hold 0.6, and the       -0.78 with the
+                                 setup and hold 0.61, and the      -0.78 with the
                                  delay's own spread                assumed tap
 PLL per feed, fed back through   clock pin buffer 0.7, skew 1.0    -0.50, less the
 the primary network              (0.5 either way), input buffer    PLL's phase
-                                 0.7, setup and hold 0.6           error
+                                 0.7, setup and hold 0.61          error
 Edge clock                       no insertion figure for edge      not computed
                                  clocks
 ===============================  ================================  ==============
@@ -163,14 +222,16 @@ transmit clock.
 
 The skew between ports ``p`` and ``q`` is bounded by:
 
-* ``1 + floor((A + 0.2) / 8)`` transmit cycles for the synchronizers, where
+* ``1 + floor((A + W) / 8)`` transmit cycles for the synchronizers, where
   ``A`` is the spread of the pointer arrival times at the two synchronizers
-  (routed delays plus twice the assumed clock skew) and 0.2 ns is the setup
-  and hold window;
+  (routed delays plus twice the assumed clock skew) and ``W`` the setup and
+  hold window of the first synchronizer flip-flop, 0.33 ns (0.39 ns on
+  grade 7) with the database's hold;
 * plus the output spread, the routed I/O cell to pad delays plus the assumed
   clock skew and output spread.
 
-With ``A`` below 7.8 ns the first term is one cycle (8 ns), which the
+With ``A`` below 7.67 ns (7.61 ns on grade 7) the first term is one cycle
+(8 ns), which the
 specification's start skew budget allows, and the second must stay within
 the other 8 ns. On the runs of commit 4732240 ``A`` is 1.6 to 2.2 ns and the
 output spread 0.80 ns (0.95 ns on grade 7), so the bound is 8.80 ns on grade 8
@@ -283,8 +344,8 @@ Clock trace and least insertion (later edge)           +2.50
 Chip clock to output, latest, and trace                -7.65
 Input buffer, most                                     -1.20
 Routed pad to I/O register (run io-s8-seed1)           -0.05
-I/O register setup                                     -0.30
-Margin                                                 1.63
+I/O register setup (database)                          -0.32
+Margin                                                 1.62
 =====================================================  ===========
 
 Hold at the engine is met with room, because the level sampled on the
@@ -299,22 +360,24 @@ Step                                                   Time (ns)
 =====================================================  ===========
 Clock period                                           16.67
 Clock trace and most insertion                         -4.00
-I/O register clock to output, most, and routed         -0.90
-connection to the pad (ft_rd_n)
+I/O register clock to output, most (database), and     -1.12
+routed connection to the pad (ft_rd_n)
 Output buffer, most, and trace                         -3.50
 Chip setup                                             -8.00
-Margin                                                 0.27
+Margin                                                 0.05
 =====================================================  ===========
 
 Hold at the chip is met with room, because no output can change earlier
 than 4.9 ns after the chip's clock edge (traces, least insertion, I/O cell
 and buffer, with every routed connection taken as zero). A data bit and its
 output enable leave registers of the same I/O cell, so the bus is driven no
-later than the data is valid. The figures are those of run io-s8-seed1 of
-commit 5bfbadf. With the grade 7 figures the margin at the chip is
--0.83 ns, because the most insertion (4.0 ns) and output buffer (3.5 ns)
-leave too little of the period, so the second release needs a bridge clock
-with less insertion delay or the vendor's figures. The margins before the
+later than the data is valid. The routed figures are those of run
+io-s8-seed1 of commit 5bfbadf, with the database's I/O register setup and
+clock to output in place of the table's 0.3 and 0.8 ns that the run was
+checked with. With the grade 7 figures the margin at the chip is -1.04 ns,
+because the most insertion (4.0 ns), the output register (1.109 ns) and the
+output buffer (3.5 ns) leave too little of the period, so the second release
+needs a bridge clock with less insertion delay or the vendor's figures. The margins before the
 change are in the run record of the routed checks.
 
 MDIO and MDC
@@ -365,9 +428,9 @@ Every clocked input is checked against the registers of its own clock:
 * write data, write address and write enable of distributed RAM.
 
 An input passes only when its shortest path from a register of its clock is
-longer than the hold time of the input's cell plus the clock skew. The path
-starts with the least clock to output of its register, and each LUT adds
-``logic_min`` and each carry cell ``carry_min``. The least delay of each
+longer than the hold time of the input's cell and pin plus the clock skew.
+The path starts with the least clock to output of its register, and each LUT
+adds ``logic_min`` and each carry cell ``carry_min``. The least delay of each
 routed connection is summed over the pips of its route by
 ``flow/dump_delays.py`` when the run is routed, because nextpnr reports
 only the largest.
@@ -383,6 +446,19 @@ Block RAM              ``block_ram_clock_to_output``, or    ``block_ram_hold``
 Distributed RAM        ``distributed_ram_clock_to_output``  ``distributed_ram_hold``
 =====================  ===================================  ========================
 
+Each figure of this table, ``logic_min`` and ``carry_min`` is the
+stricter of the table and the Trellis timing database for the pin that the
+check judges, as section "Figures" describes. Only ``clock_skew`` comes from
+the table alone. The database gives a flip-flop ``LSR`` hold of zero, I/O
+cell holds of at most 0.062 ns (0.069 ns on grade 7) on the pins that this
+check judges, and no hold at all for the ODDRX1F data inputs. The block RAM
+and distributed RAM rows of the table are already the database's largest
+hold over all pins and its least clock to output over both ports. A LUT must
+drive its path through ``F``, and a carry cell through ``F`` or ``FCO``. An
+output of any other pin (a wide-function multiplexer, which ``-nowidelut``
+keeps out of the design) fails the check, because the database gives those
+paths less delay than ``logic_min``.
+
 A cell type, a cell mode or a connected input that the check does not know
 fails the check, and so does a connection without a routed delay. Paths
 from registers of the opposite clock edge are checked as if both used the
@@ -390,10 +466,14 @@ same edge, which can only make them shorter. The release of an asynchronous
 reset is checked as hold, with the hold figure of its cell. Paths between
 clocks are left to the crossing check.
 
-``make hold-selftest`` runs in CI. It judges two fabric flip-flops joined by
-a connection of zero routed delay, which must fail, and of 0.05 ns more than
-the hold needs, which must pass, on both grades, and a cell of an unknown
-type, which must fail. It then synthesizes and routes a small test design
+``make hold-selftest`` runs in CI. On both grades it judges two fabric
+flip-flops joined by a connection of zero routed delay, which must fail, and
+of 0.05 ns more than the hold needs, which must pass. A connection halfway
+between what the table's flip-flop hold needs and what the database's needs,
+and an IDDRX1F output joined to a flip-flop halfway between what the two
+clock to output figures need, must both fail. So must an empty database, a
+database without the ``SLOGICB`` cell (the only one with an ``M`` hold) and
+a cell of an unknown type. It then synthesizes and routes a small test design
 (``tests/cases/hold_pair.v``) with two flip-flops in a row, a block RAM,
 distributed RAM, an IDDRX1F, an ODDRX1F and I/O cell flip-flops on one
 clock, on both grades. Every kind of clocked cell must be checked there,
@@ -404,26 +484,35 @@ delay and pass at 1 ns. The test design itself is reported but not judged:
 Grade       Inputs  Failing  Least slack     Failing inputs
                              (ns)
 ==========  ======  =======  ==============  ==============================
-8           90      17       -0.160          3 block RAM, 8 distributed RAM,
-                                             6 flip-flop
-7           90      20       -0.170          4 block RAM, 8 distributed RAM,
-                                             8 flip-flop
+8           90      22       -0.160          3 block RAM, 8 distributed RAM,
+                                             11 flip-flop
+7           90      24       -0.208          4 block RAM, 8 distributed RAM,
+                                             12 flip-flop
 ==========  ======  =======  ==============  ==============================
 
-Every failure there is a path from a register with no logic on the way,
-which the assumed clock skew of 0.5 ns (0.6 ns on grade 7) outweighs.
+Every failure there is a path from a register through at most one LUT or
+carry cell, which the assumed clock skew of 0.5 ns (0.6 ns on grade 7)
+outweighs.
 
 What was not checked
 --------------------
 
-* Every clock insertion, buffer, delay line and I/O cell figure is assumed,
-  because nextpnr-ecp5 gives them zero delay. No vendor timing model was run.
+* The clock insertion, clock skew, output spread and delay line figures
+  are assumed, and the buffer and I/O cell figures are the stricter of an
+  assumed figure and the Trellis database, because nextpnr-ecp5 gives them
+  zero delay. No vendor timing model was run.
 * The hold check applies the assumed clock skew in full to every path, also
-  between neighbouring cells. No whole-design run has been checked by it.
-* The Trellis database gives a larger fabric flip-flop hold (0.196 to
-  0.232 ns on grade 8) than the assumed 0.1 ns, and a smaller IDDRX1F clock
-  to output (0.281 ns) than the assumed 0.4 ns. Both make the hold check
-  less strict than the database would.
+  between neighbouring cells.
+* No whole-design run has been checked with the database figures. The
+  bridge and RGMII receive margins above are the earlier routed results with
+  the database's figures put in by hand. The start skew bounds stay as
+  those runs gave them, because no pointer arrival spread came near the
+  narrower window, but a stage whose worst path ends at a synchronous reset
+  can lose up to 0.19 ns of slack (0.24 ns on grade 7). The self-tests exercise the I/O and skew checks only on
+  small hand-made netlists, not on routed ones.
+* The start skew check takes the largest flip-flop clock to output that
+  nextpnr reports for the run on both ends of the pointer crossing, not the
+  database's least on the earlier one.
 * Board traces, their matching and simultaneous switching are not modelled.
 * The grade 7 figures are the grade 8 ones raised by about 15 percent.
 * The testbenches change the bridge inputs at most 7.15 ns after the rising
