@@ -240,6 +240,21 @@ Key                    Check
                        every LO value is one that ``E`` held while the read
                        was under way, and every HI read returns the half of
                        that value latched by the last LO read of the channel
+``hold_back``          from ``from_ns`` on the gap unit may hold the tracker
+                       back: a channel frame that ends later and never
+                       reaches the tracker must be counted in its feed's
+                       buffer overflow counter, exactly one event each, and
+                       live frames that end later are not judged on latency,
+                       but the longest of their latencies must reach
+                       ``least_wait_ns``
+``deferred_requests``  channels whose requests are judged by their numbers
+                       alone: every request lies inside a range of the
+                       channel opened before it, and every first request
+                       lies inside a request sent no earlier than itself
+``frame_balance``      statistics entries whose event counts add up to the
+                       channel frames of both feed files
+``delivered``          ports that must carry every packet of a channel once,
+                       in sequence order
 =====================  ======================================================
 
 A few checks follow from the actions alone. A heartbeat at ``E`` from the
@@ -281,6 +296,10 @@ g2_closure_storm       32 windows that close within a few core cycles, each
 g3_fill_stream         fills from both feeds at line rate on a channel with
                        45 ranges, while three other channels open and close
                        twelve gaps
+g4_hold_back_counts    heartbeats at line rate that each open a range of a
+                       channel with 49 ranges, until the gap unit holds the
+                       tracker back, with every frame counted and another
+                       channel's packets delivered
 w1_zero_limits         five one-message gaps on each of three channels with
                        CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
                        counted as exactly one loss and one closure
@@ -310,6 +329,15 @@ bound, so the 4 us leave room for the frame build and the transmitter. A
 retry is accepted only for a range that was open in the 4,096 cycles before
 it, so g2_closure_storm keeps CH_RETRY at 2,500 for 120 us after the closure
 before it sets it to 0 to end the run.
+
+In g4_hold_back_counts the gap unit's operation queue fills on purpose, so a
+first request of channel 0 can leave long after the tracker decided its gap.
+The case therefore judges those requests by their numbers, and the time
+bound above applies to every other channel. By the walk times of "Gap ranges
+and requests" in the engine specification, the tracker is held back for at
+most the last 162 us of the storm, in which each feed buffer gains at most 58
+frames (about 240 of its 512 words). A port that keeps its frames in the feed
+buffer while the tracker is held back therefore loses none there.
 
 A comparison with the model alone cannot see a loss counted twice, because
 the model and the tracker follow the same rules. w1_zero_limits therefore

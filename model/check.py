@@ -7,6 +7,7 @@ import traceback
 from . import frames, regs, replay, stats
 from .arbiter import TRACKER_SLOTS
 from .case import Case, CaseError, read_lines
+from .gen import LEAD_NS
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
 
 LATENCY_LIMIT_NS = 800
@@ -440,6 +441,7 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
                                                            run.timeline.until_ns)), runs[-1])
 
     observed, sent = {}, 0
+    deferred = set(getattr(result, "deferred_channels", ()))
     for feed in (0, 1):
         extra = []
         for start, data in actual[12 + feed]:
@@ -463,10 +465,14 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
             else:
                 # take a retry if its range was open during the sweep before it
                 early = REQUEST_EARLY_NS // 8
-                if request is None or not run.tracker.gaps.could_request(
-                        ch, seq, count, tick - SWEEP_TICKS - early, tick + early) or \
-                        data != replay.request_frame(run.timeline.registers_at(tick),
-                                                     _Request(ch, seq, count)):
+                if request is None or data != replay.request_frame(run.timeline.registers_at(tick),
+                                                                   _Request(ch, seq, count)):
+                    extra.append((start, data))
+                elif ch in deferred:
+                    if not inside_opened(run.tracker.gaps, ch, seq, count, tick + early):
+                        extra.append((start, data))
+                elif not run.tracker.gaps.could_request(ch, seq, count, tick - SWEEP_TICKS - early,
+                                                        tick + early):
                     extra.append((start, data))
         detail = f"{len(actual[12 + feed])} frames"
         if extra:
@@ -475,6 +481,7 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
         report.result(f"feed transmitter {'AB'[feed]}", not extra, detail)
 
     missing = [entry for entry in pool if not entry["used"] and not entry["optional"]]
+    missing, deferred = covered_later(missing, actual, result, runs[-1].timeline.registers_at(0))
     flushed, unsent = [], []
     for entry in missing:
         reset = next(((start, end) for kind, start, end in resets if kind == "tx"
@@ -517,12 +524,44 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
                 for feed in ((request.feed,) if request.feed_certain else (0, 1)):
                     entry[2][feed] += 1
     detail = f"{len(pool) - optional} first requests required, {optional} optional, {retries} retries sent"
+    if deferred:
+        detail += f", {deferred} deferred and covered by a later request of their range"
     if flushed:
         detail += f", {len(flushed)} lost to transmit resets and sent again or not needed"
     if missing:
         detail += f", {len(missing)} never sent, first {missing[0]['what']} at {missing[0]['time']} ns"
     report.result("requests", not missing, detail)
     return observed, lost
+
+
+def inside_opened(gaps, ch, seq, count, tick):
+    """True if the numbers of a request lie in one range of the channel that
+    was open at some tick up to the given one."""
+    return any(lo <= seq and seq + count <= hi for when, ranges in gaps.history.get(ch, [])
+               if when <= tick for lo, hi in ranges)
+
+
+def covered_later(missing, actual, result, registers):
+    """First requests of the channels whose requests the scenario judges by
+    their numbers alone, each found inside a request of its channel sent after
+    it. Returns the requests still missing and the number found so."""
+    channels = set(getattr(result, "deferred_channels", ()))
+    if not channels:
+        return missing, 0
+    sent = [(start, parse_request(data, registers)) for port in (12, 13) for start, data in actual[port]]
+    sent = [(start, request) for start, request in sent if request is not None]
+    left = []
+    for entry in missing:
+        words = entry["what"].split()
+        if words[0] != "request" or int(words[2]) not in channels:
+            left.append(entry)
+            continue
+        ch = int(words[2])
+        seq, count = (int(part) for part in words[3].split("+"))
+        if not any(request[0] == ch and request[1] <= seq and seq + count <= request[1] + request[2]
+                   and start >= entry["time"] - REQUEST_EARLY_NS for start, request in sent):
+            left.append(entry)
+    return left, len(missing) - len(left)
 
 
 def resent(entry, after_ns, result, actual):
@@ -574,9 +613,11 @@ def describe(data):
     return f"{len(data)} bytes"
 
 
-def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None, lost=None):
+def compare_stats(report, result, actual, dropped, lag_events, observed, flushed=None, lost=None,
+                  overflowed=None):
     expect = result.expect
     flushed = flushed or {}
+    overflowed = overflowed or {}
     lost = lost or {}
     sums = {port: (low, high) for port, low, high in expect.sums}
     missing = 0
@@ -596,6 +637,8 @@ def compare_stats(report, result, actual, dropped, lag_events, observed, flushed
             low_amount = high_amount = observed.get(index, [0, 0])[1]
             high_events += lost.get(index, [0, 0])[0]
             high_amount += lost.get(index, [0, 0])[1]
+        if group == GROUP_FEED and counter == 4 and index in overflowed:
+            low_events = high_events = len(overflowed[index])
         if group == GROUP_FEED and counter == 8:
             low_events = high_events = sum(count[2][index] for count in observed.values())
             high_events += sum(count[2][index] for count in lost.values())
@@ -853,6 +896,64 @@ def check_exact(report, case, counted):
         report.result(f"exact {label}", ok, f"{detail} in the run, {want} wanted")
 
 
+def check_overflows(report, overflowed, counted):
+    """Channel frames that never reached the tracker while the gap unit could
+    hold it back, each counted as a buffer overflow of its feed."""
+    for feed in (0, 1):
+        lost = overflowed[feed]
+        events = counted.get(stats.ident(GROUP_FEED, feed, 4), (None, None))[0]
+        detail = f"{len(lost)} frames never decided, feed{feed}.buffer_overflow counts {events}"
+        if lost:
+            detail += f", first ending at {lost[0].end_ns} ns"
+        report.result(f"feed {'AB'[feed]} frames lost while held back", events == len(lost), detail)
+
+
+def check_frame_balance(report, case, counted):
+    """Statistics entries whose event counts add up to the channel frames on
+    both feeds, so that every frame is decided once or counted as lost."""
+    labels = case.meta.get("scenario", {}).get("frame_balance", [])
+    if not labels:
+        return
+    total, parts, problems = 0, [], []
+    for label in labels:
+        key = next((k for k in stats.all_ids() if stats.name(k) == label), None)
+        events = counted.get(key, (None, None))[0] if key is not None else None
+        if events is None:
+            problems.append(f"{label} not read")
+            continue
+        total += events
+        parts.append(f"{label} {events}")
+    frames_sent = sum(1 for feed in (0, 1) for item in case.feeds[feed]
+                      if item.ch is not None and not item.answer)
+    detail = f"{' + '.join(parts)} = {total}, {frames_sent} channel frames sent"
+    if problems:
+        detail += "; " + ", ".join(problems)
+    report.result("every channel frame decided or counted lost", not problems and total == frames_sent, detail)
+
+
+def check_delivered(report, case, actual):
+    """Ports that must carry every packet of a channel once, in sequence order,
+    whatever else the case does to the tracker."""
+    wanted = case.meta.get("scenario", {}).get("delivered", {})
+    for text, ports in sorted(wanted.items()):
+        ch = int(text)
+        packets = {}
+        for feed in (0, 1):
+            for item in case.feeds[feed]:
+                if item.ch == ch and not item.answer:
+                    packets.setdefault(item.fields["seq"], item.parsed.payload)
+        order = [packets[seq] for seq in sorted(packets)]
+        known = set(order)
+        for port in ports:
+            got = [frames.Parsed(data).payload for _, data in actual[port]]
+            got = [payload for payload in got if payload in known]
+            first = first_difference(order, got)
+            detail = f"{len(got)} of {len(order)} packets of ch {ch}"
+            if got != order:
+                detail += f", first wrong or missing at packet {first}"
+            report.result(f"port {port} carries ch {ch}", got == order, detail)
+
+
 def check_expectations(report, case, results):
     """Events that the scenario was written to produce, counted in the model
     run over every epoch between core resets."""
@@ -1070,13 +1171,17 @@ def check_latency_max(report, case, pairs, directory):
                           f"over {len(latencies)} frames, at least {least} ns wanted")
 
 
-def compare_timing(report, result, actual, slow, pairs=None, resets=()):
+def compare_timing(report, result, actual, slow, pairs=None, resets=(), held_back_ns=None, least_wait_ns=None):
     """Latency and start skew on idle ports, for frames forwarded live from a feed.
 
     A port is not idle while a reset holds it, so a frame that arrives from
-    LATENCY_LIMIT_NS before a reset until the reset request ends is not judged."""
+    LATENCY_LIMIT_NS before a reset until the reset request ends is not judged.
+    The latency of a frame that ends after held_back_ns is not judged either,
+    because the gap unit may then hold the tracker back, but the longest of
+    them must reach least_wait_ns, so that the case still holds it back."""
     starts = {}
     worst_latency, worst_skew, checked, held = 0, 0, 0, 0
+    waited, worst_waited = 0, 0
     for port in range(12):
         if pairs is not None:
             matched = pairs[port]
@@ -1100,6 +1205,10 @@ def compare_timing(report, result, actual, slow, pairs=None, resets=()):
         event = entries[0][2]
         for port, start, _ in entries:
             latency = start - event.end_ns
+            if held_back_ns is not None and event.end_ns >= held_back_ns:
+                waited += 1
+                worst_waited = max(worst_waited, latency)
+                continue
             worst_latency = max(worst_latency, latency)
             checked += 1
             if latency > LATENCY_LIMIT_NS or latency < 0:
@@ -1118,10 +1227,16 @@ def compare_timing(report, result, actual, slow, pairs=None, resets=()):
     detail = f"{checked} starts, worst {worst_latency} ns"
     if held:
         detail += f", {held} port copies held by resets not judged"
+    if waited:
+        detail += f", {waited} starts after the hold-back began not judged (worst {worst_waited} ns)"
     if late:
         port, event, latency = late[0]
         detail += f", {len(late)} outside 0..{LATENCY_LIMIT_NS} ns, first port {port} ch {event.ch} seq {event.seq} {latency} ns"
     report.result("latency", checked > 0 and not late, detail)
+    if least_wait_ns is not None:
+        report.result("tracker held back", worst_waited >= least_wait_ns,
+                      f"{waited} starts after the hold-back could begin, worst {worst_waited} ns, "
+                      f"at least {least_wait_ns} ns wanted")
     detail = f"{len(starts)} frames, worst {worst_skew} ns"
     if skewed:
         detail += f", {len(skewed)} above {SKEW_LIMIT_NS} ns"
@@ -1204,6 +1319,17 @@ def check(directory):
     sent = [item for item in sent
             if not any(start - UNDECIDED_NS <= item.end_ns < end for start, end in cores)
             and result.timeline.rx_reset_state(item.feed, item.end_ns) is None]
+    scenario = case.meta.get("scenario", {})
+    hold_back = scenario.get("hold_back", {})
+    held_back_ns = None
+    overflowed = {}
+    if hold_back:
+        held_back_ns = hold_back["from_ns"] + scenario.get("lead_ns", LEAD_NS)
+        overflowed = {feed: [item for item in sent if item.feed == feed and item.end_ns >= held_back_ns]
+                      for feed in (0, 1)}
+        sent = [item for item in sent if item.end_ns < held_back_ns]
+        check_overflows(report, overflowed, counted)
+    result.deferred_channels = scenario.get("deferred_requests", [])
     detail = ""
     if sent:
         detail = (f"{len(sent)} good channel frames never reached the tracker, first on "
@@ -1235,15 +1361,17 @@ def check(directory):
                 report, port, result.ports[port], actual[port], slow, lag_events[port])
     result.requests = [request for run in results for request in run.requests]
     observed, lost = compare_transmitters(report, result, actual, resets, cuts, results)
-    compare_stats(report, result, counted, dropped, lag_events, observed, flushed, lost)
+    compare_stats(report, result, counted, dropped, lag_events, observed, flushed, lost, overflowed)
     check_slots(report, results, actual, counted, slow)
     compare_host(report, case, result, received, counted)
-    compare_timing(report, result, actual, slow, pairs, resets)
+    compare_timing(report, result, actual, slow, pairs, resets, held_back_ns, hold_back.get("least_wait_ns"))
     check_latency_max(report, case, pairs, directory)
     check_probes(report, directory, resets, accesses)
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)
     check_exact(report, case, counted)
+    check_frame_balance(report, case, counted)
+    check_delivered(report, case, actual)
     check_zero_registers(report, case, directory)
     check_spacing(report, case, events)
     check_expectations(report, case, results)
