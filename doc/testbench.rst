@@ -240,6 +240,14 @@ Key                    Check
                        every LO value is one that ``E`` held while the read
                        was under way, and every HI read returns the half of
                        that value latched by the last LO read of the channel
+``request_wait``       first requests of the named channels, judged from the
+                       pins alone instead of against the model's request
+                       times: every number that a frame opens above ``R`` is
+                       requested after the open, no request asks for a number
+                       not yet opened, the primary feed transmitter is never
+                       idle for longer than the limit of the checker while an
+                       open waits, and at least ``least_overtaken`` opens are
+                       requested after a later open, as a deferred one is
 =====================  ======================================================
 
 A few checks follow from the actions alone. A heartbeat at ``E`` from the
@@ -281,6 +289,10 @@ g2_closure_storm       32 windows that close within a few core cycles, each
 g3_fill_stream         fills from both feeds at line rate on a channel with
                        45 ranges, while three other channels open and close
                        twelve gaps
+g5_deferred_requests   400 opens of one channel at twice the request rate,
+                       so that the later opens are deferred, followed by fills
+                       at line rate that walk the 41 ranges of another
+                       channel (a listed miss)
 w1_zero_limits         five one-message gaps on each of three channels with
                        CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
                        counted as exactly one loss and one closure
@@ -310,6 +322,15 @@ bound, so the 4 us leave room for the frame build and the transmitter. A
 retry is accepted only for a range that was open in the 4,096 cycles before
 it, so g2_closure_storm keeps CH_RETRY at 2,500 for 120 us after the closure
 before it sets it to 0 to end the run.
+
+The model sends every first request at its open, so it cannot place a
+deferred one. g5_deferred_requests therefore judges the requests of channel 1
+with the ``request_wait`` key. The request queue cannot be seen at the pins,
+but a transmitter that stays idle for longer than one request slot has an
+empty queue. While an open waits, transmitter A may therefore stay idle for
+no longer than the figure of "Gap ranges and requests" for a deferred first
+request and one request slot, 12,826 ns with the clock offsets
+(``IDLE_LIMIT_NS`` in ``model/check.py``).
 
 A comparison with the model alone cannot see a loss counted twice, because
 the model and the tracker follow the same rules. w1_zero_limits therefore

@@ -24,6 +24,22 @@ REQUEST_QUEUE_NS = 20000
 SWEEP_TICKS = 4096
 TAIL_NS = 5000
 
+# The channels of the scenario key request_wait are judged at the pins alone.
+# An open reaches the gap unit within OPEN_NS of the end of its frame: the
+# decision, then the walk in progress and one more (2 x 67 cycles). A deferred
+# first request enters the request queue within the operation in progress (67
+# cycles) and one lap of the scan (about 1,450 cycles with the 80 ranges of
+# the bound) after the queue runs empty, as "Gap ranges and requests" states.
+# The queue cannot be seen, but a queued request reaches the wire within one
+# request slot (its build and the crossing to the transmit clock), so a
+# transmitter idle for longer than that had an empty queue. While an open
+# waits, the primary feed transmitter may therefore stay idle for SCAN_TICKS
+# and one request slot, plus the oscillator's 100 ppm.
+OPEN_NS = 2000
+SCAN_TICKS = 1450 + 67
+REQUEST_SLOT_NS = frames.wire_ns(66)
+IDLE_LIMIT_NS = int((SCAN_TICKS * 8 + REQUEST_SLOT_NS) * (1 + 100e-6)) + 1
+
 # A transmit reset may flush a frame whose dispatch came up to COPY_NS after
 # the reset request, because its copy into the egress FIFO can still be under
 # way. A frame that ends up to UNDECIDED_NS before a core reset may be lost
@@ -404,20 +420,22 @@ def check_probes(report, directory, resets, accesses):
                       + ("; " + "; ".join(problems) if problems else ""))
 
 
-def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None):
+def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None, apart=()):
     """Requests and host frames on the feed transmitters, ports 12 and 13.
 
     A transmit reset flushes the feed transmit FIFOs. A request or host frame
     due near one may be lost, and a request then needs a later request of its
     range, unless the channel's CH_RETRY is zero. A frame on the wire when the
-    reset began may come out cut, as the prefix of a request or host frame."""
+    reset began may come out cut, as the prefix of a request or host frame.
+    The requests of the channels in apart need only be well formed here,
+    because check_request_wait judges their ranges and times."""
     cuts = cuts or {12: [], 13: []}
     pool = []
     for request in result.requests:
         if request.retry:
             continue
         pool.append({"time": request.time_ns, "data": request.frame, "feeds": (request.feed,)
-                     if request.feed_certain else (0, 1), "optional": request.optional,
+                     if request.feed_certain else (0, 1), "optional": request.optional or request.ch in apart,
                      "what": f"request ch {request.ch} {request.seq}+{request.count}", "used": False})
     for action in result.sends:
         pool.append({"time": action.time_ns, "data": action.args[1], "feeds": (action.args[0],),
@@ -463,6 +481,9 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
             else:
                 # take a retry if its range was open during the sweep before it
                 early = REQUEST_EARLY_NS // 8
+                if request is not None and ch in apart and \
+                        data == replay.request_frame(run.timeline.registers_at(tick), _Request(ch, seq, count)):
+                    continue
                 if request is None or not run.tracker.gaps.could_request(
                         ch, seq, count, tick - SWEEP_TICKS - early, tick + early) or \
                         data != replay.request_frame(run.timeline.registers_at(tick),
@@ -776,6 +797,130 @@ def compare_host(report, case, result, received, counted):
     if result.timeline.bridge_resets:
         detail += f", up to {flushed} flushed by bridge resets"
     report.result("host frames received or dropped", bound - flushed <= fates <= bound, detail)
+
+
+def check_request_wait(report, case, actual, run_end):
+    """Requests of the channels that the scenario names, from the feed and
+    transmitter pins alone. Every number that a frame opens above R must be
+    requested after the open, every request may ask only for numbers opened
+    before it, and the primary feed transmitter may stay idle no longer than
+    IDLE_LIMIT_NS while an open waits. A number filled by a later frame needs
+    no request. Reopenings below R and window closures are not modelled."""
+    wanted = case.meta.get("scenario", {}).get("request_wait")
+    if not wanted:
+        return
+    for ch in wanted["channels"]:
+        cfg = case.registers.channel(ch)
+        feed = cfg.primary
+        if cfg.time_limit * 8 < run_end:
+            report.result(f"ch {ch} request wait", False,
+                          f"CH_TIME_LIMIT {cfg.time_limit} closes windows within the run, which the check cannot judge")
+            continue
+
+        # find opens and fills at the feed pins
+        arrivals = sorted((item for items in case.feeds for item in items if item.ch == ch and not item.answer),
+                          key=lambda item: item.end_ns)
+        top = case.registers.staged_expect(ch)
+        opens, fills = [], []
+        for item in arrivals:
+            seq, count = item.fields["seq"], item.fields["cnt"]
+            if item.fields["eos"]:
+                continue
+            if seq > top:
+                opens.append({"lo": top, "hi": seq, "time": item.end_ns, "left": [(top, seq)], "done": None})
+            if count:
+                fills.append((item.end_ns, seq, seq + count))
+            top = max(top, seq + count)
+
+        # collect the channel's requests on both transmitters
+        requests = []
+        for port in (12, 13):
+            for start, data in actual[port]:
+                request = parse_request(data, case.registers)
+                if request is not None and request[0] == ch:
+                    requests.append((start, request[1], request[1] + request[2]))
+        requests.sort()
+        stray = [(start, lo, hi) for start, lo, hi in requests
+                 if uncovered([(lo, hi)], [(o["lo"], o["hi"]) for o in opens if o["time"] < start])]
+        detail = f"{len(requests)} requests"
+        if stray:
+            start, lo, hi = stray[0]
+            detail += f", {len(stray)} ask for numbers not yet opened, first {lo}+{hi - lo} at {start} ns"
+        report.result(f"ch {ch} requests ask for opened numbers", not stray, detail)
+
+        # follow each open until requests or fills cover it
+        steps = sorted([(start, lo, hi, True) for start, lo, hi in requests] +
+                       [(end, lo, hi, False) for end, lo, hi in fills])
+        for entry in opens:
+            for when, lo, hi, is_request in steps:
+                if when <= entry["time"]:
+                    continue
+                entry["left"] = uncovered(entry["left"], [(lo, hi)])
+                if not entry["left"]:
+                    entry["done"] = when
+                    entry["requested"] = is_request
+                    break
+        waiting = [entry for entry in opens if entry["done"] is None]
+        longest = max(opens, key=lambda entry: (entry["done"] or run_end) - entry["time"], default=None)
+        detail = f"{len(opens)} opens of {sum(o['hi'] - o['lo'] for o in opens)} numbers"
+        if longest is not None:
+            detail += (f", longest wait {(longest['done'] or run_end) - longest['time']} ns "
+                       f"for {longest['lo']}+{longest['hi'] - longest['lo']}")
+        if waiting:
+            detail += f", {len(waiting)} never requested, first {waiting[0]['lo']}+{waiting[0]['hi'] - waiting[0]['lo']}"
+        report.result(f"ch {ch} opened numbers requested", not waiting, detail)
+
+        # look for opens overtaken by later ones, which a deferred request is
+        overtaken, earliest = 0, None
+        for entry in reversed(opens):
+            if entry["done"] is None or not entry.get("requested"):
+                continue
+            if earliest is not None and earliest < entry["done"]:
+                overtaken += 1
+            earliest = entry["done"] if earliest is None else min(earliest, entry["done"])
+        least = wanted.get("least_overtaken", 0)
+        report.result(f"ch {ch} opens requested after a later open", overtaken >= least,
+                      f"{overtaken}, at least {least} wanted")
+
+        # measure the idle stretches of the primary transmitter while an open waits
+        idle, free = [], 0
+        for start, data in sorted(actual[12 + feed]):
+            if start > free:
+                idle.append((free, start))
+            free = max(free, start + (len(data) + 12) * 8)
+        idle.append((free, max(free, run_end)))
+        spans = merge_spans([(entry["time"] + OPEN_NS, entry["done"] or run_end) for entry in opens])
+        worst = (0, 0, 0)
+        for low, high in idle:
+            for first, last in spans:
+                start, end = max(low, first), min(high, last)
+                if end - start > worst[0]:
+                    worst = (end - start, start, end)
+        length, start, end = worst
+        held = [entry for entry in opens if entry["time"] + OPEN_NS <= start and (entry["done"] or run_end) >= end]
+        detail = f"longest {length} ns, limit {IDLE_LIMIT_NS} ns"
+        if length:
+            detail += (f", from {start} to {end} ns with {len(held)} opens waiting"
+                       + (f", first {held[0]['lo']}+{held[0]['hi'] - held[0]['lo']}" if held else ""))
+        report.result(f"ch {ch} transmitter {'AB'[feed]} idle while an open waits", length <= IDLE_LIMIT_NS, detail)
+
+
+def uncovered(spans, cuts):
+    """Parts of the half-open spans that no cut covers."""
+    for lo, hi in cuts:
+        spans = [piece for start, end in spans
+                 for piece in ((start, min(end, lo)), (max(start, hi), end)) if piece[0] < piece[1]]
+    return spans
+
+
+def merge_spans(spans):
+    merged = []
+    for start, end in sorted(spans):
+        if merged and start <= merged[-1][1]:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], end))
+        elif start < end:
+            merged.append((start, end))
+    return merged
 
 
 def check_spacing(report, case, events):
@@ -1234,7 +1379,10 @@ def check(directory):
             dropped[port], pairs[port], flushed[port] = compare_port(
                 report, port, result.ports[port], actual[port], slow, lag_events[port])
     result.requests = [request for run in results for request in run.requests]
-    observed, lost = compare_transmitters(report, result, actual, resets, cuts, results)
+    apart = set(case.meta.get("scenario", {}).get("request_wait", {}).get("channels", []))
+    observed, lost = compare_transmitters(report, result, actual, resets, cuts, results, apart)
+    check_request_wait(report, case, actual,
+                       max([run_end] + [item.end_ns for items in case.feeds for item in items]))
     compare_stats(report, result, counted, dropped, lag_events, observed, flushed, lost)
     check_slots(report, results, actual, counted, slow)
     compare_host(report, case, result, received, counted)
