@@ -255,6 +255,14 @@ Key                    Check
                        channel frames of both feed files
 ``delivered``          ports that must carry every packet of a channel once,
                        in sequence order
+``request_wait``       first requests of the named channels, judged from the
+                       pins alone instead of against the model's request
+                       times: every number that a frame opens above ``R`` is
+                       requested after the open, no request asks for a number
+                       not yet opened, the primary feed transmitter is never
+                       idle for longer than the limit of the checker while an
+                       open waits, and at least ``least_overtaken`` opens are
+                       requested after a later open, as a deferred one is
 =====================  ======================================================
 
 A few checks follow from the actions alone. A heartbeat at ``E`` from the
@@ -300,6 +308,10 @@ g4_hold_back_counts    heartbeats at line rate that each open a range of a
                        channel with 49 ranges, until the gap unit holds the
                        tracker back, with every frame counted and another
                        channel's packets delivered
+g5_deferred_requests   400 opens of one channel at twice the request rate,
+                       so that the later opens are deferred, followed by fills
+                       at line rate that walk the 41 ranges of another
+                       channel (a listed miss)
 w1_zero_limits         five one-message gaps on each of three channels with
                        CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
                        counted as exactly one loss and one closure
@@ -338,6 +350,15 @@ and requests" in the engine specification, the tracker is held back for at
 most the last 162 us of the storm, in which each feed buffer gains at most 58
 frames (about 240 of its 512 words). A port that keeps its frames in the feed
 buffer while the tracker is held back therefore loses none there.
+
+The model sends every first request at its open, so it cannot place a
+deferred one. g5_deferred_requests therefore judges the requests of channel 1
+with the ``request_wait`` key. The request queue cannot be seen at the pins,
+but a transmitter that stays idle for longer than one request slot has an
+empty queue. While an open waits, transmitter A may therefore stay idle for
+no longer than the figure of "Gap ranges and requests" for a deferred first
+request and one request slot, 12,826 ns with the clock offsets
+(``IDLE_LIMIT_NS`` in ``model/check.py``).
 
 A comparison with the model alone cannot see a loss counted twice, because
 the model and the tracker follow the same rules. w1_zero_limits therefore
