@@ -342,6 +342,10 @@ retry is accepted only for a range that was open in the 4,096 cycles before
 it, so g2_closure_storm keeps CH_RETRY at 2,500 for 120 us after the closure
 before it sets it to 0 to end the run.
 
+The case files of g4_hold_back_counts and g5_deferred_requests are generated
+by the scripts of the same name in ``tests/gen``, whose first lines give the
+command that writes them.
+
 In g4_hold_back_counts the gap unit's operation queue fills on purpose, so a
 first request of channel 0 can leave long after the tracker decided its gap.
 The case therefore judges those requests by their numbers, and the time
