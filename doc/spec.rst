@@ -164,30 +164,44 @@ bank b. A new range is requested at once, whatever the state of its bank, and
 then again every CH_RETRY core cycles until it is filled or closed. A
 CH_RETRY of zero sends each range once. A retry falls due CH_RETRY cycles
 after the previous request of the range. Due ranges are found by a scan that
-passes an unused entry in two core cycles and reads a used one in seven. With
-the 80 ranges of the bound, a retry therefore leaves within about 1,450 core
-cycles after it falls due, unless operations or a full request queue hold the
-scan up. With all 512 entries used the figure would be 3,600 cycles.
+passes an unused entry in two core cycles and reads a used one in seven, and
+one lap of the scan over the 512 entries takes about 1,450 core cycles with
+the 80 ranges of the bound (3,600 with all 512 entries used). A retry
+therefore leaves within one lap after it falls due, unless operations or a
+full request queue hold the scan up.
 
 The builder takes requests from a queue of 16. An open that finds this queue
 full is still taken at once and its range kept, but its first request is
 deferred. The range is marked, and the scan takes a marked range as due
 whatever its due time and CH_RETRY, sends it once the queue has room and
 clears the mark. The range then falls due CH_RETRY cycles later as usual, or
-never with a CH_RETRY of zero. A deferred first request therefore leaves
-within the scan figures above (about 1,450 core cycles with the 80 ranges of
-the bound) after the request queue has room. The scan serves due ranges in
-the order it reaches them, so a marked range does not overtake a due retry
-that the scan reaches first.
+never with a CH_RETRY of zero.
+
+The unit counts the marked ranges of every channel. When the request queue
+runs empty while a range is marked, the scan runs ahead of the queued
+operations for as long as a marked range is left and the request queue has
+room. A deferred first request therefore enters the request queue within one
+lap of the scan and the operation in progress, about 1,450 + 67 = 1,520 core
+cycles with the 80 ranges of the bound (3,670 with all 512 entries used),
+after the request queue runs empty, whatever operations arrive meanwhile. If
+the request queue fills again first, the transmitters have at least 16
+requests to send, and the scan goes on when the queue next runs empty. While
+the request queue holds requests, operations go first and the scan moves only
+in idle cycles. The scan serves due ranges in the order it reaches them, so a
+marked range does not overtake a due retry that the scan reaches first, and
+a run ahead also sends the due retries that it passes.
 
 An open that overlaps or touches a range of the same channel is merged with
-it, and with every other range it overlaps or touches, into one range. The
-first request covers exactly the opened numbers, and later retries cover the
-merged range. A merged range falls due at the earliest due time of its
-parts, so no part waits longer for its retry than it would alone, and it is
-marked if any part is. A fill cuts the filled numbers out of every range of
-the channel, and a fill inside a range splits it in two, both keeping its due
-time and mark.
+it, and with every other range it overlaps or touches, into one range. An
+open that is requested at once asks for exactly the opened numbers, and later
+retries cover the merged range. A deferred first request asks for the range
+as the scan finds it. That range contains every open and range merged into it
+since, including numbers already requested, and leaves out the numbers that
+fills have cut from it. A merged range falls due at the earliest due time of
+its parts, so no part waits longer for its retry than it would alone, and it
+is marked if any part is. A fill cuts the filled numbers out of every range
+of the channel, and a fill inside a range splits it in two, both keeping its
+due time and mark.
 
 A request asks for at most 65,535 messages, so a longer range is sent as
 consecutive requests of 65,535 messages and one for the rest. A range makes
@@ -206,16 +220,18 @@ is the end of that operation, itself a fill) is merged into it. When ``E`` of
 a channel advances faster than the unit walks its ranges, every fill that
 arrives during one walk therefore joins the next walk, and the unit keeps
 pace. An open of another channel that arrives meanwhile waits for at most the
-walk in progress and one more.
+walk in progress and one more, and also for a run ahead of the scan (at most
+one lap) if one starts before it is taken.
 
 The tracker takes no event while the queue has fewer than 15 free entries,
 because any event can make an operation, so no operation is ever dropped.
 "Gap operation queue" under "Sizes and margins" derives the figure. Held back
 this way, descriptors wait in the classifier and frames in the feed buffers,
 and a frame that then finds no room in its feed buffer becomes kind 5 as
-described under "Feed ports". No operation waits for the request queue, so
-the rate of operations depends only on the walks of the unit, also while
-both feeds are down.
+described under "Feed ports". Operations wait for the scan only while it runs
+ahead and never for a full request queue. While both feeds are down the
+request queue stays full once it has filled, so the rate of operations then
+depends only on the walks of the unit.
 
 Global counter 5 counts an open that finds its bank full, which is not kept,
 and a fill that would split a range in a full bank, which leaves the range
@@ -696,21 +712,27 @@ before that cycle up to the third cycle after it, 14 in all, can still be
 written after the count, and the operation that waits in ``pend`` can be one
 more. Each event makes at most one operation and a merge only removes one,
 so a count of 497 or less leaves room for all of them. The unit drives
-``gap_room`` high exactly while its count is 497 or less.
+``gap_room`` high exactly while its count is 497 or less. The margin counts
+operations between the count and the write, whatever the unit does
+meanwhile, so it still holds while the scan runs ahead of the queue.
 
 A 135-bit queue word takes four DP16KD at every depth up to 512, so the full
 depth costs no more memory than a shorter queue would. The queue fills only
-while operations come faster than the unit works for a long time, and the
-request transmitters play no part in that, because an open that finds the
-request queue full is deferred and does not wait. Both feeds full of minimum
-frames, each frame making one operation that no merge removes, give one
-operation every 42 cycles. Each request leaves in an 84-cycle wire slot of
-its transmitter, so with every such operation an open the request queue fills
-and most first requests are deferred. A channel with 49 ranges takes 67
-cycles for each operation, so the queue gains an entry in about 112 cycles
-and reaches 497 entries after about 56,000 cycles (450 us). The tracker then
-takes events at the rate of the unit. With fewer ranges per channel the unit
-keeps pace, and the queue stays nearly empty.
+while operations come faster than the unit works for a long time. An open
+that finds the request queue full is deferred and does not wait, and the
+scan runs ahead of operations only after the request queue has run empty.
+Both feeds full of minimum frames, each frame making one operation that no
+merge removes, give one operation every 42 cycles. Each request leaves in an
+84-cycle wire slot of its transmitter, so with every such operation an open
+the request queue fills, stays full, and most first requests are deferred.
+The scan then never runs ahead. A channel with 49 ranges takes 67 cycles for
+each operation, so the queue gains an entry in about 112 cycles and reaches
+497 entries after about 56,000 cycles (450 us). The tracker then takes
+events at the rate of the unit. With fewer ranges per channel the unit keeps
+pace, and the queue stays nearly empty. Once the opens stop, the request
+queue runs empty and the scan sends the deferred requests. One run ahead
+holds the operations back for at most one lap of about 1,450 cycles, in
+which at most 35 operations arrive at the 42-cycle spacing.
 
 Statistics events
 ~~~~~~~~~~~~~~~~~

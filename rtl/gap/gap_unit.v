@@ -236,12 +236,6 @@ module gap_unit (
     wire [2:0]  cur_bank = cur_ch[4:2];
     wire [1:0]  cur_sub  = cur_ch[1:0];
 
-    // hold the last operation back while the unit is busy
-    // The flag is a cycle old, so that the push starts from registers. A
-    // push a cycle early or late only changes which fills merge.
-    always @(posedge clk)
-        unit_waiting <= !rst && state == S_IDLE && op_empty;
-
     // channel masks and bank masks of used entries, cleared while in reset
     reg  [63:0] used_mem [0:7];
     reg  [2:0]  used_bank;
@@ -420,6 +414,50 @@ module gap_unit (
     reg         scan_looked;
     reg         scan_used;
 
+    // deferred marks counted per channel
+    // A walk reads every range of its channel, so it counts the marks it
+    // keeps and writes the count afresh. A close clears the count, and the
+    // scan takes one off for each mark it sends.
+    reg  [6:0]  mark_count [0:31];
+    reg  [31:0] marked;
+    reg         marks_any;
+    reg  [6:0]  walk_marks;
+    reg  [6:0]  scan_marks;
+    reg         mark_we;
+    reg  [4:0]  mark_ch;
+    reg  [6:0]  mark_value;
+    reg         scan_ahead;
+    wire        scan_first = scan_ahead && !job_full;
+
+    always @(posedge clk) begin
+        if (rst)
+            mark_count[clear_ch] <= 7'd0;
+        else if (mark_we)
+            mark_count[mark_ch] <= mark_value;
+        if (rst)
+            marked <= 32'd0;
+        else if (mark_we)
+            marked[mark_ch] <= mark_value != 7'd0;
+        marks_any  <= !rst && (|marked);
+        scan_marks <= mark_count[scan_ch];
+    end
+
+    // run the scan ahead of queued operations once the request queue is empty
+    // It then goes on while a mark is left and the queue has room. While the
+    // queue holds requests the transmitters have work, and operations go
+    // first.
+    always @(posedge clk)
+        if (rst || !marks_any || job_full)
+            scan_ahead <= 1'b0;
+        else if (job_empty)
+            scan_ahead <= 1'b1;
+
+    // hold the last operation back while the unit is busy or the scan runs ahead
+    // The flag is a cycle old, so that the push starts from registers. A
+    // push a cycle early or late only changes which fills merge.
+    always @(posedge clk)
+        unit_waiting <= !rst && state == S_IDLE && op_empty && !scan_first;
+
     // take the channel's entries before the walk, then change one entry a cycle
     // The entry comes decoded into its group and bit, so no decoder sits in
     // front of the 64 mask flip-flops.
@@ -442,6 +480,7 @@ module gap_unit (
         job_push   <= 1'b0;
         mask_we    <= 1'b0;
         range_lost <= 1'b0;
+        mark_we    <= 1'b0;
         issue      <= 1'b0;
         mask_group <= 8'd0;
         flight     <= {flight[1:0], issue};
@@ -459,7 +498,7 @@ module gap_unit (
                 S_IDLE: begin
                     rd_addr <= scan;
 
-                    if (!op_empty && !op_pop) begin
+                    if (!op_empty && !op_pop && !scan_first) begin
                         op_pop    <= 1'b1;
                         cur_op    <= head_op;
                         cur_ch    <= head_ch;
@@ -507,7 +546,10 @@ module gap_unit (
                         job_push <= 1'b1;
                 end
 
-                S_CLOSE: state <= S_MASK;
+                S_CLOSE: begin
+                    mark_value <= 7'd0;
+                    state      <= S_MASK;
+                end
 
                 S_WALK_INIT: begin
                     walk_bits  <= chan_old;
@@ -520,6 +562,7 @@ module gap_unit (
                     union_hi   <= (cur_op == `GAP_FILL) ? cur_lo : cur_hi;
                     union_due  <= retry_due;
                     union_deferred <= opening && deferred;
+                    walk_marks <= 7'd0;
                     state      <= S_WALK;
                 end
 
@@ -541,9 +584,11 @@ module gap_unit (
                     set_now   <= (opening && (absorbed || free_any)) || split_wait;
                     set_entry <= absorbed ? first_absorbed : free_entry;
 
-                    // clear the entry of a removed range a cycle after the decision
+                    // clear the entry of a removed range a cycle after the decision, and count the marks kept
                     if (act && hit && (opening || (covers_front && covers_back)))
                         mask_group <= 8'd1 << act_entry[5:3];
+                    else if (act && act_deferred)
+                        walk_marks <= walk_marks + 7'd1;
                     mask_bit   <= 8'd1 << act_entry[2:0];
                     mask_value <= 1'b0;
 
@@ -581,7 +626,8 @@ module gap_unit (
 
                 // write the merged range or the back of a split
                 S_END: begin
-                    state   <= S_MASK;
+                    state      <= S_MASK;
+                    mark_value <= walk_marks + {6'd0, set_now && union_deferred};
                     wr_addr <= {cur_bank, set_entry};
                     if (!opening)
                         union_hi <= split_hi;
@@ -600,6 +646,8 @@ module gap_unit (
 
                 S_MASK: begin
                     mask_we <= 1'b1;
+                    mark_we <= 1'b1;
+                    mark_ch <= cur_ch;
                     state   <= S_IDLE;
                 end
 
@@ -634,9 +682,12 @@ module gap_unit (
                         scan       <= scan + 9'd1;
                         scan_ready <= scan[5:0] != 6'd63;
                     end
+                    mark_ch    <= scan_ch;
+                    mark_value <= scan_marks - 7'd1;
                     if (scan_send && !job_full) begin
                         due_we   <= 1'b1;
                         job_push <= 1'b1;
+                        mark_we  <= entry_deferred;
                     end
                 end
 

@@ -520,6 +520,10 @@ module tb_gap_unit;
     // a retry interval of 1,000 and a scan of about 1,300 cycles fit a round
     localparam ROUND = 3000;
 
+    // A lap of the scan with the 80 ranges of the bound, and the longest walk.
+    localparam SCAN_LAP = 1450;
+    localparam MAX_WALK = 67;
+
     // test cases
     logic [31:0] value;
     bit          answered;
@@ -545,6 +549,31 @@ module tb_gap_unit;
             full_pushes = full_pushes + 1;
         if (dut.op_count > most_queued)
             most_queued = dut.op_count;
+    end
+
+    // compare each written mark count with the marks of its channel's ranges
+    // The count and the entry changes land on the same edge, so the check
+    // reads both at the falling edge after it.
+    bit         mark_written = 0;
+    logic [4:0] mark_written_ch;
+
+    always @(posedge clk) begin
+        mark_written    <= !rst && dut.mark_we;
+        mark_written_ch <= dut.mark_ch;
+    end
+
+    always @(negedge clk) begin : mark_check
+        integer e, count;
+        logic [63:0] entries;
+        if (mark_written && !rst) begin
+            entries = dut.chan_mem[mark_written_ch];
+            count = 0;
+            for (e = 0; e < 64; e = e + 1)
+                if (entries[e] && dut.due_mem[{mark_written_ch[4:2], e[5:0]}][32])
+                    count = count + 1;
+            check_eq(dut.mark_count[mark_written_ch], count, $sformatf("mark count of channel %0d", mark_written_ch));
+            check_eq(dut.marked[mark_written_ch], count != 0, $sformatf("mark flag of channel %0d", mark_written_ch));
+        end
     end
 
     // The tracker sees gap_room two registers late and its operation reaches
@@ -1203,6 +1232,100 @@ module tb_gap_unit;
         check_eq(lost_events(stat_mark), 0, "lost operation events");
         check_stats(mark, stat_mark);
         gap(`GAP_CLOSE, 22, 0, 0);
+        idle(20);
+        case_end();
+
+        // Opens deferred behind a blocked transmitter, then fills of a
+        // channel with 40 ranges at the 42-cycle spacing of both feeds, so
+        // that an operation always waits when a walk ends. Once the request
+        // queue runs empty, every deferred range must enter it within one
+        // lap of the scan and one operation, while the fills go on.
+        case_begin("deferred_behind_fills");
+        set_channel(8, 0, 32'd100_000_000);
+        set_channel(13, 0, 0);
+        for (k = 0; k < 40; k = k + 1)
+            gap_spaced(`GAP_OPEN, 8, 64'd100000 + 20 * k, 64'd100010 + 20 * k);
+        idle(2000);
+        fifo_block[0] = 1;
+        begin_frames();
+        for (k = 0; k < 24; k = k + 1)
+            gap_spaced(`GAP_OPEN, 13, 64'd500 + 10 * k, 64'd505 + 10 * k);
+        n = dut.mark_count[13];
+        $display("INFO %0d ns: %0d of 24 opens deferred", $time, n);
+        check(n > 0, "no open deferred behind the blocked transmitter");
+        begin
+            longint room_tick, last_push, fills_end;
+            integer pushed, deferred;
+            deferred = n;
+            room_tick = -1;
+            last_push = -1;
+            fills_end = -1;
+            pushed = 0;
+            fork
+                begin
+                    for (k = 0; k < 400; k = k + 1) begin
+                        gap(`GAP_FILL, 8, 64'd1 + k, 64'd2 + k);
+                        idle(40);
+                    end
+                    fills_end = tick;
+                end
+                begin
+                    idle(2000);
+                    fifo_block[0] = 0;
+                    while (!dut.job_empty)
+                        @(posedge clk);
+                    room_tick = tick;
+                    while (fills_end < 0) begin
+                        @(posedge clk);
+                        if (dut.job_push && dut.job_ch == 5'd13 && dut.state == 4'd0) begin
+                            pushed = pushed + 1;
+                            last_push = tick;
+                        end
+                    end
+                end
+            join
+            $display("INFO %0d ns: %0d deferred ranges queued, the last %0d cycles after the request queue ran empty, fills ended %0d cycles after it",
+                     $time, pushed, last_push - room_tick, fills_end - room_tick);
+            check_eq(pushed, deferred, "deferred ranges queued while the fills went on");
+            check(last_push >= 0 && last_push - room_tick <= SCAN_LAP + MAX_WALK,
+                  $sformatf("last deferred range queued %0d cycles after the request queue ran empty", last_push - room_tick));
+        end
+
+        // every range of channel 13 requested once, and the fills cut nothing
+        idle(2000);
+        expected_clear();
+        for (k = 0; k < 24; k = k + 1)
+            expected_add(500 + 10 * k, 505 + 10 * k);
+        begin
+            integer seen [$];
+            integer r, hit;
+            longint seq, count;
+            logic [1023:0] bytes;
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                seen.push_back(0);
+            for (k = mark; k < frame_bytes.size(); k = k + 1) begin
+                if (frame_channel(k) != 13)
+                    continue;
+                bytes = frame_bytes[k];
+                seq = {bytes[8*52 +: 8], bytes[8*53 +: 8], bytes[8*54 +: 8], bytes[8*55 +: 8],
+                       bytes[8*56 +: 8], bytes[8*57 +: 8], bytes[8*58 +: 8], bytes[8*59 +: 8]};
+                count = {bytes[8*60 +: 8], bytes[8*61 +: 8]};
+                hit = 0;
+                for (r = 0; r < range_lo.size(); r = r + 1)
+                    if (seq == range_lo[r] && count == range_hi[r] - range_lo[r]) begin
+                        seen[r] = seen[r] + 1;
+                        hit = 1;
+                        check_request(k, 0, 13, seq, count);
+                    end
+                check(hit, $sformatf("request %0d+%0d is of no opened range", seq, count));
+            end
+            for (r = 0; r < range_lo.size(); r = r + 1)
+                check_eq(seen[r], 1, $sformatf("requests of range %0d to %0d", range_lo[r], range_hi[r]));
+        end
+        check_eq(lost_events(stat_mark), 0, "lost operation events");
+        check_stats(mark, stat_mark);
+        gap(`GAP_CLOSE, 8, 0, 0);
+        gap(`GAP_CLOSE, 13, 0, 0);
         idle(20);
         case_end();
 
