@@ -208,7 +208,8 @@ consecutive requests of 65,535 messages and one for the rest. A range makes
 at most 16 requests in one turn.
 
 The gap unit carries out one operation at a time from an input queue of 512.
-The queue is held in four block RAMs, and its head word and flags reach the
+The queue is held in four block RAMs and written from registers in the cycle
+after an operation is pushed, and its head word and flags then reach the
 unit in the same cycles as they would from LUT RAM. A close takes 5 core
 cycles. An open or a fill reads every range of its channel, one per cycle,
 and takes 11 to 18 cycles more than the channel has ranges, which is at most

@@ -179,9 +179,20 @@ module gap_unit (
         end
     end
 
+    // write the queue from registers a cycle after the push
+    // The count below already holds the operation, so the margin is
+    // unchanged, and the unit only sees it a cycle later.
+    reg          op_write;
+    reg  [134:0] op_word;
+
+    always @(posedge clk) begin
+        op_write <= !rst && op_push;
+        op_word  <= pend;
+    end
+
     sync_fifo #(.WIDTH(135), .DEPTH_LOG2(9), .BLOCK_RAM(1)) op_queue (
         .clk(clk), .rst(rst),
-        .w_en(op_push), .w_data(pend), .w_full(op_full),
+        .w_en(op_write), .w_data(op_word), .w_full(op_full),
         .r_en(op_pop), .r_data(op_head), .r_empty(op_empty)
     );
 
@@ -335,10 +346,15 @@ module gap_unit (
     // does not merge it with the other adders on now and move the walk's
     // selection in front of it.
     (* keep *) wire [31:0] retry_due = now + retry_cur;
-    reg         nonempty;
+
+    // compare the range ends in halves, and join them where the result is used
+    reg         high_above, high_equal, low_above;
+    wire        nonempty = high_above || (high_equal && low_above);
 
     always @(posedge clk) begin
-        nonempty       <= cur_hi > cur_lo;
+        high_above     <= cur_hi[63:32] > cur_lo[63:32];
+        high_equal     <= cur_hi[63:32] == cur_lo[63:32];
+        low_above      <= cur_hi[31:0] > cur_lo[31:0];
         entry_lo       <= mem_rdata[127:64];
         entry_hi       <= mem_rdata[63:0];
         entry_due      <= due_rdata[31:0];
@@ -396,6 +412,8 @@ module gap_unit (
     // merge and split results
     reg         split_wait;
     reg  [63:0] split_hi;
+    reg  [31:0] split_due;
+    reg         split_deferred;
     reg         absorbed;
     reg  [5:0]  first_absorbed;
     wire [31:0] due_gap = act_due - union_due;
@@ -414,32 +432,39 @@ module gap_unit (
     reg         scan_looked;
     reg         scan_used;
 
-    // deferred marks counted per channel
+    // deferred marks counted per channel, and the channels with marks
     // A walk reads every range of its channel, so it counts the marks it
     // keeps and writes the count afresh. A close clears the count, and the
-    // scan takes one off for each mark it sends.
+    // scan takes one off for each mark it sends. The old count is read in
+    // the cycle before each write, the scan's in S_SCAN_COMPARE and an
+    // operation's in S_END or S_CLOSE.
     reg  [6:0]  mark_count [0:31];
-    reg  [31:0] marked;
+    reg  [6:0]  count_q;
+    reg  [5:0]  marked_channels;
     reg         marks_any;
     reg  [6:0]  walk_marks;
-    reg  [6:0]  scan_marks;
     reg         mark_we;
     reg  [4:0]  mark_ch;
     reg  [6:0]  mark_value;
+    reg         mark_was_set;
     reg         scan_ahead;
     wire        scan_first = scan_ahead && !job_full;
+    wire        mark_set   = mark_value != 7'd0;
 
     always @(posedge clk) begin
         if (rst)
             mark_count[clear_ch] <= 7'd0;
         else if (mark_we)
             mark_count[mark_ch] <= mark_value;
+        count_q <= mark_count[state == S_SCAN_COMPARE ? scan_ch : cur_ch];
+
         if (rst)
-            marked <= 32'd0;
-        else if (mark_we)
-            marked[mark_ch] <= mark_value != 7'd0;
-        marks_any  <= !rst && (|marked);
-        scan_marks <= mark_count[scan_ch];
+            marked_channels <= 6'd0;
+        else if (mark_we && mark_set && !mark_was_set)
+            marked_channels <= marked_channels + 6'd1;
+        else if (mark_we && !mark_set && mark_was_set)
+            marked_channels <= marked_channels - 6'd1;
+        marks_any <= !rst && marked_channels != 6'd0;
     end
 
     // run the scan ahead of queued operations once the request queue is empty
@@ -593,7 +618,15 @@ module gap_unit (
                     mask_value <= 1'b0;
 
                     // cut the front or the back, or keep the front and write the back at the end
+                    // A fill that splits a range hits no other, so the back
+                    // is taken from every range a fill hits, which keeps the
+                    // cut decision off these registers.
                     wr_addr <= {cur_bank, act_entry};
+                    if (act && hit && !opening) begin
+                        split_hi       <= act_hi;
+                        split_due      <= act_due;
+                        split_deferred <= act_deferred;
+                    end
                     if (act && hit && !opening && !(covers_front && covers_back)) begin
                         if (covers_front) begin
                             lo_we <= 1'b1;
@@ -602,9 +635,6 @@ module gap_unit (
                         end else if (free_any) begin
                             hi_we      <= 1'b1;
                             split_wait <= 1'b1;
-                            split_hi   <= act_hi;
-                            union_due  <= act_due;
-                            union_deferred <= act_deferred;
                         end else begin
                             range_lost <= 1'b1;
                         end
@@ -627,10 +657,13 @@ module gap_unit (
                 // write the merged range or the back of a split
                 S_END: begin
                     state      <= S_MASK;
-                    mark_value <= walk_marks + {6'd0, set_now && union_deferred};
+                    mark_value <= walk_marks + {6'd0, set_now && (opening ? union_deferred : split_deferred)};
                     wr_addr <= {cur_bank, set_entry};
-                    if (!opening)
-                        union_hi <= split_hi;
+                    if (!opening) begin
+                        union_hi       <= split_hi;
+                        union_due      <= split_due;
+                        union_deferred <= split_deferred;
+                    end
                     if (set_now)
                         mask_group <= 8'd1 << set_entry[5:3];
                     mask_bit   <= 8'd1 << set_entry[2:0];
@@ -645,10 +678,11 @@ module gap_unit (
                 end
 
                 S_MASK: begin
-                    mask_we <= 1'b1;
-                    mark_we <= 1'b1;
-                    mark_ch <= cur_ch;
-                    state   <= S_IDLE;
+                    mask_we      <= 1'b1;
+                    mark_we      <= 1'b1;
+                    mark_ch      <= cur_ch;
+                    mark_was_set <= count_q != 7'd0;
+                    state        <= S_IDLE;
                 end
 
                 S_SCAN_LOOK: begin
@@ -682,8 +716,9 @@ module gap_unit (
                         scan       <= scan + 9'd1;
                         scan_ready <= scan[5:0] != 6'd63;
                     end
-                    mark_ch    <= scan_ch;
-                    mark_value <= scan_marks - 7'd1;
+                    mark_ch      <= scan_ch;
+                    mark_value   <= count_q - 7'd1;
+                    mark_was_set <= 1'b1;
                     if (scan_send && !job_full) begin
                         due_we   <= 1'b1;
                         job_push <= 1'b1;
@@ -702,15 +737,17 @@ module gap_unit (
     // address, where the distributed RAM gave it a cycle later. A write that
     // would land in the cycle of such a read is held back a cycle, so the
     // zero flag still sees the word before the write, and the interval
-    // takes the written word from the held one. Register writes come many
-    // cycles apart, so a held write never meets the next one.
+    // takes the written word from the held one if it was for the channel
+    // read. The hold does not look at the channel, to keep the channel
+    // compare off the table's write path. Register writes come many cycles
+    // apart, so a held write never meets the next one.
     wire [4:0]  retry_addr = (state == S_SCAN_RETRY) ? scan_ch : cur_ch;
     wire        retry_read = state == S_START || state == S_SCAN_RETRY;
     wire        retry_we   = set_any && (rst || rb_offset == 5'd10);
-    wire        retry_hold = retry_we && !rst && retry_read && set_ch == retry_addr;
+    wire        retry_hold = retry_we && !rst && retry_read;
     wire [32:0] retry_in   = {set_data != 32'd0, set_data};
     wire [32:0] retry_word;
-    reg         retry_held, retry_held_q;
+    reg         retry_held, retry_held_same, retry_held_q;
     reg  [4:0]  retry_held_ch;
     reg  [32:0] retry_held_word;
     reg  [31:0] retry_held_word_q;
@@ -725,9 +762,10 @@ module gap_unit (
 
     always @(posedge clk) begin
         retry_held        <= retry_hold;
+        retry_held_same   <= retry_hold && set_ch == retry_addr;
         retry_held_ch     <= set_ch;
         retry_held_word   <= retry_in;
-        retry_held_q      <= retry_held;
+        retry_held_q      <= retry_held_same;
         retry_held_word_q <= retry_held_word[31:0];
     end
 
@@ -817,8 +855,21 @@ module gap_unit (
     reg        host_feed;
     wire [9:0] free_a = ftx_free[9:0];
     wire [9:0] free_b = ftx_free[19:10];
-    wire [9:0] req_room  = req_feed ? free_b : free_a;
-    wire [9:0] host_room = htx_feed ? free_b : free_a;
+
+    // test each FIFO's room a cycle ahead
+    // A flag misses the words written in the two cycles before a start, so
+    // it asks for two words more than the four of a request or the longest
+    // host frame.
+    reg        req_room_a, req_room_b, host_room_a, host_room_b;
+    wire       req_room  = req_feed ? req_room_b : req_room_a;
+    wire       host_room = htx_feed ? host_room_b : host_room_a;
+
+    always @(posedge clk) begin
+        req_room_a  <= free_a >= 10'd6;
+        req_room_b  <= free_b >= 10'd6;
+        host_room_a <= free_a >= MAX_FRAME_WORDS + 10'd2;
+        host_room_b <= free_b >= MAX_FRAME_WORDS + 10'd2;
+    end
 
     // a word that starts no frame is taken and dropped
     assign htx_ready = (tx_state == T_HOST) || (tx_state == T_IDLE && htx_valid && !htx_word[`EW_SOP]);
@@ -905,10 +956,10 @@ module gap_unit (
 
             case (tx_state)
                 T_IDLE: begin
-                    if (building && req_ready && req_room >= 10'd4) begin
+                    if (building && req_ready && req_room) begin
                         tx_state   <= T_REQUEST;
                         word_index <= 2'd0;
-                    end else if (htx_valid && htx_word[`EW_SOP] && host_room >= MAX_FRAME_WORDS) begin
+                    end else if (htx_valid && htx_word[`EW_SOP] && host_room) begin
                         tx_state  <= T_HOST;
                         host_feed <= htx_feed;
                     end
@@ -1031,7 +1082,7 @@ module gap_unit (
     always @(posedge clk) begin
         if (!rst && retry_held && retry_we)
             $display("ERROR gap_unit: CH_RETRY write in the cycle after a held one");
-        if (!rst && op_push && op_full)
+        if (!rst && op_write && op_full)
             $display("ERROR gap_unit: operation pushed into a full queue");
     end
 `endif

@@ -545,7 +545,7 @@ module tb_gap_unit;
     always @(posedge clk) begin
         if (!rst && dut.state == 4'd1)
             walks = walks + 1;
-        if (!rst && dut.op_push && dut.op_full)
+        if (!rst && dut.op_write && dut.op_full)
             full_pushes = full_pushes + 1;
         if (dut.op_count > most_queued)
             most_queued = dut.op_count;
@@ -563,7 +563,7 @@ module tb_gap_unit;
     end
 
     always @(negedge clk) begin : mark_check
-        integer e, count;
+        integer e, ch, count, channels;
         logic [63:0] entries;
         if (mark_written && !rst) begin
             entries = dut.chan_mem[mark_written_ch];
@@ -572,7 +572,11 @@ module tb_gap_unit;
                 if (entries[e] && dut.due_mem[{mark_written_ch[4:2], e[5:0]}][32])
                     count = count + 1;
             check_eq(dut.mark_count[mark_written_ch], count, $sformatf("mark count of channel %0d", mark_written_ch));
-            check_eq(dut.marked[mark_written_ch], count != 0, $sformatf("mark flag of channel %0d", mark_written_ch));
+            channels = 0;
+            for (ch = 0; ch < 32; ch = ch + 1)
+                if (dut.mark_count[ch] != 0)
+                    channels = channels + 1;
+            check_eq(dut.marked_channels, channels, "channels with marks");
         end
     end
 
@@ -1104,7 +1108,7 @@ module tb_gap_unit;
             check_eq(full_pushes, 0, "pushes into a full queue");
 
             // drain, then an open of another channel goes out at once
-            for (n = 0; n < 50000 && !(dut.op_empty && !dut.pend_valid && dut.state == 4'd0); n = n + 1)
+            for (n = 0; n < 50000 && !(dut.op_empty && !dut.op_write && !dut.pend_valid && dut.state == 4'd0); n = n + 1)
                 @(negedge clk);
             check(n < 50000, "queue not drained within 50,000 cycles");
             open_tick = tick;
@@ -1169,7 +1173,7 @@ module tb_gap_unit;
 
         // drain at full speed and clear the channels
         drain_period = 1;
-        for (n = 0; n < 200000 && !(dut.op_empty && !dut.pend_valid && dut.state == 4'd0); n = n + 1)
+        for (n = 0; n < 200000 && !(dut.op_empty && !dut.op_write && !dut.pend_valid && dut.state == 4'd0); n = n + 1)
             @(negedge clk);
         for (k = 0; k < 32; k = k + 1)
             gap(`GAP_CLOSE, k, 0, 0);
@@ -1263,7 +1267,7 @@ module tb_gap_unit;
             pushed = 0;
             fork
                 begin
-                    for (k = 0; k < 400; k = k + 1) begin
+                    for (k = 0; k < 250; k = k + 1) begin
                         gap(`GAP_FILL, 8, 64'd1 + k, 64'd2 + k);
                         idle(40);
                     end

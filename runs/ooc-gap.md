@@ -303,3 +303,75 @@ transmitter's `req_feed` through the `req_ready` compare's carry chain to
 not touch. The 19 gap unit cases and the 37 top-level cases pass. Grade 7
 and the whole-design layout were not run with this change; run 29 was
 made before it.
+
+## Transmitter room flags and the deferred-mark count (after commit 2d76178)
+
+At 2d76178 the unit reached 144.93 MHz on grade 8 on the default seed. The
+worst path ran from `req_feed` through the selection of the two FIFO free
+counts and the carry chain of `req_room >= 4` into `word_index`, with two
+long routes to and from the carry chain:
+
+```
+Info:   clk-to-q  0.40  0.40 Source req_feed_TRELLIS_FF_Q.Q
+Info:      setup  0.29  6.90 Source word_index_TRELLIS_FF_Q_1.LSR
+Info: 2.25 ns logic, 4.65 ns routing
+ERROR: Max frequency for clock 'clk': 144.93 MHz (FAIL at 167.00 MHz)
+```
+
+Each FIFO's room for a request and for the longest host frame is now tested
+into a flag register a cycle ahead, and the start decision selects a flag.
+A flag misses the words written in the two cycles before a start, so it asks
+for 6 free words for a request and 98 for a host frame. Both kinds of frame
+test flags of the same age, so a request still goes ahead of a waiting host
+frame when a FIFO frees up (`host_behind_request`). The later steps each
+took out the worst path of a seed: the CH_RETRY hold no longer compares the
+channel on the table's write path (the compare only picks the word for the
+interval), the empty-range test of an operation is made in two registered
+halves, the operation queue is written from registers a cycle after the
+push, and a fill takes the back of a split from every range it hits, so the
+cut decision no longer selects `union_due`. The deferred-mark count of the
+same series (commit f9390aa) first took the unit to 3,550 LUT4, and a count
+of channels with marks in place of a flag per channel brought it back to
+the budget of 3,500.
+
+The commands are those of the series above, on the default seed and seeds 1
+to 3 of grade 8 and the default seed of grade 7. Step A is the mark count
+with the request flag alone, step B adds the host flags and the CH_RETRY
+hold, step C the halves and the registered queue write, step D the count of
+marked channels, step E the split registers.
+
+| Step | LUT4 | FF | DPR16X4 | Grade 8 default, 1, 2, 3 (MHz) | Grade 7 default (MHz) |
+|---|---|---|---|---|---|
+| 2d76178 | 3,435 | 3,446 | 129 | 144.93, 167.67, 170.10, 171.29 | 137.10 |
+| A | 3,524 | 3,508 | 133 | 172.38, 171.59, 165.78, 156.57 | 152.46 |
+| B | 3,550 | 3,512 | 133 | 169.15, 171.35, 160.00, 166.47 | 140.96 |
+| C | 3,545 | 3,650 | 133 | 166.67, 169.46, 160.28, 161.73 | 145.43 |
+| D | 3,500 | 3,625 | 133 | 167.14, 173.73, 165.40, 159.59 | 150.42 |
+| E | 3,497 | 3,658 | 133 | 169.98, 162.92, 158.73, 165.34 | 151.56 |
+
+Every step has 13 DP16KD. Step A used an earlier form of the run ahead, so
+its netlist differs from the committed one beyond the flag. The default seed
+meets 167 MHz again from step B on, but no step meets it on all four seeds.
+Seeds 1 to 3 of step E end on the walk's 64-bit range comparisons, which
+synthesis builds as chains of six LUTs with about 4.6 ns of routing (seed 2,
+`entry_lo` into `hit_front`, 6.30 ns), and on the retry interval adder
+from the CH_RETRY table into `union_due` (seed 1):
+
+```
+Info:   clk-to-q  0.40  0.40 Source entry_lo_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.30 Source hit_front_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 4.82 ns routing
+ERROR: Max frequency for clock 'clk': 158.73 MHz (FAIL at 167.00 MHz)
+```
+
+The same comparisons passed on seeds 1 to 3 at 2d76178 with 62 fewer LUT4.
+Splitting them into registered halves would add a cycle to every walk and
+about 40 LUT4, beyond the budget, and was not tried.
+
+### Checks and what was not run
+
+All 20 gap unit cases pass, `deferred_behind_fills` among them, and
+`make lint` shows no warning. The top-level cases g1_gap_ranges,
+g2_closure_storm, g3_fill_stream, r4_tx_reset_requests, loss_answer and
+basic_ab pass. Hold was not checked out of context, `make ooc` was not
+rerun for the other units, and the whole-design layout was not run.
