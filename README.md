@@ -176,7 +176,7 @@ the commands and the report lines.
 | Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.63 ns setup and 6.03 ns hold at the engine and 0.27 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; all with assumed cell figures | 5bfbadf |
-| Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit and tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
+| Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b, and the gap unit (169.98) on the default seed at 22d9ddc (its other seeds and the tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
 
 ### Open
 
@@ -187,7 +187,7 @@ the commands and the report lines.
 | Hold on routed delays | 2,451 of 108,035 clocked inputs failing on grade 8 seed 1 of run 29 (worst slack -0.172 ns, median -0.009 ns) and 3,590 on grade 7 seed 1 (worst -0.502 ns), 2,250 and 3,327 of them flip-flop data inputs fed straight from a flip-flop | the hold check now takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
-| Gap unit at 167 MHz out of context | with the idle flag registered (8dbeb3a): 176.96, 170.10 and 171.29 MHz on seeds 1 to 3 but 144.93 on the default seed; 155.30 on the default seed and 150.63 to 153.54 on seeds 1 to 3 before it (973154b, the RTL of run 29) | the operation back-pressure put the unit's state into the push of the block RAM queue, which the registered flag takes out; on the default seed the worst path is then the request transmitter's `req_ready` compare, 4.67 ns of its 6.90 ns routing | `runs/ooc-gap.md` |
+| Gap unit at 167 MHz out of context on seeds 1 to 3 | 22d9ddc: 169.98 MHz on the default seed but 162.92, 158.73 and 165.34 on seeds 1 to 3, 151.56 on grade 7; 2d76178: 144.93 on the default seed and 167.67, 170.10 and 171.29 on seeds 1 to 3 | the request transmitter's room compare that held the default seed is a flag register now; the deferred-mark count took the unit to its LUT budget, and seeds 1 to 3 end on the walk's 64-bit range comparisons (six LUTs, about 4.6 ns of routing) and the retry interval adder, which registered halves would fix at a cycle per walk and about 40 LUT4 over the budget | `runs/ooc-gap.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
 | Grade 7 whole design | run 29 seed 1 (8d554ca): core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 MHz; seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells, and the unit spread of the static placer | `runs/pnr-full.md` runs 19 and 29 |
 | Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 973154b (174 and 168 MHz), as at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
@@ -223,9 +223,9 @@ the commands and the report lines.
   to 3 (172.1, 175.5 and 168.9 MHz) but not on seeds 4 and 6 of nine (162.3
   and 161.5 MHz, the split decision into `split_hi` with about 5 ns of
   routing), where the unit before the change met it on all nine (c187a3f,
-  `runs/ooc-tables.md`). With the operation back-pressure and the deferred
-  first request it reaches 164.83 MHz on the default seed (dbcc65f, worst
-  path from `scan` to `scan_used`), and the replicator with the aged mark
+  `runs/ooc-tables.md`). With the deferred-mark count and the room flags it
+  reaches 169.98 MHz on the default seed but 158.73 to 165.34 on seeds 1 to
+  3 (22d9ddc, the walk's range comparisons), and the replicator with the aged mark
   161.7, 166.0, 171.5 and 175.0 MHz on the default seed and seeds 2 to 4
   (16eec29, `runs/ooc-repl.md`), so both miss 167 MHz alone on some seeds.
 * The margin of 15 free entries behind `gap_room` holds only while the path

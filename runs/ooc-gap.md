@@ -330,7 +330,7 @@ interval), the empty-range test of an operation is made in two registered
 halves, the operation queue is written from registers a cycle after the
 push, and a fill takes the back of a split from every range it hits, so the
 cut decision no longer selects `union_due`. The deferred-mark count of the
-same series (commit f9390aa) first took the unit to 3,550 LUT4, and a count
+same series (commit 128f599) first took the unit to 3,550 LUT4, and a count
 of channels with marks in place of a flag per channel brought it back to
 the budget of 3,500.
 
