@@ -311,7 +311,7 @@ g4_hold_back_counts    heartbeats at line rate that each open a range of a
 g5_deferred_requests   400 opens of one channel at twice the request rate,
                        so that the later opens are deferred, followed by fills
                        at line rate that walk the 41 ranges of another
-                       channel (a listed miss)
+                       channel
 w1_zero_limits         five one-message gaps on each of three channels with
                        CH_TIME_LIMIT, CH_COUNT_LIMIT or both at 0, each
                        counted as exactly one loss and one closure
