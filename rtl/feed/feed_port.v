@@ -392,10 +392,12 @@ module feed_port #(
     reg [3:0]           st_counter;
     reg [`ST_AMT_W-1:0] st_amt;
 
+    // Both shares come from registers, so that the classifier's ready only
+    // selects between them.
     wire        pop_overrun = pop_kind == `KIND_OVERRUN;
     wire [26:0] pop_lost_b  = desc[`DESC_LOST_B];
-    wire [26:0] share_from  = pop ? pop_lost_b : lost_rem;
-    wire [10:0] share       = share_from > 27'd2044 ? 11'd2044 : share_from[10:0];
+    wire [10:0] share_pop   = pop_lost_b > 27'd2044 ? 11'd2044 : pop_lost_b[10:0];
+    wire [10:0] share_rem   = lost_rem > 27'd2044 ? 11'd2044 : lost_rem[10:0];
 
     always @(posedge clk_core) begin
         if (rst_core) begin
@@ -412,17 +414,17 @@ module feed_port #(
                 lost_more  <= lost_left != 16'd0;
             end else if (lost_more) begin
                 st_counter <= 4'd0;
-                st_amt     <= {5'd0, share};
-                lost_rem   <= lost_rem - {16'd0, share};
+                st_amt     <= {5'd0, share_rem};
+                lost_rem   <= lost_rem - {16'd0, share_rem};
                 lost_left  <= lost_left - 16'd1;
                 lost_more  <= 1'b0;
                 pend_kind  <= 1'b1;
             end else if (pop) begin
                 st_counter <= 4'd0;
-                st_amt     <= {5'd0, pop_overrun ? share : pop_len};
+                st_amt     <= {5'd0, pop_overrun ? share_pop : pop_len};
                 pend_kind  <= pop_kind != `KIND_UDP;
                 lost_left  <= pop_overrun ? desc[`DESC_LOST_N] - 16'd1 : 16'd0;
-                lost_rem   <= pop_lost_b - {16'd0, share};
+                lost_rem   <= pop_lost_b - {16'd0, share_pop};
                 case (pop_kind)
                     `KIND_FCS:     pend_code <= 3'd1;
                     `KIND_IPUDP:   pend_code <= 3'd2;
