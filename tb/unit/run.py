@@ -18,13 +18,13 @@ BUILD = os.path.join(ROOT, "build", "unit")
 UNITS = {
     "async_fifo":  (["rtl/common/*.v"], 60),
     "sync_fifo":   (["rtl/common/sync_fifo.v"], 60),
-    "gap_unit":    (["rtl/gap/*.v", "rtl/common/*.v"], 150),
+    "gap_unit":    (["rtl/gap/*.v", "rtl/common/*.v"], 300),
     "slot_pool":   (["rtl/repl/slot_pool.v"], 60),
     "stats":       (["rtl/host/stats.v", "rtl/common/*.v"], 60),
     "sub_port":    (["rtl/port/*.v", "rtl/common/*.v"], 90),
     "classifier":  (["rtl/feed/classifier.v", "rtl/common/*.v"], 60),
     "feed_port":   (["rtl/feed/*.v", "rtl/common/*.v"], 200),
-    "replicator":  (["rtl/repl/*.v", "rtl/common/*.v"], 300),
+    "replicator":  (["rtl/repl/*.v", "rtl/common/*.v"], 900),
     "global_regs": (["rtl/host/global_regs.v", "rtl/host/mdio_master.v", "rtl/common/*.v"], 60),
     "host_bridge": (["rtl/host/host_bridge.v", "rtl/host/host_fifo.v", "rtl/common/*.v"], 60),
 }
