@@ -769,7 +769,7 @@ least 36 byte-times. Every figure counts the events that the RTL presents.
 ================  ====================================  ==========  =========
 Source            Events                                Rate bound  Burst
 ================  ====================================  ==========  =========
-Feed port (each)  one per frame with its length, one    2/36        2(D/36+2)
+Feed port (each)  one per frame with its length, one    2/36        waits
                   more for a frame not of kind 0, one
                   per link loss
 Classifier        one per kind 0 frame that matches no  2/84        1
@@ -813,15 +813,15 @@ of the sources. The other sources are served ahead of the replicator, and
 the seven of them take turns, so an event that waits behind at most six
 other sources and one register read is taken within eight cycles.
 
-* A feed port presents at most one event per cycle. Its descriptors back up
-  only while the classifier holds them for the tracker, for at most D
-  cycles, and at most D/36 + 2 frames of two events then come out together.
-  The tracker holds a descriptor for one cycle at most while the gap unit
-  has room (see Event order in "Sequence tracker rules"), so D = 1 and this
-  is 4 events of its 16. While the gap unit has no room, which needs
-  operations to outrun it for about 450 us (see "Gap operation queue"), the
-  tracker takes no descriptor, D is not bounded here, and a feed port can
-  then lose events, which global counter 4 counts.
+* A feed port presents at most one event per cycle and waits on
+  ``st_ready``: it takes no descriptor and makes no further event of an
+  overflow descriptor while the flag is low, so its descriptors wait in the
+  descriptor FIFO and no event of it is lost. Its descriptors back up while
+  the classifier holds them for the tracker, which is at most one cycle
+  while the gap unit has room (see Event order in "Sequence tracker
+  rules"); while the gap unit has no room (see "Gap operation queue") they
+  can back up for as long as that lasts, and come out at one event per
+  cycle. An overflow descriptor of n frames makes 2n events in a row.
 * The classifier presents at most one event in four cycles, and every event
   is taken within eight, so at most two wait.
 * The gap unit sends one frame at a time on each feed transmitter, so at

@@ -35,7 +35,8 @@ module feed_port #(
 
     output wire                st_valid,
     output wire [`ST_W-1:0]    st_id,
-    output wire [`ST_AMT_W-1:0] st_amount
+    output wire [`ST_AMT_W-1:0] st_amount,
+    input  wire                st_ready
 );
 
     localparam [4:0] FEED_INDEX = FEED;
@@ -127,7 +128,7 @@ module feed_port #(
     wire               fifo_full, fifo_w_ready;
 
     rgmii_rx_mac mac (
-        .clk(clk_rx), .rst(mac_rst), .rst_count(rst_rx),
+        .clk(clk_rx), .rst(mac_rst), .rst_count(rst_rx || !fifo_w_ready),
         .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
         .tick(tick_rx), .free_ptr(free_rx),
         .buf_we(buf_we), .buf_waddr(buf_waddr), .buf_wdata(buf_wdata),
@@ -201,6 +202,7 @@ module feed_port #(
     reg          pend_kind;
     reg  [2:0]   pend_code;
     reg          lost_more;
+    reg          st_go;
     reg  [15:0]  lost_left;
     reg  [26:0]  lost_rem;
 
@@ -240,7 +242,7 @@ module feed_port #(
     reg               out_valid;
     reg [`DESC_W-1:0] out_desc;
 
-    assign desc_valid = out_valid && !pend_kind && !lost_more;
+    assign desc_valid = out_valid && !pend_kind && !lost_more && st_go;
     assign desc       = out_desc;
     assign pop        = desc_valid && desc_ready;
     assign fifo_pop   = fifo_r_ready && !fifo_empty && (!out_valid || pop);
@@ -380,7 +382,7 @@ module feed_port #(
                 end
             endcase
 
-            if (link_down_pend && !pop && !pend_kind && !lost_more)
+            if (link_down_pend && st_go && !pend_kind && !lost_more)
                 link_down_pend <= 1'b0;
         end
     end
@@ -399,6 +401,11 @@ module feed_port #(
     wire [10:0] share_pop   = pop_lost_b > 27'd2044 ? 11'd2044 : pop_lost_b[10:0];
     wire [10:0] share_rem   = lost_rem > 27'd2044 ? 11'd2044 : lost_rem[10:0];
 
+    // Nothing that makes an event goes ahead while the statistics unit has no
+    // room, so descriptors wait in the FIFO instead of events being lost.
+    always @(posedge clk_core)
+        st_go <= st_ready;
+
     always @(posedge clk_core) begin
         if (rst_core) begin
             st_v      <= 1'b0;
@@ -406,8 +413,11 @@ module feed_port #(
             lost_more <= 1'b0;
             lost_left <= 16'd0;
         end else begin
-            st_v <= pend_kind || pop || lost_more || link_down_pend;
-            if (pend_kind) begin
+            st_v <= st_go && (pend_kind || pop || lost_more || link_down_pend);
+            if (!st_go) begin
+                st_counter <= 4'd7;
+                st_amt     <= 16'd0;
+            end else if (pend_kind) begin
                 st_counter <= {1'b0, pend_code};
                 st_amt     <= 16'd0;
                 pend_kind  <= 1'b0;

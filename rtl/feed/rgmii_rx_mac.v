@@ -336,7 +336,7 @@ module rgmii_rx_mac (
     end
 
     // The count outlives a hold of the port, so that frames lost before a
-    // link loss are still counted.
+    // link loss are still counted, and is cleared with the descriptor FIFO.
     always @(posedge clk) begin
         if (rst_count) begin
             lost_n     <= 16'd0;

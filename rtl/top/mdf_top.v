@@ -239,7 +239,7 @@ module mdf_top #(
     wire [`ST_W-1:0]   st_id_fa, st_id_fb, st_id_class, st_id_track, st_id_gap, st_id_repl, st_id_host;
     wire [`ST_AMT_W-1:0] st_amt_fa, st_amt_fb, st_amt_class, st_amt_track, st_amt_gap, st_amt_repl, st_amt_host;
 
-    // only the port merge and the replicator wait for room
+    // the feed ports, the port merge and the replicator wait for room
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]           st_ready;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -254,7 +254,7 @@ module mdf_top #(
         .free0_valid(free_valid_at_feed[0]), .free0_tag(free_tag_at_feed[0]),
         .free1_valid(fa_free_valid), .free1_tag(fa_free_tag),
         .feed_up(feed_up[0]),
-        .st_valid(st_valid_fa), .st_id(st_id_fa), .st_amount(st_amt_fa)
+        .st_valid(st_valid_fa), .st_id(st_id_fa), .st_amount(st_amt_fa), .st_ready(st_ready[0])
     );
 
     feed_port #(.FEED(1)) feed_b (
@@ -266,7 +266,7 @@ module mdf_top #(
         .free0_valid(free_valid_at_feed[1]), .free0_tag(free_tag_at_feed[1]),
         .free1_valid(fb_free_valid), .free1_tag(fb_free_tag),
         .feed_up(feed_up[1]),
-        .st_valid(st_valid_fb), .st_id(st_id_fb), .st_amount(st_amt_fb)
+        .st_valid(st_valid_fb), .st_id(st_id_fb), .st_amount(st_amt_fb), .st_ready(st_ready[1])
     );
 
     // classifier

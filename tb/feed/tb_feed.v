@@ -80,7 +80,7 @@ module tb_feed;
         .free0_valid(free0_valid && !free0_feed), .free0_tag(free0_tag),
         .free1_valid(fa_free_valid), .free1_tag(fa_free_tag),
         .feed_up(feed_up[0]),
-        .st_valid(st_valid_a), .st_id(st_id_a), .st_amount(st_amt_a)
+        .st_valid(st_valid_a), .st_id(st_id_a), .st_amount(st_amt_a), .st_ready(1'b1)
     );
 
     feed_port #(.FEED(1)) feed_b (
@@ -92,7 +92,7 @@ module tb_feed;
         .free0_valid(free0_valid && free0_feed), .free0_tag(free0_tag),
         .free1_valid(fb_free_valid), .free1_tag(fb_free_tag),
         .feed_up(feed_up[1]),
-        .st_valid(st_valid_b), .st_id(st_id_b), .st_amount(st_amt_b)
+        .st_valid(st_valid_b), .st_id(st_id_b), .st_amount(st_amt_b), .st_ready(1'b1)
     );
 
     wire             ev_valid;

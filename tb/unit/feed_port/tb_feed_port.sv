@@ -47,6 +47,7 @@ module tb_feed_port;
     wire                 st_valid;
     wire [`ST_W-1:0]     st_id;
     wire [`ST_AMT_W-1:0] st_amount;
+    reg                  st_ready = 1;
 
     feed_port #(.FEED(1)) dut (
         .clk_rx(clk_rx), .rst_rx(rst_rx), .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
@@ -56,7 +57,7 @@ module tb_feed_port;
         .free0_valid(free0_valid), .free0_tag(free0_tag),
         .free1_valid(free1_valid), .free1_tag(free1_tag),
         .feed_up(feed_up),
-        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount)
+        .st_valid(st_valid), .st_id(st_id), .st_amount(st_amount), .st_ready(st_ready)
     );
 
     // frame under construction, without FCS
