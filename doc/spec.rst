@@ -199,7 +199,9 @@ open that is requested at once asks for exactly the opened numbers, and later
 retries cover the merged range. A deferred first request asks for the range
 as the scan finds it. That range contains every open and range merged into it
 since, including numbers already requested, and leaves out the numbers that
-fills have cut from it. A merged range falls due at the earliest due time of
+fills the unit has already carried out have cut from it. Fills still queued
+behind a run ahead of the scan (see above) have not cut it yet, so such a
+request can ask again for numbers that have arrived. A merged range falls due at the earliest due time of
 its parts, so no part waits longer for its retry than it would alone, and it
 is marked if any part is. A fill cuts the filled numbers out of every range
 of the channel, and a fill inside a range splits it in two, both keeping its
