@@ -20,7 +20,13 @@ DECODE_TICKS = 20
 REARM_TICKS = 4
 # core cycles from a register write action to its effect, through the bridge
 WRITE_TICKS = 64
+# A run that has not settled this many core cycles after its last arrival
+# and the longest wait that its ranges can add is taken to loop. Every gap
+# can wait one whole time limit, and the engine holds at most 80 ranges ("Gap
+# ranges" under "Sizes and margins" of the specification), so the bound adds
+# 81 time limits to the last arrival.
 LIMIT_TICKS = 2_000_000
+RANGES_BOUND = 80
 
 
 def ready_tick(end_ns):
@@ -69,6 +75,12 @@ def simulate(case):
                     if a.name == "W" and 0 <= a.args[0] - CH_BASE < 32 * 32
                     and (a.args[0] - CH_BASE) % 32 == CH_TIME_LIMIT)
 
+    # the settle bound of this run, from its last arrival and its largest time limit
+    time_limits = [value for reg, value in [(r, v) for _, r, v in writes]
+                   if 0 <= reg - CH_BASE < 32 * 32 and (reg - CH_BASE) % 32 == CH_TIME_LIMIT]
+    last_arrival = max((a[0] for a in arrivals), default=0)
+    settle_limit = LIMIT_TICKS + last_arrival + (RANGES_BOUND + 1) * max(time_limits, default=0)
+
     fifo = []
     queued_release = set()
     queued_expiry = {}
@@ -79,7 +91,7 @@ def simulate(case):
     tick = 0
 
     while arrivals or future or fifo:
-        if tick > LIMIT_TICKS:
+        if tick > settle_limit:
             raise RuntimeError("simulation did not settle")
 
         # post expiries that a threshold write moved
