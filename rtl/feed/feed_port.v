@@ -205,6 +205,7 @@ module feed_port #(
     reg          st_go;
     reg  [15:0]  lost_left;
     reg  [26:0]  lost_rem;
+    reg          lost_first;
 
     wire [2:0]   pop_kind   = desc[`DESC_KIND];
     wire [10:0]  pop_len    = desc[`DESC_LEN];
@@ -242,7 +243,11 @@ module feed_port #(
     reg               out_valid;
     reg [`DESC_W-1:0] out_desc;
 
-    assign desc_valid = out_valid && !pend_kind && !lost_more && st_go;
+    // desc_go is st_go && !pend_kind && !lost_more, registered from the
+    // next values of the three, so that the FIFO read address does not wait
+    // for them; a simulation check below compares the two every cycle
+    reg               desc_go;
+    assign desc_valid = out_valid && desc_go;
     assign desc       = out_desc;
     assign pop        = desc_valid && desc_ready;
     assign fifo_pop   = fifo_r_ready && !fifo_empty && (!out_valid || pop);
@@ -396,15 +401,37 @@ module feed_port #(
 
     // Both shares come from registers, so that the classifier's ready only
     // selects between them.
+    // A share is at most 2,044 bytes. x > 2,044 when a bit above bit 10 is
+    // set, or bits 10 to 2 are all ones and bits 1 and 0 are not both zero,
+    // which needs no carry chain.
+    function [10:0] share;
+        input [26:0] x;
+        share = (|x[26:11] || (&x[10:2] && |x[1:0])) ? 11'd2044 : x[10:0];
+    endfunction
+
     wire        pop_overrun = pop_kind == `KIND_OVERRUN;
     wire [26:0] pop_lost_b  = desc[`DESC_LOST_B];
-    wire [10:0] share_pop   = pop_lost_b > 27'd2044 ? 11'd2044 : pop_lost_b[10:0];
-    wire [10:0] share_rem   = lost_rem > 27'd2044 ? 11'd2044 : lost_rem[10:0];
+    wire [10:0] share_pop   = share(pop_lost_b);
+    wire [10:0] share_rem   = share(lost_rem);
+
+    // lost_rem less its share: the share is 2,044 or all of it
+    wire        rem_big     = |lost_rem[26:11] || (&lost_rem[10:2] && |lost_rem[1:0]);
+    wire [26:0] rem_after   = rem_big ? lost_rem - 27'd2044 : 27'd0;
+
+    // whether pend_kind or lost_more is set in the next cycle, from the
+    // branches of the block below
+    wire        busy_next   = !st_go    ? (pend_kind || lost_more)
+                            : pend_kind ? (lost_first ? lost_left != 16'd1 : lost_left != 16'd0)
+                            : lost_more ? 1'b1
+                            : pop       ? pop_kind != `KIND_UDP
+                            :             1'b0;
 
     // Nothing that makes an event goes ahead while the statistics unit has no
     // room, so descriptors wait in the FIFO instead of events being lost.
-    always @(posedge clk_core)
-        st_go <= st_ready;
+    always @(posedge clk_core) begin
+        st_go   <= st_ready;
+        desc_go <= st_ready && (rst_core || !busy_next);
+    end
 
     always @(posedge clk_core) begin
         if (rst_core) begin
@@ -412,6 +439,7 @@ module feed_port #(
             pend_kind <= 1'b0;
             lost_more <= 1'b0;
             lost_left <= 16'd0;
+            lost_first <= 1'b0;
         end else begin
             st_v <= st_go && (pend_kind || pop || lost_more || link_down_pend);
             if (!st_go) begin
@@ -421,11 +449,21 @@ module feed_port #(
                 st_counter <= {1'b0, pend_code};
                 st_amt     <= 16'd0;
                 pend_kind  <= 1'b0;
-                lost_more  <= lost_left != 16'd0;
+                // the first share of an overflow descriptor was sent with its
+                // pop and is taken off the registered totals here, so that
+                // no subtraction follows the FIFO output
+                if (lost_first) begin
+                    lost_rem   <= rem_after;
+                    lost_left  <= lost_left - 16'd1;
+                    lost_first <= 1'b0;
+                    lost_more  <= lost_left != 16'd1;
+                end else begin
+                    lost_more  <= lost_left != 16'd0;
+                end
             end else if (lost_more) begin
                 st_counter <= 4'd0;
                 st_amt     <= {5'd0, share_rem};
-                lost_rem   <= lost_rem - {16'd0, share_rem};
+                lost_rem   <= rem_after;
                 lost_left  <= lost_left - 16'd1;
                 lost_more  <= 1'b0;
                 pend_kind  <= 1'b1;
@@ -433,8 +471,9 @@ module feed_port #(
                 st_counter <= 4'd0;
                 st_amt     <= {5'd0, pop_overrun ? share_pop : pop_len};
                 pend_kind  <= pop_kind != `KIND_UDP;
-                lost_left  <= pop_overrun ? desc[`DESC_LOST_N] - 16'd1 : 16'd0;
-                lost_rem   <= pop_lost_b - {16'd0, share_pop};
+                lost_left  <= pop_overrun ? desc[`DESC_LOST_N] : 16'd0;
+                lost_rem   <= pop_lost_b;
+                lost_first <= pop_overrun;
                 case (pop_kind)
                     `KIND_FCS:     pend_code <= 3'd1;
                     `KIND_IPUDP:   pend_code <= 3'd2;
@@ -454,6 +493,11 @@ module feed_port #(
     assign st_amount = st_amt;
 
 `ifndef SYNTHESIS
+    always @(posedge clk_core)
+        if (!rst_core && desc_go != (st_go && !pend_kind && !lost_more))
+            $display("ERROR feed_port %0d: desc_go %0d, expected %0d", FEED, desc_go,
+                     st_go && !pend_kind && !lost_more);
+
     always @(posedge clk_core)
         if (!rst_core && pop && pop_stored && desc[`DESC_TAG] != tail[6:0])
             $display("ERROR feed_port %0d: descriptor tag %0d, expected %0d", FEED, desc[`DESC_TAG], tail[6:0]);

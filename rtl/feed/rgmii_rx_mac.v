@@ -288,9 +288,24 @@ module rgmii_rx_mac (
     reg  [15:0] lost_n;
     reg  [26:0] lost_bytes;
     reg         push_q;
+    reg         lost_any;
+    reg         lost_push;
     wire        frame_push = end4 && room;
     wire        frame_lost = end4 && !room;
-    wire        lost_push  = room && lost_n != 16'd0 && !end3 && !end4 && !push_q;
+    wire        lost_any_next = lost_push ? 1'b0 : (frame_lost && lost_n != 16'hFFFF) || lost_any;
+
+    // lost_push is room && lost_any && !end3 && !end4 && !push_q, registered
+    // from the next values of the five, so that the descriptor's write data
+    // do not wait for them; a simulation check compares the two every cycle
+    always @(posedge clk)
+        lost_push <= !rst_count && desc_room && lost_any_next && (rst || (!end2 && !end3)) && !desc_push;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && !rst_count && lost_push != (room && lost_any && !end3 && !end4 && !push_q))
+            $display("ERROR rgmii_rx_mac: lost_push %0d, expected %0d", lost_push,
+                     room && lost_any && !end3 && !end4 && !push_q);
+`endif
 
     always @(posedge clk) begin
         if (rst) begin
@@ -341,15 +356,19 @@ module rgmii_rx_mac (
         if (rst_count) begin
             lost_n     <= 16'd0;
             lost_bytes <= 27'd0;
+            lost_any   <= 1'b0;
             push_q     <= 1'b0;
         end else begin
             push_q <= desc_push;
+            // lost_any is lost_n != 0 kept as its own flag
             if (lost_push) begin
                 lost_n     <= 16'd0;
                 lost_bytes <= 27'd0;
+                lost_any   <= 1'b0;
             end else if (frame_lost && lost_n != 16'hFFFF) begin
                 lost_n     <= lost_n + 16'd1;
                 lost_bytes <= lost_bytes + {16'd0, len};
+                lost_any   <= 1'b1;
             end
         end
     end
