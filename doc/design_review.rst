@@ -628,3 +628,77 @@ this review. The rows below are what it found.
      - Not changed. "Bridge byte protocol" in the interface specification
        states when a RECEIVE counts as begun.
      - None.
+
+Review of the feed port and gap unit mends
+------------------------------------------
+
+The count of frames lost at the descriptor FIFO and the scan that runs ahead
+of queued gap operations were reviewed from the specification and the RTL
+diffs, apart from their authors, with three feed port cases written for the
+review (``fifo_full_added_up``, ``fifo_full_link_loss`` and
+``fifo_full_rx_reset``), which fill the descriptor FIFO with 530 frames.
+The gap unit cases were read, not rerun. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 32
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in the design
+     - Tests and runs
+   * - N4
+     - A receive reset while frames wait in the descriptor FIFO. The reset
+       empties the FIFO and the count of frames lost at its entry, so up to
+       512 frames and the lost count are counted nowhere, where "Reset of
+       one clock domain" keeps the counts of the other domains.
+     - medium
+     - Not changed.
+     - Feed port case ``fifo_full_rx_reset`` counts 1 of 530 frames and is
+       a listed miss.
+   * - N5
+     - A backlog of descriptors, or one overflow descriptor of many frames,
+       gave the statistics unit an event in every cycle, up to 1,060 in a
+       row, against a queue of 16 a feed, and the events beyond it were
+       lost to global counter 4.
+     - medium
+     - The feed port waits on the statistics unit's ``st_ready``, so no
+       descriptor is taken and no event made while the unit has no room
+       ("Statistics events" under "Sizes and margins").
+     - ``fifo_full_added_up`` counts all 530 frames in feed counter 0. Its
+       check of the run length was written against the earlier rule and
+       is replaced by a model of the unit's room.
+   * - N6
+     - A core reset cleared the statistics counters but not the count of
+       frames lost at the FIFO entry, which then arrived after the reset.
+     - low
+     - The count is cleared with the descriptor FIFO, so a core reset
+       clears it with the counters.
+     - Read from the RTL. No case of its own.
+   * - N7
+     - The gap unit keeps a count of marked ranges for every channel, and
+       the scan runs ahead of queued operations while a count is not zero.
+       A count that drifts from the marks would stop operations behind an
+       endless scan or leave a mark unsent.
+     - low
+     - No path that makes the count drift was found.
+     - The gap unit bench compares a channel's count with the marks of its
+       ranges at every write of the count, in every case.
+   * - N8
+     - A deferred first request sent by a run ahead of the scan covers the
+       whole merged range, and can ask again for numbers whose fills still
+       wait behind it.
+     - low
+     - "Gap ranges and requests" states both.
+     - Gap unit case ``deferred_behind_fills`` and top-level case
+       ``g5_deferred_requests``.
+   * - N9
+     - A CH_RETRY write that meets a read of the table is held for a cycle
+       without comparing its channel with the next read, so a second write
+       in the next cycle would meet the held one.
+     - low
+     - Not changed. Register writes come many cycles apart through the
+       bridge's request handshake.
+     - A simulation check in the gap unit reports a write in the cycle
+       after a held one.

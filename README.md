@@ -120,9 +120,10 @@ every stream more than a port drains, and each clock domain is reset alone
 in the top-level cases. Gap operations and statistics events are no longer
 lost in the mixes that the specification allows, register answers go ahead
 of a RECEIVE not yet begun, latency figures never wrap, and a window closes
-once for each gap. Every check of `make ci` passes at commit 5126e8d, whose
-RTL is that of commit 8d554ca with the gap unit's idle flag registered
-(8dbeb3a).
+once for each gap. A frame that finds the descriptor FIFO full while the gap
+unit holds the tracker back is counted as an overflow, and a deferred first
+request leaves once the request queue runs empty, whatever operations
+arrive. Every check of `make ci` passes at commit 3e8d712.
 The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
 reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
 feed A and bridge clocks met on all three seeds and feed B's receive clock
@@ -144,12 +145,17 @@ after four designs of its pipeline and the area work. The mended RTL of
 commit 8d554ca fills 77% of the logic cells. Run 29 routed its grade 8
 seed 1 with the core clock at 85.80 MHz and the transmit clock at
 111.67 MHz, its seed 4 at 89.21 and 92.79 MHz, and its grade 7 seed 1 at
-66.46 and 65.21 MHz; seeds 2 and 3 were still routing at this commit. The hold check, which could not fail
-before, found 2,451 (grade 8) and 3,590 (grade 7) of 108,035 clocked
-inputs below hold plus the assumed clock skew, with the assumed flip-flop
-hold and I/O cell clock to output. It now takes the Trellis database's
-stricter figures, which can only add failures, and has not been run on
-these netlists since.
+66.46 and 65.21 MHz. The hold check, which could not fail before, found
+2,451 (grade 8) and 3,590 (grade 7) of 108,035 clocked inputs below hold
+plus the assumed clock skew, with the assumed flip-flop hold and I/O cell
+clock to output. It now takes the Trellis database's stricter figures,
+which can only add failures. The RTL has changed since run 29 in the feed
+port and the gap unit, and no layout of the current RTL has finished:
+router1 still had 50,000 to 95,000 arcs left after about 10,300 s on every
+seed of runs 30 to 32, and run 33 of commit 3e8d712 was routing at this
+commit (`runs/pnr-full.md`, runs 30 to 33). The routed figures, the routed
+checks and the hold counts with the stricter figures are therefore open for
+this RTL.
 Each figure names the commit it came from, and the records in `runs/` give
 the commands and the report lines.
 
@@ -157,13 +163,13 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 24 min 33 s beside four place-and-route runs, above the 20 minutes it aims at (21 min 45 s at c6e24c2 beside seven, 18 min 34 s at e65bda7) | 5126e8d |
+| `.ci/run` in a fresh clone with an empty HOME | passes in about 31 min beside five place-and-route runs and a unit bench run, above the 20 minutes it aims at (24 min 33 s at 5126e8d beside four, 18 min 34 s at e65bda7) | 3e8d712 |
 | Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | e65bda7 |
-| Model tests | 146 passed | c6e24c2 |
-| Unit testbenches | 131 passed, 0 failed | c6e24c2 |
-| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | c6e24c2 |
-| Top-level cases against the model | 37 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, w1_zero_limits, s7_held_latency, s8_burst_stats) | c6e24c2 |
-| Planted faults | 3 of 3 caught | c6e24c2 |
+| Model tests | 146 passed, 2 listed misses (the model run of g4_hold_back_counts and g5_deferred_requests, whose back-pressure the model does not have) | 3e8d712 |
+| Unit testbenches | 132 passed, 0 failed | 3e8d712 |
+| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | 3e8d712 |
+| Top-level cases against the model | 39 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, g4_hold_back_counts, g5_deferred_requests, w1_zero_limits, s7_held_latency, s8_burst_stats) | 3e8d712 |
+| Planted faults | 3 of 3 caught | 3e8d712 |
 | Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | c6e24c2 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | c6e24c2 |
 | RTL line coverage of the top-level cases | 95.2% (4,282 of 4,497 lines) against 90% | 973154b |
@@ -180,15 +186,15 @@ the commands and the report lines.
 | Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.62 ns setup and 6.03 ns hold at the engine and 0.05 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; routed at 5bfbadf and checked there with the table's I/O cell figures (1.63 and 0.27 ns), the database's stricter setup and clock to output put in by hand | 5bfbadf |
-| Out of context at 167 MHz on grade 8 | feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b, and the gap unit (169.98) on the default seed at 22d9ddc (its other seeds and the tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
+| Out of context at 167 MHz on grade 8 | feed port with the lost-frame count, core and receive clocks: 186.46 and 194.78 MHz on the default seed, 168.83 to 187.72 and 182.82 to 208.86 on seeds 1 to 3 (badc85a, `runs/ooc-feed.md`); gap unit 169.98 MHz on the default seed (22d9ddc, whose gap unit RTL, the deferred requests sent ahead of operations among it, is that of 3e8d712, and again at bb23c58); before the mends, feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit's other seeds and the tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
 
 ### Open
 
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | run 29 (8d554ca, 77%, the mended RTL): grade 8 seed 1 routed in 12,585 s with core 85.80, tx 111.67, rx_a 132.84, rx_b 119.67, bridge 117.41 and oscillator 186.46 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with several ports' transmit stages failing; grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seed 4 routed in 16,596 s with core 89.21, tx 92.79, rx_a 131.04, rx_b 137.70 and bridge 92.59 MHz, crossings 0 of 99 failing and at least 2,503 hold inputs failing; seeds 2 and 3 were still routing at this commit. Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots | `runs/pnr-full.md` runs 23 to 29 |
-| Hold on routed delays | at least 2,451 of 108,035 clocked inputs failing on grade 8 seed 1 of run 29 and at least 3,590 on grade 7 seed 1; these counts (worst slack -0.172 and -0.502 ns, 2,250 and 3,327 of them flip-flop data inputs fed straight from a flip-flop) were made with the assumed flip-flop hold of 0.1 and 0.12 ns and I/O cell clock to output of 0.4 and 0.45 ns, and the check now takes the Trellis database's stricter figures (flip-flop data hold 0.232 ns on grade 8 and 0.268 to 0.269 ns on grade 7, IDDRX1F clock to output 0.281 and 0.318 ns), which only add failures; the routed netlists of run 29 are not at hand, so no run has been counted with them | the hold check takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
+| Routed figures of the current RTL | none of 3e8d712: run 33 was routing at this commit, and runs 30 to 32 of the earlier mends (0f4fba6 and bb23c58) ended with 50,715 to 95,001 arcs left after 10,150 to 11,939 s of router1. Before the feed port and gap unit mends, run 29 (8d554ca, 77%): grade 8 seed 1 routed in 12,585 s with core 85.80, tx 111.67, rx_a 132.84, rx_b 119.67, bridge 117.41 and oscillator 186.46 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with several ports' transmit stages failing; grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seed 4 routed in 16,596 s with core 89.21, tx 92.79, rx_a 131.04, rx_b 137.70 and bridge 92.59 MHz, crossings 0 of 99 failing and at least 2,503 hold inputs failing; seeds 2 and 3 were still routing at this commit. Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots, and on the netlists of runs 30 to 33 more than five hours, longer than the machine stayed up | `runs/pnr-full.md` runs 23 to 33 |
+| Hold on routed delays | at least 2,451 of 108,035 clocked inputs failing on grade 8 seed 1 of run 29 and at least 3,590 on grade 7 seed 1; these counts (worst slack -0.172 and -0.502 ns, 2,250 and 3,327 of them flip-flop data inputs fed straight from a flip-flop) were made with the assumed flip-flop hold of 0.1 and 0.12 ns and I/O cell clock to output of 0.4 and 0.45 ns, and the check now takes the Trellis database's stricter figures (flip-flop data hold 0.232 ns on grade 8 and 0.268 to 0.269 ns on grade 7, IDDRX1F clock to output 0.281 and 0.318 ns), which only add failures; the routed netlists of run 29 are not at hand and no run of the current RTL has routed, so no run has been counted with them | the hold check takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | Gap unit at 167 MHz out of context on seeds 1 to 3 | 22d9ddc: 169.98 MHz on the default seed but 162.92, 158.73 and 165.34 on seeds 1 to 3, 151.56 on grade 7; 2d76178: 144.93 on the default seed and 167.67, 170.10 and 171.29 on seeds 1 to 3 | the request transmitter's room compare that held the default seed is a flag register now; the deferred-mark count took the unit to its LUT budget, and seeds 1 to 3 end on the walk's 64-bit range comparisons (six LUTs, about 4.6 ns of routing) and the retry interval adder, which registered halves would fix at a cycle per walk and about 40 LUT4 over the budget | `runs/ooc-gap.md` |
@@ -339,12 +345,29 @@ the commands and the report lines.
   counted in global counter 5.
 * The tracker takes no event while the gap unit's input queue of 512 has
   fewer than 15 free entries, so no gap operation is lost. A mix of
-  operations that outruns the unit for about 450 us holds descriptors back
-  instead, and the feed buffers can then overflow. That case has no test.
-  An open never waits for the request queue. Its first request is deferred
-  while that queue is full, and then waits for the retry scan, which serves
-  due ranges in the order it reaches them. An open that also finds its bank
-  full is then never requested, and only global counter 5 shows it.
+  operations that outruns the unit holds descriptors back instead, first in
+  the descriptor FIFO of 512 and then in the feed buffers, and a frame that
+  finds no room in either is counted as an overflow. In g4_hold_back_counts
+  (170 groups of 16 frames) the starts after the hold-back began waited at
+  most 5.5 us and no frame reached either limit (feed counters 4 read 0).
+  A copy of the case with 400 groups, run once and not kept, counted every
+  frame but also dropped slots on ports 1 to 11 and requested channel 5's
+  gaps late, and neither was looked into. The feed port case `fifo_full_added_up`
+  fills the descriptor FIFO and counts its 530 frames, but no top-level
+  case fills it. A receive reset empties the descriptor FIFO and the count
+  of frames lost at its entry, so those frames are counted nowhere (row N4
+  of the design review).
+* An open never waits for the request queue. Its first request is deferred
+  while that queue is full, and leaves within about 1,520 core cycles of the
+  queue running empty, because the scan then runs ahead of queued
+  operations ("Gap ranges and requests"). The checker's 4 us bound on a
+  first request does not apply to such a request, so g5_deferred_requests
+  judges its channel at the pins with its own bound (transmitter A idle at
+  most 12,826 ns while an open waits), and only that case and the gap unit
+  case `deferred_behind_fills` test the run ahead. A deferred first request
+  covers the whole merged range and can ask again for numbers whose fills
+  still wait behind it. An open that also finds its bank full is never
+  requested, and only global counter 5 shows it.
 * `make lint` fails on any Verilator warning that `flow/lint_waivers.vlt`
   does not waive. One waived warning points at a gap that lint cannot
   judge: the replicator does not read the full flags of its hold and free
@@ -357,11 +380,11 @@ the commands and the report lines.
   unit's full statistics queue are counted in global counter 4. "Statistics
   events" under "Sizes and margins" in the specification bounds the
   sustained rate at 0.975 events per cycle and the bursts of every queue
-  (the tracker's at 105 of 512 words), with three gaps: the record queue
+  (the tracker's at 105 of 512 words), with two gaps: the record queue
   bound covers one release burst on the sustained mix, not every sequence of
-  bursts, runs of ranges lost to a full bank are not bounded, and neither
-  are a feed port's events while the gap unit has no room and the tracker
-  holds descriptors back. The per-source rates and bursts were read from the
+  bursts, and runs of ranges lost to a full bank are not bounded. A feed
+  port waits for room, so its backlog of descriptors after a hold-back
+  drains at the rate the unit takes. The per-source rates and bursts were read from the
   RTL, not proved, and the replicator's record-queue loss path has no test
   that reaches it.
 * Latency statistics of a frame released from a hold slot include its hold

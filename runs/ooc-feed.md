@@ -321,3 +321,43 @@ check_hold: 6 clocks, 0 failing
 
 Not run: hold timing of the out-of-context runs, and seeds other than 1 for
 the whole design.
+
+## Feed port with the lost-frame count (commit badc85a)
+
+The count of frames lost at the descriptor FIFO and the wait for room in
+the statistics unit put two long paths into the feed port. At bb23c58 the
+core clock ended on the overflow descriptor's byte total, through a 27-bit
+compare and a subtraction from the FIFO output into `lost_rem`, and the
+receive clock on the OR of `lost_n` into the push decision and across the
+descriptor's write data.
+
+```
+Info:   clk-to-q  0.40  0.40 Source out_desc_TRELLIS_FF_Q_98.Q
+Info:      setup  0.00  6.95 Source lost_rem_TRELLIS_FF_Q_25.DI
+ERROR: Max frequency for clock   'clk_rx': 153.30 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock 'clk_core': 143.86 MHz (FAIL at 167.00 MHz)
+```
+
+The share of at most 2,044 bytes is now decoded from the bits without a
+carry chain, and the first share is taken off the registered total in the
+cycle after the pop. The flag that lets a descriptor go (`desc_go`) and the
+overflow push (`lost_push`) are registered from the next values of their
+terms, and a simulation check compares each with the expression it
+replaces in every cycle. The unit bench's nine cases and the three
+FIFO-full cases then gave the same results as before the change.
+
+Each figure is from the command of `make ooc` for the unit, with
+`--seed` added for seeds 1 to 3.
+
+| Commit | Seed | Core, grade 8 (MHz) | Receive, grade 8 (MHz) | Core, grade 7 (MHz) | Receive, grade 7 (MHz) |
+|---|---|---|---|---|---|
+| bb23c58 | default | 143.86 | 153.30 | 119.55 | 133.33 |
+| badc85a | default | 186.46 | 194.78 | 139.02 | 180.90 |
+| badc85a | 1 | 178.48 | 208.86 | not run | not run |
+| badc85a | 2 | 168.83 | 196.43 | not run | not run |
+| badc85a | 3 | 187.72 | 182.82 | not run | not run |
+
+Grade 8 meets 167 MHz on both clocks on all four seeds. Grade 7 misses it
+on the core clock, as before the mends (155.47 MHz on seed 1 at the commit
+that moved the descriptor FIFO into block RAM). The unit has 1,439 LUT4,
+2,025 flip-flops and 15 DP16KD.

@@ -927,3 +927,40 @@ of routing, and the transmit clock's again one port's MAC, port 1's
 routing. Seeds 2 and 3 were still routing when this was written, with
 24,051 and 51,138 arcs left after about 16,300 s, so the four-seed report
 of this RTL does not exist, and no run of it counts.
+
+## Runs 30 to 33: the RTL of the feed port and gap unit mends
+
+The feed port now counts every frame lost at its descriptor FIFO and waits
+for room in the statistics unit, and the gap unit sends a deferred first
+request ahead of queued operations once its request queue runs empty. Each
+run below is `make pnr` (static placer, router1) on the netlist of its
+commit, seeds side by side. No run of this RTL has finished routing.
+
+| Run | Commit | Seeds | Ended | Arcs left when it ended |
+|---|---|---|---|---|
+| 30 | 0f4fba6 | grade 8 seed 1, grade 7 seed 1 (seeds 2 to 4 of grade 8 stopped when run 31 started) | machine stopped after 11,770 and 11,939 s of router1 | 58,430 and 63,536 of about 288,000 |
+| 31 | bb23c58 | grade 8 seeds 1 to 4, grade 7 seed 1 | machine stopped after 10,150 to 10,338 s of router1 | 73,989, 50,715, 85,386 and 80,367 (grade 8), 93,377 (grade 7) |
+| 32 | bb23c58 | as run 31 | stopped after 10,163 to 10,399 s of router1, because the out-of-context run of the same commit showed the feed port at 143.86 MHz core and 153.30 MHz receive | 77,125, 55,397, 87,845 and 85,529 (grade 8), 95,001 (grade 7) |
+| 33 | 3e8d712 | grade 8 seeds 1 to 4, grade 7 seed 1 | routing when this record was written | |
+
+The netlist of run 33 has 42,768 LUT4, 7,801 CCU2C, 622 DPR16X4, 52,775
+flip-flops and 183 DP16KD, against 42,861 LUT4 and 7,892 CCU2C at 0f4fba6.
+`runs/placement.png` is the placement of run 33, grade 8 seed 1, drawn from
+the placement that the flow writes before routing.
+
+Runs 27 and 29 finished seed 1 after 11,244 and 12,585 s, but seed 4 of
+run 29 needed 16,596 s and its seeds 2 and 3 still had 24,051 and 51,138
+arcs left after about 16,300 s. At about 10,300 s, runs 31 and 32 had more
+arcs left than that on every seed, about 6,000 fewer every 1,600 s on
+grade 8 seed 1, so router1 needs more than five hours for these netlists,
+which is longer than the machine stayed up for runs 30 and 31. The cause of
+the slower routing against run 29 was not found. The netlist is about the
+same size (42,768 against 42,861 LUT4), and these runs shared the machine
+with unit and top-level simulations. The estimates that nextpnr printed at
+the end of placement (run 31, grade 8 seed 1: core 50.14, transmit 61.84,
+receive A 81.76 and B 91.08, bridge 91.58 MHz) are of unrouted nets and
+are not figures of the design.
+
+What follows is therefore open for this RTL: routed clock figures, the
+crossing, hold, start skew and I/O checks on routed delays, and the
+hold counts with the Trellis database's stricter figures.
