@@ -23,7 +23,7 @@ UNITS = {
     "stats":       (["rtl/host/stats.v", "rtl/common/*.v"], 60),
     "sub_port":    (["rtl/port/*.v", "rtl/common/*.v"], 90),
     "classifier":  (["rtl/feed/classifier.v", "rtl/common/*.v"], 60),
-    "feed_port":   (["rtl/feed/*.v", "rtl/common/*.v"], 200),
+    "feed_port":   (["rtl/feed/*.v", "rtl/common/*.v"], 600),
     "replicator":  (["rtl/repl/*.v", "rtl/common/*.v"], 900),
     "global_regs": (["rtl/host/global_regs.v", "rtl/host/mdio_master.v", "rtl/common/*.v"], 60),
     "host_bridge": (["rtl/host/host_bridge.v", "rtl/host/host_fifo.v", "rtl/common/*.v"], 60),

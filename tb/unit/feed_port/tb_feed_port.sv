@@ -47,7 +47,7 @@ module tb_feed_port;
     wire                 st_valid;
     wire [`ST_W-1:0]     st_id;
     wire [`ST_AMT_W-1:0] st_amount;
-    reg                  st_ready = 1;
+    reg                  st_ready = 0;
 
     feed_port #(.FEED(1)) dut (
         .clk_rx(clk_rx), .rst_rx(rst_rx), .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
@@ -250,14 +250,81 @@ module tb_feed_port;
         end
     end
 
+    // statistics queue of this feed, drained one event in three cycles
+    // The flag is registered and falls with three entries still free, as the
+    // statistics unit does it, so an event is late only when the flag was low
+    // in its own cycle and in the three before.
+    localparam QUEUE_DEPTH = 16;
+    localparam QUEUE_LIMIT = QUEUE_DEPTH - 3;
+
+    integer   queue_count = 0, drain_phase = 0;
+    integer   events_dropped = 0, events_late = 0, ready_low_cycles = 0, queue_peak = 0;
+    reg [2:0] ready_before = 0;
+
+    // pseudo-random runs of st_ready, one to sixteen cycles each
+    bit       ready_random = 0;
+    bit       ready_pattern = 1;
+    reg [15:0] pattern_lfsr = 16'hACE1;
+    integer   pattern_left = 0;
+
+    always @(posedge clk_core) begin
+        bit pop;
+        if (rst_core) begin
+            queue_count = 0;
+            drain_phase = 0;
+            ready_before <= 0;
+            st_ready <= 0;
+        end else begin
+            pop = queue_count > 0 && drain_phase == 2;
+            drain_phase = (drain_phase + 1) % 3;
+            if (st_valid && !st_ready && ready_before == 0)
+                events_late = events_late + 1;
+            if (!st_ready)
+                ready_low_cycles = ready_low_cycles + 1;
+            if (st_valid && queue_count == QUEUE_DEPTH)
+                events_dropped = events_dropped + 1;
+            else if (st_valid)
+                queue_count = queue_count + 1;
+            if (queue_count > queue_peak)
+                queue_peak = queue_count;
+            if (pop)
+                queue_count = queue_count - 1;
+
+            if (ready_random && pattern_left == 0) begin
+                ready_pattern = !ready_pattern;
+                pattern_left = 1 + pattern_lfsr[3:0];
+            end
+            if (ready_random) begin
+                pattern_left = pattern_left - 1;
+                pattern_lfsr = {pattern_lfsr[14:0], pattern_lfsr[15] ^ pattern_lfsr[13] ^ pattern_lfsr[12] ^ pattern_lfsr[10]};
+            end
+
+            ready_before <= {ready_before[1:0], st_ready};
+            st_ready <= queue_count < QUEUE_LIMIT && (!ready_random || ready_pattern);
+        end
+    end
+
+    // amounts of frame received events, in order, while a case lists them
+    bit     keep_amounts = 0;
+    integer got_amounts [$], want_amounts [$];
+
+    always @(posedge clk_core)
+        if (!rst_core && st_valid && keep_amounts && st_id == {2'd1, 5'd1, 4'd0})
+            got_amounts.push_back(st_amount);
+
     // tags and buffer addresses start again once the feed has been down
     always @(negedge feed_up)
         last_tag_valid = 0;
+
+    // cases that only count events take descriptors without matching them
+    bit loose = 0;
 
     task automatic take_descriptor(input [`DESC_W-1:0] got);
         integer kind;
         string what;
         descriptors = descriptors + 1;
+        if (loose)
+            return;
         what = $sformatf("descriptor %0d", descriptors);
 
         // skip optional frames that did not arrive
@@ -391,11 +458,34 @@ module tb_feed_port;
     endtask
 
     integer n, k, cycles, number = 1, counted_before [0:15];
+    integer dropped_before, late_before, low_before;
     longint bytes_before, bytes_sent;
 
     task automatic snapshot();
         for (k = 0; k < 16; k = k + 1)
             counted_before[k] = stat_counts[k];
+        dropped_before = events_dropped;
+        late_before = events_late;
+        low_before = ready_low_cycles;
+        queue_peak = 0;
+    endtask
+
+    // wait until the queue is empty and no event has come for 200 cycles
+    task automatic drain_events(input integer limit);
+        integer quiet;
+        quiet = 0;
+        for (cycles = 0; cycles < limit && quiet < 200; cycles = cycles + 1) begin
+            @(negedge clk_core);
+            quiet = (st_valid || queue_count > 0) ? 0 : quiet + 1;
+        end
+    endtask
+
+    task automatic check_queue(input string what);
+        $display("INFO %0d ns: %s: statistics queue peak %0d of %0d, st_ready low for %0d cycles",
+                 $time, what, queue_peak, QUEUE_DEPTH, ready_low_cycles - low_before);
+        check_eq(events_dropped - dropped_before, 0, {what, ": events dropped by a full statistics queue"});
+        check_eq(events_late - late_before, 0, {what, ": events given after st_ready had been low for four cycles"});
+        check(ready_low_cycles > low_before, {what, ": st_ready never fell"});
     endtask
 
     // one frame of a kind, built by the testbench
@@ -432,6 +522,21 @@ module tb_feed_port;
         expect_frame(want, 0, number);
         send(0, -1);
         number = number + 1;
+    endtask
+
+    // send frames of 60 bytes with a bad FCS while the core takes no descriptor
+    task automatic fill_fifo(input integer frames);
+        integer f;
+        snapshot();
+        bytes_before = stat_bytes;
+        loose = 1;
+        desc_ready = 0;
+        for (f = 0; f < frames; f = f + 1) begin
+            make_udp(60, number, 0);
+            send(1, -1);
+            number = number + 1;
+        end
+        repeat (200) @(negedge clk_core);
     endtask
 
     initial begin
@@ -672,6 +777,91 @@ module tb_feed_port;
         settle("overflow");
         check_eq(stat_counts[4] - counted_before[4], 1, "buffer overflow events");
         case_end();
+
+        // st_ready in random runs under good and bad frames at line rate
+        case_begin("stats_ready_random");
+        snapshot();
+        ready_random = 1;
+        keep_amounts = 1;
+        got_amounts.delete();
+        want_amounts.delete();
+        for (n = 0; n < 240; n = n + 1) begin
+            case (n % 4)
+                0: send_kind(0);
+                1: begin
+                       make_udp(60 + ($urandom % 200), number, 0);
+                       expect_frame(2, 0, number);
+                       send(1, -1);
+                       number = number + 1;
+                   end
+                2: send_kind(1);
+                3: send_kind(8);
+            endcase
+            want_amounts.push_back(fb_len);
+        end
+        settle("random st_ready");
+        drain_events(20000);
+        ready_random = 0;
+        keep_amounts = 0;
+        check_queue("random st_ready");
+        check_eq(got_amounts.size(), want_amounts.size(), "frame received events");
+        n = 0;
+        while (n < got_amounts.size() && n < want_amounts.size() && got_amounts[n] == want_amounts[n])
+            n = n + 1;
+        check(n == want_amounts.size() && n == got_amounts.size(),
+              $sformatf("frame received amounts differ from event %0d on", n));
+        check_eq(stat_counts[1] - counted_before[1], 60, "FCS error events");
+        check_eq(stat_counts[2] - counted_before[2], 60, "IPv4 or UDP error events");
+        check_eq(stat_counts[5] - counted_before[5], 60, "host-only frame events");
+        for (k = 3; k < 16; k = k + 1)
+            if (k != 5)
+                check_eq(stat_counts[k] - counted_before[k], 0, $sformatf("counter %0d events", k));
+        case_end();
+
+        // descriptors back up past the 512 of the FIFO: every frame is still counted
+        case_begin("fifo_full_added_up");
+        fill_fifo(530);
+        desc_ready = 1;
+        drain_events(20000);
+        check_queue("backlog");
+        check_eq(stat_counts[0] - counted_before[0], 530, "frame received events");
+        check_eq(stat_bytes - bytes_before, 530 * 60, "frame received amount");
+        check_eq(stat_counts[1] + stat_counts[4] - counted_before[1] - counted_before[4], 530, "FCS error and overflow events");
+        check(stat_counts[4] - counted_before[4] >= 1, "no overflow events");
+        case_end();
+
+        // the same backlog across an in-band link loss
+        case_begin("fifo_full_link_loss");
+        fill_fifo(530);
+        link_status = 8'hDC;
+        rx_data = link_status;
+        wait_down(200, cycles);
+        check(!feed_up, "feed still up with link down in band");
+        desc_ready = 1;
+        repeat (5000) @(negedge clk_core);
+        link_status = 8'hDD;
+        rx_data = link_status;
+        wait_up(20000, cycles);
+        check(feed_up, "feed not up again after link up");
+        check_eq(stat_counts[0] - counted_before[0], 530, "frame received events");
+        check_eq(stat_bytes - bytes_before, 530 * 60, "frame received amount");
+        case_end();
+
+        // the same backlog across a receive reset between frames
+        case_begin("fifo_full_rx_reset");
+        fill_fifo(530);
+        @(negedge clk_rx);
+        rst_rx = 1;
+        repeat (20) @(negedge clk_rx);
+        rst_rx = 0;
+        desc_ready = 1;
+        wait_up(20000, cycles);
+        check(feed_up, "feed did not rejoin after the receive reset");
+        repeat (5000) @(negedge clk_core);
+        check_eq(stat_counts[0] - counted_before[0], 530, "frame received events");
+        check_eq(stat_bytes - bytes_before, 530 * 60, "frame received amount");
+        case_end();
+        loose = 0;
 
         tests_done();
     end
