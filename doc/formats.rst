@@ -180,12 +180,12 @@ Statistics events
 A unit counts by presenting ``st_valid`` with an 11-bit counter ``st_id`` and
 a 16-bit ``st_amount``. Each counter entry holds an event count, which grows
 by one, and an amount, which grows by ``st_amount``. The identifier is
-``{group[1:0], index[4:0], counter[3:0]}``. The replicator and the port
-latency merge present an event only in a cycle in which ``st_ready`` of
-their source is high. The flag is registered and falls while three entries
-are still free, so up to three events can be in flight when it is seen. The
-other sources, the tracker among them, present their events whatever the
-flag. A unit that loses an event of its own reports it on ``st_lost``, which
+``{group[1:0], index[4:0], counter[3:0]}``. The feed ports, the replicator
+and the port latency merge present an event only in a cycle in which
+``st_ready`` of their source is high. The flag is registered and falls while
+three entries are still free, so up to three events can be in flight when it
+is seen. The other sources, the tracker among them, present their events
+whatever the flag. A unit that loses an event of its own reports it on ``st_lost``, which
 adds one to global counter 4 (the replicator for a record that finds its
 record queue full, the port latency merge for an event that finds its entry
 full, and the gap unit for an entry that finds its statistics queue full).
