@@ -123,7 +123,8 @@ of a RECEIVE not yet begun, latency figures never wrap, and a window closes
 once for each gap. A frame that finds the descriptor FIFO full while the gap
 unit holds the tracker back is counted as an overflow, and a deferred first
 request leaves once the request queue runs empty, whatever operations
-arrive. Every check of `make ci` passes at commit 3e8d712.
+arrive. Every check of `make ci` passes at commit cc23c7a, whose RTL is
+that of 3e8d712.
 The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
 reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
 feed A and bridge clocks met on all three seeds and feed B's receive clock
@@ -163,13 +164,13 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in about 31 min beside five place-and-route runs and a unit bench run, above the 20 minutes it aims at (24 min 33 s at 5126e8d beside four, 18 min 34 s at e65bda7) | 3e8d712 |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 39 min 59 s beside five place-and-route runs, above the 20 minutes it aims at (about 31 min at 3e8d712 beside five and a unit bench run, 24 min 33 s at 5126e8d beside four, 18 min 34 s at e65bda7) | cc23c7a |
 | Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | e65bda7 |
-| Model tests | 146 passed, 2 listed misses (the model run of g4_hold_back_counts and g5_deferred_requests, whose back-pressure the model does not have) | 3e8d712 |
-| Unit testbenches | 132 passed, 0 failed | 3e8d712 |
-| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | 3e8d712 |
-| Top-level cases against the model | 39 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, g4_hold_back_counts, g5_deferred_requests, w1_zero_limits, s7_held_latency, s8_burst_stats) | 3e8d712 |
-| Planted faults | 3 of 3 caught | 3e8d712 |
+| Model tests | 146 passed, 2 listed misses (the model run of g4_hold_back_counts and g5_deferred_requests, whose back-pressure the model does not have) | cc23c7a |
+| Unit testbenches | 135 passed, 1 listed miss (feed port `fifo_full_rx_reset`, row N4 of the design review) | cc23c7a |
+| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | cc23c7a |
+| Top-level cases against the model | 39 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, g4_hold_back_counts, g5_deferred_requests, w1_zero_limits, s7_held_latency, s8_burst_stats) | cc23c7a |
+| Planted faults | 3 of 3 caught | cc23c7a |
 | Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | c6e24c2 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | c6e24c2 |
 | RTL line coverage of the top-level cases | 95.2% (4,282 of 4,497 lines) against 90% | 973154b |
@@ -356,7 +357,15 @@ the commands and the report lines.
   fills the descriptor FIFO and counts its 530 frames, but no top-level
   case fills it. A receive reset empties the descriptor FIFO and the count
   of frames lost at its entry, so those frames are counted nowhere (row N4
-  of the design review).
+  of the design review). The feed port case `fifo_full_rx_reset` shows it
+  (1 of 530 frames counted) and is a listed miss.
+* The feed port bench drives `st_ready` from a model of the statistics
+  unit's queue of 16 that drains one event in three cycles, not from the
+  unit itself, and leaves out the unit's sweep after a core reset. Its
+  random case (`stats_ready_random`) fills that queue to 2 of 16 only, so
+  only `fifo_full_added_up` (15 of 16) comes near a full queue. The bench's
+  inverted-check self-test of the feed port takes about 50 minutes and was
+  stopped after 15 without a result.
 * An open never waits for the request queue. Its first request is deferred
   while that queue is full, and leaves within about 1,520 core cycles of the
   queue running empty, because the scan then runs ahead of queued
@@ -450,9 +459,10 @@ the commands and the report lines.
   synthesis, unlike the netlist that `make synth` places.
 * `make ooc` places each unit with nextpnr's default seed only; the
   three-seed figures of the changed units are in their own records.
-* CI took 18 min 34 s at e65bda7 with six place-and-route runs on the
-  same machine, close to its aim of twenty minutes; the replicator's unit
-  cases alone take about four minutes.
+* CI took 39 min 59 s at cc23c7a with five place-and-route runs on the
+  same machine, twice its aim of twenty minutes, and 18 min 34 s at e65bda7
+  beside six. It was not timed on an idle machine. The replicator's unit
+  cases alone take about four minutes, and the feed port's about three.
 
 The package registries serve every package the project uses, so nothing was
 replaced.
