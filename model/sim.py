@@ -76,7 +76,7 @@ def simulate(case):
                     and (a.args[0] - CH_BASE) % 32 == CH_TIME_LIMIT)
 
     # the settle bound of this run, from its last arrival and its largest time limit
-    time_limits = [value for reg, value in [(r, v) for _, r, v in writes]
+    time_limits = [value for _, reg, value in writes
                    if 0 <= reg - CH_BASE < 32 * 32 and (reg - CH_BASE) % 32 == CH_TIME_LIMIT]
     last_arrival = max((a[0] for a in arrivals), default=0)
     settle_limit = LIMIT_TICKS + last_arrival + (RANGES_BOUND + 1) * max(time_limits, default=0)
