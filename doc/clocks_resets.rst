@@ -189,9 +189,11 @@ a frame drops the tail of that frame, so a FIFO always starts with the first
 word of a frame.
 
 The feed port is the exception, because the core may still be reading
-committed frames from the feed buffer. When the feed goes down, by loss or by
-a receive reset, the core holds the receive side, keeps reading descriptors
-that have already crossed, and waits until every frame of the buffer has been
+committed frames from the feed buffer. Its descriptor FIFO takes no reset
+from the receive side, and only the round of a core reset clears it. When
+the feed goes down, by loss or by a receive reset, the core holds the
+receive side, keeps reading descriptors that have already crossed or are
+still in the FIFO, and waits until every frame of the buffer has been
 freed and the buffer has stayed empty for 16 core cycles. Only then does it
 clear the pointers on both sides, so no committed frame is lost or read twice
 and no descriptor still crossing is lost behind the clear. The receive side

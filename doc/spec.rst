@@ -472,7 +472,9 @@ the first cycle after it.
 Domain     Effect
 =========  ===================================================================
 rx A or B  The frame being received is lost. The feed goes down and rejoins
-           as under feed loss. Committed frames are still decided.
+           as under feed loss. Committed frames are still decided, and the
+           descriptor FIFO and the count of frames lost at its entry are
+           kept, so every frame that ended before the reset is counted.
 tx         Frames being sent are cut. Every egress FIFO and feed transmit FIFO
            is flushed through the reset handshake and reports no room until
            the handshake ends, so new frames wait in the port queues or are

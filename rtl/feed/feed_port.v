@@ -128,7 +128,7 @@ module feed_port #(
     wire               fifo_full, fifo_w_ready;
 
     rgmii_rx_mac mac (
-        .clk(clk_rx), .rst(mac_rst), .rst_count(rst_rx || !fifo_w_ready),
+        .clk(clk_rx), .rst(mac_rst), .rst_count(!fifo_w_ready),
         .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
         .tick(tick_rx), .free_ptr(free_rx),
         .buf_we(buf_we), .buf_waddr(buf_waddr), .buf_wdata(buf_wdata),
@@ -148,8 +148,11 @@ module feed_port #(
     wire               fifo_pop;
     wire               pop;
 
+    // The receive reset leaves the FIFO alone, because committed frames are
+    // still decided. Its write side is cleared by the round that a core
+    // reset starts.
     async_fifo #(.WIDTH(`DESC_W), .DEPTH_LOG2(9), .BLOCK_RAM(1)) descriptors (
-        .clk_w(clk_rx), .rst_w(rst_rx), .w_en(push), .w_data(push_desc),
+        .clk_w(clk_rx), .rst_w(1'b0), .w_en(push), .w_data(push_desc),
         .w_full(fifo_full), .w_free(), .w_ready(fifo_w_ready),
         .clk_r(clk_core), .rst_r(rst_core), .r_en(fifo_pop), .r_data(fifo_data),
         .r_empty(fifo_empty), .r_ready(fifo_r_ready)
@@ -404,9 +407,14 @@ module feed_port #(
     // A share is at most 2,044 bytes. x > 2,044 when a bit above bit 10 is
     // set, or bits 10 to 2 are all ones and bits 1 and 0 are not both zero,
     // which needs no carry chain.
+    function over_share;
+        input [26:0] x;
+        over_share = |x[26:11] || (&x[10:2] && |x[1:0]);
+    endfunction
+
     function [10:0] share;
         input [26:0] x;
-        share = (|x[26:11] || (&x[10:2] && |x[1:0])) ? 11'd2044 : x[10:0];
+        share = over_share(x) ? 11'd2044 : x[10:0];
     endfunction
 
     wire        pop_overrun = pop_kind == `KIND_OVERRUN;
@@ -415,7 +423,7 @@ module feed_port #(
     wire [10:0] share_rem   = share(lost_rem);
 
     // lost_rem less its share: the share is 2,044 or all of it
-    wire        rem_big     = |lost_rem[26:11] || (&lost_rem[10:2] && |lost_rem[1:0]);
+    wire        rem_big     = over_share(lost_rem);
     wire [26:0] rem_after   = rem_big ? lost_rem - 27'd2044 : 27'd0;
 
     // whether pend_kind or lost_more is set in the next cycle, from the

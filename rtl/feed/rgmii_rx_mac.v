@@ -201,16 +201,18 @@ module rgmii_rx_mac (
     wire [9:0]   frame_words = wr_ptr - start_ptr;
     wire         flush       = end1 && len[3:0] != 4'd0;
 
-    // Room and frame size are checked a cycle late. Two writes are at least five
-    // cycles apart and the free pointer only grows, so the late values are safe.
+    // Room and frame size are checked a cycle late. The last full word and
+    // the partial word of a frame are written in consecutive cycles, so each
+    // flag also counts a write made in the cycle it is taken. The free pointer
+    // only grows.
     reg          space, short;
-    always @(posedge clk) begin
-        space <= !used[9];
-        short <= frame_words < MAX_WORDS;
-    end
-
     wire         write_req   = (word_full || flush) && short;
     wire         write_ok    = write_req && space && !overflow;
+
+    always @(posedge clk) begin
+        space <= !used[9] && !(write_ok && used == 10'd511);
+        short <= frame_words < MAX_WORDS && !(write_ok && frame_words == MAX_WORDS - 10'd1);
+    end
 
     assign buf_we    = write_ok;
     assign buf_waddr = wr_ptr[8:0];
@@ -350,8 +352,9 @@ module rgmii_rx_mac (
         end
     end
 
-    // The count outlives a hold of the port, so that frames lost before a
-    // link loss are still counted, and is cleared with the descriptor FIFO.
+    // The count outlives a hold of the port and a receive reset, so that
+    // frames lost before a link loss are still counted, and is cleared with
+    // the descriptor FIFO.
     always @(posedge clk) begin
         if (rst_count) begin
             lost_n     <= 16'd0;
