@@ -286,9 +286,13 @@ module gap_unit (
     // no write data multiplexer. The low word also keeps the entry's channel
     // within the bank for the scan, and the due word the mark of a first
     // request not yet sent.
-    reg [65:0] lo_mem  [0:511];
-    reg [63:0] hi_mem  [0:511];
-    reg [32:0] due_mem [0:511];
+    // No read that meets a write of its own entry is used. A walk reads each
+    // entry once, before it acts on it, and the scan reads only after the
+    // write of the step before has landed. The collision logic that yosys
+    // would add in front of entry_lo and entry_hi is therefore left out.
+    (* no_rw_check *) reg [65:0] lo_mem  [0:511];
+    (* no_rw_check *) reg [63:0] hi_mem  [0:511];
+    (* no_rw_check *) reg [32:0] due_mem [0:511];
 
     reg  [8:0]   rd_addr;
     reg  [8:0]   wr_addr;
@@ -347,14 +351,19 @@ module gap_unit (
     // selection in front of it.
     (* keep *) wire [31:0] retry_due = now + retry_cur;
 
-    // compare the range ends in halves, and join them where the result is used
-    reg         high_above, high_equal, low_above;
-    wire        nonempty = high_above || (high_equal && low_above);
+    // compare as subtractions, each taking its result from the borrow
+    // Synthesis builds a plain comparison of this width as a chain of LUTs
+    // with long routes between them, where the borrow of a subtraction stays
+    // on the carry chain.
+    wire [64:0] span_diff  = {1'b0, cur_lo} - {1'b0, cur_hi};
+    wire [65:0] front_diff = {1'b0, entry_lo, 1'b0} - {1'b0, cur_hi, opening};
+    wire [65:0] back_diff  = {1'b0, cur_lo, 1'b0} - {1'b0, entry_hi, opening};
+    wire [64:0] below_lo   = {1'b0, entry_lo} - {1'b0, cur_lo};
+    wire [64:0] above_hi   = {1'b0, cur_hi} - {1'b0, entry_hi};
+    reg         nonempty;
 
     always @(posedge clk) begin
-        high_above     <= cur_hi[63:32] > cur_lo[63:32];
-        high_equal     <= cur_hi[63:32] == cur_lo[63:32];
-        low_above      <= cur_hi[31:0] > cur_lo[31:0];
+        nonempty       <= span_diff[64];
         entry_lo       <= mem_rdata[127:64];
         entry_hi       <= mem_rdata[63:0];
         entry_due      <= due_rdata[31:0];
@@ -365,15 +374,15 @@ module gap_unit (
         act_deferred   <= entry_deferred;
         scan_due       <= !since_due[31];
         opening        <= cur_op == `GAP_OPEN;
-        covers_front   <= cur_lo <= entry_lo;
-        covers_back    <= cur_hi >= entry_hi;
+        covers_front   <= !below_lo[64];
+        covers_back    <= !above_hi[64];
 
         // act on the ranges a fill overlaps, and on those an open overlaps or touches
         // The extra low bit turns each strict comparison into its inclusive
         // form for an open, so one comparator serves both. The two halves are
         // registered apart, because synthesis otherwise chains both carries.
-        hit_front <= {cur_hi, opening} > {entry_lo, 1'b0};
-        hit_back  <= {cur_lo, 1'b0} < {entry_hi, opening};
+        hit_front <= front_diff[65];
+        hit_back  <= back_diff[65];
     end
 
     // walk of the channel's entries, one issued per cycle
@@ -412,8 +421,6 @@ module gap_unit (
     // merge and split results
     reg         split_wait;
     reg  [63:0] split_hi;
-    reg  [31:0] split_due;
-    reg         split_deferred;
     reg         absorbed;
     reg  [5:0]  first_absorbed;
     wire [31:0] due_gap = act_due - union_due;
@@ -443,6 +450,8 @@ module gap_unit (
     reg  [5:0]  marked_channels;
     reg         marks_any;
     reg  [6:0]  walk_marks;
+    reg         act_marked;
+    reg         act_removes;
     reg         mark_we;
     reg  [4:0]  mark_ch;
     reg  [6:0]  mark_value;
@@ -508,6 +517,7 @@ module gap_unit (
         mark_we    <= 1'b0;
         issue      <= 1'b0;
         mask_group <= 8'd0;
+        act_marked <= 1'b0;
         flight     <= {flight[1:0], issue};
         flight_entry[2] <= flight_entry[1];
         flight_entry[3] <= flight_entry[2];
@@ -609,24 +619,33 @@ module gap_unit (
                     set_now   <= (opening && (absorbed || free_any)) || split_wait;
                     set_entry <= absorbed ? first_absorbed : free_entry;
 
-                    // clear the entry of a removed range a cycle after the decision, and count the marks kept
+                    // clear the entry of a removed range a cycle after the decision
                     if (act && hit && (opening || (covers_front && covers_back)))
                         mask_group <= 8'd1 << act_entry[5:3];
-                    else if (act && act_deferred)
+                    act_removes <= act && hit && (opening || (covers_front && covers_back));
+                    mask_bit    <= 8'd1 << act_entry[2:0];
+                    mask_value  <= 1'b0;
+
+                    // count the marks kept a cycle after the decision
+                    // The walk stays in S_WALK for a cycle after its last
+                    // action, so the count is complete by S_END.
+                    act_marked <= act && act_deferred;
+                    if (act_marked && !act_removes)
                         walk_marks <= walk_marks + 7'd1;
-                    mask_bit   <= 8'd1 << act_entry[2:0];
-                    mask_value <= 1'b0;
 
                     // cut the front or the back, or keep the front and write the back at the end
                     // A fill that splits a range hits no other, so the back
                     // is taken from every range a fill hits, which keeps the
-                    // cut decision off these registers.
+                    // cut decision off these registers. A fill writes no due
+                    // time before S_END, so its due time and mark go straight
+                    // into the union registers.
                     wr_addr <= {cur_bank, act_entry};
                     if (act && hit && !opening) begin
                         split_hi       <= act_hi;
-                        split_due      <= act_due;
-                        split_deferred <= act_deferred;
+                        union_deferred <= act_deferred;
                     end
+                    if (act && hit && (!opening || due_gap[31]))
+                        union_due <= act_due;
                     if (act && hit && !opening && !(covers_front && covers_back)) begin
                         if (covers_front) begin
                             lo_we <= 1'b1;
@@ -647,8 +666,6 @@ module gap_unit (
                             union_lo <= act_lo;
                         if (!covers_back)
                             union_hi <= act_hi;
-                        if (due_gap[31])
-                            union_due <= act_due;
                         if (act_deferred)
                             union_deferred <= 1'b1;
                     end
@@ -657,13 +674,10 @@ module gap_unit (
                 // write the merged range or the back of a split
                 S_END: begin
                     state      <= S_MASK;
-                    mark_value <= walk_marks + {6'd0, set_now && (opening ? union_deferred : split_deferred)};
+                    mark_value <= walk_marks + {6'd0, set_now && union_deferred};
                     wr_addr <= {cur_bank, set_entry};
-                    if (!opening) begin
-                        union_hi       <= split_hi;
-                        union_due      <= split_due;
-                        union_deferred <= split_deferred;
-                    end
+                    if (!opening)
+                        union_hi <= split_hi;
                     if (set_now)
                         mask_group <= 8'd1 << set_entry[5:3];
                     mask_bit   <= 8'd1 << set_entry[2:0];
@@ -1076,7 +1090,8 @@ module gap_unit (
                      : {`ST_GRP_GLOB, 5'd0, 4'd5};
     assign st_amount = st_pick[0] ? st_entry[16:1] : 16'd1;
 
-    wire unused = st_full | op_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0]);
+    wire unused = st_full | op_full | (|tick[63:32]) | (|since_due[30:0]) | (|due_gap[30:0])
+                | (|span_diff[63:0]) | (|front_diff[64:0]) | (|back_diff[64:0]) | (|below_lo[63:0]) | (|above_hi[63:0]);
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
