@@ -1094,6 +1094,18 @@ module gap_unit (
                 | (|span_diff[63:0]) | (|front_diff[64:0]) | (|back_diff[64:0]) | (|below_lo[63:0]) | (|above_hi[63:0]);
 
 `ifndef SYNTHESIS
+    // follow a range read that met a write of its entry to where it is used
+    reg met_write, met_write_entry, met_write_act;
+
+    always @(posedge clk) begin
+        met_write       <= (lo_we || hi_we || due_we) && wr_addr == rd_addr;
+        met_write_entry <= met_write;
+        met_write_act   <= met_write_entry;
+        if (!rst && ((act && met_write_act) || (state == S_SCAN_LOAD && met_write)
+                || ((state == S_SCAN_COMPARE || state == S_SCAN) && met_write_entry)))
+            $display("ERROR gap_unit: a range read that met a write of its entry is used");
+    end
+
     always @(posedge clk) begin
         if (!rst && retry_held && retry_we)
             $display("ERROR gap_unit: CH_RETRY write in the cycle after a held one");
