@@ -375,3 +375,95 @@ All 20 gap unit cases pass, `deferred_behind_fills` among them, and
 g2_closure_storm, g3_fill_stream, r4_tx_reset_requests, loss_answer and
 basic_ab pass. Hold was not checked out of context, `make ooc` was not
 rerun for the other units, and the whole-design layout was not run.
+
+## Range comparisons on the carry chain (after commit af652fd)
+
+At af652fd the unit met 167 MHz on grade 8 only on the default seed. Seeds
+2 and 3 ended on comparisons that synthesis had built as ripples of LUTs:
+`{cur_hi, opening} > {entry_lo, 1'b0}` into `hit_front` through six LUTs
+(seed 2), and `cur_hi[63:32] > cur_lo[63:32]` into `high_above` through five
+(seed 3), each with about 4.6 ns of routing. Seed 1 ended on the retry
+interval adder, whose sum passed two LUTs of the three-way selection in front
+of `union_due`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source entry_lo_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  6.30 Source hit_front_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 4.82 ns routing
+ERROR: Max frequency for clock 'clk': 158.73 MHz (FAIL at 167.00 MHz)
+```
+
+Every 64-bit comparison of the walk and the empty-range test are now written
+as subtractions one bit wider than their operands, and the top bit, the
+borrow, is the result. Synthesis keeps these on the CCU2C carry chain. The
+empty-range test becomes one registered borrow in place of three registered
+halves. A fill writes no due time before S_END, so the due time and mark of
+a range it hits go straight into `union_due` and `union_deferred`, and
+`split_due` and `split_deferred` are gone. `union_due` then selects between
+two sources instead of three (step F).
+
+Step F left the default seed on `hit_back` through four LUTs to the enable of
+`walk_marks` (163.77 MHz). The kept marks are now counted a cycle after the
+decision, from two registered flags (`act_marked`, `act_removes`). The walk
+stays in S_WALK for a cycle after its last action, so the count is complete
+by S_END (step G).
+
+Step G left the default seed on the block RAM read into `entry_hi`, 4.10 ns
+from the clock and 1.77 ns of routing to the collision LUT that yosys adds to
+an inferred block RAM (162.13 MHz). The range memories `lo_mem`, `hi_mem` and
+`due_mem` now carry `no_rw_check`. A read meets a write of its own entry only
+where the read is discarded: in the cycle after S_END or S_SCAN, and in walk
+cycles that issue nothing. A simulation-only check follows every read that
+met a write to the point where the walk or the scan would use it and prints
+an error there. A temporary print counted 1,480 such reads in the gap unit
+cases, and none of them was used. The change relies on the DP16KD completing
+a write while its other port reads the same address, with only that read
+undefined (step H). Removing the collision logic also took off 175 LUT4 and
+341 flip-flops.
+
+None of the steps adds a cycle. The walk and the scan take the same cycles
+as before, so the figures of "Gap ranges and requests" in the specification
+hold. The unit's outputs, written to a file in every cycle of the 20 gap unit
+cases with the RTL of af652fd and of e9ad119, are identical. The RTL
+simulation does not model the block RAM collisions of step H.
+
+The commands are those of the series above, on the default seed and seeds 1
+to 3 of grade 8 and the default seed of grade 7. LUT4 and FF are from the
+yosys `stat` of the same synthesis.
+
+| Step | LUT4 | FF | CCU2C | Grade 8 default, 1, 2, 3 (MHz) | Grade 7 default (MHz) |
+|---|---|---|---|---|---|
+| E (af652fd) | 3,497 | 3,658 | 476 | 169.98, 162.92, 158.73, 165.34 | 151.56 |
+| F | 3,291 | 3,623 | 481 | 163.77, 176.65, 174.16, 176.49 | 147.12 |
+| G | 3,298 | 3,625 | 481 | 162.13, 170.71, 172.98, 173.85 | 147.69 |
+| H (commit 620ac5d) | 3,123 | 3,284 | 481 | 173.94, 170.10, 185.29, 179.12 | 151.31 |
+
+Every step has 133 DPR16X4 and 13 DP16KD. Step H meets 167 MHz on all four
+seeds and gives 186.53, 180.18 and 180.67 MHz on seeds 4, 5 and 6. It uses
+3,123 LUT4 of the budget of 3,500. Commit e9ad119 adds only the simulation
+check, and its netlist is the same cell for cell. The worst path of seed 1
+is now the scan's 64-way selection of the used bit, six LUTs deep:
+
+```
+Info:   clk-to-q  0.40  0.40 Source scan_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00  5.88 Source scan_used_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 4.40 ns routing
+Info: Max frequency for clock 'clk': 170.10 MHz (PASS at 167.00 MHz)
+```
+
+The default seed ends on the walk's issue logic into the reset of
+`walk_group` (5.75 ns). Grade 7 is still not met, and its default seed ends
+on the operation queue's empty flag through the pop into the queue's
+read-ahead logic (6.61 ns).
+
+### Checks and what was not run
+
+At commit e9ad119 all 20 gap unit cases pass, and the top-level cases
+g1_gap_ranges, g2_closure_storm, g3_fill_stream, g5_deferred_requests,
+r4_tx_reset_requests, loss_answer and basic_ab pass with no message from the
+gap unit's checks in their logs. `make lint` shows no warning. The rest of
+`make test-top`, the model tests and `make xcheck` were not run. The
+gate-level simulation, which would model the block RAM collisions, was not
+run. Hold was not checked out of context, seeds 1 to 3 of grade 7 were not
+run, and neither the whole-design layout nor `make ooc` for the other units
+was run.

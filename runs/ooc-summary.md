@@ -223,3 +223,17 @@ started. The replicator meets 167 MHz on this seed (181 MHz), where its
 branch measured 161.7 MHz on the default seed (`runs/ooc-repl.md`), so the
 seed-to-seed spread is about 20 MHz. Grade 7 was run for every unit, and
 only the subscriber port meets 167 MHz there.
+
+## The gap unit alone at commit 620ac5d
+
+The range comparisons of the gap unit now run on the carry chain, and its
+range memories have no collision logic, as "Range comparisons on the carry
+chain" in the gap unit's record describes. With the commands of
+`make ooc` on the default seed, the unit gives:
+
+| Unit | LUT4 | DPR16X4 | FF | DP16KD | Fmax grade 8 (MHz) | Fmax grade 7 (MHz) |
+|---|---|---|---|---|---|---|
+| gap_unit | 3,123 | 133 | 3,284 | 13 | clk 174 | clk 151 |
+
+Seeds 1, 2 and 3 of grade 8 give 170.10, 185.29 and 179.12 MHz. The other
+units were not run again.
