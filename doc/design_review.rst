@@ -654,9 +654,10 @@ The gap unit cases were read, not rerun. The rows below are what it found.
        512 frames and the lost count are counted nowhere, where "Reset of
        one clock domain" keeps the counts of the other domains.
      - medium
-     - Not changed.
-     - Feed port case ``fifo_full_rx_reset`` counts 1 of 530 frames and is
-       a listed miss.
+     - The descriptor FIFO takes no reset from the receive side, and the
+       count is cleared only with the FIFO, so the waiting frames are still
+       decided and the lost ones still counted.
+     - Feed port case ``fifo_full_rx_reset`` counts all 530 frames.
    * - N5
      - A backlog of descriptors, or one overflow descriptor of many frames,
        gave the statistics unit an event in every cycle, up to 1,060 in a
