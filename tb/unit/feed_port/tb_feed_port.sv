@@ -226,6 +226,7 @@ module tb_feed_port;
     bit     last_tag_valid = 0;
     integer last_tag = 0, last_addr = 0, last_words = 0;
     integer descriptors = 0;
+    integer overruns_seen = 0;
     integer pending_tags [$];
     integer stat_counts [0:15];
     longint stat_bytes = 0;
@@ -263,6 +264,7 @@ module tb_feed_port;
 
     // pseudo-random runs of st_ready, one to sixteen cycles each
     bit       ready_random = 0;
+    bit       ready_hold = 0;
     bit       ready_pattern = 1;
     reg [15:0] pattern_lfsr = 16'hACE1;
     integer   pattern_left = 0;
@@ -300,7 +302,7 @@ module tb_feed_port;
             end
 
             ready_before <= {ready_before[1:0], st_ready};
-            st_ready <= queue_count < QUEUE_LIMIT && (!ready_random || ready_pattern);
+            st_ready <= !ready_hold && queue_count < QUEUE_LIMIT && (!ready_random || ready_pattern);
         end
     end
 
@@ -336,6 +338,8 @@ module tb_feed_port;
             return;
         end
         kind = want_kind[0];
+        if (got[`DESC_KIND] == `KIND_OVERRUN)
+            overruns_seen = overruns_seen + 1;
         check_eq(got[`DESC_KIND], kind, $sformatf("%s (frame %0d) kind", what, want_number[0]));
         // only the statistics amount of an overlong frame is specified
         if (want_len[0] < 2047)
@@ -457,13 +461,14 @@ module tb_feed_port;
             @(posedge clk_core);
     endtask
 
-    integer n, k, cycles, number = 1, counted_before [0:15];
+    integer n, k, cycles, number = 1, counted_before [0:15], descriptors_before;
     integer dropped_before, late_before, low_before;
     longint bytes_before, bytes_sent;
 
     task automatic snapshot();
         for (k = 0; k < 16; k = k + 1)
             counted_before[k] = stat_counts[k];
+        descriptors_before = descriptors;
         dropped_before = events_dropped;
         late_before = events_late;
         low_before = ready_low_cycles;
@@ -537,6 +542,150 @@ module tb_feed_port;
             number = number + 1;
         end
         repeat (200) @(negedge clk_core);
+    endtask
+
+    // wait until every stored frame has been read back and freed, and the
+    // free pointer has stepped across to the receive side
+    task automatic wait_frees();
+        integer n;
+        for (n = 0; n < 20000 && (read_addr.size() > 0 || want_kind.size() > 0); n = n + 1)
+            @(negedge clk_core);
+        repeat (800) @(negedge clk_core);
+    endtask
+
+    // fill an empty feed buffer up to a given number of free words while the core takes no descriptor
+    task automatic fill_buffer(input integer free_words);
+        integer left, words;
+        desc_ready = 0;
+        left = 512 - free_words;
+        while (left > 0) begin
+            words = (left > 94) ? 94 : left;
+            if (left - words > 0 && left - words < 4)
+                words = left - 4;
+            make_udp(16 * words, number, 0);
+            expect_frame(0, 0, number);
+            send(0, -1);
+            number = number + 1;
+            left = left - words;
+        end
+    endtask
+
+    // Send one frame straight behind the fill, then a 60-byte frame, and read
+    // everything back. A frame that fits in the words left is stored, and
+    // one that does not fit must not write its last word over the first
+    // filler.
+    integer probes_overrun, probes_length;
+
+    task automatic probe_room(input integer free_words, input integer length);
+        integer kind, words, left, overruns, reads;
+        overruns = overruns_seen;
+        reads = frees_done;
+        fill_buffer(free_words);
+        words = (length + 15) / 16;
+        left = free_words;
+        if (length > 1514) begin
+            kind = `KIND_LENGTH;
+            probes_length = probes_length + 1;
+        end else if (words > free_words) begin
+            kind = `KIND_OVERRUN;
+            probes_overrun = probes_overrun + 1;
+        end else begin
+            kind = `KIND_UDP;
+            left = free_words - words;
+        end
+        make_udp(length, number, 0);
+        expect_frame(kind, 0, number);
+        send(0, -1);
+        number = number + 1;
+
+        make_udp(60, number, 0);
+        expect_frame((left >= 4) ? `KIND_UDP : `KIND_OVERRUN, 0, number);
+        probes_overrun = probes_overrun + (left < 4);
+        send(0, -1);
+        number = number + 1;
+        desc_ready = 1;
+        settle($sformatf("%0d-byte frame with %0d words free", length, free_words));
+        wait_frees();
+        $display("INFO %0d ns: %0d-byte frame with %0d words free: %0d frames read back, %0d overflow descriptors",
+                 $time, length, free_words, frees_done - reads, overruns_seen - overruns);
+    endtask
+
+    integer overruns_before, frees_before;
+
+    // drop what a failed case left expected, once no read-back is in flight
+    task automatic forget_expected();
+        integer n;
+        for (n = 0; n < 2000 && read_addr.size() > 0; n = n + 1)
+            @(negedge clk_core);
+        repeat (200) @(negedge clk_core);
+        want_kind.delete();
+        want_len.delete();
+        want_number.delete();
+        want_optional.delete();
+        want_arr.delete();
+        want_payload.delete();
+        want_words.delete();
+        want_masks.delete();
+        want_word_count.delete();
+        read_words.delete();
+        read_masks.delete();
+        last_tag_valid = 0;
+    endtask
+
+    // Stored frames wait in the descriptor FIFO, held there by desc_ready or
+    // by st_ready, while the receive domain is reset between frames. Every
+    // one of them must still come out, be read back and be counted.
+    task automatic reset_behind_backlog(input bit by_ready);
+        snapshot();
+        bytes_before = stat_bytes;
+        frees_before = frees_done;
+        bytes_sent = 0;
+        if (by_ready)
+            ready_hold = 1;
+        else
+            desc_ready = 0;
+        for (n = 0; n < 24; n = n + 1) begin
+            make_udp(100 + 13 * n, number, 0);
+            bytes_sent = bytes_sent + fb_len;
+            expect_frame(0, 0, number);
+            send(0, -1);
+            number = number + 1;
+        end
+        repeat (100) @(negedge clk_core);
+        check(!desc_valid || !desc_ready, "descriptors not held back before the reset");
+
+        // reset between frames
+        @(negedge clk_rx);
+        rst_rx = 1;
+        wait_down(200, cycles);
+        check(!feed_up, "feed not taken down by the receive reset");
+        repeat (20) @(negedge clk_rx);
+        rst_rx = 0;
+        ready_hold = 0;
+        desc_ready = 1;
+        wait_up(20000, cycles);
+        check(feed_up, "feed did not rejoin after the receive reset");
+        for (n = 0; n < 2000 && want_kind.size() > 0; n = n + 1)
+            @(negedge clk_core);
+        check_eq(want_kind.size(), 0, "frames committed before the reset and not delivered after the rejoin");
+        if (want_kind.size() > 0)
+            forget_expected();
+
+        // one frame after the rejoin
+        make_udp(90, number, 0);
+        bytes_sent = bytes_sent + fb_len;
+        expect_frame(0, 0, number);
+        send(0, -1);
+        number = number + 1;
+        settle("backlog across the receive reset");
+        wait_frees();
+        drain_events(20000);
+        check_eq(stat_counts[0] - counted_before[0], 25, "frame received events");
+        check_eq(stat_bytes - bytes_before, bytes_sent, "frame received amount");
+        if (!by_ready)
+            check_eq(stat_counts[7] - counted_before[7], 1, "link down events");
+        check_eq(frees_done - frees_before, 25, "frames read back and freed");
+        forget_expected();
     endtask
 
     initial begin
@@ -818,6 +967,90 @@ module tb_feed_port;
                 check_eq(stat_counts[k] - counted_before[k], 0, $sformatf("counter %0d events", k));
         case_end();
 
+        // Frames of 16n + 1 bytes whose last full word takes the last free
+        // word, and their neighbours. The partial word must not be written.
+        case_begin("buffer_full_tail_word");
+        wait_frees();
+        snapshot();
+        overruns_before = overruns_seen;
+        frees_before = frees_done;
+        probes_overrun = 0;
+        probes_length = 0;
+        probe_room(4, 65);
+        probe_room(4, 64);
+        probe_room(4, 66);
+        probe_room(5, 65);
+        probe_room(6, 65);
+        probe_room(5, 81);
+        probe_room(17, 273);
+        probe_room(18, 273);
+        probe_room(94, 1505);
+        check_eq(stat_counts[4] - counted_before[4], overruns_seen - overruns_before, "buffer overflow events");
+        check_eq(overruns_seen - overruns_before, probes_overrun, "overflow descriptors");
+        check_eq(stat_counts[0] - counted_before[0], (descriptors - descriptors_before), "frame received events");
+        check_eq(frees_done - frees_before, (descriptors - descriptors_before) - (overruns_seen - overruns_before), "frames read back and freed");
+        case_end();
+
+        // Frames above 1,514 bytes against a full buffer, with the last full
+        // word of the 95 that are written at most on the last free word
+        case_begin("buffer_full_length_limit");
+        wait_frees();
+        snapshot();
+        overruns_before = overruns_seen;
+        probes_overrun = 0;
+        probes_length = 0;
+        probe_room(95, 1521);
+        probe_room(96, 1521);
+        probe_room(94, 1521);
+        probe_room(95, 1520);
+        probe_room(95, 1522);
+        probe_room(95, 1515);
+        probe_room(95, 1514);
+        check_eq(stat_counts[3] - counted_before[3], probes_length, "length error events");
+        check_eq(stat_counts[4] - counted_before[4], overruns_seen - overruns_before, "buffer overflow events");
+        check_eq(overruns_seen - overruns_before, probes_overrun, "overflow descriptors");
+        case_end();
+
+        // receive reset with committed frames waiting for the core
+        case_begin("rx_reset_backlog_not_popped");
+        reset_behind_backlog(0);
+        case_end();
+
+        case_begin("rx_reset_backlog_ready_low");
+        reset_behind_backlog(1);
+        case_end();
+
+        // Link loss while st_ready is low and descriptors wait. The link down
+        // event becomes due in the cycle that st_ready lets the first
+        // descriptor go, and both must be counted.
+        case_begin("link_loss_ready_low");
+        wait_frees();
+        snapshot();
+        ready_hold = 1;
+        for (n = 0; n < 3; n = n + 1) begin
+            make_udp(120, number, 0);
+            expect_frame(0, 0, number);
+            send(0, -1);
+            number = number + 1;
+        end
+        repeat (100) @(negedge clk_core);
+        link_status = 8'hDC;
+        rx_data = link_status;
+        wait_down(200, cycles);
+        check(!feed_up, "feed still up with link down in band");
+        repeat (50) @(negedge clk_core);
+        ready_hold = 0;
+        link_status = 8'hDD;
+        rx_data = link_status;
+        wait_up(20000, cycles);
+        check(feed_up, "feed not up again after link up");
+        settle("link loss with st_ready low");
+        wait_frees();
+        drain_events(20000);
+        check_eq(stat_counts[0] - counted_before[0], 3, "frame received events");
+        check_eq(stat_counts[7] - counted_before[7], 1, "link down events");
+        case_end();
+
         // descriptors back up past the 512 of the FIFO: every frame is still counted
         case_begin("fifo_full_added_up");
         fill_fifo(530);
@@ -838,7 +1071,7 @@ module tb_feed_port;
         wait_down(200, cycles);
         check(!feed_up, "feed still up with link down in band");
         desc_ready = 1;
-        repeat (5000) @(negedge clk_core);
+        drain_events(20000);
         link_status = 8'hDD;
         rx_data = link_status;
         wait_up(20000, cycles);
@@ -847,19 +1080,27 @@ module tb_feed_port;
         check_eq(stat_bytes - bytes_before, 530 * 60, "frame received amount");
         case_end();
 
-        // the same backlog across a receive reset between frames
+        // The same backlog across a receive reset between frames. The frames
+        // in the FIFO are committed and those that found it full are already
+        // counted as lost, so all 530 must reach feed counter 0.
         case_begin("fifo_full_rx_reset");
         fill_fifo(530);
         @(negedge clk_rx);
         rst_rx = 1;
+        wait_down(200, cycles);
+        check(!feed_up, "feed not taken down by the receive reset");
         repeat (20) @(negedge clk_rx);
         rst_rx = 0;
         desc_ready = 1;
         wait_up(20000, cycles);
         check(feed_up, "feed did not rejoin after the receive reset");
-        repeat (5000) @(negedge clk_core);
+        drain_events(20000);
+        check_queue("backlog across a receive reset");
         check_eq(stat_counts[0] - counted_before[0], 530, "frame received events");
         check_eq(stat_bytes - bytes_before, 530 * 60, "frame received amount");
+        check_eq(stat_counts[1] + stat_counts[4] - counted_before[1] - counted_before[4], 530, "FCS error and overflow events");
+        check(stat_counts[4] - counted_before[4] >= 1, "no overflow events");
+        check_eq(stat_counts[7] - counted_before[7], 1, "link down events");
         case_end();
         loose = 0;
 
