@@ -7,7 +7,7 @@ import traceback
 from . import frames, regs, replay, stats
 from .arbiter import TRACKER_SLOTS
 from .case import Case, CaseError, read_lines
-from .gen import LEAD_NS
+from .gen import FEED_NAMES, LEAD_NS
 from .stats import GROUP_CHANNEL, GROUP_FEED, GROUP_PORT
 
 LATENCY_LIMIT_NS = 800
@@ -546,7 +546,7 @@ def compare_transmitters(report, result, actual, resets=(), cuts=None, runs=None
                     entry[2][feed] += 1
     detail = f"{len(pool) - optional} first requests required, {optional} optional, {retries} retries sent"
     if deferred:
-        detail += f", {deferred} deferred and covered by a later request of their range"
+        detail += f", {deferred} deferred and covered by a later request of their range or left unsent because the range went"
     if flushed:
         detail += f", {len(flushed)} lost to transmit resets and sent again or not needed"
     if missing:
@@ -565,12 +565,16 @@ def inside_opened(gaps, ch, seq, count, tick):
 def covered_later(missing, actual, result, registers):
     """First requests of the channels whose requests the scenario judges by
     their numbers alone, each found inside a request of its channel sent after
-    it. Returns the requests still missing and the number found so."""
+    it. A deferred request is sent by the scan only while its numbers are in a
+    range, so one whose numbers all left the channel's ranges later, by a
+    fill or a window closure, is not owed. Returns the requests still missing
+    and the number found or excused so."""
     channels = set(getattr(result, "deferred_channels", ()))
     if not channels:
         return missing, 0
     sent = [(start, parse_request(data, registers)) for port in (12, 13) for start, data in actual[port]]
     sent = [(start, request) for start, request in sent if request is not None]
+    history = result.tracker.gaps.history
     left = []
     for entry in missing:
         words = entry["what"].split()
@@ -579,9 +583,14 @@ def covered_later(missing, actual, result, registers):
             continue
         ch = int(words[2])
         seq, count = (int(part) for part in words[3].split("+"))
-        if not any(request[0] == ch and request[1] <= seq and seq + count <= request[1] + request[2]
-                   and start >= entry["time"] - REQUEST_EARLY_NS for start, request in sent):
-            left.append(entry)
+        if any(request[0] == ch and request[1] <= seq and seq + count <= request[1] + request[2]
+               and start >= entry["time"] - REQUEST_EARLY_NS for start, request in sent):
+            continue
+        tick = (entry["time"] - result.timeline.tick0_ns) // 8
+        if any(when > tick and not any(lo < seq + count and seq < hi for lo, hi in ranges)
+               for when, ranges in history.get(ch, [])):
+            continue
+        left.append(entry)
     return left, len(missing) - len(left)
 
 
@@ -1053,6 +1062,38 @@ def check_overflows(report, overflowed, counted):
         report.result(f"feed {'AB'[feed]} frames lost while held back", events == len(lost), detail)
 
 
+def check_reset_counts(report, case, result, counted, logged):
+    """Feed counter 0 of a feed across its receive resets. Every frame that
+    ended more than before_ns before a RESET command or began more than
+    after_ns after the feed rejoined must be counted. A frame between the two
+    times may be the one being received or one sent while the feed was down,
+    so it may be counted or not."""
+    wanted = case.meta.get("scenario", {}).get("reset_counts")
+    if not wanted:
+        return
+    feed = FEED_NAMES[wanted["feed"]]
+    label = f"feed {wanted['feed']} frames counted across its receive resets"
+    windows = result.timeline.rx_resets[feed]
+    if not windows:
+        report.result(label, False, "the case has no receive reset of the feed")
+        return
+    items = [item for item in case.feeds[feed] if not logged or item.actual_end_ns is not None]
+    sure, between = [], []
+    for item in items:
+        start = item.actual_start_ns if item.actual_start_ns is not None else item.time_ns
+        outside = all(item.end_ns < down - wanted["before_ns"] or start > up + wanted["after_ns"]
+                      for down, up in windows)
+        (sure if outside else between).append(item)
+    events, amount = counted.get(stats.ident(GROUP_FEED, feed, 0), (None, None))
+    low_amount = sum(min(len(item.body), 2044) for item in sure)
+    high_amount = low_amount + sum(min(len(item.body), 2044) for item in between)
+    ok = events is not None and len(sure) <= events <= len(sure) + len(between) \
+        and low_amount <= amount <= high_amount
+    report.result(label, ok, f"{events} events of amount {amount}; {len(sure)} frames ended more than "
+                             f"{wanted['before_ns']} ns before a RESET command or began more than "
+                             f"{wanted['after_ns']} ns after the rejoin, {len(between)} between")
+
+
 def check_frame_balance(report, case, counted):
     """Statistics entries whose event counts add up to the channel frames on
     both feeds, so that every frame is decided once or counted as lost."""
@@ -1518,6 +1559,7 @@ def check(directory):
     check_expect_reads(report, case, results, directory)
     check_zero(report, case, counted)
     check_exact(report, case, counted)
+    check_reset_counts(report, case, result, counted, any(logged))
     check_frame_balance(report, case, counted)
     check_delivered(report, case, actual)
     check_zero_registers(report, case, directory)
