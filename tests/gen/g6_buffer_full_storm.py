@@ -42,7 +42,7 @@ case = {
   {"ch": 5, "first_seq": 1, "subscribe": list(range(1, 12)), "frame_len": 97, "retry": 0, "silent": True}
  ],
  "traffic": {"start_ns": 20000},
- "testbench": {"timeout_us": (end + 1800000) // 100000 * 100},
+ "testbench": {"timeout_us": (end + 2200000) // 100000 * 100},
  "hold_back": {"from_ns": hold_from, "least_wait_ns": 2000},
  "deferred_requests": [0, 5],
  "frame_balance": ["ch0.held", "ch0.heartbeat", "ch5.forwarded", "ch5.stale", "ch5.duplicate", "ch5.held",

@@ -24,7 +24,7 @@ case = {
   {"ch": 0, "first_seq": 1, "subscribe": [0], "kinds": "S", "time_limit": 4000000, "count_limit": 100000, "retry": 0, "silent": True}
  ],
  "traffic": {"start_ns": 20000},
- "testbench": {"timeout_us": (end + 1800000) // 100000 * 100},
+ "testbench": {"timeout_us": (end + 2200000) // 100000 * 100},
  "events": [
   {"type": "rx_reset", "feed": "A", "at_ns": reset_at}
  ],

@@ -314,9 +314,17 @@ module tb_feed_port;
         if (!rst_core && st_valid && keep_amounts && st_id == {2'd1, 5'd1, 4'd0})
             got_amounts.push_back(st_amount);
 
-    // tags and buffer addresses start again once the feed has been down
+    // Tags and buffer addresses start again from zero once the feed has been
+    // down. Frames committed before it went down keep their own sequence.
     always @(negedge feed_up)
         last_tag_valid = 0;
+
+    always @(posedge feed_up) begin
+        last_tag_valid = 1;
+        last_tag = 127;
+        last_addr = 0;
+        last_words = 0;
+    end
 
     // cases that only count events take descriptors without matching them
     bit loose = 0;
