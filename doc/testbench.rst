@@ -338,11 +338,11 @@ s8_burst_stats         three bursts of 47 held frames released at once to all
 g6_buffer_full_storm   the storm of g4_hold_back_counts run on until both
                        feed buffers overflow, with packets of channel 5 in
                        97-byte frames, each of which every port must send
-                       with only its own fields changed (listed miss)
+                       with only its own fields changed
 r9_rx_a_reset_backlog  a receive reset of feed A while the tracker is held
                        back and dozens of frames of A wait in its descriptor
                        FIFO, after which every committed frame is decided
-                       and counted (listed miss)
+                       and counted
 =====================  ======================================================
 
 In c2_copy_bus all twelve ports transmit at once for 164 us of the run, and
@@ -370,7 +370,8 @@ last free word of a full feed buffer. ITCH message lengths rule out the
 65-byte frame of one message, so channel 5 sends two messages (S and D) in a
 97-byte frame (16 x 6 + 1). When such a frame finds the buffer full is set by
 the clock phases, so the case runs 290 groups, which reach it with B 352 ns
-behind A. The feed port cases ``buffer_full_tail_word`` and
+behind A. With B 480 ns behind A the limit is not reached, so the case
+guards it only at its own phases. The feed port cases ``buffer_full_tail_word`` and
 ``buffer_full_length_limit`` set up the same limit word by word.
 
 In g4_hold_back_counts the gap unit's operation queue fills on purpose, so a

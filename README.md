@@ -355,25 +355,21 @@ the commands and the report lines.
   frame but also dropped slots on ports 1 to 11 and requested channel 5's
   gaps late, and neither was looked into. The feed port case `fifo_full_added_up`
   fills the descriptor FIFO and counts its 530 frames, but no top-level
-  case fills it. A receive reset empties the descriptor FIFO and the count
-  of frames lost at its entry, so those frames are counted nowhere (row N4
-  of the design review). The feed port case `fifo_full_rx_reset` shows it
-  (1 of 530 frames counted) and is a listed miss, and so are the feed port
-  cases `rx_reset_backlog_not_popped` and `rx_reset_backlog_ready_low`
-  (23 of 24 committed frames lost) and the top-level case
-  r9_rx_a_reset_backlog (65 committed frames of feed A never decided).
-* The feed port's room and frame size flags are registered a cycle late,
-  so the one-byte last word of a frame of 16n + 1 bytes, written one cycle
-  after its last full word, is written even when that full word took the
-  last free word of the feed buffer. It lands on the first word of the
-  oldest stored frame. The feed port cases `buffer_full_tail_word` and
-  `buffer_full_length_limit` and the top-level case g6_buffer_full_storm,
-  where ports 1 to 11 send one packet with bytes 12 to 15 changed, show it
-  and are listed misses.
-* A feed port whose link goes down while `st_ready` is low loses its link
-  down event when `st_ready` returns, because the first waiting descriptor's
-  frame event takes that slot. The feed port case `link_loss_ready_low`
-  shows it and is a listed miss.
+  case fills it. g6_buffer_full_storm (290 groups, 48 held packets) fills
+  both feed buffers and has every port send every packet with only its own
+  fields changed, but it reaches the buffer's last word only at its own
+  clock phases (B 352 ns behind A), and the feed port cases
+  `buffer_full_tail_word` and `buffer_full_length_limit` set up that limit
+  word by word.
+* A feed port whose link goes down while a descriptor is taken in the cycle
+  that would send the link down event loses that event, because the frame
+  event takes the slot and the pending link down is cleared with it. A
+  backlog held by `st_ready` makes this nearly certain, and a receive reset
+  now leaves the committed descriptors to drain while the event waits. The
+  feed port case `link_loss_ready_low` shows it (feed counter 7 counts 0 of
+  1) and is a listed miss. Its mend, one more term in the clear of the
+  pending event, is left out so that the RTL stays that of the layout of
+  run 35.
 * The feed port bench drives `st_ready` from a model of the statistics
   unit's queue of 16 that drains one event in three cycles, not from the
   unit itself, and leaves out the unit's sweep after a core reset. Its
