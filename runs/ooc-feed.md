@@ -361,3 +361,29 @@ Grade 8 meets 167 MHz on both clocks on all four seeds. Grade 7 misses it
 on the core clock, as before the mends (155.47 MHz on seed 1 at the commit
 that moved the descriptor FIFO into block RAM). The unit has 1,439 LUT4,
 2,025 flip-flops and 15 DP16KD.
+
+## Feed buffer room and the receive reset (commit 731fcce)
+
+The buffer's room flag (`space`) and frame size flag (`short`) in the
+receive MAC are registered from the write pointer a cycle before they are
+used. The last full word and the partial last word of a frame of 16n + 1
+bytes are written in consecutive cycles, so a flag taken before the first
+of the two writes let the second through when the first took the last free
+word, over the oldest stored frame. Each flag now also takes the write of
+the cycle it is registered in (`write_ok` with a compare of the pointer
+difference against 511 or 94 words), so the whole 512 words stay usable.
+The descriptor FIFO no longer takes the receive reset, which only changes
+the reset nets. The D input of each flag now waits for `write_ok`, and the
+commands of `make ooc` with `--seed` added give:
+
+| Commit | Seed | Core, grade 8 (MHz) | Receive, grade 8 (MHz) | Core, grade 7 (MHz) | Receive, grade 7 (MHz) |
+|---|---|---|---|---|---|
+| 731fcce | default | 184.91 | 185.36 | 152.11 | 170.91 |
+| 731fcce | 1 | 169.61 | 187.72 | not run | not run |
+| 731fcce | 2 | 182.42 | 187.93 | not run | not run |
+| 731fcce | 3 | 181.75 | 207.73 | not run | not run |
+
+Grade 8 meets 167 MHz on both clocks on all four seeds, and grade 7 meets
+it on the receive clock only, as at badc85a. The unit has 1,466 LUT4 and
+2,025 flip-flops, 27 LUT4 more than at badc85a, and 15 DP16KD. Hold was not
+checked out of context.
