@@ -120,11 +120,12 @@ every stream more than a port drains, and each clock domain is reset alone
 in the top-level cases. Gap operations and statistics events are no longer
 lost in the mixes that the specification allows, register answers go ahead
 of a RECEIVE not yet begun, latency figures never wrap, and a window closes
-once for each gap. A frame that finds the descriptor FIFO full while the gap
-unit holds the tracker back is counted as an overflow, and a deferred first
-request leaves once the request queue runs empty, whatever operations
-arrive. Every check of `make ci` passes at commit cc23c7a, whose RTL is
-that of 3e8d712.
+once for each gap. A frame that finds the descriptor FIFO or the feed
+buffer full while the gap unit holds the tracker back is counted as an
+overflow and never written over a stored frame, a receive reset leaves the
+committed frames to be decided and counted, and a deferred first request
+leaves once the request queue runs empty, whatever operations arrive. Every
+check of `make ci` passes at commit 5b69ee4, whose RTL is that of 0fad326.
 The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
 reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
 feed A and bridge clocks met on all three seeds and feed B's receive clock
@@ -164,13 +165,13 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 39 min 59 s beside five place-and-route runs, above the 20 minutes it aims at (about 31 min at 3e8d712 beside five and a unit bench run, 24 min 33 s at 5126e8d beside four, 18 min 34 s at e65bda7) | cc23c7a |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 26 min 46 s beside five place-and-route runs and a unit bench self-test, above the 20 minutes it aims at (39 min 59 s at cc23c7a beside five, 24 min 33 s at 5126e8d beside four, 18 min 34 s at e65bda7) | 5b69ee4 |
 | Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | e65bda7 |
-| Model tests | 146 passed, 2 listed misses (the model run of g4_hold_back_counts and g5_deferred_requests, whose back-pressure the model does not have) | cc23c7a |
-| Unit testbenches | 135 passed, 1 listed miss (feed port `fifo_full_rx_reset`, row N4 of the design review) | cc23c7a |
-| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | cc23c7a |
-| Top-level cases against the model | 39 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, g4_hold_back_counts, g5_deferred_requests, w1_zero_limits, s7_held_latency, s8_burst_stats) | cc23c7a |
-| Planted faults | 3 of 3 caught | cc23c7a |
+| Model tests | 147 passed, 3 listed misses (the model run of g4_hold_back_counts, g5_deferred_requests and g6_buffer_full_storm, whose back-pressure the model does not have) | 5b69ee4 |
+| Unit testbenches | 140 passed, 1 listed miss (feed port `link_loss_ready_low`, below) | 5b69ee4 |
+| Tracker testbench | 153 cases passed, 35 of the 36 pipeline hazard cases (one listed miss below), the two expiry storm cases among them, and the three equivalence proofs of its rebuilt compares | 5b69ee4 |
+| Top-level cases against the model | 41 passed, 0 failed, the cases of the mended defects among them (g2_closure_storm, g3_fill_stream, g4_hold_back_counts, g5_deferred_requests, g6_buffer_full_storm, r9_rx_a_reset_backlog, w1_zero_limits, s7_held_latency, s8_burst_stats) | 5b69ee4 |
+| Planted faults | 3 of 3 caught | 5b69ee4 |
 | Worst latency of an idle port, last byte to start | 559 ns against 800 ns (f1_forwarding) | c6e24c2 |
 | Worst start skew between idle ports | 0 ns against 16 ns (simulation, without pad delays) | c6e24c2 |
 | RTL line coverage of the top-level cases | 95.2% (4,282 of 4,497 lines) against 90% | 973154b |
@@ -187,7 +188,7 @@ the commands and the report lines.
 | Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.62 ns setup and 6.03 ns hold at the engine and 0.05 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; routed at 5bfbadf and checked there with the table's I/O cell figures (1.63 and 0.27 ns), the database's stricter setup and clock to output put in by hand | 5bfbadf |
-| Out of context at 167 MHz on grade 8 | feed port with the lost-frame count, core and receive clocks: 186.46 and 194.78 MHz on the default seed, 168.83 to 187.72 and 182.82 to 208.86 on seeds 1 to 3 (badc85a, `runs/ooc-feed.md`); gap unit 169.98 MHz on the default seed (22d9ddc, whose gap unit RTL, the deferred requests sent ahead of operations among it, is that of 3e8d712, and again at bb23c58); before the mends, feed port (173 and 181 MHz), classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the gap unit's other seeds and the tracker are in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); feed port 183.0 to 215.5 on seeds 1 to 3 (017bcbc); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 973154b |
+| Out of context at 167 MHz on grade 8 | feed port with the exact room and frame size flags, core and receive clocks: 184.91 and 185.36 MHz on the default seed, 169.61 to 182.42 and 187.72 to 207.73 on seeds 1 to 3 (731fcce, `runs/ooc-feed.md`); gap unit with its range comparisons on the carry chain: 173.94 MHz on the default seed and 170.10, 185.29 and 179.12 on seeds 1 to 3, 3,123 LUT4 (620ac5d, `runs/ooc-gap.md`); before the mends, classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the tracker is in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 731fcce, 620ac5d |
 
 ### Open
 
@@ -198,10 +199,9 @@ the commands and the report lines.
 | Hold on routed delays | at least 2,451 of 108,035 clocked inputs failing on grade 8 seed 1 of run 29 and at least 3,590 on grade 7 seed 1; these counts (worst slack -0.172 and -0.502 ns, 2,250 and 3,327 of them flip-flop data inputs fed straight from a flip-flop) were made with the assumed flip-flop hold of 0.1 and 0.12 ns and I/O cell clock to output of 0.4 and 0.45 ns, and the check now takes the Trellis database's stricter figures (flip-flop data hold 0.232 ns on grade 8 and 0.268 to 0.269 ns on grade 7, IDDRX1F clock to output 0.281 and 0.318 ns), which only add failures; the routed netlists of run 29 are not at hand and no run of the current RTL has routed, so no run has been counted with them | the hold check takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
-| Gap unit at 167 MHz out of context on seeds 1 to 3 | 22d9ddc: 169.98 MHz on the default seed but 162.92, 158.73 and 165.34 on seeds 1 to 3, 151.56 on grade 7; 2d76178: 144.93 on the default seed and 167.67, 170.10 and 171.29 on seeds 1 to 3 | the request transmitter's room compare that held the default seed is a flag register now; the deferred-mark count took the unit to its LUT budget, and seeds 1 to 3 end on the walk's 64-bit range comparisons (six LUTs, about 4.6 ns of routing) and the retry interval adder, which registered halves would fix at a cycle per walk and about 40 LUT4 over the budget | `runs/ooc-gap.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
 | Grade 7 whole design | run 29 seed 1 (8d554ca): core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 MHz; seed 1 at 4732240: core 74.33, tx 105.54, rx_a 121.98, rx_b 117.62, bridge 118.11 MHz | as grade 8, with slower cells, and the unit spread of the static placer | `runs/pnr-full.md` runs 19 and 29 |
-| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 973154b (174 and 168 MHz), as at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
+| Grade 7 units at 167 MHz | only the subscriber port meets it on both clocks at 973154b (174 and 168 MHz), as at 51cca65; the others reach 88 (tracker) to 163 MHz; the feed port's core clock fell from 160.00 to 155.47 MHz on seed 1 with its descriptor FIFO in block RAM; at 731fcce and 620ac5d the feed port reaches 152.11 MHz core and 170.91 MHz receive and the gap unit 151.31 MHz on the default seed | logic paths of the tracker, arbiter and decoders with grade 7 delays, and block RAM outputs without the output register (5.05 ns) | `runs/ooc-summary.md`, `runs/block-ram-fifos.md` |
 | LUT budgets | tracker 12,306 LUT4, 3,170 carry cells and 238 distributed RAMs (budget 5,500 LUTs), replicator 5,515 LUT4 (4,000), classifier 1,832 (1,500); whole design 41,374 LUT4, 7,622 carry cells and 625 distributed RAMs at 51cca65 against the plan's 45,600 LUTs | the tracker's forwarding compares every outcome of the decision ahead and still searches all 48 hold records | unit records |
 | Block RAM budgets | 182 of 208 DP16KD in all (the plan's 138): feed port 15 a feed (budget 4), tracker 12 (8), gap unit 13 (8), classifier 4 (2), replicator 6 beside the hold buffer's 48 (4), bridge 5 (4) | tables and queues moved out of distributed RAM to free logic cells; a 512 x 144 receive FIFO in the bridge takes four blocks at any depth | `runs/block-ram-fifos.md`, `runs/ooc-tables.md`, `runs/ooc-tracker.md`, `runs/ooc-host.md` |
 
@@ -230,15 +230,15 @@ the commands and the report lines.
   dispatch flags were checked by reasoning, not by a test of their own. The
   tracker's hold request queue in block RAM relies on the same spacing of
   its pops, and a simulation check reports two pops in a row.
-* Alone, the gap unit with its tables in block RAM met 167 MHz on seeds 1
-  to 3 (172.1, 175.5 and 168.9 MHz) but not on seeds 4 and 6 of nine (162.3
-  and 161.5 MHz, the split decision into `split_hi` with about 5 ns of
-  routing), where the unit before the change met it on all nine (c187a3f,
-  `runs/ooc-tables.md`). With the deferred-mark count and the room flags it
-  reaches 169.98 MHz on the default seed but 158.73 to 165.34 on seeds 1 to
-  3 (22d9ddc, the walk's range comparisons), and the replicator with the aged mark
-  161.7, 166.0, 171.5 and 175.0 MHz on the default seed and seeds 2 to 4
-  (16eec29, `runs/ooc-repl.md`), so both miss 167 MHz alone on some seeds.
+* Alone, the replicator with the aged mark reaches 161.7, 166.0, 171.5 and
+  175.0 MHz on the default seed and seeds 2 to 4 (16eec29,
+  `runs/ooc-repl.md`), so it misses 167 MHz alone on some seeds. The gap
+  unit meets it on the default seed and seeds 1 to 6 at 620ac5d, but seed 1
+  has 3.1 MHz of margin (the scan's 64-way selection into `scan_used`). Its
+  range memories have no collision logic, on the ground that no read that
+  meets a write of its own entry is used, and a simulation check reports any
+  such read that is used. That a block RAM completes such a write while only the read is undefined
+  was neither simulated at gate level nor looked up.
 * The margin of 15 free entries behind `gap_room` holds only while the path
   from the tracker's event issue to the gap unit's waiting register stays
   ten registers long; a simulation check in the gap unit reports a push

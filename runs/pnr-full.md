@@ -941,7 +941,7 @@ commit, seeds side by side. No run of this RTL has finished routing.
 | 30 | 0f4fba6 | grade 8 seed 1, grade 7 seed 1 (seeds 2 to 4 of grade 8 stopped when run 31 started) | machine stopped after 11,770 and 11,939 s of router1 | 58,430 and 63,536 of about 288,000 |
 | 31 | bb23c58 | grade 8 seeds 1 to 4, grade 7 seed 1 | machine stopped after 10,150 to 10,338 s of router1 | 73,989, 50,715, 85,386 and 80,367 (grade 8), 93,377 (grade 7) |
 | 32 | bb23c58 | as run 31 | stopped after 10,163 to 10,399 s of router1, because the out-of-context run of the same commit showed the feed port at 143.86 MHz core and 153.30 MHz receive | 77,125, 55,397, 87,845 and 85,529 (grade 8), 95,001 (grade 7) |
-| 33 | 3e8d712 | grade 8 seeds 1 to 4, grade 7 seed 1 | routing when this record was written | |
+| 33 | 3e8d712 | grade 8 seeds 1 to 4, grade 7 seed 1 | machine stopped after about 6,600 s of router1, the last count read | about 106,000 to 144,000 |
 
 The netlist of run 33 has 42,768 LUT4, 7,801 CCU2C, 622 DPR16X4, 52,775
 flip-flops and 183 DP16KD, against 42,861 LUT4 and 7,892 CCU2C at 0f4fba6.
