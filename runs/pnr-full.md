@@ -964,3 +964,47 @@ are not figures of the design.
 What follows is therefore open for this RTL: routed clock figures, the
 crossing, hold, start skew and I/O checks on routed delays, and the
 hold counts with the Trellis database's stricter figures.
+
+## Router2 with its alternate weights (commit af652fd, diagnostic)
+
+Router2 stalled on every netlist since run 2, and its alternate cost
+weights (`--router2-alt-weights`) had not been tried. One run placed
+af652fd on grade 8 seed 1 with the static placer and routed it with
+`--router router2 --router2-alt-weights --threads 4`. It started lower than
+the default weights on the netlist of run 27 (68,943 against 106,031
+overused wires at pass 1) and fell every pass for longer, but flattened
+out at about 36,500 from pass 20 on, the floor that the default weights
+reached at pass 7:
+
+```
+Info:     iter=1 wires=1350495 overused=68943 overuse=75054 archfail=NA
+Info:     iter=7 wires=1391677 overused=43590 overuse=45146 archfail=NA
+Info:     iter=13 wires=1398566 overused=38879 overuse=39941 archfail=NA
+Info:     iter=18 wires=1402031 overused=37553 overuse=38425 archfail=NA
+Info:     iter=24 wires=1406503 overused=36443 overuse=37205 archfail=NA
+```
+
+A pass took about 80 s, so the run was stopped after pass 24 to free its
+four cores for run 35. Router1 stays the router of `make pnr`.
+
+## Runs 34 and 35: the feed buffer, receive reset and gap unit timing mends
+
+Commit 731fcce makes the feed buffer's room and frame size flags count the
+write of the cycle they are taken in, and keeps the descriptor FIFO and the
+count of frames lost at its entry across a receive reset. Run 34 placed it
+on grade 8 seeds 1 to 3 and was stopped during placement when the gap unit's
+timing change (620ac5d, range comparisons on the carry chain) was ready, so
+that both are laid out once. Run 35 is `make pnr` on the merge of the two,
+commit 0fad326, on grade 8 seeds 1 to 4 and grade 7 seed 1, five cores side
+by side from 22:48, with CI and a unit bench self-test beside them for part
+of the time. Synthesis gives 42,425 LUT4, 7,809 CCU2C, 622 DPR16X4, 52,401
+flip-flops and 183 DP16KD, against 42,768 LUT4 and 52,775 flip-flops at
+3e8d712. Placement took about ten minutes.
+
+| Seed, grade | Arcs at the start | Arcs left after about 3,100 s |
+|---|---|---|
+| 1, grade 8 | 280,601 | 113,771 |
+| 2, grade 8 | 269,976 | 107,609 |
+| 3, grade 8 | about 270,000 | 106,089 |
+| 4, grade 8 | about 270,000 | 92,956 |
+| 1, grade 7 | 281,824 | 109,838 |
