@@ -1001,10 +1001,10 @@ of the time. Synthesis gives 42,425 LUT4, 7,809 CCU2C, 622 DPR16X4, 52,401
 flip-flops and 183 DP16KD, against 42,768 LUT4 and 52,775 flip-flops at
 3e8d712. Placement took about ten minutes.
 
-| Seed, grade | Arcs at the start | Arcs left after about 3,100 s |
+| Seed, grade | Arcs to route | Arcs left after about 3,100 s |
 |---|---|---|
-| 1, grade 8 | 280,601 | 113,771 |
-| 2, grade 8 | 269,976 | 107,609 |
-| 3, grade 8 | about 270,000 | 106,089 |
-| 4, grade 8 | about 270,000 | 92,956 |
-| 1, grade 7 | 281,824 | 109,838 |
+| 1, grade 8 | 285,969 | 113,771 |
+| 2, grade 8 | 285,785 | 107,609 |
+| 3, grade 8 | 286,019 | 106,089 |
+| 4, grade 8 | 286,168 | 92,956 |
+| 1, grade 7 | 285,989 | 109,838 |
