@@ -747,7 +747,7 @@ that finds the request queue full is deferred and does not wait, and the
 scan runs ahead of operations only after the request queue has run empty.
 Both feeds full of minimum frames, each frame making one operation that no
 merge removes, give one operation every 42 cycles. Each request leaves in an
-84-cycle wire slot of its transmitter, so with every such operation an open
+86-cycle wire slot of its transmitter, so with every such operation an open
 the request queue fills, stays full, and most first requests are deferred.
 The scan then never runs ahead. A channel with 49 ranges takes 67 cycles for
 each operation, so the queue gains an entry in about 112 cycles and reaches

@@ -351,9 +351,19 @@ the commands and the report lines.
   finds no room in either is counted as an overflow. In g4_hold_back_counts
   (170 groups of 16 frames) the starts after the hold-back began waited at
   most 5.5 us and no frame reached either limit (feed counters 4 read 0).
-  A copy of the case with 400 groups, run once and not kept, counted every
-  frame but also dropped slots on ports 1 to 11 and requested channel 5's
-  gaps late, and neither was looked into. The feed port case `fifo_full_added_up`
+  A copy of the case with 400 groups, run at 4d0ccd8 and not kept, fills
+  the feed buffers, and 14 packets of channel 5 lose both copies there as
+  kind 5. No slot is dropped: the packets behind each such gap find every
+  hold slot taken by channel 0 and are dropped as hold overflows, and the
+  gap's window closes by time, as the tracker rules state. The case's own
+  checks are not fitted to that (its frame balance leaves out hold
+  overflows, and its delivery check recognises only the A copy of each
+  packet), so it fails 18 checks and is not committed. Its first requests
+  of channel 5 leave up to 364 us after the open: the open waits behind
+  about 500 queued gap operations (265 us) and then behind a full transmit
+  FIFO of requests (99 us). The specification allows both queues but
+  states no bound for that wait, which every channel's first request has
+  while the tracker is held back. The feed port case `fifo_full_added_up`
   fills the descriptor FIFO and counts its 530 frames, but no top-level
   case fills it. g6_buffer_full_storm (290 groups, 48 held packets) fills
   both feed buffers and has every port send every packet with only its own
@@ -375,8 +385,9 @@ the commands and the report lines.
   unit itself, and leaves out the unit's sweep after a core reset. Its
   random case (`stats_ready_random`) fills that queue to 2 of 16 only, so
   only `fifo_full_added_up` (15 of 16) comes near a full queue. The bench's
-  inverted-check self-test of the feed port takes about 50 minutes and was
-  stopped after 15 without a result.
+  inverted-check self-test of the feed port (`tb/unit/run.py --self-test
+  feed_port`, about 70 minutes, outside CI) passes for all 18 cases at
+  5b69ee4.
 * An open never waits for the request queue. Its first request is deferred
   while that queue is full, and leaves within about 1,520 core cycles of the
   queue running empty, because the scan then runs ahead of queued
