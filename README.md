@@ -361,9 +361,10 @@ the commands and the report lines.
   packet), so it fails 18 checks and is not committed. Its first requests
   of channel 5 leave up to 364 us after the open: the open waits behind
   about 500 queued gap operations (265 us) and then behind a full transmit
-  FIFO of requests (99 us). The specification allows both queues but
-  states no bound for that wait, which every channel's first request has
-  while the tracker is held back. The feed port case `fifo_full_added_up`
+  FIFO of requests (99 us). Every channel's first request can wait so
+  while the tracker is held back. "Gap operation queue" now states that
+  bound (about 365 us), which is far from the requirement that a gap be
+  requested as soon as it is seen, and no mend of it has been tried. The feed port case `fifo_full_added_up`
   fills the descriptor FIFO and counts its 530 frames, but no top-level
   case fills it. g6_buffer_full_storm (290 groups, 48 held packets) fills
   both feed buffers and has every port send every packet with only its own
