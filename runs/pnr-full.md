@@ -945,8 +945,8 @@ commit, seeds side by side. No run of this RTL has finished routing.
 
 The netlist of run 33 has 42,768 LUT4, 7,801 CCU2C, 622 DPR16X4, 52,775
 flip-flops and 183 DP16KD, against 42,861 LUT4 and 7,892 CCU2C at 0f4fba6.
-`runs/placement.png` is the placement of run 33, grade 8 seed 1, drawn from
-the placement that the flow writes before routing.
+The placement of run 33, grade 8 seed 1, was drawn from
+the placement that the flow writes before routing; `runs/placement.png` now shows that of run 35.
 
 Runs 27 and 29 finished seed 1 after 11,244 and 12,585 s, but seed 4 of
 run 29 needed 16,596 s and its seeds 2 and 3 still had 24,051 and 51,138
@@ -999,7 +999,9 @@ commit 0fad326, on grade 8 seeds 1 to 4 and grade 7 seed 1, five cores side
 by side from 22:48, with CI and a unit bench self-test beside them for part
 of the time. Synthesis gives 42,425 LUT4, 7,809 CCU2C, 622 DPR16X4, 52,401
 flip-flops and 183 DP16KD, against 42,768 LUT4 and 52,775 flip-flops at
-3e8d712. Placement took about ten minutes.
+3e8d712. Placement took about ten minutes. `runs/placement.png` is the placement
+of grade 8 seed 4, drawn from the placement that the flow writes before
+routing.
 
 | Seed, grade | Arcs to route | Left after about 3,100 s | 7,700 s | 11,300 s | 12,400 s |
 |---|---|---|---|---|---|
