@@ -125,7 +125,7 @@ buffer full while the gap unit holds the tracker back is counted as an
 overflow and never written over a stored frame, a receive reset leaves the
 committed frames to be decided and counted, and a deferred first request
 leaves once the request queue runs empty, whatever operations arrive. Every
-check of `make ci` passes at commit 5b69ee4, whose RTL is that of 0fad326.
+check of `make ci` passes at commit 0c11d6d, whose RTL is that of 0fad326.
 The whole design does not meet its clocks. Run 21 (commit 6b21e1e)
 reached 96 to 101 MHz on the core clock against 125 MHz, with the transmit,
 feed A and bridge clocks met on all three seeds and feed B's receive clock
@@ -165,7 +165,7 @@ the commands and the report lines.
 
 | Item | Figure | Commit |
 |---|---|---|
-| `.ci/run` in a fresh clone with an empty HOME | passes in 26 min 46 s beside five place-and-route runs and a unit bench self-test, above the 20 minutes it aims at (39 min 59 s at cc23c7a beside five, 24 min 33 s at 5126e8d beside four, 18 min 34 s at e65bda7) | 5b69ee4 |
+| `.ci/run` in a fresh clone with an empty HOME | passes in 25 min 29 s beside five place-and-route runs, above the 20 minutes it aims at (26 min 46 s at 5b69ee4 beside five and a unit bench self-test, 39 min 59 s at cc23c7a beside five, 18 min 34 s at e65bda7) | 0c11d6d |
 | Lint (Verilator -Wall) | no warning left; each waiver in `flow/lint_waivers.vlt` names its file, rule, signal and reason, and a waiver whose signal is gone fails the lint | e65bda7 |
 | Model tests | 147 passed, 3 listed misses (the model run of g4_hold_back_counts, g5_deferred_requests and g6_buffer_full_storm, whose back-pressure the model does not have) | 5b69ee4 |
 | Unit testbenches | 140 passed, 1 listed miss (feed port `link_loss_ready_low`, below) | 5b69ee4 |

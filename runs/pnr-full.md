@@ -1003,15 +1003,15 @@ flip-flops and 183 DP16KD, against 42,768 LUT4 and 52,775 flip-flops at
 of grade 8 seed 4, drawn from the placement that the flow writes before
 routing.
 
-| Seed, grade | Arcs to route | Left after about 3,100 s | 7,700 s | 11,300 s | 12,400 s |
-|---|---|---|---|---|---|
-| 1, grade 8 | 285,969 | 113,771 | 71,091 | 60,210 | 53,241 |
-| 2, grade 8 | 285,785 | 107,609 | 68,957 | 53,387 | 48,720 |
-| 3, grade 8 | 286,019 | 106,089 | 58,735 | 43,061 | 36,681 |
-| 4, grade 8 | 286,168 | 92,956 | 43,299 | 25,182 | 23,176 |
-| 1, grade 7 | 285,989 | 109,838 | 77,955 | 68,473 | 66,882 |
+| Seed, grade | Arcs to route | Left after about 3,100 s | 7,700 s | 11,300 s | 12,400 s | 14,700 s |
+|---|---|---|---|---|---|---|
+| 1, grade 8 | 285,969 | 113,771 | 71,091 | 60,210 | 53,241 | 49,201 |
+| 2, grade 8 | 285,785 | 107,609 | 68,957 | 53,387 | 48,720 | 42,069 |
+| 3, grade 8 | 286,019 | 106,089 | 58,735 | 43,061 | 36,681 | 32,866 |
+| 4, grade 8 | 286,168 | 92,956 | 43,299 | 25,182 | 23,176 | 19,497 |
+| 1, grade 7 | 285,989 | 109,838 | 77,955 | 68,473 | 66,882 | 61,583 |
 
 Seed 4 cleared about 5,000 arcs every 1,000 s between 7,700 and 11,300 s,
-and then only about 2,000 in the next 1,130 s, so router1 again spends its
+and then about 1,700 every 1,000 s up to 14,700 s, so router1 again spends its
 time on the last congested spots. Run 35 was still routing when this
 record was written, and no routed figure of this RTL exists yet.
