@@ -155,7 +155,8 @@ which can only add failures. The RTL has changed since run 29 in the feed
 port and the gap unit, and no layout of the current RTL has finished:
 router1 still had 50,000 to 95,000 arcs left after about 10,300 s on every
 seed of runs 30 to 32, and run 35 of commit 0fad326, the RTL of this
-commit, was routing at this commit (`runs/pnr-full.md`, runs 30 to 35). The routed figures, the routed
+commit, still had 19,497 to 61,583 arcs left after about 14,700 s
+(`runs/pnr-full.md`, runs 30 to 35). The routed figures, the routed
 checks and the hold counts with the stricter figures are therefore open for
 this RTL.
 Each figure names the commit it came from, and the records in `runs/` give
@@ -195,7 +196,7 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | none of 0fad326: run 35 was routing at this commit, and runs 30 to 33 of the earlier mends (0f4fba6 and bb23c58) ended with 50,715 to 95,001 arcs left after 10,150 to 11,939 s of router1. Before the feed port and gap unit mends, run 29 (8d554ca, 77%): grade 8 seed 1 routed in 12,585 s with core 85.80, tx 111.67, rx_a 132.84, rx_b 119.67, bridge 117.41 and oscillator 186.46 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with several ports' transmit stages failing; grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seed 4 routed in 16,596 s with core 89.21, tx 92.79, rx_a 131.04, rx_b 137.70 and bridge 92.59 MHz, crossings 0 of 99 failing and at least 2,503 hold inputs failing; seeds 2 and 3 were still routing at this commit. Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots, and on the netlists of runs 30 to 33 more than five hours, longer than the machine stayed up | `runs/pnr-full.md` runs 23 to 35 |
+| Routed figures of the current RTL | none of 0fad326: run 35 was routing at this commit, with 19,497 (grade 8 seed 4) to 61,583 (grade 7) of about 286,000 arcs left after about 14,700 s of router1, and runs 30 to 33 of the earlier mends (0f4fba6 and bb23c58) ended with 50,715 to 95,001 arcs left after 10,150 to 11,939 s of router1. Before the feed port and gap unit mends, run 29 (8d554ca, 77%): grade 8 seed 1 routed in 12,585 s with core 85.80, tx 111.67, rx_a 132.84, rx_b 119.67, bridge 117.41 and oscillator 186.46 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with several ports' transmit stages failing; grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seed 4 routed in 16,596 s with core 89.21, tx 92.79, rx_a 131.04, rx_b 137.70 and bridge 92.59 MHz, crossings 0 of 99 failing and at least 2,503 hold inputs failing; seeds 2 and 3 were still routing at this commit. Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots, and on the netlists of runs 30 to 35 more than four hours, longer than a session of the machine allows; router2, with its default or its alternate weights, stalls at about 36,500 overused wires | `runs/pnr-full.md` runs 23 to 35 |
 | Hold on routed delays | at least 2,451 of 108,035 clocked inputs failing on grade 8 seed 1 of run 29 and at least 3,590 on grade 7 seed 1; these counts (worst slack -0.172 and -0.502 ns, 2,250 and 3,327 of them flip-flop data inputs fed straight from a flip-flop) were made with the assumed flip-flop hold of 0.1 and 0.12 ns and I/O cell clock to output of 0.4 and 0.45 ns, and the check now takes the Trellis database's stricter figures (flip-flop data hold 0.232 ns on grade 8 and 0.268 to 0.269 ns on grade 7, IDDRX1F clock to output 0.281 and 0.318 ns), which only add failures; the routed netlists of run 29 are not at hand and no run of the current RTL has routed, so no run has been counted with them | the hold check takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
