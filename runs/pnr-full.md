@@ -1000,8 +1000,7 @@ by side from 22:48, with CI and a unit bench self-test beside them for part
 of the time. Synthesis gives 42,425 LUT4, 7,809 CCU2C, 622 DPR16X4, 52,401
 flip-flops and 183 DP16KD, against 42,768 LUT4 and 52,775 flip-flops at
 3e8d712. Placement took about ten minutes. `runs/placement.png` is the placement
-of grade 8 seed 4, drawn from the placement that the flow writes before
-routing.
+of grade 8 seed 4, drawn from its routed netlist.
 
 | Seed, grade | Arcs to route | Left after about 3,100 s | 7,700 s | 11,300 s | 12,400 s | 14,700 s |
 |---|---|---|---|---|---|---|
@@ -1013,5 +1012,49 @@ routing.
 
 Seed 4 cleared about 5,000 arcs every 1,000 s between 7,700 and 11,300 s,
 and then about 1,700 every 1,000 s up to 14,700 s, so router1 again spends its
-time on the last congested spots. Run 35 was still routing when this
-record was written, and no routed figure of this RTL exists yet.
+time on the last congested spots, and then cleared its last 14,379 arcs
+in about 2,600 s.
+
+### Run 35, grade 8 seed 4: the mended RTL routed
+
+Seed 4 finished after 19,251 s of router1 (5 h 21 min), the first route of
+the RTL of both mend series. `make pnr` then ran every routed check.
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_tx': 97.34 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$fb_rxc$TRELLIS_IO_IN': 119.83 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$fa_rxc$TRELLIS_IO_IN': 134.34 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk25$TRELLIS_IO_IN': 182.42 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock '$glbnet$ft_clk$TRELLIS_IO_IN': 103.00 MHz (PASS at 60.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$clk_core': 76.03 MHz (FAIL at 125.00 MHz)
+check_crossings: 99 crossing groups, 0 failing
+check_hold: 108943 inputs on 6 clocks, 4060 failing
+check_skew: 12 ports, worst bound 8.80 ns, 5 problems
+check_io: 42 checks, 4 failing
+pnr s8-seed4: nextpnr 1, picture 0, crossings 0, hold 1, skew 1, io 1 (exit codes)
+```
+
+| Check | Run 29 seed 4 (8d554ca) | Run 35 seed 4 (0fad326) |
+|---|---|---|
+| Router1 time (s) | 16,596 | 19,251 |
+| Core clock (MHz) | 89.21 | 76.03 |
+| Transmit clock (MHz) | 92.79 | 97.34 |
+| Receive clocks A and B (MHz) | 131.04, 137.70 | 134.34, 119.83 |
+| Bridge clock (MHz) | 92.59 | 103.00 |
+| Crossing groups failing | 0 of 99 | 0 of 99 |
+| Hold inputs failing | 2,503 of 108,035 (assumed figures) | 4,060 of 108,943 (stricter of assumed and database figures) |
+| Transmit stages failing in the skew check | several | ports 1, 3, 4, 6 and 7 (-0.21 to -2.27 ns) |
+| I/O budgets failing | RGMII receive | RGMII receive (-0.81 ns setup, -0.80 ns hold) |
+
+The core clock's worst path runs from port 3's latency maximum
+`max_cycles` at (15,90) to its compare at (62,16), 13.16 ns with 12.04 ns
+of routing, so the placer again spread one subscriber port across the die.
+The transmit clock's worst path is port 4's MAC, from `probe_eop` at
+(16,62) to (40,2) and back, 10.27 ns with 9.05 ns of routing. The hold check
+now takes the stricter figures and counts 3,060 failing inputs on the core
+clock (worst -0.249 ns), 855 on the transmit clock, 31 and 55 on the
+receive clocks, 44 on the bridge and 15 on the oscillator. The route does
+not meet its clocks and does not count for a release. Seeds 1 to 3 and
+grade 7 seed 1 were still routing when this was written (30,682 arcs left on
+seed 3 after 18,486 s), so the four-seed report of this RTL does not
+exist.
