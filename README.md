@@ -154,8 +154,11 @@ clock to output. It now takes the Trellis database's stricter figures,
 which can only add failures. The RTL has changed since run 29 in the feed
 port and the gap unit, and no layout of the current RTL has finished:
 router1 still had 50,000 to 95,000 arcs left after about 10,300 s on every
-seed of runs 30 to 32, and run 35 of commit 0fad326, the RTL of this
-commit, still had 19,497 to 61,583 arcs left after about 14,700 s
+seed of runs 30 to 32. Run 35 routed the RTL of this commit (0fad326) on
+grade 8 seed 4 after 19,251 s of router1: core 76.03 and transmit
+97.34 MHz, feed B's receive clock 119.83 MHz, feed A, bridge and oscillator
+met, crossings met, and 4,060 of 108,943 clocked inputs below hold with the
+stricter figures. Its other seeds and grade 7 were still routing
 (`runs/pnr-full.md`, runs 30 to 35). The routed figures, the routed
 checks and the hold counts with the stricter figures are therefore open for
 this RTL.
@@ -186,7 +189,7 @@ the commands and the report lines.
 | Resets of each domain alone | r9_rx_a_reset, r9_rx_b_reset, r4_tx_reset_requests, r4_core_reset_held and the earlier reset cases pass | 8feaddb |
 | Full-length rate runs, both feeds at line rate for 10.26 ms with 100 ppm offsets, twelve ports at 99.8% | rate_min 1.25 M frames/s a feed, rate_itch 0.29 M; 635 passed, 0 failed each; idle-port latency at most 530 ns, skew 0 ns | 973154b |
 | Pins and I/O standards | 120 pins, each located with its standard | 5364dcb |
-| Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 8d554ca, 51cca65, 6b21e1e |
+| Crossings on routed delays | 0 of 99 crossing groups failing on grade 8 seed 4 of run 35 (0fad326), and on grade 8 seed 1 and grade 7 seed 1 of run 29, 0 of 98 on seeds 1, 3 and 4 of run 27, 0 of 78 on seeds 1 to 3 of run 21 (assumed figures) | 0fad326, 8d554ca, 51cca65, 6b21e1e |
 | Start skew at the balls from routed delays | bound 8.80 ns against 16 ns on seeds 1 to 3 of run 21 (on run 25 the bound is the same, but port 3's transmit stage misses its clock, so the check fails there) | 6b21e1e |
 | I/O budgets of the bridge, PHY resets, RGMII transmit, MDIO and PPS | bridge 1.62 ns setup and 6.03 ns hold at the engine and 0.05 ns setup at the chip with its pins in I/O cell registers; RGMII transmit 0.20 ns; routed at 5bfbadf and checked there with the table's I/O cell figures (1.63 and 0.27 ns), the database's stricter setup and clock to output put in by hand | 5bfbadf |
 | Out of context at 167 MHz on grade 8 | feed port with the exact room and frame size flags, core and receive clocks: 184.91 and 185.36 MHz on the default seed, 169.61 to 182.42 and 187.72 to 207.73 on seeds 1 to 3 (731fcce, `runs/ooc-feed.md`); gap unit with its range comparisons on the carry chain: 173.94 MHz on the default seed and 170.10, 185.29 and 179.12 on seeds 1 to 3, 3,123 LUT4 (620ac5d, `runs/ooc-gap.md`); before the mends, classifier (184), replicator (181), subscriber port (197 and 208), host bridge (172 and 189), global registers (177) and statistics (178) on the default seed at 973154b (the tracker is in the open table); earlier, replicator 168.0 to 172.6 MHz on seeds 1 to 6 and classifier 181.2 to 186.3 on seeds 1 to 3 (c187a3f); host bridge 167.56 to 177.43 on seeds 1 to 3 (5bfbadf) | 731fcce, 620ac5d |
@@ -196,8 +199,8 @@ the commands and the report lines.
 | Item | Best figure | Cause, and what was tried | Record |
 |---|---|---|---|
 | Whole design meets every clock on grade 8 (three attempts missed) | run 21 seeds 1 to 3: core 96.06, 101.28 and 97.53 MHz against 125; tx 130 to 137, rx_a 148 to 164 and bridge 145 to 155 MHz met; rx_b 146.09 on seed 1 but 119.99 and 124.15 on seeds 2 and 3 | the core clock's worst path is a long wire between units, 9.9 to 10.9 ns with 8.1 to 9.1 ns of routing: the slot pool's refill (run 20), its round trip with a consumer after the takes were registered (run 21), and a register bus copy after the offers were registered at the consumers (run 22) | `runs/pnr-full.md` runs 20 to 22 |
-| Routed figures of the current RTL | none of 0fad326: run 35 was routing at this commit, with 19,497 (grade 8 seed 4) to 61,583 (grade 7) of about 286,000 arcs left after about 14,700 s of router1, and runs 30 to 33 of the earlier mends (0f4fba6 and bb23c58) ended with 50,715 to 95,001 arcs left after 10,150 to 11,939 s of router1. Before the feed port and gap unit mends, run 29 (8d554ca, 77%): grade 8 seed 1 routed in 12,585 s with core 85.80, tx 111.67, rx_a 132.84, rx_b 119.67, bridge 117.41 and oscillator 186.46 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with several ports' transmit stages failing; grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seed 4 routed in 16,596 s with core 89.21, tx 92.79, rx_a 131.04, rx_b 137.70 and bridge 92.59 MHz, crossings 0 of 99 failing and at least 2,503 hold inputs failing; seeds 2 and 3 were still routing at this commit. Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots, and on the netlists of runs 30 to 35 more than four hours, longer than a session of the machine allows; router2, with its default or its alternate weights, stalls at about 36,500 overused wires | `runs/pnr-full.md` runs 23 to 35 |
-| Hold on routed delays | at least 2,451 of 108,035 clocked inputs failing on grade 8 seed 1 of run 29 and at least 3,590 on grade 7 seed 1; these counts (worst slack -0.172 and -0.502 ns, 2,250 and 3,327 of them flip-flop data inputs fed straight from a flip-flop) were made with the assumed flip-flop hold of 0.1 and 0.12 ns and I/O cell clock to output of 0.4 and 0.45 ns, and the check now takes the Trellis database's stricter figures (flip-flop data hold 0.232 ns on grade 8 and 0.268 to 0.269 ns on grade 7, IDDRX1F clock to output 0.281 and 0.318 ns), which only add failures; the routed netlists of run 29 are not at hand and no run of the current RTL has routed, so no run has been counted with them | the hold check takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28 and 29 |
+| Routed figures of the current RTL | run 35 (0fad326, the current RTL), grade 8 seed 4, routed in 19,251 s: core 76.03, tx 97.34, rx_a 134.34, rx_b 119.83, bridge 103.00 and oscillator 182.42 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with the transmit stages of ports 1, 3, 4, 6 and 7 failing, RGMII receive -0.81 ns; its core clock's worst path is port 3's latency maximum spread from (15,90) to (62,16), 13.16 ns with 12.04 ns of routing; seeds 1 to 3 and grade 7 seed 1 were still routing at this commit (30,682 arcs left on seed 3 after 18,486 s), so no four-seed report exists; runs 30 to 33 of the earlier mends (0f4fba6 and bb23c58) ended with 50,715 to 95,001 arcs left after 10,150 to 11,939 s of router1. Before the feed port and gap unit mends, run 29 (8d554ca, 77%): grade 8 seed 1 routed in 12,585 s with core 85.80, tx 111.67, rx_a 132.84, rx_b 119.67, bridge 117.41 and oscillator 186.46 MHz, crossings 0 of 99 failing, skew bound 8.80 ns with several ports' transmit stages failing; grade 7 seed 1 routed in 10,630 s with core 66.46, tx 65.21, rx_a 118.15, rx_b 112.30, bridge 107.90 and oscillator 169.69 MHz, crossings 0 of 99 failing; grade 8 seed 4 routed in 16,596 s with core 89.21, tx 92.79, rx_a 131.04, rx_b 137.70 and bridge 92.59 MHz, crossings 0 of 99 failing and at least 2,503 hold inputs failing; seeds 2 and 3 were still routing at this commit. Before the mends, run 27 seed 1 (51cca65, 76%) routed in 11,244 s with core 85.48 (best of seeds 1, 3 and 4: 89.32), tx 91.29, rx_a 130.40, rx_b 130.57 and bridge 102.41 MHz, and run 25 seed 1 (72b975f, 85%) in 14,804 s with core 86.58 and tx 121.58 MHz | the core clock's worst paths run between units placed far apart (feed A's descriptor FIFO and the classifier on run 29 grade 7) and inside the tracker's compare stage (run 27); the transmit clock's inside single subscriber ports whose reset logic the placer put across the die, which the registered read-side hold of run 28 did not change; router1 spends hours on the last congested spots, and on the netlists of runs 30 to 35 more than four hours, longer than a session of the machine allows; router2, with its default or its alternate weights, stalls at about 36,500 overused wires | `runs/pnr-full.md` runs 23 to 35 |
+| Hold on routed delays | 4,060 of 108,943 clocked inputs failing on run 35 grade 8 seed 4 (0fad326) with the stricter of the assumed and the Trellis database's figures (flip-flop data hold 0.232 ns on grade 8): 3,060 on the core clock (worst -0.249 ns), 855 transmit, 31 and 55 on the receive clocks, 44 bridge, 15 oscillator; before, with the assumed figures only, at least 2,451 of 108,035 on grade 8 seed 1 of run 29 and at least 3,590 on grade 7 seed 1 (8d554ca) | the hold check takes the least routed delay of every connection and the assumed clock skew between two cells on one primary clock (0.5 ns on grade 8, 0.6 ns on grade 7), which a direct connection of about 0.3 ns does not cover; nextpnr cannot lengthen a connection for hold, and no vendor figure confirms the skew; the check before this one could not fail, so the hold rows of runs 21 to 27 are void | `runs/pnr-full.md` runs 28, 29 and 35 |
 | Counted release runs and bitstream | none; `ecppack` packs the routes of run 25 seed 1 and run 27 seed 1, which do not count | no run meets its clocks | `runs/pnr-full.md` runs 25 and 27 |
 | Tracker at 167 MHz out of context | 103 MHz on the default seed at 973154b (104 at 51cca65); 98.94, 96.04 and 102.81 MHz on seeds 1 to 3 and 90.95, 88.55 and 89.69 on grade 7 (3e1bc29) | C's decision and the mirror write data after the area work, K's compares against the values of W's decision before it; four pipelines were tried (73 to 82, 79 to 81, 93 to 100 and 99 to 101 MHz); the stalled tracker reached 139 to 154 MHz | `runs/ooc-tracker.md` |
 | RGMII receive budget | setup and hold -0.80 ns each on grade 8 with 75 taps of input delay (5bfbadf) | the receive clock's assumed insertion spread of 1.5 ns is wider than the 2.0 ns data window allows; a PLL per feed computes to -0.50 ns a side | `runs/routed-checks.md` |
