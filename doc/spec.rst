@@ -753,11 +753,12 @@ The scan then never runs ahead. A channel with 49 ranges takes 67 cycles for
 each operation, so the queue gains an entry in about 112 cycles and reaches
 497 entries after about 56,000 cycles (450 us). The tracker then takes
 events at the rate of the unit. An open that enters the full queue waits
-behind up to 497 operations, about 33,000 cycles at 67 cycles each, and its
-first request then waits behind the request queue and the transmit FIFO
-of its feed, up to about 144 requests or 12,400 cycles, so a first request
-can leave up to about 45,000 cycles (365 us) after its open. With fewer
-ranges per channel the unit keeps pace, and the queue stays nearly empty. Once the opens stop, the request
+behind up to 497 operations, about 33,300 cycles at 67 cycles each. Its
+first request then waits behind up to 144 requests, 16 in the request queue
+and 128 of four words in the 512-word transmit FIFO of its feed, which take
+about 12,400 cycles, so a first request can leave about 45,700 cycles
+(365 us) after its open. With fewer ranges per channel the unit keeps pace,
+and the queue stays nearly empty. Once the opens stop, the request
 queue runs empty and the scan sends the deferred requests. One run ahead
 holds the operations back for at most one lap of about 1,450 cycles, in
 which at most 35 operations arrive at the 42-cycle spacing.

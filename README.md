@@ -159,9 +159,8 @@ grade 8 seed 4 after 19,251 s of router1: core 76.03 and transmit
 97.34 MHz, feed B's receive clock 119.83 MHz, feed A, bridge and oscillator
 met, crossings met, and 4,060 of 108,943 clocked inputs below hold with the
 stricter figures. Its other seeds and grade 7 were still routing
-(`runs/pnr-full.md`, runs 30 to 35). The routed figures, the routed
-checks and the hold counts with the stricter figures are therefore open for
-this RTL.
+(`runs/pnr-full.md`, runs 30 to 35), so the four-seed report and the
+grade 7 figures of this RTL are open.
 Each figure names the commit it came from, and the records in `runs/` give
 the commands and the report lines.
 

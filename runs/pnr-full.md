@@ -945,8 +945,7 @@ commit, seeds side by side. No run of this RTL has finished routing.
 
 The netlist of run 33 has 42,768 LUT4, 7,801 CCU2C, 622 DPR16X4, 52,775
 flip-flops and 183 DP16KD, against 42,861 LUT4 and 7,892 CCU2C at 0f4fba6.
-The placement of run 33, grade 8 seed 1, was drawn from
-the placement that the flow writes before routing; `runs/placement.png` now shows that of run 35.
+Its placement picture has been replaced by that of run 35.
 
 Runs 27 and 29 finished seed 1 after 11,244 and 12,585 s, but seed 4 of
 run 29 needed 16,596 s and its seeds 2 and 3 still had 24,051 and 51,138
@@ -1012,8 +1011,8 @@ of grade 8 seed 4, drawn from its routed netlist.
 
 Seed 4 cleared about 5,000 arcs every 1,000 s between 7,700 and 11,300 s,
 and then about 1,700 every 1,000 s up to 14,700 s, so router1 again spends its
-time on the last congested spots, and then cleared its last 14,379 arcs
-in about 2,600 s.
+time on the last congested spots. It then cleared its last 14,379 arcs,
+left at 16,625 s, in about 2,600 s.
 
 ### Run 35, grade 8 seed 4: the mended RTL routed
 
@@ -1050,7 +1049,7 @@ The core clock's worst path runs from port 3's latency maximum
 `max_cycles` at (15,90) to its compare at (62,16), 13.16 ns with 12.04 ns
 of routing, so the placer again spread one subscriber port across the die.
 The transmit clock's worst path is port 4's MAC, from `probe_eop` at
-(16,62) to (40,2) and back, 10.27 ns with 9.05 ns of routing. The hold check
+(16,62) through (40,2), 10.27 ns with 9.05 ns of routing. The hold check
 now takes the stricter figures and counts 3,060 failing inputs on the core
 clock (worst -0.249 ns), 855 on the transmit clock, 31 and 55 on the
 receive clocks, 44 on the bridge and 15 on the oscillator. The route does
